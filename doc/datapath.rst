@@ -98,7 +98,10 @@ for 64 ``core`` cycles    toggle monitor.
 
 A line is readable for beamlet ``b`` only when its pixels are all written to
 the line buffer and the CRC of beamlet ``b`` from the next header matches. A
-failed line counts once in that beamlet's line error count.
+failed line, including one failed by a bad header, counts once in that
+beamlet's line error count. Lines that are not received at all, while a group
+is down, do not count. The CRC block in the first header after a lock is not
+checked, because its line was not received.
 
 Gain and offset
 ---------------
@@ -159,8 +162,11 @@ stripe row ``r = i << PY``. ``OY`` and ``TY`` are in lines counted from line
 
 Nominal values for an ideal instrument are ``A11 = A22 = PITCH = 2^24``, all
 other coefficients 0, ``E[b] = 240 * b * 1024`` and ``D[b] = 0``, with
-``OX = 8 * 2^24`` and ``CBASE = 0``. Design pixel ``(r, k)`` then takes raw
-pixel ``k + 8 - 240 b`` of line ``L0 + r`` of beamlet ``b``.
+``OX = 8 * 2^24`` and ``CBASE = 0``. Outside the seams, design pixel
+``(r, k)`` then takes twice raw pixel ``k + 8 - 240 b`` of line ``L0 + r`` of
+beamlet ``b``, rounded back to 8 bits, for rows ``r <= NL - 2`` (the
+bilinear support always includes line ``l + 1``, so a row that ends on the
+stripe's last line is flagged).
 
 Per-stripe setup
 ~~~~~~~~~~~~~~~~
@@ -229,15 +235,19 @@ Beamlet selection and seam weights
 Selection depends only on ``k``. With ``xn = k + 8``, ``q = xn // 240`` and
 ``s = xn - 240 q``:
 
-* if ``1 <= q <= 15`` and ``s < 16`` the pixel is a seam pixel of beamlets
-  ``q - 1`` (left) and ``q`` (right), with right weight ``WR = 2 s + 1`` out
-  of 32;
+* if ``1 <= q <= 15`` and ``4 <= s < 12`` the pixel is a seam pixel of
+  beamlets ``q - 1`` (left) and ``q`` (right), with right weight
+  ``WR = 4 (s - 4) + 2`` out of 32;
+* if ``1 <= q <= 15`` and ``s < 4`` the pixel uses beamlet ``q - 1`` alone;
 * otherwise the pixel uses beamlet ``min(q, 15)`` alone.
 
-Seams start at ``k = 240 q - 8``, a multiple of 4, and are 16 pixels wide, so
-every quad of four output pixels (``k = 4n`` to ``4n + 3``) is either wholly
-in a seam or wholly in one beamlet. Columns 0 to 1919 use beamlets 0 to 8 and
-columns 1920 to 3839 use beamlets 7 to 15.
+The blend covers the middle 8 of the 16 overlapping pixels. The 4 pixels on
+either side are kept as margin, because the bilinear support of the left
+beamlet ends at column 255 and a seam that used the whole overlap would leave
+it at the slightest horizontal error. Seams start at ``k = 240 q - 4``, a
+multiple of 4, so every quad of four output pixels (``k = 4n`` to ``4n + 3``)
+is either wholly in a seam or wholly in one beamlet. Columns 0 to 1919 use
+beamlets 0 to 8 and columns 1920 to 3839 use beamlets 7 to 15.
 
 Source coordinates and bilinear interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,9 +303,11 @@ The gather reads each beamlet's buffer for a whole quad at once. For a quad
 and one beamlet it uses, take the pixels of the quad for which rule 1 holds.
 Their lines ``l`` and ``l + 1`` must lie within three consecutive lines, and
 their columns ``u`` and ``u + 1`` within three consecutive words. Otherwise
-rule 5 fails for every pixel of the quad in that beamlet. Within the
-specification's calibration limits a quad needs at most two lines and two
-words, and the third line or word costs one extra cycle.
+rule 5 fails for every pixel of the quad in that beamlet. If no pixel of the
+quad passes rule 1, the window holds. Within the specification's calibration
+limits a quad needs at most three lines and two words. The third line or word
+costs one extra cycle, which at full rotation happens for about 2 % of
+quads.
 
 Row planner
 ~~~~~~~~~~~
@@ -358,8 +370,10 @@ Bytes     Field
 8 to 11   column origin ``C0``, signed
 12 to 15  first source line ``FIRST``
 16 to 19  last source line ``LAST``
-20 to 23  stage position of line ``LAST`` (group A if that line is
-          readable there, else group B, else 0)
+20 to 23  stage position of line ``LAST``: from group A if it is included
+          and the line is readable there for at least one beamlet, else
+          from group B on the same terms, else 0 (also for a row without
+          source lines)
 24 to 25  sub-field mask, bit ``b`` for beamlet ``b``, this link's pixels
 26 to 31  zero
 32 to 33  header CRC-16/CCITT-FALSE over bytes 0 to 31
@@ -374,5 +388,8 @@ pixel bytes.
 
 Both links carry the rows of a stripe in order. A row that cannot be complete
 within 64 us of the end of its last source line still leaves on time, as an
-INVALID row. A row whose production began while its link was in reset is not
-sent at all, and the comparator sees the gap in the row index.
+INVALID row, unless it waits only for one group's line, in which case that
+group is left out of the row. A row is sent on a link only if the link was out
+of reset from the row's first quad to its header. Rows lost to a link reset,
+including rows in production or waiting in the link's FIFO when the reset
+came, are not sent, and the comparator sees the gap in the row index.

@@ -1,0 +1,76 @@
+# Assembler image flow
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+BUILD  := build
+STAGE  := $(PYTHON) scripts/stage.py
+SEED   ?= 1
+SEEDS  ?= 1 2 3 4
+
+DEVICE_ARGS := --85k --package CABGA756 --speed 8
+ECP5_LIB    := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+
+RTL_PKG := rtl/common/asm_pkg.sv
+RTL     := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '*.sv')))
+SIM_LIB := $(sort $(wildcard sim/ecp5/*.v))
+LPF     := constraints/assembler.lpf
+TOP     := assembler_top
+
+.PHONY: all lint model-test synth pack pnr release ci model clean help
+
+help:
+	@echo "make ci         lint, model tests, short top-level simulation, synthesis, packing, planted bugs"
+	@echo "make lint       Verilator lint of all RTL"
+	@echo "make model-test unit tests of the reference model"
+	@echo "make synth      synthesis of the whole design for the ECP5"
+	@echo "make pack       nextpnr packing for LFE5U-85F CABGA756 with the LPF"
+	@echo "make pnr        full place and route, SEED=$(SEED)"
+	@echo "make release    place and route on seeds $(SEEDS) side by side, and the release runs"
+	@echo "make model      Murphi protocol models (outside CI)"
+
+# Lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing \
+	  flow/lint.vlt $(SIM_LIB) $(RTL) --top-module $(TOP)
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+# Synthesis
+$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl
+	@mkdir -p $(BUILD)/synth
+	$(STAGE) --name synth --inputs $(RTL) flow/synth.tcl --outputs $@ -- \
+	  sh -c 'yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || { tail -40 $(BUILD)/synth/yosys.log; exit 1; }'
+
+synth: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) scripts/report_synth.py $(BUILD)/synth/yosys.log
+
+# Packing
+pack: $(BUILD)/synth/$(TOP).json $(LPF)
+	@mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE_ARGS) --json $< --lpf $(LPF) --pack-only \
+	  --log $(BUILD)/pack/nextpnr.log > /dev/null 2>&1 || { tail -40 $(BUILD)/pack/nextpnr.log; exit 1; }
+	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --json $< --log $(BUILD)/pack/nextpnr.log
+
+# Place and route
+pnr: $(BUILD)/synth/$(TOP).json $(LPF)
+	$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --seed $(SEED) --out $(BUILD)/pnr/seed$(SEED)
+
+release: $(BUILD)/synth/$(TOP).json $(LPF)
+	$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --seeds $(SEEDS) --out $(BUILD)/pnr
+
+ci:
+	$(PYTHON) scripts/run_checks.py
+
+UNIT_TARGETS :=
+-include flow/model.mk
+-include tb/tb.mk
+-include $(wildcard tb/unit/*.mk)
+
+# Unit testbenches, one target per fragment in tb/unit/
+.PHONY: unit
+unit: $(UNIT_TARGETS)
+	@test -n "$(UNIT_TARGETS)" || { echo "no unit testbenches found"; exit 1; }
+	@echo "RESULT unit testbenches: $(UNIT_TARGETS)"
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/stamps

@@ -1,0 +1,214 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before any design
+work, by reviewers who had no part in it, and a second review covered the
+later changes. Each row below is a fault shown on a concrete case, the fix that
+went into the specification, and the test or run that must cover it. Rows
+R14 on came up while the specification was written. No test or run named
+here has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Group B's front end restarts its line count at 0 while rows are at
+       line 12,000. B relocks with index 0, the start rule waits for both
+       groups, no deadline is ever armed, and neither link sends a row for
+       77 ms.
+     - high
+     - A relocked index is accepted only within the skew allowance of the
+       other group. The deadline is armed by the first group to receive
+       ``LAST``, and a group later than the allowance is left out and
+       flagged.
+     - Testbench case ``relock_restart_count`` (rows on time, B flagged and
+       down). Line window Murphi model.
+   * - R2
+     - Link A is reset by register at quad 200 of a row. Half A stalls on
+       the refused FIFO, half B and link B stop with it, and afterwards the
+       framer pairs the next header with the old row's tail, shifting every
+       later row by 800 pixels under a valid header. A relock cuts a capture
+       record the same way.
+     - high
+     - Rows and records carry a start marker in their FIFO. After a reset at
+       either end, the writer drops the rest and the reader discards to the
+       next marker. A half engine is never stalled by a link in reset.
+     - Cases ``link_reset_midrow`` (each link) and ``capture_relock``, each
+       with an access in the first cycle after the reset.
+   * - R3
+     - At 6 mrad the design grid walks sideways one column every 167 rows.
+       After 1,334 rows column 0 has left the trim, and half A would later
+       need beamlet 9.
+     - high
+     - Every row has its own column origin, carried in its header and
+       defined exactly by the model.
+     - Model tests. Cases ``rotation`` (CI) and ``rotation_full`` (release,
+       origin moving more than 16 columns), with the split fetch rate
+       reported.
+   * - R4
+     - Two free-running front ends 100 ppm apart drift one line apart every
+       10,000 lines, and at full displacement the window runs out after
+       about 3 lines of skew.
+     - medium
+     - Both front ends follow the common line trigger, the skew bound is an
+       assumed figure, and the core leaves out a group beyond the
+       allowance.
+     - Cases ``skew_drift`` (both detector clocks drifting within +-100 ppm,
+       no flags) and ``skew_beyond`` (flags required).
+   * - R5
+     - A data pair opens before the clock and frame pairs of a slowly pulled
+       cable. Some 156 lines pass every header check and their rows leave
+       unflagged with that sub-field built from an open input.
+     - medium
+     - The frame lane carries each beamlet's line CRC. A line is readable
+       only after its CRC passes, and failures are counted.
+     - Case ``stuck_pair`` (pixels flagged, error count up by exactly the
+       bad lines, other beamlets bit-exact).
+   * - R6
+     - The reply to a ``det_b`` reset is lost and the host retries, so the
+       group relocks twice. A ``sys`` reset can never be acknowledged, and a
+       retried capture start begins later than the host believes.
+     - medium
+     - Every command carries a sequence number and runs only if newer than
+       the last one run. An exact repeat gets the stored reply. A ``sys``
+       reset acts after its reply has left.
+     - Host replay Murphi model with a lossy, repeating, reordering network.
+       Cases ``repeat_reset``, ``repeat_capture_start``, ``sys_reset``.
+   * - R7
+     - Beamlet 0 sits 8.5 pixels off, so column 0 maps to x = -0.5. The
+       bilinear wraps to word 63 of the same line, and the pixel leaves
+       unflagged as the mean of columns 255 and 0.
+     - medium
+     - A pixel whose support leaves columns 0 to 255 is zero and flagged,
+       and a bank address never wraps into a valid word.
+     - Model tests. Case ``offsets`` (8.5 and 20 pixels either way, flags
+       bit-exact). Gather Murphi model.
+   * - R8
+     - SDRAM reads at 125 MHz (tAC 5.4 ns, tOH 3.0 ns, 0.5 ns of trace each
+       way) arrive 10.3 to 15.5 ns after the launching edge, missing setup
+       at the next ``sys`` edge by 2.6 ns and hold by 0.8 ns.
+     - medium
+     - Read data are captured on ``sdram_rd``, a phase-shifted clock with
+       its own crossing into ``sys``. The interface budget marks the assumed
+       figures.
+     - SDRAM timing budget with the routed DQ capture delays of the release
+       run.
+   * - R9
+     - The first window count leaves out the planner's margin line,
+       so only one row may queue, not two. Without care the end event races
+       the last EBR write through three pipeline stages.
+     - low
+     - The end event leaves only after the last word is written. The
+       specification counts every line of the window and allows one queued
+       row.
+     - Line window Murphi model. Case ``displacement`` (full +-12 lines with
+       a queued row, no flags).
+   * - R10
+     - A seam pixel needs seven products. With five multipliers per lane the
+       seam quads take two cycles, and with the 21x21 knot setup not
+       overlapped a row needs about 589 cycles against 576.
+     - low
+     - Every lane computes both bilinears and the blend in parallel, and the
+       knot setup of a row runs during the previous row.
+     - Release run ``line_rate`` (6.4 us line period, at least 2,000 rows,
+       full rotation) reporting ``WORST_ROW``, for 17 and 21 knots.
+   * - R11
+     - Both groups are down. Group A relocks and is compared with B's stale
+       index, so it is refused. B then relocks and is compared with A's
+       stale index, and both stay down for good.
+     - high
+     - The index is compared only while the other group is up. With both
+       down, the first group to relock becomes the reference and the
+       scheduler restarts from its index.
+     - Case ``both_groups_down``. Line window Murphi model.
+   * - R12
+     - After a link reset the rows lost meanwhile are sent as invalid rows.
+       A packet slot is only 0.95 us shorter than a line period, so the
+       backlog takes many lines to drain, rows leave late, and a stalled
+       half engine stops the other link.
+     - medium
+     - Rows produced while a link is in reset are not sent at all. The link
+       resumes with the next whole row, and the row index shows the gap.
+     - Case ``link_reset_midrow``.
+   * - R13
+     - The last rows of a stripe wait for lines beyond its end, which never
+       come as lines of this stripe, and then mix in the next stripe's
+       lines.
+     - medium
+     - A stripe is a line range. The planner clips every row to it, and the
+       pixels that would need a line outside it are flagged.
+     - Case ``stripe_boundary``. Model tests of the planner.
+   * - R14
+     - With +-12 lines of spread and as many rows as lines, the last 13 rows
+       of a stripe are clipped to one ``LAST`` and become ready together.
+       Only four are sure to start before the start limit, and past about
+       ten the links cannot carry them within 64 us even as invalid rows.
+     - low
+     - No change in the image. The specification limits the host to four
+       clipped rows at the end of a stripe, and rows beyond leave invalid
+       on time.
+     - Case ``stripe_boundary`` at the limit (no invalid row) and one beyond
+       it (invalid rows, all on time).
+   * - R15
+     - A line's CRC arrives with the next header. If the deadline were armed
+       by the end event, a trigger period above about 14 us would let rows
+       leave more than 64 us after their last pixel.
+     - medium
+     - The deadline is armed 576 core cycles after the line's start event,
+       when its last pixel is in. At the start limit, a group whose CRC has
+       not arrived is left out, so the row still leaves on time.
+     - Case ``slow_trigger`` (trigger period 40 us, every row on time).
+   * - R16
+     - The replay state is cleared by a ``sys`` reset. The reply to a
+       ``sys`` reset is lost, the host repeats the command, and the port,
+       having forgotten the number, resets ``sys`` again.
+     - medium
+     - The stored sequence number and reply are reset only at power-on.
+     - Host replay Murphi model with ``sys`` resets. Case ``sys_reset``
+       with a repeated command.
+   * - R17
+     - The architecture counts raw-pixel histograms in ``core``, but raw pixels
+       exist only in the ``det`` domains, and no crossing carries 16 streams
+       of 40 Mpixel/s to ``core``.
+     - low
+     - Histograms are updated on the ``det`` side of a true dual-port EBR
+       and read from ``core``. Reads are refused while an accumulation
+       runs.
+     - Case ``histogram``, including a read during an accumulation and a
+       group loss during one.
+   * - R18
+     - Two record FIFOs, one per chosen beamlet, would need a write clock
+       chosen by configuration whenever the two beamlets sit in different
+       groups.
+     - low
+     - One record FIFO per group, holding the records of that group's
+       chosen beamlets.
+     - Cases ``capture_two_groups`` and ``capture_one_group``.
+   * - R19
+     - The line window Murphi model sends a line's CRC result with the next
+       start event and its end event after the last word, while the
+       receiver RTL sends the start event at the line start and the CRC
+       result with the end event. The model does not check the protocol
+       that is built.
+     - medium
+     - The specification fixes the receiver's form. The model is to be
+       brought in line with it.
+     - Line window Murphi model, after the change.
+   * - R20
+     - The same model accepts a lone relocking group only inside the row
+       window, and lets rows advance while both groups are down. In the
+       image no row is armed while both groups are down, so after a long
+       double loss the row window never reaches the relocked index and
+       both groups stay down, as in R11.
+     - medium
+     - The first group to relock while both are down is accepted whatever
+       its index, and rows below its first line are skipped. The model is
+       to follow.
+     - Case ``both_groups_down`` with an outage of more than 32 lines. Line
+       window Murphi model, after the change.

@@ -1,0 +1,244 @@
+Verification
+============
+
+We verify the image against the NumPy reference model, which defines every
+output pixel, header and flag. The model writes test cases as wire bytes for
+both detector groups and the expected packets of both links. A Verilator
+testbench drives the whole image at the bit level from independent, drifting
+clocks, decodes both links and compares every packet. Protocols whose
+ordering is the main job of a block are model-checked in Murphi before their
+RTL. This document is the test plan. It says what each check must show, and which
+parts exist today. No result is claimed here, and runs are recorded in
+``runs/`` as they happen.
+
+What exists
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Part
+     - State
+   * - Reference model and case generator
+     - written (``model/``)
+   * - Generated cases
+     - ``identity``, ``identity_k21``, ``rotation``, ``rotation_k21``, ``displacement``, ``offsets``, ``stripe_boundary``, ``stuck_pair``
+   * - Model unit tests
+     - not written
+   * - Top-level testbench
+     - written in part (``tb/``): detector drivers, link decoders, case reader, register master
+   * - Unit testbenches
+     - receiver and interpolator lane
+   * - Line window Murphi model
+     - written, with a broken copy under ``tests/``
+   * - Gather and host replay Murphi models
+     - not written
+   * - Host (RGMII) and SDRAM models
+     - not written
+   * - Planted bugs, coverage, gate-level run, four-state run, place and route
+     - not set up
+
+Reference model
+---------------
+
+The model implements *Datapath formats and arithmetic* line for line, and the
+scheduling rules of *Assembler specification* as far as they decide which
+rows are sent, invalid or flagged. Its unit tests run in CI and check the
+model against independent computations:
+
+* identity: nominal calibration maps design pixel ``(r, k)`` to the raw pixel
+  the datapath names, for every beamlet and both knot counts;
+* per-stripe setup: the series for sine and cosine against floating point,
+  within the stated error, over the whole ``THETA`` range;
+* per-pixel map and bilinear: a scalar version written with Python integers
+  against the vectorized model, on random pixels of random calibrations;
+* seams: weights, the quad rule and the beamlet ranges of the two halves;
+* flags: each of the five usability rules alone, including offsets of 8.5
+  and 20 pixels either way;
+* planner: clipping at both stripe ends, the span limit and empty rows;
+* CRC and framing: the CRC-16/CCITT-FALSE check value, header bytes and
+  packet layout.
+
+Top-level testbench
+-------------------
+
+The testbench reads a case, writes its registers through the ``sys``
+register master before traffic (later through an RGMII host model), and
+drives both detector groups from their wire-byte files at the clock offsets
+the case gives. It decodes both links and checks:
+
+* every packet, bit for bit, against the expected packets, in order, except
+  rows the case allows to be missing;
+* for every row, the time from the last pixel of ``LAST`` to the last word of
+  its packet, which must stay within 64 us;
+* the line error counts and the other statistics the case gives;
+* that a link never stops sending words and that no register access hangs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 10 10
+
+   * - Case
+     - What it must show
+     - Where
+     - State
+   * - ``identity``, ``identity_k21``
+     - nominal calibration, short frames, every row bit-exact, for both knot counts
+     - CI
+     - generated
+   * - ``rotation``, ``rotation_k21``
+     - full rotation, bit-exact, column origin moving
+     - CI
+     - generated
+   * - ``rotation_full``
+     - full rotation until the column origin has moved more than 16 columns, bit-exact, split fetch rate reported
+     - release
+     - planned
+   * - ``displacement``
+     - the full +-12-line displacement with a queued row, bit-exact and no flags
+     - CI
+     - generated
+   * - ``offsets``
+     - horizontal offsets of 8.5 and 20 pixels either way, flags bit-exact
+     - CI
+     - generated
+   * - ``stuck_pair``
+     - one data pair stuck for some lines, its pixels flagged, its line error count up by exactly the bad lines
+     - CI
+     - generated
+   * - ``line_rate``
+     - 6.4 us line period for at least 2,000 rows at full rotation, ``WORST_ROW`` at most 560, for 17 and 21 knots
+     - release
+     - planned
+   * - ``skew_drift``
+     - both detector clocks drifting within +-100 ppm on a common trigger, no flags
+     - CI
+     - planned
+   * - ``skew_beyond``
+     - skew beyond the allowance, the late group left out and flagged
+     - CI
+     - planned
+   * - ``slow_trigger``
+     - trigger period 40 us, every row on time
+     - CI
+     - planned
+   * - ``header_errors``
+     - one bad header (two lines failed) and two in a row (group down and relocked)
+     - CI
+     - planned
+   * - ``relock_restart_count``
+     - group B relocks with a restarted count, rows keep leaving on time, B stays down and flagged
+     - CI
+     - planned
+   * - ``both_groups_down``
+     - both groups lost, one for more than 32 lines, the first to relock becomes the reference, rows skipped and counted
+     - CI
+     - planned
+   * - ``link_reset_midrow``
+     - each link reset alone in mid-row, the other link unaffected, the gap in the row index, then bit-exact rows
+     - CI
+     - planned
+   * - ``stripe_boundary``
+     - two stripes back to back, clipped rows flagged, at the limit of clipped rows and beyond it
+     - CI
+     - generated
+   * - ``reset_<domain>``
+     - a reset of each domain alone in mid-traffic (``osc``, ``det_a``, ``det_b``, ``core``, ``link_a``, ``link_b``, ``sys``, ``sdram_rd``, ``eth_rx``), with the outcome of the reset table and a register access in the first cycle after the reset ends
+     - CI
+     - planned
+   * - ``register_races``
+     - shadow write and ``ARM`` while armed, knot write during a stripe, histogram read during an accumulation
+     - CI
+     - planned
+   * - ``histogram``
+     - an accumulation with a group loss in it, bins against the model
+     - CI
+     - planned
+   * - ``capture_one_group``, ``capture_two_groups``
+     - captures of two beamlets of one group and of both groups, records read back over Ethernet against the wire bytes
+     - CI
+     - planned
+   * - ``capture_relock``
+     - a relock during a capture, no partial record counted
+     - CI
+     - planned
+   * - ``repeat_reset``, ``repeat_capture_start``
+     - a command repeated with the same sequence number runs once, an older one is dropped
+     - CI
+     - planned
+   * - ``sys_reset``
+     - a ``sys`` reset by command, its reply received, a repeat of it answered and not run
+     - CI
+     - planned
+
+The cases that need the host port (capture, histogram readout, replay) wait
+for the RGMII host model and the SDRAM model. Until then the testbench
+drives the register bus directly, and those cases stay listed as not run.
+
+Protocol models
+---------------
+
+``make model`` runs the Murphi models outside CI. Each model runs at the
+smallest size at which requests collide, and one that runs past five minutes
+is cut down, with what it leaves out written here. Each design rule of a
+model is switched off in a broken copy, which must fail, and every
+counterexample becomes a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Model
+     - Covers
+     - State
+   * - Line window
+     - writer, event FIFO, core tags, relock handshake, either side reset alone, an abstract second group and row
+     - written, to be aligned
+   * - Gather pipeline
+     - tag check to EBR read, cycle by cycle, with the writer advancing beside it
+     - planned
+   * - Host replay
+     - sequence numbers, stored reply and ``sys`` reset over a network that loses, repeats and reorders packets
+     - planned
+
+The line window model must first be aligned with the event semantics and the
+relock acceptance of *Assembler specification* (see *Design review*, R19 and
+R20).
+
+Planted bugs
+------------
+
+CI plants at least three bugs in copies of the design and fails unless a
+check catches each. At least one sits in the constraints or flow settings
+(for example a clock's frequency or an I/O standard). A script draws the
+lines and picks each fault from a fixed list of operators (inverted
+condition, off-by-one constant, swapped operands, dropped reset term, changed
+constraint value). The table of drawn faults is committed before any run. A
+row leaves it only if it does not build or its line is gone, later draws only
+add rows, and a fault shown to be equivalent stays listed while another is
+drawn.
+
+Coverage, netlist and four-state runs
+-------------------------------------
+
+Line coverage from Verilator, over the CI and release cases together, must
+reach 90 % of the RTL's lines. Lines left uncovered are listed with a reason.
+
+The gate-level smoke test runs ``identity`` on the netlist from ``yosys``
+with the primitive models under ``sim/ecp5/``, and must pass bit-exact.
+
+A short four-state run in Icarus (``identity`` cut to a few rows) must show
+no unknown value on any control output after reset: the link frame and data
+pairs, the SDRAM command, clock enable and byte mask pins, the RGMII transmit
+pins, ``eth_reset_n`` and the LEDs.
+
+Place and route
+---------------
+
+At a release ``nextpnr`` must meet every clock, setup and hold, on the
+committed seed and on at least one of three others, with all four reported,
+and with no allow-fail or allow-unconstrained option. Every port must have
+its pin and I/O standard. Every clock crossing of *Assembler specification*
+must show its routed delay within its bound, and the SDRAM and RGMII timing
+budgets take their delays from the same run. The bitstream must pack.

@@ -1,0 +1,3 @@
+`verilator_config
+// Primitive models are behavioural and not held to the RTL rules
+lint_off -file "*/sim/ecp5/*"

@@ -1,0 +1,119 @@
+"""One test case through the whole model: wire bytes, receivers, line buffers, rows and packets."""
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from .detector import LANES, buffer_pixels, line_gaps, receive, wire_records
+from .link import packet_words
+from .mapping import Columns, LineStore, evaluate_row, stripe_setup
+from .params import BEAMLETS, Levels
+
+
+@dataclass
+class Case:
+    name: str
+    description: str
+    knots: int
+    trigger_ns: int
+    ppm: dict
+    lead_bytes: tuple               # idle bytes before record 0, group A and B
+    levels: Levels
+    stripes: list
+    traffic: tuple                  # GroupTraffic of group A and B
+    # (sid, row) -> (group A included, group B included)
+    inclusion: dict = field(default_factory=dict)
+    # (sid, row) of rows that go out INVALID on the deadline
+    force_invalid: set = field(default_factory=set)
+    # (link, sid, row) of rows that are not sent
+    not_sent: set = field(default_factory=set)
+    # (sid, row) of rows that may also leave INVALID on the start limit
+    may_be_invalid: set = field(default_factory=set)
+    events: list = field(default_factory=list)
+    rows_allowed_missing: list = field(default_factory=list)
+
+    @property
+    def first_index(self):
+        return self.traffic[0].first_index
+
+    @property
+    def periods(self):
+        return self.traffic[0].periods
+
+
+@dataclass
+class Result:
+    records: list                   # wire records per group
+    gaps: list                      # idle bytes before each record, per group
+    receptions: list
+    store: LineStore
+    saturated: np.ndarray           # saturated pixels of written lines, per beamlet
+    rows: list
+    packets: list                   # per link: list of (sid, row, words)
+    alternatives: list              # per link: INVALID packets of the rows that may be closed
+
+
+def build_store(case, records, receptions):
+    periods = case.periods
+    pixels = np.zeros((BEAMLETS, periods, 256), np.int64)
+    readable = np.zeros((BEAMLETS, periods), bool)
+    stage = np.zeros((2, periods), np.int64)
+    saturated = np.zeros(BEAMLETS, np.int64)
+    for group in range(2):
+        reception = receptions[group]
+        stage[group] = reception.stage
+        readable[8 * group:8 * group + 8] = reception.readable.T
+        for n in np.nonzero(reception.written)[0]:
+            lanes = records[group][n].lanes
+            for lane in range(LANES):
+                b = 8 * group + lane
+                value, flags = buffer_pixels(lanes[lane], case.levels.gain[b], case.levels.offset[b])
+                pixels[b, n] = value
+                saturated[b] += int(flags.sum())
+    return LineStore(case.first_index, pixels, readable, stage), saturated
+
+
+def run(case):
+    assert case.traffic[0].first_index == case.traffic[1].first_index
+    assert case.traffic[0].periods == case.traffic[1].periods
+    records = [wire_records(t) for t in case.traffic]
+    gaps = [line_gaps(case.periods, case.trigger_ns, case.ppm["det_" + g], case.lead_bytes[i])
+            for i, g in enumerate("ab")]
+    receptions = [receive(records[g], case.first_index) for g in range(2)]
+    store, saturated = build_store(case, records, receptions)
+
+    columns = Columns(case.knots)
+    rows = []
+    packets = [[], []]
+    for stripe in case.stripes:
+        assert stripe.geometry.knots == case.knots
+        setup = stripe_setup(stripe)
+        for r in range(stripe.NR):
+            key = (stripe.SID, r)
+            row = evaluate_row(stripe, setup, columns, store, r,
+                               included=case.inclusion.get(key, (True, True)),
+                               force_invalid=key in case.force_invalid)
+            rows.append(row)
+            for link in range(2):
+                if (link, stripe.SID, r) not in case.not_sent:
+                    packets[link].append((stripe.SID, r, packet_words(row, link)))
+    result = Result(records, gaps, receptions, store, saturated, rows, packets, [[], []])
+    result.alternatives = closed_packets(case, result)
+    return result
+
+
+def closed_packets(case, result):
+    """INVALID packets, per link, of the rows in case.may_be_invalid."""
+    columns = Columns(case.knots)
+    alternatives = [[], []]
+    for stripe in case.stripes:
+        setup = stripe_setup(stripe)
+        for r in range(stripe.NR):
+            key = (stripe.SID, r)
+            if key not in case.may_be_invalid:
+                continue
+            closed = evaluate_row(stripe, setup, columns, result.store, r,
+                                  included=case.inclusion.get(key, (True, True)), force_invalid=True)
+            for link in range(2):
+                if (link, stripe.SID, r) not in case.not_sent:
+                    alternatives[link].append((stripe.SID, r, packet_words(closed, link)))
+    return alternatives

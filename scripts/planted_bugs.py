@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+"""Plant bugs in copies of the design and check that CI's checks catch each one.
+
+'draw' picks lines and a fault for each from a fixed list of operators and appends
+them to the committed table. 'run' applies every row of the table to its own copy of
+the tree and runs the checks that must catch it.
+"""
+import argparse
+import csv
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+TABLE = "tests/mutants/table.tsv"
+FIELDS = ["id", "file", "line", "operator", "original", "mutated"]
+
+# Fixed list of operators: name, pattern, replacement, kinds of file it applies to
+OPERATORS = [
+    ("eq-to-ne", r"==", "!=", "rtl"),
+    ("ne-to-eq", r"!=", "==", "rtl"),
+    ("and-to-or", r"&&", "||", "rtl"),
+    ("or-to-and", r"\|\|", "&&", "rtl"),
+    ("plus-to-minus", r"(?<=[\w\)\]] )\+(?= [\w\(])", "-", "rtl"),
+    ("minus-to-plus", r"(?<=[\w\)\]] )-(?= [\w\(])", "+", "rtl"),
+    ("constant-plus-one", r"(?<![\w'.])(\d+)(?![\w'.])", None, "rtl"),
+    ("bit-flip", r"1'b([01])", None, "rtl"),
+    ("negate-condition", r"\bif \((.+)\)", None, "rtl"),
+    ("io-type", r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25", "lpf"),
+    ("halve-frequency", r"FREQUENCY (PORT|NET) (\S+) ([0-9.]+) MHz", None, "lpf"),
+    ("drop-termination", r"DIFFRESISTOR=100", "DIFFRESISTOR=OFF", "lpf"),
+]
+
+# Checks run on a mutated copy, per kind of file
+CHECKS = {
+    "rtl": [["make", "lint"], ["make", "unit"], ["make", "sim-ci"]],
+    "lpf": [["make", "pack"]],
+}
+
+
+def kind_of(path):
+    if path.endswith(".lpf"):
+        return "lpf"
+    return "rtl"
+
+
+def apply(operator, line):
+    name, pattern, replacement, _ = next(op for op in OPERATORS if op[0] == operator)
+    match = re.search(pattern, line)
+    if not match:
+        return None
+    if name == "constant-plus-one":
+        new = str(int(match.group(1)) + 1)
+    elif name == "bit-flip":
+        new = "1'b" + ("1" if match.group(1) == "0" else "0")
+    elif name == "negate-condition":
+        new = f"if (!({match.group(1)}))"
+    elif name == "halve-frequency":
+        new = f"FREQUENCY {match.group(1)} {match.group(2)} {float(match.group(3)) / 2:g} MHz"
+    else:
+        new = replacement
+    return line[:match.start()] + new + line[match.end():]
+
+
+def candidates(files):
+    for path in files:
+        kind = kind_of(path)
+        with open(path) as handle:
+            for number, text in enumerate(handle, 1):
+                stripped = text.strip()
+                if not stripped or stripped.startswith(("//", "#")):
+                    continue
+                if kind == "rtl" and re.match(r"\s*(localparam|parameter|module|import|input|output|`)", text):
+                    continue
+                for operator in OPERATORS:
+                    if operator[3] == kind and apply(operator[0], text) not in (None, text):
+                        yield path, number, operator[0], text.rstrip("\n")
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    with open(TABLE) as handle:
+        return list(csv.DictReader(handle, delimiter="\t"))
+
+
+def draw(args):
+    rows = read_table()
+    rng = random.Random(args.seed)
+    rtl = sorted(os.path.join(d, f) for d, _, fs in os.walk("rtl") for f in fs if f.endswith(".sv"))
+    pools = {"rtl": list(candidates(rtl)), "lpf": list(candidates(["constraints/assembler.lpf"]))}
+    next_id = max([int(r["id"][1:]) for r in rows] + [0]) + 1
+    wanted = [("lpf", args.constraints)] + [("rtl", args.rtl)]
+    with_header = not os.path.exists(TABLE)
+    with open(TABLE, "a", newline="") as handle:
+        writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
+        if with_header:
+            writer.writeheader()
+        for kind, count in wanted:
+            for _ in range(count):
+                path, number, operator, text = rng.choice(pools[kind])
+                row = {"id": f"M{next_id}", "file": path, "line": number, "operator": operator,
+                       "original": text, "mutated": apply(operator, text)}
+                writer.writerow(row)
+                print("\t".join(str(row[f]) for f in FIELDS))
+                next_id += 1
+    return 0
+
+
+def copy_tree(destination):
+    if os.path.exists(destination):
+        shutil.rmtree(destination)
+    files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+    for path in files:
+        target = os.path.join(destination, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(path, target)
+    os.makedirs(os.path.join(destination, "build"), exist_ok=True)
+
+
+def run(args):
+    rows = read_table()
+    if not rows:
+        print("planted bugs: table is empty")
+        return 1
+    missed = 0
+    for row in rows:
+        if args.only and row["id"] not in args.only:
+            continue
+        path = row["file"]
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+        number = int(row["line"])
+        if number > len(lines) or lines[number - 1] != row["original"]:
+            print(f"RESULT {row['id']} {path}:{number} line gone or changed, not run")
+            missed += 1
+            continue
+        destination = os.path.join("build/mutants", row["id"])
+        copy_tree(destination)
+        lines[number - 1] = row["mutated"]
+        with open(os.path.join(destination, path), "w") as handle:
+            handle.write("\n".join(lines))
+        caught_by = None
+        for command in CHECKS[kind_of(path)]:
+            log = os.path.join(destination, "build", "check.log")
+            with open(log, "a") as handle:
+                code = subprocess.run(command, cwd=destination, stdout=handle,
+                                      stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+            if code != 0:
+                caught_by = " ".join(command)
+                break
+        verdict = f"caught by '{caught_by}'" if caught_by else "NOT caught"
+        print(f"RESULT {row['id']} {row['operator']} {path}:{number} {verdict}", flush=True)
+        missed += caught_by is None
+        if caught_by:
+            shutil.rmtree(destination, ignore_errors=True)
+    print(f"SUMMARY planted bugs: {len(rows) - missed} caught, {missed} not caught")
+    return 1 if missed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="action", required=True)
+    d = sub.add_parser("draw")
+    d.add_argument("--seed", type=int, required=True)
+    d.add_argument("--rtl", type=int, default=2)
+    d.add_argument("--constraints", type=int, default=1)
+    r = sub.add_parser("run")
+    r.add_argument("--only", nargs="*")
+    r.add_argument("--timeout", type=int, default=3000)
+    args = parser.parse_args()
+    return draw(args) if args.action == "draw" else run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

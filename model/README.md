@@ -1,0 +1,36 @@
+# Reference model
+
+The package `asmodel` implements the datapath formats and arithmetic of the specification in
+NumPy and plain Python integers, and it defines every bit that the image sends on the comparator
+links. Per-stripe and per-row values are computed with Python integers, because several products
+exceed 64 bits. The per-pixel map is vectorised over the 3,840 columns of a row in int64, where the
+ranges of the registers keep every sum below 2^52.
+
+| Module | Content |
+|---|---|
+| `params.py` | calibration and stripe parameters, register writes |
+| `detector.py` | frame lane bytes, fault injection, receiver rules, gain and offset |
+| `mapping.py` | per-stripe and per-row setup, per-pixel map, planner, bilinear, blend, flags |
+| `link.py` | row header and the 653-word packet |
+| `run.py` | one case from wire bytes to packets |
+| `checks.py` | self-checks run on every generated case |
+
+`generate_cases.py` builds the top-level test cases and writes them in the format described in
+the test case format note next to the cases. It needs only Python 3.11 and NumPy.
+
+```
+python3 model/generate_cases.py                       # committed cases into tests/cases
+python3 model/generate_cases.py --list
+python3 model/generate_cases.py --out build/cases --build   # all cases, long ones included
+python3 model/generate_cases.py --out build/cases sustained
+```
+
+Every run first checks the register addresses against the RTL package, the seam blend against
+exact rounding, and the group exclusion rule on synthetic rows. For each case it then checks every packet (framing, both CRCs, header fields),
+compares sampled pixels with a scalar version of the map written apart from the vectorised one,
+checks the stage field against the front end's values, and checks the expectations of the case
+(for example the line error counts of the stuck pair). Any failure stops the run with an error.
+
+The receiver model locks on two good consecutive headers and writes from the line that carries
+the second one. The specification does not fix this, so every stripe starts four line periods
+after the first record, and no case depends on it.

@@ -1,0 +1,142 @@
+# Test case format
+
+Every directory here holds one top-level test case, written by `model/generate_cases.py` from the
+NumPy reference model. The files are generated and are never edited by hand. The long cases
+(`rotation_full`, `line_rate` and `line_rate_k21`) are written to a directory under `build/`
+with `--out`, in the same format. A case contains the files below.
+
+| File | Content |
+|---|---|
+| `case.json` | parameters, timed events and the expected summary |
+| `regs.txt` | register writes, applied in order before any detector traffic |
+| `det_a.txt`, `det_b.txt` | wire bytes of detector group A and B, one record per line period |
+| `expect_a.txt`, `expect_b.txt` | expected row packets of comparator link A and B, in order |
+| `invalid_a.txt`, `invalid_b.txt` | the `INVALID` packets of rows that may also be closed on the start limit |
+| `summary.txt` | a short human-readable summary, not read by the testbench |
+
+In every text file a line that starts with `#` is a comment and is skipped by readers. The first
+line of each generated text file is such a comment naming the generator. Numbers in the text files
+are hexadecimal without a prefix unless stated otherwise. Fields are separated by single spaces.
+
+## case.json
+
+| Key | Type | Meaning |
+|---|---|---|
+| `generator` | string | the script that wrote the case |
+| `name`, `description` | string | case name (same as the directory) and a sentence on its purpose |
+| `knots` | int | K, the knot grid size the image is built with (17 or 21) |
+| `line_periods` | int | number of records in each `det_*.txt` |
+| `first_line_index` | int | line index carried by record 0 in both groups |
+| `trigger_period_ns` | number | period of the common line trigger |
+| `ppm` | object | clock offsets in ppm, keys `det_a`, `det_b`, `core`, `link_a`, `link_b`, `sys` (positive means faster) |
+| `events` | list | timed events, see below |
+| `rows_expected` | object | number of packets in `expect_a.txt` and `expect_b.txt`, keys `a` and `b` |
+| `rows_allowed_missing` | list | rows that may be absent from a link, see below |
+| `rows_may_be_invalid` | list | rows that may arrive as their `INVALID` packet instead, see below |
+| `line_errors` | list of 16 ints | line error count of each beamlet at the end of the case |
+| `header_errors` | list of 2 ints | headers with a bad CRC in group A and B |
+| `expected` | object | summary of the expected output, see below |
+| `stripes` | list | per stripe: `sid`, `l0`, `nl`, `nr`, `column_origin_min`, `column_origin_max` |
+
+A byte of a detector group lasts 25 ns divided by `1 + ppm * 1e-6` of that group. Line `n` of a
+group starts on the first byte boundary at or after trigger `n`, which gives the gaps in the
+`det_*.txt` records. Every stripe starts at least four records after record 0, so the lines that
+the receivers spend on finding sync and the line index are never read by a row.
+
+`line_errors` counts, for each beamlet, the lines that failed their CRC or were marked failed by a
+bad header, among the lines whose verdict is known by the end of the case. The line of the last
+record is never judged because no header follows it.
+
+### Events
+
+Each event is an object with `period` (decimal line period number) and `kind`, plus the keys
+listed here. An event at period `n` takes effect on the named group at the end of its line
+`n - 1`, before the gap bytes of record `n` are sent. Events that do not name a group (link and
+domain resets) use the end of line `n - 1` of group A.
+
+| `kind` | Extra keys | Action |
+|---|---|---|
+| `clock_stop` | `group` (`"a"` or `"b"`) | the forwarded clock stops, records from `n` on are `-` records until a `clock_restart` |
+| `clock_restart` | `group` | the forwarded clock runs again from record `n` |
+| `stuck_pair` | `group`, `lane` (0 to 7), `level` (0 or 1), `last_period` | the data pair is held at `level` from period `n` to `last_period` inclusive, gaps included |
+| `link_reset_assert`, `link_reset_release` | `link` (`"a"` or `"b"`) | reset of one link domain through its register |
+| `domain_reset_assert`, `domain_reset_release` | `domain` (`osc`, `core`, `det_a`, `det_b`, `link_a`, `link_b`, `sys`, `sdram_rd`, `eth_rx`) | reset of one clock domain through its register |
+
+The data bytes of a stuck pair are already in `det_*.txt`. The event only tells the driver to
+hold the same level during the gaps, where the file has no bytes.
+
+### Rows allowed missing
+
+Each entry is `{"link": "a" or "b", "sid": SID, "first": r0, "last": r1}` (decimal). Rows `r0`
+to `r1` of that stripe may be missing from that link, and every row that does arrive must match
+its expected packet exactly. Rows not listed must all arrive, in the order of the expect file.
+
+### Rows that may be invalid
+
+Each entry is `{"sid": SID, "first": r0, "last": r1}` (decimal) and applies to both links. A row
+that shares its `LAST` with several others, or that is ready while rows queue ahead of it, can
+reach the start limit and leave `INVALID`. The generator estimates this from the trigger period
+and each row's split fetches, with 40 cycles of turnaround per row, and lists every row it cannot
+show to start in time. Such a row must match either its line in `expect_x.txt` or its line in
+`invalid_x.txt`, which lists these rows in order in the same format. A row not listed must match
+`expect_x.txt`.
+
+### Expected summary
+
+`expected` holds, per link (`a`, `b`), the counts `rows`, `invalid`, `flagged`, `span`,
+`stripe_end`, `group_a_out`, `group_b_out`, the OR of all sub-field masks `mask_or`, and
+`flagged_pixels`, a list of 16 counts of pixels that were output as 0 because beamlet `b` was not
+usable. These are derived from the expect files and serve as a quick cross-check.
+
+## regs.txt
+
+One register write per line:
+
+```
+W aaaa dddddddd
+```
+
+`aaaa` is the 16-bit word address and `dddddddd` the 32-bit data, both hexadecimal. The writes are
+applied in order through the register bus before any detector traffic, and each must complete
+with `error = 0`. Values of more than 32 bits (OX, OY, TX, TY) are written as two words, `_LO`
+holding bits 31 to 0 and `_HI` bits 63 to 32 of the sign-extended value. Signed fields narrower
+than 32 bits are sign-extended. A knot is written at `REG_KNOT + i * K + j` as
+`{KY[15:0], KX[15:0]}`. Each stripe's set ends with `ARM = 1`. A case with two stripes writes the
+second full set and its `ARM` right after the first `ARM`, which the core takes at once because no
+stripe is active yet, so the second set is queued until the first stripe ends.
+
+## det_a.txt and det_b.txt
+
+One record per line period, `line_periods` records in all, for line indices
+`first_line_index + n`. A record of a running clock is
+
+```
+<gap> <frame> <lane0> <lane1> <lane2> <lane3> <lane4> <lane5> <lane6> <lane7>
+```
+
+`<gap>` is the decimal number of whole idle bytes (0x00 on every data and frame lane) sent before
+the line. For record 0 it counts from the start of detector traffic. `<frame>` and each
+`<laneN>` are the 256 bytes of the line as 512 hex characters, byte 0 first, each byte sent most
+significant bit first. The bytes are exactly as they appear on the wire, with faults already
+injected (a stuck pair, a corrupted header).
+
+A record while the clock is stopped is
+
+```
+<gap> -
+```
+
+and means that the clock stays stopped for `<gap> + 256` byte times of that group and nothing is
+sent. After the last record the data and frame lanes stay at 0x00 and the clock keeps running.
+
+## expect_a.txt and expect_b.txt
+
+One line per row packet, in the order in which the link must send them:
+
+```
+<sid> <row> <w0> <w1> ... <w652>
+```
+
+`<sid>` and `<row>` are decimal. Each `<wN>` is 7 hex characters: the 4-bit frame nibble, then the
+24-bit data word of the link cycle. Word 0 has frame nibble C, words 1 to 651 have 4, and word 652
+has 6. The idle words between packets are not listed.
