@@ -33,7 +33,7 @@ lint:
 
 # Reference model
 model-test:
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 # Synthesis
 $(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl

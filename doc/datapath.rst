@@ -187,7 +187,12 @@ Per-stripe setup
    CY0 = ((A21 * OX + A22 * OY) >> 24) + TY
 
 The rotation's sine and cosine are the first terms of their series. For
-``|THETA| <= 2^-6`` rad the omitted terms are below 2\ :sup:`-30`.
+``|THETA| <= 2^-6`` rad the omitted terms are below 2\ :sup:`-28` for the
+cosine and 2\ :sup:`-36` for the sine, and with the floors ``SIN`` and
+``COS`` stay within 1.2 units of 2\ :sup:`-24` of the exact values. The
+register accepts up to 2\ :sup:`-6` rad, but the +-12-line budget of a row
+holds only up to about 6.2 mrad (3,840 x 6.25e-3 = 24 lines) with no other
+displacement. Larger angles give rows clipped by the SPAN rule.
 
 Per-row setup
 ~~~~~~~~~~~~~
