@@ -255,12 +255,20 @@ The relock runs without the host:
 4. The receiver asks the core to clear the group's tags, with the line index
    of the second header, and writes no slot until the core has answered. The
    core clears the tags, decides whether to accept the index, and answers.
+   The receiver raises its request only while it sees the answer low, and the
+   core lowers its answer when it sees the request low, because after a
+   refusal or a sync loss the ``det`` domain is not reset and the previous
+   answer can still be high.
 5. On acceptance the receiver writes from the next line on, and the group is
-   up again when the core sees that line's ``START``. On refusal the receiver
-   goes back to step 3 and asks again with a later index.
+   up again when the core sees that line's ``START``. The first ``START``
+   after acceptance must carry the accepted index plus one, and a ``DOWN``
+   before it takes the group down again. On refusal the receiver goes back
+   to step 3 and asks again with a later index.
 
 The core accepts a relocked index only by comparing it with the other
-group, and only while the other group is up. Then the index must lie within
+group, and only while the other group is up or already accepted. An accepted
+group that has not yet written its first line counts as the reference, or two
+groups several lines apart could both be accepted after losing both. Then the index must lie within
 the skew allowance of the newest line that the other group has started, so a
 front end that restarted its count stays down while rows go on with the other
 group. When the other group is down too, its last index is stale and is not
@@ -270,6 +278,10 @@ line that the group will write are skipped and counted, and the comparator
 sees the gap in the row index. The second group must then come back within
 the skew allowance of the first. Without this rule both groups could stay
 down for good, each refused against the other's stale index.
+
+The line window messages, this handshake and the gather pipeline were
+model-checked before their RTL was written, and the rules they settled are
+listed in *Protocol models*.
 
 The worst case of a relock after a clock loss, at the shortest line period
 ``T``, is well inside the bound of 16 lines. Times are counted from the
@@ -648,9 +660,9 @@ Domain reset   Cleared                                    Meanwhile             
 =============  =========================================  ==========================================  ====================================
 ``osc``        reset sequencer, edge clock restart        domain resets already held stay held, new   pending requests are served
                control                                    requests wait, the PLLs keep running
-``det_a``      receiver A, gain and offset stage, line    group A is down (counted), its event FIFO   group A relocks from the sync
-               buffer write side, capture tap and         and record FIFO are reset on both ends,     search, without an edge clock
-               histogram update of beamlets 0 to 7        its histograms stop counting                restart
+``det_a``      receiver A, gain and offset stage, line    group A is down (counted), its event FIFO,  group A relocks from the sync
+               buffer write side, capture tap and         relock handshake and record FIFO are reset  search, without an edge clock
+               histogram update of beamlets 0 to 7        on both ends, its histograms stop counting  restart
 ``det_b``      the same for group B                       the same for group B                        the same for group B
 ``core``       all core logic and core registers          core registers answer ``RESET``, both       both groups relock as after a
                (reset values, knot tables zero), tags,    groups' event FIFOs and both links' row     loss of both, the first becoming

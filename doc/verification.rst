@@ -194,17 +194,17 @@ counterexample becomes a testbench case.
      - State
    * - Line window
      - writer, event FIFO, core tags, relock handshake, either side reset alone, an abstract second group and row
-     - written, to be aligned
+     - passes, 4,004,960 states, 53 s
    * - Gather pipeline
      - tag check to EBR read, cycle by cycle, with the writer advancing beside it
-     - planned
+     - passes, 33,762 states, 1 s
    * - Host replay
      - sequence numbers, stored reply and ``sys`` reset over a network that loses, repeats and reorders packets
-     - planned
+     - passes, 690 states (7,938 at a larger size)
 
-The line window model must first be aligned with the event semantics and the
-relock acceptance of *Assembler specification* (see *Design review*, R19 and
-R20).
+The runs, their broken copies and what each model leaves out are recorded in
+``runs/2026-12-20-murphi-models.md``, and the rules they settled are in
+*Protocol models*.
 
 Planted bugs
 ------------
