@@ -82,7 +82,7 @@ var
   include_a: boolean;
   done: array [0..1] of boolean;
 
--- Helpers
+-- Procedures and functions
 
 function index_a(t: Index): Index;
 begin
