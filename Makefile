@@ -10,7 +10,7 @@ ECP5_LIB    := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 RTL_PKG := rtl/common/asm_pkg.sv
 RTL     := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(shell find rtl -name '*.sv')))
-SIM_LIB := $(sort $(wildcard sim/ecp5/*.v))
+SIM_LIB := $(sort $(wildcard sim/ecp5/*.sv))
 LPF     := constraints/assembler.lpf
 TOP     := assembler_top
 
@@ -28,7 +28,7 @@ help:
 
 # Lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing \
+	verilator --lint-only -Wall -Wno-DECLFILENAME --timing --timescale 1ns/1ps \
 	  flow/lint.vlt $(SIM_LIB) $(RTL) --top-module $(TOP)
 
 # Reference model

@@ -5,7 +5,7 @@ module reset_sync (
   output logic rst_out
 );
 
-  (* async_reg = "true" *) logic [2:0] chain;
+  (* async_reg = "true" *) logic [2:0] chain = 3'b111;
 
   always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) chain <= 3'b111;

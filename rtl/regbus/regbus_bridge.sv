@@ -1,0 +1,197 @@
+// Register bus bridge from the sys master to the core slave
+//
+// A request crosses as a level handshake: the sys side latches the request
+// and raises its level, the core side runs it on the slave port and raises
+// its acknowledge level with the reply held, and both levels then fall in
+// turn. An access gets an error reply after TIMEOUT_CYCLES sys cycles (rdata
+// 3), or at once while the core is held in reset (rdata 4), so a stopped core
+// never hangs the bus. The reset register is served here in sys, because the
+// core cannot reset itself through its own registers. Its sys and osc bits
+// leave as pulses that start only after the reply has gone out.
+module regbus_bridge
+  import asm_pkg::*;
+#(
+  parameter int TIMEOUT_CYCLES = 1024,
+  parameter int PULSE_CYCLES = 32
+) (
+  input  logic         sys_clk,
+  input  logic         sys_rst,
+  input  logic         core_down,
+
+  input  logic         master_req,
+  input  reg_request_t master_request,
+  output logic         master_ack,
+  output reg_reply_t   master_reply,
+
+  output logic [8:0]   domain_reset_request,
+
+  input  logic         core_clk,
+  input  logic         core_rst,
+  output logic         slave_req,
+  output reg_request_t slave_request,
+  input  logic         slave_ack,
+  input  reg_reply_t   slave_reply
+);
+
+  // Error reply codes
+  localparam logic [31:0] CODE_TIMEOUT = 32'd3;
+  localparam logic [31:0] CODE_RESET   = 32'd4;
+
+  // Reset register: bits 5 (sys) and 8 (osc) give one reset and read 0
+  localparam logic [8:0] HELD_BITS = 9'b0_1101_1111;
+  localparam int         BIT_SYS   = 5;
+  localparam int         BIT_OSC   = 8;
+
+  // Sys side
+  typedef enum logic [1:0] {
+    IDLE,
+    DRAIN,
+    WAIT_ACK
+  } sys_state_t;
+
+  sys_state_t   sys_state;
+  reg_request_t held_request;
+  logic         request_level;
+  logic         ack_sync;
+  logic [$clog2(TIMEOUT_CYCLES)-1:0] timer;
+  logic         timed_out;
+  reg_reply_t   core_reply;
+
+  logic [8:0]   reset_held;
+  logic [1:0]   pulse_pending;   // sys, osc: waiting for the reply to go out
+  logic [1:0]   pulse_active;
+  logic [$clog2(PULSE_CYCLES)-1:0] pulse_count;
+
+  assign timed_out = (timer == $bits(timer)'(TIMEOUT_CYCLES - 1));
+
+  assign domain_reset_request = reset_held | {pulse_active[1], 2'b00, pulse_active[0], 5'b0};
+
+  always_ff @(posedge sys_clk) begin
+    if (sys_rst) begin
+      sys_state     <= IDLE;
+      held_request  <= '0;
+      request_level <= 1'b0;
+      timer         <= '0;
+      master_ack    <= 1'b0;
+      master_reply  <= '0;
+      reset_held    <= '0;
+      pulse_pending <= '0;
+      pulse_active  <= '0;
+      pulse_count   <= '0;
+    end else begin
+      master_ack <= 1'b0;
+
+      // One-shot resets start once the reply of their write has gone
+      if (pulse_pending != '0 && !master_ack) begin
+        pulse_active  <= pulse_pending;
+        pulse_pending <= '0;
+        pulse_count   <= '1;
+      end else if (pulse_count != '0) begin
+        pulse_count <= pulse_count - 1'b1;
+      end else begin
+        pulse_active <= '0;
+      end
+
+      case (sys_state)
+        IDLE: begin
+          timer <= '0;
+          if (master_req && !master_ack) begin
+            if (master_request.addr == REG_RESET) begin
+              if (master_request.write) begin
+                reset_held    <= master_request.wdata[8:0] & HELD_BITS;
+                pulse_pending <= {master_request.wdata[BIT_OSC], master_request.wdata[BIT_SYS]};
+              end
+              master_ack   <= 1'b1;
+              master_reply <= {master_request.write ? 32'd0 : {23'd0, reset_held}, 1'b0};
+            end else if (core_down) begin
+              master_ack   <= 1'b1;
+              master_reply <= {CODE_RESET, 1'b1};
+            end else begin
+              sys_state <= DRAIN;
+            end
+          end
+        end
+
+        // The previous acknowledge must have fallen before the held request changes
+        DRAIN: begin
+          timer <= timer + 1'b1;
+          if (timed_out) begin
+            master_ack   <= 1'b1;
+            master_reply <= {CODE_TIMEOUT, 1'b1};
+            sys_state    <= IDLE;
+          end else if (!ack_sync) begin
+            held_request  <= master_request;
+            request_level <= 1'b1;
+            sys_state     <= WAIT_ACK;
+          end
+        end
+
+        default: begin
+          timer <= timer + 1'b1;
+          if (ack_sync) begin
+            master_ack    <= 1'b1;
+            master_reply  <= core_reply;
+            request_level <= 1'b0;
+            sys_state     <= IDLE;
+          end else if (timed_out) begin
+            master_ack    <= 1'b1;
+            master_reply  <= {CODE_TIMEOUT, 1'b1};
+            request_level <= 1'b0;
+            sys_state     <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Core side
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_BUSY,
+    CORE_DONE
+  } core_state_t;
+
+  core_state_t core_state;
+  logic        request_sync;
+  logic        ack_level;
+
+  sync_bit u_request_sync (.clk(core_clk), .rst(core_rst), .d(request_level), .q(request_sync));
+  sync_bit u_ack_sync (.clk(sys_clk), .rst(sys_rst), .d(ack_level), .q(ack_sync));
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_state    <= CORE_IDLE;
+      slave_req     <= 1'b0;
+      slave_request <= '0;
+      ack_level     <= 1'b0;
+      core_reply    <= '0;
+    end else begin
+      case (core_state)
+        CORE_IDLE: begin
+          if (request_sync) begin
+            slave_req     <= 1'b1;
+            slave_request <= held_request;
+            core_state    <= CORE_BUSY;
+          end
+        end
+
+        CORE_BUSY: begin
+          if (slave_ack) begin
+            slave_req  <= 1'b0;
+            core_reply <= slave_reply;
+            ack_level  <= 1'b1;
+            core_state <= CORE_DONE;
+          end
+        end
+
+        default: begin
+          if (!request_sync) begin
+            ack_level  <= 1'b0;
+            core_state <= CORE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
