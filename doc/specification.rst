@@ -581,17 +581,27 @@ Each side has two edge clocks, and its CLKDIVF blocks are tied to them: index
 0 feeds only CLKDIV 0 and index 1 only CLKDIV 1. The detector and the link of
 one side therefore use different indices.
 
-=====  ==========  ============================  ===========  ============
-Side   Edge clock  Source                        CLKDIVF      Domain
-=====  ==========  ============================  ===========  ============
-left   0           ``det_a_clk_p`` (PCLKT6_1)    CLKDIV_L0    ``det_a``
-left   1           PLL UL ``CLKOP``              CLKDIV_L1    ``link_a``
-right  0           ``det_b_clk_p`` (PCLKT3_1)    CLKDIV_R0    ``det_b``
-right  1           PLL UR ``CLKOP``              CLKDIV_R1    ``link_b``
-=====  ==========  ============================  ===========  ============
+=====  ==========  ===========================================  ===========  ============
+Side   Edge clock  Source                                       CLKDIVF      Domain
+=====  ==========  ===========================================  ===========  ============
+left   0           ``det_a_clk_p`` (PCLKT6_1), ECLKSYNC bank 6  CLKDIV_L0    ``det_a``
+left   1           PLL UL ``CLKOP`` through the left            CLKDIV_L1    ``link_a``
+                   ECLKBRIDGECS, bank 7
+right  0           PLL UR ``CLKOP``, ECLKSYNC bank 2, shared    CLKDIV_R0    ``link_b``
+                   with bank 3
+right  1           ``det_b_clk_p`` (PCLKT3_1), ECLKSYNC bank 3  CLKDIV_R1    ``det_b``
+=====  ==========  ===========================================  ===========  ============
 
-The routes from each upper PLL to edge clock 1 of its side are to be
-confirmed by the first place and route, before the pinout is frozen.
+The first place and route of the pin plan settled this assignment. nextpnr
+gives the first edge clock it meets in a bank index 0, so link A takes index
+1 through the edge clock bridge, which always drives index 1. The right
+bridge drives only index 0, so link B's frame pair sits in bank 3 beside its
+other pairs in bank 2, which gives bank 3 both edge clocks and leaves index
+1 there to detector B. This depends on nextpnr promoting the link clocks
+before the detector clocks. If a later netlist changes that order, packing
+stops with a routing error for the edge clock, and it cannot give a wrong
+design silently. The run is recorded in ``runs/2026-12-20-pinout-check.md``.
+All three PLLs use internal feedback.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
