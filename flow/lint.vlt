@@ -3,3 +3,5 @@
 lint_off -file "*/sim/ecp5/*"
 // Shared package constants are used by some units only
 lint_off -rule UNUSEDPARAM -file "*/rtl/common/asm_pkg.sv"
+// Power-up value of the reset chain, as the FPGA's flip-flops start
+lint_off -rule PROCASSINIT -file "*/rtl/common/reset_sync.sv"

@@ -32,7 +32,7 @@ STAGE_START = -1_500_000
 STAGE_STEP = 4_096
 
 # ppm of every clock in the CI cases, trigger period leaves margin for the slow front end
-DRIFT = {"det_a": 50, "det_b": -70, "core": 20, "link_a": -30, "link_b": 45, "sys": -15}
+DRIFT = {"det_a": 50, "det_b": -70, "osc": 20}
 
 
 # Scene and traffic
@@ -87,7 +87,7 @@ def late_rows(case, rows):
     480 cycles, one more per split fetch of its slower half, and 40 cycles of turnaround. A row
     already in progress adds one more row time, as in the specification's count of clipped rows.
     """
-    core_hz = 90e6 * (1 + case.ppm["core"] * 1e-6)
+    core_hz = 90e6 * (1 + case.ppm["osc"] * 1e-6)
     start_limit = 2520 / core_hz
     period = case.trigger_ns * 1e-9
     late = set()
@@ -278,7 +278,7 @@ def skew_drift(knots=17):
                      "Front end clocks at +100 and -100 ppm on a common 6.401 us trigger, group B "
                      "starting 0.9 line periods after group A. No pixel is flagged.",
                      knots, [stripe], varied_levels(rng), rng, noise=2, trigger_ns=6401,
-                     ppm={"det_a": 100, "det_b": -100, "core": -50, "link_a": 50, "link_b": -50, "sys": 50},
+                     ppm={"det_a": 100, "det_b": -100, "osc": -50},
                      lead_bytes=(64, 64 + 230))
 
 
@@ -304,7 +304,7 @@ def line_rate(knots):
     return make_case(f"line_rate{'_k21' if knots == 21 else ''}",
                      "Full rotation with knot distortion at the 6.4 us line period over 2,100 rows.",
                      knots, [stripe], varied_levels(rng), rng, noise=3, trigger_ns=6400,
-                     ppm={"det_a": 100, "det_b": 20, "core": 20, "link_a": -30, "link_b": 45, "sys": -15})
+                     ppm={"det_a": 100, "det_b": 20, "osc": 20})
 
 
 # Case expectations

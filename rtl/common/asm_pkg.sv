@@ -9,7 +9,11 @@ package asm_pkg;
   localparam int SLOTS          = 32;
   localparam int ROW_PIXELS     = 3840;
   localparam int HALF_QUADS     = 480;
+`ifdef ASM_KNOTS
+  localparam int KNOTS          = `ASM_KNOTS;
+`else
   localparam int KNOTS          = 17;
+`endif
   localparam int KNOT_PITCH     = ROW_PIXELS / (KNOTS - 1);
   localparam int KNOT_RECIP     = (KNOTS == 17) ? 69906 : 87382;
   localparam int MAX_SPAN       = 26;

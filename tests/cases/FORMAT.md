@@ -28,7 +28,7 @@ are hexadecimal without a prefix unless stated otherwise. Fields are separated b
 | `line_periods` | int | number of records in each `det_*.txt` |
 | `first_line_index` | int | line index carried by record 0 in both groups |
 | `trigger_period_ns` | number | period of the common line trigger |
-| `ppm` | object | clock offsets in ppm, keys `det_a`, `det_b`, `core`, `link_a`, `link_b`, `sys` (positive means faster) |
+| `ppm` | object | clock offsets in ppm, keys `det_a`, `det_b` (the forwarded detector clocks) and `osc` (the 25 MHz oscillator, from which the PLLs derive `core`, `link_a`, `link_b` and `sys`); positive means faster |
 | `events` | list | timed events, see below |
 | `rows_expected` | object | number of packets in `expect_a.txt` and `expect_b.txt`, keys `a` and `b` |
 | `rows_allowed_missing` | list | rows that may be absent from a link, see below |
