@@ -1,0 +1,397 @@
+// Core register block: gains, offsets, delay taps and the stripe shadow set.
+// Requests are decoded in a short fixed sequence (sample, decode, select, ack).
+// ARM queues the shadow set, and when no stripe is active the knot table is
+// copied into the active table and then the scalars follow in one cycle, so
+// the map engine sees the whole set change at once on stripe_load.
+module core_registers #(
+  parameter int KNOTS = asm_pkg::KNOTS
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+
+  input  logic                          reg_req,
+  input  asm_pkg::reg_request_t         reg_request,
+  output logic                          reg_ack,
+  output asm_pkg::reg_reply_t           reg_reply,
+
+  input  logic [31:0]                   status,
+  output logic [15:0][15:0]             gain,
+  output logic [15:0][9:0]              offset,
+  output logic [1:0][8:0][6:0]          delay_taps,
+
+  output logic                          stripe_load,
+  output map_pkg::map_stripe_t          stripe,
+  input  logic [8:0]                    knot_address,
+  output logic [31:0]                   knot_data,
+  input  logic                          stripe_done
+);
+
+  import asm_pkg::*;
+
+  localparam int KNOT_COUNT = KNOTS * KNOTS;
+  localparam logic [31:0] ID_VALUE = 32'h4153_4D31;
+  localparam logic [31:0] VERSION_VALUE = {8'd1, 8'd0, 8'd0, 8'(KNOTS)};
+
+  // Nominal calibration at reset
+  function automatic map_pkg::map_stripe_t nominal_set();
+    map_pkg::map_stripe_t set;
+    logic [16*24-1:0] origins;
+    set = '0;
+    set.nl    = 21'd1;
+    set.nr    = 21'd1;
+    set.ox    = 38'sd8 <<< 24;
+    set.pitch = 25'd1 << 24;
+    set.a11   = 26'sd1 <<< 24;
+    set.a22   = 26'sd1 <<< 24;
+    for (int b = 0; b < 16; b++) origins[24*b +: 24] = 24'(240 * 1024 * b);
+    set.e = origins;
+    return set;
+  endfunction
+
+  typedef enum logic [2:0] {
+    CLEAR, IDLE, DECODE, SELECT, ACK, COPY
+  } state_t;
+
+  state_t                state;
+  reg_request_t          request;
+  map_pkg::map_stripe_t  shadow;
+  logic                  armed;
+  logic                  active;
+  logic [8:0]            copy_address;
+  logic                  copy_write;
+  logic [8:0]            copy_write_address;
+
+  // Per-beamlet and per-lane registers
+  logic [15:0] gain_value [16];
+  logic [9:0]  offset_value [16];
+  logic [23:0] shadow_e [16];
+  logic [15:0] shadow_d [16];
+  logic [6:0]  taps [18];
+  logic [16*24-1:0] shadow_e_flat;
+  logic [16*16-1:0] shadow_d_flat;
+  map_pkg::map_stripe_t shadow_set;
+
+  for (genvar b = 0; b < 16; b++) begin : g_beamlet
+    assign gain[b]   = gain_value[b];
+    assign offset[b] = offset_value[b];
+    assign shadow_e_flat[24*b +: 24] = shadow_e[b];
+    assign shadow_d_flat[16*b +: 16] = shadow_d[b];
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    for (genvar l = 0; l < 8; l++) begin : g_lane
+      assign delay_taps[g][l] = taps[8 * g + l];
+    end
+    assign delay_taps[g][8] = taps[16 + g];
+  end
+
+  always_comb begin
+    shadow_set   = shadow;
+    shadow_set.e = shadow_e_flat;
+    shadow_set.d = shadow_d_flat;
+  end
+
+  // Knot tables
+  logic [31:0] shadow_knots [KNOT_COUNT];
+  logic [31:0] active_knots [KNOT_COUNT];
+  logic [8:0]  shadow_read_address;
+  logic [31:0] shadow_read_data;
+  logic        shadow_write;
+  logic [8:0]  shadow_write_address;
+  logic [31:0] shadow_write_data;
+  logic        active_write;
+  logic [8:0]  active_write_address;
+  logic [31:0] active_write_data;
+  logic [31:0] active_read_data;
+
+  always_ff @(posedge clk) begin
+    if (shadow_write) shadow_knots[shadow_write_address] <= shadow_write_data;
+    shadow_read_data <= shadow_knots[shadow_read_address];
+  end
+
+  always_ff @(posedge clk) begin
+    if (active_write) active_knots[active_write_address] <= active_write_data;
+    active_read_data <= active_knots[knot_address];
+    knot_data <= active_read_data;
+  end
+
+  // Address decode, registered with the request
+  logic [15:0] address;
+  logic        is_beamlet, is_delay, is_stripe, is_knot;
+  logic [3:0]  beamlet_index;
+  logic [1:0]  beamlet_field;
+  logic [4:0]  delay_index;
+  logic [8:0]  knot_index, request_knot;
+  logic [16:0] knot_offset;
+
+  assign address       = request.addr;
+  assign beamlet_index = address[5:2];
+  assign beamlet_field = address[1:0];
+  assign delay_index   = address[4:0];
+  assign knot_index    = knot_offset[8:0];
+  assign knot_offset   = {1'b0, reg_request.addr} - {1'b0, REG_KNOT};
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      is_beamlet <= reg_request.addr[15:6] == REG_BEAMLET[15:6];
+      is_delay   <= reg_request.addr >= REG_DELAY && reg_request.addr <= REG_DELAY + 16'h11;
+      is_stripe  <= reg_request.addr[15:6] == REG_STRIPE[15:6];
+      is_knot    <= !knot_offset[16] && knot_offset < 17'(KNOT_COUNT);
+      request_knot <= knot_index;
+    end
+  end
+
+  // Read values of the beamlet and stripe groups
+  logic [31:0] beamlet_value, delay_value, stripe_value, misc_value;
+  logic        stripe_known, misc_known;
+
+  always_comb begin
+    case (beamlet_field)
+      2'd0:    beamlet_value = {16'd0, gain_value[beamlet_index]};
+      2'd1:    beamlet_value = 32'(signed'(offset_value[beamlet_index]));
+      2'd2:    beamlet_value = 32'(signed'(shadow_e[beamlet_index]));
+      default: beamlet_value = 32'(signed'(shadow_d[beamlet_index]));
+    endcase
+  end
+
+  always_comb begin
+    delay_value = {25'd0, taps[delay_index]};
+  end
+
+  always_comb begin
+    stripe_known = 1'b1;
+    case (address)
+      REG_L0:          stripe_value = shadow.l0;
+      REG_NL:          stripe_value = 32'(shadow.nl);
+      REG_NR:          stripe_value = 32'(shadow.nr);
+      REG_SID:         stripe_value = 32'(shadow.sid);
+      REG_OX_LO:       stripe_value = shadow.ox[31:0];
+      REG_OX_HI:       stripe_value = 32'(signed'(shadow.ox[37:32]));
+      REG_OY_LO:       stripe_value = shadow.oy[31:0];
+      REG_OY_HI:       stripe_value = 32'(signed'(shadow.oy[37:32]));
+      REG_PITCH:       stripe_value = 32'(shadow.pitch);
+      REG_THETA:       stripe_value = 32'(shadow.theta);
+      REG_CBASE:       stripe_value = 32'(shadow.cbase);
+      REG_PY:          stripe_value = 32'(shadow.py);
+      REG_A11:         stripe_value = 32'(shadow.a11);
+      REG_A12:         stripe_value = 32'(shadow.a12);
+      REG_A21:         stripe_value = 32'(shadow.a21);
+      REG_A22:         stripe_value = 32'(shadow.a22);
+      REG_TX_LO:       stripe_value = shadow.tx[31:0];
+      REG_TX_HI:       stripe_value = 32'(signed'(shadow.tx[37:32]));
+      REG_TY_LO:       stripe_value = shadow.ty[31:0];
+      REG_TY_HI:       stripe_value = 32'(signed'(shadow.ty[37:32]));
+      REG_ARM:         stripe_value = {31'd0, armed};
+      REG_STRIPE_STAT: stripe_value = {stripe.sid, 14'd0, active, armed};
+      default: begin
+        stripe_value = 32'd0;
+        stripe_known = 1'b0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    misc_known     = 1'b1;
+    case (address)
+      REG_ID:      misc_value = ID_VALUE;
+      REG_VERSION: misc_value = VERSION_VALUE;
+      REG_STATUS:  misc_value = status;
+      default: begin
+        misc_value = 32'd0;
+        misc_known = 1'b0;
+      end
+    endcase
+  end
+
+  // Decoded access, registered for the select cycle
+  typedef enum logic [2:0] {
+    GROUP_NONE, GROUP_BEAMLET, GROUP_DELAY, GROUP_STRIPE, GROUP_MISC, GROUP_KNOT
+  } group_t;
+
+  group_t      group;
+  logic [31:0] group_value;
+  logic        access_error;
+
+  logic shadow_access, write_refused, write_ok;
+  assign shadow_access = (is_beamlet && beamlet_field[1]) || is_knot ||
+                         (is_stripe && address != REG_ARM && address != REG_STRIPE_STAT);
+  assign write_refused = request.write && armed && shadow_access;
+
+  logic [31:0] wdata;
+  assign wdata = request.wdata;
+
+  // Register access and stripe take
+  always_ff @(posedge clk) begin
+    stripe_load  <= 1'b0;
+    reg_ack      <= 1'b0;
+    shadow_write <= 1'b0;
+    active_write <= copy_write;
+    copy_write   <= 1'b0;
+    active_write_address <= copy_write_address;
+    active_write_data    <= shadow_read_data;
+
+    if (stripe_done) active <= 1'b0;
+
+    case (state)
+      CLEAR: begin
+        shadow_write         <= 1'b1;
+        shadow_write_address <= copy_address;
+        shadow_write_data    <= 32'd0;
+        active_write         <= 1'b1;
+        active_write_address <= copy_address;
+        active_write_data    <= 32'd0;
+        copy_address         <= copy_address + 9'd1;
+        if (copy_address == 9'(KNOT_COUNT - 1)) state <= IDLE;
+      end
+
+      IDLE: begin
+        copy_address <= 9'd0;
+        if (armed && !active) begin
+          state <= COPY;
+        end else if (reg_req) begin
+          request <= reg_request;
+          state   <= DECODE;
+          shadow_read_address <= knot_index;
+        end
+      end
+
+      // Read value and access check
+      DECODE: begin
+        state        <= SELECT;
+        group        <= GROUP_NONE;
+        group_value  <= 32'd0;
+        write_ok     <= 1'b0;
+
+        if (is_beamlet) begin
+          group       <= GROUP_BEAMLET;
+          group_value <= beamlet_value;
+        end else if (is_delay) begin
+          group       <= GROUP_DELAY;
+          group_value <= delay_value;
+        end else if (is_stripe && stripe_known) begin
+          group       <= GROUP_STRIPE;
+          group_value <= stripe_value;
+        end else if (is_knot) begin
+          group       <= GROUP_KNOT;
+        end else if (misc_known) begin
+          group       <= GROUP_MISC;
+          group_value <= misc_value;
+        end
+
+        access_error <= !(is_beamlet || is_delay || (is_stripe && stripe_known) || is_knot ||
+                          misc_known);
+        if (request.write) begin
+          if (write_refused || misc_known || address == REG_STRIPE_STAT ||
+              (address == REG_ARM && wdata[0] && armed)) begin
+            access_error <= 1'b1;
+          end else begin
+            write_ok <= 1'b1;
+          end
+        end
+      end
+
+      // Write and reply
+      SELECT: begin
+        state           <= ACK;
+        reg_ack         <= 1'b1;
+        reg_reply.error <= access_error;
+        reg_reply.rdata <= request.write ? 32'd0 :
+                           group == GROUP_KNOT ? shadow_read_data : group_value;
+
+        if (write_ok) begin
+          if (address == REG_ARM) begin
+            if (wdata[0]) armed <= 1'b1;
+          end else if (is_beamlet) begin
+            case (beamlet_field)
+              2'd0:    gain_value[beamlet_index]   <= wdata[15:0];
+              2'd1:    offset_value[beamlet_index] <= wdata[9:0];
+              2'd2:    shadow_e[beamlet_index]     <= wdata[23:0];
+              default: shadow_d[beamlet_index]     <= wdata[15:0];
+            endcase
+          end else if (is_delay) begin
+            taps[delay_index] <= wdata[6:0];
+          end else if (is_knot) begin
+            shadow_write         <= 1'b1;
+            shadow_write_address <= request_knot;
+            shadow_write_data    <= wdata;
+          end else if (is_stripe) begin
+            case (address)
+              REG_L0:    shadow.l0         <= wdata;
+              REG_NL:    shadow.nl         <= wdata[20:0];
+              REG_NR:    shadow.nr         <= wdata[20:0];
+              REG_SID:   shadow.sid        <= wdata[15:0];
+              REG_OX_LO: shadow.ox[31:0]   <= wdata;
+              REG_OX_HI: shadow.ox[37:32]  <= wdata[5:0];
+              REG_OY_LO: shadow.oy[31:0]   <= wdata;
+              REG_OY_HI: shadow.oy[37:32]  <= wdata[5:0];
+              REG_PITCH: shadow.pitch      <= wdata[24:0];
+              REG_THETA: shadow.theta      <= wdata[19:0];
+              REG_CBASE: shadow.cbase      <= wdata[23:0];
+              REG_PY:    shadow.py         <= wdata[3:0];
+              REG_A11:   shadow.a11        <= wdata[25:0];
+              REG_A12:   shadow.a12        <= wdata[25:0];
+              REG_A21:   shadow.a21        <= wdata[25:0];
+              REG_A22:   shadow.a22        <= wdata[25:0];
+              REG_TX_LO: shadow.tx[31:0]   <= wdata;
+              REG_TX_HI: shadow.tx[37:32]  <= wdata[5:0];
+              REG_TY_LO: shadow.ty[31:0]   <= wdata;
+              REG_TY_HI: shadow.ty[37:32]  <= wdata[5:0];
+              default: ;
+            endcase
+          end
+        end
+      end
+
+      ACK: state <= IDLE;
+
+      // The shadow table is read one entry a cycle and written a cycle later.
+      COPY: begin
+        shadow_read_address <= copy_address;
+        copy_address        <= copy_address + 9'd1;
+        copy_write          <= copy_address != 9'd0 && copy_address <= 9'(KNOT_COUNT);
+        copy_write_address  <= copy_address - 9'd1;
+        if (copy_address == 9'(KNOT_COUNT + 2)) begin
+          stripe      <= shadow_set;
+          armed       <= 1'b0;
+          active      <= 1'b1;
+          stripe_load <= 1'b1;
+          state       <= IDLE;
+        end
+      end
+
+      default: state <= IDLE;
+    endcase
+
+    if (rst) begin
+      state        <= CLEAR;
+      copy_address <= 9'd0;
+      copy_write   <= 1'b0;
+      active_write <= 1'b0;
+      shadow_write <= 1'b0;
+      armed        <= 1'b0;
+      active       <= 1'b0;
+      stripe_load  <= 1'b0;
+      reg_ack      <= 1'b0;
+      reg_reply    <= '0;
+      request      <= '0;
+      access_error <= 1'b0;
+      write_ok     <= 1'b0;
+      group        <= GROUP_NONE;
+      group_value  <= 32'd0;
+      shadow       <= nominal_set();
+      stripe       <= nominal_set();
+      for (int b = 0; b < 16; b++) begin
+        gain_value[b]   <= 16'd16384;
+        offset_value[b] <= 10'd0;
+        shadow_e[b]     <= 24'(240 * 1024 * b);
+        shadow_d[b]     <= 16'd0;
+      end
+      for (int i = 0; i < 18; i++) taps[i] <= 7'd0;
+      shadow_read_address  <= 9'd0;
+      shadow_write_address <= 9'd0;
+      shadow_write_data    <= 32'd0;
+      copy_write_address   <= 9'd0;
+    end
+  end
+
+endmodule
