@@ -1,13 +1,15 @@
-// Register bus bridge from the sys master to the core slave
+// Register bus bridge from the sys master to the sys and core slaves
 //
-// A request crosses as a level handshake: the sys side latches the request
-// and raises its level, the core side runs it on the slave port and raises
-// its acknowledge level with the reply held, and both levels then fall in
-// turn. An access gets an error reply after TIMEOUT_CYCLES sys cycles (rdata
-// 3), or at once while the core is held in reset (rdata 4), so a stopped core
-// never hangs the bus. The reset register is served here in sys, because the
-// core cannot reset itself through its own registers. Its sys and osc bits
-// leave as pulses that start only after the reply has gone out.
+// Capture (0x08xx) and host port (0x09xx) addresses go to slaves in sys, and
+// the reset register is served here, because the core cannot reset itself
+// through its own registers. Every other address crosses to the core as a
+// level handshake: the sys side latches the request and raises its level, the
+// core side runs it on the slave port and raises its acknowledge level with
+// the reply held, and both levels then fall in turn. An access gets an error
+// reply after TIMEOUT_CYCLES sys cycles (rdata 3), or at once while the core
+// is held in reset (rdata 4), so a stopped core never hangs the bus. The sys
+// and osc bits of the reset register leave as pulses, and only once the host
+// port has no reply left to send.
 module regbus_bridge
   import asm_pkg::*;
 #(
@@ -24,6 +26,18 @@ module regbus_bridge
   output reg_reply_t   master_reply,
 
   output logic [8:0]   domain_reset_request,
+  input  logic         reply_idle,
+  output logic         sys_reset_pending,
+
+  output logic         capture_req,
+  output reg_request_t capture_request,
+  input  logic         capture_ack,
+  input  reg_reply_t   capture_reply,
+
+  output logic         port_req,
+  output reg_request_t port_request,
+  input  logic         port_ack,
+  input  reg_reply_t   port_reply,
 
   input  logic         core_clk,
   input  logic         core_rst,
@@ -46,7 +60,8 @@ module regbus_bridge
   typedef enum logic [1:0] {
     IDLE,
     DRAIN,
-    WAIT_ACK
+    WAIT_ACK,
+    WAIT_SYS
   } sys_state_t;
 
   sys_state_t   sys_state;
@@ -58,9 +73,19 @@ module regbus_bridge
   reg_reply_t   core_reply;
 
   logic [8:0]   reset_held;
-  logic [1:0]   pulse_pending;   // sys, osc: waiting for the reply to go out
+  logic [1:0]   pulse_pending;   // sys, osc
   logic [1:0]   pulse_active;
-  logic [$clog2(PULSE_CYCLES)-1:0] pulse_count;
+  logic [1:0][$clog2(PULSE_CYCLES)-1:0] pulse_count;
+  logic [1:0]   pulse_start;
+  logic         sys_reset_issued;
+
+  // The osc pulse starts with the acknowledge gone, the sys pulse only once
+  // the host port has sent the reply
+  assign pulse_start[0] = pulse_pending[0] && !master_ack && reply_idle;
+  assign pulse_start[1] = pulse_pending[1] && !master_ack;
+
+  // Once issued, the sys reset blocks new commands until it arrives
+  assign sys_reset_pending = pulse_pending[0] || sys_reset_issued;
 
   assign timed_out = (timer == $bits(timer)'(TIMEOUT_CYCLES - 1));
 
@@ -68,29 +93,37 @@ module regbus_bridge
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
-      sys_state     <= IDLE;
-      held_request  <= '0;
-      request_level <= 1'b0;
-      timer         <= '0;
-      master_ack    <= 1'b0;
-      master_reply  <= '0;
-      reset_held    <= '0;
-      pulse_pending <= '0;
-      pulse_active  <= '0;
-      pulse_count   <= '0;
+      sys_state        <= IDLE;
+      held_request     <= '0;
+      request_level    <= 1'b0;
+      timer            <= '0;
+      master_ack       <= 1'b0;
+      master_reply     <= '0;
+      reset_held       <= '0;
+      pulse_pending    <= '0;
+      pulse_active     <= '0;
+      pulse_count      <= '0;
+      sys_reset_issued <= 1'b0;
+      capture_req      <= 1'b0;
+      capture_request  <= '0;
+      port_req         <= 1'b0;
+      port_request     <= '0;
     end else begin
       master_ack <= 1'b0;
 
-      // One-shot resets start once the reply of their write has gone
-      if (pulse_pending != '0 && !master_ack) begin
-        pulse_active  <= pulse_pending;
-        pulse_pending <= '0;
-        pulse_count   <= '1;
-      end else if (pulse_count != '0) begin
-        pulse_count <= pulse_count - 1'b1;
-      end else begin
-        pulse_active <= '0;
+      // One-shot resets
+      for (int i = 0; i < 2; i++) begin
+        if (pulse_start[i]) begin
+          pulse_active[i]  <= 1'b1;
+          pulse_pending[i] <= 1'b0;
+          pulse_count[i]   <= '1;
+        end else if (pulse_count[i] != '0) begin
+          pulse_count[i] <= pulse_count[i] - 1'b1;
+        end else begin
+          pulse_active[i] <= 1'b0;
+        end
       end
+      if (pulse_start[0]) sys_reset_issued <= 1'b1;
 
       case (sys_state)
         IDLE: begin
@@ -98,11 +131,20 @@ module regbus_bridge
           if (master_req && !master_ack) begin
             if (master_request.addr == REG_RESET) begin
               if (master_request.write) begin
-                reset_held    <= master_request.wdata[8:0] & HELD_BITS;
-                pulse_pending <= {master_request.wdata[BIT_OSC], master_request.wdata[BIT_SYS]};
+                reset_held <= master_request.wdata[8:0] & HELD_BITS;
+                if (master_request.wdata[BIT_SYS]) pulse_pending[0] <= 1'b1;
+                if (master_request.wdata[BIT_OSC]) pulse_pending[1] <= 1'b1;
               end
               master_ack   <= 1'b1;
               master_reply <= {master_request.write ? 32'd0 : {23'd0, reset_held}, 1'b0};
+            end else if (master_request.addr[15:8] == 8'h08) begin
+              capture_req     <= 1'b1;
+              capture_request <= master_request;
+              sys_state       <= WAIT_SYS;
+            end else if (master_request.addr[15:8] == 8'h09) begin
+              port_req     <= 1'b1;
+              port_request <= master_request;
+              sys_state    <= WAIT_SYS;
             end else if (core_down) begin
               master_ack   <= 1'b1;
               master_reply <= {CODE_RESET, 1'b1};
@@ -123,6 +165,23 @@ module regbus_bridge
             held_request  <= master_request;
             request_level <= 1'b1;
             sys_state     <= WAIT_ACK;
+          end
+        end
+
+        WAIT_SYS: begin
+          timer <= timer + 1'b1;
+          if ((capture_req && capture_ack) || (port_req && port_ack)) begin
+            master_ack   <= 1'b1;
+            master_reply <= capture_req ? capture_reply : port_reply;
+            capture_req  <= 1'b0;
+            port_req     <= 1'b0;
+            sys_state    <= IDLE;
+          end else if (timed_out) begin
+            master_ack   <= 1'b1;
+            master_reply <= {CODE_TIMEOUT, 1'b1};
+            capture_req  <= 1'b0;
+            port_req     <= 1'b0;
+            sys_state    <= IDLE;
           end
         end
 

@@ -10,6 +10,7 @@ MAP_RTL     := rtl/common/asm_pkg.sv rtl/map/map_pkg.sv rtl/map/core_registers.s
                rtl/map/half_engine.sv rtl/map/map_engine.sv
 MAP_SOURCES := $(MAP_RTL) tb/unit/map_engine_tb.sv
 
+UNIT_TARGETS += map-unit
 .PHONY: map-unit map-unit-17 map-unit-21 map-unit-corrupt map-xcheck
 
 map-unit: map-unit-17 map-unit-21 map-unit-corrupt map-xcheck
