@@ -33,6 +33,7 @@ module clock_reset (
   output logic [1:0] link_write_rst,
   output logic       sys_clk,
   output logic       sys_rst,
+  output logic       sys_power_on_rst,
   output logic       sys_core_down,
   output logic       sdram_rd_clk,
   output logic       sdram_rd_rst,
@@ -328,6 +329,9 @@ module clock_reset (
   end
 
   reset_sync u_sys_reset (.clk(sys_clk), .rst_in(sys_hold), .rst_out(sys_rst));
+
+  // Power-on only, for state that must survive a sys reset (host replay state)
+  reset_sync u_sys_power_on (.clk(sys_clk), .rst_in(!startup_done), .rst_out(sys_power_on_rst));
   reset_sync u_sys_core_down (.clk(sys_clk), .rst_in(core_hold), .rst_out(sys_core_down));
   reset_sync u_sdram_rd_reset (.clk(sdram_rd_clk), .rst_in(sdram_rd_hold), .rst_out(sdram_rd_rst));
   reset_sync u_eth_rx_reset (.clk(eth_rx_clk), .rst_in(eth_rx_hold), .rst_out(eth_rx_rst));

@@ -8,8 +8,8 @@
 // the reply held, and both levels then fall in turn. An access gets an error
 // reply after TIMEOUT_CYCLES sys cycles (rdata 3), or at once while the core
 // is held in reset (rdata 4), so a stopped core never hangs the bus. The sys
-// and osc bits of the reset register leave as pulses, and only once the host
-// port has no reply left to send.
+// and osc bits of the reset register leave as pulses, the sys pulse only once
+// the host port has no reply left to send.
 module regbus_bridge
   import asm_pkg::*;
 #(

@@ -1,7 +1,10 @@
 // Assembler board top level
 module assembler_top
   import asm_pkg::*;
-(
+#(
+  parameter logic [47:0] MAC_ADDRESS = 48'h02_41_53_4D_00_01,
+  parameter logic [31:0] IP_ADDRESS  = 32'hC0_A8_0A_32
+) (
   // Detector group A, bank 6
   input  logic        det_a_clk_p,
   input  logic        det_a_frame_p,
@@ -52,20 +55,20 @@ module assembler_top
   output logic [15:0] status_led
 );
 
-  // Inputs of the capture unit and the Ethernet receiver, which are not built yet
+  // Inputs of the capture unit, which is not built yet
   /* verilator lint_off UNUSEDSIGNAL */
   logic       eth_rx_clk, eth_rx_rst, sdram_rd_clk, sdram_rd_rst;
   logic       unused_inputs;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign eth_rx_clk    = eth_rxc;
-  assign unused_inputs = ^{eth_rx_ctl, eth_rxd, trigger_in, sdram_dq, eth_mdio};
+  assign unused_inputs = ^{trigger_in, sdram_dq, eth_mdio};
 
   // Clocks and resets
   logic       core_clk, core_rst;
   logic [1:0] det_forwarded_clk, det_eclk, det_clk, det_rst, det_ddr_rst;
   logic [1:0] link_eclk, link_clk, link_rst, link_ddr_rst, link_write_rst;
-  logic       sys_clk, sys_rst, sys_core_down;
+  logic       sys_clk, sys_rst, sys_power_on_rst, sys_core_down;
   logic [1:0] det_restart_request, det_restart_done;
   logic [8:0] domain_reset_request;
   logic [2:0] pll_locked;
@@ -78,7 +81,8 @@ module assembler_top
     .det_eclk(det_eclk), .det_clk(det_clk), .det_rst(det_rst), .det_ddr_rst(det_ddr_rst),
     .link_eclk(link_eclk), .link_clk(link_clk), .link_rst(link_rst),
     .link_ddr_rst(link_ddr_rst), .link_write_rst(link_write_rst),
-    .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_core_down(sys_core_down),
+    .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_power_on_rst(sys_power_on_rst),
+    .sys_core_down(sys_core_down),
     .sdram_rd_clk(sdram_rd_clk), .sdram_rd_rst(sdram_rd_rst),
     .eth_rx_clk(eth_rx_clk), .eth_rx_rst(eth_rx_rst),
     .pll_locked(pll_locked), .eth_reset_n(eth_reset_n)
@@ -102,30 +106,79 @@ module assembler_top
     .nibble(det_nibble[1])
   );
 
-  // Register bus
+  // Ethernet host port
   logic         host_req, host_ack, core_req, core_ack;
   reg_request_t host_request, core_request;
   reg_reply_t   host_reply, core_reply;
   logic         mdio_out, mdio_enable;
+  logic [7:0]   eth_rx_data, eth_tx_data;
+  logic [1:0]   eth_rx_ddr_ctl;
+  logic         eth_tx_enable, eth_rx_clock_present, sys_reset_pending, reply_idle;
+  logic         port_req, port_ack, capture_req, capture_ack;
+  reg_request_t port_request, capture_request;
+  reg_reply_t   port_reply, capture_reply;
+  logic         readout_request, readout_slot, readout_accept, readout_refuse;
+  logic [15:0]  readout_first;
+  logic [2:0]   readout_count;
+  logic         record_valid, record_end, record_abort, record_ready;
+  logic [7:0]   record_data;
+  logic         sdram_ready;
 
-  host_port_stub u_host (
-    .sys_clk(sys_clk), .sys_rst(sys_rst),
-    .reg_req(host_req), .reg_request(host_request), .reg_ack(host_ack), .reg_reply(host_reply),
-    .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd), .eth_mdc(eth_mdc),
-    .eth_mdio_out(mdio_out), .eth_mdio_enable(mdio_enable)
+  rgmii_phy u_rgmii (
+    .eth_rx_clk(eth_rx_clk), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
+    .rx_data(eth_rx_data), .rx_ctl(eth_rx_ddr_ctl),
+    .sys_clk(sys_clk), .tx_data(eth_tx_data), .tx_enable(eth_tx_enable),
+    .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd),
+    .eth_mdc(eth_mdc), .eth_mdio_out(mdio_out), .eth_mdio_enable(mdio_enable)
   );
 
   assign eth_mdio = mdio_enable ? mdio_out : 1'bz;
 
+  host_port #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) u_host (
+    .sys_clk(sys_clk), .sys_rst(sys_rst), .power_on_rst(sys_power_on_rst),
+    .eth_rx_clk(eth_rx_clk), .eth_rx_rst(eth_rx_rst), .rx_data(eth_rx_data), .rx_ctl(eth_rx_ddr_ctl),
+    .tx_data(eth_tx_data), .tx_enable(eth_tx_enable),
+    .reg_req(host_req), .reg_request(host_request), .reg_ack(host_ack), .reg_reply(host_reply),
+    .port_req(port_req), .port_request(port_request), .port_ack(port_ack), .port_reply(port_reply),
+    .sys_reset_pending(sys_reset_pending), .reply_idle(reply_idle),
+    .readout_request(readout_request), .readout_slot(readout_slot), .readout_first(readout_first),
+    .readout_count(readout_count), .readout_accept(readout_accept), .readout_refuse(readout_refuse),
+    .record_valid(record_valid), .record_data(record_data), .record_end(record_end),
+    .record_abort(record_abort), .record_ready(record_ready),
+    .pll_locked(pll_locked), .sdram_ready(sdram_ready), .rx_clock_present(eth_rx_clock_present)
+  );
+
+  // Register bus
   regbus_bridge u_regbus (
     .sys_clk(sys_clk), .sys_rst(sys_rst), .core_down(sys_core_down),
     .master_req(host_req), .master_request(host_request),
     .master_ack(host_ack), .master_reply(host_reply),
     .domain_reset_request(domain_reset_request),
+    .reply_idle(reply_idle), .sys_reset_pending(sys_reset_pending),
+    .capture_req(capture_req), .capture_request(capture_request),
+    .capture_ack(capture_ack), .capture_reply(capture_reply),
+    .port_req(port_req), .port_request(port_request), .port_ack(port_ack), .port_reply(port_reply),
     .core_clk(core_clk), .core_rst(core_rst),
     .slave_req(core_req), .slave_request(core_request),
     .slave_ack(core_ack), .slave_reply(core_reply)
   );
+
+  // Capture unit not built yet: its registers answer "no register" and a
+  // readout is refused as busy
+  assign capture_ack    = capture_req;
+  assign capture_reply  = '{rdata: 32'd2, error: 1'b1};
+  assign readout_accept = 1'b0;
+  assign readout_refuse = readout_request;
+  assign record_valid   = 1'b0;
+  assign record_data    = '0;
+  assign record_end     = 1'b0;
+  assign record_abort   = 1'b0;
+  assign sdram_ready    = 1'b0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_readout;
+  assign unused_readout = ^{capture_request, readout_slot, readout_first, readout_count, record_ready};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Core
   logic [1:0]       link_ready;
@@ -139,6 +192,14 @@ module assembler_top
   logic [15:0]      core_leds;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Capture tap
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]           tap_sample_valid, tap_event_valid, tap_locked;
+  logic [1:0][7:0]      tap_sample_index;
+  logic [1:0][7:0][7:0] tap_sample_raw;
+  line_event_t [1:0]    tap_line_event;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   assembler_core u_core (
     .core_clk(core_clk), .core_rst(core_rst),
     .det_clk(det_clk), .det_rst(det_rst), .det_nibble(det_nibble),
@@ -148,6 +209,9 @@ module assembler_top
     .link_ready(link_ready), .link_row_credits(link_row_credits),
     .quad_valid(quad_valid), .quad_start(quad_start), .quad_data(quad_data),
     .header_valid(header_valid), .header(header),
+    .tap_sample_valid(tap_sample_valid), .tap_sample_index(tap_sample_index),
+    .tap_sample_raw(tap_sample_raw), .tap_event_valid(tap_event_valid),
+    .tap_line_event(tap_line_event), .tap_locked(tap_locked),
     .status_leds(core_leds)
   );
 
@@ -162,7 +226,7 @@ module assembler_top
     else         sys_heartbeat <= sys_heartbeat + 1'b1;
   end
 
-  assign status_led = {core_leds[15], sys_heartbeat[26], core_leds[13], 2'b00,
+  assign status_led = {core_leds[15], sys_heartbeat[26], core_leds[13], eth_rx_clock_present, 1'b0,
                        pll_locked, 2'b00, core_leds[5:0]};
 
   // Comparator links

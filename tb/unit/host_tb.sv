@@ -1,0 +1,531 @@
+// Host port unit testbench: real frames from the RGMII host model
+`timescale 1ns/1ps
+
+module host_tb;
+  import asm_pkg::*;
+
+  // Clocks
+  logic sys_clk = 1'b0, core_clk = 1'b0, osc_clk = 1'b0;
+  bit   core_running = 1'b1;
+
+  always #4 sys_clk = !sys_clk;
+  always #20 osc_clk = !osc_clk;
+  always #5.555 if (core_running) core_clk = !core_clk;
+
+  // Resets as the osc sequencer gives them: a sys request gives one reset of
+  // 16 osc cycles, the eth_rx domain follows sys
+  logic       power_on = 1'b1;
+  logic [8:0] domain_reset_request;
+  logic [8:0] request_meta = '0, request_sync = '0, request_last = '0;
+  logic [3:0] sys_pulse_count = '0;
+  logic       sys_hold, eth_rx_hold, core_hold;
+  logic       sys_rst, eth_rx_rst, core_rst, core_down, power_on_rst;
+  logic       eth_rx_clk;
+
+  always @(posedge osc_clk) begin
+    request_meta <= domain_reset_request;
+    request_sync <= request_meta;
+    request_last <= request_sync;
+    if (request_sync[5] && !request_last[5]) sys_pulse_count <= '1;
+    else if (sys_pulse_count != 0)           sys_pulse_count <= sys_pulse_count - 1'b1;
+  end
+
+  assign sys_hold    = power_on || sys_pulse_count != 0;
+  assign eth_rx_hold = sys_hold || request_sync[7];
+  assign core_hold   = power_on || request_sync[0];
+
+  reset_sync u_sys_reset (.clk(sys_clk), .rst_in(sys_hold), .rst_out(sys_rst));
+  reset_sync u_power_on_reset (.clk(sys_clk), .rst_in(power_on), .rst_out(power_on_rst));
+  reset_sync u_eth_rx_reset (.clk(eth_rx_clk), .rst_in(eth_rx_hold), .rst_out(eth_rx_rst));
+  reset_sync u_core_reset (.clk(core_clk), .rst_in(core_hold), .rst_out(core_rst));
+  reset_sync u_core_down (.clk(sys_clk), .rst_in(core_hold), .rst_out(core_down));
+
+  int      sys_resets = 0;
+  realtime sys_reset_time = 0;
+
+  always @(posedge sys_rst) if (!power_on) begin
+    sys_resets++;
+    sys_reset_time = $realtime;
+  end
+
+  // Design
+  logic         eth_rx_ctl, eth_txc, eth_tx_ctl;
+  logic [3:0]   eth_rxd, eth_txd;
+  logic         host_req, host_ack, core_req, core_ack, capture_req, capture_ack, port_req, port_ack;
+  reg_request_t host_request, core_request, capture_request, port_request;
+  reg_reply_t   host_reply, core_reply, capture_reply, port_reply;
+  logic         sys_reset_pending, reply_idle, rx_clock_present;
+  logic         readout_request, readout_slot, readout_accept, readout_refuse;
+  logic [15:0]  readout_first;
+  logic [2:0]   readout_count;
+  logic         record_valid, record_end, record_abort, record_ready;
+  logic [7:0]   record_data;
+  logic         unused_mdc, unused_mdio_out, unused_mdio_enable;
+  logic [7:0]   rx_data, tx_data;
+  logic [1:0]   rx_ctl;
+  logic         tx_enable;
+
+  rgmii_phy u_rgmii (
+    .eth_rx_clk(eth_rx_clk), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
+    .rx_data(rx_data), .rx_ctl(rx_ctl),
+    .sys_clk(sys_clk), .tx_data(tx_data), .tx_enable(tx_enable),
+    .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd), .eth_mdc(unused_mdc),
+    .eth_mdio_out(unused_mdio_out), .eth_mdio_enable(unused_mdio_enable)
+  );
+
+  host_port u_host (
+    .sys_clk(sys_clk), .sys_rst(sys_rst), .power_on_rst(power_on_rst),
+    .eth_rx_clk(eth_rx_clk), .eth_rx_rst(eth_rx_rst), .rx_data(rx_data), .rx_ctl(rx_ctl),
+    .tx_data(tx_data), .tx_enable(tx_enable),
+    .reg_req(host_req), .reg_request(host_request), .reg_ack(host_ack), .reg_reply(host_reply),
+    .port_req(port_req), .port_request(port_request), .port_ack(port_ack), .port_reply(port_reply),
+    .sys_reset_pending(sys_reset_pending), .reply_idle(reply_idle),
+    .readout_request(readout_request), .readout_slot(readout_slot),
+    .readout_first(readout_first), .readout_count(readout_count),
+    .readout_accept(readout_accept), .readout_refuse(readout_refuse),
+    .record_valid(record_valid), .record_data(record_data), .record_end(record_end),
+    .record_abort(record_abort), .record_ready(record_ready),
+    .pll_locked(3'b111), .sdram_ready(1'b1), .rx_clock_present(rx_clock_present)
+  );
+
+  regbus_bridge u_regbus (
+    .sys_clk(sys_clk), .sys_rst(sys_rst), .core_down(core_down),
+    .master_req(host_req), .master_request(host_request),
+    .master_ack(host_ack), .master_reply(host_reply),
+    .domain_reset_request(domain_reset_request),
+    .reply_idle(reply_idle), .sys_reset_pending(sys_reset_pending),
+    .capture_req(capture_req), .capture_request(capture_request),
+    .capture_ack(capture_ack), .capture_reply(capture_reply),
+    .port_req(port_req), .port_request(port_request), .port_ack(port_ack), .port_reply(port_reply),
+    .core_clk(core_clk), .core_rst(core_rst),
+    .slave_req(core_req), .slave_request(core_request),
+    .slave_ack(core_ack), .slave_reply(core_reply)
+  );
+
+  rgmii_host host (
+    .rxc(eth_rx_clk), .rx_ctl(eth_rx_ctl), .rxd(eth_rxd),
+    .txc(eth_txc), .tx_ctl(eth_tx_ctl), .txd(eth_txd)
+  );
+
+  // Core register slave: 0x0000 read only, 0x0001 to 0x0FFF read and write,
+  // nothing above. Every write is counted per address.
+  logic [31:0] core_registers [4096];
+  int          core_writes [4096];
+  logic [1:0]  core_delay;
+
+  initial foreach (core_registers[i]) core_registers[i] = 32'h1000_0000 + i;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      core_ack   <= 1'b0;
+      core_reply <= '0;
+      core_delay <= '0;
+    end else begin
+      core_ack <= 1'b0;
+      if (core_req && !core_ack) begin
+        core_delay <= core_delay + 1'b1;
+        if (core_delay == 2'd2) begin
+          core_delay <= '0;
+          core_ack   <= 1'b1;
+          if (core_request.addr >= 16'h1000) begin
+            core_reply <= '{rdata: 32'd2, error: 1'b1};
+          end else if (core_request.write && core_request.addr == 16'h0000) begin
+            core_reply <= '{rdata: 32'd1, error: 1'b1};
+          end else if (core_request.write) begin
+            core_registers[core_request.addr[11:0]] <= core_request.wdata;
+            core_writes[core_request.addr[11:0]]++;
+            core_reply <= '{rdata: 32'd0, error: 1'b0};
+          end else begin
+            core_reply <= '{rdata: core_registers[core_request.addr[11:0]], error: 1'b0};
+          end
+        end
+      end
+    end
+  end
+
+  // Capture slave: one register 0x0800, and a readout of made-up records
+  logic [31:0] capture_beamlets = '0;
+  bit          capture_busy = 1'b0;
+  int          abort_after = -1;
+  int          stream_left = 0, stream_offset = 0, readout_delay = 0, readouts = 0;
+
+  function automatic logic [7:0] record_byte(input int slot, input int record, input int offset);
+    return 8'((slot * 97 + record * 13 + offset * 7) ^ (offset >> 3));
+  endfunction
+
+  int stream_slot, stream_record;
+
+  always @(posedge sys_clk) begin
+    if (sys_rst) begin
+      capture_ack    <= 1'b0;
+      capture_reply  <= '0;
+      readout_accept <= 1'b0;
+      readout_refuse <= 1'b0;
+      record_valid   <= 1'b0;
+      record_end     <= 1'b0;
+      record_abort   <= 1'b0;
+      record_data    <= '0;
+      stream_left    = 0;
+      readout_delay  = 0;
+    end else begin
+      capture_ack    <= 1'b0;
+      readout_accept <= 1'b0;
+      readout_refuse <= 1'b0;
+      if (capture_req && !capture_ack) begin
+        capture_ack <= 1'b1;
+        if (capture_request.addr == 16'h0800) begin
+          if (capture_request.write) capture_beamlets = capture_request.wdata;
+          capture_reply <= '{rdata: capture_request.write ? 32'd0 : capture_beamlets, error: 1'b0};
+        end else begin
+          capture_reply <= '{rdata: 32'd2, error: 1'b1};
+        end
+      end
+
+      if (readout_request && !readout_accept && !readout_refuse && stream_left == 0) begin
+        readout_delay++;
+        if (readout_delay == 4) begin
+          readout_delay = 0;
+          readouts++;
+          if (capture_busy) begin
+            readout_refuse <= 1'b1;
+          end else begin
+            readout_accept <= 1'b1;
+            stream_left   = int'(readout_count) * 272;
+            stream_offset = 0;
+            stream_slot   = int'(readout_slot);
+            stream_record = int'(readout_first);
+          end
+        end
+      end
+
+      if (record_valid && record_ready) begin
+        record_valid <= 1'b0;
+        record_end   <= 1'b0;
+        record_abort <= 1'b0;
+      end
+      if ((!record_valid || record_ready) && stream_left > 0 && ($urandom % 4) != 0) begin
+        record_valid <= 1'b1;
+        if (abort_after == 0) begin
+          record_abort <= 1'b1;
+          record_end   <= 1'b0;
+          stream_left  = 0;
+        end else begin
+          record_data  <= record_byte(stream_slot, stream_record, stream_offset);
+          record_end   <= (stream_offset == 271);
+          record_abort <= 1'b0;
+          stream_left--;
+          if (abort_after > 0) abort_after--;
+          if (stream_offset == 271) begin
+            stream_offset = 0;
+            stream_record++;
+          end else begin
+            stream_offset++;
+          end
+        end
+      end
+    end
+  end
+
+  // Checks
+  int failures = 0;
+  int checks = 0;
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $display("%t FAIL %s", $realtime, what);
+    end
+  endtask
+
+  // Commands
+  localparam realtime REPLY_TIMEOUT = 200us;
+  localparam realtime SILENCE = 40us;
+
+  function automatic void push(ref byte unsigned payload[$], input logic [31:0] value, input int bytes);
+    for (int i = bytes - 1; i >= 0; i--) payload.push_back(value[8 * i +: 8]);
+  endfunction
+
+  function automatic void build(ref byte unsigned payload[$], input logic [31:0] sequence_number,
+                                input logic [7:0] opcode, input int count, input logic [15:0] address,
+                                input logic [31:0] first, input logic [31:0] data[$]);
+    payload.delete();
+    push(payload, sequence_number, 4);
+    push(payload, opcode, 1);
+    push(payload, 0, 1);
+    push(payload, 32'(count), 2);
+    push(payload, address, 2);
+    push(payload, first, 4);
+    push(payload, 0, 2);
+    foreach (data[i]) push(payload, data[i], 4);
+  endfunction
+
+  task automatic await_reply(output bit got, output byte unsigned reply[$], input realtime timeout);
+    byte unsigned frame[$];
+    bit           ok;
+    host.receive_frame(frame, ok, timeout);
+    got = 1'b0;
+    reply.delete();
+    if (ok) begin
+      got = host.parse_udp(frame, reply);
+      if (!got) $display("%t frame received but not a valid UDP reply (%0d bytes)", $realtime, frame.size());
+    end
+  endtask
+
+  // Sends a command and checks the reply header; the reply is returned
+  task automatic run(input string name, input logic [31:0] sequence_number, input logic [7:0] opcode,
+                     input int count, input logic [15:0] address, input logic [31:0] first,
+                     input logic [31:0] data[$], input logic [7:0] status, input int done,
+                     output byte unsigned reply[$]);
+    byte unsigned payload[$];
+    bit           got;
+    build(payload, sequence_number, opcode, count, address, first, data);
+    host.send_udp(payload);
+    await_reply(got, reply, REPLY_TIMEOUT);
+    check(got, {name, ": reply received"});
+    if (got) begin
+      check(reply.size() >= 16, {name, ": reply holds a header"});
+      if (reply.size() >= 16) begin
+        check({reply[0], reply[1], reply[2], reply[3]} == sequence_number, {name, ": sequence echoed"});
+        check(reply[4] == (opcode | 8'h80), {name, ": reply opcode"});
+        check(reply[5] == status, $sformatf("%s: status %0d, expected %0d", name, reply[5], status));
+        check({reply[6], reply[7]} == 16'(done), $sformatf("%s: %0d completed, expected %0d", name,
+              {reply[6], reply[7]}, done));
+        check({reply[8], reply[9]} == address, {name, ": address echoed"});
+        check({reply[10], reply[11], reply[12], reply[13]} == first, {name, ": first record echoed"});
+      end
+    end
+  endtask
+
+  task automatic expect_silence(input string name);
+    bit           got;
+    byte unsigned reply[$];
+    await_reply(got, reply, SILENCE);
+    check(!got && host.received_lengths.size() == 0, {name, ": no reply"});
+  endtask
+
+  function automatic logic [31:0] word_at(input byte unsigned reply[$], input int i);
+    return {reply[16 + 4 * i], reply[17 + 4 * i], reply[18 + 4 * i], reply[19 + 4 * i]};
+  endfunction
+
+  task automatic read_register(input logic [31:0] sequence_number, input logic [15:0] address,
+                               output logic [31:0] value);
+    byte unsigned  reply[$];
+    logic [31:0]   none[$];
+    run($sformatf("read 0x%04h", address), sequence_number, 8'h01, 1, address, 0, none, 8'd0, 1, reply);
+    value = (reply.size() >= 20) ? word_at(reply, 0) : 32'hDEAD_BEEF;
+  endtask
+
+  // Test sequence
+  logic [31:0] sequence_number = 32'd1000;
+  logic [31:0] none[$];
+
+  function automatic logic [31:0] next_sequence();
+    sequence_number++;
+    return sequence_number;
+  endfunction
+
+  initial begin
+    byte unsigned frame[$], reply[$], first_reply[$], payload[$];
+    logic [31:0]  data[$], value, received_before, dropped_before;
+    bit           got, same;
+    logic [31:0]  repeat_number, reset_number;
+    int           resets_before;
+
+    #300ns power_on = 1'b0;
+    #5us;
+
+    // ARP
+    host.send_arp_request(host.board_ip);
+    host.receive_frame(frame, got, REPLY_TIMEOUT);
+    check(got && host.parse_arp(frame), "ARP request for our address answered");
+    host.send_arp_request(32'hC0A80A33);
+    host.receive_frame(frame, got, SILENCE);
+    check(!got, "ARP request for another address ignored");
+
+    // Register writes and reads
+    data = '{32'h1111_0001, 32'h2222_0002, 32'h3333_0003};
+    run("write three", next_sequence(), 8'h02, 3, 16'h0100, 0, data, 8'd0, 3, reply);
+    check(reply.size() == 16, "write reply has no data");
+    check(core_registers[12'h100] == 32'h1111_0001 && core_registers[12'h102] == 32'h3333_0003,
+          "written values in the core registers");
+    run("read three", next_sequence(), 8'h01, 3, 16'h0100, 0, none, 8'd0, 3, reply);
+    check(reply.size() == 28, "read reply holds three words");
+    if (reply.size() == 28)
+      check(word_at(reply, 0) == 32'h1111_0001 && word_at(reply, 1) == 32'h2222_0002
+            && word_at(reply, 2) == 32'h3333_0003, "read data match the writes");
+    first_reply = reply;
+
+    // Repeat with different content: stored reply, not run
+    repeat_number = sequence_number;
+    build(payload, repeat_number, 8'h02, 1, 16'h0100, 0, '{32'hBAD0_BAD0});
+    host.send_udp(payload);
+    await_reply(got, reply, REPLY_TIMEOUT);
+    check(got && reply == first_reply, "repeated number answered with the stored reply");
+    check(core_registers[12'h100] == 32'h1111_0001 && core_writes[12'h100] == 1,
+          "repeated number not run");
+
+    // Older number dropped
+    build(payload, repeat_number - 1, 8'h02, 1, 16'h0100, 0, '{32'hBAD1_BAD1});
+    host.send_udp(payload);
+    expect_silence("older number");
+    check(core_writes[12'h100] == 1, "older number not run");
+    build(payload, repeat_number + 32'h8000_0000, 8'h02, 1, 16'h0100, 0, '{32'hBAD2_BAD2});
+    host.send_udp(payload);
+    expect_silence("number half the circle away");
+    check(core_writes[12'h100] == 1, "number half the circle away not run");
+
+    // Lost reply, then retry
+    run("write for a lost reply", next_sequence(), 8'h02, 1, 16'h0103, 0, '{32'h4444_0004}, 8'd0, 1,
+        first_reply);
+    build(payload, sequence_number, 8'h02, 1, 16'h0103, 0, '{32'h4444_0004});
+    host.send_udp(payload);
+    await_reply(got, reply, REPLY_TIMEOUT);
+    check(got && reply == first_reply, "retry gets the lost reply");
+    check(core_writes[12'h103] == 1, "retried write run once");
+
+    // Counters before the bad frames
+    read_register(next_sequence(), 16'h0904, received_before);
+    read_register(next_sequence(), 16'h0905, dropped_before);
+
+    // Bad frames: FCS, IP header checksum, UDP checksum, port
+    build(payload, next_sequence(), 8'h02, 1, 16'h0104, 0, '{32'h5555_0005});
+    host.send_udp(payload, 1'b0, 1);
+    expect_silence("bad FCS");
+    host.send_udp(payload, 1'b0, 2);
+    expect_silence("bad IP header checksum");
+    host.send_udp(payload, 1'b1, 3);
+    expect_silence("bad UDP checksum");
+    host.send_udp(payload, 1'b0, 4);
+    expect_silence("other UDP port");
+    check(core_writes[12'h104] == 0, "bad frames not run");
+    host.send_udp(payload, 1'b1, 0);
+    await_reply(got, reply, REPLY_TIMEOUT);
+    check(got && reply.size() == 16 && reply[5] == 8'd0, "good UDP checksum accepted");
+    check(core_writes[12'h104] == 1, "frame with a UDP checksum run");
+    read_register(next_sequence(), 16'h0905, value);
+    check(value == dropped_before + 1, $sformatf("bad FCS counted as dropped (%0d to %0d)", dropped_before, value));
+    read_register(next_sequence(), 16'h0904, value);
+    check(value == received_before + 7, $sformatf("good frames counted (%0d to %0d)", received_before, value));
+
+    // Format errors are answered and not recorded
+    build(payload, next_sequence(), 8'h07, 1, 16'h0100, 0, none);
+    host.send_udp(payload);
+    await_reply(got, reply, REPLY_TIMEOUT);
+    check(got && reply.size() == 16 && reply[4] == 8'h87 && reply[5] == 8'd6 && {reply[6], reply[7]} == 0,
+          "unknown opcode answered OPCODE");
+    run("read count 0", sequence_number, 8'h01, 0, 16'h0100, 0, none, 8'd5, 0, reply);
+    run("read count 361", sequence_number, 8'h01, 361, 16'h0100, 0, none, 8'd5, 0, reply);
+    run("write short of data", sequence_number, 8'h02, 2, 16'h0100, 0, '{32'h0}, 8'd5, 0, reply);
+    run("capture count 6", sequence_number, 8'h03, 6, 16'h0000, 0, none, 8'd5, 0, reply);
+    run("read with trailing data", sequence_number, 8'h01, 1, 16'h0100, 0, '{32'h0}, 8'd5, 0, reply);
+    run("number of rejected commands runs", sequence_number, 8'h01, 1, 16'h0101, 0, none, 8'd0, 1, reply);
+    value = sequence_number;
+    read_register(next_sequence(), 16'h0903, value);
+    check(value == sequence_number - 1, "LAST_SEQUENCE follows the commands run");
+
+    // Register errors
+    run("write read-only", next_sequence(), 8'h02, 1, 16'h0000, 0, '{32'h1}, 8'd1, 0, reply);
+    run("read across the end", next_sequence(), 8'h01, 4, 16'h0FFE, 0, none, 8'd2, 2, reply);
+    check(reply.size() == 24 && word_at(reply, 0) == core_registers[12'hFFE]
+          && word_at(reply, 1) == core_registers[12'hFFF], "words before the error returned");
+    run("write LAST_SEQUENCE", next_sequence(), 8'h02, 1, 16'h0903, 0, '{32'h1}, 8'd1, 0, reply);
+    run("read past the host registers", next_sequence(), 8'h01, 2, 16'h0906, 0, none, 8'd2, 1, reply);
+    check(reply.size() == 20 && word_at(reply, 0)[4:0] == 5'b11111, "SYS_STATUS shows locks, SDRAM and PHY clock");
+    run("capture register", next_sequence(), 8'h02, 1, 16'h0800, 0, '{32'h0000_1013}, 8'd0, 1, reply);
+    check(capture_beamlets == 32'h0000_1013, "capture register written");
+    run("capture register read", next_sequence(), 8'h01, 2, 16'h0800, 0, none, 8'd2, 1, reply);
+
+    // Far clock stopped
+    core_running = 1'b0;
+    run("core clock stopped", next_sequence(), 8'h01, 2, 16'h0100, 0, none, 8'd3, 0, reply);
+    core_running = 1'b1;
+    #1us;
+    run("core clock running again", next_sequence(), 8'h01, 1, 16'h0100, 0, none, 8'd0, 1, reply);
+
+    // Largest commands
+    data.delete();
+    for (int i = 0; i < 360; i++) data.push_back(32'hA500_0000 + i * 32'h0001_0003);
+    run("write 360", next_sequence(), 8'h02, 360, 16'h0400, 0, data, 8'd0, 360, reply);
+    run("read 360", next_sequence(), 8'h01, 360, 16'h0400, 0, none, 8'd0, 360, reply);
+    check(reply.size() == 16 + 1440, "read 360 reply size");
+    same = (reply.size() == 16 + 1440);
+    for (int i = 0; i < 360 && same; i++) same = (word_at(reply, i) == data[i]);
+    check(same, "read 360 data");
+
+    // Capture readout
+    run("capture read", next_sequence(), 8'h03, 5, 16'h0001, 32'd100, none, 8'd0, 5, reply);
+    check(reply.size() == 16 + 5 * 272, "capture read reply size");
+    same = (reply.size() == 16 + 5 * 272);
+    for (int i = 0; i < 5 * 272 && same; i++) same = (reply[16 + i] == record_byte(1, 100 + i / 272, i % 272));
+    check(same, "capture read data");
+    run("capture read at the end", next_sequence(), 8'h03, 5, 16'h0000, 32'd61675, none, 8'd0, 5, reply);
+    readouts = 0;
+    run("capture read past the end", next_sequence(), 8'h03, 5, 16'h0000, 32'd61676, none, 8'd8, 0, reply);
+    run("capture slot 2", next_sequence(), 8'h03, 1, 16'h0002, 32'd0, none, 8'd8, 0, reply);
+    run("capture read far past the end", next_sequence(), 8'h03, 1, 16'h0001, 32'h0100_0002, none, 8'd8, 0,
+        reply);
+    check(readouts == 0, "out of range readouts not started");
+    capture_busy = 1'b1;
+    run("capture read while busy", next_sequence(), 8'h03, 1, 16'h0000, 32'd0, none, 8'd7, 0, reply);
+    capture_busy = 1'b0;
+    abort_after = 2 * 272 + 10;
+    run("capture read cut short", next_sequence(), 8'h03, 4, 16'h0000, 32'd7, none, 8'd4, 2, reply);
+    check(reply.size() == 16 + 2 * 272, "cut readout returns whole records only");
+    abort_after = -1;
+
+    // New IP address applies after its reply
+    run("new IP address", next_sequence(), 8'h02, 1, 16'h0902, 0, '{32'hC0A8_0A33}, 8'd0, 1, reply);
+    host.board_ip = 32'hC0A8_0A33;
+    run("command to the new address", next_sequence(), 8'h01, 1, 16'h0902, 0, none, 8'd0, 1, reply);
+    check(reply.size() == 20 && word_at(reply, 0) == 32'hC0A8_0A33, "IP_ADDRESS reads the new address");
+    host.board_ip = 32'hC0A8_0A32;
+    build(payload, next_sequence(), 8'h01, 1, 16'h0100, 0, none);
+    host.send_udp(payload);
+    expect_silence("command to the old address");
+    host.board_ip = 32'hC0A8_0A33;
+    run("old address back", sequence_number, 8'h02, 1, 16'h0902, 0, '{32'hC0A8_0A32}, 8'd0, 1, reply);
+    host.board_ip = 32'hC0A8_0A32;
+
+    // Sys reset: the reply leaves first, a repeat is answered and not run
+    resets_before = sys_resets;
+    reset_number  = next_sequence();
+    run("sys reset", reset_number, 8'h02, 1, 16'h0002, 0, '{32'h0000_0020}, 8'd0, 1, first_reply);
+    for (int i = 0; i < 2500 && sys_resets == resets_before; i++) #8ns;
+    check(sys_resets == resets_before + 1, "sys reset happened");
+    check(sys_reset_time > host.last_frame_end && sys_reset_time < host.last_frame_end + 5us,
+          "sys reset within 5 us after the reply left");
+    wait (!sys_rst);
+    #2us;
+    build(payload, reset_number, 8'h02, 1, 16'h0002, 0, '{32'h0000_0020});
+    host.send_udp(payload);
+    await_reply(got, reply, REPLY_TIMEOUT);
+    check(got && reply == first_reply, "repeated reset answered with the stored reply");
+    #20us;
+    check(sys_resets == resets_before + 1, "repeated reset not run");
+    build(payload, reset_number - 1, 8'h02, 1, 16'h0100, 0, '{32'hBAD3_BAD3});
+    host.send_udp(payload);
+    expect_silence("older number after the reset");
+    read_register(next_sequence(), 16'h0903, value);
+    check(value == reset_number, "LAST_SEQUENCE survives the sys reset");
+    read_register(next_sequence(), 16'h0904, value);
+    check(value == 4, $sformatf("frame counters cleared by the sys reset (%0d frames since)", value));
+
+    check(host.frame_errors == 0, "every transmitted frame well formed");
+
+    $display("RESULT host: %0d checks, %0d failures", checks, failures);
+    if (failures != 0) begin
+      $display("RESULT host: FAIL");
+      $fatal(1, "host port unit test failed");
+    end
+    $display("RESULT host: PASS");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("RESULT host: FAIL (time limit)");
+    $fatal(1, "host port unit test timed out");
+  end
+
+endmodule
