@@ -170,6 +170,7 @@ module assembler_core
 
   // Row engine
   logic [31:0] next_first;
+  logic [1:0]  row_lost;
   logic [15:0] rows_skipped, row_cycles, worst_row;
   logic        row_done;
 
@@ -184,7 +185,7 @@ module assembler_core
     .read_enable(read_enable), .read_address(read_address), .read_data(read_data),
     .link_ready(link_ready), .link_row_credits(link_row_credits),
     .quad_valid(quad_valid), .quad_start(quad_start), .quad_data(quad_data),
-    .header_valid(header_valid), .header(header),
+    .header_valid(header_valid), .header(header), .row_lost(row_lost),
     .rows_skipped(rows_skipped), .row_done(row_done), .row_cycles(row_cycles),
     .worst_row(worst_row)
   );
@@ -214,7 +215,7 @@ module assembler_core
   assign row_invalid     = header_valid[0] && header[0].flags[FLAG_INVALID];
   assign span_row        = header_valid[0] && header[0].flags[FLAG_SPAN];
   assign row_sent        = header_valid & link_ready;
-  assign row_not_sent    = header_valid & ~link_ready;
+  assign row_not_sent    = row_lost;
 
   statistics u_statistics (
     .core_clk(core_clk), .core_rst(core_rst),
