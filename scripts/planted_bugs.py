@@ -46,9 +46,17 @@ def kind_of(path):
     return "rtl"
 
 
+def outside_strings(line, pattern, kind):
+    """First match of pattern that is not inside a string literal of an RTL line."""
+    for match in re.finditer(pattern, line):
+        if kind != "rtl" or line[:match.start()].count('"') % 2 == 0:
+            return match
+    return None
+
+
 def apply(operator, line):
-    name, pattern, replacement, _ = next(op for op in OPERATORS if op[0] == operator)
-    match = re.search(pattern, line)
+    name, pattern, replacement, kind = next(op for op in OPERATORS if op[0] == operator)
+    match = outside_strings(line, pattern, kind)
     if not match:
         return None
     if name == "constant-plus-one":
