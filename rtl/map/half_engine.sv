@@ -61,12 +61,16 @@ module half_engine #(
   logic       seam;
   logic [3:0] left, right;
 
+  // The blend covers positions 4 to 11 of the 16-pixel overlap, and
+  // positions 0 to 3 still take the left beamlet alone.
   function automatic logic [8:0] selection(input logic [4:0] sel, input logic [7:0] pos);
-    logic in_seam;
+    logic inner, in_seam, left_alone;
     logic [3:0] only;
-    in_seam = sel >= 5'd1 && sel <= 5'd15 && pos < 8'd16;
-    only    = sel > 5'd15 ? 4'd15 : sel[3:0];
-    return {in_seam, in_seam ? 4'(sel - 5'd1) : only, only};
+    inner      = sel >= 5'd1 && sel <= 5'd15;
+    in_seam    = inner && pos >= 8'd4 && pos < 8'd12;
+    left_alone = inner && pos < 8'd4;
+    only       = sel > 5'd15 ? 4'd15 : sel[3:0];
+    return {in_seam, (in_seam || left_alone) ? 4'(sel - 5'd1) : only, only};
   endfunction
 
   logic [4:0] next_select;
@@ -171,7 +175,7 @@ module half_engine #(
     index_pipe[0]  <= quad_index;
     seam_pipe[0]   <= seam;
     left_pipe[0]   <= left;
-    weight_pipe[0] <= seam ? 5'(2 * seam_pos + 1) : 5'd0;
+    weight_pipe[0] <= seam ? 5'(4 * seam_pos - 14) : 5'd0;
     for (int i = 1; i < LATENCY; i++) begin
       index_pipe[i]  <= index_pipe[i - 1];
       seam_pipe[i]   <= seam_pipe[i - 1];
@@ -221,7 +225,7 @@ module half_engine #(
   assign seam_out = seam_pipe[LATENCY-1];
 
   for (genvar l = 0; l < 4; l++) begin : g_assemble
-    assign lanes[l] = {seam_out ? weight_pipe[LATENCY-1] + 5'(2 * l) : 5'd0,
+    assign lanes[l] = {seam_out ? weight_pipe[LATENCY-1] + 5'(4 * l) : 5'd0,
                        seam_out ? source_right[l] : source_coord_t'(0),
                        source_left[l]};
   end

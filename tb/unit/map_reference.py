@@ -117,10 +117,11 @@ def row_quads(cal, s, r):
     xn = k + 8
     q = xn // 240
     sp = xn - 240 * q
-    seam = (q >= 1) & (q <= 15) & (sp < 16)
-    left = np.where(seam, q - 1, np.minimum(q, 15))
+    inner = (q >= 1) & (q <= 15)
+    seam = inner & (sp >= 4) & (sp < 12)
+    left = np.where(seam | (inner & (sp < 4)), q - 1, np.minimum(q, 15))
     right = np.where(seam, q, 0)
-    weight = np.where(seam, 2 * sp + 1, 0)
+    weight = np.where(seam, 4 * (sp - 4) + 2, 0)
 
     e = np.array(cal["E"], dtype=np.int64)
     d = np.array(cal["D"], dtype=np.int64)
