@@ -34,6 +34,9 @@ module assembler_core
   output logic [1:0][7:0][7:0]      tap_sample_raw,
   output logic [1:0]                tap_event_valid,
   output line_event_t [1:0]         tap_line_event,
+  output logic [1:0][7:0][15:0]     tap_event_crc,
+  output logic [1:0][7:0]           tap_event_crc_match,
+  output logic [1:0]                tap_event_index_assumed,
   output logic [1:0]                tap_locked,
 
   output logic [15:0]               status_leds
@@ -62,6 +65,8 @@ module assembler_core
       .sample_valid(sample_valid[g]), .sample_index(sample_index[g]),
       .sample_raw(sample_raw[g]), .sample_saturated(sample_saturated[g]),
       .event_valid(event_valid[g]), .line_event(line_event[g]),
+      .event_crc(tap_event_crc[g]), .event_crc_match(tap_event_crc_match[g]),
+      .event_index_assumed(tap_event_index_assumed[g]),
       .relock_request(relock_request[g]), .relock_line(relock_line[g]),
       .relock_ack(relock_ack[g]), .relock_accept(relock_accept[g]),
       .window_reset(window_reset[g]),

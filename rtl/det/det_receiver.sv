@@ -23,6 +23,9 @@ module det_receiver (
 
   output logic                  event_valid,
   output asm_pkg::line_event_t  line_event,
+  output logic [7:0][15:0]      event_crc,
+  output logic [7:0]            event_crc_match,
+  output logic                  event_index_assumed,
 
   output logic                  relock_request,
   output logic [31:0]           relock_line,
@@ -140,6 +143,7 @@ module det_receiver (
   logic [31:0] received_stage;
   logic [LANES-1:0][15:0] previous_crc;
   logic [LANES-1:0]       crc_match;
+  logic [LANES-1:0][15:0] received_crc;
 
   logic line_start, header_done, header_good, gap_error;
 
@@ -167,6 +171,8 @@ module det_receiver (
         held_byte <= frame_byte;
       if (next_position >= 8'd15 && next_position <= 8'd29 && next_position[0])
         crc_match <= {previous_crc[0] == {held_byte, frame_byte}, crc_match[LANES-1:1]};
+      if (next_position >= 8'd15 && next_position <= 8'd29 && next_position[0])
+        received_crc <= {{held_byte, frame_byte}, received_crc[LANES-1:1]};
 
       if (next_position == 8'd31) begin
         header_done <= 1'b1;
@@ -363,6 +369,9 @@ module det_receiver (
           line_event.line     <= line_index - 32'd1;
           line_event.crc_pass <= crc_match & {LANES{header_good && current_good}};
           line_event.stage    <= current_stage;
+          event_crc           <= received_crc;
+          event_crc_match     <= crc_match & {LANES{header_good}};
+          event_index_assumed <= !current_good;
         end
 
         if (loss) begin

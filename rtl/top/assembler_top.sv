@@ -55,14 +55,9 @@ module assembler_top
   output logic [15:0] status_led
 );
 
-  // Inputs of the capture unit, which is not built yet
-  /* verilator lint_off UNUSEDSIGNAL */
   logic       eth_rx_clk, eth_rx_rst, sdram_rd_clk, sdram_rd_rst;
-  logic       unused_inputs;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign eth_rx_clk    = eth_rxc;
-  assign unused_inputs = ^{trigger_in, sdram_dq, eth_mdio};
+  assign eth_rx_clk = eth_rxc;
 
   // Clocks and resets
   logic       core_clk, core_rst;
@@ -163,23 +158,6 @@ module assembler_top
     .slave_ack(core_ack), .slave_reply(core_reply)
   );
 
-  // Capture unit not built yet: its registers answer "no register" and a
-  // readout is refused as busy
-  assign capture_ack    = capture_req;
-  assign capture_reply  = '{rdata: 32'd2, error: 1'b1};
-  assign readout_accept = 1'b0;
-  assign readout_refuse = readout_request;
-  assign record_valid   = 1'b0;
-  assign record_data    = '0;
-  assign record_end     = 1'b0;
-  assign record_abort   = 1'b0;
-  assign sdram_ready    = 1'b0;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_readout;
-  assign unused_readout = ^{capture_request, readout_slot, readout_first, readout_count, record_ready};
-  /* verilator lint_on UNUSEDSIGNAL */
-
   // Core
   logic [1:0]       link_ready;
   logic [1:0][2:0]  link_row_credits;
@@ -193,12 +171,11 @@ module assembler_top
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Capture tap
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0]           tap_sample_valid, tap_event_valid, tap_locked;
-  logic [1:0][7:0]      tap_sample_index;
-  logic [1:0][7:0][7:0] tap_sample_raw;
-  line_event_t [1:0]    tap_line_event;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]            tap_sample_valid, tap_event_valid, tap_locked, tap_event_index_assumed;
+  logic [1:0][7:0]       tap_sample_index, tap_event_crc_match;
+  logic [1:0][7:0][7:0]  tap_sample_raw;
+  logic [1:0][7:0][15:0] tap_event_crc;
+  line_event_t [1:0]     tap_line_event;
 
   assembler_core u_core (
     .core_clk(core_clk), .core_rst(core_rst),
@@ -211,14 +188,13 @@ module assembler_top
     .header_valid(header_valid), .header(header),
     .tap_sample_valid(tap_sample_valid), .tap_sample_index(tap_sample_index),
     .tap_sample_raw(tap_sample_raw), .tap_event_valid(tap_event_valid),
-    .tap_line_event(tap_line_event), .tap_locked(tap_locked),
+    .tap_line_event(tap_line_event), .tap_event_crc(tap_event_crc),
+    .tap_event_crc_match(tap_event_crc_match), .tap_event_index_assumed(tap_event_index_assumed),
+    .tap_locked(tap_locked),
     .status_leds(core_leds)
   );
 
   // Status LEDs
-  // The core drives LEDs 0 to 5, 13 and 15. PLL locks and the sys heartbeat
-  // are added here, and the capture and receive-clock LEDs (6, 7, 11, 12)
-  // stay dark until their units exist.
   logic [26:0] sys_heartbeat;
 
   always_ff @(posedge sys_clk) begin
@@ -226,8 +202,8 @@ module assembler_top
     else         sys_heartbeat <= sys_heartbeat + 1'b1;
   end
 
-  assign status_led = {core_leds[15], sys_heartbeat[26], core_leds[13], eth_rx_clock_present, 1'b0,
-                       pll_locked, 2'b00, core_leds[5:0]};
+  assign status_led = {core_leds[15], sys_heartbeat[26], core_leds[13], eth_rx_clock_present, sdram_ready,
+                       pll_locked, capture_done, capture_active, core_leds[5:0]};
 
   // Comparator links
   logic [1:0][23:0] link_word;
@@ -256,24 +232,38 @@ module assembler_top
     .data_pin(link_b_data_p), .frame_pin(link_b_frame_p), .clock_pin(link_b_clk_p)
   );
 
-  // SDRAM idle until the capture unit drives it, its clock running
-  ODDRX1F u_sdram_clk (.D0(1'b1), .D1(1'b0), .SCLK(sys_clk), .RST(1'b0), .Q(sdram_clk));
+  // Raw capture and SDRAM
+  logic        capture_active, capture_done;
+  logic [15:0] sdram_dq_out, sdram_dq_tristate, sdram_dq_in;
 
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
+  capture_unit u_capture (
+    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .sdram_rd_clk(sdram_rd_clk), .sdram_rd_rst(sdram_rd_rst),
+    .det_clk(det_clk), .det_rst(det_rst),
+    .sample_valid(tap_sample_valid), .sample_index(tap_sample_index), .sample_raw(tap_sample_raw),
+    .event_valid(tap_event_valid), .line_event(tap_line_event),
+    .event_crc(tap_event_crc), .event_crc_match(tap_event_crc_match),
+    .event_index_assumed(tap_event_index_assumed), .locked(tap_locked),
+    .trigger_in(trigger_in),
+    .capture_req(capture_req), .capture_request(capture_request),
+    .capture_ack(capture_ack), .capture_reply(capture_reply),
+    .readout_request(readout_request), .readout_slot(readout_slot),
+    .readout_first(readout_first), .readout_count(readout_count),
+    .readout_accept(readout_accept), .readout_refuse(readout_refuse),
+    .record_valid(record_valid), .record_data(record_data), .record_end(record_end),
+    .record_abort(record_abort), .record_ready(record_ready),
+    .sdram_ready(sdram_ready), .capture_active(capture_active), .capture_done(capture_done),
+    .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+    .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm),
+    .sdram_dq_out(sdram_dq_out), .sdram_dq_tristate(sdram_dq_tristate),
+    .sdram_dq_in(sdram_dq_in)
+  );
 
-  // The data pins stay tristate buffers, released, so they remain inputs
-  logic        sdram_dq_enable;
-  logic [15:0] sdram_dq_out;
+  for (genvar i = 0; i < 16; i++) begin : g_sdram_dq
+    assign sdram_dq[i] = sdram_dq_tristate[i] ? 1'bz : sdram_dq_out[i];
+  end
 
-  assign sdram_dq_enable = 1'b0;
-  assign sdram_dq_out    = '0;
-  assign sdram_dq        = sdram_dq_enable ? sdram_dq_out : 'z;
+  assign sdram_dq_in = sdram_dq;
 
 endmodule
