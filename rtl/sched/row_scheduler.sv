@@ -189,6 +189,12 @@ module row_scheduler #(
     end
   end
 
+  // Armed by the group that started the line first
+  logic signed [AGE_BITS-1:0] arm_age;
+
+  assign arm_age = started[0] && (!started[1] || $signed(entry_age[0]) > $signed(entry_age[1]))
+                   ? entry_age[0] : entry_age[1];
+
   // Start decision, from registered state only. The decision is registered
   // too and taken in the next cycle, and no new one is made meanwhile.
   logic       credits_ok, half_free, engine_free;
@@ -249,10 +255,12 @@ module row_scheduler #(
       if (go_start || go_skip) begin
         queued_valid <= 1'b0;
       end else if (queued_settled[3] && !queued_armed && started != '0) begin
-        // Armed by the group that started the line first
+        // A row that is past its start limit when it is armed here has
+        // waited for the row ahead or for its plan, so it is closed at once
+        // and costs the half engines nothing.
         queued_armed <= 1'b1;
-        queued_age   <= started[0] && (!started[1] || $signed(entry_age[0]) > $signed(entry_age[1]))
-                        ? entry_age[0] : entry_age[1];
+        queued_age   <= arm_age;
+        if (arm_age >= AGE_BITS'(START_LIMIT)) queued_doomed <= 1'b1;
       end else if (queued_armed && queued_age != AGE_MAX) begin
         queued_age <= queued_age + 1'b1;
       end
@@ -341,11 +349,12 @@ module row_scheduler #(
             row_template.flags[FLAG_GROUP_B_OUT] <= !row_included[1];
             row_template.stage <= empty ? '0 : last_stage;
 
-            // Row time of the previous row, if this one was waiting for it
+            // Row time of the previous row, if this one was waiting for it.
+            // The count restarts at 1 because this cycle belongs to the new row.
             row_done    <= waited;
             row_cycles  <= begin_count;
             if (waited && begin_count > worst_row) worst_row <= begin_count;
-            begin_count <= '0;
+            begin_count <= 16'd1;
           end
         end
 

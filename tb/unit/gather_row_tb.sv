@@ -283,6 +283,29 @@ module gather_row_tb;
     end
   end
 
+  // No row starts as a valid row after its start limit. A row that is ready
+  // at the limit with the engine free is taken one cycle after it.
+  always @(posedge clk) begin
+    if (dut.u_scheduler.state == 2'd0 && dut.u_scheduler.go_start && !dut.u_scheduler.go_invalid
+        && int'(dut.u_scheduler.queued_age) > dut.u_scheduler.START_LIMIT + 1) begin
+      $display("ERROR row %0d started at age %0d, past the start limit", dut.u_scheduler.queued.row,
+               dut.u_scheduler.queued_age);
+      errors++;
+    end
+  end
+
+  // Reported row time against the distance between the two row starts
+  int begin_previous = -1;
+
+  always @(posedge clk) begin
+    if (row_done && begin_previous >= 0 && int'(row_cycles) != now - begin_previous) begin
+      $display("ERROR row time %0d reported, %0d cycles between row starts", row_cycles,
+               now - begin_previous);
+      errors++;
+    end
+    if (dut.u_scheduler.row_begin) begin_previous <= now;
+  end
+
   // Shared beamlets never read by both halves at once
   int conflicts = 0;
 
