@@ -68,645 +68,20 @@ The row planner clips each row's line range to the stripe (see *Datapath
 formats and arithmetic*, section Row planner). The last rows of a stripe
 therefore never wait for a line beyond ``L0 + NL - 1`` and never use one, and
 nothing ever mixes the lines of two stripes. Pixels that would need a line
-outside the stripe are flagged instead. Clipped rows all share the stripe's
-last line as their ``LAST``, so they become ready together and are produced
-back to back, after the row that may still be in progress. Only the first
-four of them are sure to start before the start limit below, and later ones
-may leave ``INVALID``. The host therefore scans enough lines that at most
-four rows are clipped at the end of a stripe, and
-normally scans a margin on both sides so that none is.
+outside the stripe are flagged instead.
 
-A stripe whose first lines have already been written when it is taken is not
-refused. Its rows are planned and scheduled by the rules below like any
-other, which for rows whose lines are long gone means that they leave
-invalid. The host arms the next stripe before its first line arrives, which
-in practice means during the previous stripe.
-
-Row scheduling
---------------
-
-Start rule and deadline
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Each row has a planned range ``[FIRST, LAST]``. A group *has ended* a line
-when the line's CRC result has reached the core, that is, after the header
-of the following line has been checked (see `Line window`_). A row is ready
-when every included group has ended ``LAST``. It starts, with its first
-quad, when it is ready, the half engines have issued every quad of the
-previous row, and every link that is ready has a free row credit. Rows start
-in order.
-
-A row's deadline is armed when the first included group has received the
-last pixel of ``LAST``. The core does not wait for the next header to learn
-this. A line lasts exactly 512 ``det`` cycles, and its start event is sent
-once its sync word has been recognized, so the core arms the deadline 576
-core cycles after the first start event of ``LAST`` from an included group,
-which is never early. The core keeps the arrival time of every line start
-with its slot, so a row planned after its ``LAST`` has arrived still knows
-its arm time.
-
-A group is left out of a row when it is down, or when the line it has ended
-is more than 2 lines (the skew allowance) behind the line ended by the other
-group while the row is waiting. The row then goes on without it. Every pixel
-that uses one of the group's beamlets is flagged, the header's sub-field mask
-gets those beamlets, and the header flag ``GROUP_A_OUT`` or ``GROUP_B_OUT`` is
-set. The group is included again in the first row for which it is back
-within the allowance. The front ends follow the inspector's common line
-trigger, so in normal operation the skew stays well inside the allowance.
-
-Two limits, counted in core cycles from the arm time, make sure that a row
-leaves on time:
-
-======================  ========  ===========================================
-Limit                   Cycles    Action when reached
-======================  ========  ===========================================
-Start limit             2,520     A row that has not started is closed. If
-                                  it waits only for a group to end ``LAST``,
-                                  that group is left out and the row starts
-                                  at once. If it waits for the engine or for a
-                                  link credit, it becomes an ``INVALID`` row.
-Production limit        3,096     A row still being produced is closed as an
-                                  ``INVALID`` row. The quads already in the
-                                  row FIFO are dropped by the link.
-======================  ========  ===========================================
-
-An ``INVALID`` row costs the half engines no cycles. Its header goes to each
-ready link as soon as that link has a free credit, with ``quads_written``
-telling the link how many quads to drop. The link sends it with all pixels
-zero, as *Datapath formats and arithmetic* describes.
-
-The requirement is that a row leaves within 64 us of its last source line.
-The worst case is a row that reaches the start limit (28 us after arming)
-with every credit taken. One packet slot then frees a credit and three more
-rows are ahead of it, so its packet ends at most five packet slots later, at
-55.3 us. The deadline is armed less than 0.3 us after the last pixel (the
-event's crossing and the sync word), and the front end clocks are within
-their tolerance, so the bound is met with more than 8 us to spare. A row that starts in time is faster. At
-most three packets are ahead of it, and its own production ends by the
-production limit (34.4 us), so its packet ends at most 49.8 us after arming.
-
-If the trigger period is longer than the line transfer, a line's CRC result
-comes later, because it arrives only with the next header. From a trigger
-period of about 33.6 us on, ``LAST`` is not yet checked at the start limit,
-so rows leave on time but with the waiting groups left out. The front ends
-keep sending lines between stripes, so this happens only when the inspector
-slows its trigger.
-
-Line window
-~~~~~~~~~~~
-
-Slot ``L mod 32`` of a beamlet holds line ``L``. The receiver sends the core
-three kinds of event through a small dual-clock FIFO per group:
-
-=========  ===================================================  ==============================
-Event      Sent when                                            Carries
-=========  ===================================================  ==============================
-``START``  the receiver begins to write line ``L``, before its  ``L`` (previous index + 1)
-           first word reaches the line buffer
-``END``    the header of line ``L + 1`` has been checked,       ``L``, CRC result per beamlet,
-           which is after the last word of ``L`` is written     stage position of ``L``
-``DOWN``   a sync or sequence loss                              nothing
-=========  ===================================================  ==============================
-
-The core keeps, for each group and slot, a line index tag and one readable
-bit per beamlet. ``START`` of ``L`` writes the tag of its slot and clears its
-readable bits. ``END`` of ``L`` sets the readable bits of the beamlets whose
-CRC matched, if the tag still holds ``L``. Let ``S`` be the newest line whose
-``START`` the core has seen for the group. Line ``L`` is readable for beamlet
-``b`` only if its slot's tag is ``L``, its bit for ``b`` is set, the group is
-up and ``S - L <= 30``. The last condition is the guard line. The writer may
-already be writing line ``S + 1`` before its ``START`` reaches the core, and
-that line's slot is the one of ``S - 31``, which the rule excludes. The
-events of one line take less than 0.1 us to cross and lines are 6.4 us apart,
-so at most one ``START`` is ever in flight. The gather checks these
-conditions for every fetch, so a line that has left the window is flagged and
-never read.
-
-The window needs 32 slots for one row in progress and one queued row at the
-full displacement of the calibration limits:
-
-======================================  =====  ===========================================
-Item                                    Lines  Reason
-======================================  =====  ===========================================
-Row span                                26     +-12 lines of displacement is 25 lines,
-                                               and the bilinear needs one more
-Line being written                      1      the row starts only when the header of
-                                               ``LAST + 1`` has brought the CRC of
-                                               ``LAST``, so the writer is on ``LAST + 1``
-Guard line                              1      a line is readable while the writer is at
-                                               most 30 lines ahead
-Skew allowance                          2      the leading group's writer may be 2 lines
-                                               further on when the lagging group ends
-                                               ``LAST``
-Queued row                              1      a ready row waits at most one row time
-                                               for the row in progress
-Row in progress                         1      a row is produced within one line period
-Total                                   32
-======================================  =====  ===========================================
-
-In other words, when the row has been produced, the leading group's writer
-is on ``LAST + 5`` at the latest, and ``FIRST = LAST - 25`` is still readable
-because ``(LAST + 5) - (LAST - 25) = 30``. Beyond these limits nothing is read
-from an overwritten line. Pixels whose lines have left the window (a second
-queued row, a row slower than a line period) or lie outside the clipped span
-(header flag ``SPAN``) are flagged, and a group beyond the skew allowance is
-left out.
-
-Row engine budget
-~~~~~~~~~~~~~~~~~
-
-The two half engines start a row together, and the next row starts when both
-have issued all their quads. A half row is 480 quads at one a cycle, plus one
-cycle for each split fetch (a quad that needs a third line or word) and
-whatever turnaround the pipelines leave between rows. At full rotation about
-2 % of quads cross a line boundary, about 10 split fetches per half row.
-
-We require the worst row, counted from the first fetch of a row to the first
-fetch of the next when that row is already waiting, to take at most 560 core
-cycles, 16 cycles (2.8 %) below the 576 of a line period. The clock
-tolerances (+-100 ppm on each front end and +-50 ppm on the oscillator,
-*(assumed)*) cost less than 0.1 cycle of this. The rest keeps a row within
-one line period even when its start is seen a few cycles late through the
-event FIFO, which the window count above relies on. The core counts the
-worst row in a register, and the full-length run reads it.
-
-Group loss and relock
----------------------
-
-A group goes down on a clock loss, a sync loss or a sequence loss, by the
-receiver rules in *Datapath formats and arithmetic*. The core notices a clock
-loss itself with its toggle monitor, and the receiver reports the other two
-with a ``DOWN`` event. A group that is down has its tags cleared, its
-sub-fields flagged and ``GROUP_A_OUT`` or ``GROUP_B_OUT`` set in every row,
-while the other group and both links run on. Each down event is counted.
-
-The relock runs without the host:
-
-1. After a clock loss, the core waits until the toggle monitor has seen the
-   clock for 64 core cycles without a gap, and then asks the ``osc`` reset
-   sequencer to restart the group's edge clock. The sequencer stops the
-   ECLKSYNCB, resets the CLKDIVF, starts both again and holds the ``det``
-   domain in reset throughout. After a sync or sequence loss the clock is
-   fine, and the receiver goes straight to step 2.
-2. The receiver searches the frame lane for the sync word at every bit
-   position, which fixes the byte boundary of all lanes.
-3. Two good consecutive headers, the second with the index of the first plus
-   one, give the line index.
-4. The receiver asks the core to clear the group's tags, with the line index
-   of the second header, and writes no slot until the core has answered. The
-   core clears the tags, decides whether to accept the index, and answers.
-   The receiver raises its request only while it sees the answer low, and the
-   core lowers its answer when it sees the request low, because after a
-   refusal or a sync loss the ``det`` domain is not reset and the previous
-   answer can still be high.
-5. On acceptance the receiver writes from the next line on, and the group is
-   up again when the core sees that line's ``START``. The first ``START``
-   after acceptance must carry the accepted index plus one, and a ``DOWN``
-   before it takes the group down again. On refusal the receiver goes back
-   to step 3 and asks again with a later index.
-
-The core accepts a relocked index only by comparing it with the other
-group, and only while the other group is up or already accepted. An accepted
-group that has not yet written its first line counts as the reference, or two
-groups several lines apart could both be accepted after losing both. Then the index must lie within
-the skew allowance of the newest line that the other group has started, so a
-front end that restarted its count stays down while rows go on with the other
-group. When the other group is down too, its last index is stale and is not
-used. The first group to relock is accepted and becomes the reference, and
-the scheduler restarts from its index. Rows whose ``LAST`` is below the first
-line that the group will write are skipped and counted, and the comparator
-sees the gap in the row index. The second group must then come back within
-the skew allowance of the first. Without this rule both groups could stay
-down for good, each refused against the other's stale index.
-
-The line window messages, this handshake and the gather pipeline were
-model-checked before their RTL was written, and the rules they settled are
-listed in *Protocol models*.
-
-The worst case of a relock after a clock loss, at the shortest line period
-``T``, is well inside the bound of 16 lines. Times are counted from the
-moment the clock is back:
-
-===========================================  ==========================
-Step                                         Done at the latest
-===========================================  ==========================
-Clock seen for 64 core cycles                0.7 us
-Edge clock restart and ``det`` reset,        2.0 us
-32 ``osc`` cycles
-Sync word and first good header              ``T`` + 2.8 us
-Second good header, tag clear handshake      2 ``T`` + 3.0 us
-First line written, group up                 3 ``T`` + 2.0 us
-First line readable (its ``END``)            4 ``T`` + 2.8 us, under
-                                             5 lines
-===========================================  ==========================
-
-Each bad header during steps 2 and 3 costs at most one more line, so a
-reconnected cable may produce about 11 bad headers before the bound is
-missed.
-
-Comparator links
-----------------
-
-Each link transmitter has a row FIFO of 4 rows and a header FIFO, both
-crossing from ``core`` to its ``link`` domain. A row takes a credit on every
-link that is ready when it starts, and the credit comes back when the link has
-sent the row's packet. The quads of a row carry a start marker on their first
-quad, and the header follows the last. Because the link needs the header
-first on the wire, a packet starts only when its whole row is in the FIFO.
-The links send rows in the order they are produced, and the comparator cannot
-stall them.
-
-A link in reset must never stall the half engines, because the other link
-would then starve. While a link is in reset (``link_ready`` low in the core),
-the core discards everything it would write to that link. A row is sent on a
-link only if the link was ready throughout the row's production, from its
-first quad to its header. Rows whose production began while the link was in
-reset, and rows that were in production or in the FIFO when the reset came,
-are not sent at all, not even as ``INVALID`` rows, and they are counted. The
-link resumes with the next whole row, and the row index in its header shows
-the gap. Sending the lost rows later as invalid rows would build a backlog
-that no spare link time can clear, since a packet slot is only 0.95 us
-shorter than a line period.
-
-Raw capture
------------
-
-A capture copies the raw pixels (before gain and offset) of up to two chosen
-beamlets into the SDRAM, one record per line. The host chooses the beamlets
-and the number of lines per beamlet, then arms the capture. It starts at the
-next rising edge of ``trigger_in`` (or at once by a register command), and
-each chosen beamlet records from the first line that starts after the start
-has reached its ``det`` domain. It ends when each chosen beamlet has its
-lines, or when the host stops it.
-
-Each record is 272 bytes, a 16-byte header and then the 256 raw pixels in
-order. Multi-byte fields are big endian.
-
-=========  ================================================================
-Bytes      Field
-=========  ================================================================
-0 to 1     magic 0x52 0x43
-2          beamlet (0 to 15)
-3          flags: bit 0 line CRC matched, bit 1 header CRC bad and index
-           assumed, bit 2 first record of the capture, bits 7 to 3 zero
-4 to 7     line index
-8 to 11    stage position latched at line start
-12 to 13   line CRC of this beamlet as received in the next header
-14 to 15   CRC-16/CCITT-FALSE over bytes 0 to 13
-=========  ================================================================
-
-The taps sit in the ``det`` domains, and each group has one record FIFO
-(``det_a`` or ``det_b`` to ``sys``) that holds the records of its chosen
-beamlets, so two beamlets of one group share a FIFO. Because the line CRC
-arrives with the next header, the tap writes the 256 pixels first and the
-16 header bytes about 1 us later, and the SDRAM writer puts the header in
-front of them. The first word of every record carries a start marker. After
-a reset of either side, or a group loss mid-line, the writer drops a record
-that has no header yet and the reader discards words up to the next marker,
-so a partial record is never counted. A group that goes down stops its
-records, and they go on with the first line written after the relock, with
-the gap visible in the line index. A record that finds its FIFO full is
-dropped whole, and the capture status reports the overflow.
-
-The SDRAM is 256 Mbit x16 (32 MiB, 4 banks of 8,192 rows of 512 words). It
-is split into two halves, one for each capture slot. Record ``n`` of slot
-``s`` starts at word address ``s * 2^23 + 136 n``, and word addresses map to
-column (bits 8 to 0), bank (bits 10 to 9) and row (bits 23 to 11), so
-consecutive pages fall in different banks. 32 MiB hold 123,361 whole records,
-61,680 for each slot, which is more than the 60,000 lines the requirements
-ask for. A half holds 16,776,960 bytes of records, 256 bytes short of 16 MiB.
-
-Two records of 272 bytes every 6.4 us are 85 MB/s, against 175 MB/s usable
-at 125 MHz. The requirements quote 80 MB/s, which counts the raw pixels only
-(2 x 256 bytes every 6.4 us). Both figures hold, and the controller is sized
-for the larger one, which includes the record headers. The
-controller issues one auto refresh every 960 ``sys`` cycles (7.68 us), which
-keeps ahead of 8,192 rows every 64 ms, and reads with CAS latency 3 and
-bursts of 8 *(assumed part)*. Read data are captured on ``sdram_rd``.
-
-The host reads records over Ethernet, by slot and record number, after the
-capture is done. Captures and readouts never share the SDRAM. A readout
-command while a capture is armed or running is refused as busy. A capture
-armed between two readout commands starts overwriting from record 0 at its
-start, and every later readout command is refused until it is done. The
-SDRAM contents survive every reset except a power cycle, so records stay
-readable after a ``sys`` reset even though the record counts are cleared.
-
-Statistics and link health
---------------------------
-
-The statistics are read from ``core``, so they stay readable when a cable is
-pulled, and nothing the host reads needs a running ``det`` clock.
-
-Each beamlet has a histogram of 256 bins over its raw pixels. The host sets a
-number of lines (1 to 1,023) and starts it. All 16 histograms are cleared,
-count the pixels of that many lines from the next line start of each group,
-and then hold. A bin therefore never exceeds 1,023 x 256 and fits its 18
-bits. The bins sit in one true dual-port EBR per beamlet, updated from the
-``det`` side and read from the ``core`` side. While an accumulation runs,
-every bin read is refused, so a read never meets an update. If a group
-goes down during an accumulation, its histograms keep what they had counted,
-and the accumulation ends when the other group has counted its lines (at
-once if both are down).
-
-The counters below are 32 bits, stop at their maximum instead of wrapping,
-and are cleared together by one register write. A read returns a whole value,
-either before or after an increment in the same cycle. A clear in the same
-cycle as an increment wins.
-
-=====================  ===============================================================
-Counter                Counts
-=====================  ===============================================================
-Line errors            per beamlet, lines whose CRC failed, once per line
-Saturated pixels       per beamlet, pixels saturated by the gain and offset rule
-Header errors          per group, headers with a bad CRC
-Group down             per group, transitions to down, for any cause
-Relocks                per group, relocked indices accepted
-Rows left out          per group, rows that left the group out
-Rows sent              per link, packets sent, ``INVALID`` ones included
-Invalid rows           rows closed as ``INVALID``
-Rows not sent          per link, rows lost to a link reset
-Rows skipped           rows skipped after both groups were down
-Span rows              rows with the ``SPAN`` flag
-Worst row              the longest row in core cycles, as defined under
-                       `Row engine budget`_ (a maximum, not a count)
-=====================  ===============================================================
-
-Saturation is counted in the ``det`` domain and crosses to ``core`` as a
-Gray-coded running count that the core accumulates, so nothing seen before a
-reset or a clock stop is lost.
-
-Ethernet host port
-------------------
-
-The host port speaks RGMII to a gigabit PHY at 125 MHz. The PHY adds the
-clock-to-data delay in both directions *(assumed, set by its straps)*, and
-the image leaves MDC low and MDIO undriven. The PHY's reset is held for 10 ms
-after power-on. The MAC checks the FCS of every received frame and drops bad
-ones. The port answers ARP requests for its own IPv4 address, and accepts
-IPv4 frames with a 20-byte header, no fragmentation and a good header
-checksum, carrying UDP to port 0x4153. A UDP checksum that is not zero is
-checked. Replies go to the source MAC, IP and port of the request, with a UDP
-checksum of zero. Nothing else is answered.
-
-The MAC address defaults to 02:41:53:4D:00:01 and the IP address to
-192.168.10.50. Both are parameters of the top level, and the host can change
-them through registers. A change takes effect after the reply to the command
-that made it has left, so that reply still uses the old addresses. They are
-reset only at power-on.
-
-Commands
-~~~~~~~~
-
-A UDP payload carries one command. Fields are big endian.
-
-=========  ================================================================
-Bytes      Field
-=========  ================================================================
-0 to 3     sequence number
-4          opcode: 0x01 register read, 0x02 register write, 0x03 capture
-           read
-5          zero
-6 to 7     count: registers (1 to 360) or records (1 to 5)
-8 to 9     register word address, or capture slot (0 or 1) for 0x03
-10 to 13   first record number, 0x03 only, otherwise zero
-14 to 15   zero
-16 on      write data, count x 4 bytes, 0x02 only
-=========  ================================================================
-
-A register read or write accesses ``count`` consecutive addresses in
-ascending order, one bus access each, and stops at the first access that
-ends with an error. A capture read returns ``count`` whole records. The
-reply has the same layout, with bit 7 of the opcode set, byte 5 holding the
-status, the count replaced by the number of accesses or records completed,
-and then the read data or records. The largest reply fits one standard
-Ethernet frame.
-
-=======  ============  =====================================================
-Status   Name          Meaning
-=======  ============  =====================================================
-0        ``OK``        every access completed
-1        ``REFUSED``   a register refused the access (shadow write or
-                       ``ARM`` while armed, histogram read while it runs,
-                       write to a read-only register)
-2        ``ADDRESS``   no register at that address
-3        ``TIMEOUT``   the far clock did not answer (stopped clock)
-4        ``RESET``     the register's domain is in reset
-5        ``LENGTH``    count out of range, or UDP length not matching it
-6        ``OPCODE``    unknown opcode
-7        ``BUSY``      capture read while a capture is armed or running
-8        ``RANGE``     record number beyond the slot's capacity
-=======  ============  =====================================================
-
-Replay rule
-~~~~~~~~~~~
-
-Domain resets and capture starts are not idempotent, and the network may
-lose, repeat or reorder packets. The port therefore keeps the sequence number
-of the last command it ran and that command's reply. Sequence numbers are
-compared as serial numbers: ``s`` is newer than ``last`` when
-``(s - last) mod 2^32`` is between 1 and 2^31 - 1.
-
-* A command newer than the last one run is run, and its reply is stored.
-* A command with the same number as the last one run is not run again. It
-  gets the stored reply, even if its content differs.
-* An older command is dropped without a reply.
-* A command that fails the format checks (``LENGTH``, ``OPCODE``) is
-  answered with that status and is not recorded.
-
-After power-on no command has run, and the first well-formed command is run
-whatever its number. The stored number and reply survive a ``sys`` reset, so
-a repeated reset command is answered and not run again. A write that sets the
-``sys`` bit of the reset register resets ``sys`` only after the reply has left
-the MAC, its last FCS byte included. The other bits of the same write act at
-once.
-
-Clocks
-------
-
-==============  ===========  ==========================================  ===============================
-Domain          Frequency    Source                                      Logic
-==============  ===========  ==========================================  ===============================
-``osc``         25 MHz       oscillator on ``clk_25m``                   PLL reference, reset sequencer,
-                                                                         edge clock restart
-``det_a``       80 MHz       group A forwarded clock, ECLKSYNCB and      receiver, gain and offset, line
-``det_b``                    CLKDIVF /2, no PLL                          buffer write, capture tap,
-                                                                         histogram update
-``core``        90 MHz       PLL UL, ``CLKOS``                           everything between receivers and
-                                                                         links, core registers,
-                                                                         statistics
-``link_a``      120 MHz      CLKDIVF /2 of the 240 MHz edge clock from   link A transmitter
-                             PLL UL ``CLKOP``
-``link_b``      120 MHz      CLKDIVF /2 of the 240 MHz edge clock from   link B transmitter
-                             PLL UR ``CLKOP``
-``sys``         125 MHz      PLL LL, ``CLKOP``                           Ethernet transmit, host port,
-                                                                         register bus master, SDRAM
-                                                                         controller, capture writer
-``sdram_rd``    125 MHz      PLL LL, ``CLKOS``, 45 degrees late          SDRAM read data capture
-``eth_rx``      125 MHz      PHY receive clock on ``eth_rxc``            RGMII receive front end
-==============  ===========  ==========================================  ===============================
-
-The detector clocks bypass the PLLs because a PLL can take milliseconds to
-lock, far longer than a relock may take. The ``det`` and ``link`` domains
-run on the CLKDIVF outputs themselves, and the IDDRX2F and ODDRX2F of a side
-take the same net as their ``SCLK``, so every port on a divided clock gets
-that clock at its boundary.
-
-The PLL settings come from ``ecppll``, with one change. For 25 MHz in and
-240 MHz plus 90 MHz out, ``ecppll`` chooses a 480 MHz VCO, on which 90 MHz
-cannot be made (it offers 96 MHz). We therefore run the link A PLL at a
-720 MHz VCO, the smallest that 90 and 240 MHz both divide.
-
-=========  =======  ========  =======  =========  ==============  ==============  =============
-PLL        CLKI     CLKFB     VCO      CLKOP      CLKOS           Feedback        Source of the
-           divider  divider            divider    divider         and phases      settings
-=========  =======  ========  =======  =========  ==============  ==============  =============
-UL (A)     5        48        720 MHz  3          8 (90 MHz)      CLKOP, CPHASE   by hand, as
-                                       (240 MHz)                  1 on both       above
-UR (B)     5        48        480 MHz  2          unused          CLKOP, CPHASE   ``ecppll -i 25
-                                       (240 MHz)                  0               -o 240``
-LL (sys)   1        5         625 MHz  5          5 (125 MHz),    CLKOP, CPHASE   ``ecppll -i 25
-                                       (125 MHz)  CPHASE 2,       2, FPHASE 0     -o 125 --clkout1
-                                                  FPHASE 5                        125 --phase1
-                                                                                  45``
-=========  =======  ========  =======  =========  ==============  ==============  =============
-
-The 45 degrees of ``sdram_rd`` (1 ns) put its capture edge 1 ns after the
-``sys`` edge that follows the round trip. The SDRAM interface budget sets
-this phase from the assumed board and SDRAM figures, and the release run
-checks it against the routed delays. The oscillator reaches the UR PLL on its
-dedicated input and the other two over the primary clock network.
-
-Each side has two edge clocks, and its CLKDIVF blocks are tied to them: index
-0 feeds only CLKDIV 0 and index 1 only CLKDIV 1. The detector and the link of
-one side therefore use different indices.
-
-=====  ==========  ===========================================  ===========  ============
-Side   Edge clock  Source                                       CLKDIVF      Domain
-=====  ==========  ===========================================  ===========  ============
-left   0           ``det_a_clk_p`` (PCLKT6_1), ECLKSYNC bank 6  CLKDIV_L0    ``det_a``
-left   1           PLL UL ``CLKOP`` through the left            CLKDIV_L1    ``link_a``
-                   ECLKBRIDGECS, bank 7
-right  0           PLL UR ``CLKOP``, ECLKSYNC bank 2, shared    CLKDIV_R0    ``link_b``
-                   with bank 3
-right  1           ``det_b_clk_p`` (PCLKT3_1), ECLKSYNC bank 3  CLKDIV_R1    ``det_b``
-=====  ==========  ===========================================  ===========  ============
-
-The first place and route of the pin plan settled this assignment. nextpnr
-gives the first edge clock it meets in a bank index 0, so link A takes index
-1 through the edge clock bridge, which always drives index 1. The right
-bridge drives only index 0, so link B's frame pair sits in bank 3 beside its
-other pairs in bank 2, which gives bank 3 both edge clocks and leaves index
-1 there to detector B. This depends on nextpnr promoting the link clocks
-before the detector clocks. If a later netlist changes that order, packing
-stops with a routing error for the edge clock, and it cannot give a wrong
-design silently. The run is recorded in ``runs/2026-12-20-pinout-check.md``.
-All three PLLs use internal feedback.
-
-Clock crossings
-~~~~~~~~~~~~~~~
-
-Every crossing uses one of three structures: a dual-clock FIFO with
-Gray-coded pointers, a request and acknowledge handshake, or a two-flop
-synchronizer on a level that is quasi-static or monotonic. The line buffer is
-a dual-clock memory whose safety comes from the line window rules above.
-
-=========================  =======================  =====================================================
-Crossing                   Domains                  Structure
-=========================  =======================  =====================================================
-Line buffer                ``det_x`` to core        dual-clock EBR, read only under the line window rules
-Line events                ``det_x`` to core        FIFO, distributed RAM
-Relock request and answer  ``det_x`` and core       handshake, index held stable under the request
-Clock monitor              ``det_x`` to core        toggle bit, two-flop, edge counting
-Gain, offset, delay taps   core to ``det_x``        two-flop, quasi-static, sampled at line start
-Window reset               core to ``det_x``        reset synchronizer
-Histogram bins             ``det_x`` and core       true dual-port EBR, reads refused while it runs
-Histogram start and done   core and ``det_x``       handshake
-Saturation counts          ``det_x`` to core        two-flop on a Gray-coded running count
-Edge clock restart         core and ``osc``         handshake (``det_restart_request``, ``_done``)
-Row FIFO and credits       core to ``link_x``       FIFO, EBR, start marker per row
-Row headers                core to ``link_x``       FIFO, distributed RAM
-Link ready                 ``link_x`` to core       two-flop on the reset level
-Register bridge            ``sys`` and core         handshake, timeout after 1,024 ``sys`` cycles
-Reset requests             ``sys`` to ``osc``       handshake
-Capture records            ``det_x`` to ``sys``     FIFO, EBR, start marker per record
-Capture run                ``sys`` to ``det_x``     two-flop, quasi-static for the whole capture
-Trigger input              pin to ``sys``           two-flop, then edge detection
-Received frames            ``eth_rx`` to ``sys``    FIFO, EBR, end marker per frame
-SDRAM read data            ``sdram_rd`` to ``sys``  FIFO, distributed RAM
-Domain resets              ``osc`` to each          reset synchronizer in the domain
-=========================  =======================  =====================================================
-
-Resets
-------
-
-A power-on reset (``reset_n`` low, or configuration) holds every domain
-until all three PLLs have locked. The ``osc`` sequencer then releases
-``sys``, ``core``, the links, ``sdram_rd`` and ``eth_rx``, starts the edge
-clocks, and releases the ``det`` domains last. Each domain has a reset
-synchronizer that asserts at once and releases on its own clock.
-
-After that, each domain can be reset alone through the reset register. Its
-bits hold a domain in reset until they are written back to 0, except the
-``sys`` and ``osc`` bits, which give one reset of 16 ``osc`` cycles. A ``det``
-domain is also reset by every edge clock restart. A PLL that loses lock
-holds the domains it clocks in reset until it has locked again.
-
-Three rules hold for every reset:
-
-* The two ends of every crossing are reset together. A crossing structure is
-  in reset, on both sides, while either of its domains is.
-* No port accepts a transfer while the logic behind it is in reset. Streams
-  that cross in FIFOs carry a start marker on each row or record, so after a
-  reset at either end the writer drops the rest of its row or record and the
-  reader discards up to the next marker.
-* A register access never hangs. An access to a domain in reset ends at once
-  with status ``RESET``, and an access whose far clock has stopped ends with
-  ``TIMEOUT`` when the bridge times out. An access in the first cycle after a
-  reset ends is served normally.
-
-=============  =========================================  ==========================================  ====================================
-Domain reset   Cleared                                    Meanwhile                                   Afterwards
-=============  =========================================  ==========================================  ====================================
-``osc``        reset sequencer, edge clock restart        domain resets already held stay held, new   pending requests are served
-               control                                    requests wait, the PLLs keep running
-``det_a``      receiver A, gain and offset stage, line    group A is down (counted), its event FIFO,  group A relocks from the sync
-               buffer write side, capture tap and         relock handshake and record FIFO are reset  search, without an edge clock
-               histogram update of beamlets 0 to 7        on both ends, its histograms stop counting  restart
-``det_b``      the same for group B                       the same for group B                        the same for group B
-``core``       all core logic and core registers          core registers answer ``RESET``, both       both groups relock as after a
-               (reset values, knot tables zero), tags,    groups' event FIFOs and both links' row     loss of both, the first becoming
-               scheduler, statistics, active and armed    and header FIFOs are reset on both ends,    the reference, no stripe runs until
-               stripe                                     the receivers restart their lock, the       the host arms one
-                                                          links send idle words
-``link_a``     link A transmitter, its row and header     link A sends idle words with its clock      link A sends the next whole row,
-               FIFOs on both ends                         pair running, the core discards link A's    the row index shows the gap
-                                                          quads and headers, link B runs on
-``link_b``     the same for link B                        the same for link B                         the same for link B
-``sys``        host port (but not its replay state and    received frames are lost, both record       SDRAM initialized again, contents
-               addresses), register bus master, reset     FIFOs and the frame FIFO are reset on both  kept, capture idle with counts 0,
-               register, SDRAM controller, capture        ends, the bridge returns to idle, held      host port ready for the next
-               writer                                     domain resets are released                  command
-``sdram_rd``   SDRAM read capture and its FIFO            a capture read in progress ends with        next capture read is normal
-                                                          ``RESET``
-``eth_rx``     RGMII receive front end                    the frame FIFO is reset on both ends,       the next whole frame is received
-                                                          frames are lost and a cut frame is dropped
-=============  =========================================  ==========================================  ====================================
-
-A ``sys`` reset is short enough that the SDRAM misses no refresh that
-matters. Its initialization waits 200 us, far inside the 64 ms retention, so
-captured records survive it.Clipped rows all share the stripe's last line as their ``LAST``, so they are
+Clipped rows all share the stripe's last line as their ``LAST``, so they are
 armed together, become ready together and are produced back to back, after
 the row that may still be in progress. The first is ready 63 core cycles
 after its arm time (the rest of the next line's header), later by the group
 skew and by whatever the trigger period exceeds 6.4 us. At 560 cycles a row,
 the third starts by 1,743 cycles and the fourth by 2,303 cycles plus that
-delay. Four are therefore sure to start before the start limit while skew
-and trigger excess stay below 2.4 us, and three up to 8.6 us, which covers
-the full skew of one line period. Later ones may leave ``INVALID``, on time.
-The host therefore scans enough lines that at most three rows are clipped
-(four if the groups stay within 2.4 us), and normally scans a margin so that
-none is.
+delay. Four are therefore sure to start before the start limit below while
+skew and trigger excess stay below 2.4 us, and three up to 8.6 us, which
+covers the full skew of one line period. Later ones may leave ``INVALID``, on
+time. The host therefore scans enough lines that at most three rows are
+clipped (four if the groups stay within 2.4 us), and normally scans a margin
+on both sides so that none is.
 
 A stripe whose first lines have already been written when it is taken is not
 refused. Its rows are planned and scheduled by the rules below like any
