@@ -1,0 +1,270 @@
+#!/usr/bin/env python3
+"""Run top-level testbench cases in parallel and print one verdict line per case."""
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+RESULT = re.compile(r"^RESULT tb case=(\S+) (PASS|FAIL)(.*)$", re.M)
+
+
+def run_case(binary, case_dir, log_dir, wall, flags, label=None):
+    label = label or os.path.basename(os.path.normpath(case_dir))
+    log = os.path.join(log_dir, label + ".log")
+    command = [binary, "--case", case_dir, "--wall", str(wall)] + flags
+    start = time.time()
+    with open(log, "w") as handle:
+        handle.write(" ".join(command) + "\n")
+        handle.flush()
+        try:
+            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=wall + 120).returncode
+        except subprocess.TimeoutExpired:
+            code = "time-out"
+    with open(log, errors="replace") as handle:
+        text = handle.read()
+    found = RESULT.findall(text)
+    if code == "time-out":
+        line = f"RESULT tb case={label} FAIL reason=wall-time-out after {time.time() - start:.0f} s"
+    elif not found:
+        line = f"RESULT tb case={label} FAIL reason=no-verdict exit={code}"
+    else:
+        name, verdict, rest = found[-1]
+        line = f"RESULT tb case={name} {verdict}{rest}"
+        if (verdict == "PASS") != (code == 0):
+            line = f"RESULT tb case={name} FAIL reason=exit-{code}-disagrees-with-{verdict}{rest}"
+    return label, line, text
+
+
+def knots_of(case_dir):
+    try:
+        with open(os.path.join(case_dir, "case.json")) as handle:
+            return int(json.load(handle).get("knots", 17))
+    except (OSError, ValueError):
+        return 17
+
+
+def copy_case(source, destination):
+    if os.path.exists(destination):
+        shutil.rmtree(destination)
+    shutil.copytree(source, destination)
+
+
+def rewrite_first_content_line(path, change):
+    with open(path) as handle:
+        lines = handle.readlines()
+    for i, line in enumerate(lines):
+        if line.strip() and not line.startswith("#"):
+            lines[i] = change(line)
+            break
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+
+
+def corrupt_word(line):
+    # flip bit 0 of header byte 0 (link and version) in the first packet, which any design sends
+    # right, so the mismatch shows whatever else differs
+    fields = line.rstrip("\n").split(" ")
+    value = int(fields[2], 16)
+    fields[2] = "%07X" % (value ^ (1 << 16))
+    return " ".join(fields) + "\n"
+
+
+def first_header_byte(path):
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                return (int(line.split(" ")[2], 16) >> 16) & 0xFF
+    return 0
+
+
+def packet_lines(path):
+    with open(path) as handle:
+        lines = handle.readlines()
+    head = [line for line in lines if line.startswith("#") or not line.strip()]
+    return head, [line for line in lines if line.strip() and not line.startswith("#")]
+
+
+def summary_of(lines):
+    """The counts of the expected summary that follow from the packet headers."""
+    summary = {"rows": 0, "invalid": 0, "flagged": 0, "span": 0, "stripe_end": 0, "group_a_out": 0,
+               "group_b_out": 0, "mask_or": 0}
+    for line in lines:
+        words = [int(w, 16) for w in line.split()[2:14]]
+        header = b"".join((w & 0xFFFFFF).to_bytes(3, "big") for w in words)
+        flags = header[1]
+        summary["rows"] += 1
+        for bit, key in ((0, "invalid"), (1, "group_a_out"), (2, "group_b_out"), (3, "span"),
+                         (4, "stripe_end"), (5, "flagged")):
+            summary[key] += flags >> bit & 1
+        summary["mask_or"] |= header[24] << 8 | header[25]
+    return summary
+
+
+def rewrite_expect_a(directory, change):
+    path = os.path.join(directory, "expect_a.txt")
+    head, lines = packet_lines(path)
+    lines = change(lines)
+    with open(path, "w") as handle:
+        handle.writelines(head + lines)
+    case_path = os.path.join(directory, "case.json")
+    with open(case_path) as handle:
+        case = json.load(handle)
+    case["rows_expected"]["a"] = len(lines)
+    case["expected"]["a"].update(summary_of(lines))
+    keys = {tuple(line.split()[:2]) for line in lines}
+    invalid_path = os.path.join(directory, "invalid_a.txt")
+    head, invalid = packet_lines(invalid_path)
+    with open(invalid_path, "w") as handle:
+        handle.writelines(head + [line for line in invalid if tuple(line.split()[:2]) in keys])
+    with open(case_path, "w") as handle:
+        json.dump(case, handle, indent=1)
+
+
+def edit_case_json(directory, change):
+    path = os.path.join(directory, "case.json")
+    with open(path) as handle:
+        case = json.load(handle)
+    change(case)
+    with open(path, "w") as handle:
+        json.dump(case, handle, indent=1)
+
+
+def selftests(source, log_dir):
+    """Bad copies of a case, each with the verdict text that its run must show."""
+    root = os.path.join(log_dir, "selftest")
+    os.makedirs(root, exist_ok=True)
+    tests = []
+
+    d = os.path.join(root, "corrupt_expected_word")
+    copy_case(source, d)
+    sent = first_header_byte(os.path.join(d, "expect_a.txt"))
+    rewrite_first_content_line(os.path.join(d, "expect_a.txt"), corrupt_word)
+    tests.append((d, ["--smoke", "1"],
+                   "header byte 0 (link and version) expected %02X got %02X" % (sent ^ 1, sent)))
+
+    d = os.path.join(root, "extra_row")
+    copy_case(source, d)
+    rewrite_expect_a(d, lambda lines: lines[1:])
+    tests.append((d, ["--smoke", "1"], "extra=1 "))
+
+    d = os.path.join(root, "rows_out_of_order")
+    copy_case(source, d)
+    rewrite_expect_a(d, lambda lines: [lines[1], lines[0]] + lines[2:])
+    tests.append((d, ["--smoke", "2"], "out_of_order=1 "))
+
+    d = os.path.join(root, "summary_disagrees")
+    copy_case(source, d)
+    edit_case_json(d, lambda case: case["expected"]["a"].update(rows=case["expected"]["a"]["rows"] + 1))
+    tests.append((d, ["--smoke", "1"], "disagrees with the expected summary"))
+
+    d = os.path.join(root, "clock_event_without_stop")
+    copy_case(source, d)
+    edit_case_json(d, lambda case: case["events"].append({"period": 3, "kind": "clock_stop", "group": "b"}))
+    tests.append((d, ["--smoke", "1"], "disagrees with the clock events"))
+
+    d = os.path.join(root, "unparsed_register_line")
+    copy_case(source, d)
+    with open(os.path.join(d, "regs.txt"), "a") as handle:
+        handle.write("W 0200\n")
+    tests.append((d, [], "reason=case-files"))
+
+    d = os.path.join(root, "missing_expect_file")
+    copy_case(source, d)
+    os.remove(os.path.join(d, "expect_b.txt"))
+    tests.append((d, [], "reason=case-files"))
+
+    d = os.path.join(root, "short_detector_file")
+    copy_case(source, d)
+    with open(os.path.join(d, "det_b.txt")) as handle:
+        lines = handle.readlines()
+    with open(os.path.join(d, "det_b.txt"), "w") as handle:
+        handle.writelines(lines[:-1])
+    tests.append((d, [], "reason=case-files"))
+    return tests
+
+
+def strip_smoke(flags):
+    out = []
+    skip = False
+    for f in flags:
+        if skip:
+            skip = False
+        elif f == "--smoke":
+            skip = True
+        else:
+            out.append(f)
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", required=True, help="image with K = 17")
+    parser.add_argument("--binary-k21", help="image with K = 21")
+    parser.add_argument("--log-dir", required=True)
+    parser.add_argument("--wall", type=float, default=1500)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--selftest-only", action="store_true")
+    parser.add_argument("rest", nargs=argparse.REMAINDER)
+    args = parser.parse_args()
+
+    # -- testbench flags -- case directories
+    rest = args.rest
+    if rest and rest[0] == "--":
+        rest = rest[1:]
+    if "--" not in rest:
+        parser.error("expected '-- FLAGS -- CASES'")
+    split = rest.index("--")
+    flags, cases = rest[:split], rest[split + 1:]
+    os.makedirs(args.log_dir, exist_ok=True)
+    binaries = {17: os.path.abspath(args.binary)}
+    if args.binary_k21:
+        binaries[21] = os.path.abspath(args.binary_k21)
+
+    if not cases:
+        print("RESULT tb FAIL reason=no-cases-found")
+        print("SUMMARY top-level simulation: 0 passed, 1 failed")
+        return 1
+
+    jobs = []
+    if not args.selftest_only:
+        jobs += [(case, flags, None, None) for case in cases]
+    if args.selftest:
+        smallest = min(cases, key=lambda c: sum(os.path.getsize(os.path.join(c, f)) for f in os.listdir(c)))
+        for directory, extra, must_show in selftests(smallest, args.log_dir):
+            label = "selftest_" + os.path.basename(directory)
+            case_flags = strip_smoke(flags) + extra
+            jobs.append((directory, case_flags, label, must_show))
+
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        # a case for a knot count without its own image runs on the K = 17 one and fails there
+        futures = {pool.submit(run_case, binaries.get(knots_of(case), binaries[17]), case, args.log_dir, args.wall,
+                               case_flags, label): must_show
+                   for case, case_flags, label, must_show in jobs}
+        for future in concurrent.futures.as_completed(futures):
+            must_show = futures[future]
+            label, line, text = future.result()
+            if must_show is None:
+                ok = " PASS" in line.split("case=")[1][:200] and "FAIL" not in line
+                print(line, flush=True)
+            else:
+                # a bad input passes the self-test only if its run fails for the planted reason
+                ok = " FAIL" in line and (must_show in line or must_show in text)
+                print(f"RESULT tb selftest={label} {'PASS' if ok else 'FAIL'} (bad input gave: {line})", flush=True)
+            if not ok:
+                for tail in [t for t in text.splitlines() if not t.startswith("RESULT")][-25:]:
+                    print("    " + tail)
+            passed += ok
+            failed += not ok
+    print(f"SUMMARY top-level simulation: {passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

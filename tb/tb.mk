@@ -1,0 +1,93 @@
+# Top-level testbench: Verilator build of tb/tb_top.sv with its C++ main, and the case runs
+# TB_DUT picks the design sources: rtl (default) or netlist. Any other name takes TB_DUT_SRC as given.
+
+TB_DUT      ?= rtl
+TB_OUT      := $(BUILD)/tb/$(TB_DUT)
+TB_BIN      := $(TB_OUT)/Vtb_top
+TB_OUT_K21  := $(BUILD)/tb/$(TB_DUT)_k21
+TB_BIN_K21  := $(TB_OUT_K21)/Vtb_top
+TB_K21_DEFINE ?= +define+ASM_KNOTS=21
+TB_CASES    ?= $(sort $(dir $(wildcard tests/cases/*/case.json)))
+TB_WALL     ?= 1500
+TB_JOBS     ?= 8
+TB_ARGS     ?=
+TB_SMOKE_ROWS ?= 2
+TB_SMOKE_CASE ?= tests/cases/identity
+TB_LONG_CASES ?= rotation_full line_rate line_rate_k21
+TB_LONG_DIR ?= $(BUILD)/cases
+TB_LONG_WALL ?= 7200
+TB_NETLIST  ?= $(BUILD)/synth/$(TOP)_netlist.v
+TB_NETLIST_RTL ?=
+PYTHON      ?= python3
+
+TB_SV       := tb/models/sdram_model.sv tb/tb_top.sv
+TB_CXX      := tb/tb_main.cpp tb/tb_case.cpp tb/tb_link.cpp
+TB_HEADERS  := $(wildcard tb/*.h)
+TB_VFLAGS    = --cc --exe --build --timing -O3 --x-assign fast --x-initial fast \
+               -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-TIMESCALEMOD \
+               --top-module tb_top -CFLAGS "-std=c++17" -MAKEFLAGS "$(TB_CXX_OPT)" --build-jobs 8
+TB_DEFINES  ?=
+TB_CXX_OPT  ?= OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2
+
+ifeq ($(TB_DUT),netlist)
+TB_YOSYS_LIB := $(shell yosys-config --datdir 2>/dev/null)
+TB_DUT_SRC  := $(RTL_PKG) $(TB_NETLIST) $(TB_NETLIST_RTL) $(TB_YOSYS_LIB)/ecp5/cells_sim.v $(TB_YOSYS_LIB)/simcells.v \
+               $(SIM_LIB)
+TB_DEFINES  += +define+TB_NETLIST +incdir+$(TB_YOSYS_LIB)/ecp5
+# A netlist of about a million lines would take hours of C++ optimization for a run of seconds
+TB_CXX_OPT  := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1
+TB_RUN_FLAGS := --smoke $(TB_SMOKE_ROWS)
+else ifeq ($(TB_DUT),rtl)
+TB_DUT_SRC  := $(SIM_LIB) $(RTL)
+TB_RUN_FLAGS :=
+endif
+
+.PHONY: tb-build tb-run sim-ci tb-selftest tb-selfcheck tb-smoke tb-long
+
+TB_SELFCHECK := $(BUILD)/tb/tb_selfcheck
+
+$(TB_SELFCHECK): tb/tb_selfcheck.cpp tb/tb_link.cpp $(TB_HEADERS)
+	@mkdir -p $(dir $@)
+	c++ -O2 -std=c++17 -o $@ tb/tb_selfcheck.cpp tb/tb_link.cpp
+
+tb-selfcheck: $(TB_SELFCHECK)
+	$(TB_SELFCHECK)
+
+$(TB_BIN): $(TB_DUT_SRC) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/tb.mk
+	@mkdir -p $(TB_OUT)
+	verilator $(TB_VFLAGS) $(TB_DEFINES) -Mdir $(TB_OUT) -o Vtb_top \
+	  $(TB_DUT_SRC) $(TB_SV) $(abspath $(TB_CXX)) > $(TB_OUT)/build.log 2>&1 \
+	  || { tail -40 $(TB_OUT)/build.log; exit 1; }
+
+$(TB_BIN_K21): $(TB_DUT_SRC) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/tb.mk
+	@mkdir -p $(TB_OUT_K21)
+	verilator $(TB_VFLAGS) $(TB_DEFINES) $(TB_K21_DEFINE) -Mdir $(TB_OUT_K21) -o Vtb_top \
+	  $(TB_DUT_SRC) $(TB_SV) $(abspath $(TB_CXX)) > $(TB_OUT_K21)/build.log 2>&1 \
+	  || { tail -40 $(TB_OUT_K21)/build.log; exit 1; }
+
+tb-build: $(TB_BIN) $(TB_BIN_K21)
+
+TB_RUNNER = $(PYTHON) tb/run_cases.py --binary $(TB_BIN) --binary-k21 $(TB_BIN_K21)
+TB_CASE_BINS = $(TB_BIN) $(if $(shell grep -ls '"knots": 21' $(addsuffix /case.json,$(CASE))),$(TB_BIN_K21))
+
+tb-run: $(TB_CASE_BINS)
+	@test -n "$(CASE)" || { echo "give CASE=tests/cases/NAME"; exit 1; }
+	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(TB_WALL) --jobs $(TB_JOBS) \
+	  -- $(TB_RUN_FLAGS) $(TB_ARGS) -- $(CASE)
+
+sim-ci: tb-selfcheck $(TB_BIN) $(TB_BIN_K21)
+	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(TB_WALL) --jobs $(TB_JOBS) \
+	  --selftest -- $(TB_RUN_FLAGS) $(TB_ARGS) -- $(TB_CASES)
+
+tb-selftest: $(TB_BIN)
+	$(PYTHON) tb/run_cases.py --binary $(TB_BIN) --log-dir $(TB_OUT)/run --wall $(TB_WALL) --jobs $(TB_JOBS) \
+	  --selftest --selftest-only -- $(TB_RUN_FLAGS) $(TB_ARGS) -- $(TB_CASES)
+
+tb-smoke:
+	$(MAKE) tb-run TB_DUT=netlist CASE="$(TB_SMOKE_CASE)"
+
+# Full-length runs, outside CI: the long cases are generated into the build tree first
+tb-long: $(TB_BIN) $(TB_BIN_K21)
+	$(PYTHON) model/generate_cases.py --out $(TB_LONG_DIR) $(TB_LONG_CASES)
+	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(TB_LONG_WALL) --jobs $(TB_JOBS) \
+	  -- --row-limit 560 $(TB_ARGS) -- $(addprefix $(TB_LONG_DIR)/,$(TB_LONG_CASES))

@@ -1,0 +1,299 @@
+// Test case reader
+#include "tb_case.h"
+
+#include <cmath>
+#include <fstream>
+#include <sstream>
+#include <stdexcept>
+
+namespace {
+
+struct LineReader {
+    std::ifstream in;
+    std::string path;
+    long number = 0;
+
+    explicit LineReader(const std::string& file) : in(file), path(file) {
+        if (!in) throw std::runtime_error("missing file " + path);
+    }
+
+    // Next content line, skipping comments and empty lines
+    bool next(std::string& line) {
+        while (std::getline(in, line)) {
+            number++;
+            if (!line.empty() && line.back() == '\r') line.pop_back();
+            if (line.empty() || line[0] == '#') continue;
+            return true;
+        }
+        return false;
+    }
+
+    [[noreturn]] void fail(const std::string& what) const {
+        throw std::runtime_error(path + ":" + std::to_string(number) + ": " + what);
+    }
+};
+
+std::vector<std::string> split(const std::string& line) {
+    std::vector<std::string> fields;
+    size_t start = 0;
+    for (;;) {
+        size_t space = line.find(' ', start);
+        fields.push_back(line.substr(start, space - start));
+        if (space == std::string::npos) break;
+        start = space + 1;
+    }
+    return fields;
+}
+
+int hex_digit(char c) {
+    if (c >= '0' && c <= '9') return c - '0';
+    if (c >= 'a' && c <= 'f') return c - 'a' + 10;
+    if (c >= 'A' && c <= 'F') return c - 'A' + 10;
+    return -1;
+}
+
+bool parse_hex(const std::string& text, size_t digits, uint64_t& value) {
+    if (text.size() != digits) return false;
+    value = 0;
+    for (char c : text) {
+        int d = hex_digit(c);
+        if (d < 0) return false;
+        value = (value << 4) | d;
+    }
+    return true;
+}
+
+bool parse_decimal(const std::string& text, long long& value) {
+    if (text.empty() || text.size() > 18) return false;
+    value = 0;
+    for (char c : text) {
+        if (c < '0' || c > '9') return false;
+        value = value * 10 + (c - '0');
+    }
+    return true;
+}
+
+std::string read_all(const std::string& path) {
+    std::ifstream in(path);
+    if (!in) throw std::runtime_error("missing file " + path);
+    std::stringstream buffer;
+    buffer << in.rdbuf();
+    return buffer.str();
+}
+
+int group_of(const JsonValue& v, const std::string& what) {
+    const std::string& s = v.str();
+    if (s == "a") return 0;
+    if (s == "b") return 1;
+    throw std::runtime_error(what + " must be \"a\" or \"b\", not \"" + s + "\"");
+}
+
+void load_regs(Case& c) {
+    LineReader reader(c.dir + "/regs.txt");
+    std::string line;
+    while (reader.next(line)) {
+        auto f = split(line);
+        uint64_t addr, data;
+        if (f.size() != 3 || f[0] != "W" || !parse_hex(f[1], 4, addr) || !parse_hex(f[2], 8, data))
+            reader.fail("not a register write 'W aaaa dddddddd'");
+        c.regs.push_back({(uint16_t)addr, (uint32_t)data, "regs.txt:" + std::to_string(reader.number)});
+    }
+}
+
+void load_det(Case& c, int group) {
+    LineReader reader(c.dir + (group ? "/det_b.txt" : "/det_a.txt"));
+    std::string line;
+    while (reader.next(line)) {
+        auto f = split(line);
+        DetRecord record;
+        long long gap;
+        if (f.empty() || !parse_decimal(f[0], gap) || gap > 0xFFFFFFFFLL) reader.fail("bad gap count");
+        record.gap = (uint32_t)gap;
+        if (f.size() == 2 && f[1] == "-") {
+            record.stopped = true;
+        } else if (f.size() == 10) {
+            for (int field = 0; field < 9; field++) {
+                const std::string& hex = f[1 + field];
+                if (hex.size() != 2 * LINE_BYTES) reader.fail("lane field is not 512 hex characters");
+                auto& lane = record.lanes[field == 0 ? DATA_LANES : field - 1];
+                for (int n = 0; n < LINE_BYTES; n++) {
+                    int hi = hex_digit(hex[2 * n]), lo = hex_digit(hex[2 * n + 1]);
+                    if (hi < 0 || lo < 0) reader.fail("bad hex character");
+                    lane[n] = (uint8_t)(hi << 4 | lo);
+                }
+            }
+        } else {
+            reader.fail("record is neither '<gap> <frame> <lane0..7>' nor '<gap> -'");
+        }
+        c.det[group].push_back(record);
+    }
+}
+
+void load_packets(const std::string& path, std::vector<Packet>& packets) {
+    LineReader reader(path);
+    std::string line;
+    while (reader.next(line)) {
+        auto f = split(line);
+        if (f.size() != 2 + PACKET_WORDS) reader.fail("packet line does not have sid, row and 653 words");
+        Packet p;
+        long long sid, row;
+        if (!parse_decimal(f[0], sid) || sid > 0xFFFF) reader.fail("bad sid");
+        if (!parse_decimal(f[1], row) || row > 0xFFFFFFFFLL) reader.fail("bad row");
+        p.sid = (uint16_t)sid;
+        p.row = (uint32_t)row;
+        for (int w = 0; w < PACKET_WORDS; w++) {
+            uint64_t value;
+            if (!parse_hex(f[2 + w], 7, value)) reader.fail("word " + std::to_string(w) + " is not 7 hex characters");
+            unsigned frame = value >> 24;
+            unsigned want = w == 0 ? 0xC : (w == PACKET_WORDS - 1 ? 0x6 : 0x4);
+            if (frame != want) reader.fail("word " + std::to_string(w) + " has a wrong frame nibble");
+            p.words[w] = (uint32_t)value;
+        }
+        uint32_t header_sid = packet_byte(p.words, 2) << 8 | packet_byte(p.words, 3);
+        uint32_t header_row = 0;
+        for (int n = 4; n < 8; n++) header_row = header_row << 8 | packet_byte(p.words, n);
+        if (header_sid != p.sid || header_row != p.row) reader.fail("sid or row disagrees with the packet header");
+        packets.push_back(p);
+    }
+}
+
+void load_json(Case& c) {
+    JsonValue root = JsonParser(read_all(c.dir + "/case.json")).parse();
+    c.name = root.at("name").str();
+    c.knots = (int)root.at("knots").integer();
+    c.line_periods = (long)root.at("line_periods").integer();
+    c.first_line_index = root.at("first_line_index").integer();
+    c.trigger_period_ns = root.at("trigger_period_ns").num();
+
+    const JsonValue& ppm = root.at("ppm");
+    c.ppm_det[0] = ppm.at("det_a").num();
+    c.ppm_det[1] = ppm.at("det_b").num();
+
+    c.ppm_osc = ppm.at("osc").num();
+
+    for (const JsonValue& e : root.at("events").list()) {
+        CaseEvent event;
+        event.period = (long)e.at("period").integer();
+        event.kind = e.at("kind").str();
+        if (e.has("group")) event.group = group_of(e.at("group"), "group");
+        if (e.has("link")) event.link = group_of(e.at("link"), "link");
+        if (e.has("domain")) event.domain = e.at("domain").str();
+        if (event.kind == "stuck_pair") {
+            StuckPair s;
+            s.group = event.group;
+            s.lane = (int)e.at("lane").integer();
+            s.level = (int)e.at("level").integer();
+            s.first = event.period;
+            s.last = (long)e.at("last_period").integer();
+            if (s.group < 0 || s.lane < 0 || s.lane > 7 || (s.level != 0 && s.level != 1))
+                throw std::runtime_error("case.json: bad stuck_pair event");
+            c.stuck.push_back(s);
+        } else if (event.kind == "clock_stop" || event.kind == "clock_restart") {
+            if (event.group < 0) throw std::runtime_error("case.json: " + event.kind + " without a group");
+        } else if (event.kind == "link_reset_assert" || event.kind == "link_reset_release") {
+            if (event.link < 0) throw std::runtime_error("case.json: " + event.kind + " without a link");
+        } else if (event.kind == "domain_reset_assert" || event.kind == "domain_reset_release") {
+            if (event.domain.empty()) throw std::runtime_error("case.json: " + event.kind + " without a domain");
+        } else {
+            throw std::runtime_error("case.json: unknown event kind '" + event.kind + "'");
+        }
+        c.events.push_back(event);
+    }
+
+    const JsonValue& rows = root.at("rows_expected");
+    c.rows_expected[0] = (long)rows.at("a").integer();
+    c.rows_expected[1] = (long)rows.at("b").integer();
+
+    for (const JsonValue& m : root.at("rows_allowed_missing").list()) {
+        AllowedMissing a;
+        a.link = group_of(m.at("link"), "link");
+        a.sid = (uint32_t)m.at("sid").integer();
+        a.first = (uint32_t)m.at("first").integer();
+        a.last = (uint32_t)m.at("last").integer();
+        c.allowed_missing.push_back(a);
+    }
+
+    for (const JsonValue& m : root.at("rows_may_be_invalid").list()) {
+        RowRange r;
+        r.sid = (uint32_t)m.at("sid").integer();
+        r.first = (uint32_t)m.at("first").integer();
+        r.last = (uint32_t)m.at("last").integer();
+        c.may_be_invalid.push_back(r);
+    }
+
+    for (const JsonValue& n : root.at("line_errors").list()) c.line_errors.push_back((long)n.integer());
+    if (c.line_errors.size() != 16) throw std::runtime_error("case.json: line_errors does not have 16 counts");
+    const auto& header_errors = root.at("header_errors").list();
+    if (header_errors.size() != 2) throw std::runtime_error("case.json: header_errors does not have 2 counts");
+    for (int g = 0; g < 2; g++) c.header_errors[g] = (long)header_errors[g].integer();
+
+    for (int link = 0; link < 2; link++) {
+        const JsonValue& s = root.at("expected").at(link ? "b" : "a");
+        ExpectedSummary& x = c.summary[link];
+        x.rows = (long)s.at("rows").integer();
+        x.invalid = (long)s.at("invalid").integer();
+        x.flagged = (long)s.at("flagged").integer();
+        x.span = (long)s.at("span").integer();
+        x.stripe_end = (long)s.at("stripe_end").integer();
+        x.group_a_out = (long)s.at("group_a_out").integer();
+        x.group_b_out = (long)s.at("group_b_out").integer();
+        x.mask_or = (uint32_t)s.at("mask_or").integer();
+    }
+}
+
+}  // namespace
+
+ExpectedSummary summarize(const std::vector<Packet>& packets) {
+    ExpectedSummary s;
+    for (const Packet& p : packets) {
+        unsigned flags = packet_byte(p.words, 1);
+        unsigned mask = packet_byte(p.words, 24) << 8 | packet_byte(p.words, 25);
+        s.rows++;
+        s.invalid += flags & 1;
+        s.group_a_out += (flags >> 1) & 1;
+        s.group_b_out += (flags >> 2) & 1;
+        s.span += (flags >> 3) & 1;
+        s.stripe_end += (flags >> 4) & 1;
+        s.flagged += (flags >> 5) & 1;
+        s.mask_or |= mask;
+    }
+    return s;
+}
+
+Case load_case(const std::string& dir) {
+    Case c;
+    c.dir = dir;
+    load_json(c);
+    load_regs(c);
+    for (int g = 0; g < 2; g++) {
+        load_det(c, g);
+        if ((long)c.det[g].size() != c.line_periods)
+            throw std::runtime_error(std::string(g ? "det_b" : "det_a") + ".txt has " +
+                                     std::to_string(c.det[g].size()) + " records, case.json says " +
+                                     std::to_string(c.line_periods));
+    }
+    for (int link = 0; link < 2; link++) {
+        const char* name = link ? "b" : "a";
+        load_packets(c.dir + "/expect_" + name + ".txt", c.expect[link]);
+        load_packets(c.dir + "/invalid_" + name + ".txt", c.invalid[link]);
+
+        // every INVALID alternative belongs to a listed row of the expect file
+        for (const Packet& p : c.invalid[link]) {
+            bool listed = false, expected = false;
+            for (const RowRange& r : c.may_be_invalid) listed |= r.sid == p.sid && p.row >= r.first && p.row <= r.last;
+            for (const Packet& e : c.expect[link]) expected |= e.sid == p.sid && e.row == p.row;
+            if (!listed || !expected)
+                throw std::runtime_error(std::string("invalid_") + name + ".txt: sid " + std::to_string(p.sid) +
+                                         " row " + std::to_string(p.row) +
+                                         " is not a row of rows_may_be_invalid with a packet in expect_" + name +
+                                         ".txt");
+            if (!(packet_byte(p.words, 1) & 1))
+                throw std::runtime_error(std::string("invalid_") + name + ".txt has a packet without the INVALID flag");
+        }
+        if ((long)c.expect[link].size() != c.rows_expected[link])
+            throw std::runtime_error(std::string(link ? "expect_b" : "expect_a") + ".txt has " +
+                                     std::to_string(c.expect[link].size()) + " packets, case.json says " +
+                                     std::to_string(c.rows_expected[link]));
+    }
+    return c;
+}

@@ -1,0 +1,284 @@
+// Comparator link decoder and row checker
+#include "tb_link.h"
+
+#include <cstdio>
+
+uint16_t crc16_ccitt(const uint8_t* bytes, size_t count, uint16_t crc) {
+    for (size_t i = 0; i < count; i++) {
+        crc ^= (uint16_t)bytes[i] << 8;
+        for (int b = 0; b < 8; b++) crc = (crc & 0x8000) ? (uint16_t)((crc << 1) ^ 0x1021) : (uint16_t)(crc << 1);
+    }
+    return crc;
+}
+
+namespace {
+
+std::string hex(unsigned value, int digits) {
+    char text[16];
+    std::snprintf(text, sizeof text, "%0*X", digits, value);
+    return text;
+}
+
+std::string time_text(uint64_t ps) {
+    char text[32];
+    std::snprintf(text, sizeof text, "%.3f us", ps * 1e-6);
+    return text;
+}
+
+const char* header_field(int byte) {
+    if (byte == 0) return "link and version";
+    if (byte == 1) return "flags";
+    if (byte <= 3) return "SID";
+    if (byte <= 7) return "row";
+    if (byte <= 11) return "column origin C0";
+    if (byte <= 15) return "FIRST";
+    if (byte <= 19) return "LAST";
+    if (byte <= 23) return "stage position";
+    if (byte <= 25) return "sub-field mask";
+    if (byte <= 31) return "reserved";
+    if (byte <= 33) return "header CRC";
+    return "reserved";
+}
+
+std::string flag_names(unsigned flags) {
+    static const char* names[] = {"INVALID", "GROUP_A_OUT", "GROUP_B_OUT", "SPAN", "STRIPE_END", "FLAGGED",
+                                  "bit6", "bit7"};
+    std::string out;
+    for (int b = 0; b < 8; b++)
+        if (flags >> b & 1) out += (out.empty() ? "" : "|") + std::string(names[b]);
+    return out.empty() ? "none" : out;
+}
+
+// Position and meaning of one differing word
+std::string describe(int link, int w, uint32_t want, uint32_t got) {
+    std::string text = "word " + std::to_string(w);
+    if ((want >> 24) != (got >> 24)) text += " frame nibble " + hex(want >> 24, 1) + "/" + hex(got >> 24, 1);
+    for (int j = 0; j < 3; j++) {
+        unsigned a = (want >> (16 - 8 * j)) & 0xFF, b = (got >> (16 - 8 * j)) & 0xFF;
+        if (a == b) continue;
+        if (w < 12) {
+            int byte = 3 * w + j;
+            text += ", header byte " + std::to_string(byte) + " (" + header_field(byte) + ")";
+            if (byte == 1) text += " " + flag_names(a) + " / " + flag_names(b);
+        } else if (w < PACKET_WORDS - 1) {
+            int k = link * 1920 + 3 * (w - 12) + j;
+            text += ", pixel k=" + std::to_string(k);
+        } else {
+            text += j < 2 ? ", payload CRC byte " + std::to_string(j) : ", trailer byte";
+        }
+        text += " expected " + hex(a, 2) + " got " + hex(b, 2);
+    }
+    return text;
+}
+
+}  // namespace
+
+RowChecker::RowChecker(int link, const std::vector<Packet>& expected, const std::vector<AllowedMissing>& allowed,
+                       long limit_rows, int report_limit, int words_per_row)
+    : link_(link), expected_(expected), allowed_(allowed), report_limit_(report_limit),
+      words_per_row_(words_per_row) {
+    seen_.assign(expected.size(), false);
+    required_.assign(expected.size(), false);
+    for (size_t i = 0; i < expected.size(); i++) {
+        uint64_t key = (uint64_t)expected[i].sid << 32 | expected[i].row;
+        if (index_.count(key)) note("expect file lists sid " + std::to_string(expected[i].sid) + " row " +
+                                    std::to_string(expected[i].row) + " twice");
+        index_[key] = i;
+        required_[i] = !is_allowed_missing(expected[i]) && (limit_rows <= 0 || (long)i < limit_rows);
+        required_total_ += required_[i];
+    }
+}
+
+void RowChecker::allow_invalid(const std::vector<Packet>& invalid) {
+    for (const Packet& p : invalid) invalid_[(uint64_t)p.sid << 32 | p.row] = &p;
+}
+
+bool RowChecker::is_allowed_missing(const Packet& p) const {
+    for (const AllowedMissing& a : allowed_)
+        if (a.link == link_ && a.sid == p.sid && p.row >= a.first && p.row <= a.last) return true;
+    return false;
+}
+
+void RowChecker::note(const std::string& text) {
+    if (reported_ < report_limit_) {
+        notes.push_back(text);
+        std::printf("link %c: %s\n", 'A' + link_, text.c_str());
+    } else if (reported_ == report_limit_ && report_limit_ > 0) {
+        std::printf("link %c: further messages suppressed\n", 'A' + link_);
+    }
+    reported_++;
+}
+
+void RowChecker::framing_error(const std::string& what, uint64_t time_ps) {
+    if (reset_window_) {
+        counts.cut_by_reset++;
+        note("framing error at " + time_text(time_ps) + " during a reset of the link: " + what);
+        return;
+    }
+    counts.framing_errors++;
+    note("framing error at " + time_text(time_ps) + ": " + what);
+}
+
+void RowChecker::check(const std::vector<uint32_t>& words, uint64_t time_ps) {
+    counts.packets++;
+
+    // self-check of the packet's own CRCs
+    std::array<uint32_t, PACKET_WORDS> packet{};
+    for (int w = 0; w < PACKET_WORDS; w++) packet[w] = words[w];
+    uint8_t header[36], pixels[1920];
+    for (int n = 0; n < 36; n++) header[n] = packet_byte(packet, n);
+    for (int n = 0; n < 1920; n++) pixels[n] = packet_byte(packet, 36 + n);
+    if (crc16_ccitt(header, 32) != (header[32] << 8 | header[33])) counts.header_crc_bad++;
+    if (crc16_ccitt(pixels, 1920) != (packet_byte(packet, 1956) << 8 | packet_byte(packet, 1957)))
+        counts.payload_crc_bad++;
+
+    uint32_t sid = header[2] << 8 | header[3];
+    uint32_t row = (uint32_t)header[4] << 24 | header[5] << 16 | header[6] << 8 | header[7];
+    std::string where = "sid " + std::to_string(sid) + " row " + std::to_string(row);
+    auto it = index_.find((uint64_t)sid << 32 | row);
+    if (it == index_.end()) {
+        counts.extra++;
+        note("extra row " + where + " at " + time_text(time_ps) + " (not in the expect file)");
+        return;
+    }
+    size_t i = it->second;
+    if (seen_[i]) {
+        counts.extra++;
+        note("repeated row " + where + " at " + time_text(time_ps));
+        return;
+    }
+    seen_[i] = true;
+    if (required_[i]) required_seen_++;
+    counts.rows_checked++;
+    if ((long)i < last_index_) {
+        counts.out_of_order++;
+        note("row " + where + " arrived after a later row of the expect file");
+    }
+    if ((long)i > last_index_) last_index_ = (long)i;
+
+    const Packet& want = expected_[i];
+    auto alternative = invalid_.find((uint64_t)sid << 32 | row);
+    if (alternative != invalid_.end() && alternative->second->words == packet && want.words != packet) {
+        counts.rows_invalid_instead++;
+        note(where + " arrived as its INVALID packet, which the case allows");
+        return;
+    }
+    long wrong = 0, wrong_header = 0, wrong_pixels = 0;
+    for (int w = 0; w < PACKET_WORDS; w++) {
+        if (want.words[w] == packet[w]) continue;
+        if (wrong == 0)
+            note("mismatch in " + where + " at " + time_text(time_ps) +
+                 (alternative != invalid_.end() ? " (it matches neither its packet nor its INVALID packet)" : ""));
+        if (wrong < words_per_row_) note("  " + describe(link_, w, want.words[w], packet[w]));
+        wrong++;
+        wrong_header += w < 12;
+        wrong_pixels += w >= 12 && w < PACKET_WORDS - 1;
+    }
+    if (wrong) {
+        counts.mismatched_rows++;
+        counts.mismatched_words += wrong;
+        if (wrong > words_per_row_)
+            note("  " + std::to_string(wrong) + " words differ in " + where + ": " + std::to_string(wrong_header) +
+                 " header, " + std::to_string(wrong_pixels) + " pixel, " +
+                 std::to_string(wrong - wrong_header - wrong_pixels) + " payload CRC");
+    } else {
+        counts.rows_exact++;
+    }
+}
+
+bool RowChecker::all_received() const { return counts.rows_checked == (long)expected_.size(); }
+
+void RowChecker::finish() {
+    for (size_t i = 0; i < expected_.size(); i++) {
+        if (seen_[i]) continue;
+        if (!required_[i]) {
+            counts.missing_allowed++;
+            continue;
+        }
+        counts.missing++;
+        note("missing row sid " + std::to_string(expected_[i].sid) + " row " + std::to_string(expected_[i].row));
+    }
+}
+
+// Data and clock pins change in the same time step, so each bit is sampled a quarter clock period
+// after its edge, in the middle of the bit, using the interval between the last two edges.
+void LinkDecoder::observe_clock(uint64_t now, int clock_level) {
+    if (clock_level == last_clock_) return;
+    if (last_clock_ >= 0) {
+        if (edges > 0) {
+            half_period_ = now - last_edge_;
+            if (half_period_ > longest_gap) longest_gap = half_period_;
+        } else {
+            first_edge = now;
+        }
+        last_edge_ = now;
+        latest_edge = now;
+        edges++;
+        if (half_period_ > 0) {
+            sample_pending_ = true;
+            sample_at_ = now + half_period_ / 2;
+            clock_in_bit_ = clock_level;
+        }
+    }
+    last_clock_ = clock_level;
+}
+
+void LinkDecoder::end_packet() {
+    in_packet_ = false;
+    zeros_ = 0;
+    words_.clear();
+}
+
+void LinkDecoder::sample(uint64_t now, int frame, unsigned data) {
+    sample_pending_ = false;
+    bits++;
+
+    if (!in_packet_) {
+        if (frame == 0) {
+            if (++zeros_ >= 4) resync_ = false;
+            if (data != 0 && !resync_ && !idle_noted_) {
+                checker_.framing_error("data pairs not 0 between packets", now);
+                idle_noted_ = true;
+            }
+            return;
+        }
+        idle_noted_ = false;
+        if (zeros_ < 4) {
+            if (!resync_) checker_.framing_error("packet start without an idle word before it", now);
+            resync_ = true;
+            zeros_ = 0;
+            return;
+        }
+        // the first bit of a nibble goes out with the clock pair high (pattern 1010)
+        if (!clock_in_bit_) checker_.framing_error("packet starts on the wrong nibble phase", now);
+        in_packet_ = true;
+        bit_in_nibble_ = 0;
+        frame_nibble_ = 0;
+        data_word_ = 0;
+        words_.clear();
+    }
+
+    frame_nibble_ = frame_nibble_ << 1 | (frame & 1);
+    for (int pair = 0; pair < 6; pair++) data_word_ |= (uint32_t)((data >> pair) & 1) << (4 * pair + 3 - bit_in_nibble_);
+    if (++bit_in_nibble_ < 4) return;
+
+    uint32_t word = frame_nibble_ << 24 | data_word_;
+    int w = (int)words_.size();
+    unsigned want = w == 0 ? 0xC : (w == PACKET_WORDS - 1 ? 0x6 : 0x4);
+    bit_in_nibble_ = 0;
+    frame_nibble_ = 0;
+    data_word_ = 0;
+    if ((word >> 24) != want) {
+        checker_.framing_error("frame nibble " + hex(word >> 24, 1) + " at word " + std::to_string(w) +
+                                   " of a packet, expected " + hex(want, 1),
+                               now);
+        end_packet();
+        resync_ = true;
+        return;
+    }
+    words_.push_back(word);
+    if ((int)words_.size() == PACKET_WORDS) {
+        checker_.check(words_, now);
+        end_packet();
+    }
+}

@@ -1,0 +1,106 @@
+// Comparator link decoder and row checker
+#pragma once
+#include <cstdint>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "tb_case.h"
+
+uint16_t crc16_ccitt(const uint8_t* bytes, size_t count, uint16_t crc = 0xFFFF);
+
+struct LinkCounts {
+    long packets = 0;           // complete packets decoded
+    long rows_checked = 0;      // packets matched to an expected row
+    long rows_exact = 0;
+    long rows_invalid_instead = 0;  // listed rows that arrived as their INVALID packet
+    long mismatched_rows = 0;
+    long mismatched_words = 0;
+    long missing = 0;           // expected, not allowed missing, not received
+    long missing_allowed = 0;
+    long extra = 0;             // unknown or repeated rows
+    long out_of_order = 0;
+    long framing_errors = 0;    // frame nibble sequence, nibble phase, idle data
+    long cut_by_reset = 0;      // framing errors while the link was being reset
+    long header_crc_bad = 0;    // self-check of received packets
+    long payload_crc_bad = 0;
+};
+
+class RowChecker {
+public:
+    RowChecker(int link, const std::vector<Packet>& expected, const std::vector<AllowedMissing>& allowed,
+               long limit_rows, int report_limit, int words_per_row);
+
+    // INVALID packets that listed rows may arrive as instead of their expected packet
+    void allow_invalid(const std::vector<Packet>& invalid);
+
+    void check(const std::vector<uint32_t>& words, uint64_t time_ps);
+    void framing_error(const std::string& what, uint64_t time_ps);
+    // A reset of the link may cut a packet on the wire, so framing errors are allowed meanwhile
+    void set_reset_window(bool open) { reset_window_ = open; }
+    void finish();
+    bool all_received() const;
+    long required_received() const { return required_seen_; }
+    long required_total() const { return required_total_; }
+
+    LinkCounts counts;
+    std::vector<std::string> notes;
+
+private:
+    int link_;
+    const std::vector<Packet>& expected_;
+    const std::vector<AllowedMissing>& allowed_;
+    std::map<uint64_t, size_t> index_;
+    std::map<uint64_t, const Packet*> invalid_;
+    std::vector<bool> seen_;
+    std::vector<bool> required_;
+    long required_total_ = 0, required_seen_ = 0;
+    long last_index_ = -1;
+    int report_limit_;
+    int words_per_row_;
+    bool reset_window_ = false;
+    int reported_ = 0;
+
+    bool is_allowed_missing(const Packet& p) const;
+    void note(const std::string& text);
+};
+
+// Samples one link's pins in the middle of each bit and rebuilds packets.
+class LinkDecoder {
+public:
+    explicit LinkDecoder(RowChecker& checker) : checker_(checker) {}
+
+    // After every evaluation: clock level now
+    void observe_clock(uint64_t now, int clock_level);
+    // Sample time, or UINT64_MAX if none is pending
+    uint64_t sample_time() const { return sample_pending_ ? sample_at_ : UINT64_MAX; }
+    void sample(uint64_t now, int frame, unsigned data);
+
+    long bits = 0;
+    long edges = 0;
+    uint64_t first_edge = 0, latest_edge = 0, longest_gap = 0;
+
+    double clock_mhz() const {
+        return edges > 1 ? (edges - 1) / 2.0 / ((latest_edge - first_edge) * 1e-12) * 1e-6 : 0.0;
+    }
+
+private:
+    RowChecker& checker_;
+    int last_clock_ = -1;
+    uint64_t last_edge_ = 0;
+    uint64_t half_period_ = 0;
+    bool sample_pending_ = false;
+    uint64_t sample_at_ = 0;
+    int clock_in_bit_ = 0;
+
+    int zeros_ = 0;
+    bool in_packet_ = false;
+    int bit_in_nibble_ = 0;
+    unsigned frame_nibble_ = 0;
+    uint32_t data_word_ = 0;
+    bool idle_noted_ = false;
+    bool resync_ = false;
+    std::vector<uint32_t> words_;
+
+    void end_packet();
+};

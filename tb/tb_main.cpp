@@ -1,0 +1,708 @@
+// Top-level testbench: detector drivers, register loading, link decoders and the per-case verdict
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "Vtb_top.h"
+#include "verilated.h"
+
+#include "tb_case.h"
+#include "tb_detector.h"
+#include "tb_link.h"
+
+namespace {
+
+struct Options {
+    std::string case_dir;
+    double wall_limit_s = 0;
+    long smoke_rows = 0;
+    double drift_ppm = 20;
+    double phy_ppm = -35;
+    int report_limit = 12;
+    int words_per_row = 4;
+    double drain_us = 200;
+    int row_cycle_limit = 0;  // WORST_ROW bound, checked only when given
+};
+
+[[noreturn]] void usage(const char* message) {
+    std::fprintf(stderr,
+                 "%s\nusage: Vtb_top --case DIR [--wall SECONDS] [--smoke ROWS] "
+                 "[--drift PPM] [--phy-ppm PPM] [--report N] [--words N] [--drain US] [--row-limit CYCLES]\n",
+                 message);
+    std::exit(2);
+}
+
+Options parse_options(int argc, char** argv) {
+    Options o;
+    for (int i = 1; i < argc; i++) {
+        std::string a = argv[i];
+        if (a[0] == '+') continue;  // Verilator plusargs
+        if (i + 1 >= argc) usage(("missing value for " + a).c_str());
+        if (a == "--case") o.case_dir = argv[++i];
+        else if (a == "--wall") o.wall_limit_s = std::atof(argv[++i]);
+        else if (a == "--smoke") o.smoke_rows = std::atol(argv[++i]);
+        else if (a == "--drift") o.drift_ppm = std::atof(argv[++i]);
+        else if (a == "--phy-ppm") o.phy_ppm = std::atof(argv[++i]);
+        else if (a == "--report") o.report_limit = std::atoi(argv[++i]);
+        else if (a == "--words") o.words_per_row = std::atoi(argv[++i]);
+        else if (a == "--drain") o.drain_us = std::atof(argv[++i]);
+        else if (a == "--row-limit") o.row_cycle_limit = std::atoi(argv[++i]);
+        else usage(("unknown option " + a).c_str());
+    }
+    if (o.case_dir.empty()) usage("no case given");
+    return o;
+}
+
+// Free-running square wave with a fixed ppm
+struct SquareClock {
+    double half_ps;
+    double next = 0;
+    int level = 0;
+
+    SquareClock(double mhz, double ppm, double phase_ps) : half_ps(5e5 / (mhz * (1.0 + ppm * 1e-6))), next(phase_ps) {}
+    void fire() {
+        level ^= 1;
+        next += half_ps;
+    }
+};
+
+// Reset register bits of the domains
+struct ResetBits {
+    const char* domain;
+    int bit;
+};
+const ResetBits kResetBits[] = {
+    {"core", 0}, {"det_a", 1}, {"det_b", 2}, {"link_a", 3}, {"link_b", 4},
+    {"sys", 5}, {"sdram_rd", 6}, {"eth_rx", 7}, {"osc", 8},
+};
+
+// sys and osc get one reset per write of their bit, and the bit reads 0
+constexpr uint32_t kOneShotResetBits = 1u << 5 | 1u << 8;
+
+// Register addresses
+constexpr uint16_t REG_ID = 0x0000;
+constexpr uint16_t REG_VERSION = 0x0001;
+constexpr uint16_t REG_RESET = 0x0002;
+constexpr uint16_t REG_LINE_ERRORS = 0x0300;
+constexpr uint16_t REG_HEADER_ERRORS = 0x0320;
+constexpr uint16_t REG_GROUP_COUNTS = 0x0322;
+constexpr uint16_t REG_ROWS_SENT = 0x0328;
+constexpr uint16_t REG_ROWS_NOT_SENT = 0x032B;
+constexpr uint16_t REG_WORST_ROW = 0x032F;
+constexpr uint32_t ID_VALUE = 0x41534D31;
+
+// Register bus master in the sys domain, registered like the host port will be
+class RegisterMaster {
+public:
+    using Reply = std::function<void(bool error, uint32_t rdata)>;
+
+    struct Access {
+        bool write = true;
+        uint16_t addr = 0;
+        uint32_t data = 0;
+        std::string origin;
+        Reply reply;
+    };
+
+    void write(const RegWrite& w) { queue_.push_back({true, w.addr, w.data, w.origin, nullptr}); }
+    void read(uint16_t addr, const std::string& origin, Reply reply) {
+        queue_.push_back({false, addr, 0, origin, reply});
+    }
+    bool idle() const { return queue_.empty() && !busy_; }
+
+    // At a sys clock rising edge, with the levels just before the edge. Like the host port, the
+    // master is idle while sys is in reset, and an access cut off by the reset is dropped.
+    void edge(bool in_reset, bool ack, bool error, uint32_t rdata, long cycle) {
+        if (in_reset) {
+            if (busy_) {
+                interrupted++;
+                std::printf("register access %04X (%s) cut off by a sys reset\n", current_.addr,
+                            current_.origin.c_str());
+                if (current_.reply) current_.reply(true, 0xFFFFFFFF);
+            }
+            busy_ = false;
+            req = 0;
+            return;
+        }
+        if (busy_) {
+            if (ack) {
+                busy_ = false;
+                req = 0;
+                completed++;
+                if (current_.write && error) {
+                    errors++;
+                    if (errors <= 8)
+                        std::printf("register write %04X = %08X (%s) ended with error=1, rdata %u\n",
+                                    current_.addr, current_.data, current_.origin.c_str(), rdata);
+                }
+                if (current_.reply) current_.reply(error, rdata);
+                return;
+            }
+            if (cycle - started_ > 4096) {
+                timeouts++;
+                std::printf("register access %04X (%s) got no acknowledgement in 4096 sys cycles\n",
+                            current_.addr, current_.origin.c_str());
+                busy_ = false;
+                req = 0;
+                if (current_.reply) current_.reply(true, 0xFFFFFFFF);
+            }
+            return;
+        }
+        if (ack) spurious_acks++;
+        if (queue_.empty()) return;
+        current_ = queue_.front();
+        queue_.pop_front();
+        busy_ = true;
+        started_ = cycle;
+        req = 1;
+        write_enable = current_.write;
+        addr = current_.addr;
+        wdata = current_.data;
+    }
+
+    int req = 0, write_enable = 0;
+    uint16_t addr = 0;
+    uint32_t wdata = 0;
+    long completed = 0, errors = 0, timeouts = 0, spurious_acks = 0, interrupted = 0;
+
+private:
+    std::deque<Access> queue_;
+    Access current_;
+    bool busy_ = false;
+    long started_ = 0;
+};
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Options options = parse_options(argc, argv);
+    auto wall_start = std::chrono::steady_clock::now();
+    std::string case_label = options.case_dir;
+    while (!case_label.empty() && case_label.back() == '/') case_label.pop_back();
+    case_label = case_label.substr(case_label.find_last_of('/') + 1);
+
+    // Case files
+    Case c;
+    try {
+        c = load_case(options.case_dir);
+    } catch (const std::exception& e) {
+        std::printf("case %s cannot be read: %s\n", case_label.c_str(), e.what());
+        std::printf("RESULT tb case=%s FAIL reason=case-files\n", case_label.c_str());
+        return 1;
+    }
+    case_label = c.name;
+
+    std::vector<std::string> failures;
+    for (int link = 0; link < 2; link++) {
+        ExpectedSummary s = summarize(c.expect[link]), x = c.summary[link];
+        if (s.rows != x.rows || s.invalid != x.invalid || s.flagged != x.flagged || s.span != x.span ||
+            s.stripe_end != x.stripe_end || s.group_a_out != x.group_a_out || s.group_b_out != x.group_b_out ||
+            s.mask_or != x.mask_or)
+            failures.push_back(std::string("expect_") + (link ? "b" : "a") +
+                               ".txt disagrees with the expected summary in case.json");
+    }
+
+    // Cross-check of stop records against clock events
+    for (int g = 0; g < 2; g++) {
+        bool stopped = false;
+        for (long n = 0; n < c.line_periods; n++) {
+            bool stop_event = false, restart_event = false;
+            for (const CaseEvent& e : c.events) {
+                if (e.group != g || e.period != n) continue;
+                stop_event |= e.kind == "clock_stop";
+                restart_event |= e.kind == "clock_restart";
+            }
+            if (stop_event) stopped = true;
+            if (restart_event) stopped = false;
+            if (stopped != c.det[g][n].stopped) {
+                failures.push_back("det_" + std::string(g ? "b" : "a") + ".txt record " + std::to_string(n) +
+                                   " disagrees with the clock events");
+                break;
+            }
+        }
+    }
+
+    // Model, which may find the case through +tb_case
+    std::vector<std::string> arguments(argv, argv + argc);
+    arguments.push_back("+tb_case=" + options.case_dir);
+    std::vector<const char*> argument_text;
+    for (auto& a : arguments) argument_text.push_back(a.c_str());
+
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs((int)argument_text.size(), argument_text.data());
+    context->fatalOnError(false);
+    auto top = std::make_unique<Vtb_top>(context.get(), "tb_top");
+
+    int precision = context->timeprecision();
+    if (precision > -12) {
+        std::printf("time precision 1e%d s is coarser than 1 ps\n", precision);
+        std::printf("RESULT tb case=%s FAIL reason=time-precision\n", case_label.c_str());
+        return 1;
+    }
+    double ticks_per_ps = std::pow(10.0, -12 - precision);
+    auto ticks = [&](double ps) { return (uint64_t)std::llround(ps * ticks_per_ps); };
+    auto ps_of = [&](uint64_t t) { return t / ticks_per_ps; };
+
+    // Stimulus
+    double case_ps = 0;
+    for (int g = 0; g < 2; g++) {
+        double bytes = 0;
+        for (const DetRecord& r : c.det[g]) bytes += r.gap + LINE_BYTES;
+        case_ps = std::fmax(case_ps, bytes * 25000.0);
+    }
+    double drift_period_ps = std::fmax(case_ps, 200e6);
+
+    RegisterMaster master;
+    uint32_t reset_value = 0;
+    double window_close_ps[2] = {-1, -1};
+    bool window_open[2] = {false, false};
+    const double window_tail_ps = 5e6;
+    std::vector<std::string> event_log;
+    long reset_events = 0, reset_events_applied = 0;
+    for (const CaseEvent& e : c.events)
+        reset_events += e.kind.rfind("link_reset", 0) == 0 || e.kind.rfind("domain_reset", 0) == 0;
+    auto period_hook = [&](int group, long period, double time_ps) {
+        for (const CaseEvent& e : c.events) {
+            if (e.period != period) continue;
+            char when[64];
+            std::snprintf(when, sizeof when, "%.3f us", time_ps * 1e-6);
+            if (e.group == group && (e.kind == "clock_stop" || e.kind == "clock_restart" || e.kind == "stuck_pair"))
+                event_log.push_back(e.kind + " group " + (group ? "B" : "A") + " at " + when);
+            bool reset_event = e.kind.rfind("link_reset", 0) == 0 || e.kind.rfind("domain_reset", 0) == 0;
+            if (!reset_event || group != 0) continue;
+            std::string domain = e.link >= 0 ? std::string(e.link ? "link_b" : "link_a") : e.domain;
+            int bit = -1;
+            for (const ResetBits& r : kResetBits)
+                if (domain == r.domain) bit = r.bit;
+            if (bit < 0) {
+                failures.push_back("event " + e.kind + " of " + domain + " cannot be applied: no reset register bit");
+                continue;
+            }
+            bool assert_event = e.kind.find("_assert") != std::string::npos;
+            if (assert_event) reset_value |= 1u << bit;
+            else reset_value &= ~(1u << bit);
+
+            // a core reset resets both links with it
+            for (int link = 0; link < 2; link++) {
+                if (domain != (link ? "link_b" : "link_a") && domain != "core") continue;
+                if (assert_event) {
+                    window_open[link] = true;
+                    window_close_ps[link] = -1;
+                } else {
+                    window_close_ps[link] = time_ps + window_tail_ps;
+                }
+            }
+            master.write({REG_RESET, reset_value, "event " + e.kind + " at period " + std::to_string(period)});
+            reset_value &= ~kOneShotResetBits;
+            reset_events_applied++;
+            event_log.push_back(e.kind + " " + domain + " at " + when);
+        }
+    };
+
+    DetectorDriver detector[2] = {DetectorDriver(0, c, options.drift_ppm, drift_period_ps, period_hook),
+                                  DetectorDriver(1, c, options.drift_ppm, drift_period_ps, period_hook)};
+    SquareClock osc(25.0, c.ppm_osc, 3000.0);
+    SquareClock phy(125.0, options.phy_ppm, 1700.0);
+    const double reset_release_ps = 500e3;
+    bool reset_released = false;
+
+    RowChecker checker[2] = {
+        RowChecker(0, c.expect[0], c.allowed_missing, options.smoke_rows, options.report_limit, options.words_per_row),
+        RowChecker(1, c.expect[1], c.allowed_missing, options.smoke_rows, options.report_limit, options.words_per_row)};
+    LinkDecoder decoder[2] = {LinkDecoder(checker[0]), LinkDecoder(checker[1])};
+    for (int link = 0; link < 2; link++) checker[link].allow_invalid(c.invalid[link]);
+
+    // Identification, then the case's writes
+    bool identified = false;
+    master.read(REG_ID, "identification", [&](bool error, uint32_t rdata) {
+        if (error || rdata != ID_VALUE) {
+            char text[96];
+            std::snprintf(text, sizeof text, "ID reads %08X (error=%d), not %08X", rdata, error, ID_VALUE);
+            failures.push_back(text);
+        }
+    });
+    master.read(REG_VERSION, "identification", [&](bool error, uint32_t rdata) {
+        identified = !error;
+        if (error) failures.push_back("VERSION cannot be read");
+        else if ((int)(rdata & 0xFF) != c.knots)
+            failures.push_back("the image has K = " + std::to_string(rdata & 0xFF) + ", the case needs K = " +
+                               std::to_string(c.knots));
+    });
+    for (const RegWrite& w : c.regs) master.write(w);
+
+    // Statistics read back at the end
+    long line_errors[16], rows_sent[2] = {-1, -1}, rows_not_sent[2] = {-1, -1}, header_errors[2] = {-1, -1};
+    long group_counts[6] = {-1, -1, -1, -1, -1, -1};  // DOWN, RELOCKS, LEFT_OUT of groups A and B
+    long worst_row = -1;
+    bool statistics_read = true;
+    auto read_statistics = [&]() {
+        for (int b = 0; b < 16; b++) {
+            line_errors[b] = -1;
+            master.read(REG_LINE_ERRORS + b, "line errors", [&, b](bool error, uint32_t rdata) {
+                if (error) statistics_read = false;
+                else line_errors[b] = rdata;
+            });
+        }
+        for (int k = 0; k < 2; k++) {
+            master.read(REG_HEADER_ERRORS + k, "header errors", [&, k](bool error, uint32_t rdata) {
+                if (!error) header_errors[k] = rdata;
+            });
+            master.read(REG_ROWS_SENT + k, "rows sent", [&, k](bool error, uint32_t rdata) {
+                if (!error) rows_sent[k] = rdata;
+            });
+            master.read(REG_ROWS_NOT_SENT + k, "rows not sent", [&, k](bool error, uint32_t rdata) {
+                if (!error) rows_not_sent[k] = rdata;
+            });
+        }
+        for (int n = 0; n < 6; n++)
+            master.read(REG_GROUP_COUNTS + n, "group counts", [&, n](bool error, uint32_t rdata) {
+                if (!error) group_counts[n] = rdata;
+            });
+        master.read(REG_WORST_ROW, "worst row", [&](bool error, uint32_t rdata) {
+            if (!error) worst_row = rdata;
+        });
+    };
+
+    enum Phase { WAIT_RESET, LOAD, SETTLE, TRAFFIC, DRAIN, READBACK, DONE } phase = WAIT_RESET;
+    const char* phase_names[] = {"reset", "register load", "settle", "traffic", "drain", "read-back", "done"};
+    double phase_ps = 0;
+    long host_cycle = 0, host_cycles_out_of_reset = 0;
+    int last_host_clk = 0;
+    bool last_ack = false, last_error = false, last_host_rst = true;
+    uint32_t last_rdata = 0;
+    double limit_ps = 5e9 + case_ps * 1.2 + options.drain_us * 1e6;
+    std::string end_reason;
+
+    top->osc_clk = 0;
+    top->ext_rst_n = 0;
+    top->trigger = 0;
+    top->det_clk = 0;
+    top->det_frame = 0;
+    top->det_data = 0;
+    top->phy_rx_clk = 0;
+    top->phy_rx_ctl = 0;
+    top->phy_rxd = 0;
+    top->host_req = 0;
+    top->host_write = 0;
+    top->host_addr = 0;
+    top->host_wdata = 0;
+    top->eval();
+
+    uint64_t now = 0;
+    long iterations = 0;
+    bool timed_out = false, wall_out = false;
+    for (;;) {
+        double now_ps = ps_of(now);
+
+        // Observe outputs
+        for (int link = 0; link < 2; link++) {
+            if (window_open[link] && window_close_ps[link] >= 0 && now_ps > window_close_ps[link])
+                window_open[link] = false;
+            checker[link].set_reset_window(window_open[link]);
+            decoder[link].observe_clock(now_ps, (top->link_clk >> link) & 1);
+        }
+
+        // The levels kept from the previous evaluation are those just before this edge
+        bool inputs_changed = false;
+        if (top->host_clk && !last_host_clk) {
+            host_cycle++;
+            if (!top->host_rst) host_cycles_out_of_reset++;
+            else host_cycles_out_of_reset = 0;
+            if (phase >= LOAD) {
+                master.edge(last_host_rst, last_ack, last_error, last_rdata, host_cycle);
+                top->host_req = master.req;
+                top->host_write = master.write_enable;
+                top->host_addr = master.addr;
+                top->host_wdata = master.wdata;
+                inputs_changed = true;
+            }
+        }
+        last_host_clk = top->host_clk;
+        last_host_rst = top->host_rst;
+        last_ack = top->host_ack;
+        last_error = top->host_error;
+        last_rdata = top->host_rdata;
+
+        // Phases
+        switch (phase) {
+            case WAIT_RESET:
+                if (host_cycles_out_of_reset >= 256) {
+                    phase = LOAD;
+                    phase_ps = now_ps;
+                    std::printf("%.3f us: host port out of reset, loading %zu registers\n", now_ps * 1e-6,
+                                c.regs.size());
+                }
+                break;
+            case LOAD:
+                if (master.idle()) {
+                    phase = identified ? SETTLE : READBACK;
+                    phase_ps = now_ps;
+                    std::printf("%.3f us: registers loaded (%ld accesses, %ld write errors, %ld time-outs)\n",
+                                now_ps * 1e-6, master.completed, master.errors, master.timeouts);
+                }
+                break;
+            case SETTLE:
+                if (now_ps - phase_ps >= 2e6) {
+                    phase = TRAFFIC;
+                    for (auto& d : detector) d.start_traffic(now_ps);
+                }
+                break;
+            case TRAFFIC:
+                if (detector[0].finished() && detector[1].finished()) {
+                    phase = DRAIN;
+                    phase_ps = now_ps;
+                }
+                break;
+            case DRAIN: {
+                bool received = checker[0].all_received() && checker[1].all_received();
+                if (options.smoke_rows > 0)
+                    received = checker[0].required_received() == checker[0].required_total() &&
+                               checker[1].required_received() == checker[1].required_total();
+                double tail = received ? 3.0 * c.trigger_period_ns * 1e3 : options.drain_us * 1e6;
+                if (now_ps - phase_ps >= tail && master.idle()) {
+                    phase = READBACK;
+                    end_reason = received ? "all expected rows received" : "drain time over";
+                    read_statistics();
+                }
+                break;
+            }
+            case READBACK:
+                if (master.idle()) phase = DONE;
+                break;
+            case DONE:
+                break;
+        }
+        if (phase == DONE) break;
+
+        // Smoke runs end as soon as their rows are in
+        if (options.smoke_rows > 0 && phase == TRAFFIC && checker[0].required_received() == checker[0].required_total() &&
+            checker[1].required_received() == checker[1].required_total()) {
+            end_reason = "smoke rows received";
+            phase = READBACK;
+            read_statistics();
+        }
+
+        if (!reset_released && now_ps >= reset_release_ps) {
+            reset_released = true;
+            top->ext_rst_n = 1;
+            inputs_changed = true;
+        }
+        // Inputs changed in answer to an edge are settled now, so that no flop takes them at that same edge
+        if (inputs_changed) top->eval();
+
+        // Next time
+        double next_ps = std::fmin(osc.next, phy.next);
+        for (auto& d : detector) next_ps = std::fmin(next_ps, d.next_ps());
+        if (!reset_released) next_ps = std::fmin(next_ps, reset_release_ps);
+        uint64_t next = ticks(next_ps);
+        if (top->eventsPending()) next = std::min<uint64_t>(next, top->nextTimeSlot());
+        if (next <= now) next = now + 1;
+
+        for (int link = 0; link < 2; link++) {
+            if (decoder[link].sample_time() != UINT64_MAX && ticks(decoder[link].sample_time()) < next)
+                decoder[link].sample(now_ps, (top->link_frame >> link) & 1, (top->link_data >> (6 * link)) & 0x3F);
+        }
+
+        if (ps_of(next) > limit_ps) {
+            timed_out = true;
+            end_reason = std::string("simulation time limit in phase ") + phase_names[phase];
+            break;
+        }
+        if ((++iterations & 0xFFFF) == 0 && options.wall_limit_s > 0) {
+            double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+            if (wall > options.wall_limit_s) {
+                wall_out = true;
+                end_reason = std::string("wall-clock limit in phase ") + phase_names[phase];
+                break;
+            }
+        }
+        if (phase == LOAD && now_ps - phase_ps > 5e9) {
+            timed_out = true;
+            end_reason = "register load did not finish";
+            break;
+        }
+
+        // Advance and drive
+        now = next;
+        if (ticks(osc.next) <= now) {
+            osc.fire();
+            top->osc_clk = osc.level;
+        }
+        if (ticks(phy.next) <= now) {
+            phy.fire();
+            top->phy_rx_clk = phy.level;
+        }
+        for (int g = 0; g < 2; g++) {
+            if (ticks(detector[g].next_ps()) > now) continue;
+            detector[g].fire();
+            top->det_clk = (top->det_clk & ~(1u << g)) | (detector[g].clock << g);
+            top->det_frame = (top->det_frame & ~(1u << g)) | (detector[g].frame << g);
+            top->det_data = (top->det_data & ~(0xFFu << (8 * g))) | (detector[g].data << (8 * g));
+        }
+        context->time(now);
+        top->eval();
+        if (context->gotFinish()) {
+            end_reason = "the design called $finish";
+            failures.push_back(end_reason);
+            break;
+        }
+    }
+    top->final();
+
+    // Report
+    double end_ps = ps_of(now);
+    double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+    std::printf("\ncase %s: %s at %.3f us simulated, %.1f s wall, %ld time steps\n", c.name.c_str(),
+                end_reason.c_str(), end_ps * 1e-6, wall, iterations);
+    std::printf("host port: %ld sys cycles seen, reset %s at the end\n", host_cycle, top->host_rst ? "high" : "low");
+    std::printf("clocks: osc %+.1f ppm, det A %+.1f..%+.1f ppm, det B %+.1f..%+.1f ppm, phy %+.1f ppm\n", c.ppm_osc,
+                detector[0].min_ppm, detector[0].max_ppm, detector[1].min_ppm, detector[1].max_ppm, options.phy_ppm);
+    for (const auto& e : event_log) std::printf("event: %s\n", e.c_str());
+    if (reset_events_applied != reset_events && !timed_out && !wall_out)
+        failures.push_back(std::to_string(reset_events - reset_events_applied) + " reset events never came due");
+
+    // line starts against the common trigger
+    double worst_skew = 0, worst_trigger = 0;
+    long skew_lines = 0;
+    for (long n = 0; n < c.line_periods; n++) {
+        double a = detector[0].line_start_ps[n], b = detector[1].line_start_ps[n];
+        double grid = n * c.trigger_period_ns * 1e3;
+        if (a >= 0 && b >= 0) {
+            worst_skew = std::fmax(worst_skew, std::fabs(a - b));
+            skew_lines++;
+        }
+        for (int g = 0; g < 2; g++) {
+            double s = detector[g].line_start_ps[n], first = detector[g].line_start_ps[0];
+            if (s >= 0 && first >= 0) worst_trigger = std::fmax(worst_trigger, std::fabs(s - first - grid));
+        }
+    }
+    std::printf("line starts: group skew up to %.1f ns over %ld lines, each group within %.1f ns of the trigger grid\n",
+                worst_skew * 1e-3, skew_lines, worst_trigger * 1e-3);
+
+    std::printf("registers: %zu writes in regs.txt, %ld accesses done, %ld write errors, %ld time-outs, "
+                "%ld stray acknowledgements, %ld cut off by a sys reset\n",
+                c.regs.size(), master.completed, master.errors, master.timeouts, master.spurious_acks,
+                master.interrupted);
+    if (master.interrupted) failures.push_back("register accesses cut off by a sys reset");
+    if (master.errors) failures.push_back("register writes ended with error=1");
+    if (master.timeouts) failures.push_back("register accesses got no acknowledgement");
+    if (master.spurious_acks) failures.push_back("acknowledgements without a request");
+    if (!master.idle()) failures.push_back("register accesses still pending");
+    if (phase < TRAFFIC && !timed_out && !wall_out)
+        failures.push_back(std::string("never reached detector traffic (stopped in ") + phase_names[phase] + ")");
+
+    LinkCounts total;
+    for (int link = 0; link < 2; link++) {
+        checker[link].finish();
+        const LinkCounts& k = checker[link].counts;
+        std::printf("link %c: %ld packets, %ld rows checked (%ld exact, %ld as their INVALID packet), "
+                    "%ld mismatching words in %ld rows, "
+                    "%ld missing, %ld missing as allowed, %ld extra, %ld out of order, %ld framing errors "
+                    "(and %ld during resets), %ld header and %ld payload CRC errors, %ld bits\n",
+                    'A' + link, k.packets, k.rows_checked, k.rows_exact, k.rows_invalid_instead, k.mismatched_words,
+                    k.mismatched_rows,
+                    k.missing, k.missing_allowed, k.extra, k.out_of_order, k.framing_errors, k.cut_by_reset,
+                    k.header_crc_bad, k.payload_crc_bad, decoder[link].bits);
+        total.packets += k.packets;
+        total.rows_checked += k.rows_checked;
+        total.rows_invalid_instead += k.rows_invalid_instead;
+        total.mismatched_words += k.mismatched_words;
+        total.mismatched_rows += k.mismatched_rows;
+        total.missing += k.missing;
+        total.missing_allowed += k.missing_allowed;
+        total.extra += k.extra;
+        total.out_of_order += k.out_of_order;
+        total.framing_errors += k.framing_errors;
+        total.header_crc_bad += k.header_crc_bad;
+        total.payload_crc_bad += k.payload_crc_bad;
+    }
+    for (int link = 0; link < 2; link++) {
+        std::printf("link %c clock: %.5f MHz over %ld edges, longest half period %.3f ns\n", 'A' + link,
+                    decoder[link].clock_mhz(), decoder[link].edges, decoder[link].longest_gap * 1e-3);
+        if (decoder[link].edges < 2) failures.push_back(std::string("link ") + (link ? "B" : "A") + " clock never ran");
+        else if (decoder[link].longest_gap > 4000) failures.push_back(std::string("link ") + (link ? "B" : "A") + " clock stopped");
+    }
+    if (total.mismatched_words) failures.push_back("mismatching words");
+    if (total.missing) failures.push_back("rows missing");
+    if (total.extra) failures.push_back("extra rows");
+    if (total.out_of_order) failures.push_back("rows out of order");
+    if (total.framing_errors) failures.push_back("link framing errors");
+    if (total.header_crc_bad || total.payload_crc_bad) failures.push_back("packets with a wrong header or payload CRC");
+    // a time-out is the cause of whatever else is missing, so it comes first
+    if (wall_out) failures.insert(failures.begin(), "wall-clock time-out");
+    if (timed_out) failures.insert(failures.begin(), "time-out: " + end_reason);
+
+    // Statistics against the case and the decoded links
+    bool read_back = phase == DONE;
+    if (read_back && statistics_read) {
+        std::string got, want;
+        bool equal = true;
+        for (int b = 0; b < 16; b++) {
+            got += (b ? " " : "") + std::to_string(line_errors[b]);
+            want += (b ? " " : "") + std::to_string(c.line_errors[b]);
+            equal &= line_errors[b] == c.line_errors[b];
+        }
+        std::printf("line errors: %s (case: %s)\n", got.c_str(), want.c_str());
+        if (!equal && options.smoke_rows == 0) failures.push_back("line error counts differ from the case");
+    } else {
+        std::printf("line errors: not read\n");
+        failures.push_back("line error counts could not be read");
+    }
+    std::printf("header errors: group A %ld, group B %ld (case: %ld, %ld)\n", header_errors[0], header_errors[1],
+                c.header_errors[0], c.header_errors[1]);
+    if (header_errors[0] < 0 || header_errors[1] < 0) failures.push_back("header error counts could not be read");
+    else if (options.smoke_rows == 0 && (header_errors[0] != c.header_errors[0] || header_errors[1] != c.header_errors[1]))
+        failures.push_back("header error counts differ from the case");
+    std::printf("groups: down A %ld B %ld, relocks A %ld B %ld, rows left out A %ld B %ld\n", group_counts[0],
+                group_counts[1], group_counts[2], group_counts[3], group_counts[4], group_counts[5]);
+    for (int k = 0; k < 2; k++) {
+        // a packet cut on the wire by a reset of its link may or may not count as sent
+        long decoded = checker[k].counts.packets, cut = checker[k].counts.cut_by_reset;
+        std::printf("link %c statistics: rows sent %ld, rows not sent %ld, packets decoded %ld, cut by a reset %ld\n",
+                    'A' + k, rows_sent[k], rows_not_sent[k], decoded, cut);
+        if (rows_sent[k] >= 0 && options.smoke_rows == 0 && (rows_sent[k] < decoded || rows_sent[k] > decoded + cut))
+            failures.push_back(std::string("ROWS_SENT of link ") + (k ? "B" : "A") +
+                               " differs from the packets decoded");
+    }
+
+    std::printf("SDRAM model: %d commands, %d faults\n", top->sdram_commands, top->sdram_errors);
+    if (top->sdram_errors) failures.push_back("SDRAM model faults");
+
+    std::string cycles = "not-measured";
+    if (worst_row > 0) {
+        cycles = std::to_string(worst_row);
+        if (options.row_cycle_limit > 0) {
+            std::printf("row engine: worst row %ld core cycles (limit %d)\n", worst_row, options.row_cycle_limit);
+            if (worst_row > options.row_cycle_limit) failures.push_back("worst row over the cycle limit");
+        } else {
+            std::printf("row engine: worst row %ld core cycles\n", worst_row);
+        }
+    } else {
+        std::printf("row engine: worst row not measured (WORST_ROW %s)\n",
+                    worst_row < 0 ? "could not be read" : "reads 0, no row found the next one waiting");
+    }
+
+    for (const auto& f : failures) std::printf("failure: %s\n", f.c_str());
+    bool pass = failures.empty();
+    std::string reason = options.smoke_rows > 0 ? " mode=smoke" : "";
+    if (!pass) {
+        reason += " failures=" + std::to_string(failures.size()) + " reason=";
+        for (char ch : failures.front()) reason += ch == ' ' ? '-' : ch;
+    }
+    std::printf("RESULT tb case=%s %s rows_checked=%ld mismatched_words=%ld mismatched_rows=%ld missing=%ld "
+                "allowed_missing=%ld invalid_instead=%ld extra=%ld out_of_order=%ld framing_errors=%ld crc_errors=%ld "
+                "reg_errors=%ld worst_row_cycles=%s sim_us=%.1f wall_s=%.1f%s\n",
+                c.name.c_str(), pass ? "PASS" : "FAIL", total.rows_checked, total.mismatched_words,
+                total.mismatched_rows, total.missing, total.missing_allowed, total.rows_invalid_instead, total.extra,
+                total.out_of_order,
+                total.framing_errors, total.header_crc_bad + total.payload_crc_bad, master.errors + master.timeouts,
+                cycles.c_str(), end_ps * 1e-6, wall, reason.c_str());
+    std::fflush(stdout);
+    return pass ? 0 : 1;
+}

@@ -1,0 +1,213 @@
+// Self-check of the link decoder and row checker on synthetic pin streams
+#include <cstdio>
+#include <string>
+#include <vector>
+
+#include "tb_link.h"
+
+namespace {
+
+constexpr uint64_t kHalfPeriodPs = 2083;
+
+Packet make_packet(int link, uint16_t sid, uint32_t row, int seed) {
+    uint8_t bytes[PACKET_WORDS * 3] = {};
+    bytes[0] = 1 << 1 | link;
+    bytes[2] = sid >> 8;
+    bytes[3] = sid & 0xFF;
+    for (int n = 0; n < 4; n++) bytes[4 + n] = row >> (24 - 8 * n);
+    uint16_t header_crc = crc16_ccitt(bytes, 32);
+    bytes[32] = header_crc >> 8;
+    bytes[33] = header_crc & 0xFF;
+    for (int n = 0; n < 1920; n++) bytes[36 + n] = (uint8_t)(n * 7 + seed * 13 + row);
+    uint16_t payload_crc = crc16_ccitt(bytes + 36, 1920);
+    bytes[1956] = payload_crc >> 8;
+    bytes[1957] = payload_crc & 0xFF;
+
+    Packet p;
+    p.sid = sid;
+    p.row = row;
+    for (int w = 0; w < PACKET_WORDS; w++) {
+        unsigned frame = w == 0 ? 0xC : (w == PACKET_WORDS - 1 ? 0x6 : 0x4);
+        p.words[w] = frame << 24 | bytes[3 * w] << 16 | bytes[3 * w + 1] << 8 | bytes[3 * w + 2];
+    }
+    return p;
+}
+
+// Drives one link's pins bit by bit, as the ODDRX2F pairs would
+struct PinStream {
+    LinkDecoder& decoder;
+    uint64_t now = 10000;
+    int clock = 0;
+    long bit = 0;
+
+    void send_bit(int frame, unsigned data, int clock_level) {
+        if (clock_level != clock || bit == 0) {
+            clock = clock_level;
+            decoder.observe_clock(now, clock);
+        }
+        uint64_t next = now + kHalfPeriodPs;
+        if (decoder.sample_time() != UINT64_MAX && decoder.sample_time() < next) decoder.sample(now, frame, data);
+        now = next;
+        bit++;
+    }
+
+    // phase shifts the word against the clock pattern, which a transmitter never does
+    void send_word(uint32_t word, int phase = 0) {
+        for (int b = 0; b < 4; b++) {
+            unsigned data = 0;
+            for (int pair = 0; pair < 6; pair++) data |= ((word >> (4 * pair + 3 - b)) & 1) << pair;
+            send_bit((word >> (27 - b)) & 1, data, ((b + phase) % 2) == 0);
+        }
+    }
+
+    void idle(int words, uint32_t data = 0) {
+        for (int i = 0; i < words; i++) send_word(data);
+    }
+
+    void send(const Packet& p) {
+        for (uint32_t w : p.words) send_word(w);
+        idle(2);
+    }
+};
+
+int failures = 0;
+int checks = 0;
+
+void expect(bool condition, const std::string& what) {
+    checks++;
+    if (!condition) {
+        failures++;
+        std::printf("FAILED: %s\n", what.c_str());
+    }
+}
+
+struct Bench {
+    std::vector<Packet> expected;
+    std::vector<AllowedMissing> allowed;
+    RowChecker checker;
+    LinkDecoder decoder;
+    PinStream pins;
+
+    Bench(std::vector<Packet> packets, std::vector<AllowedMissing> allowed_rows = {})
+        : expected(std::move(packets)), allowed(std::move(allowed_rows)), checker(0, expected, allowed, 0, 0, 4),
+          decoder(checker), pins{decoder} {
+        pins.idle(4);
+    }
+};
+
+}  // namespace
+
+int main() {
+    std::vector<Packet> rows;
+    for (uint32_t r = 0; r < 3; r++) rows.push_back(make_packet(0, 5, r, 1));
+
+    {
+        Bench b(rows);
+        for (const Packet& p : rows) b.pins.send(p);
+        b.checker.finish();
+        expect(b.checker.counts.rows_exact == 3 && b.checker.counts.framing_errors == 0 &&
+                   b.checker.counts.missing == 0 && b.checker.counts.header_crc_bad == 0 &&
+                   b.checker.counts.payload_crc_bad == 0,
+               "three good packets decode exactly");
+    }
+    {
+        Bench b(rows);
+        Packet wrong = rows[1];
+        wrong.words[100] ^= 0x10;
+        b.pins.send(rows[0]);
+        b.pins.send(wrong);
+        b.pins.send(rows[2]);
+        b.checker.finish();
+        expect(b.checker.counts.mismatched_words == 1 && b.checker.counts.payload_crc_bad == 1,
+               "a flipped pixel bit is one mismatching word and a payload CRC error");
+    }
+    {
+        Bench b(rows);
+        Packet broken = rows[0];
+        broken.words[40] = (broken.words[40] & 0xFFFFFF) | 0x6 << 24;
+        b.pins.send(broken);
+        b.pins.idle(2);
+        b.pins.send(rows[1]);
+        b.checker.finish();
+        expect(b.checker.counts.framing_errors == 1 && b.checker.counts.rows_checked == 1 &&
+                   b.checker.counts.missing == 2,
+               "a wrong frame nibble drops the packet, and the next one is found again");
+    }
+    {
+        Bench b(rows);
+        for (int w = 0; w < PACKET_WORDS; w++) b.pins.send_word(rows[0].words[w], 1);
+        b.pins.idle(2);
+        expect(b.checker.counts.framing_errors >= 1, "a packet on the wrong nibble phase is a framing error");
+    }
+    {
+        Bench b(rows);
+        b.pins.idle(3, 0x000100);
+        expect(b.checker.counts.framing_errors == 1, "data between packets is a framing error");
+    }
+    {
+        Bench b(rows);
+        for (uint32_t w : rows[0].words) b.pins.send_word(w);
+        for (uint32_t w : rows[1].words) b.pins.send_word(w);
+        b.pins.idle(2);
+        expect(b.checker.counts.framing_errors >= 1 && b.checker.counts.rows_checked == 1,
+               "a packet without an idle word before it is a framing error");
+    }
+    {
+        Bench b(rows);
+        b.pins.send(rows[1]);
+        b.pins.send(rows[0]);
+        b.pins.send(make_packet(0, 5, 9, 1));
+        b.pins.send(rows[1]);
+        b.checker.finish();
+        expect(b.checker.counts.out_of_order == 1, "rows sent out of order are counted");
+        expect(b.checker.counts.extra == 2, "an unknown row and a repeated row are extra");
+        expect(b.checker.counts.missing == 1, "the row never sent is missing");
+    }
+    {
+        Bench b(rows, {{0, 5, 1, 2}});
+        b.pins.send(rows[0]);
+        b.pins.send(rows[2]);
+        b.checker.finish();
+        expect(b.checker.counts.missing == 0 && b.checker.counts.missing_allowed == 1,
+               "a row allowed to be missing is not a failure");
+    }
+    {
+        Bench b(rows);
+        b.checker.set_reset_window(true);
+        for (int w = 0; w < 300; w++) b.pins.send_word(rows[0].words[w]);
+        b.pins.idle(3);
+        b.checker.set_reset_window(false);
+        b.pins.send(rows[1]);
+        expect(b.checker.counts.framing_errors == 0 && b.checker.counts.cut_by_reset == 1 &&
+                   b.checker.counts.rows_checked == 1,
+               "a packet cut by a link reset is allowed");
+    }
+
+    {
+        Bench b(rows);
+        std::vector<Packet> invalid = {make_packet(0, 5, 1, 2)};
+        for (int w = 12; w < PACKET_WORDS - 1; w++) invalid[0].words[w] = 0x4 << 24;
+        b.checker.allow_invalid(invalid);
+        Packet neither = invalid[0];
+        neither.words[20] ^= 1;
+        b.pins.send(rows[0]);
+        b.pins.send(invalid[0]);
+        b.pins.send(neither);
+        b.checker.finish();
+        expect(b.checker.counts.rows_invalid_instead == 1 && b.checker.counts.mismatched_rows == 0,
+               "a listed row may arrive as its INVALID packet");
+        expect(b.checker.counts.extra == 1, "a second copy of that row is extra");
+    }
+    {
+        Bench b(rows);
+        std::vector<Packet> invalid = {make_packet(0, 5, 1, 2)};
+        b.checker.allow_invalid(invalid);
+        Packet neither = invalid[0];
+        neither.words[20] ^= 1;
+        b.pins.send(neither);
+        expect(b.checker.counts.mismatched_rows == 1, "a row that matches neither packet is a mismatch");
+    }
+
+    std::printf("RESULT tb-selfcheck %s %d checks, %d failed\n", failures ? "FAIL" : "PASS", checks, failures);
+    return failures ? 1 : 0;
+}
