@@ -5,8 +5,11 @@ The architecture was reviewed against the requirements before any design
 work, by reviewers who had no part in it, and a second review covered the
 later changes. Each row below is a fault shown on a concrete case, the fix that
 went into the specification, and the test or run that must cover it. Rows
-R14 on came up while the specification was written. No test or run named
-here has been run yet.
+R14 to R20 came up while the specification was written, and R21 on while the
+model and the RTL were written and run. The last column says which of the
+named tests have run and passed. A name without a result has not been run,
+mostly because the case does not exist yet (see the known issues in the
+README).
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +63,7 @@ here has been run yet.
        assumed figure, and the core leaves out a group beyond the
        allowance.
      - Cases ``skew_drift`` (both detector clocks drifting within +-100 ppm,
-       no flags) and ``skew_beyond`` (flags required).
+       no flags: passes) and ``skew_beyond`` (flags required: not written).
    * - R5
      - A data pair opens before the clock and frame pairs of a slowly pulled
        cable. Some 156 lines pass every header check and their rows leave
@@ -69,7 +72,7 @@ here has been run yet.
      - The frame lane carries each beamlet's line CRC. A line is readable
        only after its CRC passes, and failures are counted.
      - Case ``stuck_pair`` (pixels flagged, error count up by exactly the
-       bad lines, other beamlets bit-exact).
+       bad lines, other beamlets bit-exact): passes.
    * - R6
      - The reply to a ``det_b`` reset is lost and the host retries, so the
        group relocks twice. A ``sys`` reset can never be acknowledged, and a
@@ -78,8 +81,10 @@ here has been run yet.
      - Every command carries a sequence number and runs only if newer than
        the last one run. An exact repeat gets the stored reply. A ``sys``
        reset acts after its reply has left.
-     - Host replay Murphi model with a lossy, repeating, reordering network.
-       Cases ``repeat_reset``, ``repeat_capture_start``, ``sys_reset``.
+     - Host replay Murphi model with a lossy, repeating, reordering network:
+       passes. Host port unit testbench (repeat, older number, lost reply,
+       ``sys`` reset): passes. Top-level cases ``repeat_reset``,
+       ``repeat_capture_start``, ``sys_reset``: not written.
    * - R7
      - Beamlet 0 sits 8.5 pixels off, so column 0 maps to x = -0.5. The
        bilinear wraps to word 63 of the same line, and the pixel leaves
@@ -87,8 +92,8 @@ here has been run yet.
      - medium
      - A pixel whose support leaves columns 0 to 255 is zero and flagged,
        and a bank address never wraps into a valid word.
-     - Model tests. Case ``offsets`` (8.5 and 20 pixels either way, flags
-       bit-exact). Gather Murphi model.
+     - Model tests, case ``offsets`` (8.5 and 20 pixels either way, flags
+       bit-exact) and gather Murphi model: all pass.
    * - R8
      - SDRAM reads at 125 MHz (tAC 5.4 ns, tOH 3.0 ns, 0.5 ns of trace each
        way) arrive 10.3 to 15.5 ns after the launching edge, missing setup
@@ -107,8 +112,8 @@ here has been run yet.
      - The end event leaves only after the last word is written. The
        specification counts every line of the window and allows one queued
        row.
-     - Line window Murphi model. Case ``displacement`` (full +-12 lines with
-       a queued row, no flags).
+     - Line window Murphi model and case ``displacement`` (full +-12 lines
+       with a queued row, no flags): both pass.
    * - R10
      - A seam pixel needs seven products. With five multipliers per lane the
        seam quads take two cycles, and with the 21x21 knot setup not
@@ -126,7 +131,8 @@ here has been run yet.
      - The index is compared only while the other group is up. With both
        down, the first group to relock becomes the reference and the
        scheduler restarts from its index.
-     - Case ``both_groups_down``. Line window Murphi model.
+     - Line window Murphi model: passes. Case ``both_groups_down``: not
+       written.
    * - R12
      - After a link reset the rows lost meanwhile are sent as invalid rows.
        A packet slot is only 0.95 us shorter than a line period, so the
@@ -143,15 +149,16 @@ here has been run yet.
      - medium
      - A stripe is a line range. The planner clips every row to it, and the
        pixels that would need a line outside it are flagged.
-     - Case ``stripe_boundary``. Model tests of the planner.
+     - Case ``stripe_boundary`` and model tests of the planner: pass.
    * - R14
      - With +-12 lines of spread and as many rows as lines, the last 13 rows
        of a stripe are clipped to one ``LAST`` and become ready together.
        Only four are sure to start before the start limit, and past about
        ten the links cannot carry them within 64 us even as invalid rows.
      - low
-     - No change in the image. The specification limits the host to four
-       clipped rows at the end of a stripe, and rows beyond leave invalid
+     - No change in the image. The specification limits the host to three
+       clipped rows at the end of a stripe (four while skew and trigger
+       excess stay below 2.4 us, see R24), and rows beyond leave invalid
        on time.
      - Case ``stripe_boundary`` at the limit (no invalid row) and one beyond
        it (invalid rows, all on time).
@@ -197,9 +204,9 @@ here has been run yet.
        result with the end event. The model does not check the protocol
        that is built.
      - medium
-     - The specification fixes the receiver's form. The model is to be
-       brought in line with it.
-     - Line window Murphi model, after the change.
+     - The specification fixes the receiver's form, and the model was
+       rewritten to it.
+     - Line window Murphi model, rewritten: passes.
    * - R20
      - The same model accepts a lone relocking group only inside the row
        window, and lets rows advance while both groups are down. In the
@@ -208,7 +215,50 @@ here has been run yet.
        both groups stay down, as in R11.
      - medium
      - The first group to relock while both are down is accepted whatever
-       its index, and rows below its first line are skipped. The model is
-       to follow.
-     - Case ``both_groups_down`` with an outage of more than 32 lines. Line
-       window Murphi model, after the change.
+       its index, and rows below its first line are skipped. The model
+       follows.
+     - Line window Murphi model: passes. Case ``both_groups_down`` with an
+       outage of more than 32 lines: not written.
+   * - R21
+     - A seam that blends over the whole 16-pixel overlap needs column 256
+       of the left beamlet at its last position, so at nominal calibration
+       15 pixels of every row are zero and flagged, and any horizontal
+       error flags more.
+     - high
+     - The blend covers the middle 8 pixels of the overlap, and the 4 on
+       each side take one beamlet alone, which leaves 4 pixels of margin.
+     - Model check of the identity case, model unit tests and case
+       ``identity`` on the RTL: pass.
+   * - R22
+     - The datapath document bounded the omitted series terms of sine and
+       cosine by 2^-30. For the cosine at 2^-6 rad the term is 2^-28.6.
+     - low
+     - The document gives 2^-28 for the cosine and 2^-36 for the sine, and
+       the rotation that the 12-line budget allows.
+     - Model unit test of the series bound: passes.
+   * - R23
+     - nextpnr gives the first edge clock of a bank index 0, so all four
+       edge clocks became index 0 and the detector and link of one side
+       needed the same CLKDIVF.
+     - high
+     - Link A takes edge clock 1 through the left bridge. Link B's frame
+       pair moves to bank 3 beside detector B, which then takes index 1.
+     - Pinout place and route (``runs/2026-12-20-pinout-check.md``):
+       routes.
+   * - R24
+     - The clipped rows at a stripe end are ready 63 cycles after arming,
+       later by the group skew and the trigger excess. At one line of skew
+       only three, not four, start before the start limit.
+     - low
+     - The specification derives three for the full skew and four below
+       2.4 us of skew and trigger excess.
+     - Case ``stripe_boundary`` (rows beyond the limit leave as their exact
+       ``INVALID`` packets): passes.
+   * - R25
+     - A row planned after its start limit had passed was started as a
+       valid row and cut at the production limit, holding the engine for up
+       to 238 cycles that the next row needed.
+     - medium
+     - The scheduler closes such a row ``INVALID`` at the decision.
+     - Row engine unit check (no valid start past the limit), which failed
+       on the old scheduler: passes.
