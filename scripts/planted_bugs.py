@@ -33,9 +33,9 @@ OPERATORS = [
     ("drop-termination", r"DIFFRESISTOR=100", "DIFFRESISTOR=OFF", "lpf"),
 ]
 
-# Checks run on a mutated copy, per kind of file
+# Checks run on a mutated copy, per kind of file, quickest first
 CHECKS = {
-    "rtl": [["make", "lint"], ["make", "unit"], ["make", "sim-ci"]],
+    "rtl": [["make", "lint"], ["make", "sim-ci"], ["make", "unit"]],
     "lpf": [["make", "pack"]],
 }
 
