@@ -21,23 +21,29 @@ What exists
    * - Part
      - State
    * - Reference model and case generator
-     - written (``model/``)
-   * - Generated cases
-     - ``identity``, ``identity_k21``, ``rotation``, ``rotation_k21``, ``displacement``, ``offsets``, ``stripe_boundary``, ``stuck_pair``
+     - written (``model/``), 12 committed cases and three long ones written
+       to ``build/``
    * - Model unit tests
-     - not written
+     - 135 tests, all pass
    * - Top-level testbench
-     - written in part (``tb/``): detector drivers, link decoders, case reader, register master
+     - written (``tb/``): detector drivers, link decoders, case reader,
+       register loading through the host port's bus master. The 12 CI cases
+       and the three long cases pass bit for bit
+       (``runs/2026-12-20-top-level-simulation.md``)
    * - Unit testbenches
-     - receiver and interpolator lane
-   * - Line window Murphi model
-     - written, with a broken copy under ``tests/``
-   * - Gather and host replay Murphi models
-     - not written
-   * - Host (RGMII) and SDRAM models
-     - not written
-   * - Planted bugs, coverage, gate-level run, four-state run, place and route
-     - not set up
+     - receiver, line buffer, line window, map engine, row engine and
+       interpolator, link transmitter, statistics, host port, capture; each
+       with planted faults that its checks catch
+   * - Murphi models
+     - line window, gather pipeline and host replay, all pass, each with
+       broken copies that fail
+   * - RGMII host and SDRAM models
+     - written for the unit testbenches (``tb/models/``), not yet used by
+       the top-level testbench
+   * - Planted bugs
+     - four drawn, all caught
+   * - Coverage, gate-level run, four-state run, four-seed place and route
+     - not run
 
 Reference model
 ---------------
