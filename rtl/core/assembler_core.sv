@@ -153,7 +153,6 @@ module assembler_core
   logic [1:0]           coord_valid, coord_ready;
   quad_coord_t [1:0]    coord;
   logic                 hist_running, hist_done;
-  logic                 stripe_active, stripe_armed;
 
   core_registers u_registers (
     .clk(core_clk), .rst(core_rst),
@@ -257,10 +256,9 @@ module assembler_core
     end
   end
 
-  assign stripe_active = stripe_load || plan_valid;
-  assign stripe_armed  = 1'b0;
-  assign core_status = {22'd0, clock_present, hist_done, hist_running, stripe_armed,
-                        stripe_active, link_ready, group_up};
+  // Bits 5 and 4 (armed, stripe active) are filled in by the register block
+  assign core_status = {22'd0, clock_present, hist_done, hist_running, 2'b00,
+                        link_ready, group_up};
 
   // Status LEDs
   assign status_leds = {8'd0, locked, aligned, group_up, link_ready};

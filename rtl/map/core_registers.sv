@@ -14,7 +14,10 @@ module core_registers #(
   output logic                          reg_ack,
   output asm_pkg::reg_reply_t           reg_reply,
 
+  // STATUS bits 5 and 4 come from the stripe state kept here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                   status,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0][15:0]             gain,
   output logic [15:0][9:0]              offset,
   output logic [1:0][8:0][6:0]          delay_taps,
@@ -195,7 +198,7 @@ module core_registers #(
     case (address)
       REG_ID:      misc_value = ID_VALUE;
       REG_VERSION: misc_value = VERSION_VALUE;
-      REG_STATUS:  misc_value = status;
+      REG_STATUS:  misc_value = {status[31:6], armed, active, status[3:0]};
       default: begin
         misc_value = 32'd0;
         misc_known = 1'b0;

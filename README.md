@@ -139,22 +139,20 @@ Each item is open, with its reason.
    synchronizer**, sampled at line start. A write during traffic can give
    one line a mix of old and new bits. The testbench writes them before
    traffic.
-8. **STATUS bits 4 and 5** (stripe active, armed) are not driven from the
-   register block's own state; read STRIPE_STAT instead.
-9. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
+8. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
    against about 15,100 for gather, interpolators and packers, and the map
    engine 13,004 against 11,200. The whole design fits the device.
-10. **The edge clock assignment depends on nextpnr promoting the link edge
+9. **The edge clock assignment depends on nextpnr promoting the link edge
     clocks before the detector ones.** A change there stops packing with a
     routing error rather than giving a wrong design.
-11. **Assumed figures not checked here:** the detector interface figures
+10. **Assumed figures not checked here:** the detector interface figures
     marked in the datapath document, the ECP5 I/O delays and board traces
     of the SDRAM budget, the DELAYF step direction.
-12. **CI takes longer than its twenty-minute aim** (measured in the last
+11. **CI takes longer than its twenty-minute aim** (measured in the last
     local run: see the commit message of the README update), mostly in the
     unit testbenches and the planted bugs, which rebuild the design for
     every mutant.
-13. **The model's estimate of rows that may leave INVALID** ignores the
+12. **The model's estimate of rows that may leave INVALID** ignores the
     group skew and assumes 40 cycles of row turnaround against the RTL's
     44. It holds for the committed cases by a whole row of slack, not in
     general.
