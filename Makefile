@@ -67,10 +67,13 @@ UNIT_TARGETS :=
 -include $(wildcard tb/unit/*.mk)
 
 # Unit testbenches, one target per fragment in tb/unit/
-.PHONY: unit
+.PHONY: unit unit-targets
 unit: $(UNIT_TARGETS)
 	@test -n "$(UNIT_TARGETS)" || { echo "no unit testbenches found"; exit 1; }
 	@echo "RESULT unit testbenches: $(UNIT_TARGETS)"
+
+unit-targets:
+	@echo $(UNIT_TARGETS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/stamps

@@ -12,7 +12,7 @@ CHECKS = [
     ("lint", ["make", "lint"], 600),
     ("model tests", ["make", "model-test", f"PYTHON={PYTHON}"], 900),
     ("documents", [PYTHON, "scripts/check_docs.py"], 120),
-    ("unit testbenches", ["make", "unit"], 1800),
+    ("unit testbenches", [sys.executable, "scripts/run_checks.py", "--units"], 4800),
     ("top-level simulation", ["make", "sim-ci"], 3600),
     ("synthesis", ["make", "synth"], 3600),
     ("packing and pins", ["make", "pack"], 1200),
@@ -20,7 +20,33 @@ CHECKS = [
 ]
 
 
+def run_units():
+    """Run every unit testbench fragment as its own make, side by side."""
+    listing = subprocess.run(["make", "-s", "unit-targets"], capture_output=True, text=True)
+    targets = listing.stdout.split()
+    if listing.returncode != 0 or not targets:
+        print("no unit testbenches found")
+        return 1
+    os.makedirs("build/ci/unit", exist_ok=True)
+    running = []
+    for target in targets:
+        log = open(os.path.join("build/ci/unit", target + ".log"), "w")
+        running.append((target, log, subprocess.Popen(["make", target], stdout=log, stderr=subprocess.STDOUT)))
+    failed = 0
+    for target, log, process in running:
+        code = process.wait()
+        log.close()
+        print(f"RESULT unit {target}: {'pass' if code == 0 else f'FAIL, exit {code}'}", flush=True)
+        if code != 0:
+            failed += 1
+            with open(log.name, errors="replace") as handle:
+                sys.stdout.write("".join("    " + line for line in handle.readlines()[-20:]))
+    return 1 if failed else 0
+
+
 def main():
+    if sys.argv[1:] == ["--units"]:
+        return run_units()
     only = set(sys.argv[1:])
     passed = failed = 0
     os.makedirs("build/ci", exist_ok=True)
