@@ -58,11 +58,14 @@ Info:      69000 |    24267      44732 |  566   434 |    214749|     368.96    6
 
 A second pair of runs with router2 on seeds 1 and 3 from the same netlist
 did not converge either. Its overuse fell to about 4,400 wires by the 13th
-iteration on seed 3 and then grew again:
+iteration on seed 3 and then grew again, and both runs were stopped after
+about 40 minutes of routing, at iteration 30 (seed 3, 9,477 wires overused)
+and 14 (seed 1, 22,115):
 
 ```
 Info:     iter=13 wires=1124222 overused=4423 overuse=4446 archfail=NA
 Info:     iter=27 wires=1158347 overused=7645 overuse=7713 archfail=NA
+Info:     iter=30 wires=1168300 overused=9477 overuse=9626 archfail=NA
 ```
 
 The placement picture (`2026-12-20-full-pnr-seed1-router1.png`, one square
