@@ -117,7 +117,7 @@ module assembler_top
   logic [2:0]   readout_count;
   logic         record_valid, record_end, record_abort, record_ready;
   logic [7:0]   record_data;
-  logic         sdram_ready;
+  logic         sdram_ready, capture_active, capture_done;
 
   rgmii_phy u_rgmii (
     .eth_rx_clk(eth_rx_clk), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
@@ -233,7 +233,6 @@ module assembler_top
   );
 
   // Raw capture and SDRAM
-  logic        capture_active, capture_done;
   logic [15:0] sdram_dq_out, sdram_dq_tristate, sdram_dq_in;
 
   capture_unit u_capture (
