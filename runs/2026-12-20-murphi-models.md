@@ -87,7 +87,7 @@ so that the indices ran out of range. The version in which both groups could
 restart their counts, the front ends could run 6 lines ahead of the row and
 slots were kept until overwritten explored more than 121 million states in
 five minutes without finishing. It was cut by giving only group A a count
-restart (group B is compared against it the same way), by a lead of 5 lines,
+restart (group B is compared against it the same way), by letting a front end run at most 5 lines ahead,
 and by forgetting slots that no tag, event or writer points at, and then
 finished with 5,756,880 states in 91 s.
 
