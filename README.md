@@ -46,6 +46,7 @@ Outside CI:
 | `make pnr SEED=n` | one place and route |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
+| `make tb-long` | the three long cases (2,800 rows at full rotation, 2,100 rows at 6.4 us for 17 and 21 knots) |
 | `python3 model/generate_cases.py --build --out build/model/cases` | the committed cases and the long ones |
 
 Stages rerun when the content of their inputs changes (`scripts/stage.py`).
@@ -131,28 +132,37 @@ Each item is open, with its reason.
    the interface timing budgets of the detector, link and RGMII ports (the
    SDRAM budget exists, with its assumed figures marked), and the bitstream
    of a routed design.
-6. **Icarus cannot compile the row engine RTL** (writes to a
+6. **The smoke test on the synthesized netlist fails.** In a trial on a flat
+   netlist, every register access went through the host port and the
+   bridge, both receivers locked and the SDRAM model saw its commands, but
+   no packet left either link: the start marker (bit 32) of each link's row
+   FIFO, held in one x9 EBR, read back 0, so the transmitter dropped every
+   word. Whether yosys maps that EBR wrongly or its simulation model of it is
+   at fault was not found out, and it has to be before any hardware run. The
+   smoke test also needs a MULT18X18D model in `sim/ecp5`, which does not
+   exist yet.
+7. **Icarus cannot compile the row engine RTL** (writes to a
    variable-indexed packed array, and it drops writes to fields of nested
    packed structs), so the four-state run has to use the synthesized
    netlist.
-7. **Gain and offset cross into the detector domains through a two-flop bus
+8. **Gain and offset cross into the detector domains through a two-flop bus
    synchronizer**, sampled at line start. A write during traffic can give
    one line a mix of old and new bits. The testbench writes them before
    traffic.
-8. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
+9. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
    against about 15,100 for gather, interpolators and packers, and the map
    engine 13,004 against 11,200. The whole design fits the device.
-9. **The edge clock assignment depends on nextpnr promoting the link edge
+10. **The edge clock assignment depends on nextpnr promoting the link edge
     clocks before the detector ones.** A change there stops packing with a
     routing error rather than giving a wrong design.
-10. **Assumed figures not checked here:** the detector interface figures
+11. **Assumed figures not checked here:** the detector interface figures
     marked in the datapath document, the ECP5 I/O delays and board traces
     of the SDRAM budget, the DELAYF step direction.
-11. **CI takes longer than its twenty-minute aim** (measured in the last
+12. **CI takes longer than its twenty-minute aim** (measured in the last
     local run: see the commit message of the README update), mostly in the
     unit testbenches and the planted bugs, which rebuild the design for
     every mutant.
-12. **The model's estimate of rows that may leave INVALID** ignores the
+13. **The model's estimate of rows that may leave INVALID** ignores the
     group skew and assumes 40 cycles of row turnaround against the RTL's
     44. It holds for the committed cases by a whole row of slack, not in
     general.
