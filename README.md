@@ -79,10 +79,10 @@ Each figure below names the commit or the run record that made it.
   their edge clocks, the link edge clocks reach banks 7 and 2, all four
   CLKDIVF are used (`runs/2026-12-20-pinout-check.md`). Every port has its
   pin and I/O standard, checked by `scripts/check_pins.py` in CI.
-* The whole design synthesizes: 29,540 LUT4, 6,454 CCU2C, 542
-  TRELLIS_DPR16X4, 46,662 flip-flops, 94 DP16KD, 92 MULT18X18D, 3 PLLs and
-  4 CLKDIVF (run of commit 74f4815 plus the host port, before the capture
-  unit was added).
+* The whole design synthesizes (`make synth` at commit 1ceb971): 31,673
+  LUT4, 6,727 CCU2C, 590 TRELLIS_DPR16X4, 49,293 flip-flops, 97 DP16KD, 92
+  MULT18X18D, 3 PLLs and 4 CLKDIVF, against 83,640 LUT4s, 208 EBRs and 156
+  multipliers in the device.
 * CI's planted bugs (table `tests/mutants/table.tsv`, drawn before any run)
   are all caught: an I/O standard by the pin check, a PLL divider and a PHY
   reset counter by the top-level simulation, a product width by the lint.
