@@ -112,7 +112,13 @@ Each item is open, with its reason.
    multiplexers run across the chip. The floorplan of the plan (line buffers
    near the centre, half engines beside their beamlets, row FIFOs at the
    link corners) is not yet written as region constraints, and is the next
-   step. Record: `runs/2026-12-20-full-pnr.md`.
+   step. A first floorplan in `flow/floorplan.py` (regions for the line
+   buffers, half engines, row control, receivers, links and the host port)
+   brought both link clocks (162 and 172 MHz estimated) and both detector
+   clocks (81 and 85 MHz) inside their targets, but the core fell to 52.6
+   MHz and `sys` to 108.5 MHz, and its routing had not converged when the
+   session ended. Records: `runs/2026-12-20-full-pnr.md`,
+   `runs/2026-12-20-floorplan-attempt.md`.
 2. **Worst row not measured in the sustained runs.** WORST_ROW counts a row
    only when the next row was already waiting, which never happened at the
    6.4 us line period. The runs bound every row below 576 cycles; figures
