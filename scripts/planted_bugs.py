@@ -35,7 +35,7 @@ OPERATORS = [
 
 # Checks run on a mutated copy, per kind of file, quickest first
 CHECKS = {
-    "rtl": [["make", "lint"], ["make", "sim-ci"], ["make", "unit"]],
+    "rtl": [["make", "lint"], ["make", "sim-ci"], [sys.executable, "scripts/run_checks.py", "--units"]],
     "lpf": [["make", "pack"]],
 }
 
@@ -133,10 +133,11 @@ def run(args):
     if not rows:
         print("planted bugs: table is empty")
         return 1
-    missed = 0
+    missed = run_count = 0
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
+        run_count += 1
         path = row["file"]
         with open(path) as handle:
             lines = handle.read().split("\n")
@@ -164,7 +165,7 @@ def run(args):
         missed += caught_by is None
         if caught_by:
             shutil.rmtree(destination, ignore_errors=True)
-    print(f"SUMMARY planted bugs: {len(rows) - missed} caught, {missed} not caught")
+    print(f"SUMMARY planted bugs: {run_count - missed} caught, {missed} not caught")
     return 1 if missed else 0
 
 

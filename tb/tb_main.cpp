@@ -627,6 +627,15 @@ int main(int argc, char** argv) {
                     decoder[link].clock_mhz(), decoder[link].edges, decoder[link].longest_gap * 1e-3);
         if (decoder[link].edges < 2) failures.push_back(std::string("link ") + (link ? "B" : "A") + " clock never ran");
         else if (decoder[link].longest_gap > 4000) failures.push_back(std::string("link ") + (link ? "B" : "A") + " clock stopped");
+        else {
+            // The forwarded link clock is 240 MHz from the oscillator through its PLL, so
+            // it follows the oscillator's offset. Allow 100 ppm for the measurement.
+            double expected = 240.0 * (1.0 + c.ppm_osc * 1e-6);
+            if (std::fabs(decoder[link].clock_mhz() - expected) > expected * 1e-4)
+                failures.push_back(std::string("link ") + (link ? "B" : "A") + " clock at " +
+                                   std::to_string(decoder[link].clock_mhz()) + " MHz, expected " +
+                                   std::to_string(expected));
+        }
     }
     if (total.mismatched_words) failures.push_back("mismatching words");
     if (total.missing) failures.push_back("rows missing");

@@ -131,6 +131,10 @@ module EHXPLLL #(
       if (last_edge > 0.0) begin
         reference_period = $realtime - last_edge;
         vco_period = reference_period * CLKI_DIV / (CLKFB_DIV * feedback_divider());
+        // The ECP5 VCO runs from 400 to 800 MHz, so a setting outside that
+        // range cannot lock on the device and stops the simulation.
+        if (vco_period < 1.25ns * 0.999 || vco_period > 2.5ns * 1.001)
+          $fatal(1, "EHXPLLL %m: VCO at %0.1f MHz is outside 400 to 800 MHz", 1.0us / vco_period);
         if (good_edges < lock_cycles) good_edges = good_edges + 1;
       end
       last_edge = $realtime;
