@@ -86,6 +86,9 @@ Each figure below names the commit or the run record that made it.
 * CI's planted bugs (table `tests/mutants/table.tsv`, drawn before any run)
   are all caught: an I/O standard by the pin check, a PLL divider and a PHY
   reset counter by the top-level simulation, a product width by the lint.
+  The PLL divider escaped the final testbench once, and the VCO range check
+  and link clock check that now catch it were added for that
+  (`runs/2026-12-20-ci-planted-bugs.md`).
 
 ### Open
 
@@ -164,10 +167,10 @@ Each item is open, with its reason.
 11. **Assumed figures not checked here:** the detector interface figures
     marked in the datapath document, the ECP5 I/O delays and board traces
     of the SDRAM budget, the DELAYF step direction.
-12. **CI takes longer than its twenty-minute aim** (measured in the last
-    local run: see the commit message of the README update), mostly in the
-    unit testbenches and the planted bugs, which rebuild the design for
-    every mutant.
+12. **CI takes about 50 minutes against its twenty-minute aim**, mostly in
+    the unit testbenches (17 minutes side by side), synthesis (9 minutes)
+    and the planted bugs, which rebuild for every mutant
+    (`runs/2026-12-20-ci-planted-bugs.md`).
 13. **The model's estimate of rows that may leave INVALID** ignores the
     group skew and assumes 40 cycles of row turnaround against the RTL's
     44. It holds for the committed cases by a whole row of slack, not in
