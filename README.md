@@ -62,7 +62,8 @@ Each figure below names the commit or the run record that made it.
   protocol rules are specified, with the main sizes derived
   (`doc/specification.rst`, `doc/datapath.rst`, `doc/interface.rst`).
 * The NumPy model defines every output bit, and 135 unit tests written
-  from the specification pass (`make model-test`, commit 57582ad).
+  from the specification pass (`make model-test`, in the CI run of commit
+  1ceb971).
 * The three Murphi models (line window, gather pipeline, host replay) run
   to the end and pass, and each design rule has a broken copy that fails
   (`runs/2026-12-20-murphi-models.md`).
@@ -92,9 +93,8 @@ Each figure below names the commit or the run record that made it.
 
 ### Open
 
-* Timing closure of the full design is not reached. The first full place
-  and route did not finish routing within the session, see
-  `runs/2026-12-20-full-pnr.md`.
+* Timing closure of the full design is not reached. No full place and route
+  finished routing within the session (known issue 1).
 * The release runs: four seeds, coverage, the gate-level smoke test, the
   four-state Icarus run and the bitstream from a routed design.
 * Top-level cases for group loss and relock, link and domain resets, capture
@@ -112,10 +112,8 @@ Each item is open, with its reason.
    to 800 overused wires left with router1 after 90 minutes, and a growing
    overuse with router2). The placement spreads the design evenly over the
    whole die, so the line buffer read data, the tag tables and the gather
-   multiplexers run across the chip. The floorplan of the plan (line buffers
-   near the centre, half engines beside their beamlets, row FIFOs at the
-   link corners) is not yet written as region constraints, and is the next
-   step. A first floorplan in `flow/floorplan.py` (regions for the line
+   multiplexers run across the chip. A first floorplan in
+   `flow/floorplan.py` (regions for the line
    buffers, half engines, row control, receivers, links and the host port)
    brought both link clocks (162 and 172 MHz estimated) and both detector
    clocks (81 and 85 MHz) inside their targets, but the core fell to 52.6
