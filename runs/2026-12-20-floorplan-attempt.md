@@ -140,8 +140,16 @@ Info:     302000 |    68518     230703 |  298   700 |     76646|       7.87    2
 The arcs left fell by about 400 per 1,000 iterations between 150,000 and
 200,000 and by under 300 after 250,000, while the rip-ups rose to between a
 quarter and a third of each batch. The run is slowing down, but it did not
-look divergent, so it was not stopped. It had 76,646 arcs left at 19:31 UTC
-and was left running.
+look divergent, so it was not stopped. Its last report, at 308,000
+iterations and 2,064 s, had 74,241 arcs left, and the process ended there
+without finishing the route:
+
+```
+Info:     308000 |    70340     234726 |  283   703 |     74241|       5.76    2063.76|
+```
+
+The router2 run on the heap placement printed nothing after its tenth
+refinement iteration and ended the same way, with no estimate.
 
 ## Next step
 
