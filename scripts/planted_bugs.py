@@ -143,9 +143,13 @@ def run(args):
             lines = handle.read().split("\n")
         number = int(row["line"])
         if number > len(lines) or lines[number - 1] != row["original"]:
-            print(f"RESULT {row['id']} {path}:{number} line gone or changed, not run")
-            missed += 1
-            continue
+            # A line moved by edits elsewhere in the file is found by its text
+            matches = [i + 1 for i, text in enumerate(lines) if text == row["original"]]
+            if len(matches) != 1:
+                print(f"RESULT {row['id']} {path}:{number} line gone or changed, not run")
+                missed += 1
+                continue
+            number = matches[0]
         destination = os.path.join("build/mutants", row["id"])
         copy_tree(destination)
         lines[number - 1] = row["mutated"]

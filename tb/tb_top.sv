@@ -37,7 +37,8 @@ module tb_top (
   output logic [31:0] host_rdata,
 
   output int          sdram_errors,
-  output int          sdram_commands
+  output int          sdram_commands,
+  output logic        phy_reset_n
 );
 
   // design
@@ -47,7 +48,8 @@ module tb_top (
   logic [1:0] sdram_ba, sdram_dqm;
   logic [12:0] sdram_a;
 
-  assembler_top dut (
+  // The PHY reset is cut from 10 ms to 40 us so that a short case sees its release
+  assembler_top #(.PHY_RESET_CYCLES(1000)) dut (
     .det_a_clk_p    (det_clk[0]),
     .det_a_frame_p  (det_frame[0]),
     .det_a_data_p   (det_data[7:0]),
@@ -79,7 +81,7 @@ module tb_top (
     .eth_txd        (),
     .eth_mdc        (),
     .eth_mdio       (eth_mdio),
-    .eth_reset_n    (),
+    .eth_reset_n    (phy_reset_n),
     .trigger_in     (trigger),
     .reset_n        (ext_rst_n),
     .status_led     ()

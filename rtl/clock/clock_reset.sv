@@ -8,7 +8,9 @@
 // at once and released on three edges of its own clock. The reset register
 // bits arrive as levels from sys: most hold their domain in reset, and the
 // sys and osc bits arrive as short pulses that give one reset each.
-module clock_reset (
+module clock_reset #(
+  parameter int PHY_RESET_CYCLES = 250_000   // 10 ms of osc
+) (
   input  logic       osc_clk,
   input  logic       ext_reset_n,
   input  logic [1:0] det_forwarded_clk,
@@ -59,7 +61,6 @@ module clock_reset (
   localparam int RESET_ETH_RX   = 7;
   localparam int RESET_OSC      = 8;
 
-  localparam int PHY_RESET_CYCLES = 250_000;   // 10 ms
 
   // PLLs
   // Unused PLL outputs are left open

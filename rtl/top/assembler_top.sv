@@ -3,7 +3,8 @@ module assembler_top
   import asm_pkg::*;
 #(
   parameter logic [47:0] MAC_ADDRESS = 48'h02_41_53_4D_00_01,
-  parameter logic [31:0] IP_ADDRESS  = 32'hC0_A8_0A_32
+  parameter logic [31:0] IP_ADDRESS  = 32'hC0_A8_0A_32,
+  parameter int          PHY_RESET_CYCLES = 250_000
 ) (
   // Detector group A, bank 6
   input  logic        det_a_clk_p,
@@ -68,7 +69,7 @@ module assembler_top
   logic [8:0] domain_reset_request;
   logic [2:0] pll_locked;
 
-  clock_reset u_clock_reset (
+  clock_reset #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_clock_reset (
     .osc_clk(clk_25m), .ext_reset_n(reset_n), .det_forwarded_clk(det_forwarded_clk),
     .det_restart_request(det_restart_request), .det_restart_done(det_restart_done),
     .domain_reset_request(domain_reset_request),

@@ -87,8 +87,9 @@ Each figure below names the commit or the run record that made it.
 * CI's planted bugs (table `tests/mutants/table.tsv`, drawn before any run)
   are all caught: an I/O standard by the pin check, a PLL divider and a PHY
   reset counter by the top-level simulation, a product width by the lint.
-  The PLL divider escaped the final testbench once, and the VCO range check
-  and link clock check that now catch it were added for that
+  The PLL divider and the PHY reset counter each escaped the final
+  testbench once, and the VCO range check, the link clock check and the PHY
+  reset check that now catch them were added for that
   (`runs/2026-12-20-ci-planted-bugs.md`).
 
 ### Open

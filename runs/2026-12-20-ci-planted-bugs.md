@@ -11,7 +11,7 @@ any run) was run on its own twice.
 |---|---|---|---|---|
 | M1 | `IO_TYPE=LVDS` to `LVCMOS25` on `det_b_data_p[7]` | caught by `make pack` (pin check) | caught by `make pack` | |
 | M2 | link A PLL `CLKOP_DIV` 3 to 4 | caught by `make sim-ci` | **not caught** by lint or the top-level simulation | caught by `make sim-ci` |
-| M3 | PHY reset counter increments by 0 | caught by `make sim-ci` | not reached | |
+| M3 | PHY reset counter increments by 0 | caught by `make sim-ci` | **not caught** (run of commit 2588c25) | caught by `make sim-ci` |
 | M4 | interpolator product declared one bit wider | caught by `make lint` | not reached | |
 
 M2 is caught in the first run by a testbench that was later rewritten. With
@@ -33,6 +33,16 @@ check was seen to fail with its expectation moved to 241 MHz:
 failure: link A clock at 240.004800 MHz, expected 241.004820
 RESULT tb case=identity FAIL rows_checked=46 mismatched_words=0 ...
 ```
+
+M3 escaped the same way in the CI run of commit 2588c25. The PHY reset is
+held for 10 ms after start-up, longer than any CI case, so a counter that
+never advances looked the same as a working one. The hold time is now a
+parameter of the clock block and the top, which the testbench sets to 1,000
+oscillator cycles (40 us), and the testbench fails when the PHY reset is
+still low at the end of a case. With that, `planted_bugs.py run --only M3
+M2 M4` catches all three (M3 and M2 by `make sim-ci`, M4 by `make lint`),
+and the 12 CI cases still pass. The runner also finds a table line that
+edits elsewhere in its file have moved, by its exact text.
 
 ## CI durations
 
