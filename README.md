@@ -95,7 +95,7 @@ Each figure below names the commit or the run record that made it.
 ### Open
 
 * Timing closure of the full design is not reached. No full place and route
-  finished routing within the session (known issue 1).
+  finished routing within the session (first of the known issues below).
 * The release runs: four seeds, coverage, the gate-level smoke test, the
   four-state Icarus run and the bitstream from a routed design.
 * Top-level cases for group loss and relock, link and domain resets, capture
