@@ -50,8 +50,9 @@ unit alone met its clock by 6 to 60 % (`runs/2026-12-20-unit-timing.md`).
 Routing did not converge. With the default router (router1) both seeds
 were still ripping up after more than 100 minutes, with 400 to 800 wires
 overused from one report to the next. Seed 2 was stopped after 12,154 s of
-routing with 200,707 arcs still to route. Seed 1 was left running, with
-75,587 arcs left after 12,502 s:
+routing with 200,707 arcs still to route. Seed 1 was left running until the
+end of the session, and its last report had 75,992 arcs left after
+16,734 s of routing (75,587 at 12,502 s):
 
 ```
 Info:     163000 |    34466     128533 |  225   775 |    166536|       5.46    6098.21|
