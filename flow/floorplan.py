@@ -5,6 +5,7 @@
 # Regions overlap on purpose and are kept generous: a constrained cell that finds no free
 # bel in its region stops the placer.
 
+import os
 import re
 
 # Regions (x0, y0, x1, y1), inclusive
@@ -44,6 +45,17 @@ UNITS = [
     ("u_host.", "system"),
     ("u_regbus.", "system"),
 ]
+
+# ASSEMBLER_FLOORPLAN=edges keeps only the units tied to I/O banks and the line
+# buffer EBRs, and leaves the core engines to the placer
+EDGE_REGIONS = {"buffer_left", "buffer_centre", "buffer_right", "receiver_a", "receiver_b",
+                "link_a", "link_b", "system"}
+MODE = os.environ.get("ASSEMBLER_FLOORPLAN", "full")
+if MODE not in ("full", "edges"):
+    raise ValueError("ASSEMBLER_FLOORPLAN must be full or edges, not %r" % MODE)
+if MODE == "edges":
+    REGIONS = {name: box for name, box in REGIONS.items() if name in EDGE_REGIONS}
+    UNITS = [(prefix, region) for prefix, region in UNITS if region is None or region in REGIONS]
 
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
 BEAMLET = re.compile(r"u_line_buffer\.g_beamlet\[(\d+)\]")

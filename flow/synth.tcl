@@ -3,6 +3,8 @@ yosys -import
 
 set top assembler_top
 set build build/synth
+if {[info exists ::env(SYNTH_OUT)]} { set build $::env(SYNTH_OUT) }
+file mkdir $build
 set package rtl/common/asm_pkg.sv
 set sources [lsort [split [string trim [exec find rtl -name *.sv]] "\n"]]
 set sources [concat [list $package] [lsearch -all -inline -not -exact $sources $package]]
