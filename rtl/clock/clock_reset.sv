@@ -65,7 +65,7 @@ module clock_reset #(
   // PLLs
   // Unused PLL outputs are left open
   /* verilator lint_off PINCONNECTEMPTY */
-  logic link_a_pll_clk, link_b_pll_clk;
+  logic link_a_pll_clk, link_b_pll_clk, sdram_rd_pll_clk;
   logic upper_left_lock, upper_right_lock, lower_left_lock;
 
   (* BEL = "X1/Y4/EHXPLL_UL", FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "240",
@@ -121,10 +121,18 @@ module clock_reset #(
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1),
     .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
     .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(sys_clk), .CLKOS(sdram_rd_clk), .CLKOS2(), .CLKOS3(),
+    .CLKOP(sys_clk), .CLKOS(sdram_rd_pll_clk), .CLKOS2(), .CLKOS3(),
     .LOCK(lower_left_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // nextpnr gives only global networks 0 to 7 to clocks that reach EBRs, PLLs
+  // or logic, and it hands out the lowest free network to every clock it
+  // promotes itself, the smallest first. sdram_rd reaches flops and I/O only,
+  // so we buffer it here: the place and route then takes it after the eight
+  // fabric clocks and puts it on network 8, where it would otherwise take one
+  // of the first eight and leave the core clock on general routing.
+  DCCA u_sdram_rd_buffer (.CLKI(sdram_rd_pll_clk), .CE(1'b1), .CLKO(sdram_rd_clk));
 
   // Power-on and board reset
   logic [2:0] board_sync = '1;
