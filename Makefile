@@ -47,8 +47,11 @@ synth: $(BUILD)/synth/$(TOP).json
 # Packing
 pack: $(BUILD)/synth/$(TOP).json $(LPF)
 	@mkdir -p $(BUILD)/pack
-	nextpnr-ecp5 $(DEVICE_ARGS) --json $< --lpf $(LPF) --pack-only \
-	  --log $(BUILD)/pack/nextpnr.log > /dev/null 2>&1 || { tail -40 $(BUILD)/pack/nextpnr.log; exit 1; }
+	@# nextpnr stops itself after the global clock check, so its exit code is not used
+	-GLOBAL_CHECK_ONLY=1 nextpnr-ecp5 $(DEVICE_ARGS) --json $< --lpf $(LPF) --pre-place flow/pre_place.py \
+	  --log $(BUILD)/pack/nextpnr.log > $(BUILD)/pack/global_check.txt 2>&1
+	@grep -a '^global_check:' $(BUILD)/pack/global_check.txt || true
+	@grep -q '^global_check: PASS' $(BUILD)/pack/global_check.txt || { tail -40 $(BUILD)/pack/global_check.txt; exit 1; }
 	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --json $< --log $(BUILD)/pack/nextpnr.log
 
 # Place and route

@@ -21,6 +21,7 @@ def run_seed(json_path, lpf, seed, out, placer, extra):
                "--report", os.path.join(out, "report.json"),
                "--placed-svg", os.path.join(out, "placed.svg"),
                "--textcfg", os.path.join(out, "assembler.config"),
+               "--pre-place", "flow/pre_place.py",
                "--log", log, *extra]
     start = time.time()
     result = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
@@ -58,8 +59,13 @@ def main():
     parser.add_argument("--seeds", nargs="*", type=int)
     parser.add_argument("--out", required=True)
     parser.add_argument("--placer", default="static")
+    parser.add_argument("--floorplan", choices=["none", "edges", "full"], default="none",
+                        help="region constraints of flow/floorplan.py")
     parser.add_argument("extra", nargs="*")
     args = parser.parse_args()
+    os.environ["ASSEMBLER_FLOORPLAN"] = args.floorplan
+    if "--timing-allow-fail" in args.extra:
+        print("note: --timing-allow-fail given, so this run cannot sign off timing")
     seeds = args.seeds if args.seeds else [args.seed or 1]
     single = args.seed is not None and not args.seeds
 
