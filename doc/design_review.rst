@@ -262,3 +262,16 @@ README).
      - The scheduler closes such a row ``INVALID`` at the decision.
      - Row engine unit check (no valid start past the limit), which failed
        on the old scheduler: passes.
+   * - R26
+     - nextpnr gives global networks 0 to 7 only to clocks that reach EBRs,
+       PLLs or logic, hands out the lowest free network to the clocks it
+       promotes, smallest first, and leaves a clock that finds none of the
+       eight free on general routing without an error. With the capture
+       unit in, nine clocks were promoted and the core clock, routed last,
+       lost its global network.
+     - high
+     - ``sdram_rd``, which reaches only flops and I/O, goes through a DCCA
+       in the clock block and takes network 8. ``flow/global_check.py``
+       repeats the assignment before every placement and in ``make pack``.
+     - ``make pack`` in CI: fails on the netlist before the fix, passes
+       after it.
