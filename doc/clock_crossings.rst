@@ -1,0 +1,408 @@
+Clock crossings
+===============
+
+The image runs in nine clock domains. Data cross between them in five kinds
+of structure: dual-clock FIFOs with Gray-coded pointers, two-flop
+synchronizers on levels that are quasi-static or count up one step at a time,
+request and acknowledge handshakes with the data held under the request,
+toggle pulse synchronizers, and dual-clock memories whose use is ordered by a
+protocol. Every reset enters its domain through a reset synchronizer that
+asserts at once and releases on three edges of its own clock. The list below
+was derived from the synthesized netlist by ``scripts/cdc_list.py`` and checked
+against the RTL by hand.
+
+=============  =======  ======================  ======================================
+Domain         Clock    Period                  Source
+=============  =======  ======================  ======================================
+``osc``        25 MHz   40 ns                   oscillator
+``det_a``,     80 MHz   12.5 ns                 forwarded 160 MHz clock, CLKDIVF /2
+``det_b``
+``core``       90 MHz   11.1 ns                 PLL UL
+``link_a``,    120 MHz  8.33 ns                 CLKDIVF /2 of the 240 MHz edge clock
+``link_b``
+``sys``        125 MHz  8 ns                    PLL LL
+``sdram_rd``   125 MHz  8 ns, 1 ns after        PLL LL, same VCO as ``sys``
+                        ``sys``
+``eth_rx``     125 MHz  8 ns                    PHY receive clock
+=============  =======  ======================  ======================================
+
+The +-100 ppm of the detector clocks moves their period by 1.25 ps, which we
+ignore. Only ``sys`` and ``sdram_rd`` are used as related clocks. Every other
+pair is treated as asynchronous, even where two PLLs share the oscillator.
+
+Bounds in the routed delays
+---------------------------
+
+Three rules give every bound in the table below.
+
+* A Gray-coded pointer or count changes one bit per source cycle. The
+  destination samples a value that is either the old or the new one as long
+  as the skew between the bits is below one source period. A delay below one
+  source period bounds the skew too, and that is the figure we check.
+* Data held under a request (a handshake, or FIFO storage under its write
+  pointer) must reach their destination flop before the first edge that uses
+  them. We count the destination edges from the request's first synchronizer
+  stage to that capture and take the request's own delay as zero, which errs
+  on the safe side. Two edges give two destination periods, for example
+  2 x 11.1 = 22.2 ns in ``core``.
+* A quasi-static value must be stable for one destination period more than
+  its delay before it is sampled in earnest. Where the RTL guarantees a
+  settling time (8 ``sys`` cycles before the capture ``run``, for example),
+  the bound is that time less one destination period:
+  8 x 8 - 12.5 = 51.5 ns.
+
+Memories, reset synchronizers and the edge clock controls have no bound in
+the routed delays. Their safety comes from the order of events, and the
+margin is given in microseconds or in clock cycles instead.
+
+Crossings
+---------
+
+The routed delays come from the release place and route and are not yet
+measured. The section `Measuring the routed delays`_ says how they are taken.
+Group and link indices are written ``x`` and ``y``: every row exists once for
+group A and once for group B, or once per link.
+
+====  ===========================  ==============  ==================================================  ================  =========
+Id    Crossing                     Structure       Why it is safe                                      Bound             Routed
+====  ===========================  ==============  ==================================================  ================  =========
+D1    Line buffer, 32 EBRs per     dual-clock EBR  The core reads a line only after its ``END``        none, order of    not yet
+      group, ``det_x`` to                          event, which the receiver sends once the next       events (0.6 us)   measured
+      ``core``                                     header is checked. That is 32 bytes (800 ns)
+                                                   after the line's last byte arrives, less about
+                                                   7 bytes of receiver pipeline, so the last word
+                                                   has been written for more than 0.6 us. A line
+                                                   stays readable until the writer is 31 lines
+                                                   ahead, and the ``START`` that moves the window
+                                                   crosses in under 0.1 us against a 6.4 us line.
+D2    Line events, 8 x 74 bits,    Gray FIFO,      Pointers Gray-coded, both sides reset together.     12.5 ns write     not yet
+      ``det_x`` to ``core``        distributed     The storage word is read two ``core`` edges after   pointer, 11.1 ns  measured
+                                   RAM             the write pointer's first stage.                    read pointer,
+                                                                                                       22.2 ns storage
+D3    Relock request and index,    handshake       The index is written in the same ``det`` cycle as   11.1 ns index     not yet
+      ``det_x`` to ``core``                        the request rises and held until the acknowledge                      measured
+                                                   falls. ``near_other`` registers it every cycle and
+                                                   is first used one edge after the request's second
+                                                   stage.
+D4    Relock answer, ``core`` to   handshake,      ``accept`` settles three ``core`` cycles (33.3 ns)  20.8 ns accept    not yet
+      ``det_x``                    two bits        before ``ack`` rises, so it is sampled no later                       measured
+                                                   than ``ack`` if its delay exceeds that of ``ack``
+                                                   by less than 33.3 - 12.5 = 20.8 ns.
+D5    Clock monitor, ``det_x`` to  two-flop        One bit toggling every 4 ``det`` cycles (50 ns),    none              not yet
+      ``core``                                     sampled every 11.1 ns. The group is taken down                        measured
+                                                   after 64 quiet ``core`` cycles (711 ns).
+D6    Saturation and header error  Gray count      6-bit Gray running counts, at most one step per     12.5 ns           not yet
+      counts, 9 per group,                         ``det`` cycle. The ``det`` side counts on through                     measured
+      ``det_x`` to ``core``                        its own resets, and the core takes the difference
+                                                   every cycle.
+D7    Histogram bins, 8 EBRs per   dual-clock EBR  The core clears the bins while the ``det`` side     none, exclusive   not yet
+      group, both ways                             is stopped, the ``det`` side counts while the run   in time           measured
+                                                   lasts, and the host's reads are refused until the
+                                                   run has ended.
+D8    Histogram run, line count    reset level,    ``run`` is the asynchronous reset of the ``det``    2.8 us line       not yet
+      and finished                 quasi-static    side. The 10-bit line count is written before the   count             measured
+                                   bus, two-flop   256-cycle clear and is stable 2.8 us before the
+                                                   stop is released. ``finished`` is a level.
+D9    Gain and offset, 208 bits    two-flop bus    Not safe while traffic runs. A new value written    none, not safe    not yet
+      per group, ``core`` to                       during a line start can be taken with some bits     (see below)       measured
+      ``det_x``                                    old and some new.
+D10   DELAYF taps, 63 bits per     two-flop bus    A new target is taken only when two consecutive     12.5 ns           not yet
+      group, ``core`` to                           samples agree. With the skew between bits below                       measured
+      ``det_x``                                    one ``det`` period a mixed sample never repeats.
+D11   Window reset, ``core`` to    reset           Resets the receiver and the event FIFO's write      none              not yet
+      ``det_x``                    synchronizer    side whenever ``core`` is in reset.                                   measured
+D12   Detector reset at the core,  reset           Resets the event FIFO's read side and the relock    none              not yet
+      ``det_x`` to ``core``        synchronizer    synchronizers while ``det_x`` is in reset. It also                    measured
+                                                   steers the window state (see `Open problems`_).
+L1    Row FIFO, 2,048 x 33 bits    Gray FIFO, EBR  Pointers Gray-coded, both sides reset together      11.1 ns write     not yet
+      in 4 EBRs, ``core`` to                       from one ``osc`` level, start marker on every row.  pointer, 8.33 ns  measured
+      ``link_y``                                   The EBR is read at least two ``link`` cycles after  read pointer
+                                                   the write.
+L2    Row headers, 8 entries,      Gray FIFO,      As D2.                                              11.1 ns write     not yet
+      ``core`` to ``link_y``       distributed                                                         pointer, 8.33 ns  measured
+                                   RAM                                                                 read pointer,
+                                                                                                       16.7 ns storage
+L3    Rows done, ``link_y`` to     Gray count      3-bit Gray count, one step per packet (653 link     8.33 ns           not yet
+      ``core``                                     cycles).                                                              measured
+L4    Link resets, ``osc`` to      reset           Both ends of L1 to L3 leave reset from the same     none              not yet
+      ``link_y`` and ``core``      synchronizers   ``osc`` level. ``link_ready`` falls with the core                     measured
+                                                   end's reset (see `Open problems`_).
+R1    Register request, 49 bits,   handshake       ``held_request`` is written in the cycle the        22.2 ns request   not yet
+      ``sys`` to ``core``                          request level rises and held until the acknowledge                    measured
+                                                   level falls. The core takes it two edges after the
+                                                   level's first stage.
+R2    Register reply, 33 bits,     handshake       ``core_reply`` is written in the cycle the          16 ns reply       not yet
+      ``core`` to ``sys``                          acknowledge level rises and held until the request                    measured
+                                                   falls. ``sys`` takes it two edges after the
+                                                   acknowledge's first stage. A stopped ``core``
+                                                   gives a timeout after 1,024 cycles (8.2 us).
+R3    Core held in reset, ``osc``  reset           Tells the bridge to answer ``RESET`` at once (see   none              not yet
+      to ``sys``                   synchronizer    `Open problems`_).                                                    measured
+R4    Reset register, 9 bits,      two-flop        Each bit is a level of its own. The ``sys`` and     none              not yet
+      ``sys`` to ``osc``                           ``osc`` bits are pulses of 32 ``sys`` cycles                          measured
+                                                   (256 ns), 6.4 ``osc`` periods.
+R5    Edge clock restart,          two-flop        Request levels held by the core until the           none              not yet
+      ``core`` to ``osc``                          ``det`` reset is seen. The sequencer's done level                     measured
+                                                   is not used in the core and is removed in
+                                                   synthesis.
+R6    PLL lock to ``osc``, and     two-flop        Independent levels.                                 none              not yet
+      lock status ``osc`` to                                                                                             measured
+      ``sys``
+R7    Domain resets, ``osc`` to    reset           One synchronizer per domain, plus the power-on      none              not yet
+      every domain                 synchronizers   reset of the host replay state and the ``core``                       measured
+                                                   held level for the bridge.
+C1    Capture settings, 12 bits,   two-flop,       Slots and epoch change only while ``run`` is low,   51.5 ns           not yet
+      ``sys`` to ``det_x``         quasi-static    and ``run`` rises 8 ``sys`` cycles later.                             measured
+C2    Record FIFOs, 512 x 36 bits  Gray FIFO, EBR  Pointers Gray-coded, start marker on every          12.5 ns write     not yet
+      in one EBR, ``det_x`` to                     record, the read side held in reset while the       pointer, 8 ns     measured
+      ``sys``                                      write side is.                                      read pointer
+C3    Record overflow, ``det_x``   toggle          One toggle per dropped record, records are far      none              not yet
+      to ``sys``                                   more than 3 ``sys`` cycles apart.                                     measured
+C4    Tap and record FIFO resets,  reset           The tap is reset by ``det_x`` or ``sys``, and the   none              not yet
+      ``sys`` and ``det_x``        synchronizers   FIFO's read side follows the tap's reset.                             measured
+C5    SDRAM read tag, ``sys`` to   related clocks  Taken on the falling ``sdram_rd`` edge, 5 ns after  4.5 ns            not yet
+      ``sdram_rd``                                 the ``sys`` edge that launched it. Less 0.3 ns                        measured
+                                                   setup and 0.2 ns clock skew, both assumed in
+                                                   *SDRAM interface timing*, 4.5 ns remain.
+C6    SDRAM read words, 16 x 16    Gray FIFO,      As D2.                                              8 ns pointers,    not yet
+      bits, ``sdram_rd`` to        distributed                                                         16 ns storage     measured
+      ``sys``                      RAM
+C7    Read capture resets,         reset           As C4.                                              none              not yet
+      ``sys`` and ``sdram_rd``     synchronizers                                                                         measured
+H1    Received frames, 2,048 x 9   Gray FIFO, EBR  Pointers Gray-coded, end marker on every frame,     8 ns pointers     not yet
+      bits in one EBR, ``eth_rx``                  the read side held in reset while the write side                      measured
+      to ``sys``                                   is.
+H2    Frame counts, ``eth_rx`` to  toggle          One pulse per frame. Even a cut frame and its gap   none              not yet
+      ``sys``                                      last 20 ``eth_rx`` cycles, against the 3 ``sys``                      measured
+                                                   cycles a toggle needs.
+H3    Receive clock present,       two-flop        One bit toggling every 8 ``eth_rx`` cycles.         none              not yet
+      ``eth_rx`` to ``sys``                                                                                              measured
+H4    Frame FIFO resets, ``sys``   reset           As C4.                                              none              not yet
+      and ``eth_rx``               synchronizers                                                                         measured
+P1    ``trigger_in`` to ``sys``    two-flop        Levels of at least 3 ``sys`` cycles, then edge      none              not yet
+                                                   detection.                                                            measured
+P2    ``reset_n`` to ``osc``       reset           Asynchronous assertion, release on ``osc`` edges.   none              not yet
+                                   synchronizer                                                                          measured
+P3    Interface inputs             I/O registers   The detector pairs, the RGMII receive pins and the  see the budgets   not yet
+                                                   SDRAM data pins are sampled on their own clocks.                      measured
+                                                   Their windows are in *Interface timing* and
+                                                   *SDRAM interface timing*.
+E1    Edge clock control, ``osc``  sequencer       The CLKDIVF and gearbox resets are released while   none, steps 8     not yet
+      to ``det_x`` and ``link_y``                  the ECLKSYNCB holds the edge clock stopped, the     ``osc`` cycles    measured
+                                                   clock starts 8 ``osc`` cycles (320 ns) later, and   apart
+                                                   the logic reset ends 320 ns after that.
+====  ===========================  ==============  ==================================================  ================  =========
+
+No row is measured in a routed design yet. A placement of the whole design
+without routing (nextpnr's estimates, seed 1, no floorplan) kept every domain
+pair below its smallest bound. The closest were ``sys`` to ``det_a`` at
+6.97 ns against 8 ns and ``det_b`` to ``core`` at 7.11 ns against 11.1 ns.
+The tightest bound, C5, had 1.82 ns against 4.5 ns.
+
+Open problems
+-------------
+
+D9, gain and offset.
+  The receiver copies the synchronized 208-bit bus at the first pixel of
+  every line, whatever the state of its bits. If the host writes a gain while
+  lines arrive, one line can get a gain whose upper bits are new and lower
+  bits old, which is neither value. The specification allows only the old or
+  the new value. Taking a new value only when two consecutive samples agree,
+  as the tap path does (D10), with the same 12.5 ns skew bound, would close
+  this. Until then the host writes gain and offset before traffic.
+
+D12, window state.
+  The detector reset reaches the core's window state machine through a reset
+  synchronizer, whose assertion is asynchronous to ``core_clk``. When the
+  group is in its ``STALE`` state (3) and the reset arrives, the two state
+  flops can take different decisions at one edge, and the group shows as
+  ``UP`` (2) or ``RELOCKED`` (1) for one cycle before it goes ``DOWN``. The
+  readable bits are clear in that cycle, so no pixel is read, but the relock
+  and group-down counters can count one event too many. This happens on the
+  restart after every clock loss, with a chance of about the routed skew
+  between the two flops over 11.1 ns. A two-flop copy of the reset for the
+  state logic removes it.
+
+R3, core held in reset.
+  The bridge decides between an immediate ``RESET`` reply and a normal access
+  from a reset synchronizer output in ``sys``, which rises asynchronously. If
+  it rises at the edge where a request is taken, the bridge can acknowledge
+  with ``RESET`` and still start the access, which then times out and gives a
+  second acknowledge to the next request. A two-flop copy in ``sys`` removes
+  it. The timeout already covers a ``core`` that enters reset two cycles late.
+
+L4, link ready.
+  ``link_ready`` falls asynchronously with the core end's reset, on purpose,
+  so that no quad enters a FIFO in reset. The packer and the scheduler see it
+  at their next edge, and because the reset lasts many cycles and each of
+  them only clears state while it is low, a mixed decision lasts one cycle.
+  Its only effect is that a row cut by the reset may be counted neither as
+  sent nor as not sent.
+
+The same pattern, a reset synchronizer's output used as data in a domain
+that keeps running, also appears in the capture writer (``fifo_rst``), the
+capture readout (``read_path_rst``) and the host port's receive parser
+(``stream_rst``). In the receive parser a mixed decision could leave the
+state machine in ``HELD`` with no frame, which would stop the port until a
+``sys`` reset. We found no way to reach it from commands: the reset register
+acts while the command's own frame is held, and both other resets reset
+``sys`` as well. The other two return to idle in every cycle of the reset.
+
+Measuring the routed delays
+---------------------------
+
+nextpnr reports paths between two clock domains apart from the paths of each
+clock, and in our runs it checked none of them against a constraint, the
+related ``sys`` and ``sdram_rd`` pair included. After routing, its log holds one "Critical path
+report for cross-domain path" per pair of clock edges and a "Max delay" line
+per pair, and its JSON report (``--report``) holds the same paths under
+``critical_paths``, with ``from`` and ``to`` naming the clock edges.
+
+Because every bound above is at least as large as the skew it limits, it is
+enough that the longest routed path of each domain pair stays below the
+smallest bound of that pair. ``scripts/cdc_list.py --report`` reads either the
+JSON report or the log, takes the longest path of each pair of domains and
+destination edge, and fails when it exceeds the smallest bound of the rows
+below for that pair, or when a pair appears that no row lists. Without
+routing the JSON report holds no paths, so a placement is checked from its
+log. If a pair fails, the detailed net timings (``--detailed-timing-report``)
+give the arrival at each synchronizer input, so the skew of one pointer can
+be read directly. Clock insertion differences inside the destination domain
+are not part of these figures.
+
+Netlist check
+-------------
+
+``scripts/cdc_list.py`` traces every flop, block RAM and distributed RAM
+input of the synthesized netlist back through the combinational cells to the
+flops, memories, PLL lock outputs and pins that drive it, and lists every
+source in another domain. Each crossing it finds must match a row below by
+source, destination, kind and the netlist name of the destination, and each
+row must match at least one crossing. The bound is the largest routed delay
+allowed for paths of that row, in nanoseconds.
+
+.. code-block:: text
+
+   python3 scripts/cdc_list.py --netlist build/synth/assembler_top.json --doc doc/clock_crossings.rst
+   python3 scripts/cdc_list.py --netlist build/synth/assembler_top.json --doc doc/clock_crossings.rst \
+       --report build/pnr/seed1/report.json
+
+.. netlist crossings begin here
+
+====  ========  ========  =============  =====  ===========================================================
+Id    From      To        Kind           Bound  Netlist destination
+====  ========  ========  =============  =====  ===========================================================
+D1    det_*     core      memory         -      u_core.u_line_buffer.g_beamlet[*].g_bank[*].storage
+D2    det_*     core      memory         22.2   u_core.u_window.g_group[*].u_events.storage
+D2    det_*     core      register       12.5   u_core.u_window.g_group[*].u_events.u_write_to_read.meta
+D2    core      det_*     register       11.1   u_core.u_window.g_group[*].u_events.u_read_to_write.meta
+D3    det_*     core      register       11.1   u_core.u_window.g_group[*].u_request_sync.meta
+D3    det_*     core      register       11.1   u_core.u_window.g_group[*].near_other
+D3    det_*     core      register       11.1   u_core.u_window.writing_line
+D3    det_*     core      register       11.1   u_core.u_window.ended_line
+D4    core      det_*     register       20.8   u_core.u_window.g_group[*].u_answer_sync.meta
+D5    det_*     core      register       -      u_core.u_window.g_group[*].u_divider_sync.meta
+D6    det_*     core      register       12.5   u_core.u_statistics.g_group_counts*.gray_meta
+D7    det_*     core      memory         -      u_core.u_statistics.g_histogram[*].u_group.g_beamlet[*].u_memory.counts
+D7    core      det_*     memory         -      u_core.u_statistics.g_histogram[*].u_group.g_beamlet[*].u_memory.counts
+D8    core      det_*     async reset    -      u_core.u_statistics.g_histogram[*].u_group.u_stop.chain
+D8    core      det_*     async reset    -      u_core.u_statistics.g_histogram[*].u_group.stop
+D8    core      det_*     register       -      u_core.u_statistics.g_histogram[*].u_group.line_target
+D8    det_*     core      register       -      u_core.u_statistics.g_finished_sync[*].u_finished.meta
+D9    core      det_*     register       -      u_core.g_receiver[*].u_receiver.u_gain_sync.meta
+D9    core      det_*     register       -      u_core.g_receiver[*].u_receiver.u_offset_sync.meta
+D10   core      det_*     register       12.5   u_det_*.u_taps_sync.meta
+D11   core      det_*     async reset    -      u_core.u_window.g_group[*].u_core_at_det.chain
+D12   det_*     core      async reset    -      u_core.u_window.g_group[*].u_det_at_core.chain
+L1    core      link_*    memory         -      g_link[*].u_tx.u_row_fifo.storage
+L1    core      link_*    register       11.1   g_link[*].u_tx.u_row_fifo.u_write_to_read.meta
+L1    link_*    core      register       8.33   g_link[*].u_tx.u_row_fifo.u_read_to_write.meta
+L2    core      link_*    memory         16.7   g_link[*].u_tx.u_header_fifo.storage
+L2    core      link_*    register       11.1   g_link[*].u_tx.u_header_fifo.u_write_to_read.meta
+L2    link_*    core      register       8.33   g_link[*].u_tx.u_header_fifo.u_read_to_write.meta
+L3    link_*    core      register       8.33   g_link[*].u_tx.u_rows_done_sync.meta
+L4    osc       link_*    async reset    -      u_clock_reset.g_link_reset[*].u_link_reset.chain
+L4    osc       link_*    async reset    -      g_link[*].u_tx.link_rst
+L4    osc       core      async reset    -      u_clock_reset.g_link_reset[*].u_write_reset.chain
+L4    osc       core      async reset    -      g_link[*].u_tx.u_header_fifo.u_read_to_write.rst
+R1    sys       core      register       22.2   u_regbus.slave_request
+R1    sys       core      register       -      u_regbus.u_request_sync.meta
+R2    core      sys       register       16     u_regbus.master_reply
+R2    core      sys       register       -      u_regbus.u_ack_sync.meta
+R3    osc       sys       async reset    -      u_clock_reset.u_sys_core_down.chain
+R4    sys       osc       register       -      u_clock_reset.u_request_sync.meta
+R5    core      osc       register       -      u_clock_reset.u_restart_sync.meta
+R6    pll       osc       register       -      u_clock_reset.u_lock_sync.meta
+R6    osc       sys       register       -      u_host.u_registers.u_locked_sync.meta
+R7    osc       core      async reset    -      u_clock_reset.u_core_reset.chain
+R7    osc       core      async reset    -      core_rst
+R7    osc       det_*     async reset    -      u_clock_reset.g_det_reset[*].u_det_reset.*
+R7    osc       sys       async reset    -      u_clock_reset.u_sys_reset.chain
+R7    osc       sys       async reset    -      sys_rst
+R7    osc       sys       async reset    -      u_clock_reset.u_sys_power_on.chain
+R7    osc       sys       async reset    -      sys_power_on_rst
+R7    osc       sdram_rd  async reset    -      u_clock_reset.u_sdram_rd_reset.chain
+R7    osc       eth_rx    async reset    -      u_clock_reset.u_eth_rx_reset.chain
+C1    sys       det_*     register       51.5   u_capture.g_group[*].u_tap.u_settings_sync.meta
+C2    det_*     sys       memory         -      u_capture.g_group[*].u_fifo.storage
+C2    det_*     sys       register       12.5   u_capture.g_group[*].u_fifo.u_write_to_read.meta
+C2    sys       det_*     register       8      u_capture.g_group[*].u_fifo.u_read_to_write.meta
+C3    det_*     sys       register       -      u_capture.g_group[*].u_overflow_sync.meta
+C4    sys       det_*     async reset    -      u_capture.g_group[*].u_tap_reset.chain
+C4    sys       det_*     async reset    -      u_capture.g_group[*].u_fifo.u_read_to_write.rst
+C4    det_*     sys       async reset    -      u_capture.g_group[*].u_fifo_read_reset.chain
+C4    det_*     sys       async reset    -      u_capture.g_group[*].u_fifo.read_rst
+C5    sys       sdram_rd  register       4.5    u_capture.u_read_capture.tag_fall
+C6    sdram_rd  sys       memory         16     u_capture.u_read_capture.u_fifo.storage
+C6    sdram_rd  sys       register       8      u_capture.u_read_capture.u_fifo.u_write_to_read.meta
+C6    sys       sdram_rd  register       8      u_capture.u_read_capture.u_fifo.u_read_to_write.meta
+C7    sys       sdram_rd  async reset    -      u_capture.u_read_capture_reset.chain
+C7    sys       sdram_rd  async reset    -      u_capture.read_capture_rst
+C7    sdram_rd  sys       async reset    -      u_capture.u_read_path_reset.chain
+C7    sdram_rd  sys       async reset    -      u_capture.read_path_rst
+H1    eth_rx    sys       memory         -      u_host.u_fifo.storage
+H1    eth_rx    sys       register       8      u_host.u_fifo.u_write_to_read.meta
+H1    sys       eth_rx    register       8      u_host.u_fifo.u_read_to_write.meta
+H2    eth_rx    sys       register       -      u_host.u_received_sync.u_sync.meta
+H2    eth_rx    sys       register       -      u_host.u_dropped_sync.u_sync.meta
+H3    eth_rx    sys       register       -      u_host.u_divided_sync.meta
+H4    sys       eth_rx    async reset    -      u_host.u_rx_side_reset.chain
+H4    sys       eth_rx    async reset    -      u_host.rx_side_rst
+H4    eth_rx    sys       async reset    -      u_host.u_read_side_reset.chain
+H4    eth_rx    sys       async reset    -      u_host.read_side_rst
+P1    pin       sys       register       -      u_capture.u_control.u_trigger_sync.meta
+P2    pin       osc       async reset    -      u_clock_reset.board_sync
+P2    pin       osc       async reset    -      u_clock_reset.board_reset
+P3    pin       det_*     register       -      u_det_*.g_lane[*].u_iddr
+P3    pin       eth_rx    register       -      u_rgmii.*
+P3    pin       sdram_rd  register       -      u_capture.u_read_capture.dq_q
+E1    osc       det_*     clock control  -      u_clock_reset.g_det_edge[*].u_*
+E1    osc       det_*     clock control  -      u_det_*.g_lane[*].u_iddr
+E1    osc       link_*    clock control  -      u_clock_reset.g_link_edge[*].*
+E1    osc       link_*    clock control  -      u_link_*.u_*
+E1    osc       link_*    clock control  -      u_link_*.g_data[*].u_oddr
+====  ========  ========  =============  =====  ===========================================================
+
+.. netlist crossings end here
+
+Where synthesis leaves a flop with made-up names only (the last stage of some
+reset synchronizers), the script names it after the flop that feeds it, so
+the rows never depend on names that change from one synthesis to the next.
+
+Modules read
+------------
+
+The list was checked against the RTL of every module with two clocks or with
+an input from another domain: ``assembler_top``, ``clock_reset``,
+``edge_clock_sequencer``, ``detector_phy``, ``delay_stepper``, ``link_phy``,
+``rgmii_phy``, ``sync_bit``, ``reset_sync``, ``pulse_sync``, ``async_fifo``,
+``assembler_core``, ``det_receiver``, ``line_buffer``, ``line_window``,
+``statistics``, ``count_crossing``, ``histogram_group``, ``histogram_memory``,
+``link_tx``, ``link_row_fifo``, ``packer``, ``row_scheduler`` (its use of
+``link_ready``), ``regbus_bridge``, ``capture_unit``, ``capture_control``,
+``capture_tap``, ``capture_writer``, ``capture_readout``, ``record_fifo``,
+``sdram_read_capture``, ``host_port``, ``host_frame_fifo``, ``rgmii_rx``,
+``host_receive``, ``host_engine`` and ``host_registers``. The specification's
+own crossing table agrees with this one, except that it does not mention the
+relock index as a bus (D3), the histogram line count (D8), the DELAYF taps as
+a separate path (D10) and the reset synchronizers used as data.
