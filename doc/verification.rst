@@ -21,15 +21,17 @@ What exists
    * - Part
      - State
    * - Reference model and case generator
-     - written (``model/``), 12 committed cases and three long ones written
+     - written (``model/``), 26 committed cases and three long ones written
        to ``build/``
    * - Model unit tests
      - 135 tests, all pass
    * - Top-level testbench
      - written (``tb/``): detector drivers, link decoders, case reader,
-       register loading through the host port's bus master. The 12 CI cases
-       and the three long cases pass bit for bit
-       (``runs/2026-12-20-top-level-simulation.md``)
+       register loading through the host port's bus master, reset probes.
+       Every row of the 26 CI cases matches bit for bit, and 24 cases pass.
+       ``worst_row`` fails because ``WORST_ROW`` reads 0 when no row is
+       queued, and ``header_errors`` because a line failed by the first of
+       two bad headers is not counted (run records in ``runs/``)
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
@@ -81,6 +83,65 @@ the case gives. It decodes both links and checks:
 * the line error counts and the other statistics the case gives;
 * that a link never stops sending words and that no register access hangs.
 
+Where the specification leaves a row's outcome to timing, the case lists the
+other packets that the row may arrive as, each computed by the model. This is
+used for the row whose ``LAST`` is the index that a group has just relocked
+on, which may leave the group out or include it with its pixels flagged. A
+stripe that clips more than four rows to its last line is outside what the
+host may configure, and its rows beyond the fourth are allowed to end late.
+
+The checks themselves are tested in the same run. ``tb/run_cases.py`` makes
+bad copies of some cases (a corrupted expected word, a row taken out of the
+expect file, a wrong counter range, a missing other packet, a narrower gap,
+a wrong reply to an access around a reset, late rows no longer allowed), and
+each copy must fail for its own reason.
+
+Row time
+~~~~~~~~
+
+*Assembler specification* counts a row from its first fetch to the first
+fetch of the next row when that row is already waiting, and the full-length
+run reads the worst of them in ``WORST_ROW``. When the next row is not yet
+ready, the count ends where a waiting row would have made its first fetch,
+so every row that uses the half engines has a row time, and the register
+holds a figure in the sustained runs too, where rows never queue. A case
+within the calibration limits may bound ``WORST_ROW``. The lower bound of 480
+cycles, one per quad, catches a register that reads 0, and the upper bound is
+the specification's 560. ``worst_row`` runs 24 unqueued rows at full rotation
+at the 6.4 us line period for this check.
+
+Resets
+~~~~~~
+
+A reset case writes the reset register during traffic, at a set time after a
+line end, so that the reset falls either between rows or in the middle of one.
+The model gives the outcome from the reset table of *Assembler specification*:
+which lines the receiver misses, which rows leave a group out, which rows a
+link does not send. The testbench checks, besides the rows:
+
+* the statistics the case gives (group down, relocks, rows left out, rows
+  sent, not sent, invalid and skipped), and for a link reset that
+  ``ROWS_NOT_SENT`` equals the rows missing on that link and that they form
+  one gap;
+* a register access while the domain is in reset, with the reply the
+  specification gives (``RESET`` status for a core register during a
+  ``core`` reset, a normal reply otherwise);
+* a register access in the first cycle after the reset ends, which must be
+  served normally. For ``core`` and ``sys`` the testbench watches the reset
+  synchronizer on the ``sys`` side, so the bridge takes the access at the
+  first edge with the domain out of reset. For the other domains no register
+  sits behind the reset, and the access is presented at the first ``sys``
+  edge after the reset was seen to end;
+* that no port takes a transfer while the logic behind it is in reset. Probes
+  in the testbench shell watch, in each domain's own clock, the core's
+  register slave and its outputs to the links, each link's row and header
+  FIFO write pointers, the link pins (idle words only), the line buffer
+  writes and line events of each receiver, the ``sys`` register
+  acknowledge and Ethernet transmit, the SDRAM read FIFO, the received frame
+  FIFO, and the held reset requests in the ``osc`` sequencer. The
+  ``sdram_rd`` and ``eth_rx`` probes see no traffic in these cases, because
+  no capture readout and no received frame runs yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 56 10 10
@@ -100,7 +161,7 @@ the case gives. It decodes both links and checks:
    * - ``rotation_full``
      - full rotation until the column origin has moved more than 16 columns, bit-exact, split fetch rate reported
      - release
-     - planned
+     - generated
    * - ``displacement``
      - the full +-12-line displacement with a queued row, bit-exact and no flags
      - CI
@@ -116,43 +177,67 @@ the case gives. It decodes both links and checks:
    * - ``line_rate``
      - 6.4 us line period for at least 2,000 rows at full rotation, ``WORST_ROW`` at most 560, for 17 and 21 knots
      - release
-     - planned
+     - generated
+   * - ``worst_row``
+     - 24 rows at full rotation at the 6.4 us line period, none queued, ``WORST_ROW`` between 480 and 560
+     - CI
+     - generated
    * - ``skew_drift``
      - both detector clocks drifting within +-100 ppm on a common trigger, no flags
      - CI
-     - planned
+     - generated
    * - ``skew_beyond``
-     - skew beyond the allowance, the late group left out and flagged
+     - group B two and a half line periods behind A, accepted at its relock, left out and flagged in every row
      - CI
-     - planned
+     - generated
    * - ``slow_trigger``
-     - trigger period 40 us, every row on time
+     - trigger period 40 us, every row starts at its start limit with both groups left out, on time
      - CI
-     - planned
+     - generated
+   * - ``header_error``
+     - one bad header, two lines failed for the group's eight beamlets
+     - CI
+     - generated
    * - ``header_errors``
-     - one bad header (two lines failed) and two in a row (group down and relocked)
+     - two bad headers in a row, group A down and relocked, both failed lines counted
      - CI
-     - planned
+     - generated
    * - ``relock_restart_count``
-     - group B relocks with a restarted count, rows keep leaving on time, B stays down and flagged
+     - group B's clock stops for three lines and returns with its count restarted at 0, B stays down and left out, every row on time
      - CI
-     - planned
+     - generated
    * - ``both_groups_down``
-     - both groups lost, one for more than 32 lines, the first to relock becomes the reference, rows skipped and counted
+     - both clocks stop after the same line, B returns after 3 lines and is accepted whatever its index, 5 rows skipped and counted, A returns after 36 lines and is accepted against B
      - CI
-     - planned
+     - generated
    * - ``link_reset_midrow``
-     - each link reset alone in mid-row, the other link unaffected, the gap in the row index, then bit-exact rows
+     - link A reset alone in mid-row for two line periods, later link B, the other link unaffected, exactly three rows not sent and counted, one gap in the row index, then bit-exact rows
      - CI
-     - planned
+     - generated
    * - ``stripe_boundary``
      - two stripes back to back, clipped rows flagged, at the limit of clipped rows and beyond it
      - CI
      - generated
-   * - ``reset_<domain>``
-     - a reset of each domain alone in mid-traffic (``osc``, ``det_a``, ``det_b``, ``core``, ``link_a``, ``link_b``, ``sys``, ``sdram_rd``, ``eth_rx``), with the outcome of the reset table and a register access in the first cycle after the reset ends
+   * - ``reset_det_a``, ``reset_det_b``
+     - a detector domain reset alone between rows for four line periods, rows meanwhile leave the group out, relock without an edge clock restart, group counts
      - CI
-     - planned
+     - generated
+   * - ``reset_core``
+     - a ``core`` reset in mid-row, ``RESET`` status during it, the rest of the stripe never sent, a second stripe from the register reset values (unit gain, zero knots) after both groups relock
+     - CI
+     - generated
+   * - ``reset_sys``
+     - a ``sys`` reset with ``sdram_rd`` held in reset, the held reset released, rows unaffected
+     - CI
+     - generated
+   * - ``reset_osc``
+     - an ``osc`` reset with ``sdram_rd`` held, a new ``eth_rx`` request during it that waits and then acts, rows unaffected
+     - CI
+     - generated
+   * - ``reset_sdram_rd``, ``reset_eth_rx``
+     - each reset alone for two line periods, rows unaffected
+     - CI
+     - generated
    * - ``register_races``
      - shadow write and ``ARM`` while armed, knot write during a stripe, histogram read during an accumulation
      - CI

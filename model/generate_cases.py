@@ -17,8 +17,8 @@ from asmodel.detector import GroupFaults, GroupTraffic  # noqa: E402
 from asmodel.link import (FLAG_FLAGGED, FLAG_GROUP_A_OUT, FLAG_GROUP_B_OUT,  # noqa: E402
                           FLAG_INVALID, FLAG_SPAN, FLAG_STRIPE_END)
 from asmodel.mapping import row_setup, plan_row, stripe_setup  # noqa: E402
-from asmodel.params import (ONE, BEAMLETS, Geometry, Levels, Stripe,  # noqa: E402
-                            level_writes, stripe_writes)
+from asmodel.params import (ONE, BEAMLETS, REG_ARM, REG_L0, REG_NL, REG_NR, REG_PY, REG_SID,  # noqa: E402
+                            Geometry, Levels, Stripe, level_writes, stripe_writes)
 from asmodel.run import Case, closed_packets, run  # noqa: E402
 
 GENERATOR = "model/generate_cases.py"
@@ -307,6 +307,358 @@ def line_rate(knots):
                      ppm={"det_a": 100, "det_b": 20, "osc": 20})
 
 
+# Resets and relocks
+#
+# These cases run at a 12 us trigger period, so that the row engine is idle for a few microseconds
+# after each row and a reset can be placed either between rows or in the middle of one. An event
+# acts offset_ns after the end of group A's line period - 1. Group B's lines start 1 us after A's.
+
+# A row costs at least its 480 quads, and the specification allows 560 cycles inside the
+# calibration limits
+WORST_ROW_BOUND = [480, 560]
+
+RESET_TRIGGER_NS = 12_000
+BETWEEN_ROWS_NS = 2_500      # both groups between lines, no row in production
+MID_ROW_NS = 10_000          # 6 us into line period, the row whose LAST is period - 1 in production
+STOP_BYTES = 100             # a clock stop 2.5 us into the gap, also between rows
+
+REG_ID = 0x0000
+REG_RESET = 0x0002
+REG_STATUS = 0x0010
+REG_LINE = (0x0011, 0x0012)
+REG_FRAMES_RECEIVED = 0x0904
+REG_SYS_STATUS = 0x0906
+ID_VALUE = 0x41534D31
+RESET_BITS = {"core": 0, "det_a": 1, "det_b": 2, "link_a": 3, "link_b": 4, "sys": 5, "sdram_rd": 6,
+              "eth_rx": 7, "osc": 8}
+
+
+def row_lasts(stripe):
+    """Period of each row's LAST."""
+    setup = stripe_setup(stripe)
+    lasts = []
+    for r in range(stripe.NR):
+        _, _, BY, _, DY = row_setup(stripe, setup, r)
+        lasts.append(plan_row(stripe, setup, BY, DY)[1] - FIRST_INDEX)
+    return lasts
+
+
+def quiet_counters(**changes):
+    """Statistics of a case without group loss, link resets or invalid rows."""
+    counters = {"down": [[0, 0], [0, 0]], "relocks": [[1, 1], [1, 1]], "left_out": [[0, 0], [0, 0]],
+                "rows_not_sent": [[0, 0], [0, 0]], "rows_invalid": [0, 0], "rows_skipped": [0, 0]}
+    counters.update(changes)
+    return counters
+
+
+def plain_stripe(knots, rows, sid):
+    return Stripe(L0=FIRST_INDEX + LEAD_LINES, NL=rows + 2, NR=rows, SID=sid, geometry=Geometry(knots), PY=1)
+
+
+def reset_det(group, knots=17):
+    """Reset of one detector domain between rows, held for four line periods."""
+    rng = np.random.default_rng(201 + group)
+    domain = "det_" + "ab"[group]
+    stripe = plain_stripe(knots, 24, 0x0211 + group)
+    down, up = LEAD_LINES + 9, LEAD_LINES + 13
+    faults = GroupFaults(receiver_resets=[(down, up - 1)])
+    other = 1 - group
+    events = [
+        {"period": down, "kind": "domain_reset_assert", "domain": domain, "offset_ns": BETWEEN_ROWS_NS,
+         "during": {"addr": REG_STATUS, "mask": 1 << other, "rdata": 1 << other}},
+        {"period": up, "kind": "domain_reset_release", "domain": domain, "offset_ns": BETWEEN_ROWS_NS,
+         "after": {"addr": REG_STATUS, "mask": 1 << other, "rdata": 1 << other}},
+    ]
+    case = make_case(f"reset_{domain}",
+                     f"Reset of {domain} alone in the gap before line period {down}, held for four "
+                     f"periods. The receiver misses those lines and the header that ends the line "
+                     f"before, relocks on the next two headers and writes from the line after them. "
+                     f"Rows that become ready meanwhile leave the group out, and the row whose LAST "
+                     f"is the second relock header may either leave it out or include it with its "
+                     f"pixels flagged.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2,
+                     faults=(faults, None) if group == 0 else (None, faults), trigger_ns=RESET_TRIGGER_NS,
+                     events=events)
+    out = 0
+    for r, last in enumerate(row_lasts(stripe)):
+        included = [True, True]
+        if down - 1 <= last <= up + 1:
+            included[group] = False
+            out += 1
+        if last == up + 1:
+            case.other_inclusions[(stripe.SID, r)] = [(True, True)]
+        case.inclusion[(stripe.SID, r)] = tuple(included)
+    left_out = [[0, 0], [0, 0]]
+    left_out[group] = [out - 1, out]
+    down_count = [[0, 0], [0, 0]]
+    down_count[group] = [1, 1]
+    relocks = [[1, 1], [1, 1]]
+    relocks[group] = [2, 2]
+    case.counters = quiet_counters(down=down_count, relocks=relocks, left_out=left_out)
+    return case
+
+
+def link_reset_midrow(knots=17):
+    """Each link reset alone in the middle of a row, held for two line periods."""
+    rng = np.random.default_rng(221)
+    stripe = plain_stripe(knots, 26, 0x0221)
+    resets = {"a": LEAD_LINES + 8, "b": LEAD_LINES + 16}
+    events = []
+    for link, period in resets.items():
+        index = "ab".index(link)
+        ready = 0b1111 & ~(1 << (2 + index))
+        events += [
+            {"period": period, "kind": "link_reset_assert", "link": link, "offset_ns": MID_ROW_NS,
+             "during": {"addr": REG_STATUS, "mask": 0xF, "rdata": ready}},
+            {"period": period + 2, "kind": "link_reset_release", "link": link, "offset_ns": MID_ROW_NS,
+             "after": {"addr": REG_STATUS, "mask": 0x3, "rdata": 0x3}},
+        ]
+    case = make_case("link_reset_midrow",
+                     "Link A reset in the middle of a row and held for two line periods, later link B "
+                     "the same way. The row in production and the two rows whose production starts "
+                     "during the reset are not sent on that link, the other link sends every row, and "
+                     "the link resumes with the next whole row.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, trigger_ns=RESET_TRIGGER_NS,
+                     events=events)
+    lasts = row_lasts(stripe)
+    for link, period in resets.items():
+        lost = [r for r, last in enumerate(lasts) if period - 1 <= last <= period + 1]
+        case.rows_allowed_missing.append({"link": link, "sid": stripe.SID, "first": lost[0], "last": lost[-1]})
+    case.counters = quiet_counters(rows_not_sent=[[3, 3], [3, 3]])
+    return case
+
+
+def reset_core(knots=17):
+    """Core reset in the middle of a row, then a new stripe from the register reset values."""
+    rng = np.random.default_rng(231)
+    geometry = Geometry(knots)
+    geometry.KX, geometry.KY = knot_field(rng, knots, 1.5, 0.2)
+    first = Stripe(L0=FIRST_INDEX + LEAD_LINES, NL=18, NR=16, SID=0x0231, geometry=geometry,
+                   THETA=8_389, PY=1)
+    down = LEAD_LINES + 8
+    second = Stripe(L0=FIRST_INDEX + down + 9, NL=12, NR=10, SID=0x0232, geometry=Geometry(knots), PY=1)
+    events = [
+        {"period": down, "kind": "domain_reset_assert", "domain": "core", "offset_ns": MID_ROW_NS,
+         "during": {"addr": REG_ID, "error": 1, "rdata": 4}},
+        {"period": down + 1, "kind": "domain_reset_release", "domain": "core", "offset_ns": MID_ROW_NS,
+         "after": {"addr": REG_ID, "rdata": ID_VALUE}},
+    ]
+    case = make_case("reset_core",
+                     "Core reset in the middle of a row of a stripe with knot distortion and varied "
+                     "gains. The rest of that stripe is never sent. After the reset the host writes "
+                     "only L0, NL, NR, SID, PY and ARM of a second stripe, which is built from the "
+                     "reset values of every other register (unit gain, zero knots) once both groups "
+                     "have relocked.",
+                     knots, [first, second], varied_levels(rng), rng, noise=2, trigger_ns=RESET_TRIGGER_NS,
+                     events=events)
+    case.level_changes = [(down + 1, Levels())]
+    case.timed_writes = [(down + 2, [(REG_L0, second.L0), (REG_NL, second.NL), (REG_NR, second.NR),
+                                     (REG_SID, second.SID), (REG_PY, second.PY), (REG_ARM, 1)])]
+    lost = [r for r, last in enumerate(row_lasts(first)) if last >= down - 1]
+    for link in range(2):
+        for r in lost:
+            case.not_sent.add((link, first.SID, r))
+        case.rows_allowed_missing.append({"link": "ab"[link], "sid": first.SID, "first": lost[0],
+                                          "last": first.NR - 1})
+    case.counters = quiet_counters(rows_sent=[[second.NR, second.NR]] * 2)
+    return case
+
+
+def side_domain_reset(domain, knots=17):
+    """Reset of sys, osc, sdram_rd or eth_rx during traffic, which the rows must not notice."""
+    rng = np.random.default_rng(241 + RESET_BITS[domain])
+    stripe = plain_stripe(knots, 20, 0x0240 + RESET_BITS[domain])
+    start = LEAD_LINES + 6
+    held = 1 << RESET_BITS["sdram_rd"]
+    if domain == "sys":
+        description = ("With sdram_rd held in reset, a sys reset by register. The reset register reads "
+                       "0 in the first sys cycle after it, because a sys reset releases held domain "
+                       "resets. The rows do not notice.")
+        events = [
+            {"period": start, "kind": "domain_reset_assert", "domain": "sdram_rd",
+             "during": {"addr": REG_RESET, "rdata": held}},
+            {"period": start + 2, "kind": "domain_reset_assert", "domain": "sys",
+             "after": {"addr": REG_RESET, "rdata": 0}},
+        ]
+    elif domain == "osc":
+        requested = held | 1 << RESET_BITS["eth_rx"]
+        description = ("With sdram_rd held in reset, an osc reset by register, and during it a write "
+                       "that also asks for an eth_rx reset. The held reset stays, the new one waits "
+                       "until the osc reset has ended and then acts. The rows do not notice.")
+        events = [
+            {"period": start, "kind": "domain_reset_assert", "domain": "sdram_rd"},
+            {"period": start + 2, "kind": "domain_reset_assert", "domain": "osc",
+             "during": {"write": 1, "addr": REG_RESET, "data": requested},
+             "after": {"addr": REG_RESET, "rdata": requested}, "reset_follows": "eth_rx"},
+            {"period": start + 4, "kind": "domain_reset_release", "domain": "sdram_rd"},
+            {"period": start + 5, "kind": "domain_reset_release", "domain": "eth_rx"},
+        ]
+    else:
+        register, value, mask = ((REG_SYS_STATUS, 0x7, 0x7) if domain == "sdram_rd" else
+                                 (REG_FRAMES_RECEIVED, 0, 0xFFFFFFFF))
+        description = (f"Reset of {domain} alone, held for two line periods. The register reads "
+                       f"during it and in the first sys cycle after it are served, and the rows do "
+                       f"not notice.")
+        events = [
+            {"period": start, "kind": "domain_reset_assert", "domain": domain,
+             "during": {"addr": register, "mask": mask, "rdata": value}},
+            {"period": start + 2, "kind": "domain_reset_release", "domain": domain,
+             "after": {"addr": register, "mask": mask, "rdata": value}},
+        ]
+    case = make_case(f"reset_{domain}", description, knots, [stripe], varied_levels(rng), rng, noise=2,
+                     events=events)
+    case.counters = quiet_counters()
+    return case
+
+
+def both_groups_down(knots=17):
+    """Both clocks stop together. B is back after three lines, A after 36."""
+    rng = np.random.default_rng(251)
+    stop = LEAD_LINES + 8
+    b_back, a_back = stop + 3, stop + 36
+    stripe = plain_stripe(knots, a_back + 6 - LEAD_LINES, 0x0251)
+    faults = (GroupFaults(clock_stops=[(stop, a_back - 1)]), GroupFaults(clock_stops=[(stop, b_back - 1)]))
+    events = [{"period": stop, "kind": "clock_stop", "group": "a", "offset_bytes": STOP_BYTES},
+              {"period": stop, "kind": "clock_stop", "group": "b", "offset_bytes": STOP_BYTES},
+              {"period": b_back, "kind": "clock_restart", "group": "b"},
+              {"period": a_back, "kind": "clock_restart", "group": "a"}]
+    case = make_case("both_groups_down",
+                     "Both detector clocks stop after the same line. The row armed on that line has "
+                     "no group left and leaves with both groups out. B comes back after three lines "
+                     "and, with A still down, is accepted whatever its index, so the rows whose LAST "
+                     "lies before B's first written line are skipped. A comes back 36 lines after "
+                     "the stop, longer than the window, and is accepted against B.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, faults=faults,
+                     trigger_ns=RESET_TRIGGER_NS, events=events)
+    first_b = b_back + 2                 # B locks on two headers and writes the line after them
+    out = [0, 0]
+    skipped = 0
+    for r, last in enumerate(row_lasts(stripe)):
+        key = (stripe.SID, r)
+        if last == stop - 1:
+            included = (False, False)
+        elif stop <= last < first_b:
+            skipped += 1
+            for link in range(2):
+                case.not_sent.add((link, stripe.SID, r))
+            continue
+        elif first_b <= last <= a_back + 1:
+            included = (False, True)
+            if last == a_back + 1:
+                case.other_inclusions[key] = [(True, True)]
+        else:
+            included = (True, True)
+        case.inclusion[key] = included
+        for group in range(2):
+            out[group] += not included[group]
+    case.counters = quiet_counters(down=[[1, 1], [1, 1]], relocks=[[2, 2], [2, 2]],
+                                   left_out=[[out[0] - 1, out[0]], [out[1], out[1]]],
+                                   rows_skipped=[skipped, skipped])
+    return case
+
+
+def relock_restart_count(knots=17):
+    """Group B's front end restarts its line count at 0 after a short clock loss."""
+    rng = np.random.default_rng(261)
+    stop = LEAD_LINES + 8
+    back = stop + 3
+    stripe = plain_stripe(knots, 24, 0x0261)
+    periods = periods_needed([stripe])
+    faults = GroupFaults(clock_stops=[(stop, back - 1)], index_restarts=[(back, 0)],
+                         receiver_resets=[(back, periods - 1)])
+    events = [{"period": stop, "kind": "clock_stop", "group": "b", "offset_bytes": STOP_BYTES},
+              {"period": back, "kind": "clock_restart", "group": "b"}]
+    case = make_case("relock_restart_count",
+                     "Group B's clock stops for three lines and comes back with its line count "
+                     "restarted at 0. Its relocked index is far outside the skew allowance of group A, "
+                     "so B stays down, and every later row leaves on time with B left out.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, faults=(None, faults),
+                     trigger_ns=RESET_TRIGGER_NS, events=events, periods=periods)
+    out = 0
+    for r, last in enumerate(row_lasts(stripe)):
+        included = last < stop - 1
+        case.inclusion[(stripe.SID, r)] = (True, included)
+        out += not included
+    case.counters = quiet_counters(down=[[0, 0], [1, 1]], left_out=[[0, 0], [out, out]])
+    return case
+
+
+def header_errors(knots=17):
+    """Two bad headers in a row in group A: a sync loss, and a relock on the next two headers."""
+    rng = np.random.default_rng(281)
+    first_bad = LEAD_LINES + 9
+    stripe = plain_stripe(knots, 24, 0x0281)
+    faults = GroupFaults(header_errors=[first_bad, first_bad + 1])
+    case = make_case("header_errors",
+                     "Two consecutive corrupted header CRCs in group A. The first marks two lines "
+                     "failed, the second is a sync loss that takes the group down, and the group "
+                     "relocks on the next two good headers. Rows that become ready meanwhile leave "
+                     "group A out.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, faults=(faults, None),
+                     trigger_ns=RESET_TRIGGER_NS)
+    relocked = first_bad + 3             # second good header, the index the group relocks on
+    out = 0
+    for r, last in enumerate(row_lasts(stripe)):
+        included = not first_bad <= last <= relocked
+        if last == relocked:
+            case.other_inclusions[(stripe.SID, r)] = [(True, True)]
+        case.inclusion[(stripe.SID, r)] = (included, True)
+        out += not included
+    case.counters = quiet_counters(down=[[1, 1], [0, 0]], relocks=[[2, 2], [1, 1]],
+                                   left_out=[[out - 1, out], [0, 0]])
+    return case
+
+
+def skew_beyond(knots=17):
+    """Group B two and a half line periods behind group A on the common trigger."""
+    rng = np.random.default_rng(291)
+    stripe = plain_stripe(knots, 20, 0x0291)
+    lag_bytes = int(2.5 * 6500 / 25)
+    case = make_case("skew_beyond",
+                     "Group B starts each line two and a half line periods after group A. Its relock "
+                     "index is within the allowance of A's newest line start, but whenever A has ended "
+                     "a row's LAST, B is three lines behind, so every row leaves B out and flags its "
+                     "beamlets.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, lead_bytes=(64, 64 + lag_bytes))
+    for r in range(stripe.NR):
+        case.inclusion[(stripe.SID, r)] = (True, False)
+    case.counters = quiet_counters(left_out=[[0, 0], [stripe.NR, stripe.NR]])
+    return case
+
+
+def slow_trigger(knots=17):
+    """A 40 us trigger period, so that LAST is not yet checked at the start limit."""
+    rng = np.random.default_rng(301)
+    stripe = plain_stripe(knots, 8, 0x0301)
+    case = make_case("slow_trigger",
+                     "Trigger period of 40 us. A line's CRC result arrives with the next header, "
+                     "after the start limit of the rows that end on it, so every row starts at its "
+                     "start limit with both groups left out and leaves on time.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, trigger_ns=40_000)
+    for r in range(stripe.NR):
+        case.inclusion[(stripe.SID, r)] = (False, False)
+    case.counters = quiet_counters(left_out=[[stripe.NR, stripe.NR]] * 2)
+    return case
+
+
+def worst_row(knots=17):
+    """Rows at the 6.4 us line period at full rotation, none of them queued."""
+    rng = np.random.default_rng(271)
+    rows = 24
+    stripe = rotation_stripe(rng, knots, rows, 0.5, 1)
+    stripe.SID = 0x0271
+    stripe.NL = rows + 24
+    case = make_case("worst_row",
+                     "Full rotation with knot distortion at the 6.4 us line period, so that every row "
+                     "is done before the next one is ready. WORST_ROW must hold the longest row, "
+                     "counted to the first fetch that a waiting next row would make, and stay within "
+                     "560 cycles.",
+                     knots, [stripe], varied_levels(rng), rng, noise=3, trigger_ns=6400,
+                     ppm={"det_a": 100, "det_b": 20, "osc": 20})
+    case.worst_row = WORST_ROW_BOUND
+    return case
+
+
 # Case expectations
 
 def no_flags(case, result):
@@ -409,7 +761,26 @@ COMMITTED_CASES = {
     "fetch_window": fetch_window,
     "skew_drift": skew_drift,
     "span": span,
+    "reset_det_a": lambda: reset_det(0),
+    "reset_det_b": lambda: reset_det(1),
+    "link_reset_midrow": link_reset_midrow,
+    "reset_core": reset_core,
+    "reset_sys": lambda: side_domain_reset("sys"),
+    "reset_osc": lambda: side_domain_reset("osc"),
+    "reset_sdram_rd": lambda: side_domain_reset("sdram_rd"),
+    "reset_eth_rx": lambda: side_domain_reset("eth_rx"),
+    "both_groups_down": both_groups_down,
+    "relock_restart_count": relock_restart_count,
+    "worst_row": worst_row,
+    "header_errors": header_errors,
+    "skew_beyond": skew_beyond,
+    "slow_trigger": slow_trigger,
 }
+
+# Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
+# can take the bound too once every row is counted.
+WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundary", "worst_row",
+                   "rotation_full", "line_rate", "line_rate_k21"}
 
 BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),
@@ -430,7 +801,13 @@ def write_regs(path, case):
         for address, data in level_writes(case.levels):
             out.write(f"W {address:04x} {data:08x}\n")
         for stripe in case.stripes:
+            if any(stripe.SID == (dict(writes).get(REG_SID)) for _, writes in case.timed_writes):
+                continue
             for address, data in stripe_writes(stripe):
+                out.write(f"W {address:04x} {data:08x}\n")
+        for period, writes in sorted(case.timed_writes, key=lambda block: block[0]):
+            out.write(f"@ {period}\n")
+            for address, data in writes:
                 out.write(f"W {address:04x} {data:08x}\n")
 
 
@@ -493,6 +870,20 @@ def row_ranges(keys):
     return ranges
 
 
+def beyond_clip_limit(case, result):
+    """Rows after the fourth that share their stripe's last line as LAST.
+
+    The specification lets the host clip at most four rows to a stripe's last line. Beyond that a
+    row still leaves, but the links cannot carry a long run of them within 64 us.
+    """
+    late = set()
+    for stripe in case.stripes:
+        sharing = [row.row for row in result.rows
+                   if row.sid == stripe.SID and row.last == stripe.L0 + stripe.NL - 1]
+        late.update((stripe.SID, r) for r in sharing[4:])
+    return late
+
+
 def write_case_json(path, case, result):
     line_errors = np.concatenate([r.line_errors for r in result.receptions]).tolist()
     document = {
@@ -508,11 +899,15 @@ def write_case_json(path, case, result):
         "rows_expected": {"a": len(result.packets[0]), "b": len(result.packets[1])},
         "rows_allowed_missing": case.rows_allowed_missing,
         "rows_may_be_invalid": row_ranges(case.may_be_invalid),
+        "rows_may_be_late": row_ranges(beyond_clip_limit(case, result)),
         "line_errors": [int(v) for v in line_errors],
         "header_errors": [int(r.header_errors) for r in result.receptions],
         "expected": {"a": link_summary(case, result, 0), "b": link_summary(case, result, 1)},
         "stripes": stripe_summary(case, result),
     }
+    if case.counters:
+        document["counters"] = case.counters
+    document["worst_row"] = case.worst_row
     text = json.dumps(document, indent=1)
     text = re.sub(r"\[\s*(-?\d+(?:,\s*-?\d+)*)\s*\]", lambda m: "[" + re.sub(r",\s*", ", ", m.group(1)) + "]", text)
     with open(path, "w") as out:
@@ -562,6 +957,11 @@ def write_case(case, result, directory):
         write_detector(os.path.join(directory, f"det_{group}.txt"), result.records[index], result.gaps[index])
         write_expect(os.path.join(directory, f"expect_{group}.txt"), result.packets[index])
         write_expect(os.path.join(directory, f"invalid_{group}.txt"), result.alternatives[index])
+        other = os.path.join(directory, f"alternative_{group}.txt")
+        if result.others[index]:
+            write_expect(other, result.others[index])
+        elif os.path.exists(other):
+            os.remove(other)
     write_case_json(os.path.join(directory, "case.json"), case, result)
     write_summary(os.path.join(directory, "summary.txt"), case, result)
 
@@ -595,6 +995,8 @@ def main():
     for name in names:
         start = time.time()
         case = every[name]()
+        if name in WORST_ROW_CASES:
+            case.worst_row = WORST_ROW_BOUND
         result = run(case)
         case.may_be_invalid = late_rows(case, result.rows)
         result.alternatives = closed_packets(case, result)

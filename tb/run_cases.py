@@ -188,6 +188,50 @@ def selftests(source, log_dir):
     return tests
 
 
+def reset_selftests(cases, log_dir):
+    """Bad copies of the reset and relock cases, for those among the cases run."""
+    by_name = {os.path.basename(os.path.normpath(c)): c for c in cases}
+    root = os.path.join(log_dir, "selftest")
+    os.makedirs(root, exist_ok=True)
+    tests = []
+
+    def copy(name, label):
+        d = os.path.join(root, label)
+        copy_case(by_name[name], d)
+        return d
+
+    if "link_reset_midrow" in by_name:
+        d = copy("link_reset_midrow", "rows_not_sent_disagrees")
+        edit_case_json(d, lambda case: case["counters"].update(rows_not_sent=[[2, 2], [3, 3]]))
+        tests.append((d, [], "counter ROWS_NOT_SENT A: 3 (case: 2 to 2) (wrong)"))
+
+        d = copy("link_reset_midrow", "gap_narrower")
+        edit_case_json(d, lambda case: case["rows_allowed_missing"][0].update(last=case["rows_allowed_missing"][0]["last"] - 1))
+        tests.append((d, [], "failure: rows missing"))
+    if "reset_det_a" in by_name:
+        d = copy("reset_det_a", "alternative_removed")
+        for link in "ab":
+            os.remove(os.path.join(d, f"alternative_{link}.txt"))
+        tests.append((d, [], "failure: mismatching words"))
+    if "reset_core" in by_name:
+        d = copy("reset_core", "first_access_reply")
+        edit_case_json(d, lambda case: case["events"][1]["after"].update(rdata=0x41534D30))
+        tests.append((d, [], "first access after the reset: wrong reply"))
+
+        d = copy("reset_core", "reset_status_expected_ok")
+        edit_case_json(d, lambda case: case["events"][0]["during"].update(error=0))
+        tests.append((d, [], "access during the reset: wrong reply"))
+    if "stripe_boundary" in by_name:
+        d = copy("stripe_boundary", "late_rows_not_allowed")
+        edit_case_json(d, lambda case: case.update(rows_may_be_late=[]))
+        tests.append((d, [], "failure: rows left more than 64 us after LAST"))
+    if "both_groups_down" in by_name:
+        d = copy("both_groups_down", "rows_skipped_disagrees")
+        edit_case_json(d, lambda case: case["counters"].update(rows_skipped=[4, 4]))
+        tests.append((d, [], "counter ROWS_SKIPPED: 5 (case: 4 to 4) (wrong)"))
+    return tests
+
+
 def strip_smoke(flags):
     out = []
     skip = False
@@ -236,7 +280,7 @@ def main():
         jobs += [(case, flags, None, None) for case in cases]
     if args.selftest:
         smallest = min(cases, key=lambda c: sum(os.path.getsize(os.path.join(c, f)) for f in os.listdir(c)))
-        for directory, extra, must_show in selftests(smallest, args.log_dir):
+        for directory, extra, must_show in selftests(smallest, args.log_dir) + reset_selftests(cases, args.log_dir):
             label = "selftest_" + os.path.basename(directory)
             case_flags = strip_smoke(flags) + extra
             jobs.append((directory, case_flags, label, must_show))

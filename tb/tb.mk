@@ -10,6 +10,7 @@ TB_K21_DEFINE ?= +define+ASM_KNOTS=21
 TB_CASES    ?= $(sort $(dir $(wildcard tests/cases/*/case.json)))
 TB_WALL     ?= 1500
 TB_JOBS     ?= 8
+TB_BUILD_JOBS ?= 8
 TB_ARGS     ?=
 TB_SMOKE_ROWS ?= 2
 TB_SMOKE_CASE ?= tests/cases/identity
@@ -25,14 +26,16 @@ TB_CXX      := tb/tb_main.cpp tb/tb_case.cpp tb/tb_link.cpp
 TB_HEADERS  := $(wildcard tb/*.h)
 TB_VFLAGS    = --cc --exe --build --timing -O3 --x-assign fast --x-initial fast \
                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-TIMESCALEMOD \
-               --top-module tb_top -CFLAGS "-std=c++17" -MAKEFLAGS "$(TB_CXX_OPT)" --build-jobs 8
+               --top-module tb_top -CFLAGS "-std=c++17" -MAKEFLAGS "$(TB_CXX_OPT)" --build-jobs $(TB_BUILD_JOBS)
 TB_DEFINES  ?=
 TB_CXX_OPT  ?= OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2
 
 ifeq ($(TB_DUT),netlist)
 TB_YOSYS_LIB := $(shell yosys-config --datdir 2>/dev/null)
-TB_DUT_SRC  := $(RTL_PKG) $(TB_NETLIST) $(TB_NETLIST_RTL) $(TB_YOSYS_LIB)/ecp5/cells_sim.v $(TB_YOSYS_LIB)/simcells.v \
-               $(SIM_LIB)
+# Yosys' cells_sim.v declares DP16KD as an empty black box, whose outputs are never driven, so
+# only its logic cell models are taken and the block RAM model comes from sim/ecp5
+TB_DUT_SRC  := $(RTL_PKG) $(TB_NETLIST) $(TB_NETLIST_RTL) $(TB_YOSYS_LIB)/ecp5/common_sim.vh \
+               $(TB_YOSYS_LIB)/ecp5/ccu2c_sim.vh $(TB_YOSYS_LIB)/simcells.v $(SIM_LIB)
 TB_DEFINES  += +define+TB_NETLIST +incdir+$(TB_YOSYS_LIB)/ecp5
 # A netlist of about a million lines would take hours of C++ optimization for a run of seconds
 TB_CXX_OPT  := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1

@@ -91,13 +91,45 @@ int group_of(const JsonValue& v, const std::string& what) {
 void load_regs(Case& c) {
     LineReader reader(c.dir + "/regs.txt");
     std::string line;
+    long period = -1;
     while (reader.next(line)) {
         auto f = split(line);
+        long long at;
+        if (f.size() == 2 && f[0] == "@") {
+            if (!parse_decimal(f[1], at) || at < period) reader.fail("bad period of a timed block");
+            period = (long)at;
+            continue;
+        }
         uint64_t addr, data;
         if (f.size() != 3 || f[0] != "W" || !parse_hex(f[1], 4, addr) || !parse_hex(f[2], 8, data))
-            reader.fail("not a register write 'W aaaa dddddddd'");
-        c.regs.push_back({(uint16_t)addr, (uint32_t)data, "regs.txt:" + std::to_string(reader.number)});
+            reader.fail("not a register write 'W aaaa dddddddd' or a block start '@ period'");
+        c.regs.push_back({(uint16_t)addr, (uint32_t)data, "regs.txt:" + std::to_string(reader.number), period});
     }
+}
+
+RegCheck reg_check(const JsonValue& v) {
+    RegCheck r;
+    r.active = true;
+    r.write = v.has("write") && v.at("write").integer() != 0;
+    r.addr = (uint16_t)v.at("addr").integer();
+    if (v.has("data")) r.data = (uint32_t)v.at("data").integer();
+    r.error = v.has("error") ? (int)v.at("error").integer() : 0;
+    r.rdata = v.has("rdata") ? v.at("rdata").integer() : -1;
+    if (v.has("mask")) r.mask = (uint32_t)v.at("mask").integer();
+    return r;
+}
+
+CounterRange counter_range(const JsonValue& v) {
+    const auto& pair = v.list();
+    if (pair.size() != 2) throw std::runtime_error("case.json: a counter range is [low, high]");
+    return {(long)pair[0].integer(), (long)pair[1].integer()};
+}
+
+void counter_pair(const JsonValue& counters, const char* key, CounterRange* out) {
+    if (!counters.has(key)) return;
+    const auto& both = counters.at(key).list();
+    if (both.size() != 2) throw std::runtime_error(std::string("case.json: counters.") + key + " needs two ranges");
+    for (int i = 0; i < 2; i++) out[i] = counter_range(both[i]);
 }
 
 void load_det(Case& c, int group) {
@@ -178,6 +210,11 @@ void load_json(Case& c) {
         if (e.has("group")) event.group = group_of(e.at("group"), "group");
         if (e.has("link")) event.link = group_of(e.at("link"), "link");
         if (e.has("domain")) event.domain = e.at("domain").str();
+        if (e.has("offset_ns")) event.offset_ns = e.at("offset_ns").num();
+        if (e.has("offset_bytes")) event.offset_bytes = (long)e.at("offset_bytes").integer();
+        if (e.has("during")) event.during = reg_check(e.at("during"));
+        if (e.has("after")) event.after = reg_check(e.at("after"));
+        if (e.has("reset_follows")) event.reset_follows = e.at("reset_follows").str();
         if (event.kind == "stuck_pair") {
             StuckPair s;
             s.group = event.group;
@@ -219,6 +256,30 @@ void load_json(Case& c) {
         r.first = (uint32_t)m.at("first").integer();
         r.last = (uint32_t)m.at("last").integer();
         c.may_be_invalid.push_back(r);
+    }
+
+    if (root.has("counters")) {
+        const JsonValue& k = root.at("counters");
+        c.has_counters = true;
+        counter_pair(k, "down", c.down);
+        counter_pair(k, "relocks", c.relocks);
+        counter_pair(k, "left_out", c.left_out);
+        counter_pair(k, "rows_sent", c.rows_sent);
+        counter_pair(k, "rows_not_sent", c.rows_not_sent);
+        if (k.has("rows_invalid")) c.rows_invalid = counter_range(k.at("rows_invalid"));
+        if (k.has("rows_skipped")) c.rows_skipped = counter_range(k.at("rows_skipped"));
+    }
+
+    if (root.has("worst_row") && root.at("worst_row").kind != JsonValue::NUL) c.worst_row = counter_range(root.at("worst_row"));
+
+    if (root.has("rows_may_be_late")) {
+        for (const JsonValue& m : root.at("rows_may_be_late").list()) {
+            RowRange r;
+            r.sid = (uint32_t)m.at("sid").integer();
+            r.first = (uint32_t)m.at("first").integer();
+            r.last = (uint32_t)m.at("last").integer();
+            c.may_be_late.push_back(r);
+        }
     }
 
     for (const JsonValue& n : root.at("line_errors").list()) c.line_errors.push_back((long)n.integer());
@@ -289,6 +350,19 @@ Case load_case(const std::string& dir) {
                                          ".txt");
             if (!(packet_byte(p.words, 1) & 1))
                 throw std::runtime_error(std::string("invalid_") + name + ".txt has a packet without the INVALID flag");
+        }
+        // other packets a row may arrive as, each belonging to a row of the expect file
+        std::string alternative_path = c.dir + "/alternative_" + name + ".txt";
+        if (std::ifstream(alternative_path)) {
+            load_packets(alternative_path, c.alternative[link]);
+            for (const Packet& p : c.alternative[link]) {
+                bool expected = false;
+                for (const Packet& e : c.expect[link]) expected |= e.sid == p.sid && e.row == p.row;
+                if (!expected)
+                    throw std::runtime_error(std::string("alternative_") + name + ".txt: sid " +
+                                             std::to_string(p.sid) + " row " + std::to_string(p.row) +
+                                             " has no packet in expect_" + name + ".txt");
+            }
         }
         if ((long)c.expect[link].size() != c.rows_expected[link])
             throw std::runtime_error(std::string(link ? "expect_b" : "expect_a") + ".txt has " +

@@ -32,6 +32,18 @@ struct RegWrite {
     uint16_t addr = 0;
     uint32_t data = 0;
     std::string origin;
+    long period = -1;  // line period at which the write is issued, -1 before traffic
+};
+
+// A register access tied to a reset event and the reply it must get
+struct RegCheck {
+    bool active = false;
+    bool write = false;
+    uint16_t addr = 0;
+    uint32_t data = 0;
+    int error = 0;
+    long long rdata = -1;  // -1: any value
+    uint32_t mask = 0xFFFFFFFF;  // bits of rdata compared
 };
 
 struct StuckPair {
@@ -45,6 +57,16 @@ struct CaseEvent {
     int group = -1;
     int link = -1;
     std::string domain;
+    double offset_ns = 0;     // after the end of line period - 1
+    long offset_bytes = 0;    // clock_stop: idle bytes of the gap sent before the clock stops
+    RegCheck during;          // issued while the domain is in reset
+    RegCheck after;           // taken in the first cycle after the reset ends
+    std::string reset_follows;  // a domain that must enter reset once this one has left it
+};
+
+// Closed range of a statistics counter, low < 0 when not checked
+struct CounterRange {
+    long low = -1, high = -1;
 };
 
 struct AllowedMissing {
@@ -73,6 +95,7 @@ struct Case {
     std::vector<StuckPair> stuck;
     std::vector<AllowedMissing> allowed_missing;
     std::vector<RowRange> may_be_invalid;
+    std::vector<RowRange> may_be_late;  // rows beyond the specification's limit of clipped rows
     long rows_expected[2] = {0, 0};
     std::vector<long> line_errors;
     long header_errors[2] = {0, 0};
@@ -82,6 +105,14 @@ struct Case {
     std::vector<DetRecord> det[2];
     std::vector<Packet> expect[2];
     std::vector<Packet> invalid[2];  // INVALID packets of rows that may leave on the start limit
+    std::vector<Packet> alternative[2];  // other packets that a row may arrive as (optional files)
+
+    // Statistics at the end of the case: per group DOWN, RELOCKS, LEFT_OUT, per link ROWS_SENT and
+    // ROWS_NOT_SENT, and ROWS_INVALID and ROWS_SKIPPED
+    CounterRange down[2], relocks[2], left_out[2], rows_sent[2], rows_not_sent[2];
+    CounterRange rows_invalid, rows_skipped;
+    CounterRange worst_row;  // WORST_ROW in core cycles, where the case bounds it
+    bool has_counters = false;
 };
 
 // Throws std::runtime_error naming the file and line on any missing file or unparsed line.

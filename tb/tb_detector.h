@@ -3,6 +3,7 @@
 #include <cmath>
 #include <cstdint>
 #include <functional>
+#include <algorithm>
 #include <vector>
 
 #include "tb_case.h"
@@ -66,7 +67,7 @@ public:
     double min_ppm = 1e9, max_ppm = -1e9;
 
 private:
-    enum State { PRE, GAP, LINE, STOPPED, POST };
+    enum State { PRE, GAP, LINE, PRESTOP, STOPPED, POST };
 
     int group_;
     const Case& case_;
@@ -84,6 +85,7 @@ private:
     bool stopped_ = false;
     long record_ = -1;
     long bytes_left_ = 0;
+    long stop_bytes_ = 0;
     int line_byte_ = 0;
 
     void begin_record(long n) {
@@ -99,6 +101,18 @@ private:
         state_ = r.stopped ? STOPPED : GAP;
         bytes_left_ = r.stopped ? (long)r.gap + LINE_BYTES : (long)r.gap;
         line_byte_ = 0;
+
+        // A stop may come some idle bytes into the gap, with the clock still running for them
+        if (r.stopped && (n == 0 || !case_.det[group_][n - 1].stopped)) {
+            for (const CaseEvent& e : case_.events) {
+                if (e.kind != "clock_stop" || e.group != group_ || e.period != n || e.offset_bytes <= 0) continue;
+                long running = std::min<long>(e.offset_bytes, bytes_left_ - 1);
+                stop_bytes_ = bytes_left_ - running;
+                bytes_left_ = running;
+                stopped_ = false;
+                state_ = PRESTOP;
+            }
+        }
     }
 
     void next_byte() {
@@ -114,6 +128,11 @@ private:
                 state_ = LINE;
                 line_start_ps[record_] = boundary_ps_;
             }
+            if (state_ == PRESTOP && bytes_left_ == 0) {
+                state_ = STOPPED;
+                stopped_ = true;
+                bytes_left_ = stop_bytes_;
+            }
             if (state_ == STOPPED && bytes_left_ == 0) {
                 begin_record(record_ + 1);
                 continue;
@@ -126,7 +145,7 @@ private:
         }
 
         for (auto& b : byte_) b = 0;
-        if (state_ == GAP || state_ == STOPPED) {
+        if (state_ == GAP || state_ == STOPPED || state_ == PRESTOP) {
             bytes_left_--;
         } else if (state_ == LINE) {
             const DetRecord& r = case_.det[group_][record_];

@@ -93,6 +93,10 @@ void RowChecker::allow_invalid(const std::vector<Packet>& invalid) {
     for (const Packet& p : invalid) invalid_[(uint64_t)p.sid << 32 | p.row] = &p;
 }
 
+void RowChecker::allow_alternatives(const std::vector<Packet>& alternatives) {
+    for (const Packet& p : alternatives) alternatives_.insert({(uint64_t)p.sid << 32 | p.row, &p});
+}
+
 bool RowChecker::is_allowed_missing(const Packet& p) const {
     for (const AllowedMissing& a : allowed_)
         if (a.link == link_ && a.sid == p.sid && p.row >= a.first && p.row <= a.last) return true;
@@ -156,12 +160,39 @@ void RowChecker::check(const std::vector<uint32_t>& words, uint64_t time_ps) {
     }
     if ((long)i > last_index_) last_index_ = (long)i;
 
+    // A row leaves within 64 us of the last pixel of its LAST
+    uint32_t last = (uint32_t)header[16] << 24 | header[17] << 16 | header[18] << 8 | header[19];
+    double pixel_ps = last_pixel_ps ? last_pixel_ps(last) : -1;
+    if (pixel_ps >= 0) {
+        double latency_us = (time_ps - pixel_ps) * 1e-6;
+        if (latency_us > counts.worst_latency_us) counts.worst_latency_us = latency_us;
+        if (latency_us > 64.0) {
+            bool allowed = false;
+            for (const RowRange& r : may_be_late) allowed |= r.sid == sid && row >= r.first && row <= r.last;
+            char text[96];
+            std::snprintf(text, sizeof text, "%.2f us", latency_us);
+            note(where + " ended " + text + " after the last pixel of its LAST, more than 64 us" +
+                 (allowed ? " (beyond the limit of clipped rows, allowed)" : ""));
+            if (allowed) counts.late_allowed++;
+            else counts.late++;
+        }
+    }
+
     const Packet& want = expected_[i];
     auto alternative = invalid_.find((uint64_t)sid << 32 | row);
     if (alternative != invalid_.end() && alternative->second->words == packet && want.words != packet) {
         counts.rows_invalid_instead++;
         note(where + " arrived as its INVALID packet, which the case allows");
         return;
+    }
+    if (want.words != packet) {
+        auto range = alternatives_.equal_range((uint64_t)sid << 32 | row);
+        for (auto a = range.first; a != range.second; ++a) {
+            if (a->second->words != packet) continue;
+            counts.rows_alternative++;
+            note(where + " arrived as one of its alternative packets, which the case allows");
+            return;
+        }
     }
     long wrong = 0, wrong_header = 0, wrong_pixels = 0;
     for (int w = 0; w < PACKET_WORDS; w++) {
@@ -197,6 +228,25 @@ void RowChecker::finish() {
         }
         counts.missing++;
         note("missing row sid " + std::to_string(expected_[i].sid) + " row " + std::to_string(expected_[i].row));
+    }
+
+    // The rows lost to a reset form one gap: within an allowed range no row arrives between two
+    // missing ones
+    for (const AllowedMissing& a : allowed_) {
+        if (a.link != link_) continue;
+        int runs = 0;
+        bool in_gap = false;
+        for (size_t i = 0; i < expected_.size(); i++) {
+            const Packet& p = expected_[i];
+            if (p.sid != a.sid || p.row < a.first || p.row > a.last) continue;
+            if (!seen_[i] && !in_gap) runs++;
+            in_gap = !seen_[i];
+        }
+        if (runs > 1) {
+            counts.broken_gaps++;
+            note("rows " + std::to_string(a.first) + " to " + std::to_string(a.last) + " of sid " +
+                 std::to_string(a.sid) + " are missing in " + std::to_string(runs) + " separate gaps");
+        }
     }
 }
 

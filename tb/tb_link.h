@@ -1,6 +1,7 @@
 // Comparator link decoder and row checker
 #pragma once
 #include <cstdint>
+#include <functional>
 #include <map>
 #include <string>
 #include <vector>
@@ -14,6 +15,11 @@ struct LinkCounts {
     long rows_checked = 0;      // packets matched to an expected row
     long rows_exact = 0;
     long rows_invalid_instead = 0;  // listed rows that arrived as their INVALID packet
+    long rows_alternative = 0;      // rows that arrived as one of their alternative packets
+    long broken_gaps = 0;           // allowed-missing ranges whose missing rows are not one run
+    long late = 0;                  // packets ending more than 64 us after the last pixel of LAST
+    long late_allowed = 0;          // the same for rows beyond the limit of clipped rows
+    double worst_latency_us = 0;
     long mismatched_rows = 0;
     long mismatched_words = 0;
     long missing = 0;           // expected, not allowed missing, not received
@@ -33,6 +39,13 @@ public:
 
     // INVALID packets that listed rows may arrive as instead of their expected packet
     void allow_invalid(const std::vector<Packet>& invalid);
+    // Time of the last pixel of a line in the group that sent it first, negative if unknown
+    std::function<double(uint32_t line)> last_pixel_ps;
+    // Rows that the specification does not promise on time
+    std::vector<RowRange> may_be_late;
+
+    // Other packets that a row may arrive as, any number per row
+    void allow_alternatives(const std::vector<Packet>& alternatives);
 
     void check(const std::vector<uint32_t>& words, uint64_t time_ps);
     void framing_error(const std::string& what, uint64_t time_ps);
@@ -52,6 +65,7 @@ private:
     const std::vector<AllowedMissing>& allowed_;
     std::map<uint64_t, size_t> index_;
     std::map<uint64_t, const Packet*> invalid_;
+    std::multimap<uint64_t, const Packet*> alternatives_;
     std::vector<bool> seen_;
     std::vector<bool> required_;
     long required_total_ = 0, required_seen_ = 0;

@@ -93,7 +93,9 @@ constexpr uint16_t REG_LINE_ERRORS = 0x0300;
 constexpr uint16_t REG_HEADER_ERRORS = 0x0320;
 constexpr uint16_t REG_GROUP_COUNTS = 0x0322;
 constexpr uint16_t REG_ROWS_SENT = 0x0328;
+constexpr uint16_t REG_ROWS_INVALID = 0x032A;
 constexpr uint16_t REG_ROWS_NOT_SENT = 0x032B;
+constexpr uint16_t REG_ROWS_SKIPPED = 0x032D;
 constexpr uint16_t REG_WORST_ROW = 0x032F;
 constexpr uint32_t ID_VALUE = 0x41534D31;
 
@@ -110,11 +112,26 @@ public:
         Reply reply;
     };
 
-    void write(const RegWrite& w) { queue_.push_back({true, w.addr, w.data, w.origin, nullptr}); }
+    void write(const RegWrite& w, Reply reply = nullptr) { queue_.push_back({true, w.addr, w.data, w.origin, reply}); }
     void read(uint16_t addr, const std::string& origin, Reply reply) {
         queue_.push_back({false, addr, 0, origin, reply});
     }
     bool idle() const { return queue_.empty() && !busy_; }
+    bool busy() const { return busy_; }
+
+    // Present an access at once, ahead of the queue, right after edge() of the same sys edge
+    void start_now(const Access& a, long cycle) {
+        current_ = a;
+        busy_ = true;
+        started_ = cycle;
+        req = 1;
+        write_enable = a.write;
+        addr = a.addr;
+        wdata = a.data;
+    }
+
+    // While held, queued accesses wait, so that the master is free when a reset ends
+    bool hold = false;
 
     // At a sys clock rising edge, with the levels just before the edge. Like the host port, the
     // master is idle while sys is in reset, and an access cut off by the reset is dropped.
@@ -155,7 +172,7 @@ public:
             return;
         }
         if (ack) spurious_acks++;
-        if (queue_.empty()) return;
+        if (queue_.empty() || hold) return;
         current_ = queue_.front();
         queue_.pop_front();
         busy_ = true;
@@ -265,8 +282,92 @@ int main(int argc, char** argv) {
     const double window_tail_ps = 5e6;
     std::vector<std::string> event_log;
     long reset_events = 0, reset_events_applied = 0;
-    for (const CaseEvent& e : c.events)
-        reset_events += e.kind.rfind("link_reset", 0) == 0 || e.kind.rfind("domain_reset", 0) == 0;
+    bool link_reset_seen[2] = {false, false};
+    for (const CaseEvent& e : c.events) {
+        bool reset_event = e.kind.rfind("link_reset", 0) == 0 || e.kind.rfind("domain_reset", 0) == 0;
+        reset_events += reset_event;
+        for (int link = 0; link < 2; link++)
+            link_reset_seen[link] |= reset_event && (e.link == link || e.domain == (link ? "link_b" : "link_a"));
+    }
+
+    // Actions due at a time, in the order they were scheduled
+    struct Pending {
+        double due_ps;
+        std::function<void()> action;
+    };
+    std::vector<Pending> pending;
+
+    // A reset event with accesses attached: one issued while its domain is in reset, and one taken
+    // in the first cycle after the reset ends
+    struct ResetWatch {
+        const CaseEvent* event = nullptr;
+        int domain = 0;
+        enum State { WAIT_WRITE, WAIT_ASSERT, IN_RESET, WAIT_REPLY, DONE } state = WAIT_WRITE;
+        long edges_in_reset = 0;
+        bool during_issued = false, during_done = false;
+        bool follows_seen = false;
+        double released_ps = -1;
+        long held_edges = 0;
+        std::string what;
+    };
+    std::vector<ResetWatch> watches;
+    auto domain_bit = [](const std::string& name) {
+        for (const ResetBits& r : kResetBits)
+            if (name == r.domain) return r.bit;
+        return -1;
+    };
+    auto check_reply = [&](const std::string& what, const RegCheck& want, bool error, uint32_t rdata) {
+        char expected[64] = "";
+        if (want.rdata >= 0)
+            std::snprintf(expected, sizeof expected, " rdata=%08llX (mask %08X)", want.rdata, want.mask);
+        bool ok = (int)error == want.error &&
+                  (want.rdata < 0 || (rdata & want.mask) == ((uint32_t)want.rdata & want.mask));
+        std::printf("%s: %s %04X gave error=%d rdata=%08X, expected error=%d%s%s\n", what.c_str(),
+                    want.write ? "write" : "read", want.addr, error, rdata, want.error, expected, ok ? "" : " (wrong)");
+        if (!ok) failures.push_back(what + ": wrong reply");
+    };
+
+    auto apply_reset = [&](const CaseEvent& e, double time_ps) {
+        char when[64];
+        std::snprintf(when, sizeof when, "%.3f us", time_ps * 1e-6);
+        std::string domain = e.link >= 0 ? std::string(e.link ? "link_b" : "link_a") : e.domain;
+        int bit = domain_bit(domain);
+        if (bit < 0) {
+            failures.push_back("event " + e.kind + " of " + domain + " cannot be applied: no reset register bit");
+            return;
+        }
+        bool assert_event = e.kind.find("_assert") != std::string::npos;
+        if (assert_event) reset_value |= 1u << bit;
+        else reset_value &= ~(1u << bit);
+
+        // a core reset resets both links with it
+        for (int link = 0; link < 2; link++) {
+            if (domain != (link ? "link_b" : "link_a") && domain != "core") continue;
+            if (assert_event) {
+                window_open[link] = true;
+                window_close_ps[link] = -1;
+            } else {
+                window_close_ps[link] = time_ps + window_tail_ps;
+            }
+        }
+        RegisterMaster::Reply reply = nullptr;
+        if (e.during.active || e.after.active || !e.reset_follows.empty()) {
+            ResetWatch w;
+            w.event = &e;
+            w.domain = bit;
+            w.what = e.kind + " " + domain + " at period " + std::to_string(e.period);
+            watches.push_back(w);
+            size_t index = watches.size() - 1;
+            reply = [&, index](bool, uint32_t) { watches[index].state = ResetWatch::WAIT_ASSERT; };
+        }
+        master.write({REG_RESET, reset_value, "event " + e.kind + " at period " + std::to_string(e.period)}, reply);
+        reset_value &= ~kOneShotResetBits;
+        // a sys reset releases every held domain reset
+        if (assert_event && domain == "sys") reset_value = 0;
+        reset_events_applied++;
+        event_log.push_back(e.kind + " " + domain + " at " + when);
+    };
+
     auto period_hook = [&](int group, long period, double time_ps) {
         for (const CaseEvent& e : c.events) {
             if (e.period != period) continue;
@@ -276,33 +377,12 @@ int main(int argc, char** argv) {
                 event_log.push_back(e.kind + " group " + (group ? "B" : "A") + " at " + when);
             bool reset_event = e.kind.rfind("link_reset", 0) == 0 || e.kind.rfind("domain_reset", 0) == 0;
             if (!reset_event || group != 0) continue;
-            std::string domain = e.link >= 0 ? std::string(e.link ? "link_b" : "link_a") : e.domain;
-            int bit = -1;
-            for (const ResetBits& r : kResetBits)
-                if (domain == r.domain) bit = r.bit;
-            if (bit < 0) {
-                failures.push_back("event " + e.kind + " of " + domain + " cannot be applied: no reset register bit");
-                continue;
-            }
-            bool assert_event = e.kind.find("_assert") != std::string::npos;
-            if (assert_event) reset_value |= 1u << bit;
-            else reset_value &= ~(1u << bit);
-
-            // a core reset resets both links with it
-            for (int link = 0; link < 2; link++) {
-                if (domain != (link ? "link_b" : "link_a") && domain != "core") continue;
-                if (assert_event) {
-                    window_open[link] = true;
-                    window_close_ps[link] = -1;
-                } else {
-                    window_close_ps[link] = time_ps + window_tail_ps;
-                }
-            }
-            master.write({REG_RESET, reset_value, "event " + e.kind + " at period " + std::to_string(period)});
-            reset_value &= ~kOneShotResetBits;
-            reset_events_applied++;
-            event_log.push_back(e.kind + " " + domain + " at " + when);
+            double due = time_ps + e.offset_ns * 1e3;
+            pending.push_back({due, [&, due, event = &e] { apply_reset(*event, due); }});
         }
+        if (group != 0) return;
+        for (const RegWrite& w : c.regs)
+            if (w.period == period) master.write(w);
     };
 
     DetectorDriver detector[2] = {DetectorDriver(0, c, options.drift_ppm, drift_period_ps, period_hook),
@@ -316,7 +396,21 @@ int main(int argc, char** argv) {
         RowChecker(0, c.expect[0], c.allowed_missing, options.smoke_rows, options.report_limit, options.words_per_row),
         RowChecker(1, c.expect[1], c.allowed_missing, options.smoke_rows, options.report_limit, options.words_per_row)};
     LinkDecoder decoder[2] = {LinkDecoder(checker[0]), LinkDecoder(checker[1])};
-    for (int link = 0; link < 2; link++) checker[link].allow_invalid(c.invalid[link]);
+    for (int link = 0; link < 2; link++) {
+        checker[link].last_pixel_ps = [&](uint32_t line) {
+            long long n = (long long)line - c.first_line_index;
+            if (n < 0 || n >= c.line_periods) return -1.0;
+            double first = -1;
+            for (int g = 0; g < 2; g++) {
+                double start = detector[g].line_start_ps[n];
+                if (start >= 0 && (first < 0 || start < first)) first = start;
+            }
+            return first < 0 ? -1.0 : first + LINE_BYTES * 25000.0;
+        };
+        checker[link].may_be_late = c.may_be_late;
+        checker[link].allow_invalid(c.invalid[link]);
+        checker[link].allow_alternatives(c.alternative[link]);
+    }
 
     // Identification, then the case's writes
     bool identified = false;
@@ -334,12 +428,13 @@ int main(int argc, char** argv) {
             failures.push_back("the image has K = " + std::to_string(rdata & 0xFF) + ", the case needs K = " +
                                std::to_string(c.knots));
     });
-    for (const RegWrite& w : c.regs) master.write(w);
+    for (const RegWrite& w : c.regs)
+        if (w.period < 0) master.write(w);
 
     // Statistics read back at the end
     long line_errors[16], rows_sent[2] = {-1, -1}, rows_not_sent[2] = {-1, -1}, header_errors[2] = {-1, -1};
     long group_counts[6] = {-1, -1, -1, -1, -1, -1};  // DOWN, RELOCKS, LEFT_OUT of groups A and B
-    long worst_row = -1;
+    long worst_row = -1, rows_invalid = -1, rows_skipped = -1;
     bool statistics_read = true;
     auto read_statistics = [&]() {
         for (int b = 0; b < 16; b++) {
@@ -366,6 +461,12 @@ int main(int argc, char** argv) {
             });
         master.read(REG_WORST_ROW, "worst row", [&](bool error, uint32_t rdata) {
             if (!error) worst_row = rdata;
+        });
+        master.read(REG_ROWS_INVALID, "rows invalid", [&](bool error, uint32_t rdata) {
+            if (!error) rows_invalid = rdata;
+        });
+        master.read(REG_ROWS_SKIPPED, "rows skipped", [&](bool error, uint32_t rdata) {
+            if (!error) rows_skipped = rdata;
         });
     };
 
@@ -394,11 +495,94 @@ int main(int argc, char** argv) {
     top->host_wdata = 0;
     top->eval();
 
+    unsigned last_view = 0, last_release = 0;
+    auto watch_edge = [&](double now_ps) {
+        bool hold = false;
+        for (size_t index = 0; index < watches.size(); index++) {
+            ResetWatch& w = watches[index];
+            const CaseEvent& e = *w.event;
+            bool view = (last_view >> w.domain) & 1;
+            if (!e.reset_follows.empty() && w.released_ps >= 0 && ((last_view >> domain_bit(e.reset_follows)) & 1))
+                w.follows_seen = true;
+            // The master waits for the reset to end, but not for ever, so that the case still reads
+            // its statistics when the reset never comes or never ends
+            if ((w.state == ResetWatch::WAIT_ASSERT || w.state == ResetWatch::IN_RESET) && e.after.active &&
+                ++w.held_edges > 25000) {
+                failures.push_back(w.what + ": the reset did not start and end within 200 us of its write");
+                w.state = ResetWatch::DONE;
+                continue;
+            }
+            if (w.state == ResetWatch::WAIT_ASSERT && e.after.active) hold = true;
+            if (w.state == ResetWatch::WAIT_ASSERT && view) {
+                w.state = ResetWatch::IN_RESET;
+                w.edges_in_reset = 0;
+            }
+            if (w.state != ResetWatch::IN_RESET) continue;
+            w.edges_in_reset++;
+            if (e.after.active) hold = true;
+            if (e.during.active && !w.during_issued && w.edges_in_reset >= 16 && view && !master.busy()) {
+                w.during_issued = true;
+                if (e.during.write && e.during.addr == REG_RESET) reset_value = e.during.data & ~kOneShotResetBits;
+                master.start_now({e.during.write, e.during.addr, e.during.data, w.what + ", access during the reset",
+                                  [&, index](bool error, uint32_t rdata) {
+                                      watches[index].during_done = true;
+                                      check_reply(watches[index].what + ", access during the reset",
+                                                  watches[index].event->during, error, rdata);
+                                  }},
+                                 host_cycle);
+                continue;
+            }
+
+            // core and sys are seen one edge ahead from their synchronizers, so that the bridge
+            // takes the access at the first edge with the domain out of reset; every other
+            // domain at the first sys edge after its reset was seen to end
+            bool exact = w.domain == 0 || w.domain == 5;
+            bool releasing = exact ? ((last_release >> (w.domain == 5 ? 1 : 0)) & 1) : !view;
+            if (!releasing) continue;
+            w.released_ps = now_ps;
+            if (e.during.active && !w.during_done)
+                failures.push_back(w.what + ": the reset ended before the access during it was answered");
+            if (!e.after.active) {
+                w.state = ResetWatch::DONE;
+                continue;
+            }
+            if (master.busy()) {
+                failures.push_back(w.what + ": the register master was busy when the reset ended");
+                w.state = ResetWatch::DONE;
+                continue;
+            }
+            if (e.after.write && e.after.addr == REG_RESET) reset_value = e.after.data & ~kOneShotResetBits;
+            std::printf("%.3f us: %s ends, access to %04X presented %s\n", now_ps * 1e-6, w.what.c_str(), e.after.addr,
+                        exact ? "for the first sys cycle with the domain out of reset"
+                              : "at the first sys edge after the reset was seen to end");
+            w.state = ResetWatch::WAIT_REPLY;
+            master.start_now({e.after.write, e.after.addr, e.after.data, w.what + ", first access after the reset",
+                              [&, index](bool error, uint32_t rdata) {
+                                  watches[index].state = ResetWatch::DONE;
+                                  check_reply(watches[index].what + ", first access after the reset",
+                                              watches[index].event->after, error, rdata);
+                              }},
+                             host_cycle);
+        }
+        master.hold = hold;
+    };
+
     uint64_t now = 0;
     long iterations = 0;
     bool timed_out = false, wall_out = false;
     for (;;) {
         double now_ps = ps_of(now);
+
+        // Timed actions
+        for (size_t i = 0; i < pending.size();) {
+            if (pending[i].due_ps > now_ps) {
+                i++;
+                continue;
+            }
+            auto action = pending[i].action;
+            pending.erase(pending.begin() + i);
+            action();
+        }
 
         // Observe outputs
         for (int link = 0; link < 2; link++) {
@@ -416,6 +600,7 @@ int main(int argc, char** argv) {
             else host_cycles_out_of_reset = 0;
             if (phase >= LOAD) {
                 master.edge(last_host_rst, last_ack, last_error, last_rdata, host_cycle);
+                watch_edge(now_ps);
                 top->host_req = master.req;
                 top->host_write = master.write_enable;
                 top->host_addr = master.addr;
@@ -425,6 +610,8 @@ int main(int argc, char** argv) {
         }
         last_host_clk = top->host_clk;
         last_host_rst = top->host_rst;
+        last_view = top->domain_reset_at_sys;
+        last_release = top->release_at_next_sys_edge;
         last_ack = top->host_ack;
         last_error = top->host_error;
         last_rdata = top->host_rdata;
@@ -602,10 +789,11 @@ int main(int argc, char** argv) {
         checker[link].finish();
         const LinkCounts& k = checker[link].counts;
         std::printf("link %c: %ld packets, %ld rows checked (%ld exact, %ld as their INVALID packet), "
-                    "%ld mismatching words in %ld rows, "
+                    "%ld as an alternative packet, %ld mismatching words in %ld rows, "
                     "%ld missing, %ld missing as allowed, %ld extra, %ld out of order, %ld framing errors "
                     "(and %ld during resets), %ld header and %ld payload CRC errors, %ld bits\n",
-                    'A' + link, k.packets, k.rows_checked, k.rows_exact, k.rows_invalid_instead, k.mismatched_words,
+                    'A' + link, k.packets, k.rows_checked, k.rows_exact, k.rows_invalid_instead, k.rows_alternative,
+                    k.mismatched_words,
                     k.mismatched_rows,
                     k.missing, k.missing_allowed, k.extra, k.out_of_order, k.framing_errors, k.cut_by_reset,
                     k.header_crc_bad, k.payload_crc_bad, decoder[link].bits);
@@ -637,6 +825,11 @@ int main(int argc, char** argv) {
                                    std::to_string(expected));
         }
     }
+    for (int link = 0; link < 2; link++)
+        std::printf("link %c latency: worst %.2f us from the last pixel of LAST to the end of the packet, %ld rows "
+                    "over 64 us, %ld more beyond the limit of clipped rows\n", 'A' + link,
+                    checker[link].counts.worst_latency_us, checker[link].counts.late, checker[link].counts.late_allowed);
+    if (checker[0].counts.late + checker[1].counts.late) failures.push_back("rows left more than 64 us after LAST");
     if (total.mismatched_words) failures.push_back("mismatching words");
     if (total.missing) failures.push_back("rows missing");
     if (total.extra) failures.push_back("extra rows");
@@ -675,10 +868,55 @@ int main(int argc, char** argv) {
         long decoded = checker[k].counts.packets, cut = checker[k].counts.cut_by_reset;
         std::printf("link %c statistics: rows sent %ld, rows not sent %ld, packets decoded %ld, cut by a reset %ld\n",
                     'A' + k, rows_sent[k], rows_not_sent[k], decoded, cut);
-        if (rows_sent[k] >= 0 && options.smoke_rows == 0 && (rows_sent[k] < decoded || rows_sent[k] > decoded + cut))
+        if (rows_sent[k] >= 0 && options.smoke_rows == 0 && c.rows_sent[k].low < 0 &&
+            (rows_sent[k] < decoded || rows_sent[k] > decoded + cut))
             failures.push_back(std::string("ROWS_SENT of link ") + (k ? "B" : "A") +
                                " differs from the packets decoded");
     }
+
+    // Counters the case gives
+    auto check_counter = [&](const std::string& name, long value, const CounterRange& want) {
+        if (want.low < 0 || options.smoke_rows > 0) return;
+        bool ok = value >= want.low && value <= want.high;
+        std::printf("counter %s: %ld (case: %ld to %ld)%s\n", name.c_str(), value, want.low, want.high,
+                    ok ? "" : " (wrong)");
+        if (!ok) failures.push_back("counter " + name + " differs from the case");
+    };
+    for (int k = 0; k < 2; k++) {
+        std::string g = k ? "B" : "A";
+        check_counter("DOWN " + g, group_counts[k], c.down[k]);
+        check_counter("RELOCKS " + g, group_counts[2 + k], c.relocks[k]);
+        check_counter("LEFT_OUT " + g, group_counts[4 + k], c.left_out[k]);
+        check_counter("ROWS_SENT " + g, rows_sent[k], c.rows_sent[k]);
+        check_counter("ROWS_NOT_SENT " + g, rows_not_sent[k], c.rows_not_sent[k]);
+    }
+    check_counter("ROWS_INVALID", rows_invalid, c.rows_invalid);
+    check_counter("ROWS_SKIPPED", rows_skipped, c.rows_skipped);
+    check_counter("WORST_ROW", worst_row, c.worst_row);
+
+    // Rows lost to a link reset are counted, apart from a packet that the reset cut on the wire
+    for (int k = 0; k < 2; k++) {
+        if (!link_reset_seen[k] || options.smoke_rows > 0) continue;
+        long gap = checker[k].counts.missing_allowed, cut = checker[k].counts.cut_by_reset;
+        bool ok = rows_not_sent[k] >= gap - cut && rows_not_sent[k] <= gap;
+        std::printf("link %c gap: %ld rows missing, ROWS_NOT_SENT %ld, %ld cut on the wire%s\n", 'A' + k, gap,
+                    rows_not_sent[k], cut, ok ? "" : " (wrong)");
+        if (!ok) failures.push_back(std::string("ROWS_NOT_SENT of link ") + (k ? "B" : "A") +
+                                    " differs from the rows missing");
+        if (gap == 0) failures.push_back(std::string("no row of link ") + (k ? "B" : "A") + " was lost to its reset");
+    }
+
+    // Resets: the accesses tied to them and the ports held while in reset
+    for (const ResetWatch& w : watches) {
+        if (w.state != ResetWatch::DONE) failures.push_back(w.what + ": the reset was not seen to start and end");
+        if (!w.event->reset_follows.empty() && !w.follows_seen)
+            failures.push_back(w.what + ": " + w.event->reset_follows + " did not enter its reset afterwards");
+    }
+    if (reset_events && !top->probes_present) failures.push_back("reset events need the RTL probes of tb_top");
+    std::printf("reset probes: %d transfers taken while in reset\n", top->reset_violations);
+    if (top->reset_violations) failures.push_back("a port took a transfer while in reset");
+    long broken_gaps = checker[0].counts.broken_gaps + checker[1].counts.broken_gaps;
+    if (broken_gaps) failures.push_back("rows lost to a reset do not form one gap");
 
     std::printf("SDRAM model: %d commands, %d faults\n", top->sdram_commands, top->sdram_errors);
     if (top->sdram_errors) failures.push_back("SDRAM model faults");

@@ -38,7 +38,14 @@ module tb_top (
 
   output int          sdram_errors,
   output int          sdram_commands,
-  output logic        phy_reset_n
+  output logic        phy_reset_n,
+
+  // Domain resets, indexed like the reset register bits
+  output logic        probes_present,
+  output logic [8:0]  domain_reset,
+  output logic [8:0]  domain_reset_at_sys,
+  output logic [1:0]  release_at_next_sys_edge,
+  output int          reset_violations
 );
 
   // design
@@ -132,5 +139,123 @@ module tb_top (
   assign host_reply = `TB_HOST_PATH.reg_reply ;
   assign host_error = host_reply[0];
   assign host_rdata = host_reply[32:1];
+
+`ifdef TB_NETLIST
+  assign probes_present = 1'b0;
+  assign domain_reset = '0;
+  assign domain_reset_at_sys = '0;
+  assign release_at_next_sys_edge = '0;
+  assign reset_violations = 0;
+`else
+  // Domain reset probes
+  // The sys view of each domain is what the register bridge acts on: core_down for the core, the sys
+  // reset itself, and the raw reset level of every other domain.
+  assign probes_present = 1'b1;
+  assign domain_reset = {dut.u_clock_reset.osc_resetting, dut.eth_rx_rst, dut.sdram_rd_rst, dut.sys_rst,
+                         dut.link_rst[1] | dut.link_write_rst[1], dut.link_rst[0] | dut.link_write_rst[0],
+                         dut.det_rst[1], dut.det_rst[0], dut.core_rst};
+  assign domain_reset_at_sys = {domain_reset[8:6], dut.sys_rst, domain_reset[4:1], dut.sys_core_down};
+
+  // A synchronizer whose last stage is set and the one before clear releases at its next edge
+  assign release_at_next_sys_edge = {
+    dut.u_clock_reset.u_sys_reset.chain[2] & ~dut.u_clock_reset.u_sys_reset.chain[1],
+    dut.u_clock_reset.u_sys_core_down.chain[2] & ~dut.u_clock_reset.u_sys_core_down.chain[1]};
+
+  // No port takes a transfer while the logic behind it is in reset. Each check skips the first
+  // edge of a reset, where registered outputs still hold their last value.
+  int violations = 0;
+  assign reset_violations = violations;
+
+  task automatic violation(input string domain, input string what);
+    violations++;
+    if (violations <= 10) $display("%0t ps: reset violation in %s: %s", $time, domain, what);
+  endtask
+
+  logic core_was_reset = 1'b0;
+  logic [1:0][1:0] link_write_was_reset = '0;
+  logic [1:0][11:0] row_pointer_before;
+  logic [1:0][3:0] header_pointer_before;
+
+  always @(posedge dut.core_clk) begin
+    if (dut.core_rst && core_was_reset) begin
+      if (dut.core_ack) violation("core", "register slave acknowledged");
+      if (|dut.quad_valid) violation("core", "quad offered to a link");
+      if (|dut.header_valid) violation("core", "row header offered to a link");
+    end
+    core_was_reset <= dut.core_rst;
+    for (int l = 0; l < 2; l++) begin
+      // the pointers clear at the first edge of the reset, so the check starts at the third
+      if (dut.link_write_rst[l] && &link_write_was_reset[l]) begin
+        if (row_pointer_before[l] != row_pointer(l)) violation(l ? "link_b" : "link_a", "row FIFO took a word");
+        if (header_pointer_before[l] != header_pointer(l)) violation(l ? "link_b" : "link_a", "header FIFO took a header");
+      end
+      link_write_was_reset[l] <= {link_write_was_reset[l][0], dut.link_write_rst[l]};
+      row_pointer_before[l] <= row_pointer(l);
+      header_pointer_before[l] <= header_pointer(l);
+    end
+  end
+
+  function automatic logic [11:0] row_pointer(input int l);
+    return l ? dut.g_link[1].u_tx.u_row_fifo.write_bin : dut.g_link[0].u_tx.u_row_fifo.write_bin;
+  endfunction
+
+  function automatic logic [3:0] header_pointer(input int l);
+    return l ? dut.g_link[1].u_tx.u_header_fifo.write_bin : dut.g_link[0].u_tx.u_header_fifo.write_bin;
+  endfunction
+
+  for (genvar g = 0; g < 2; g++) begin : g_det_probe
+    logic was_reset = 1'b0;
+    always @(posedge dut.det_clk[g]) begin
+      if (dut.det_rst[g] && was_reset) begin
+        if (dut.u_core.line_write[g].enable) violation(g ? "det_b" : "det_a", "line buffer written");
+        if (dut.u_core.event_valid[g]) violation(g ? "det_b" : "det_a", "line event sent");
+      end
+      was_reset <= dut.det_rst[g];
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_link_probe
+    logic was_reset = 1'b0;
+    always @(posedge dut.link_clk[l]) begin
+      if (dut.link_rst[l] && was_reset && (dut.link_word[l] != '0 || dut.link_frame[l] != '0))
+        violation(l ? "link_b" : "link_a", "a word other than idle sent");
+      was_reset <= dut.link_rst[l];
+    end
+  end
+
+  logic sys_was_reset = 1'b0;
+  always @(posedge dut.sys_clk) begin
+    if (dut.sys_rst && sys_was_reset) begin
+      if (dut.host_ack) violation("sys", "register access acknowledged");
+      if (dut.eth_tx_enable) violation("sys", "frame transmitted");
+    end
+    sys_was_reset <= dut.sys_rst;
+  end
+
+  logic sdram_rd_was_reset = 1'b0;
+  always @(posedge dut.sdram_rd_clk) begin
+    if (dut.sdram_rd_rst && sdram_rd_was_reset && dut.u_capture.u_read_capture.capture_write)
+      violation("sdram_rd", "read data written to its FIFO");
+    sdram_rd_was_reset <= dut.sdram_rd_rst;
+  end
+
+  logic eth_rx_was_reset = 1'b0;
+  always @(posedge dut.eth_rx_clk) begin
+    if (dut.eth_rx_rst && eth_rx_was_reset && dut.u_host.u_fifo.write_enable)
+      violation("eth_rx", "received byte written to the frame FIFO");
+    eth_rx_was_reset <= dut.eth_rx_rst;
+  end
+
+  // During an osc reset held domain resets stay and new requests wait
+  logic osc_was_reset = 1'b0;
+  logic [8:0] requests_before = '0;
+  always @(posedge dut.clk_25m) begin
+    if (dut.u_clock_reset.osc_resetting && osc_was_reset &&
+        dut.u_clock_reset.request_seen != requests_before)
+      violation("osc", "domain reset requests changed");
+    osc_was_reset <= dut.u_clock_reset.osc_resetting;
+    requests_before <= dut.u_clock_reset.request_seen;
+  end
+`endif
 
 endmodule

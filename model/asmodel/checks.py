@@ -200,7 +200,7 @@ def check_group_exclusion():
 def check_stage(case, result):
     """Stage field against the front end's value for line LAST."""
     for row in result.rows:
-        if row.empty:
+        if row.empty or not case.inclusion.get((row.sid, row.row), (True, True))[0]:
             continue
         period = row.last - case.first_index
         if result.receptions[0].readable[period].any():

@@ -20,9 +20,17 @@ class GroupFaults:
     header_errors: list = field(default_factory=list)
     # (first period, last period) with the forwarded clock stopped
     clock_stops: list = field(default_factory=list)
+    # (first period, last period) whose lines the receiver misses while its domain is in reset;
+    # the wire is unchanged
+    receiver_resets: list = field(default_factory=list)
+    # (period, index) from which the front end counts its line index afresh
+    index_restarts: list = field(default_factory=list)
 
     def stopped(self, period):
         return any(first <= period <= last for first, last in self.clock_stops)
+
+    def deaf(self, period):
+        return self.stopped(period) or any(first <= period <= last for first, last in self.receiver_resets)
 
 
 @dataclass
@@ -35,6 +43,14 @@ class GroupTraffic:
     @property
     def periods(self):
         return self.raw.shape[0]
+
+    def index(self, period):
+        """Line index that the front end sends in the given period."""
+        value = self.first_index + period
+        for start, restart in sorted(self.faults.index_restarts):
+            if period >= start:
+                value = restart + period - start
+        return value
 
 
 def line_gaps(periods, trigger_ns, ppm, lead_bytes):
@@ -77,7 +93,7 @@ def wire_records(traffic):
 
         # The record before the first has no CRC block to carry.
         previous = line_crcs[n - 1] if n > 0 else [0] * LANES
-        frame = bytearray(frame_lane(traffic.first_index + n, traffic.stage[n], previous))
+        frame = bytearray(frame_lane(traffic.index(n), traffic.stage[n], previous))
         if n in traffic.faults.header_errors:
             frame[31] ^= 0x01
 
@@ -103,7 +119,7 @@ class GroupReception:
         return self.written[:, None] & self.judged[:, None] & ~self.failed
 
 
-def receive(records, first_index):
+def receive(records, first_index, faults=None):
     """Receiver rules of one group, applied to the wire records in order.
 
     After reset or a group down, two good consecutive headers give the line index, and the
@@ -128,7 +144,7 @@ def receive(records, first_index):
     previous_index = None
     bad_run = 0
     for n, record in enumerate(records):
-        if not record.sent:
+        if not record.sent or (faults is not None and faults.deaf(n)):
             locked = False
             candidate = None
             continue

@@ -30,6 +30,23 @@ class Case:
     may_be_invalid: set = field(default_factory=set)
     events: list = field(default_factory=list)
     rows_allowed_missing: list = field(default_factory=list)
+    # (period, Levels): lines from that period on are corrected with these levels
+    level_changes: list = field(default_factory=list)
+    # (sid, row) -> list of (group A included, group B included) that the row may also be built with
+    other_inclusions: dict = field(default_factory=dict)
+    # (period, [(address, data)]): register writes issued during traffic
+    timed_writes: list = field(default_factory=list)
+    # expected statistics counters, written to case.json as given
+    counters: dict = field(default_factory=dict)
+    # [low, high] of WORST_ROW in core cycles, None where the case does not bound it
+    worst_row: list = None
+
+    def levels_at(self, period):
+        levels = self.levels
+        for start, changed in sorted(self.level_changes, key=lambda change: change[0]):
+            if period >= start:
+                levels = changed
+        return levels
 
     @property
     def first_index(self):
@@ -50,6 +67,7 @@ class Result:
     rows: list
     packets: list                   # per link: list of (sid, row, words)
     alternatives: list              # per link: INVALID packets of the rows that may be closed
+    others: list = field(default_factory=lambda: [[], []])  # per link: packets of other inclusions
 
 
 def build_store(case, records, receptions):
@@ -64,9 +82,10 @@ def build_store(case, records, receptions):
         readable[8 * group:8 * group + 8] = reception.readable.T
         for n in np.nonzero(reception.written)[0]:
             lanes = records[group][n].lanes
+            levels = case.levels_at(n)
             for lane in range(LANES):
                 b = 8 * group + lane
-                value, flags = buffer_pixels(lanes[lane], case.levels.gain[b], case.levels.offset[b])
+                value, flags = buffer_pixels(lanes[lane], levels.gain[b], levels.offset[b])
                 pixels[b, n] = value
                 saturated[b] += int(flags.sum())
     return LineStore(case.first_index, pixels, readable, stage), saturated
@@ -78,7 +97,7 @@ def run(case):
     records = [wire_records(t) for t in case.traffic]
     gaps = [line_gaps(case.periods, case.trigger_ns, case.ppm["det_" + g], case.lead_bytes[i])
             for i, g in enumerate("ab")]
-    receptions = [receive(records[g], case.first_index) for g in range(2)]
+    receptions = [receive(records[g], case.first_index, case.traffic[g].faults) for g in range(2)]
     store, saturated = build_store(case, records, receptions)
 
     columns = Columns(case.knots)
@@ -98,7 +117,25 @@ def run(case):
                     packets[link].append((stripe.SID, r, packet_words(row, link)))
     result = Result(records, gaps, receptions, store, saturated, rows, packets, [[], []])
     result.alternatives = closed_packets(case, result)
+    result.others = other_packets(case, result)
     return result
+
+
+def other_packets(case, result):
+    """Packets, per link, of the rows built with each of their other inclusions."""
+    columns = Columns(case.knots)
+    others = [[], []]
+    for stripe in case.stripes:
+        setup = stripe_setup(stripe)
+        for r in range(stripe.NR):
+            key = (stripe.SID, r)
+            for included in case.other_inclusions.get(key, []):
+                row = evaluate_row(stripe, setup, columns, result.store, r, included=included,
+                                   force_invalid=key in case.force_invalid)
+                for link in range(2):
+                    if (link, stripe.SID, r) not in case.not_sent:
+                        others[link].append((stripe.SID, r, packet_words(row, link)))
+    return others
 
 
 def closed_packets(case, result):

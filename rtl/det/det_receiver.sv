@@ -76,6 +76,18 @@ module det_receiver (
     .clk(det_clk), .rst(rst), .d(offset), .q(offset_sync)
   );
 
+  // A write can catch the synchronizer between old and new bits for a cycle,
+  // so a line takes new values only once two samples in a row agree
+  logic [7:0][15:0] gain_previous;
+  logic [7:0][9:0]  offset_previous;
+  logic             calibration_settled;
+
+  always_ff @(posedge det_clk) begin
+    gain_previous       <= gain_sync;
+    offset_previous     <= offset_sync;
+    calibration_settled <= gain_sync == gain_previous && offset_sync == offset_previous;
+  end
+
   // Input register and bit history, newest bit in bit 0
   logic [8:0][3:0]       nibble_q;
   logic [34:0]           frame_history;
@@ -242,9 +254,9 @@ module det_receiver (
       // Gain and offset are taken with the first pixel, two cycles after
       // line start, because the last pixels of the line before are still in
       // flight at the start.
-      if (pixel_count == 8'd0) begin
-        gain_line   <= gain_sync;
-        offset_line <= offset_sync;
+      if (pixel_count == 8'd0 && calibration_settled) begin
+        gain_line   <= gain_previous;
+        offset_line <= offset_previous;
       end
     end
 
@@ -292,6 +304,11 @@ module det_receiver (
   logic [31:0] current_stage;
   logic        aborted;
   logic        sequence_ok;
+  logic        second_bad, down_next;
+
+  // The second bad header in a row is a sync loss, but the line before it was
+  // already failed by the first one and still has to be reported and counted
+  assign second_bad = header_done && !header_good && header_bad_last && previous_written;
 
   assign sequence_ok = header_good ? received_index == line_index : !header_bad_last;
   assign loss = (state != SEARCH) && (gap_error || header_done && state != HUNT && !sequence_ok);
@@ -299,6 +316,12 @@ module det_receiver (
   always_ff @(posedge det_clk) begin
     event_valid  <= 1'b0;
     header_error <= header_done && !header_good;
+
+    if (down_next) begin
+      down_next       <= 1'b0;
+      event_valid     <= 1'b1;
+      line_event.kind <= asm_pkg::EVENT_DOWN;
+    end
 
     if (line_start) line_index <= line_index + 32'd1;
 
@@ -374,7 +397,20 @@ module det_receiver (
           event_index_assumed <= !current_good;
         end
 
-        if (loss) begin
+        if (second_bad) begin
+          event_valid         <= 1'b1;
+          line_event.kind     <= asm_pkg::EVENT_END;
+          line_event.line     <= line_index - 32'd1;
+          line_event.crc_pass <= '0;
+          line_event.stage    <= current_stage;
+          event_crc           <= received_crc;
+          event_crc_match     <= '0;
+          event_index_assumed <= 1'b1;
+        end
+
+        if (loss && second_bad) begin
+          down_next <= 1'b1;
+        end else if (loss) begin
           event_valid     <= 1'b1;
           line_event.kind <= asm_pkg::EVENT_DOWN;
         end
@@ -395,6 +431,7 @@ module det_receiver (
       header_error    <= 1'b0;
       have_candidate  <= 1'b0;
       header_bad_last <= 1'b0;
+      down_next       <= 1'b0;
     end
   end
 

@@ -79,6 +79,14 @@ module regbus_bridge
   logic [1:0]   pulse_start;
   logic         sys_reset_issued;
 
+  // The core-down level rises without regard to sys_clk but falls on it, so
+  // the idle decision sees it rise through two flops and fall at once
+  logic         core_down_sync, core_down_seen;
+
+  sync_bit u_core_down_sync (.clk(sys_clk), .rst(1'b0), .d(core_down), .q(core_down_sync));
+
+  assign core_down_seen = core_down && core_down_sync;
+
   // The osc pulse starts with the acknowledge gone, the sys pulse only once
   // the host port has sent the reply
   assign pulse_start[0] = pulse_pending[0] && !master_ack && reply_idle;
@@ -145,7 +153,7 @@ module regbus_bridge
               port_req     <= 1'b1;
               port_request <= master_request;
               sys_state    <= WAIT_SYS;
-            end else if (core_down) begin
+            end else if (core_down_seen) begin
               master_ack   <= 1'b1;
               master_reply <= {CODE_RESET, 1'b1};
             end else begin

@@ -269,9 +269,11 @@ module row_scheduler #(
 
   // Row in production
   logic signed [AGE_BITS-1:0] age;
-  logic                       closed, invalid, empty, waited;
+  logic                       closed, invalid, empty;
   logic [2:0]                 prepare_count;
-  logic [15:0]                begin_count;
+  logic [15:0]                begin_count, row_time;
+
+  assign row_time = begin_count + 16'(PREPARE_CYCLES + 2);
 
   assign next_first = queued_valid ? queued.first : row_first;
 
@@ -287,7 +289,6 @@ module row_scheduler #(
       row_flush  <= 1'b0;
       row_done   <= 1'b0;
       closed     <= 1'b0;
-      waited     <= 1'b0;
       worst_row  <= '0;
       row_first  <= '0;
       begin_count <= '0;
@@ -349,11 +350,7 @@ module row_scheduler #(
             row_template.flags[FLAG_GROUP_B_OUT] <= !row_included[1];
             row_template.stage <= empty ? '0 : last_stage;
 
-            // Row time of the previous row, if this one was waiting for it.
-            // The count restarts at 1 because this cycle belongs to the new row.
-            row_done    <= waited;
-            row_cycles  <= begin_count;
-            if (waited && begin_count > worst_row) worst_row <= begin_count;
+            // The count restarts at 1 because this cycle belongs to the new row
             begin_count <= 16'd1;
           end
         end
@@ -374,8 +371,16 @@ module row_scheduler #(
           if ((closed || invalid) && half_free && !row_begin
               && !row_close && !row_finish) begin
             state  <= STATE_IDLE;
-            waited <= !invalid && queued_valid && queued_settled[3] && !queued.empty
-                      && ready && credits_ok;
+
+            // Row time up to the first fetch that a waiting next row would
+            // make: this cycle, two in IDLE for the registered start decision
+            // and the PREPARE cycles. Every row that used the engine counts,
+            // whether the next one was waiting or not.
+            if (!invalid) begin
+              row_done   <= 1'b1;
+              row_cycles <= row_time;
+              if (row_time > worst_row) worst_row <= row_time;
+            end
           end
         end
 

@@ -71,13 +71,24 @@ module line_window (
     localparam int OTHER = 1 - g;
 
     // Resets of the crossing, both ends together
-    logic core_reset_at_det, det_reset_at_core, crossing_reset;
+    logic core_reset_at_det, det_reset_at_core, crossing_reset, fifo_reset;
 
     reset_sync u_core_at_det (.clk(det_clk[g]), .rst_in(core_rst), .rst_out(core_reset_at_det));
     reset_sync u_det_at_core (.clk(core_clk), .rst_in(det_rst[g]), .rst_out(det_reset_at_core));
 
     assign window_reset[g] = core_reset_at_det;
-    assign crossing_reset  = core_rst || det_reset_at_core;
+    assign fifo_reset      = core_rst || det_reset_at_core;
+
+    // The detector reset reaches the core without regard to core_clk, so the
+    // state logic takes it through two more flops while the FIFO, which must
+    // be held at once, takes it directly
+    logic det_reset_seen;
+
+    sync_bit #(.RESET_VALUE(1'b1)) u_det_reset_seen (
+      .clk(core_clk), .rst(core_rst), .d(det_reset_at_core), .q(det_reset_seen)
+    );
+
+    assign crossing_reset = core_rst || det_reset_seen;
 
     // Event FIFO
     logic                  fifo_empty;
@@ -91,8 +102,8 @@ module line_window (
       .write_clk(det_clk[g]), .write_rst(det_rst[g] || core_reset_at_det),
       .write_enable(event_valid[g]), .write_data(line_event[g]),
       .full(fifo_full), .write_level(write_level),
-      .read_clk(core_clk), .read_rst(crossing_reset),
-      .read_enable(!fifo_empty), .read_data(fifo_data),
+      .read_clk(core_clk), .read_rst(fifo_reset),
+      .read_enable(!fifo_empty && !crossing_reset), .read_data(fifo_data),
       .empty(fifo_empty), .read_level(read_level)
     );
 

@@ -294,16 +294,30 @@ module gather_row_tb;
     end
   end
 
-  // Reported row time against the distance between the two row starts
+  // Reported row time against the distance between the two row starts. The
+  // time is reported when a row closes, and the next row's start must come
+  // exactly then if that row was already waiting, and never earlier.
   int begin_previous = -1;
+  int reported = -1;
+  bit next_waiting;
 
   always @(posedge clk) begin
-    if (row_done && begin_previous >= 0 && int'(row_cycles) != now - begin_previous) begin
-      $display("ERROR row time %0d reported, %0d cycles between row starts", row_cycles,
-               now - begin_previous);
-      errors++;
+    if (row_done) begin
+      reported     <= int'(row_cycles);
+      next_waiting <= dut.u_scheduler.queued_valid && dut.u_scheduler.queued_settled[3]
+                      && !dut.u_scheduler.queued.empty && dut.u_scheduler.ready
+                      && dut.u_scheduler.credits_ok;
     end
-    if (dut.u_scheduler.row_begin) begin_previous <= now;
+    if (dut.u_scheduler.row_begin) begin
+      if (reported >= 0 && begin_previous >= 0
+          && (next_waiting ? now - begin_previous != reported : now - begin_previous < reported)) begin
+        $display("ERROR row time %0d reported, %0d cycles between row starts%s", reported,
+                 now - begin_previous, next_waiting ? " with the next row waiting" : "");
+        errors++;
+      end
+      begin_previous <= now;
+      reported       <= -1;
+    end
   end
 
   // Shared beamlets never read by both halves at once

@@ -31,6 +31,14 @@ compares sampled pixels with a scalar version of the map written apart from the 
 checks the stage field against the front end's values, and checks the expectations of the case
 (for example the line error counts of the stuck pair). Any failure stops the run with an error.
 
-The receiver model locks on two good consecutive headers and writes from the line that carries
-the second one. The specification does not fix this, so every stripe starts four line periods
-after the first record, and no case depends on it.
+The receiver model locks on two good consecutive headers and writes from the line after the
+second one, as the relock steps of the specification give it. Every stripe starts four line
+periods after the first record, so the first lock decides nothing. The reset and relock cases do
+depend on it, because a group comes back on the second line after its reset or clock stop ends.
+
+The core's side of group loss is not modelled line by line. A case states it instead: a receiver
+reset, or an index that the core refuses, is a span of periods whose lines are never written, each
+row names the groups it includes, and a row whose inclusion the specification leaves to timing
+lists its other inclusions, whose packets go to `alternative_a.txt` and `alternative_b.txt`. Gain
+and offset may change at a given period, as they do when a core reset returns them to their reset
+values.

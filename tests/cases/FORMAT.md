@@ -12,6 +12,7 @@ with `--out`, in the same format. A case contains the files below.
 | `det_a.txt`, `det_b.txt` | wire bytes of detector group A and B, one record per line period |
 | `expect_a.txt`, `expect_b.txt` | expected row packets of comparator link A and B, in order |
 | `invalid_a.txt`, `invalid_b.txt` | the `INVALID` packets of rows that may also be closed on the start limit |
+| `alternative_a.txt`, `alternative_b.txt` | optional, other packets that a row may arrive as, see below |
 | `summary.txt` | a short human-readable summary, not read by the testbench |
 
 In every text file a line that starts with `#` is a comment and is skipped by readers. The first
@@ -33,10 +34,13 @@ are hexadecimal without a prefix unless stated otherwise. Fields are separated b
 | `rows_expected` | object | number of packets in `expect_a.txt` and `expect_b.txt`, keys `a` and `b` |
 | `rows_allowed_missing` | list | rows that may be absent from a link, see below |
 | `rows_may_be_invalid` | list | rows that may arrive as their `INVALID` packet instead, see below |
+| `rows_may_be_late` | list | rows that may end more than 64 us after their `LAST`, same entries as `rows_may_be_invalid` |
 | `line_errors` | list of 16 ints | line error count of each beamlet at the end of the case |
 | `header_errors` | list of 2 ints | headers with a bad CRC in group A and B |
 | `expected` | object | summary of the expected output, see below |
 | `stripes` | list | per stripe: `sid`, `l0`, `nl`, `nr`, `column_origin_min`, `column_origin_max` |
+| `counters` | object | optional, statistics at the end of the case, see below |
+| `worst_row` | `[low, high]` or null | bounds of `WORST_ROW` in core cycles, null where the case does not bound it |
 
 A byte of a detector group lasts 25 ns divided by `1 + ppm * 1e-6` of that group. Line `n` of a
 group starts on the first byte boundary at or after trigger `n`, which gives the gaps in the
@@ -65,6 +69,26 @@ domain resets) use the end of line `n - 1` of group A.
 The data bytes of a stuck pair are already in `det_*.txt`. The event only tells the driver to
 hold the same level during the gaps, where the file has no bytes.
 
+A `clock_stop` may carry `offset_bytes` (decimal). The clock then runs for that many idle bytes of
+the gap of record `n` and stops for the rest of the record, so that a stop can fall between rows.
+
+A reset event may carry these keys:
+
+| Key | Meaning |
+|---|---|
+| `offset_ns` | the register write is issued this many nanoseconds after the end of line `n - 1` of group A |
+| `during` | an access issued 16 `sys` cycles after the domain is seen in reset |
+| `after` | an access that the register bus takes in the first `sys` cycle after the domain's reset ends |
+| `reset_follows` | a domain that must enter its reset after this one has left it |
+
+An access is an object with `addr`, optional `write` (1 for a write) and `data`, and the reply it
+must get: `error` (default 0), and `rdata` compared under `mask` (default all bits; without `rdata`
+the value is not checked). For `core` and `sys` the testbench watches the reset synchronizer on the
+`sys` side, so the bridge takes the `after` access at the first edge with the domain out of reset.
+For every other domain the access is presented at the first `sys` edge after its reset was seen to
+end. The `after` access of a held reset belongs to its release event, and that of `sys` and `osc`
+(one reset per write) to the assert event.
+
 ### Rows allowed missing
 
 Each entry is `{"link": "a" or "b", "sid": SID, "first": r0, "last": r1}` (decimal). Rows `r0`
@@ -80,6 +104,21 @@ and each row's split fetches, with 40 cycles of turnaround per row, and lists ev
 show to start in time. Such a row must match either its line in `expect_x.txt` or its line in
 `invalid_x.txt`, which lists these rows in order in the same format. A row not listed must match
 `expect_x.txt`.
+
+### Other packets of a row
+
+`alternative_a.txt` and `alternative_b.txt` list, in the format of the expect files, other packets
+that a row of the expect file may arrive as, any number per row. They cover a row whose outcome the
+specification leaves to timing, for example whether a group that has just relocked is included in
+the row whose `LAST` is the index it relocked on. Every other row must match its expected packet.
+
+### Counters
+
+`counters` holds `[low, high]` ranges for the statistics read at the end: `down`, `relocks`,
+`left_out`, `rows_sent` and `rows_not_sent` as a list of two ranges (group or link A, then B), and
+`rows_invalid` and `rows_skipped`. A key that is absent is not checked. Whenever a case resets a
+link, the testbench also checks that `ROWS_NOT_SENT` of that link equals the rows missing from it,
+less at most one packet cut on the wire, and that the missing rows form one gap.
 
 ### Expected summary
 
@@ -98,7 +137,8 @@ W aaaa dddddddd
 
 `aaaa` is the 16-bit word address and `dddddddd` the 32-bit data, both hexadecimal. The writes are
 applied in order through the register bus before any detector traffic, and each must complete
-with `error = 0`. Values of more than 32 bits (OX, OY, TX, TY) are written as two words, `_LO`
+with `error = 0`. A line `@ n` (decimal) starts a block of writes that are issued at the end of
+line `n - 1` of group A instead, for example the new stripe after a `core` reset. Values of more than 32 bits (OX, OY, TX, TY) are written as two words, `_LO`
 holding bits 31 to 0 and `_HI` bits 63 to 32 of the sign-extended value. Signed fields narrower
 than 32 bits are sign-extended. A knot is written at `REG_KNOT + i * K + j` as
 `{KY[15:0], KX[15:0]}`. Each stripe's set ends with `ARM = 1`. A case with two stripes writes the
