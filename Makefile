@@ -55,11 +55,17 @@ pack: $(BUILD)/synth/$(TOP).json $(LPF)
 	$(PYTHON) scripts/check_pins.py --lpf $(LPF) --json $< --log $(BUILD)/pack/nextpnr.log
 
 # Place and route
+# PNR_ARGS goes to nextpnr as given; a run with --timing-allow-fail cannot sign off
+FLOORPLAN ?= edges
+PNR_ARGS  ?=
+
 pnr: $(BUILD)/synth/$(TOP).json $(LPF)
-	$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --seed $(SEED) --out $(BUILD)/pnr/seed$(SEED)
+	$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --seed $(SEED) --floorplan $(FLOORPLAN) \
+	  --out $(BUILD)/pnr/seed$(SEED) -- $(PNR_ARGS)
 
 release: $(BUILD)/synth/$(TOP).json $(LPF)
-	$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --seeds $(SEEDS) --out $(BUILD)/pnr
+	$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --seeds $(SEEDS) --floorplan $(FLOORPLAN) \
+	  --out $(BUILD)/pnr
 
 ci:
 	$(PYTHON) scripts/run_checks.py

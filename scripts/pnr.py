@@ -51,6 +51,23 @@ def parse(out):
     return clocks, util, hold
 
 
+def critical_paths(out):
+    """One line per clock's worst path: total delay, logic and routing shares, its ends."""
+    report = json.load(open(os.path.join(out, "report.json")))
+    lines = []
+    for entry in report.get("critical_paths", []):
+        steps = entry.get("path", [])
+        if not steps:
+            continue
+        total = sum(step["delay"] for step in steps)
+        routing = sum(step["delay"] for step in steps if step["type"] == "routing")
+        start = steps[0]["from"]["cell"]
+        end = steps[-1]["to"]["cell"]
+        lines.append(f"worst path {entry.get('from', '?')} -> {entry.get('to', '?')}: {total:.2f} ns, "
+                     f"routing {routing:.2f} ns, {len(steps)} steps, {start} -> {end}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--json", required=True)
@@ -95,6 +112,8 @@ def main():
                      "CLKDIVF", "ECLKSYNCB", "TRELLIS_IO", "DCCA"):
             if name in util:
                 lines.append(f"  {name:14s} {util[name][0]:6d} / {util[name][1]}")
+        for path in critical_paths(out):
+            lines.append("  " + path)
         if not met or not packed:
             failed += 1
     text = "\n".join(lines)
