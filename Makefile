@@ -17,7 +17,7 @@ TOP     := assembler_top
 .PHONY: all lint model-test synth pack pnr release ci model clean help
 
 help:
-	@echo "make ci         lint, model tests, short top-level simulation, synthesis, packing, planted bugs"
+	@echo "make ci         lint, model tests, unit and top-level simulation, line coverage, synthesis, packing, planted bugs"
 	@echo "make lint       Verilator lint of all RTL"
 	@echo "make model-test unit tests of the reference model"
 	@echo "make synth      synthesis of the whole design for the ECP5"
@@ -25,6 +25,7 @@ help:
 	@echo "make pnr        full place and route, SEED=$(SEED)"
 	@echo "make release    place and route on seeds $(SEEDS) side by side, and the release runs"
 	@echo "make model      Murphi protocol models (outside CI)"
+	@echo "make coverage   line coverage of rtl/ from the CI cases and the unit testbenches"
 
 # Lint
 lint:
@@ -74,6 +75,7 @@ UNIT_TARGETS :=
 -include flow/model.mk
 -include tb/tb.mk
 -include $(wildcard tb/unit/*.mk)
+-include tb/coverage.mk
 
 # Unit testbenches, one target per fragment in tb/unit/
 .PHONY: unit unit-targets

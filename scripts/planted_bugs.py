@@ -33,9 +33,11 @@ OPERATORS = [
     ("drop-termination", r"DIFFRESISTOR=100", "DIFFRESISTOR=OFF", "lpf"),
 ]
 
-# Checks run on a mutated copy, per kind of file, quickest first
+# Checks run on a mutated copy, per kind of file, quickest first. UNITS stands for the unit
+# testbenches that read the mutated file, since no other one can see the bug.
+UNITS = "units"
 CHECKS = {
-    "rtl": [["make", "lint"], ["make", "sim-ci"], [sys.executable, "scripts/run_checks.py", "--units"]],
+    "rtl": [["make", "lint"], ["make", "sim-ci"], UNITS],
     "lpf": [["make", "pack"]],
 }
 
@@ -128,6 +130,17 @@ def copy_tree(destination):
     os.makedirs(os.path.join(destination, "build"), exist_ok=True)
 
 
+def units_reading(destination, path):
+    """Unit testbench targets whose commands name the file, from a dry run of each."""
+    listing = subprocess.run(["make", "-s", "unit-targets"], cwd=destination, capture_output=True, text=True)
+    found = []
+    for target in listing.stdout.split():
+        dry = subprocess.run(["make", "-n", "-B", target], cwd=destination, capture_output=True, text=True)
+        if dry.returncode != 0 or re.search(r"(^|[\s/'\"])" + re.escape(path) + r"($|[\s'\";)])", dry.stdout, re.M):
+            found.append(target)
+    return found
+
+
 def run(args):
     rows = read_table()
     if not rows:
@@ -155,8 +168,23 @@ def run(args):
         lines[number - 1] = row["mutated"]
         with open(os.path.join(destination, path), "w") as handle:
             handle.write("\n".join(lines))
+        # Synthesis reads no constraint file, so a constraint row packs the netlist of the
+        # unchanged design. It keeps its time stamp and is rebuilt if the sources are newer.
+        if args.netlist and kind_of(path) == "lpf":
+            if not os.path.isfile(args.netlist):
+                print(f"RESULT {row['id']} {path}:{number} netlist {args.netlist} missing, not run")
+                missed += 1
+                continue
+            os.makedirs(os.path.join(destination, os.path.dirname(args.netlist)), exist_ok=True)
+            shutil.copy2(args.netlist, os.path.join(destination, args.netlist))
         caught_by = None
         for command in CHECKS[kind_of(path)]:
+            if command == UNITS:
+                targets = units_reading(destination, path)
+                if not targets:
+                    continue
+                command = [sys.executable, "scripts/run_checks.py", "--units", "--jobs", str(args.jobs),
+                           "--targets"] + targets
             log = os.path.join(destination, "build", "check.log")
             with open(log, "a") as handle:
                 code = subprocess.run(command, cwd=destination, stdout=handle,
@@ -183,6 +211,8 @@ def main():
     r = sub.add_parser("run")
     r.add_argument("--only", nargs="*")
     r.add_argument("--timeout", type=int, default=3000)
+    r.add_argument("--netlist", help="synthesized netlist of the unchanged design, for constraint rows")
+    r.add_argument("--jobs", type=int, default=8, help="cores for the unit testbenches of a row")
     args = parser.parse_args()
     return draw(args) if args.action == "draw" else run(args)
 

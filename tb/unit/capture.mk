@@ -24,13 +24,13 @@ unit-capture: capture-nominal capture-corners capture-bad
 
 $(CAPTURE_BUILD)/Vcapture_tb: $(CAPTURE_RTL) $(CAPTURE_TB)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(CAPTURE_FLAGS) --Mdir $(@D)/obj -o ../Vcapture_tb $^ \
+	$(VERILATOR) $(CAPTURE_FLAGS) $(UNIT_VFLAGS) --Mdir $(@D)/obj -o ../Vcapture_tb $^ \
 	  > $(@D)/verilator.log 2>&1 || (tail -30 $(@D)/verilator.log; false)
 
 # Refresh issued every 1,000 cycles, slower than the part needs
 $(CAPTURE_BUILD)/slow_refresh/Vcapture_tb: $(CAPTURE_RTL) $(CAPTURE_TB)
 	@mkdir -p $(@D)
-	$(VERILATOR) $(CAPTURE_FLAGS) -GREFRESH_INTERVAL=1000 --Mdir $(@D)/obj -o ../Vcapture_tb $^ \
+	$(VERILATOR) $(CAPTURE_FLAGS) $(UNIT_VFLAGS) -GREFRESH_INTERVAL=1000 --Mdir $(@D)/obj -o ../Vcapture_tb $^ \
 	  > $(@D)/verilator.log 2>&1 || (tail -30 $(@D)/verilator.log; false)
 
 capture-nominal: $(CAPTURE_BUILD)/Vcapture_tb

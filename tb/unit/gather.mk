@@ -21,7 +21,7 @@ gather-unit: interp-unit gather-cases gather-corrupt
 # Interpolator lane against vectors, and the same check failing on rounded-down ties
 $(GATHER_BUILD)/interp/Vinterp_lane_tb: rtl/interp/interp_lane.sv tb/unit/interp_lane_tb.sv
 	@mkdir -p $(@D)
-	$(VERILATOR) $(GATHER_FLAGS) --top-module interp_lane_tb --Mdir $(@D) -o Vinterp_lane_tb \
+	$(VERILATOR) $(GATHER_FLAGS) $(UNIT_VFLAGS) --top-module interp_lane_tb --Mdir $(@D) -o Vinterp_lane_tb \
 	  $^ > $(@D)/verilator.log 2>&1 || (tail -20 $(@D)/verilator.log; false)
 
 interp-unit: $(GATHER_BUILD)/interp/Vinterp_lane_tb
@@ -35,7 +35,7 @@ interp-unit: $(GATHER_BUILD)/interp/Vinterp_lane_tb
 # Row engine cases
 $(GATHER_BUILD)/row/Vgather_row_tb: $(GATHER_RTL) tb/unit/gather_row_tb.sv
 	@mkdir -p $(@D)
-	$(VERILATOR) $(GATHER_FLAGS) --top-module gather_row_tb --Mdir $(@D) -o Vgather_row_tb \
+	$(VERILATOR) $(GATHER_FLAGS) $(UNIT_VFLAGS) --top-module gather_row_tb --Mdir $(@D) -o Vgather_row_tb \
 	  $^ > $(@D)/verilator.log 2>&1 || (tail -20 $(@D)/verilator.log; false)
 
 gather-cases: $(addprefix gather-case-,$(GATHER_CASES))

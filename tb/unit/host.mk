@@ -17,7 +17,7 @@ UNIT_TARGETS += unit-host
 
 $(HOST_BUILD)/Vhost_tb: $(HOST_SOURCES)
 	@mkdir -p $(@D)
-	$(VERILATOR) --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	$(VERILATOR) --binary --timing -O2 $(UNIT_VFLAGS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module host_tb --Mdir $(@D) -o Vhost_tb $(HOST_SOURCES) \
 	  > $(@D)/verilator.log 2>&1 || (tail -30 $(@D)/verilator.log; false)
 

@@ -8,7 +8,7 @@ UNIT_TARGETS += unit-link
 
 unit-link: $(LINK_RTL) tb/unit/link_tx_tb.sv
 	@mkdir -p $(LINK_BUILD)
-	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module link_tx_tb \
+	verilator --binary --timing -O2 $(UNIT_VFLAGS) -Wno-fatal -Wno-lint -Wno-style --top-module link_tx_tb \
 	  --Mdir $(LINK_BUILD)/verilator -o Vlink_tx_tb $(LINK_RTL) tb/unit/link_tx_tb.sv \
 	  > $(LINK_BUILD)/verilator.log 2>&1 || { tail -20 $(LINK_BUILD)/verilator.log; exit 1; }
 	$(LINK_BUILD)/verilator/Vlink_tx_tb > $(LINK_BUILD)/verilator_run.log 2>&1; \

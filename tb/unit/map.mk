@@ -17,7 +17,7 @@ map-unit: map-unit-17 map-unit-21 map-unit-corrupt map-xcheck
 
 $(MAP_BUILD)/k%/Vmap_engine_tb: $(MAP_SOURCES)
 	mkdir -p $(MAP_BUILD)
-	$(VERILATOR) --binary --timing -O2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	$(VERILATOR) --binary --timing -O2 $(UNIT_VFLAGS) -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
 	  -GKNOTS=$* --top-module map_engine_tb --Mdir $(MAP_BUILD)/k$* -o Vmap_engine_tb \
 	  $(MAP_SOURCES) > $(MAP_BUILD)/k$*.verilator.log 2>&1 || (cat $(MAP_BUILD)/k$*.verilator.log; false)
 

@@ -26,7 +26,7 @@ receive-lint:
 define receive_testbench
 $(RECEIVE_BUILD)/$(1)/V$(1): $(2) tb/unit/$(1).sv
 	@mkdir -p $$(@D)
-	$(VERILATOR) $(RECEIVE_FLAGS) --top-module $(1) --Mdir $$(@D) -o V$(1) $$^ \
+	$(VERILATOR) $(RECEIVE_FLAGS) $(UNIT_VFLAGS) --top-module $(1) --Mdir $$(@D) -o V$(1) $$^ \
 	  > $$(@D)/verilator.log 2>&1 || (tail -20 $$(@D)/verilator.log; false)
 endef
 

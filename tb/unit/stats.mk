@@ -24,7 +24,7 @@ stats-lint:
 
 $(STATS_BUILD)/Vstats_tb: $(STATS_RTL) tb/unit/stats_tb.sv
 	@mkdir -p $(@D)
-	$(VERILATOR) --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module stats_tb \
+	$(VERILATOR) --binary --timing -O2 $(UNIT_VFLAGS) -Wno-fatal -Wno-lint -Wno-style --top-module stats_tb \
 	  --Mdir $(@D)/obj -o ../Vstats_tb $^ > $(@D)/verilator.log 2>&1 || (tail -30 $(@D)/verilator.log; false)
 
 stats-run: $(STATS_BUILD)/Vstats_tb

@@ -1,0 +1,103 @@
+# Line coverage of rtl/ from the CI cases of the top-level testbench and the unit testbenches
+
+COVERAGE_BUILD   ?= $(BUILD)/coverage
+COVERAGE_DATA    := $(COVERAGE_BUILD)/data
+COVERAGE_MINIMUM ?= 90
+COVERAGE_FLAGS   := --coverage-line
+
+# Testbench tops the hook is bound into, and the unit targets that run them
+COVERAGE_TOPS := tb_top capture_tb interp_lane_tb gather_row_tb host_tb link_tx_tb map_engine_tb \
+                 det_receiver_tb line_buffer_tb line_window_tb stats_tb
+COVERAGE_UNITS := capture-nominal capture-corners interp-unit gather-cases unit-host unit-link \
+                  map-unit-17 map-unit-21 receive-tests stats-run
+
+# Every run writes its own file, named after its process, because several runs of one binary
+# share a working folder. The hook also writes the file at the end, which the top-level
+# testbench's own main does not do. $(1) is the folder of the files.
+define coverage_hook
+module coverage_hook;
+  initial $$c("Verilated::threadContextp()->coverageFilename(\"$(abspath $(1))/run_\" + std::to_string(getpid()) + \"_\" + std::to_string(time(nullptr)) + \".dat\");");
+  final $$c("Verilated::threadContextp()->coveragep()->write();");
+endmodule
+$(foreach top,$(COVERAGE_TOPS),
+bind $(top) coverage_hook coverage_hook_instance();)
+endef
+
+.PHONY: coverage coverage-top coverage-units
+
+$(COVERAGE_BUILD)/hook_%.sv:
+	$(file >$@,$(call coverage_hook,$(COVERAGE_DATA)/$*))
+
+# Top level: the CI cases on images built with coverage, for 17 and 21 knots
+coverage-top: $(COVERAGE_BUILD)/hook_top.sv
+	$(MAKE) --no-print-directory tb-build tb-run TB_DUT=coverage \
+	  TB_DUT_SRC="$(SIM_LIB) $(RTL) $(COVERAGE_BUILD)/hook_top.sv" TB_DEFINES="$(COVERAGE_FLAGS)" \
+	  TB_OUT=$(COVERAGE_BUILD)/top TB_OUT_K21=$(COVERAGE_BUILD)/top_k21 CASE="$(TB_CASES)"
+
+# Unit testbenches in their own build folders, without their planted bugs
+coverage-units: $(COVERAGE_BUILD)/hook_unit.sv
+	$(MAKE) --no-print-directory $(COVERAGE_UNITS) \
+	  UNIT_VFLAGS="$(COVERAGE_FLAGS) $(abspath $(COVERAGE_BUILD)/hook_unit.sv)" \
+	  CAPTURE_BUILD=$(COVERAGE_BUILD)/capture GATHER_BUILD=$(COVERAGE_BUILD)/gather \
+	  HOST_BUILD=$(COVERAGE_BUILD)/host LINK_BUILD=$(COVERAGE_BUILD)/link MAP_BUILD=$(COVERAGE_BUILD)/map \
+	  RECEIVE_BUILD=$(COVERAGE_BUILD)/receive STATS_BUILD=$(COVERAGE_BUILD)/stats
+
+# Per-file table of rtl/, worst first, from a merged LCOV file. A line counts once however
+# many instances and runs reach it, and a file without any coverage point is listed apart.
+# With total_only set, only the total is printed and the minimum is not applied.
+define COVERAGE_REPORT_TEXT
+BEGIN { count = split(rtl, names, " "); for (i = 1; i <= count; i++) wanted[names[i]] = 1 }
+/^SF:/ { file = substr($$0, 4); if (index(file, root) == 1) file = substr(file, length(root) + 1); next }
+/^DA:/ && (file in wanted) {
+  split(substr($$0, 4), field, ",")
+  key = file SUBSEP field[1]
+  if (!(key in seen)) { seen[key] = 1; lines[file]++ }
+  if (field[2] > 0 && !(key in hit)) { hit[key] = 1; covered[file]++ }
+}
+END {
+  listed = 0
+  for (i = 1; i <= count; i++) {
+    name = names[i]
+    if (!(name in lines)) { missing = missing "  " name "\n"; continue }
+    listed++; order[listed] = name; share[name] = 100 * covered[name] / lines[name]
+    all_lines += lines[name]; all_covered += covered[name]
+  }
+  total = all_lines ? 100 * all_covered / all_lines : 0
+  if (total_only) {
+    printf "%s: %d of %d lines, %.1f%%\n", label, all_covered, all_lines, total
+    exit 0
+  }
+  for (i = 2; i <= listed; i++)
+    for (j = i; j > 1 && share[order[j]] < share[order[j - 1]]; j--) { t = order[j]; order[j] = order[j - 1]; order[j - 1] = t }
+  printf "%-40s %7s %7s %7s\n", "file", "lines", "covered", "percent"
+  for (i = 1; i <= listed; i++)
+    printf "%-40s %7d %7d %6.1f%%\n", order[i], lines[order[i]], covered[order[i]], share[order[i]]
+  if (missing != "") printf "files without coverage points:\n%s", missing
+  printf "RESULT %s: %d of %d lines, %.1f%% (minimum %s%%): %s\n", label, all_covered, all_lines, total, minimum, (total >= minimum ? "PASS" : "FAIL")
+  exit (total >= minimum ? 0 : 1)
+}
+endef
+
+$(COVERAGE_BUILD)/report.awk:
+	$(file >$@,$(COVERAGE_REPORT_TEXT))
+
+COVERAGE_AWK = awk -v root="$(CURDIR)/" -v minimum=$(COVERAGE_MINIMUM) -v rtl="$(RTL)" -f $(COVERAGE_BUILD)/report.awk
+
+# Lines of rtl/ with a coverage point, per file and in total. Every image is built again,
+# because the fragments' rules do not know the hook.
+coverage:
+	rm -rf $(COVERAGE_BUILD)
+	mkdir -p $(COVERAGE_DATA)/top $(COVERAGE_DATA)/unit
+	$(MAKE) --no-print-directory coverage-top coverage-units $(COVERAGE_BUILD)/report.awk
+	@test -n "$$(ls $(COVERAGE_DATA)/top)" || { echo "coverage: the top-level runs wrote no data"; exit 1; }
+	@test -n "$$(ls $(COVERAGE_DATA)/unit)" || { echo "coverage: the unit runs wrote no data"; exit 1; }
+	verilator_coverage --write $(COVERAGE_BUILD)/top.dat $(COVERAGE_DATA)/top/*.dat
+	verilator_coverage --write-info $(COVERAGE_BUILD)/top.info $(COVERAGE_BUILD)/top.dat
+	verilator_coverage --write $(COVERAGE_BUILD)/merged.dat $(COVERAGE_DATA)/top/*.dat $(COVERAGE_DATA)/unit/*.dat
+	verilator_coverage --write-info $(COVERAGE_BUILD)/merged.info $(COVERAGE_BUILD)/merged.dat
+	verilator_coverage --annotate $(COVERAGE_BUILD)/annotated --annotate-min 1 $(COVERAGE_BUILD)/merged.dat \
+	  > $(COVERAGE_BUILD)/annotate.log
+	@$(COVERAGE_AWK) -v total_only=1 -v label="top-level testbench alone" $(COVERAGE_BUILD)/top.info \
+	  > $(COVERAGE_BUILD)/report.txt
+	@$(COVERAGE_AWK) -v label="line coverage of rtl/" $(COVERAGE_BUILD)/merged.info \
+	  >> $(COVERAGE_BUILD)/report.txt; status=$$?; cat $(COVERAGE_BUILD)/report.txt; exit $$status
