@@ -103,17 +103,17 @@ D8    Histogram run, line count    reset level,    ``run`` is the asynchronous r
       and finished                 quasi-static    side. The 10-bit line count is written before the   count             measured
                                    bus, two-flop   256-cycle clear and is stable 2.8 us before the
                                                    stop is released. ``finished`` is a level.
-D9    Gain and offset, 208 bits    two-flop bus    Not safe while traffic runs. A new value written    none, not safe    not yet
-      per group, ``core`` to                       during a line start can be taken with some bits     (see below)       measured
-      ``det_x``                                    old and some new.
+D9    Gain and offset, 208 bits    two-flop bus    A line takes a new value only when two              12.5 ns           not yet
+      per group, ``core`` to                       consecutive samples agree, as for the taps. A                         measured
+      ``det_x``                                    mixed sample never repeats, so it is never taken.
 D10   DELAYF taps, 63 bits per     two-flop bus    A new target is taken only when two consecutive     12.5 ns           not yet
       group, ``core`` to                           samples agree. With the skew between bits below                       measured
       ``det_x``                                    one ``det`` period a mixed sample never repeats.
 D11   Window reset, ``core`` to    reset           Resets the receiver and the event FIFO's write      none              not yet
       ``det_x``                    synchronizer    side whenever ``core`` is in reset.                                   measured
 D12   Detector reset at the core,  reset           Resets the event FIFO's read side and the relock    none              not yet
-      ``det_x`` to ``core``        synchronizer    synchronizers while ``det_x`` is in reset. It also                    measured
-                                                   steers the window state (see `Open problems`_).
+      ``det_x`` to ``core``        synchronizer    synchronizers while ``det_x`` is in reset. The                        measured
+                                                   window state takes it through two more flops.
 L1    Row FIFO, 2,048 x 33 bits    Gray FIFO, EBR  Pointers Gray-coded, both sides reset together      11.1 ns write     not yet
       in 4 EBRs, ``core`` to                       from one ``osc`` level, start marker on every row.  pointer, 8.33 ns  measured
       ``link_y``                                   The EBR is read at least two ``link`` cycles after  read pointer
@@ -202,34 +202,19 @@ The tightest bound, C5, had 1.82 ns against 4.5 ns.
 Open problems
 -------------
 
-D9, gain and offset.
-  The receiver copies the synchronized 208-bit bus at the first pixel of
-  every line, whatever the state of its bits. If the host writes a gain while
-  lines arrive, one line can get a gain whose upper bits are new and lower
-  bits old, which is neither value. The specification allows only the old or
-  the new value. Taking a new value only when two consecutive samples agree,
-  as the tap path does (D10), with the same 12.5 ns skew bound, would close
-  this. Until then the host writes gain and offset before traffic.
-
-D12, window state.
-  The detector reset reaches the core's window state machine through a reset
-  synchronizer, whose assertion is asynchronous to ``core_clk``. When the
-  group is in its ``STALE`` state (3) and the reset arrives, the two state
-  flops can take different decisions at one edge, and the group shows as
-  ``UP`` (2) or ``RELOCKED`` (1) for one cycle before it goes ``DOWN``. The
-  readable bits are clear in that cycle, so no pixel is read, but the relock
-  and group-down counters can count one event too many. This happens on the
-  restart after every clock loss, with a chance of about the routed skew
-  between the two flops over 11.1 ns. A two-flop copy of the reset for the
-  state logic removes it.
-
-R3, core held in reset.
-  The bridge decides between an immediate ``RESET`` reply and a normal access
-  from a reset synchronizer output in ``sys``, which rises asynchronously. If
-  it rises at the edge where a request is taken, the bridge can acknowledge
-  with ``RESET`` and still start the access, which then times out and gives a
-  second acknowledge to the next request. A two-flop copy in ``sys`` removes
-  it. The timeout already covers a ``core`` that enters reset two cycles late.
+Fixed crossings.
+  Three crossings of the first list were unsafe and are fixed in the RTL.
+  Gain and offset (D9) could give one line a value with some bits old and
+  some new, and a line now takes a new value only once two samples agree.
+  The detector reset rose asynchronously into the window state logic (D12),
+  which could show a group ``UP`` or ``RELOCKED`` for one cycle and count one
+  relock too many. The state logic now takes it through two more flops, while
+  the event FIFO, which must stop at once, still takes it directly and is
+  not read while the state logic is held. The bridge decided between an
+  immediate ``RESET`` reply and a normal access on the asynchronously rising
+  core-down level (R3), which could acknowledge twice. It now sees the level
+  rise through two flops and fall at once, so the first access after a core
+  reset is still served.
 
 L4, link ready.
   ``link_ready`` falls asynchronously with the core end's reset, on purpose,

@@ -56,8 +56,10 @@ stripe the host rewrites only what changes. A write to the shadow set while
 ``ARM`` is pending is refused, and a second ``ARM`` = 1 while one is pending is
 refused too. Gain, offset and delay taps are not part of the shadow set. A
 receiver samples them at each line start, so a new value applies from the
-next line that starts after the write, and a line that starts within 4
-``det`` cycles of the write may use either value.
+next line that starts after the write, and a line that starts within 6
+``det`` cycles of the write may use either value. A line never takes a mix
+of old and new bits, because a new value is taken only once two
+synchronizer samples agree.
 
 The stripe boundary is the moment the last row of the active stripe (row
 ``NR - 1``) has been started, skipped or closed, and all its quads have left
@@ -625,7 +627,7 @@ Line buffer                ``det_x`` to core        dual-clock EBR, read only un
 Line events                ``det_x`` to core        FIFO, distributed RAM
 Relock request and answer  ``det_x`` and core       handshake, index held stable under the request
 Clock monitor              ``det_x`` to core        toggle bit, two-flop, edge counting
-Gain, offset, delay taps   core to ``det_x``        two-flop, quasi-static, sampled at line start
+Gain, offset, delay taps   core to ``det_x``        two-flop, taken when two samples agree
 Window reset               core to ``det_x``        reset synchronizer
 Histogram bins             ``det_x`` and core       true dual-port EBR, reads refused while it runs
 Histogram start and done   core and ``det_x``       handshake

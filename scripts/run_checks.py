@@ -95,6 +95,8 @@ def ci_checks():
         Check("model tests", ["make", "model-test", f"PYTHON={PYTHON}"], 900),
         Check("documents", [PYTHON, "scripts/check_docs.py"], 120),
         Check("packing and pins", ["make", "pack"], 1200, after=["synthesis"]),
+        Check("clock crossings", [PYTHON, "scripts/cdc_list.py", "--netlist", "build/synth/assembler_top.json",
+                                  "--doc", "doc/clock_crossings.rst"], 600, after=["synthesis"]),
     ]
     return checks + late
 
