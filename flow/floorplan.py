@@ -43,6 +43,8 @@ UNITS = [
     ("u_core.u_map.stripe_setup.", "row_control"),
     ("g_link[0].", "link_a"),
     ("g_link[1].", "link_b"),
+    ("u_capture.g_group[0].u_fifo.", "sdram"),
+    ("u_capture.g_group[1].u_fifo.", "sdram"),
     ("u_capture.u_controller.", "sdram"),
     ("u_capture.u_read_capture.", "sdram"),
     ("u_capture.u_writer.", "sdram"),

@@ -24,7 +24,8 @@ def run_seed(json_path, lpf, seed, out, placer, extra):
                "--pre-place", "flow/pre_place.py",
                "--log", log, *extra]
     start = time.time()
-    result = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    with open(os.path.join(out, "stdout.txt"), "w") as console:
+        result = subprocess.run(command, stdout=console, stderr=subprocess.STDOUT)
     elapsed = time.time() - start
     packed = None
     if result.returncode == 0:
