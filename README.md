@@ -20,6 +20,8 @@ The documents in `doc/` describe the design:
 | `doc/interface.rst` | ports, registers and host commands, with the outcome wherever requests meet |
 | `doc/pins.rst` | pin and bank plan (generated table) |
 | `doc/sdram_timing.rst` | SDRAM interface timing budget |
+| `doc/interface_timing.rst` | timing budgets of the detector inputs, the comparator links and RGMII |
+| `doc/clock_crossings.rst` | every clock crossing, its synchronizer and its bound |
 | `doc/protocol_models.rst` | rules settled by the Murphi models |
 | `doc/design_review.rst` | plan review findings, fixes and the tests that cover them |
 | `doc/verification.rst` | test plan |
@@ -32,18 +34,22 @@ The test command is
 make ci
 ```
 
-which runs, in order, the lint of all RTL, the model unit tests, the
-document check, every unit testbench, the top-level simulation of the
-committed cases, synthesis of the whole design, nextpnr packing with the LPF
-and the pin rule check, and the planted bugs. It ends with one line
-`N passed, N failed`. `.ci/run` installs what the checks use and calls it.
+which runs the lint of all RTL, the model unit tests, the document check,
+every unit testbench, the top-level simulation of the committed cases, line
+coverage, synthesis of the whole design, nextpnr packing with the LPF, the
+global clock and pin rule checks, the clock crossing list and the planted
+bugs. The checks run side by side within `CI_JOBS` cores (8 by default),
+and a check that cannot run, times out or waits on a failed one counts as
+failed. It ends with one line `N passed, N failed`. `.ci/run` installs what
+the checks use and calls it.
 
 Outside CI:
 
 | Command | What it runs |
 |---|---|
 | `make release` | place and route on seeds 1 to 4 side by side, bitstreams packed, every clock summarised |
-| `make pnr SEED=n` | one place and route |
+| `make pnr SEED=n` | one place and route, with the floorplan `FLOORPLAN` (`edges` by default) and extra nextpnr arguments in `PNR_ARGS` |
+| `make coverage` | line coverage of `rtl/` from the CI cases and the unit testbenches |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
 | `make tb-long` | the three long cases (2,800 rows at full rotation, 2,100 rows at 6.4 us for 17 and 21 knots) |
@@ -51,6 +57,7 @@ Outside CI:
 
 Stages rerun when the content of their inputs changes (`scripts/stage.py`).
 `build/` holds every product and is never committed.
+
 
 ## Status
 
@@ -62,115 +69,117 @@ Each figure below names the commit or the run record that made it.
   protocol rules are specified, with the main sizes derived
   (`doc/specification.rst`, `doc/datapath.rst`, `doc/interface.rst`).
 * The NumPy model defines every output bit, and 135 unit tests written
-  from the specification pass (`make model-test`, in the CI run of commit
-  1ceb971).
+  from the specification pass (`make model-test`).
 * The three Murphi models (line window, gather pipeline, host replay) run
   to the end and pass, and each design rule has a broken copy that fails
   (`runs/2026-12-20-murphi-models.md`).
 * The whole image, at full size (16 beamlets, 8 lanes, 3,840 columns, 32
   lines, 17 and 21 knots, both links, host port, capture, statistics),
   matches the model bit for bit on both links in the bit-level top-level
-  testbench: all 12 CI cases, 2,800 rows at full rotation and 2,100 rows at
-  the 6.4 us line period for 17 and for 21 knots
+  testbench: all 26 CI cases, including a reset of every clock domain alone
+  in mid-traffic with an access in the first cycle after it, both links
+  reset mid-row, both groups down, relock, skew beyond the limit and a slow
+  trigger (commit baa933b, `runs/2026-12-20-reset-and-relock-cases.md`),
+  and the long runs of 2,800 rows at full rotation and 2,100 rows at the
+  6.4 us line period for 17 and 21 knots
   (`runs/2026-12-20-top-level-simulation.md`).
+* The whole design places and routes to the end, and every clock except
+  `sys` meets its target on the routed design: core 92.96 MHz (90),
+  detector clocks 127.8 and 113.7 MHz (80), links 157.4 and 152.5 MHz
+  (120), `eth_rx` 185.5 and `sdram_rd` 188.2 MHz (125), with the bitstream
+  packed (`runs/2026-12-20-first-routed-design.md`, netlist of commit
+  a47b344, seed 1).
+* Every clock crossing is listed with its synchronizer and bound, and the
+  list is derived from the netlist and checked in CI (301 crossing groups at
+  commit baa933b). The routed delays of the run above stay within every
+  bound (`doc/clock_crossings.rst`).
+* The detector, link and RGMII interfaces have timing budgets with every
+  assumed figure marked (`doc/interface_timing.rst`), beside the SDRAM
+  budget (`doc/sdram_timing.rst`).
+* Line coverage of the RTL's covered lines is 98.2 % with the CI cases and
+  the unit testbenches merged (`make coverage`,
+  `runs/2026-12-20-ci-time-and-coverage.md`).
 * Every unit meets its clock alone with the margin asked for, except the
   capture unit, which meets 125 MHz but not the 167 MHz goal
   (`runs/2026-12-20-unit-timing.md`).
-* The pin plan places and routes: both forwarded detector clocks reach
-  their edge clocks, the link edge clocks reach banks 7 and 2, all four
-  CLKDIVF are used (`runs/2026-12-20-pinout-check.md`). Every port has its
-  pin and I/O standard, checked by `scripts/check_pins.py` in CI.
-* The whole design synthesizes (`make synth` at commit 1ceb971): 31,673
-  LUT4, 6,727 CCU2C, 590 TRELLIS_DPR16X4, 49,293 flip-flops, 97 DP16KD, 92
-  MULT18X18D, 3 PLLs and 4 CLKDIVF, against 83,640 LUT4s, 208 EBRs and 156
-  multipliers in the device.
+* The pin plan places and routes, and every port has its pin and I/O
+  standard, checked by `scripts/check_pins.py` in CI
+  (`runs/2026-12-20-pinout-check.md`).
+* The whole design synthesizes (`make synth` at commit baa933b): 32,098
+  LUT4, 97 DP16KD, 92 MULT18X18D, 3 PLLs and 4 CLKDIVF, against 83,640
+  LUT4s, 208 EBRs and 156 multipliers in the device.
 * CI's planted bugs (table `tests/mutants/table.tsv`, drawn before any run)
-  are all caught: an I/O standard by the pin check, a PLL divider and a PHY
-  reset counter by the top-level simulation, a product width by the lint.
-  The PLL divider and the PHY reset counter each escaped the final
-  testbench once, and the VCO range check, the link clock check and the PHY
-  reset check that now catch them were added for that
-  (`runs/2026-12-20-ci-planted-bugs.md`).
+  are all caught (`runs/2026-12-20-ci-planted-bugs.md`).
 
 ### Open
 
-* Timing closure of the full design is not reached. No full place and route
-  finished routing within the session (first of the known issues below).
-* The release runs: four seeds, coverage, the gate-level smoke test, the
-  four-state Icarus run and the bitstream from a routed design.
-* Top-level cases for group loss and relock, link and domain resets, capture
-  and readout over Ethernet, histograms and host replay.
+* `sys` misses 125 MHz on the routed design (first known issue).
+* The release runs: four seeds without `--timing-allow-fail`, hold, the
+  gate-level smoke test and the four-state Icarus run.
+* Top-level cases for capture and readout over Ethernet, histograms and
+  host replay.
 
 ## Known issues
 
 Each item is open, with its reason.
 
-1. **Timing not met in the full design.** After placement nextpnr estimated
-   63.5 to 72.1 MHz for `core` (90 required), 63.8 to 100.5 MHz for the
-   detector clocks (80), 89.7 to 110.6 MHz for the link clocks (120), while
-   `sys`, `eth_rx` and the oscillator passed. Routing of the same placement
-   did not converge with either nextpnr router within the session (about 400
-   to 800 overused wires left with router1 after 90 minutes, and a growing
-   overuse with router2). The placement spreads the design evenly over the
-   whole die, so the line buffer read data, the tag tables and the gather
-   multiplexers run across the chip. A first floorplan in
-   `flow/floorplan.py` (regions for the line
-   buffers, half engines, row control, receivers, links and the host port)
-   brought both link clocks (162 and 172 MHz estimated) and both detector
-   clocks (81 and 85 MHz) inside their targets, but the core fell to 52.6
-   MHz and `sys` to 108.5 MHz, and its routing had not converged when the
-   session ended. Records: `runs/2026-12-20-full-pnr.md`,
-   `runs/2026-12-20-floorplan-attempt.md`.
-2. **Worst row not measured in the sustained runs.** WORST_ROW counts a row
-   only when the next row was already waiting, which never happened at the
-   6.4 us line period. The runs bound every row below 576 cycles; figures
-   of 525 to 528 cycles come from cases with queued rows.
-3. **Top-level cases not written yet:** `relock_restart_count`,
-   `both_groups_down`, `link_reset_midrow`, each domain reset alone in
-   mid-traffic with an access in the first cycle after it, `skew_beyond`,
-   `slow_trigger`, `histogram`, the capture cases through the Ethernet port,
-   and `repeat_reset`, `repeat_capture_start`, `sys_reset` at the top. The
-   rules are specified and most have unit-level or Murphi coverage
-   (`doc/design_review.rst` says which).
-4. **Column origin walk in one direction only.** `rotation_full` moves the
-   origin by 17 columns, from -17 to 0.
-5. **Release checks not run:** place and route on four seeds, 90 % line
-   coverage, the smoke test on the synthesized netlist, the four-state
-   Icarus run, the listing of every clock crossing with its routed delay,
-   the interface timing budgets of the detector, link and RGMII ports (the
-   SDRAM budget exists, with its assumed figures marked), and the bitstream
-   of a routed design.
-6. **The smoke test on the synthesized netlist fails.** In a trial on a flat
-   netlist, every register access went through the host port and the
-   bridge, both receivers locked and the SDRAM model saw its commands, but
-   no packet left either link: the start marker (bit 32) of each link's row
-   FIFO, held in one x9 EBR, read back 0, so the transmitter dropped every
-   word. Whether yosys maps that EBR wrongly or its simulation model of it is
-   at fault was not found out, and it has to be before any hardware run. The
-   smoke test also needs a MULT18X18D model in `sim/ecp5`, which does not
-   exist yet.
-7. **Icarus cannot compile the row engine RTL** (writes to a
+1. **`sys` misses its clock on the routed design**: 91.86 MHz against
+   125 MHz (`runs/2026-12-20-first-routed-design.md`). The capture writer
+   pops both record FIFOs in the cycle in which it decides between their
+   heads, and the placer put the writer and the two FIFOs far apart, so the
+   path is 9.2 ns of routing. The floorplan now keeps them beside the SDRAM
+   bank, which is not yet confirmed on a routed run.
+2. **Timing is reported from one seed only, and with
+   `--timing-allow-fail`**, so that the run reaches its end while `sys`
+   fails. A release needs four seeds without it.
+3. **Hold is not checked.** nextpnr 0.11.1 does not analyse hold time for
+   the ECP5, and no other tool here reads its routed delays.
+4. **The core has 3 % margin on the routed design.** Its worst path is the
+   core register block's shadow-set decode, spread across the die.
+5. **Top-level cases not written yet:** the capture cases through the
+   Ethernet port, `histogram`, `capture_relock`, `repeat_reset`,
+   `repeat_capture_start` and `sys_reset` by host command. The rules are
+   specified and have unit-level coverage (`doc/design_review.rst` says
+   which).
+6. **Line coverage from the top-level testbench alone is 79.6 %**; the
+   host engine, the host receive parser and the capture control and readout
+   are reached mostly by their unit testbenches.
+7. **The gate-level smoke test on the synthesized netlist does not pass
+   yet.** Its last trial failed because the DP16KD in yosys' simulation
+   library is an empty black box, so the link row FIFO read nothing; the
+   netlist build now takes the block RAM model from `sim/ecp5`.
+8. **Icarus cannot compile the row engine RTL** (writes to a
    variable-indexed packed array, and it drops writes to fields of nested
    packed structs), so the four-state run has to use the synthesized
-   netlist.
-8. **Gain and offset cross into the detector domains through a two-flop bus
-   synchronizer**, sampled at line start. A write during traffic can give
-   one line a mix of old and new bits. The testbench writes them before
-   traffic.
-9. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
-   against about 15,100 for gather, interpolators and packers, and the map
-   engine 13,004 against 11,200. The whole design fits the device.
-10. **The edge clock assignment depends on nextpnr promoting the link edge
-    clocks before the detector ones.** A change there stops packing with a
-    routing error rather than giving a wrong design.
-11. **Assumed figures not checked here:** the detector interface figures
+   netlist, and it has not been run.
+9. **Column origin walk in one direction only.** `rotation_full` moves the
+   origin by 17 columns, from -17 to 0.
+10. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
+    against about 15,100 for gather, interpolators and packers, and the map
+    engine 13,004 against 11,200. The whole design fits the device.
+11. **The edge clock assignment depends on nextpnr promoting the link edge
+    clocks before the detector ones**, and the global network assignment
+    on nextpnr's cell order (design review R23 and R26). A change in the
+    first stops packing with a routing error, and `flow/global_check.py`
+    stops a run on the second.
+12. **Assumed figures not checked here:** the detector interface figures
     marked in the datapath document, the ECP5 I/O delays and board traces
-    of the SDRAM budget, the DELAYF step direction.
-12. **CI takes about 50 minutes against its twenty-minute aim**, mostly in
-    the unit testbenches (17 minutes side by side), synthesis (9 minutes)
-    and the planted bugs, which rebuild for every mutant
-    (`runs/2026-12-20-ci-planted-bugs.md`).
-13. **The model's estimate of rows that may leave INVALID** ignores the
+    of the SDRAM and interface budgets, the DELAYF step and direction.
+13. **RGMII receive has no demonstrated margin.** The data go into IDDRX1F
+    with no input delay while `eth_rxc` comes over a global network whose
+    insertion delay nextpnr does not report (`doc/interface_timing.rst`).
+14. **The model's estimate of rows that may leave INVALID** ignores the
     group skew and assumes 40 cycles of row turnaround against the RTL's
     44. It holds for the committed cases by a whole row of slack, not in
     general.
+15. **Late rows at a stripe end beyond the host limit.** In
+    `stripe_boundary` eleven rows share the stripe's last line, beyond the
+    four clipped rows the host may ask for (design review R14), and rows
+    after the fourth leave up to 69.5 us after their last line. The case
+    allows it, and the specification's "later ones leave INVALID, on time"
+    holds only up to about ten such rows.
+16. **Resets used as data in a running domain** (`link_ready`, the capture
+    writer's and readout's FIFO resets, the host receive parser's stream
+    reset) can each give one mixed decision at the edge where they rise
+    (`doc/clock_crossings.rst`, open problems). The one that could stop the
+    host port was not reachable from commands.
