@@ -74,6 +74,7 @@ ci:
 UNIT_TARGETS :=
 -include flow/model.mk
 -include tb/tb.mk
+-include tb/netlist.mk
 -include $(wildcard tb/unit/*.mk)
 -include tb/coverage.mk
 

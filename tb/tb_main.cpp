@@ -920,7 +920,7 @@ int main(int argc, char** argv) {
 
     std::printf("SDRAM model: %d commands, %d faults\n", top->sdram_commands, top->sdram_errors);
     if (top->sdram_errors) failures.push_back("SDRAM model faults");
-    if (!top->phy_reset_n) failures.push_back("PHY reset never released");
+    if (!top->phy_reset_n && options.smoke_rows == 0) failures.push_back("PHY reset never released");
 
     std::string cycles = "not-measured";
     if (worst_row > 0) {

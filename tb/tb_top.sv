@@ -55,8 +55,13 @@ module tb_top (
   logic [1:0] sdram_ba, sdram_dqm;
   logic [12:0] sdram_a;
 
+`ifdef TB_NETLIST
+  // The netlist keeps the 10 ms PHY reset of the release build
+  assembler_top dut (
+`else
   // The PHY reset is cut from 10 ms to 40 us so that a short case sees its release
   assembler_top #(.PHY_RESET_CYCLES(1000)) dut (
+`endif
     .det_a_clk_p    (det_clk[0]),
     .det_a_frame_p  (det_frame[0]),
     .det_a_data_p   (det_data[7:0]),
