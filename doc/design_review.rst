@@ -31,7 +31,7 @@ README).
        ``LAST``, and a group later than the allowance is left out and
        flagged.
      - Testbench case ``relock_restart_count`` (rows on time, B flagged and
-       down). Line window Murphi model.
+       down): passes. Line window Murphi model: passes.
    * - R2
      - Link A is reset by register at quad 200 of a row. Half A stalls on
        the refused FIFO, half B and link B stop with it, and afterwards the
@@ -42,8 +42,9 @@ README).
      - Rows and records carry a start marker in their FIFO. After a reset at
        either end, the writer drops the rest and the reader discards to the
        next marker. A half engine is never stalled by a link in reset.
-     - Cases ``link_reset_midrow`` (each link) and ``capture_relock``, each
-       with an access in the first cycle after the reset.
+     - Case ``link_reset_midrow`` (each link, with an access in the first
+       cycle after the reset): passes. Case ``capture_relock``: not
+       written.
    * - R3
      - At 6 mrad the design grid walks sideways one column every 167 rows.
        After 1,334 rows column 0 has left the trim, and half A would later
@@ -63,7 +64,7 @@ README).
        assumed figure, and the core leaves out a group beyond the
        allowance.
      - Cases ``skew_drift`` (both detector clocks drifting within +-100 ppm,
-       no flags: passes) and ``skew_beyond`` (flags required: not written).
+       no flags: passes) and ``skew_beyond`` (flags required: passes).
    * - R5
      - A data pair opens before the clock and frame pairs of a slowly pulled
        cable. Some 156 lines pass every header check and their rows leave
@@ -121,8 +122,9 @@ README).
      - low
      - Every lane computes both bilinears and the blend in parallel, and the
        knot setup of a row runs during the previous row.
-     - Release run ``line_rate`` (6.4 us line period, at least 2,000 rows,
-       full rotation) reporting ``WORST_ROW``, for 17 and 21 knots.
+     - Release run ``line_rate`` (6.4 us line period, 2,100 rows per link,
+       full rotation) reporting ``WORST_ROW``, for 17 and 21 knots: 537
+       cycles in both. Case ``worst_row`` (480 to 560 cycles): passes.
    * - R11
      - Both groups are down. Group A relocks and is compared with B's stale
        index, so it is refused. B then relocks and is compared with A's
@@ -131,8 +133,8 @@ README).
      - The index is compared only while the other group is up. With both
        down, the first group to relock becomes the reference and the
        scheduler restarts from its index.
-     - Line window Murphi model: passes. Case ``both_groups_down``: not
-       written.
+     - Line window Murphi model: passes. Case ``both_groups_down``:
+       passes.
    * - R12
      - After a link reset the rows lost meanwhile are sent as invalid rows.
        A packet slot is only 0.95 us shorter than a line period, so the
@@ -141,7 +143,7 @@ README).
      - medium
      - Rows produced while a link is in reset are not sent at all. The link
        resumes with the next whole row, and the row index shows the gap.
-     - Case ``link_reset_midrow``.
+     - Case ``link_reset_midrow``: passes.
    * - R13
      - The last rows of a stripe wait for lines beyond its end, which never
        come as lines of this stripe, and then mix in the next stripe's
@@ -170,7 +172,8 @@ README).
      - The deadline is armed 576 core cycles after the line's start event,
        when its last pixel is in. At the start limit, a group whose CRC has
        not arrived is left out, so the row still leaves on time.
-     - Case ``slow_trigger`` (trigger period 40 us, every row on time).
+     - Case ``slow_trigger`` (trigger period 40 us, every row on time):
+       passes.
    * - R16
      - The replay state is cleared by a ``sys`` reset. The reply to a
        ``sys`` reset is lost, the host repeats the command, and the port,
@@ -217,8 +220,8 @@ README).
      - The first group to relock while both are down is accepted whatever
        its index, and rows below its first line are skipped. The model
        follows.
-     - Line window Murphi model: passes. Case ``both_groups_down`` with an
-       outage of more than 32 lines: not written.
+     - Line window Murphi model: passes. Case ``both_groups_down`` (A out of
+       33 rows and accepted after 36 lines): passes.
    * - R21
      - A seam that blends over the whole 16-pixel overlap needs column 256
        of the left beamlet at its last position, so at nominal calibration
