@@ -80,9 +80,13 @@ Each figure below names the commit or the run record that made it.
   in mid-traffic with an access in the first cycle after it, both links
   reset mid-row, both groups down, relock, skew beyond the limit and a slow
   trigger (commit baa933b, `runs/2026-12-20-reset-and-relock-cases.md`),
-  and the long runs of 2,800 rows at full rotation and 2,100 rows at the
-  6.4 us line period for 17 and 21 knots
-  (`runs/2026-12-20-top-level-simulation.md`).
+  and the long runs of 2,800 rows per link at full rotation and 2,100 rows
+  per link at the 6.4 us line period for 17 and 21 knots, with a worst row
+  of 537 cycles against the specification's 560 (`make tb-long` at commit
+  baa933b, `runs/2026-12-20-top-level-simulation.md` for the method).
+* The smoke test on the synthesized netlist passes: the gate-level image
+  sends its first rows on both links bit for bit (`make smoke-netlist` at
+  commit baa933b, `runs/2026-12-20-netlist-smoke-test.md`).
 * The whole design places and routes to the end, and every clock except
   `sys` meets its target on the routed design: core 92.96 MHz (90),
   detector clocks 127.8 and 113.7 MHz (80), links 157.4 and 152.5 MHz
@@ -114,8 +118,8 @@ Each figure below names the commit or the run record that made it.
 ### Open
 
 * `sys` misses 125 MHz on the routed design (first known issue).
-* The release runs: four seeds without `--timing-allow-fail`, hold, the
-  gate-level smoke test and the four-state Icarus run.
+* The release runs: four seeds without `--timing-allow-fail`, hold and the
+  four-state Icarus run.
 * Top-level cases for capture and readout over Ethernet, histograms and
   host replay.
 
@@ -144,14 +148,14 @@ Each item is open, with its reason.
 6. **Line coverage from the top-level testbench alone is 79.6 %**; the
    host engine, the host receive parser and the capture control and readout
    are reached mostly by their unit testbenches.
-7. **The gate-level smoke test on the synthesized netlist does not pass
-   yet.** Its last trial failed because the DP16KD in yosys' simulation
-   library is an empty black box, so the link row FIFO read nothing; the
-   netlist build now takes the block RAM model from `sim/ecp5`.
-8. **Icarus cannot compile the row engine RTL** (writes to a
-   variable-indexed packed array, and it drops writes to fields of nested
-   packed structs), so the four-state run has to use the synthesized
-   netlist, and it has not been run.
+7. **The four-state Icarus run has not been done.** Icarus cannot compile
+   the row engine RTL (writes to a variable-indexed packed array, and it
+   drops writes to fields of nested packed structs), and on the synthesized
+   netlist `iverilog` did not finish elaborating in 30 minutes
+   (`tb/four_state/`, `runs/2026-12-20-netlist-smoke-test.md`).
+8. **The smoke test on the netlist covers little:** two rows per link of
+   `identity`, ending before the SDRAM controller issues a command and
+   with the PHY still in reset.
 9. **Column origin walk in one direction only.** `rotation_full` moves the
    origin by 17 columns, from -17 to 0.
 10. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
