@@ -52,7 +52,7 @@ module core_registers #(
   endfunction
 
   typedef enum logic [2:0] {
-    CLEAR, IDLE, DECODE, SELECT, ACK, COPY
+    CLEAR, IDLE, GATHER, DECODE, SELECT, ACK, COPY
   } state_t;
 
   state_t                state;
@@ -206,6 +206,40 @@ module core_registers #(
     endcase
   end
 
+  // The registers sit beside the units that use them, all over the die, so
+  // their read values and the address compares are taken a cycle ahead of
+  // the decode
+  logic [31:0] beamlet_read, delay_read, stripe_read, misc_read;
+  logic        stripe_read_known, misc_read_known;
+  logic        is_arm, is_stripe_status;
+  logic [4:0]  stripe_field;
+
+  function automatic logic [4:0] stripe_field_of(input logic [15:0] register);
+    case (register)
+      REG_L0:    return 5'd0;
+      REG_NL:    return 5'd1;
+      REG_NR:    return 5'd2;
+      REG_SID:   return 5'd3;
+      REG_OX_LO: return 5'd4;
+      REG_OX_HI: return 5'd5;
+      REG_OY_LO: return 5'd6;
+      REG_OY_HI: return 5'd7;
+      REG_PITCH: return 5'd8;
+      REG_THETA: return 5'd9;
+      REG_CBASE: return 5'd10;
+      REG_PY:    return 5'd11;
+      REG_A11:   return 5'd12;
+      REG_A12:   return 5'd13;
+      REG_A21:   return 5'd14;
+      REG_A22:   return 5'd15;
+      REG_TX_LO: return 5'd16;
+      REG_TX_HI: return 5'd17;
+      REG_TY_LO: return 5'd18;
+      REG_TY_HI: return 5'd19;
+      default:   return 5'd31;
+    endcase
+  endfunction
+
   // Decoded access, registered for the select cycle
   typedef enum logic [2:0] {
     GROUP_NONE, GROUP_BEAMLET, GROUP_DELAY, GROUP_STRIPE, GROUP_MISC, GROUP_KNOT
@@ -217,7 +251,7 @@ module core_registers #(
 
   logic shadow_access, write_refused, write_ok;
   assign shadow_access = (is_beamlet && beamlet_field[1]) || is_knot ||
-                         (is_stripe && address != REG_ARM && address != REG_STRIPE_STAT);
+                         (is_stripe && !is_arm && !is_stripe_status);
   assign write_refused = request.write && armed && shadow_access;
 
   logic [31:0] wdata;
@@ -253,9 +287,23 @@ module core_registers #(
           state <= COPY;
         end else if (reg_req) begin
           request <= reg_request;
-          state   <= DECODE;
+          state   <= GATHER;
           shadow_read_address <= knot_index;
         end
+      end
+
+      // Read values and address compares
+      GATHER: begin
+        state             <= DECODE;
+        beamlet_read      <= beamlet_value;
+        delay_read        <= delay_value;
+        stripe_read       <= stripe_value;
+        stripe_read_known <= stripe_known;
+        misc_read         <= misc_value;
+        misc_read_known   <= misc_known;
+        is_arm            <= address == REG_ARM;
+        is_stripe_status  <= address == REG_STRIPE_STAT;
+        stripe_field      <= stripe_field_of(address);
       end
 
       // Read value and access check
@@ -267,25 +315,25 @@ module core_registers #(
 
         if (is_beamlet) begin
           group       <= GROUP_BEAMLET;
-          group_value <= beamlet_value;
+          group_value <= beamlet_read;
         end else if (is_delay) begin
           group       <= GROUP_DELAY;
-          group_value <= delay_value;
-        end else if (is_stripe && stripe_known) begin
+          group_value <= delay_read;
+        end else if (is_stripe && stripe_read_known) begin
           group       <= GROUP_STRIPE;
-          group_value <= stripe_value;
+          group_value <= stripe_read;
         end else if (is_knot) begin
           group       <= GROUP_KNOT;
-        end else if (misc_known) begin
+        end else if (misc_read_known) begin
           group       <= GROUP_MISC;
-          group_value <= misc_value;
+          group_value <= misc_read;
         end
 
-        access_error <= !(is_beamlet || is_delay || (is_stripe && stripe_known) || is_knot ||
-                          misc_known);
+        access_error <= !(is_beamlet || is_delay || (is_stripe && stripe_read_known) || is_knot ||
+                          misc_read_known);
         if (request.write) begin
-          if (write_refused || misc_known || address == REG_STRIPE_STAT ||
-              (address == REG_ARM && wdata[0] && armed)) begin
+          if (write_refused || misc_read_known || is_stripe_status ||
+              (is_arm && wdata[0] && armed)) begin
             access_error <= 1'b1;
           end else begin
             write_ok <= 1'b1;
@@ -302,7 +350,7 @@ module core_registers #(
                            group == GROUP_KNOT ? shadow_read_data : group_value;
 
         if (write_ok) begin
-          if (address == REG_ARM) begin
+          if (is_arm) begin
             if (wdata[0]) armed <= 1'b1;
           end else if (is_beamlet) begin
             case (beamlet_field)
@@ -318,27 +366,27 @@ module core_registers #(
             shadow_write_address <= request_knot;
             shadow_write_data    <= wdata;
           end else if (is_stripe) begin
-            case (address)
-              REG_L0:    shadow.l0         <= wdata;
-              REG_NL:    shadow.nl         <= wdata[20:0];
-              REG_NR:    shadow.nr         <= wdata[20:0];
-              REG_SID:   shadow.sid        <= wdata[15:0];
-              REG_OX_LO: shadow.ox[31:0]   <= wdata;
-              REG_OX_HI: shadow.ox[37:32]  <= wdata[5:0];
-              REG_OY_LO: shadow.oy[31:0]   <= wdata;
-              REG_OY_HI: shadow.oy[37:32]  <= wdata[5:0];
-              REG_PITCH: shadow.pitch      <= wdata[24:0];
-              REG_THETA: shadow.theta      <= wdata[19:0];
-              REG_CBASE: shadow.cbase      <= wdata[23:0];
-              REG_PY:    shadow.py         <= wdata[3:0];
-              REG_A11:   shadow.a11        <= wdata[25:0];
-              REG_A12:   shadow.a12        <= wdata[25:0];
-              REG_A21:   shadow.a21        <= wdata[25:0];
-              REG_A22:   shadow.a22        <= wdata[25:0];
-              REG_TX_LO: shadow.tx[31:0]   <= wdata;
-              REG_TX_HI: shadow.tx[37:32]  <= wdata[5:0];
-              REG_TY_LO: shadow.ty[31:0]   <= wdata;
-              REG_TY_HI: shadow.ty[37:32]  <= wdata[5:0];
+            case (stripe_field)
+              5'd0:   shadow.l0         <= wdata;
+              5'd1:   shadow.nl         <= wdata[20:0];
+              5'd2:   shadow.nr         <= wdata[20:0];
+              5'd3:   shadow.sid        <= wdata[15:0];
+              5'd4:   shadow.ox[31:0]   <= wdata;
+              5'd5:   shadow.ox[37:32]  <= wdata[5:0];
+              5'd6:   shadow.oy[31:0]   <= wdata;
+              5'd7:   shadow.oy[37:32]  <= wdata[5:0];
+              5'd8:   shadow.pitch      <= wdata[24:0];
+              5'd9:   shadow.theta      <= wdata[19:0];
+              5'd10:  shadow.cbase      <= wdata[23:0];
+              5'd11:  shadow.py         <= wdata[3:0];
+              5'd12:  shadow.a11        <= wdata[25:0];
+              5'd13:  shadow.a12        <= wdata[25:0];
+              5'd14:  shadow.a21        <= wdata[25:0];
+              5'd15:  shadow.a22        <= wdata[25:0];
+              5'd16:  shadow.tx[31:0]   <= wdata;
+              5'd17:  shadow.tx[37:32]  <= wdata[5:0];
+              5'd18:  shadow.ty[31:0]   <= wdata;
+              5'd19:  shadow.ty[37:32]  <= wdata[5:0];
               default: ;
             endcase
           end
