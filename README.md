@@ -87,12 +87,13 @@ Each figure below names the commit or the run record that made it.
 * The smoke test on the synthesized netlist passes: the gate-level image
   sends its first rows on both links bit for bit (`make smoke-netlist` at
   commit baa933b, `runs/2026-12-20-netlist-smoke-test.md`).
-* The whole design places and routes to the end, and every clock except
-  `sys` meets its target on the routed design: core 92.96 MHz (90),
-  detector clocks 127.8 and 113.7 MHz (80), links 157.4 and 152.5 MHz
-  (120), `eth_rx` 185.5 and `sdram_rd` 188.2 MHz (125), with the bitstream
-  packed (`runs/2026-12-20-first-routed-design.md`, netlist of commit
-  a47b344, seed 1).
+* The whole design places and routes to the end, and on seed 2 every clock
+  meets its target on the routed design: core 90.11 MHz (90), detector
+  clocks 93.4 and 101.7 MHz (80), links 137.0 and 155.3 MHz (120), `sys`
+  133.8 MHz (125), `eth_rx` 172.9 and `sdram_rd` 202.3 MHz (125), with the
+  bitstream packed (`runs/2026-12-21-capture-region-and-seeds.md`, netlist
+  of commit baa933b, `--timing-allow-fail`). The other seeds of that
+  netlist missed `sys` or, by 0.3 %, the core.
 * Every clock crossing is listed with its synchronizer and bound, and the
   list is derived from the netlist and checked in CI (301 crossing groups at
   commit baa933b). The routed delays of the run above stay within every
@@ -117,7 +118,7 @@ Each figure below names the commit or the run record that made it.
 
 ### Open
 
-* `sys` misses 125 MHz on the routed design (first known issue).
+* Timing on four seeds without `--timing-allow-fail` (first known issue).
 * The release runs: four seeds without `--timing-allow-fail`, hold and the
   four-state Icarus run.
 * Top-level cases for capture and readout over Ethernet, histograms and
@@ -127,62 +128,59 @@ Each figure below names the commit or the run record that made it.
 
 Each item is open, with its reason.
 
-1. **`sys` misses its clock on the routed design**: 91.86 MHz against
-   125 MHz (`runs/2026-12-20-first-routed-design.md`). The capture writer
-   pops both record FIFOs in the cycle in which it decides between their
-   heads, and the placer put the writer and the two FIFOs far apart, so the
-   path is 9.2 ns of routing. The floorplan now keeps them beside the SDRAM
-   bank, which is not yet confirmed on a routed run.
-2. **Timing is reported from one seed only, and with
-   `--timing-allow-fail`**, so that the run reaches its end while `sys`
-   fails. A release needs four seeds without it.
+1. **Timing is met on one seed of four, with thin core margin.** On the
+   netlist of commit baa933b, seed 2 met every clock, and seeds 1 and 3
+   missed `sys` (96.8, 102.5 MHz) before the record FIFOs had their region;
+   seed 1 also missed the core by 0.3 %. The core's worst path is in the
+   core register block, which commit b2a836d pipelines
+   (`runs/2026-12-21-capture-region-and-seeds.md`).
+2. **The routed figures so far come from runs with
+   `--timing-allow-fail`**, which a release may not use.
 3. **Hold is not checked.** nextpnr 0.11.1 does not analyse hold time for
    the ECP5, and no other tool here reads its routed delays.
-4. **The core has 3 % margin on the routed design.** Its worst path is the
-   core register block's shadow-set decode, spread across the die.
-5. **Top-level cases not written yet:** the capture cases through the
+4. **Top-level cases not written yet:** the capture cases through the
    Ethernet port, `histogram`, `capture_relock`, `repeat_reset`,
    `repeat_capture_start` and `sys_reset` by host command. The rules are
    specified and have unit-level coverage (`doc/design_review.rst` says
    which).
-6. **Line coverage from the top-level testbench alone is 79.6 %**; the
+5. **Line coverage from the top-level testbench alone is 79.6 %**; the
    host engine, the host receive parser and the capture control and readout
    are reached mostly by their unit testbenches.
-7. **The four-state Icarus run has not been done.** Icarus cannot compile
+6. **The four-state Icarus run has not been done.** Icarus cannot compile
    the row engine RTL (writes to a variable-indexed packed array, and it
    drops writes to fields of nested packed structs), and on the synthesized
    netlist `iverilog` did not finish elaborating in 30 minutes
    (`tb/four_state/`, `runs/2026-12-20-netlist-smoke-test.md`).
-8. **The smoke test on the netlist covers little:** two rows per link of
+7. **The smoke test on the netlist covers little:** two rows per link of
    `identity`, ending before the SDRAM controller issues a command and
    with the PHY still in reset.
-9. **Column origin walk in one direction only.** `rotation_full` moves the
+8. **Column origin walk in one direction only.** `rotation_full` moves the
    origin by 17 columns, from -17 to 0.
-10. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
+9. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
     against about 15,100 for gather, interpolators and packers, and the map
     engine 13,004 against 11,200. The whole design fits the device.
-11. **The edge clock assignment depends on nextpnr promoting the link edge
+10. **The edge clock assignment depends on nextpnr promoting the link edge
     clocks before the detector ones**, and the global network assignment
     on nextpnr's cell order (design review R23 and R26). A change in the
     first stops packing with a routing error, and `flow/global_check.py`
     stops a run on the second.
-12. **Assumed figures not checked here:** the detector interface figures
+11. **Assumed figures not checked here:** the detector interface figures
     marked in the datapath document, the ECP5 I/O delays and board traces
     of the SDRAM and interface budgets, the DELAYF step and direction.
-13. **RGMII receive has no demonstrated margin.** The data go into IDDRX1F
+12. **RGMII receive has no demonstrated margin.** The data go into IDDRX1F
     with no input delay while `eth_rxc` comes over a global network whose
     insertion delay nextpnr does not report (`doc/interface_timing.rst`).
-14. **The model's estimate of rows that may leave INVALID** ignores the
-    group skew and assumes 40 cycles of row turnaround against the RTL's
-    44. It holds for the committed cases by a whole row of slack, not in
-    general.
-15. **Late rows at a stripe end beyond the host limit.** In
+13. **The model's estimate of rows that may leave INVALID** ignores the
+    group skew and assumes 40 cycles of row turnaround where the RTL takes
+    44 cycles. It holds for the committed cases by a whole row of slack,
+    not in general.
+14. **Late rows at a stripe end beyond the host limit.** In
     `stripe_boundary` eleven rows share the stripe's last line, beyond the
     four clipped rows the host may ask for (design review R14), and rows
     after the fourth leave up to 69.5 us after their last line. The case
     allows it, and the specification's "later ones leave INVALID, on time"
     holds only up to about ten such rows.
-16. **Resets used as data in a running domain** (`link_ready`, the capture
+15. **Resets used as data in a running domain** (`link_ready`, the capture
     writer's and readout's FIFO resets, the host receive parser's stream
     reset) can each give one mixed decision at the edge where they rise
     (`doc/clock_crossings.rst`, open problems). The one that could stop the
