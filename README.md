@@ -87,13 +87,13 @@ Each figure below names the commit or the run record that made it.
 * The smoke test on the synthesized netlist passes: the gate-level image
   sends its first rows on both links bit for bit (`make smoke-netlist` at
   commit baa933b, `runs/2026-12-20-netlist-smoke-test.md`).
-* The whole design places and routes to the end, and on seed 2 every clock
-  meets its target on the routed design: core 90.11 MHz (90), detector
-  clocks 93.4 and 101.7 MHz (80), links 137.0 and 155.3 MHz (120), `sys`
-  133.8 MHz (125), `eth_rx` 172.9 and `sdram_rd` 202.3 MHz (125), with the
-  bitstream packed (`runs/2026-12-21-capture-region-and-seeds.md`, netlist
-  of commit baa933b, `--timing-allow-fail`). The other seeds of that
-  netlist missed `sys` or, by 0.3 %, the core.
+* The whole design places and routes to the end, and on seeds 1 and 2
+  every clock meets its target on the routed design. Seed 2: core 90.11 MHz
+  (90), detector clocks 93.4 and 101.7 MHz (80), links 137.0 and 155.3 MHz
+  (120), `sys` 133.8 MHz (125), `eth_rx` 172.9 and `sdram_rd` 202.3 MHz
+  (125). Seed 1: core 90.98, `sys` 133.3 MHz. The bitstreams packed
+  (`runs/2026-12-21-capture-region-and-seeds.md`, netlist of commit
+  baa933b, `--timing-allow-fail`).
 * Every clock crossing is listed with its synchronizer and bound, and the
   list is derived from the netlist and checked in CI (301 crossing groups at
   commit baa933b). The routed delays of the run above stay within every
@@ -128,12 +128,10 @@ Each figure below names the commit or the run record that made it.
 
 Each item is open, with its reason.
 
-1. **Timing is met on one seed of four, with thin core margin.** On the
-   netlist of commit baa933b, seed 2 met every clock, and seeds 1 and 3
-   missed `sys` (96.8, 102.5 MHz) before the record FIFOs had their region;
-   seed 1 also missed the core by 0.3 %. The core's worst path is in the
-   core register block, which commit b2a836d pipelines
-   (`runs/2026-12-21-capture-region-and-seeds.md`).
+1. **The core's margin is thin: 0.1 and 1.1 %** on the two seeds that met
+   every clock, and seed 1 missed the core by 0.3 % before the record FIFOs
+   had their region. Its worst path is in the core register block, which
+   commit b2a836d pipelines (`runs/2026-12-21-capture-region-and-seeds.md`).
 2. **The routed figures so far come from runs with
    `--timing-allow-fail`**, which a release may not use.
 3. **Hold is not checked.** nextpnr 0.11.1 does not analyse hold time for
