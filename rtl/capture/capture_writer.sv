@@ -50,7 +50,8 @@ module capture_writer
   logic [1:0][23:0]    burst_address, next_address;
   logic [1:0]          burst_header;
   logic [1:0]          pending;
-  logic [1:0]          slot_accepts, slot_accepts_early;
+  logic [1:0]          slot_accepts;
+  logic [1:0][1:0]     group_wanted;
   logic                hold_busy;
 
   always_comb begin
@@ -60,9 +61,13 @@ module capture_writer
     end
   end
 
-  // The intake uses a copy one cycle old, and the handling stage checks again
+  // The intake uses a copy one cycle old, and the handling stage checks again.
+  // Which group feeds which slot is registered with it, so the intake starts
+  // from flops beside it and not from the capture settings.
   always_ff @(posedge sys_clk) begin
-    slot_accepts_early <= slot_accepts;
+    for (int g = 0; g < 2; g++) begin
+      for (int s = 0; s < 2; s++) group_wanted[g][s] <= slot_accepts[s] && slot_beamlet[s][3] == 1'(g);
+    end
   end
 
   // Intake. An entry that no slot wants is dropped at once, and one that a
@@ -77,7 +82,7 @@ module capture_writer
     for (int g = 0; g < 2; g++) begin
       logic s;
       s = head[g].slot;
-      wanted[g] = head_valid[g] && slot_accepts_early[s] && slot_beamlet[s][3] == 1'(g);
+      wanted[g] = head_valid[g] && group_wanted[g][s];
     end
     take_group = !wanted[0];
     take       = (wanted[0] || wanted[1]) && !hold_busy && !taken_valid

@@ -50,6 +50,7 @@ Outside CI:
 | `make release` | place and route on seeds 1 to 4 side by side, bitstreams packed, every clock summarised |
 | `make pnr SEED=n` | one place and route, with the floorplan `FLOORPLAN` (`edges` by default) and extra nextpnr arguments in `PNR_ARGS` |
 | `make coverage` | line coverage of `rtl/` from the CI cases and the unit testbenches |
+| `make smoke-netlist` | the synthesized netlist in the top-level testbench, first rows of `identity` |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
 | `make tb-long` | the three long cases (2,800 rows at full rotation, 2,100 rows at 6.4 us for 17 and 21 knots) |
@@ -115,6 +116,9 @@ Each figure below names the commit or the run record that made it.
   LUT4s, 208 EBRs and 156 multipliers in the device.
 * CI's planted bugs (table `tests/mutants/table.tsv`, drawn before any run)
   are all caught (`runs/2026-12-20-ci-planted-bugs.md`).
+* CI passes in a fresh clone with an empty HOME: 19 passed, 0 failed, in
+  811 s on 8 cores while place and route ran beside it (commit 3e9ef6a,
+  `runs/2026-12-20-ci-time-and-coverage.md` for the method).
 
 ### Open
 
