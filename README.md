@@ -117,12 +117,13 @@ Each figure below names the commit or the run record that made it.
 * CI's planted bugs (table `tests/mutants/table.tsv`, drawn before any run)
   are all caught (`runs/2026-12-20-ci-planted-bugs.md`).
 * CI passes in a fresh clone with an empty HOME: 19 passed, 0 failed, in
-  811 s on 8 cores while place and route ran beside it (commit 3e9ef6a,
+  801 s on 8 cores while place and route ran beside it (commit 6b09491,
   `runs/2026-12-20-ci-time-and-coverage.md` for the method).
 
 ### Open
 
-* Timing on four seeds without `--timing-allow-fail` (first known issue).
+* Every clock on the committed seed and one other without
+  `--timing-allow-fail` (first known issue).
 * The release runs: four seeds without `--timing-allow-fail`, hold and the
   four-state Icarus run.
 * Top-level cases for capture and readout over Ethernet, histograms and
@@ -132,57 +133,61 @@ Each figure below names the commit or the run record that made it.
 
 Each item is open, with its reason.
 
-1. **The core's margin is thin: 0.1 and 1.1 %** on the two seeds that met
-   every clock, and seed 1 missed the core by 0.3 % before the record FIFOs
-   had their region. Its worst path is in the core register block, which
-   commit b2a836d pipelines (`runs/2026-12-21-capture-region-and-seeds.md`).
-2. **The routed figures so far come from runs with
-   `--timing-allow-fail`**, which a release may not use.
-3. **Hold is not checked.** nextpnr 0.11.1 does not analyse hold time for
+1. **No seed meets every clock without `--timing-allow-fail` yet.** On
+   commit b2a836d, seeds 2 to 4 met every clock but `sys` (119.5, 112.4
+   and 118.7 MHz against 125), and seed 1's route stalled and was stopped.
+   The `sys` path is the capture intake, from the settings or a record FIFO
+   head through the writer's decision to the other FIFO's read enable, over
+   6 ns of it routing. Commit 6b09491 and the `intake` region shorten it;
+   their runs are in `runs/2026-12-21-four-seeds-without-allow-fail.md`.
+   With `--timing-allow-fail`, seeds 1 and 2 of commit baa933b met every
+   clock, the core by only 1.1 and 0.1 %, which the pipelined core
+   register block of b2a836d raised to 3 to 8 %.
+2. **Hold is not checked.** nextpnr 0.11.1 does not analyse hold time for
    the ECP5, and no other tool here reads its routed delays.
-4. **Top-level cases not written yet:** the capture cases through the
+3. **Top-level cases not written yet:** the capture cases through the
    Ethernet port, `histogram`, `capture_relock`, `repeat_reset`,
    `repeat_capture_start` and `sys_reset` by host command. The rules are
    specified and have unit-level coverage (`doc/design_review.rst` says
    which).
-5. **Line coverage from the top-level testbench alone is 79.6 %**; the
+4. **Line coverage from the top-level testbench alone is 79.6 %**; the
    host engine, the host receive parser and the capture control and readout
    are reached mostly by their unit testbenches.
-6. **The four-state Icarus run has not been done.** Icarus cannot compile
+5. **The four-state Icarus run has not been done.** Icarus cannot compile
    the row engine RTL (writes to a variable-indexed packed array, and it
    drops writes to fields of nested packed structs), and on the synthesized
    netlist `iverilog` did not finish elaborating in 30 minutes
    (`tb/four_state/`, `runs/2026-12-20-netlist-smoke-test.md`).
-7. **The smoke test on the netlist covers little:** two rows per link of
+6. **The smoke test on the netlist covers little:** two rows per link of
    `identity`, ending before the SDRAM controller issues a command and
    with the PHY still in reset.
-8. **Column origin walk in one direction only.** `rotation_full` moves the
+7. **Column origin walk in one direction only.** `rotation_full` moves the
    origin by 17 columns, from -17 to 0.
-9. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
+8. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
     against about 15,100 for gather, interpolators and packers, and the map
     engine 13,004 against 11,200. The whole design fits the device.
-10. **The edge clock assignment depends on nextpnr promoting the link edge
+9. **The edge clock assignment depends on nextpnr promoting the link edge
     clocks before the detector ones**, and the global network assignment
     on nextpnr's cell order (design review R23 and R26). A change in the
     first stops packing with a routing error, and `flow/global_check.py`
     stops a run on the second.
-11. **Assumed figures not checked here:** the detector interface figures
+10. **Assumed figures not checked here:** the detector interface figures
     marked in the datapath document, the ECP5 I/O delays and board traces
     of the SDRAM and interface budgets, the DELAYF step and direction.
-12. **RGMII receive has no demonstrated margin.** The data go into IDDRX1F
+11. **RGMII receive has no demonstrated margin.** The data go into IDDRX1F
     with no input delay while `eth_rxc` comes over a global network whose
     insertion delay nextpnr does not report (`doc/interface_timing.rst`).
-13. **The model's estimate of rows that may leave INVALID** ignores the
+12. **The model's estimate of rows that may leave INVALID** ignores the
     group skew and assumes 40 cycles of row turnaround where the RTL takes
     44 cycles. It holds for the committed cases by a whole row of slack,
     not in general.
-14. **Late rows at a stripe end beyond the host limit.** In
+13. **Late rows at a stripe end beyond the host limit.** In
     `stripe_boundary` eleven rows share the stripe's last line, beyond the
     four clipped rows the host may ask for (design review R14), and rows
     after the fourth leave up to 69.5 us after their last line. The case
     allows it, and the specification's "later ones leave INVALID, on time"
     holds only up to about ten such rows.
-15. **Resets used as data in a running domain** (`link_ready`, the capture
+14. **Resets used as data in a running domain** (`link_ready`, the capture
     writer's and readout's FIFO resets, the host receive parser's stream
     reset) can each give one mixed decision at the edge where they rise
     (`doc/clock_crossings.rst`, open problems). The one that could stop the
