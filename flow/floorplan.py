@@ -22,7 +22,6 @@ REGIONS = {
     "link_b":        (84, 2, 126, 38),
     "system":        (34, 0, 92, 32),
     "sdram":         (2, 0, 62, 24),
-    "intake":        (16, 10, 52, 24),
 }
 
 # Hierarchy prefixes per region, first match wins
@@ -44,11 +43,11 @@ UNITS = [
     ("u_core.u_map.stripe_setup.", "row_control"),
     ("g_link[0].", "link_a"),
     ("g_link[1].", "link_b"),
-    ("u_capture.g_group[0].u_fifo.", "intake"),
-    ("u_capture.g_group[1].u_fifo.", "intake"),
-    ("u_capture.u_writer.", "intake"),
+    ("u_capture.g_group[0].u_fifo.", "sdram"),
+    ("u_capture.g_group[1].u_fifo.", "sdram"),
     ("u_capture.u_controller.", "sdram"),
     ("u_capture.u_read_capture.", "sdram"),
+    ("u_capture.u_writer.", "sdram"),
     ("u_capture.u_readout.", "sdram"),
     ("u_capture.u_control.", "sdram"),
     ("u_host.", "system"),
@@ -58,7 +57,7 @@ UNITS = [
 # ASSEMBLER_FLOORPLAN=edges keeps only the units tied to I/O banks and the line
 # buffer EBRs, and leaves the core engines to the placer
 EDGE_REGIONS = {"buffer_left", "buffer_centre", "buffer_right", "receiver_a", "receiver_b",
-                "link_a", "link_b", "system", "sdram", "intake"}
+                "link_a", "link_b", "system", "sdram"}
 MODE = os.environ.get("ASSEMBLER_FLOORPLAN", "full")
 if MODE not in ("full", "edges"):
     raise ValueError("ASSEMBLER_FLOORPLAN must be full or edges, not %r" % MODE)
