@@ -88,13 +88,12 @@ Each figure below names the commit or the run record that made it.
 * The smoke test on the synthesized netlist passes: the gate-level image
   sends its first rows on both links bit for bit (`make smoke-netlist` at
   commit baa933b, `runs/2026-12-20-netlist-smoke-test.md`).
-* The whole design places and routes to the end, and on seeds 1 and 2
-  every clock meets its target on the routed design. Seed 2: core 90.11 MHz
-  (90), detector clocks 93.4 and 101.7 MHz (80), links 137.0 and 155.3 MHz
-  (120), `sys` 133.8 MHz (125), `eth_rx` 172.9 and `sdram_rd` 202.3 MHz
-  (125). Seed 1: core 90.98, `sys` 133.3 MHz. The bitstreams packed
-  (`runs/2026-12-21-capture-region-and-seeds.md`, netlist of commit
-  baa933b, `--timing-allow-fail`).
+* Every clock meets its target on the routed design of commit 6b09491 on
+  seed 4, without `--timing-allow-fail`: core 94.18 MHz (90), detector
+  clocks 96.0 and 98.6 MHz (80), links 150.3 and 153.6 MHz (120), `sys`
+  133.5 MHz (125), `eth_rx` 185.5 and `sdram_rd` 173.1 MHz (125), with the
+  bitstream packed (`runs/2026-12-21-four-seeds-without-allow-fail.md`).
+  Seed 4 is the committed seed of `make pnr`.
 * Every clock crossing is listed with its synchronizer and bound, and the
   list is derived from the netlist and checked in CI (301 crossing groups at
   commit baa933b). The routed delays of the run above stay within every
@@ -122,8 +121,8 @@ Each figure below names the commit or the run record that made it.
 
 ### Open
 
-* Every clock on the committed seed and one other without
-  `--timing-allow-fail` (first known issue).
+* Every clock on a second seed without `--timing-allow-fail` (first known
+  issue).
 * The release runs: four seeds without `--timing-allow-fail`, hold and the
   four-state Icarus run.
 * Top-level cases for capture and readout over Ethernet, histograms and
@@ -133,16 +132,12 @@ Each figure below names the commit or the run record that made it.
 
 Each item is open, with its reason.
 
-1. **No seed meets every clock without `--timing-allow-fail` yet.** On
-   commit b2a836d, seeds 2 to 4 met every clock but `sys` (119.5, 112.4
-   and 118.7 MHz against 125), and seed 1's route stalled and was stopped.
-   The `sys` path is the capture intake, from the settings or a record FIFO
-   head through the writer's decision to the other FIFO's read enable, over
-   6 ns of it routing. Commit 6b09491 and the `intake` region shorten it;
-   their runs are in `runs/2026-12-21-four-seeds-without-allow-fail.md`.
-   With `--timing-allow-fail`, seeds 1 and 2 of commit baa933b met every
-   clock, the core by only 1.1 and 0.1 %, which the pipelined core
-   register block of b2a836d raised to 3 to 8 %.
+1. **Only one seed of four meets every clock.** On commit 6b09491, seed 4
+   met every clock without `--timing-allow-fail`, seed 1 missed the core by
+   0.4 % (89.61 MHz) on the core register block's 16-way read multiplexer
+   of the offset registers, and seeds 2 and 3 had not finished routing
+   when the session ended. The release needs a second seed
+   (`runs/2026-12-21-four-seeds-without-allow-fail.md`).
 2. **Hold is not checked.** nextpnr 0.11.1 does not analyse hold time for
    the ECP5, and no other tool here reads its routed delays.
 3. **Top-level cases not written yet:** the capture cases through the

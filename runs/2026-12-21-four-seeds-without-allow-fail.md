@@ -46,7 +46,57 @@ seed 2: 8.37 ns, routing 6.28 ns, u_capture.u_control.slot_beamlet -> u_capture.
 seed 3: 8.90 ns, routing 6.99 ns, u_capture.g_group[1].u_fifo.head_data -> u_capture.g_group[1].u_fifo.storage.0.0
 ```
 
+## Commit 6b09491
+
 Commit 6b09491 registers which group feeds which slot beside the intake,
-which removes the capture settings from the path, and the floorplan now
-keeps the two record FIFOs and the writer in a smaller region of their own
-(`intake`, x 16 to 52, y 10 to 24), against the routing share of the path.
+which removes the capture settings from the path. Its netlist was routed on
+seeds 1 to 4 with the floorplan of that commit.
+
+| Seed | Routing | core | det A | det B | link A | link B | sys | Outcome |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 2,901 s | **89.61** | 105.32 | 102.62 | 147.93 | 145.12 | 135.85 | core fails by 0.4 % |
+| 2 | not finished | | | | | | | 37,895 arcs left after 3,030 s |
+| 3 | not finished | | | | | | | 12,780 arcs left after 2,889 s |
+| 4 | 2,498 s | 94.18 | 96.00 | 98.59 | 150.33 | 153.63 | 133.46 | **every clock met** |
+
+Seed 4 met every clock without `--timing-allow-fail`, and nextpnr ended
+normally and packed the bitstream. `eth_rx` reached 185.46 MHz, `sdram_rd`
+173.13 MHz and the oscillator 221.04 MHz. Its placement picture is
+`2026-12-21-all-clocks-met-seed4-release.png`.
+
+```
+Info: Max frequency for clock '$glbnet$sys_clk': 133.46 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$core_clk': 94.18 MHz (PASS at 90.00 MHz)
+Info: Program finished normally.
+```
+
+`sys` now passes on both finished seeds (133.5 and 135.9 MHz), and its
+worst paths have moved out of the intake decision's loop through the other
+FIFO. Seed 1 missed the core by 0.4 %, on the core register block's new
+gather stage, a 16-way read multiplexer of the offset registers, which sit
+beside the two receivers at opposite edges:
+
+```
+ERROR: Max frequency for clock '$glbnet$core_clk': 89.61 MHz (FAIL at 90.00 MHz)
+seed 1: 11.16 ns, routing 9.68 ns, u_core.u_registers.offset_value[13] -> u_core.u_registers.beamlet_read
+seed 4: 10.62 ns, routing 8.68 ns, u_core.u_registers.request -> u_core.u_registers.stripe_read
+```
+
+`scripts/cdc_list.py` on seed 4's routed log: 29 domain pairs, none over
+its bound (`sys` to `sdram_rd` on the falling edge, 0.94 ns against 4.5 ns).
+
+A smaller region for the record FIFOs and the writer alone (`intake`, x 16
+to 52, y 10 to 24) was also tried on the same netlist. Only seed 1 got
+through the static placer's strict legalisation. Seeds 2 to 4 were still in
+it after more than 60 minutes, so all four runs were stopped and the
+region was taken out again.
+
+## What failed or went unchecked
+
+The release asks for the committed seed and one other to meet every
+clock. Only seed 4 did, and seeds 2 and 3 of commit 6b09491 had not
+finished routing when this was written, so the check is not met. Seed 4
+is not yet the committed seed of `make pnr`. Hold is not analysed by
+nextpnr 0.11.1. The next fix for the core is to split the register block's
+16-way read multiplexers over two cycles or keep a read copy of the
+offsets beside the block.
