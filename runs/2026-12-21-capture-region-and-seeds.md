@@ -53,7 +53,9 @@ Info: Max frequency for clock '$glbnet$sys_clk': 133.78 MHz (PASS at 125.00 MHz)
 Info: Max frequency for clock '$glbnet$core_clk': 90.11 MHz (PASS at 90.00 MHz)
 ```
 
-The placement picture of g2 is `2026-12-21-all-clocks-met-seed2.png`.
+The placement picture of g2 is `2026-12-21-all-clocks-met-seed2.png`, and
+those of f1 to f3 and g1 are `2026-12-21-capture-baa933b-seedN.png` and
+`2026-12-21-fifo-region-baa933b-seed1.png`.
 
 ## The core
 
