@@ -89,11 +89,12 @@ Each figure below names the commit or the run record that made it.
   sends its first rows on both links bit for bit (`make smoke-netlist` at
   commit baa933b, `runs/2026-12-20-netlist-smoke-test.md`).
 * Every clock meets its target on the routed design of commit 6b09491 on
-  seeds 3 and 4, without `--timing-allow-fail`, with the bitstreams
-  packed. Seed 4, the committed seed of `make pnr`: core 94.18 MHz (90),
+  seeds 2, 3 and 4 of four, without `--timing-allow-fail`, with the
+  bitstreams packed. Seed 4, the committed seed of `make pnr`: core 94.18 MHz (90),
   detector clocks 96.0 and 98.6 MHz (80), links 150.3 and 153.6 MHz (120),
   `sys` 133.5 MHz (125), `eth_rx` 185.5 and `sdram_rd` 173.1 MHz (125).
-  Seed 3: core 100.75, `sys` 134.8 MHz
+  Seed 2: core 98.42, `sys` 132.2 MHz. Seed 3: core 100.75, `sys`
+  134.8 MHz. Setup only: hold is not analysed
   (`runs/2026-12-21-four-seeds-without-allow-fail.md`).
 * Every clock crossing is listed with its synchronizer and bound, and the
   list is derived from the netlist and checked in CI (301 crossing groups at
@@ -122,7 +123,7 @@ Each figure below names the commit or the run record that made it.
 
 ### Open
 
-* The fourth seed's report and hold (first two known issues).
+* Hold time (second known issue).
 * The release runs: four seeds without `--timing-allow-fail`, hold and the
   four-state Icarus run.
 * Top-level cases for capture and readout over Ethernet, histograms and
@@ -132,12 +133,10 @@ Each figure below names the commit or the run record that made it.
 
 Each item is open, with its reason.
 
-1. **Timing is reported on three seeds of four.** On commit 6b09491,
-   seeds 3 and 4 met every clock without `--timing-allow-fail`, seed 1
-   missed the core by 0.4 % (89.61 MHz) on the core register block's 16-way
-   read multiplexer of the offset registers, and seed 2 had not finished
-   routing when the session ended, so the release's "all four reported"
-   is not met (`runs/2026-12-21-four-seeds-without-allow-fail.md`).
+1. **Seed 1 of four misses the core by 0.4 %** (89.61 MHz) on the core
+   register block's 16-way read multiplexer of the offset registers, while
+   seeds 2 to 4 meet every clock
+   (`runs/2026-12-21-four-seeds-without-allow-fail.md`).
 2. **Hold is not checked.** nextpnr 0.11.1 does not analyse hold time for
    the ECP5, and no other tool here reads its routed delays.
 3. **Top-level cases not written yet:** the capture cases through the

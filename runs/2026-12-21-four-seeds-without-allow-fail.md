@@ -55,12 +55,13 @@ seeds 1 to 4 with the floorplan of that commit.
 | Seed | Routing | core | det A | det B | link A | link B | sys | Outcome |
 |---|---|---|---|---|---|---|---|---|
 | 1 | 2,901 s | **89.61** | 105.32 | 102.62 | 147.93 | 145.12 | 135.85 | core fails by 0.4 % |
-| 2 | not finished | | | | | | | 27,534 arcs left after 3,475 s |
+| 2 | 4,121 s | 98.42 | 97.27 | 105.67 | 149.25 | 153.26 | 132.21 | **every clock met** |
 | 3 | 3,005 s | 100.75 | 98.38 | 98.97 | 136.95 | 145.60 | 134.79 | **every clock met** |
 | 4 | 2,498 s | 94.18 | 96.00 | 98.59 | 150.33 | 153.63 | 133.46 | **every clock met** |
 
-Seeds 3 and 4 met every clock without `--timing-allow-fail`, and nextpnr
-ended normally and packed the bitstream on both. On seed 3, `eth_rx`
+Seeds 2, 3 and 4 met every clock without `--timing-allow-fail`, and
+nextpnr ended normally and packed the bitstream on each. On seed 2 the core
+reached 98.42 MHz and `sys` 132.21 MHz. On seed 3, `eth_rx`
 reached 174.61 MHz, `sdram_rd` 181.98 MHz and the oscillator 225.78 MHz,
 and the core's worst path (9.93 ns) is in the line window. On seed 4
 `eth_rx` reached 185.46 MHz, `sdram_rd` 173.13 MHz and the oscillator
@@ -75,7 +76,7 @@ Info: Max frequency for clock '$glbnet$core_clk': 94.18 MHz (PASS at 90.00 MHz)
 Info: Program finished normally.
 ```
 
-`sys` now passes on all three finished seeds (133.5 to 135.9 MHz), and its
+`sys` now passes on all four seeds (132.2 to 135.9 MHz), and its
 worst paths have moved out of the intake decision's loop through the other
 FIFO. Seed 1 missed the core by 0.4 %, on the core register block's new
 gather stage, a 16-way read multiplexer of the offset registers, which sit
@@ -87,8 +88,8 @@ seed 1: 11.16 ns, routing 9.68 ns, u_core.u_registers.offset_value[13] -> u_core
 seed 4: 10.62 ns, routing 8.68 ns, u_core.u_registers.request -> u_core.u_registers.stripe_read
 ```
 
-`scripts/cdc_list.py` on the routed logs of seeds 3 and 4: 29 domain pairs
-each, none over its bound (`sys` to `sdram_rd` on the falling edge, 0.94 ns against 4.5 ns).
+`scripts/cdc_list.py` on the routed logs of seeds 2, 3 and 4: 29 domain
+pairs each, none over its bound (`sys` to `sdram_rd` on the falling edge, 0.94 ns against 4.5 ns).
 
 A smaller region for the record FIFOs and the writer alone (`intake`, x 16
 to 52, y 10 to 24) was also tried on the same netlist. Only seed 1 got
@@ -99,9 +100,9 @@ region was taken out again.
 ## What failed or went unchecked
 
 The release asks for the committed seed and one other to meet every
-clock, all four reported. Seeds 3 and 4 did, and seed 4 is now the
-committed seed of `make pnr`, but seed 2 had not finished routing when this
-was written, so only three of the four are reported. Hold is not analysed by
+clock, all four reported. Seed 4, now the committed seed of `make pnr`, and
+seeds 2 and 3 did, and seed 1 missed the core by 0.4 %. The timing part of
+the release check is met for setup only. Hold is not analysed by
 nextpnr 0.11.1. The next fix for the core is to split the register block's
 16-way read multiplexers over two cycles or keep a read copy of the
 offsets beside the block.
