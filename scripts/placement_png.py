@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Render nextpnr's placement SVG as a small PNG, one square a tile, redder with more bels used."""
+"""Render a placement as a small PNG, one square a tile: bel use from nextpnr's SVG, or units from a cell list."""
 import re
 import struct
 import sys
@@ -58,5 +58,50 @@ def main(svg_path, png_path, scale=0.02, zoom=4):
     return 0
 
 
+# Units of the cell list, first match wins, with their colours
+UNIT_COLOURS = [
+    ("u_det_a.", (200, 60, 60)), ("u_core.g_receiver[0].", (200, 60, 60)),
+    ("u_det_b.", (230, 120, 40)), ("u_core.g_receiver[1].", (230, 120, 40)),
+    ("u_core.u_line_buffer.", (60, 110, 200)),
+    ("u_core.u_map.", (50, 160, 70)),
+    ("u_core.u_rows.", (140, 70, 180)),
+    ("u_core.u_window.", (230, 190, 30)),
+    ("u_core.u_statistics.", (120, 120, 120)),
+    ("g_link[0].", (0, 170, 170)), ("g_link[1].", (0, 120, 120)),
+    ("u_capture.", (170, 110, 60)),
+    ("u_host.", (220, 90, 170)), ("u_regbus.", (220, 90, 170)),
+]
+OTHER = (60, 60, 60)
+
+
+def unit_map(cells_path, png_path, width=127, height=96, zoom=4):
+    counts = {}
+    for line in open(cells_path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 4:
+            sys.exit(f"placement_png: cannot parse {line!r}")
+        x, y, _, name = int(fields[0]), int(fields[1]), fields[2], fields[3]
+        colour = next((c for prefix, c in UNIT_COLOURS if name.startswith(prefix)), OTHER)
+        tile = counts.setdefault((x, y), {})
+        tile[colour] = tile.get(colour, 0) + 1
+    if not counts:
+        sys.exit("placement_png: no placed cells in the cell list")
+
+    # Each tile takes the colour of the unit with most cells there, paler when the tile is sparse
+    image = np.full((height, width, 3), 255, np.uint8)
+    for (x, y), tile in counts.items():
+        colour, number = max(tile.items(), key=lambda item: item[1])
+        weight = min(1.0, 0.35 + number / 24)
+        image[y, x] = [int(255 - (255 - c) * weight) for c in colour]
+    image = image.repeat(zoom, axis=0).repeat(zoom, axis=1)
+    write_png(png_path, image)
+    print(f"{png_path}: {image.shape[1]} x {image.shape[0]}, {sum(sum(t.values()) for t in counts.values())} cells")
+    return 0
+
+
 if __name__ == "__main__":
+    if len(sys.argv) == 4 and sys.argv[1] == "--cells":
+        sys.exit(unit_map(sys.argv[2], sys.argv[3]))
+    if len(sys.argv) != 3:
+        sys.exit("usage: placement_png.py PLACED.svg OUT.png | --cells placement.tsv OUT.png")
     sys.exit(main(sys.argv[1], sys.argv[2]))

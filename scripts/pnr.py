@@ -22,10 +22,12 @@ def run_seed(json_path, lpf, seed, out, placer, extra):
                "--placed-svg", os.path.join(out, "placed.svg"),
                "--textcfg", os.path.join(out, "assembler.config"),
                "--pre-place", "flow/pre_place.py",
+               "--pre-route", "flow/placement_dump.py",
                "--log", log, *extra]
     start = time.time()
     with open(os.path.join(out, "stdout.txt"), "w") as console:
-        result = subprocess.run(command, stdout=console, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, stdout=console, stderr=subprocess.STDOUT,
+                                env=dict(os.environ, ASSEMBLER_PLACEMENT=os.path.join(out, "placement.tsv")))
     elapsed = time.time() - start
     packed = None
     if result.returncode == 0:

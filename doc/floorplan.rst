@@ -1,0 +1,79 @@
+Floorplan
+=========
+
+The placer is given regions only for the units that are tied to a bank or to
+the line buffer EBRs, and it places the core engines (map engine, gather,
+interpolators, row scheduler, statistics) freely between them. This is the
+``edges`` mode of ``flow/floorplan.py``, which ``scripts/pnr.py`` loads with
+``--pre-place`` on every run. nextpnr's grid of the LFE5U-85F is 127 x 96
+tiles with y = 0 at the top, where banks 0 and 1 lie. EBR rows run at y = 22,
+46, 70 and 82 and multiplier rows at y = 10, 34 and 58.
+
+Regions
+-------
+
+==================  ===================  ===============================  ==========================================
+Region              Box (x0, y0, x1, y1)  Contents                         Why there
+==================  ===================  ===============================  ==========================================
+``receiver_a``      0, 56, 50, 94        detector A PHY and receivers,    bank 6 (lower left) holds group A's pairs
+                                         gain and offset of beamlets 0-7
+``receiver_b``      76, 56, 126, 94      the same for group B             bank 3 (lower right) holds group B's pairs
+``buffer_left``     16, 40, 62, 74       line buffers of beamlets 0-6     EBR rows 46 and 70, beside receiver A and
+                                                                          under half engine A's reads
+``buffer_centre``   40, 40, 86, 74       line buffers of beamlets 7, 8    both half engines read these two beamlets
+``buffer_right``    64, 40, 110, 74      line buffers of beamlets 9-15    mirror of ``buffer_left``
+``link_a``          0, 2, 42, 38         link A transmitter and FIFOs     bank 7 (upper left) holds link A's pairs
+``link_b``          84, 2, 126, 38       link B transmitter and FIFOs     banks 2 and 3 (right) hold link B's pairs
+``system``          34, 0, 92, 32        host port, register bridge       bank 1 (top right) holds RGMII and the
+                                                                          oscillator
+``sdram``           2, 0, 62, 24         capture controller, writer,      bank 0 (top left) holds the SDRAM
+                                         read capture, readout, record
+                                         FIFOs
+==================  ===================  ===============================  ==========================================
+
+The regions overlap on purpose. A constrained cell that finds no free bel in
+its region stops the placer, so every box holds well more than its cells.
+The line buffer read registers carry no beamlet in their names, and the
+script follows their data input back to the EBR to find their region.
+
+Region use in the routed design of commit 6b09491, seed 4
+(``runs/2026-12-21-four-seeds-without-allow-fail.md``):
+
+==================  ======  ==========  ==============
+Region              Cells   DP16KD      MULT18X18D
+==================  ======  ==========  ==============
+``buffer_left``     1,040   28 of 42    0 of 21
+``buffer_centre``   368     8 of 40     0 of 20
+``buffer_right``    1,040   28 of 40    0 of 20
+``receiver_a``      5,287   0 of 42     8 of 22
+``receiver_b``      5,288   0 of 40     8 of 20
+``link_a``          2,173   4 of 18     0 of 36
+``link_b``          2,172   4 of 17     0 of 32
+``system``          4,600   4 of 25     0 of 26
+``sdram``           2,705   3 of 27     0 of 27
+==================  ======  ==========  ==============
+
+Placement
+---------
+
+.. image:: ../runs/2026-12-21-all-clocks-met-seed4-release.png
+
+The picture shows the routed placement of that run, one square a tile,
+redder where more of the tile's bels are used. Nearly the whole die is used,
+and the white rows are the EBR and multiplier rows. ``scripts/pnr.py`` also
+writes the cell locations of every run (``placement.tsv``), from which
+``scripts/placement_png.py --cells`` draws each tile in the colour of the
+unit with most cells there.
+
+What was tried
+--------------
+
+Three other floorplans were routed and dropped. Without any region the core
+engines spread over the whole die and neither router finished
+(``runs/2026-12-20-full-pnr.md``). A ``full`` mode that also boxes the half
+engines and row control brought the detector and link clocks in, but the core
+fell to 52.6 MHz and its route did not finish
+(``runs/2026-12-20-floorplan-attempt.md``). A small intake region for the
+capture FIFOs beside the ``sys`` logic stalled the legaliser and was taken out
+(``runs/2026-12-21-capture-region-and-seeds.md``). ``flow/floorplan.py``
+keeps the ``full`` mode for comparison (``make pnr FLOORPLAN=full``).
