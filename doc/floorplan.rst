@@ -13,23 +13,24 @@ Regions
 -------
 
 ==================  ===================  ===============================  ==========================================
-Region              Box (x0, y0, x1, y1)  Contents                         Why there
+Region              Box                  Contents                         Why there
 ==================  ===================  ===============================  ==========================================
-``receiver_a``      0, 56, 50, 94        detector A PHY and receivers,    bank 6 (lower left) holds group A's pairs
+``receiver_a``      0, 56 to 50, 94      detector A PHY and receivers,    bank 6 (lower left) holds group A's pairs
                                          gain and offset of beamlets 0-7
-``receiver_b``      76, 56, 126, 94      the same for group B             bank 3 (lower right) holds group B's pairs
-``buffer_left``     16, 40, 62, 74       line buffers of beamlets 0-6     EBR rows 46 and 70, beside receiver A and
-                                                                          under half engine A's reads
-``buffer_centre``   40, 40, 86, 74       line buffers of beamlets 7, 8    both half engines read these two beamlets
-``buffer_right``    64, 40, 110, 74      line buffers of beamlets 9-15    mirror of ``buffer_left``
-``link_a``          0, 2, 42, 38         link A transmitter and FIFOs     bank 7 (upper left) holds link A's pairs
-``link_b``          84, 2, 126, 38       link B transmitter and FIFOs     banks 2 and 3 (right) hold link B's pairs
-``system``          34, 0, 92, 32        host port, register bridge       bank 1 (top right) holds RGMII and the
+``receiver_b``      76, 56 to 126, 94    the same for group B             bank 3 (lower right) holds group B's pairs
+``buffer_left``     16, 40 to 62, 74     line buffers of beamlets 0-6     EBR rows 46 and 70, beside receiver A
+``buffer_centre``   40, 40 to 86, 74     line buffers of beamlets 7, 8    both half engines read these two beamlets
+``buffer_right``    64, 40 to 110, 74    line buffers of beamlets 9-15    mirror of ``buffer_left``
+``link_a``          0, 2 to 42, 38       link A transmitter and FIFOs     bank 7 (upper left) holds link A's pairs
+``link_b``          84, 2 to 126, 38     link B transmitter and FIFOs     banks 2 and 3 (right) hold link B's pairs
+``system``          34, 0 to 92, 32      host port, register bridge       bank 1 (top right) holds RGMII and the
                                                                           oscillator
-``sdram``           2, 0, 62, 24         capture controller, writer,      bank 0 (top left) holds the SDRAM
+``sdram``           2, 0 to 62, 24       capture controller, writer,      bank 0 (top left) holds the SDRAM
                                          read capture, readout, record
                                          FIFOs
 ==================  ===================  ===============================  ==========================================
+
+Boxes are given as the top-left and bottom-right tiles, both included.
 
 The regions overlap on purpose. A constrained cell that finds no free bel in
 its region stops the placer, so every box holds well more than its cells.

@@ -612,6 +612,27 @@ stops with a routing error for the edge clock, and it cannot give a wrong
 design silently. The run is recorded in ``runs/2026-12-20-pinout-check.md``.
 All three PLLs use internal feedback.
 
+Each clock runs on its own global network. nextpnr gives networks 0 to 7 only
+to clocks that reach EBRs, PLLs or logic, the smallest clock first, and
+``flow/global_check.py`` repeats that assignment before every placement and
+stops the run if a clock would be left on general routing (design review
+R26). The assignment below is that of the routed design of commit 6b09491
+(``runs/2026-12-21-four-seeds-without-allow-fail.md``).
+
+==============  ==============  =========================================
+Network         Clock           Note
+==============  ==============  =========================================
+0               ``clk_25m``     oscillator pin
+1               ``eth_rxc``     PHY receive clock pin
+2               ``link_b``      CLKDIV_R0 output
+3               ``link_a``      CLKDIV_L1 output
+4               ``sys``         PLL LL ``CLKOP``
+5               ``det_b``       CLKDIV_R1 output
+6               ``det_a``       CLKDIV_L0 output
+7               ``core``        PLL UL ``CLKOS``
+8               ``sdram_rd``    PLL LL ``CLKOS`` through a DCCA
+==============  ==============  =========================================
+
 Clock crossings
 ~~~~~~~~~~~~~~~
 
@@ -654,6 +675,23 @@ until all three PLLs have locked. The ``osc`` sequencer then releases
 ``sys``, ``core``, the links, ``sdram_rd`` and ``eth_rx``, starts the edge
 clocks, and releases the ``det`` domains last. Each domain has a reset
 synchronizer that asserts at once and releases on its own clock.
+
+==================================  ==========================================================
+Power-on step                       Condition, on ``osc``
+==================================  ==========================================================
+Board reset released                ``reset_n`` high for three cycles
+Start-up count                      1,023 cycles (about 41 us)
+PLLs locked                         all three lock signals high, through a two-flop synchronizer
+``sys``, ``core``, link edge        start-up done and the PLL of each domain locked
+clocks released
+``sdram_rd``, ``eth_rx`` released   one cycle after ``sys``
+``det`` edge clocks started         both link edge clocks running
+``det_a``, ``det_b`` released       after their edge clock restart
+PHY reset (``eth_reset_n``)         250,000 cycles (10 ms) after start-up done
+==================================  ==========================================================
+
+Each domain's reset synchronizer then releases on three edges of its own
+clock.
 
 After that, each domain can be reset alone through the reset register. Its
 bits hold a domain in reset until they are written back to 0, except the
