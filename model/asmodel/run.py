@@ -40,6 +40,14 @@ class Case:
     counters: dict = field(default_factory=dict)
     # [low, high] of WORST_ROW in core cycles, None where the case does not bound it
     worst_row: list = None
+    # SATURATED of every beamlet checked at the end of the case
+    check_saturation: bool = False
+    # histogram accumulation started by the host: {"start_period": n, "lines": count}
+    histogram: dict = None
+    # register accesses of the host during traffic and at the end, with their outcome
+    accesses: list = field(default_factory=list)
+    # statistics.ClockLoss of the group whose relock is timed
+    relock: object = None
 
     def levels_at(self, period):
         levels = self.levels

@@ -13,6 +13,7 @@ ranges of the registers keep every sum below 2^52.
 | `mapping.py` | per-stripe and per-row setup, per-pixel map, planner, bilinear, blend, flags |
 | `link.py` | row header and the 653-word packet |
 | `run.py` | one case from wire bytes to packets |
+| `statistics.py` | histogram lines and bins, and the relock of a group after a clock loss |
 | `checks.py` | self-checks run on every generated case |
 
 `generate_cases.py` builds the top-level test cases and writes them in the format described in
