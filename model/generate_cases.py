@@ -20,6 +20,8 @@ from asmodel.mapping import row_setup, plan_row, stripe_setup  # noqa: E402
 from asmodel.params import (ONE, BEAMLETS, REG_ARM, REG_L0, REG_NL, REG_NR, REG_PY, REG_SID,  # noqa: E402
                             Geometry, Levels, Stripe, level_writes, stripe_writes)
 from asmodel.run import Case, closed_packets, run  # noqa: E402
+from asmodel import statistics  # noqa: E402
+from asmodel.statistics import ClockLoss  # noqa: E402
 
 GENERATOR = "model/generate_cases.py"
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -659,6 +661,124 @@ def worst_row(knots=17):
     return case
 
 
+# Statistics and relock
+
+HIST_START = LEAD_LINES + 4
+HIST_LINES = 10
+RELOCK_LIMIT_LINES = 16
+
+
+def access(period, address, status=statistics.OK, write=False, data=None, rdata=None, mask=None):
+    entry = {"period": period, "addr": address, "status": status}
+    if write:
+        entry["write"] = 1
+        entry["data"] = data
+    if rdata is not None:
+        entry["rdata"] = rdata
+    if mask is not None:
+        entry["mask"] = mask
+    return entry
+
+
+def histogram(knots=17):
+    """Histograms over ten lines while group B loses its clock, read back with the counters."""
+    rng = np.random.default_rng(281)
+    stripe = plain_stripe(knots, 24, 0x0281)
+    loss = ClockLoss(1, HIST_START + 4, HIST_START + 7)
+    stuck_first, stuck_last = HIST_START + 1, HIST_START + 2
+    bad_header = HIST_START + HIST_LINES + 2
+    faults_a = GroupFaults(stuck=[(5, 1, stuck_first, stuck_last)], header_errors=[bad_header])
+    faults_b = GroupFaults(clock_stops=loss.faults()[0])
+    events = [{"period": stuck_first, "kind": "stuck_pair", "group": "a", "lane": 5, "level": 1,
+               "last_period": stuck_last},
+              {"period": loss.stop, "kind": "clock_stop", "group": "b", "offset_bytes": STOP_BYTES},
+              {"period": loss.back, "kind": "clock_restart", "group": "b"}]
+    case = make_case("histogram",
+                     f"A histogram accumulation of {HIST_LINES} lines started by the host in the gap "
+                     f"before line period {HIST_START}. Beamlet 5 is stuck high for two of its lines. "
+                     f"During the accumulation a bin read and a second start are refused, and group "
+                     f"B loses its clock after four lines, so its histograms keep those four while "
+                     f"group A counts all ten. Afterwards every bin, the saturation counts and the "
+                     f"line and header error counts are read and compared with the model.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, faults=(faults_a, faults_b),
+                     trigger_ns=RESET_TRIGGER_NS, events=events)
+    case.check_saturation = True
+    case.histogram = {"start_period": HIST_START, "lines": HIST_LINES}
+    control = statistics.HIST_START | HIST_LINES
+    running, done = statistics.STATUS_HIST_RUNNING, statistics.STATUS_HIST_DONE
+    case.accesses = [
+        access(HIST_START, statistics.REG_HIST_CONTROL, write=True, data=control),
+        access(HIST_START + 2, statistics.bin_address(3, 0x80), status=statistics.REFUSED),
+        access(HIST_START + 2, statistics.REG_HIST_CONTROL, status=statistics.REFUSED, write=True,
+               data=control),
+        access(HIST_START + 2, statistics.REG_STATUS, rdata=running, mask=running | done),
+        access("end", statistics.REG_STATUS, rdata=done, mask=running | done),
+        access("end", statistics.REG_HIST_CONTROL, rdata=HIST_LINES, mask=0x3FF),
+    ]
+    out = 0
+    for r, last in enumerate(row_lasts(stripe)):
+        included, either = loss.inclusion(last)
+        case.inclusion[(stripe.SID, r)] = (True, included)
+        if either:
+            case.other_inclusions[(stripe.SID, r)] = [(True, True)]
+        out += not included
+    case.counters = quiet_counters(down=[[0, 0], [1, 1]], relocks=[[1, 1], [2, 2]],
+                                   left_out=[[0, 0], [out - 1, out]])
+    return case
+
+
+def relock(group, knots=17):
+    """A cable pull on one group in the middle of a stripe, between rows."""
+    rng = np.random.default_rng(291 + group)
+    name = "ab"[group]
+    stripe = plain_stripe(knots, 30, 0x0291 + group)
+    stop = LEAD_LINES + 12
+    if group == 0:
+        loss = ClockLoss(0, stop, stop + 5)
+        restart = {"period": loss.back, "kind": "clock_restart", "group": name}
+        when = "at the start of a gap, early enough for the receiver to lock on the line after it"
+    else:
+        # The clock comes back 1 us before the line starts, so the line's header passes while the
+        # edge clock restart holds the receiver in reset.
+        loss = ClockLoss(1, stop, stop + 7, missed=1)
+        restart = {"period": loss.back, "kind": "clock_restart", "group": name,
+                   "offset_bytes": (RESET_TRIGGER_NS - 6_400) // 25 - 40}
+        when = ("1 us before a line starts, so the edge clock restart misses that line and the "
+                "receiver locks on the two after it")
+    stops, deaf = loss.faults()
+    faults = GroupFaults(clock_stops=stops, receiver_resets=deaf)
+    events = [{"period": stop, "kind": "clock_stop", "group": name, "offset_bytes": STOP_BYTES}, restart]
+    case = make_case(f"relock_{name}",
+                     f"The cable of group {name.upper()} is pulled in the middle of a stripe. Its "
+                     f"clock, frame and data stop 2.5 us after line period {stop - 1} has ended, between "
+                     f"rows, and come back {loss.back - stop} line periods later, {when}. The group relocks through the "
+                     f"clock monitor and the edge clock restart, and the testbench reports the line "
+                     f"starts from the clock's return to its first readable line. The other group "
+                     f"and both links send every row on time.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2,
+                     faults=(faults, None) if group == 0 else (None, faults), trigger_ns=RESET_TRIGGER_NS,
+                     events=events)
+    case.check_saturation = True
+    case.relock = loss
+    out = 0
+    for r, last in enumerate(row_lasts(stripe)):
+        included, either = loss.inclusion(last)
+        both = [True, True]
+        both[group] = included
+        case.inclusion[(stripe.SID, r)] = tuple(both)
+        if either:
+            case.other_inclusions[(stripe.SID, r)] = [(True, True)]
+        out += not included
+    left_out = [[0, 0], [0, 0]]
+    left_out[group] = [out - 1, out]
+    down = [[0, 0], [0, 0]]
+    down[group] = [1, 1]
+    relocks = [[1, 1], [1, 1]]
+    relocks[group] = [2, 2]
+    case.counters = quiet_counters(down=down, relocks=relocks, left_out=left_out)
+    return case
+
+
 # Case expectations
 
 def no_flags(case, result):
@@ -735,7 +855,32 @@ def span_rows(case, result):
         checks.require(row.flagged_pixels[0][0] > 100, f"row {row.row} beamlet 0 not flagged")
 
 
+def histogram_counts(case, result):
+    bins, counted = statistics.histograms(result.records, result.receptions, **case.histogram)
+    lines = case.histogram["lines"]
+    checks.require([len(periods) for periods in counted] == [lines, 4], f"lines counted {counted}")
+    checks.require(counted[0][0] == case.histogram["start_period"], "first line counted")
+    checks.require((bins.sum(axis=1) == [256 * len(counted[b // 8]) for b in range(BEAMLETS)]).all(),
+                   "bin totals")
+    checks.require(bins[5, 255] >= 512, "stuck beamlet 5 not in bin 255")
+    checks.require(result.saturated.min() > 0, "a beamlet without saturated pixels")
+
+
+def other_group_clean(case, result):
+    """The group that keeps running is never flagged, and every row is sent."""
+    other = 1 - case.relock.group
+    bits = 0xFF << (8 * other)
+    for row in result.rows:
+        checks.require(not (row.mask[0] | row.mask[1]) & bits, f"row {row.row} flags group {other}")
+        checks.require(not row.group_out[other] and not row.invalid, f"row {row.row} leaves group {other} out")
+    checks.require(not case.not_sent and not case.may_be_invalid, "rows not sent or late")
+    checks.require(any(row.group_out[case.relock.group] for row in result.rows), "the pulled group is never out")
+
+
 EXPECTATIONS = {
+    "histogram": histogram_counts,
+    "relock_a": other_group_clean,
+    "relock_b": other_group_clean,
     "span": span_rows,
     "skew_drift": no_flags,
     "header_error": header_lines,
@@ -775,6 +920,9 @@ COMMITTED_CASES = {
     "header_errors": header_errors,
     "skew_beyond": skew_beyond,
     "slow_trigger": slow_trigger,
+    "histogram": histogram,
+    "relock_a": lambda: relock(0),
+    "relock_b": lambda: relock(1),
 }
 
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
@@ -908,10 +1056,31 @@ def write_case_json(path, case, result):
     if case.counters:
         document["counters"] = case.counters
     document["worst_row"] = case.worst_row
+    if case.check_saturation:
+        document["saturated"] = [int(v) for v in result.saturated]
+    if case.histogram:
+        _, counted = statistics.histograms(result.records, result.receptions, **case.histogram)
+        document["histogram"] = dict(case.histogram, file="histogram.txt",
+                                     counted=[[periods[0], periods[-1]] for periods in counted])
+    if case.accesses:
+        document["accesses"] = case.accesses
+    if case.relock:
+        loss = case.relock
+        document["relock"] = {"group": "ab"[loss.group], "clock_return_period": loss.back,
+                              "first_readable_period": loss.first_written,
+                              "relock_lines": loss.relock_lines, "limit_lines": RELOCK_LIMIT_LINES}
     text = json.dumps(document, indent=1)
     text = re.sub(r"\[\s*(-?\d+(?:,\s*-?\d+)*)\s*\]", lambda m: "[" + re.sub(r",\s*", ", ", m.group(1)) + "]", text)
     with open(path, "w") as out:
         out.write(text + "\n")
+
+
+def write_histogram(path, case, result):
+    bins, _ = statistics.histograms(result.records, result.receptions, **case.histogram)
+    with open(path, "w") as out:
+        out.write(header_line())
+        for b in range(BEAMLETS):
+            out.write(f"{b} " + " ".join(f"{int(v):x}" for v in bins[b]) + "\n")
 
 
 def write_summary(path, case, result):
@@ -946,6 +1115,15 @@ def write_summary(path, case, result):
                     third[:, 0].mean(), third[:, 1].mean(), worst[0], worst_rows[0], worst[1],
                     worst_rows[1], 480 + worst[0], 480 + worst[1]))
     text.append("quads failing the fetch window: %d / %d" % (window[:, 0].sum(), window[:, 1].sum()))
+    if case.histogram:
+        _, counted = statistics.histograms(result.records, result.receptions, **case.histogram)
+        text.append("histogram lines counted: " + ", ".join(
+            f"group {'AB'[g]} periods {periods[0]} to {periods[-1]}" for g, periods in enumerate(counted)))
+    if case.relock:
+        loss = case.relock
+        text.append(f"relock of group {'AB'[loss.group]}: clock back for period {loss.back}, relock headers "
+                    f"{loss.relock_headers[0]} and {loss.relock_headers[1]}, first readable line period "
+                    f"{loss.first_written}, {loss.relock_lines} line starts from the clock's return")
     with open(path, "w") as out:
         out.write("\n".join(text) + "\n")
 
@@ -962,6 +1140,11 @@ def write_case(case, result, directory):
             write_expect(other, result.others[index])
         elif os.path.exists(other):
             os.remove(other)
+    histogram_path = os.path.join(directory, "histogram.txt")
+    if case.histogram:
+        write_histogram(histogram_path, case, result)
+    elif os.path.exists(histogram_path):
+        os.remove(histogram_path)
     write_case_json(os.path.join(directory, "case.json"), case, result)
     write_summary(os.path.join(directory, "summary.txt"), case, result)
 

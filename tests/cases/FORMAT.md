@@ -13,6 +13,7 @@ with `--out`, in the same format. A case contains the files below.
 | `expect_a.txt`, `expect_b.txt` | expected row packets of comparator link A and B, in order |
 | `invalid_a.txt`, `invalid_b.txt` | the `INVALID` packets of rows that may also be closed on the start limit |
 | `alternative_a.txt`, `alternative_b.txt` | optional, other packets that a row may arrive as, see below |
+| `histogram.txt` | optional, expected histogram bins, see below |
 | `summary.txt` | a short human-readable summary, not read by the testbench |
 
 In every text file a line that starts with `#` is a comment and is skipped by readers. The first
@@ -41,6 +42,10 @@ are hexadecimal without a prefix unless stated otherwise. Fields are separated b
 | `stripes` | list | per stripe: `sid`, `l0`, `nl`, `nr`, `column_origin_min`, `column_origin_max` |
 | `counters` | object | optional, statistics at the end of the case, see below |
 | `worst_row` | `[low, high]` or null | bounds of `WORST_ROW` in core cycles, null where the case does not bound it |
+| `saturated` | list of 16 ints | optional, `SATURATED` of each beamlet at the end of the case |
+| `histogram` | object | optional, a histogram accumulation and its bins, see below |
+| `accesses` | list | optional, register accesses of the host and their replies, see below |
+| `relock` | object | optional, the relock of a group that is timed, see below |
 
 A byte of a detector group lasts 25 ns divided by `1 + ppm * 1e-6` of that group. Line `n` of a
 group starts on the first byte boundary at or after trigger `n`, which gives the gaps in the
@@ -71,6 +76,9 @@ hold the same level during the gaps, where the file has no bytes.
 
 A `clock_stop` may carry `offset_bytes` (decimal). The clock then runs for that many idle bytes of
 the gap of record `n` and stops for the rest of the record, so that a stop can fall between rows.
+A `clock_restart` may carry `offset_bytes` too. The clock then stays stopped for that many bytes of
+the gap of record `n` and runs for the rest of the gap, so that it can come back shortly before a
+line.
 
 A reset event may carry these keys:
 
@@ -120,6 +128,33 @@ the row whose `LAST` is the index it relocked on. Every other row must match its
 link, the testbench also checks that `ROWS_NOT_SENT` of that link equals the rows missing from it,
 less at most one packet cut on the wire, and that the missing rows form one gap.
 
+### Statistics
+
+`saturated` counts the pixels that the gain and offset rule saturated, over every line that the
+receiver wrote (the model's written lines, faults included).
+
+`histogram` holds `start_period` and `lines`: the host starts an accumulation of that many lines
+with a write of `HIST_CONTROL` at the end of line `start_period - 1` of group A (it is also listed
+under `accesses`). Each group counts from its next line start, and a group that goes down keeps what
+it had counted. `counted` gives, per group, the first and last period whose pixels the model
+counted, and `file` names the file of expected bins. At the end of the case the testbench reads all
+4,096 bins and compares every one.
+
+Each entry of `accesses` is `{"period": n or "end", "addr": a, "status": s}` (decimal), with
+optional `write` (1) and `data`, `rdata` and `mask` as for a reset event's access, and `offset_ns`.
+An access with a period is issued at the end of line `period - 1` of group A, `offset_ns` later,
+and one with `"end"` when the statistics are read at the end of the case. `status` is the reply
+status of the host port (0 `OK`, 1 `REFUSED`, and so on), and `rdata` is compared only when the
+expected status is `OK`.
+
+`relock` names the group whose cable is pulled (`group`), the period of the record during which
+its clock comes back (`clock_return_period`), the period of its first readable line
+(`first_readable_period`), and `relock_lines`, the line starts of the group from the clock's return
+up to and including the one whose header makes that line readable. The testbench measures the same
+from the core's line window, prints it as `relock_lines <group> <count>`, and fails when it exceeds
+`limit_lines` or differs from the model. It also fails when any packet flags a beamlet of the other
+group or sets its `GROUP_x_OUT` flag.
+
 ### Expected summary
 
 `expected` holds, per link (`a`, `b`), the counts `rows`, `invalid`, `flagged`, `span`,
@@ -168,6 +203,11 @@ A record while the clock is stopped is
 
 and means that the clock stays stopped for `<gap> + 256` byte times of that group and nothing is
 sent. After the last record the data and frame lanes stay at 0x00 and the clock keeps running.
+
+## histogram.txt
+
+One line per beamlet, `<b> <bin0> ... <bin255>`, with the beamlet number in decimal and each bin as
+a hexadecimal count of raw pixels (before gain and offset) of that value.
 
 ## expect_a.txt and expect_b.txt
 
