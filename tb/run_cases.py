@@ -232,6 +232,50 @@ def reset_selftests(cases, log_dir):
     return tests
 
 
+def statistics_selftests(cases, log_dir):
+    """Bad copies of the histogram and relock cases, for those among the cases run."""
+    by_name = {os.path.basename(os.path.normpath(c)): c for c in cases}
+    root = os.path.join(log_dir, "selftest")
+    os.makedirs(root, exist_ok=True)
+    tests = []
+
+    def copy(name, label):
+        d = os.path.join(root, label)
+        copy_case(by_name[name], d)
+        return d
+
+    if "histogram" in by_name:
+        d = copy("histogram", "histogram_bin_changed")
+        path = os.path.join(d, "histogram.txt")
+        with open(path) as handle:
+            lines = handle.readlines()
+        for i, line in enumerate(lines):
+            fields = line.split()
+            if fields and fields[0] == "5":
+                fields[256] = "%x" % (int(fields[256], 16) + 1)
+                lines[i] = " ".join(fields) + "\n"
+        with open(path, "w") as handle:
+            handle.writelines(lines)
+        tests.append((d, [], "failure: histogram bins differ from the model"))
+
+        d = copy("histogram", "refused_read_expected_ok")
+        edit_case_json(d, lambda case: case["accesses"][1].update(status=0))
+        tests.append((d, [], "got a wrong reply"))
+    if "relock_a" in by_name:
+        d = copy("relock_a", "relock_limit_lower")
+        edit_case_json(d, lambda case: case["relock"].update(limit_lines=3))
+        tests.append((d, [], "failure: relock took more lines than the limit"))
+
+        d = copy("relock_a", "saturation_disagrees")
+        edit_case_json(d, lambda case: case["saturated"].__setitem__(0, case["saturated"][0] + 1))
+        tests.append((d, [], "failure: saturation counts differ from the case"))
+    if "relock_b" in by_name:
+        d = copy("relock_b", "relock_other_group")
+        edit_case_json(d, lambda case: case["relock"].update(group="a"))
+        tests.append((d, [], "failure: rows of the running group flagged"))
+    return tests
+
+
 def strip_smoke(flags):
     out = []
     skip = False
@@ -280,7 +324,9 @@ def main():
         jobs += [(case, flags, None, None) for case in cases]
     if args.selftest:
         smallest = min(cases, key=lambda c: sum(os.path.getsize(os.path.join(c, f)) for f in os.listdir(c)))
-        for directory, extra, must_show in selftests(smallest, args.log_dir) + reset_selftests(cases, args.log_dir):
+        bad_copies = (selftests(smallest, args.log_dir) + reset_selftests(cases, args.log_dir) +
+                      statistics_selftests(cases, args.log_dir))
+        for directory, extra, must_show in bad_copies:
             label = "selftest_" + os.path.basename(directory)
             case_flags = strip_smoke(flags) + extra
             jobs.append((directory, case_flags, label, must_show))

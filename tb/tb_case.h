@@ -58,7 +58,8 @@ struct CaseEvent {
     int link = -1;
     std::string domain;
     double offset_ns = 0;     // after the end of line period - 1
-    long offset_bytes = 0;    // clock_stop: idle bytes of the gap sent before the clock stops
+    long offset_bytes = 0;    // clock_stop: idle bytes of the gap sent before the clock stops;
+                              // clock_restart: bytes of the gap that pass before the clock runs
     RegCheck during;          // issued while the domain is in reset
     RegCheck after;           // taken in the first cycle after the reset ends
     std::string reset_follows;  // a domain that must enter reset once this one has left it

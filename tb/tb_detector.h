@@ -86,6 +86,7 @@ private:
     long record_ = -1;
     long bytes_left_ = 0;
     long stop_bytes_ = 0;
+    long resume_bytes_ = 0;
     int line_byte_ = 0;
 
     void begin_record(long n) {
@@ -101,6 +102,18 @@ private:
         state_ = r.stopped ? STOPPED : GAP;
         bytes_left_ = r.stopped ? (long)r.gap + LINE_BYTES : (long)r.gap;
         line_byte_ = 0;
+
+        // The clock may come back some bytes into the gap of the record that ends a stop
+        if (!r.stopped && n > 0 && case_.det[group_][n - 1].stopped && bytes_left_ > 1) {
+            for (const CaseEvent& e : case_.events) {
+                if (e.kind != "clock_restart" || e.group != group_ || e.period != n || e.offset_bytes <= 0) continue;
+                long held = std::min<long>(e.offset_bytes, bytes_left_ - 1);
+                resume_bytes_ = bytes_left_ - held;
+                bytes_left_ = held;
+                stopped_ = true;
+                state_ = STOPPED;
+            }
+        }
 
         // A stop may come some idle bytes into the gap, with the clock still running for them
         if (r.stopped && (n == 0 || !case_.det[group_][n - 1].stopped)) {
@@ -132,6 +145,13 @@ private:
                 state_ = STOPPED;
                 stopped_ = true;
                 bytes_left_ = stop_bytes_;
+            }
+            if (state_ == STOPPED && bytes_left_ == 0 && resume_bytes_ > 0) {
+                state_ = GAP;
+                stopped_ = false;
+                bytes_left_ = resume_bytes_;
+                resume_bytes_ = 0;
+                continue;
             }
             if (state_ == STOPPED && bytes_left_ == 0) {
                 begin_record(record_ + 1);

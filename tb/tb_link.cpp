@@ -125,6 +125,7 @@ void RowChecker::framing_error(const std::string& what, uint64_t time_ps) {
 
 void RowChecker::check(const std::vector<uint32_t>& words, uint64_t time_ps) {
     counts.packets++;
+    if (observer) observer(words, time_ps);
 
     // self-check of the packet's own CRCs
     std::array<uint32_t, PACKET_WORDS> packet{};

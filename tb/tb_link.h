@@ -46,6 +46,8 @@ public:
 
     // Other packets that a row may arrive as, any number per row
     void allow_alternatives(const std::vector<Packet>& alternatives);
+    // Sees every decoded packet before it is checked
+    std::function<void(const std::vector<uint32_t>& words, uint64_t time_ps)> observer;
 
     void check(const std::vector<uint32_t>& words, uint64_t time_ps);
     void framing_error(const std::string& what, uint64_t time_ps);

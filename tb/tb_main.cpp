@@ -15,6 +15,7 @@
 #include "tb_case.h"
 #include "tb_detector.h"
 #include "tb_link.h"
+#include "tb_stats.h"
 
 namespace {
 
@@ -110,9 +111,12 @@ public:
         uint32_t data = 0;
         std::string origin;
         Reply reply;
+        bool judged = false;  // the caller judges the reply, so an error is not counted here
     };
 
-    void write(const RegWrite& w, Reply reply = nullptr) { queue_.push_back({true, w.addr, w.data, w.origin, reply}); }
+    void write(const RegWrite& w, Reply reply = nullptr, bool judged = false) {
+        queue_.push_back({true, w.addr, w.data, w.origin, reply, judged});
+    }
     void read(uint16_t addr, const std::string& origin, Reply reply) {
         queue_.push_back({false, addr, 0, origin, reply});
     }
@@ -152,7 +156,7 @@ public:
                 busy_ = false;
                 req = 0;
                 completed++;
-                if (current_.write && error) {
+                if (current_.write && error && !current_.judged) {
                     errors++;
                     if (errors <= 8)
                         std::printf("register write %04X = %08X (%s) ended with error=1, rdata %u\n",
@@ -206,8 +210,10 @@ int main(int argc, char** argv) {
 
     // Case files
     Case c;
+    StatsChecks stats;
     try {
         c = load_case(options.case_dir);
+        stats.load(c);
     } catch (const std::exception& e) {
         std::printf("case %s cannot be read: %s\n", case_label.c_str(), e.what());
         std::printf("RESULT tb case=%s FAIL reason=case-files\n", case_label.c_str());
@@ -276,6 +282,10 @@ int main(int argc, char** argv) {
     double drift_period_ps = std::fmax(case_ps, 200e6);
 
     RegisterMaster master;
+    stats.connect(RegisterPort::from_single([&](bool write, uint16_t addr, uint32_t data, RegisterPort::Reply reply) {
+        if (write) master.write({addr, data, "statistics"}, reply, true);
+        else master.read(addr, "statistics", reply);
+    }));
     uint32_t reset_value = 0;
     double window_close_ps[2] = {-1, -1};
     bool window_open[2] = {false, false};
@@ -369,6 +379,7 @@ int main(int argc, char** argv) {
     };
 
     auto period_hook = [&](int group, long period, double time_ps) {
+        stats.line_period(group, period, time_ps);
         for (const CaseEvent& e : c.events) {
             if (e.period != period) continue;
             char when[64];
@@ -410,6 +421,9 @@ int main(int argc, char** argv) {
         checker[link].may_be_late = c.may_be_late;
         checker[link].allow_invalid(c.invalid[link]);
         checker[link].allow_alternatives(c.alternative[link]);
+        checker[link].observer = [&, link](const std::vector<uint32_t>& words, uint64_t time_ps) {
+            stats.packet(link, words, time_ps);
+        };
     }
 
     // Identification, then the case's writes
@@ -468,6 +482,7 @@ int main(int argc, char** argv) {
         master.read(REG_ROWS_SKIPPED, "rows skipped", [&](bool error, uint32_t rdata) {
             if (!error) rows_skipped = rdata;
         });
+        stats.read_back();
     };
 
     enum Phase { WAIT_RESET, LOAD, SETTLE, TRAFFIC, DRAIN, READBACK, DONE } phase = WAIT_RESET;
@@ -734,6 +749,7 @@ int main(int argc, char** argv) {
         }
         context->time(now);
         top->eval();
+        stats.observe(ps_of(now), *top);
         if (context->gotFinish()) {
             end_reason = "the design called $finish";
             failures.push_back(end_reason);
@@ -905,6 +921,11 @@ int main(int argc, char** argv) {
                                     " differs from the rows missing");
         if (gap == 0) failures.push_back(std::string("no row of link ") + (k ? "B" : "A") + " was lost to its reset");
     }
+
+    const std::vector<double> line_starts[2] = {detector[0].line_start_ps, detector[1].line_start_ps};
+    LinkCounts link_counts[2] = {checker[0].counts, checker[1].counts};
+    stats.report(line_starts, link_counts, read_back && options.smoke_rows == 0, failures);
+    if (read_back && !stats.idle()) failures.push_back("statistics reads still pending");
 
     // Resets: the accesses tied to them and the ports held while in reset
     for (const ResetWatch& w : watches) {

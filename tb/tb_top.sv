@@ -45,7 +45,13 @@ module tb_top (
   output logic [8:0]  domain_reset,
   output logic [8:0]  domain_reset_at_sys,
   output logic [1:0]  release_at_next_sys_edge,
-  output int          reset_violations
+  output int          reset_violations,
+
+  // Line window in the core, per group: up, any slot readable, newest line ended
+  output logic [1:0]  window_up,
+  output logic [1:0]  window_readable,
+  output logic [31:0] window_ended_a,
+  output logic [31:0] window_ended_b
 );
 
   // design
@@ -151,7 +157,17 @@ module tb_top (
   assign domain_reset_at_sys = '0;
   assign release_at_next_sys_edge = '0;
   assign reset_violations = 0;
+  assign window_up = '0;
+  assign window_readable = '0;
+  assign window_ended_a = '0;
+  assign window_ended_b = '0;
 `else
+  // Line window probes
+  assign window_up       = dut.u_core.u_window.group_up;
+  assign window_readable = {|dut.u_core.u_window.readable[1], |dut.u_core.u_window.readable[0]};
+  assign window_ended_a  = dut.u_core.u_window.ended_line[0];
+  assign window_ended_b  = dut.u_core.u_window.ended_line[1];
+
   // Domain reset probes
   // The sys view of each domain is what the register bridge acts on: core_down for the core, the sys
   // reset itself, and the raw reset level of every other domain.
