@@ -782,6 +782,9 @@ COMMITTED_CASES = {
 WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundary", "worst_row",
                    "rotation_full", "line_rate", "line_rate_k21"}
 
+# Cases whose register traffic goes through the RGMII host port instead of the forced sys master
+ETHERNET_CASES = {"identity"}
+
 BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),
     "line_rate": lambda: line_rate(17),
@@ -890,6 +893,7 @@ def write_case_json(path, case, result):
         "generator": GENERATOR,
         "name": case.name,
         "description": case.description,
+        **({"host": case.host} if case.host != "sys" else {}),
         "knots": case.knots,
         "line_periods": case.periods,
         "first_line_index": case.first_index,
@@ -997,6 +1001,8 @@ def main():
         case = every[name]()
         if name in WORST_ROW_CASES:
             case.worst_row = WORST_ROW_BOUND
+        if name in ETHERNET_CASES:
+            case.host = "ethernet"
         result = run(case)
         case.may_be_invalid = late_rows(case, result.rows)
         result.alternatives = closed_packets(case, result)

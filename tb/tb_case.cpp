@@ -192,6 +192,11 @@ void load_packets(const std::string& path, std::vector<Packet>& packets) {
 void load_json(Case& c) {
     JsonValue root = JsonParser(read_all(c.dir + "/case.json")).parse();
     c.name = root.at("name").str();
+    if (root.has("host")) {
+        c.host = root.at("host").str();
+        if (c.host != "sys" && c.host != "ethernet")
+            throw std::runtime_error("case.json: host must be \"sys\" or \"ethernet\", not \"" + c.host + "\"");
+    }
     c.knots = (int)root.at("knots").integer();
     c.line_periods = (long)root.at("line_periods").integer();
     c.first_line_index = root.at("first_line_index").integer();

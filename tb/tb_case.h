@@ -85,6 +85,7 @@ struct ExpectedSummary {
 
 struct Case {
     std::string dir, name;
+    std::string host = "sys";  // register path: the sys master, or "ethernet"
     int knots = 0;
     long line_periods = 0;
     long long first_line_index = 0;

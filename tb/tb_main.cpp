@@ -14,6 +14,8 @@
 
 #include "tb_case.h"
 #include "tb_detector.h"
+#include "tb_hooks.h"
+#include "tb_host.h"
 #include "tb_link.h"
 
 namespace {
@@ -275,7 +277,22 @@ int main(int argc, char** argv) {
     }
     double drift_period_ps = std::fmax(case_ps, 200e6);
 
+    // Register path: the sys master forced onto the host port's request, or commands over Ethernet
+    bool over_ethernet = c.host == "ethernet";
     RegisterMaster master;
+    HostPort host(125.0, options.phy_ppm, 1700.0);
+    HostRegisterQueue host_registers(host);
+    CaseContext hook_context{c, host, failures};
+    auto register_write = [&](const RegWrite& w, RegisterMaster::Reply reply) {
+        if (over_ethernet) host_registers.write(w.addr, w.data, w.origin, reply);
+        else master.write(w, reply);
+    };
+    auto register_read = [&](uint16_t addr, const std::string& origin, RegisterMaster::Reply reply) {
+        if (over_ethernet) host_registers.read(addr, origin, reply);
+        else master.read(addr, origin, reply);
+    };
+    auto registers_idle = [&]() { return over_ethernet ? host_registers.idle() : master.idle(); };
+
     uint32_t reset_value = 0;
     double window_close_ps[2] = {-1, -1};
     bool window_open[2] = {false, false};
@@ -360,7 +377,7 @@ int main(int argc, char** argv) {
             size_t index = watches.size() - 1;
             reply = [&, index](bool, uint32_t) { watches[index].state = ResetWatch::WAIT_ASSERT; };
         }
-        master.write({REG_RESET, reset_value, "event " + e.kind + " at period " + std::to_string(e.period)}, reply);
+        register_write({REG_RESET, reset_value, "event " + e.kind + " at period " + std::to_string(e.period)}, reply);
         reset_value &= ~kOneShotResetBits;
         // a sys reset releases every held domain reset
         if (assert_event && domain == "sys") reset_value = 0;
@@ -382,13 +399,14 @@ int main(int argc, char** argv) {
         }
         if (group != 0) return;
         for (const RegWrite& w : c.regs)
-            if (w.period == period) master.write(w);
+            if (w.period == period) register_write(w, nullptr);
+        hook_context.now_ps = time_ps;
+        for (auto& hook : case_hooks().period) hook(hook_context, period);
     };
 
     DetectorDriver detector[2] = {DetectorDriver(0, c, options.drift_ppm, drift_period_ps, period_hook),
                                   DetectorDriver(1, c, options.drift_ppm, drift_period_ps, period_hook)};
     SquareClock osc(25.0, c.ppm_osc, 3000.0);
-    SquareClock phy(125.0, options.phy_ppm, 1700.0);
     const double reset_release_ps = 500e3;
     bool reset_released = false;
 
@@ -414,14 +432,14 @@ int main(int argc, char** argv) {
 
     // Identification, then the case's writes
     bool identified = false;
-    master.read(REG_ID, "identification", [&](bool error, uint32_t rdata) {
+    register_read(REG_ID, "identification", [&](bool error, uint32_t rdata) {
         if (error || rdata != ID_VALUE) {
             char text[96];
             std::snprintf(text, sizeof text, "ID reads %08X (error=%d), not %08X", rdata, error, ID_VALUE);
             failures.push_back(text);
         }
     });
-    master.read(REG_VERSION, "identification", [&](bool error, uint32_t rdata) {
+    register_read(REG_VERSION, "identification", [&](bool error, uint32_t rdata) {
         identified = !error;
         if (error) failures.push_back("VERSION cannot be read");
         else if ((int)(rdata & 0xFF) != c.knots)
@@ -429,7 +447,7 @@ int main(int argc, char** argv) {
                                std::to_string(c.knots));
     });
     for (const RegWrite& w : c.regs)
-        if (w.period < 0) master.write(w);
+        if (w.period < 0) register_write(w, nullptr);
 
     // Statistics read back at the end
     long line_errors[16], rows_sent[2] = {-1, -1}, rows_not_sent[2] = {-1, -1}, header_errors[2] = {-1, -1};
@@ -439,35 +457,42 @@ int main(int argc, char** argv) {
     auto read_statistics = [&]() {
         for (int b = 0; b < 16; b++) {
             line_errors[b] = -1;
-            master.read(REG_LINE_ERRORS + b, "line errors", [&, b](bool error, uint32_t rdata) {
+            register_read(REG_LINE_ERRORS + b, "line errors", [&, b](bool error, uint32_t rdata) {
                 if (error) statistics_read = false;
                 else line_errors[b] = rdata;
             });
         }
         for (int k = 0; k < 2; k++) {
-            master.read(REG_HEADER_ERRORS + k, "header errors", [&, k](bool error, uint32_t rdata) {
+            register_read(REG_HEADER_ERRORS + k, "header errors", [&, k](bool error, uint32_t rdata) {
                 if (!error) header_errors[k] = rdata;
             });
-            master.read(REG_ROWS_SENT + k, "rows sent", [&, k](bool error, uint32_t rdata) {
+            register_read(REG_ROWS_SENT + k, "rows sent", [&, k](bool error, uint32_t rdata) {
                 if (!error) rows_sent[k] = rdata;
             });
-            master.read(REG_ROWS_NOT_SENT + k, "rows not sent", [&, k](bool error, uint32_t rdata) {
+            register_read(REG_ROWS_NOT_SENT + k, "rows not sent", [&, k](bool error, uint32_t rdata) {
                 if (!error) rows_not_sent[k] = rdata;
             });
         }
         for (int n = 0; n < 6; n++)
-            master.read(REG_GROUP_COUNTS + n, "group counts", [&, n](bool error, uint32_t rdata) {
+            register_read(REG_GROUP_COUNTS + n, "group counts", [&, n](bool error, uint32_t rdata) {
                 if (!error) group_counts[n] = rdata;
             });
-        master.read(REG_WORST_ROW, "worst row", [&](bool error, uint32_t rdata) {
+        register_read(REG_WORST_ROW, "worst row", [&](bool error, uint32_t rdata) {
             if (!error) worst_row = rdata;
         });
-        master.read(REG_ROWS_INVALID, "rows invalid", [&](bool error, uint32_t rdata) {
+        register_read(REG_ROWS_INVALID, "rows invalid", [&](bool error, uint32_t rdata) {
             if (!error) rows_invalid = rdata;
         });
-        master.read(REG_ROWS_SKIPPED, "rows skipped", [&](bool error, uint32_t rdata) {
+        register_read(REG_ROWS_SKIPPED, "rows skipped", [&](bool error, uint32_t rdata) {
             if (!error) rows_skipped = rdata;
         });
+    };
+
+    // End of the case: the statistics, then whatever the helpers read
+    auto end_of_case = [&](double now_ps) {
+        read_statistics();
+        hook_context.now_ps = now_ps;
+        for (auto& hook : case_hooks().end) hook(hook_context);
     };
 
     enum Phase { WAIT_RESET, LOAD, SETTLE, TRAFFIC, DRAIN, READBACK, DONE } phase = WAIT_RESET;
@@ -486,14 +511,27 @@ int main(int argc, char** argv) {
     top->det_clk = 0;
     top->det_frame = 0;
     top->det_data = 0;
-    top->phy_rx_clk = 0;
-    top->phy_rx_ctl = 0;
-    top->phy_rxd = 0;
+    top->eth_rxc = 0;
+    top->eth_rx_ctl = 0;
+    top->eth_rxd = 0;
+    top->host_force = !over_ethernet;
     top->host_req = 0;
     top->host_write = 0;
     top->host_addr = 0;
     top->host_wdata = 0;
     top->eval();
+
+    // Over Ethernet the accesses tied to a reset go out as commands once the reset is seen to start
+    // or end, so they cannot be cycle exact
+    auto present_access = [&](const RegCheck& access, const std::string& origin, RegisterMaster::Reply reply) {
+        if (!over_ethernet) {
+            master.start_now({access.write, access.addr, access.data, origin, reply}, host_cycle);
+        } else if (access.write) {
+            register_write({access.addr, access.data, origin}, reply);
+        } else {
+            register_read(access.addr, origin, reply);
+        }
+    };
 
     unsigned last_view = 0, last_release = 0;
     auto watch_edge = [&](double now_ps) {
@@ -520,16 +558,15 @@ int main(int argc, char** argv) {
             if (w.state != ResetWatch::IN_RESET) continue;
             w.edges_in_reset++;
             if (e.after.active) hold = true;
-            if (e.during.active && !w.during_issued && w.edges_in_reset >= 16 && view && !master.busy()) {
+            bool path_busy = over_ethernet ? !host_registers.idle() : master.busy();
+            if (e.during.active && !w.during_issued && w.edges_in_reset >= 16 && view && !path_busy) {
                 w.during_issued = true;
                 if (e.during.write && e.during.addr == REG_RESET) reset_value = e.during.data & ~kOneShotResetBits;
-                master.start_now({e.during.write, e.during.addr, e.during.data, w.what + ", access during the reset",
-                                  [&, index](bool error, uint32_t rdata) {
-                                      watches[index].during_done = true;
-                                      check_reply(watches[index].what + ", access during the reset",
-                                                  watches[index].event->during, error, rdata);
-                                  }},
-                                 host_cycle);
+                present_access(e.during, w.what + ", access during the reset", [&, index](bool error, uint32_t rdata) {
+                    watches[index].during_done = true;
+                    check_reply(watches[index].what + ", access during the reset", watches[index].event->during,
+                                error, rdata);
+                });
                 continue;
             }
 
@@ -546,23 +583,22 @@ int main(int argc, char** argv) {
                 w.state = ResetWatch::DONE;
                 continue;
             }
-            if (master.busy()) {
+            if (!over_ethernet && master.busy()) {
                 failures.push_back(w.what + ": the register master was busy when the reset ended");
                 w.state = ResetWatch::DONE;
                 continue;
             }
             if (e.after.write && e.after.addr == REG_RESET) reset_value = e.after.data & ~kOneShotResetBits;
-            std::printf("%.3f us: %s ends, access to %04X presented %s\n", now_ps * 1e-6, w.what.c_str(), e.after.addr,
-                        exact ? "for the first sys cycle with the domain out of reset"
-                              : "at the first sys edge after the reset was seen to end");
+            std::printf("%.3f us: %s ends, access to %04X %s\n", now_ps * 1e-6, w.what.c_str(), e.after.addr,
+                        over_ethernet ? "sent over Ethernet"
+                        : exact       ? "presented for the first sys cycle with the domain out of reset"
+                                      : "presented at the first sys edge after the reset was seen to end");
             w.state = ResetWatch::WAIT_REPLY;
-            master.start_now({e.after.write, e.after.addr, e.after.data, w.what + ", first access after the reset",
-                              [&, index](bool error, uint32_t rdata) {
-                                  watches[index].state = ResetWatch::DONE;
-                                  check_reply(watches[index].what + ", first access after the reset",
-                                              watches[index].event->after, error, rdata);
-                              }},
-                             host_cycle);
+            present_access(e.after, w.what + ", first access after the reset", [&, index](bool error, uint32_t rdata) {
+                watches[index].state = ResetWatch::DONE;
+                check_reply(watches[index].what + ", first access after the reset", watches[index].event->after, error,
+                            rdata);
+            });
         }
         master.hold = hold;
     };
@@ -585,6 +621,9 @@ int main(int argc, char** argv) {
         }
 
         // Observe outputs
+        host.tx_sample(now_ps, top->eth_txc, top->eth_tx_ctl, top->eth_txd);
+        host.phy_reset(!top->phy_reset_n, now_ps);
+        host_registers.poll();
         for (int link = 0; link < 2; link++) {
             if (window_open[link] && window_close_ps[link] >= 0 && now_ps > window_close_ps[link])
                 window_open[link] = false;
@@ -599,7 +638,7 @@ int main(int argc, char** argv) {
             if (!top->host_rst) host_cycles_out_of_reset++;
             else host_cycles_out_of_reset = 0;
             if (phase >= LOAD) {
-                master.edge(last_host_rst, last_ack, last_error, last_rdata, host_cycle);
+                if (!over_ethernet) master.edge(last_host_rst, last_ack, last_error, last_rdata, host_cycle);
                 watch_edge(now_ps);
                 top->host_req = master.req;
                 top->host_write = master.write_enable;
@@ -622,16 +661,20 @@ int main(int argc, char** argv) {
                 if (host_cycles_out_of_reset >= 256) {
                     phase = LOAD;
                     phase_ps = now_ps;
-                    std::printf("%.3f us: host port out of reset, loading %zu registers\n", now_ps * 1e-6,
-                                c.regs.size());
+                    std::printf("%.3f us: host port out of reset, loading %zu registers%s\n", now_ps * 1e-6,
+                                c.regs.size(), over_ethernet ? " over Ethernet" : "");
+                    hook_context.now_ps = now_ps;
+                    for (auto& hook : case_hooks().start) hook(hook_context);
                 }
                 break;
             case LOAD:
-                if (master.idle()) {
+                if (registers_idle()) {
                     phase = identified ? SETTLE : READBACK;
                     phase_ps = now_ps;
                     std::printf("%.3f us: registers loaded (%ld accesses, %ld write errors, %ld time-outs)\n",
-                                now_ps * 1e-6, master.completed, master.errors, master.timeouts);
+                                now_ps * 1e-6, over_ethernet ? host_registers.completed : master.completed,
+                                over_ethernet ? host_registers.errors : master.errors,
+                                over_ethernet ? host_registers.timeouts : master.timeouts);
                 }
                 break;
             case SETTLE:
@@ -652,15 +695,15 @@ int main(int argc, char** argv) {
                     received = checker[0].required_received() == checker[0].required_total() &&
                                checker[1].required_received() == checker[1].required_total();
                 double tail = received ? 3.0 * c.trigger_period_ns * 1e3 : options.drain_us * 1e6;
-                if (now_ps - phase_ps >= tail && master.idle()) {
+                if (now_ps - phase_ps >= tail && registers_idle()) {
                     phase = READBACK;
                     end_reason = received ? "all expected rows received" : "drain time over";
-                    read_statistics();
+                    end_of_case(now_ps);
                 }
                 break;
             }
             case READBACK:
-                if (master.idle()) phase = DONE;
+                if (registers_idle() && host.idle()) phase = DONE;
                 break;
             case DONE:
                 break;
@@ -672,7 +715,7 @@ int main(int argc, char** argv) {
             checker[1].required_received() == checker[1].required_total()) {
             end_reason = "smoke rows received";
             phase = READBACK;
-            read_statistics();
+            end_of_case(now_ps);
         }
 
         if (!reset_released && now_ps >= reset_release_ps) {
@@ -684,7 +727,7 @@ int main(int argc, char** argv) {
         if (inputs_changed) top->eval();
 
         // Next time
-        double next_ps = std::fmin(osc.next, phy.next);
+        double next_ps = std::fmin(osc.next, host.next_ps());
         for (auto& d : detector) next_ps = std::fmin(next_ps, d.next_ps());
         if (!reset_released) next_ps = std::fmin(next_ps, reset_release_ps);
         uint64_t next = ticks(next_ps);
@@ -721,9 +764,11 @@ int main(int argc, char** argv) {
             osc.fire();
             top->osc_clk = osc.level;
         }
-        if (ticks(phy.next) <= now) {
-            phy.fire();
-            top->phy_rx_clk = phy.level;
+        if (ticks(host.next_ps()) <= now) {
+            host.rx_edge(ps_of(now));
+            top->eth_rxc = host.rxc;
+            top->eth_rx_ctl = host.rx_ctl;
+            top->eth_rxd = host.rxd;
         }
         for (int g = 0; g < 2; g++) {
             if (ticks(detector[g].next_ps()) > now) continue;
@@ -772,15 +817,31 @@ int main(int argc, char** argv) {
     std::printf("line starts: group skew up to %.1f ns over %ld lines, each group within %.1f ns of the trigger grid\n",
                 worst_skew * 1e-3, skew_lines, worst_trigger * 1e-3);
 
-    std::printf("registers: %zu writes in regs.txt, %ld accesses done, %ld write errors, %ld time-outs, "
-                "%ld stray acknowledgements, %ld cut off by a sys reset\n",
-                c.regs.size(), master.completed, master.errors, master.timeouts, master.spurious_acks,
-                master.interrupted);
-    if (master.interrupted) failures.push_back("register accesses cut off by a sys reset");
-    if (master.errors) failures.push_back("register writes ended with error=1");
-    if (master.timeouts) failures.push_back("register accesses got no acknowledgement");
-    if (master.spurious_acks) failures.push_back("acknowledgements without a request");
-    if (!master.idle()) failures.push_back("register accesses still pending");
+    long register_errors = master.errors + master.timeouts;
+    if (over_ethernet) {
+        std::printf("registers over Ethernet: %zu writes in regs.txt, %ld accesses done in %ld commands, "
+                    "%ld write errors, %ld without a reply, %ld sent again after a failed access\n",
+                    c.regs.size(), host_registers.completed, host_registers.commands, host_registers.errors,
+                    host_registers.timeouts, host_registers.resent);
+        register_errors = host_registers.errors + host_registers.timeouts;
+        if (host_registers.errors) failures.push_back("register writes ended with an error status");
+        if (host_registers.timeouts) failures.push_back("register commands got no reply");
+        if (!host_registers.idle()) failures.push_back("register accesses still pending");
+    } else {
+        std::printf("registers: %zu writes in regs.txt, %ld accesses done, %ld write errors, %ld time-outs, "
+                    "%ld stray acknowledgements, %ld cut off by a sys reset\n",
+                    c.regs.size(), master.completed, master.errors, master.timeouts, master.spurious_acks,
+                    master.interrupted);
+        if (master.interrupted) failures.push_back("register accesses cut off by a sys reset");
+        if (master.errors) failures.push_back("register writes ended with error=1");
+        if (master.timeouts) failures.push_back("register accesses got no acknowledgement");
+        if (master.spurious_acks) failures.push_back("acknowledgements without a request");
+        if (!master.idle()) failures.push_back("register accesses still pending");
+    }
+    std::printf("Ethernet host: %s\n", host.describe().c_str());
+    if (host.bad_frames) failures.push_back("faulty frames on the RGMII transmit pins");
+    if (host.stray_replies) failures.push_back("replies that no command waited for");
+    if (!host.idle()) failures.push_back("host commands still pending");
     if (phase < TRAFFIC && !timed_out && !wall_out)
         failures.push_back(std::string("never reached detector traffic (stopped in ") + phase_names[phase] + ")");
 
@@ -936,6 +997,8 @@ int main(int argc, char** argv) {
                     worst_row < 0 ? "could not be read" : "reads 0, no row found the next one waiting");
     }
 
+    hook_context.now_ps = end_ps;
+    for (auto& hook : case_hooks().verdict) hook(hook_context);
     for (const auto& f : failures) std::printf("failure: %s\n", f.c_str());
     bool pass = failures.empty();
     std::string reason = options.smoke_rows > 0 ? " mode=smoke" : "";
@@ -949,7 +1012,7 @@ int main(int argc, char** argv) {
                 c.name.c_str(), pass ? "PASS" : "FAIL", total.rows_checked, total.mismatched_words,
                 total.mismatched_rows, total.missing, total.missing_allowed, total.rows_invalid_instead, total.extra,
                 total.out_of_order,
-                total.framing_errors, total.header_crc_bad + total.payload_crc_bad, master.errors + master.timeouts,
+                total.framing_errors, total.header_crc_bad + total.payload_crc_bad, register_errors,
                 cycles.c_str(), end_ps * 1e-6, wall, reason.c_str());
     std::fflush(stdout);
     return pass ? 0 : 1;

@@ -18,14 +18,18 @@ module tb_top (
   input  logic [1:0]  det_clk,
   input  logic [1:0]  det_frame,
   input  logic [15:0] det_data,
-  input  logic        phy_rx_clk,
-  input  logic        phy_rx_ctl,
-  input  logic [3:0]  phy_rxd,
+  input  logic        eth_rxc,
+  input  logic        eth_rx_ctl,
+  input  logic [3:0]  eth_rxd,
+  output logic        eth_txc,
+  output logic        eth_tx_ctl,
+  output logic [3:0]  eth_txd,
 
   output logic [1:0]  link_clk,
   output logic [1:0]  link_frame,
   output logic [11:0] link_data,
 
+  input  logic        host_force,
   input  logic        host_req,
   input  logic        host_write,
   input  logic [15:0] host_addr,
@@ -85,12 +89,12 @@ module tb_top (
     .sdram_dqm      (sdram_dqm),
     .sdram_dq       (sdram_dq),
     .clk_25m        (osc_clk),
-    .eth_rxc        (phy_rx_clk),
-    .eth_rx_ctl     (phy_rx_ctl),
-    .eth_rxd        (phy_rxd),
-    .eth_txc        (),
-    .eth_tx_ctl     (),
-    .eth_txd        (),
+    .eth_rxc        (eth_rxc),
+    .eth_rx_ctl     (eth_rx_ctl),
+    .eth_rxd        (eth_rxd),
+    .eth_txc        (eth_txc),
+    .eth_tx_ctl     (eth_tx_ctl),
+    .eth_txd        (eth_txd),
     .eth_mdc        (),
     .eth_mdio       (eth_mdio),
     .eth_reset_n    (phy_reset_n),
@@ -126,14 +130,17 @@ module tb_top (
   assign sdram_errors   = u_sdram.error_count;
   assign sdram_commands = u_sdram.command_count;
 
-  // register bus master in place of the host port
+  // Register bus master in place of the host port's engine, unless the case runs over Ethernet.
+  // host_force is set before the first evaluation and never changes, so nothing is released.
   asm_pkg::reg_request_t host_request;
   assign host_request = '{write: host_write, addr: host_addr, wdata: host_wdata};
 
   // The force is repeated on every change because Verilator does not follow a changing right-hand side
-  always @(host_req, host_request) begin
-    force `TB_HOST_PATH.reg_req = host_req;
-    force `TB_HOST_PATH.reg_request = host_request;
+  always @(host_force, host_req, host_request) begin
+    if (host_force) begin
+      force `TB_HOST_PATH.reg_req = host_req;
+      force `TB_HOST_PATH.reg_request = host_request;
+    end
   end
 
   logic [32:0] host_reply;

@@ -40,6 +40,8 @@ class Case:
     counters: dict = field(default_factory=dict)
     # [low, high] of WORST_ROW in core cycles, None where the case does not bound it
     worst_row: list = None
+    # register path of the testbench: the forced sys master, or "ethernet" through the host port
+    host: str = "sys"
 
     def levels_at(self, period):
         levels = self.levels

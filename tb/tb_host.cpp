@@ -1,0 +1,509 @@
+// Ethernet host behind an RGMII PHY, for the top-level testbench
+#include "tb_host.h"
+
+#include <cstdio>
+#include <memory>
+
+namespace {
+
+uint32_t crc32(const std::vector<uint8_t>& data, size_t first, size_t count) {
+    uint32_t c = 0xFFFFFFFF;
+    for (size_t k = first; k < first + count; k++) {
+        c ^= data[k];
+        for (int i = 0; i < 8; i++) c = (c & 1) ? (c >> 1) ^ 0xEDB88320 : c >> 1;
+    }
+    return ~c;
+}
+
+// Ones' complement sum of 16-bit big-endian words, not folded
+uint32_t ones_sum(const std::vector<uint8_t>& data, size_t first, size_t count, uint32_t start = 0) {
+    uint32_t s = start;
+    for (size_t i = 0; i < count; i++) s += (i % 2 == 0) ? data[first + i] << 8 : data[first + i];
+    return s;
+}
+
+uint16_t fold(uint32_t s) {
+    while (s >> 16) s = (s & 0xFFFF) + (s >> 16);
+    return (uint16_t)s;
+}
+
+void put(std::vector<uint8_t>& frame, uint64_t value, int bytes) {
+    for (int i = bytes - 1; i >= 0; i--) frame.push_back((uint8_t)(value >> (8 * i)));
+}
+
+uint64_t get(const std::vector<uint8_t>& frame, size_t first, int bytes) {
+    uint64_t value = 0;
+    for (int i = 0; i < bytes; i++) value = value << 8 | frame[first + i];
+    return value;
+}
+
+constexpr uint16_t COMMAND_PORT = 0x4153;
+constexpr int GAP_BYTES = 12;
+constexpr size_t PROBLEMS_KEPT = 16;
+
+}  // namespace
+
+HostPort::HostPort(double mhz, double ppm, double phase_ps) {
+    quarter_ps_ = 2.5e5 / (mhz * (1.0 + ppm * 1e-6));
+    next_ps_ = phase_ps;
+    quarter_ = 1;
+}
+
+void HostPort::problem(const std::string& text) {
+    bad_frames++;
+    if (problems.size() < PROBLEMS_KEPT) problems.push_back(text);
+    std::printf("host: %s\n", text.c_str());
+}
+
+std::string HostPort::describe() const {
+    char text[256];
+    std::snprintf(text, sizeof text,
+                  "%ld frames sent, %ld received, %ld faulty, %ld commands, %ld replies, %ld stray replies, "
+                  "%ld time-outs, %ld ARP requests",
+                  frames_sent, frames_received, bad_frames, commands_sent, replies, stray_replies, timeouts,
+                  arp_requests);
+    return text;
+}
+
+// Commands
+
+void HostPort::read(uint16_t address, uint16_t count, Done done) {
+    Command c;
+    c.opcode = OPCODE_READ;
+    c.count = count;
+    c.address = address;
+    c.done = done;
+    queue_.push_back(c);
+}
+
+void HostPort::write(uint16_t address, const std::vector<uint32_t>& data, Done done) {
+    Command c;
+    c.opcode = OPCODE_WRITE;
+    c.count = (uint16_t)data.size();
+    c.address = address;
+    c.data = data;
+    c.done = done;
+    queue_.push_back(c);
+}
+
+void HostPort::capture_read(int slot, uint32_t first_record, uint16_t count, Done done) {
+    Command c;
+    c.opcode = OPCODE_CAPTURE;
+    c.count = count;
+    c.address = (uint16_t)slot;
+    c.first = first_record;
+    c.done = done;
+    queue_.push_back(c);
+}
+
+void HostPort::raw(uint32_t sequence, uint8_t opcode, uint16_t count, uint16_t address, uint32_t first_record,
+                   uint16_t session, const std::vector<uint32_t>& data, Done done) {
+    Command c;
+    c.numbered = false;
+    c.sequence = sequence;
+    c.opcode = opcode;
+    c.count = count;
+    c.address = address;
+    c.first = first_record;
+    c.session = session;
+    c.data = data;
+    c.done = done;
+    queue_.push_back(c);
+}
+
+// The reply carries the new session, which numbered commands use from then on
+void HostPort::open_session(Done done) {
+    Command c;
+    c.opcode = OPCODE_OPEN_SESSION;
+    c.done = [this, done](const HostReply& reply) {
+        if (reply.answered && reply.opcode == (OPCODE_OPEN_SESSION | 0x80) && reply.status == STATUS_OK)
+            next_session = reply.session;
+        if (done) done(reply);
+    };
+    queue_.push_back(c);
+}
+
+// A command still queued or waiting is forgotten, and its late reply counts as stray
+void HostPort::restart(uint32_t sequence) {
+    if (!idle()) std::printf("host: restarted with %zu commands queued or waiting\n", queue_.size() + outstanding_);
+    queue_.clear();
+    outstanding_ = false;
+    waiting_arp_ = false;
+    board_mac = 0;
+    next_sequence = sequence;
+    next_session = 0;
+}
+
+bool HostPort::idle() const { return queue_.empty() && !outstanding_; }
+
+void HostPort::phy_reset(bool in_reset, double now_ps) {
+    // Link up some time after the PHY leaves reset
+    if (phy_in_reset_ && !in_reset) phy_ready_ps_ = now_ps + 2e6;
+    phy_in_reset_ = in_reset;
+}
+
+// Receive pins
+
+void HostPort::rx_edge(double now_ps) {
+    switch (quarter_) {
+        case 0:
+            poll(now_ps);
+            symbol_ = 0;
+            if (!line_.empty()) {
+                symbol_ = line_.front();
+                line_.pop_front();
+            }
+            rxd = symbol_ & 0xF;
+            rx_ctl = (symbol_ >> 8) & 1;
+            break;
+        case 1:
+            rxc = 1;
+            break;
+        case 2:
+            rxd = (symbol_ >> 4) & 0xF;
+            rx_ctl = ((symbol_ >> 8) ^ (symbol_ >> 9)) & 1;
+            break;
+        default:
+            rxc = 0;
+            break;
+    }
+    quarter_ = (quarter_ + 1) & 3;
+    next_ps_ += quarter_ps_;
+}
+
+void HostPort::poll(double now_ps) {
+    if (outstanding_ && now_ps > deadline_ps_) {
+        outstanding_ = false;
+        timeouts++;
+        std::printf("host: no reply to command %u (opcode %02X, address %04X) at %.3f us\n", current_.sequence,
+                    current_.opcode, current_.address, now_ps * 1e-6);
+        HostReply reply;
+        reply.sequence = current_.sequence;
+        Done done = current_.done;
+        if (done) done(reply);
+    }
+    if (phy_in_reset_ || now_ps < phy_ready_ps_ || !line_.empty()) return;
+
+    if (waiting_arp_ && now_ps > arp_deadline_ps_) {
+        waiting_arp_ = false;
+        if (now_ps - arp_started_ps_ > timeout_ps) {
+            problem("no ARP reply from the board");
+            std::deque<Command> failed;
+            failed.swap(queue_);
+            for (Command& c : failed) {
+                HostReply reply;
+                reply.sequence = c.sequence;
+                if (c.done) c.done(reply);
+            }
+            return;
+        }
+    }
+    if (outstanding_ || waiting_arp_ || queue_.empty()) return;
+
+    if (board_mac == 0) {
+        if (arp_requests == 0 || !arp_pending_) arp_started_ps_ = now_ps;
+        arp_pending_ = true;
+        send_arp_request();
+        waiting_arp_ = true;
+        arp_deadline_ps_ = now_ps + arp_retry_ps;
+        return;
+    }
+    arp_pending_ = false;
+
+    current_ = queue_.front();
+    queue_.pop_front();
+    if (current_.numbered) {
+        current_.sequence = next_sequence++;
+        current_.session = next_session;
+    }
+    send_command(current_);
+    outstanding_ = true;
+    deadline_ps_ = now_ps + line_.size() * 4 * quarter_ps_ + timeout_ps;
+}
+
+void HostPort::send_frame(const std::vector<uint8_t>& body) {
+    std::vector<uint8_t> frame = body;
+    while (frame.size() < 60) frame.push_back(0);
+    uint32_t fcs = crc32(frame, 0, frame.size());
+    for (int i = 0; i < 7; i++) line_.push_back(0x100 | 0x55);
+    line_.push_back(0x100 | 0xD5);
+    for (uint8_t b : frame) line_.push_back(0x100 | b);
+    for (int i = 0; i < 4; i++) line_.push_back(0x100 | ((fcs >> (8 * i)) & 0xFF));
+    for (int i = 0; i < GAP_BYTES; i++) line_.push_back(0);
+    frames_sent++;
+}
+
+void HostPort::send_arp_request() {
+    std::vector<uint8_t> frame;
+    put(frame, 0xFFFFFFFFFFFFull, 6);
+    put(frame, host_mac, 6);
+    put(frame, 0x0806, 2);
+    put(frame, 0x0001080006040001ull, 8);
+    put(frame, host_mac, 6);
+    put(frame, host_ip, 4);
+    put(frame, 0, 6);
+    put(frame, board_ip, 4);
+    send_frame(frame);
+    arp_requests++;
+}
+
+void HostPort::send_command(Command& c) {
+    std::vector<uint8_t> payload;
+    put(payload, c.sequence, 4);
+    put(payload, c.opcode, 1);
+    put(payload, 0, 1);
+    put(payload, c.count, 2);
+    put(payload, c.address, 2);
+    put(payload, c.first, 4);
+    put(payload, c.session, 2);
+    for (uint32_t word : c.data) put(payload, word, 4);
+
+    std::vector<uint8_t> frame;
+    put(frame, board_mac, 6);
+    put(frame, host_mac, 6);
+    put(frame, 0x0800, 2);
+    size_t ip_start = frame.size();
+    uint16_t total = (uint16_t)(28 + payload.size());
+    put(frame, 0x4500, 2);
+    put(frame, total, 2);
+    put(frame, ip_identification_++, 2);
+    put(frame, 0x4000, 2);
+    put(frame, 0x4011, 2);
+    put(frame, 0, 2);
+    put(frame, host_ip, 4);
+    put(frame, board_ip, 4);
+    uint16_t ip_checksum = ~fold(ones_sum(frame, ip_start, 20));
+    frame[ip_start + 10] = ip_checksum >> 8;
+    frame[ip_start + 11] = ip_checksum & 0xFF;
+
+    size_t udp_start = frame.size();
+    uint16_t udp_length = (uint16_t)(8 + payload.size());
+    put(frame, host_udp_port, 2);
+    put(frame, COMMAND_PORT, 2);
+    put(frame, udp_length, 2);
+    put(frame, 0, 2);
+    frame.insert(frame.end(), payload.begin(), payload.end());
+    if (udp_checksum) {
+        uint32_t pseudo = (host_ip >> 16) + (host_ip & 0xFFFF) + (board_ip >> 16) + (board_ip & 0xFFFF) + 17 +
+                          udp_length;
+        uint16_t checksum = ~fold(ones_sum(frame, udp_start, udp_length, pseudo));
+        if (checksum == 0) checksum = 0xFFFF;
+        frame[udp_start + 6] = checksum >> 8;
+        frame[udp_start + 7] = checksum & 0xFF;
+    }
+    send_frame(frame);
+    commands_sent++;
+}
+
+// Transmit pins
+
+// The data leave with their clock edge, so the values seen just after an edge belong to it:
+// the low nibble and TX_EN after the rising edge, the high nibble and TX_EN ^ TX_ER after the falling one.
+void HostPort::tx_sample(double now_ps, int txc, int tx_ctl, int txd) {
+    if (txc == last_txc_) return;
+    last_txc_ = txc;
+    if (txc) {
+        low_nibble_ = txd & 0xF;
+        low_enable_ = tx_ctl & 1;
+        have_low_ = true;
+        return;
+    }
+    if (!have_low_) return;
+    have_low_ = false;
+    uint8_t data = (uint8_t)((txd & 0xF) << 4 | low_nibble_);
+    bool error = ((tx_ctl & 1) ^ low_enable_) != 0;
+    if (low_enable_) {
+        if (!in_frame_) {
+            if (idle_bytes_ < GAP_BYTES)
+                problem("gap of " + std::to_string(idle_bytes_) + " bytes before a frame");
+            in_frame_ = true;
+            frame_error_ = false;
+            frame_.clear();
+        }
+        frame_.push_back(data);
+        if (error) frame_error_ = true;
+    } else {
+        if (in_frame_) {
+            in_frame_ = false;
+            idle_bytes_ = 0;
+            finish_frame(now_ps);
+        }
+        idle_bytes_++;
+    }
+}
+
+void HostPort::finish_frame(double now_ps) {
+    char at[48];
+    std::snprintf(at, sizeof at, " at %.3f us", now_ps * 1e-6);
+    size_t n = frame_.size();
+    if (frame_error_) {
+        problem(std::string("TX_ER in a frame") + at);
+        return;
+    }
+    if (n < 8 + 64) {
+        problem("short frame of " + std::to_string(n) + " bytes" + at);
+        return;
+    }
+    for (int i = 0; i < 7; i++) {
+        if (frame_[i] != 0x55) {
+            problem(std::string("bad preamble") + at);
+            return;
+        }
+    }
+    if (frame_[7] != 0xD5) {
+        problem(std::string("no SFD after the preamble") + at);
+        return;
+    }
+    uint32_t fcs = crc32(frame_, 8, n - 12);
+    uint32_t sent = (uint32_t)frame_[n - 4] | frame_[n - 3] << 8 | frame_[n - 2] << 16 | (uint32_t)frame_[n - 1] << 24;
+    if (fcs != sent) {
+        problem(std::string("bad FCS") + at);
+        return;
+    }
+    frames_received++;
+    std::vector<uint8_t> body(frame_.begin() + 8, frame_.end() - 4);
+    uint16_t ethertype = (uint16_t)get(body, 12, 2);
+    if (ethertype == 0x0806) take_arp(body);
+    else if (ethertype == 0x0800) take_reply(body, now_ps);
+    else problem("frame of ethertype " + std::to_string(ethertype) + at);
+}
+
+void HostPort::take_arp(const std::vector<uint8_t>& body) {
+    if (get(body, 0, 6) != host_mac || get(body, 14, 8) != 0x0001080006040002ull ||
+        get(body, 28, 4) != board_ip || get(body, 32, 6) != host_mac || get(body, 38, 4) != host_ip) {
+        problem("ARP frame that is not a reply to us");
+        return;
+    }
+    uint64_t sender = get(body, 22, 6);
+    if (get(body, 6, 6) != sender) problem("ARP reply from another source address than it announces");
+    if (expected_board_mac && sender != expected_board_mac) {
+        char text[96];
+        std::snprintf(text, sizeof text, "ARP reply gives the board MAC %012llX, expected %012llX",
+                      (unsigned long long)sender, (unsigned long long)expected_board_mac);
+        problem(text);
+    }
+    board_mac = sender;
+    waiting_arp_ = false;
+}
+
+void HostPort::take_reply(const std::vector<uint8_t>& body, double now_ps) {
+    (void)now_ps;
+    if (body.size() < 42) {
+        problem("IPv4 frame too short for UDP");
+        return;
+    }
+    uint16_t total = (uint16_t)get(body, 16, 2);
+    uint16_t udp_length = (uint16_t)get(body, 38, 2);
+    const char* fault = nullptr;
+    if (get(body, 0, 6) != host_mac) fault = "not addressed to the host's MAC";
+    else if (board_mac && get(body, 6, 6) != board_mac) fault = "from another MAC than the board's";
+    else if (body[14] != 0x45) fault = "IPv4 header not of 20 bytes";
+    else if (fold(ones_sum(body, 14, 20)) != 0xFFFF) fault = "bad IPv4 header checksum";
+    else if (body[23] != 17) fault = "not UDP";
+    else if ((get(body, 20, 2) & 0x3FFF) != 0) fault = "fragmented";
+    else if (get(body, 26, 4) != board_ip || get(body, 30, 4) != host_ip) fault = "wrong IPv4 addresses";
+    else if (get(body, 34, 2) != COMMAND_PORT || get(body, 36, 2) != host_udp_port) fault = "wrong UDP ports";
+    else if (get(body, 40, 2) != 0) fault = "UDP checksum not zero";
+    else if (udp_length != total - 20 || 14u + total > body.size()) fault = "lengths disagree";
+    else if (udp_length < 8 + 16) fault = "payload shorter than a reply header";
+    if (fault) {
+        problem(std::string("reply frame ") + fault);
+        return;
+    }
+
+    HostReply reply;
+    reply.answered = true;
+    reply.sequence = (uint32_t)get(body, 42, 4);
+    reply.opcode = body[46];
+    reply.status = body[47];
+    reply.count = (uint16_t)get(body, 48, 2);
+    reply.address = (uint16_t)get(body, 50, 2);
+    reply.session = (uint16_t)get(body, 56, 2);
+    reply.bytes.assign(body.begin() + 58, body.begin() + 42 + (udp_length - 8));
+    if (reply.opcode == (OPCODE_READ | 0x80)) {
+        if (reply.bytes.size() != 4u * reply.count) problem("read reply length does not match its count");
+        for (size_t i = 0; i + 4 <= reply.bytes.size(); i += 4) reply.words.push_back((uint32_t)get(reply.bytes, i, 4));
+    }
+    replies++;
+    if (!outstanding_ || reply.sequence != current_.sequence) {
+        stray_replies++;
+        std::printf("host: reply to command %u, which is not waiting for one\n", reply.sequence);
+        return;
+    }
+    outstanding_ = false;
+    Done done = current_.done;
+    if (done) done(reply);
+}
+
+// Register accesses merged into commands
+
+void HostRegisterQueue::write(uint16_t address, uint32_t data, const std::string& origin, Reply reply) {
+    queue_.push_back({true, address, data, origin, reply});
+}
+
+void HostRegisterQueue::read(uint16_t address, const std::string& origin, Reply reply) {
+    queue_.push_back({false, address, 0, origin, reply});
+}
+
+void HostRegisterQueue::poll() {
+    if (busy_ || queue_.empty() || !host_.idle()) return;
+    auto batch = std::make_shared<std::vector<Access>>();
+    batch->push_back(queue_.front());
+    queue_.pop_front();
+    bool write = batch->front().write;
+    uint16_t address = batch->front().address;
+    while (!queue_.empty() && (int)batch->size() < max_count && queue_.front().write == write &&
+           queue_.front().address == (uint16_t)(address + batch->size())) {
+        batch->push_back(queue_.front());
+        queue_.pop_front();
+    }
+    busy_ = true;
+    commands++;
+
+    // Accesses after a failed one were not run, and go back to the head of the queue
+    auto done = [this, batch](const HostReply& reply) {
+        busy_ = false;
+        std::vector<Access>& accesses = *batch;
+        if (!reply.answered) {
+            for (Access& a : accesses) {
+                timeouts++;
+                std::printf("register %s %04X (%s) got no reply over Ethernet\n", a.write ? "write" : "read",
+                            a.address, a.origin.c_str());
+                if (a.reply) a.reply(true, 0xFFFFFFFF);
+            }
+            return;
+        }
+        size_t done_count = std::min<size_t>(reply.count, accesses.size());
+        for (size_t i = 0; i < done_count; i++) {
+            completed++;
+            uint32_t rdata = 0;
+            if (!accesses[i].write) rdata = i < reply.words.size() ? reply.words[i] : 0xFFFFFFFF;
+            if (accesses[i].reply) accesses[i].reply(false, rdata);
+        }
+        if (done_count == accesses.size()) return;
+        size_t resume = done_count;
+        if (reply.status != STATUS_OK) {
+            Access& a = accesses[done_count];
+            completed++;
+            uint32_t code = reply.status <= STATUS_RESET ? reply.status : 0x100u | reply.status;
+            if (a.write) {
+                errors++;
+                if (errors <= 8)
+                    std::printf("register write %04X = %08X (%s) ended with status %u\n", a.address, a.data,
+                                a.origin.c_str(), reply.status);
+            }
+            if (a.reply) a.reply(true, code);
+            resume++;
+        }
+        resent += accesses.size() - resume;
+        for (size_t i = accesses.size(); i > resume; i--) queue_.push_front(accesses[i - 1]);
+    };
+
+    if (write) {
+        std::vector<uint32_t> data;
+        for (const Access& a : *batch) data.push_back(a.data);
+        host_.write(address, data, done);
+    } else {
+        host_.read(address, (uint16_t)batch->size(), done);
+    }
+}

@@ -25,6 +25,7 @@ are hexadecimal without a prefix unless stated otherwise. Fields are separated b
 |---|---|---|
 | `generator` | string | the script that wrote the case |
 | `name`, `description` | string | case name (same as the directory) and a sentence on its purpose |
+| `host` | string | optional, the register path: `"sys"` (the default) forces the register bus master of the testbench onto the host port's request, `"ethernet"` sends every access as a command through the RGMII host port, see below |
 | `knots` | int | K, the knot grid size the image is built with (17 or 21) |
 | `line_periods` | int | number of records in each `det_*.txt` |
 | `first_line_index` | int | line index carried by record 0 in both groups |
