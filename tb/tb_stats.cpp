@@ -16,7 +16,6 @@ namespace {
 
 constexpr uint16_t REG_SATURATED = 0x0310;
 constexpr uint16_t REG_HIST = 0x1000;
-constexpr int STATUS_TIMEOUT = 3;
 
 // A clock quiet for longer than this has stopped
 constexpr double CLOCK_GAP_PS = 1e6;
@@ -70,6 +69,21 @@ RegisterPort RegisterPort::from_single(Single single) {
                 if (last) done(*status, {});
             });
         }
+    };
+    return port;
+}
+
+RegisterPort RegisterPort::from_host(HostPort& host) {
+    RegisterPort port;
+    port.read = [&host](uint16_t address, uint16_t count, Done done) {
+        host.read(address, count, [done](const HostReply& reply) {
+            done(reply.answered ? reply.status : -1, reply.words);
+        });
+    };
+    port.write = [&host](uint16_t address, const std::vector<uint32_t>& data, Done done) {
+        host.write(address, data, [done](const HostReply& reply) {
+            done(reply.answered ? reply.status : -1, {});
+        });
     };
     return port;
 }

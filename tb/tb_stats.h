@@ -7,6 +7,7 @@
 #include <vector>
 
 #include "tb_case.h"
+#include "tb_host.h"
 #include "tb_link.h"
 
 class Vtb_top;
@@ -22,6 +23,8 @@ struct RegisterPort {
     using Reply = std::function<void(bool error, uint32_t rdata)>;
     using Single = std::function<void(bool write, uint16_t address, uint32_t data, Reply reply)>;
     static RegisterPort from_single(Single single);
+    // Commands through the Ethernet host, one per read or write; no reply gives status -1
+    static RegisterPort from_host(HostPort& host);
 };
 
 class StatsChecks {

@@ -48,6 +48,8 @@ class Case:
     accesses: list = field(default_factory=list)
     # statistics.ClockLoss of the group whose relock is timed
     relock: object = None
+    # register path of the testbench: the forced sys master, or "ethernet" through the host port
+    host: str = "sys"
 
     def levels_at(self, period):
         levels = self.levels
