@@ -931,7 +931,7 @@ WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundar
                    "rotation_full", "line_rate", "line_rate_k21"}
 
 # Cases whose register traffic goes through the RGMII host port instead of the forced sys master
-ETHERNET_CASES = {"identity"}
+ETHERNET_CASES = {"identity", "histogram", "relock_a", "relock_b"}
 
 BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),
