@@ -191,7 +191,7 @@ README).
        and read from ``core``. Reads are refused while an accumulation
        runs.
      - Case ``histogram``, including a read during an accumulation and a
-       group loss during one.
+       group loss during one, read over Ethernet: passes.
    * - R18
      - Two record FIFOs, one per chosen beamlet, would need a write clock
        chosen by configuration whenever the two beamlets sit in different

@@ -93,8 +93,37 @@ host may configure, and its rows beyond the fourth are allowed to end late.
 The checks themselves are tested in the same run. ``tb/run_cases.py`` makes
 bad copies of some cases (a corrupted expected word, a row taken out of the
 expect file, a wrong counter range, a missing other packet, a narrower gap,
-a wrong reply to an access around a reset, late rows no longer allowed), and
-each copy must fail for its own reason.
+a wrong reply to an access around a reset, late rows no longer allowed, a
+changed histogram bin or saturation count, a refused read expected to pass,
+a relock limit below the measured time, the relock timed on the wrong
+group), and each copy must fail for its own reason.
+
+Statistics and relock
+~~~~~~~~~~~~~~~~~~~~~
+
+``tb/tb_stats.cpp`` adds the checks that a case asks for with its
+statistics keys. It issues the case's register accesses at their line
+periods and compares the reply status and data. At the end it reads every
+histogram bin and the ``SATURATED`` counters and compares them with the
+model, which counts the raw wire pixels of each group's written lines from
+the first line start after the accumulation begins, and stops counting a
+group at its first line that is not written.
+
+For a relock case it finds the moment the forwarded clock comes back (the
+first edge after more than 1 us without one) and the moment the core's line
+window first shows a readable line of that group, and counts the group's
+line starts between them. The figure is printed as ``relock_lines a 4`` and
+must not exceed 16 lines nor differ from the model. Every packet on both
+links is also checked for a beamlet of the other group in its sub-field mask
+or the other group's ``GROUP_x_OUT`` flag. The probe sits in the testbench
+shell, so the figure is measured on the RTL only.
+
+The relock cases run at the 12 us trigger period of the reset cases, with
+the clock stop 2.5 us into a gap, so that no row is in production when the
+group goes down. At the 6.5 us line period a row is nearly always in
+production then, and the quads it fetches after the loss flag the group's
+beamlets. The specification allows this, but the model cannot say from
+which quad on, so such a row has no single expected packet.
 
 Row time
 ~~~~~~~~
@@ -243,9 +272,13 @@ link does not send. The testbench checks, besides the rows:
      - CI
      - planned
    * - ``histogram``
-     - an accumulation with a group loss in it, bins against the model
+     - an accumulation of 10 lines with a stuck pair in it and group B's clock lost after 4, a bin read and a second start refused meanwhile, all 4,096 bins, ``SATURATED`` and the error counts against the model, over Ethernet
      - CI
-     - planned
+     - generated
+   * - ``relock_a``, ``relock_b``
+     - a cable pull on one group between rows, the clock back at the start of a gap or 1 us before a line, the relock time in line starts at most 16 and equal to the model's, no row of the other group flagged, missing or late, over Ethernet
+     - CI
+     - generated
    * - ``capture_one_group``, ``capture_two_groups``
      - captures of two beamlets of one group and of both groups, records read back over Ethernet against the wire bytes
      - CI
@@ -263,9 +296,9 @@ link does not send. The testbench checks, besides the rows:
      - CI
      - planned
 
-The cases that need the host port (capture, histogram readout, replay) wait
-for the RGMII host model and the SDRAM model. Until then the testbench
-drives the register bus directly, and those cases stay listed as not run.
+The capture and replay cases still wait for their testbench support and
+stay listed as not run. ``histogram``, ``relock_a`` and ``relock_b`` send
+every register access as a command through the RGMII host port.
 
 Protocol models
 ---------------

@@ -126,8 +126,7 @@ Each figure below names the commit or the run record that made it.
 * Hold time (second known issue).
 * The release runs: four seeds without `--timing-allow-fail`, hold and the
   four-state Icarus run.
-* Top-level cases for capture and readout over Ethernet, histograms and
-  host replay.
+* Top-level cases for capture and readout over Ethernet and host replay.
 
 ## Known issues
 
@@ -140,7 +139,7 @@ Each item is open, with its reason.
 2. **Hold is not checked.** nextpnr 0.11.1 does not analyse hold time for
    the ECP5, and no other tool here reads its routed delays.
 3. **Top-level cases not written yet:** the capture cases through the
-   Ethernet port, `histogram`, `capture_relock`, `repeat_reset`,
+   Ethernet port, `capture_relock`, `repeat_reset`,
    `repeat_capture_start` and `sys_reset` by host command. The rules are
    specified and have unit-level coverage (`doc/design_review.rst` says
    which).
