@@ -69,7 +69,7 @@ Each figure below names the commit or the run record that made it.
 * The datapath, scheduling, relock, reset, capture, statistics and host
   protocol rules are specified, with the main sizes derived
   (`doc/specification.rst`, `doc/datapath.rst`, `doc/interface.rst`).
-* The NumPy model defines every output bit, and 135 unit tests written
+* The NumPy model defines every output bit, and 146 unit tests written
   from the specification pass (`make model-test`).
 * The three Murphi models (line window, gather pipeline, host replay) run
   to the end and pass, and each design rule has a broken copy that fails
@@ -85,6 +85,13 @@ Each figure below names the commit or the run record that made it.
   per link at the 6.4 us line period for 17 and 21 knots, with a worst row
   of 537 cycles against the specification's 560 (`make tb-long` at commit
   baa933b, `runs/2026-12-20-top-level-simulation.md` for the method).
+* The histograms, saturation counts and line and header error counts read
+  over Ethernet match the model bit for bit, including a group loss during
+  an accumulation, and a pulled cable relocks its group in 4 and 5 line
+  starts from the clock's return against the specification's 16, with no
+  row of the other group flagged, missing or late (`histogram`,
+  `relock_a`, `relock_b` at commit a198ac9,
+  `runs/2026-12-21-statistics-and-relock.md`).
 * The smoke test on the synthesized netlist passes: the gate-level image
   sends its first rows on both links bit for bit (`make smoke-netlist` at
   commit baa933b, `runs/2026-12-20-netlist-smoke-test.md`).
