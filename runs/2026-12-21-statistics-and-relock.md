@@ -107,6 +107,7 @@ is counted in lines, so a slower restart shows only once it costs a line.
   during the sync search.
 * The relock figure on the netlist: the line window probe exists only in
   the RTL testbench.
-* A second accumulation, `STAT_CLEAR`, a `det` or `core` reset during an
-  accumulation, and a bin read in the cycle the accumulation ends.
+* A second accumulation, one started while both groups are down, `STAT_CLEAR`,
+  a `det` or `core` reset during an accumulation, and a bin read in the
+  cycle the accumulation ends.
 * The counters of a group that never comes back within the case.
