@@ -1,4 +1,4 @@
-"""Statistics as the host reads them: histograms, saturation and the relock of a group."""
+"""Statistics as the host reads them: histogram bins, and the relock of a group after a clock loss."""
 from dataclasses import dataclass
 
 import numpy as np
@@ -11,10 +11,6 @@ BIN_BITS = 18
 
 # Register map, word addresses
 REG_STATUS = 0x0010
-REG_LINE_ERRORS = 0x0300
-REG_SATURATED = 0x0310
-REG_HEADER_ERRORS = 0x0320
-REG_STAT_CLEAR = 0x0330
 REG_HIST_CONTROL = 0x0331
 REG_HIST = 0x1000
 
