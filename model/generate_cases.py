@@ -464,7 +464,7 @@ def reset_core(knots=17):
     return case
 
 
-def side_domain_reset(domain, knots=17):
+def side_domain_reset(domain, knots=17, host="sys"):
     """Reset of sys, osc, sdram_rd or eth_rx during traffic, which the rows must not notice."""
     rng = np.random.default_rng(241 + RESET_BITS[domain])
     stripe = plain_stripe(knots, 20, 0x0240 + RESET_BITS[domain])
@@ -505,8 +505,14 @@ def side_domain_reset(domain, knots=17):
             {"period": start + 2, "kind": "domain_reset_release", "domain": domain,
              "after": {"addr": register, "mask": mask, "rdata": value}},
         ]
-    case = make_case(f"reset_{domain}", description, knots, [stripe], varied_levels(rng), rng, noise=2,
-                     events=events)
+    name = f"reset_{domain}"
+    if host == "ethernet":
+        name += "_ethernet"
+        description = (f"Reset of {domain} alone by writes over Ethernet, held for two line periods. The "
+                       f"register reads during it and once it has ended go out as commands and are served, "
+                       f"and the rows do not notice. The read in the first sys cycle after the reset is made "
+                       f"by {name[:-9]}.")
+    case = make_case(name, description, knots, [stripe], varied_levels(rng), rng, noise=2, events=events)
     case.counters = quiet_counters()
     return case
 
@@ -659,6 +665,92 @@ def worst_row(knots=17):
     return case
 
 
+# Host port over Ethernet
+#
+# These cases send their commands through the RGMII host port. A command with copies is sent again
+# with the same sequence number after each reply, as a host does when it thinks a reply was lost.
+
+REG_CAPTURE_BEAMLETS = 0x0800
+REG_CAPTURE_COMMAND = 0x0802
+REG_CAPTURE_STATUS = 0x0803
+REG_CAPTURE_COUNT = (0x0804, 0x0805)
+OPCODE_READ = 0x01
+OPCODE_WRITE = 0x02
+OPCODE_OPEN_SESSION = 0x04
+CAPTURE_START = 2
+CAPTURE_DONE = 3
+
+
+def host_case(name, description, seed, commands, **keys):
+    rng = np.random.default_rng(seed)
+    stripe = plain_stripe(17, 16, seed)
+    case = make_case(name, description, 17, [stripe], varied_levels(rng), rng, noise=2)
+    case.host_commands = commands
+    case.resets = keys.get("resets", {})
+    case.end_reads = keys.get("end_reads", [])
+    case.counters = quiet_counters()
+    return case
+
+
+def reset_register_write(period, domain, **keys):
+    return dict({"period": period, "opcode": OPCODE_WRITE, "address": REG_RESET,
+                 "data": [1 << RESET_BITS[domain]], "reply": {"status": 0, "count": 1}}, **keys)
+
+
+def repeat_reset():
+    return host_case("repeat_reset",
+                     "An osc reset by a write over Ethernet, sent again with the same sequence number "
+                     "after its reply. The port runs it once and answers both copies alike, and the "
+                     "rows do not notice.",
+                     0x0401, [reset_register_write(LEAD_LINES + 6, "osc", copies=2)], resets={"osc": 1})
+
+
+def repeat_capture_start():
+    lines_captured = 6
+    start = LEAD_LINES + 4
+    return host_case("repeat_capture_start",
+                     "A capture start at once over Ethernet, sent again with the same sequence number "
+                     "while the capture runs. Only one capture runs, both copies get the reply of the "
+                     "first, and the capture status shows one capture of the lines asked for.",
+                     0x0402,
+                     [{"period": start, "opcode": OPCODE_WRITE, "address": REG_CAPTURE_BEAMLETS,
+                       "data": [0x13, lines_captured], "reply": {"status": 0, "count": 2}},
+                      {"period": start + 1, "opcode": OPCODE_WRITE, "address": REG_CAPTURE_COMMAND,
+                       "data": [CAPTURE_START], "copies": 2, "reply": {"status": 0, "count": 1}}],
+                     end_reads=[{"addr": REG_CAPTURE_STATUS, "mask": 0xF, "rdata": CAPTURE_DONE},
+                                {"addr": REG_CAPTURE_COUNT[0], "rdata": lines_captured},
+                                {"addr": REG_CAPTURE_COUNT[1], "rdata": 0}])
+
+
+def sys_reset():
+    start = LEAD_LINES + 4
+    return host_case("sys_reset",
+                     "A write of the sys bit of RESET over Ethernet, sent again with the same sequence "
+                     "number 40 us after its reply. The reply leaves before sys is reset, sys is reset "
+                     "once, the copy gets the stored reply, the port answers the next command, and the "
+                     "rows do not notice.",
+                     0x0403,
+                     [reset_register_write(start, "sys", copies=2, gap_ns=40_000, before_reset="sys"),
+                      {"period": start + 12, "opcode": OPCODE_READ, "address": REG_ID,
+                       "reply": {"status": 0, "count": 1, "words": [ID_VALUE]}}],
+                     resets={"sys": 1})
+
+
+def host_restart():
+    start = LEAD_LINES + 2
+    read_id = {"opcode": OPCODE_READ, "address": REG_ID, "reply": {"status": 0, "count": 1, "words": [ID_VALUE]}}
+    return host_case("host_restart",
+                     "The port has run command 5,000 when the host program restarts and numbers from 1. "
+                     "Its first command is older than 5,000 and is dropped. The host then opens a "
+                     "session, and its commands are served again.",
+                     0x0404,
+                     [dict(read_id, period=start, sequence=5000),
+                      {"period": start + 2, "opcode": OPCODE_READ, "address": REG_ID, "restart": 1,
+                       "timeout_us": 40, "reply": None},
+                      {"period": start + 4, "opcode": OPCODE_OPEN_SESSION, "reply": {"status": 0, "session": 1}},
+                      dict(read_id, period=start + 6)])
+
+
 # Case expectations
 
 def no_flags(case, result):
@@ -775,6 +867,11 @@ COMMITTED_CASES = {
     "header_errors": header_errors,
     "skew_beyond": skew_beyond,
     "slow_trigger": slow_trigger,
+    "reset_sdram_rd_ethernet": lambda: side_domain_reset("sdram_rd", host="ethernet"),
+    "repeat_reset": repeat_reset,
+    "repeat_capture_start": repeat_capture_start,
+    "sys_reset": sys_reset,
+    "host_restart": host_restart,
 }
 
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
@@ -783,7 +880,8 @@ WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundar
                    "rotation_full", "line_rate", "line_rate_k21"}
 
 # Cases whose register traffic goes through the RGMII host port instead of the forced sys master
-ETHERNET_CASES = {"identity"}
+ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "repeat_reset", "repeat_capture_start",
+                  "sys_reset", "host_restart"}
 
 BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),
@@ -911,6 +1009,9 @@ def write_case_json(path, case, result):
     }
     if case.counters:
         document["counters"] = case.counters
+    for key in ("host_commands", "resets", "end_reads"):
+        if getattr(case, key):
+            document[key] = getattr(case, key)
     document["worst_row"] = case.worst_row
     text = json.dumps(document, indent=1)
     text = re.sub(r"\[\s*(-?\d+(?:,\s*-?\d+)*)\s*\]", lambda m: "[" + re.sub(r",\s*", ", ", m.group(1)) + "]", text)

@@ -1,15 +1,14 @@
-# Smoke test of the synthesized netlist: Verilog netlist from the synthesis, gate-level build, one short case
+# Smoke test of the synthesized netlist: its own synthesis with a short PHY reset, gate-level build, one short case
 
-NETLIST_JSON  ?= $(BUILD)/synth/$(TOP).json
 NETLIST_DIR   ?= $(BUILD)/netlist
 NETLIST_V     := $(NETLIST_DIR)/$(TOP)_netlist.v
 NETLIST_JOBS  ?= 4
 
 .PHONY: smoke-netlist
 
-$(NETLIST_V): $(NETLIST_JSON) flow/netlist.tcl
+$(NETLIST_V): $(RTL) flow/netlist.tcl
 	@mkdir -p $(NETLIST_DIR)
-	SYNTH_OUT=$(dir $(NETLIST_JSON)) NETLIST_OUT=$@ yosys -c flow/netlist.tcl > $(NETLIST_DIR)/netlist.log 2>&1 \
+	NETLIST_DIR=$(NETLIST_DIR) NETLIST_OUT=$@ yosys -c flow/netlist.tcl > $(NETLIST_DIR)/netlist.log 2>&1 \
 	  || { tail -40 $(NETLIST_DIR)/netlist.log; exit 1; }
 
 # The gate-level image is built at -O0 (see tb.mk) and runs only the first rows of one case

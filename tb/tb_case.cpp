@@ -119,6 +119,46 @@ RegCheck reg_check(const JsonValue& v) {
     return r;
 }
 
+std::vector<uint32_t> words_of(const JsonValue& v) {
+    std::vector<uint32_t> words;
+    for (const JsonValue& w : v.list()) words.push_back((uint32_t)w.integer());
+    return words;
+}
+
+HostCommand host_command(const JsonValue& v) {
+    HostCommand h;
+    h.period = (long)v.at("period").integer();
+    h.opcode = (int)v.at("opcode").integer();
+    if (v.has("address")) h.address = (uint16_t)v.at("address").integer();
+    if (v.has("data")) h.data = words_of(v.at("data"));
+    h.count = v.has("count") ? (uint16_t)v.at("count").integer() : h.opcode == 2 ? (uint16_t)h.data.size() : 1;
+    if (h.opcode == 4 && !v.has("count")) h.count = 0;
+    if (v.has("first")) h.first = (uint32_t)v.at("first").integer();
+    if (v.has("sequence")) h.sequence = v.at("sequence").integer();
+    if (v.has("session")) h.session = (long)v.at("session").integer();
+    if (v.has("restart")) h.restart = v.at("restart").integer();
+    if (v.has("copies")) h.copies = (int)v.at("copies").integer();
+    if (v.has("gap_ns")) h.gap_ns = v.at("gap_ns").num();
+    if (v.has("timeout_us")) h.timeout_us = v.at("timeout_us").num();
+    if (v.has("before_reset")) {
+        h.before_reset = v.at("before_reset").str();
+        if (reset_bit(h.before_reset) < 0) throw std::runtime_error("case.json: unknown domain " + h.before_reset);
+    }
+    const JsonValue& reply = v.at("reply");
+    if (reply.kind == JsonValue::NUL) {
+        h.answered = false;
+    } else {
+        h.status = (int)reply.at("status").integer();
+        if (reply.has("count")) h.reply_count = (long)reply.at("count").integer();
+        if (reply.has("session")) h.reply_session = (long)reply.at("session").integer();
+        if (reply.has("words")) h.words = words_of(reply.at("words"));
+        if (reply.has("mask")) h.mask = (uint32_t)reply.at("mask").integer();
+    }
+    if (h.opcode < 1 || h.opcode > 255 || h.copies < 1)
+        throw std::runtime_error("case.json: bad host command at period " + std::to_string(h.period));
+    return h;
+}
+
 CounterRange counter_range(const JsonValue& v) {
     const auto& pair = v.list();
     if (pair.size() != 2) throw std::runtime_error("case.json: a counter range is [low, high]");
@@ -274,6 +314,20 @@ void load_json(Case& c) {
         if (k.has("rows_invalid")) c.rows_invalid = counter_range(k.at("rows_invalid"));
         if (k.has("rows_skipped")) c.rows_skipped = counter_range(k.at("rows_skipped"));
     }
+
+    if (root.has("host_commands"))
+        for (const JsonValue& h : root.at("host_commands").list()) c.host_commands.push_back(host_command(h));
+    if (root.has("resets")) {
+        for (const auto& member : root.at("resets").members) {
+            int bit = reset_bit(member.first);
+            if (bit < 0) throw std::runtime_error("case.json: resets names an unknown domain " + member.first);
+            c.resets.push_back({bit, (long)member.second.integer()});
+        }
+    }
+    if (root.has("end_reads"))
+        for (const JsonValue& r : root.at("end_reads").list()) c.end_reads.push_back(reg_check(r));
+    if ((!c.host_commands.empty() || !c.end_reads.empty()) && c.host != "ethernet")
+        throw std::runtime_error("case.json: host commands and end reads need \"host\": \"ethernet\"");
 
     if (root.has("worst_row") && root.at("worst_row").kind != JsonValue::NUL) c.worst_row = counter_range(root.at("worst_row"));
 

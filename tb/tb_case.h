@@ -64,6 +64,35 @@ struct CaseEvent {
     std::string reset_follows;  // a domain that must enter reset once this one has left it
 };
 
+// A command the host sends at a line period, and the reply it must get
+struct HostCommand {
+    long period = 0;
+    int opcode = 0;
+    uint16_t address = 0, count = 0;
+    uint32_t first = 0;
+    std::vector<uint32_t> data;
+    long long sequence = -1;  // -1: the host's own counter
+    long session = -1;        // -1: the host's current session
+    long long restart = -1;   // the host restarts and numbers from this before the command
+    int copies = 1;           // sent this many times with one sequence number
+    double gap_ns = 2000;     // from a reply to the next copy
+    double timeout_us = -1;   // -1: the host's default
+    bool answered = true;     // false: the command must be dropped without a reply
+    int status = 0;
+    long reply_count = -1, reply_session = -1;
+    std::vector<uint32_t> words;
+    uint32_t mask = 0xFFFFFFFF;
+    std::string before_reset;  // a domain whose reset must start only after the first reply
+};
+
+// Reset register bit of a domain, -1 for an unknown name
+inline int reset_bit(const std::string& domain) {
+    static const char* const names[] = {"core", "det_a", "det_b", "link_a", "link_b", "sys", "sdram_rd", "eth_rx", "osc"};
+    for (int bit = 0; bit < 9; bit++)
+        if (domain == names[bit]) return bit;
+    return -1;
+}
+
 // Closed range of a statistics counter, low < 0 when not checked
 struct CounterRange {
     long low = -1, high = -1;
@@ -114,6 +143,10 @@ struct Case {
     CounterRange rows_invalid, rows_skipped;
     CounterRange worst_row;  // WORST_ROW in core cycles, where the case bounds it
     bool has_counters = false;
+
+    std::vector<HostCommand> host_commands;
+    std::vector<std::pair<int, long>> resets;  // reset bit, times its domain must enter reset after the load
+    std::vector<RegCheck> end_reads;           // read over Ethernet after the statistics
 };
 
 // Throws std::runtime_error naming the file and line on any missing file or unparsed line.

@@ -1,4 +1,4 @@
-// Per-case hooks of the testbench helpers
+// Per-case hooks for the parts of the testbench that add their own commands and checks
 #pragma once
 #include <functional>
 #include <string>
@@ -12,9 +12,10 @@ struct CaseContext {
     HostPort& host;
     std::vector<std::string>& failures;
     double now_ps = 0;
+    const std::vector<double>* reset_starts = nullptr;  // per reset bit, times its domain entered reset after the load
 };
 
-// A helper adds its hooks from a static object in its own file and decides from the case
+// Each part adds its hooks from a static object in its own file and decides from the case
 // whether it has anything to do
 struct CaseHooks {
     std::vector<std::function<void(CaseContext&)>> start;  // host port out of reset, before regs.txt

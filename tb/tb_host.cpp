@@ -97,9 +97,10 @@ void HostPort::capture_read(int slot, uint32_t first_record, uint16_t count, Don
 }
 
 void HostPort::raw(uint32_t sequence, uint8_t opcode, uint16_t count, uint16_t address, uint32_t first_record,
-                   uint16_t session, const std::vector<uint32_t>& data, Done done) {
+                   uint16_t session, const std::vector<uint32_t>& data, Done done, double timeout_ps) {
     Command c;
     c.numbered = false;
+    c.timeout_ps = timeout_ps;
     c.sequence = sequence;
     c.opcode = opcode;
     c.count = count;
@@ -172,13 +173,26 @@ void HostPort::rx_edge(double now_ps) {
 }
 
 void HostPort::poll(double now_ps) {
+    now_ps_ = now_ps;
+    for (size_t i = 0; i < timers_.size();) {
+        if (timers_[i].first > now_ps) {
+            i++;
+            continue;
+        }
+        auto action = timers_[i].second;
+        timers_.erase(timers_.begin() + i);
+        action();
+    }
+
     if (outstanding_ && now_ps > deadline_ps_) {
         outstanding_ = false;
         timeouts++;
         std::printf("host: no reply to command %u (opcode %02X, address %04X) at %.3f us\n", current_.sequence,
                     current_.opcode, current_.address, now_ps * 1e-6);
         HostReply reply;
-        reply.sequence = current_.sequence;
+        reply.received_ps = now_ps;
+        reply.command_sequence = current_.sequence;
+        reply.command_session = current_.session;
         Done done = current_.done;
         if (done) done(reply);
     }
@@ -192,7 +206,7 @@ void HostPort::poll(double now_ps) {
             failed.swap(queue_);
             for (Command& c : failed) {
                 HostReply reply;
-                reply.sequence = c.sequence;
+                reply.received_ps = now_ps;
                 if (c.done) c.done(reply);
             }
             return;
@@ -218,7 +232,7 @@ void HostPort::poll(double now_ps) {
     }
     send_command(current_);
     outstanding_ = true;
-    deadline_ps_ = now_ps + line_.size() * 4 * quarter_ps_ + timeout_ps;
+    deadline_ps_ = now_ps + line_.size() * 4 * quarter_ps_ + (current_.timeout_ps > 0 ? current_.timeout_ps : timeout_ps);
 }
 
 void HostPort::send_frame(const std::vector<uint8_t>& body) {
@@ -387,7 +401,6 @@ void HostPort::take_arp(const std::vector<uint8_t>& body) {
 }
 
 void HostPort::take_reply(const std::vector<uint8_t>& body, double now_ps) {
-    (void)now_ps;
     if (body.size() < 42) {
         problem("IPv4 frame too short for UDP");
         return;
@@ -413,6 +426,7 @@ void HostPort::take_reply(const std::vector<uint8_t>& body, double now_ps) {
 
     HostReply reply;
     reply.answered = true;
+    reply.received_ps = now_ps;
     reply.sequence = (uint32_t)get(body, 42, 4);
     reply.opcode = body[46];
     reply.status = body[47];
@@ -431,6 +445,8 @@ void HostPort::take_reply(const std::vector<uint8_t>& body, double now_ps) {
         return;
     }
     outstanding_ = false;
+    reply.command_sequence = current_.sequence;
+    reply.command_session = current_.session;
     Done done = current_.done;
     if (done) done(reply);
 }

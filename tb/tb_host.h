@@ -16,6 +16,9 @@ struct HostReply {
     uint16_t session = 0;
     std::vector<uint32_t> words;  // register read data
     std::vector<uint8_t> bytes;   // payload after the 16-byte header
+    double received_ps = -1;      // end of the reply frame, or of the wait
+    uint32_t command_sequence = 0;  // as the host sent them
+    uint16_t command_session = 0;
 };
 
 // Reply status of the host port
@@ -50,11 +53,15 @@ public:
     void capture_read(int slot, uint32_t first_record, uint16_t count, Done done);
 
     void raw(uint32_t sequence, uint8_t opcode, uint16_t count, uint16_t address, uint32_t first_record,
-             uint16_t session, const std::vector<uint32_t>& data, Done done);
+             uint16_t session, const std::vector<uint32_t>& data, Done done, double timeout_ps = -1);
     void open_session(Done done);
     void restart(uint32_t next_sequence);
 
     bool idle() const;
+
+    // An action at a simulated time, for pauses between commands
+    void at(double time_ps, std::function<void()> action) { timers_.push_back({time_ps, action}); }
+    double now_ps() const { return now_ps_; }
 
     // Receive pins: the next change, at every quarter of a clock period
     double next_ps() const { return next_ps_; }
@@ -94,6 +101,7 @@ private:
         uint16_t count = 0, address = 0, session = 0;
         uint32_t first = 0;
         std::vector<uint32_t> data;
+        double timeout_ps = -1;
         Done done;
     };
 
@@ -116,6 +124,8 @@ private:
     double phy_ready_ps_ = -1;
 
     // Host state
+    double now_ps_ = 0;
+    std::vector<std::pair<double, std::function<void()>>> timers_;
     std::deque<Command> queue_;
     bool outstanding_ = false;
     Command current_;

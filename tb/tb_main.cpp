@@ -282,7 +282,14 @@ int main(int argc, char** argv) {
     RegisterMaster master;
     HostPort host(125.0, options.phy_ppm, 1700.0);
     HostRegisterQueue host_registers(host);
+
+    // The longest command, 360 registers behind a bridge that times out after 8 us at its first
+    // error, is answered well within this, and a dropped command costs no more
+    host.timeout_ps = 500e6;
     CaseContext hook_context{c, host, failures};
+    std::vector<double> reset_starts[9];
+    unsigned domain_reset_before = 0;
+    hook_context.reset_starts = reset_starts;
     auto register_write = [&](const RegWrite& w, RegisterMaster::Reply reply) {
         if (over_ethernet) host_registers.write(w.addr, w.data, w.origin, reply);
         else master.write(w, reply);
@@ -488,7 +495,7 @@ int main(int argc, char** argv) {
         });
     };
 
-    // End of the case: the statistics, then whatever the helpers read
+    // End of the case: the statistics, then whatever the other hooks read
     auto end_of_case = [&](double now_ps) {
         read_statistics();
         hook_context.now_ps = now_ps;
@@ -551,7 +558,9 @@ int main(int argc, char** argv) {
                 continue;
             }
             if (w.state == ResetWatch::WAIT_ASSERT && e.after.active) hold = true;
-            if (w.state == ResetWatch::WAIT_ASSERT && view) {
+            // A release sent over Ethernet has acted by the time its reply is back
+            bool release_event = e.kind.find("_release") != std::string::npos;
+            if (w.state == ResetWatch::WAIT_ASSERT && (view || (over_ethernet && release_event))) {
                 w.state = ResetWatch::IN_RESET;
                 w.edges_in_reset = 0;
             }
@@ -573,7 +582,7 @@ int main(int argc, char** argv) {
             // core and sys are seen one edge ahead from their synchronizers, so that the bridge
             // takes the access at the first edge with the domain out of reset; every other
             // domain at the first sys edge after its reset was seen to end
-            bool exact = w.domain == 0 || w.domain == 5;
+            bool exact = !over_ethernet && (w.domain == 0 || w.domain == 5);
             bool releasing = exact ? ((last_release >> (w.domain == 5 ? 1 : 0)) & 1) : !view;
             if (!releasing) continue;
             w.released_ps = now_ps;
@@ -624,6 +633,11 @@ int main(int argc, char** argv) {
         host.tx_sample(now_ps, top->eth_txc, top->eth_tx_ctl, top->eth_txd);
         host.phy_reset(!top->phy_reset_n, now_ps);
         host_registers.poll();
+        if (phase >= LOAD && top->domain_reset != domain_reset_before) {
+            for (int bit = 0; bit < 9; bit++)
+                if ((top->domain_reset >> bit & 1) && !(domain_reset_before >> bit & 1)) reset_starts[bit].push_back(now_ps);
+        }
+        domain_reset_before = top->domain_reset;
         for (int link = 0; link < 2; link++) {
             if (window_open[link] && window_close_ps[link] >= 0 && now_ps > window_close_ps[link])
                 window_open[link] = false;

@@ -42,6 +42,12 @@ class Case:
     worst_row: list = None
     # register path of the testbench: the forced sys master, or "ethernet" through the host port
     host: str = "sys"
+    # commands the host sends at line periods, with their replies, written to case.json as given
+    host_commands: list = field(default_factory=list)
+    # domain -> times it must enter reset after the register load
+    resets: dict = field(default_factory=dict)
+    # registers read over Ethernet at the end of the case, with their values
+    end_reads: list = field(default_factory=list)
 
     def levels_at(self, period):
         levels = self.levels

@@ -42,6 +42,9 @@ are hexadecimal without a prefix unless stated otherwise. Fields are separated b
 | `stripes` | list | per stripe: `sid`, `l0`, `nl`, `nr`, `column_origin_min`, `column_origin_max` |
 | `counters` | object | optional, statistics at the end of the case, see below |
 | `worst_row` | `[low, high]` or null | bounds of `WORST_ROW` in core cycles, null where the case does not bound it |
+| `host_commands` | list | optional, commands that the host sends at line periods, see below (needs `"host": "ethernet"`) |
+| `resets` | object | optional, domain name to the number of times the domain must enter reset after the register load |
+| `end_reads` | list | optional, registers read over Ethernet after the statistics, as accesses with `addr`, `rdata` and `mask` |
 
 A byte of a detector group lasts 25 ns divided by `1 + ppm * 1e-6` of that group. Line `n` of a
 group starts on the first byte boundary at or after trigger `n`, which gives the gaps in the
@@ -127,6 +130,47 @@ less at most one packet cut on the wire, and that the missing rows form one gap.
 `stripe_end`, `group_a_out`, `group_b_out`, the OR of all sub-field masks `mask_or`, and
 `flagged_pixels`, a list of 16 counts of pixels that were output as 0 because beamlet `b` was not
 usable. These are derived from the expect files and serve as a quick cross-check.
+
+### Register path
+
+With `"host": "ethernet"` the testbench reaches the register bus the way the host does. A host
+model behind an RGMII PHY resolves the board's MAC address by ARP and then sends UDP commands, one
+at a time, numbered from 1. Register accesses to consecutive addresses that are queued together go
+out as one read or write command, and the accesses after one that fails are sent again in a new
+command. `regs.txt` and its timed blocks, the register writes of reset events, the identification
+reads at the start and the statistics at the end all take this path. A command that gets no reply
+within 500 us counts as a failed access, and every frame that the board sends must pass the host's
+checks of preamble, FCS, gap, addresses and checksums.
+
+The `during` and `after` accesses of a reset event are then sent as commands once the reset is
+seen to start or end. They cannot be placed in a given `sys` cycle, so the access in the first
+cycle after a reset is made only by the cases that keep the `sys` register master. This is why the
+reset cases run with the master, and `reset_sdram_rd_ethernet` repeats `reset_sdram_rd` over
+Ethernet beside it. A held `eth_rx` reset cannot be sent over Ethernet at all, because the write
+that would release it is never received.
+
+### Host commands
+
+Each entry of `host_commands` is sent at the end of line `period - 1` of group A, behind whatever
+the host has queued. The keys are listed below, numbers in decimal.
+
+| Key | Meaning |
+|---|---|
+| `period` | line period at which the command is queued |
+| `opcode` | command opcode (1 read, 2 write, 3 capture read, 4 open session) |
+| `address`, `first` | bytes 8 to 9 and 10 to 13 of the command, default 0 |
+| `data` | write data, one number per register |
+| `count` | bytes 6 to 7, default the length of `data` for a write, 0 for an open session and 1 otherwise |
+| `sequence`, `session` | fixed sequence number and session field, default the host's own |
+| `restart` | the host program restarts first and numbers its commands from this value |
+| `copies` | number of times the command is sent with one sequence number and session, default 1 |
+| `gap_ns` | time from a reply to the next copy, default 2,000 |
+| `timeout_us` | time the host waits for each reply, default 500 |
+| `before_reset` | a domain whose reset must start after the first reply has been received, and must start |
+| `reply` | the reply of the first copy, or null when the command must be dropped without one |
+
+`reply` holds `status`, and optionally `count`, `session`, and `words` (read data, compared under
+`mask`). Every later copy must get exactly the reply of the first, bytes included.
 
 ## regs.txt
 
