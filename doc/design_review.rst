@@ -85,7 +85,7 @@ README).
      - Host replay Murphi model with a lossy, repeating, reordering network:
        passes. Host port unit testbench (repeat, older number, lost reply,
        ``sys`` reset): passes. Top-level cases ``repeat_reset``,
-       ``repeat_capture_start``, ``sys_reset``: not written.
+       ``repeat_capture_start``, ``sys_reset`` over RGMII: pass.
    * - R7
      - Beamlet 0 sits 8.5 pixels off, so column 0 maps to x = -0.5. The
        bilinear wraps to word 63 of the same line, and the pixel leaves
@@ -181,7 +181,7 @@ README).
      - medium
      - The stored sequence number and reply are reset only at power-on.
      - Host replay Murphi model with ``sys`` resets. Case ``sys_reset``
-       with a repeated command.
+       with a repeated command: passes.
    * - R17
      - The architecture counts raw-pixel histograms in ``core``, but raw pixels
        exist only in the ``det`` domains, and no crossing carries 16 streams

@@ -40,8 +40,9 @@ What exists
      - line window, gather pipeline and host replay, all pass, each with
        broken copies that fail
    * - RGMII host and SDRAM models
-     - written for the unit testbenches (``tb/models/``), not yet used by
-       the top-level testbench
+     - the SDRAM model and a C++ host behind an RGMII PHY
+       (``tb/tb_host.cpp``) run in the top-level testbench, the SystemVerilog
+       host model in the host port's unit testbench
    * - Planted bugs
      - four drawn, all caught
    * - Coverage, gate-level run, four-state run, four-seed place and route
@@ -71,9 +72,8 @@ model against independent computations:
 Top-level testbench
 -------------------
 
-The testbench reads a case, writes its registers through the ``sys``
-register master before traffic (later through an RGMII host model), and
-drives both detector groups from their wire-byte files at the clock offsets
+The testbench reads a case, writes its registers before traffic, and drives
+both detector groups from their wire-byte files at the clock offsets
 the case gives. It decodes both links and checks:
 
 * every packet, bit for bit, against the expected packets, in order, except
@@ -82,6 +82,18 @@ the case gives. It decodes both links and checks:
   its packet, which must stay within 64 us;
 * the line error counts and the other statistics the case gives;
 * that a link never stops sending words and that no register access hangs.
+
+A case reaches the register bus in one of two ways. By default a register
+master in the testbench is forced onto the host port's request, which can
+place an access in a given ``sys`` cycle. With ``"host": "ethernet"`` a host
+model drives the RGMII receive pins as a PHY with internal delays would,
+resolves the board by ARP and sends every access as a UDP command. It
+decodes the transmit pins and fails the case on a bad preamble, FCS or gap,
+a reply with a wrong address, checksum or length, a reply that no command
+waits for, and a command left without a reply. ``identity``, ``rotation``
+and the host replay cases run this way. Timed commands in a case, with fixed
+sequence numbers, repeated copies and the reply each must get, test the
+replay rule of *Assembler specification* on the whole image.
 
 Where the specification leaves a row's outcome to timing, the case lists the
 other packets that the row may arrive as, each computed by the model. This is
@@ -139,8 +151,14 @@ link does not send. The testbench checks, besides the rows:
   writes and line events of each receiver, the ``sys`` register
   acknowledge and Ethernet transmit, the SDRAM read FIFO, the received frame
   FIFO, and the held reset requests in the ``osc`` sequencer. The
-  ``sdram_rd`` and ``eth_rx`` probes see no traffic in these cases, because
-  no capture readout and no received frame runs yet.
+  ``sdram_rd`` probe sees no traffic in these cases, because no capture
+  readout runs yet.
+
+The reset cases keep the forced register master, because the access in the
+first cycle after a reset cannot be timed over Ethernet. ``reset_sdram_rd_ethernet``
+runs the ``sdram_rd`` reset of ``reset_sdram_rd`` with every write and read
+over Ethernet. No case holds ``eth_rx`` in reset over Ethernet, because the
+write that would release it could not be received.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +256,10 @@ link does not send. The testbench checks, besides the rows:
      - each reset alone for two line periods, rows unaffected
      - CI
      - generated
+   * - ``reset_sdram_rd_ethernet``
+     - the ``sdram_rd`` reset of ``reset_sdram_rd`` with registers, reset writes and reads over Ethernet
+     - CI
+     - generated
    * - ``register_races``
      - shadow write and ``ARM`` while armed, knot write during a stripe, histogram read during an accumulation
      - CI
@@ -255,17 +277,19 @@ link does not send. The testbench checks, besides the rows:
      - CI
      - planned
    * - ``repeat_reset``, ``repeat_capture_start``
-     - a command repeated with the same sequence number runs once, an older one is dropped
+     - an ``osc`` reset and a capture start, each sent twice with one sequence number, run once and both copies get the same reply, one capture of 6 lines
      - CI
-     - planned
+     - generated
    * - ``sys_reset``
-     - a ``sys`` reset by command, its reply received, a repeat of it answered and not run
+     - a ``sys`` reset by command, its reply received before the reset, one reset, a repeat of it answered and not run, the next command answered
      - CI
-     - planned
+     - generated
+   * - ``host_restart``
+     - the host restarts at sequence number 1 while the port holds 5,000, its first command is dropped, it opens a session and is served
+     - CI
+     - generated
 
-The cases that need the host port (capture, histogram readout, replay) wait
-for the RGMII host model and the SDRAM model. Until then the testbench
-drives the register bus directly, and those cases stay listed as not run.
+The capture and histogram readout cases still wait for their host commands.
 
 Protocol models
 ---------------
@@ -317,7 +341,11 @@ Line coverage from Verilator, over the CI and release cases together, must
 reach 90 % of the RTL's lines. Lines left uncovered are listed with a reason.
 
 The gate-level smoke test runs ``identity`` on the netlist from ``yosys``
-with the primitive models under ``sim/ecp5/``, and must pass bit-exact.
+with the primitive models under ``sim/ecp5/``, and must pass bit-exact. The
+netlist is synthesized for it with the PHY reset shortened to 40 us, so the
+registers go over RGMII as in the RTL run, and the case ends with a read of
+``SYS_STATUS`` (PLLs locked, SDRAM initialized, receive clock present)
+beside the SDRAM model's check of the initialization sequence.
 
 A short four-state run in Icarus (``identity`` cut to a few rows) must show
 no unknown value on any control output after reset: the link frame and data

@@ -1,11 +1,24 @@
-# Verilog netlist of the synthesized image for gate-level simulation
+# Verilog netlist of the image for gate-level simulation
 yosys -import
 
 set top assembler_top
-set build build/synth
-if {[info exists ::env(SYNTH_OUT)]} { set build $::env(SYNTH_OUT) }
+set build build/netlist
+if {[info exists ::env(NETLIST_DIR)]} { set build $::env(NETLIST_DIR) }
 set netlist $build/${top}_netlist.v
 if {[info exists ::env(NETLIST_OUT)]} { set netlist $::env(NETLIST_OUT) }
+file mkdir $build
+set package rtl/common/asm_pkg.sv
+set sources [lsort [split [string trim [exec find rtl -name *.sv]] "\n"]]
+set sources [concat [list $package] [lsearch -all -inline -not -exact $sources $package]]
+set library [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+
+# Synthesis as in flow/synth.tcl, but with the PHY reset cut from 10 ms to 40 us (1,000 osc
+# cycles), because a gate-level run that waits 10 ms before the first frame takes about an hour.
+# The release synthesis keeps the default of 250,000.
+read_slang -v $library {*}$sources --top $top -G PHY_RESET_CYCLES=1000
+hierarchy -top $top
+synth_ecp5 -nowidelut -top $top -json $build/$top.json
+design -reset
 
 read_json $build/$top.json
 hierarchy -top $top

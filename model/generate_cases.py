@@ -147,10 +147,15 @@ def make_case(name, description, knots, stripes, levels, rng, noise=0, faults=(N
 def identity(knots):
     rng = np.random.default_rng(17 + knots)
     stripe = Stripe(L0=FIRST_INDEX + LEAD_LINES, NL=24, NR=23, SID=0x0011, geometry=Geometry(knots), PY=1)
-    return make_case(f"identity{'_k21' if knots == 21 else ''}",
+    case = make_case(f"identity{'_k21' if knots == 21 else ''}",
                      "Nominal calibration with unit gain. Every pixel is the raw pixel k + 8 - 240 b "
                      "of line L0 + r, and no pixel is flagged.",
                      knots, [stripe], Levels(), rng)
+
+    # The netlist smoke test runs this case: PLLs locked, SDRAM initialized, receive clock seen
+    if knots == 17:
+        case.end_reads = [{"addr": REG_SYS_STATUS, "mask": 0x1F, "rdata": 0x1F}]
+    return case
 
 
 def rotation_stripe(rng, knots, rows, oy_lines, py):

@@ -232,6 +232,40 @@ def reset_selftests(cases, log_dir):
     return tests
 
 
+def host_selftests(cases, log_dir):
+    """Bad copies of the cases that run over Ethernet, for those among the cases run."""
+    by_name = {os.path.basename(os.path.normpath(c)): c for c in cases}
+    root = os.path.join(log_dir, "selftest")
+    os.makedirs(root, exist_ok=True)
+    tests = []
+
+    def copy(name, label):
+        d = os.path.join(root, label)
+        copy_case(by_name[name], d)
+        return d
+
+    if "identity" in by_name:
+        d = copy("identity", "reply_frame_damaged")
+        tests.append((d, ["--damage-tx", "30"], "host: bad FCS"))
+
+        d = copy("identity", "sys_status_expected_other")
+        edit_case_json(d, lambda case: case["end_reads"][0].update(rdata=0x17))
+        tests.append((d, [], "end read of 0906 gave a wrong reply"))
+    if "sys_reset" in by_name:
+        d = copy("sys_reset", "sys_reset_twice")
+        edit_case_json(d, lambda case: case["resets"].update(sys=2))
+        tests.append((d, [], "entered reset 1 times, the case says 2"))
+    if "repeat_reset" in by_name:
+        d = copy("repeat_reset", "repeat_expected_refused")
+        edit_case_json(d, lambda case: case["host_commands"][0]["reply"].update(status=1))
+        tests.append((d, [], "status 0, expected 1"))
+    if "host_restart" in by_name:
+        d = copy("host_restart", "dropped_command_expected_answered")
+        edit_case_json(d, lambda case: case["host_commands"][1].update(reply={"status": 0}))
+        tests.append((d, [], "at period 8: no reply"))
+    return tests
+
+
 def strip_smoke(flags):
     out = []
     skip = False
@@ -280,7 +314,8 @@ def main():
         jobs += [(case, flags, None, None) for case in cases]
     if args.selftest:
         smallest = min(cases, key=lambda c: sum(os.path.getsize(os.path.join(c, f)) for f in os.listdir(c)))
-        for directory, extra, must_show in selftests(smallest, args.log_dir) + reset_selftests(cases, args.log_dir):
+        for directory, extra, must_show in (selftests(smallest, args.log_dir) + reset_selftests(cases, args.log_dir)
+                                         + host_selftests(cases, args.log_dir)):
             label = "selftest_" + os.path.basename(directory)
             case_flags = strip_smoke(flags) + extra
             jobs.append((directory, case_flags, label, must_show))

@@ -334,6 +334,7 @@ void HostPort::tx_sample(double now_ps, int txc, int tx_ctl, int txd) {
             frame_error_ = false;
             frame_.clear();
         }
+        if ((long)frame_.size() == damage_tx_byte) data ^= 1;
         frame_.push_back(data);
         if (error) frame_error_ = true;
     } else {

@@ -86,6 +86,7 @@ public:
     uint32_t board_ip = 0xC0A80A32;
     uint64_t expected_board_mac = 0x0241534D0001ull;
     bool udp_checksum = true;
+    long damage_tx_byte = -1;  // flips bit 0 of this byte of every frame received, for the self-test
 
     long frames_sent = 0, frames_received = 0, bad_frames = 0;
     long commands_sent = 0, replies = 0, stray_replies = 0, timeouts = 0, arp_requests = 0;

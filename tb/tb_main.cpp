@@ -30,12 +30,13 @@ struct Options {
     int words_per_row = 4;
     double drain_us = 200;
     int row_cycle_limit = 0;  // WORST_ROW bound, checked only when given
+    long damage_tx_byte = -1;
 };
 
 [[noreturn]] void usage(const char* message) {
     std::fprintf(stderr,
                  "%s\nusage: Vtb_top --case DIR [--wall SECONDS] [--smoke ROWS] "
-                 "[--drift PPM] [--phy-ppm PPM] [--report N] [--words N] [--drain US] [--row-limit CYCLES]\n",
+                 "[--drift PPM] [--phy-ppm PPM] [--report N] [--words N] [--drain US] [--row-limit CYCLES] [--damage-tx BYTE]\n",
                  message);
     std::exit(2);
 }
@@ -55,6 +56,7 @@ Options parse_options(int argc, char** argv) {
         else if (a == "--words") o.words_per_row = std::atoi(argv[++i]);
         else if (a == "--drain") o.drain_us = std::atof(argv[++i]);
         else if (a == "--row-limit") o.row_cycle_limit = std::atoi(argv[++i]);
+        else if (a == "--damage-tx") o.damage_tx_byte = std::atol(argv[++i]);
         else usage(("unknown option " + a).c_str());
     }
     if (o.case_dir.empty()) usage("no case given");
@@ -286,6 +288,7 @@ int main(int argc, char** argv) {
     // The longest command, 360 registers behind a bridge that times out after 8 us at its first
     // error, is answered well within this, and a dropped command costs no more
     host.timeout_ps = 500e6;
+    host.damage_tx_byte = options.damage_tx_byte;
     CaseContext hook_context{c, host, failures};
     std::vector<double> reset_starts[9];
     unsigned domain_reset_before = 0;
@@ -993,9 +996,13 @@ int main(int argc, char** argv) {
     long broken_gaps = checker[0].counts.broken_gaps + checker[1].counts.broken_gaps;
     if (broken_gaps) failures.push_back("rows lost to a reset do not form one gap");
 
-    std::printf("SDRAM model: %d commands, %d faults\n", top->sdram_commands, top->sdram_errors);
+    std::printf("SDRAM model: %d commands, %d faults, initialization sequence %s\n", top->sdram_commands,
+                top->sdram_errors, top->sdram_initialized ? "complete" : "not complete");
     if (top->sdram_errors) failures.push_back("SDRAM model faults");
-    if (!top->phy_reset_n && options.smoke_rows == 0) failures.push_back("PHY reset never released");
+    // After a sys reset the controller waits 200 us again, which outlasts the shorter cases
+    if (!top->sdram_initialized && reset_starts[5].empty())
+        failures.push_back("the SDRAM model never saw the whole initialization sequence");
+    if (!top->phy_reset_n) failures.push_back("PHY reset never released");
 
     std::string cycles = "not-measured";
     if (worst_row > 0) {

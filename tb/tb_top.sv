@@ -42,6 +42,7 @@ module tb_top (
 
   output int          sdram_errors,
   output int          sdram_commands,
+  output logic        sdram_initialized,
   output logic        phy_reset_n,
 
   // Domain resets, indexed like the reset register bits
@@ -60,7 +61,7 @@ module tb_top (
   logic [12:0] sdram_a;
 
 `ifdef TB_NETLIST
-  // The netlist keeps the 10 ms PHY reset of the release build
+  // The netlist is synthesized with the PHY reset cut to 40 us (flow/netlist.tcl)
   assembler_top dut (
 `else
   // The PHY reset is cut from 10 ms to 40 us so that a short case sees its release
@@ -129,6 +130,7 @@ module tb_top (
 
   assign sdram_errors   = u_sdram.error_count;
   assign sdram_commands = u_sdram.command_count;
+  assign sdram_initialized = u_sdram.initialized;
 
   // Register bus master in place of the host port's engine, unless the case runs over Ethernet.
   // host_force is set before the first evaluation and never changes, so nothing is released.

@@ -95,6 +95,9 @@ module sdram_model (
   typedef enum int { POWER_UP, PRECHARGED, REFRESHED, READY } init_state_t;
 
   init_state_t init_state = POWER_UP;
+  logic        initialized;
+
+  assign initialized = init_state == READY;
   int          init_refreshes = 0;
   int          cas_latency = 3;
   logic [3:0]  bank_active = '0;

@@ -50,7 +50,7 @@ Outside CI:
 | `make release` | place and route on seeds 1 to 4 side by side, bitstreams packed, every clock summarised |
 | `make pnr SEED=n` | one place and route, with the floorplan `FLOORPLAN` (`edges` by default) and extra nextpnr arguments in `PNR_ARGS` |
 | `make coverage` | line coverage of `rtl/` from the CI cases and the unit testbenches |
-| `make smoke-netlist` | the synthesized netlist in the top-level testbench, first rows of `identity` |
+| `make smoke-netlist` | a netlist synthesized with a 40 us PHY reset in the top-level testbench, first rows of `identity` with its registers over RGMII |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
 | `make tb-long` | the three long cases (2,800 rows at full rotation, 2,100 rows at 6.4 us for 17 and 21 knots) |
@@ -126,8 +126,9 @@ Each figure below names the commit or the run record that made it.
 * Hold time (second known issue).
 * The release runs: four seeds without `--timing-allow-fail`, hold and the
   four-state Icarus run.
-* Top-level cases for capture and readout over Ethernet, histograms and
-  host replay.
+* Top-level cases for capture and readout over Ethernet and histograms.
+* A host that restarts its numbering is locked out until the session change
+  of the replay rule is in the RTL (known issue 15).
 
 ## Known issues
 
@@ -140,8 +141,7 @@ Each item is open, with its reason.
 2. **Hold is not checked.** nextpnr 0.11.1 does not analyse hold time for
    the ECP5, and no other tool here reads its routed delays.
 3. **Top-level cases not written yet:** the capture cases through the
-   Ethernet port, `histogram`, `capture_relock`, `repeat_reset`,
-   `repeat_capture_start` and `sys_reset` by host command. The rules are
+   Ethernet port, `histogram` and `capture_relock`. The rules are
    specified and have unit-level coverage (`doc/design_review.rst` says
    which).
 4. **Line coverage from the top-level testbench alone is 79.6 %**; the
@@ -152,9 +152,11 @@ Each item is open, with its reason.
    drops writes to fields of nested packed structs), and on the synthesized
    netlist `iverilog` did not finish elaborating in 30 minutes
    (`tb/four_state/`, `runs/2026-12-20-netlist-smoke-test.md`).
-6. **The smoke test on the netlist covers little:** two rows per link of
-   `identity`, ending before the SDRAM controller issues a command and
-   with the PHY still in reset.
+6. **The smoke test on the netlist covers little:** the register load and
+   reads of `identity` over RGMII, the SDRAM initialization and the first
+   rows on each link, on a netlist whose PHY reset is cut to 40 us by a
+   top-level parameter (`flow/netlist.tcl`), so it is not the release
+   netlist. No capture, readout or reset runs at gate level.
 7. **Column origin walk in one direction only.** `rotation_full` moves the
    origin by 17 columns, from -17 to 0.
 8. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
@@ -186,3 +188,13 @@ Each item is open, with its reason.
     reset) can each give one mixed decision at the edge where they rise
     (`doc/clock_crossings.rst`, open problems). The one that could stop the
     host port was not reachable from commands.
+15. **`host_restart` fails.** A host program that restarts and numbers its
+    commands from 1 while the port holds 5,000 is dropped as older, and the
+    open session command (opcode 0x04) that would let it in is dropped the
+    same way. The case expects the session change of the replay rule, which
+    is not in this RTL yet.
+16. **A held `eth_rx` reset written over Ethernet cannot be released over
+    Ethernet.** While `eth_rx` is in reset no frame is received, so neither
+    the write that clears the bit nor a `sys` reset, which would release it,
+    can arrive, and only a power-on reset recovers the port. The
+    specification does not forbid the write, and no case makes it.
