@@ -130,6 +130,7 @@ void HostPort::restart(uint32_t sequence) {
     queue_.clear();
     outstanding_ = false;
     waiting_arp_ = false;
+    arp_pending_ = false;
     board_mac = 0;
     next_sequence = sequence;
     next_session = 0;

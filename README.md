@@ -85,9 +85,19 @@ Each figure below names the commit or the run record that made it.
   per link at the 6.4 us line period for 17 and 21 knots, with a worst row
   of 537 cycles against the specification's 560 (`make tb-long` at commit
   baa933b, `runs/2026-12-20-top-level-simulation.md` for the method).
+* The register bus is also reached over RGMII in the top-level testbench,
+  through a host model that resolves the board by ARP and checks every
+  frame it receives. `identity`, `rotation` and `reset_sdram_rd_ethernet`
+  run over it, and `repeat_reset`, `repeat_capture_start` and `sys_reset`
+  show that a repeated command runs once and gets the stored reply.
+  `make sim-ci` at commit 06222fe: 31 of 32 cases pass, the miss being
+  `host_restart` (known issue 15), and a copy of the RTL that runs repeats
+  again fails all three replay cases
+  (`runs/2026-12-21-host-port-over-rgmii.md`).
 * The smoke test on the synthesized netlist passes: the gate-level image
-  sends its first rows on both links bit for bit (`make smoke-netlist` at
-  commit baa933b, `runs/2026-12-20-netlist-smoke-test.md`).
+  takes its registers over RGMII, initializes the SDRAM and sends its first
+  rows on both links bit for bit (`make smoke-netlist` at commit 06222fe,
+  `runs/2026-12-21-host-port-over-rgmii.md`).
 * Every clock meets its target on the routed design of commit 6b09491 on
   seeds 2, 3 and 4 of four, without `--timing-allow-fail`, with the
   bitstreams packed. Seed 4, the committed seed of `make pnr`: core 94.18 MHz (90),
