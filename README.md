@@ -91,7 +91,7 @@ Each figure below names the commit or the run record that made it.
   run over it, and `repeat_reset`, `repeat_capture_start` and `sys_reset`
   show that a repeated command runs once and gets the stored reply.
   `make sim-ci` at commit 06222fe: 31 of 32 cases pass, the miss being
-  `host_restart` (known issue 15), and a copy of the RTL that runs repeats
+  `host_restart` (fifteenth known issue), and a copy of the RTL that runs repeats
   again fails all three replay cases
   (`runs/2026-12-21-host-port-over-rgmii.md`).
 * The smoke test on the synthesized netlist passes: the gate-level image
@@ -138,7 +138,7 @@ Each figure below names the commit or the run record that made it.
   four-state Icarus run.
 * Top-level cases for capture and readout over Ethernet and histograms.
 * A host that restarts its numbering is locked out until the session change
-  of the replay rule is in the RTL (known issue 15).
+  of the replay rule is in the RTL (fifteenth known issue).
 
 ## Known issues
 
