@@ -202,7 +202,9 @@ Each item is open, with its reason.
     commands from 1 while the port holds 5,000 is dropped as older, and the
     open session command (opcode 0x04) that would let it in is dropped the
     same way. The case expects the session change of the replay rule, which
-    is not in this RTL yet.
+    is not in this RTL yet. While it fails, `make sim-ci` fails on every
+    copy of the design too, so the planted RTL bugs count as caught whatever
+    they do, and the line coverage check, which runs every case, fails.
 16. **A held `eth_rx` reset written over Ethernet cannot be released over
     Ethernet.** While `eth_rx` is in reset no frame is received, so neither
     the write that clears the bit nor a `sys` reset, which would release it,
