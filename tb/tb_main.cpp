@@ -289,10 +289,13 @@ int main(int argc, char** argv) {
     // error, is answered well within this, and a dropped command costs no more
     host.timeout_ps = 500e6;
     host.damage_tx_byte = options.damage_tx_byte;
+
+    // Hooks of the other testbench parts, and when each domain entered reset
     CaseContext hook_context{c, host, failures};
     std::vector<double> reset_starts[9];
     unsigned domain_reset_before = 0;
     hook_context.reset_starts = reset_starts;
+
     auto register_write = [&](const RegWrite& w, RegisterMaster::Reply reply) {
         if (over_ethernet) host_registers.write(w.addr, w.data, w.origin, reply);
         else master.write(w, reply);
