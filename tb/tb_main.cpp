@@ -31,12 +31,13 @@ struct Options {
     int words_per_row = 4;
     double drain_us = 200;
     int row_cycle_limit = 0;  // WORST_ROW bound, checked only when given
+    long damage_tx_byte = -1;
 };
 
 [[noreturn]] void usage(const char* message) {
     std::fprintf(stderr,
                  "%s\nusage: Vtb_top --case DIR [--wall SECONDS] [--smoke ROWS] "
-                 "[--drift PPM] [--phy-ppm PPM] [--report N] [--words N] [--drain US] [--row-limit CYCLES]\n",
+                 "[--drift PPM] [--phy-ppm PPM] [--report N] [--words N] [--drain US] [--row-limit CYCLES] [--damage-tx BYTE]\n",
                  message);
     std::exit(2);
 }
@@ -56,6 +57,7 @@ Options parse_options(int argc, char** argv) {
         else if (a == "--words") o.words_per_row = std::atoi(argv[++i]);
         else if (a == "--drain") o.drain_us = std::atof(argv[++i]);
         else if (a == "--row-limit") o.row_cycle_limit = std::atoi(argv[++i]);
+        else if (a == "--damage-tx") o.damage_tx_byte = std::atol(argv[++i]);
         else usage(("unknown option " + a).c_str());
     }
     if (o.case_dir.empty()) usage("no case given");
@@ -288,7 +290,18 @@ int main(int argc, char** argv) {
     RegisterMaster master;
     HostPort host(125.0, options.phy_ppm, 1700.0);
     HostRegisterQueue host_registers(host);
+
+    // The longest command, 360 registers behind a bridge that times out after 8 us at its first
+    // error, is answered well within this, and a dropped command costs no more
+    host.timeout_ps = 500e6;
+    host.damage_tx_byte = options.damage_tx_byte;
+
+    // Hooks of the other testbench parts, and when each domain entered reset
     CaseContext hook_context{c, host, failures};
+    std::vector<double> reset_starts[9];
+    unsigned domain_reset_before = 0;
+    hook_context.reset_starts = reset_starts;
+
     auto register_write = [&](const RegWrite& w, RegisterMaster::Reply reply) {
         if (over_ethernet) host_registers.write(w.addr, w.data, w.origin, reply);
         else master.write(w, reply);
@@ -506,7 +519,7 @@ int main(int argc, char** argv) {
         stats.read_back();
     };
 
-    // End of the case: the statistics, then whatever the helpers read
+    // End of the case: the statistics, then whatever the other hooks read
     auto end_of_case = [&](double now_ps) {
         read_statistics();
         hook_context.now_ps = now_ps;
@@ -569,7 +582,9 @@ int main(int argc, char** argv) {
                 continue;
             }
             if (w.state == ResetWatch::WAIT_ASSERT && e.after.active) hold = true;
-            if (w.state == ResetWatch::WAIT_ASSERT && view) {
+            // A release sent over Ethernet has acted by the time its reply is back
+            bool release_event = e.kind.find("_release") != std::string::npos;
+            if (w.state == ResetWatch::WAIT_ASSERT && (view || (over_ethernet && release_event))) {
                 w.state = ResetWatch::IN_RESET;
                 w.edges_in_reset = 0;
             }
@@ -591,7 +606,7 @@ int main(int argc, char** argv) {
             // core and sys are seen one edge ahead from their synchronizers, so that the bridge
             // takes the access at the first edge with the domain out of reset; every other
             // domain at the first sys edge after its reset was seen to end
-            bool exact = w.domain == 0 || w.domain == 5;
+            bool exact = !over_ethernet && (w.domain == 0 || w.domain == 5);
             bool releasing = exact ? ((last_release >> (w.domain == 5 ? 1 : 0)) & 1) : !view;
             if (!releasing) continue;
             w.released_ps = now_ps;
@@ -642,6 +657,11 @@ int main(int argc, char** argv) {
         host.tx_sample(now_ps, top->eth_txc, top->eth_tx_ctl, top->eth_txd);
         host.phy_reset(!top->phy_reset_n, now_ps);
         host_registers.poll();
+        if (phase >= LOAD && top->domain_reset != domain_reset_before) {
+            for (int bit = 0; bit < 9; bit++)
+                if ((top->domain_reset >> bit & 1) && !(domain_reset_before >> bit & 1)) reset_starts[bit].push_back(now_ps);
+        }
+        domain_reset_before = top->domain_reset;
         for (int link = 0; link < 2; link++) {
             if (window_open[link] && window_close_ps[link] >= 0 && now_ps > window_close_ps[link])
                 window_open[link] = false;
@@ -1003,9 +1023,13 @@ int main(int argc, char** argv) {
     long broken_gaps = checker[0].counts.broken_gaps + checker[1].counts.broken_gaps;
     if (broken_gaps) failures.push_back("rows lost to a reset do not form one gap");
 
-    std::printf("SDRAM model: %d commands, %d faults\n", top->sdram_commands, top->sdram_errors);
+    std::printf("SDRAM model: %d commands, %d faults, initialization sequence %s\n", top->sdram_commands,
+                top->sdram_errors, top->sdram_initialized ? "complete" : "not complete");
     if (top->sdram_errors) failures.push_back("SDRAM model faults");
-    if (!top->phy_reset_n && options.smoke_rows == 0) failures.push_back("PHY reset never released");
+    // After a sys reset the controller waits 200 us again, which outlasts the shorter cases
+    if (!top->sdram_initialized && reset_starts[5].empty())
+        failures.push_back("the SDRAM model never saw the whole initialization sequence");
+    if (!top->phy_reset_n) failures.push_back("PHY reset never released");
 
     std::string cycles = "not-measured";
     if (worst_row > 0) {
