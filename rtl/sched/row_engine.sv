@@ -6,7 +6,8 @@
 // holds the later request if they ever meet.
 module row_engine #(
   parameter int START_LIMIT      = 2520,
-  parameter int PRODUCTION_LIMIT = 3096
+  parameter int PRODUCTION_LIMIT = 3096,
+  parameter int SEND_LIMIT       = 3600
 ) (
   input  logic                         clk,
   input  logic                         rst,
@@ -46,7 +47,8 @@ module row_engine #(
   output asm_pkg::row_header_t [1:0]   header,
   output logic [1:0]                   row_lost,
 
-  // Rows skipped after a relock, row time when the next row was waiting
+  // Rows skipped after a relock or at the send limit, row time when the next
+  // row was waiting
   output logic [15:0]                  rows_skipped,
   output logic                         row_done,
   output logic [15:0]                  row_cycles,
@@ -69,7 +71,8 @@ module row_engine #(
 
   row_scheduler #(
     .START_LIMIT      (START_LIMIT),
-    .PRODUCTION_LIMIT (PRODUCTION_LIMIT)
+    .PRODUCTION_LIMIT (PRODUCTION_LIMIT),
+    .SEND_LIMIT       (SEND_LIMIT)
   ) u_scheduler (
     .clk, .rst,
     .plan_valid, .plan_ready, .plan,

@@ -3,12 +3,13 @@
 // kept per slot, and starts when every included group has ended that line,
 // the half engines are free and every ready link has a credit. The start and
 // production limits, counted from the arm time, make a late row leave without
-// a group or INVALID, and a row below a relocked group's first line is
-// skipped.
+// a group or INVALID. A row below a relocked group's first line, or one still
+// waiting at the send limit, is skipped and sent on no link.
 module row_scheduler #(
   parameter int LINE_CYCLES      = 576,
   parameter int START_LIMIT      = 2520,
   parameter int PRODUCTION_LIMIT = 3096,
+  parameter int SEND_LIMIT       = 3600,
   parameter int SKEW_LINES       = 2,
   parameter int GUARD_LINES      = 31,
   parameter int PREPARE_CYCLES   = 7
@@ -50,7 +51,7 @@ module row_scheduler #(
   input  logic [1:0]            half_complete,
   input  logic [1:0]            half_idle,
 
-  // Rows skipped after a relock
+  // Rows skipped after a relock or at the send limit
   output logic [15:0]           rows_skipped,
 
   // Row time, first fetch to first fetch, when the next row was waiting
@@ -198,7 +199,7 @@ module row_scheduler #(
   // Start decision, from registered state only. The decision is registered
   // too and taken in the next cycle, and no new one is made meanwhile.
   logic       credits_ok, half_free, engine_free;
-  logic       expired, ready, can_start, start_invalid, skip;
+  logic       expired, unsendable, ready, can_start, start_invalid, skip;
   logic [1:0] included;
   logic       go_start, go_skip, go_invalid;
   logic [1:0] go_included;
@@ -215,10 +216,11 @@ module row_scheduler #(
     engine_free   = state == STATE_IDLE && half_free && !go_start && !go_skip;
     included      = group_up & ~lagging;
     expired       = queued_armed && queued_age >= AGE_BITS'(START_LIMIT);
+    unsendable    = queued_armed && queued_age >= AGE_BITS'(SEND_LIMIT);
     ready         = queued_armed && (included & ~ended) == '0;
     start_invalid = queued.empty || queued_doomed || (expired && !(engine_free && credits_ok));
     skip          = queued_valid && queued_settled[3] && engine_free && !queued.empty
-                    && any_up && before_resume == 2'b11;
+                    && (any_up && before_resume == 2'b11 || unsendable);
     can_start     = queued_valid && queued_settled[3] && engine_free && credits_ok && !skip
                     && (start_invalid || ready || expired);
   end

@@ -8,7 +8,7 @@ GATHER_RTL   := rtl/common/asm_pkg.sv rtl/interp/interp_lane.sv rtl/interp/packe
                 rtl/gather/line_check.sv rtl/gather/gather.sv rtl/sched/row_scheduler.sv \
                 rtl/sched/row_engine.sv
 GATHER_CASES := nominal rotated span offsets crc group_down relock link_reset deadline \
-                arbiter full_rotation budget scale
+                send_limit arbiter full_rotation budget scale
 GATHER_FLAGS := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style
 
 UNIT_TARGETS += gather-unit

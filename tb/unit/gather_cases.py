@@ -35,7 +35,7 @@ def base_case(name, rows=12, seed=1):
         E=[240 * b * 1024 for b in range(16)], D=[0] * 16, knot_scale=(0, 0),
         line_cycles=576, end_delay=90, skew_b=40, crc_fail=0.0,
         group_a_down=None, group_b_down=None, link_down=[], skip_rows=[], map_stall=None, expect_invalid=False, gap_percent=5,
-        expect_conflict=False)
+        expect_conflict=False, send_limit=False)
 
 
 def cases():
@@ -82,6 +82,12 @@ def cases():
     c = base_case("deadline", rows=8, seed=7)
     c.update(map_stall=(0, 3, 200, 5200), expect_invalid=True)
     result["deadline"] = c
+
+    # sixteen rows on one last line: the first ones valid, then INVALID as
+    # the link credits free up, and the rest skipped at their send limit
+    c = base_case("send_limit", rows=16, seed=14)
+    c.update(PITCH=ONE // 32, expect_invalid=True, send_limit=True)
+    result["send_limit"] = c
 
     # half B starts a row late, so that both halves reach beamlets 7 and 8
     # together and the arbiter has to hold one
@@ -376,6 +382,7 @@ def read_output(path):
     cycles = []
     conflicts = None
     lost = None
+    skipped = None
     with open(path) as handle:
         for line in handle:
             part = line.split()
@@ -391,7 +398,9 @@ def read_output(path):
                 conflicts = int(part[1])
             elif part[0] == "L":
                 lost = [int(part[1]), int(part[2])]
-    return quads, headers, cycles, conflicts, lost
+            elif part[0] == "S":
+                skipped = int(part[1])
+    return quads, headers, cycles, conflicts, lost, skipped
 
 
 def model_row(c, data, r, included, invalid):
@@ -420,7 +429,7 @@ def check(case_dir, output, report, corrupt=None):
     with open(os.path.join(case_dir, "case.json")) as handle:
         c = json.load(handle)
     data = line_data(c)
-    quads, headers, cycles, conflicts, lost = read_output(output)
+    quads, headers, cycles, conflicts, lost, skipped = read_output(output)
     if corrupt == "pixel":
         value, start = quads[1][len(quads[1]) // 2]
         quads[1][len(quads[1]) // 2] = (value ^ 0x00010000, start)
@@ -508,7 +517,12 @@ def check(case_dir, output, report, corrupt=None):
             if lost is None or lost[link] != len(missing):
                 errors.append(f"link {link}: {lost} rows reported lost, {len(missing)} missing")
             continue
-        if missing != c["skip_rows"]:
+        if c["send_limit"]:
+            # the rows past their send limit are the last ones, and each is counted
+            if not missing or missing != list(range(missing[0], c["rows"])) or skipped != len(missing):
+                errors.append(f"link {link}: rows {missing} never sent, {skipped} counted as skipped, "
+                              f"expected a run of skipped rows that ends the stripe")
+        elif missing != c["skip_rows"]:
             errors.append(f"link {link}: rows {missing} never sent, expected {c['skip_rows']}")
     invalid_rows = sum(1 for link in range(2) for h in headers[link] if h["flags"] & FLAG_INVALID)
     if c["expect_invalid"] and invalid_rows == 0:

@@ -294,6 +294,26 @@ module gather_row_tb;
     end
   end
 
+  // Nothing starts once a row has passed its send limit, and a row is skipped
+  // before its send limit only below a relocked group's first line
+  always @(posedge clk) begin
+    if (dut.u_scheduler.state == 2'd0 && dut.u_scheduler.queued_armed && !dut.u_scheduler.queued.empty
+        && int'(dut.u_scheduler.queued_age) > dut.u_scheduler.SEND_LIMIT + 1) begin
+      if (dut.u_scheduler.go_start) begin
+        $display("ERROR row %0d started at age %0d, past the send limit", dut.u_scheduler.queued.row,
+                 dut.u_scheduler.queued_age);
+        errors++;
+      end
+    end
+    if (dut.u_scheduler.state == 2'd0 && dut.u_scheduler.go_skip && dut.u_scheduler.queued_armed
+        && int'(dut.u_scheduler.queued_age) < dut.u_scheduler.SEND_LIMIT
+        && !(dut.u_scheduler.any_up && dut.u_scheduler.before_resume == 2'b11)) begin
+      $display("ERROR row %0d skipped at age %0d, before the send limit", dut.u_scheduler.queued.row,
+               dut.u_scheduler.queued_age);
+      errors++;
+    end
+  end
+
   // Reported row time against the distance between the two row starts. The
   // time is reported when a row closes, and the next row's start must come
   // exactly then if that row was already waiting, and never earlier.
@@ -383,6 +403,7 @@ module gather_row_tb;
     repeat (40) @(posedge clk);
     $fdisplay(file, "A %0d", conflicts);
     $fdisplay(file, "L %0d %0d", lost[0], lost[1]);
+    $fdisplay(file, "S %0d", rows_skipped);
     $fclose(file);
     if (errors != 0) $fatal(1, "RESULT gather_row_tb: FAIL, %0d errors", errors);
     $display("RESULT gather_row_tb: %0d rows in %0d cycles", rows, now);
