@@ -20,6 +20,7 @@ from asmodel.mapping import row_setup, plan_row, stripe_setup  # noqa: E402
 from asmodel.params import (ONE, BEAMLETS, REG_ARM, REG_L0, REG_NL, REG_NR, REG_PY, REG_SID,  # noqa: E402
                             Geometry, Levels, Stripe, level_writes, stripe_writes)
 from asmodel.run import Case, closed_packets, run  # noqa: E402
+from asmodel.schedule import schedule  # noqa: E402
 
 GENERATOR = "model/generate_cases.py"
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -80,33 +81,42 @@ def periods_needed(stripes):
     return last - FIRST_INDEX + 3
 
 
-def late_rows(case, rows):
-    """Rows that may reach the start limit behind other ready rows.
+def predict_schedule(case, result):
+    """Rows that the scheduling model sends INVALID or skips at the send limit.
 
-    A row is taken ready 0.8 us after its LAST ends and armed at the last pixel of LAST. It costs
-    480 cycles, one more per split fetch of its slower half, and 40 cycles of turnaround. A row
-    already in progress adds one more row time, as in the specification's count of clipped rows.
+    A row decided within a few cycles of a limit may go either way. If it may still be valid, it
+    is expected valid with its INVALID packet allowed, and near the send limit it is expected
+    INVALID and may be missing. Returns True when rows must be evaluated again.
     """
-    core_hz = 90e6 * (1 + case.ppm["osc"] * 1e-6)
-    start_limit = 2520 / core_hz
-    period = case.trigger_ns * 1e-9
-    late = set()
-    engine_free = 0.0
-    sid = None
-    for row in rows:
-        if row.sid != sid:
-            sid = row.sid
-            engine_free += (case.knots * case.knots + 16) / core_hz
-        if row.empty:
+    rows = {(row.sid, row.row): row for row in result.rows}
+    invalid = [0, 0]
+    skipped = [0, 0]
+    for timing in schedule(case, result):
+        key = (timing.sid, timing.row)
+        if rows[key].empty or timing.outcome == "unmodelled" or timing.outcome == "valid" and timing.certain:
             continue
-        row_time = (480 + max(row.third_fetch) + 40) / core_hz
-        arm = (row.last - case.first_index) * period + 6.4e-6
-        ready = (row.last - case.first_index + 1) * period + 0.8e-6
-        start = max(ready, engine_free)
-        engine_free = start + row_time
-        if start + row_time - arm > start_limit:
-            late.add((row.sid, row.row))
-    return late
+        if timing.outcome == "skipped" and timing.certain:
+            for link in range(2):
+                case.not_sent.add((link,) + key)
+            skipped = [skipped[0] + 1, skipped[1] + 1]
+            continue
+        if timing.may_be_valid:
+            case.may_be_invalid.add(key)
+            invalid[1] += 1
+        else:
+            case.force_invalid.add(key)
+            invalid = [invalid[0] + 1, invalid[1] + 1]
+        if timing.near_send_limit:
+            for link in "ab":
+                case.rows_allowed_missing.append({"link": link, "sid": timing.sid, "first": timing.row,
+                                                  "last": timing.row})
+            skipped[1] += 1
+    for name, (low, high) in (("rows_invalid", invalid), ("rows_skipped", skipped)):
+        if high and name in case.counters:
+            case.counters[name] = [case.counters[name][0] + low, case.counters[name][1] + high]
+    if skipped[1] and "rows_skipped" not in case.counters:
+        case.counters["rows_skipped"] = skipped
+    return bool(case.force_invalid or skipped[1])
 
 
 def lines(value):
@@ -134,8 +144,11 @@ def knot_field(rng, knots, amplitude_x, amplitude_y, tilt_y=0.0):
 
 
 def make_case(name, description, knots, stripes, levels, rng, noise=0, faults=(None, None),
-              trigger_ns=6500, ppm=None, events=None, periods=None, lead_bytes=(64, 104)):
+              trigger_ns=6500, ppm=None, events=None, periods=None, lead_bytes=(64, 104), skew_periods=None):
+    """One case. skew_periods, if given, starts group B's lines that many trigger periods after A's."""
     periods = periods or periods_needed(stripes)
+    if skew_periods is not None:
+        lead_bytes = (lead_bytes[0], lead_bytes[0] + round(skew_periods * trigger_ns / 25))
     case = Case(name=name, description=description, knots=knots, trigger_ns=trigger_ns,
                 ppm=dict(ppm or DRIFT), lead_bytes=lead_bytes, levels=levels, stripes=stripes,
                 traffic=traffic(rng, periods, noise, faults), events=list(events or []))
@@ -235,8 +248,8 @@ def stripe_boundary(knots=17):
     return make_case("stripe_boundary",
                      "Two stripes back to back. The first ends with four rows clipped at its last "
                      "line, the limit. The second starts with rows clipped at its first line and ends "
-                     "with nine clipped rows, of which the last five may leave INVALID, and two "
-                     "empty rows.",
+                     "with nine clipped rows, of which the last four leave INVALID, and two empty "
+                     "rows.",
                      knots, [first, second], varied_levels(rng), rng, noise=2)
 
 
@@ -278,8 +291,7 @@ def skew_drift(knots=17):
                      "Front end clocks at +100 and -100 ppm on a common 6.401 us trigger, group B "
                      "starting 0.9 line periods after group A. No pixel is flagged.",
                      knots, [stripe], varied_levels(rng), rng, noise=2, trigger_ns=6401,
-                     ppm={"det_a": 100, "det_b": -100, "osc": -50},
-                     lead_bytes=(64, 64 + 230))
+                     ppm={"det_a": 100, "det_b": -100, "osc": -50}, skew_periods=0.9)
 
 
 def span(knots=17):
@@ -613,13 +625,12 @@ def skew_beyond(knots=17):
     """Group B two and a half line periods behind group A on the common trigger."""
     rng = np.random.default_rng(291)
     stripe = plain_stripe(knots, 20, 0x0291)
-    lag_bytes = int(2.5 * 6500 / 25)
     case = make_case("skew_beyond",
                      "Group B starts each line two and a half line periods after group A. Its relock "
                      "index is within the allowance of A's newest line start, but whenever A has ended "
                      "a row's LAST, B is three lines behind, so every row leaves B out and flags its "
                      "beamlets.",
-                     knots, [stripe], varied_levels(rng), rng, noise=2, lead_bytes=(64, 64 + lag_bytes))
+                     knots, [stripe], varied_levels(rng), rng, noise=2, skew_periods=2.5)
     for r in range(stripe.NR):
         case.inclusion[(stripe.SID, r)] = (True, False)
     case.counters = quiet_counters(left_out=[[0, 0], [stripe.NR, stripe.NR]])
@@ -704,9 +715,12 @@ def two_stripes(case, result):
     first_rows = [row for row in result.rows if row.sid == case.stripes[0].SID]
     second_rows = [row for row in result.rows if row.sid == case.stripes[1].SID]
     for rows, count in ((first_rows, 4), (second_rows, 9)):
-        clipped = [row.row for row in rows if not row.empty and row.last == case_last(case, row.sid)]
-        late = sorted(r for sid, r in case.may_be_invalid if sid == rows[0].sid)
-        checks.require(len(clipped) == count and late == clipped[4:], f"clipped {clipped}, late {late}")
+        sid = rows[0].sid
+        clipped = [row.row for row in rows if not row.empty and row.last == case_last(case, sid)]
+        doubtful = sorted(r for s, r in case.may_be_invalid | case.force_invalid if s == sid)
+        checks.require(len(clipped) == count and set(doubtful) <= set(clipped[4:]),
+                       f"clipped {clipped}, INVALID or near the start limit {doubtful}")
+    checks.require(any(sid == case.stripes[1].SID for sid, _ in case.force_invalid), "no INVALID row")
     checks.require([row.empty for row in second_rows[-3:]] == [False, True, True], "empty rows")
     checks.require(first_rows[-1].stripe_end and second_rows[-1].stripe_end, "STRIPE_END")
 
@@ -870,20 +884,6 @@ def row_ranges(keys):
     return ranges
 
 
-def beyond_clip_limit(case, result):
-    """Rows after the fourth that share their stripe's last line as LAST.
-
-    The specification lets the host clip at most four rows to a stripe's last line. Beyond that a
-    row still leaves, but the links cannot carry a long run of them within 64 us.
-    """
-    late = set()
-    for stripe in case.stripes:
-        sharing = [row.row for row in result.rows
-                   if row.sid == stripe.SID and row.last == stripe.L0 + stripe.NL - 1]
-        late.update((stripe.SID, r) for r in sharing[4:])
-    return late
-
-
 def write_case_json(path, case, result):
     line_errors = np.concatenate([r.line_errors for r in result.receptions]).tolist()
     document = {
@@ -899,7 +899,6 @@ def write_case_json(path, case, result):
         "rows_expected": {"a": len(result.packets[0]), "b": len(result.packets[1])},
         "rows_allowed_missing": case.rows_allowed_missing,
         "rows_may_be_invalid": row_ranges(case.may_be_invalid),
-        "rows_may_be_late": row_ranges(beyond_clip_limit(case, result)),
         "line_errors": [int(v) for v in line_errors],
         "header_errors": [int(r.header_errors) for r in result.receptions],
         "expected": {"a": link_summary(case, result, 0), "b": link_summary(case, result, 1)},
@@ -941,7 +940,7 @@ def write_summary(path, case, result):
     text.append("line errors per beamlet: " + " ".join(
         str(int(v)) for v in np.concatenate([r.line_errors for r in result.receptions])))
     text.append("saturated pixels per beamlet (written lines): " + " ".join(str(int(v)) for v in result.saturated))
-    text.append("quads needing a third line or word: mean %.2f / %.2f per half row, worst %d (row %d) / "
+    text.append("fetch cycles for a third line or word: mean %.2f / %.2f per half row, worst %d (row %d) / "
                 "%d (row %d), so worst half row %d / %d quad cycles" % (
                     third[:, 0].mean(), third[:, 1].mean(), worst[0], worst_rows[0], worst[1],
                     worst_rows[1], 480 + worst[0], 480 + worst[1]))
@@ -998,7 +997,8 @@ def main():
         if name in WORST_ROW_CASES:
             case.worst_row = WORST_ROW_BOUND
         result = run(case)
-        case.may_be_invalid = late_rows(case, result.rows)
+        if predict_schedule(case, result):
+            result = run(case)
         result.alternatives = closed_packets(case, result)
         checks.check_case(case, result)
         if name in EXPECTATIONS:

@@ -126,7 +126,7 @@ class Row:
     pixels: np.ndarray              # uint8 [3840]
     mask: tuple                     # sub-field mask per link
     flagged_pixels: np.ndarray      # [link, beamlet] pixels zeroed for an unusable beamlet
-    third_fetch: tuple              # quads per half that need a third line or word
+    third_fetch: tuple              # fetch cycles per half beyond one a quad, for a third line or word
     window_failures: tuple          # quads per half that fail the fetch window
 
 
@@ -163,11 +163,22 @@ def _source(stripe, columns, store, X, Y, role, first, last, included):
     line_count = line_high - line_low + 1
     word_count = word_high - word_low + 1
     window = ~any_ok | ((line_count <= 3) & (word_count <= 3))
-    third = any_ok & window & ((line_count == 3) | (word_count == 3))
     if role == 1:
         window |= ~columns.seam_quad
-        third &= columns.seam_quad
     rule5 = np.repeat(window, 4)
+
+    # Fetch cycles of the quad: one per block of two lines and two words that its lanes touch.
+    # The gather sees lines relative to FIRST and columns saturated to -512..511, so a quad far
+    # outside its row can cost fewer cycles than its true coordinates suggest.
+    near_line = np.clip(line - first, -512, 511).reshape(QUADS, 4)
+    near_column = np.clip(u, -512, 511).reshape(QUADS, 4)
+    line_block = near_line - np.where(ok, near_line, FAR).min(axis=1)[:, None]
+    word_block = near_column - 4 * (np.where(ok, near_column >> 2, FAR).min(axis=1)[:, None]) >= 7
+    blocks = np.where(ok, 2 * line_block + word_block, -1)
+    touched = sum(((blocks == n).any(axis=1)).astype(np.int64) for n in range(4))
+    extra = np.where(any_ok & window, np.maximum(touched - 1, 0), 0)
+    if role == 1:
+        extra = np.where(columns.seam_quad, extra, 0)
 
     usable = rule1 & rule2 & rule3 & rule4 & rule5
     if role == 1:
@@ -182,7 +193,7 @@ def _source(stripe, columns, store, X, Y, role, first, last, included):
     top = (p00 << 7) + (p01 - p00) * fx
     bottom = (p10 << 7) + (p11 - p10) * fx
     value = ((top << 7) + (bottom - top) * fy) >> 6
-    return usable, value, third, ~window
+    return usable, value, extra, ~window
 
 
 def evaluate_row(stripe, setup, columns, store, r, included=(True, True), force_invalid=False):
@@ -246,7 +257,7 @@ def evaluate_row(stripe, setup, columns, store, r, included=(True, True), force_
             mask |= 1 << int(b)
         masks.append(mask)
 
-    third = (third0 | third1).reshape(2, QUADS // 2).sum(axis=1)
+    third = np.maximum(third0, third1).reshape(2, QUADS // 2).sum(axis=1)
     window = (window0 | window1).reshape(2, QUADS // 2).sum(axis=1)
     return Row(pixels=pixels, mask=tuple(masks), flagged_pixels=flagged,
                third_fetch=(int(third[0]), int(third[1])),
