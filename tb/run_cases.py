@@ -222,9 +222,10 @@ def reset_selftests(cases, log_dir):
         edit_case_json(d, lambda case: case["events"][0]["during"].update(error=0))
         tests.append((d, [], "access during the reset: wrong reply"))
     if "stripe_boundary" in by_name:
-        d = copy("stripe_boundary", "late_rows_not_allowed")
-        edit_case_json(d, lambda case: case.update(rows_may_be_late=[]))
-        tests.append((d, [], "failure: rows left more than 64 us after LAST"))
+        # the INVALID rows at the stripe end leave about 60 us after their LAST, so a tighter
+        # deadline must catch them
+        d = copy("stripe_boundary", "deadline_tightened")
+        tests.append((d, ["--deadline", "50"], "failure: rows left more than 50 us after LAST"))
     if "both_groups_down" in by_name:
         d = copy("both_groups_down", "rows_skipped_disagrees")
         edit_case_json(d, lambda case: case["counters"].update(rows_skipped=[4, 4]))

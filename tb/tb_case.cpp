@@ -272,16 +272,6 @@ void load_json(Case& c) {
 
     if (root.has("worst_row") && root.at("worst_row").kind != JsonValue::NUL) c.worst_row = counter_range(root.at("worst_row"));
 
-    if (root.has("rows_may_be_late")) {
-        for (const JsonValue& m : root.at("rows_may_be_late").list()) {
-            RowRange r;
-            r.sid = (uint32_t)m.at("sid").integer();
-            r.first = (uint32_t)m.at("first").integer();
-            r.last = (uint32_t)m.at("last").integer();
-            c.may_be_late.push_back(r);
-        }
-    }
-
     for (const JsonValue& n : root.at("line_errors").list()) c.line_errors.push_back((long)n.integer());
     if (c.line_errors.size() != 16) throw std::runtime_error("case.json: line_errors does not have 16 counts");
     const auto& header_errors = root.at("header_errors").list();

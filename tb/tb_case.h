@@ -95,7 +95,6 @@ struct Case {
     std::vector<StuckPair> stuck;
     std::vector<AllowedMissing> allowed_missing;
     std::vector<RowRange> may_be_invalid;
-    std::vector<RowRange> may_be_late;  // rows beyond the specification's limit of clipped rows
     long rows_expected[2] = {0, 0};
     std::vector<long> line_errors;
     long header_errors[2] = {0, 0};

@@ -160,21 +160,22 @@ void RowChecker::check(const std::vector<uint32_t>& words, uint64_t time_ps) {
     }
     if ((long)i > last_index_) last_index_ = (long)i;
 
-    // A row leaves within 64 us of the last pixel of its LAST
+    // A row leaves within the deadline of the last pixel of its LAST. A row without source lines
+    // (FIRST > LAST) has no deadline.
+    uint32_t first = (uint32_t)header[12] << 24 | header[13] << 16 | header[14] << 8 | header[15];
     uint32_t last = (uint32_t)header[16] << 24 | header[17] << 16 | header[18] << 8 | header[19];
     double pixel_ps = last_pixel_ps ? last_pixel_ps(last) : -1;
-    if (pixel_ps >= 0) {
+    if ((int32_t)(last - first) < 0) {
+        counts.without_lines++;
+    } else if (pixel_ps >= 0) {
         double latency_us = (time_ps - pixel_ps) * 1e-6;
         if (latency_us > counts.worst_latency_us) counts.worst_latency_us = latency_us;
-        if (latency_us > 64.0) {
-            bool allowed = false;
-            for (const RowRange& r : may_be_late) allowed |= r.sid == sid && row >= r.first && row <= r.last;
+        if (latency_us > deadline_us) {
             char text[96];
-            std::snprintf(text, sizeof text, "%.2f us", latency_us);
-            note(where + " ended " + text + " after the last pixel of its LAST, more than 64 us" +
-                 (allowed ? " (beyond the limit of clipped rows, allowed)" : ""));
-            if (allowed) counts.late_allowed++;
-            else counts.late++;
+            std::snprintf(text, sizeof text, "%.2f us after the last pixel of its LAST, more than %g us",
+                          latency_us, deadline_us);
+            note(where + " ended " + text);
+            counts.late++;
         }
     }
 

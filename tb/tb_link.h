@@ -17,8 +17,8 @@ struct LinkCounts {
     long rows_invalid_instead = 0;  // listed rows that arrived as their INVALID packet
     long rows_alternative = 0;      // rows that arrived as one of their alternative packets
     long broken_gaps = 0;           // allowed-missing ranges whose missing rows are not one run
-    long late = 0;                  // packets ending more than 64 us after the last pixel of LAST
-    long late_allowed = 0;          // the same for rows beyond the limit of clipped rows
+    long late = 0;                  // packets ending after the deadline, counted from the last pixel of LAST
+    long without_lines = 0;         // packets of rows without source lines, which have no deadline
     double worst_latency_us = 0;
     long mismatched_rows = 0;
     long mismatched_words = 0;
@@ -41,8 +41,7 @@ public:
     void allow_invalid(const std::vector<Packet>& invalid);
     // Time of the last pixel of a line in the group that sent it first, negative if unknown
     std::function<double(uint32_t line)> last_pixel_ps;
-    // Rows that the specification does not promise on time
-    std::vector<RowRange> may_be_late;
+    double deadline_us = 64.0;
 
     // Other packets that a row may arrive as, any number per row
     void allow_alternatives(const std::vector<Packet>& alternatives);

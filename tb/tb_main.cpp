@@ -28,12 +28,13 @@ struct Options {
     int words_per_row = 4;
     double drain_us = 200;
     int row_cycle_limit = 0;  // WORST_ROW bound, checked only when given
+    double deadline_us = 64;
 };
 
 [[noreturn]] void usage(const char* message) {
     std::fprintf(stderr,
                  "%s\nusage: Vtb_top --case DIR [--wall SECONDS] [--smoke ROWS] "
-                 "[--drift PPM] [--phy-ppm PPM] [--report N] [--words N] [--drain US] [--row-limit CYCLES]\n",
+                 "[--drift PPM] [--phy-ppm PPM] [--report N] [--words N] [--drain US] [--row-limit CYCLES] [--deadline US]\n",
                  message);
     std::exit(2);
 }
@@ -53,6 +54,7 @@ Options parse_options(int argc, char** argv) {
         else if (a == "--words") o.words_per_row = std::atoi(argv[++i]);
         else if (a == "--drain") o.drain_us = std::atof(argv[++i]);
         else if (a == "--row-limit") o.row_cycle_limit = std::atoi(argv[++i]);
+        else if (a == "--deadline") o.deadline_us = std::atof(argv[++i]);
         else usage(("unknown option " + a).c_str());
     }
     if (o.case_dir.empty()) usage("no case given");
@@ -407,7 +409,7 @@ int main(int argc, char** argv) {
             }
             return first < 0 ? -1.0 : first + LINE_BYTES * 25000.0;
         };
-        checker[link].may_be_late = c.may_be_late;
+        checker[link].deadline_us = options.deadline_us;
         checker[link].allow_invalid(c.invalid[link]);
         checker[link].allow_alternatives(c.alternative[link]);
     }
@@ -825,11 +827,14 @@ int main(int argc, char** argv) {
                                    std::to_string(expected));
         }
     }
+    char deadline[32];
+    std::snprintf(deadline, sizeof deadline, "%g us", options.deadline_us);
     for (int link = 0; link < 2; link++)
         std::printf("link %c latency: worst %.2f us from the last pixel of LAST to the end of the packet, %ld rows "
-                    "over 64 us, %ld more beyond the limit of clipped rows\n", 'A' + link,
-                    checker[link].counts.worst_latency_us, checker[link].counts.late, checker[link].counts.late_allowed);
-    if (checker[0].counts.late + checker[1].counts.late) failures.push_back("rows left more than 64 us after LAST");
+                    "over %s, %ld rows without source lines\n", 'A' + link, checker[link].counts.worst_latency_us,
+                    checker[link].counts.late, deadline, checker[link].counts.without_lines);
+    if (checker[0].counts.late + checker[1].counts.late)
+        failures.push_back(std::string("rows left more than ") + deadline + " after LAST");
     if (total.mismatched_words) failures.push_back("mismatching words");
     if (total.missing) failures.push_back("rows missing");
     if (total.extra) failures.push_back("extra rows");

@@ -11,7 +11,7 @@ with `--out`, in the same format. A case contains the files below.
 | `regs.txt` | register writes, applied in order before any detector traffic |
 | `det_a.txt`, `det_b.txt` | wire bytes of detector group A and B, one record per line period |
 | `expect_a.txt`, `expect_b.txt` | expected row packets of comparator link A and B, in order |
-| `invalid_a.txt`, `invalid_b.txt` | the `INVALID` packets of rows that may also be closed on the start limit |
+| `invalid_a.txt`, `invalid_b.txt` | the `INVALID` packets of rows that may also leave `INVALID` |
 | `alternative_a.txt`, `alternative_b.txt` | optional, other packets that a row may arrive as, see below |
 | `summary.txt` | a short human-readable summary, not read by the testbench |
 
@@ -34,7 +34,6 @@ are hexadecimal without a prefix unless stated otherwise. Fields are separated b
 | `rows_expected` | object | number of packets in `expect_a.txt` and `expect_b.txt`, keys `a` and `b` |
 | `rows_allowed_missing` | list | rows that may be absent from a link, see below |
 | `rows_may_be_invalid` | list | rows that may arrive as their `INVALID` packet instead, see below |
-| `rows_may_be_late` | list | rows that may end more than 64 us after their `LAST`, same entries as `rows_may_be_invalid` |
 | `line_errors` | list of 16 ints | line error count of each beamlet at the end of the case |
 | `header_errors` | list of 2 ints | headers with a bad CRC in group A and B |
 | `expected` | object | summary of the expected output, see below |
@@ -97,13 +96,19 @@ its expected packet exactly. Rows not listed must all arrive, in the order of th
 
 ### Rows that may be invalid
 
-Each entry is `{"sid": SID, "first": r0, "last": r1}` (decimal) and applies to both links. A row
-that shares its `LAST` with several others, or that is ready while rows queue ahead of it, can
-reach the start limit and leave `INVALID`. The generator estimates this from the trigger period
-and each row's split fetches, with 40 cycles of turnaround per row, and lists every row it cannot
-show to start in time. Such a row must match either its line in `expect_x.txt` or its line in
-`invalid_x.txt`, which lists these rows in order in the same format. A row not listed must match
-`expect_x.txt`.
+Each entry is `{"sid": SID, "first": r0, "last": r1}` (decimal) and applies to both links. The
+generator decides every row's outcome under the start, production and send limits of the
+specification, from the START and END times of each group's lines as the detector files schedule
+them, each row's fetch cycles and the link credits (`model/asmodel/schedule.py`). A row that the
+rules send `INVALID` is in `expect_x.txt` as its `INVALID` packet, and a row skipped at its send
+limit is left out of it and counted in `counters.rows_skipped`. A row decided within `MARGIN` core
+cycles of a limit (16, in the same file) may go either way. If it may still leave valid, it is listed here and must match either
+its line in `expect_x.txt` or its line in `invalid_x.txt`, which lists these rows in order in the
+same format. If it would be skipped or sent `INVALID` at its send limit, it is expected `INVALID`
+and also listed in `rows_allowed_missing`. A row not listed must match `expect_x.txt`.
+
+Every packet of a row with source lines must end within 64 us of the last pixel of its `LAST` in
+the group that sent that line first. A row without source lines (`FIRST > LAST`) has no deadline.
 
 ### Other packets of a row
 
