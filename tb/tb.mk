@@ -94,3 +94,16 @@ tb-long: $(TB_BIN) $(TB_BIN_K21)
 	$(PYTHON) model/generate_cases.py --out $(TB_LONG_DIR) $(TB_LONG_CASES)
 	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(TB_LONG_WALL) --jobs $(TB_JOBS) \
 	  -- --row-limit 560 $(TB_ARGS) -- $(addprefix $(TB_LONG_DIR)/,$(TB_LONG_CASES))
+
+# Scheduler trace of K = 17 cases against the model's schedule, outside CI
+TB_TRACE_OUT   := $(BUILD)/tb/trace
+TB_TRACE_CASES ?= $(filter-out %_k21/,$(TB_CASES))
+
+$(TB_TRACE_OUT)/Vtb_top: $(SIM_LIB) $(RTL) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/tb.mk
+	@mkdir -p $(TB_TRACE_OUT)
+	verilator $(TB_VFLAGS) +define+TB_ROW_TRACE -Mdir $(TB_TRACE_OUT) -o Vtb_top \
+	  $(SIM_LIB) $(RTL) $(TB_SV) $(abspath $(TB_CXX)) > $(TB_TRACE_OUT)/build.log 2>&1 \
+	  || { tail -40 $(TB_TRACE_OUT)/build.log; exit 1; }
+
+tb-trace: $(TB_TRACE_OUT)/Vtb_top
+	$(PYTHON) tb/row_trace.py --binary $< --log-dir $(TB_TRACE_OUT)/run --jobs $(TB_JOBS) $(TB_TRACE_CASES)

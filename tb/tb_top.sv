@@ -263,4 +263,33 @@ module tb_top (
   end
 `endif
 
+`ifdef TB_ROW_TRACE
+  // Scheduler events for tb/row_trace.py, times in ns
+`define TB_SCHEDULER dut.u_core.u_rows.u_scheduler
+  logic [1:0][31:0] trace_writing, trace_ended;
+  logic             trace_armed;
+
+  always @(posedge dut.core_clk) begin
+    trace_writing <= `TB_SCHEDULER.line_writing;
+    trace_ended   <= `TB_SCHEDULER.line_ended;
+    trace_armed   <= `TB_SCHEDULER.queued_armed;
+    for (int g = 0; g < 2; g++) begin
+      if (trace_writing[g] != `TB_SCHEDULER.line_writing[g])
+        $display("TR %0.3f start %0d %0d", $realtime, g, `TB_SCHEDULER.line_writing[g]);
+      if (trace_ended[g] != `TB_SCHEDULER.line_ended[g])
+        $display("TR %0.3f end %0d %0d", $realtime, g, `TB_SCHEDULER.line_ended[g]);
+    end
+    if (`TB_SCHEDULER.queued_armed && !trace_armed)
+      $display("TR %0.3f arm %0d %0d %0d", $realtime, `TB_SCHEDULER.queued.sid, `TB_SCHEDULER.queued.row,
+               $signed(`TB_SCHEDULER.queued_age));
+    if (`TB_SCHEDULER.state == 0 && `TB_SCHEDULER.go_start)
+      $display("TR %0.3f go %0d %0d %0d", $realtime, `TB_SCHEDULER.queued.sid, `TB_SCHEDULER.queued.row,
+               `TB_SCHEDULER.go_invalid);
+    if (`TB_SCHEDULER.state == 0 && `TB_SCHEDULER.go_skip)
+      $display("TR %0.3f skip %0d %0d", $realtime, `TB_SCHEDULER.queued.sid, `TB_SCHEDULER.queued.row);
+    if (`TB_SCHEDULER.row_close)
+      $display("TR %0.3f close %0d %0d", $realtime, `TB_SCHEDULER.row_template.sid, `TB_SCHEDULER.row_template.row);
+  end
+`endif
+
 endmodule

@@ -85,10 +85,10 @@ class Timeline:
                 if reception.written[n] and reception.judged[n] and n + 1 < case.periods:
                     self.end[group][n] = times[n + 1] + END_LATENCY
 
-    def arm(self, last, included):
-        """Arm time of a row from the first START of its LAST among the included groups."""
+    def arm(self, last):
+        """Arm time of a row from the first START of its LAST in a group that wrote the line."""
         period = last - self.first_index
-        starts = [self.start[g][period] for g in range(2) if included[g] and period in self.start[g]]
+        starts = [self.start[g][period] for g in range(2) if period in self.start[g]]
         return min(starts) + LINE_CYCLES + ARM_LATENCY if starts else None
 
     def ended(self, last, group):
@@ -123,8 +123,8 @@ def schedule(case, result):
     """Start time and outcome of every row under the start rule, the limits and the link credits.
 
     Group inclusion is taken from the case, and a link takes every row that the case does not
-    list as not sent on it. A row whose included groups never started its LAST is left to the
-    case and marked unmodelled.
+    list as not sent on it. A row that no group started its LAST for, or that the case sends on
+    neither link, is left to the case and marked unmodelled.
     """
     timeline = Timeline(case, result.receptions)
     links = [Link(), Link()]
@@ -142,13 +142,20 @@ def schedule(case, result):
         included = case.inclusion.get((row.sid, row.row), (True, True))
 
         # Arm and ready times. Rows without source lines have no deadline.
-        arm = None if row.empty else timeline.arm(row.last, included)
-        if arm is None and not row.empty:
+        arm = None if row.empty else timeline.arm(row.last)
+        lost = all((link, row.sid, row.row) in case.not_sent for link in range(2))
+        if lost or arm is None and not row.empty:
             timing.outcome = "unmodelled"
             continue
         if arm is not None:
-            ends = [timeline.ended(row.last, g) for g in range(2) if included[g]]
-            ready = max(ends) if ends and None not in ends else arm + START_LIMIT
+            # A row that leaves out every group still waits for the groups that are up, until
+            # its start limit. With both groups going down, the wait is theirs to end.
+            waited = [g for g in range(2) if included[g]] or [g for g in range(2) if timeline.ended(row.last, g)]
+            if not waited:
+                timing.outcome = "unmodelled"
+                continue
+            ends = [timeline.ended(row.last, g) for g in waited]
+            ready = arm + START_LIMIT if None in ends else max(ends)
             timing.arm = arm
             timing.ready = min(ready, arm + START_LIMIT) + DECISION_LATENCY
 
