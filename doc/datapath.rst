@@ -394,7 +394,9 @@ pixel bytes.
 Both links carry the rows of a stripe in order. A row that cannot be complete
 within 64 us of the end of its last source line still leaves on time, as an
 INVALID row, unless it waits only for one group's line, in which case that
-group is left out of the row. A row is sent on a link only if the link was out
+group is left out of the row. A row that could not even leave as an INVALID
+row in time, because the links are still busy with the rows ahead of it, is
+skipped, and the comparator sees the gap in the row index. A row is sent on a link only if the link was out
 of reset from the row's first quad to its header. Rows lost to a link reset,
 including rows in production or waiting in the link's FIFO when the reset
 came, are not sent, and the comparator sees the gap in the row index.

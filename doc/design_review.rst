@@ -157,13 +157,20 @@ README).
        of a stripe are clipped to one ``LAST`` and become ready together.
        Only four are sure to start before the start limit, and past about
        ten the links cannot carry them within 64 us even as invalid rows.
-     - low
-     - No change in the image. The specification limits the host to three
-       clipped rows at the end of a stripe (four while skew and trigger
-       excess stay below 2.4 us, see R24), and rows beyond leave invalid
-       on time.
-     - Case ``stripe_boundary`` at the limit (no invalid row) and one beyond
-       it (invalid rows, all on time).
+       The image accepts such a stripe.
+     - medium
+     - A row that has not started by its send limit, 3,600 cycles after
+       arming, is skipped and counted in ``ROWS_SKIPPED``, as a link reset
+       does with its rows. Every row that is sent then ends within 62.1 us
+       of its last pixel. Rows without source lines have no deadline. The
+       host still keeps to three clipped rows (four while skew and trigger
+       excess stay below 2.4 us, see R24), so that none is lost.
+     - Row engine unit case ``send_limit`` (16 rows on one ``LAST``: five
+       valid, four ``INVALID``, seven skipped and counted), which fails with
+       the send limit taken out: passes. Case ``stripe_boundary`` with no
+       late-row allowance in the testbench (worst row 58.6 us): passes.
+       Model tests of the 64 us bound under piled rows: pass. A case beyond
+       the limit of clipped rows: not written.
    * - R15
      - A line's CRC arrives with the next header. If the deadline were armed
        by the end event, a trigger period above about 14 us would let rows
@@ -251,12 +258,20 @@ README).
    * - R24
      - The clipped rows at a stripe end are ready 63 cycles after arming,
        later by the group skew and the trigger excess. At one line of skew
-       only three, not four, start before the start limit.
+       only three, not four, start before the start limit. The model that
+       listed the rows which may leave ``INVALID`` ignored the skew and took
+       40 cycles of row turnaround where the RTL takes 44.
      - low
-     - The specification derives three for the full skew and four below
-       2.4 us of skew and trigger excess.
-     - Case ``stripe_boundary`` (rows beyond the limit leave as their exact
-       ``INVALID`` packets): passes.
+     - The specification derives four below 2.4 us of skew and trigger
+       excess, three below 8.6 us and two at the skew allowance of two
+       lines, and states the turnaround. The model schedules every row from
+       each group's line times with the start, production and send limits
+       and the link credits, and leaves a row open only within 16 cycles of
+       a limit.
+     - Case ``stripe_boundary`` (its four ``INVALID`` rows predicted, none
+       left open): passes. All CI cases pass with no row arriving other than
+       predicted. Model test of the skew delay: passes. A case at the full
+       skew allowance: not written.
    * - R25
      - A row planned after its start limit had passed was started as a
        valid row and cut at the production limit, holding the engine for up

@@ -254,7 +254,7 @@ Address                  Name                   Access  Effect
 0x0328 + ``k``           ``ROWS_SENT``          R       packets sent on link ``k`` (0 = A, 1 = B)
 0x032A                   ``ROWS_INVALID``       R       rows closed as ``INVALID``
 0x032B + ``k``           ``ROWS_NOT_SENT``      R       rows lost to a reset of link ``k``
-0x032D                   ``ROWS_SKIPPED``       R       rows skipped after both groups were down
+0x032D                   ``ROWS_SKIPPED``       R       rows skipped after both groups were down or at their send limit
 0x032E                   ``SPAN_ROWS``          R       rows with the ``SPAN`` flag
 0x032F                   ``WORST_ROW``          R       longest row in core cycles
 0x0330                   ``STAT_CLEAR``         W       any write clears 0x0300 to 0x032F

@@ -77,18 +77,25 @@ armed together, become ready together and are produced back to back, after
 the row that may still be in progress. The first is ready 63 core cycles
 after its arm time (the rest of the next line's header), later by the group
 skew and by whatever the trigger period exceeds 6.4 us. At 560 cycles a row,
-the third starts by 1,743 cycles and the fourth by 2,303 cycles plus that
-delay. Four are therefore sure to start before the start limit below while
-skew and trigger excess stay below 2.4 us, and three up to 8.6 us, which
-covers the full skew of one line period. Later ones may leave ``INVALID``, on
-time. The host therefore scans enough lines that at most three rows are
-clipped (four if the groups stay within 2.4 us), and normally scans a margin
-on both sides so that none is.
+the second starts by 1,183 cycles, the third by 1,743 cycles and the fourth
+by 2,303 cycles plus that delay. Four are therefore sure to start before the
+start limit below while skew and trigger excess stay below 2.4 us, three up
+to 8.6 us (a skew of one line period), and two up to 14.9 us, which covers
+the skew allowance of two line periods.
+
+The clipped rows after those leave ``INVALID``, each as soon as a link credit
+is free, and the ones still waiting at their send limit are skipped (see
+`Start rule and deadline`_). With no skew, rows of 560 cycles and the row
+before them already done, for example, five clipped rows start valid, the
+next four leave ``INVALID`` and any further ones are skipped. The host
+therefore scans enough lines that at most three rows are clipped (four if the
+groups stay within 2.4 us), and normally scans a margin on both sides so that
+none is.
 
 A stripe whose first lines have already been written when it is taken is not
 refused. Its rows are planned and scheduled by the rules below like any
-other, which for rows whose lines are long gone means that they leave
-invalid. The host arms the next stripe before its first line arrives, which
+other, which for rows whose lines are long gone means that they are skipped
+at their send limit. The host arms the next stripe before its first line arrives, which
 in practice means during the previous stripe.
 
 Row scheduling
@@ -137,22 +144,37 @@ Start limit             2,520     A row that has not started is closed. If
 Production limit        3,096     A row still being produced is closed as an
                                   ``INVALID`` row. The quads already in the
                                   row FIFO are dropped by the link.
+Send limit              3,600     A row that has not started is skipped. It
+                                  is sent on no link and counted in
+                                  ``ROWS_SKIPPED``, and the comparator sees
+                                  the gap in the row index.
 ======================  ========  ===========================================
 
 An ``INVALID`` row costs the half engines no cycles. Its header goes to each
 ready link as soon as that link has a free credit, with ``quads_written``
 telling the link how many quads to drop. The link sends it with all pixels
-zero, as *Datapath formats and arithmetic* describes.
+zero, as *Datapath formats and arithmetic* describes. A row without source
+lines (``FIRST > LAST``) has no deadline. It starts ``INVALID`` as soon as
+the engine is free and a credit is free on every ready link, and it is never
+skipped.
 
 The requirement is that a row leaves within 64 us of its last source line.
-The worst case is a row that reaches the start limit (28 us after arming)
-with every credit taken. One packet slot then frees a credit and three more
-rows are ahead of it, so its packet ends at most five packet slots later, at
-55.3 us. The deadline is armed less than 0.3 us after the last pixel (the
-event's crossing and the sync word), and the front end clocks are within
-their tolerance, so the bound is met with more than 8 us to spare. A row that starts in time is faster. At
-most three packets are ahead of it, and its own production ends by the
-production limit (34.4 us), so its packet ends at most 49.8 us after arming.
+The latest row that is sent takes its credits at the send limit, 40.0 us
+after arming. At most three packets are then ahead of it on each link, each
+of them already whole in the row FIFO because rows are produced in order,
+and the link sends them back to back. Its packet therefore ends by
+40.0 + 4 x 5.45 = 61.8 us after arming. The deadline is armed less than
+0.3 us after the last pixel (the event's crossing and the sync word), and
+the front end clocks are within their tolerance, so the bound is met with
+1.9 us to spare. A row that starts in time is faster. At most three packets
+are ahead of it, and its own production ends by the production limit
+(34.4 us), so its packet ends at most 49.8 us after arming.
+
+Rows reach the send limit only when they come faster than the links can
+carry them, one packet slot each, as at the end of a stripe with many
+clipped rows. Sending them later as ``INVALID`` rows would break the
+deadline, and skipping them is what a link reset does with the rows it
+loses.
 
 If the trigger period is longer than the line transfer, a line's CRC result
 comes later, because it arrives only with the next header. From a trigger
@@ -226,9 +248,10 @@ Row engine budget
 
 The two half engines start a row together, and the next row starts when both
 have issued all their quads. A half row is 480 quads at one a cycle, plus one
-cycle for each split fetch (a quad that needs a third line or word) and
-whatever turnaround the pipelines leave between rows. At full rotation about
-2 % of quads cross a line boundary, about 10 split fetches per half row.
+cycle for each split fetch (a quad that needs a third line or word). The
+pipelines then take a turnaround of 44 cycles before a waiting next row makes
+its first fetch, so a row takes 480 + splits + 44 cycles. At full rotation
+about 2 % of quads cross a line boundary, about 10 split fetches per half row.
 
 We require the worst row, counted from the first fetch of a row to the first
 fetch of the next when that row is already waiting, to take at most 560 core
@@ -435,7 +458,8 @@ Rows left out          per group, rows that left the group out
 Rows sent              per link, packets sent, ``INVALID`` ones included
 Invalid rows           rows closed as ``INVALID``
 Rows not sent          per link, rows lost to a link reset
-Rows skipped           rows skipped after both groups were down
+Rows skipped           rows skipped after both groups were down or at their
+                       send limit
 Span rows              rows with the ``SPAN`` flag
 Worst row              the longest row in core cycles, as defined under
                        `Row engine budget`_ (a maximum, not a count)

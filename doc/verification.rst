@@ -78,23 +78,29 @@ the case gives. It decodes both links and checks:
 
 * every packet, bit for bit, against the expected packets, in order, except
   rows the case allows to be missing;
-* for every row, the time from the last pixel of ``LAST`` to the last word of
-  its packet, which must stay within 64 us;
+* for every row with source lines, the time from the last pixel of ``LAST``
+  to the last word of its packet, which must stay within 64 us;
 * the line error counts and the other statistics the case gives;
 * that a link never stops sending words and that no register access hangs.
+
+The generator decides which rows leave ``INVALID`` and which are skipped at
+their send limit by scheduling every row in core cycles, from the line times
+of each group in the case, the fetch cycles of each row and the link credits
+(``model/asmodel/schedule.py``). Its latencies were read from the RTL, and on
+every CI case its start times agree with the RTL's to within 4 cycles. Only a
+row decided within 16 cycles of a limit is left open, with its ``INVALID``
+packet allowed, or allowed to be missing near the send limit.
 
 Where the specification leaves a row's outcome to timing, the case lists the
 other packets that the row may arrive as, each computed by the model. This is
 used for the row whose ``LAST`` is the index that a group has just relocked
-on, which may leave the group out or include it with its pixels flagged. A
-stripe that clips more than four rows to its last line is outside what the
-host may configure, and its rows beyond the fourth are allowed to end late.
+on, which may leave the group out or include it with its pixels flagged.
 
 The checks themselves are tested in the same run. ``tb/run_cases.py`` makes
 bad copies of some cases (a corrupted expected word, a row taken out of the
 expect file, a wrong counter range, a missing other packet, a narrower gap,
-a wrong reply to an access around a reset, late rows no longer allowed), and
-each copy must fail for its own reason.
+a wrong reply to an access around a reset, a deadline of 50 us in place of
+64 us), and each copy must fail for its own reason.
 
 Row time
 ~~~~~~~~
@@ -215,7 +221,7 @@ link does not send. The testbench checks, besides the rows:
      - CI
      - generated
    * - ``stripe_boundary``
-     - two stripes back to back, clipped rows flagged, at the limit of clipped rows and beyond it
+     - two stripes back to back, clipped rows flagged, four clipped rows at the end of the first, nine at the end of the second, whose last four leave ``INVALID`` on time
      - CI
      - generated
    * - ``reset_det_a``, ``reset_det_b``

@@ -53,6 +53,7 @@ Outside CI:
 | `make smoke-netlist` | the synthesized netlist in the top-level testbench, first rows of `identity` |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
+| `make tb-trace` | the K = 17 cases on a build that traces the row scheduler, each row's start compared with the model's schedule |
 | `make tb-long` | the three long cases (2,800 rows at full rotation, 2,100 rows at 6.4 us for 17 and 21 knots) |
 | `python3 model/generate_cases.py --build --out build/model/cases` | the committed cases and the long ones |
 
@@ -69,7 +70,7 @@ Each figure below names the commit or the run record that made it.
 * The datapath, scheduling, relock, reset, capture, statistics and host
   protocol rules are specified, with the main sizes derived
   (`doc/specification.rst`, `doc/datapath.rst`, `doc/interface.rst`).
-* The NumPy model defines every output bit, and 135 unit tests written
+* The NumPy model defines every output bit, and 148 unit tests written
   from the specification pass (`make model-test`).
 * The three Murphi models (line window, gather pipeline, host replay) run
   to the end and pass, and each design rule has a broken copy that fails
@@ -171,17 +172,11 @@ Each item is open, with its reason.
 11. **RGMII receive has no demonstrated margin.** The data go into IDDRX1F
     with no input delay while `eth_rxc` comes over a global network whose
     insertion delay nextpnr does not report (`doc/interface_timing.rst`).
-12. **The model's estimate of rows that may leave INVALID** ignores the
-    group skew and assumes 40 cycles of row turnaround where the RTL takes
-    44 cycles. It holds for the committed cases by a whole row of slack,
-    not in general.
-13. **Late rows at a stripe end beyond the host limit.** In
-    `stripe_boundary` eleven rows share the stripe's last line, beyond the
-    four clipped rows the host may ask for (design review R14), and rows
-    after the fourth leave up to 69.5 us after their last line. The case
-    allows it, and the specification's "later ones leave INVALID, on time"
-    holds only up to about ten such rows.
-14. **Resets used as data in a running domain** (`link_ready`, the capture
+12. **No top-level case beyond the limit of clipped rows or at the full
+    skew allowance.** Rows skipped at their send limit are covered by the
+    row engine unit case `send_limit` only, and the skew allowance by
+    `skew_drift` (0.9 line periods) and `skew_beyond` (2.5).
+13. **Resets used as data in a running domain** (`link_ready`, the capture
     writer's and readout's FIFO resets, the host receive parser's stream
     reset) can each give one mixed decision at the edge where they rise
     (`doc/clock_crossings.rst`, open problems). The one that could stop the

@@ -11,6 +11,7 @@ ranges of the registers keep every sum below 2^52.
 | `params.py` | calibration and stripe parameters, register writes |
 | `detector.py` | frame lane bytes, fault injection, receiver rules, gain and offset |
 | `mapping.py` | per-stripe and per-row setup, per-pixel map, planner, bilinear, blend, flags |
+| `schedule.py` | row start times in core cycles and the rows that leave `INVALID` or are skipped |
 | `link.py` | row header and the 653-word packet |
 | `run.py` | one case from wire bytes to packets |
 | `checks.py` | self-checks run on every generated case |
@@ -42,3 +43,11 @@ row names the groups it includes, and a row whose inclusion the specification le
 lists its other inclusions, whose packets go to `alternative_a.txt` and `alternative_b.txt`. Gain
 and offset may change at a given period, as they do when a core reset returns them to their reset
 values.
+
+`schedule.py` follows the row scheduler in core cycles. It takes each group's START and END times
+from the line times of the detector files, arms a row 576 cycles after the first START of its
+`LAST`, and applies the start, production and send limits, the 44 cycles of row turnaround and the
+link credits. The generator expects the rows it sends `INVALID` as their `INVALID` packets, leaves
+out the rows it skips, and leaves open only a row decided within `MARGIN` cycles of a limit. The
+few RTL latencies the model needs (event crossings, plan and header latencies) were read from
+`make tb-trace`, which compares the start of every row with the RTL's.
