@@ -86,10 +86,11 @@ the case gives. It decodes both links and checks:
 The generator decides which rows leave ``INVALID`` and which are skipped at
 their send limit by scheduling every row in core cycles, from the line times
 of each group in the case, the fetch cycles of each row and the link credits
-(``model/asmodel/schedule.py``). Its latencies were read from the RTL, and on
-every CI case its start times agree with the RTL's to within 4 cycles. Only a
-row decided within 16 cycles of a limit is left open, with its ``INVALID``
-packet allowed, or allowed to be missing near the send limit.
+(``model/asmodel/schedule.py``). Its few latencies were read from a build of
+the testbench that traces the scheduler, and ``make tb-trace`` compares every
+row's start and outcome with the RTL's on the K = 17 cases. Only a row decided
+within 16 cycles of a limit is left open, with its ``INVALID`` packet allowed,
+or allowed to be missing near the send limit.
 
 Where the specification leaves a row's outcome to timing, the case lists the
 other packets that the row may arrive as, each computed by the model. This is
