@@ -95,8 +95,8 @@ none is.
 A stripe whose first lines have already been written when it is taken is not
 refused. Its rows are planned and scheduled by the rules below like any
 other, which for rows whose lines are long gone means that they are skipped
-at their send limit. The host arms the next stripe before its first line arrives, which
-in practice means during the previous stripe.
+at their send limit. The host arms the next stripe before its first line
+arrives, which in practice means during the previous stripe.
 
 Row scheduling
 --------------
@@ -130,8 +130,8 @@ set. The group is included again in the first row for which it is back
 within the allowance. The front ends follow the inspector's common line
 trigger, so in normal operation the skew stays well inside the allowance.
 
-Two limits, counted in core cycles from the arm time, make sure that a row
-leaves on time:
+Three limits, counted in core cycles from the arm time, make sure that a row
+leaves on time or not at all:
 
 ======================  ========  ===========================================
 Limit                   Cycles    Action when reached
@@ -170,9 +170,10 @@ the front end clocks are within their tolerance, so the bound is met with
 are ahead of it, and its own production ends by the production limit
 (34.4 us), so its packet ends at most 49.8 us after arming.
 
-Rows reach the send limit only when they come faster than the links can
-carry them, one packet slot each, as at the end of a stripe with many
-clipped rows. Sending them later as ``INVALID`` rows would break the
+Rows reach the send limit when they come faster than the links can carry
+them, one packet slot each, as at the end of a stripe with many clipped
+rows, or when their stripe is taken after their lines have passed. Sending
+them later as ``INVALID`` rows would break the
 deadline, and skipping them is what a link reset does with the rows it
 loses.
 

@@ -86,6 +86,12 @@ Each figure below names the commit or the run record that made it.
   per link at the 6.4 us line period for 17 and 21 knots, with a worst row
   of 537 cycles against the specification's 560 (`make tb-long` at commit
   baa933b, `runs/2026-12-20-top-level-simulation.md` for the method).
+* Every row with source lines in every CI case ends within 64 us of the last
+  pixel of its `LAST`, with no allowance in the testbench, and arrives exactly
+  as the model's row schedule predicts, `INVALID` rows included (`make sim-ci`
+  at commit be60ceb, worst 62.0 us in `fetch_window`,
+  `runs/2026-12-21-send-limit-and-row-schedule.md`). A row that cannot leave
+  in time is skipped at its send limit and counted.
 * The smoke test on the synthesized netlist passes: the gate-level image
   sends its first rows on both links bit for bit (`make smoke-netlist` at
   commit baa933b, `runs/2026-12-20-netlist-smoke-test.md`).
