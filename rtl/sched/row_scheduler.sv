@@ -204,6 +204,13 @@ module row_scheduler #(
   logic       go_start, go_skip, go_invalid;
   logic [1:0] go_included;
 
+  // The send limit is taken a cycle late from a register, which keeps its
+  // compare off the start decision's path. A new plan cannot see the old
+  // value, because it settles for four cycles first.
+  always_ff @(posedge clk) begin
+    unsendable <= queued_armed && queued_age >= AGE_BITS'(SEND_LIMIT);
+  end
+
   always_ff @(posedge clk) begin
     credits_ok <= 1'b1;
     for (int h = 0; h < 2; h++) begin
@@ -216,7 +223,6 @@ module row_scheduler #(
     engine_free   = state == STATE_IDLE && half_free && !go_start && !go_skip;
     included      = group_up & ~lagging;
     expired       = queued_armed && queued_age >= AGE_BITS'(START_LIMIT);
-    unsendable    = queued_armed && queued_age >= AGE_BITS'(SEND_LIMIT);
     ready         = queued_armed && (included & ~ended) == '0;
     start_invalid = queued.empty || queued_doomed || (expired && !(engine_free && credits_ok));
     skip          = queued_valid && queued_settled[3] && engine_free && !queued.empty
