@@ -341,6 +341,11 @@ reset ends                                     its knot tables (``K`` x ``K`` co
 Link reset in the middle of a row              That row and every row whose production began before the link
                                                was ready again are not sent. The link sends the next whole
                                                row, and the row index shows the gap.
+Rows ready faster than the links carry them    A row that has not started by its send limit (see
+                                               *Assembler specification*, Row scheduling) is skipped on
+                                               both links and counted in ``ROWS_SKIPPED``. The row index
+                                               shows the gap, and the skipped row may be the one with
+                                               ``STRIPE_END``.
 Two commands with the same sequence number     The second is not run and gets the reply of the first.
 Write of ``RESET`` bit 5 (``sys``)             The reply leaves first, then ``sys`` is reset.
 Both groups ask to relock in the same cycle    Order free. The core takes one first, which becomes the

@@ -173,9 +173,10 @@ are ahead of it, and its own production ends by the production limit
 Rows reach the send limit when they come faster than the links can carry
 them, one packet slot each, as at the end of a stripe with many clipped
 rows, or when their stripe is taken after their lines have passed. Sending
-them later as ``INVALID`` rows would break the
-deadline, and skipping them is what a link reset does with the rows it
-loses.
+them later as ``INVALID`` rows would break the deadline, and skipping them
+is what a link reset does with the rows it loses. A skipped row may be the
+last of its stripe, so the comparator cannot rely on ``STRIPE_END`` alone
+and takes a new ``SID`` as the start of the next stripe.
 
 If the trigger period is longer than the line transfer, a line's CRC result
 comes later, because it arrives only with the next header. From a trigger
