@@ -89,7 +89,7 @@ Each figure below names the commit or the run record that made it.
 * Every row with source lines in every CI case ends within 64 us of the last
   pixel of its `LAST`, with no allowance in the testbench, and arrives exactly
   as the model's row schedule predicts, `INVALID` rows included (`make sim-ci`
-  at commit be60ceb, worst 62.0 us in `fetch_window`,
+  at commit ed582fd, worst 62.0 us in `fetch_window`,
   `runs/2026-12-21-send-limit-and-row-schedule.md`). A row that cannot leave
   in time is skipped at its send limit and counted.
 * The smoke test on the synthesized netlist passes: the gate-level image

@@ -33,7 +33,7 @@ make sim-ci TB_JOBS=3 TB_BUILD_JOBS=3
 
 ## Results
 
-At commit be60ceb, all 26 CI cases match bit for bit, with no row arriving
+At commit ed582fd, all 26 CI cases match bit for bit, with no row arriving
 other than predicted, and the 15 self-tests fail as they should, among them a
 copy of `stripe_boundary` run with a deadline of 50 us.
 
@@ -56,10 +56,10 @@ bound derived in the specification (62.1 us).
 | `fetch_window` | 3 to 7 INVALID or valid, 4 to 7 late | 7 may be missing | 3 to 7 |
 | `slow_trigger` | 0 to 7 INVALID or valid | none | none |
 
-`make tb-trace` on the 24 cases with K = 17: every row's outcome agrees, and
-the worst start difference is 3.2 core cycles (`fetch_window` and
-`slow_trigger`), against the 16 cycles within which the generator leaves a
-row open. Its first run failed on `reset_core`, by 511 cycles, because the
+`make tb-trace` at the same commit runs the 24 cases with K = 17. Every
+row's outcome agrees, and the worst start difference is 3.2 core cycles
+(`fetch_window` and `slow_trigger`), against the 16 cycles within which the
+generator leaves a row open. Its first run failed on `reset_core`, by 511 cycles, because the
 model still scheduled the rows that the core reset loses. The model now
 leaves rows lost to a reset, and rows that both groups leave by going down,
 to the case.
