@@ -11,8 +11,8 @@ SEND_LIMIT = 3600
 HALF_QUADS = 480
 ROW_TURNAROUND = 44
 
-# Latencies of the RTL in core cycles, read from a trace of the scheduler in the top-level
-# testbench. Times in this model are those of the start decision, and a line's START is taken
+# Latencies of the RTL in core cycles, read from the scheduler trace of make tb-trace with
+# K = 17. Times in this model are those of the start decision, and a line's START is taken
 # to reach the scheduler START_LATENCY cycles after the line's first byte on the wire.
 START_LATENCY = 30
 END_LATENCY = START_LATENCY + 63    # after the first byte of the next line, the rest of its header
@@ -45,7 +45,7 @@ class RowTiming:
     start: float = None
     packet_end: float = None        # end of the row's packet on link A
     quick: bool = True              # a valid start at the start limit would end before the production limit
-    outcome: str = "valid"          # valid, invalid, closed, skipped
+    outcome: str = "valid"          # valid, invalid, closed, skipped or unmodelled
     near_start_limit: bool = False
     near_production_limit: bool = False
     near_send_limit: bool = False
@@ -137,6 +137,7 @@ def schedule(case, result):
         timings.append(timing)
         if row.sid != sid:
             if sid is not None:
+                # The map engine's setup takes 8 cycles more with K = 21, which no trace has measured
                 plan_time = max(plan_time, done + knots * knots + STRIPE_TAKE + 2 * (knots - 17))
             sid = row.sid
         included = case.inclusion.get((row.sid, row.row), (True, True))
