@@ -254,7 +254,7 @@ Address                  Name                   Access  Effect
 0x0328 + ``k``           ``ROWS_SENT``          R       packets sent on link ``k`` (0 = A, 1 = B)
 0x032A                   ``ROWS_INVALID``       R       rows closed as ``INVALID``
 0x032B + ``k``           ``ROWS_NOT_SENT``      R       rows lost to a reset of link ``k``
-0x032D                   ``ROWS_SKIPPED``       R       rows skipped after both groups were down
+0x032D                   ``ROWS_SKIPPED``       R       rows skipped after both groups were down or at their send limit
 0x032E                   ``SPAN_ROWS``          R       rows with the ``SPAN`` flag
 0x032F                   ``WORST_ROW``          R       longest row in core cycles
 0x0330                   ``STAT_CLEAR``         W       any write clears 0x0300 to 0x032F
@@ -341,6 +341,11 @@ reset ends                                     its knot tables (``K`` x ``K`` co
 Link reset in the middle of a row              That row and every row whose production began before the link
                                                was ready again are not sent. The link sends the next whole
                                                row, and the row index shows the gap.
+Rows ready faster than the links carry them    A row that has not started by its send limit (see
+                                               *Assembler specification*, Row scheduling) is skipped on
+                                               both links and counted in ``ROWS_SKIPPED``. The row index
+                                               shows the gap, and the skipped row may be the one with
+                                               ``STRIPE_END``.
 Two commands with the same sequence number     The second is not run and gets the reply of the first.
 Write of ``RESET`` bit 5 (``sys``)             The reply leaves first, then ``sys`` is reset.
 Both groups ask to relock in the same cycle    Order free. The core takes one first, which becomes the
