@@ -300,14 +300,24 @@ module capture_tap
 
   always_ff @(posedge det_clk) begin
     if (tap_rst) begin
-      drop            <= '0;
-      overflow_toggle <= 1'b0;
+      drop <= '0;
     end else if (pick_any) begin
       if (pick_marker) drop[pick_slot] <= fifo_full;
       else if (pick_lost) drop[pick_slot] <= 1'b1;
-      if (pick_lost && !drop[pick_slot]) overflow_toggle <= !overflow_toggle;
     end
   end
+
+  // The toggle runs through resets, because a reset that cleared it on one
+  // side only would look like an overflow on the other
+  /* verilator lint_off PROCASSINIT */
+  logic overflow_level = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge det_clk) begin
+    if (pick_any && pick_lost && !drop[pick_slot] && !tap_rst) overflow_level <= !overflow_level;
+  end
+
+  assign overflow_toggle = overflow_level;
 
   assign entry_write  = pick_any && !pick_dropped && !fifo_full && !tap_rst;
   assign entry.marker = pick_marker;

@@ -87,8 +87,11 @@ module capture_unit
   );
 
   // Taps and record FIFOs
-  logic [1:0]          tap_rst, fifo_read_rst, entry_write, fifo_full, overflow_toggle;
-  logic [1:0]          head_valid, pop, overflow_seen, overflow_last;
+  logic [1:0]          tap_rst, fifo_read_rst, fifo_reset_seen, entry_write, fifo_full, overflow_toggle;
+  logic [1:0]          head_valid, pop, overflow_seen;
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]          overflow_last = '0;
+  /* verilator lint_on PROCASSINIT */
   record_entry_t [1:0] entry, head;
 
   for (genvar g = 0; g < 2; g++) begin : g_group
@@ -120,14 +123,16 @@ module capture_unit
       .head_valid(head_valid[g]), .head_data(head[g]), .pop(pop[g])
     );
 
-    sync_bit u_overflow_sync (
-      .clk(sys_clk), .rst(fifo_read_rst[g]), .d(overflow_toggle[g]), .q(overflow_seen[g])
+    // The writer takes the read side's reset as data, from this one sample
+    sync_bit u_fifo_reset_sync (
+      .clk(sys_clk), .rst(1'b0), .d(fifo_read_rst[g]), .q(fifo_reset_seen[g])
     );
 
-    always_ff @(posedge sys_clk) begin
-      if (fifo_read_rst[g]) overflow_last[g] <= 1'b0;
-      else                  overflow_last[g] <= overflow_seen[g];
-    end
+    sync_bit u_overflow_sync (
+      .clk(sys_clk), .rst(1'b0), .d(overflow_toggle[g]), .q(overflow_seen[g])
+    );
+
+    always_ff @(posedge sys_clk) overflow_last[g] <= overflow_seen[g];
   end
 
   assign overflow_event = (overflow_seen ^ overflow_last) != '0;
@@ -142,13 +147,13 @@ module capture_unit
     .running(run), .restart(restart), .epoch(epoch),
     .slot_enable(slot_enable), .slot_beamlet(slot_beamlet), .lines(lines),
     .count(count), .slot_full(slot_full),
-    .fifo_rst(fifo_read_rst), .head_valid(head_valid), .head(head), .pop(pop),
+    .fifo_rst(fifo_reset_seen), .head_valid(head_valid), .head(head), .pop(pop),
     .write_request(write_request), .write_address(write_address),
     .write_word(write_word), .write_take(write_take)
   );
 
   // Read path
-  logic        read_capture_rst, read_path_rst, read_tag, word_valid;
+  logic        read_capture_rst, read_path_rst, read_path_reset_seen, read_tag, word_valid;
   logic [15:0] word;
 
   reset_sync u_read_capture_reset (
@@ -157,6 +162,10 @@ module capture_unit
 
   reset_sync u_read_path_reset (
     .clk(sys_clk), .rst_in(sys_rst || read_capture_rst), .rst_out(read_path_rst)
+  );
+
+  sync_bit u_read_path_reset_sync (
+    .clk(sys_clk), .rst(1'b0), .d(read_path_rst), .q(read_path_reset_seen)
   );
 
   sdram_read_capture #(.TAG_DELAY(READ_TAG_DELAY)) u_read_capture (
@@ -172,7 +181,7 @@ module capture_unit
   capture_readout u_readout (
     .sys_clk(sys_clk), .sys_rst(sys_rst),
     .capture_active(capture_active), .sdram_ready(sdram_ready),
-    .read_path_rst(read_path_rst), .busy(readout_busy),
+    .read_path_rst(read_path_reset_seen), .busy(readout_busy),
     .readout_request(readout_request), .readout_slot(readout_slot),
     .readout_first(readout_first), .readout_count(readout_count),
     .readout_accept(readout_accept), .readout_refuse(readout_refuse),

@@ -22,6 +22,7 @@ module assembler_core
 
   input  logic [1:0]                link_ready,
   input  logic [1:0][2:0]           link_row_credits,
+  input  logic [1:0]                link_packet_sent,
   output logic [1:0]                quad_valid,
   output logic [1:0]                quad_start,
   output logic [1:0][31:0]          quad_data,
@@ -218,8 +219,14 @@ module assembler_core
   assign row_left_out[1] = header_valid[0] && header[0].flags[FLAG_GROUP_B_OUT];
   assign row_invalid     = header_valid[0] && header[0].flags[FLAG_INVALID];
   assign span_row        = header_valid[0] && header[0].flags[FLAG_SPAN];
-  assign row_sent        = header_valid & link_ready;
-  assign row_not_sent    = row_lost;
+
+  for (genvar l = 0; l < 2; l++) begin : g_link_rows
+    link_row_count u_rows (
+      .clk(core_clk), .rst(core_rst), .link_ready(link_ready[l]),
+      .header_valid(header_valid[l]), .row_lost(row_lost[l]), .packet_sent(link_packet_sent[l]),
+      .row_sent(row_sent[l]), .row_not_sent(row_not_sent[l])
+    );
+  end
 
   statistics u_statistics (
     .core_clk(core_clk), .core_rst(core_rst),

@@ -92,13 +92,13 @@ module host_port
   logic frame_received, frame_dropped;
 
   pulse_sync u_received_sync (
-    .source_clk(eth_rx_clk), .source_rst(rx_side_rst), .source_pulse(rx_frame_good),
-    .dest_clk(sys_clk), .dest_rst(read_side_rst), .dest_pulse(frame_received)
+    .source_clk(eth_rx_clk), .source_pulse(rx_frame_good),
+    .dest_clk(sys_clk), .dest_pulse(frame_received)
   );
 
   pulse_sync u_dropped_sync (
-    .source_clk(eth_rx_clk), .source_rst(rx_side_rst), .source_pulse(rx_frame_bad),
-    .dest_clk(sys_clk), .dest_rst(read_side_rst), .dest_pulse(frame_dropped)
+    .source_clk(eth_rx_clk), .source_pulse(rx_frame_bad),
+    .dest_clk(sys_clk), .dest_pulse(frame_dropped)
   );
 
   // Receive clock presence: the divided clock must toggle within 512 cycles
@@ -136,8 +136,13 @@ module host_port
   logic [7:0]  command_opcode;
   logic [15:0] command_count, command_address;
 
+  // The parser takes the read side's reset as data, from this one sample
+  logic stream_reset_seen;
+
+  sync_bit u_stream_reset_sync (.clk(sys_clk), .rst(1'b0), .d(read_side_rst), .q(stream_reset_seen));
+
   host_receive u_receive (
-    .clk(sys_clk), .rst(sys_rst), .stream_rst(read_side_rst),
+    .clk(sys_clk), .rst(sys_rst), .stream_rst(stream_reset_seen),
     .fifo_valid(fifo_read_valid), .fifo_data(fifo_read_data), .fifo_ready(fifo_read_ready),
     .our_mac(our_mac), .our_ip(our_ip),
     .frame_pending(frame_pending), .frame_arp(frame_arp), .frame_release(frame_release),

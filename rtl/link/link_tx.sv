@@ -18,6 +18,7 @@ module link_tx
   parameter logic LINK = 1'b0
 ) (
   input  logic        core_clk,
+  input  logic        core_rst,
   input  logic        write_rst,
 
   input  logic        quad_valid,
@@ -27,6 +28,7 @@ module link_tx
   input  row_header_t header,
   output logic        link_ready,
   output logic [2:0]  row_credits,
+  output logic        packet_sent,
 
   input  logic        link_clk,
   input  logic        link_rst,
@@ -74,20 +76,16 @@ module link_tx
   assign rows_done_at_core = gray_to_bin3(rows_done_gray_sync);
   assign rows_in_flight    = rows_started - rows_done_at_core;
 
-  // Ready falls with the reset itself, which is asserted asynchronously
-  logic ready_reg;
+  // The reset rises asynchronously, so the packer and the scheduler see it
+  // only through this synchronizer, whose last flop is their one sample.
+  // Quads and headers of the two cycles it lags go to a FIFO in reset,
+  // which drops them.
+  sync_bit u_ready_sync (.clk(core_clk), .rst(1'b0), .d(!write_rst), .q(link_ready));
 
   always_ff @(posedge core_clk) begin
-    if (write_rst) begin
-      ready_reg   <= 1'b0;
-      row_credits <= '0;
-    end else begin
-      ready_reg   <= 1'b1;
-      row_credits <= 3'(ROW_SLOTS) - rows_in_flight;
-    end
+    if (write_rst) row_credits <= '0;
+    else           row_credits <= 3'(ROW_SLOTS) - rows_in_flight;
   end
-
-  assign link_ready = ready_reg && !write_rst;
 
   // Per-cycle decisions, in wire order: a plain quad of the open row, then a
   // header, then a quad that starts the next row. The row's count is kept
@@ -231,12 +229,17 @@ module link_tx
   frame_state_t state;
   logic [23:0]  next_word;
   logic [3:0]   next_frame;
-  logic         next_pixels, next_trailer;
+  logic         next_pixels;
+  // The sent count has no reset, so its input must never be unknown
+  /* verilator lint_off PROCASSINIT */
+  logic         next_trailer = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [9:0]   word_index;
   logic [8:0]   words_left;
   logic         send_zeros;
   logic [255:0] header_shift;
-  logic [15:0]  header_crc, payload_crc;
+  logic [15:0]  header_crc;
+  logic [2:0]   sent_delta;
   logic [47:0]  pixel_buffer;
   logic [1:0]   buffered;
   logic [2:0]   rows_done;
@@ -435,17 +438,32 @@ module link_tx
 
   // Output stage. The payload CRC follows the registered pixel words, and
   // the trailer slot takes it once the last pixel word is in.
+  // The stage has no reset and follows the framer, so it sends idle words
+  // from the second cycle of a reset on. The trailer's frame bit, its CRC
+  // word and the sent count all come from the one next_trailer flop, so a
+  // packet cut by the reset is never counted and a counted one always ends.
+  /* verilator lint_off PROCASSINIT */
+  logic [23:0] word_out    = '0;
+  logic [3:0]  frame_out   = '0;
+  logic [15:0] payload_crc = 16'hFFFF;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge link_clk) begin
-    if (link_rst) begin
-      word        <= '0;
-      frame       <= '0;
-      payload_crc <= 16'hFFFF;
-    end else begin
-      word  <= next_trailer ? {payload_crc, 8'd0} : next_word;
-      frame <= next_frame;
-      if (next_frame == 4'hC)  payload_crc <= 16'hFFFF;
-      else if (next_pixels)    payload_crc <= crc16_word(payload_crc, next_word);
-    end
+    word_out  <= next_trailer ? {payload_crc, 8'd0} : next_word;
+    frame_out <= next_trailer ? 4'h6 : next_frame & 4'hC;
+    if (next_frame == 4'hC) payload_crc <= 16'hFFFF;
+    else if (next_pixels)   payload_crc <= crc16_word(payload_crc, next_word);
   end
+
+  assign word  = word_out;
+  assign frame = frame_out;
+
+  // Packets sent, counted through link resets
+  count_crossing #(.WIDTH(3)) u_sent_count (
+    .det_clk(link_clk), .increment(next_trailer),
+    .core_clk(core_clk), .core_rst(core_rst), .delta(sent_delta)
+  );
+
+  assign packet_sent = sent_delta != '0;
 
 endmodule

@@ -162,6 +162,7 @@ module assembler_top
   // Core
   logic [1:0]       link_ready;
   logic [1:0][2:0]  link_row_credits;
+  logic [1:0]       link_packet_sent;
   logic [1:0]       quad_valid, quad_start, header_valid;
   logic [1:0][31:0] quad_data;
   row_header_t [1:0] header;
@@ -184,7 +185,7 @@ module assembler_top
     .det_delay_taps(det_delay_taps),
     .det_restart_request(det_restart_request), .det_restart_done(det_restart_done),
     .reg_req(core_req), .reg_request(core_request), .reg_ack(core_ack), .reg_reply(core_reply),
-    .link_ready(link_ready), .link_row_credits(link_row_credits),
+    .link_ready(link_ready), .link_row_credits(link_row_credits), .link_packet_sent(link_packet_sent),
     .quad_valid(quad_valid), .quad_start(quad_start), .quad_data(quad_data),
     .header_valid(header_valid), .header(header),
     .tap_sample_valid(tap_sample_valid), .tap_sample_index(tap_sample_index),
@@ -212,10 +213,10 @@ module assembler_top
 
   for (genvar l = 0; l < 2; l++) begin : g_link
     link_tx #(.LINK(l)) u_tx (
-      .core_clk(core_clk), .write_rst(link_write_rst[l]),
+      .core_clk(core_clk), .core_rst(core_rst), .write_rst(link_write_rst[l]),
       .quad_valid(quad_valid[l]), .quad_start(quad_start[l]), .quad_data(quad_data[l]),
       .header_valid(header_valid[l]), .header(header[l]),
-      .link_ready(link_ready[l]), .row_credits(link_row_credits[l]),
+      .link_ready(link_ready[l]), .row_credits(link_row_credits[l]), .packet_sent(link_packet_sent[l]),
       .link_clk(link_clk[l]), .link_rst(link_rst[l]),
       .word(link_word[l]), .frame(link_frame[l])
     );

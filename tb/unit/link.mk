@@ -1,7 +1,8 @@
 # Link transmitter unit test, in Verilator and Icarus
 LINK_BUILD ?= build/link/unit
 LINK_RTL   := rtl/common/asm_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
-              rtl/common/async_fifo.sv rtl/link/link_row_fifo.sv rtl/link/link_tx.sv
+              rtl/common/async_fifo.sv rtl/stats/count_crossing.sv rtl/link/link_row_fifo.sv \
+              rtl/link/link_tx.sv
 
 UNIT_TARGETS += unit-link
 .PHONY: unit-link

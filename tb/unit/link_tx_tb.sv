@@ -14,6 +14,7 @@ module link_tx_tb;
 
   // Resets as clock_reset makes them: one level, released on each side
   logic pair_reset = 1'b1;
+  logic core_rst = 1'b1;
   logic write_rst, link_rst;
   reset_sync u_write_reset (.clk(core_clk), .rst_in(pair_reset), .rst_out(write_rst));
   reset_sync u_link_reset (.clk(link_clk), .rst_in(pair_reset), .rst_out(link_rst));
@@ -24,14 +25,15 @@ module link_tx_tb;
   row_header_t header = '0;
   logic        link_ready;
   logic [2:0]  row_credits;
+  logic        packet_sent;
   logic [23:0] word;
   logic [3:0]  frame;
 
   link_tx #(.LINK(1'b1)) dut (
-    .core_clk(core_clk), .write_rst(write_rst),
+    .core_clk(core_clk), .core_rst(core_rst), .write_rst(write_rst),
     .quad_valid(quad_valid), .quad_start(quad_start), .quad_data(quad_data),
     .header_valid(header_valid), .header(header),
-    .link_ready(link_ready), .row_credits(row_credits),
+    .link_ready(link_ready), .row_credits(row_credits), .packet_sent(packet_sent),
     .link_clk(link_clk), .link_rst(link_rst), .word(word), .frame(frame)
   );
 
@@ -95,16 +97,17 @@ module link_tx_tb;
   int   idle_words = 1;
   logic [27:0] want;
 
-  logic link_rst_last = 1'b1;
+  logic [1:0] link_rst_history = 2'b11;
 
-  // The outputs are registers reset synchronously, so they go idle on the
-  // second cycle of a reset
+  // The output stage follows the framer a cycle later, so the words of the
+  // first two edges of a reset still belong to the packet and the link must
+  // be idle from the third on
   always @(posedge link_clk) begin
-    link_rst_last <= link_rst;
-    if (link_rst) begin
+    link_rst_history <= {link_rst_history[0], link_rst};
+    if (link_rst && &link_rst_history) begin
       position   <= -1;
       idle_words <= 1;
-      if (link_rst_last && (frame != 4'h0 || word != '0)) fail("link not idle in reset");
+      if (frame != 4'h0 || word != '0) fail("link not idle in reset");
     end else if (position < 0) begin
       if (frame == 4'hC) begin
         if (idle_words < 1) fail("no idle word between packets");
@@ -134,10 +137,16 @@ module link_tx_tb;
     end
   end
 
-  // Credit and ready checks
+  // Credit and ready checks. Ready is a synchronized copy of the reset and
+  // lags it by two edges.
+  logic [1:0] write_rst_history = '0;
+  int         packets_counted = 0;
+
   always @(posedge core_clk) begin
     if (row_credits > 3'd4) fail("more than four row credits");
-    if (write_rst && link_ready) fail("link_ready high in reset");
+    if (write_rst && &write_rst_history && link_ready) fail("link_ready high in reset");
+    write_rst_history <= {write_rst_history[0], write_rst};
+    if (packet_sent) packets_counted++;
   end
 
   // Core-side driver
@@ -239,6 +248,7 @@ module link_tx_tb;
 
     repeat (10) @(negedge core_clk);
     pair_reset = 1'b0;
+    core_rst   = 1'b0;
     repeat (10) @(negedge core_clk);
 
     // Full rows at full rate, then with gaps, waiting for credits
@@ -283,9 +293,10 @@ module link_tx_tb;
 
     repeat (100) @(posedge link_clk);
     if (packets_seen == 0) fail("no packets");
-    $display("link_tx_tb: %0d packets checked, %0d expected, %0d errors",
-             packets_seen, packets_expected, errors);
+    $display("link_tx_tb: %0d packets checked, %0d expected, %0d counted as sent, %0d errors",
+             packets_seen, packets_expected, packets_counted, errors);
     if (packets_seen < packets_expected) fail("packets missing");
+    if (packets_counted != packets_seen) fail("sent count differs from the packets on the wire");
     if (errors != 0) $fatal(1, "link_tx_tb FAILED");
     $display("link_tx_tb PASSED");
     $finish;
