@@ -320,6 +320,7 @@ WORST_ROW_BOUND = [480, 560]
 RESET_TRIGGER_NS = 12_000
 BETWEEN_ROWS_NS = 2_500      # both groups between lines, no row in production
 MID_ROW_NS = 10_000          # 6 us into line period, the row whose LAST is period - 1 in production
+ON_WIRE_NS = 4_000           # the packet of the row whose LAST is period - 2 on the wire
 STOP_BYTES = 100             # a clock stop 2.5 us into the gap, also between rows
 
 REG_ID = 0x0000
@@ -328,6 +329,8 @@ REG_STATUS = 0x0010
 REG_LINE = (0x0011, 0x0012)
 REG_FRAMES_RECEIVED = 0x0904
 REG_SYS_STATUS = 0x0906
+REG_DELAY = 0x0140
+REG_DELAY_F = 0x0150
 ID_VALUE = 0x41534D31
 RESET_BITS = {"core": 0, "det_a": 1, "det_b": 2, "link_a": 3, "link_b": 4, "sys": 5, "sdram_rd": 6,
               "eth_rx": 7, "osc": 8}
@@ -395,6 +398,12 @@ def reset_det(group, knots=17):
     relocks = [[1, 1], [1, 1]]
     relocks[group] = [2, 2]
     case.counters = quiet_counters(down=down_count, relocks=relocks, left_out=left_out)
+
+    # Taps below 36 keep the testbench's centred sampling inside the bit, and the testbench
+    # compares every delay line with its register at the end
+    taps = rng.integers(3, 36, size=18)
+    case.setup_writes = [(REG_DELAY + lane, int(taps[lane])) for lane in range(16)]
+    case.setup_writes += [(REG_DELAY_F, int(taps[16])), (REG_DELAY_F + 1, int(taps[17]))]
     return case
 
 
@@ -423,6 +432,36 @@ def link_reset_midrow(knots=17):
     lasts = row_lasts(stripe)
     for link, period in resets.items():
         lost = [r for r, last in enumerate(lasts) if period - 1 <= last <= period + 1]
+        case.rows_allowed_missing.append({"link": link, "sid": stripe.SID, "first": lost[0], "last": lost[-1]})
+    case.counters = quiet_counters(rows_not_sent=[[3, 3], [3, 3]])
+    return case
+
+
+def link_reset_on_wire(knots=17):
+    """Each link reset alone while a packet is on the wire, held for two line periods."""
+    rng = np.random.default_rng(225)
+    stripe = plain_stripe(knots, 26, 0x0225)
+    resets = {"a": LEAD_LINES + 8, "b": LEAD_LINES + 16}
+    events = []
+    for link, period in resets.items():
+        index = "ab".index(link)
+        ready = 0b1111 & ~(1 << (2 + index))
+        events += [
+            {"period": period, "kind": "link_reset_assert", "link": link, "offset_ns": ON_WIRE_NS,
+             "during": {"addr": REG_STATUS, "mask": 0xF, "rdata": ready}},
+            {"period": period + 2, "kind": "link_reset_release", "link": link, "offset_ns": ON_WIRE_NS,
+             "after": {"addr": REG_STATUS, "mask": 0x3, "rdata": 0x3}},
+        ]
+    case = make_case("link_reset_on_wire",
+                     "Link A reset while the packet of the row whose LAST is two lines back is on the "
+                     "wire, held for two line periods, later link B the same way. The cut packet, the "
+                     "row in production and the row whose production starts during the reset are not "
+                     "sent on that link and each counts once as not sent.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, trigger_ns=RESET_TRIGGER_NS,
+                     events=events)
+    lasts = row_lasts(stripe)
+    for link, period in resets.items():
+        lost = [r for r, last in enumerate(lasts) if period - 2 <= last <= period]
         case.rows_allowed_missing.append({"link": link, "sid": stripe.SID, "first": lost[0], "last": lost[-1]})
     case.counters = quiet_counters(rows_not_sent=[[3, 3], [3, 3]])
     return case
@@ -764,6 +803,7 @@ COMMITTED_CASES = {
     "reset_det_a": lambda: reset_det(0),
     "reset_det_b": lambda: reset_det(1),
     "link_reset_midrow": link_reset_midrow,
+    "link_reset_on_wire": link_reset_on_wire,
     "reset_core": reset_core,
     "reset_sys": lambda: side_domain_reset("sys"),
     "reset_osc": lambda: side_domain_reset("osc"),
@@ -798,7 +838,7 @@ def header_line():
 def write_regs(path, case):
     with open(path, "w") as out:
         out.write(header_line())
-        for address, data in level_writes(case.levels):
+        for address, data in level_writes(case.levels) + case.setup_writes:
             out.write(f"W {address:04x} {data:08x}\n")
         for stripe in case.stripes:
             if any(stripe.SID == (dict(writes).get(REG_SID)) for _, writes in case.timed_writes):

@@ -95,6 +95,8 @@ constexpr uint16_t REG_GROUP_COUNTS = 0x0322;
 constexpr uint16_t REG_ROWS_SENT = 0x0328;
 constexpr uint16_t REG_ROWS_INVALID = 0x032A;
 constexpr uint16_t REG_ROWS_NOT_SENT = 0x032B;
+constexpr uint16_t REG_DELAY = 0x0140;
+constexpr uint16_t REG_DELAY_F = 0x0150;
 constexpr uint16_t REG_ROWS_SKIPPED = 0x032D;
 constexpr uint16_t REG_WORST_ROW = 0x032F;
 constexpr uint32_t ID_VALUE = 0x41534D31;
@@ -864,12 +866,11 @@ int main(int argc, char** argv) {
     std::printf("groups: down A %ld B %ld, relocks A %ld B %ld, rows left out A %ld B %ld\n", group_counts[0],
                 group_counts[1], group_counts[2], group_counts[3], group_counts[4], group_counts[5]);
     for (int k = 0; k < 2; k++) {
-        // a packet cut on the wire by a reset of its link may or may not count as sent
+        // a packet cut on the wire by a reset of its link counts as not sent
         long decoded = checker[k].counts.packets, cut = checker[k].counts.cut_by_reset;
         std::printf("link %c statistics: rows sent %ld, rows not sent %ld, packets decoded %ld, cut by a reset %ld\n",
                     'A' + k, rows_sent[k], rows_not_sent[k], decoded, cut);
-        if (rows_sent[k] >= 0 && options.smoke_rows == 0 && c.rows_sent[k].low < 0 &&
-            (rows_sent[k] < decoded || rows_sent[k] > decoded + cut))
+        if (rows_sent[k] >= 0 && options.smoke_rows == 0 && c.rows_sent[k].low < 0 && rows_sent[k] != decoded)
             failures.push_back(std::string("ROWS_SENT of link ") + (k ? "B" : "A") +
                                " differs from the packets decoded");
     }
@@ -894,11 +895,11 @@ int main(int argc, char** argv) {
     check_counter("ROWS_SKIPPED", rows_skipped, c.rows_skipped);
     check_counter("WORST_ROW", worst_row, c.worst_row);
 
-    // Rows lost to a link reset are counted, apart from a packet that the reset cut on the wire
+    // Every row lost to a link reset is counted, a packet cut on the wire included
     for (int k = 0; k < 2; k++) {
         if (!link_reset_seen[k] || options.smoke_rows > 0) continue;
         long gap = checker[k].counts.missing_allowed, cut = checker[k].counts.cut_by_reset;
-        bool ok = rows_not_sent[k] >= gap - cut && rows_not_sent[k] <= gap;
+        bool ok = rows_not_sent[k] == gap;
         std::printf("link %c gap: %ld rows missing, ROWS_NOT_SENT %ld, %ld cut on the wire%s\n", 'A' + k, gap,
                     rows_not_sent[k], cut, ok ? "" : " (wrong)");
         if (!ok) failures.push_back(std::string("ROWS_NOT_SENT of link ") + (k ? "B" : "A") +
@@ -911,6 +912,26 @@ int main(int argc, char** argv) {
         if (w.state != ResetWatch::DONE) failures.push_back(w.what + ": the reset was not seen to start and end");
         if (!w.event->reset_follows.empty() && !w.follows_seen)
             failures.push_back(w.what + ": " + w.event->reset_follows + " did not enter its reset afterwards");
+    }
+    // The delay lines hold the taps the host last wrote, resets of their groups included
+    if (top->probes_present && options.smoke_rows == 0) {
+        int wrong_taps = 0;
+        for (int g = 0; g < 2; g++)
+            for (int n = 0; n < 9; n++) {
+                uint32_t want = 0;
+                uint16_t address = n < 8 ? REG_DELAY + 8 * g + n : REG_DELAY_F + g;
+                for (const RegWrite& w : c.regs)
+                    if (w.addr == address) want = w.data & 0x7F;
+                int bit = 7 * (9 * g + n);
+                uint32_t got = (top->delay_taps[bit / 32] >> (bit % 32)) & 0x7F;
+                if (bit % 32 > 25) got = (got | top->delay_taps[bit / 32 + 1] << (32 - bit % 32)) & 0x7F;
+                if (got != want) {
+                    std::printf("group %c lane %d: DELAYF at %u taps, register %u\n", 'A' + g, n, got, want);
+                    wrong_taps++;
+                }
+            }
+        std::printf("delay taps: %d lanes differ from their registers\n", wrong_taps);
+        if (wrong_taps) failures.push_back("DELAYF taps differ from the DELAY registers");
     }
     if (reset_events && !top->probes_present) failures.push_back("reset events need the RTL probes of tb_top");
     std::printf("reset probes: %d transfers taken while in reset\n", top->reset_violations);

@@ -45,7 +45,10 @@ module tb_top (
   output logic [8:0]  domain_reset,
   output logic [8:0]  domain_reset_at_sys,
   output logic [1:0]  release_at_next_sys_edge,
-  output int          reset_violations
+  output int          reset_violations,
+
+  // DELAYF taps of each group's lanes, frame lane last
+  output logic [1:0][8:0][6:0] delay_taps
 );
 
   // design
@@ -151,7 +154,13 @@ module tb_top (
   assign domain_reset_at_sys = '0;
   assign release_at_next_sys_edge = '0;
   assign reset_violations = 0;
+  assign delay_taps = '0;
 `else
+  for (genvar n = 0; n < 9; n++) begin : g_taps
+    assign delay_taps[0][n] = 7'(dut.u_det_a.g_lane[n].u_delay.taps);
+    assign delay_taps[1][n] = 7'(dut.u_det_b.g_lane[n].u_delay.taps);
+  end
+
   // Domain reset probes
   // The sys view of each domain is what the register bridge acts on: core_down for the core, the sys
   // reset itself, and the raw reset level of every other domain.
@@ -219,12 +228,13 @@ module tb_top (
     end
   end
 
+  // The link's output stage follows its framer a cycle later, so the check starts at the third edge
   for (genvar l = 0; l < 2; l++) begin : g_link_probe
-    logic was_reset = 1'b0;
+    logic [1:0] was_reset = '0;
     always @(posedge dut.link_clk[l]) begin
-      if (dut.link_rst[l] && was_reset && (dut.link_word[l] != '0 || dut.link_frame[l] != '0))
+      if (dut.link_rst[l] && &was_reset && (dut.link_word[l] != '0 || dut.link_frame[l] != '0))
         violation(l ? "link_b" : "link_a", "a word other than idle sent");
-      was_reset <= dut.link_rst[l];
+      was_reset <= {was_reset[0], dut.link_rst[l]};
     end
   end
 

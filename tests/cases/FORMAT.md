@@ -118,7 +118,8 @@ the row whose `LAST` is the index it relocked on. Every other row must match its
 `left_out`, `rows_sent` and `rows_not_sent` as a list of two ranges (group or link A, then B), and
 `rows_invalid` and `rows_skipped`. A key that is absent is not checked. Whenever a case resets a
 link, the testbench also checks that `ROWS_NOT_SENT` of that link equals the rows missing from it,
-less at most one packet cut on the wire, and that the missing rows form one gap.
+a packet cut on the wire included, and that the missing rows form one gap. Where the case gives no
+`rows_sent`, `ROWS_SENT` must equal the packets decoded on that link.
 
 ### Expected summary
 
