@@ -125,8 +125,15 @@ L2    Row headers, 8 entries,      Gray FIFO,      As D2.                       
 L3    Rows done, ``link_y`` to     Gray count      3-bit Gray count, one step per packet (653 link     8.33 ns           not yet
       ``core``                                     cycles).                                                              measured
 L4    Link resets, ``osc`` to      reset           Both ends of L1 to L3 leave reset from the same     none              not yet
-      ``link_y`` and ``core``      synchronizers   ``osc`` level. ``link_ready`` falls with the core                     measured
-                                                   end's reset (see `Open problems`_).
+      ``link_y`` and ``core``      synchronizers   ``osc`` level. The packer and the scheduler see                       measured
+                                                   the core end's reset only through ``link_ready``,
+                                                   a two-flop copy of it.
+L5    Rows sent, ``link_y`` to     Gray count      3-bit Gray running count of trailers, one step per  8.33 ns           not yet
+      ``core``                                     packet. The link side counts through its own                          measured
+                                                   resets and the core takes the difference every
+                                                   cycle. The core settles the rows lost to a link
+                                                   reset 95 ns after the reset began at the earliest,
+                                                   and the last count has crossed 64 ns after it.
 R1    Register request, 49 bits,   handshake       ``held_request`` is written in the cycle the        22.2 ns request   not yet
       ``sys`` to ``core``                          request level rises and held until the acknowledge                    measured
                                                    level falls. The core takes it two edges after the
@@ -137,7 +144,7 @@ R2    Register reply, 33 bits,     handshake       ``core_reply`` is written in 
                                                    acknowledge's first stage. A stopped ``core``
                                                    gives a timeout after 1,024 cycles (8.2 us).
 R3    Core held in reset, ``osc``  reset           Tells the bridge to answer ``RESET`` at once (see   none              not yet
-      to ``sys``                   synchronizer    `Open problems`_).                                                    measured
+      to ``sys``                   synchronizer    `Fixed crossings`_).                                                  measured
 R4    Reset register, 9 bits,      two-flop        Each bit is a level of its own. The ``sys`` and     none              not yet
       ``sys`` to ``osc``                           ``osc`` bits are pulses of 32 ``sys`` cycles                          measured
                                                    (256 ns), 6.4 ``osc`` periods.
@@ -157,9 +164,12 @@ C2    Record FIFOs, 512 x 36 bits  Gray FIFO, EBR  Pointers Gray-coded, start ma
       in one EBR, ``det_x`` to                     record, the read side held in reset while the       pointer, 8 ns     measured
       ``sys``                                      write side is.                                      read pointer
 C3    Record overflow, ``det_x``   toggle          One toggle per dropped record, records are far      none              not yet
-      to ``sys``                                   more than 3 ``sys`` cycles apart.                                     measured
+      to ``sys``                                   more than 3 ``sys`` cycles apart. Neither side is                     measured
+                                                   reset, so a reset never makes an edge.
 C4    Tap and record FIFO resets,  reset           The tap is reset by ``det_x`` or ``sys``, and the   none              not yet
-      ``sys`` and ``det_x``        synchronizers   FIFO's read side follows the tap's reset.                             measured
+      ``sys`` and ``det_x``        synchronizers   FIFO's read side follows the tap's reset. The                         measured
+                                                   writer sees the read side's reset through a
+                                                   two-flop copy.
 C5    SDRAM read tag, ``sys`` to   related clocks  Taken on the falling ``sdram_rd`` edge, 5 ns after  4.5 ns            not yet
       ``sdram_rd``                                 the ``sys`` edge that launched it. Less 0.3 ns                        measured
                                                    setup and 0.2 ns clock skew, both assumed in
@@ -167,18 +177,19 @@ C5    SDRAM read tag, ``sys`` to   related clocks  Taken on the falling ``sdram_
 C6    SDRAM read words, 16 x 16    Gray FIFO,      As D2.                                              8 ns pointers,    not yet
       bits, ``sdram_rd`` to        distributed                                                         16 ns storage     measured
       ``sys``                      RAM
-C7    Read capture resets,         reset           As C4.                                              none              not yet
-      ``sys`` and ``sdram_rd``     synchronizers                                                                         measured
+C7    Read capture resets,         reset           As C4. The readout sees the read path's reset       none              not yet
+      ``sys`` and ``sdram_rd``     synchronizers   through a two-flop copy.                                              measured
 H1    Received frames, 2,048 x 9   Gray FIFO, EBR  Pointers Gray-coded, end marker on every frame,     8 ns pointers     not yet
       bits in one EBR, ``eth_rx``                  the read side held in reset while the write side                      measured
       to ``sys``                                   is.
 H2    Frame counts, ``eth_rx`` to  toggle          One pulse per frame. Even a cut frame and its gap   none              not yet
       ``sys``                                      last 20 ``eth_rx`` cycles, against the 3 ``sys``                      measured
-                                                   cycles a toggle needs.
+                                                   cycles a toggle needs. Neither side is reset, so a
+                                                   reset never makes a pulse.
 H3    Receive clock present,       two-flop        One bit toggling every 8 ``eth_rx`` cycles.         none              not yet
       ``eth_rx`` to ``sys``                                                                                              measured
-H4    Frame FIFO resets, ``sys``   reset           As C4.                                              none              not yet
-      and ``eth_rx``               synchronizers                                                                         measured
+H4    Frame FIFO resets, ``sys``   reset           As C4. The receive parser sees the read side's      none              not yet
+      and ``eth_rx``               synchronizers   reset through a two-flop copy.                                        measured
 P1    ``trigger_in`` to ``sys``    two-flop        Levels of at least 3 ``sys`` cycles, then edge      none              not yet
                                                    detection.                                                            measured
 P2    ``reset_n`` to ``osc``       reset           Asynchronous assertion, release on ``osc`` edges.   none              not yet
@@ -199,39 +210,49 @@ pair below its smallest bound. The closest were ``sys`` to ``det_a`` at
 6.97 ns against 8 ns and ``det_b`` to ``core`` at 7.11 ns against 11.1 ns.
 The tightest bound, C5, had 1.82 ns against 4.5 ns.
 
-Open problems
--------------
+Fixed crossings
+---------------
 
-Fixed crossings.
-  Three crossings of the first list were unsafe and are fixed in the RTL.
-  Gain and offset (D9) could give one line a value with some bits old and
-  some new, and a line now takes a new value only once two samples agree.
-  The detector reset rose asynchronously into the window state logic (D12),
-  which could show a group ``UP`` or ``RELOCKED`` for one cycle and count one
-  relock too many. The state logic now takes it through two more flops, while
-  the event FIFO, which must stop at once, still takes it directly and is
-  not read while the state logic is held. The bridge decided between an
-  immediate ``RESET`` reply and a normal access on the asynchronously rising
-  core-down level (R3), which could acknowledge twice. It now sees the level
-  rise through two flops and fall at once, so the first access after a core
-  reset is still served.
+Three crossings of the first list were unsafe and are fixed in the RTL.
+Gain and offset (D9) could give one line a value with some bits old and
+some new, and a line now takes a new value only once two samples agree.
+The detector reset rose asynchronously into the window state logic (D12),
+which could show a group ``UP`` or ``RELOCKED`` for one cycle and count one
+relock too many. The state logic now takes it through two more flops, while
+the event FIFO, which must stop at once, still takes it directly and is
+not read while the state logic is held. The bridge decided between an
+immediate ``RESET`` reply and a normal access on the asynchronously rising
+core-down level (R3), which could acknowledge twice. It now sees the level
+rise through two flops and fall at once, so the first access after a core
+reset is still served.
 
-L4, link ready.
-  ``link_ready`` falls asynchronously with the core end's reset, on purpose,
-  so that no quad enters a FIFO in reset. The packer and the scheduler see it
-  at their next edge, and because the reset lasts many cycles and each of
-  them only clears state while it is low, a mixed decision lasts one cycle.
-  Its only effect is that a row cut by the reset may be counted neither as
-  sent nor as not sent.
+Four reset levels were used as data in domains that keep running:
+``link_ready`` in the packer and the scheduler, the record FIFOs' read reset
+in the capture writer, the read path's reset in the capture readout, and the
+frame FIFO's read reset in the host receive parser. A reset synchronizer's
+output rises asynchronously, so the flops that decided on it at that edge
+could disagree for one cycle. For ``link_ready`` that could count a row cut
+by the reset neither as sent nor as not sent, and in the receive parser it
+could leave the state machine holding no frame, which stops the port until a
+``sys`` reset. Each level now reaches its users through a two-flop
+synchronizer (``u_ready_sync``, ``u_fifo_reset_sync``,
+``u_read_path_reset_sync`` and ``u_stream_reset_sync``) whose last flop feeds
+every use. These synchronizers sample a flop of their own domain, so the
+netlist check lists no new crossing for them. The copy lags the reset by two
+cycles at both ends. At the start the FIFO behind it is already in reset, so
+whatever is written or read in those two cycles is dropped. At the end the
+capture writer and the parser could not get an entry earlier anyway, because
+the first write pointer needs two cycles to cross, and the packer starts its
+next row two cycles later, counting a row begun meanwhile as not sent. A
+readout request accepted in the two cycles after the read path's release
+would still be aborted, but no command reaches the readout that soon after a
+reset ends.
 
-The same pattern, a reset synchronizer's output used as data in a domain
-that keeps running, also appears in the capture writer (``fifo_rst``), the
-capture readout (``read_path_rst``) and the host port's receive parser
-(``stream_rst``). In the receive parser a mixed decision could leave the
-state machine in ``HELD`` with no frame, which would stop the port until a
-``sys`` reset. We found no way to reach it from commands: the reset register
-acts while the command's own frame is held, and both other resets reset
-``sys`` as well. The other two return to idle in every cycle of the reset.
+The same edge could make a toggle synchronizer report an event when a reset
+cleared the toggle on one side only, which counted a false capture overflow
+(C3) or a received or dropped frame (H2). Those toggles now run through
+resets on both sides. Rows sent on a link cross as a running count for the
+same reason (L5).
 
 Measuring the routed delays
 ---------------------------
@@ -310,6 +331,7 @@ L4    osc       link_*    async reset    -      u_clock_reset.g_link_reset[*].u_
 L4    osc       link_*    async reset    -      g_link[*].u_tx.link_rst
 L4    osc       core      async reset    -      u_clock_reset.g_link_reset[*].u_write_reset.chain
 L4    osc       core      async reset    -      g_link[*].u_tx.u_header_fifo.u_read_to_write.rst
+L5    link_*    core      register       8.33   g_link[*].u_tx.u_sent_count.gray_meta
 R1    sys       core      register       22.2   u_regbus.slave_request
 R1    sys       core      register       -      u_regbus.u_request_sync.meta
 R2    core      sys       register       16     u_regbus.master_reply

@@ -278,3 +278,23 @@ README).
        repeats the assignment before every placement and in ``make pack``.
      - ``make pack`` in CI: fails on the netlist before the fix, passes
        after it.
+   * - R27
+     - A ``det`` reset during traffic, with gains other than 1, non-zero
+       offsets and delay taps of 3 to 35 on every lane. The receiver's
+       gain and offset synchronizers and the tap steppers are reset with
+       the domain, while the DELAYFs keep their delay and the values stay
+       in the core registers.
+     - none
+     - No fix needed, the settings survive. After the reset the receiver
+       takes gain and offset again once two samples agree, well before the
+       first pixel of the first line written after the relock. Each stepper
+       loads its DELAYF back to tap 0 with LOADN and walks it to the
+       register value at 7 ``det`` cycles per tap (253 cycles, 3.2 us, for
+       35 taps, 889 cycles for 127). A walk longer than the relock can fail
+       the CRC of the first lines written, which are then flagged and
+       counted. That is not tested.
+     - Case ``reset_det_a`` (and ``reset_det_b``): pixels bit exact after
+       the relock and every DELAYF at its register value at the end,
+       passes. The testbench drives no lane skew, so the pixels alone
+       would not show lost taps, and the tap comparison was seen to fail
+       with the stepper's count kept through the reset.

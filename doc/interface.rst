@@ -251,9 +251,9 @@ Address                  Name                   Access  Effect
 0x0322 + ``g``           ``DOWN``               R       times group ``g`` went down
 0x0324 + ``g``           ``RELOCKS``            R       relocked indices of group ``g`` accepted
 0x0326 + ``g``           ``LEFT_OUT``           R       rows that left group ``g`` out
-0x0328 + ``k``           ``ROWS_SENT``          R       packets sent on link ``k`` (0 = A, 1 = B)
+0x0328 + ``k``           ``ROWS_SENT``          R       packets whose trailer left link ``k`` (0 = A, 1 = B)
 0x032A                   ``ROWS_INVALID``       R       rows closed as ``INVALID``
-0x032B + ``k``           ``ROWS_NOT_SENT``      R       rows lost to a reset of link ``k``
+0x032B + ``k``           ``ROWS_NOT_SENT``      R       rows lost to a reset of link ``k``, a cut packet included
 0x032D                   ``ROWS_SKIPPED``       R       rows skipped after both groups were down
 0x032E                   ``SPAN_ROWS``          R       rows with the ``SPAN`` flag
 0x032F                   ``WORST_ROW``          R       longest row in core cycles

@@ -337,6 +337,22 @@ the gap. Sending the lost rows later as invalid rows would build a backlog
 that no spare link time can clear, since a packet slot is only 0.95 us
 shorter than a line period.
 
+A row counts as sent once the trailer word of its packet has entered the
+transmitter's output register, because from then on nothing stops the word
+from leaving. Every other row produced for a link counts as not sent, once:
+a row the core dropped while the link was not ready, a row still in the FIFO
+when the reset came, and a packet cut on the wire. The first is counted when
+its header would have been written, and the other two when the link reset
+ends. So after a link reset, ``ROWS_SENT`` of that link equals the packets
+that reached the comparator whole, and ``ROWS_NOT_SENT`` equals the rows
+missing from the link. The link side counts its trailers in a running count
+that no reset clears, and the core reads it through a Gray-coded crossing.
+The core takes the end of the reset from the rise of ``link_ready``, at
+least 95 ns after the reset began (one ``osc`` cycle, the three-edge release
+and the two-flop synchronizer), while the last trailer sent before the reset
+reaches the core's count within 64 ns (one ``link`` cycle and five ``core``
+cycles).
+
 Raw capture
 -----------
 
@@ -432,9 +448,9 @@ Header errors          per group, headers with a bad CRC
 Group down             per group, transitions to down, for any cause
 Relocks                per group, relocked indices accepted
 Rows left out          per group, rows that left the group out
-Rows sent              per link, packets sent, ``INVALID`` ones included
+Rows sent              per link, packets whose trailer left, ``INVALID`` ones included
 Invalid rows           rows closed as ``INVALID``
-Rows not sent          per link, rows lost to a link reset
+Rows not sent          per link, rows lost to a link reset, a cut packet included
 Rows skipped           rows skipped after both groups were down
 Span rows              rows with the ``SPAN`` flag
 Worst row              the longest row in core cycles, as defined under
@@ -636,6 +652,7 @@ Edge clock restart         core and ``osc``         handshake (``det_restart_req
 Row FIFO and credits       core to ``link_x``       FIFO, EBR, start marker per row
 Row headers                core to ``link_x``       FIFO, distributed RAM
 Link ready                 ``link_x`` to core       two-flop on the reset level
+Rows sent                  ``link_x`` to core       two-flop on a Gray-coded running count
 Register bridge            ``sys`` and core         handshake, timeout after 1,024 ``sys`` cycles
 Reset requests             ``sys`` to ``osc``       handshake
 Capture records            ``det_x`` to ``sys``     FIFO, EBR, start marker per record
@@ -661,7 +678,7 @@ bits hold a domain in reset until they are written back to 0, except the
 domain is also reset by every edge clock restart. A PLL that loses lock
 holds the domains it clocks in reset until it has locked again.
 
-Three rules hold for every reset:
+Four rules hold for every reset:
 
 * The two ends of every crossing are reset together. A crossing structure is
   in reset, on both sides, while either of its domains is.
@@ -673,6 +690,10 @@ Three rules hold for every reset:
   with status ``RESET``, and an access whose far clock has stopped ends with
   ``TIMEOUT`` when the bridge times out. An access in the first cycle after a
   reset ends is served normally.
+* Logic that keeps running never decides on a reset level that rises
+  asynchronously. Where it needs one as data (``link_ready``, the read
+  resets of the record, SDRAM read and frame FIFOs), the level comes through
+  a two-flop synchronizer, and its last flop feeds every use.
 
 =============  =========================================  ==========================================  ====================================
 Domain reset   Cleared                                    Meanwhile                                   Afterwards

@@ -121,8 +121,13 @@ link does not send. The testbench checks, besides the rows:
 
 * the statistics the case gives (group down, relocks, rows left out, rows
   sent, not sent, invalid and skipped), and for a link reset that
-  ``ROWS_NOT_SENT`` equals the rows missing on that link and that they form
-  one gap;
+  ``ROWS_NOT_SENT`` equals the rows missing on that link, a packet cut on
+  the wire included, that they form one gap, and that ``ROWS_SENT`` equals
+  the packets decoded;
+* that every DELAYF holds the taps last written to its register at the end
+  of the case. The testbench drives no skew between lanes, and
+  ``reset_det_a`` was bit-exact even with group A's taps left at 0 after
+  the reset, so only this comparison shows lost taps;
 * a register access while the domain is in reset, with the reply the
   specification gives (``RESET`` status for a core register during a
   ``core`` reset, a normal reply otherwise);
@@ -214,12 +219,16 @@ link does not send. The testbench checks, besides the rows:
      - link A reset alone in mid-row for two line periods, later link B, the other link unaffected, exactly three rows not sent and counted, one gap in the row index, then bit-exact rows
      - CI
      - generated
+   * - ``link_reset_on_wire``
+     - link A reset alone while a packet is on the wire, later link B, the cut packet, the row in production and the row begun during the reset not sent and each counted once, ``ROWS_SENT`` equal to the packets decoded
+     - CI
+     - generated
    * - ``stripe_boundary``
      - two stripes back to back, clipped rows flagged, at the limit of clipped rows and beyond it
      - CI
      - generated
    * - ``reset_det_a``, ``reset_det_b``
-     - a detector domain reset alone between rows for four line periods, rows meanwhile leave the group out, relock without an edge clock restart, group counts
+     - a detector domain reset alone between rows for four line periods, rows meanwhile leave the group out, relock without an edge clock restart, group counts, gains other than 1 and delay taps of 3 to 35 kept through the reset
      - CI
      - generated
    * - ``reset_core``

@@ -181,8 +181,3 @@ Each item is open, with its reason.
     after the fourth leave up to 69.5 us after their last line. The case
     allows it, and the specification's "later ones leave INVALID, on time"
     holds only up to about ten such rows.
-14. **Resets used as data in a running domain** (`link_ready`, the capture
-    writer's and readout's FIFO resets, the host receive parser's stream
-    reset) can each give one mixed decision at the edge where they rise
-    (`doc/clock_crossings.rst`, open problems). The one that could stop the
-    host port was not reachable from commands.
