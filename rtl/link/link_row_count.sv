@@ -1,8 +1,9 @@
 // Sent and not-sent rows of one link, for the statistics. A row counts as
-// sent when its packet's trailer has left the framer, and as not sent when
-// the packer lost it or when a link reset ended with its packet unfinished.
-// Rows handed to the transmitter are held as in flight until one of the two
-// happens, and the not-sent events leave one a cycle.
+// sent when its trailer word has entered the transmitter's output register,
+// and as not sent when the packer lost it or when a link reset ended with
+// its packet unfinished. Rows handed to the transmitter are held as in
+// flight until one of the two happens, and the not-sent events leave one a
+// cycle.
 module link_row_count (
   input  logic clk,
   input  logic rst,
@@ -19,8 +20,8 @@ module link_row_count (
 
   assign in_flight_next = in_flight + 4'(header_valid) - 4'(packet_sent);
 
-  // Resolved when ready rises, which is at least five core cycles after the
-  // link side stopped, so the last trailer it sent has been counted by then
+  // Settled when ready rises, at least 95 ns after the reset began. The last
+  // trailer sent before the reset reaches packet_sent within 64 ns.
   assign reset_ended = link_ready && !ready_last;
 
   always_ff @(posedge clk) begin

@@ -100,6 +100,13 @@ Each figure below names the commit or the run record that made it.
   list is derived from the netlist and checked in CI (301 crossing groups at
   commit baa933b). The routed delays of the run above stay within every
   bound (`doc/clock_crossings.rst`).
+* No running domain decides on a reset level that rises asynchronously, and
+  after a link reset `ROWS_SENT` and `ROWS_NOT_SENT` equal the packets
+  decoded and the rows missing, a packet cut on the wire included. All 27
+  CI cases and the 15 checker self-tests pass, `link_reset_on_wire` among
+  them, and the crossing list of the netlist has 303 groups, all listed
+  (commits 88f621a and d69ffc3, `runs/2026-12-21-resets-as-data-and-row-counts.md`).
+  The routed delays of that netlist are not measured.
 * The detector, link and RGMII interfaces have timing budgets with every
   assumed figure marked (`doc/interface_timing.rst`), beside the SDRAM
   budget (`doc/sdram_timing.rst`).
