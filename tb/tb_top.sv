@@ -56,7 +56,10 @@ module tb_top (
   output logic [1:0]  window_up,
   output logic [1:0]  window_readable,
   output logic [31:0] window_ended_a,
-  output logic [31:0] window_ended_b
+  output logic [31:0] window_ended_b,
+
+  // DELAYF taps of each group's lanes, frame lane last
+  output logic [1:0][8:0][6:0] delay_taps
 );
 
   // design
@@ -170,12 +173,18 @@ module tb_top (
   assign window_readable = '0;
   assign window_ended_a = '0;
   assign window_ended_b = '0;
+  assign delay_taps = '0;
 `else
   // Line window probes
   assign window_up       = dut.u_core.u_window.group_up;
   assign window_readable = {|dut.u_core.u_window.readable[1], |dut.u_core.u_window.readable[0]};
   assign window_ended_a  = dut.u_core.u_window.ended_line[0];
   assign window_ended_b  = dut.u_core.u_window.ended_line[1];
+
+  for (genvar n = 0; n < 9; n++) begin : g_taps
+    assign delay_taps[0][n] = 7'(dut.u_det_a.g_lane[n].u_delay.taps);
+    assign delay_taps[1][n] = 7'(dut.u_det_b.g_lane[n].u_delay.taps);
+  end
 
   // Domain reset probes
   // The sys view of each domain is what the register bridge acts on: core_down for the core, the sys
@@ -244,12 +253,13 @@ module tb_top (
     end
   end
 
+  // The link's output stage follows its framer a cycle later, so the check starts at the third edge
   for (genvar l = 0; l < 2; l++) begin : g_link_probe
-    logic was_reset = 1'b0;
+    logic [1:0] was_reset = '0;
     always @(posedge dut.link_clk[l]) begin
-      if (dut.link_rst[l] && was_reset && (dut.link_word[l] != '0 || dut.link_frame[l] != '0))
+      if (dut.link_rst[l] && &was_reset && (dut.link_word[l] != '0 || dut.link_frame[l] != '0))
         violation(l ? "link_b" : "link_a", "a word other than idle sent");
-      was_reset <= dut.link_rst[l];
+      was_reset <= {was_reset[0], dut.link_rst[l]};
     end
   end
 
