@@ -8,6 +8,7 @@ MODEL_LIMIT   ?= 300
 MODEL_NAMES   := line_window gather_pipeline host_replay
 MODEL_CC      ?= cc
 MODEL_CFLAGS  ?= -O2 -mcx16
+MODEL_THREADS ?= 3
 
 # Broken copies: model, name and the constants that change. Each one must
 # end in a counterexample.
@@ -25,7 +26,12 @@ MODEL_MUTANTS := \
   gather_pipeline:column_high:COLUMN_HIGH_CHECK=false \
   host_replay:replay_reset:REPLAY_SURVIVES_SYS_RESET=false \
   host_replay:drop_older:DROP_OLDER=false \
-  host_replay:repeat_store:REPEAT_FROM_STORE=false
+  host_replay:repeat_store:REPEAT_FROM_STORE=false \
+  host_replay:session_check:SESSION_CHECK=false \
+  host_replay:open_keeps_last:OPEN_FORGETS_LAST=false \
+  host_replay:open_any_session:OPEN_NAMES_CURRENT=false,OPEN_REPEAT_ANSWERED=false \
+  host_replay:open_old_session:OPEN_NAMES_CURRENT=false,SESSIONS=8 \
+  host_replay:open_repeat_run:OPEN_REPEAT_ANSWERED=false
 
 .PHONY: model model-mutants model-tool
 
@@ -35,7 +41,7 @@ model-tool:
 
 $(MODEL_BUILD)/%: $(MODEL_DIR)/%.m | model-tool
 	@mkdir -p $(MODEL_BUILD)
-	rumur --quiet $< --output $@.c
+	rumur --quiet --threads $(MODEL_THREADS) $< --output $@.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $@.c -lpthread
 
 model: model-tool $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
@@ -63,7 +69,7 @@ model-mutants: | model-tool
 	run_mutant() { \
 	  base=$(MODEL_BUILD)/mutants/$$1_$$2; \
 	  if cmp -s $(MODEL_DIR)/$$1.m $$base.m; then echo "mutant $$1 $$2: FAIL, nothing changed"; return 1; fi; \
-	  rumur --quiet $$base.m --output $$base.c && $(MODEL_CC) $(MODEL_CFLAGS) -o $$base $$base.c -lpthread \
+	  rumur --quiet --threads $(MODEL_THREADS) $$base.m --output $$base.c && $(MODEL_CC) $(MODEL_CFLAGS) -o $$base $$base.c -lpthread \
 	    || { echo "mutant $$1 $$2: FAIL, does not build"; return 1; }; \
 	  timeout $(MODEL_LIMIT) $$base > $$base.log 2>&1; rc=$$?; \
 	  if [ $$rc -eq 1 ] && grep -q 'error trace for' $$base.log; then \

@@ -1,44 +1,77 @@
--- Host command replay over a network that loses, repeats and reorders
+-- Host command replay with sessions, over a network that loses, repeats and reorders
 
 const
-  COMMANDS: 3;
+  COMMANDS: 3;          -- per host life
+  LIVES: 3;             -- the host restarts twice
   CAPACITY: 2;          -- packets in flight each way
 
   -- Design rules, each false in one broken copy
   REPLAY_SURVIVES_SYS_RESET: true;
   DROP_OLDER: true;
   REPEAT_FROM_STORE: true;
+  SESSION_CHECK: true;
+  OPEN_FORGETS_LAST: true;
+  OPEN_NAMES_CURRENT: true;
+  OPEN_REPEAT_ANSWERED: true;
 
   -- Saves the host a retry, and the model also holds without it
   RESET_AFTER_REPLY: true;
 
-type
-  Sequence: 1..COMMANDS;
-  Kind: enum { CAPTURE_START, SYS_RESET, DOMAIN_RESET };
-  Load: 0..CAPACITY;
+  -- A correct port opens at most one session per life. Broken copies may
+  -- open more, and stop at this bound with an error.
+  SESSIONS: LIVES + 2;
 
+type
+  Life: 1..LIVES;
+  Slot: 1..CAPACITY;
+  Sequence: 1..COMMANDS;
+  Session: 0..SESSIONS;
+  Kind: enum { CAPTURE_START, SYS_RESET, DOMAIN_RESET };
+  Status: enum { OK, SESSION };
+
+  -- The life of an open stands for its sequence number, which the host
+  -- keeps for every open of one life and never reuses in another. The
+  -- life of a command is known to the model only.
+  Command: record
+    open: boolean;
+    life: Life;
+    sequence: Sequence;   -- undefined for an open
+    session: Session;     -- for an open, the session to leave
+  end;
+
+  -- For an open the session is the port's session after it. An OK reply
+  -- to a command carries the life of the command that ran.
   Reply: record
+    open: boolean;
+    life: Life;
     sequence: Sequence;
-    kind: Kind;
+    session: Session;
+    status: Status;
   end;
 
 var
   -- host
+  life: Life;
+  opening: boolean;
+  leave: Session;                            -- named in the next open
+  session: Session;                          -- undefined while opening
   next: 1..COMMANDS+1;
 
-  -- network, as counts of packets per sequence number
-  to_port: array [Sequence] of Load;
-  to_host: array [Sequence] of Load;
-  reply_kind: array [Sequence] of Kind;     -- kind carried by the replies in flight
+  -- network, in order of arrival, empty slots last and undefined
+  to_port: array [Slot] of Command;
+  to_host: array [Slot] of Reply;
 
   -- port, sys domain
+  current: Session;
+  open_tag: Life;                            -- undefined until the first open
+  owner: Life;                               -- life that opened the current session
   last: 0..COMMANDS;
   stored: Reply;
   mac: Reply;                                -- reply waiting in the MAC
   reset_pending: boolean;
 
   -- effects
-  runs: array [Sequence] of 0..2;
+  runs: array [Life] of array [Sequence] of 0..2;
 
 function kind_of(s: Sequence): Kind;
 begin
@@ -49,20 +82,46 @@ begin
   endswitch;
 end;
 
-function in_flight_to_port(): 0..COMMANDS*CAPACITY;
-var n: 0..COMMANDS*CAPACITY;
+function to_port_load(): 0..CAPACITY;
+var n: 0..CAPACITY;
 begin
   n := 0;
-  for s: Sequence do n := n + to_port[s]; end;
+  for i: Slot do if !isundefined(to_port[i].life) then n := n + 1; endif; end;
   return n;
 end;
 
-function in_flight_to_host(): 0..COMMANDS*CAPACITY;
-var n: 0..COMMANDS*CAPACITY;
+function to_host_load(): 0..CAPACITY;
+var n: 0..CAPACITY;
 begin
   n := 0;
-  for s: Sequence do n := n + to_host[s]; end;
+  for i: Slot do if !isundefined(to_host[i].life) then n := n + 1; endif; end;
   return n;
+end;
+
+procedure add_to_port(command: Command);
+begin
+  to_port[to_port_load() + 1] := command;
+end;
+
+procedure add_to_host(reply: Reply);
+begin
+  to_host[to_host_load() + 1] := reply;
+end;
+
+procedure remove_from_port(slot: Slot);
+begin
+  for i: Slot do
+    if i >= slot & i < CAPACITY then to_port[i] := to_port[i + 1]; endif;
+  end;
+  undefine to_port[CAPACITY];
+end;
+
+procedure remove_from_host(slot: Slot);
+begin
+  for i: Slot do
+    if i >= slot & i < CAPACITY then to_host[i] := to_host[i + 1]; endif;
+  end;
+  undefine to_host[CAPACITY];
 end;
 
 procedure sys_reset();
@@ -77,19 +136,36 @@ end;
 
 procedure power_on();
 begin
+  life := 1;
+  opening := false;
+  undefine leave;
+  session := 0;
   next := 1;
-  for s: Sequence do
-    to_port[s] := 0;
-    to_host[s] := 0;
-    runs[s] := 0;
-  end;
-  undefine reply_kind;
+  undefine to_port;
+  undefine to_host;
+  current := 0;
+  undefine open_tag;
+  owner := 1;
   last := 0;
   undefine stored;
   undefine mac;
   reset_pending := false;
+  for l: Life do
+    for s: Sequence do runs[l][s] := 0; end;
+  end;
 end;
 
+procedure open_reply(tag: Life; status: Status);
+begin
+  mac.open := true;
+  mac.life := tag;
+  undefine mac.sequence;
+  mac.session := current;
+  mac.status := status;
+end;
+
+-- The first life works in session 0 without opening one, like a host
+-- written before sessions existed.
 startstate "power on"
 begin
   power_on();
@@ -98,122 +174,207 @@ end;
 -- Host
 
 rule "host sends or retries"
-  next <= COMMANDS & in_flight_to_port() < CAPACITY
+  (opening | next <= COMMANDS) & to_port_load() < CAPACITY
 ==>
+var command: Command;
 begin
-  to_port[next] := to_port[next] + 1;
+  command.life := life;
+  if opening then
+    command.open := true;
+    undefine command.sequence;
+    command.session := leave;
+  else
+    command.open := false;
+    command.sequence := next;
+    command.session := session;
+  endif;
+  add_to_port(command);
 end;
 
-ruleset s: Sequence do
+-- The host forgets its numbering and its session, and knows no better
+-- session to leave than 0.
+rule "host restarts"
+  life < LIVES
+==>
+begin
+  life := life + 1;
+  opening := true;
+  leave := 0;
+  undefine session;
+  next := 1;
+end;
+
+ruleset i: Slot do
   rule "host takes a reply"
-    to_host[s] > 0
+    !isundefined(to_host[i].life)
   ==>
+  var reply: Reply;
   begin
-    to_host[s] := to_host[s] - 1;
-    assert reply_kind[s] = kind_of(s) "reply does not match its command";
-    assert s <= next "reply to a command not sent yet";
-    if s = next then next := next + 1; endif;
-    if to_host[s] = 0 then undefine reply_kind[s]; endif;
+    reply := to_host[i];
+    remove_from_host(i);
+
+    -- an open is matched by its sequence number
+    if opening then
+      if reply.open & reply.life = life then
+        if reply.status = OK then
+          opening := false;
+          session := reply.session;
+          undefine leave;
+        else
+          leave := reply.session;
+        endif;
+      endif;
+
+    -- a command by sequence number and session
+    elsif !reply.open & reply.session = session then
+      assert reply.sequence <= next "reply to a command not sent yet";
+      if reply.sequence = next then
+        if reply.status = OK then
+          assert reply.life = life "reply of another life taken";
+          next := next + 1;
+        else
+          assert runs[life][next] = 0 "SESSION answer to a command that ran";
+          opening := true;
+          leave := session;
+          undefine session;
+        endif;
+      endif;
+    endif;
   end;
 end;
 
--- Network
+-- Network. The port takes packets in any order, which is the reordering.
 
-ruleset s: Sequence do
+ruleset i: Slot do
   rule "network loses a command"
-    to_port[s] > 0
+    !isundefined(to_port[i].life)
   ==>
   begin
-    to_port[s] := to_port[s] - 1;
+    remove_from_port(i);
   end;
 
   rule "network repeats a command"
-    to_port[s] > 0 & in_flight_to_port() < CAPACITY
+    !isundefined(to_port[i].life) & to_port_load() < CAPACITY
   ==>
   begin
-    to_port[s] := to_port[s] + 1;
+    add_to_port(to_port[i]);
   end;
 
   rule "network loses a reply"
-    to_host[s] > 0
+    !isundefined(to_host[i].life)
   ==>
   begin
-    to_host[s] := to_host[s] - 1;
-    if to_host[s] = 0 then undefine reply_kind[s]; endif;
+    remove_from_host(i);
   end;
 
   rule "network repeats a reply"
-    to_host[s] > 0 & in_flight_to_host() < CAPACITY
+    !isundefined(to_host[i].life) & to_host_load() < CAPACITY
   ==>
   begin
-    to_host[s] := to_host[s] + 1;
+    add_to_host(to_host[i]);
   end;
 end;
 
--- Port. Packets are taken in any order, which is the reordering.
+-- Port. One packet at a time, and none while a reply waits in the MAC.
 
-ruleset s: Sequence do
-  rule "port takes a command"
-    to_port[s] > 0 & isundefined(mac.sequence) & !reset_pending
+ruleset i: Slot do
+  rule "port takes a packet"
+    !isundefined(to_port[i].life) & isundefined(mac.status) & !reset_pending
   ==>
+  var command: Command;
   begin
-    to_port[s] := to_port[s] - 1;
-    if s > last | (!DROP_OLDER & s != last) then
-      runs[s] := runs[s] + 1;
-      assert runs[s] <= 1 "command run twice";
-      last := s;
-      stored.sequence := s;
-      stored.kind := kind_of(s);
+    command := to_port[i];
+    remove_from_port(i);
+
+    -- open session
+    if command.open then
+      if OPEN_REPEAT_ANSWERED & !isundefined(open_tag) & command.life = open_tag then
+        open_reply(command.life, OK);
+      elsif !OPEN_NAMES_CURRENT | command.session = current then
+        assert current < SESSIONS "session bound of the model";
+        current := current + 1;
+        open_tag := command.life;
+        owner := command.life;
+        if OPEN_FORGETS_LAST then
+          last := 0;
+          undefine stored;
+        endif;
+        open_reply(command.life, OK);
+      else
+        open_reply(command.life, SESSION);
+      endif;
+
+    -- another session
+    elsif SESSION_CHECK & command.session != current then
+      mac.open := false;
+      mac.life := command.life;
+      mac.sequence := command.sequence;
+      mac.session := command.session;
+      mac.status := SESSION;
+
+    -- replay rule
+    elsif command.sequence > last | (!DROP_OLDER & command.sequence != last) then
+      assert command.life = owner "command of an old session run";
+      runs[command.life][command.sequence] := runs[command.life][command.sequence] + 1;
+      assert runs[command.life][command.sequence] <= 1 "command run twice";
+      last := command.sequence;
+      stored.open := false;
+      stored.life := command.life;
+      stored.sequence := command.sequence;
+      stored.session := command.session;
+      stored.status := OK;
       mac := stored;
-      if kind_of(s) = SYS_RESET then
+      if kind_of(command.sequence) = SYS_RESET then
         if RESET_AFTER_REPLY then reset_pending := true; else sys_reset(); endif;
       endif;
-    elsif s = last then
+    elsif command.sequence = last then
       if REPEAT_FROM_STORE then
-        assert !isundefined(stored.sequence) & stored.sequence = s "stored reply lost";
+        assert !isundefined(stored.status) & stored.sequence = last "stored reply lost";
         mac := stored;
       else
-        runs[s] := runs[s] + 1;
-        assert runs[s] <= 1 "command run twice";
-        mac.sequence := s;
-        mac.kind := kind_of(s);
+        runs[command.life][command.sequence] := runs[command.life][command.sequence] + 1;
+        assert runs[command.life][command.sequence] <= 1 "command run twice";
+        mac.open := false;
+        mac.life := command.life;
+        mac.sequence := command.sequence;
+        mac.session := command.session;
+        mac.status := OK;
       endif;
     endif;
   end;
 end;
 
 rule "MAC sends the reply"
-  !isundefined(mac.sequence)
+  !isundefined(mac.status)
 ==>
 begin
-  if in_flight_to_host() < CAPACITY then
-    if to_host[mac.sequence] > 0 then
-      assert reply_kind[mac.sequence] = mac.kind "two replies for one command";
-    endif;
-    to_host[mac.sequence] := to_host[mac.sequence] + 1;
-    reply_kind[mac.sequence] := mac.kind;
+  if to_host_load() < CAPACITY then
+    add_to_host(mac);
   endif;
   undefine mac;
 end;
 
 rule "sys reset takes effect"
-  reset_pending & isundefined(mac.sequence)
+  reset_pending & isundefined(mac.status)
 ==>
 begin
   sys_reset();
 end;
 
--- Once every command is answered and the network is quiet, the host goes
--- on with new numbers, which is the start state again.
+-- Once the last life has every reply and the network is quiet, the board
+-- is switched off and on, which is the start state again.
 
-rule "next session"
-  next = COMMANDS + 1 & in_flight_to_port() = 0 & in_flight_to_host() = 0
-  & isundefined(mac.sequence) & !reset_pending
+rule "power cycle"
+  life = LIVES & !opening & next = COMMANDS + 1 & to_port_load() = 0
+  & to_host_load() = 0 & isundefined(mac.status) & !reset_pending
 ==>
 begin
-  for s: Sequence do assert runs[s] = 1 "command answered but not run"; end;
+  for s: Sequence do assert runs[life][s] = 1 "command answered but not run"; end;
   power_on();
 end;
 
-liveness "every command is answered"
-  next = COMMANDS + 1;
+invariant "a working host's session is the current one"
+  !opening -> current = session;
+
+liveness "every command of the last life is answered"
+  life = LIVES & !opening & next = COMMANDS + 1;
