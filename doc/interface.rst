@@ -299,16 +299,22 @@ Address  Name                 Access  Reset            Effect
 0x0900   ``MAC_HI``           RW      0x00000241       bits 15 to 0, first two bytes of the MAC address
 0x0901   ``MAC_LO``           RW      0x534D0001       last four bytes of the MAC address
 0x0902   ``IP_ADDRESS``       RW      0xC0A80A32       IPv4 address
-0x0903   ``LAST_SEQUENCE``    R       0                sequence number of the last command run
+0x0903   ``LAST_SEQUENCE``    R       0                sequence number of the last command run, 0 after an open
+                                                       session until a command of the new session has run
 0x0904   ``FRAMES_RECEIVED``  R       0                frames with a good FCS
 0x0905   ``FRAMES_DROPPED``   R       0                frames with a bad FCS, or lost to a full receive FIFO
 0x0906   ``SYS_STATUS``       R       0                bit 0 PLL UL locked, 1 PLL UR locked, 2 PLL LL locked,
                                                        3 SDRAM initialized, 4 Ethernet receive clock present
+0x0907   ``SESSION``          R       0                bits 15 to 0, current session
 =======  ===================  ======  ===============  ============================================================
 
 ``MAC_HI``, ``MAC_LO`` and ``IP_ADDRESS`` are reset only at power-on, and a
-new value applies after the reply to the command that wrote it. The frame
-counters are cleared by a ``sys`` reset.
+new value applies after the reply to the command that wrote it.
+``LAST_SEQUENCE`` and ``SESSION`` are part of the replay state, which is also
+cleared only at power-on. Reading ``SESSION`` takes a command of the current
+session, so a host that does not know its session learns it from the reply to
+an open session instead (see *Assembler specification*, Sessions).
+The frame counters are cleared by a ``sys`` reset.
 
 Where requests meet
 -------------------
@@ -341,7 +347,19 @@ reset ends                                     its knot tables (``K`` x ``K`` co
 Link reset in the middle of a row              That row and every row whose production began before the link
                                                was ready again are not sent. The link sends the next whole
                                                row, and the row index shows the gap.
-Two commands with the same sequence number     The second is not run and gets the reply of the first.
+Two commands of one session with the same      The second is not run and gets the reply of the first.
+sequence number
+Open session while a command runs              The open waits until the command's reply has left. The
+                                               command is recorded under the old session, and the open then
+                                               forgets it. A repeat of that command names the old session
+                                               and gets ``SESSION`` without running.
+Open session repeated by the network, or a     A copy with the sequence number of the open that made the
+late open of an earlier host run               current session gets ``OK`` and the current session again.
+                                               Any other open that names an old session gets ``SESSION``
+                                               and the current session. Neither changes anything.
+Command of an old session after an open        ``SESSION`` with the command's own session in bytes 14 to 15,
+                                               whatever its sequence number. It is not run or recorded, and
+                                               the stored reply of the current session is kept.
 Write of ``RESET`` bit 5 (``sys``)             The reply leaves first, then ``sys`` is reset.
 Both groups ask to relock in the same cycle    Order free. The core takes one first, which becomes the
 while both are down                            reference, and compares the other with it.

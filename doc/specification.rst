@@ -474,12 +474,13 @@ Bytes      Field
 =========  ================================================================
 0 to 3     sequence number
 4          opcode: 0x01 register read, 0x02 register write, 0x03 capture
-           read
+           read, 0x04 open session
 5          zero
-6 to 7     count: registers (1 to 360) or records (1 to 5)
-8 to 9     register word address, or capture slot (0 or 1) for 0x03
+6 to 7     count: registers (1 to 360) or records (1 to 5), zero for 0x04
+8 to 9     register word address, or capture slot (0 or 1) for 0x03,
+           otherwise zero
 10 to 13   first record number, 0x03 only, otherwise zero
-14 to 15   zero
+14 to 15   session number, and for 0x04 the session to leave
 16 on      write data, count x 4 bytes, 0x02 only
 =========  ================================================================
 
@@ -488,7 +489,9 @@ ascending order, one bus access each, and stops at the first access that
 ends with an error. A capture read returns ``count`` whole records. The
 reply has the same layout, with bit 7 of the opcode set, byte 5 holding the
 status, the count replaced by the number of accesses or records completed,
-and then the read data or records. The largest reply fits one standard
+and then the read data or records. Bytes 14 to 15 of a reply repeat the
+command's session, except in the reply to an open session, where they carry
+the port's session after the command. The largest reply fits one standard
 Ethernet frame.
 
 =======  ============  =====================================================
@@ -502,9 +505,13 @@ Status   Name          Meaning
 3        ``TIMEOUT``   the far clock did not answer (stopped clock)
 4        ``RESET``     the register's domain is in reset
 5        ``LENGTH``    count out of range, or UDP length not matching it
+                       (for 0x04, bytes 6 to 13 not zero or a payload
+                       other than 16 bytes)
 6        ``OPCODE``    unknown opcode
 7        ``BUSY``      capture read while a capture is armed or running
 8        ``RANGE``     record number beyond the slot's capacity
+9        ``SESSION``   the session field is not the current session, and
+                       nothing was run
 =======  ============  =====================================================
 
 Replay rule
@@ -529,6 +536,81 @@ a repeated reset command is answered and not run again. A write that sets the
 ``sys`` bit of the reset register resets ``sys`` only after the reply has left
 the MAC, its last FCS byte included. The other bits of the same write act at
 once.
+
+Sessions
+~~~~~~~~
+
+The replay rule expects the host to number its commands for as long as the
+board is on. A host program that restarts and counts from 1 again, while the
+port holds 5,000 as its last number, would have every command dropped as
+older, and the board would stay unreachable until its power was cycled.
+Sessions let a restarted host start a new numbering. The port keeps a current
+session number, and every command names in bytes 14 to 15 the session it
+belongs to. A restarted host first opens a new session, which makes the port
+forget its last command, and then numbers from 1 again. Commands of the old
+session that are still in the network name a session that is no longer
+current, so they are refused.
+
+A command other than 0x04 whose session field is not the current session is
+answered with ``SESSION``, and it is neither run nor recorded. This check
+comes before the replay rule, so a stale command never runs and never gets
+the stored reply, whatever its number. Open session (0x04) is not subject to
+the replay rule. Its bytes 14 to 15 name the session that the host wants to
+leave. An open that fails the format check is answered with ``LENGTH`` and
+changes nothing. Otherwise the port decides in this order:
+
+* An open whose sequence number is that of the open that made the current
+  session is a repeat. It is answered with ``OK`` and the current session,
+  and nothing changes.
+* An open that names the current session is run. The session advances by one
+  (16 bits, wrapping from 0xFFFF to 1, so 0 is never reached again), the last
+  command and its reply are forgotten, and the open's sequence number is kept
+  for the repeat check. The reply is ``OK`` with the new session.
+* Any other open is answered with ``SESSION`` and the current session, and
+  nothing changes.
+
+After an open, the first well-formed command of the new session is run
+whatever its number, as after power-on. The open itself is never recorded as
+the last command, and ``LAST_SEQUENCE`` reads 0 until a command of the new
+session has run. The session and the sequence number of the last open belong
+to the replay state. They survive a ``sys`` reset and are cleared only at
+power-on, when the session is 0 and no open has been run. A host that never
+opens a session sends 0 in bytes 14 to 15 and sees the port exactly as it was
+before sessions existed.
+
+A host that starts knows no session. It picks a sequence number for its opens
+that no earlier run of the program has used (a random one is enough), and
+keeps it for every open until it has a session. It sends open session naming
+session 0, which on a freshly powered board opens session 1. Otherwise the
+reply is ``SESSION`` with the current session, and the host sends the open
+again, naming that session. An open is repeated on a timeout like any other
+command, and only a reply with the open's own sequence number is taken as its
+answer. For example, the board holds session 7 and last number 5,000 when the
+host program restarts. Its open (sequence 0x9E3A1C05, session 0) gets
+``SESSION`` with session 7, and the same open naming session 7 gets ``OK``
+with session 8. Command 1 of session 8 then runs, and a late copy of command
+5,000 of session 7 is answered with ``SESSION`` and does not run.
+
+An open must name the session it leaves. If an open were run whatever its
+session field, a copy repeated by the network, or a late open of an earlier
+run of the host, would move the session on while the host works in it. A
+capture start that ran but lost its reply would then get ``SESSION`` on its
+retry, and a host that took this as "not run" and sent it again in a new
+session would start the capture twice. With the session named, an open can
+move the session only away from the one its sender saw as current, so a late
+open finds the session already moved on and changes nothing. The repeat check
+is needed for the same reason. Without it, the retry of an open whose reply
+was lost is refused, the host opens once more, and a late ``OK`` of the first
+copy can be taken for the answer while the second open moves the session
+away. Within one run of the host, therefore, its session changes only when
+it opens another, and a ``SESSION`` reply to one of its own commands does not
+occur.
+
+The port takes one command at a time, so an open that arrives while a
+command runs waits until that command's reply has left. The command is
+recorded under the old session, and the open then forgets it. Sessions wrap
+after 65,535 opens, and a packet that stays in the network that long is not
+considered.
 
 Clocks
 ------
