@@ -130,22 +130,82 @@ Host replay
 -----------
 
 The host sends three commands in turn (a capture start, a reset of ``sys``
-and a ``det`` reset) and repeats each until it has the reply. The network
-holds up to two packets each way, and may lose or repeat any of them and
-deliver them in any order. The port runs a command newer than the last one
-run and stores its reply, answers the same number from the store and drops
-older numbers. A reset of ``sys`` takes effect when the reply has left the
-MAC, and the port takes no command in between. When every command is
-answered and the network is quiet, the model starts again with new numbers.
-The checks are that no command runs twice, that every reply matches its
-command, and that from every state the host can get all its replies.
+and a ``det`` reset) and repeats each until it has the reply. It may restart
+at any moment, twice at most, and then forgets its numbering and its
+session. Its first run works in session 0 without opening one, like a host
+written before sessions. A restarted host opens a session as *Assembler
+specification* (Sessions) describes: it names session 0 first and, after a
+``SESSION`` reply, the session that the reply carries. All opens of one run
+share a sequence number that no other run uses, which the model represents
+by the run's number. The host takes a reply only if it answers its
+outstanding command, by sequence number and session, or its open, by
+sequence number.
 
-The replay state (the last number run and its stored reply) must survive a
-``sys`` reset and be cleared only at power-on. Without that, a repeat of the
-reset command that is still on its way, or an older capture start, runs again
-after the reset, whenever the reply left first. With the state kept, sending
-the reply before the reset is no longer needed for correctness, but it saves
-the host a retry.
+The network holds up to two packets each way, and may lose or repeat any of
+them and deliver them in any order. Packets of an earlier run stay in the
+network after a restart. The port takes one packet at a time and none while
+a reply waits in the MAC. It checks the session of every command before the
+replay rule, and it runs an open only when the open names the current
+session, except that a repeat of the open that made the current session is
+answered again. A reset of ``sys`` takes effect when the reply has left the
+MAC, and the port takes no command in between. When the last run of the host
+has all its replies and the network is quiet, the board is switched off and
+on, which is the start state again.
+
+The checks are:
+
+* no command of a run is run twice,
+* a command runs only in the session that its own run of the host opened, so
+  no command of an old session runs,
+* an ``OK`` reply that the host takes answers a command of its own run,
+* a ``SESSION`` reply that the host takes answers a command that has not run,
+* while the host works in a session, that session is the port's current one
+  (an invariant),
+* from every state the last run of the host can still get all its replies,
+  so a restarted host is never locked out (a liveness property).
+
+=======================================  =========  ===========  =====  ======
+Size                                     States     Rules fired  Time   Result
+=======================================  =========  ===========  =====  ======
+3 commands, 3 runs, 2 packets each way   983,447    6,954,640    11 s   pass
+=======================================  =========  ===========  =====  ======
+
+The figures are from ``make model`` with rumur v2025.02.02 and verifiers on
+three threads. Three runs are the smallest size at which an open of one run
+can meet the session of another that is already working: with two runs, a
+broken copy without the session name in the open still passes (49,921
+states). Three packets in flight each way ran for more than three minutes
+without finishing and were not pursued.
+
+The replay state (the last number run, its stored reply, the session and the
+sequence number of the last open) must survive a ``sys`` reset and be
+cleared only at power-on. Without that, a repeat of the reset command that is
+still on its way, or an older capture start, runs again after the reset,
+whenever the reply left first. With the state kept, sending the reply before
+the reset is no longer needed for correctness, but it saves the host a retry.
+
+What we had to decide about sessions:
+
+* An open must name the session it leaves. When an open is run whatever its
+  session field, the host's own open arrives twice, the first copy opens
+  session 1 and the host starts working in it, and the second copy moves the
+  port on to session 2. With a lost reply, the host's retry of a capture
+  start that already ran is then refused with ``SESSION``. A late open of an
+  earlier run does the same. In the copy that keeps the repeat check but
+  drops the session name, run 2 sends its open and restarts, run 3 opens
+  session 1, and the late open of run 2 moves the port to session 2.
+* The port answers a repeat of the open that made the current session. A
+  copy without this refuses the host's own second copy with the current
+  session. The host opens again from there, takes a late ``OK`` of its
+  earlier open for the answer and works in session 2, and its new open then
+  moves the port to session 3.
+* The session check comes before the replay rule. A copy without it runs a
+  capture start of the first run, still in the network, after run 3 has
+  opened session 1.
+* An open forgets the last command. A copy without this keeps 1 as the last
+  number of the first run, so command 1 of the new session gets the stored
+  reply of the old one, which names session 0. The host never takes it and
+  is locked out, which the liveness property reports.
 
 What the models leave out
 -------------------------
@@ -165,9 +225,12 @@ Gather pipeline    Slot tags other than through ``S`` and the end flag (no
                    fetches, both beamlets of a seam, and the arbiter on
                    beamlets 7 and 8.
 Host replay        Pipelined commands (the host waits for each reply),
-                   sequence number wrap, format errors, a host that restarts
-                   its numbering while the board runs, and the effect of a
-                   ``sys`` reset on a running capture.
+                   sequence number and session wrap, format errors and the
+                   ``LENGTH`` check of an open, a first run that opens a
+                   session, more than three runs of the host, a second
+                   board or host, and the effect of a ``sys`` reset on a
+                   running capture. Sessions are counted without wrap, up to
+                   5, and a broken copy that goes past stops with an error.
 =================  ==============================================================
 
 Counterexamples and the tests they become
@@ -192,4 +255,14 @@ Column check on one side only          ``offsets`` (8.5 and 20 pixels either way
 Replay state cleared by ``sys`` reset  ``sys_reset`` with the command repeated after the reset
 Older command not dropped              ``repeat_reset`` with an older number delivered late
 Repeat run again, not answered         ``repeat_reset``, ``repeat_capture_start``
+Open run whatever its session field    ``session_repeated_open``, an open delivered twice and a
+                                       capture start retried after its reply is lost
+Repeat of an open refused              ``session_repeated_open``, the open's reply lost
+Session not checked before the replay  ``session_stale_command``, a capture start of the old
+rule                                   session delivered after the open
+Open keeps the last command            ``session_restart``, the host restarts at 5,000 and numbers
+                                       from 1
 =====================================  ==============================================================
+
+The three ``session_`` cases are not written yet, since the host engine has
+no sessions so far.
