@@ -73,7 +73,8 @@ Each figure below names the commit or the run record that made it.
   from the specification pass (`make model-test`).
 * The three Murphi models (line window, gather pipeline, host replay) run
   to the end and pass, and each design rule has a broken copy that fails
-  (`runs/2026-12-20-murphi-models.md`).
+  (`runs/2026-12-20-murphi-models.md`). The host replay model covers
+  sessions, with a host that restarts (`runs/2026-12-21-host-sessions-model.md`).
 * The whole image, at full size (16 beamlets, 8 lanes, 3,840 columns, 32
   lines, 17 and 21 knots, both links, host port, capture, statistics),
   matches the model bit for bit on both links in the bit-level top-level
@@ -186,3 +187,7 @@ Each item is open, with its reason.
     reset) can each give one mixed decision at the edge where they rise
     (`doc/clock_crossings.rst`, open problems). The one that could stop the
     host port was not reachable from commands.
+15. **Host sessions are specified and model-checked but not built.** The
+    host engine still ignores bytes 14 to 15, answers open session (0x04)
+    with `OPCODE` and has no `SESSION` register, so a restarted host that
+    numbers from 1 stays locked out. The `session_` cases are not written.
