@@ -575,8 +575,8 @@ the last command, and ``LAST_SEQUENCE`` reads 0 until a command of the new
 session has run. The session and the sequence number of the last open belong
 to the replay state. They survive a ``sys`` reset and are cleared only at
 power-on, when the session is 0 and no open has been run. A host that never
-opens a session sends 0 in bytes 14 to 15 and sees the port exactly as it was
-before sessions existed.
+opens a session sends 0 in bytes 14 to 15 and sees the port as it was before
+sessions existed, as long as no other host has opened one since power-on.
 
 A host that starts knows no session. It picks a sequence number for its opens
 that no earlier run of the program has used (a random one is enough), and

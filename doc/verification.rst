@@ -262,6 +262,18 @@ link does not send. The testbench checks, besides the rows:
      - a ``sys`` reset by command, its reply received, a repeat of it answered and not run
      - CI
      - planned
+   * - ``session_restart``
+     - the host restarts while the port holds 5,000, opens a session and numbers from 1, and its commands run
+     - CI
+     - planned
+   * - ``session_repeated_open``
+     - an open delivered twice and its reply lost, then a capture start retried after its reply is lost, run once
+     - CI
+     - planned
+   * - ``session_stale_command``
+     - a capture start of the old session delivered after the open, answered ``SESSION`` and not run
+     - CI
+     - planned
 
 The cases that need the host port (capture, histogram readout, replay) wait
 for the RGMII host model and the SDRAM model. Until then the testbench
@@ -285,17 +297,18 @@ counterexample becomes a testbench case.
      - State
    * - Line window
      - writer, event FIFO, core tags, relock handshake, either side reset alone, an abstract second group and row
-     - passes, 4,004,960 states, 53 s
+     - passes, 4,004,960 states, 82 s
    * - Gather pipeline
      - tag check to EBR read, cycle by cycle, with the writer advancing beside it
      - passes, 33,762 states, 1 s
    * - Host replay
-     - sequence numbers, stored reply and ``sys`` reset over a network that loses, repeats and reorders packets
-     - passes, 690 states (7,938 at a larger size)
+     - sequence numbers, stored reply, ``sys`` reset and sessions, with a host that restarts twice, over a network that loses, repeats and reorders packets
+     - passes, 983,447 states, 11 s
 
 The runs, their broken copies and what each model leaves out are recorded in
-``runs/2026-12-20-murphi-models.md``, and the rules they settled are in
-*Protocol models*.
+``runs/2026-12-20-murphi-models.md`` and, for sessions and the figures above
+(verifiers on three threads), ``runs/2026-12-21-host-sessions-model.md``. The
+rules they settled are in *Protocol models*.
 
 Planted bugs
 ------------
