@@ -64,7 +64,7 @@ var
   -- port, sys domain
   current: Session;
   open_tag: Life;                            -- undefined until the first open
-  owner: Life;                               -- life that opened the current session
+  owner: Life;                               -- model only, life that opened the session
   last: 0..COMMANDS;
   stored: Reply;
   mac: Reply;                                -- reply waiting in the MAC
