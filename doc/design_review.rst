@@ -5,11 +5,11 @@ The architecture was reviewed against the requirements before any design
 work, by reviewers who had no part in it, and a second review covered the
 later changes. Each row below is a fault shown on a concrete case, the fix that
 went into the specification, and the test or run that must cover it. Rows
-R14 to R20 came up while the specification was written, and R21 on while the
-model and the RTL were written and run. The last column says which of the
-named tests have run and passed. A name without a result has not been run,
-mostly because the case does not exist yet (see the known issues in the
-README).
+R14 to R20 came up while the specification was written, R21 to R26 while
+the model and the RTL were written and run, and R27 to R30 in the review of
+host sessions. The last column says which of the named tests have run and
+passed. A name without a result has not been run, mostly because the case
+does not exist yet (see the known issues in the README).
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +278,63 @@ README).
        repeats the assignment before every placement and in ``make pack``.
      - ``make pack`` in CI: fails on the netlist before the fix, passes
        after it.
+   * - R27
+     - Sessions start again at 0 at power-on, so a session made after the
+       board is switched off and on can carry the number of one made
+       before. A host run works in session 1, the board is switched off and
+       on, the run retries its capture start in session 1 and is restarted.
+       The new run's open makes session 1 again, and the delayed capture
+       start of the old run runs as the first command of the session. Had
+       it been command 5,000, every command of the new run would be older
+       and dropped.
+     - high
+     - The first open after power-on takes bits 15 to 0 of its own random
+       sequence number as the session (1 if they are 0), and later opens
+       count on from there. A session of before the power-on comes back with
+       a chance of one in 65,535, accepted like session wrap. Specification,
+       section Sessions.
+     - Host replay Murphi model with the board switched off and on while the
+       host works: passes. Its broken copy ``open_session_from_one`` fails
+       with ``command of an old session run``. Case
+       ``session_power_cycle``: not written.
+   * - R28
+     - The specification said that a host never gets ``SESSION`` for its own
+       command, and gave it no rule for that reply. It does get one after a
+       power cycle (R27), and when a second host opens a session. Host A's
+       capture start (command 12 of session 8) runs and its reply is lost,
+       host B opens session 9, and A's retry gets ``SESSION``. Taken as "not
+       run" and sent again in a new session, the capture starts twice. A host
+       that opened again with its old open number would, after a power
+       cycle, get back the session that its own late commands name.
+     - medium
+     - The port serves one host at a time. After a ``SESSION`` reply to its
+       own command, the host opens a session with an open number it has not
+       used before and reads the board's state before it sends a capture
+       start or a reset again. Specification, section Sessions, and the
+       interface table of meeting requests.
+     - Host replay Murphi model (the host opens again after the power
+       cycle): passes. A second host is not modelled. Case
+       ``session_takeover``: not written.
+   * - R29
+     - The order of the format, session and replay checks was not given. A
+       packet with opcode 0x07 that names an old session could get
+       ``OPCODE`` or ``SESSION``, and a register read with count 0 and an
+       older number could get ``LENGTH`` or be dropped. The host engine runs
+       the replay rule before the format checks, so the second is dropped.
+     - low
+     - The specification gives the order. An open goes to its own rules,
+       and any other command is checked for its session, then by the
+       replay rule, and last for its opcode and format, as the engine does
+       already for the last two steps.
+     - Case ``session_stale_command`` with an unknown opcode, and the host
+       port unit testbench with a malformed older command: not written.
+   * - R30
+     - A read of ``LAST_SEQUENCE`` could return the reading command's own
+       number or the one before, so the first command after an open could
+       read 1 or 0.
+     - low
+     - The register reads the last command run before the one that reads
+       it, which is what the host engine does (the number is taken when the
+       reply is stored). Interface, host port registers.
+     - Case ``session_restart`` reading ``LAST_SEQUENCE`` as its first
+       command: not written.

@@ -299,8 +299,9 @@ Address  Name                 Access  Reset            Effect
 0x0900   ``MAC_HI``           RW      0x00000241       bits 15 to 0, first two bytes of the MAC address
 0x0901   ``MAC_LO``           RW      0x534D0001       last four bytes of the MAC address
 0x0902   ``IP_ADDRESS``       RW      0xC0A80A32       IPv4 address
-0x0903   ``LAST_SEQUENCE``    R       0                sequence number of the last command run, 0 after an open
-                                                       session until a command of the new session has run
+0x0903   ``LAST_SEQUENCE``    R       0                sequence number of the last command run before the one
+                                                       that reads it, 0 after an open session until a command
+                                                       of the new session has run
 0x0904   ``FRAMES_RECEIVED``  R       0                frames with a good FCS
 0x0905   ``FRAMES_DROPPED``   R       0                frames with a bad FCS, or lost to a full receive FIFO
 0x0906   ``SYS_STATUS``       R       0                bit 0 PLL UL locked, 1 PLL UR locked, 2 PLL LL locked,
@@ -360,6 +361,9 @@ late open of an earlier host run               current session gets ``OK`` and t
 Command of an old session after an open        ``SESSION`` with the command's own session in bytes 14 to 15,
                                                whatever its sequence number. It is not run or recorded, and
                                                the stored reply of the current session is kept.
+Open session by a second host while another    The session moves, and every later command of the first host
+host works                                     gets ``SESSION``. The port does not show whether the first
+                                               host's last command ran before the open.
 Write of ``RESET`` bit 5 (``sys``)             The reply leaves first, then ``sys`` is reset.
 Both groups ask to relock in the same cycle    Order free. The core takes one first, which becomes the
 while both are down                            reference, and compares the other with it.

@@ -148,13 +148,19 @@ a reply waits in the MAC. It checks the session of every command before the
 replay rule, and it runs an open only when the open names the current
 session, except that a repeat of the open that made the current session is
 answered again. A reset of ``sys`` takes effect when the reply has left the
-MAC, and the port takes no command in between. When the last run of the host
+MAC, and the port takes no command in between. Once in each round, the board
+may also be switched off and on while the host works. The port then starts
+afresh, the effects of earlier commands are gone, and the packets in the
+network are taken as lost. A host that gets ``SESSION`` for its own command
+opens a session again and goes on with its numbering. The first open after
+power-on takes a session that the board has not had before, which stands for
+the session taken from a random open number. When the last run of the host
 has all its replies and the network is quiet, the board is switched off and
 on, which is the start state again.
 
 The checks are:
 
-* no command of a run is run twice,
+* no command of a run is run twice while the board stays on,
 * a command runs only in the session that its own run of the host opened, so
   no command of an old session runs,
 * an ``OK`` reply that the host takes answers a command of its own run,
@@ -167,15 +173,15 @@ The checks are:
 =======================================  =========  ===========  =====  ======
 Size                                     States     Rules fired  Time   Result
 =======================================  =========  ===========  =====  ======
-3 commands, 3 runs, 2 packets each way   983,447    6,954,640    11 s   pass
+3 commands, 3 runs, 2 packets each way   3,046,335  22,506,475   37 s   pass
 =======================================  =========  ===========  =====  ======
 
 The figures are from ``make model`` with rumur v2025.02.02 and verifiers on
 three threads. Three runs are the smallest size at which an open of one run
 can meet the session of another that is already working: with two runs, a
 broken copy without the session name in the open still passes (49,921
-states). Three packets in flight each way ran for more than three minutes
-without finishing and were not pursued.
+states, before the power cycle was added). Three packets in flight each way
+ran for more than three minutes without finishing and were not pursued.
 
 The replay state (the last number run, its stored reply, the session and the
 sequence number of the last open) must survive a ``sys`` reset and be
@@ -206,6 +212,11 @@ What we had to decide about sessions:
   number of the first run, so command 1 of the new session gets the stored
   reply of the old one, which names session 0. The host never takes it and
   is locked out, which the liveness property reports.
+* The first open after power-on does not make session 1. A copy that does
+  runs a command of an earlier run: run 2 works in session 1, the board is
+  switched off and on, run 2 sends command 1 in session 1 and restarts, run
+  3 opens session 1 on the fresh board, and the command of run 2 runs in
+  it.
 
 What the models leave out
 -------------------------
@@ -231,6 +242,10 @@ Host replay        Pipelined commands (the host waits for each reply),
                    board or host, and the effect of a ``sys`` reset on a
                    running capture. Sessions are counted without wrap, up to
                    5, and a broken copy that goes past stops with an error.
+                   Packets that outlive a power cycle, and a session after
+                   power-on that meets an old one by chance. A host keeps
+                   one open number per run, since the model's fresh session
+                   does not depend on it.
 =================  ==============================================================
 
 Counterexamples and the tests they become
@@ -262,7 +277,9 @@ Session not checked before the replay  ``session_stale_command``, a capture star
 rule                                   session delivered after the open
 Open keeps the last command            ``session_restart``, the host restarts at 5,000 and numbers
                                        from 1
+First open after power-on makes        ``session_power_cycle``, a command of the old session
+session 1                              delivered after a new run opened its session
 =====================================  ==============================================================
 
-The three ``session_`` cases are not written yet, since the host engine has
+The four ``session_`` cases are not written yet, since the host engine has
 no sessions so far.

@@ -554,17 +554,28 @@ current, so they are refused.
 A command other than 0x04 whose session field is not the current session is
 answered with ``SESSION``, and it is neither run nor recorded. This check
 comes before the replay rule, so a stale command never runs and never gets
-the stored reply, whatever its number. Open session (0x04) is not subject to
-the replay rule. Its bytes 14 to 15 name the session that the host wants to
-leave. An open that fails the format check is answered with ``LENGTH`` and
-changes nothing. Otherwise the port decides in this order:
+the stored reply, whatever its number.
+
+A packet is checked in this order. An open goes to the rules below. Any
+other command is checked for its session, then goes through the replay
+rule, and only a command that the replay rule would run is checked for its
+opcode and format. So an unknown opcode that names an old session gets
+``SESSION``, and a malformed repeat of the last command gets the stored
+reply, while a malformed older command is dropped.
+
+Open session (0x04) is not subject to the replay rule. Its bytes 14 to 15 name
+the session that the host wants to leave. An open that fails the format check
+is answered with ``LENGTH`` and changes nothing. Otherwise the port decides in
+this order:
 
 * An open whose sequence number is that of the open that made the current
   session is a repeat. It is answered with ``OK`` and the current session,
   and nothing changes.
-* An open that names the current session is run. The session advances by one
-  (16 bits, wrapping from 0xFFFF to 1, so 0 is never reached again), the last
-  command and its reply are forgotten, and the open's sequence number is kept
+* An open that names the current session is run. The first open after
+  power-on takes bits 15 to 0 of its own sequence number as the new session
+  (1 if they are 0). Every later open advances the session by one (16 bits,
+  wrapping from 0xFFFF to 1, so 0 is never reached again). The last command
+  and its reply are forgotten, and the open's sequence number is kept
   for the repeat check. The reply is ``OK`` with the new session.
 * Any other open is answered with ``SESSION`` and the current session, and
   nothing changes.
@@ -578,18 +589,19 @@ power-on, when the session is 0 and no open has been run. A host that never
 opens a session sends 0 in bytes 14 to 15 and sees the port as it was before
 sessions existed, as long as no other host has opened one since power-on.
 
-A host that starts knows no session. It picks a sequence number for its opens
-that no earlier run of the program has used (a random one is enough), and
+A host that starts knows no session. It picks a random sequence number for its
+opens, which no earlier run of the program is then likely to have used, and
 keeps it for every open until it has a session. It sends open session naming
-session 0, which on a freshly powered board opens session 1. Otherwise the
-reply is ``SESSION`` with the current session, and the host sends the open
-again, naming that session. An open is repeated on a timeout like any other
-command, and only a reply with the open's own sequence number is taken as its
-answer. For example, the board holds session 7 and last number 5,000 when the
-host program restarts. Its open (sequence 0x9E3A1C05, session 0) gets
-``SESSION`` with session 7, and the same open naming session 7 gets ``OK``
-with session 8. Command 1 of session 8 then runs, and a late copy of command
-5,000 of session 7 is answered with ``SESSION`` and does not run.
+session 0, which on a freshly powered board opens the session given by the low
+half of the open's number. Otherwise the reply is ``SESSION`` with the current
+session, and the host sends the open again, naming that session. An open is
+repeated on a timeout like any other command, and only a reply with the open's
+own sequence number is taken as its answer. For example, the board holds
+session 7 and last number 5,000 when the host program restarts. Its open
+(sequence 0x9E3A1C05, session 0) gets ``SESSION`` with session 7, and the same
+open naming session 7 gets ``OK`` with session 8. Command 1 of session 8 then
+runs, and a late copy of command 5,000 of session 7 is answered with
+``SESSION`` and does not run.
 
 An open must name the session it leaves. If an open were run whatever its
 session field, a copy repeated by the network, or a late open of an earlier
@@ -603,8 +615,29 @@ is needed for the same reason. Without it, the retry of an open whose reply
 was lost is refused, the host opens once more, and a late ``OK`` of the first
 copy can be taken for the answer while the second open moves the session
 away. Within one run of the host, therefore, its session changes only when
-it opens another, and a ``SESSION`` reply to one of its own commands does not
-occur.
+it opens another, as long as the board stays on and no other host opens a
+session.
+
+The first open after power-on does not simply make session 1, because
+packets sent before the board was switched off and on can still name the
+sessions made before. For example, a host program works in session 1 when
+the board is switched off and on. It sends its capture start once more in
+session 1, gets ``SESSION``, and is restarted. If the new run's open made
+session 1 again, the delayed capture start of the old run would name the
+current session and run as its first command, whatever its number. Taken
+from the random number of the open, the new session equals a given session
+of before the power-on with a chance of one in 65,535, which we accept as we
+accept session wrap.
+
+The port serves one host at a time. A ``SESSION`` reply to one of the host's
+own commands means that the board has been switched off and on or that
+another host has opened a session and taken the board over. The host then
+opens a new session as a starting host does, with a sequence number that it
+has not used for an open before, since an old number would give back the
+session that its own late commands still name. Copies of the refused command
+may have run before the session moved, so the host reads the board's state
+(``CAPTURE_STATUS`` after a capture start) before it sends a capture start
+or a reset again.
 
 The port takes one command at a time, so an open that arrives while a
 command runs waits until that command's reply has left. The command is

@@ -263,7 +263,7 @@ link does not send. The testbench checks, besides the rows:
      - CI
      - planned
    * - ``session_restart``
-     - the host restarts while the port holds 5,000, opens a session and numbers from 1, and its commands run
+     - the host restarts while the port holds 5,000, opens a session and numbers from 1, and its commands run, the first reading ``LAST_SEQUENCE`` as 0
      - CI
      - planned
    * - ``session_repeated_open``
@@ -271,7 +271,15 @@ link does not send. The testbench checks, besides the rows:
      - CI
      - planned
    * - ``session_stale_command``
-     - a capture start of the old session delivered after the open, answered ``SESSION`` and not run
+     - a capture start of the old session delivered after the open, answered ``SESSION`` and not run, and an unknown opcode of the old session answered ``SESSION``
+     - CI
+     - planned
+   * - ``session_power_cycle``
+     - the board switched off and on while the host works in a session, a command of that session delivered after a new run opened its session, answered ``SESSION`` and not run
+     - CI
+     - planned
+   * - ``session_takeover``
+     - a second host opens a session while the first works, and the first host's next command gets ``SESSION``
      - CI
      - planned
 
@@ -302,8 +310,8 @@ counterexample becomes a testbench case.
      - tag check to EBR read, cycle by cycle, with the writer advancing beside it
      - passes, 33,762 states, 1 s
    * - Host replay
-     - sequence numbers, stored reply, ``sys`` reset and sessions, with a host that restarts twice, over a network that loses, repeats and reorders packets
-     - passes, 983,447 states, 11 s
+     - sequence numbers, stored reply, ``sys`` reset and sessions, with a host that restarts twice and a board switched off and on while the host works, over a network that loses, repeats and reorders packets
+     - passes, 3,046,335 states, 37 s
 
 The runs, their broken copies and what each model leaves out are recorded in
 ``runs/2026-12-20-murphi-models.md`` and, for sessions and the figures above

@@ -31,7 +31,8 @@ MODEL_MUTANTS := \
   host_replay:open_keeps_last:OPEN_FORGETS_LAST=false \
   host_replay:open_any_session:OPEN_NAMES_CURRENT=false,OPEN_REPEAT_ANSWERED=false \
   host_replay:open_old_session:OPEN_NAMES_CURRENT=false,SESSIONS=8 \
-  host_replay:open_repeat_run:OPEN_REPEAT_ANSWERED=false
+  host_replay:open_repeat_run:OPEN_REPEAT_ANSWERED=false \
+  host_replay:open_session_from_one:OPEN_FRESH_SESSION=false
 
 .PHONY: model model-mutants model-tool
 

@@ -13,12 +13,17 @@ const
   OPEN_FORGETS_LAST: true;
   OPEN_NAMES_CURRENT: true;
   OPEN_REPEAT_ANSWERED: true;
+  OPEN_FRESH_SESSION: true;
 
   -- Saves the host a retry, and the model also holds without it
   RESET_AFTER_REPLY: true;
 
-  -- A correct port opens at most one session per life. Broken copies may
-  -- open more, and stop at this bound with an error.
+  -- The board is switched off and on this often while the host works
+  BOARD_CYCLES: 1;
+
+  -- A correct port opens at most one session per life, and one more after
+  -- each board cycle. Broken copies may open more, and stop at this bound
+  -- with an error.
   SESSIONS: LIVES + 2;
 
 type
@@ -65,13 +70,17 @@ var
   current: Session;
   open_tag: Life;                            -- undefined until the first open
   owner: Life;                               -- model only, life that opened the session
+  highest: Session;                          -- model only, highest session made so far
   last: 0..COMMANDS;
   stored: Reply;
   mac: Reply;                                -- reply waiting in the MAC
   reset_pending: boolean;
 
-  -- effects
+  -- effects, since the board was last switched on
   runs: array [Life] of array [Sequence] of 0..2;
+  cycles: 0..BOARD_CYCLES;
+  first_unrun: 1..COMMANDS+1;                -- of the working life, at the last cycle
+  behind: boolean;                           -- host works in a session from before the cycle
 
 function kind_of(s: Sequence): Kind;
 begin
@@ -108,6 +117,12 @@ begin
   to_host[to_host_load() + 1] := reply;
 end;
 
+procedure network_clear();
+begin
+  undefine to_port;
+  undefine to_host;
+end;
+
 procedure remove_from_port(slot: Slot);
 begin
   for i: Slot do
@@ -134,15 +149,9 @@ begin
   endif;
 end;
 
-procedure power_on();
+procedure port_power_on();
 begin
-  life := 1;
-  opening := false;
-  undefine leave;
-  session := 0;
-  next := 1;
-  undefine to_port;
-  undefine to_host;
+  network_clear();
   current := 0;
   undefine open_tag;
   owner := 1;
@@ -153,6 +162,20 @@ begin
   for l: Life do
     for s: Sequence do runs[l][s] := 0; end;
   end;
+end;
+
+procedure power_on();
+begin
+  life := 1;
+  opening := false;
+  undefine leave;
+  session := 0;
+  next := 1;
+  port_power_on();
+  cycles := 0;
+  first_unrun := 1;
+  behind := false;
+  highest := 0;
 end;
 
 procedure open_reply(tag: Life; status: Status);
@@ -198,6 +221,7 @@ rule "host restarts"
 ==>
 begin
   life := life + 1;
+  first_unrun := 1;
   opening := true;
   leave := 0;
   undefine session;
@@ -218,6 +242,7 @@ ruleset i: Slot do
       if reply.open & reply.life = life then
         if reply.status = OK then
           opening := false;
+          behind := false;
           session := reply.session;
           undefine leave;
         else
@@ -291,8 +316,12 @@ ruleset i: Slot do
       if OPEN_REPEAT_ANSWERED & !isundefined(open_tag) & command.life = open_tag then
         open_reply(command.life, OK);
       elsif !OPEN_NAMES_CURRENT | command.session = current then
-        assert current < SESSIONS "session bound of the model";
-        current := current + 1;
+        assert current < SESSIONS & highest < SESSIONS "session bound of the model";
+        -- The first open after power-on starts from the low half of its own
+        -- random sequence number, which the model takes as a session the
+        -- board has not had before.
+        if OPEN_FRESH_SESSION then current := highest + 1; else current := current + 1; endif;
+        if current > highest then highest := current; endif;
         open_tag := command.life;
         owner := command.life;
         if OPEN_FORGETS_LAST then
@@ -361,6 +390,19 @@ begin
   sys_reset();
 end;
 
+-- The port starts afresh while the host works on. Packets sent before the
+-- board went off are taken as gone, and so are the effects of every command.
+
+rule "board switched off and on"
+  cycles < BOARD_CYCLES
+==>
+begin
+  cycles := cycles + 1;
+  first_unrun := next;
+  behind := !opening & life > 1;
+  port_power_on();
+end;
+
 -- Once the last life has every reply and the network is quiet, the board
 -- is switched off and on, which is the start state again.
 
@@ -369,12 +411,14 @@ rule "power cycle"
   & to_host_load() = 0 & isundefined(mac.status) & !reset_pending
 ==>
 begin
-  for s: Sequence do assert runs[life][s] = 1 "command answered but not run"; end;
+  for s: Sequence do
+    if s >= first_unrun then assert runs[life][s] = 1 "command answered but not run"; endif;
+  end;
   power_on();
 end;
 
 invariant "a working host's session is the current one"
-  !opening -> current = session;
+  !opening & !behind -> current = session;
 
 liveness "every command of the last life is answered"
   life = LIVES & !opening & next = COMMANDS + 1;

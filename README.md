@@ -74,7 +74,8 @@ Each figure below names the commit or the run record that made it.
 * The three Murphi models (line window, gather pipeline, host replay) run
   to the end and pass, and each design rule has a broken copy that fails
   (`runs/2026-12-20-murphi-models.md`). The host replay model covers
-  sessions, with a host that restarts (`runs/2026-12-21-host-sessions-model.md`).
+  sessions, with a host that restarts and a board switched off and on while
+  the host works (`runs/2026-12-21-host-sessions-model.md`).
 * The whole image, at full size (16 beamlets, 8 lanes, 3,840 columns, 32
   lines, 17 and 21 knots, both links, host port, capture, statistics),
   matches the model bit for bit on both links in the bit-level top-level

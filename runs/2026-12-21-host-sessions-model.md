@@ -89,3 +89,49 @@ address 0x0907 with `ADDRESS`. The testbench cases named in
 `doc/protocol_models.rst` for the session counterexamples are not written.
 The model leaves out the `LENGTH` check of an open, session wrap, and a
 first run of the host that opens a session.
+
+## Board switched off and on while the host works
+
+In the model above the board was switched on again only when the network was
+quiet. A rule was added that switches it off and on once in each round while
+the host works. The port starts afresh, the effects of earlier commands are
+gone, and packets in the network are taken as lost. With opens that count
+from session 0 as before, the model failed:
+
+```
+model host_replay: FAIL (exit 1), see build/murphi/host_replay.log
+	Assertion failed: murphi/host_replay.m:353.7-65: command of an old session run
+```
+
+Run 2 opens session 1 and the board is switched off and on. Run 2 then sends
+its command 1 in session 1 and restarts. Run 3 opens session 1 on the fresh
+board, and the command of run 2 runs in it. With a high number it would also
+have locked run 3 out, as every number of run 3 would be older.
+
+The fix takes the session of the first open after power-on from bits 15 to 0
+of the open's own random sequence number. The model stands for this with a
+session that the board has not had before (`OPEN_FRESH_SESSION`). The
+invariant on the host's session is not checked while the host still works in
+a session from before the cycle, since it cannot know of the cycle until its
+next reply. The first run with the cycle failed on that invariant for this
+reason alone.
+
+| Model | Size | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| host_replay, opens from session 0 | 3 commands, 3 runs, 2 packets each way, one cycle | not recorded | | under 10 s | fails, `command of an old session run` |
+| host_replay, fresh session after power-on | the same | 3,046,335 | 22,506,475 | 37 s | pass |
+
+`make model` with the three models on three threads passed (line_window
+4,004,960 states in 80 s, gather_pipeline 33,762 states in 2 s). The nine
+broken copies of the host replay model were run with `make model-mutants`
+restricted to them, and every one was caught. The new copy
+`open_session_from_one` (`OPEN_FRESH_SESSION=false`) stopped on
+`SESSION answer to a command that ran` or on `command of an old session
+run`, depending on which thread reached a counterexample first. A host that
+numbers from 1 again after reopening was also tried as a broken copy and
+passed, so with fresh sessions it is no design rule and was not kept. The
+line window and gather copies were not run again, since their models did not
+change.
+
+Not checked: a second host, packets that outlive a power cycle, and a
+session after power-on that meets an old one by chance (one in 65,535).
