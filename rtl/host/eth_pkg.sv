@@ -17,6 +17,7 @@ package eth_pkg;
   localparam logic [7:0] OPCODE_READ    = 8'h01;
   localparam logic [7:0] OPCODE_WRITE   = 8'h02;
   localparam logic [7:0] OPCODE_CAPTURE = 8'h03;
+  localparam logic [7:0] OPCODE_OPEN    = 8'h04;
 
   // Reply status
   localparam logic [7:0] STATUS_OK       = 8'd0;
@@ -28,6 +29,7 @@ package eth_pkg;
   localparam logic [7:0] STATUS_OPCODE   = 8'd6;
   localparam logic [7:0] STATUS_BUSY     = 8'd7;
   localparam logic [7:0] STATUS_RANGE    = 8'd8;
+  localparam logic [7:0] STATUS_SESSION  = 8'd9;
 
   // Command limits
   localparam int MAX_REGISTERS  = 360;

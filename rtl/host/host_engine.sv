@@ -1,11 +1,13 @@
 // Command engine of the host port in sys
 //
-// Takes one accepted frame at a time from the parser. A command whose
-// sequence number is newer than the last one run is checked, run on the
-// register bus or the capture readout port, and its reply is built in the
-// free half of the reply store, which then becomes the stored reply. A
-// repeat of the last number gets the stored reply, an older number nothing.
-// The replay state lives through a sys reset and is cleared only at power-on.
+// Takes one accepted frame at a time from the parser. A command of the
+// current session whose sequence number is newer than the last one run is
+// checked, run on the register bus or the capture readout port, and its reply
+// is built in the free half of the reply store, which then becomes the stored
+// reply. A repeat of the last number gets the stored reply, an older number
+// nothing, and a command of another session is refused. An open session
+// moves the session on and forgets the last command. The replay state lives
+// through a sys reset and is cleared only at power-on.
 module host_engine
   import asm_pkg::*;
   import eth_pkg::*;
@@ -24,6 +26,7 @@ module host_engine
   input  logic [15:0]  command_count,
   input  logic [15:0]  command_address,
   input  logic [31:0]  command_first,
+  input  logic [15:0]  command_session,
   output logic [10:0]  buffer_address,
   input  logic [7:0]   buffer_data,
 
@@ -59,7 +62,8 @@ module host_engine
   input  logic [10:0]  store_read_address,
   output logic [7:0]   store_read_data,
 
-  output logic [31:0]  last_sequence
+  output logic [31:0]  last_sequence,
+  output logic [15:0]  session
 );
 
   typedef enum logic [3:0] {
@@ -81,6 +85,8 @@ module host_engine
   // Replay state, power-on only
   logic        have_last, stored_half;
   logic [10:0] stored_length;
+  logic        have_open;
+  logic [31:0] open_sequence;
 
   // Command state
   logic        build_half, send_half, recorded;
@@ -110,9 +116,14 @@ module host_engine
     following_address <= command_address + 16'(access_index) + 16'd1;
   end
 
-  // Format checks, registered from the held command fields while idle
+  // Format and session checks, registered from the held command fields while
+  // idle. The replay state they read changes only in DECIDE and FINISH, many
+  // cycles before the next command reaches DECIDE.
   logic        opcode_known, count_ok, length_ok, range_ok;
   logic        opcode_check, count_check, length_check, range_check;
+  logic        open_command, session_match, open_repeat, open_format_ok, open_runs;
+  logic        open_format_check;
+  logic [15:0] opened_session;
   logic [31:0] sequence_distance;
   logic [32:0] readout_end;
 
@@ -122,6 +133,27 @@ module host_engine
     length_ok         <= length_check;
     range_ok          <= range_check;
     sequence_distance <= command_sequence - last_sequence;
+
+    open_command   <= command_opcode == OPCODE_OPEN;
+    session_match  <= command_session == session;
+    open_repeat    <= have_open && command_sequence == open_sequence;
+    open_format_ok <= open_format_check;
+    open_runs      <= command_opcode == OPCODE_OPEN && open_format_check && command_session == session
+                      && !(have_open && command_sequence == open_sequence);
+  end
+
+  assign open_format_check = payload_length == 11'(COMMAND_BYTES) && command_count == '0
+                             && command_address == '0 && command_first == '0;
+
+  // Session made by an open. The first after power-on takes the low half of
+  // its own sequence number, so that it is unlikely to meet a session that
+  // delayed packets from before the power cycle still name. Zero is skipped
+  // because a host that never opens a session sends 0.
+  always_ff @(posedge clk) begin
+    if (!have_open)
+      opened_session <= (command_sequence[15:0] == '0) ? 16'd1 : command_sequence[15:0];
+    else
+      opened_session <= (session == 16'hFFFF) ? 16'd1 : session + 16'd1;
   end
 
   assign opcode_check = command_opcode == OPCODE_READ || command_opcode == OPCODE_WRITE
@@ -146,8 +178,11 @@ module host_engine
       reply_length = 11'(COMMAND_BYTES) + {done[2:0], 8'd0} + {3'd0, done[2:0], 4'd0};
   end
 
-  // Reply header bytes
-  logic [7:0] header_byte;
+  // Reply header bytes, with the port's own session in the reply to an open
+  logic [7:0]  header_byte;
+  logic [15:0] reply_session;
+
+  assign reply_session = open_command ? session : command_session;
 
   always_comb begin
     case (step)
@@ -165,7 +200,8 @@ module host_engine
       4'd11:   header_byte = command_first[23:16];
       4'd12:   header_byte = command_first[15:8];
       4'd13:   header_byte = command_first[7:0];
-      default: header_byte = 8'h00;
+      4'd14:   header_byte = reply_session[15:8];
+      default: header_byte = reply_session[7:0];
     endcase
   end
 
@@ -214,6 +250,15 @@ module host_engine
       last_sequence <= '0;
       stored_half   <= 1'b0;
       stored_length <= '0;
+      have_open     <= 1'b0;
+      open_sequence <= '0;
+      session       <= '0;
+    end else if (!rst && state == DECIDE && open_runs) begin
+      have_last     <= 1'b0;
+      last_sequence <= '0;
+      have_open     <= 1'b1;
+      open_sequence <= command_sequence;
+      session       <= opened_session;
     end else if (!rst && state == FINISH && recorded) begin
       have_last     <= 1'b1;
       last_sequence <= command_sequence;
@@ -261,14 +306,23 @@ module host_engine
           end
         end
 
-        // Replay rule, then the format checks of a new command
+        // An open on its own rules, otherwise the session, the replay rule
+        // and last the format checks of a new command
         DECIDE: begin
           done          <= '0;
           access_index  <= '0;
           step          <= '0;
           stream_offset <= '0;
           recorded      <= 1'b0;
-          if (have_last && sequence_distance == '0) begin
+          if (open_command) begin
+            if (!open_format_ok)                   status <= STATUS_LENGTH;
+            else if (open_repeat || session_match) status <= STATUS_OK;
+            else                                   status <= STATUS_SESSION;
+            state <= HEADER;
+          end else if (!session_match) begin
+            status <= STATUS_SESSION;
+            state  <= HEADER;
+          end else if (have_last && sequence_distance == '0) begin
             send_half         <= stored_half;
             tx_payload_length <= stored_length;
             tx_request        <= 1'b1;

@@ -134,7 +134,7 @@ module host_port
   logic [7:0]  buffer_data;
   logic [31:0] command_sequence, command_first;
   logic [7:0]  command_opcode;
-  logic [15:0] command_count, command_address;
+  logic [15:0] command_count, command_address, command_session;
 
   host_receive u_receive (
     .clk(sys_clk), .rst(sys_rst), .stream_rst(read_side_rst),
@@ -145,6 +145,7 @@ module host_port
     .payload_length(payload_length), .command_sequence(command_sequence),
     .command_opcode(command_opcode), .command_count(command_count),
     .command_address(command_address), .command_first(command_first),
+    .command_session(command_session),
     .buffer_address(buffer_address), .buffer_data(buffer_data)
   );
 
@@ -155,6 +156,7 @@ module host_port
   logic [10:0]  tx_payload_length, store_read_address;
   logic [7:0]   store_read_data;
   logic [31:0]  last_sequence;
+  logic [15:0]  session;
 
   host_engine u_engine (
     .clk(sys_clk), .rst(sys_rst), .power_on_rst(power_on_rst),
@@ -162,6 +164,7 @@ module host_port
     .payload_length(payload_length), .command_sequence(command_sequence),
     .command_opcode(command_opcode), .command_count(command_count),
     .command_address(command_address), .command_first(command_first),
+    .command_session(command_session),
     .buffer_address(buffer_address), .buffer_data(buffer_data),
     .bus_start(bus_start), .bus_request(bus_request), .reg_ack(reg_ack), .reg_reply(reg_reply),
     .readout_request(readout_request), .readout_slot(readout_slot),
@@ -173,7 +176,7 @@ module host_port
     .tx_request(tx_request), .tx_arp(tx_arp), .tx_payload_length(tx_payload_length),
     .tx_accept(tx_accept), .tx_sent(tx_sent),
     .store_read_address(store_read_address), .store_read_data(store_read_data),
-    .last_sequence(last_sequence)
+    .last_sequence(last_sequence), .session(session)
   );
 
   // Register bus request, plain registers
@@ -205,7 +208,7 @@ module host_port
     .clk(sys_clk), .rst(sys_rst), .power_on_rst(power_on_rst),
     .slave_req(port_req), .slave_request(port_request), .slave_ack(port_ack),
     .slave_reply(port_reply), .apply(reply_idle), .our_mac(our_mac), .our_ip(our_ip),
-    .last_sequence(last_sequence), .frame_received(frame_received),
+    .last_sequence(last_sequence), .session(session), .frame_received(frame_received),
     .frame_dropped(frame_dropped), .pll_locked(pll_locked), .sdram_ready(sdram_ready),
     .rx_clock_present(rx_clock_present)
   );

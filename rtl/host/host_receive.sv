@@ -33,6 +33,7 @@ module host_receive
   output logic [15:0]  command_count,
   output logic [15:0]  command_address,
   output logic [31:0]  command_first,
+  output logic [15:0]  command_session,
 
   input  logic [10:0]  buffer_address,
   output logic [7:0]   buffer_data
@@ -162,6 +163,7 @@ module host_receive
       command_count    <= '0;
       command_address  <= '0;
       command_first    <= '0;
+      command_session  <= '0;
     end else begin
       case (state)
         RECEIVE: begin
@@ -250,6 +252,8 @@ module host_receive
               if (command_at[11]) command_first[23:16]    <= data;
               if (command_at[12]) command_first[15:8]     <= data;
               if (command_at[13]) command_first[7:0]      <= data;
+              if (command_at[14]) command_session[15:8]   <= data;
+              if (command_at[15]) command_session[7:0]    <= data;
             end
           end
         end

@@ -20,6 +20,7 @@ module host_registers
   output logic [31:0]  our_ip,
 
   input  logic [31:0]  last_sequence,
+  input  logic [15:0]  session,
   input  logic         frame_received,
   input  logic         frame_dropped,
   input  logic [2:0]   pll_locked,
@@ -34,6 +35,7 @@ module host_registers
   localparam logic [7:0] FRAMES_RECEIVED = 8'h04;
   localparam logic [7:0] FRAMES_DROPPED  = 8'h05;
   localparam logic [7:0] SYS_STATUS      = 8'h06;
+  localparam logic [7:0] SESSION         = 8'h07;
 
   localparam logic [31:0] CODE_REFUSED = 32'd1;
   localparam logic [31:0] CODE_ADDRESS = 32'd2;
@@ -98,7 +100,7 @@ module host_registers
                 endcase
               end
             end
-            LAST_SEQUENCE, FRAMES_RECEIVED, FRAMES_DROPPED, SYS_STATUS: begin
+            LAST_SEQUENCE, FRAMES_RECEIVED, FRAMES_DROPPED, SYS_STATUS, SESSION: begin
               if (slave_request.write) begin
                 slave_reply <= '{rdata: CODE_REFUSED, error: 1'b1};
               end else begin
@@ -106,6 +108,7 @@ module host_registers
                   LAST_SEQUENCE:   slave_reply.rdata <= last_sequence;
                   FRAMES_RECEIVED: slave_reply.rdata <= received_count;
                   FRAMES_DROPPED:  slave_reply.rdata <= dropped_count;
+                  SESSION:         slave_reply.rdata <= {16'd0, session};
                   default:         slave_reply.rdata <= {27'd0, status};
                 endcase
               end
