@@ -122,25 +122,25 @@ module host_engine
   logic        opcode_known, count_ok, length_ok, range_ok;
   logic        opcode_check, count_check, length_check, range_check;
   logic        open_command, session_match, open_repeat, open_format_ok, open_runs;
-  logic        open_format_check;
+  logic        open_format_check, replay_same, replay_older;
   logic [15:0] opened_session;
-  logic [31:0] sequence_distance;
   logic [32:0] readout_end;
 
   always_ff @(posedge clk) begin
-    opcode_known      <= opcode_check;
-    count_ok          <= count_check;
-    length_ok         <= length_check;
-    range_ok          <= range_check;
-    sequence_distance <= command_sequence - last_sequence;
+    opcode_known   <= opcode_check;
+    count_ok       <= count_check;
+    length_ok      <= length_check;
+    range_ok       <= range_check;
+    replay_same    <= have_last && command_sequence == last_sequence;
+    replay_older   <= have_last && 32'(command_sequence - last_sequence) >= 32'h8000_0000;
 
     open_command   <= command_opcode == OPCODE_OPEN;
     session_match  <= command_session == session;
     open_repeat    <= have_open && command_sequence == open_sequence;
     open_format_ok <= open_format_check;
-    open_runs      <= command_opcode == OPCODE_OPEN && open_format_check && command_session == session
-                      && !(have_open && command_sequence == open_sequence);
   end
+
+  assign open_runs = open_command && open_format_ok && !open_repeat && session_match;
 
   assign open_format_check = payload_length == 11'(COMMAND_BYTES) && command_count == '0
                              && command_address == '0 && command_first == '0;
@@ -322,12 +322,12 @@ module host_engine
           end else if (!session_match) begin
             status <= STATUS_SESSION;
             state  <= HEADER;
-          end else if (have_last && sequence_distance == '0) begin
+          end else if (replay_same) begin
             send_half         <= stored_half;
             tx_payload_length <= stored_length;
             tx_request        <= 1'b1;
             state             <= SEND;
-          end else if (have_last && sequence_distance[31]) begin
+          end else if (replay_older) begin
             frame_release <= 1'b1;
             state         <= IDLE;
           end else if (!opcode_known) begin

@@ -148,6 +148,7 @@ module host_tb;
   bit          capture_busy = 1'b0;
   int          abort_after = -1;
   int          stream_left = 0, stream_offset = 0, readout_delay = 0, readouts = 0;
+  int          capture_writes = 0;
 
   function automatic logic [7:0] record_byte(input int slot, input int record, input int offset);
     return 8'((slot * 97 + record * 13 + offset * 7) ^ (offset >> 3));
@@ -174,7 +175,10 @@ module host_tb;
       if (capture_req && !capture_ack) begin
         capture_ack <= 1'b1;
         if (capture_request.addr == 16'h0800) begin
-          if (capture_request.write) capture_beamlets = capture_request.wdata;
+          if (capture_request.write) begin
+            capture_beamlets = capture_request.wdata;
+            capture_writes++;
+          end
           capture_reply <= '{rdata: capture_request.write ? 32'd0 : capture_beamlets, error: 1'b0};
         end else begin
           capture_reply <= '{rdata: 32'd2, error: 1'b1};
@@ -248,7 +252,8 @@ module host_tb;
 
   function automatic void build(ref byte unsigned payload[$], input logic [31:0] sequence_number,
                                 input logic [7:0] opcode, input int count, input logic [15:0] address,
-                                input logic [31:0] first, input logic [31:0] data[$]);
+                                input logic [31:0] first, input logic [31:0] data[$],
+                                input logic [15:0] session = 16'd0);
     payload.delete();
     push(payload, sequence_number, 4);
     push(payload, opcode, 1);
@@ -256,7 +261,7 @@ module host_tb;
     push(payload, 32'(count), 2);
     push(payload, address, 2);
     push(payload, first, 4);
-    push(payload, 0, 2);
+    push(payload, 32'(session), 2);
     foreach (data[i]) push(payload, data[i], 4);
   endfunction
 
@@ -272,15 +277,11 @@ module host_tb;
     end
   endtask
 
-  // Sends a command and checks the reply header; the reply is returned
-  task automatic run(input string name, input logic [31:0] sequence_number, input logic [7:0] opcode,
-                     input int count, input logic [15:0] address, input logic [31:0] first,
-                     input logic [31:0] data[$], input logic [7:0] status, input int done,
-                     output byte unsigned reply[$]);
-    byte unsigned payload[$];
-    bit           got;
-    build(payload, sequence_number, opcode, count, address, first, data);
-    host.send_udp(payload);
+  // Waits for a reply and checks its header
+  task automatic expect_reply(input string name, input logic [31:0] sequence_number, input logic [7:0] opcode,
+                              input logic [15:0] address, input logic [31:0] first, input logic [7:0] status,
+                              input int done, input logic [15:0] session, output byte unsigned reply[$]);
+    bit got;
     await_reply(got, reply, REPLY_TIMEOUT);
     check(got, {name, ": reply received"});
     if (got) begin
@@ -293,8 +294,24 @@ module host_tb;
               {reply[6], reply[7]}, done));
         check({reply[8], reply[9]} == address, {name, ": address echoed"});
         check({reply[10], reply[11], reply[12], reply[13]} == first, {name, ": first record echoed"});
+        check({reply[14], reply[15]} == session, $sformatf("%s: reply session 0x%04h, expected 0x%04h",
+              name, {reply[14], reply[15]}, session));
       end
     end
+  endtask
+
+  // Sends a command and checks the reply header; the reply is returned. The
+  // reply carries the command's session unless reply_session is given.
+  task automatic run(input string name, input logic [31:0] sequence_number, input logic [7:0] opcode,
+                     input int count, input logic [15:0] address, input logic [31:0] first,
+                     input logic [31:0] data[$], input logic [7:0] status, input int done,
+                     output byte unsigned reply[$], input logic [15:0] session = 16'd0,
+                     input int reply_session = -1);
+    byte unsigned payload[$];
+    build(payload, sequence_number, opcode, count, address, first, data, session);
+    host.send_udp(payload);
+    expect_reply(name, sequence_number, opcode, address, first, status, done,
+                 (reply_session < 0) ? session : 16'(reply_session), reply);
   endtask
 
   task automatic expect_silence(input string name);
@@ -309,10 +326,11 @@ module host_tb;
   endfunction
 
   task automatic read_register(input logic [31:0] sequence_number, input logic [15:0] address,
-                               output logic [31:0] value);
+                               output logic [31:0] value, input logic [15:0] session = 16'd0);
     byte unsigned  reply[$];
     logic [31:0]   none[$];
-    run($sformatf("read 0x%04h", address), sequence_number, 8'h01, 1, address, 0, none, 8'd0, 1, reply);
+    run($sformatf("read 0x%04h", address), sequence_number, 8'h01, 1, address, 0, none, 8'd0, 1, reply,
+        session);
     value = (reply.size() >= 20) ? word_at(reply, 0) : 32'hDEAD_BEEF;
   endtask
 
@@ -324,6 +342,203 @@ module host_tb;
     sequence_number++;
     return sequence_number;
   endfunction
+
+  // Sessions
+  localparam logic [7:0]  OPEN = 8'h04;
+  localparam logic [7:0]  SESSION_REFUSED = 8'd9;
+  localparam logic [31:0] FIRST_OPEN = 32'h9E3A_1C05;
+
+  task automatic power_cycle();
+    power_on = 1'b1;
+    #2us;
+    power_on = 1'b0;
+    wait (!sys_rst);
+    #5us;
+  endtask
+
+  task automatic expect_stored(input string name, input byte unsigned payload[$], input byte unsigned stored[$]);
+    bit           got;
+    byte unsigned reply[$];
+    host.send_udp(payload);
+    await_reply(got, reply, REPLY_TIMEOUT);
+    check(got && reply == stored, {name, ": stored reply"});
+  endtask
+
+  task automatic sessions();
+    byte unsigned payload[$], open_payload[$], reply[$], stored[$];
+    logic [31:0]  value, data[$];
+    logic [15:0]  first_session, taken_session, second_session, third_session;
+    logic [31:0]  reset_number, opener;
+    int           writes_before, readouts_before, captures_before, resets_before;
+
+    // Restart at a high number, locked out until it opens a session
+    run("command 5000 of session 0", 32'd5000, 8'h02, 1, 16'h0200, 0, '{32'h5000_0000}, 8'd0, 1, reply);
+    read_register(32'd5001, 16'h0903, value);
+    check(value == 32'd5000, "LAST_SEQUENCE before the open");
+    build(payload, 32'd1, 8'h02, 1, 16'h0200, 0, '{32'hBAD4_0001});
+    host.send_udp(payload);
+    expect_silence("restarted host without an open");
+
+    first_session = FIRST_OPEN[15:0];
+    run("first open after power-on", FIRST_OPEN, OPEN, 0, 0, 0, none, 8'd0, 0, reply, 16'd0, first_session);
+    read_register(32'd1, 16'h0903, value, first_session);
+    check(value == 32'd0, "LAST_SEQUENCE reads 0 as the first command of a session");
+    read_register(32'd2, 16'h0903, value, first_session);
+    check(value == 32'd1, "LAST_SEQUENCE reads the command before the reading one");
+    read_register(32'd3, 16'h0907, value, first_session);
+    check(value == 32'(first_session), "SESSION reads the session taken from the open's number");
+    run("write SESSION", 32'd4, 8'h02, 1, 16'h0907, 0, '{32'h1}, 8'd1, 0, stored, first_session);
+
+    // Commands of the old session are refused whatever their number
+    writes_before   = core_writes[12'h200];
+    readouts_before = readouts;
+    run("late command 5000 of session 0", 32'd5000, 8'h02, 1, 16'h0200, 0, '{32'hBAD5_0000},
+        SESSION_REFUSED, 0, reply);
+    run("old session with the last number run", 32'd4, 8'h02, 1, 16'h0200, 0, '{32'hBAD5_0004},
+        SESSION_REFUSED, 0, reply);
+    run("old session with an older number", 32'd2, 8'h02, 1, 16'h0200, 0, '{32'hBAD5_0002},
+        SESSION_REFUSED, 0, reply);
+    run("old session with an unknown opcode", 32'd6, 8'h07, 1, 16'h0100, 0, none, SESSION_REFUSED, 0, reply);
+    run("old session with a malformed read", 32'd6, 8'h01, 0, 16'h0100, 0, none, SESSION_REFUSED, 0, reply);
+    run("capture read of the old session", 32'd7, 8'h03, 1, 16'h0000, 0, none, SESSION_REFUSED, 0, reply);
+    check(core_writes[12'h200] == writes_before, "commands of the old session not run");
+    check(readouts == readouts_before, "capture read of the old session not started");
+
+    // The current session's stored reply is kept, and the order of the checks
+    build(payload, 32'd4, 8'h02, 1, 16'h0907, 0, '{32'h1}, first_session);
+    expect_stored("repeat after refused commands", payload, stored);
+    build(payload, 32'd4, 8'h01, 0, 16'h0100, 0, none, first_session);
+    expect_stored("malformed repeat of the last command", payload, stored);
+    build(payload, 32'd3, 8'h01, 0, 16'h0100, 0, none, first_session);
+    host.send_udp(payload);
+    expect_silence("malformed older command");
+    build(payload, 32'd3, 8'h07, 1, 16'h0100, 0, none, first_session);
+    host.send_udp(payload);
+    expect_silence("older command with an unknown opcode");
+    run("newer command with an unknown opcode", 32'd5, 8'h07, 1, 16'h0100, 0, none, 8'd6, 0, reply,
+        first_session);
+
+    // Repeats of the open answered, nothing changes
+    run("open delivered again", FIRST_OPEN, OPEN, 0, 0, 0, none, 8'd0, 0, reply, 16'd0, first_session);
+    run("open retried naming its session", FIRST_OPEN, OPEN, 0, 0, 0, none, 8'd0, 0, reply, first_session,
+        first_session);
+    read_register(32'd5, 16'h0907, value, first_session);
+    check(value == 32'(first_session), "repeated open keeps the session");
+    read_register(32'd6, 16'h0903, value, first_session);
+    check(value == 32'd5, "repeated open keeps the last command");
+
+    captures_before = capture_writes;
+    run("capture start", 32'd7, 8'h02, 1, 16'h0800, 0, '{32'h0000_0013}, 8'd0, 1, stored, first_session);
+    run("open copy after the capture start", FIRST_OPEN, OPEN, 0, 0, 0, none, 8'd0, 0, reply, 16'd0,
+        first_session);
+    build(payload, 32'd7, 8'h02, 1, 16'h0800, 0, '{32'h0000_0013}, first_session);
+    expect_stored("capture start retried after its reply was lost", payload, stored);
+    check(capture_writes == captures_before + 1, "capture start run once");
+
+    // Opens that name another session are refused with the current one
+    run("late open of an earlier run", 32'h55AA_0007, OPEN, 0, 0, 0, none, SESSION_REFUSED, 0, reply, 16'd0,
+        first_session);
+    run("open naming a session never made", 32'h55AA_0008, OPEN, 0, 0, 0, none, SESSION_REFUSED, 0, reply,
+        16'h1234, first_session);
+
+    // Malformed opens
+    run("open with a count", 32'h6000_0001, OPEN, 1, 0, 0, none, 8'd5, 0, reply, first_session, first_session);
+    run("open with an address", 32'h6000_0002, OPEN, 0, 16'h0001, 0, none, 8'd5, 0, reply, first_session,
+        first_session);
+    run("open with a first record", 32'h6000_0003, OPEN, 0, 0, 32'd1, none, 8'd5, 0, reply, first_session,
+        first_session);
+    run("open with data", 32'h6000_0004, OPEN, 0, 0, 0, '{32'h0}, 8'd5, 0, reply, first_session, first_session);
+    run("malformed repeat of the open", FIRST_OPEN, OPEN, 1, 0, 0, none, 8'd5, 0, reply, first_session,
+        first_session);
+    read_register(32'd8, 16'h0907, value, first_session);
+    check(value == 32'(first_session), "refused and malformed opens keep the session");
+    read_register(32'd9, 16'h0903, value, first_session);
+    check(value == 32'd8, "refused and malformed opens keep the last command");
+
+    // Open while a command runs: the command finishes under the old session
+    second_session = first_session + 16'd1;
+    data.delete();
+    for (int i = 0; i < 360; i++) data.push_back(32'hC300_0000 + i);
+    build(payload, 32'd10, 8'h02, 360, 16'h0400, 0, data, first_session);
+    build(open_payload, 32'h7000_0001, OPEN, 0, 0, 0, none, first_session);
+    host.send_udp(payload);
+    host.send_udp(open_payload);
+    expect_reply("long write before the open", 32'd10, 8'h02, 16'h0400, 0, 8'd0, 360, first_session, reply);
+    expect_reply("open behind the long write", 32'h7000_0001, OPEN, 0, 0, 8'd0, 0, second_session, reply);
+    check(core_registers[12'h400] == 32'hC300_0000 && core_registers[12'h567] == 32'hC300_0167,
+          "long write ran");
+    writes_before = core_writes[12'h400];
+    run("long write repeated in the old session", 32'd10, 8'h02, 360, 16'h0400, 0, data, SESSION_REFUSED, 0,
+        reply, first_session);
+    check(core_writes[12'h400] == writes_before, "repeat of the long write not run");
+    read_register(32'd1, 16'h0903, value, second_session);
+    check(value == 32'd0, "the open forgot the long write");
+
+    // A second host takes over
+    taken_session = second_session + 16'd1;
+    run("second host opens", 32'hB0B0_0001, OPEN, 0, 0, 0, none, 8'd0, 0, reply, second_session, taken_session);
+    captures_before = capture_writes;
+    run("first host's next command", 32'd2, 8'h02, 1, 16'h0800, 0, '{32'h0000_0031}, SESSION_REFUSED, 0,
+        reply, second_session);
+    check(capture_writes == captures_before, "first host's command not run");
+    run("second host's first command", 32'd1, 8'h01, 1, 16'h0907, 0, none, 8'd0, 1, reply, taken_session);
+    check(reply.size() == 20 && word_at(reply, 0) == 32'(taken_session), "SESSION reads the second host's session");
+    run("first host opens naming session 0", 32'hA1A1_0002, OPEN, 0, 0, 0, none, SESSION_REFUSED, 0, reply,
+        16'd0, taken_session);
+    third_session = taken_session + 16'd1;
+    run("first host opens naming the current session", 32'hA1A1_0002, OPEN, 0, 0, 0, none, 8'd0, 0, reply,
+        taken_session, third_session);
+
+    // A sys reset keeps the session and the open number
+    resets_before = sys_resets;
+    reset_number  = 32'd1;
+    run("sys reset in a session", reset_number, 8'h02, 1, 16'h0002, 0, '{32'h0000_0020}, 8'd0, 1, stored,
+        third_session);
+    for (int i = 0; i < 2500 && sys_resets == resets_before; i++) #8ns;
+    check(sys_resets == resets_before + 1, "sys reset in a session happened");
+    wait (!sys_rst);
+    #2us;
+    build(payload, reset_number, 8'h02, 1, 16'h0002, 0, '{32'h0000_0020}, third_session);
+    expect_stored("repeated reset in a session", payload, stored);
+    #20us;
+    check(sys_resets == resets_before + 1, "repeated reset in a session not run");
+    run("open repeated after the sys reset", 32'hA1A1_0002, OPEN, 0, 0, 0, none, 8'd0, 0, reply, 16'd0,
+        third_session);
+    read_register(32'd2, 16'h0907, value, third_session);
+    check(value == 32'(third_session), "SESSION survives the sys reset");
+
+    // Power cycle while a host works, and a first open whose number ends in 0
+    power_cycle();
+    run("old session after power-on", 32'd3, 8'h02, 1, 16'h0200, 0, '{32'hBAD6_0003}, SESSION_REFUSED, 0,
+        reply, third_session);
+    read_register(32'd77, 16'h0907, value);
+    check(value == 32'd0, "SESSION cleared at power-on");
+    run("first open with a number ending in 0", 32'h3C5A_0000, OPEN, 0, 0, 0, none, 8'd0, 0, reply, 16'd0,
+        16'd1);
+    writes_before = core_writes[12'h201];
+    run("command 5000 of session 1", 32'd5000, 8'h02, 1, 16'h0201, 0, '{32'h0001_5000}, 8'd0, 1, reply,
+        16'd1);
+
+    // The delayed command of session 1 must not meet a new session 1
+    power_cycle();
+    run("retry of session 1 after the power cycle", 32'd5000, 8'h02, 1, 16'h0201, 0, '{32'h0001_5000},
+        SESSION_REFUSED, 0, reply, 16'd1);
+    opener = 32'h4F17_8E21;
+    run("open of the new run", opener, OPEN, 0, 0, 0, none, 8'd0, 0, reply, 16'd0, opener[15:0]);
+    run("delayed command of session 1", 32'd5000, 8'h02, 1, 16'h0201, 0, '{32'h0001_5000}, SESSION_REFUSED, 0,
+        reply, 16'd1);
+    check(core_writes[12'h201] == writes_before + 1, "command of session 1 run once");
+    read_register(32'd1, 16'h0903, value, opener[15:0]);
+    check(value == 32'd0, "new run's first command runs");
+
+    // Wrap from 0xFFFF to 1
+    power_cycle();
+    run("first open to session 0xFFFF", 32'h2B6E_FFFF, OPEN, 0, 0, 0, none, 8'd0, 0, reply, 16'd0, 16'hFFFF);
+    run("open past 0xFFFF", 32'h2B6F_0010, OPEN, 0, 0, 0, none, 8'd0, 0, reply, 16'hFFFF, 16'd1);
+    run("open from session 1", 32'h2B6F_0011, OPEN, 0, 0, 0, none, 8'd0, 0, reply, 16'd1, 16'd2);
+    read_register(32'd1, 16'h0907, value, 16'd2);
+    check(value == 32'd2, "session counts on after the wrap");
+  endtask
 
   initial begin
     byte unsigned frame[$], reply[$], first_reply[$], payload[$];
@@ -430,8 +645,9 @@ module host_tb;
     check(reply.size() == 24 && word_at(reply, 0) == core_registers[12'hFFE]
           && word_at(reply, 1) == core_registers[12'hFFF], "words before the error returned");
     run("write LAST_SEQUENCE", next_sequence(), 8'h02, 1, 16'h0903, 0, '{32'h1}, 8'd1, 0, reply);
-    run("read past the host registers", next_sequence(), 8'h01, 2, 16'h0906, 0, none, 8'd2, 1, reply);
-    check(reply.size() == 20 && word_at(reply, 0)[4:0] == 5'b11111, "SYS_STATUS shows locks, SDRAM and PHY clock");
+    run("read past the host registers", next_sequence(), 8'h01, 3, 16'h0906, 0, none, 8'd2, 2, reply);
+    check(reply.size() == 24 && word_at(reply, 0)[4:0] == 5'b11111, "SYS_STATUS shows locks, SDRAM and PHY clock");
+    check(reply.size() == 24 && word_at(reply, 1) == 32'd0, "SESSION reads 0 before any open");
     run("capture register", next_sequence(), 8'h02, 1, 16'h0800, 0, '{32'h0000_1013}, 8'd0, 1, reply);
     check(capture_beamlets == 32'h0000_1013, "capture register written");
     run("capture register read", next_sequence(), 8'h01, 2, 16'h0800, 0, none, 8'd2, 1, reply);
@@ -510,6 +726,8 @@ module host_tb;
     check(value == reset_number, "LAST_SEQUENCE survives the sys reset");
     read_register(next_sequence(), 16'h0904, value);
     check(value == 4, $sformatf("frame counters cleared by the sys reset (%0d frames since)", value));
+
+    sessions();
 
     check(host.frame_errors == 0, "every transmitted frame well formed");
 
