@@ -481,7 +481,8 @@ module host_tb;
     run("first host's next command", 32'd2, 8'h02, 1, 16'h0800, 0, '{32'h0000_0031}, SESSION_REFUSED, 0,
         reply, second_session);
     check(capture_writes == captures_before, "first host's command not run");
-    run("second host's first command", 32'd1, 8'h01, 1, 16'h0907, 0, none, 8'd0, 1, reply, taken_session);
+    run("second host's first command, half the circle away", 32'h8000_0000, 8'h01, 1, 16'h0907, 0, none, 8'd0,
+        1, reply, taken_session);
     check(reply.size() == 20 && word_at(reply, 0) == 32'(taken_session), "SESSION reads the second host's session");
     run("first host opens naming session 0", 32'hA1A1_0002, OPEN, 0, 0, 0, none, SESSION_REFUSED, 0, reply,
         16'd0, taken_session);
@@ -491,9 +492,9 @@ module host_tb;
 
     // A sys reset keeps the session and the open number
     resets_before = sys_resets;
-    reset_number  = 32'd1;
-    run("sys reset in a session", reset_number, 8'h02, 1, 16'h0002, 0, '{32'h0000_0020}, 8'd0, 1, stored,
-        third_session);
+    reset_number  = 32'd0;
+    run("sys reset as command 0 of a session", reset_number, 8'h02, 1, 16'h0002, 0, '{32'h0000_0020}, 8'd0, 1,
+        stored, third_session);
     for (int i = 0; i < 2500 && sys_resets == resets_before; i++) #8ns;
     check(sys_resets == resets_before + 1, "sys reset in a session happened");
     wait (!sys_rst);
@@ -506,6 +507,8 @@ module host_tb;
         third_session);
     read_register(32'd2, 16'h0907, value, third_session);
     check(value == 32'(third_session), "SESSION survives the sys reset");
+    read_register(32'd3, 16'h0903, value, third_session);
+    check(value == 32'd2, "LAST_SEQUENCE counts on after the sys reset");
 
     // Power cycle while a host works, and a first open whose number ends in 0
     power_cycle();
