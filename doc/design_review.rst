@@ -295,8 +295,11 @@ does not exist yet (see the known issues in the README).
        section Sessions.
      - Host replay Murphi model with the board switched off and on while the
        host works: passes. Its broken copy ``open_session_from_one`` fails
-       with ``command of an old session run``. Case
-       ``session_power_cycle``: not written.
+       with ``command of an old session run``. Host port unit testbench,
+       the board switched off and on after a first open whose number ends
+       in 0, and the delayed command of session 1 refused: passes, and an
+       engine that makes session 1 fails it. Case ``session_power_cycle``:
+       not written.
    * - R28
      - The specification said that a host never gets ``SESSION`` for its own
        command, and gave it no rule for that reply. It does get one after a
@@ -313,8 +316,9 @@ does not exist yet (see the known issues in the README).
        start or a reset again. Specification, section Sessions, and the
        interface table of meeting requests.
      - Host replay Murphi model (the host opens again after the power
-       cycle): passes. A second host is not modelled. Case
-       ``session_takeover``: not written.
+       cycle): passes. A second host is not modelled. Host port unit
+       testbench, a second host opening while the first works: passes.
+       Case ``session_takeover``: not written.
    * - R29
      - The order of the format, session and replay checks was not given. A
        packet with opcode 0x07 that names an old session could get
@@ -326,8 +330,10 @@ does not exist yet (see the known issues in the README).
        and any other command is checked for its session, then by the
        replay rule, and last for its opcode and format, as the engine does
        already for the last two steps.
-     - Case ``session_stale_command`` with an unknown opcode, and the host
-       port unit testbench with a malformed older command: not written.
+     - Host port unit testbench with an unknown opcode and a malformed
+       read of an old session, a malformed repeat and a malformed older
+       command: passes. Case ``session_stale_command`` with an unknown
+       opcode: not written.
    * - R30
      - A read of ``LAST_SEQUENCE`` could return the reading command's own
        number or the one before, so the first command after an open could
@@ -336,5 +342,6 @@ does not exist yet (see the known issues in the README).
      - The register reads the last command run before the one that reads
        it, which is what the host engine does (the number is taken when the
        reply is stored). Interface, host port registers.
-     - Case ``session_restart`` reading ``LAST_SEQUENCE`` as its first
-       command: not written.
+     - Host port unit testbench reading ``LAST_SEQUENCE`` as the first
+       command of a session: passes. Case ``session_restart`` reading it
+       as its first command: not written.

@@ -281,5 +281,8 @@ First open after power-on makes        ``session_power_cycle``, a command of the
 session 1                              delivered after a new run opened its session
 =====================================  ==============================================================
 
-The four ``session_`` cases are not written yet, since the host engine has
-no sessions so far.
+The ``session_`` cases of the top-level testbench are not written yet.
+Until they are, the host port unit testbench (``tb/unit/host_tb.sv``) plays
+each of the session counterexamples against the engine over RGMII, and
+``make host-mutants`` breaks each session rule in a copy of the engine,
+which the testbench must catch.

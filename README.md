@@ -110,7 +110,8 @@ Each figure below names the commit or the run record that made it.
   `runs/2026-12-20-ci-time-and-coverage.md`).
 * Every unit meets its clock alone with the margin asked for, except the
   capture unit, which meets 125 MHz but not the 167 MHz goal
-  (`runs/2026-12-20-unit-timing.md`).
+  (`runs/2026-12-20-unit-timing.md`). The host port with sessions reaches
+  173.2 MHz on `sys` (`runs/2026-12-21-host-sessions-rtl.md`).
 * The pin plan places and routes, and every port has its pin and I/O
   standard, checked by `scripts/check_pins.py` in CI
   (`runs/2026-12-20-pinout-check.md`).
@@ -188,7 +189,11 @@ Each item is open, with its reason.
     reset) can each give one mixed decision at the edge where they rise
     (`doc/clock_crossings.rst`, open problems). The one that could stop the
     host port was not reachable from commands.
-15. **Host sessions are specified and model-checked but not built.** The
-    host engine still ignores bytes 14 to 15, answers open session (0x04)
-    with `OPCODE` and has no `SESSION` register, so a restarted host that
-    numbers from 1 stays locked out. The `session_` cases are not written.
+15. **Host sessions are checked at unit level only.** The host engine
+    implements sessions, open session (0x04) and the `SESSION` register,
+    and the host port unit testbench replays every counterexample of the
+    host replay model and of design review R27 to R30, with eight broken
+    copies of the engine caught (`make host-mutants`, outside CI,
+    `runs/2026-12-21-host-sessions-rtl.md`). The top-level `session_` cases
+    over Ethernet are not written, and the whole design has not been placed
+    and routed again since sessions went in.
