@@ -516,12 +516,13 @@ Bytes      Field
 =========  ================================================================
 0 to 3     sequence number
 4          opcode: 0x01 register read, 0x02 register write, 0x03 capture
-           read
+           read, 0x04 open session
 5          zero
-6 to 7     count: registers (1 to 360) or records (1 to 5)
-8 to 9     register word address, or capture slot (0 or 1) for 0x03
+6 to 7     count: registers (1 to 360) or records (1 to 5), zero for 0x04
+8 to 9     register word address, or capture slot (0 or 1) for 0x03,
+           otherwise zero
 10 to 13   first record number, 0x03 only, otherwise zero
-14 to 15   zero
+14 to 15   session number, and for 0x04 the session to leave
 16 on      write data, count x 4 bytes, 0x02 only
 =========  ================================================================
 
@@ -530,7 +531,9 @@ ascending order, one bus access each, and stops at the first access that
 ends with an error. A capture read returns ``count`` whole records. The
 reply has the same layout, with bit 7 of the opcode set, byte 5 holding the
 status, the count replaced by the number of accesses or records completed,
-and then the read data or records. The largest reply fits one standard
+and then the read data or records. Bytes 14 to 15 of a reply repeat the
+command's session, except in the reply to an open session, where they carry
+the port's session after the command. The largest reply fits one standard
 Ethernet frame.
 
 =======  ============  =====================================================
@@ -544,9 +547,13 @@ Status   Name          Meaning
 3        ``TIMEOUT``   the far clock did not answer (stopped clock)
 4        ``RESET``     the register's domain is in reset
 5        ``LENGTH``    count out of range, or UDP length not matching it
+                       (for 0x04, bytes 6 to 13 not zero or a payload
+                       other than 16 bytes)
 6        ``OPCODE``    unknown opcode
 7        ``BUSY``      capture read while a capture is armed or running
 8        ``RANGE``     record number beyond the slot's capacity
+9        ``SESSION``   the session field is not the current session, and
+                       nothing was run
 =======  ============  =====================================================
 
 Replay rule
@@ -571,6 +578,114 @@ a repeated reset command is answered and not run again. A write that sets the
 ``sys`` bit of the reset register resets ``sys`` only after the reply has left
 the MAC, its last FCS byte included. The other bits of the same write act at
 once.
+
+Sessions
+~~~~~~~~
+
+The replay rule expects the host to number its commands for as long as the
+board is on. A host program that restarts and counts from 1 again, while the
+port holds 5,000 as its last number, would have every command dropped as
+older, and the board would stay unreachable until its power was cycled.
+Sessions let a restarted host start a new numbering. The port keeps a current
+session number, and every command names in bytes 14 to 15 the session it
+belongs to. A restarted host first opens a new session, which makes the port
+forget its last command, and then numbers from 1 again. Commands of the old
+session that are still in the network name a session that is no longer
+current, so they are refused.
+
+A command other than 0x04 whose session field is not the current session is
+answered with ``SESSION``, and it is neither run nor recorded. This check
+comes before the replay rule, so a stale command never runs and never gets
+the stored reply, whatever its number.
+
+A packet is checked in this order. An open goes to the rules below. Any
+other command is checked for its session, then goes through the replay
+rule, and only a command that the replay rule would run is checked for its
+opcode and format. So an unknown opcode that names an old session gets
+``SESSION``, and a malformed repeat of the last command gets the stored
+reply, while a malformed older command is dropped.
+
+Open session (0x04) is not subject to the replay rule. Its bytes 14 to 15 name
+the session that the host wants to leave. An open that fails the format check
+is answered with ``LENGTH`` and changes nothing. Otherwise the port decides in
+this order:
+
+* An open whose sequence number is that of the open that made the current
+  session is a repeat. It is answered with ``OK`` and the current session,
+  and nothing changes.
+* An open that names the current session is run. The first open after
+  power-on takes bits 15 to 0 of its own sequence number as the new session
+  (1 if they are 0). Every later open advances the session by one (16 bits,
+  wrapping from 0xFFFF to 1, so 0 is never reached again). The last command
+  and its reply are forgotten, and the open's sequence number is kept
+  for the repeat check. The reply is ``OK`` with the new session.
+* Any other open is answered with ``SESSION`` and the current session, and
+  nothing changes.
+
+After an open, the first well-formed command of the new session is run
+whatever its number, as after power-on. The open itself is never recorded as
+the last command, and ``LAST_SEQUENCE`` reads 0 until a command of the new
+session has run. The session and the sequence number of the last open belong
+to the replay state. They survive a ``sys`` reset and are cleared only at
+power-on, when the session is 0 and no open has been run. A host that never
+opens a session sends 0 in bytes 14 to 15 and sees the port as it was before
+sessions existed, as long as no other host has opened one since power-on.
+
+A host that starts knows no session. It picks a random sequence number for its
+opens, which no earlier run of the program is then likely to have used, and
+keeps it for every open until it has a session. It sends open session naming
+session 0, which on a freshly powered board opens the session given by the low
+half of the open's number. Otherwise the reply is ``SESSION`` with the current
+session, and the host sends the open again, naming that session. An open is
+repeated on a timeout like any other command, and only a reply with the open's
+own sequence number is taken as its answer. For example, the board holds
+session 7 and last number 5,000 when the host program restarts. Its open
+(sequence 0x9E3A1C05, session 0) gets ``SESSION`` with session 7, and the same
+open naming session 7 gets ``OK`` with session 8. Command 1 of session 8 then
+runs, and a late copy of command 5,000 of session 7 is answered with
+``SESSION`` and does not run.
+
+An open must name the session it leaves. If an open were run whatever its
+session field, a copy repeated by the network, or a late open of an earlier
+run of the host, would move the session on while the host works in it. A
+capture start that ran but lost its reply would then get ``SESSION`` on its
+retry, and a host that took this as "not run" and sent it again in a new
+session would start the capture twice. With the session named, an open can
+move the session only away from the one its sender saw as current, so a late
+open finds the session already moved on and changes nothing. The repeat check
+is needed for the same reason. Without it, the retry of an open whose reply
+was lost is refused, the host opens once more, and a late ``OK`` of the first
+copy can be taken for the answer while the second open moves the session
+away. Within one run of the host, therefore, its session changes only when
+it opens another, as long as the board stays on and no other host opens a
+session.
+
+The first open after power-on does not simply make session 1, because
+packets sent before the board was switched off and on can still name the
+sessions made before. For example, a host program works in session 1 when
+the board is switched off and on. It sends its capture start once more in
+session 1, gets ``SESSION``, and is restarted. If the new run's open made
+session 1 again, the delayed capture start of the old run would name the
+current session and run as its first command, whatever its number. Taken
+from the random number of the open, the new session equals a given session
+of before the power-on with a chance of one in 65,535, which we accept as we
+accept session wrap.
+
+The port serves one host at a time. A ``SESSION`` reply to one of the host's
+own commands means that the board has been switched off and on or that
+another host has opened a session and taken the board over. The host then
+opens a new session as a starting host does, with a sequence number that it
+has not used for an open before, since an old number would give back the
+session that its own late commands still name. Copies of the refused command
+may have run before the session moved, so the host reads the board's state
+(``CAPTURE_STATUS`` after a capture start) before it sends a capture start
+or a reset again.
+
+The port takes one command at a time, so an open that arrives while a
+command runs waits until that command's reply has left. The command is
+recorded under the old session, and the open then forgets it. Sessions wrap
+after 65,535 opens, and a packet that stays in the network that long is not
+considered.
 
 Clocks
 ------

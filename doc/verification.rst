@@ -337,6 +337,26 @@ write that would release it could not be received.
      - the host restarts at sequence number 1 while the port holds 5,000, its first command is dropped, it opens a session and is served
      - CI
      - generated
+   * - ``session_restart``
+     - the host restarts while the port holds 5,000, opens a session and numbers from 1, and its commands run, the first reading ``LAST_SEQUENCE`` as 0
+     - CI
+     - planned
+   * - ``session_repeated_open``
+     - an open delivered twice and its reply lost, then a capture start retried after its reply is lost, run once
+     - CI
+     - planned
+   * - ``session_stale_command``
+     - a capture start of the old session delivered after the open, answered ``SESSION`` and not run, and an unknown opcode of the old session answered ``SESSION``
+     - CI
+     - planned
+   * - ``session_power_cycle``
+     - the board switched off and on while the host works in a session, a command of that session delivered after a new run opened its session, answered ``SESSION`` and not run
+     - CI
+     - planned
+   * - ``session_takeover``
+     - a second host opens a session while the first works, and the first host's next command gets ``SESSION``
+     - CI
+     - planned
 
 The capture cases still wait for their readout over Ethernet. ``histogram``,
 ``relock_a`` and ``relock_b`` send every register access as a command
@@ -360,17 +380,18 @@ counterexample becomes a testbench case.
      - State
    * - Line window
      - writer, event FIFO, core tags, relock handshake, either side reset alone, an abstract second group and row
-     - passes, 4,004,960 states, 53 s
+     - passes, 4,004,960 states, 82 s
    * - Gather pipeline
      - tag check to EBR read, cycle by cycle, with the writer advancing beside it
      - passes, 33,762 states, 1 s
    * - Host replay
-     - sequence numbers, stored reply and ``sys`` reset over a network that loses, repeats and reorders packets
-     - passes, 690 states (7,938 at a larger size)
+     - sequence numbers, stored reply, ``sys`` reset and sessions, with a host that restarts twice and a board switched off and on while the host works, over a network that loses, repeats and reorders packets
+     - passes, 3,046,335 states, 37 s
 
 The runs, their broken copies and what each model leaves out are recorded in
-``runs/2026-12-20-murphi-models.md``, and the rules they settled are in
-*Protocol models*.
+``runs/2026-12-20-murphi-models.md`` and, for sessions and the figures above
+(verifiers on three threads), ``runs/2026-12-21-host-sessions-model.md``. The
+rules they settled are in *Protocol models*.
 
 Planted bugs
 ------------

@@ -74,7 +74,9 @@ Each figure below names the commit or the run record that made it.
   from the specification pass (`make model-test`).
 * The three Murphi models (line window, gather pipeline, host replay) run
   to the end and pass, and each design rule has a broken copy that fails
-  (`runs/2026-12-20-murphi-models.md`).
+  (`runs/2026-12-20-murphi-models.md`). The host replay model covers
+  sessions, with a host that restarts and a board switched off and on while
+  the host works (`runs/2026-12-21-host-sessions-model.md`).
 * The whole image, at full size (16 beamlets, 8 lanes, 3,840 columns, 32
   lines, 17 and 21 knots, both links, host port, capture, statistics),
   matches the model bit for bit on both links in the bit-level top-level
@@ -139,7 +141,8 @@ Each figure below names the commit or the run record that made it.
   `runs/2026-12-20-ci-time-and-coverage.md`).
 * Every unit meets its clock alone with the margin asked for, except the
   capture unit, which meets 125 MHz but not the 167 MHz goal
-  (`runs/2026-12-20-unit-timing.md`).
+  (`runs/2026-12-20-unit-timing.md`). The host port with sessions reaches
+  173.2 MHz on `sys` (`runs/2026-12-21-host-sessions-rtl.md`).
 * The pin plan places and routes, and every port has its pin and I/O
   standard, checked by `scripts/check_pins.py` in CI
   (`runs/2026-12-20-pinout-check.md`).
@@ -208,13 +211,14 @@ Each item is open, with its reason.
     skew allowance.** Rows skipped at their send limit are covered by the
     row engine unit case `send_limit` only, and the skew allowance by
     `skew_drift` (0.9 line periods) and `skew_beyond` (2.5).
-15. **`host_restart` fails.** A host program that restarts and numbers its
-    commands from 1 while the port holds 5,000 is dropped as older, and the
-    open session command (opcode 0x04) that would let it in is dropped the
-    same way. The case expects the session change of the replay rule, which
-    is not in this RTL yet. While it fails, `make sim-ci` fails on every
-    copy of the design too, so the planted RTL bugs count as caught whatever
-    they do, and the line coverage check, which runs every case, fails.
+15. **Host sessions are checked at unit level only.** The host engine
+    implements sessions, open session (0x04) and the `SESSION` register,
+    and the host port unit testbench replays every counterexample of the
+    host replay model and of design review R27 to R30, with eight broken
+    copies of the engine caught (`make host-mutants`, outside CI,
+    `runs/2026-12-21-host-sessions-rtl.md`). The top-level `session_` cases
+    over Ethernet are not written, and the whole design has not been placed
+    and routed again since sessions went in.
 16. **A held `eth_rx` reset written over Ethernet cannot be released over
     Ethernet.** While `eth_rx` is in reset no frame is received, so neither
     the write that clears the bit nor a `sys` reset, which would release it,
