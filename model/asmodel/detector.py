@@ -113,6 +113,9 @@ class GroupReception:
     stage: np.ndarray               # [period] stage field of the accepted header
     line_errors: np.ndarray         # [lane]
     header_errors: int              # sent headers with a bad CRC
+    index: np.ndarray = None        # [period] line index taken, assumed after a bad header
+    assumed: np.ndarray = None      # [period] the line's own header was bad
+    ended_by: np.ndarray = None     # [period] period of the header that ended the line, -1 if none
 
     @property
     def readable(self):
@@ -131,6 +134,9 @@ def receive(records, first_index, faults=None):
     judged = np.zeros(periods, bool)
     failed = np.zeros((periods, LANES), bool)
     stage = np.zeros(periods, np.int64)
+    taken = np.full(periods, -1, np.int64)
+    assumed = np.zeros(periods, bool)
+    ended_by = np.full(periods, -1, np.int64)
 
     sent = [n for n, record in enumerate(records) if record.sent]
     computed = np.zeros((periods, LANES), np.int64)
@@ -161,6 +167,8 @@ def receive(records, first_index, faults=None):
             continue
 
         if good and index == previous_index + 1:
+            if written[previous]:
+                ended_by[previous] = n
             if written[previous] and not judged[previous]:
                 for lane in range(LANES):
                     sent_crc = int.from_bytes(frame[14 + 2 * lane:16 + 2 * lane], "big")
@@ -168,12 +176,17 @@ def receive(records, first_index, faults=None):
                 judged[previous] = True
             written[n] = True
             stage[n] = int.from_bytes(frame[8:12], "big", signed=True)
+            taken[n] = index
             previous, previous_index, bad_run = n, index, 0
         elif good:
             # sequence loss
             locked = False
             candidate = (n, index)
         elif bad_run == 0:
+            if written[previous]:
+                ended_by[previous] = n
+            taken[n] = previous_index + 1
+            assumed[n] = True
             failed[n, :] = True
             failed[previous, :] = written[previous]
             judged[n] = True
@@ -188,7 +201,7 @@ def receive(records, first_index, faults=None):
     line_errors = (failed & (written & judged)[:, None]).sum(axis=0)
     header_errors = sum(1 for r in records
                         if r.sent and crc16(r.frame[4:30]) != int.from_bytes(r.frame[30:32], "big"))
-    return GroupReception(written, judged, failed, stage, line_errors, header_errors)
+    return GroupReception(written, judged, failed, stage, line_errors, header_errors, taken, assumed, ended_by)
 
 
 def buffer_pixels(pixels, gain, offset):

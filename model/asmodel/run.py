@@ -40,6 +40,10 @@ class Case:
     counters: dict = field(default_factory=dict)
     # [low, high] of WORST_ROW in core cycles, None where the case does not bound it
     worst_row: list = None
+    # [(address, data)]: register writes after the stripes, before traffic
+    setup_writes: list = field(default_factory=list)
+    # capture setup and its expected records (capture_cases.CaptureSetup), None without a capture
+    capture: object = None
 
     def levels_at(self, period):
         levels = self.levels
