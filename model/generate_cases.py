@@ -12,7 +12,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from asmodel import checks  # noqa: E402
+from asmodel import capture, checks  # noqa: E402
 from asmodel.detector import GroupFaults, GroupTraffic  # noqa: E402
 from asmodel.link import (FLAG_FLAGGED, FLAG_GROUP_A_OUT, FLAG_GROUP_B_OUT,  # noqa: E402
                           FLAG_INVALID, FLAG_SPAN, FLAG_STRIPE_END)
@@ -20,6 +20,8 @@ from asmodel.mapping import row_setup, plan_row, stripe_setup  # noqa: E402
 from asmodel.params import (ONE, BEAMLETS, REG_ARM, REG_L0, REG_NL, REG_NR, REG_PY, REG_SID,  # noqa: E402
                             Geometry, Levels, Stripe, level_writes, stripe_writes)
 from asmodel.run import Case, closed_packets, run  # noqa: E402
+import capture_cases  # noqa: E402
+from capture_cases import CaptureSetup  # noqa: E402
 
 GENERATOR = "model/generate_cases.py"
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -641,6 +643,98 @@ def slow_trigger(knots=17):
     return case
 
 
+# Capture
+#
+# The capture is armed before traffic and started by the trigger pin in the middle of a line. Every
+# record is compared with the model, headers included, and the rows of the stripe beside it must
+# still match. The SDRAM initializes 200 us after the sys reset, which in the testbench is about
+# line period 22, and nothing holds a capture back until then, so the trigger comes at period 30
+# and the stripe starts just before it.
+
+CAPTURE_LINES = 20
+CAPTURE_TRIGGER = 30
+
+
+def with_capture(case, setup):
+    case.capture = setup
+    case.setup_writes = setup.writes()
+    case.events.append(setup.event())
+    return case
+
+
+def capture_two_groups(knots=17):
+    rng = np.random.default_rng(311)
+    setup = CaptureSetup([3, 12], CAPTURE_LINES, CAPTURE_TRIGGER, 3_000)
+    bad_header = CAPTURE_TRIGGER + 9
+    stripe = Stripe(L0=FIRST_INDEX + CAPTURE_TRIGGER - 2, NL=24, NR=22, SID=0x0311, geometry=Geometry(knots),
+                    THETA=-8_389, OY=lines(1.0), PY=1)
+    periods = max(periods_needed([stripe]), setup.trigger_period + setup.lines + 5)
+    case = make_case("capture_two_groups",
+                     "Capture of beamlets 3 (group A) and 12 (group B), 20 lines each, started by the "
+                     "trigger pin in the middle of a line. One corrupted header in group B sets the "
+                     "index-assumed flag of its line and clears the CRC-matched flag of the line before.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2,
+                     faults=(None, GroupFaults(header_errors=[bad_header])), periods=periods)
+    return with_capture(case, setup)
+
+
+def capture_one_group(knots=17):
+    rng = np.random.default_rng(321)
+    setup = CaptureSetup([5, 6], CAPTURE_LINES, CAPTURE_TRIGGER, 3_500)
+    first, last = CAPTURE_TRIGGER + 7, CAPTURE_TRIGGER + 9
+    stripe = Stripe(L0=FIRST_INDEX + CAPTURE_TRIGGER - 2, NL=24, NR=22, SID=0x0321, geometry=Geometry(knots),
+                    THETA=16_777, OY=lines(-1.5), PY=1)
+    periods = max(periods_needed([stripe]), setup.trigger_period + setup.lines + 5)
+    events = [{"period": first, "kind": "stuck_pair", "group": "a", "lane": 6, "level": 1, "last_period": last}]
+    case = make_case("capture_one_group",
+                     "Capture of beamlets 5 and 6, both in group A and so sharing its record FIFO, 20 "
+                     "lines each, started by the trigger pin. The data pair of beamlet 6 is held high "
+                     "for three lines, whose records hold 0xFF pixels, the CRC sent by the front end "
+                     "and a cleared CRC-matched flag.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2,
+                     faults=(GroupFaults(stuck=[(6, 1, first, last)]), None), events=events,
+                     periods=periods)
+    return with_capture(case, setup)
+
+
+def capture_relock(knots=17):
+    """Group B's clock stops for three lines in the middle of a capture.
+
+    The clock comes back in the gap before line `back`, whose header passes while the edge clock
+    restarts and the det domain is held in reset. B locks on the headers of back + 1 and back + 2
+    and writes from back + 3. Line stop - 1 never gets the header that ends it, so its record has
+    pixels and no header and must be dropped by the writer.
+    """
+    rng = np.random.default_rng(331)
+    setup = CaptureSetup([2, 9], 24, CAPTURE_TRIGGER, 3_000)
+    stop = CAPTURE_TRIGGER + 8
+    back = stop + 3
+    stripe = plain_stripe(knots, 36, 0x0331)
+    stripe.L0 = FIRST_INDEX + CAPTURE_TRIGGER - 2
+    periods = max(periods_needed([stripe]), setup.trigger_period + setup.lines + (back + 3 - stop) + 6)
+    faults = GroupFaults(clock_stops=[(stop, back - 1)], receiver_resets=[(back, back)])
+    events = [{"period": stop, "kind": "clock_stop", "group": "b"},
+              {"period": back, "kind": "clock_restart", "group": "b"}]
+    case = make_case("capture_relock",
+                     "Capture of beamlets 2 (group A) and 9 (group B), 24 lines each. Group B's clock "
+                     f"stops after line period {stop - 1} and comes back three periods later, and B relocks. "
+                     "Slot 1 misses exactly the lines from the one cut by the stop to the first line "
+                     "written after the relock, every other record is whole, and slot 0 has no gap.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, faults=(None, faults),
+                     events=events, periods=periods)
+    first_written = back + 3
+    out = 0
+    for r, last in enumerate(row_lasts(stripe)):
+        included = (True, not stop - 1 <= last < first_written)
+        if last == first_written - 1:
+            case.other_inclusions[(stripe.SID, r)] = [(True, True)]
+        case.inclusion[(stripe.SID, r)] = included
+        out += not included[1]
+    case.counters = quiet_counters(down=[[0, 0], [1, 1]], relocks=[[1, 1], [2, 2]],
+                                   left_out=[[0, 0], [out - 1, out]])
+    return with_capture(case, setup)
+
+
 def worst_row(knots=17):
     """Rows at the 6.4 us line period at full rotation, none of them queued."""
     rng = np.random.default_rng(271)
@@ -775,6 +869,9 @@ COMMITTED_CASES = {
     "header_errors": header_errors,
     "skew_beyond": skew_beyond,
     "slow_trigger": slow_trigger,
+    "capture_two_groups": capture_two_groups,
+    "capture_one_group": capture_one_group,
+    "capture_relock": capture_relock,
 }
 
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
@@ -786,6 +883,12 @@ BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),
     "line_rate": lambda: line_rate(17),
     "line_rate_k21": lambda: line_rate(21),
+}
+
+
+# Written without the main-path model, which would hold every buffer pixel of the run
+STANDALONE_CASES = {
+    "capture_full": lambda directory, lines: capture_cases.full_depth(directory, lines, header_line()),
 }
 
 
@@ -805,6 +908,8 @@ def write_regs(path, case):
                 continue
             for address, data in stripe_writes(stripe):
                 out.write(f"W {address:04x} {data:08x}\n")
+        for address, data in case.setup_writes:
+            out.write(f"W {address:04x} {data:08x}\n")
         for period, writes in sorted(case.timed_writes, key=lambda block: block[0]):
             out.write(f"@ {period}\n")
             for address, data in writes:
@@ -908,6 +1013,8 @@ def write_case_json(path, case, result):
     if case.counters:
         document["counters"] = case.counters
     document["worst_row"] = case.worst_row
+    if case.capture is not None:
+        document["capture"] = capture_cases.document(case.capture, case.first_index)
     text = json.dumps(document, indent=1)
     text = re.sub(r"\[\s*(-?\d+(?:,\s*-?\d+)*)\s*\]", lambda m: "[" + re.sub(r",\s*", ", ", m.group(1)) + "]", text)
     with open(path, "w") as out:
@@ -962,6 +1069,8 @@ def write_case(case, result, directory):
             write_expect(other, result.others[index])
         elif os.path.exists(other):
             os.remove(other)
+    if case.capture is not None:
+        capture_cases.write_records(directory, case.capture, header_line())
     write_case_json(os.path.join(directory, "case.json"), case, result)
     write_summary(os.path.join(directory, "summary.txt"), case, result)
 
@@ -972,14 +1081,27 @@ def main():
     parser.add_argument("--out", help="directory for the cases (default: tests/cases for committed ones)")
     parser.add_argument("--build", action="store_true", help="also write the long cases (needs --out)")
     parser.add_argument("--list", action="store_true", help="list the case names")
+    parser.add_argument("--capture-lines", type=int, default=capture.MAX_LINES,
+                        help="lines per slot of capture_full (default %(default)s)")
     args = parser.parse_args()
 
     every = dict(COMMITTED_CASES, **BUILD_CASES)
     if args.list:
         for name in COMMITTED_CASES:
             print(name)
-        for name in BUILD_CASES:
+        for name in list(BUILD_CASES) + list(STANDALONE_CASES):
             print(name, "(build only)")
+        return 0
+
+    for name in [name for name in args.cases if name in STANDALONE_CASES]:
+        if not args.out:
+            parser.error(f"{name} is large and goes to a build directory, give --out")
+        start = time.time()
+        directory = os.path.join(args.out, name)
+        periods = STANDALONE_CASES[name](directory, args.capture_lines)
+        print(f"{name}: {periods} line periods, {time.time() - start:.1f} s -> {directory}")
+        args.cases.remove(name)
+    if not args.cases and any(name in STANDALONE_CASES for name in sys.argv[1:]):
         return 0
 
     names = args.cases or list(COMMITTED_CASES) + (list(BUILD_CASES) if args.build else [])
@@ -998,6 +1120,8 @@ def main():
         if name in WORST_ROW_CASES:
             case.worst_row = WORST_ROW_BOUND
         result = run(case)
+        if case.capture is not None:
+            capture_cases.expect(case.capture, result.records, result.receptions, result.gaps, case.ppm)
         case.may_be_invalid = late_rows(case, result.rows)
         result.alternatives = closed_packets(case, result)
         checks.check_case(case, result)
