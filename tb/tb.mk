@@ -22,7 +22,7 @@ TB_NETLIST_RTL ?=
 PYTHON      ?= python3
 
 TB_SV       := tb/models/sdram_model.sv tb/tb_top.sv
-TB_CXX      := tb/tb_main.cpp tb/tb_case.cpp tb/tb_link.cpp
+TB_CXX      := tb/tb_main.cpp tb/tb_case.cpp tb/tb_link.cpp tb/tb_capture.cpp
 TB_HEADERS  := $(wildcard tb/*.h)
 TB_VFLAGS    = --cc --exe --build --timing -O3 --x-assign fast --x-initial fast \
                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-TIMESCALEMOD \

@@ -231,6 +231,9 @@ void load_json(Case& c) {
             if (event.link < 0) throw std::runtime_error("case.json: " + event.kind + " without a link");
         } else if (event.kind == "domain_reset_assert" || event.kind == "domain_reset_release") {
             if (event.domain.empty()) throw std::runtime_error("case.json: " + event.kind + " without a domain");
+        } else if (event.kind == "trigger") {
+            event.width_ns = e.at("width_ns").num();
+            if (event.width_ns <= 0) throw std::runtime_error("case.json: trigger without a pulse width");
         } else {
             throw std::runtime_error("case.json: unknown event kind '" + event.kind + "'");
         }

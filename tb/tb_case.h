@@ -59,6 +59,7 @@ struct CaseEvent {
     std::string domain;
     double offset_ns = 0;     // after the end of line period - 1
     long offset_bytes = 0;    // clock_stop: idle bytes of the gap sent before the clock stops
+    double width_ns = 0;      // trigger: time the trigger_in pin is held high
     RegCheck during;          // issued while the domain is in reset
     RegCheck after;           // taken in the first cycle after the reset ends
     std::string reset_follows;  // a domain that must enter reset once this one has left it

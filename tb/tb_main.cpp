@@ -10,8 +10,11 @@
 #include <vector>
 
 #include "Vtb_top.h"
+#include "Vtb_top__Dpi.h"
+#include "svdpi.h"
 #include "verilated.h"
 
+#include "tb_capture.h"
 #include "tb_case.h"
 #include "tb_detector.h"
 #include "tb_link.h"
@@ -97,6 +100,8 @@ constexpr uint16_t REG_ROWS_INVALID = 0x032A;
 constexpr uint16_t REG_ROWS_NOT_SENT = 0x032B;
 constexpr uint16_t REG_ROWS_SKIPPED = 0x032D;
 constexpr uint16_t REG_WORST_ROW = 0x032F;
+constexpr uint16_t REG_SYS_STATUS = 0x0906;
+constexpr uint32_t SYS_STATUS_SDRAM_READY = 1u << 3;
 constexpr uint32_t ID_VALUE = 0x41534D31;
 
 // Register bus master in the sys domain, registered like the host port will be
@@ -206,8 +211,10 @@ int main(int argc, char** argv) {
 
     // Case files
     Case c;
+    CaptureCheck capture;
     try {
         c = load_case(options.case_dir);
+        capture.load(options.case_dir);
     } catch (const std::exception& e) {
         std::printf("case %s cannot be read: %s\n", case_label.c_str(), e.what());
         std::printf("RESULT tb case=%s FAIL reason=case-files\n", case_label.c_str());
@@ -376,6 +383,20 @@ int main(int argc, char** argv) {
             if (e.group == group && (e.kind == "clock_stop" || e.kind == "clock_restart" || e.kind == "stuck_pair"))
                 event_log.push_back(e.kind + " group " + (group ? "B" : "A") + " at " + when);
             bool reset_event = e.kind.rfind("link_reset", 0) == 0 || e.kind.rfind("domain_reset", 0) == 0;
+            if (e.kind == "trigger" && group == 0) {
+                double rise = time_ps + e.offset_ns * 1e3, fall = rise + e.width_ns * 1e3;
+                pending.push_back({rise, [&, rise] {
+                    top->trigger = 1;
+                    event_log.push_back("trigger_in high at " + std::to_string(rise * 1e-6) + " us");
+                    // A capture started before the SDRAM is initialized overflows its FIFOs, so
+                    // the case must place the trigger later
+                    master.read(REG_SYS_STATUS, "SDRAM state at the trigger", [&](bool error, uint32_t rdata) {
+                        if (error || !(rdata & SYS_STATUS_SDRAM_READY))
+                            failures.push_back("trigger_in rose before the SDRAM was initialized");
+                    });
+                }});
+                pending.push_back({fall, [&] { top->trigger = 0; }});
+            }
             if (!reset_event || group != 0) continue;
             double due = time_ps + e.offset_ns * 1e3;
             pending.push_back({due, [&, due, event = &e] { apply_reset(*event, due); }});
@@ -656,6 +677,10 @@ int main(int argc, char** argv) {
                     phase = READBACK;
                     end_reason = received ? "all expected rows received" : "drain time over";
                     read_statistics();
+                    if (capture.active())
+                        capture.read_registers([&](uint16_t address, std::function<void(bool, uint32_t)> done) {
+                            master.read(address, "capture", done);
+                        });
                 }
                 break;
             }
@@ -917,6 +942,18 @@ int main(int argc, char** argv) {
     if (top->reset_violations) failures.push_back("a port took a transfer while in reset");
     long broken_gaps = checker[0].counts.broken_gaps + checker[1].counts.broken_gaps;
     if (broken_gaps) failures.push_back("rows lost to a reset do not form one gap");
+
+    if (capture.active()) {
+        // The model's scopes live in its own context, not in the thread's default one
+        svScope scope = (svScope)context->scopeFind("tb_top");
+        if (!scope) scope = (svScope)context->scopeFind("tb_top.tb_top");
+        if (!scope) std::printf("capture: the SDRAM model's export scope was not found\n");
+        if (scope) {
+            svSetScope(scope);
+            capture.check_sdram([](uint32_t address) { return (uint16_t)tb_sdram_word(address); });
+        }
+        capture.report(failures);
+    }
 
     std::printf("SDRAM model: %d commands, %d faults\n", top->sdram_commands, top->sdram_errors);
     if (top->sdram_errors) failures.push_back("SDRAM model faults");

@@ -123,6 +123,12 @@ module tb_top (
     .dq_in(model_dq_in), .dq_out(model_dq_out), .dq_drive(model_dq_drive)
   );
 
+  // Backdoor into the SDRAM model for the capture check
+  export "DPI-C" function tb_sdram_word;
+  function automatic int tb_sdram_word(input int unsigned address);
+    return int'(u_sdram.peek(address));
+  endfunction
+
   assign sdram_errors   = u_sdram.error_count;
   assign sdram_commands = u_sdram.command_count;
 

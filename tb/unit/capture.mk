@@ -63,3 +63,11 @@ capture-bad: $(CAPTURE_BUILD)/Vcapture_tb $(CAPTURE_BUILD)/slow_refresh/Vcapture
 	  echo "RESULT capture bad input slow_refresh: passed, the check did not catch it"; exit 1; fi
 	@grep -q "missed refresh" $(CAPTURE_BUILD)/bad_slow_refresh.log
 	@echo "RESULT capture bad input slow_refresh: caught"
+
+# Full depth, outside CI: two slots of CAPTURE_FULL_LINES lines at the 6.4 us line period
+CAPTURE_FULL_LINES ?= 61680
+
+.PHONY: unit-capture-full
+unit-capture-full: $(CAPTURE_BUILD)/Vcapture_tb
+	$< +full_depth=$(CAPTURE_FULL_LINES) > $(CAPTURE_BUILD)/full_depth.log 2>&1 || (tail -30 $(CAPTURE_BUILD)/full_depth.log; false)
+	@grep "full depth" $(CAPTURE_BUILD)/full_depth.log

@@ -549,11 +549,91 @@ module capture_tb;
     end
   endtask
 
+  // Bus use at the SDRAM pins while a full-depth capture runs
+  bit     measuring = 1'b0;
+  longint bus_cycles = 0, write_commands = 0, active_commands = 0, precharge_commands = 0;
+  longint refresh_commands = 0;
+  realtime first_write = -1.0, last_write = 0.0;
+
+  always @(posedge model_clk) begin
+    if (measuring) begin
+      bus_cycles++;
+      if (model_command[21] && model_command[20:17] == 4'b0100) begin
+        write_commands++;
+        if (first_write < 0.0) first_write = $realtime;
+        last_write = $realtime;
+      end
+      if (model_command[21] && model_command[20:17] == 4'b0011) active_commands++;
+      if (model_command[21] && model_command[20:17] == 4'b0010) precharge_commands++;
+      if (model_command[21] && model_command[20:17] == 4'b0001) refresh_commands++;
+    end
+  end
+
+  // Two beamlets of two groups for the whole depth at the 6.4 us line
+  // period, with the first and last records of each slot read back
+  task automatic full_depth(input int lines);
+    realtime started, ended;
+    real seconds, written_rate, data_share;
+    longint written_words;
+    int result, first_line;
+    logic [31:0] status;
+
+    register_write(16'h0800, 32'h0000_1C13, 1'b0, 32'd0);    // slot 0 beamlet 3, slot 1 beamlet 12
+    register_write(16'h0801, 32'(lines), 1'b0, 32'd0);
+    register_write(16'h0802, 32'd2, 1'b0, 32'd0);
+    started   = $realtime;
+    measuring = 1'b1;
+    do begin
+      #(100_000.0);
+      register_read(16'h0803, status);
+    end while (status[1:0] != 2'd3 && $realtime - started < real'(lines) * 6400.0 * 1.1 + 1.0e6);
+    measuring = 1'b0;
+    ended = $realtime;
+    check(status == 32'd3, $sformatf("full depth: status 0x%0h, expected done without overflow or stop", status));
+    expect_register(16'h0804, 32'(lines), "CAPTURE_COUNT_0 full depth");
+    expect_register(16'h0805, 32'(lines), "CAPTURE_COUNT_1 full depth");
+
+    for (int slot = 0; slot < 2; slot++) begin
+      int beamlet;
+      beamlet = slot == 0 ? 3 : 12;
+      readout(slot[0], 0, 5, result);
+      check(result == 5, $sformatf("full depth: first records of slot %0d", slot));
+      checked_slot = slot;
+      check_records(beamlet, 0, 5, -1, 1'b0);
+      first_line = record_lines[slot][0];
+      readout(slot[0], lines - 5, 5, result);
+      check(result == 5, $sformatf("full depth: last records of slot %0d", slot));
+      check_records(beamlet, lines - 5, 5, -1, 1'b0);
+      check(record_lines[slot][lines - 1] - first_line == lines - 1,
+            $sformatf("full depth: slot %0d spans lines %0d to %0d, so records were dropped", slot,
+                      first_line, record_lines[slot][lines - 1]));
+      $display("%0t full depth: slot %0d beamlet %0d, records 0 to %0d hold lines %0d to %0d", $realtime, slot,
+               beamlet, lines - 1, first_line, record_lines[slot][lines - 1]);
+    end
+
+    // Bursts of 8, rate from the first WRITE to the last
+    written_words = write_commands * 8;
+    seconds       = (last_write - first_write) * 1.0e-9;
+    written_rate  = real'(written_words) * 2.0 / seconds * 1.0e-6;
+    data_share    = real'(written_words) / real'(bus_cycles);
+    $display("full depth: %0d lines per slot written in %.3f ms, %0d bus cycles, %0d WRITE, %0d ACTIVE, %0d PRECHARGE, %0d REFRESH",
+             lines, seconds * 1.0e3, bus_cycles, write_commands, active_commands, precharge_commands,
+             refresh_commands);
+    $display("full depth: %0d words written, %.2f MB/s, write data on DQ in %.1f %% of cycles",
+             written_words, written_rate, 100.0 * data_share);
+    $display("full depth: %.2f MB/s against 80 MB/s of pixels and 175 MB/s usable at 125 MHz",
+             written_rate);
+    check(written_words == longint'(lines) * 2 * 136,
+          $sformatf("full depth: %0d words written, expected %0d", written_words, longint'(lines) * 2 * 136));
+    check(written_rate < 175.0, "full depth: write rate above the usable 175 MB/s");
+  endtask
+
   // Test sequence
   string phase_text;
   int first_line_a, first_line_b, result, gaps;
   int cut_lines [2];
   int old_lines [5];
+  int full_lines;
   logic [31:0] value;
 
   initial begin
@@ -593,6 +673,17 @@ module capture_tb;
     det_hold = '0;
     wait (sdram_ready);
     $display("%0t SDRAM ready", $realtime);
+
+    if ($value$plusargs("full_depth=%d", full_lines)) begin
+      full_depth(full_lines);
+      #(1000.0);
+      check(u_sdram.error_count == 0, $sformatf("%0d SDRAM model faults", u_sdram.error_count));
+      $display("RESULT capture full depth: %0d checks, %0d failures, %0d model faults, %0d refreshes",
+               checks, errors, u_sdram.error_count, u_sdram.refresh_count);
+      if (errors != 0) $fatal(1, "RESULT capture: FAIL");
+      $display("RESULT capture: PASS");
+      $finish;
+    end
 
     // Registers
     expect_register(16'h0801, 32'd61_680, "CAPTURE_LINES after reset");
@@ -759,7 +850,10 @@ module capture_tb;
   end
 
   initial begin
-    #(20_000_000.0);
+    realtime limit;
+    limit = $value$plusargs("full_depth=%d", full_lines) ? real'(full_lines) * 6400.0 * 1.2 + 20_000_000.0
+                                                         : 20_000_000.0;
+    #(limit);
     $fatal(1, "RESULT capture: FAIL, time-out");
   end
 
