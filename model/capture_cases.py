@@ -185,6 +185,7 @@ def full_depth(directory, lines, header, seed=301):
         "expected": {"a": empty_link, "b": dict(empty_link)},
         "stripes": [],
         "worst_row": None,
+        "host": "ethernet",
         "capture": document(setup, first_index, readout),
     }
     with open(os.path.join(directory, "case.json"), "w") as out:

@@ -656,6 +656,7 @@ CAPTURE_TRIGGER = 30
 
 
 def with_capture(case, setup):
+    case.host = "ethernet"
     case.capture = setup
     case.setup_writes = setup.writes()
     case.events.append(setup.event())
@@ -879,6 +880,9 @@ COMMITTED_CASES = {
 WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundary", "worst_row",
                    "rotation_full", "line_rate", "line_rate_k21"}
 
+# Cases whose register traffic goes through the RGMII host port instead of the forced sys master
+ETHERNET_CASES = {"identity"}
+
 BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),
     "line_rate": lambda: line_rate(17),
@@ -995,6 +999,7 @@ def write_case_json(path, case, result):
         "generator": GENERATOR,
         "name": case.name,
         "description": case.description,
+        **({"host": case.host} if case.host != "sys" else {}),
         "knots": case.knots,
         "line_periods": case.periods,
         "first_line_index": case.first_index,
@@ -1119,6 +1124,8 @@ def main():
         case = every[name]()
         if name in WORST_ROW_CASES:
             case.worst_row = WORST_ROW_BOUND
+        if name in ETHERNET_CASES:
+            case.host = "ethernet"
         result = run(case)
         if case.capture is not None:
             capture_cases.expect(case.capture, result.records, result.receptions, result.gaps, case.ppm)

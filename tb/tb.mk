@@ -22,7 +22,7 @@ TB_NETLIST_RTL ?=
 PYTHON      ?= python3
 
 TB_SV       := tb/models/sdram_model.sv tb/tb_top.sv
-TB_CXX      := tb/tb_main.cpp tb/tb_case.cpp tb/tb_link.cpp tb/tb_capture.cpp
+TB_CXX      := tb/tb_main.cpp tb/tb_case.cpp tb/tb_link.cpp tb/tb_host.cpp tb/tb_capture.cpp
 TB_HEADERS  := $(wildcard tb/*.h)
 TB_VFLAGS    = --cc --exe --build --timing -O3 --x-assign fast --x-initial fast \
                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-TIMESCALEMOD \
@@ -94,3 +94,13 @@ tb-long: $(TB_BIN) $(TB_BIN_K21)
 	$(PYTHON) model/generate_cases.py --out $(TB_LONG_DIR) $(TB_LONG_CASES)
 	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(TB_LONG_WALL) --jobs $(TB_JOBS) \
 	  -- --row-limit 560 $(TB_ARGS) -- $(addprefix $(TB_LONG_DIR)/,$(TB_LONG_CASES))
+
+# Full-depth capture, outside CI: two slots of CAPTURE_FULL_LINES lines at 6.4 us, case written to the build tree
+CAPTURE_FULL_LINES ?= 61680
+CAPTURE_FULL_WALL  ?= 14400
+
+.PHONY: tb-capture-full
+tb-capture-full: $(TB_BIN)
+	$(PYTHON) model/generate_cases.py --out $(TB_LONG_DIR) --capture-lines $(CAPTURE_FULL_LINES) capture_full
+	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(CAPTURE_FULL_WALL) --jobs 1 \
+	  -- $(TB_ARGS) -- $(TB_LONG_DIR)/capture_full

@@ -7,6 +7,8 @@
 #include <sstream>
 #include <stdexcept>
 
+#include "tb_hooks.h"
+#include "tb_host.h"
 #include "tb_json.h"
 
 namespace {
@@ -107,23 +109,32 @@ void CaptureCheck::load(const std::string& dir) {
     }
 }
 
-void CaptureCheck::fail(const std::string& text) {
-    failures_.push_back(text);
+void CaptureCheck::read_back(HostPort& host) {
+    host.read(REG_CAPTURE_STATUS, CAPTURE_REGISTERS, [this](const HostReply& reply) {
+        check_registers(reply.answered, reply.status, reply.words);
+    });
+    for (const CaptureRange& range : readout_)
+        for (uint32_t first = range.first; first < range.first + range.count; first += CAPTURE_READ_MAX) {
+            uint32_t count = std::min<uint32_t>(CAPTURE_READ_MAX, range.first + range.count - first);
+            int slot = range.slot;
+            read_sent_++;
+            host.capture_read(slot, first, (uint16_t)count, [this, slot, first, count](const HostReply& reply) {
+                check_readout(slot, first, count, reply.answered, reply.status, reply.count, reply.bytes);
+            });
+        }
 }
 
-void CaptureCheck::read_registers(const Read& read) {
-    registers_pending_ = 4;
-    auto done = [this](long* target) {
-        return [this, target](bool error, uint32_t rdata) {
-            registers_pending_--;
-            if (error) register_error_ = true;
-            else *target = rdata;
-        };
-    };
-    read(REG_CAPTURE_STATUS, done(&status_));
-    read(REG_CAPTURE_COUNT, done(&counts_[0]));
-    read(REG_CAPTURE_COUNT + 1, done(&counts_[1]));
-    read(REG_TRIGGER_COUNT, done(&triggers_));
+void CaptureCheck::check_registers(bool answered, int status, const std::vector<uint32_t>& words) {
+    if (!answered || status != 0 || words.size() != CAPTURE_REGISTERS) {
+        std::printf("capture registers: read gave %s, status %d, %zu words\n", answered ? "a reply" : "no reply",
+                    status, words.size());
+        return;
+    }
+    registers_read_ = true;
+    status_ = words[0];
+    counts_[0] = words[1];
+    counts_[1] = words[2];
+    triggers_ = words[3];
 }
 
 bool CaptureCheck::compare(const std::string& path, int slot, uint32_t number, const uint8_t* data) {
@@ -144,8 +155,9 @@ bool CaptureCheck::compare(const std::string& path, int slot, uint32_t number, c
     return differ == 0;
 }
 
-void CaptureCheck::check_sdram(const Word& word) {
+void CaptureCheck::check_sdram(const Word& word, const SdramWrites& writes) {
     sdram_done_ = true;
+    writes_ = writes;
     std::vector<uint8_t> data(CAPTURE_RECORD_BYTES);
     auto fetch = [&](int slot, uint32_t number) {
         uint32_t base = slot * CAPTURE_SLOT_WORDS + CAPTURE_RECORD_WORDS * number;
@@ -175,17 +187,15 @@ void CaptureCheck::check_sdram(const Word& word) {
     }
 }
 
-void CaptureCheck::check_readout(int slot, uint32_t first, const std::vector<uint8_t>& bytes, int status, int count) {
-    uint32_t wanted = 0;
-    for (const CaptureRange& r : readout_)
-        if (r.slot == slot && first >= r.first && first < r.first + r.count)
-            wanted = std::min<uint32_t>(CAPTURE_READ_MAX, r.first + r.count - first);
-    if (status != 0 || count != (int)wanted || bytes.size() != (size_t)count * CAPTURE_RECORD_BYTES) {
+void CaptureCheck::check_readout(int slot, uint32_t first, uint32_t wanted, bool answered, int status, int count,
+                                 const std::vector<uint8_t>& bytes) {
+    if (!answered || status != 0 || count != (int)wanted || bytes.size() != (size_t)count * CAPTURE_RECORD_BYTES) {
         read_short_++;
         if (reported_ < 12) {
             reported_++;
-            std::printf("capture readout: slot %d from record %u gave status %d, %d records in %zu bytes, "
-                        "expected status 0 and %u records\n", slot, first, status, count, bytes.size(), wanted);
+            std::printf("capture readout: slot %d from record %u gave %s, status %d, %d records in %zu bytes, "
+                        "expected status 0 and %u records\n", slot, first, answered ? "a reply" : "no reply", status,
+                        count, bytes.size(), wanted);
         }
     }
     for (int n = 0; n < count && (size_t)(n + 1) * CAPTURE_RECORD_BYTES <= bytes.size(); n++) {
@@ -202,7 +212,7 @@ void CaptureCheck::report(std::vector<std::string>& failures) const {
     std::printf("capture registers: status %ld, counts %ld and %ld, trigger count %ld (case: status %ld, "
                 "counts %ld and %ld, trigger count %ld)\n", status_, counts_[0], counts_[1], triggers_,
                 expected_status_, want_counts[0], want_counts[1], expected_triggers_);
-    if (register_error_ || registers_pending_ != 0 || status_ < 0)
+    if (!registers_read_)
         failures.push_back("capture registers could not be read");
     else {
         if (status_ != expected_status_) failures.push_back("CAPTURE_STATUS differs from the case");
@@ -227,14 +237,60 @@ void CaptureCheck::report(std::vector<std::string>& failures) const {
     }
 
     std::printf("capture records: %ld checked in the SDRAM model, %ld mismatching, %ld written past the count; "
-                "%ld read back through the host port, %ld mismatching, %ld readouts short or refused\n",
-                sdram_checked_, sdram_mismatched_, sdram_extra_, read_checked_, read_mismatched_, read_short_);
+                "%ld read back over Ethernet in %ld commands, %ld mismatching, %ld readouts short or refused\n",
+                sdram_checked_, sdram_mismatched_, sdram_extra_, read_checked_, read_sent_, read_mismatched_,
+                read_short_);
+    // Every record is 17 bursts of 8 words, and nothing else writes the SDRAM
+    long records = (long)(slots_[0].records.size() + slots_[1].records.size());
+    double span_s = (writes_.last_ps - writes_.first_ps) * 1e-12;
+    double rate = span_s > 0 ? writes_.bursts * 16.0 / span_s * 1e-6 : 0;
+    std::printf("capture bus use: %ld write bursts for %ld records, %.2f MB/s from the first WRITE to the last, "
+                "against 80 MB/s of pixels and 175 MB/s usable at 125 MHz\n", writes_.bursts, records, rate);
+    if (sdram_done_ && writes_.bursts != 17 * records)
+        failures.push_back("SDRAM write bursts differ from 17 per record");
+    if (rate >= 175.0) failures.push_back("capture write rate above the usable 175 MB/s");
     if (!sdram_done_) failures.push_back("capture records were not checked in the SDRAM model");
     if (sdram_mismatched_) failures.push_back("capture records in the SDRAM differ from the model");
     if (sdram_extra_) failures.push_back("capture records written past the count");
     if (read_mismatched_) failures.push_back("capture records read through the host port differ from the model");
     if (read_short_) failures.push_back("capture readouts short or refused");
-    if (!readout_.empty() && read_checked_ == 0 && read_short_ == 0)
-        failures.push_back("capture records were not read through the host port");
-    for (const std::string& f : failures_) failures.push_back(f);
+    if (!readout_.empty() && read_sent_ == 0) failures.push_back("capture records were not read over Ethernet");
+}
+
+// Hooks
+
+namespace {
+
+CaptureCheck check;
+
+struct CaptureHooks {
+    CaptureHooks() {
+        case_hooks().start.push_back([](CaseContext& context) {
+            try {
+                check.load(context.c.dir);
+            } catch (const std::exception& e) {
+                context.failures.push_back(std::string("capture files cannot be read: ") + e.what());
+            }
+            if (check.active() && context.c.host != "ethernet")
+                context.failures.push_back("a capture case reads its records over Ethernet and needs \"host\": "
+                                           "\"ethernet\"");
+        });
+        case_hooks().end.push_back([](CaseContext& context) {
+            if (check.active() && context.c.host == "ethernet") check.read_back(context.host);
+        });
+        case_hooks().verdict.push_back([](CaseContext& context) {
+            if (check.active()) check.report(context.failures);
+        });
+    }
+} hooks;
+
+}  // namespace
+
+void capture_sdram_check(bool reachable, const CaptureCheck::Word& word, const SdramWrites& writes) {
+    if (!check.active()) return;
+    if (!reachable) {
+        std::printf("capture: the SDRAM model cannot be reached from the testbench\n");
+        return;
+    }
+    check.check_sdram(word, writes);
 }

@@ -18,14 +18,18 @@ module tb_top (
   input  logic [1:0]  det_clk,
   input  logic [1:0]  det_frame,
   input  logic [15:0] det_data,
-  input  logic        phy_rx_clk,
-  input  logic        phy_rx_ctl,
-  input  logic [3:0]  phy_rxd,
+  input  logic        eth_rxc,
+  input  logic        eth_rx_ctl,
+  input  logic [3:0]  eth_rxd,
+  output logic        eth_txc,
+  output logic        eth_tx_ctl,
+  output logic [3:0]  eth_txd,
 
   output logic [1:0]  link_clk,
   output logic [1:0]  link_frame,
   output logic [11:0] link_data,
 
+  input  logic        host_force,
   input  logic        host_req,
   input  logic        host_write,
   input  logic [15:0] host_addr,
@@ -38,6 +42,9 @@ module tb_top (
 
   output int          sdram_errors,
   output int          sdram_commands,
+  output int          sdram_write_bursts,
+  output longint      sdram_first_write_ps,
+  output longint      sdram_last_write_ps,
   output logic        phy_reset_n,
 
   // Domain resets, indexed like the reset register bits
@@ -85,12 +92,12 @@ module tb_top (
     .sdram_dqm      (sdram_dqm),
     .sdram_dq       (sdram_dq),
     .clk_25m        (osc_clk),
-    .eth_rxc        (phy_rx_clk),
-    .eth_rx_ctl     (phy_rx_ctl),
-    .eth_rxd        (phy_rxd),
-    .eth_txc        (),
-    .eth_tx_ctl     (),
-    .eth_txd        (),
+    .eth_rxc        (eth_rxc),
+    .eth_rx_ctl     (eth_rx_ctl),
+    .eth_rxd        (eth_rxd),
+    .eth_txc        (eth_txc),
+    .eth_tx_ctl     (eth_tx_ctl),
+    .eth_txd        (eth_txd),
     .eth_mdc        (),
     .eth_mdio       (eth_mdio),
     .eth_reset_n    (phy_reset_n),
@@ -132,14 +139,32 @@ module tb_top (
   assign sdram_errors   = u_sdram.error_count;
   assign sdram_commands = u_sdram.command_count;
 
-  // register bus master in place of the host port
+  // Write bursts at the SDRAM pins, for the bus use of a capture
+  initial begin
+    sdram_write_bursts   = 0;
+    sdram_first_write_ps = -1;
+    sdram_last_write_ps  = -1;
+  end
+
+  always @(posedge model_clk) begin
+    if (model_command[21] && model_command[20:17] == 4'b0100) begin
+      sdram_write_bursts++;
+      if (sdram_first_write_ps < 0) sdram_first_write_ps = longint'($realtime * 1000.0);
+      sdram_last_write_ps = longint'($realtime * 1000.0);
+    end
+  end
+
+  // Register bus master in place of the host port's engine, unless the case runs over Ethernet.
+  // host_force is set before the first evaluation and never changes, so nothing is released.
   asm_pkg::reg_request_t host_request;
   assign host_request = '{write: host_write, addr: host_addr, wdata: host_wdata};
 
   // The force is repeated on every change because Verilator does not follow a changing right-hand side
-  always @(host_req, host_request) begin
-    force `TB_HOST_PATH.reg_req = host_req;
-    force `TB_HOST_PATH.reg_request = host_request;
+  always @(host_force, host_req, host_request) begin
+    if (host_force) begin
+      force `TB_HOST_PATH.reg_req = host_req;
+      force `TB_HOST_PATH.reg_request = host_request;
+    end
   end
 
   logic [32:0] host_reply;
