@@ -736,6 +736,22 @@ def capture_relock(knots=17):
     return with_capture(case, setup)
 
 
+def capture_slow_trigger(knots=17):
+    """A capture at a 12 us line period, where the header that ends a line comes 5.6 us after its last pixel."""
+    rng = np.random.default_rng(341)
+    setup = CaptureSetup([0, 15], 8, 10, 3_000)
+    stripe = plain_stripe(knots, 12, 0x0341)
+    stripe.L0 = FIRST_INDEX + setup.trigger_period - 2
+    periods = max(periods_needed([stripe]), setup.trigger_period + setup.lines + 5)
+    case = make_case("capture_slow_trigger",
+                     "Capture of beamlets 0 and 15, 8 lines each, at a 12 us trigger period. The line "
+                     "CRCs of a line arrive with the next header 5.6 us after its last pixel, and every "
+                     "record must still be written whole.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, trigger_ns=RESET_TRIGGER_NS,
+                     periods=periods)
+    return with_capture(case, setup)
+
+
 def worst_row(knots=17):
     """Rows at the 6.4 us line period at full rotation, none of them queued."""
     rng = np.random.default_rng(271)
@@ -873,6 +889,7 @@ COMMITTED_CASES = {
     "capture_two_groups": capture_two_groups,
     "capture_one_group": capture_one_group,
     "capture_relock": capture_relock,
+    "capture_slow_trigger": capture_slow_trigger,
 }
 
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits

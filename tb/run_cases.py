@@ -229,7 +229,36 @@ def reset_selftests(cases, log_dir):
         d = copy("both_groups_down", "rows_skipped_disagrees")
         edit_case_json(d, lambda case: case["counters"].update(rows_skipped=[4, 4]))
         tests.append((d, [], "counter ROWS_SKIPPED: 5 (case: 4 to 4) (wrong)"))
+    if "capture_two_groups" in by_name:
+        # the line CRC field of record 3 of slot 1, so both the SDRAM check and the readout see it
+        d = copy("capture_two_groups", "capture_crc_field")
+        rewrite_capture_byte(os.path.join(d, "capture_1.txt"), 3, 12)
+        tests.append((d, [], "failure: capture records in the SDRAM differ from the model"))
+
+        d = copy("capture_two_groups", "capture_status_running")
+        edit_case_json(d, lambda case: case["capture"].update(status=2))
+        tests.append((d, [], "failure: CAPTURE_STATUS differs from the case"))
+    if "capture_relock" in by_name:
+        d = copy("capture_relock", "capture_no_gap")
+        os.remove(os.path.join(d, "capture_1.txt"))
+        shutil.copy(os.path.join(by_name["capture_relock"], "capture_0.txt"), os.path.join(d, "capture_1.txt"))
+        tests.append((d, [], "failure: capture records read over Ethernet differ from the model"))
     return tests
+
+
+def rewrite_capture_byte(path, number, offset):
+    with open(path) as handle:
+        lines = handle.readlines()
+    for i, line in enumerate(lines):
+        fields = line.split()
+        if line.startswith("#") or int(fields[0]) != number:
+            continue
+        data = bytearray.fromhex(fields[2])
+        data[offset] ^= 0x01
+        fields[2] = data.hex()
+        lines[i] = " ".join(fields) + "\n"
+    with open(path, "w") as handle:
+        handle.writelines(lines)
 
 
 def strip_smoke(flags):

@@ -252,7 +252,7 @@ void CaptureCheck::report(std::vector<std::string>& failures) const {
     if (!sdram_done_) failures.push_back("capture records were not checked in the SDRAM model");
     if (sdram_mismatched_) failures.push_back("capture records in the SDRAM differ from the model");
     if (sdram_extra_) failures.push_back("capture records written past the count");
-    if (read_mismatched_) failures.push_back("capture records read through the host port differ from the model");
+    if (read_mismatched_) failures.push_back("capture records read over Ethernet differ from the model");
     if (read_short_) failures.push_back("capture readouts short or refused");
     if (!readout_.empty() && read_sent_ == 0) failures.push_back("capture records were not read over Ethernet");
 }
