@@ -247,13 +247,21 @@ link does not send. The testbench checks, besides the rows:
      - CI
      - planned
    * - ``capture_one_group``, ``capture_two_groups``
-     - captures of two beamlets of one group and of both groups, records read back over Ethernet against the wire bytes
+     - captures of two beamlets of one group and of both groups started by ``trigger_in``, every record byte for byte in the SDRAM model and over Ethernet, headers with their CRC fields and flags included, the rows beside them bit-exact
      - CI
-     - planned
+     - generated
    * - ``capture_relock``
-     - a relock during a capture, no partial record counted
+     - a clock loss and relock of one group during a capture, the missing records exactly those the model predicts, no partial record written or counted
      - CI
-     - planned
+     - generated
+   * - ``capture_slow_trigger``
+     - a capture at a 12 us line period, every record whole
+     - CI
+     - generated
+   * - ``capture_full``
+     - 61,680 lines for each of two beamlets at 6.4 us, none dropped, every record in the SDRAM model, the first and last five of each slot over Ethernet, the write rate against 175 MB/s (``make tb-capture-full``)
+     - release
+     - generated
    * - ``repeat_reset``, ``repeat_capture_start``
      - a command repeated with the same sequence number runs once, an older one is dropped
      - CI

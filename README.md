@@ -54,6 +54,8 @@ Outside CI:
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
 | `make tb-long` | the three long cases (2,800 rows at full rotation, 2,100 rows at 6.4 us for 17 and 21 knots) |
+| `make tb-capture-full` | a capture of 61,680 lines for each of two beamlets at 6.4 us in the top-level testbench (`CAPTURE_FULL_LINES` sets the depth) |
+| `make unit-capture-full` | the same depth in the capture unit's own testbench, with the SDRAM bus use |
 | `python3 model/generate_cases.py --build --out build/model/cases` | the committed cases and the long ones |
 
 Stages rerun when the content of their inputs changes (`scripts/stage.py`).
@@ -139,8 +141,7 @@ Each item is open, with its reason.
    (`runs/2026-12-21-four-seeds-without-allow-fail.md`).
 2. **Hold is not checked.** nextpnr 0.11.1 does not analyse hold time for
    the ECP5, and no other tool here reads its routed delays.
-3. **Top-level cases not written yet:** the capture cases through the
-   Ethernet port, `histogram`, `capture_relock`, `repeat_reset`,
+3. **Top-level cases not written yet:** `histogram`, `repeat_reset`,
    `repeat_capture_start` and `sys_reset` by host command. The rules are
    specified and have unit-level coverage (`doc/design_review.rst` says
    which).
@@ -186,3 +187,15 @@ Each item is open, with its reason.
     reset) can each give one mixed decision at the edge where they rise
     (`doc/clock_crossings.rst`, open problems). The one that could stop the
     host port was not reachable from commands.
+15. **No capture record is written at line periods above about 7 us.** The
+    capture tap gives up on a record's header 96 `det` cycles after its
+    last pixel, but the header that carries the line CRC comes only after
+    the gap and the next line's first 32 bytes. `capture_slow_trigger`
+    (12 us) fails with both counts at 0 and the capture never done. Runs at
+    6.7 and 6.9 us pass and one at 7.2 us fails
+    (`runs/2026-12-21-capture-full-depth.md`).
+16. **A capture can start before the SDRAM is initialized.** Arm and start
+    are accepted during the 200 us initialization after a `sys` reset, and a
+    trigger in that time overflows both record FIFOs. The specification
+    does not say whether the host must wait for `SYS_STATUS` bit 3 or the
+    capture should. The capture cases trigger after it.

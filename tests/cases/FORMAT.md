@@ -2,8 +2,8 @@
 
 Every directory here holds one top-level test case, written by `model/generate_cases.py` from the
 NumPy reference model. The files are generated and are never edited by hand. The long cases
-(`rotation_full`, `line_rate` and `line_rate_k21`) are written to a directory under `build/`
-with `--out`, in the same format. A case contains the files below.
+(`rotation_full`, `line_rate`, `line_rate_k21` and `capture_full`) are written to a directory
+under `build/` with `--out`, in the same format. A case contains the files below.
 
 | File | Content |
 |---|---|
@@ -13,6 +13,7 @@ with `--out`, in the same format. A case contains the files below.
 | `expect_a.txt`, `expect_b.txt` | expected row packets of comparator link A and B, in order |
 | `invalid_a.txt`, `invalid_b.txt` | the `INVALID` packets of rows that may also be closed on the start limit |
 | `alternative_a.txt`, `alternative_b.txt` | optional, other packets that a row may arrive as, see below |
+| `capture_0.txt`, `capture_1.txt` | capture cases only, the records that capture slot 0 and 1 must hold |
 | `summary.txt` | a short human-readable summary, not read by the testbench |
 
 In every text file a line that starts with `#` is a comment and is skipped by readers. The first
@@ -42,6 +43,7 @@ are hexadecimal without a prefix unless stated otherwise. Fields are separated b
 | `stripes` | list | per stripe: `sid`, `l0`, `nl`, `nr`, `column_origin_min`, `column_origin_max` |
 | `counters` | object | optional, statistics at the end of the case, see below |
 | `worst_row` | `[low, high]` or null | bounds of `WORST_ROW` in core cycles, null where the case does not bound it |
+| `capture` | object | optional, a raw capture and the records it must leave, see below |
 
 A byte of a detector group lasts 25 ns divided by `1 + ppm * 1e-6` of that group. Line `n` of a
 group starts on the first byte boundary at or after trigger `n`, which gives the gaps in the
@@ -66,6 +68,7 @@ domain resets) use the end of line `n - 1` of group A.
 | `stuck_pair` | `group`, `lane` (0 to 7), `level` (0 or 1), `last_period` | the data pair is held at `level` from period `n` to `last_period` inclusive, gaps included |
 | `link_reset_assert`, `link_reset_release` | `link` (`"a"` or `"b"`) | reset of one link domain through its register |
 | `domain_reset_assert`, `domain_reset_release` | `domain` (`osc`, `core`, `det_a`, `det_b`, `link_a`, `link_b`, `sys`, `sdram_rd`, `eth_rx`) | reset of one clock domain through its register |
+| `trigger` | `offset_ns`, `width_ns` (decimal) | `trigger_in` rises `offset_ns` after the end of line `n - 1` of group A and stays high for `width_ns` |
 
 The data bytes of a stuck pair are already in `det_*.txt`. The event only tells the driver to
 hold the same level during the gaps, where the file has no bytes.
@@ -127,6 +130,42 @@ less at most one packet cut on the wire, and that the missing rows form one gap.
 `stripe_end`, `group_a_out`, `group_b_out`, the OR of all sub-field masks `mask_or`, and
 `flagged_pixels`, a list of 16 counts of pixels that were output as 0 because beamlet `b` was not
 usable. These are derived from the expect files and serve as a quick cross-check.
+
+### Capture
+
+A capture case writes `CAPTURE_BEAMLETS`, `CAPTURE_LINES` and the arm command at the end of
+`regs.txt`, and a `trigger` event starts it. The generator places the trigger at least 1 us away
+from every line start of both groups, so the first recorded line of each group is the first line
+that starts after the trigger. The trigger must also come after the SDRAM is initialized (200 us
+after the `sys` reset), because nothing holds a capture back before that and the record FIFOs
+would overflow. The testbench reads `SYS_STATUS` when the trigger rises and fails the case if bit 3
+is clear. Capture cases use `"host": "ethernet"`, since the records are read with command 0x03.
+
+| Key | Meaning |
+|---|---|
+| `slots` | two entries, for slot 0 and 1, each null for a slot left off or an object with `beamlet`, `file` (the record file), `records` (how many the slot must hold), `first_line` and `last_line` (line indices of its first and last record) and `missing_lines` (indices between those two that have no record, for the report) |
+| `lines` | `CAPTURE_LINES` |
+| `status` | `CAPTURE_STATUS` at the end, 3 for done without overflow or stop |
+| `trigger_count` | `TRIGGER_COUNT` at the end |
+| `readout` | ranges `{"slot", "first", "count"}` read over Ethernet, in capture reads of up to five records |
+
+After the drain the testbench reads `CAPTURE_STATUS`, both counts and `TRIGGER_COUNT` in one
+register read and requires them to equal the case. It then compares every record of each enabled
+slot, byte for byte, with the record in the SDRAM model at word address `slot * 2^23 + 136 n`, a
+word holding two record bytes with the first in bits 15 to 8. It also requires the record after
+the last one to be empty and the write bursts to number 17 per record. Every record in `readout`
+is read over Ethernet and compared byte for byte in the same way.
+
+## capture_0.txt and capture_1.txt
+
+One line per record, in record order:
+
+```
+<n> <period> <r0 r1 ... r271>
+```
+
+`<n>` is the decimal record number and `<period>` the decimal line period of `det_*.txt` that the
+record was taken from. The 272 record bytes follow as 544 hex characters, the 16-byte header first.
 
 ## regs.txt
 
