@@ -43,8 +43,9 @@ README).
        either end, the writer drops the rest and the reader discards to the
        next marker. A half engine is never stalled by a link in reset.
      - Case ``link_reset_midrow`` (each link, with an access in the first
-       cycle after the reset): passes. Case ``capture_relock``: not
-       written.
+       cycle after the reset): passes. Case ``capture_relock`` (a clock
+       loss of group B mid-capture, the record cut by it dropped, the
+       missing records exactly the model's): passes.
    * - R3
      - At 6 mrad the design grid walks sideways one column every 167 rows.
        After 1,334 rows column 0 has left the trim, and half A would later
@@ -199,7 +200,8 @@ README).
      - low
      - One record FIFO per group, holding the records of that group's
        chosen beamlets.
-     - Cases ``capture_two_groups`` and ``capture_one_group``.
+     - Cases ``capture_two_groups`` and ``capture_one_group``, every
+       record compared in the SDRAM model and over Ethernet: pass.
    * - R19
      - The line window Murphi model sends a line's CRC result with the next
        start event and its end event after the last word, while the

@@ -55,7 +55,6 @@ void CaptureCheck::load(const std::string& dir) {
     if (!root.has("capture")) return;
     active_ = true;
     const JsonValue& capture = root.at("capture");
-    lines_ = (long)capture.at("lines").integer();
     expected_status_ = (long)capture.at("status").integer();
     expected_triggers_ = (long)capture.at("trigger_count").integer();
 
@@ -240,13 +239,15 @@ void CaptureCheck::report(std::vector<std::string>& failures) const {
                 "%ld read back over Ethernet in %ld commands, %ld mismatching, %ld readouts short or refused\n",
                 sdram_checked_, sdram_mismatched_, sdram_extra_, read_checked_, read_sent_, read_mismatched_,
                 read_short_);
-    // Every record is 17 bursts of 8 words, and nothing else writes the SDRAM
+    // Every record is 17 bursts of 8 words, and nothing else writes the SDRAM. A record cut by a
+    // group loss may have some of its pixels written before the writer drops it.
     long records = (long)(slots_[0].records.size() + slots_[1].records.size());
+    bool gaps = !slots_[0].missing_lines.empty() || !slots_[1].missing_lines.empty();
     double span_s = (writes_.last_ps - writes_.first_ps) * 1e-12;
     double rate = span_s > 0 ? writes_.bursts * 16.0 / span_s * 1e-6 : 0;
     std::printf("capture bus use: %ld write bursts for %ld records, %.2f MB/s from the first WRITE to the last, "
                 "against 80 MB/s of pixels and 175 MB/s usable at 125 MHz\n", writes_.bursts, records, rate);
-    if (sdram_done_ && writes_.bursts != 17 * records)
+    if (sdram_done_ && (writes_.bursts < 17 * records || (!gaps && writes_.bursts != 17 * records)))
         failures.push_back("SDRAM write bursts differ from 17 per record");
     if (rate >= 175.0) failures.push_back("capture write rate above the usable 175 MB/s");
     if (!sdram_done_) failures.push_back("capture records were not checked in the SDRAM model");

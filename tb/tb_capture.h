@@ -60,7 +60,6 @@ private:
 
     bool active_ = false;
     CaptureSlot slots_[2];
-    long lines_ = 0;
     long expected_status_ = 3, expected_triggers_ = 1;
     std::vector<CaptureRange> readout_;
 

@@ -153,7 +153,9 @@ After the drain the testbench reads `CAPTURE_STATUS`, both counts and `TRIGGER_C
 register read and requires them to equal the case. It then compares every record of each enabled
 slot, byte for byte, with the record in the SDRAM model at word address `slot * 2^23 + 136 n`, a
 word holding two record bytes with the first in bits 15 to 8. It also requires the record after
-the last one to be empty and the write bursts to number 17 per record. Every record in `readout`
+the last one to be empty and the write bursts to number 17 per record. Where a slot has missing
+lines the bursts may be more, because the pixels of a record cut by a group loss can be written
+before the writer drops it. Every record in `readout`
 is read over Ethernet and compared byte for byte in the same way.
 
 ## capture_0.txt and capture_1.txt
