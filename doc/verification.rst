@@ -271,9 +271,11 @@ link does not send. The testbench checks, besides the rows:
      - CI
      - planned
 
-The cases that need the host port (capture, histogram readout, replay) wait
-for the RGMII host model and the SDRAM model. Until then the testbench
-drives the register bus directly, and those cases stay listed as not run.
+The capture cases use the Ethernet register path and read their records
+with command 0x03. Each record is also compared in the SDRAM model's memory,
+at the word address the specification gives, so a record that is written to
+the wrong place or read back from it is caught either way. The histogram
+readout and replay cases are not written yet.
 
 Protocol models
 ---------------
