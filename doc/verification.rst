@@ -318,13 +318,21 @@ write that would release it could not be received.
      - CI
      - generated
    * - ``capture_one_group``, ``capture_two_groups``
-     - captures of two beamlets of one group and of both groups, records read back over Ethernet against the wire bytes
+     - captures of two beamlets of one group and of both groups started by ``trigger_in``, every record byte for byte in the SDRAM model and over Ethernet, headers with their CRC fields and flags included, the rows beside them bit-exact
      - CI
-     - planned
+     - generated
    * - ``capture_relock``
-     - a relock during a capture, no partial record counted
+     - a clock loss and relock of one group during a capture, the missing records exactly those the model predicts, no partial record written or counted
      - CI
-     - planned
+     - generated
+   * - ``capture_slow_trigger``
+     - a capture at a 12 us line period, every record whole
+     - CI
+     - generated
+   * - ``capture_full``
+     - 61,680 lines for each of two beamlets at 6.4 us, none dropped, every record in the SDRAM model, the first and last five of each slot over Ethernet, the write rate against 175 MB/s (``make tb-capture-full``)
+     - release
+     - generated
    * - ``repeat_reset``, ``repeat_capture_start``
      - an ``osc`` reset and a capture start, each sent twice with one sequence number, run once and both copies get the same reply, one capture of 6 lines
      - CI
@@ -358,9 +366,11 @@ write that would release it could not be received.
      - CI
      - planned
 
-The capture cases still wait for their readout over Ethernet. ``histogram``,
-``relock_a`` and ``relock_b`` send every register access as a command
-through the RGMII host port.
+The capture, histogram, relock and host replay cases use the Ethernet
+register path. The capture cases read their records with command 0x03, and
+each record is also compared in the SDRAM model's memory, at the word
+address the specification gives, so a record that is written to the wrong
+place or read back from it is caught either way.
 
 Protocol models
 ---------------

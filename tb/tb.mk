@@ -23,7 +23,7 @@ PYTHON      ?= python3
 
 TB_SV       := tb/models/sdram_model.sv tb/tb_top.sv
 TB_CXX      := tb/tb_main.cpp tb/tb_case.cpp tb/tb_link.cpp tb/tb_host.cpp tb/tb_host_commands.cpp \
-               tb/tb_stats.cpp
+               tb/tb_stats.cpp tb/tb_capture.cpp
 TB_HEADERS  := $(wildcard tb/*.h)
 TB_VFLAGS    = --cc --exe --build --timing -O3 --x-assign fast --x-initial fast \
                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-TIMESCALEMOD \
@@ -108,3 +108,13 @@ $(TB_TRACE_OUT)/Vtb_top: $(SIM_LIB) $(RTL) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/t
 
 tb-trace: $(TB_TRACE_OUT)/Vtb_top
 	$(PYTHON) tb/row_trace.py --binary $< --log-dir $(TB_TRACE_OUT)/run --jobs $(TB_JOBS) $(TB_TRACE_CASES)
+
+# Full-depth capture, outside CI: two slots of CAPTURE_FULL_LINES lines at 6.4 us, case written to the build tree
+CAPTURE_FULL_LINES ?= 61680
+CAPTURE_FULL_WALL  ?= 14400
+
+.PHONY: tb-capture-full
+tb-capture-full: $(TB_BIN)
+	$(PYTHON) model/generate_cases.py --out $(TB_LONG_DIR) --capture-lines $(CAPTURE_FULL_LINES) capture_full
+	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(CAPTURE_FULL_WALL) --jobs 1 \
+	  -- $(TB_ARGS) -- $(TB_LONG_DIR)/capture_full

@@ -10,8 +10,11 @@
 #include <vector>
 
 #include "Vtb_top.h"
+#include "Vtb_top__Dpi.h"
+#include "svdpi.h"
 #include "verilated.h"
 
+#include "tb_capture.h"
 #include "tb_case.h"
 #include "tb_detector.h"
 #include "tb_hooks.h"
@@ -107,6 +110,8 @@ constexpr uint16_t REG_DELAY = 0x0140;
 constexpr uint16_t REG_DELAY_F = 0x0150;
 constexpr uint16_t REG_ROWS_SKIPPED = 0x032D;
 constexpr uint16_t REG_WORST_ROW = 0x032F;
+constexpr uint16_t REG_SYS_STATUS = 0x0906;
+constexpr uint32_t SYS_STATUS_SDRAM_READY = 1u << 3;
 constexpr uint32_t ID_VALUE = 0x41534D31;
 
 // Register bus master in the sys domain, registered like the host port will be
@@ -425,6 +430,20 @@ int main(int argc, char** argv) {
             if (e.group == group && (e.kind == "clock_stop" || e.kind == "clock_restart" || e.kind == "stuck_pair"))
                 event_log.push_back(e.kind + " group " + (group ? "B" : "A") + " at " + when);
             bool reset_event = e.kind.rfind("link_reset", 0) == 0 || e.kind.rfind("domain_reset", 0) == 0;
+            if (e.kind == "trigger" && group == 0) {
+                double rise = time_ps + e.offset_ns * 1e3, fall = rise + e.width_ns * 1e3;
+                pending.push_back({rise, [&, rise] {
+                    top->trigger = 1;
+                    event_log.push_back("trigger_in high at " + std::to_string(rise * 1e-6) + " us");
+                    // A capture started before the SDRAM is initialized overflows its FIFOs, so
+                    // the case must place the trigger later
+                    register_read(REG_SYS_STATUS, "SDRAM state at the trigger", [&](bool error, uint32_t rdata) {
+                        if (error || !(rdata & SYS_STATUS_SDRAM_READY))
+                            failures.push_back("trigger_in rose before the SDRAM was initialized");
+                    });
+                }});
+                pending.push_back({fall, [&] { top->trigger = 0; }});
+            }
             if (!reset_event || group != 0) continue;
             double due = time_ps + e.offset_ns * 1e3;
             pending.push_back({due, [&, due, event = &e] { apply_reset(*event, due); }});
@@ -1049,6 +1068,12 @@ int main(int argc, char** argv) {
     if (top->reset_violations) failures.push_back("a port took a transfer while in reset");
     long broken_gaps = checker[0].counts.broken_gaps + checker[1].counts.broken_gaps;
     if (broken_gaps) failures.push_back("rows lost to a reset do not form one gap");
+
+    // The model's scopes live in its own context, not in the thread's default one
+    svScope sdram_scope = (svScope)context->scopeFind("tb_top.tb_top");
+    if (sdram_scope) svSetScope(sdram_scope);
+    capture_sdram_check(sdram_scope != nullptr, [](uint32_t address) { return (uint16_t)tb_sdram_word(address); },
+                        {top->sdram_write_bursts, (double)top->sdram_first_write_ps, (double)top->sdram_last_write_ps});
 
     std::printf("SDRAM model: %d commands, %d faults, initialization sequence %s\n", top->sdram_commands,
                 top->sdram_errors, top->sdram_initialized ? "complete" : "not complete");

@@ -43,6 +43,9 @@ module tb_top (
   output int          sdram_errors,
   output int          sdram_commands,
   output logic        sdram_initialized,
+  output int          sdram_write_bursts,
+  output longint      sdram_first_write_ps,
+  output longint      sdram_last_write_ps,
   output logic        phy_reset_n,
 
   // Domain resets, indexed like the reset register bits
@@ -137,9 +140,30 @@ module tb_top (
     .dq_in(model_dq_in), .dq_out(model_dq_out), .dq_drive(model_dq_drive)
   );
 
+  // Backdoor into the SDRAM model for the capture check
+  export "DPI-C" function tb_sdram_word;
+  function automatic int tb_sdram_word(input int unsigned address);
+    return int'(u_sdram.peek(address));
+  endfunction
+
   assign sdram_errors   = u_sdram.error_count;
   assign sdram_commands = u_sdram.command_count;
   assign sdram_initialized = u_sdram.initialized;
+
+  // Write bursts at the SDRAM pins, for the bus use of a capture
+  initial begin
+    sdram_write_bursts   = 0;
+    sdram_first_write_ps = -1;
+    sdram_last_write_ps  = -1;
+  end
+
+  always @(posedge model_clk) begin
+    if (model_command[21] && model_command[20:17] == 4'b0100) begin
+      sdram_write_bursts++;
+      if (sdram_first_write_ps < 0) sdram_first_write_ps = longint'($realtime * 1000.0);
+      sdram_last_write_ps = longint'($realtime * 1000.0);
+    end
+  end
 
   // Register bus master in place of the host port's engine, unless the case runs over Ethernet.
   // host_force is set before the first evaluation and never changes, so nothing is released.

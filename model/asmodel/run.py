@@ -58,6 +58,10 @@ class Case:
     resets: dict = field(default_factory=dict)
     # registers read over Ethernet at the end of the case, with their values
     end_reads: list = field(default_factory=list)
+    # [(address, data)]: register writes after the stripes, before traffic
+    setup_writes: list = field(default_factory=list)
+    # capture setup and its expected records (capture_cases.CaptureSetup), None without a capture
+    capture: object = None
 
     def levels_at(self, period):
         levels = self.levels
