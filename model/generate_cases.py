@@ -1474,7 +1474,6 @@ def main():
             result = run(case)
         if case.capture is not None:
             capture_cases.expect(case.capture, result.records, result.receptions, result.gaps, case.ppm)
-        case.may_be_invalid = late_rows(case, result.rows)
         result.alternatives = closed_packets(case, result)
         checks.check_case(case, result)
         if name in EXPECTATIONS:
