@@ -1225,7 +1225,7 @@ def header_line():
 def write_regs(path, case):
     with open(path, "w") as out:
         out.write(header_line())
-        for address, data in level_writes(case.levels) + case.setup_writes:
+        for address, data in level_writes(case.levels):
             out.write(f"W {address:04x} {data:08x}\n")
         for stripe in case.stripes:
             if any(stripe.SID == (dict(writes).get(REG_SID)) for _, writes in case.timed_writes):

@@ -36,8 +36,6 @@ class Case:
     other_inclusions: dict = field(default_factory=dict)
     # (period, [(address, data)]): register writes issued during traffic
     timed_writes: list = field(default_factory=list)
-    # [(address, data)]: writes before traffic that the pixels do not depend on (delay taps)
-    setup_writes: list = field(default_factory=list)
     # expected statistics counters, written to case.json as given
     counters: dict = field(default_factory=dict)
     # [low, high] of WORST_ROW in core cycles, None where the case does not bound it
@@ -58,7 +56,7 @@ class Case:
     resets: dict = field(default_factory=dict)
     # registers read over Ethernet at the end of the case, with their values
     end_reads: list = field(default_factory=list)
-    # [(address, data)]: register writes after the stripes, before traffic
+    # [(address, data)]: register writes after the stripes, before traffic (delay taps, capture)
     setup_writes: list = field(default_factory=list)
     # capture setup and its expected records (capture_cases.CaptureSetup), None without a capture
     capture: object = None
