@@ -339,6 +339,8 @@ Gain or offset write during a line             Applies from the next line start.
                                                *Assembler specification*, Stripes).
 Capture arm or start during a readout          The capture starts and overwrites from record 0. Readout
                                                commands are refused (``BUSY``) until it is done.
+Capture start during the SDRAM's               Accepted. The capture runs once the SDRAM is initialized and
+initialization                                 records from the next line after that.
 Trigger edge while no capture is armed         Counted in ``TRIGGER_COUNT``, otherwise ignored.
 Register access during a domain reset          Ends at once with ``rdata`` 4. During a ``sys`` reset no
                                                command is received at all.

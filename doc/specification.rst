@@ -387,7 +387,16 @@ and the number of lines per beamlet, then arms the capture. It starts at the
 next rising edge of ``trigger_in`` (or at once by a register command), and
 each chosen beamlet records from the first line that starts after the start
 has reached its ``det`` domain. It ends when each chosen beamlet has its
-lines, or when the host stops it.
+lines, or when the host stops it. A start that comes while the SDRAM is
+still being initialized (200 us after power-on or a ``sys`` reset) waits
+until the initialization is done, so no record is taken that could not be
+written.
+
+A record is complete when the header that follows its line has been checked,
+because that header carries the line's CRC. The tap keeps the next line's
+first pixels in a holdback FIFO of 16 entries of four pixels until then, and
+gives up the record only when 12 entries of the next line have arrived
+without its end, whatever the gap between the lines.
 
 Each record is 272 bytes, a 16-byte header and then the 256 raw pixels in
 order. Multi-byte fields are big endian.

@@ -1,7 +1,7 @@
 // Capture registers, state and trigger. A capture is armed or started from
 // CAPTURE_COMMAND and runs once the settings have had time to reach the det
-// domains and no readout is in progress. It ends when every enabled slot has
-// its lines or on a stop command.
+// domains, the SDRAM is initialized and no readout is in progress. It ends
+// when every enabled slot has its lines or on a stop command.
 module capture_control
   import asm_pkg::*;
   import capture_pkg::*;
@@ -25,6 +25,7 @@ module capture_control
   input  logic [1:0]            slot_full,
   input  logic                  overflow_event,
   input  logic                  readout_busy,
+  input  logic                  sdram_ready,
 
   output logic                  capture_active,
   output logic                  capture_done
@@ -185,7 +186,9 @@ module capture_control
         start_pending <= 1'b1;
       end
 
-      if (start_pending && settle == '0 && !readout_busy) begin
+      // A start during the SDRAM's initialization waits for it, because records
+      // taken meanwhile would only fill the record FIFOs and overflow them
+      if (start_pending && settle == '0 && !readout_busy && sdram_ready) begin
         start_pending <= 1'b0;
         run           <= 1'b1;
       end

@@ -41,10 +41,11 @@ module capture_tap
   output logic                  overflow_toggle
 );
 
-  // The end event comes about 60 cycles after a record's last pixel. Giving
-  // up after 96 keeps the holdback below 13 of its 16 entries.
+  // The end event comes once the next line's header is checked, 32 pixels
+  // (8 entries) into that line, however long the gap before it. Giving up
+  // after 12 entries of the next line keeps the holdback below 13 of its 16.
   localparam int HOLDBACK_LOG2  = 4;
-  localparam int HEADER_TIMEOUT = 96;
+  localparam int HEADER_TIMEOUT = 12;
 
   // Settings
   logic       run_sync, epoch_sync;
@@ -182,7 +183,7 @@ module capture_tap
     always_ff @(posedge det_clk) begin
       case (state)
         WAIT_END: begin
-          wait_count <= wait_count + 8'd1;
+          if (push) wait_count <= wait_count + 8'd1;
           if (end_event) begin
             state <= line_event.line[7:0] == pending_line ? READY : NO_HEADER;
           end else if (wait_count == 8'(HEADER_TIMEOUT)) begin

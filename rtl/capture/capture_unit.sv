@@ -82,7 +82,7 @@ module capture_unit
     .run(run), .restart(restart), .epoch(epoch),
     .slot_enable(slot_enable), .slot_beamlet(slot_beamlet), .lines(lines),
     .count(count), .slot_full(slot_full), .overflow_event(overflow_event),
-    .readout_busy(readout_busy),
+    .readout_busy(readout_busy), .sdram_ready(sdram_ready),
     .capture_active(capture_active), .capture_done(capture_done)
   );
 
