@@ -71,11 +71,45 @@ module capture_control
 
   // Register access
   logic busy, any_slot, command_arm, command_start, command_stop;
-  logic access;
 
   assign busy     = state == ARMED || state == RUNNING;
   assign any_slot = slot_enable != '0;
-  assign access   = reg_req && !reg_ack;
+
+  // The bridge holds the request until the acknowledge, so the address and
+  // data compares are registered first and the access is served a cycle
+  // later. This keeps the 16-bit and 32-bit compares off the reply path.
+  typedef enum logic [2:0] {
+    SELECT_NONE,
+    SELECT_BEAMLETS,
+    SELECT_LINES,
+    SELECT_COMMAND,
+    SELECT_STATUS,
+    SELECT_COUNT_0,
+    SELECT_COUNT_1,
+    SELECT_TRIGGERS
+  } select_t;
+
+  logic    access, data_zero, data_over, data_arm, data_start, data_stop;
+  select_t select;
+
+  always_ff @(posedge sys_clk) begin
+    access     <= !sys_rst && reg_req && !reg_ack && !access;
+    data_zero  <= reg_request.wdata == '0;
+    data_over  <= reg_request.wdata > MAX_LINES;
+    data_arm   <= reg_request.wdata == 32'd1;
+    data_start <= reg_request.wdata == 32'd2;
+    data_stop  <= reg_request.wdata == 32'd3;
+    case (reg_request.addr)
+      ADDRESS_BEAMLETS: select <= SELECT_BEAMLETS;
+      ADDRESS_LINES:    select <= SELECT_LINES;
+      ADDRESS_COMMAND:  select <= SELECT_COMMAND;
+      ADDRESS_STATUS:   select <= SELECT_STATUS;
+      ADDRESS_COUNT_0:  select <= SELECT_COUNT_0;
+      ADDRESS_COUNT_1:  select <= SELECT_COUNT_1;
+      ADDRESS_TRIGGERS: select <= SELECT_TRIGGERS;
+      default:          select <= SELECT_NONE;
+    endcase
+  end
 
   always_ff @(posedge sys_clk) begin
     command_arm   <= 1'b0;
@@ -94,8 +128,8 @@ module capture_control
       reg_reply.rdata <= '0;
 
       if (access) begin
-        case (reg_request.addr)
-          ADDRESS_BEAMLETS: begin
+        case (select)
+          SELECT_BEAMLETS: begin
             if (!reg_request.write) begin
               reg_reply.rdata <= {19'd0, slot_enable[1], slot_beamlet[1], 3'd0, slot_enable[0], slot_beamlet[0]};
             end else if (busy) begin
@@ -106,42 +140,40 @@ module capture_control
             end
           end
 
-          ADDRESS_LINES: begin
+          SELECT_LINES: begin
             if (!reg_request.write) begin
               reg_reply.rdata <= {16'd0, lines};
-            end else if (busy || reg_request.wdata == '0 || reg_request.wdata > MAX_LINES) begin
+            end else if (busy || data_zero || data_over) begin
               reg_reply <= '{rdata: REFUSED, error: 1'b1};
             end else begin
               lines <= reg_request.wdata[15:0];
             end
           end
 
-          ADDRESS_COMMAND: begin
+          SELECT_COMMAND: begin
             if (reg_request.write) begin
-              case (reg_request.wdata)
-                32'd1, 32'd2: begin
-                  if (busy || !any_slot) reg_reply <= '{rdata: REFUSED, error: 1'b1};
-                  else if (reg_request.wdata == 32'd1) command_arm <= 1'b1;
-                  else command_start <= 1'b1;
-                end
-                32'd3: begin
-                  if (!busy) reg_reply <= '{rdata: REFUSED, error: 1'b1};
-                  else       command_stop <= 1'b1;
-                end
-                default: reg_reply <= '{rdata: REFUSED, error: 1'b1};
-              endcase
+              if (data_arm || data_start) begin
+                if (busy || !any_slot) reg_reply <= '{rdata: REFUSED, error: 1'b1};
+                else if (data_arm)     command_arm <= 1'b1;
+                else                   command_start <= 1'b1;
+              end else if (data_stop) begin
+                if (!busy) reg_reply <= '{rdata: REFUSED, error: 1'b1};
+                else       command_stop <= 1'b1;
+              end else begin
+                reg_reply <= '{rdata: REFUSED, error: 1'b1};
+              end
             end
           end
 
-          ADDRESS_STATUS, ADDRESS_COUNT_0, ADDRESS_COUNT_1, ADDRESS_TRIGGERS: begin
+          SELECT_STATUS, SELECT_COUNT_0, SELECT_COUNT_1, SELECT_TRIGGERS: begin
             if (reg_request.write) begin
               reg_reply <= '{rdata: REFUSED, error: 1'b1};
             end else begin
-              case (reg_request.addr)
-                ADDRESS_STATUS:  reg_reply.rdata <= {28'd0, stopped, overflow, state};
-                ADDRESS_COUNT_0: reg_reply.rdata <= {16'd0, count[0]};
-                ADDRESS_COUNT_1: reg_reply.rdata <= {16'd0, count[1]};
-                default:         reg_reply.rdata <= trigger_count;
+              case (select)
+                SELECT_STATUS:  reg_reply.rdata <= {28'd0, stopped, overflow, state};
+                SELECT_COUNT_0: reg_reply.rdata <= {16'd0, count[0]};
+                SELECT_COUNT_1: reg_reply.rdata <= {16'd0, count[1]};
+                default:        reg_reply.rdata <= trigger_count;
               endcase
             end
           end
