@@ -704,6 +704,47 @@ def slow_trigger(knots=17):
     return case
 
 
+def clipped_rows_skipped(knots=17):
+    """Rows half a line apart, nearly all clipped to the stripe's last line, then a plain stripe."""
+    rng = np.random.default_rng(311)
+    geometry = Geometry(knots)
+    geometry.A22 = lines(0.5)
+    dense = Stripe(L0=FIRST_INDEX + LEAD_LINES, NL=24, NR=32, SID=0x0311, geometry=geometry,
+                   THETA=180_000, OY=lines(2.0), PY=1)
+
+    # The next stripe is taken only once the last row has been skipped, about nine lines after
+    # the dense stripe's last line, so it starts 12 lines on to keep its own rows in time
+    plain = Stripe(L0=dense.L0 + dense.NL + 12, NL=10, NR=8, SID=0x0312, geometry=Geometry(knots), PY=1)
+    case = make_case("clipped_rows_skipped",
+                     "32 rows half a line apart (A22 of 0.5) on a stripe of 24 lines, each reaching "
+                     "over about 21 lines at a rotation of 10.7 mrad, so that rows 1 to 31 share the "
+                     "stripe's last line, far beyond the three clipped rows the host keeps to. Rows 0 "
+                     "to 5 leave valid, rows 6 to 9 leave INVALID on time, and rows 10 to 31 are "
+                     "skipped at their send limit, row 31 with its STRIPE_END. Neither link sends a "
+                     "skipped row, ROWS_SKIPPED counts 22, and the next stripe follows whole under "
+                     "its own SID.",
+                     knots, [dense, plain], varied_levels(rng), rng, noise=2)
+    case.counters = quiet_counters()
+    return case
+
+
+def skew_allowance(knots=17):
+    """Group B 1.95 line periods behind A, with rows clipped at the stripe end."""
+    rng = np.random.default_rng(321)
+    stripe = Stripe(L0=FIRST_INDEX + LEAD_LINES, NL=20, NR=20, SID=0x0321, geometry=Geometry(knots),
+                    THETA=25_166, PY=1)
+    case = make_case("skew_allowance",
+                     "Group B starts each line 1.95 line periods after group A, just inside the skew "
+                     "allowance, and is included in every row. Rows 13 to 19 share the stripe's last "
+                     "line, wait for B to end it and are ready about 1,210 cycles after arming. Rows "
+                     "13 to 15 start valid, and rows 16 to 19 leave INVALID because they cannot start "
+                     "by the start limit. The estimate of 40 cycles of turnaround without skew "
+                     "expected row 16 valid, and left rows 17 to 19 open.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, skew_periods=1.95)
+    case.counters = quiet_counters()
+    return case
+
+
 def worst_row(knots=17):
     """Rows at the 6.4 us line period at full rotation, none of them queued."""
     rng = np.random.default_rng(271)
@@ -979,6 +1020,39 @@ def two_stripes(case, result):
     checks.require(first_rows[-1].stripe_end and second_rows[-1].stripe_end, "STRIPE_END")
 
 
+def rows_of(result, sid):
+    return [row for row in result.rows if row.sid == sid]
+
+
+def skipped_rows(case, result):
+    dense, plain = case.stripes
+    rows = rows_of(result, dense.SID)
+    shared = [row.row for row in rows if row.last == case_last(case, dense.SID)]
+    skipped = [row.row for row in rows
+               if (0, row.sid, row.row) in case.not_sent and (1, row.sid, row.row) in case.not_sent]
+    invalid = sorted(r for sid, r in case.force_invalid if sid == dense.SID)
+    checks.require(shared == list(range(1, 32)), f"rows on the last line {shared}")
+    checks.require(invalid == list(range(6, 10)) and skipped == list(range(10, 32)),
+                   f"INVALID {invalid}, skipped {skipped}")
+    checks.require(rows[-1].stripe_end and not case.may_be_invalid and not case.rows_allowed_missing,
+                   "last row or open rows")
+    checks.require(case.counters["rows_skipped"] == [22, 22], f"ROWS_SKIPPED {case.counters['rows_skipped']}")
+    for row in rows_of(result, plain.SID):
+        key = (row.sid, row.row)
+        checks.require(key not in case.force_invalid and (0,) + key not in case.not_sent,
+                       f"row {key} of the next stripe")
+
+
+def rows_at_skew_allowance(case, result):
+    sid = case.stripes[0].SID
+    shared = [row.row for row in rows_of(result, sid) if row.last == case_last(case, sid)]
+    invalid = sorted(r for s, r in case.force_invalid if s == sid)
+    checks.require(shared == list(range(13, 20)), f"rows on the last line {shared}")
+    checks.require(invalid == [16, 17, 18, 19] and not case.may_be_invalid and not case.not_sent,
+                   f"INVALID {invalid}, open {sorted(case.may_be_invalid)}")
+    checks.require(not any(any(row.group_out) for row in result.rows), "a group left out")
+
+
 def origin_walk(case, result):
     origins = [row.column_origin for row in result.rows]
     checks.require(max(origins) - min(origins) > 16, "column origin moves by 16 or less")
@@ -1038,6 +1112,8 @@ EXPECTATIONS = {
     "stuck_pair": stuck_lines,
     "stripe_boundary": two_stripes,
     "rotation_full": origin_walk,
+    "clipped_rows_skipped": skipped_rows,
+    "skew_allowance": rows_at_skew_allowance,
 }
 
 
@@ -1069,6 +1145,8 @@ COMMITTED_CASES = {
     "header_errors": header_errors,
     "skew_beyond": skew_beyond,
     "slow_trigger": slow_trigger,
+    "clipped_rows_skipped": clipped_rows_skipped,
+    "skew_allowance": skew_allowance,
     "histogram": histogram,
     "relock_a": lambda: relock(0),
     "relock_b": lambda: relock(1),
