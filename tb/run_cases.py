@@ -230,6 +230,18 @@ def reset_selftests(cases, log_dir):
         d = copy("both_groups_down", "rows_skipped_disagrees")
         edit_case_json(d, lambda case: case["counters"].update(rows_skipped=[4, 4]))
         tests.append((d, [], "counter ROWS_SKIPPED: 5 (case: 4 to 4) (wrong)"))
+    if "clipped_rows_skipped" in by_name:
+        d = copy("clipped_rows_skipped", "skipped_count_one_less")
+        edit_case_json(d, lambda case: case["counters"].update(rows_skipped=[21, 21]))
+        tests.append((d, [], "(case: 21 to 21) (wrong)"))
+    if "skew_allowance" in by_name:
+        d = copy("skew_allowance", "invalid_count_one_less")
+        edit_case_json(d, lambda case: case["counters"].update(rows_invalid=[3, 3]))
+        tests.append((d, [], "counter ROWS_INVALID: 4 (case: 3 to 3) (wrong)"))
+
+        # The INVALID rows wait for the lagging group and end about 58.6 us after their LAST
+        d = copy("skew_allowance", "skew_deadline_tightened")
+        tests.append((d, ["--deadline", "55"], "failure: rows left more than 55 us after LAST"))
     return tests
 
 
