@@ -140,6 +140,26 @@ void RowChecker::check(const std::vector<uint32_t>& words, uint64_t time_ps) {
     uint32_t sid = header[2] << 8 | header[3];
     uint32_t row = (uint32_t)header[4] << 24 | header[5] << 16 | header[6] << 8 | header[7];
     std::string where = "sid " + std::to_string(sid) + " row " + std::to_string(row);
+
+    // A row leaves within the deadline of the last pixel of its LAST, whether the case expects it
+    // or not. A row without source lines (FIRST > LAST) has no deadline.
+    uint32_t first = (uint32_t)header[12] << 24 | header[13] << 16 | header[14] << 8 | header[15];
+    uint32_t last = (uint32_t)header[16] << 24 | header[17] << 16 | header[18] << 8 | header[19];
+    double pixel_ps = last_pixel_ps ? last_pixel_ps(last) : -1;
+    if ((int32_t)(last - first) < 0) {
+        counts.without_lines++;
+    } else if (pixel_ps >= 0) {
+        double latency_us = (time_ps - pixel_ps) * 1e-6;
+        if (latency_us > counts.worst_latency_us) counts.worst_latency_us = latency_us;
+        if (latency_us > deadline_us) {
+            char text[96];
+            std::snprintf(text, sizeof text, "%.2f us after the last pixel of its LAST, more than %g us",
+                          latency_us, deadline_us);
+            note(where + " ended " + text);
+            counts.late++;
+        }
+    }
+
     auto it = index_.find((uint64_t)sid << 32 | row);
     if (it == index_.end()) {
         counts.extra++;
@@ -160,25 +180,6 @@ void RowChecker::check(const std::vector<uint32_t>& words, uint64_t time_ps) {
         note("row " + where + " arrived after a later row of the expect file");
     }
     if ((long)i > last_index_) last_index_ = (long)i;
-
-    // A row leaves within the deadline of the last pixel of its LAST. A row without source lines
-    // (FIRST > LAST) has no deadline.
-    uint32_t first = (uint32_t)header[12] << 24 | header[13] << 16 | header[14] << 8 | header[15];
-    uint32_t last = (uint32_t)header[16] << 24 | header[17] << 16 | header[18] << 8 | header[19];
-    double pixel_ps = last_pixel_ps ? last_pixel_ps(last) : -1;
-    if ((int32_t)(last - first) < 0) {
-        counts.without_lines++;
-    } else if (pixel_ps >= 0) {
-        double latency_us = (time_ps - pixel_ps) * 1e-6;
-        if (latency_us > counts.worst_latency_us) counts.worst_latency_us = latency_us;
-        if (latency_us > deadline_us) {
-            char text[96];
-            std::snprintf(text, sizeof text, "%.2f us after the last pixel of its LAST, more than %g us",
-                          latency_us, deadline_us);
-            note(where + " ended " + text);
-            counts.late++;
-        }
-    }
 
     const Packet& want = expected_[i];
     auto alternative = invalid_.find((uint64_t)sid << 32 | row);
