@@ -728,6 +728,21 @@ def clipped_rows_skipped(knots=17):
     return case
 
 
+def stripe_taken_late(knots=17):
+    """A stripe whose first lines have passed when it is taken."""
+    rng = np.random.default_rng(331)
+    first = plain_stripe(knots, 16, 0x0331)
+    late = Stripe(L0=first.L0 + 4, NL=18, NR=16, SID=0x0332, geometry=Geometry(knots), PY=1)
+    case = make_case("stripe_taken_late",
+                     "A plain stripe of 16 rows, then a stripe that starts four lines into the first "
+                     "one and is taken only when the first ends. Rows 0 to 7 of the second stripe "
+                     "are planned 4,000 to 7,700 cycles after their arm time, past their send limit, "
+                     "and are skipped, rows 8 and 9 leave INVALID, and rows 10 to 15 start valid.",
+                     knots, [first, late], varied_levels(rng), rng, noise=2)
+    case.counters = quiet_counters()
+    return case
+
+
 def skew_allowance(knots=17):
     """Group B 1.95 line periods behind A, with rows clipped at the stripe end."""
     rng = np.random.default_rng(321)
@@ -1043,6 +1058,16 @@ def skipped_rows(case, result):
                        f"row {key} of the next stripe")
 
 
+def late_stripe_rows(case, result):
+    first, late = case.stripes
+    skipped = [row.row for row in rows_of(result, late.SID) if (0, row.sid, row.row) in case.not_sent]
+    invalid = sorted(r for sid, r in case.force_invalid if sid == late.SID)
+    checks.require(skipped == list(range(8)) and invalid == [8, 9], f"skipped {skipped}, INVALID {invalid}")
+    checks.require(not case.may_be_invalid and not case.rows_allowed_missing, "open rows")
+    checks.require(all((0, row.sid, row.row) not in case.not_sent for row in rows_of(result, first.SID)),
+                   "first stripe not sent whole")
+
+
 def rows_at_skew_allowance(case, result):
     sid = case.stripes[0].SID
     shared = [row.row for row in rows_of(result, sid) if row.last == case_last(case, sid)]
@@ -1114,6 +1139,7 @@ EXPECTATIONS = {
     "rotation_full": origin_walk,
     "clipped_rows_skipped": skipped_rows,
     "skew_allowance": rows_at_skew_allowance,
+    "stripe_taken_late": late_stripe_rows,
 }
 
 
@@ -1147,6 +1173,7 @@ COMMITTED_CASES = {
     "slow_trigger": slow_trigger,
     "clipped_rows_skipped": clipped_rows_skipped,
     "skew_allowance": skew_allowance,
+    "stripe_taken_late": stripe_taken_late,
     "histogram": histogram,
     "relock_a": lambda: relock(0),
     "relock_b": lambda: relock(1),
