@@ -242,6 +242,11 @@ def reset_selftests(cases, log_dir):
         # The INVALID rows wait for the lagging group and end about 58.6 us after their LAST
         d = copy("skew_allowance", "skew_deadline_tightened")
         tests.append((d, ["--deadline", "55"], "failure: rows left more than 55 us after LAST"))
+
+        # Row 19, the latest at 58.6 us, taken out of link A's expect file still has its deadline
+        d = copy("skew_allowance", "extra_row_timed")
+        rewrite_expect_a(d, lambda lines: [line for line in lines if line.split()[1] != "19"])
+        tests.append((d, ["--deadline", "55"], "link A: sid 801 row 19 ended"))
     return tests
 
 
