@@ -48,9 +48,10 @@ def compare(name, text):
     if not verdict or not rows:
         return [f"RESULT row trace {name}: FAIL, no verdict or no trace in the run"], False
 
+    # The generator marks the rows it expects skipped as sent on no link, which would leave them
+    # unmodelled here, so the schedule is taken before that
     case = every[name]()
     result = run(case)
-    generate_cases.predict_schedule(case, result)
     timings = schedule.schedule(case, result)
     timeline = schedule.Timeline(case, result.receptions)
     cycle_ns = timeline.cycle_ns
