@@ -7,7 +7,8 @@ later changes. Each row below is a fault shown on a concrete case, the fix that
 went into the specification, and the test or run that must cover it. Rows
 R14 to R20 came up while the specification was written, R21 to R26 while
 the model and the RTL were written and run, R27 to R30 in the review of
-host sessions, and R31 when the resets were reworked. The last column says which of the named tests have run and
+host sessions, R31 when the resets were reworked, and R32 when the
+cases beyond the limit of clipped rows ran. The last column says which of the named tests have run and
 passed. A name without a result has not been run, mostly because the case
 does not exist yet (see the known issues in the README).
 
@@ -169,8 +170,9 @@ does not exist yet (see the known issues in the README).
        valid, four ``INVALID``, seven skipped and counted), which fails with
        the send limit taken out: passes. Case ``stripe_boundary`` with no
        late-row allowance in the testbench (worst row 58.6 us): passes.
-       Model tests of the 64 us bound under piled rows: pass. A case beyond
-       the limit of clipped rows: not written.
+       Model tests of the 64 us bound under piled rows: pass. Cases
+       ``clipped_rows_skipped`` (31 rows on one ``LAST``, 22 to be skipped)
+       and ``stripe_taken_late``: fail, see R32.
    * - R15
      - A line's CRC arrives with the next header. If the deadline were armed
        by the end event, a trigger period above about 14 us would let rows
@@ -270,8 +272,10 @@ does not exist yet (see the known issues in the README).
        a limit.
      - Case ``stripe_boundary`` (its four ``INVALID`` rows predicted, none
        left open): passes. All CI cases pass with no row arriving other than
-       predicted. Model test of the skew delay: passes. A case at the full
-       skew allowance: not written.
+       predicted. Model test of the skew delay: passes. Case
+       ``skew_allowance`` (group B 1.95 line periods behind, rows 16 to 19
+       ``INVALID`` where the old estimate wanted row 16 valid and left 17 to 19
+       open): passes.
    * - R25
      - A row planned after its start limit had passed was started as a
        valid row and cut at the production limit, holding the engine for up
@@ -380,3 +384,19 @@ does not exist yet (see the known issues in the README).
        passes. The testbench drives no lane skew, so the pixels alone
        would not show lost taps, and the tap comparison was seen to fail
        with the stepper's count kept through the reset.
+   * - R32
+     - 31 rows share one ``LAST``, and 22 of them are still waiting at
+       their send limit. The scheduler registers its send limit compare,
+       so a row armed with an age already past 3,600 cycles is seen only
+       as past its start limit in its first armed cycle. Rows 14, 21 and
+       29 met a free link credit in that cycle, left ``INVALID`` at ages
+       of 3,860 to 4,847 cycles and ended up to 75.3 us after their
+       ``LAST``. A stripe taken after its first lines have passed sends
+       its first rows this way 91 us after their ``LAST``.
+     - high
+     - Not fixed. The specification and the model skip these rows. The
+       skip decision in the cycle after arming must see the age taken at
+       arming.
+     - Cases ``clipped_rows_skipped`` and ``stripe_taken_late``: fail. The
+       scheduler trace shows each extra row starting one cycle after it
+       was armed.

@@ -21,17 +21,16 @@ What exists
    * - Part
      - State
    * - Reference model and case generator
-     - written (``model/``), 26 committed cases and three long ones written
+     - written (``model/``), 38 committed cases and three long ones written
        to ``build/``
    * - Model unit tests
-     - 135 tests, all pass
+     - 159 tests, all pass
    * - Top-level testbench
      - written (``tb/``): detector drivers, link decoders, case reader,
-       register loading through the host port's bus master, reset probes.
-       Every row of the 26 CI cases matches bit for bit, and 24 cases pass.
-       ``worst_row`` fails because ``WORST_ROW`` reads 0 when no row is
-       queued, and ``header_errors`` because a line failed by the first of
-       two bad headers is not counted (run records in ``runs/``)
+       register loading through the host port's bus master or over RGMII,
+       reset probes. 35 of the 38 CI cases pass. ``clipped_rows_skipped``
+       and ``stripe_taken_late`` fail on rows sent past their send limit,
+       and ``host_restart`` on the session rule (run records in ``runs/``)
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
@@ -79,7 +78,8 @@ the case gives. It decodes both links and checks:
 * every packet, bit for bit, against the expected packets, in order, except
   rows the case allows to be missing;
 * for every row with source lines, the time from the last pixel of ``LAST``
-  to the last word of its packet, which must stay within 64 us;
+  to the last word of its packet, which must stay within 64 us, a row that
+  the case does not expect included;
 * the line error counts and the other statistics the case gives;
 * that a link never stops sending words and that no register access hangs.
 
@@ -113,7 +113,7 @@ The checks themselves are tested in the same run. ``tb/run_cases.py`` makes
 bad copies of some cases (a corrupted expected word, a row taken out of the
 expect file, a wrong counter range, a missing other packet, a narrower gap,
 a wrong reply to an access around a reset, a deadline of 50 us in place of
-64 us, a changed histogram bin or saturation count, a refused read expected
+64 us, a skipped or ``INVALID`` row count off by one, a changed histogram bin or saturation count, a refused read expected
 to pass, a relock limit below the measured time, the relock timed on the wrong
 group), and each copy must fail for its own reason.
 
@@ -249,6 +249,10 @@ write that would release it could not be received.
      - group B two and a half line periods behind A, accepted at its relock, left out and flagged in every row
      - CI
      - generated
+   * - ``skew_allowance``
+     - group B 1.95 line periods behind A and included in every row, seven rows on the stripe's last line, of which the fourth and later leave ``INVALID`` at the start limit
+     - CI
+     - generated
    * - ``slow_trigger``
      - trigger period 40 us, every row starts at its start limit with both groups left out, on time
      - CI
@@ -281,6 +285,14 @@ write that would release it could not be received.
      - two stripes back to back, clipped rows flagged, four clipped rows at the end of the first, nine at the end of the second, whose last four leave ``INVALID`` on time
      - CI
      - generated
+   * - ``clipped_rows_skipped``
+     - 32 rows half a line apart with rows 1 to 31 on the stripe's last line, rows 0 to 5 valid, 6 to 9 ``INVALID`` on time, 10 to 31 skipped at their send limit and counted (row 31 carries ``STRIPE_END``), then the next stripe whole under its own ``SID``
+     - CI
+     - generated, fails (twelfth known issue of the README)
+   * - ``stripe_taken_late``
+     - a second stripe that starts four lines into the first and is taken when the first ends, its rows 0 to 7 skipped at their send limit, 8 and 9 ``INVALID``, 10 to 15 valid
+     - CI
+     - generated, fails (twelfth known issue of the README)
    * - ``reset_det_a``, ``reset_det_b``
      - a detector domain reset alone between rows for four line periods, rows meanwhile leave the group out, relock without an edge clock restart, group counts, gains other than 1 and delay taps of 3 to 35 kept through the reset
      - CI

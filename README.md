@@ -109,7 +109,9 @@ Each figure below names the commit or the run record that made it.
   as the model's row schedule predicts, `INVALID` rows included (`make sim-ci`
   at commit ed582fd, worst 62.0 us in `fetch_window`,
   `runs/2026-12-21-send-limit-and-row-schedule.md`). A row that cannot leave
-  in time is skipped at its send limit and counted.
+  in time is skipped at its send limit and counted. The later cases
+  `clipped_rows_skipped` and `stripe_taken_late` show rows that the RTL sends
+  past their send limit and later than 64 us (twelfth known issue).
 * The smoke test on the synthesized netlist passes: the gate-level image
   takes its registers over RGMII, initializes the SDRAM and sends its first
   rows on both links bit for bit (`make smoke-netlist` at commit 06222fe,
@@ -163,6 +165,8 @@ Each figure below names the commit or the run record that made it.
 * Top-level cases for capture and readout over Ethernet.
 * A host that restarts its numbering is locked out until the session change
   of the replay rule is in the RTL (fifteenth known issue).
+* A row armed past its send limit can leave `INVALID` later than 64 us
+  instead of being skipped (twelfth known issue).
 
 ## Known issues
 
@@ -207,10 +211,21 @@ Each item is open, with its reason.
 11. **RGMII receive has no demonstrated margin.** The data go into IDDRX1F
     with no input delay while `eth_rxc` comes over a global network whose
     insertion delay nextpnr does not report (`doc/interface_timing.rst`).
-12. **No top-level case beyond the limit of clipped rows or at the full
-    skew allowance.** Rows skipped at their send limit are covered by the
-    row engine unit case `send_limit` only, and the skew allowance by
-    `skew_drift` (0.9 line periods) and `skew_beyond` (2.5).
+12. **A row armed past its send limit can leave `INVALID`, later than
+    64 us, so `clipped_rows_skipped` and `stripe_taken_late` fail.** The
+    scheduler takes its send limit compare from a register, so in the first
+    cycle after a row is armed with an age already past 3,600 cycles it sees
+    only the start limit, and a link credit that is free in that cycle
+    starts the row `INVALID` instead of skipping it. In
+    `clipped_rows_skipped`, rows 14, 21 and 29 of the 22 rows to be skipped
+    leave that way and end 64.4, 69.8 and 75.3 us after their `LAST`, and
+    `ROWS_SKIPPED` reads 19 against 22. In `stripe_taken_late`, a stripe
+    taken after its first lines have passed, rows 0 to 3 leave 87.9 to
+    91.0 us after their `LAST`, and their packets hold the links long enough
+    that rows 10 to 15 leave `INVALID` instead of valid. The specification
+    and the model skip such rows, and the RTL is unchanged
+    (`runs/2026-12-21-clipped-rows-and-skew-cases.md`). `skew_allowance`,
+    at 1.95 line periods of skew, passes.
 15. **Host sessions are checked at unit level only.** The host engine
     implements sessions, open session (0x04) and the `SESSION` register,
     and the host port unit testbench replays every counterexample of the
