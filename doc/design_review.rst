@@ -8,9 +8,10 @@ went into the specification, and the test or run that must cover it. Rows
 R14 to R20 came up while the specification was written, R21 to R26 while
 the model and the RTL were written and run, R27 to R30 in the review of
 host sessions, R31 when the resets were reworked, and R32 when the
-cases beyond the limit of clipped rows ran. The last column says which of the named tests have run and
-passed. A name without a result has not been run, mostly because the case
-does not exist yet (see the known issues in the README).
+cases beyond the limit of clipped rows ran. The last column says which of
+the named tests have run and passed. A name without a result has not been
+run, mostly because the case does not exist yet (see the known issues in
+the README).
 
 .. list-table::
    :header-rows: 1
@@ -271,8 +272,8 @@ does not exist yet (see the known issues in the README).
        and the link credits, and leaves a row open only within 16 cycles of
        a limit.
      - Case ``stripe_boundary`` (its four ``INVALID`` rows predicted, none
-       left open): passes. All CI cases pass with no row arriving other than
-       predicted. Model test of the skew delay: passes. Case
+       left open): passes. The CI cases of commit ed582fd pass with no row
+       arriving other than predicted. Model test of the skew delay: passes. Case
        ``skew_allowance`` (group B 1.95 line periods behind, rows 16 to 19
        ``INVALID`` where the old estimate wanted row 16 valid and left 17 to 19
        open): passes.
