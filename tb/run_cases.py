@@ -244,6 +244,23 @@ def reset_selftests(cases, log_dir):
         os.remove(os.path.join(d, "capture_1.txt"))
         shutil.copy(os.path.join(by_name["capture_relock"], "capture_0.txt"), os.path.join(d, "capture_1.txt"))
         tests.append((d, [], "failure: capture records read over Ethernet differ from the model"))
+    if "clipped_rows_skipped" in by_name:
+        d = copy("clipped_rows_skipped", "skipped_count_one_less")
+        edit_case_json(d, lambda case: case["counters"].update(rows_skipped=[21, 21]))
+        tests.append((d, [], "(case: 21 to 21) (wrong)"))
+    if "skew_allowance" in by_name:
+        d = copy("skew_allowance", "invalid_count_one_less")
+        edit_case_json(d, lambda case: case["counters"].update(rows_invalid=[3, 3]))
+        tests.append((d, [], "counter ROWS_INVALID: 4 (case: 3 to 3) (wrong)"))
+
+        # The INVALID rows wait for the lagging group and end about 58.6 us after their LAST
+        d = copy("skew_allowance", "skew_deadline_tightened")
+        tests.append((d, ["--deadline", "55"], "failure: rows left more than 55 us after LAST"))
+
+        # Row 19, the latest at 58.6 us, taken out of link A's expect file still has its deadline
+        d = copy("skew_allowance", "extra_row_timed")
+        rewrite_expect_a(d, lambda lines: [line for line in lines if line.split()[1] != "19"])
+        tests.append((d, ["--deadline", "55"], "link A: sid 801 row 19 ended"))
     return tests
 
 
