@@ -174,7 +174,7 @@ the README).
        late-row allowance in the testbench (worst row 58.6 us): passes.
        Model tests of the 64 us bound under piled rows: pass. Cases
        ``clipped_rows_skipped`` (31 rows on one ``LAST``, 22 to be skipped)
-       and ``stripe_taken_late``: fail, see R32.
+       and ``stripe_taken_late``: pass since the fix of R32.
    * - R15
      - A line's CRC arrives with the next header. If the deadline were armed
        by the end event, a trigger period above about 14 us would let rows
@@ -397,9 +397,11 @@ the README).
        ``LAST``. A stripe taken after its first lines have passed sends
        its first rows this way 91 us after their ``LAST``.
      - high
-     - Not fixed. The specification and the model skip these rows. The
-       skip decision in the cycle after arming must see the age taken at
-       arming.
-     - Cases ``clipped_rows_skipped`` and ``stripe_taken_late``: fail. The
-       scheduler trace shows each extra row starting one cycle after it
-       was armed.
+     - Arming now sets the registered send limit compare from the age it
+       takes, so a row armed past its send limit is skipped in its first
+       armed cycle. The compare stays off the start decision's path.
+     - Cases ``clipped_rows_skipped`` and ``stripe_taken_late``: failed
+       before the fix (the scheduler trace shows each extra row starting
+       one cycle after it was armed) and pass after it, with
+       ``skew_allowance``, ``stripe_boundary``, ``fetch_window`` and the row
+       engine unit cases.

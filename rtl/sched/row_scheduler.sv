@@ -206,9 +206,18 @@ module row_scheduler #(
 
   // The send limit is taken a cycle late from a register, which keeps its
   // compare off the start decision's path. A new plan cannot see the old
-  // value, because it settles for four cycles first.
+  // value, because it settles for four cycles first. A row armed with its
+  // age already past the limit must see it in its first armed cycle, or a
+  // free credit sends it INVALID and late, so arming sets it from the age
+  // it takes.
+  logic arming;
+
+  assign arming = !(plan_valid && plan_ready) && queued_valid && !go_start && !go_skip
+                  && queued_settled[3] && !queued_armed && started != '0;
+
   always_ff @(posedge clk) begin
-    unsendable <= queued_armed && queued_age >= AGE_BITS'(SEND_LIMIT);
+    if (arming) unsendable <= arm_age >= AGE_BITS'(SEND_LIMIT);
+    else        unsendable <= queued_armed && queued_age >= AGE_BITS'(SEND_LIMIT);
   end
 
   always_ff @(posedge clk) begin
