@@ -14,7 +14,7 @@ SIM_LIB := $(sort $(wildcard sim/ecp5/*.sv))
 LPF     := constraints/assembler.lpf
 TOP     := assembler_top
 
-.PHONY: all lint model-test synth pack pnr release ci model clean help
+.PHONY: all lint model-test synth pack pnr release hold-check ci model clean help
 
 help:
 	@echo "make ci         lint, model tests, unit and top-level simulation, line coverage, synthesis, packing, planted bugs"
@@ -24,6 +24,7 @@ help:
 	@echo "make pack       nextpnr packing for LFE5U-85F CABGA756 with the LPF"
 	@echo "make pnr        full place and route, SEED=$(SEED)"
 	@echo "make release    place and route on seeds $(SEEDS) side by side, and the release runs"
+	@echo "make hold-check nextpnr must stop on a planted hold violation and pass its control"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make coverage   line coverage of rtl/ from the CI cases and the unit testbenches"
 
@@ -67,6 +68,10 @@ pnr: $(BUILD)/synth/$(TOP).json $(LPF)
 release: $(BUILD)/synth/$(TOP).json $(LPF)
 	$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --seeds $(SEEDS) --floorplan $(FLOORPLAN) \
 	  --out $(BUILD)/pnr
+
+# Hold check on a small planted design
+hold-check:
+	$(PYTHON) scripts/hold_check.py --out $(BUILD)/hold_check
 
 ci:
 	$(PYTHON) scripts/run_checks.py

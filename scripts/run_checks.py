@@ -95,6 +95,7 @@ def ci_checks():
         Check("model tests", ["make", "model-test", f"PYTHON={PYTHON}"], 900),
         Check("documents", [PYTHON, "scripts/check_docs.py"], 120),
         Check("packing and pins", ["make", "pack"], 1200, after=["synthesis"]),
+        Check("hold check", ["make", "hold-check"], 300),
         Check("clock crossings", [PYTHON, "scripts/cdc_list.py", "--netlist", "build/synth/assembler_top.json",
                                   "--doc", "doc/clock_crossings.rst"], 600, after=["synthesis"]),
     ]
