@@ -4,11 +4,12 @@ import argparse
 import concurrent.futures
 import json
 import os
-import re
 import shutil
 import subprocess
 import sys
 import time
+
+import hold_check
 
 DEVICE = ["--85k", "--package", "CABGA756", "--speed", "8"]
 
@@ -21,11 +22,12 @@ def run_seed(json_path, lpf, seed, out, placer, extra):
                "--report", os.path.join(out, "report.json"),
                "--placed-svg", os.path.join(out, "placed.svg"),
                "--textcfg", os.path.join(out, "assembler.config"),
-               "--pre-place", "flow/pre_place.py",
+               "--pre-place", "flow/pre_place.py", "--post-route", "flow/post_route.py",
                "--log", log, *extra]
     start = time.time()
     with open(os.path.join(out, "stdout.txt"), "w") as console:
-        result = subprocess.run(command, stdout=console, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, stdout=console, stderr=subprocess.STDOUT,
+                                env=dict(os.environ, ASSEMBLER_PNR_OUT=out))
     elapsed = time.time() - start
     packed = None
     if result.returncode == 0:
@@ -47,9 +49,26 @@ def parse(out):
         clocks[name] = (value["achieved"], value["constraint"])
     util = {name: (value["used"], value["available"])
             for name, value in report.get("utilization", {}).items()}
-    log = open(os.path.join(out, "nextpnr.log"), errors="replace").read()
-    hold = re.findall(r"(?im)^.*hold.*$", log)
-    return clocks, util, hold
+    return clocks, util
+
+
+def hold_outcome(out, canary_passed):
+    """One line on the hold outcome of a seed, and whether it is known to be clean."""
+    log_path = os.path.join(out, "nextpnr.log")
+    if not os.path.isfile(log_path):
+        return "hold: cannot tell, no nextpnr log", False
+    count, paths, related, reason = hold_check.read_hold(open(log_path, errors="replace").read())
+    if count is None:
+        return f"hold: cannot tell, {reason}", False
+    if related:
+        return (f"hold: cannot tell, {related} path segments between related clocks, whose delay "
+                "nextpnr 0.11.1 applies with the wrong sign"), False
+    if count:
+        return f"hold: {count} violations found, worst {', '.join(paths[:3])}", False
+    if not canary_passed:
+        return "hold: cannot tell, no hold line but the planted violation was not caught", False
+    return ("hold: none found, no hold line after the timing analysis of the routed design, "
+            "and the planted violation was caught"), True
 
 
 def critical_paths(out):
@@ -87,6 +106,11 @@ def main():
     seeds = args.seeds if args.seeds else [args.seed or 1]
     single = args.seed is not None and not args.seeds
 
+    # The planted hold violation shows that this nextpnr analyses hold, so that a log without
+    # a hold line can be read as none found
+    os.makedirs(args.out, exist_ok=True)
+    canary_passed, canary_lines = hold_check.canary(os.path.join(args.out, "hold_check"))
+
     outs = {s: (args.out if single else os.path.join(args.out, f"seed{s}")) for s in seeds}
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(seeds)) as pool:
         futures = [pool.submit(run_seed, args.json, args.lpf, s, outs[s], args.placer, args.extra)
@@ -94,15 +118,17 @@ def main():
         results = [f.result() for f in futures]
 
     failed = 0
-    lines = []
+    lines = [f"hold check: {'passed' if canary_passed else 'FAILED'}"] + ["  " + line for line in canary_lines]
     for seed, code, elapsed, packed in sorted(results):
         out = outs[seed]
+        hold_line, hold_known = hold_outcome(out, canary_passed)
         parsed = parse(out)
         if code != 0 or parsed is None:
             lines.append(f"seed {seed}: nextpnr failed (exit {code}) after {elapsed/60:.1f} min")
+            lines.append(f"  {hold_line}")
             failed += 1
             continue
-        clocks, util, hold = parsed
+        clocks, util = parsed
         met = all(achieved >= target for achieved, target in clocks.values())
         lines.append(f"seed {seed}: {'met' if met else 'NOT met'} in {elapsed/60:.1f} min, "
                      f"bitstream {'packed' if packed else 'NOT packed'}")
@@ -115,7 +141,8 @@ def main():
                 lines.append(f"  {name:14s} {util[name][0]:6d} / {util[name][1]}")
         for path in critical_paths(out):
             lines.append("  " + path)
-        if not met or not packed:
+        lines.append(f"  {hold_line}")
+        if not met or not packed or not hold_known:
             failed += 1
     text = "\n".join(lines)
     print(text)
