@@ -118,6 +118,35 @@ module core_registers #(
     knot_data <= active_read_data;
   end
 
+  // Stripe register index, with ARM and STRIPE_STAT as 20 and 21
+  function automatic logic [4:0] stripe_field_of(input logic [15:0] register);
+    case (register)
+      REG_L0:    return 5'd0;
+      REG_NL:    return 5'd1;
+      REG_NR:    return 5'd2;
+      REG_SID:   return 5'd3;
+      REG_OX_LO: return 5'd4;
+      REG_OX_HI: return 5'd5;
+      REG_OY_LO: return 5'd6;
+      REG_OY_HI: return 5'd7;
+      REG_PITCH: return 5'd8;
+      REG_THETA: return 5'd9;
+      REG_CBASE: return 5'd10;
+      REG_PY:    return 5'd11;
+      REG_A11:   return 5'd12;
+      REG_A12:   return 5'd13;
+      REG_A21:   return 5'd14;
+      REG_A22:   return 5'd15;
+      REG_TX_LO: return 5'd16;
+      REG_TX_HI: return 5'd17;
+      REG_TY_LO: return 5'd18;
+      REG_TY_HI: return 5'd19;
+      REG_ARM:   return 5'd20;
+      REG_STRIPE_STAT: return 5'd21;
+      default:   return 5'd31;
+    endcase
+  endfunction
+
   // Address decode, registered with the request
   logic [15:0] address;
   logic        is_beamlet, is_delay, is_stripe, is_knot;
@@ -126,6 +155,7 @@ module core_registers #(
   logic [4:0]  delay_index;
   logic [8:0]  knot_index, request_knot;
   logic [16:0] knot_offset;
+  logic [4:0]  stripe_select;
 
   assign address       = request.addr;
   assign beamlet_index = address[5:2];
@@ -141,6 +171,7 @@ module core_registers #(
       is_stripe  <= reg_request.addr[15:6] == REG_STRIPE[15:6];
       is_knot    <= !knot_offset[16] && knot_offset < 17'(KNOT_COUNT);
       request_knot <= knot_index;
+      stripe_select <= stripe_field_of(reg_request.addr);
     end
   end
 
@@ -148,44 +179,65 @@ module core_registers #(
   logic [31:0] beamlet_value, delay_value, stripe_value, misc_value;
   logic        stripe_known, misc_known;
 
-  always_comb begin
-    case (beamlet_field)
-      2'd0:    beamlet_value = {16'd0, gain_value[beamlet_index]};
-      2'd1:    beamlet_value = 32'(signed'(offset_value[beamlet_index]));
-      2'd2:    beamlet_value = 32'(signed'(shadow_e[beamlet_index]));
-      default: beamlet_value = 32'(signed'(shadow_d[beamlet_index]));
-    endcase
+  // The gains, offsets and taps sit beside the receivers at both edges of the
+  // die, so each quarter of the beamlets and each group's taps is narrowed to
+  // one value in the sampling cycle, near its registers, and the last choice
+  // is made in the gather cycle. These registers are only written in SELECT,
+  // which never falls between the two.
+  logic [3:0][31:0] quarter_value;
+  logic [1:0][6:0]  group_tap;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [3:0] index;
+    assign index = {2'(q), reg_request.addr[3:2]};
+
+    always_ff @(posedge clk) begin
+      if (state == IDLE) begin
+        case (reg_request.addr[1:0])
+          2'd0:    quarter_value[q] <= {16'd0, gain_value[index]};
+          2'd1:    quarter_value[q] <= 32'(signed'(offset_value[index]));
+          2'd2:    quarter_value[q] <= 32'(signed'(shadow_e[index]));
+          default: quarter_value[q] <= 32'(signed'(shadow_d[index]));
+        endcase
+      end
+    end
   end
 
-  always_comb begin
-    delay_value = {25'd0, taps[delay_index]};
+  for (genvar g = 0; g < 2; g++) begin : g_tap_group
+    always_ff @(posedge clk) begin
+      if (state == IDLE)
+        group_tap[g] <= reg_request.addr[4] ? taps[16 + g] : taps[{2'(g), reg_request.addr[2:0]}];
+    end
   end
+
+  assign beamlet_value = quarter_value[beamlet_index[3:2]];
+  assign delay_value   = {25'd0, group_tap[delay_index[4] ? delay_index[0] : delay_index[3]]};
 
   always_comb begin
     stripe_known = 1'b1;
-    case (address)
-      REG_L0:          stripe_value = shadow.l0;
-      REG_NL:          stripe_value = 32'(shadow.nl);
-      REG_NR:          stripe_value = 32'(shadow.nr);
-      REG_SID:         stripe_value = 32'(shadow.sid);
-      REG_OX_LO:       stripe_value = shadow.ox[31:0];
-      REG_OX_HI:       stripe_value = 32'(signed'(shadow.ox[37:32]));
-      REG_OY_LO:       stripe_value = shadow.oy[31:0];
-      REG_OY_HI:       stripe_value = 32'(signed'(shadow.oy[37:32]));
-      REG_PITCH:       stripe_value = 32'(shadow.pitch);
-      REG_THETA:       stripe_value = 32'(shadow.theta);
-      REG_CBASE:       stripe_value = 32'(shadow.cbase);
-      REG_PY:          stripe_value = 32'(shadow.py);
-      REG_A11:         stripe_value = 32'(shadow.a11);
-      REG_A12:         stripe_value = 32'(shadow.a12);
-      REG_A21:         stripe_value = 32'(shadow.a21);
-      REG_A22:         stripe_value = 32'(shadow.a22);
-      REG_TX_LO:       stripe_value = shadow.tx[31:0];
-      REG_TX_HI:       stripe_value = 32'(signed'(shadow.tx[37:32]));
-      REG_TY_LO:       stripe_value = shadow.ty[31:0];
-      REG_TY_HI:       stripe_value = 32'(signed'(shadow.ty[37:32]));
-      REG_ARM:         stripe_value = {31'd0, armed};
-      REG_STRIPE_STAT: stripe_value = {stripe.sid, 14'd0, active, armed};
+    case (stripe_select)
+      5'd0:    stripe_value = shadow.l0;
+      5'd1:    stripe_value = 32'(shadow.nl);
+      5'd2:    stripe_value = 32'(shadow.nr);
+      5'd3:    stripe_value = 32'(shadow.sid);
+      5'd4:    stripe_value = shadow.ox[31:0];
+      5'd5:    stripe_value = 32'(signed'(shadow.ox[37:32]));
+      5'd6:    stripe_value = shadow.oy[31:0];
+      5'd7:    stripe_value = 32'(signed'(shadow.oy[37:32]));
+      5'd8:    stripe_value = 32'(shadow.pitch);
+      5'd9:    stripe_value = 32'(shadow.theta);
+      5'd10:   stripe_value = 32'(shadow.cbase);
+      5'd11:   stripe_value = 32'(shadow.py);
+      5'd12:   stripe_value = 32'(shadow.a11);
+      5'd13:   stripe_value = 32'(shadow.a12);
+      5'd14:   stripe_value = 32'(shadow.a21);
+      5'd15:   stripe_value = 32'(shadow.a22);
+      5'd16:   stripe_value = shadow.tx[31:0];
+      5'd17:   stripe_value = 32'(signed'(shadow.tx[37:32]));
+      5'd18:   stripe_value = shadow.ty[31:0];
+      5'd19:   stripe_value = 32'(signed'(shadow.ty[37:32]));
+      5'd20:   stripe_value = {31'd0, armed};
+      5'd21:   stripe_value = {stripe.sid, 14'd0, active, armed};
       default: begin
         stripe_value = 32'd0;
         stripe_known = 1'b0;
@@ -213,32 +265,6 @@ module core_registers #(
   logic        stripe_read_known, misc_read_known;
   logic        is_arm, is_stripe_status;
   logic [4:0]  stripe_field;
-
-  function automatic logic [4:0] stripe_field_of(input logic [15:0] register);
-    case (register)
-      REG_L0:    return 5'd0;
-      REG_NL:    return 5'd1;
-      REG_NR:    return 5'd2;
-      REG_SID:   return 5'd3;
-      REG_OX_LO: return 5'd4;
-      REG_OX_HI: return 5'd5;
-      REG_OY_LO: return 5'd6;
-      REG_OY_HI: return 5'd7;
-      REG_PITCH: return 5'd8;
-      REG_THETA: return 5'd9;
-      REG_CBASE: return 5'd10;
-      REG_PY:    return 5'd11;
-      REG_A11:   return 5'd12;
-      REG_A12:   return 5'd13;
-      REG_A21:   return 5'd14;
-      REG_A22:   return 5'd15;
-      REG_TX_LO: return 5'd16;
-      REG_TX_HI: return 5'd17;
-      REG_TY_LO: return 5'd18;
-      REG_TY_HI: return 5'd19;
-      default:   return 5'd31;
-    endcase
-  endfunction
 
   // Decoded access, registered for the select cycle
   typedef enum logic [2:0] {
@@ -301,9 +327,9 @@ module core_registers #(
         stripe_read_known <= stripe_known;
         misc_read         <= misc_value;
         misc_read_known   <= misc_known;
-        is_arm            <= address == REG_ARM;
-        is_stripe_status  <= address == REG_STRIPE_STAT;
-        stripe_field      <= stripe_field_of(address);
+        is_arm            <= stripe_select == 5'd20;
+        is_stripe_status  <= stripe_select == 5'd21;
+        stripe_field      <= stripe_select;
       end
 
       // Read value and access check
