@@ -246,11 +246,15 @@ module gather #(
   logic                w4_valid;
   quad_source_t        w4;
   port_fetch_t [1:0]   w4_fetch;
+  logic [1:0]          w4_request, w4_multi_request;
 
   always_ff @(posedge clk) begin
     if (rst || row_close) w4_valid <= 1'b0;
     else if (advance)     w4_valid <= w3_valid;
     if (advance) begin
+      logic [1:0] request, multi_request;
+      request       = '0;
+      multi_request = '0;
       w4 <= w3;
       for (int p = 0; p < 2; p++) begin
         logic [3:0] need;
@@ -283,7 +287,15 @@ module gather #(
         end
         for (int i = 0; i < LOCALS; i++)
           w4_fetch[p].select[i] <= w3.port[p].active && w3.port[p].beamlet == 4'(BASE + i);
+        for (int k = 0; k < 2; k++) begin
+          if (w3.port[p].active && w3.port[p].beamlet == 4'(7 + k)) begin
+            request[k]       = request[k] || need != '0;
+            multi_request[k] = multi_request[k] || (need & (need - 4'd1)) != '0;
+          end
+        end
       end
+      w4_request       <= request;
+      w4_multi_request <= multi_request;
     end
   end
 
@@ -316,21 +328,25 @@ module gather #(
     end
   end
 
-  // Request of the next cycle's step, from the issue stage's next state
+  // Request of the next cycle's step, from the issue stage's next state.
+  // The grant comes back from the row engine across the die and feeds its own
+  // next value, so the requests are kept in flops for every outcome of the
+  // grant (w4 taken, same block again, a block left after this one) and the
+  // grant only picks one of them.
+  logic [1:0] issue_request, issue_multi_request, multi_request_next;
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      shared_request[k] = 1'b0;
+      logic take;
+      if (!issue_valid)       take = w4_valid && w4_request[k];
+      else if (!shared_grant) take = issue_request[k];
+      else if (issue_multi)   take = issue_multi_request[k];
+      else                    take = w4_valid && w4_request[k];
+      shared_request[k] = take && !rst && !row_close;
+
+      multi_request_next[k] = 1'b0;
       for (int p = 0; p < 2; p++) begin
-        logic [3:0]        need;
-        logic [LOCALS-1:0] select;
-        if (advance) begin
-          need   = w4_valid ? w4_fetch[p].need : '0;
-          select = w4_fetch[p].select;
-        end else begin
-          need   = fire ? need_next[p] : issue_fetch[p].need;
-          select = issue_fetch[p].select;
-        end
-        if (need != '0 && select[7 + k - BASE] && !rst && !row_close) shared_request[k] = 1'b1;
+        if (several(need_next[p]) && issue_fetch[p].select[7 + k - BASE]) multi_request_next[k] = 1'b1;
       end
     end
   end
@@ -349,9 +365,13 @@ module gather #(
       issue       <= w4;
       issue_fetch <= w4_fetch;
       issue_multi <= several(w4_fetch[0].need) || several(w4_fetch[1].need);
+      issue_request       <= w4_request;
+      issue_multi_request <= w4_multi_request;
     end else if (fire) begin
       for (int p = 0; p < 2; p++) issue_fetch[p].need <= need_next[p];
       issue_multi <= several(need_next[0]) || several(need_next[1]);
+      issue_request       <= issue_multi_request;
+      issue_multi_request <= multi_request_next;
     end
   end
 
