@@ -238,15 +238,36 @@ module statistics (
   localparam logic [1:0] SOURCE_COUNTER = 2'd1;
   localparam logic [1:0] SOURCE_BIN     = 2'd2;
 
+  // Request decode, taken with the request so that the select cycle starts
+  // from flops
+  typedef struct packed {
+    logic counter, worst, clear, control, bin, no_lines;
+  } request_kind_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic request_kind_t kind_of(input asm_pkg::reg_request_t request);
+    request_kind_t kind;
+    kind.counter  = request.addr >= REG_COUNTERS && request.addr < REG_WORST_ROW;
+    kind.worst    = request.addr == REG_WORST_ROW;
+    kind.clear    = request.addr == REG_STAT_CLEAR;
+    kind.control  = request.addr == REG_HIST_CONTROL;
+    kind.bin      = request.addr[15:12] == 4'h1;
+    kind.no_lines = request.wdata[9:0] == 10'd0;
+    return kind;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  request_kind_t kind;
+
   always_comb begin
-    is_counter = request_q.addr >= REG_COUNTERS && request_q.addr < REG_WORST_ROW;
-    is_worst   = request_q.addr == REG_WORST_ROW;
-    is_clear   = request_q.addr == REG_STAT_CLEAR;
-    is_control = request_q.addr == REG_HIST_CONTROL;
-    is_bin     = request_q.addr[15:12] == 4'h1;
+    is_counter = kind.counter;
+    is_worst   = kind.worst;
+    is_clear   = kind.clear;
+    is_control = kind.control;
+    is_bin     = kind.bin;
 
     refused = request_q.write ? (is_counter || is_worst || is_bin ||
-                                 (is_control && (hist_running || request_q.wdata[9:0] == 10'd0)))
+                                 (is_control && (hist_running || kind.no_lines)))
                               : is_bin && hist_running;
   end
 
@@ -259,6 +280,7 @@ module statistics (
       IDLE: begin
         if (reg_req) begin
           request_q <= reg_request;
+          kind      <= kind_of(reg_request);
           state     <= SELECT;
         end
       end
@@ -324,6 +346,7 @@ module statistics (
       reg_ack          <= 1'b0;
       reg_reply        <= '0;
       request_q        <= '0;
+      kind             <= kind_of('0);
       hist_lines       <= 10'd1;
       stat_clear       <= 1'b0;
       hist_start       <= 1'b0;

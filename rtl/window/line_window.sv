@@ -109,10 +109,23 @@ module line_window (
 
     logic                 event_seen;
     asm_pkg::line_event_t event_q;
+    /* verilator lint_off UNUSEDSIGNAL */
+    asm_pkg::line_event_t fifo_event;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign fifo_event = fifo_data;
+
+    // The end event's line is compared with the due line as the event is
+    // taken, a cycle ahead, because the readable mask it sets is spread out
+    // beside the gather ports. The due line moves only on a start event.
+    logic [31:0] line_before, end_due;
+    logic        end_match, start_seen;
 
     always_ff @(posedge core_clk) begin
-      event_seen <= !crossing_reset && !fifo_empty;
-      event_q    <= fifo_data;
+      event_seen  <= !crossing_reset && !fifo_empty;
+      event_q     <= fifo_data;
+      line_before <= fifo_event.line - 32'd1;
+      end_match   <= fifo_event.line == (start_seen ? line_before : end_due);
     end
 
     // Clock monitor. The divider runs without reset, from its configuration
@@ -179,13 +192,12 @@ module line_window (
 
     // Window state and tags
     logic [4:0]  event_slot, next_slot;
-    logic [31:0] end_due;
 
     assign event_slot = event_q.line[4:0];
     assign next_slot  = event_slot + 5'd1;
 
     window_state_t next_state;
-    logic          start_seen, end_seen, down_seen;
+    logic          end_seen, down_seen;
 
     assign start_seen = event_seen && event_q.kind == asm_pkg::EVENT_START;
     assign end_seen   = event_seen && event_q.kind == asm_pkg::EVENT_END;
@@ -227,9 +239,9 @@ module line_window (
         readable[g][next_slot]  <= '0;
       end
 
-      if (start_seen) end_due <= event_q.line - 32'd1;
+      if (start_seen) end_due <= line_before;
 
-      if (end_seen && state[g] == UP && event_q.line == end_due) begin
+      if (end_seen && state[g] == UP && end_match) begin
         ended_line[g]           <= event_q.line;
         readable[g][event_slot] <= event_q.crc_pass;
         stage[g][event_slot]    <= event_q.stage;
