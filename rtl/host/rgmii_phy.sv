@@ -1,5 +1,7 @@
 // RGMII pins: DDR input and output registers, transmit clock, idle MDC and MDIO
-module rgmii_phy (
+module rgmii_phy #(
+  parameter int RX_DELAY_TAPS = 38
+) (
   // Receive, eth_rx domain
   input  logic       eth_rx_clk,
   input  logic       eth_rx_ctl,
@@ -20,11 +22,20 @@ module rgmii_phy (
   output logic       eth_mdio_enable
 );
 
-  // Receive
-  IDDRX1F u_rx_ctl (.D(eth_rx_ctl), .SCLK(eth_rx_clk), .RST(1'b0), .Q0(rx_ctl[0]), .Q1(rx_ctl[1]));
+  // Receive. The data pins are delayed by a fixed DELAYG so that the capture
+  // point, which trails the pin edge by the insertion of eth_rxc on the
+  // primary network, lands inside the PHY's valid window (38 taps, 0.95 ns).
+  logic       rx_ctl_delayed;
+  logic [3:0] rxd_delayed;
+
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) u_rx_ctl_delay (
+    .A(eth_rx_ctl), .Z(rx_ctl_delayed)
+  );
+  IDDRX1F u_rx_ctl (.D(rx_ctl_delayed), .SCLK(eth_rx_clk), .RST(1'b0), .Q0(rx_ctl[0]), .Q1(rx_ctl[1]));
 
   for (genvar i = 0; i < 4; i++) begin : g_rxd
-    IDDRX1F u_rxd (.D(eth_rxd[i]), .SCLK(eth_rx_clk), .RST(1'b0), .Q0(rx_data[i]), .Q1(rx_data[i + 4]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) u_delay (.A(eth_rxd[i]), .Z(rxd_delayed[i]));
+    IDDRX1F u_rxd (.D(rxd_delayed[i]), .SCLK(eth_rx_clk), .RST(1'b0), .Q0(rx_data[i]), .Q1(rx_data[i + 4]));
   end
 
   // Transmit, the clock edge aligned with the data because the PHY adds the delay
