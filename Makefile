@@ -82,6 +82,7 @@ UNIT_TARGETS :=
 -include tb/netlist.mk
 -include $(wildcard tb/unit/*.mk)
 -include tb/coverage.mk
+-include flow/unit_timing.mk
 
 # Unit testbenches, one target per fragment in tb/unit/
 .PHONY: unit unit-targets
