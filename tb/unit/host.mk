@@ -3,7 +3,7 @@
 HOST_BUILD ?= build/host/unit
 VERILATOR  ?= verilator
 
-HOST_SOURCES := sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv rtl/common/asm_pkg.sv \
+HOST_SOURCES := sim/ecp5/DELAYG.sv sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv rtl/common/asm_pkg.sv \
                 rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv \
                 rtl/host/eth_pkg.sv rtl/host/rgmii_rx.sv rtl/host/host_frame_fifo.sv \
                 rtl/host/host_receive.sv rtl/host/host_engine.sv rtl/host/host_transmit.sv \
