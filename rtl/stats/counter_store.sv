@@ -32,7 +32,12 @@ module counter_store #(
   logic [5:0] wanted_index;
   logic [5:0] visit_index;
 
-  assign visit_index = read_wanted ? wanted_index : pointer;
+  // Only the index of a visit cycle is used, and the cycle before a visit
+  // never moves the pointer, so the index is taken a cycle early from what
+  // read_wanted and wanted_index are about to become.
+  always_ff @(posedge clk) begin
+    visit_index <= read_start ? read_index : read_wanted ? wanted_index : pointer;
+  end
 
   always_ff @(posedge clk) begin
     phase <= !phase;
