@@ -26,8 +26,8 @@ Comparator links, 8       480 Mb/s     2.083 ns    far end, on our forwarded   1
 pairs each                                         240 MHz clock               see below
 RGMII transmit            125 MHz DDR  4 ns        PHY, clock delayed in the   0.2 ns for the
                                                    PHY                         board
-RGMII receive             125 MHz DDR  4 ns        IDDRX1F on ``eth_rxc``      not known, see
-                                                                               below
+RGMII receive             125 MHz DDR  4 ns        IDDRX1F on ``eth_rxc``,     0.61 ns setup,
+                                                   DELAYG on the data          0.73 ns hold
 ========================  ===========  ==========  ==========================  ===================
 
 Detector inputs
@@ -210,8 +210,6 @@ Receiver's need, setup and hold at its pins    1.0 ns each     the same, TsetupR
 Skew between two output registers of one bank  0.3 ns          *(assumed)*, the figure of *SDRAM
                                                                interface timing*
 Board trace mismatch                           not known       *(assumed)*
-IDDRX1F window at the pins, with ``eth_rxc``   not known       see below
-on the primary clock network
 =============================================  ==============  ===========================================
 
 Transmit
@@ -235,25 +233,60 @@ and hold inside are the PHY's business under the same specification.
 Receive
 ~~~~~~~
 
-The PHY's data are valid from 1.2 ns before to 1.2 ns after each ``eth_rxc``
-edge at its pins, and the specification leaves 0.2 ns of that to the board,
-so our IDDRX1F must capture within 1.0 ns either side of the edge at our
-pins. ``eth_rxc`` enters on ``PCLKT1_1`` and reaches the IDDRX1F registers
-over the primary clock network, while the data go straight from their pads
-to the registers, with no input delay. The capture point therefore sits one
-clock insertion delay after the pin edge, less the data input delay, and
-this difference must stay below 1.0 ns less the register's hold (and above
--1.0 ns plus its setup).
+The PHY delays ``eth_rxc`` inside itself, so its data are valid from 1.2 ns
+before to 1.2 ns after each clock edge at its pins, and the specification
+leaves 0.2 ns of that to the board. At our pins the data are therefore
+valid from 1.0 ns before to 1.0 ns after each ``eth_rxc`` edge. The data go
+from their pads through a DELAYG of 38 taps into the IDDRX1F, while
+``eth_rxc`` enters on ``PCLKT1_1`` and reaches the same IDDRX1F cells over a
+DCCA and the primary clock network. The register samples late by the
+clock's insertion, and the DELAYG moves the data by about as much.
 
-That difference is not known here. The data sheet gives receive figures
-for the interface types of *ECP5 and ECP5-5G High-Speed I/O Interface*, each
-with its own clock path and input delay, and an IDDRX1F on a primary clock
-with no input delay is not one we could match to a figure. nextpnr does not
-report it either, because it times pin inputs only as paths from
-``<async>`` and leaves out the clock's insertion. So this interface has no
-demonstrated margin. Two measures would give it one: a DELAYF on each
-receive pin, set like the detector lanes, or a board test that sweeps the
-PHY's receive delay straps. Until then it is an open risk.
+==============================================  ===============  ==========================================
+Figure                                          Value            Source
+==============================================  ===============  ==========================================
+PHY's receive clock delay (internal delay       2.0 ns           *(assumed)*, set by the PHY's straps, only
+mode)                                                            the reason for the 1.2 ns window above
+Pad to input buffer output, LVCMOS33, on the    0.921 to         Trellis timing database, speed grade 8,
+clock and on each data pin                      0.970 ns         ``PIO`` ``PAD`` to ``PADDI``
+``eth_rxc`` from its input buffer to the DCCA   0.712 to         0.779 ns routed in run 7bb864b
+                                                0.779 ns         (``routed_delays.txt``), 0.712 ns the
+                                                                 minimum delays of the same pips
+DCCA and primary network to the IDDRX1F clock   0.3 ns           *(assumed)*: nextpnr counts it as 0 ns and
+pins                                                             routes it over six placeholder pips of
+                                                                 50 ps, and the Trellis database has no
+                                                                 figure
+Data from the input buffer to the IDDRX1F       0.100 ns         routed design, run 7bb864b
+DELAYG, 38 taps                                 0.95 ns          25 ps a tap *(assumed)*, as for the DELAYF
+IDDRX1F setup and hold at its data input        0.305 ns,        Trellis timing database, speed grade 8
+                                                0.197 ns
+==============================================  ===============  ==========================================
+
+Taking the clock path at its fastest for setup and at its slowest for hold,
+and the data path the other way round, relative to an ``eth_rxc`` edge at the
+pin:
+
+==============================================  ==========  ===========================================
+Item                                            Value       How
+==============================================  ==========  ===========================================
+Clock at the IDDRX1F, earliest                  1.933 ns    0.921 + 0.712 + 0.3
+Clock at the IDDRX1F, latest                    2.049 ns    0.970 + 0.779 + 0.3
+Data delay to the IDDRX1F, least                1.971 ns    0.921 + 0.100 + 0.95
+Data delay to the IDDRX1F, most                 2.020 ns    0.970 + 0.100 + 0.95
+Setup margin                                    0.608 ns    1.933 - 0.305 - (2.020 - 1.0)
+Hold margin                                     0.725 ns    (1.971 + 1.0) - (2.049 + 0.197)
+==============================================  ==========  ===========================================
+
+Without the DELAYG the hold margin would be 0.725 - 0.95 = -0.225 ns, which
+is why it is there. The window does not depend much on the assumed primary
+network delay: setup stays positive for any delay of 0 ns or more, and hold
+up to 0.3 + 0.725 = 1.025 ns. If the data sheet or a board test shows more,
+``RX_DELAY_TAPS`` of ``rgmii_phy`` is raised by the excess in 25 ps steps, up
+to 127 taps. A tap step of 20 or 30 ps instead of 25 moves 0.19 ns between
+the two margins. The falling edge has the same window, because both edges
+use the same paths. The simulation model of DELAYG delays the pins by the
+same 0.95 ns, and the top-level testbench keeps the RGMII receive pins idle,
+so the simulation results are unchanged.
 
 The shortest receive cycle the specification allows is 7.2 ns, so the
 ``eth_rx`` logic should meet 1 / 7.2 ns = 139 MHz, not the 125 MHz of its
@@ -264,8 +297,9 @@ What was and was not checked
 ----------------------------
 
 Every figure above is computed from the ones marked as assumed or taken from
-the documents named. No place and route result enters these budgets, since
-nextpnr does not time the pins against their far ends. Not checked: any
+the documents and databases named. The only place and route results in these
+budgets are the two routed delays of the RGMII receive path, since nextpnr
+does not time the pins against their far ends. Not checked: any
 figure of the family data sheet, the DELAYF step and direction, the edge
 clock and primary clock insertion delays, the front end, cable and
 comparator figures, and the PHY's delay setting.
