@@ -27,6 +27,7 @@ COMBINATIONAL = {
     "LUT4": ["A", "B", "C", "D"],
     "CCU2C": ["A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"],
     "DELAYF": ["A"],
+    "DELAYG": ["A"],
     "$_TBUF_": ["A", "E"],
 }
 
