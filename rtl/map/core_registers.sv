@@ -183,7 +183,10 @@ module core_registers #(
   // die, so each quarter of the beamlets and each group's taps is narrowed to
   // one value in the sampling cycle, near its registers, and the last choice
   // is made in the gather cycle. These registers are only written in SELECT,
-  // which never falls between the two.
+  // which never falls between the two. The reads go through the packed
+  // copies, because a read of the arrays with this index becomes a memory
+  // port that takes in the register bus's request flops, and their copies
+  // would then sample the sys side of the request crossing.
   logic [3:0][31:0] quarter_value;
   logic [1:0][6:0]  group_tap;
 
@@ -194,10 +197,10 @@ module core_registers #(
     always_ff @(posedge clk) begin
       if (state == IDLE) begin
         case (reg_request.addr[1:0])
-          2'd0:    quarter_value[q] <= {16'd0, gain_value[index]};
-          2'd1:    quarter_value[q] <= 32'(signed'(offset_value[index]));
-          2'd2:    quarter_value[q] <= 32'(signed'(shadow_e[index]));
-          default: quarter_value[q] <= 32'(signed'(shadow_d[index]));
+          2'd0:    quarter_value[q] <= {16'd0, gain[index]};
+          2'd1:    quarter_value[q] <= 32'(signed'(offset[index]));
+          2'd2:    quarter_value[q] <= 32'(signed'(shadow_e_flat[24 * index +: 24]));
+          default: quarter_value[q] <= 32'(signed'(shadow_d_flat[16 * index +: 16]));
         endcase
       end
     end
@@ -206,7 +209,7 @@ module core_registers #(
   for (genvar g = 0; g < 2; g++) begin : g_tap_group
     always_ff @(posedge clk) begin
       if (state == IDLE)
-        group_tap[g] <= reg_request.addr[4] ? taps[16 + g] : taps[{2'(g), reg_request.addr[2:0]}];
+        group_tap[g] <= delay_taps[g][reg_request.addr[4] ? 4'd8 : {1'b0, reg_request.addr[2:0]}];
     end
   end
 
