@@ -26,6 +26,7 @@ help:
 	@echo "make release    place and route on seeds $(SEEDS) side by side, and the release runs"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make coverage   line coverage of rtl/ from the CI cases and the unit testbenches"
+	@echo "make four-state four-state run of the flattened image in Icarus (outside CI)"
 
 # Lint
 lint:
@@ -75,6 +76,7 @@ UNIT_TARGETS :=
 -include flow/model.mk
 -include tb/tb.mk
 -include tb/netlist.mk
+-include tb/four_state.mk
 -include $(wildcard tb/unit/*.mk)
 -include tb/coverage.mk
 

@@ -1,10 +1,9 @@
-// Four-state run of the synthesized netlist in Icarus: clocks and reset only,
-// then every control output is checked for X or Z once the resets are over
-
+// Four-state run of the flattened image in Icarus: clocks and board reset only
 `timescale 1ns/1ps
 
 module four_state_tb;
 
+  // Pins driven by the board
   logic clk_25m = 1'b0, eth_rxc = 1'b0, det_a_clk = 1'b0, det_b_clk = 1'b0;
   logic reset_n = 1'b0;
 
@@ -41,36 +40,175 @@ module four_state_tb;
     .trigger_in(1'b0), .reset_n(reset_n), .status_led(status_led)
   );
 
-  // Control outputs
-  wire [62:0] control = {link_a_clk, link_a_frame, link_a_data, link_b_clk, link_b_frame, link_b_data,
-                         sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-                         sdram_ba, sdram_dqm, sdram_a, eth_txc, eth_tx_ctl, eth_txd, eth_mdc,
-                         eth_reset_n, status_led};
+  // Domain resets
+  localparam int RESETS = 17;
 
-  real check_from_us, stop_us;
-  int  samples = 0, unknown = 0;
+  wire [RESETS-1:0] domain_reset = {
+    dut.core_rst, dut.det_rst, dut.det_ddr_rst, dut.link_rst, dut.link_ddr_rst, dut.link_write_rst,
+    dut.sys_rst, dut.sys_power_on_rst, dut.sys_core_down, dut.sdram_rd_rst, dut.eth_rx_rst, !eth_reset_n
+  };
 
-  initial begin
-    if (!$value$plusargs("check_from_us=%f", check_from_us)) check_from_us = 150.0;
-    if (!$value$plusargs("stop_us=%f", stop_us)) stop_us = 200.0;
-    #1000 reset_n = 1'b1;
-    #(check_from_us * 1000.0 - 1000.0);
-    $display("four_state: checking control outputs from %0.1f us", $realtime / 1000.0);
-    #((stop_us - check_from_us) * 1000.0);
-    $display("RESULT four_state: %0d samples, %0d with an unknown control output", samples, unknown);
-    if (samples == 0 || unknown != 0) $fatal(1, "four_state: FAIL");
-    $display("RESULT four_state: PASS");
-    $finish;
+  // Names from the most significant bit down
+  string reset_names [RESETS] = '{
+    "core", "det_b", "det_a", "det_b ddr", "det_a ddr", "link_b", "link_a", "link_b ddr", "link_a ddr",
+    "link_b write", "link_a write", "sys", "sys power-on", "sys core down", "sdram_rd", "eth_rx",
+    "PHY"
+  };
+
+  // Control outputs, in groups that are checked once their domains leave reset
+  localparam int GROUPS = 7;
+
+  wire [8:0]  link_a_pins  = {link_a_clk, link_a_frame, link_a_data};
+  wire [8:0]  link_b_pins  = {link_b_clk, link_b_frame, link_b_data};
+  wire [3:0]  sdram_command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+  wire [23:0] sdram_pins   = {sdram_clk, sdram_cke, sdram_command, sdram_dqm, dut.sdram_dq_tristate};
+  wire [14:0] address_pins = {sdram_ba, sdram_a};
+  wire [6:0]  phy_pins     = {eth_txc, eth_tx_ctl, eth_txd, eth_mdc};
+  wire [15:0] led_pins     = status_led;
+
+  // The SDRAM reads BA and A only with ACTIVE, READ, WRITE, PRECHARGE and LOAD MODE, and
+  // ignores BA on a precharge of all banks (A10 high), so the address is checked only then
+  logic address_used, bank_used;
+
+  always_comb begin
+    address_used = 1'b0;
+    bank_used    = 1'b0;
+    if (sdram_command[3] === 1'b0 && sdram_command != 4'b0111 && sdram_command != 4'b0001) begin
+      address_used = 1'b1;
+      bank_used    = !(sdram_command == 4'b0010 && sdram_a[10] === 1'b1);
+    end
   end
 
-  always @(posedge clk_25m) begin
-    if ($realtime >= check_from_us * 1000.0) begin
-      samples++;
-      if ($isunknown(control)) begin
-        unknown++;
-        if (unknown <= 10) $display("four_state: unknown control output at %0.3f us: %b", $realtime / 1000.0, control);
+  wire [GROUPS-1:0] group_unknown = {
+    $isunknown(domain_reset), $isunknown(led_pins), $isunknown(phy_pins),
+    $isunknown(sdram_a) || bank_used && $isunknown(sdram_ba),
+    $isunknown(sdram_pins), $isunknown(link_b_pins), $isunknown(link_a_pins)
+  };
+
+  // The resets are checked from the end of the board reset, every other group once the
+  // resets of the domains behind it have ended
+  wire [GROUPS-1:0] group_released = {
+    reset_n,
+    !dut.core_rst && !dut.sys_rst && !(|dut.det_rst),
+    !dut.sys_rst,
+    !dut.sys_rst,
+    !dut.sys_rst,
+    !dut.link_rst[1] && !dut.link_ddr_rst[1],
+    !dut.link_rst[0] && !dut.link_ddr_rst[0]
+  };
+
+  wire [GROUPS-1:0] group_sampled = {3'b111, address_used, 3'b111};
+
+  string group_names [GROUPS] = '{"link A", "link B", "SDRAM command", "SDRAM address", "PHY", "LEDs",
+                                  "resets"};
+
+  // Sampling
+  // A 1 ns grid samples every bit of the 480 Mb/s links, and the 0.25 ns offset keeps the
+  // samples away from the clock edges of the design.
+  real  check_from [GROUPS];
+  int   samples [GROUPS];
+  int   unknown [GROUPS];
+  logic checking [GROUPS];
+  real  reset_end [RESETS];
+  int   idle_address_unknown = 0;
+  int   sdram_commands [16];
+  logic sdram_clk_before = 1'b0;
+  logic [3:0] sample_clk = 1'b0;
+
+  initial begin
+    for (int g = 0; g < GROUPS; g++) begin
+      checking[g] = 1'b0;
+      samples[g] = 0;
+      unknown[g] = 0;
+      check_from[g] = -1.0;
+    end
+    for (int r = 0; r < RESETS; r++) reset_end[r] = -1.0;
+    for (int c = 0; c < 16; c++) sdram_commands[c] = 0;
+    #0.25;
+    forever #0.5 sample_clk = !sample_clk;
+  end
+
+  always @(posedge sample_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!checking[g] && group_released[g] === 1'b1) begin
+        checking[g] = 1'b1;
+        check_from[g] = $realtime;
+      end
+
+      if (checking[g] && group_sampled[g]) begin
+        samples[g]++;
+        if (group_unknown[g]) begin
+          unknown[g]++;
+          if (unknown[g] <= 5) report_unknown(g);
+        end
       end
     end
+
+    if (checking[3] && !address_used && $isunknown(address_pins)) idle_address_unknown++;
+
+    // Commands are counted once per sys cycle, on the sdram_clk edge that the part samples
+    if (checking[2] && !$isunknown(sdram_command) && sdram_clk && !sdram_clk_before)
+      sdram_commands[sdram_command]++;
+
+    for (int r = 0; r < RESETS; r++)
+      if (domain_reset[r] === 1'b0 && reset_end[r] < 0.0) reset_end[r] = $realtime;
+
+    sdram_clk_before <= sdram_clk;
+  end
+
+  task automatic report_unknown(input int g);
+    case (g)
+      0: $display("four_state: %0.3f us link A %b", $realtime / 1000.0, link_a_pins);
+      1: $display("four_state: %0.3f us link B %b", $realtime / 1000.0, link_b_pins);
+      2: $display("four_state: %0.3f us SDRAM command %b", $realtime / 1000.0, sdram_pins);
+      3: $display("four_state: %0.3f us SDRAM address %b under command %b", $realtime / 1000.0,
+                  address_pins, sdram_command);
+      4: $display("four_state: %0.3f us PHY %b", $realtime / 1000.0, phy_pins);
+      5: $display("four_state: %0.3f us LEDs %b", $realtime / 1000.0, led_pins);
+      default: $display("four_state: %0.3f us resets %b", $realtime / 1000.0, domain_reset);
+    endcase
+  endtask
+
+  // Run and verdict
+  real stop_us;
+  int  failures;
+
+  initial begin
+    if (!$value$plusargs("stop_us=%f", stop_us)) stop_us = 280.0;
+    #1000 reset_n = 1'b1;
+    #(stop_us * 1000.0 - 1000.0);
+
+    failures = 0;
+    for (int r = 0; r < RESETS; r++) begin
+      if (reset_end[r] < 0.0) begin
+        $display("four_state: %0s reset never ended", reset_names[RESETS-1-r]);
+        failures++;
+      end else begin
+        $display("four_state: %0s reset ended at %0.3f us", reset_names[RESETS-1-r],
+                 reset_end[r] / 1000.0);
+      end
+    end
+
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!checking[g]) begin
+        $display("RESULT four_state %0s: never left reset, not checked", group_names[g]);
+        failures++;
+      end else begin
+        $display("RESULT four_state %0s: %0d samples from %0.3f us to %0.3f us, %0d with an unknown",
+                 group_names[g], samples[g], check_from[g] / 1000.0, $realtime / 1000.0, unknown[g]);
+        if (samples[g] == 0 || unknown[g] != 0) failures++;
+      end
+    end
+
+    $display("four_state: SDRAM commands seen: %0d PRECHARGE, %0d REFRESH, %0d LOAD MODE, %0d ACTIVE, %0d READ, %0d WRITE",
+             sdram_commands[4'b0010], sdram_commands[4'b0001], sdram_commands[4'b0000],
+             sdram_commands[4'b0011], sdram_commands[4'b0101], sdram_commands[4'b0100]);
+    $display("four_state: SDRAM address unknown in %0d samples under NOP or INHIBIT, not counted above",
+             idle_address_unknown);
+
+    if (failures != 0) $fatal(1, "RESULT four_state: FAIL");
+    $display("RESULT four_state: PASS");
+    $finish;
   end
 
 endmodule
