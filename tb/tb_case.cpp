@@ -96,14 +96,43 @@ void load_regs(Case& c) {
         auto f = split(line);
         long long at;
         if (f.size() == 2 && f[0] == "@") {
-            if (!parse_decimal(f[1], at) || at < period) reader.fail("bad period of a timed block");
+            if (f[1] == "end") {
+                period = kAtEnd;
+                continue;
+            }
+            if (period == kAtEnd || !parse_decimal(f[1], at) || at < period) reader.fail("bad period of a timed block");
             period = (long)at;
             continue;
         }
-        uint64_t addr, data;
-        if (f.size() != 3 || f[0] != "W" || !parse_hex(f[1], 4, addr) || !parse_hex(f[2], 8, data))
-            reader.fail("not a register write 'W aaaa dddddddd' or a block start '@ period'");
-        c.regs.push_back({(uint16_t)addr, (uint32_t)data, "regs.txt:" + std::to_string(reader.number), period});
+        RegWrite w;
+        w.origin = "regs.txt:" + std::to_string(reader.number);
+        w.period = period;
+        uint64_t addr = 0, data = 0, rdata = 0, mask = 0xFFFFFFFF;
+        bool ok = false;
+        if (f.size() == 3 && f[0] == "W") {
+            ok = parse_hex(f[1], 4, addr) && parse_hex(f[2], 8, data);
+        } else if (f.size() == 4 && f[0] == "R") {
+            w.write = false;
+            w.checked = true;
+            ok = parse_hex(f[1], 4, addr) && parse_hex(f[2], 8, rdata) && parse_hex(f[3], 8, mask);
+        } else if (f.size() == 4 && f[0] == "WE") {
+            w.checked = true;
+            w.error = 1;
+            ok = parse_hex(f[1], 4, addr) && parse_hex(f[2], 8, data) && parse_hex(f[3], 8, rdata);
+        } else if (f.size() == 3 && f[0] == "RE") {
+            w.write = false;
+            w.checked = true;
+            w.error = 1;
+            ok = parse_hex(f[1], 4, addr) && parse_hex(f[2], 8, rdata);
+        }
+        if (!ok)
+            reader.fail("not a register access (W aaaa dddddddd, R aaaa dddddddd mmmmmmmm, WE aaaa dddddddd "
+                        "cccccccc, RE aaaa cccccccc) or a block start ('@ period', '@ end')");
+        w.addr = (uint16_t)addr;
+        w.data = (uint32_t)data;
+        w.rdata = (uint32_t)rdata;
+        w.mask = (uint32_t)mask;
+        c.regs.push_back(w);
     }
 }
 

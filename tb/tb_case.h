@@ -28,12 +28,21 @@ inline unsigned packet_byte(const std::array<uint32_t, PACKET_WORDS>& words, int
     return (words[n / 3] >> (16 - 8 * (n % 3))) & 0xFF;
 }
 
+// A register access of regs.txt. A plain write must end without error, and a checked access
+// (R, WE, RE) must get the reply it names.
 struct RegWrite {
     uint16_t addr = 0;
     uint32_t data = 0;
     std::string origin;
-    long period = -1;  // line period at which the write is issued, -1 before traffic
+    long period = -1;  // line period at which the access is issued, -1 before traffic, kAtEnd after the read-back
+    bool write = true;
+    bool checked = false;
+    int error = 0;
+    uint32_t rdata = 0;
+    uint32_t mask = 0xFFFFFFFF;  // bits of rdata compared
 };
+
+constexpr long kAtEnd = -2;
 
 // A register access tied to a reset event and the reply it must get
 struct RegCheck {

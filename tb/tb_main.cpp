@@ -110,9 +110,13 @@ public:
         uint32_t data = 0;
         std::string origin;
         Reply reply;
+        bool checked = false;  // the reply is judged by its caller, an error included
     };
 
     void write(const RegWrite& w, Reply reply = nullptr) { queue_.push_back({true, w.addr, w.data, w.origin, reply}); }
+    void access(const RegWrite& w, Reply reply) {
+        queue_.push_back({w.write, w.addr, w.data, w.origin, reply, true});
+    }
     void read(uint16_t addr, const std::string& origin, Reply reply) {
         queue_.push_back({false, addr, 0, origin, reply});
     }
@@ -152,7 +156,7 @@ public:
                 busy_ = false;
                 req = 0;
                 completed++;
-                if (current_.write && error) {
+                if (current_.write && error && !current_.checked) {
                     errors++;
                     if (errors <= 8)
                         std::printf("register write %04X = %08X (%s) ended with error=1, rdata %u\n",
@@ -327,6 +331,28 @@ int main(int argc, char** argv) {
         if (!ok) failures.push_back(what + ": wrong reply");
     };
 
+    // Accesses of regs.txt, the checked ones with their expected reply
+    long checked_listed = 0, checked_answered = 0;
+    for (const RegWrite& w : c.regs) checked_listed += w.checked;
+    auto issue = [&](const RegWrite& w) {
+        if (!w.checked) {
+            master.write(w);
+            return;
+        }
+        master.access(w, [&, w](bool error, uint32_t rdata) {
+            RegCheck want;
+            want.active = true;
+            want.write = w.write;
+            want.addr = w.addr;
+            want.data = w.data;
+            want.error = w.error;
+            want.rdata = w.rdata;
+            want.mask = w.mask;
+            checked_answered++;
+            check_reply(w.origin, want, error, rdata);
+        });
+    };
+
     auto apply_reset = [&](const CaseEvent& e, double time_ps) {
         char when[64];
         std::snprintf(when, sizeof when, "%.3f us", time_ps * 1e-6);
@@ -382,7 +408,7 @@ int main(int argc, char** argv) {
         }
         if (group != 0) return;
         for (const RegWrite& w : c.regs)
-            if (w.period == period) master.write(w);
+            if (w.period == period) issue(w);
     };
 
     DetectorDriver detector[2] = {DetectorDriver(0, c, options.drift_ppm, drift_period_ps, period_hook),
@@ -429,7 +455,7 @@ int main(int argc, char** argv) {
                                std::to_string(c.knots));
     });
     for (const RegWrite& w : c.regs)
-        if (w.period < 0) master.write(w);
+        if (w.period == -1) issue(w);
 
     // Statistics read back at the end
     long line_errors[16], rows_sent[2] = {-1, -1}, rows_not_sent[2] = {-1, -1}, header_errors[2] = {-1, -1};
@@ -468,6 +494,8 @@ int main(int argc, char** argv) {
         master.read(REG_ROWS_SKIPPED, "rows skipped", [&](bool error, uint32_t rdata) {
             if (!error) rows_skipped = rdata;
         });
+        for (const RegWrite& w : c.regs)
+            if (w.period == kAtEnd) issue(w);
     };
 
     enum Phase { WAIT_RESET, LOAD, SETTLE, TRAFFIC, DRAIN, READBACK, DONE } phase = WAIT_RESET;
@@ -776,6 +804,8 @@ int main(int argc, char** argv) {
                 "%ld stray acknowledgements, %ld cut off by a sys reset\n",
                 c.regs.size(), master.completed, master.errors, master.timeouts, master.spurious_acks,
                 master.interrupted);
+    std::printf("registers: %ld of %ld checked accesses answered\n", checked_answered, checked_listed);
+    if (checked_answered != checked_listed) failures.push_back("checked register accesses not all answered");
     if (master.interrupted) failures.push_back("register accesses cut off by a sys reset");
     if (master.errors) failures.push_back("register writes ended with error=1");
     if (master.timeouts) failures.push_back("register accesses got no acknowledgement");

@@ -129,16 +129,27 @@ usable. These are derived from the expect files and serve as a quick cross-check
 
 ## regs.txt
 
-One register write per line:
+One register access per line, most of them writes:
 
 ```
 W aaaa dddddddd
 ```
 
-`aaaa` is the 16-bit word address and `dddddddd` the 32-bit data, both hexadecimal. The writes are
-applied in order through the register bus before any detector traffic, and each must complete
-with `error = 0`. A line `@ n` (decimal) starts a block of writes that are issued at the end of
-line `n - 1` of group A instead, for example the new stripe after a `core` reset. Values of more than 32 bits (OX, OY, TX, TY) are written as two words, `_LO`
+`aaaa` is the 16-bit word address and `dddddddd` the 32-bit data, both hexadecimal. The accesses
+are applied in order through the register bus before any detector traffic, and each write must
+complete with `error = 0`. A line `@ n` (decimal) starts a block of accesses that are issued at the
+end of line `n - 1` of group A instead, for example the new stripe after a `core` reset. A line
+`@ end` starts the last block, issued after the statistics are read at the end of the case.
+
+Three more kinds of line name the reply that an access must get:
+
+| Line | Access | Reply |
+|---|---|---|
+| `R aaaa dddddddd mmmmmmmm` | read | `error = 0`, `rdata` equal to `dddddddd` in the bits set in `mmmmmmmm` |
+| `WE aaaa dddddddd cccccccc` | write of `dddddddd` | `error = 1`, `rdata` equal to the code `cccccccc` |
+| `RE aaaa cccccccc` | read | `error = 1`, `rdata` equal to the code `cccccccc` |
+
+The case fails if any of them gets another reply or none. Values of more than 32 bits (OX, OY, TX, TY) are written as two words, `_LO`
 holding bits 31 to 0 and `_HI` bits 63 to 32 of the sign-extended value. Signed fields narrower
 than 32 bits are sign-extended. A knot is written at `REG_KNOT + i * K + j` as
 `{KY[15:0], KX[15:0]}`. Each stripe's set ends with `ARM = 1`. A case with two stripes writes the
