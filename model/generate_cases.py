@@ -20,6 +20,7 @@ from asmodel.mapping import row_setup, plan_row, stripe_setup  # noqa: E402
 from asmodel.params import (ONE, BEAMLETS, REG_ARM, REG_L0, REG_NL, REG_NR, REG_PY, REG_SID,  # noqa: E402
                             Geometry, Levels, Stripe, level_writes, stripe_writes)
 from asmodel.run import Case, closed_packets, run  # noqa: E402
+import register_cases  # noqa: E402
 
 GENERATOR = "model/generate_cases.py"
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -661,6 +662,65 @@ def worst_row(knots=17):
 
 # Case expectations
 
+# Register paths and capture
+
+def armed_pair(rng, knots, sid):
+    """Two stripes written before traffic, so that the second stays armed while the first runs."""
+    first = plain_stripe(knots, 10, sid)
+    geometry = Geometry(knots)
+    geometry.KX, geometry.KY = knot_field(rng, knots, 1.0, 0.3)
+    geometry.D = [int(rng.integers(-300, 300)) for _ in range(BEAMLETS)]
+    second = Stripe(L0=first.L0 + first.NL, NL=12, NR=10, SID=sid + 1, geometry=geometry,
+                    THETA=-16_777, OX=lines(8 - 2.5), OY=lines(-0.5), CBASE=-2, PY=1)
+    return first, second
+
+
+def register_paths(knots=17):
+    rng = np.random.default_rng(301)
+    first, second = armed_pair(rng, knots, 0x0301)
+    levels = varied_levels(rng)
+    case = make_case("register_paths",
+                     "Register slaves through the sys master: reset values, read-back of the armed "
+                     "shadow set with its negative fields, refused writes and unknown addresses of the "
+                     "statistics, capture and host port slaves, DELAYF taps moved and returned, the "
+                     "host port addresses, and STAT_CLEAR after the statistics are read.",
+                     knots, [first, second], levels, rng, noise=2)
+    sent = [first.NR + second.NR] * 2
+    case.accesses = register_cases.register_accesses(first, second, levels, sent)
+    case.counters = quiet_counters(rows_sent=[[sent[0], sent[0]], [sent[1], sent[1]]])
+    return case
+
+
+def core_error_codes(knots=17):
+    rng = np.random.default_rng(321)
+    first, second = armed_pair(rng, knots, 0x0321)
+    case = make_case("core_error_codes",
+                     "Refused writes and unknown addresses of the core register block, with the second "
+                     "of two stripes armed: ARM and shadow writes while armed, writes to ID, VERSION, "
+                     "STATUS and STRIPE_STAT, and three addresses without a register. Each must end "
+                     "with its code, 1 for refused and 2 for no register.",
+                     knots, [first, second], Levels(), rng)
+    case.accesses = register_cases.core_error_accesses(first, second)
+    return case
+
+
+CAPTURE_START = 40
+CAPTURE_LINES = 12
+
+
+def capture_refresh(knots=17):
+    """A capture started by register, which writes to the SDRAM across refreshes."""
+    rng = np.random.default_rng(311)
+    stripe = plain_stripe(knots, 20, 0x0311)
+    case = make_case("capture_refresh",
+                     "Beamlets 3 and 12 captured for 12 lines, started by register once the SDRAM is "
+                     "initialized. The records are written over several refresh intervals while the "
+                     "rows leave on both links, and the capture ends done with 12 records per slot.",
+                     knots, [stripe], Levels(), rng, periods=CAPTURE_START + CAPTURE_LINES + 6)
+    case.accesses = register_cases.capture_accesses(CAPTURE_START, (3, 12), CAPTURE_LINES)
+    return case
+
+
 def no_flags(case, result):
     """No pixel is flagged, as at nominal calibration."""
     for row in result.rows:
@@ -775,6 +835,9 @@ COMMITTED_CASES = {
     "header_errors": header_errors,
     "skew_beyond": skew_beyond,
     "slow_trigger": slow_trigger,
+    "register_paths": register_paths,
+    "core_error_codes": core_error_codes,
+    "capture_refresh": capture_refresh,
 }
 
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
@@ -805,10 +868,24 @@ def write_regs(path, case):
                 continue
             for address, data in stripe_writes(stripe):
                 out.write(f"W {address:04x} {data:08x}\n")
-        for period, writes in sorted(case.timed_writes, key=lambda block: block[0]):
+        for block, line in case.accesses:
+            if block is None:
+                out.write(line + "\n")
+
+        blocks = {}
+        for period, writes in case.timed_writes:
+            blocks.setdefault(period, []).extend(f"W {address:04x} {data:08x}" for address, data in writes)
+        for block, line in case.accesses:
+            if isinstance(block, int):
+                blocks.setdefault(block, []).append(line)
+        for period in sorted(blocks):
             out.write(f"@ {period}\n")
-            for address, data in writes:
-                out.write(f"W {address:04x} {data:08x}\n")
+            out.write("".join(line + "\n" for line in blocks[period]))
+
+        end = [line for block, line in case.accesses if block == "end"]
+        if end:
+            out.write("@ end\n")
+            out.write("".join(line + "\n" for line in end))
 
 
 def write_detector(path, records, gaps):

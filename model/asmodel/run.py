@@ -36,6 +36,8 @@ class Case:
     other_inclusions: dict = field(default_factory=dict)
     # (period, [(address, data)]): register writes issued during traffic
     timed_writes: list = field(default_factory=list)
+    # (block, line): regs.txt lines issued before traffic (None), at a period, or "end" after the read-back
+    accesses: list = field(default_factory=list)
     # expected statistics counters, written to case.json as given
     counters: dict = field(default_factory=dict)
     # [low, high] of WORST_ROW in core cycles, None where the case does not bound it
