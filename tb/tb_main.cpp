@@ -401,6 +401,12 @@ int main(int argc, char** argv) {
             std::snprintf(when, sizeof when, "%.3f us", time_ps * 1e-6);
             if (e.group == group && (e.kind == "clock_stop" || e.kind == "clock_restart" || e.kind == "stuck_pair"))
                 event_log.push_back(e.kind + " group " + (group ? "B" : "A") + " at " + when);
+            if (e.kind == "capture_trigger" && group == 0) {
+                double due = time_ps + e.offset_ns * 1e3;
+                pending.push_back({due, [&] { top->trigger = 1; }});
+                pending.push_back({due + 1e6, [&] { top->trigger = 0; }});
+                event_log.push_back("capture trigger at " + std::string(when));
+            }
             bool reset_event = e.kind.rfind("link_reset", 0) == 0 || e.kind.rfind("domain_reset", 0) == 0;
             if (!reset_event || group != 0) continue;
             double due = time_ps + e.offset_ns * 1e3;

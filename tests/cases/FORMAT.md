@@ -65,6 +65,7 @@ domain resets) use the end of line `n - 1` of group A.
 | `stuck_pair` | `group`, `lane` (0 to 7), `level` (0 or 1), `last_period` | the data pair is held at `level` from period `n` to `last_period` inclusive, gaps included |
 | `link_reset_assert`, `link_reset_release` | `link` (`"a"` or `"b"`) | reset of one link domain through its register |
 | `domain_reset_assert`, `domain_reset_release` | `domain` (`osc`, `core`, `det_a`, `det_b`, `link_a`, `link_b`, `sys`, `sdram_rd`, `eth_rx`) | reset of one clock domain through its register |
+| `capture_trigger` | optional `offset_ns` | `trigger_in` is high for 1 us from `offset_ns` after the end of line `n - 1` of group A, otherwise it stays low |
 
 The data bytes of a stuck pair are already in `det_*.txt`. The event only tells the driver to
 hold the same level during the gaps, where the file has no bytes.
