@@ -706,6 +706,8 @@ def core_error_codes(knots=17):
 
 CAPTURE_START = 40
 CAPTURE_LINES = 12
+CAPTURE_ARM = CAPTURE_START + CAPTURE_LINES + 4
+CAPTURE_STOP = CAPTURE_ARM + 3
 
 
 def capture_refresh(knots=17):
@@ -715,9 +717,12 @@ def capture_refresh(knots=17):
     case = make_case("capture_refresh",
                      "Beamlets 3 and 12 captured for 12 lines, started by register once the SDRAM is "
                      "initialized. The records are written over several refresh intervals while the "
-                     "rows leave on both links, and the capture ends done with 12 records per slot.",
-                     knots, [stripe], Levels(), rng, periods=CAPTURE_START + CAPTURE_LINES + 6)
-    case.accesses = register_cases.capture_accesses(CAPTURE_START, (3, 12), CAPTURE_LINES)
+                     "rows leave on both links, and the capture ends done with 12 records per slot. "
+                     "A second capture is then armed, starts on the trigger and is stopped.",
+                     knots, [stripe], Levels(), rng, periods=CAPTURE_STOP + 4)
+    case.accesses = register_cases.capture_accesses(CAPTURE_START, (3, 12), CAPTURE_LINES,
+                                                    CAPTURE_ARM, CAPTURE_STOP)
+    case.events = [{"period": CAPTURE_ARM + 1, "kind": "capture_trigger", "offset_ns": 1_000}]
     return case
 
 

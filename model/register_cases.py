@@ -21,6 +21,7 @@ REG_CAPTURE_LINES = 0x0801
 REG_CAPTURE_COMMAND = 0x0802
 REG_CAPTURE_STATUS = 0x0803
 REG_CAPTURE_COUNT = (0x0804, 0x0805)
+REG_TRIGGER_COUNT = 0x0806
 REG_MAC_HI = 0x0900
 REG_MAC_LO = 0x0901
 REG_IP_ADDRESS = 0x0902
@@ -196,11 +197,13 @@ def core_error_accesses(first, second):
 
 # Capture with SDRAM refresh
 
-def capture_accesses(start_period, beamlets, lines):
-    """A capture of two beamlets started by register once the SDRAM is initialized.
+def capture_accesses(start_period, beamlets, lines, arm_period, stop_period):
+    """A capture of two beamlets started by register once the SDRAM is initialized, then one armed,
+    started by a single trigger pulse and stopped.
 
-    Each slot writes its records over many refresh intervals, so the controller closes open rows
-    for a refresh as well as between bursts.
+    Each slot of the first capture writes its records over many refresh intervals, so the
+    controller closes open rows for a refresh as well as between bursts. The second capture is
+    stopped while it runs, so only its state is checked, not its counts.
     """
     setting = (1 << 12) | (beamlets[1] << 8) | (1 << 4) | beamlets[0]
     start = [
@@ -214,10 +217,23 @@ def capture_accesses(start_period, beamlets, lines):
         refused_write(REG_CAPTURE_BEAMLETS, 0),
         refused_write(REG_CAPTURE_LINES, 1),
     ]
-    end = [
+    arm = [
         read(REG_CAPTURE_STATUS, CAPTURE_DONE, 0b1111),
         read(REG_CAPTURE_COUNT[0], lines),
         read(REG_CAPTURE_COUNT[1], lines),
+        read(REG_TRIGGER_COUNT, 0),
+        write(REG_CAPTURE_COMMAND, 1),
+        read(REG_CAPTURE_STATUS, 1, 0b1111),
+        refused_write(REG_CAPTURE_COMMAND, 1),
+    ]
+    stop = [
+        read(REG_TRIGGER_COUNT, 1),
+        read(REG_CAPTURE_STATUS, 2, 0b1111),
+        write(REG_CAPTURE_COMMAND, 3),
+    ]
+    end = [
+        read(REG_CAPTURE_STATUS, 0b1000 | CAPTURE_DONE, 0b1111),
         refused_write(REG_CAPTURE_COMMAND, 3),
     ]
-    return [(start_period, line) for line in start] + [("end", line) for line in end]
+    return ([(start_period, line) for line in start] + [(arm_period, line) for line in arm] +
+            [(stop_period, line) for line in stop] + [("end", line) for line in end])
