@@ -3,6 +3,7 @@
 COVERAGE_BUILD   ?= $(BUILD)/coverage
 COVERAGE_DATA    := $(COVERAGE_BUILD)/data
 COVERAGE_MINIMUM ?= 90
+COVERAGE_TOP_TARGET ?= 90
 COVERAGE_FLAGS   := --coverage-line
 
 # Testbench tops the hook is bound into, and the unit targets that run them
@@ -28,11 +29,15 @@ endef
 $(COVERAGE_BUILD)/hook_%.sv:
 	$(file >$@,$(call coverage_hook,$(COVERAGE_DATA)/$*))
 
-# Top level: the CI cases on images built with coverage, for 17 and 21 knots
+# Top level: the CI cases on images built with coverage, for 17 and 21 knots. A failing case still
+# counts its lines, because the top-level simulation check reports it.
+COVERAGE_TOP_ARGS = TB_DUT=coverage TB_DUT_SRC="$(SIM_LIB) $(RTL) $(COVERAGE_BUILD)/hook_top.sv" \
+  TB_DEFINES="$(COVERAGE_FLAGS)" TB_OUT=$(COVERAGE_BUILD)/top TB_OUT_K21=$(COVERAGE_BUILD)/top_k21
+
 coverage-top: $(COVERAGE_BUILD)/hook_top.sv
-	$(MAKE) --no-print-directory tb-build tb-run TB_DUT=coverage \
-	  TB_DUT_SRC="$(SIM_LIB) $(RTL) $(COVERAGE_BUILD)/hook_top.sv" TB_DEFINES="$(COVERAGE_FLAGS)" \
-	  TB_OUT=$(COVERAGE_BUILD)/top TB_OUT_K21=$(COVERAGE_BUILD)/top_k21 CASE="$(TB_CASES)"
+	$(MAKE) --no-print-directory tb-build $(COVERAGE_TOP_ARGS)
+	$(MAKE) --no-print-directory tb-run $(COVERAGE_TOP_ARGS) CASE="$(TB_CASES)" \
+	  || echo "coverage: top-level cases failed, their lines still count"
 
 # Unit testbenches in their own build folders, without their planted bugs
 coverage-units: $(COVERAGE_BUILD)/hook_unit.sv
@@ -42,9 +47,10 @@ coverage-units: $(COVERAGE_BUILD)/hook_unit.sv
 	  HOST_BUILD=$(COVERAGE_BUILD)/host LINK_BUILD=$(COVERAGE_BUILD)/link MAP_BUILD=$(COVERAGE_BUILD)/map \
 	  RECEIVE_BUILD=$(COVERAGE_BUILD)/receive STATS_BUILD=$(COVERAGE_BUILD)/stats
 
-# Per-file table of rtl/, worst first, from a merged LCOV file. A line counts once however
-# many instances and runs reach it, and a file without any coverage point is listed apart.
-# With total_only set, only the total is printed and the minimum is not applied.
+# Tables of rtl/ from a merged LCOV file, worst first: per file, or per unit (folder of rtl/) with
+# by_unit set. A line counts once however many instances and runs reach it, and a file without any
+# coverage point is listed apart. With target set, the total is compared with it but the exit
+# status is left alone.
 define COVERAGE_REPORT_TEXT
 BEGIN { count = split(rtl, names, " "); for (i = 1; i <= count; i++) wanted[names[i]] = 1 }
 /^SF:/ { file = substr($$0, 4); if (index(file, root) == 1) file = substr(file, length(root) + 1); next }
@@ -59,21 +65,31 @@ END {
   for (i = 1; i <= count; i++) {
     name = names[i]
     if (!(name in lines)) { missing = missing "  " name "\n"; continue }
-    listed++; order[listed] = name; share[name] = 100 * covered[name] / lines[name]
+    group = name
+    if (by_unit) { split(name, part, "/"); group = part[2] }
+    if (!(group in group_lines)) { listed++; order[listed] = group }
+    group_lines[group] += lines[name]; group_covered[group] += covered[name]
     all_lines += lines[name]; all_covered += covered[name]
   }
+  for (i = 1; i <= listed; i++) share[order[i]] = 100 * group_covered[order[i]] / group_lines[order[i]]
   total = all_lines ? 100 * all_covered / all_lines : 0
-  if (total_only) {
-    printf "%s: %d of %d lines, %.1f%%\n", label, all_covered, all_lines, total
-    exit 0
-  }
   for (i = 2; i <= listed; i++)
     for (j = i; j > 1 && share[order[j]] < share[order[j - 1]]; j--) { t = order[j]; order[j] = order[j - 1]; order[j - 1] = t }
-  printf "%-40s %7s %7s %7s\n", "file", "lines", "covered", "percent"
-  for (i = 1; i <= listed; i++)
-    printf "%-40s %7d %7d %6.1f%%\n", order[i], lines[order[i]], covered[order[i]], share[order[i]]
+  printf "%s\n", label
+  printf "%-40s %7s %7s %9s %7s\n", by_unit ? "unit" : "file", "lines", "covered", "uncovered", "percent"
+  for (i = 1; i <= listed; i++) {
+    name = order[i]
+    printf "%-40s %7d %7d %9d %6.1f%%\n", name, group_lines[name], group_covered[name],
+           group_lines[name] - group_covered[name], share[name]
+  }
   if (missing != "") printf "files without coverage points:\n%s", missing
-  printf "RESULT %s: %d of %d lines, %.1f%% (minimum %s%%): %s\n", label, all_covered, all_lines, total, minimum, (total >= minimum ? "PASS" : "FAIL")
+  if (target != "") {
+    printf "RESULT %s: %d of %d lines, %.1f%% (target %s%%): %s\n", label, all_covered, all_lines, total, target,
+           (total >= target ? "met" : "not met")
+    exit 0
+  }
+  printf "RESULT %s: %d of %d lines, %.1f%% (minimum %s%%): %s\n", label, all_covered, all_lines, total, minimum,
+         (total >= minimum ? "PASS" : "FAIL")
   exit (total >= minimum ? 0 : 1)
 }
 endef
@@ -97,7 +113,10 @@ coverage:
 	verilator_coverage --write-info $(COVERAGE_BUILD)/merged.info $(COVERAGE_BUILD)/merged.dat
 	verilator_coverage --annotate $(COVERAGE_BUILD)/annotated --annotate-min 1 $(COVERAGE_BUILD)/merged.dat \
 	  > $(COVERAGE_BUILD)/annotate.log
-	@$(COVERAGE_AWK) -v total_only=1 -v label="top-level testbench alone" $(COVERAGE_BUILD)/top.info \
-	  > $(COVERAGE_BUILD)/report.txt
-	@$(COVERAGE_AWK) -v label="line coverage of rtl/" $(COVERAGE_BUILD)/merged.info \
-	  >> $(COVERAGE_BUILD)/report.txt; status=$$?; cat $(COVERAGE_BUILD)/report.txt; exit $$status
+	verilator_coverage --annotate $(COVERAGE_BUILD)/annotated_top --annotate-min 1 $(COVERAGE_BUILD)/top.dat \
+	  > $(COVERAGE_BUILD)/annotate_top.log
+	@$(COVERAGE_AWK) -v by_unit=1 -v target=$(COVERAGE_TOP_TARGET) -v label="top-level testbench alone" \
+	  $(COVERAGE_BUILD)/top.info > $(COVERAGE_BUILD)/report.txt
+	@$(COVERAGE_AWK) -v label="line coverage of rtl/, top level and unit testbenches merged" \
+	  $(COVERAGE_BUILD)/merged.info >> $(COVERAGE_BUILD)/report.txt; status=$$?; cat $(COVERAGE_BUILD)/report.txt; \
+	  exit $$status
