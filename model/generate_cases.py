@@ -682,7 +682,7 @@ def register_paths(knots=17):
     case = make_case("register_paths",
                      "Register slaves through the sys master: reset values, read-back of the armed "
                      "shadow set with its negative fields, refused writes and unknown addresses of the "
-                     "statistics, capture and host port slaves, DELAYF taps moved and returned, the "
+                     "status, statistics, capture and host port slaves, DELAYF taps moved and returned, the "
                      "host port addresses, and STAT_CLEAR after the statistics are read.",
                      knots, [first, second], levels, rng, noise=2)
     sent = [first.NR + second.NR] * 2

@@ -6,6 +6,8 @@ REG_ID = 0x0000
 REG_VERSION = 0x0001
 REG_RESET = 0x0002
 REG_STATUS = 0x0010
+REG_LINE_A = 0x0011
+REG_ROW = 0x0013
 REG_DELAY = 0x0140
 REG_DELAY_FRAME = 0x0150
 REG_STRIPE_STAT = 0x0221
@@ -64,8 +66,12 @@ def identification():
 
 
 def read_only_writes():
-    """A write to a read-only register of the statistics, capture and host port slaves is refused."""
+    """A write to a read-only register of the status, statistics, capture and host port slaves is
+    refused."""
     return [
+        refused_write(REG_LINE_A, 0),
+        refused_write(REG_LINE_A + 1, 0),
+        refused_write(REG_ROW, 0),
         refused_write(REG_LINE_ERRORS, 0),
         refused_write(REG_WORST_ROW, 0),
         refused_write(REG_HIST, 0),
