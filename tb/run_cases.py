@@ -189,7 +189,7 @@ def selftests(source, log_dir):
 
 
 def reset_selftests(cases, log_dir):
-    """Bad copies of the reset and relock cases, for those among the cases run."""
+    """Bad copies of the reset, relock and register cases, for those among the cases run."""
     by_name = {os.path.basename(os.path.normpath(c)): c for c in cases}
     root = os.path.join(log_dir, "selftest")
     os.makedirs(root, exist_ok=True)
@@ -229,6 +229,16 @@ def reset_selftests(cases, log_dir):
         d = copy("both_groups_down", "rows_skipped_disagrees")
         edit_case_json(d, lambda case: case["counters"].update(rows_skipped=[4, 4]))
         tests.append((d, [], "counter ROWS_SKIPPED: 5 (case: 4 to 4) (wrong)"))
+    if "register_paths" in by_name:
+        d = copy("register_paths", "register_read_wrong")
+        with open(os.path.join(d, "regs.txt"), "a") as handle:
+            handle.write("R 0000 41534d30 ffffffff\n")
+        tests.append((d, [], "read 0000 gave error=0 rdata=41534D31, expected error=0 rdata=41534D30"))
+
+        d = copy("register_paths", "refusal_expected")
+        with open(os.path.join(d, "regs.txt"), "a") as handle:
+            handle.write("WE 0800 00000000 00000001\n")
+        tests.append((d, [], "write 0800 gave error=0 rdata=00000000, expected error=1"))
     return tests
 
 
