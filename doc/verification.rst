@@ -44,8 +44,10 @@ What exists
        the top-level testbench
    * - Planted bugs
      - four drawn, all caught
-   * - Coverage, gate-level run, four-state run, four-seed place and route
+   * - Coverage, gate-level run, four-seed place and route
      - not run
+   * - Four-state run
+     - passes on the idle image, 280 us from power-on (``make four-state``)
 
 Reference model
 ---------------
@@ -238,8 +240,20 @@ link does not send. The testbench checks, besides the rows:
      - each reset alone for two line periods, rows unaffected
      - CI
      - generated
+   * - ``register_paths``
+     - reset values, read-back of an armed shadow set, refused writes and unknown addresses of the statistics, capture and host port slaves with their codes, DELAYF taps moved and returned, ``STAT_CLEAR``
+     - CI
+     - generated
+   * - ``core_error_codes``
+     - ``ARM`` and shadow writes while armed, writes to read-only core registers and unknown core addresses, each with its code
+     - CI
+     - generated, fails
+   * - ``capture_refresh``
+     - a capture of two beamlets started by register, written to the SDRAM across refreshes, done with every record counted
+     - CI
+     - generated
    * - ``register_races``
-     - shadow write and ``ARM`` while armed, knot write during a stripe, histogram read during an accumulation
+     - knot write during a stripe, histogram read during an accumulation
      - CI
      - planned
    * - ``histogram``
@@ -313,16 +327,24 @@ drawn.
 Coverage, netlist and four-state runs
 -------------------------------------
 
-Line coverage from Verilator, over the CI and release cases together, must
-reach 90 % of the RTL's lines. Lines left uncovered are listed with a reason.
+Line coverage from Verilator must reach 90 % of the RTL's lines from the
+top-level testbench alone. ``make coverage`` prints that figure per unit of
+``rtl/`` beside the merged figure with the unit testbenches, and the lines
+left uncovered are listed with the case that would reach them in the run
+records.
 
 The gate-level smoke test runs ``identity`` on the netlist from ``yosys``
 with the primitive models under ``sim/ecp5/``, and must pass bit-exact.
 
-A short four-state run in Icarus (``identity`` cut to a few rows) must show
-no unknown value on any control output after reset: the link frame and data
-pairs, the SDRAM command, clock enable and byte mask pins, the RGMII transmit
-pins, ``eth_reset_n`` and the LEDs.
+A short four-state run in Icarus must show no unknown value on any control
+output after reset: the link clock, frame and data pairs, the SDRAM clock,
+command, clock enable, byte mask and DQ output enables, the SDRAM address
+wherever the command reads it, the RGMII transmit pins and MDC,
+``eth_reset_n``, the LEDs and every domain reset. It runs on the image that
+yosys writes before technology mapping, because Icarus does not compile the
+RTL, and flops without a reset or a declared initial value start unknown.
+The image runs idle from power-on until every domain has left reset and the
+SDRAM has been initialized (``runs/2026-12-21-four-state-run.md``).
 
 Place and route
 ---------------

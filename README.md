@@ -49,8 +49,9 @@ Outside CI:
 |---|---|
 | `make release` | place and route on seeds 1 to 4 side by side, bitstreams packed, every clock summarised |
 | `make pnr SEED=n` | one place and route, with the floorplan `FLOORPLAN` (`edges` by default) and extra nextpnr arguments in `PNR_ARGS` |
-| `make coverage` | line coverage of `rtl/` from the CI cases and the unit testbenches |
+| `make coverage` | line coverage of `rtl/`, from the top-level testbench alone per unit and merged with the unit testbenches per file |
 | `make smoke-netlist` | the synthesized netlist in the top-level testbench, first rows of `identity` |
+| `make four-state` | the image flattened before technology mapping, in Icarus from power-on, checked for unknown control outputs after reset |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
 | `make tb-long` | the three long cases (2,800 rows at full rotation, 2,100 rows at 6.4 us for 17 and 21 knots) |
@@ -103,9 +104,13 @@ Each figure below names the commit or the run record that made it.
 * The detector, link and RGMII interfaces have timing budgets with every
   assumed figure marked (`doc/interface_timing.rst`), beside the SDRAM
   budget (`doc/sdram_timing.rst`).
-* Line coverage of the RTL's covered lines is 98.2 % with the CI cases and
-  the unit testbenches merged (`make coverage`,
-  `runs/2026-12-20-ci-time-and-coverage.md`).
+* Line coverage of the RTL's covered lines is 98.6 % with the CI cases and
+  the unit testbenches merged (`make coverage` at commit b3f1fe7,
+  `runs/2026-12-21-top-level-coverage.md`).
+* The four-state run in Icarus shows no unknown value on the link, SDRAM
+  command, PHY and LED pins or any domain reset once each domain has left
+  reset, over 280 us of the idle image from power-on (`make four-state` at
+  commit 76d80d0, `runs/2026-12-21-four-state-run.md`).
 * Every unit meets its clock alone with the margin asked for, except the
   capture unit, which meets 125 MHz but not the 167 MHz goal
   (`runs/2026-12-20-unit-timing.md`).
@@ -124,8 +129,7 @@ Each figure below names the commit or the run record that made it.
 ### Open
 
 * Hold time (second known issue).
-* The release runs: four seeds without `--timing-allow-fail`, hold and the
-  four-state Icarus run.
+* The release runs: four seeds without `--timing-allow-fail` and hold.
 * Top-level cases for capture and readout over Ethernet, histograms and
   host replay.
 
@@ -144,14 +148,16 @@ Each item is open, with its reason.
    `repeat_capture_start` and `sys_reset` by host command. The rules are
    specified and have unit-level coverage (`doc/design_review.rst` says
    which).
-4. **Line coverage from the top-level testbench alone is 79.6 %**; the
-   host engine, the host receive parser and the capture control and readout
-   are reached mostly by their unit testbenches.
-5. **The four-state Icarus run has not been done.** Icarus cannot compile
-   the row engine RTL (writes to a variable-indexed packed array, and it
-   drops writes to fields of nested packed structs), and on the synthesized
-   netlist `iverilog` did not finish elaborating in 30 minutes
-   (`tb/four_state/`, `runs/2026-12-20-netlist-smoke-test.md`).
+4. **Line coverage from the top-level testbench alone is 87.3 %** against
+   the 90 % asked for (3,192 of 3,657 lines at commit b3f1fe7). The host
+   port lacks 317 lines and the capture readout and histograms 70 more,
+   which only the Ethernet cases of the third item can reach
+   (`runs/2026-12-21-top-level-coverage.md`).
+5. **The four-state run covers the idle image only.** It runs without
+   detector lines, register accesses or Ethernet frames, on the image
+   before technology mapping, because Icarus 13 does not compile the RTL.
+   The SDRAM bank address is unknown under NOP until the first readout,
+   where the part ignores it (`runs/2026-12-21-four-state-run.md`).
 6. **The smoke test on the netlist covers little:** two rows per link of
    `identity`, ending before the SDRAM controller issues a command and
    with the PHY still in reset.
@@ -186,3 +192,8 @@ Each item is open, with its reason.
     reset) can each give one mixed decision at the edge where they rise
     (`doc/clock_crossings.rst`, open problems). The one that could stop the
     host port was not reachable from commands.
+15. **`core_error_codes` fails, so CI's top-level simulation check fails.**
+    The core register block answers a refused write or an unknown address
+    with `error` 1 and `rdata` 0, where `doc/interface.rst` gives 1 for
+    refused and 2 for no register. The other slaves give the codes
+    (`runs/2026-12-21-top-level-coverage.md`).
