@@ -89,13 +89,22 @@ RTL has 3,657 lines with a coverage point where the earlier record counted
 | link | `link_tx` 18 | a row FIFO word without its marker at the link side, so far reached by the link unit testbench only |
 | regbus | `regbus_bridge` 13 | the three bridge time-outs, which need a slave whose clock has stopped, and the testbench cannot stop the core clock alone |
 | det | `det_receiver` 6 | a non-zero frame byte in a gap, a relock aborted by a loss, a single lost line |
-| clock | `clock_reset` 2 | an edge clock restart that completes |
+| clock | `clock_reset` 2 | an edge clock restart that completes its handshake, see below |
 | window | `line_window` 1 | a relock request racing a loss that the core has not seen |
 | sched | `row_scheduler` 1 | none, a default arm |
 
 The Ethernet cases for commands, readout and histograms can add up to 386
 lines, enough for the target. Without them the top-level testbench stays
 100 lines short of 90 % (3,292 lines).
+
+The two lines of `clock_reset.sv` end the edge clock restart handshake by
+raising `det_restart_done`, and no run reaches them, the unit testbenches
+included. The CI cases start three restarts (line counts 3 at the start and
+15 in the pending state), and each time the core's request fell within
+about five oscillator cycles, before the sequencer had run again. The edge
+clocks restarted all the same and the relock cases pass, but the
+specification says that the core holds its request until it sees done. This
+was left as found.
 
 ## Not checked
 
