@@ -36,10 +36,31 @@ OPERATORS = [
 # Checks run on a mutated copy, per kind of file, quickest first. UNITS stands for the unit
 # testbenches that read the mutated file, since no other one can see the bug.
 UNITS = "units"
+SIM = "sim"
 CHECKS = {
-    "rtl": [["make", "lint"], ["make", "sim-ci"], UNITS],
+    "rtl": [["make", "lint"], SIM, UNITS],
     "lpf": [["make", "pack"]],
 }
+
+# Top-level cases that fail on the unchanged design, one per line with the known issue after a
+# tab. A planted bug runs every other case, because a case that fails anyway cannot catch it.
+FAILING_CASES = "tests/mutants/failing_cases.tsv"
+
+
+def sim_command():
+    """make sim-ci on every case that passes on the unchanged design."""
+    cases = sorted(os.path.dirname(path) + "/" for path in
+                   (os.path.join("tests/cases", name, "case.json") for name in os.listdir("tests/cases"))
+                   if os.path.isfile(path))
+    failing = []
+    if os.path.exists(FAILING_CASES):
+        with open(FAILING_CASES) as handle:
+            failing = [line.split("\t")[0] for line in handle.read().splitlines() if line.strip()]
+    for name in failing:
+        if f"tests/cases/{name}/" not in cases:
+            raise SystemExit(f"{FAILING_CASES}: no case {name}")
+    kept = [case for case in cases if case.split("/")[2] not in failing]
+    return ["make", "sim-ci", "TB_CASES=" + " ".join(kept)]
 
 
 def kind_of(path):
@@ -179,6 +200,8 @@ def run(args):
             shutil.copy2(args.netlist, os.path.join(destination, args.netlist))
         caught_by = None
         for command in CHECKS[kind_of(path)]:
+            if command == SIM:
+                command = sim_command()
             if command == UNITS:
                 targets = units_reading(destination, path)
                 if not targets:
