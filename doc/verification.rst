@@ -324,6 +324,11 @@ row leaves it only if it does not build or its line is gone, later draws only
 add rows, and a fault shown to be equivalent stays listed while another is
 drawn.
 
+A planted bug in the RTL runs only the top-level cases that pass on the
+unchanged design, because a case that fails anyway would count every bug as
+caught. The others are listed with their known issue in
+``tests/mutants/failing_cases.tsv``.
+
 Coverage, netlist and four-state runs
 -------------------------------------
 

@@ -196,4 +196,5 @@ Each item is open, with its reason.
     The core register block answers a refused write or an unknown address
     with `error` 1 and `rdata` 0, where `doc/interface.rst` gives 1 for
     refused and 2 for no register. The other slaves give the codes
-    (`runs/2026-12-21-top-level-coverage.md`).
+    (`runs/2026-12-21-top-level-coverage.md`). Planted bugs leave the case
+    out (`tests/mutants/failing_cases.tsv`), so that it catches none.

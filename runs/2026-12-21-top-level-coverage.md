@@ -40,6 +40,21 @@ Two self-tests of the top-level runner, a wrong expected read value and an
 expected refusal that does not come, each fail `register_paths` as they
 must.
 
+A case that fails on the unchanged design makes `make sim-ci` fail on every
+planted bug, so CI would count any bug in the RTL as caught. The planted-bug
+runner therefore runs only the cases that pass on the unchanged design, and
+`tests/mutants/failing_cases.tsv` lists the others. We checked it in a
+clone with an extra row that flips a constant in `host_port_stub.sv`, which
+nothing instantiates. With `core_error_codes` listed the row was not caught,
+and with the list empty it was:
+
+```
+RESULT MX bit-flip rtl/regbus/host_port_stub.sv:25 NOT caught
+RESULT MX bit-flip rtl/regbus/host_port_stub.sv:25 caught by 'make sim-ci TB_CASES=... tests/cases/core_error_codes/ ...'
+```
+
+Planted bug M3 was still caught with the case left out.
+
 ## Results
 
 `make -j3 coverage TB_BUILD_JOBS=2 TB_JOBS=2` at commit b3f1fe7 took 9
