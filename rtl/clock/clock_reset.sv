@@ -192,6 +192,9 @@ module clock_reset #(
   assign osc_resetting = (osc_count != '0);
   assign sys_pulse     = (sys_count != '0);
 
+  // The request bits come from sys flops that have no defined value until the
+  // sys clock has run in reset, so we hold this logic clear until the start-up
+  // count ends. Every domain is held anyway until then.
   always_ff @(posedge osc_clk) begin
     request_last <= request_sync;
     if (request_sync[RESET_OSC] && !request_last[RESET_OSC]) osc_count <= '1;
@@ -201,6 +204,13 @@ module clock_reset #(
 
     if (!osc_resetting && request_sync[RESET_SYS] && !request_seen[RESET_SYS]) sys_count <= '1;
     else if (sys_pulse)                                                        sys_count <= sys_count - 1'b1;
+
+    if (!startup_done) begin
+      request_last <= '0;
+      osc_count    <= '0;
+      request_seen <= '0;
+      sys_count    <= '0;
+    end
   end
 
   // Detector edge clock restart
