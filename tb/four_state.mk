@@ -4,7 +4,7 @@ FOUR_STATE_BUILD  ?= $(BUILD)/four_state
 FOUR_STATE_NET    := $(FOUR_STATE_BUILD)/$(TOP)_flat.v
 FOUR_STATE_VVP    := $(FOUR_STATE_BUILD)/four_state_tb.vvp
 FOUR_STATE_TB     := tb/four_state/four_state_tb.sv
-FOUR_STATE_US     ?= 280
+FOUR_STATE_US     ?= 400
 FOUR_STATE_WALL   ?= 1800
 # Only the primitives that the RTL instantiates, because the flat netlist keeps its memories
 # and multipliers as behavioural code

@@ -56,7 +56,16 @@ module four_state_tb;
   };
 
   // Control outputs, in groups that are checked once their domains leave reset
-  localparam int GROUPS = 7;
+  localparam int GROUPS = 8;
+
+  // The synchronizer inputs of the domain resets. A reset flop with an unknown asynchronous
+  // reset takes its clocked branch in simulation, so an unknown here never shows at the
+  // synchronizer output and is checked apart.
+  wire [12:0] reset_inputs = {
+    dut.\u_clock_reset.core_hold , dut.\u_clock_reset.sys_hold , dut.\u_clock_reset.sdram_rd_hold ,
+    dut.\u_clock_reset.eth_rx_hold , dut.\u_clock_reset.det_logic_reset , dut.\u_clock_reset.link_pair_reset ,
+    dut.\u_clock_reset.det_edge_hold , dut.\u_clock_reset.link_edge_hold , dut.\u_clock_reset.startup_done
+  };
 
   wire [8:0]  link_a_pins  = {link_a_clk, link_a_frame, link_a_data};
   wire [8:0]  link_b_pins  = {link_b_clk, link_b_frame, link_b_data};
@@ -80,6 +89,7 @@ module four_state_tb;
   end
 
   wire [GROUPS-1:0] group_unknown = {
+    $isunknown(reset_inputs),
     $isunknown(domain_reset), $isunknown(led_pins), $isunknown(phy_pins),
     $isunknown(sdram_a) || bank_used && $isunknown(sdram_ba),
     $isunknown(sdram_pins), $isunknown(link_b_pins), $isunknown(link_a_pins)
@@ -89,6 +99,7 @@ module four_state_tb;
   // resets of the domains behind it have ended
   wire [GROUPS-1:0] group_released = {
     reset_n,
+    reset_n,
     !dut.core_rst && !dut.sys_rst && !(|dut.det_rst),
     !dut.sys_rst,
     !dut.sys_rst,
@@ -97,10 +108,14 @@ module four_state_tb;
     !dut.link_rst[0] && !dut.link_ddr_rst[0]
   };
 
-  wire [GROUPS-1:0] group_sampled = {3'b111, address_used, 3'b111};
+  wire [GROUPS-1:0] group_sampled = {4'b1111, address_used, 3'b111};
+
+  // Bits of domain_reset that a register write resets again: core, det_a, det_b, link_a and
+  // link_b (logic and write sides), sys, sdram_rd and eth_rx
+  int repeated_resets [10] = '{16, 15, 14, 11, 10, 7, 6, 5, 2, 1};
 
   string group_names [GROUPS] = '{"link A", "link B", "SDRAM command", "SDRAM address", "PHY", "LEDs",
-                                  "resets"};
+                                  "resets", "reset inputs"};
 
   // Sampling
   // A 1 ns grid samples every bit of the 480 Mb/s links, and the 0.25 ns offset keeps the
@@ -110,10 +125,12 @@ module four_state_tb;
   int   unknown [GROUPS];
   logic checking [GROUPS];
   real  reset_end [RESETS];
+  int   reset_repeats [RESETS];
+  logic [RESETS-1:0] reset_before = '1;
   int   idle_address_unknown = 0;
   int   sdram_commands [16];
   logic sdram_clk_before = 1'b0;
-  logic [3:0] sample_clk = 1'b0;
+  logic sample_clk = 1'b0;
 
   initial begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -122,7 +139,10 @@ module four_state_tb;
       unknown[g] = 0;
       check_from[g] = -1.0;
     end
-    for (int r = 0; r < RESETS; r++) reset_end[r] = -1.0;
+    for (int r = 0; r < RESETS; r++) begin
+      reset_end[r] = -1.0;
+      reset_repeats[r] = 0;
+    end
     for (int c = 0; c < 16; c++) sdram_commands[c] = 0;
     #0.25;
     forever #0.5 sample_clk = !sample_clk;
@@ -150,8 +170,11 @@ module four_state_tb;
     if (checking[2] && !$isunknown(sdram_command) && sdram_clk && !sdram_clk_before)
       sdram_commands[sdram_command]++;
 
-    for (int r = 0; r < RESETS; r++)
+    for (int r = 0; r < RESETS; r++) begin
       if (domain_reset[r] === 1'b0 && reset_end[r] < 0.0) reset_end[r] = $realtime;
+      if (domain_reset[r] === 1'b1 && reset_before[r] === 1'b0 && reset_end[r] >= 0.0) reset_repeats[r]++;
+    end
+    reset_before <= domain_reset;
 
     sdram_clk_before <= sdram_clk;
   end
@@ -165,16 +188,61 @@ module four_state_tb;
                   address_pins, sdram_command);
       4: $display("four_state: %0.3f us PHY %b", $realtime / 1000.0, phy_pins);
       5: $display("four_state: %0.3f us LEDs %b", $realtime / 1000.0, led_pins);
-      default: $display("four_state: %0.3f us resets %b", $realtime / 1000.0, domain_reset);
+      6: $display("four_state: %0.3f us resets %b", $realtime / 1000.0, domain_reset);
+      default: $display("four_state: %0.3f us reset inputs %b", $realtime / 1000.0, reset_inputs);
     endcase
   endtask
+
+  // Register writes through the host port's bus master, whose outputs are forced from the first
+  // write on
+  int          register_timeouts = 0;
+  logic        bus_req = 1'b0;
+  logic [48:0] bus_request = '0;
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    int cycles = 0;
+    @(posedge dut.sys_clk);
+    bus_request = {1'b1, address, data};
+    bus_req = 1'b1;
+    do begin
+      @(posedge dut.sys_clk);
+      cycles++;
+    end while (dut.\u_regbus.master_ack  !== 1'b1 && cycles < 4096);
+    bus_req = 1'b0;
+    if (cycles >= 4096) register_timeouts++;
+    if (cycles >= 4096) $display("four_state: %0.3f us RESET register write of %03h not acknowledged",
+                                 $realtime / 1000.0, data[8:0]);
+    else $display("four_state: %0.3f us RESET register written with %03h", $realtime / 1000.0, data[8:0]);
+  endtask
+
+  // Each domain reset alone from the register, once the SDRAM is initialized. Bits 5 (sys) and 8
+  // (osc) give one reset each and come last, because a sys reset restarts the SDRAM power-up wait.
+  localparam logic [15:0] REG_RESET = 16'h0002;
+  int held_bits [7] = '{0, 1, 2, 3, 4, 6, 7};
+  real register_resets_from_us;
+
+  initial begin
+    if (!$value$plusargs("register_resets_from_us=%f", register_resets_from_us)) register_resets_from_us = 250.0;
+    #(register_resets_from_us * 1000.0);
+    force dut.\u_host.reg_req  = bus_req;
+    force dut.\u_host.reg_request  = bus_request;
+    foreach (held_bits[i]) begin
+      register_write(REG_RESET, 32'(1) << held_bits[i]);
+      #5000;
+      register_write(REG_RESET, 32'd0);
+      #10000;
+    end
+    register_write(REG_RESET, 32'(1) << 5);
+    #10000;
+    register_write(REG_RESET, 32'(1) << 8);
+  end
 
   // Run and verdict
   real stop_us;
   int  failures;
 
   initial begin
-    if (!$value$plusargs("stop_us=%f", stop_us)) stop_us = 280.0;
+    if (!$value$plusargs("stop_us=%f", stop_us)) stop_us = 400.0;
     #1000 reset_n = 1'b1;
     #(stop_us * 1000.0 - 1000.0);
 
@@ -199,6 +267,18 @@ module four_state_tb;
         if (samples[g] == 0 || unknown[g] != 0) failures++;
       end
     end
+
+    for (int r = 0; r < RESETS; r++)
+      $display("four_state: %0s reset asserted again %0d times", reset_names[RESETS-1-r], reset_repeats[r]);
+
+    // Resets that each register write must have given again
+    foreach (repeated_resets[i]) begin
+      if (reset_repeats[repeated_resets[i]] == 0) begin
+        $display("four_state: %0s reset was not asserted again by the register", reset_names[RESETS-1-repeated_resets[i]]);
+        failures++;
+      end
+    end
+    if (register_timeouts != 0) failures++;
 
     $display("four_state: SDRAM commands seen: %0d PRECHARGE, %0d REFRESH, %0d LOAD MODE, %0d ACTIVE, %0d READ, %0d WRITE",
              sdram_commands[4'b0010], sdram_commands[4'b0001], sdram_commands[4'b0000],
