@@ -47,7 +47,7 @@ What exists
    * - Coverage, gate-level run, four-seed place and route
      - not run
    * - Four-state run
-     - passes on the idle image, 280 us from power-on (``make four-state``)
+     - passes, 400 us from power-on with every domain reset once from the register (``make four-state``)
 
 Reference model
 ---------------
@@ -345,11 +345,14 @@ A short four-state run in Icarus must show no unknown value on any control
 output after reset: the link clock, frame and data pairs, the SDRAM clock,
 command, clock enable, byte mask and DQ output enables, the SDRAM address
 wherever the command reads it, the RGMII transmit pins and MDC,
-``eth_reset_n``, the LEDs and every domain reset. It runs on the image that
-yosys writes before technology mapping, because Icarus does not compile the
-RTL, and flops without a reset or a declared initial value start unknown.
-The image runs idle from power-on until every domain has left reset and the
-SDRAM has been initialized (``runs/2026-12-21-four-state-run.md``).
+``eth_reset_n``, the LEDs, every domain reset and the inputs of the reset
+synchronizers, where an unknown does not show at the output in simulation.
+It runs on the image that yosys writes before technology mapping, because
+Icarus does not compile the RTL, and flops without a reset or a declared
+initial value start unknown. The image runs idle from power-on until every
+domain has left reset and the SDRAM has been initialized, and then each
+domain is reset alone through the ``RESET`` register
+(``runs/2026-12-21-four-state-run.md``).
 
 Place and route
 ---------------

@@ -108,9 +108,11 @@ Each figure below names the commit or the run record that made it.
   the unit testbenches merged (`make coverage` at commit b3f1fe7,
   `runs/2026-12-21-top-level-coverage.md`).
 * The four-state run in Icarus shows no unknown value on the link, SDRAM
-  command, PHY and LED pins or any domain reset once each domain has left
-  reset, over 280 us of the idle image from power-on (`make four-state` at
-  commit 76d80d0, `runs/2026-12-21-four-state-run.md`).
+  command, PHY and LED pins, any domain reset or the inputs of the reset
+  synchronizers once each domain has left reset, over 400 us from power-on
+  with every domain reset once from the register (`make four-state` at
+  commit 4452706, `runs/2026-12-21-four-state-run.md`). It found the reset
+  request logic of the oscillator domain without a reset, which was fixed.
 * Every unit meets its clock alone with the margin asked for, except the
   capture unit, which meets 125 MHz but not the 167 MHz goal
   (`runs/2026-12-20-unit-timing.md`).
@@ -153,11 +155,12 @@ Each item is open, with its reason.
    port lacks 317 lines and the capture readout and histograms 70 more,
    which only the Ethernet cases of the third item can reach
    (`runs/2026-12-21-top-level-coverage.md`).
-5. **The four-state run covers the idle image only.** It runs without
-   detector lines, register accesses or Ethernet frames, on the image
-   before technology mapping, because Icarus 13 does not compile the RTL.
-   The SDRAM bank address is unknown under NOP until the first readout,
-   where the part ignores it (`runs/2026-12-21-four-state-run.md`).
+5. **The four-state run covers an idle image.** Apart from the reset
+   register it runs without detector lines, register accesses or Ethernet
+   frames, on the image before technology mapping, because Icarus 13 does
+   not compile the RTL. The SDRAM bank address is unknown under NOP until
+   the first readout, where the part ignores it
+   (`runs/2026-12-21-four-state-run.md`).
 6. **The smoke test on the netlist covers little:** two rows per link of
    `identity`, ending before the SDRAM controller issues a command and
    with the PHY still in reset.

@@ -38,10 +38,14 @@ The testbench (`tb/four_state/four_state_tb.sv`) drives the 25 MHz
 oscillator, holds `reset_n` low for 1 us, and runs both forwarded detector
 clocks at 160 MHz (half periods 3.125 and 3.126 ns) and `eth_rxc` at
 125 MHz. Detector data and frame lanes, `eth_rx_ctl`, `eth_rxd` and
-`trigger_in` stay at 0, SDRAM DQ is pulled down and MDIO up. No register is
-accessed. The run lasts 280 us, which covers PLL lock, the edge clock
-sequencing, every domain's reset release, the PHY reset and the SDRAM's
-200 us power-up wait with its initialization and first refreshes.
+`trigger_in` stay at 0, SDRAM DQ is pulled down and MDIO up. The first
+250 us cover PLL lock, the edge clock sequencing, every domain's reset
+release, the PHY reset and the SDRAM's 200 us power-up wait with its
+initialization and first refreshes. From 250 us the testbench takes over
+the host port's bus outputs and resets each domain alone through the
+`RESET` register: `core`, `det_a`, `det_b`, `link_a`, `link_b`, `sdram_rd`
+and `eth_rx` held for 5 us with 10 us between them, then a `sys` reset and
+an `osc` reset. The run ends at 400 us.
 
 Every group is sampled on a 1 ns grid, offset by 0.25 ns from the design's
 clock edges, from the moment its domains leave reset to the end of the run.
@@ -55,30 +59,41 @@ A group whose domains never leave reset, or which gets no sample, fails.
 | PHY | `eth_txc`, `eth_tx_ctl`, `eth_txd`, `eth_mdc` | end of `sys_rst` |
 | LEDs | `status_led[15:0]` | end of `core_rst`, `sys_rst` and both `det_rst` |
 | resets | `core_rst`, `det_rst`, `det_ddr_rst`, `link_rst`, `link_ddr_rst`, `link_write_rst`, `sys_rst`, `sys_power_on_rst`, `sys_core_down`, `sdram_rd_rst`, `eth_rx_rst`, `eth_reset_n` | end of the board reset |
+| reset inputs | the synchronizer inputs of the resets above (`core_hold`, `sys_hold`, `sdram_rd_hold`, `eth_rx_hold`, `det_logic_reset`, `link_pair_reset`, `det_edge_hold`, `link_edge_hold`) and `startup_done` | end of the board reset |
+
+Every reset that a register write gives must also be seen to assert again,
+or the run fails.
+
+The reset inputs are checked apart because a flop with an unknown
+asynchronous reset takes its clocked branch in simulation (`if (rst)` is
+false for `x`). An unknown `rst_in` of `reset_sync` therefore never shows at
+its output, and the resets group alone cannot see it.
 
 ## Results
 
-`make four-state` on commit 76d80d0 passed:
+`make four-state` on commit 4452706 passed:
 
 ```
-RESULT four_state link A: 236836 samples from 43.165 us to 280.000 us, 0 with an unknown
-RESULT four_state link B: 236838 samples from 43.163 us to 280.000 us, 0 with an unknown
-RESULT four_state SDRAM command: 237881 samples from 42.120 us to 280.000 us, 0 with an unknown
-RESULT four_state SDRAM address: 16 samples from 42.120 us to 280.000 us, 0 with an unknown
-RESULT four_state PHY: 237881 samples from 42.120 us to 280.000 us, 0 with an unknown
-RESULT four_state LEDs: 235752 samples from 44.249 us to 280.000 us, 0 with an unknown
-RESULT four_state resets: 279000 samples from 1.001 us to 280.000 us, 0 with an unknown
-four_state: SDRAM commands seen: 1 PRECHARGE, 6 REFRESH, 1 LOAD MODE, 0 ACTIVE, 0 READ, 0 WRITE
-four_state: SDRAM address unknown in 237857 samples under NOP or INHIBIT, not counted above
+RESULT four_state link A: 356836 samples from 43.165 us to 400.000 us, 0 with an unknown
+RESULT four_state link B: 356838 samples from 43.163 us to 400.000 us, 0 with an unknown
+RESULT four_state SDRAM command: 357881 samples from 42.120 us to 400.000 us, 0 with an unknown
+RESULT four_state SDRAM address: 16 samples from 42.120 us to 400.000 us, 0 with an unknown
+RESULT four_state PHY: 357881 samples from 42.120 us to 400.000 us, 0 with an unknown
+RESULT four_state LEDs: 355752 samples from 44.249 us to 400.000 us, 0 with an unknown
+RESULT four_state resets: 399000 samples from 1.001 us to 400.000 us, 0 with an unknown
+RESULT four_state reset inputs: 399000 samples from 1.001 us to 400.000 us, 0 with an unknown
+four_state: SDRAM commands seen: 1 PRECHARGE, 16 REFRESH, 1 LOAD MODE, 0 ACTIVE, 0 READ, 0 WRITE
 RESULT four_state: PASS
 ```
 
-The domains left reset in this order (from the same run): `sys` power-on
-42.08 us, `sys` and `sys_core_down` 42.12 us, core 42.12 us, `sdram_rd`
-42.16 us, `eth_rx` 42.17 us, link DDR 42.46 us, links 43.16 us, link write
-sides 43.17 us, detector DDR 43.54 us, detector logic 44.25 us, and the PHY
-reset 82.10 us. yosys took 10 s, `iverilog` 2.5 minutes and the run 5
-minutes 46 s on one core.
+The domains first left reset in this order: `sys` power-on 42.08 us, `sys`
+and `sys_core_down` 42.12 us, core 42.12 us, `sdram_rd` 42.16 us, `eth_rx`
+42.17 us, link DDR 42.46 us, links 43.16 us, link write sides 43.17 us,
+detector DDR 43.54 us, detector logic 44.25 us, and the PHY reset 82.10 us.
+The register writes then asserted the core and detector resets once each,
+both link resets twice (their own and the core's), `sdram_rd` and `eth_rx`
+twice (their own and the `sys` reset's) and `sys` once. yosys took 10 s,
+`iverilog` 2.5 minutes and the run 10 minutes on one core.
 
 | Run | Result |
 |---|---|
@@ -86,7 +101,44 @@ minutes 46 s on one core.
 | 150 us, every pin in one SDRAM group | fail, `sdram_ba` unknown on all 107,840 samples |
 | 20 us | fail, no domain had left reset, every group but the resets not checked |
 | 60 us, `dqm_q` without its reset (copy of the RTL) | fail, SDRAM command unknown on 17,881 of 17,881 samples |
-| 280 us, address checked where the SDRAM reads it | pass |
+| 280 us, idle, address checked where the SDRAM reads it (commit 76d80d0) | pass |
+| 400 us, register resets and reset inputs, RTL of commit 76d80d0 | fail, reset inputs unknown on 357,900 samples, no register reset took effect |
+| 400 us, register resets and reset inputs, commit 4452706 | pass |
+
+## The unknown domain reset requests
+
+The first 400 us run found every domain hold in `clock_reset.sv` unknown
+from the end of the start-up count (42.10 us) to the end of the run, and no
+register reset reached its domain, while the reset outputs themselves stayed
+known (the first bit of the vector was padding):
+
+```
+four_state: 42.101 us reset inputs 0xx11111111001
+RESULT four_state reset inputs: 399000 samples from 1.001 us to 400.000 us, 357900 with an unknown
+four_state: core reset was not asserted again by the register
+```
+
+The reset register bits (`reset_held` and the pulses in `regbus_bridge.sv`)
+are `sys` flops that are cleared by `sys_rst`, so they are unknown until the
+`sys` PLL runs. The oscillator logic samples them from the start. An unknown
+`RESET_OSC` bit loaded `osc_count` with an unknown, and the count has no
+reset and only counts down from itself, so `osc_resetting` stayed unknown
+and with it `request_seen`, `sys_count` and every hold built from them. On
+the device the `sys` flops start at 0 from configuration, so the image
+works, but it depended on the configuration values of another domain whose
+reset comes later.
+
+We count this as a missing reset on a control path and fixed it in commit
+173052c: `request_last`, `osc_count`, `request_seen` and `sys_count` are held
+clear until `startup_done` rises. By then the `sys` clock has run in reset
+for over 35 us, and every domain is held until then anyway, so nothing
+changes after start-up. Lint passed, and `make sim-ci` (the CI cases and
+the self-tests) gave 45 passed and 1 failed, the failure being `core_error_codes`,
+which fails without the change too.
+
+The first passing run of 280 us had not seen this. It checked the reset
+outputs only, which stay known for the reason given above, and it made no
+register reset.
 
 ## The unknown bank address
 
@@ -109,10 +161,12 @@ were known on all of them.
 
 ## Not checked
 
-The run is idle: no detector lines, no register access, no Ethernet frame,
-no capture and no domain reset from the register, so the links send only
-idle words, the SDRAM sees no ACTIVE, READ or WRITE, and the PHY transmits
-no frame. The netlist is taken before mapping, so the LUT, carry and block
+Apart from the `RESET` register writes the run is idle: no detector lines,
+no other register access, no Ethernet frame and no capture, so the links send
+only idle words, the SDRAM sees no ACTIVE, READ or WRITE, and the PHY
+transmits no frame. Only the inputs of the domain reset synchronizers are
+checked for the optimism of asynchronous resets in simulation, not those of
+other reset flops. The netlist is taken before mapping, so the LUT, carry and block
 RAM cells that the device uses are not what runs here. `write_verilog`
 turns a `$pmux` into a `casez`, in which an unknown select falls through to
 the default, so an unknown select of such a multiplexer can be hidden. The
