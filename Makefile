@@ -27,6 +27,7 @@ help:
 	@echo "make hold-check nextpnr must stop on a planted hold violation and pass its control"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make coverage   line coverage of rtl/ from the CI cases and the unit testbenches"
+	@echo "make four-state four-state run of the flattened image in Icarus (outside CI)"
 
 # Lint
 lint:
@@ -80,6 +81,7 @@ UNIT_TARGETS :=
 -include flow/model.mk
 -include tb/tb.mk
 -include tb/netlist.mk
+-include tb/four_state.mk
 -include $(wildcard tb/unit/*.mk)
 -include tb/coverage.mk
 -include flow/unit_timing.mk

@@ -131,6 +131,9 @@ public:
     void write(const RegWrite& w, Reply reply = nullptr, bool judged = false) {
         queue_.push_back({true, w.addr, w.data, w.origin, reply, judged});
     }
+    void access(const RegWrite& w, Reply reply) {
+        queue_.push_back({w.write, w.addr, w.data, w.origin, reply, true});
+    }
     void read(uint16_t addr, const std::string& origin, Reply reply) {
         queue_.push_back({false, addr, 0, origin, reply});
     }
@@ -380,6 +383,32 @@ int main(int argc, char** argv) {
         if (!ok) failures.push_back(what + ": wrong reply");
     };
 
+    // Accesses of regs.txt, the checked ones with their expected reply
+    long checked_listed = 0, checked_answered = 0;
+    for (const RegWrite& w : c.regs) checked_listed += w.checked;
+    auto issue = [&](const RegWrite& w) {
+        if (!w.checked) {
+            register_write(w, nullptr);
+            return;
+        }
+        if (over_ethernet) {
+            failures.push_back(w.origin + ": a checked access needs the sys register master");
+            return;
+        }
+        master.access(w, [&, w](bool error, uint32_t rdata) {
+            RegCheck want;
+            want.active = true;
+            want.write = w.write;
+            want.addr = w.addr;
+            want.data = w.data;
+            want.error = w.error;
+            want.rdata = w.rdata;
+            want.mask = w.mask;
+            checked_answered++;
+            check_reply(w.origin, want, error, rdata);
+        });
+    };
+
     auto apply_reset = [&](const CaseEvent& e, double time_ps) {
         char when[64];
         std::snprintf(when, sizeof when, "%.3f us", time_ps * 1e-6);
@@ -429,6 +458,12 @@ int main(int argc, char** argv) {
             std::snprintf(when, sizeof when, "%.3f us", time_ps * 1e-6);
             if (e.group == group && (e.kind == "clock_stop" || e.kind == "clock_restart" || e.kind == "stuck_pair"))
                 event_log.push_back(e.kind + " group " + (group ? "B" : "A") + " at " + when);
+            if (e.kind == "capture_trigger" && group == 0) {
+                double due = time_ps + e.offset_ns * 1e3;
+                pending.push_back({due, [&] { top->trigger = 1; }});
+                pending.push_back({due + 1e6, [&] { top->trigger = 0; }});
+                event_log.push_back("capture trigger at " + std::string(when));
+            }
             bool reset_event = e.kind.rfind("link_reset", 0) == 0 || e.kind.rfind("domain_reset", 0) == 0;
             if (e.kind == "trigger" && group == 0) {
                 double rise = time_ps + e.offset_ns * 1e3, fall = rise + e.width_ns * 1e3;
@@ -450,7 +485,7 @@ int main(int argc, char** argv) {
         }
         if (group != 0) return;
         for (const RegWrite& w : c.regs)
-            if (w.period == period) register_write(w, nullptr);
+            if (w.period == period) issue(w);
         hook_context.now_ps = time_ps;
         for (auto& hook : case_hooks().period) hook(hook_context, period);
     };
@@ -501,7 +536,7 @@ int main(int argc, char** argv) {
                                std::to_string(c.knots));
     });
     for (const RegWrite& w : c.regs)
-        if (w.period < 0) register_write(w, nullptr);
+        if (w.period == -1) issue(w);
 
     // Statistics read back at the end
     long line_errors[16], rows_sent[2] = {-1, -1}, rows_not_sent[2] = {-1, -1}, header_errors[2] = {-1, -1};
@@ -548,6 +583,8 @@ int main(int argc, char** argv) {
         read_statistics();
         hook_context.now_ps = now_ps;
         for (auto& hook : case_hooks().end) hook(hook_context);
+        for (const RegWrite& w : c.regs)
+            if (w.period == kAtEnd) issue(w);
     };
 
     enum Phase { WAIT_RESET, LOAD, SETTLE, TRAFFIC, DRAIN, READBACK, DONE } phase = WAIT_RESET;
@@ -905,6 +942,8 @@ int main(int argc, char** argv) {
     if (host.bad_frames) failures.push_back("faulty frames on the RGMII transmit pins");
     if (host.stray_replies) failures.push_back("replies that no command waited for");
     if (!host.idle()) failures.push_back("host commands still pending");
+    std::printf("registers: %ld of %ld checked accesses answered\n", checked_answered, checked_listed);
+    if (checked_answered != checked_listed) failures.push_back("checked register accesses not all answered");
     if (phase < TRAFFIC && !timed_out && !wall_out)
         failures.push_back(std::string("never reached detector traffic (stopped in ") + phase_names[phase] + ")");
 

@@ -51,6 +51,9 @@ Outside CI:
 | `make pnr SEED=n` | one place and route, with the floorplan `FLOORPLAN` (`edges` by default) and extra nextpnr arguments in `PNR_ARGS` |
 | `make coverage` | line coverage of `rtl/` from the CI cases and the unit testbenches |
 | `make smoke-netlist` | a netlist synthesized with a 40 us PHY reset in the top-level testbench, first rows of `identity` with its registers over RGMII |
+| `make coverage` | line coverage of `rtl/`, from the top-level testbench alone per unit and merged with the unit testbenches per file |
+| `make smoke-netlist` | the synthesized netlist in the top-level testbench, first rows of `identity` |
+| `make four-state` | the image flattened before technology mapping, in Icarus from power-on, checked for unknown control outputs after reset |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
 | `make tb-trace` | the K = 17 cases on a build that traces the row scheduler, each row's start compared with the model's schedule |
@@ -140,9 +143,15 @@ Each figure below names the commit or the run record that made it.
 * The detector, link and RGMII interfaces have timing budgets with every
   assumed figure marked (`doc/interface_timing.rst`), beside the SDRAM
   budget (`doc/sdram_timing.rst`).
-* Line coverage of the RTL's covered lines is 98.2 % with the CI cases and
-  the unit testbenches merged (`make coverage`,
-  `runs/2026-12-20-ci-time-and-coverage.md`).
+* Line coverage of the RTL's covered lines is 98.6 % with the CI cases and
+  the unit testbenches merged (`make coverage` at commit b3f1fe7,
+  `runs/2026-12-21-top-level-coverage.md`).
+* The four-state run in Icarus shows no unknown value on the link, SDRAM
+  command, PHY and LED pins, any domain reset or the inputs of the reset
+  synchronizers once each domain has left reset, over 400 us from power-on
+  with every domain reset once from the register (`make four-state` at
+  commit 4452706, `runs/2026-12-21-four-state-run.md`). It found the reset
+  request logic of the oscillator domain without a reset, which was fixed.
 * Every unit meets its clock alone with the margin asked for, except the
   capture unit, which meets 125 MHz but not the 167 MHz goal
   (`runs/2026-12-20-unit-timing.md`). The host port with sessions reaches
@@ -169,6 +178,9 @@ Each figure below names the commit or the run record that made it.
   of the replay rule is in the RTL (fifteenth known issue).
 * A row armed past its send limit can leave `INVALID` later than 64 us
   instead of being skipped (twelfth known issue).
+* The release runs: four seeds without `--timing-allow-fail` and hold.
+* Top-level cases for capture and readout over Ethernet, histograms and
+  host replay.
 
 ## Known issues
 
@@ -197,6 +209,20 @@ Each item is open, with its reason.
    rows on each link, on a netlist whose PHY reset is cut to 40 us by a
    top-level parameter (`flow/netlist.tcl`), so it is not the release
    netlist. No capture, readout or reset runs at gate level.
+4. **Line coverage from the top-level testbench alone is 87.3 %** against
+   the 90 % asked for (3,192 of 3,657 lines at commit b3f1fe7). The host
+   port lacks 317 lines and the capture readout and histograms 70 more,
+   which only the Ethernet cases of the third item can reach
+   (`runs/2026-12-21-top-level-coverage.md`).
+5. **The four-state run covers an idle image.** Apart from the reset
+   register it runs without detector lines, register accesses or Ethernet
+   frames, on the image before technology mapping, because Icarus 13 does
+   not compile the RTL. The SDRAM bank address is unknown under NOP until
+   the first readout, where the part ignores it
+   (`runs/2026-12-21-four-state-run.md`).
+6. **The smoke test on the netlist covers little:** two rows per link of
+   `identity`, ending before the SDRAM controller issues a command and
+   with the PHY still in reset.
 7. **Column origin walk in one direction only.** `rotation_full` moves the
    origin by 17 columns, from -17 to 0.
 8. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
@@ -253,3 +279,24 @@ Each item is open, with its reason.
     trigger in that time overflows both record FIFOs. The specification
     does not say whether the host must wait for `SYS_STATUS` bit 3 or the
     capture should. The capture cases trigger after it.
+12. **The model's estimate of rows that may leave INVALID** ignores the
+    group skew and assumes 40 cycles of row turnaround where the RTL takes
+    44 cycles. It holds for the committed cases by a whole row of slack,
+    not in general.
+13. **Late rows at a stripe end beyond the host limit.** In
+    `stripe_boundary` eleven rows share the stripe's last line, beyond the
+    four clipped rows the host may ask for (design review R14), and rows
+    after the fourth leave up to 69.5 us after their last line. The case
+    allows it, and the specification's "later ones leave INVALID, on time"
+    holds only up to about ten such rows.
+14. **Resets used as data in a running domain** (`link_ready`, the capture
+    writer's and readout's FIFO resets, the host receive parser's stream
+    reset) can each give one mixed decision at the edge where they rise
+    (`doc/clock_crossings.rst`, open problems). The one that could stop the
+    host port was not reachable from commands.
+15. **`core_error_codes` fails, so CI's top-level simulation check fails.**
+    The core register block answers a refused write or an unknown address
+    with `error` 1 and `rdata` 0, where `doc/interface.rst` gives 1 for
+    refused and 2 for no register. The other slaves give the codes
+    (`runs/2026-12-21-top-level-coverage.md`). Planted bugs leave the case
+    out (`tests/mutants/failing_cases.tsv`), so that it catches none.
