@@ -346,6 +346,7 @@ REG_ID = 0x0000
 REG_RESET = 0x0002
 REG_STATUS = 0x0010
 REG_LINE = (0x0011, 0x0012)
+REG_LAST_SEQUENCE = 0x0903
 REG_FRAMES_RECEIVED = 0x0904
 REG_SYS_STATUS = 0x0906
 REG_DELAY = 0x0140
@@ -847,11 +848,34 @@ REG_CAPTURE_BEAMLETS = 0x0800
 REG_CAPTURE_COMMAND = 0x0802
 REG_CAPTURE_STATUS = 0x0803
 REG_CAPTURE_COUNT = (0x0804, 0x0805)
+REG_SESSION = 0x0907
 OPCODE_READ = 0x01
 OPCODE_WRITE = 0x02
 OPCODE_OPEN_SESSION = 0x04
 CAPTURE_START = 2
 CAPTURE_DONE = 3
+STATUS_OK = 0
+STATUS_SESSION = 9
+MASK_64 = (1 << 64) - 1
+
+
+def open_numbers(seed):
+    """Open numbers of the testbench hosts in the order their opens go out (splitmix64, high half)."""
+    state = seed
+    while True:
+        state = (state + 0x9E3779B97F4A7C15) & MASK_64
+        z = state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & MASK_64
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & MASK_64
+        yield (z ^ (z >> 31)) >> 32
+
+
+def first_session(open_number):
+    return open_number & 0xFFFF or 1
+
+
+def following_session(session):
+    return session % 0xFFFF + 1
 
 
 def host_case(name, description, seed, commands, **keys):
@@ -861,6 +885,7 @@ def host_case(name, description, seed, commands, **keys):
     case.host_commands = commands
     case.resets = keys.get("resets", {})
     case.end_reads = keys.get("end_reads", [])
+    case.host_seed = keys.get("host_seed")
     case.counters = quiet_counters()
     return case
 
@@ -909,19 +934,141 @@ def sys_reset():
                      resets={"sys": 1})
 
 
+def read_id(period, **keys):
+    return dict({"period": period, "opcode": OPCODE_READ, "address": REG_ID,
+                 "reply": {"status": STATUS_OK, "count": 1, "words": [ID_VALUE]}}, **keys)
+
+
+def read_register(period, address, value, **keys):
+    return dict({"period": period, "opcode": OPCODE_READ, "address": address,
+                 "reply": {"status": STATUS_OK, "count": 1, "words": [value]}}, **keys)
+
+
+def open_session(period, session, opens, **keys):
+    return dict({"period": period, "opcode": OPCODE_OPEN_SESSION,
+                 "reply": {"status": STATUS_OK, "session": session, "opens": opens}}, **keys)
+
+
+def refused(command, session):
+    return dict(command, reply={"status": STATUS_SESSION, "session": session})
+
+
 def host_restart():
+    seed = 0x0404
     start = LEAD_LINES + 2
-    read_id = {"opcode": OPCODE_READ, "address": REG_ID, "reply": {"status": 0, "count": 1, "words": [ID_VALUE]}}
+    session = first_session(next(open_numbers(seed)))
     return host_case("host_restart",
                      "The port has run command 5,000 when the host program restarts and numbers from 1. "
                      "Its first command is older than 5,000 and is dropped. The host then opens a "
-                     "session, and its commands are served again.",
-                     0x0404,
-                     [dict(read_id, period=start, sequence=5000),
+                     "session, which as the first open since power-on takes the low half of the open's "
+                     "number, and its commands are served again.",
+                     seed,
+                     [read_id(start, sequence=5000),
                       {"period": start + 2, "opcode": OPCODE_READ, "address": REG_ID, "restart": 1,
                        "timeout_us": 40, "reply": None},
-                      {"period": start + 4, "opcode": OPCODE_OPEN_SESSION, "reply": {"status": 0, "session": 1}},
-                      dict(read_id, period=start + 6)])
+                      open_session(start + 4, session, 1),
+                      read_id(start + 6)],
+                     host_seed=seed)
+
+
+def session_restart():
+    seed = 0x0405
+    start = LEAD_LINES + 2
+    opens = open_numbers(seed)
+    old = first_session(next(opens))
+    new = following_session(old)
+    return host_case("session_restart",
+                     f"The host opens session {old} and runs command 5,000 in it, then its program "
+                     f"restarts and numbers from 1. Its open names session 0 and gets SESSION, and the "
+                     f"same open naming session {old} makes session {new}. The first command of the new "
+                     f"session reads LAST_SEQUENCE as 0, and the third reads it as 2.",
+                     seed,
+                     [open_session(start, old, 1),
+                      read_id(start + 1, sequence=5000, session=old),
+                      open_session(start + 3, new, 2, restart=1),
+                      read_register(start + 5, REG_LAST_SEQUENCE, 0),
+                      read_id(start + 6),
+                      read_register(start + 7, REG_LAST_SEQUENCE, 2),
+                      read_register(start + 8, REG_SESSION, new)],
+                     host_seed=seed)
+
+
+def session_repeated_open():
+    seed = 0x0406
+    start = LEAD_LINES + 2
+    lines_captured = 4
+    session = first_session(next(open_numbers(seed)))
+    return host_case("session_repeated_open",
+                     f"The host's open makes session {session}, its reply is lost, and the open sent "
+                     f"again with its number gets OK and the same session. A third copy from the "
+                     f"network gets the same reply. A capture start whose reply is lost is sent again "
+                     f"with its number, gets the stored reply, and runs once.",
+                     seed,
+                     [open_session(start, session, 1, lost_replies=1, timeout_us=20, copies=2),
+                      {"period": start + 4, "opcode": OPCODE_WRITE, "address": REG_CAPTURE_BEAMLETS,
+                       "data": [0x13, lines_captured], "reply": {"status": STATUS_OK, "count": 2}},
+                      {"period": start + 5, "opcode": OPCODE_WRITE, "address": REG_CAPTURE_COMMAND,
+                       "data": [CAPTURE_START], "lost_replies": 1, "timeout_us": 20,
+                       "reply": {"status": STATUS_OK, "count": 1}}],
+                     host_seed=seed,
+                     end_reads=[{"addr": REG_CAPTURE_STATUS, "mask": 0xF, "rdata": CAPTURE_DONE},
+                                {"addr": REG_CAPTURE_COUNT[0], "rdata": lines_captured},
+                                {"addr": REG_CAPTURE_COUNT[1], "rdata": 0},
+                                {"addr": REG_SESSION, "rdata": session}])
+
+
+def session_stale_command():
+    seed = 0x0407
+    start = LEAD_LINES + 2
+    opens = open_numbers(seed)
+    old = first_session(next(opens))
+    new = following_session(old)
+    capture_start = {"period": start + 4, "opcode": OPCODE_WRITE, "address": REG_CAPTURE_COMMAND,
+                     "data": [CAPTURE_START], "sequence": 3, "session": old}
+    return host_case("session_stale_command",
+                     f"The host sets up a capture in session {old} and restarts, and its open makes "
+                     f"session {new}. A capture start of session {old} that arrives afterwards, an "
+                     f"unknown opcode and a read of count 0 of that session are answered SESSION and "
+                     f"neither run nor recorded, so no capture starts and LAST_SEQUENCE counts only "
+                     f"the commands of session {new}.",
+                     seed,
+                     [open_session(start, old, 1),
+                      {"period": start + 1, "opcode": OPCODE_WRITE, "address": REG_CAPTURE_BEAMLETS,
+                       "data": [0x13, 4], "reply": {"status": STATUS_OK, "count": 2}},
+                      open_session(start + 2, new, 2, restart=1),
+                      read_register(start + 3, REG_LAST_SEQUENCE, 0),
+                      refused(capture_start, old),
+                      refused({"period": start + 5, "opcode": 0x07, "sequence": 4, "session": old}, old),
+                      refused({"period": start + 5, "opcode": OPCODE_READ, "address": REG_ID, "count": 0,
+                               "sequence": 5, "session": old}, old),
+                      read_register(start + 6, REG_CAPTURE_STATUS, 0, mask=0xF),
+                      read_register(start + 7, REG_LAST_SEQUENCE, 2)],
+                     host_seed=seed,
+                     end_reads=[{"addr": REG_CAPTURE_STATUS, "mask": 0xF, "rdata": 0},
+                                {"addr": REG_CAPTURE_COUNT[0], "rdata": 0}])
+
+
+def session_takeover():
+    seed = 0x0408
+    start = LEAD_LINES + 2
+    first = first_session(next(open_numbers(seed)))
+    second = following_session(first)
+    third = following_session(second)
+    return host_case("session_takeover",
+                     f"The host works in session {first} when a second host, with its own MAC, IP "
+                     f"address and UDP port, opens session {second}. The first host's next command is "
+                     f"answered SESSION, and it opens session {third} with a new open number, after "
+                     f"which the second host's commands are refused in turn.",
+                     seed,
+                     [open_session(start, first, 1),
+                      read_id(start + 1),
+                      open_session(start + 2, second, 2, second_host=True),
+                      refused(read_id(start + 3), first),
+                      read_id(start + 4, second_host=True),
+                      open_session(start + 5, third, 2),
+                      read_register(start + 6, REG_SESSION, third),
+                      refused(read_id(start + 7, second_host=True), second)],
+                     host_seed=seed)
 
 
 # Case expectations
@@ -1077,6 +1224,10 @@ COMMITTED_CASES = {
     "repeat_capture_start": repeat_capture_start,
     "sys_reset": sys_reset,
     "host_restart": host_restart,
+    "session_restart": session_restart,
+    "session_repeated_open": session_repeated_open,
+    "session_stale_command": session_stale_command,
+    "session_takeover": session_takeover,
 }
 
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
@@ -1086,7 +1237,8 @@ WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundar
 
 # Cases whose register traffic goes through the RGMII host port instead of the forced sys master
 ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "repeat_reset", "repeat_capture_start",
-                  "sys_reset", "host_restart", "histogram", "relock_a", "relock_b"}
+                  "sys_reset", "host_restart", "histogram", "relock_a", "relock_b", "session_restart",
+                  "session_repeated_open", "session_stale_command", "session_takeover"}
 
 BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),
@@ -1183,6 +1335,7 @@ def write_case_json(path, case, result):
         "name": case.name,
         "description": case.description,
         **({"host": case.host} if case.host != "sys" else {}),
+        **({"host_seed": case.host_seed} if case.host_seed is not None else {}),
         "knots": case.knots,
         "line_periods": case.periods,
         "first_line_index": case.first_index,

@@ -140,6 +140,11 @@ HostCommand host_command(const JsonValue& v) {
     if (v.has("copies")) h.copies = (int)v.at("copies").integer();
     if (v.has("gap_ns")) h.gap_ns = v.at("gap_ns").num();
     if (v.has("timeout_us")) h.timeout_us = v.at("timeout_us").num();
+    if (v.has("second_host")) {
+        if (v.at("second_host").kind != JsonValue::BOOL) throw std::runtime_error("case.json: second_host is true or false");
+        h.station = v.at("second_host").boolean ? 1 : 0;
+    }
+    if (v.has("lost_replies")) h.lost_replies = (int)v.at("lost_replies").integer();
     if (v.has("before_reset")) {
         h.before_reset = v.at("before_reset").str();
         if (reset_bit(h.before_reset) < 0) throw std::runtime_error("case.json: unknown domain " + h.before_reset);
@@ -151,6 +156,7 @@ HostCommand host_command(const JsonValue& v) {
         h.status = (int)reply.at("status").integer();
         if (reply.has("count")) h.reply_count = (long)reply.at("count").integer();
         if (reply.has("session")) h.reply_session = (long)reply.at("session").integer();
+        if (reply.has("opens")) h.reply_opens = (long)reply.at("opens").integer();
         if (reply.has("words")) h.words = words_of(reply.at("words"));
         if (reply.has("mask")) h.mask = (uint32_t)reply.at("mask").integer();
     }
@@ -237,6 +243,7 @@ void load_json(Case& c) {
         if (c.host != "sys" && c.host != "ethernet")
             throw std::runtime_error("case.json: host must be \"sys\" or \"ethernet\", not \"" + c.host + "\"");
     }
+    if (root.has("host_seed")) c.host_seed = (uint64_t)root.at("host_seed").integer();
     c.knots = (int)root.at("knots").integer();
     c.line_periods = (long)root.at("line_periods").integer();
     c.first_line_index = root.at("first_line_index").integer();

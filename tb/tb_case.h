@@ -78,9 +78,11 @@ struct HostCommand {
     int copies = 1;           // sent this many times with one sequence number
     double gap_ns = 2000;     // from a reply to the next copy
     double timeout_us = -1;   // -1: the host's default
+    int station = 0;          // 1: sent by the second host
+    int lost_replies = 0;     // replies lost before the host sees them, each followed by a resend
     bool answered = true;     // false: the command must be dropped without a reply
     int status = 0;
-    long reply_count = -1, reply_session = -1;
+    long reply_count = -1, reply_session = -1, reply_opens = -1;
     std::vector<uint32_t> words;
     uint32_t mask = 0xFFFFFFFF;
     std::string before_reset;  // a domain whose reset must start only after the first reply
@@ -116,6 +118,7 @@ struct ExpectedSummary {
 struct Case {
     std::string dir, name;
     std::string host = "sys";  // register path: the sys master, or "ethernet"
+    uint64_t host_seed = 0;    // seed of the hosts' open numbers
     int knots = 0;
     long line_periods = 0;
     long long first_line_index = 0;

@@ -59,47 +59,49 @@ std::string HostPort::describe() const {
     char text[256];
     std::snprintf(text, sizeof text,
                   "%ld frames sent, %ld received, %ld faulty, %ld commands, %ld replies, %ld stray replies, "
-                  "%ld time-outs, %ld ARP requests",
+                  "%ld time-outs, %ld replies dropped as lost, %ld ARP requests",
                   frames_sent, frames_received, bad_frames, commands_sent, replies, stray_replies, timeouts,
-                  arp_requests);
+                  lost_replies, arp_requests);
     return text;
 }
 
 // Commands
 
 void HostPort::read(uint16_t address, uint16_t count, Done done) {
-    Command c;
-    c.opcode = OPCODE_READ;
-    c.count = count;
-    c.address = address;
-    c.done = done;
-    queue_.push_back(c);
+    numbered(OPCODE_READ, count, address, 0, {}, done);
 }
 
 void HostPort::write(uint16_t address, const std::vector<uint32_t>& data, Done done) {
+    numbered(OPCODE_WRITE, (uint16_t)data.size(), address, 0, data, done);
+}
+
+void HostPort::capture_read(int slot, uint32_t first_record, uint16_t count, Done done) {
+    numbered(OPCODE_CAPTURE, count, (uint16_t)slot, first_record, {}, done);
+}
+
+void HostPort::numbered(uint8_t opcode, uint16_t count, uint16_t address, uint32_t first_record,
+                        const std::vector<uint32_t>& data, Done done, int station, int lose_replies,
+                        double timeout_ps) {
     Command c;
-    c.opcode = OPCODE_WRITE;
-    c.count = (uint16_t)data.size();
+    c.station = station;
+    c.lose_replies = lose_replies;
+    c.timeout_ps = timeout_ps;
+    c.opcode = opcode;
+    c.count = count;
     c.address = address;
+    c.first = first_record;
     c.data = data;
     c.done = done;
     queue_.push_back(c);
 }
 
-void HostPort::capture_read(int slot, uint32_t first_record, uint16_t count, Done done) {
-    Command c;
-    c.opcode = OPCODE_CAPTURE;
-    c.count = count;
-    c.address = (uint16_t)slot;
-    c.first = first_record;
-    c.done = done;
-    queue_.push_back(c);
-}
-
 void HostPort::raw(uint32_t sequence, uint8_t opcode, uint16_t count, uint16_t address, uint32_t first_record,
-                   uint16_t session, const std::vector<uint32_t>& data, Done done, double timeout_ps) {
+                   uint16_t session, const std::vector<uint32_t>& data, Done done, double timeout_ps, int station,
+                   int lose_replies) {
     Command c;
     c.numbered = false;
+    c.station = station;
+    c.lose_replies = lose_replies;
     c.timeout_ps = timeout_ps;
     c.sequence = sequence;
     c.opcode = opcode;
@@ -112,28 +114,72 @@ void HostPort::raw(uint32_t sequence, uint8_t opcode, uint16_t count, uint16_t a
     queue_.push_back(c);
 }
 
-// The reply carries the new session, which numbered commands use from then on
-void HostPort::open_session(Done done) {
-    Command c;
-    c.opcode = OPCODE_OPEN_SESSION;
-    c.done = [this, done](const HostReply& reply) {
-        if (reply.answered && reply.opcode == (OPCODE_OPEN_SESSION | 0x80) && reply.status == STATUS_OK)
-            next_session = reply.session;
-        if (done) done(reply);
-    };
-    queue_.push_back(c);
+// splitmix64, high half
+uint32_t HostPort::draw_open() {
+    uint64_t z = (open_state_ += 0x9E3779B97F4A7C15ull);
+    z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9ull;
+    z = (z ^ (z >> 27)) * 0x94D049BB133111EBull;
+    z ^= z >> 31;
+    return (uint32_t)(z >> 32);
 }
 
-// A command still queued or waiting is forgotten, and its late reply counts as stray
-void HostPort::restart(uint32_t sequence) {
-    if (!idle()) std::printf("host: restarted with %zu commands queued or waiting\n", queue_.size() + outstanding_);
-    queue_.clear();
-    outstanding_ = false;
-    waiting_arp_ = false;
-    arp_pending_ = false;
-    board_mac = 0;
-    next_sequence = sequence;
-    next_session = 0;
+void HostPort::open_session(Done done, int station, int lose_replies, double timeout_ps) {
+    queue_.push_back(open_command(done, station, lose_replies, timeout_ps, 1));
+}
+
+// The open names the station's session, 0 when it knows none. A SESSION reply carries the
+// board's session, and the open goes again at once with the same number, naming that session.
+HostPort::Command HostPort::open_command(Done done, int station, int lose_replies, double timeout_ps, int opens) {
+    Command c;
+    c.open = true;
+    c.station = station;
+    c.lose_replies = lose_replies;
+    c.timeout_ps = timeout_ps;
+    c.opcode = OPCODE_OPEN_SESSION;
+    c.done = [this, done, station, timeout_ps, opens](const HostReply& answer) {
+        HostReply reply = answer;
+        reply.opens = opens;
+        HostStation& s = stations[station];
+        bool open_reply = reply.answered && reply.opcode == (OPCODE_OPEN_SESSION | 0x80);
+        if (open_reply && reply.status == STATUS_SESSION && opens == 1) {
+            std::printf("host %d: open %08X refused, the board is in session %u\n", station, reply.command_sequence,
+                        reply.session);
+            s.next_session = reply.session;
+            queue_.push_front(open_command(done, station, 0, timeout_ps, 2));
+            return;
+        }
+        if (open_reply && reply.status == STATUS_OK) {
+            s.next_session = reply.session;
+            s.next_sequence = 1;
+            s.open_drawn = false;
+        }
+        if (done) done(reply);
+    };
+    return c;
+}
+
+// A command of the station still queued or waiting is forgotten, and its late reply counts as stray
+void HostPort::restart(uint32_t sequence, int station) {
+    size_t forgotten = outstanding_ && current_.station == station;
+    for (auto it = queue_.begin(); it != queue_.end();) {
+        if (it->station == station) {
+            it = queue_.erase(it);
+            forgotten++;
+        } else {
+            ++it;
+        }
+    }
+    if (forgotten) std::printf("host %d: restarted with %zu commands queued or waiting\n", station, forgotten);
+    if (outstanding_ && current_.station == station) outstanding_ = false;
+    if (station == 0) {
+        waiting_arp_ = false;
+        arp_pending_ = false;
+        board_mac = 0;
+    }
+    HostStation& s = stations[station];
+    s.next_sequence = sequence;
+    s.next_session = 0;
+    s.open_drawn = false;
 }
 
 bool HostPort::idle() const { return queue_.empty() && !outstanding_; }
@@ -185,6 +231,13 @@ void HostPort::poll(double now_ps) {
         action();
     }
 
+    // A command whose reply was lost goes again with its number
+    if (outstanding_ && now_ps > deadline_ps_ && current_.sends <= current_.lose_replies) {
+        outstanding_ = false;
+        std::printf("host %d: command %08X sent again at %.3f us\n", current_.station, current_.sequence,
+                    now_ps * 1e-6);
+        queue_.push_front(current_);
+    }
     if (outstanding_ && now_ps > deadline_ps_) {
         outstanding_ = false;
         timeouts++;
@@ -194,6 +247,7 @@ void HostPort::poll(double now_ps) {
         reply.received_ps = now_ps;
         reply.command_sequence = current_.sequence;
         reply.command_session = current_.session;
+        reply.sends = current_.sends;
         Done done = current_.done;
         if (done) done(reply);
     }
@@ -227,10 +281,20 @@ void HostPort::poll(double now_ps) {
 
     current_ = queue_.front();
     queue_.pop_front();
-    if (current_.numbered) {
-        current_.sequence = next_sequence++;
-        current_.session = next_session;
+    HostStation& station = stations[current_.station];
+    if (current_.open) {
+        if (!station.open_drawn) {
+            station.open_sequence = draw_open();
+            station.open_drawn = true;
+        }
+        current_.sequence = station.open_sequence;
+        current_.session = station.next_session;
+    } else if (current_.numbered) {
+        current_.sequence = station.next_sequence++;
+        current_.session = station.next_session;
     }
+    current_.open = current_.numbered = false;
+    current_.sends++;
     send_command(current_);
     outstanding_ = true;
     deadline_ps_ = now_ps + line_.size() * 4 * quarter_ps_ + (current_.timeout_ps > 0 ? current_.timeout_ps : timeout_ps);
@@ -251,11 +315,11 @@ void HostPort::send_frame(const std::vector<uint8_t>& body) {
 void HostPort::send_arp_request() {
     std::vector<uint8_t> frame;
     put(frame, 0xFFFFFFFFFFFFull, 6);
-    put(frame, host_mac, 6);
+    put(frame, stations[0].mac, 6);
     put(frame, 0x0806, 2);
     put(frame, 0x0001080006040001ull, 8);
-    put(frame, host_mac, 6);
-    put(frame, host_ip, 4);
+    put(frame, stations[0].mac, 6);
+    put(frame, stations[0].ip, 4);
     put(frame, 0, 6);
     put(frame, board_ip, 4);
     send_frame(frame);
@@ -263,6 +327,7 @@ void HostPort::send_arp_request() {
 }
 
 void HostPort::send_command(Command& c) {
+    const HostStation& station = stations[c.station];
     std::vector<uint8_t> payload;
     put(payload, c.sequence, 4);
     put(payload, c.opcode, 1);
@@ -275,7 +340,7 @@ void HostPort::send_command(Command& c) {
 
     std::vector<uint8_t> frame;
     put(frame, board_mac, 6);
-    put(frame, host_mac, 6);
+    put(frame, station.mac, 6);
     put(frame, 0x0800, 2);
     size_t ip_start = frame.size();
     uint16_t total = (uint16_t)(28 + payload.size());
@@ -285,7 +350,7 @@ void HostPort::send_command(Command& c) {
     put(frame, 0x4000, 2);
     put(frame, 0x4011, 2);
     put(frame, 0, 2);
-    put(frame, host_ip, 4);
+    put(frame, station.ip, 4);
     put(frame, board_ip, 4);
     uint16_t ip_checksum = ~fold(ones_sum(frame, ip_start, 20));
     frame[ip_start + 10] = ip_checksum >> 8;
@@ -293,13 +358,13 @@ void HostPort::send_command(Command& c) {
 
     size_t udp_start = frame.size();
     uint16_t udp_length = (uint16_t)(8 + payload.size());
-    put(frame, host_udp_port, 2);
+    put(frame, station.udp_port, 2);
     put(frame, COMMAND_PORT, 2);
     put(frame, udp_length, 2);
     put(frame, 0, 2);
     frame.insert(frame.end(), payload.begin(), payload.end());
     if (udp_checksum) {
-        uint32_t pseudo = (host_ip >> 16) + (host_ip & 0xFFFF) + (board_ip >> 16) + (board_ip & 0xFFFF) + 17 +
+        uint32_t pseudo = (station.ip >> 16) + (station.ip & 0xFFFF) + (board_ip >> 16) + (board_ip & 0xFFFF) + 17 +
                           udp_length;
         uint16_t checksum = ~fold(ones_sum(frame, udp_start, udp_length, pseudo));
         if (checksum == 0) checksum = 0xFFFF;
@@ -385,8 +450,9 @@ void HostPort::finish_frame(double now_ps) {
 }
 
 void HostPort::take_arp(const std::vector<uint8_t>& body) {
-    if (get(body, 0, 6) != host_mac || get(body, 14, 8) != 0x0001080006040002ull ||
-        get(body, 28, 4) != board_ip || get(body, 32, 6) != host_mac || get(body, 38, 4) != host_ip) {
+    const HostStation& host = stations[0];
+    if (get(body, 0, 6) != host.mac || get(body, 14, 8) != 0x0001080006040002ull ||
+        get(body, 28, 4) != board_ip || get(body, 32, 6) != host.mac || get(body, 38, 4) != host.ip) {
         problem("ARP frame that is not a reply to us");
         return;
     }
@@ -410,14 +476,16 @@ void HostPort::take_reply(const std::vector<uint8_t>& body, double now_ps) {
     uint16_t total = (uint16_t)get(body, 16, 2);
     uint16_t udp_length = (uint16_t)get(body, 38, 2);
     const char* fault = nullptr;
-    if (get(body, 0, 6) != host_mac) fault = "not addressed to the host's MAC";
+    int addressee = get(body, 0, 6) == stations[0].mac ? 0 : get(body, 0, 6) == stations[1].mac ? 1 : -1;
+    const HostStation& host = stations[addressee < 0 ? 0 : addressee];
+    if (addressee < 0) fault = "not addressed to a host's MAC";
     else if (board_mac && get(body, 6, 6) != board_mac) fault = "from another MAC than the board's";
     else if (body[14] != 0x45) fault = "IPv4 header not of 20 bytes";
     else if (fold(ones_sum(body, 14, 20)) != 0xFFFF) fault = "bad IPv4 header checksum";
     else if (body[23] != 17) fault = "not UDP";
     else if ((get(body, 20, 2) & 0x3FFF) != 0) fault = "fragmented";
-    else if (get(body, 26, 4) != board_ip || get(body, 30, 4) != host_ip) fault = "wrong IPv4 addresses";
-    else if (get(body, 34, 2) != COMMAND_PORT || get(body, 36, 2) != host_udp_port) fault = "wrong UDP ports";
+    else if (get(body, 26, 4) != board_ip || get(body, 30, 4) != host.ip) fault = "wrong IPv4 addresses";
+    else if (get(body, 34, 2) != COMMAND_PORT || get(body, 36, 2) != host.udp_port) fault = "wrong UDP ports";
     else if (get(body, 40, 2) != 0) fault = "UDP checksum not zero";
     else if (udp_length != total - 20 || 14u + total > body.size()) fault = "lengths disagree";
     else if (udp_length < 8 + 16) fault = "payload shorter than a reply header";
@@ -441,14 +509,30 @@ void HostPort::take_reply(const std::vector<uint8_t>& body, double now_ps) {
         for (size_t i = 0; i + 4 <= reply.bytes.size(); i += 4) reply.words.push_back((uint32_t)get(reply.bytes, i, 4));
     }
     replies++;
-    if (!outstanding_ || reply.sequence != current_.sequence) {
+    if (!outstanding_ || reply.sequence != current_.sequence || addressee != current_.station) {
         stray_replies++;
-        std::printf("host: reply to command %u, which is not waiting for one\n", reply.sequence);
+        std::printf("host %d: reply to command %08X, which is not waiting for one\n", addressee, reply.sequence);
+        return;
+    }
+    if (current_.sends <= current_.lose_replies) {
+        lost_replies++;
+        std::printf("host %d: reply to command %08X lost on its way\n", addressee, reply.sequence);
         return;
     }
     outstanding_ = false;
     reply.command_sequence = current_.sequence;
     reply.command_session = current_.session;
+    reply.sends = current_.sends;
+
+    // SESSION for a command of the host's own session means that another host or a power cycle
+    // moved the board on, so the host forgets its session and its open number
+    HostStation& station = stations[addressee];
+    if (reply.status == STATUS_SESSION && current_.opcode != OPCODE_OPEN_SESSION &&
+        current_.session == station.next_session) {
+        std::printf("host %d: session %u refused, the board is in another\n", addressee, current_.session);
+        station.next_session = 0;
+        station.open_drawn = false;
+    }
     Done done = current_.done;
     if (done) done(reply);
 }

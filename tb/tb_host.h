@@ -19,6 +19,19 @@ struct HostReply {
     double received_ps = -1;      // end of the reply frame, or of the wait
     uint32_t command_sequence = 0;  // as the host sent them
     uint16_t command_session = 0;
+    int sends = 0;  // copies sent, counting those after a lost reply
+    int opens = 0;  // open commands of an open session, 2 when the first was answered SESSION
+};
+
+// One host program behind the PHY: its addresses, numbering and session
+struct HostStation {
+    uint64_t mac = 0;
+    uint32_t ip = 0;
+    uint16_t udp_port = 0;
+    uint32_t next_sequence = 1;
+    uint16_t next_session = 0;  // session field of numbered commands, 0 while the host knows none
+    bool open_drawn = false;    // an open number is kept until an open succeeds
+    uint32_t open_sequence = 0;
 };
 
 // Reply status of the host port
@@ -51,11 +64,22 @@ public:
     void read(uint16_t address, uint16_t count, Done done);
     void write(uint16_t address, const std::vector<uint32_t>& data, Done done);
     void capture_read(int slot, uint32_t first_record, uint16_t count, Done done);
+    void numbered(uint8_t opcode, uint16_t count, uint16_t address, uint32_t first_record,
+                  const std::vector<uint32_t>& data, Done done, int station = 0, int lose_replies = 0,
+                  double timeout_ps = -1);
 
+    // The first lose_replies replies are lost on their way, and the command is sent again with its
+    // number after each time-out
     void raw(uint32_t sequence, uint8_t opcode, uint16_t count, uint16_t address, uint32_t first_record,
-             uint16_t session, const std::vector<uint32_t>& data, Done done, double timeout_ps = -1);
-    void open_session(Done done);
-    void restart(uint32_t next_sequence);
+             uint16_t session, const std::vector<uint32_t>& data, Done done, double timeout_ps = -1,
+             int station = 0, int lose_replies = 0);
+    void open_session(Done done, int station = 0, int lose_replies = 0, double timeout_ps = -1);
+    void restart(uint32_t next_sequence, int station = 0);
+
+    // Open numbers come from one seeded generator shared by both stations, in the order the
+    // opens go out, so that the case generator can predict the sessions
+    void seed_opens(uint64_t seed) { open_state_ = seed; }
+    uint32_t draw_open();
 
     bool idle() const;
 
@@ -76,12 +100,9 @@ public:
 
     double timeout_ps = 2e9;
     double arp_retry_ps = 100e6;
-    uint16_t next_session = 0;  // session field of numbered commands
-    uint32_t next_sequence = 1;
 
-    uint64_t host_mac = 0x020000000010ull;
-    uint32_t host_ip = 0xC0A80A01;
-    uint16_t host_udp_port = 0xC001;
+    // Station 1 is a second host program on another machine, which takes the board over
+    HostStation stations[2] = {{0x020000000010ull, 0xC0A80A01, 0xC001}, {0x020000000020ull, 0xC0A80A02, 0xC002}};
     uint64_t board_mac = 0;  // learned from the ARP reply
     uint32_t board_ip = 0xC0A80A32;
     uint64_t expected_board_mac = 0x0241534D0001ull;
@@ -89,7 +110,7 @@ public:
     long damage_tx_byte = -1;  // flips bit 0 of this byte of every frame received, for the self-test
 
     long frames_sent = 0, frames_received = 0, bad_frames = 0;
-    long commands_sent = 0, replies = 0, stray_replies = 0, timeouts = 0, arp_requests = 0;
+    long commands_sent = 0, replies = 0, stray_replies = 0, timeouts = 0, arp_requests = 0, lost_replies = 0;
     std::vector<std::string> problems;  // first few faults seen on the transmit pins
 
     std::string describe() const;
@@ -97,6 +118,10 @@ public:
 private:
     struct Command {
         bool numbered = true;
+        bool open = false;  // takes the station's open number and session when it goes out
+        int station = 0;
+        int lose_replies = 0;
+        int sends = 0;
         uint32_t sequence = 0;
         uint8_t opcode = 0;
         uint16_t count = 0, address = 0, session = 0;
@@ -114,6 +139,7 @@ private:
     void take_reply(const std::vector<uint8_t>& body, double now_ps);
     void take_arp(const std::vector<uint8_t>& body);
     void problem(const std::string& text);
+    Command open_command(Done done, int station, int lose_replies, double timeout_ps, int opens);
 
     // Receive pins
     double quarter_ps_;
@@ -134,6 +160,7 @@ private:
     bool waiting_arp_ = false, arp_pending_ = false;
     double arp_deadline_ps_ = 0, arp_started_ps_ = 0;
     uint16_t ip_identification_ = 0x1000;
+    uint64_t open_state_ = 0;
 
     // Transmit pins
     int last_txc_ = 0;

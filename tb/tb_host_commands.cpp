@@ -26,7 +26,8 @@ public:
             Sent s;
             s.spec = &h;
             char what[96];
-            std::snprintf(what, sizeof what, "host command %02X to %04X at period %ld", h.opcode, h.address, h.period);
+            std::snprintf(what, sizeof what, "host command %02X to %04X at period %ld%s", h.opcode, h.address, h.period,
+                          h.station ? " from the second host" : "");
             s.what = what;
             sent_.push_back(std::make_shared<Sent>(s));
         }
@@ -80,29 +81,25 @@ private:
         context_->failures.push_back(text);
     }
 
-    // The first copy goes out numbered by the host unless the case fixes its number or
+    // The first copy goes out numbered by its host unless the case fixes its number or
     // session, and every further copy repeats the number and session of the first
     void issue(HostPort& host, const std::shared_ptr<Sent>& s) {
         const HostCommand& h = *s->spec;
-        if (h.restart >= 0) host.restart((uint32_t)h.restart);
+        if (h.restart >= 0) host.restart((uint32_t)h.restart, h.station);
         s->queued_ps = host.now_ps();
         auto done = [this, &host, s](const HostReply& reply) { take(host, s, reply); };
         double timeout_ps = h.timeout_us > 0 ? h.timeout_us * 1e6 : -1;
-        if (h.sequence >= 0 || h.session >= 0 || timeout_ps > 0) {
-            uint32_t sequence = h.sequence >= 0 ? (uint32_t)h.sequence : host.next_sequence++;
-            uint16_t session = h.session >= 0 ? (uint16_t)h.session : host.next_session;
-            host.raw(sequence, (uint8_t)h.opcode, h.count, h.address, h.first, session, h.data, done, timeout_ps);
-        } else if (h.opcode == OPCODE_READ) {
-            host.read(h.address, h.count, done);
-        } else if (h.opcode == OPCODE_WRITE) {
-            host.write(h.address, h.data, done);
-        } else if (h.opcode == OPCODE_CAPTURE) {
-            host.capture_read(h.address, h.first, h.count, done);
+        HostStation& station = host.stations[h.station];
+        if (h.sequence >= 0 || h.session >= 0) {
+            uint32_t sequence = h.sequence >= 0 ? (uint32_t)h.sequence : station.next_sequence++;
+            uint16_t session = h.session >= 0 ? (uint16_t)h.session : station.next_session;
+            host.raw(sequence, (uint8_t)h.opcode, h.count, h.address, h.first, session, h.data, done, timeout_ps,
+                     h.station, h.lost_replies);
         } else if (h.opcode == OPCODE_OPEN_SESSION) {
-            host.open_session(done);
+            host.open_session(done, h.station, h.lost_replies, timeout_ps);
         } else {
-            host.raw(host.next_sequence++, (uint8_t)h.opcode, h.count, h.address, h.first, host.next_session, h.data,
-                     done);
+            host.numbered((uint8_t)h.opcode, h.count, h.address, h.first, h.data, done, h.station, h.lost_replies,
+                          timeout_ps);
         }
     }
 
@@ -110,10 +107,11 @@ private:
         const HostCommand& h = *s->spec;
         int copy = s->copies_done++;
         if (reply.answered) s->copies_answered++;
-        std::printf("%s, copy %d of sequence %u session %u: %s at %.3f us, status %u count %u session %u\n",
+        std::printf("%s, copy %d of sequence %u session %u: %s at %.3f us, status %u count %u session %u, "
+                    "%d sent, %d opens\n",
                     s->what.c_str(), copy + 1, reply.command_sequence, reply.command_session,
                     reply.answered ? "answered" : "no reply", reply.received_ps * 1e-6, reply.status, reply.count,
-                    reply.session);
+                    reply.session, reply.sends, reply.opens);
 
         if (copy == 0) {
             s->first = reply;
@@ -132,7 +130,7 @@ private:
                 host.raw(first.command_sequence, (uint8_t)command.opcode, command.count, command.address,
                          command.first, first.command_session, command.data,
                          [this, &host, s](const HostReply& again) { take(host, s, again); },
-                         command.timeout_us > 0 ? command.timeout_us * 1e6 : -1);
+                         command.timeout_us > 0 ? command.timeout_us * 1e6 : -1, command.station);
             });
         } else {
             s->finished = true;
@@ -158,6 +156,11 @@ private:
         if (h.reply_session >= 0 && reply.session != h.reply_session)
             fail(s.what + ": session " + std::to_string(reply.session) + ", expected " +
                  std::to_string(h.reply_session));
+        if (h.reply_opens >= 0 && reply.opens != h.reply_opens)
+            fail(s.what + ": " + std::to_string(reply.opens) + " opens, expected " + std::to_string(h.reply_opens));
+        if (reply.opens <= 1 && reply.sends != 1 + h.lost_replies)
+            fail(s.what + ": sent " + std::to_string(reply.sends) + " times, expected " +
+                 std::to_string(1 + h.lost_replies));
         if (!h.words.empty()) {
             bool equal = reply.words.size() == h.words.size();
             for (size_t i = 0; equal && i < h.words.size(); i++) equal = (reply.words[i] & h.mask) == (h.words[i] & h.mask);

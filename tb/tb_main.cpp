@@ -300,6 +300,7 @@ int main(int argc, char** argv) {
     // error, is answered well within this, and a dropped command costs no more
     host.timeout_ps = 500e6;
     host.damage_tx_byte = options.damage_tx_byte;
+    host.seed_opens(c.host_seed);
 
     // Hooks of the other testbench parts, and when each domain entered reset
     CaseContext hook_context{c, host, failures};

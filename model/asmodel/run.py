@@ -54,6 +54,8 @@ class Case:
     host: str = "sys"
     # commands the host sends at line periods, with their replies, written to case.json as given
     host_commands: list = field(default_factory=list)
+    # seed of the testbench hosts' open numbers, for the cases that open sessions
+    host_seed: int = None
     # domain -> times it must enter reset after the register load
     resets: dict = field(default_factory=dict)
     # registers read over Ethernet at the end of the case, with their values

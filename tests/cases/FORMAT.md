@@ -27,6 +27,7 @@ are hexadecimal without a prefix unless stated otherwise. Fields are separated b
 | `generator` | string | the script that wrote the case |
 | `name`, `description` | string | case name (same as the directory) and a sentence on its purpose |
 | `host` | string | optional, the register path: `"sys"` (the default) forces the register bus master of the testbench onto the host port's request, `"ethernet"` sends every access as a command through the RGMII host port, see below |
+| `host_seed` | int | optional, seed of the generator that gives the hosts their open numbers, see below |
 | `knots` | int | K, the knot grid size the image is built with (17 or 21) |
 | `line_periods` | int | number of records in each `det_*.txt` |
 | `first_line_index` | int | line index carried by record 0 in both groups |
@@ -207,11 +208,27 @@ the host has queued. The keys are listed below, numbers in decimal.
 | `copies` | number of times the command is sent with one sequence number and session, default 1 |
 | `gap_ns` | time from a reply to the next copy, default 2,000 |
 | `timeout_us` | time the host waits for each reply, default 500 |
+| `lost_replies` | the first this many replies are lost before the host sees them, and the command goes again with its number after each time-out, default 0 |
+| `second_host` | true when a second host program, with its own MAC, IP address and UDP port, sends the command |
 | `before_reset` | a domain whose reset must start after the first reply has been received, and must start |
 | `reply` | the reply of the first copy, or null when the command must be dropped without one |
 
-`reply` holds `status`, and optionally `count`, `session`, and `words` (read data, compared under
-`mask`). Every later copy must get exactly the reply of the first, bytes included.
+`reply` holds `status`, and optionally `count`, `session`, `opens` and `words` (read data, compared
+under `mask`). Every later copy must get exactly the reply of the first, bytes included.
+
+An open session without a fixed `sequence` or `session` is sent as a host starts one. The open
+names the host's session, 0 while it knows none, and carries the host's open number. A `SESSION`
+reply makes the host send the open again at once with the same number, naming the session that
+the reply carries, and `opens` is then 2. After `OK` the host takes the reply's session and numbers
+its commands from 1, and its next open draws a new number. A `SESSION` reply to a command of the
+host's current session also makes it forget its session and its open number, as after a restart.
+
+The two hosts draw their open numbers from one splitmix64 generator seeded with `host_seed`, each
+number being the upper 32 bits of an output, in the order in which the opens go out. The first
+open after power-on makes the session given by the low 16 bits of its number (1 if they are 0), so
+the generator of the cases predicts every session from the seed. Both hosts go through the one
+host model and send one command at a time, so an open of the second host never arrives while a
+command of the first runs in the port.
 
 ## regs.txt
 
