@@ -264,6 +264,42 @@ def host_selftests(cases, log_dir):
         d = copy("host_restart", "dropped_command_expected_answered")
         edit_case_json(d, lambda case: case["host_commands"][1].update(reply={"status": 0}))
         tests.append((d, [], "at period 8: no reply"))
+
+    def command(case, period, opcode, second_host=False):
+        return next(h for h in case["host_commands"] if h["period"] == period and h["opcode"] == opcode and
+                    h.get("second_host", False) == second_host)
+
+    def expect(name, label, period, opcode, change, must_show, second_host=False):
+        d = copy(name, label)
+        with open(os.path.join(d, "case.json")) as f:
+            reply = command(json.load(f), period, opcode, second_host)["reply"]
+        edit_case_json(d, lambda case: change(command(case, period, opcode, second_host)["reply"]))
+        tests.append((d, [], must_show(reply)))
+
+    # A wrong expectation in each session case, caught at its own command
+    if "session_restart" in by_name:
+        expect("session_restart", "last_sequence_of_reading_command", 11, 1,
+               lambda reply: reply.update(words=[1]), lambda reply: "at period 11: read data differ from the case")
+        expect("session_restart", "restart_open_taken_at_once", 9, 4, lambda reply: reply.update(opens=1),
+               lambda reply: "at period 9: 2 opens, expected 1")
+    if "session_repeated_open" in by_name:
+        expect("session_repeated_open", "repeated_open_moves_session", 6, 4,
+               lambda reply: reply.update(session=reply["session"] % 0xFFFF + 1),
+               lambda reply: f"at period 6: session {reply['session']}, expected {reply['session'] % 0xFFFF + 1}")
+        expect("session_repeated_open", "capture_start_run_again", 11, 2, lambda reply: reply.update(status=1),
+               lambda reply: "at period 11: status 0, expected 1")
+    if "session_stale_command" in by_name:
+        expect("session_stale_command", "stale_capture_start_run", 10, 2, lambda reply: reply.update(status=0),
+               lambda reply: "at period 10: status 9, expected 0")
+        expect("session_stale_command", "stale_opcode_checked_first", 11, 7, lambda reply: reply.update(status=6),
+               lambda reply: "at period 11: status 9, expected 6")
+    if "session_takeover" in by_name:
+        expect("session_takeover", "first_host_still_served", 9, 1, lambda reply: reply.update(status=0),
+               lambda reply: "at period 9: status 9, expected 0")
+        expect("session_takeover", "second_host_joins_session", 8, 4,
+               lambda reply: reply.update(session=reply["session"] - 1),
+               lambda reply: f"from the second host: session {reply['session']}, expected {reply['session'] - 1}",
+               second_host=True)
     return tests
 
 
