@@ -881,12 +881,13 @@ def following_session(session):
 def host_case(name, description, seed, commands, **keys):
     rng = np.random.default_rng(seed)
     stripe = plain_stripe(17, 16, seed)
-    case = make_case(name, description, 17, [stripe], varied_levels(rng), rng, noise=2)
+    case = make_case(name, description, 17, [stripe], varied_levels(rng), rng, noise=2,
+                     periods=keys.get("periods"), events=keys.get("events"))
     case.host_commands = commands
     case.resets = keys.get("resets", {})
     case.end_reads = keys.get("end_reads", [])
     case.host_seed = keys.get("host_seed")
-    case.counters = quiet_counters()
+    case.counters = keys.get("counters", quiet_counters())
     return case
 
 
@@ -1046,6 +1047,40 @@ def session_stale_command():
                      host_seed=seed,
                      end_reads=[{"addr": REG_CAPTURE_STATUS, "mask": 0xF, "rdata": 0},
                                 {"addr": REG_CAPTURE_COUNT[0], "rdata": 0}])
+
+
+def session_power_cycle():
+    seed = 0x0409
+    start = LEAD_LINES + 2
+    power_off = 26
+    back = power_off + 18
+    opens = open_numbers(seed)
+    before = first_session(next(opens))
+    after = first_session(next(opens))
+    capture_start = {"period": back + 3, "opcode": OPCODE_WRITE, "address": REG_CAPTURE_COMMAND,
+                     "data": [CAPTURE_START], "sequence": 5000, "session": before}
+    return host_case("session_power_cycle",
+                     f"The host works in session {before} when the board is switched off and on after "
+                     f"the stripe, by reset_n held low for 20 us. Its next command of session {before} "
+                     f"is answered SESSION, a new run of the host opens session {after} from the low half "
+                     f"of its open number, and a delayed capture start of session {before} is answered "
+                     f"SESSION and does not run.",
+                     seed,
+                     [open_session(start, before, 1),
+                      {"period": start + 1, "opcode": OPCODE_WRITE, "address": REG_CAPTURE_BEAMLETS,
+                       "data": [0x13, 4], "reply": {"status": STATUS_OK, "count": 2}},
+                      refused(read_id(back), before),
+                      open_session(back + 1, after, 1, restart=1),
+                      refused(capture_start, before),
+                      read_register(back + 4, REG_LAST_SEQUENCE, 0),
+                      read_register(back + 5, REG_CAPTURE_STATUS, 0, mask=0xF)],
+                     host_seed=seed, periods=back + 8,
+                     events=[{"period": power_off, "kind": "power_cycle", "offset_ns": BETWEEN_ROWS_NS,
+                              "off_ns": 20_000}],
+                     counters=quiet_counters(rows_sent=[[0, 0], [0, 0]]),
+                     end_reads=[{"addr": REG_CAPTURE_STATUS, "mask": 0xF, "rdata": 0},
+                                {"addr": REG_CAPTURE_COUNT[0], "rdata": 0},
+                                {"addr": REG_SESSION, "rdata": after}])
 
 
 def session_takeover():
@@ -1228,6 +1263,7 @@ COMMITTED_CASES = {
     "session_repeated_open": session_repeated_open,
     "session_stale_command": session_stale_command,
     "session_takeover": session_takeover,
+    "session_power_cycle": session_power_cycle,
 }
 
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
@@ -1238,7 +1274,8 @@ WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundar
 # Cases whose register traffic goes through the RGMII host port instead of the forced sys master
 ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "repeat_reset", "repeat_capture_start",
                   "sys_reset", "host_restart", "histogram", "relock_a", "relock_b", "session_restart",
-                  "session_repeated_open", "session_stale_command", "session_takeover"}
+                  "session_repeated_open", "session_stale_command", "session_takeover",
+                  "session_power_cycle"}
 
 BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),

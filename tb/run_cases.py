@@ -300,6 +300,12 @@ def host_selftests(cases, log_dir):
                lambda reply: reply.update(session=reply["session"] - 1),
                lambda reply: f"from the second host: session {reply['session']}, expected {reply['session'] - 1}",
                second_host=True)
+    if "session_power_cycle" in by_name:
+        expect("session_power_cycle", "power_on_session_from_one", 45, 4, lambda reply: reply.update(session=1),
+               lambda reply: f"at period 45: session {reply['session']}, expected 1")
+        d = copy("session_power_cycle", "power_cycle_left_out")
+        edit_case_json(d, lambda case: case.update(events=[]))
+        tests.append((d, [], "at period 44: status 0, expected 9"))
     return tests
 
 

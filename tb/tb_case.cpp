@@ -283,6 +283,9 @@ void load_json(Case& c) {
             if (event.link < 0) throw std::runtime_error("case.json: " + event.kind + " without a link");
         } else if (event.kind == "domain_reset_assert" || event.kind == "domain_reset_release") {
             if (event.domain.empty()) throw std::runtime_error("case.json: " + event.kind + " without a domain");
+        } else if (event.kind == "power_cycle") {
+            event.off_ns = e.at("off_ns").num();
+            if (event.off_ns <= 0) throw std::runtime_error("case.json: power_cycle needs off_ns above 0");
         } else {
             throw std::runtime_error("case.json: unknown event kind '" + event.kind + "'");
         }

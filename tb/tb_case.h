@@ -63,6 +63,7 @@ struct CaseEvent {
     RegCheck during;          // issued while the domain is in reset
     RegCheck after;           // taken in the first cycle after the reset ends
     std::string reset_follows;  // a domain that must enter reset once this one has left it
+    double off_ns = 0;          // power_cycle: time with reset_n held low
 };
 
 // A command the host sends at a line period, and the reply it must get

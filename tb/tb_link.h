@@ -1,5 +1,6 @@
 // Comparator link decoder and row checker
 #pragma once
+#include <algorithm>
 #include <cstdint>
 #include <functional>
 #include <map>
@@ -94,6 +95,15 @@ public:
     long bits = 0;
     long edges = 0;
     uint64_t first_edge = 0, latest_edge = 0, longest_gap = 0;
+
+    // The link clocks stop while the board is off, so the measurement starts again at power-on
+    uint64_t longest_gap_before = 0;
+    void restart_clock() {
+        longest_gap_before = std::max(longest_gap_before, longest_gap);
+        longest_gap = 0;
+        edges = 0;
+        last_clock_ = -1;
+    }
 
     double clock_mhz() const {
         return edges > 1 ? (edges - 1) / 2.0 / ((latest_edge - first_edge) * 1e-12) * 1e-6 : 0.0;

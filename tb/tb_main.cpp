@@ -417,12 +417,28 @@ int main(int argc, char** argv) {
         event_log.push_back(e.kind + " " + domain + " at " + when);
     };
 
+    // reset_n is the board's power-on reset, which clears the state that only a power cycle clears
+    bool restart_link_clocks = false;
+    auto board_power = [&](bool on, double time_ps) {
+        char when[64];
+        std::snprintf(when, sizeof when, "%.3f us", time_ps * 1e-6);
+        top->ext_rst_n = on;
+        top->eval();
+        restart_link_clocks |= on;
+        event_log.push_back(std::string(on ? "power on" : "power off") + " at " + when);
+    };
+
     auto period_hook = [&](int group, long period, double time_ps) {
         stats.line_period(group, period, time_ps);
         for (const CaseEvent& e : c.events) {
             if (e.period != period) continue;
             char when[64];
             std::snprintf(when, sizeof when, "%.3f us", time_ps * 1e-6);
+            if (e.kind == "power_cycle" && group == 0) {
+                double off = time_ps + e.offset_ns * 1e3, on = off + e.off_ns * 1e3;
+                pending.push_back({off, [&, off] { board_power(false, off); }});
+                pending.push_back({on, [&, on] { board_power(true, on); }});
+            }
             if (e.group == group && (e.kind == "clock_stop" || e.kind == "clock_restart" || e.kind == "stuck_pair"))
                 event_log.push_back(e.kind + " group " + (group ? "B" : "A") + " at " + when);
             bool reset_event = e.kind.rfind("link_reset", 0) == 0 || e.kind.rfind("domain_reset", 0) == 0;
@@ -672,8 +688,10 @@ int main(int argc, char** argv) {
             if (window_open[link] && window_close_ps[link] >= 0 && now_ps > window_close_ps[link])
                 window_open[link] = false;
             checker[link].set_reset_window(window_open[link]);
+            if (restart_link_clocks) decoder[link].restart_clock();
             decoder[link].observe_clock(now_ps, (top->link_clk >> link) & 1);
         }
+        restart_link_clocks = false;
 
         // The levels kept from the previous evaluation are those just before this edge
         bool inputs_changed = false;
@@ -918,9 +936,10 @@ int main(int argc, char** argv) {
     }
     for (int link = 0; link < 2; link++) {
         std::printf("link %c clock: %.5f MHz over %ld edges, longest half period %.3f ns\n", 'A' + link,
-                    decoder[link].clock_mhz(), decoder[link].edges, decoder[link].longest_gap * 1e-3);
+                    decoder[link].clock_mhz(), decoder[link].edges,
+                    std::max(decoder[link].longest_gap, decoder[link].longest_gap_before) * 1e-3);
         if (decoder[link].edges < 2) failures.push_back(std::string("link ") + (link ? "B" : "A") + " clock never ran");
-        else if (decoder[link].longest_gap > 4000) failures.push_back(std::string("link ") + (link ? "B" : "A") + " clock stopped");
+        else if (std::max(decoder[link].longest_gap, decoder[link].longest_gap_before) > 4000) failures.push_back(std::string("link ") + (link ? "B" : "A") + " clock stopped");
         else {
             // The forwarded link clock is 240 MHz from the oscillator through its PLL, so
             // it follows the oscillator's offset. Allow 100 ppm for the measurement.

@@ -74,6 +74,14 @@ domain resets) use the end of line `n - 1` of group A.
 | `stuck_pair` | `group`, `lane` (0 to 7), `level` (0 or 1), `last_period` | the data pair is held at `level` from period `n` to `last_period` inclusive, gaps included |
 | `link_reset_assert`, `link_reset_release` | `link` (`"a"` or `"b"`) | reset of one link domain through its register |
 | `domain_reset_assert`, `domain_reset_release` | `domain` (`osc`, `core`, `det_a`, `det_b`, `link_a`, `link_b`, `sys`, `sdram_rd`, `eth_rx`) | reset of one clock domain through its register |
+| `power_cycle` | `off_ns`, optional `offset_ns` | `reset_n` is held low for `off_ns` from `offset_ns` after the end of line `n - 1` of group A, and the board starts again as at power-on |
+
+A `power_cycle` stands for switching the board off and on. `reset_n` is the board's power-on
+reset, so every domain, every register and the replay state of the host port start again, while
+the detector traffic and the host go on. Registers that take their value only from the
+configuration and have no reset are not set again, which a real power cycle would do. The link
+clocks stop until start-up is done, so their frequency is measured from the power-on.
+Statistics read at the end count from the power-on.
 
 The data bytes of a stuck pair are already in `det_*.txt`. The event only tells the driver to
 hold the same level during the gaps, where the file has no bytes.
