@@ -1025,13 +1025,14 @@ def session_stale_command():
     old = first_session(next(opens))
     new = following_session(old)
     capture_start = {"period": start + 4, "opcode": OPCODE_WRITE, "address": REG_CAPTURE_COMMAND,
-                     "data": [CAPTURE_START], "sequence": 3, "session": old}
+                     "data": [CAPTURE_START], "sequence": 1, "session": old}
     return host_case("session_stale_command",
                      f"The host sets up a capture in session {old} and restarts, and its open makes "
-                     f"session {new}. A capture start of session {old} that arrives afterwards, an "
-                     f"unknown opcode and a read of count 0 of that session are answered SESSION and "
-                     f"neither run nor recorded, so no capture starts and LAST_SEQUENCE counts only "
-                     f"the commands of session {new}.",
+                     f"session {new}. A capture start of session {old} that arrives afterwards with the "
+                     f"number of the last command run, an unknown opcode and a read of count 0 of that "
+                     f"session are answered SESSION, neither run nor recorded nor given the stored "
+                     f"reply, so no capture starts and LAST_SEQUENCE counts only the commands of "
+                     f"session {new}.",
                      seed,
                      [open_session(start, old, 1),
                       {"period": start + 1, "opcode": OPCODE_WRITE, "address": REG_CAPTURE_BEAMLETS,

@@ -108,3 +108,37 @@ $(TB_TRACE_OUT)/Vtb_top: $(SIM_LIB) $(RTL) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/t
 
 tb-trace: $(TB_TRACE_OUT)/Vtb_top
 	$(PYTHON) tb/row_trace.py --binary $< --log-dir $(TB_TRACE_OUT)/run --jobs $(TB_JOBS) $(TB_TRACE_CASES)
+
+# Broken copies of the host engine against the session cases, outside CI. Each copy must fail
+# at least one case, and the run must reach its summary.
+TB_SESSION_CASES ?= tests/cases/host_restart $(wildcard tests/cases/session_*)
+TB_MUTANT_OUT    := $(BUILD)/tb/host_mutant
+TB_COMMA         := ,
+
+define tb_host_mutant
+tb-host-mutant-$(1): $(SIM_LIB) $(RTL) $(TB_SV) $(TB_CXX) $(TB_HEADERS)
+	@rm -rf $(TB_MUTANT_OUT)/$(1) && mkdir -p $(TB_MUTANT_OUT)/$(1)
+	sed -e "$(2)" rtl/host/host_engine.sv > $(TB_MUTANT_OUT)/$(1)/host_engine.sv
+	! cmp -s rtl/host/host_engine.sv $(TB_MUTANT_OUT)/$(1)/host_engine.sv
+	verilator $(TB_VFLAGS) -Mdir $(TB_MUTANT_OUT)/$(1) -o Vtb_top \
+	  $(subst rtl/host/host_engine.sv,$(TB_MUTANT_OUT)/$(1)/host_engine.sv,$(SIM_LIB) $(RTL)) $(TB_SV) \
+	  $(abspath $(TB_CXX)) > $(TB_MUTANT_OUT)/$(1)/build.log 2>&1 || { tail -20 $(TB_MUTANT_OUT)/$(1)/build.log; exit 1; }
+	! $(PYTHON) tb/run_cases.py --binary $(TB_MUTANT_OUT)/$(1)/Vtb_top --log-dir $(TB_MUTANT_OUT)/$(1)/run \
+	  --wall $(TB_WALL) --jobs $(TB_JOBS) -- -- $(TB_SESSION_CASES) > $(TB_MUTANT_OUT)/$(1)/run.log 2>&1
+	grep -q "^SUMMARY top-level simulation: .* [1-9][0-9]* failed" $(TB_MUTANT_OUT)/$(1)/run.log
+	@echo "RESULT tb host mutant $(1): caught by" \
+	  $$$$(grep "^RESULT tb case=.* FAIL" $(TB_MUTANT_OUT)/$(1)/run.log | sed 's/RESULT tb case=\([^ ]*\).*/\1/')
+TB_HOST_MUTANTS += tb-host-mutant-$(1)
+endef
+
+$(eval $(call tb_host_mutant,session-unchecked,s/end else if (!session_match) begin/end else if (1'b0) begin/))
+$(eval $(call tb_host_mutant,session-after-replay,s/end else if (!session_match) begin/end else if (!session_match \&\& !replay_same) begin/))
+$(eval $(call tb_host_mutant,open-any-session,s/ && session_match;/;/;s/(open_repeat || session_match)/(1'b1)/))
+$(eval $(call tb_host_mutant,open-repeat-refused,s/open_repeat    <= have_open && /open_repeat    <= 1'b0 \&\& /))
+$(eval $(call tb_host_mutant,open-keeps-last-sequence,/DECIDE && open_runs/$(TB_COMMA)+2s/last_sequence <= '0/last_sequence <= last_sequence/))
+$(eval $(call tb_host_mutant,first-open-session-one,s/? 16'd1 : command_sequence\[15:0\]/? 16'd1 : 16'd1/))
+
+.PHONY: tb-host-mutants $(TB_HOST_MUTANTS)
+
+tb-host-mutants: $(TB_HOST_MUTANTS)
+	@echo "RESULT tb host mutants: every copy caught"
