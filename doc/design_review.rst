@@ -313,8 +313,11 @@ does not exist yet (see the known issues in the README).
        with ``command of an old session run``. Host port unit testbench,
        the board switched off and on after a first open whose number ends
        in 0, and the delayed command of session 1 refused: passes, and an
-       engine that makes session 1 fails it. Case ``session_power_cycle``:
-       not written.
+       engine that makes session 1 fails it. Case ``session_power_cycle``
+       (``reset_n`` held low while the host works, the first open after
+       power-on against its own number, the delayed capture start of the
+       old session refused): passes, and its copy that expects session 1
+       fails.
    * - R28
      - The specification said that a host never gets ``SESSION`` for its own
        command, and gave it no rule for that reply. It does get one after a
@@ -333,7 +336,10 @@ does not exist yet (see the known issues in the README).
      - Host replay Murphi model (the host opens again after the power
        cycle): passes. A second host is not modelled. Host port unit
        testbench, a second host opening while the first works: passes.
-       Case ``session_takeover``: not written.
+       Case ``session_takeover`` (a second host with its own addresses
+       opens, the first gets ``SESSION`` and opens again with a new open
+       number): passes. ``session_power_cycle`` (the host's command after
+       the power cycle gets ``SESSION``): passes.
    * - R29
      - The order of the format, session and replay checks was not given. A
        packet with opcode 0x07 that names an old session could get
@@ -348,7 +354,8 @@ does not exist yet (see the known issues in the README).
      - Host port unit testbench with an unknown opcode and a malformed
        read of an old session, a malformed repeat and a malformed older
        command: passes. Case ``session_stale_command`` with an unknown
-       opcode: not written.
+       opcode and a read of count 0 of the old session, both answered
+       ``SESSION``: passes.
    * - R30
      - A read of ``LAST_SEQUENCE`` could return the reading command's own
        number or the one before, so the first command after an open could
@@ -359,7 +366,7 @@ does not exist yet (see the known issues in the README).
        reply is stored). Interface, host port registers.
      - Host port unit testbench reading ``LAST_SEQUENCE`` as the first
        command of a session: passes. Case ``session_restart`` reading it
-       as its first command: not written.
+       as 0 with its first command and as 2 with its third: passes.
    * - R31
      - A ``det`` reset during traffic, with gains other than 1, non-zero
        offsets and delay taps of 3 to 35 on every lane. The receiver's

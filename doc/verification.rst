@@ -21,7 +21,7 @@ What exists
    * - Part
      - State
    * - Reference model and case generator
-     - written (``model/``), 26 committed cases and three long ones written
+     - written (``model/``), 40 committed cases and three long ones written
        to ``build/``
    * - Model unit tests
      - 135 tests, all pass
@@ -334,29 +334,50 @@ write that would release it could not be received.
      - CI
      - generated
    * - ``host_restart``
-     - the host restarts at sequence number 1 while the port holds 5,000, its first command is dropped, it opens a session and is served
+     - the host restarts at sequence number 1 while the port holds 5,000, its first command is dropped, it opens a session, which as the first open since power-on takes the low half of the open's number, and is served
      - CI
-     - generated
+     - generated, passes
    * - ``session_restart``
-     - the host restarts while the port holds 5,000, opens a session and numbers from 1, and its commands run, the first reading ``LAST_SEQUENCE`` as 0
+     - the host works in its session and runs command 5,000, restarts, gets ``SESSION`` for an open naming session 0 and opens the next session naming the old one, numbers from 1, and reads ``LAST_SEQUENCE`` as 0 with its first command and as 2 with its third
      - CI
-     - planned
+     - generated, passes
    * - ``session_repeated_open``
-     - an open delivered twice and its reply lost, then a capture start retried after its reply is lost, run once
+     - an open whose reply is lost, sent again with its number and answered ``OK`` with the same session, a third copy answered alike, then a capture start retried after its reply is lost, run once
      - CI
-     - planned
+     - generated, passes
    * - ``session_stale_command``
-     - a capture start of the old session delivered after the open, answered ``SESSION`` and not run, and an unknown opcode of the old session answered ``SESSION``
+     - a capture start of the old session delivered after the open with the number of the last command run, answered ``SESSION`` rather than the stored reply and not run, and an unknown opcode and a read of count 0 of the old session answered ``SESSION``, none of them recorded
      - CI
-     - planned
+     - generated, passes
    * - ``session_power_cycle``
-     - the board switched off and on while the host works in a session, a command of that session delivered after a new run opened its session, answered ``SESSION`` and not run
+     - the board switched off and on (``reset_n`` low for 20 us) while the host works in a session, its next command answered ``SESSION``, the new run's open taking its session from its own number, and a delayed capture start of the old session answered ``SESSION`` and not run
      - CI
-     - planned
+     - generated, passes
    * - ``session_takeover``
-     - a second host opens a session while the first works, and the first host's next command gets ``SESSION``
+     - a second host with its own MAC, IP address and UDP port opens a session while the first works, the first host's next command gets ``SESSION``, it opens again with a new open number, and the second host's next command gets ``SESSION`` in turn
      - CI
-     - planned
+     - generated, passes
+
+The host model opens a session as the specification's host does. Its open
+numbers come from a generator seeded by the case (``host_seed``), so the
+case generator predicts every session. An open names session 0 while the
+host knows none, and after ``SESSION`` it goes again with the same number,
+naming the session that the reply carries. A reply can be dropped before
+the host sees it, and the command then goes again with its number after
+the time-out. The second host of ``session_takeover`` shares the one host
+model, and the two send one command at a time between them. So an open
+that arrives while another host's command runs in the port is not made at
+the top level. It is covered by the host port unit testbench.
+``make tb-host-mutants`` (outside CI) builds six broken copies of the host
+engine into the top-level testbench, and each must fail at least one of
+these cases.
+
+``session_power_cycle`` switches the board off and on by holding ``reset_n``
+low, which is the power-on reset of the design and clears the replay state.
+It does not reload the configuration, so a register that has an initial
+value and no reset keeps its value, which a real power cycle would not.
+The power cycle comes after the stripe's last row, and the statistics at
+the end count from the power-on.
 
 The capture cases still wait for their readout over Ethernet. ``histogram``,
 ``relock_a`` and ``relock_b`` send every register access as a command

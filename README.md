@@ -54,6 +54,7 @@ Outside CI:
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
 | `make tb-trace` | the K = 17 cases on a build that traces the row scheduler, each row's start compared with the model's schedule |
+| `make tb-host-mutants` | six broken copies of the host engine, each built into the top-level testbench, against `host_restart` and the `session_` cases |
 | `make tb-long` | the three long cases (2,800 rows at full rotation, 2,100 rows at 6.4 us for 17 and 21 knots) |
 | `python3 model/generate_cases.py --build --out build/model/cases` | the committed cases and the long ones |
 
@@ -100,10 +101,15 @@ Each figure below names the commit or the run record that made it.
   frame it receives. `identity`, `rotation` and `reset_sdram_rd_ethernet`
   run over it, and `repeat_reset`, `repeat_capture_start` and `sys_reset`
   show that a repeated command runs once and gets the stored reply.
-  `make sim-ci` at commit 06222fe: 31 of 32 cases pass, the miss being
-  `host_restart` (fifteenth known issue), and a copy of the RTL that runs repeats
-  again fails all three replay cases
+  A copy of the RTL that runs repeats again fails all three replay cases
   (`runs/2026-12-21-host-port-over-rgmii.md`).
+* Host sessions work on the whole image over RGMII. The testbench host opens
+  sessions as the specification's host does, and `host_restart` and the five
+  `session_` cases cover a restarted host, a lost open reply, stale commands
+  of an old session, a second host taking the board over and a power cycle
+  through `reset_n`. `make sim-ci` at commit 24a11db: all 40 cases and 35
+  self-test copies pass, and broken copies of the host engine fail the
+  session cases (`runs/2026-12-21-session-cases.md`).
 * Every row with source lines in every CI case ends within 64 us of the last
   pixel of its `LAST`, with no allowance in the testbench, and arrives exactly
   as the model's row schedule predicts, `INVALID` rows included (`make sim-ci`
@@ -161,8 +167,6 @@ Each figure below names the commit or the run record that made it.
 * The release runs: four seeds without `--timing-allow-fail`, hold and the
   four-state Icarus run.
 * Top-level cases for capture and readout over Ethernet.
-* A host that restarts its numbering is locked out until the session change
-  of the replay rule is in the RTL (fifteenth known issue).
 
 ## Known issues
 
@@ -211,14 +215,15 @@ Each item is open, with its reason.
     skew allowance.** Rows skipped at their send limit are covered by the
     row engine unit case `send_limit` only, and the skew allowance by
     `skew_drift` (0.9 line periods) and `skew_beyond` (2.5).
-15. **Host sessions are checked at unit level only.** The host engine
-    implements sessions, open session (0x04) and the `SESSION` register,
-    and the host port unit testbench replays every counterexample of the
-    host replay model and of design review R27 to R30, with eight broken
-    copies of the engine caught (`make host-mutants`, outside CI,
-    `runs/2026-12-21-host-sessions-rtl.md`). The top-level `session_` cases
-    over Ethernet are not written, and the whole design has not been placed
-    and routed again since sessions went in.
+15. **Host sessions are not placed and routed, and two of their situations
+    are checked at unit level only.** The whole design has not been placed
+    and routed again since sessions went in. At the top level the two hosts
+    share one host model that sends one command at a time, so an open that
+    arrives while a command runs is covered only by the host port unit
+    testbench (`runs/2026-12-21-host-sessions-rtl.md`). The power cycle of
+    `session_power_cycle` holds `reset_n` low and does not reload the
+    configuration, so registers that have an initial value and no reset
+    are not set again as they would be on a real board.
 16. **A held `eth_rx` reset written over Ethernet cannot be released over
     Ethernet.** While `eth_rx` is in reset no frame is received, so neither
     the write that clears the bit nor a `sys` reset, which would release it,
