@@ -107,7 +107,7 @@ Each figure below names the commit or the run record that made it.
   sessions as the specification's host does, and `host_restart` and the five
   `session_` cases cover a restarted host, a lost open reply, stale commands
   of an old session, a second host taking the board over and a power cycle
-  through `reset_n`. `make sim-ci` at commit 24a11db: all 40 cases and 35
+  through `reset_n`. `make sim-ci` at commit 8892a89: all 40 cases and 35
   self-test copies pass, and broken copies of the host engine fail the
   session cases (`runs/2026-12-21-session-cases.md`).
 * Every row with source lines in every CI case ends within 64 us of the last
