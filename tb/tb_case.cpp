@@ -260,8 +260,7 @@ void load_json(Case& c) {
             if (event.link < 0) throw std::runtime_error("case.json: " + event.kind + " without a link");
         } else if (event.kind == "domain_reset_assert" || event.kind == "domain_reset_release") {
             if (event.domain.empty()) throw std::runtime_error("case.json: " + event.kind + " without a domain");
-        } else if (event.kind == "capture_trigger") {
-        } else {
+        } else if (event.kind != "capture_trigger") {
             throw std::runtime_error("case.json: unknown event kind '" + event.kind + "'");
         }
         c.events.push_back(event);
