@@ -105,7 +105,7 @@ Each figure below names the commit or the run record that made it.
   assumed figure marked (`doc/interface_timing.rst`), beside the SDRAM
   budget (`doc/sdram_timing.rst`).
 * Line coverage of the RTL's covered lines is 98.6 % with the CI cases and
-  the unit testbenches merged (`make coverage` at commit b3f1fe7,
+  the unit testbenches merged (`make coverage` at commit 6e4f502,
   `runs/2026-12-21-top-level-coverage.md`).
 * The four-state run in Icarus shows no unknown value on the link, SDRAM
   command, PHY and LED pins, any domain reset or the inputs of the reset
@@ -151,7 +151,7 @@ Each item is open, with its reason.
    specified and have unit-level coverage (`doc/design_review.rst` says
    which).
 4. **Line coverage from the top-level testbench alone is 87.3 %** against
-   the 90 % asked for (3,192 of 3,657 lines at commit b3f1fe7). The host
+   the 90 % asked for (3,197 of 3,662 lines at commit 6e4f502). The host
    port lacks 317 lines and the capture readout and histograms 70 more,
    which only the Ethernet cases of the third item can reach
    (`runs/2026-12-21-top-level-coverage.md`).

@@ -66,6 +66,11 @@ RESULT top-level testbench alone: 3192 of 3657 lines, 87.3% (target 90%): not me
 RESULT line coverage of rtl/, top level and unit testbenches merged: 3607 of 3657 lines, 98.6% (minimum 90%): PASS
 ```
 
+After the reset request fix in `clock_reset.sv` (commit 6e4f502), which
+added five lines with a coverage point, the same command gave 3,197 of 3,662
+lines (87.3 %) for the top-level testbench alone and 3,612 of 3,662 (98.6 %)
+merged, with the same 28 cases passing and `core_error_codes` failing.
+
 The first column is the same measurement on the base commit 0b5dc8b, whose
 RTL has 3,657 lines with a coverage point where the earlier record counted
 3,604.
