@@ -193,31 +193,34 @@ module four_state_tb;
     endcase
   endtask
 
-  // Register writes through the host port's bus master, whose outputs are forced from the first
-  // write on
+  // RESET register writes through the host port's bus master, whose outputs are forced from the
+  // first write on
+  localparam logic [15:0] REG_RESET = 16'h0002;
+
   int          register_timeouts = 0;
   logic        bus_req = 1'b0;
   logic [48:0] bus_request = '0;
 
-  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+  task automatic write_reset_register(input logic [8:0] bits);
     int cycles = 0;
     @(posedge dut.sys_clk);
-    bus_request = {1'b1, address, data};
+    bus_request = {1'b1, REG_RESET, 23'd0, bits};
     bus_req = 1'b1;
     do begin
       @(posedge dut.sys_clk);
       cycles++;
     end while (dut.\u_regbus.master_ack  !== 1'b1 && cycles < 4096);
     bus_req = 1'b0;
-    if (cycles >= 4096) register_timeouts++;
-    if (cycles >= 4096) $display("four_state: %0.3f us RESET register write of %03h not acknowledged",
-                                 $realtime / 1000.0, data[8:0]);
-    else $display("four_state: %0.3f us RESET register written with %03h", $realtime / 1000.0, data[8:0]);
+    if (cycles < 4096) begin
+      $display("four_state: %0.3f us RESET register written with %03h", $realtime / 1000.0, bits);
+    end else begin
+      register_timeouts++;
+      $display("four_state: %0.3f us RESET register write of %03h not acknowledged", $realtime / 1000.0, bits);
+    end
   endtask
 
   // Each domain reset alone from the register, once the SDRAM is initialized. Bits 5 (sys) and 8
   // (osc) give one reset each and come last, because a sys reset restarts the SDRAM power-up wait.
-  localparam logic [15:0] REG_RESET = 16'h0002;
   int held_bits [7] = '{0, 1, 2, 3, 4, 6, 7};
   real register_resets_from_us;
 
@@ -227,14 +230,14 @@ module four_state_tb;
     force dut.\u_host.reg_req  = bus_req;
     force dut.\u_host.reg_request  = bus_request;
     foreach (held_bits[i]) begin
-      register_write(REG_RESET, 32'(1) << held_bits[i]);
+      write_reset_register(9'(1) << held_bits[i]);
       #5000;
-      register_write(REG_RESET, 32'd0);
+      write_reset_register(9'd0);
       #10000;
     end
-    register_write(REG_RESET, 32'(1) << 5);
+    write_reset_register(9'(1) << 5);
     #10000;
-    register_write(REG_RESET, 32'(1) << 8);
+    write_reset_register(9'(1) << 8);
   end
 
   // Run and verdict
