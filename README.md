@@ -111,7 +111,7 @@ Each figure below names the commit or the run record that made it.
   command, PHY and LED pins, any domain reset or the inputs of the reset
   synchronizers once each domain has left reset, over 400 us from power-on
   with every domain reset once from the register (`make four-state` at
-  commit 4452706, `runs/2026-12-21-four-state-run.md`). It found the reset
+  commit f04e8f3, `runs/2026-12-21-four-state-run.md`). It found the reset
   request logic of the oscillator domain without a reset, which was fixed.
 * Every unit meets its clock alone with the margin asked for, except the
   capture unit, which meets 125 MHz but not the 167 MHz goal

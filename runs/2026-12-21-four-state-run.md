@@ -71,7 +71,8 @@ its output, and the resets group alone cannot see it.
 
 ## Results
 
-`make four-state` on commit 4452706 passed:
+`make four-state` passed with the same figures on commits 4452706 and
+f04e8f3:
 
 ```
 RESULT four_state link A: 356836 samples from 43.165 us to 400.000 us, 0 with an unknown
@@ -93,7 +94,7 @@ detector DDR 43.54 us, detector logic 44.25 us, and the PHY reset 82.10 us.
 The register writes then asserted the core and detector resets once each,
 both link resets twice (their own and the core's), `sdram_rd` and `eth_rx`
 twice (their own and the `sys` reset's) and `sys` once. yosys took 10 s,
-`iverilog` 2.5 minutes and the run 10 minutes on one core.
+`iverilog` 2.5 minutes and the run 9 to 10 minutes on one core.
 
 | Run | Result |
 |---|---|
@@ -103,7 +104,7 @@ twice (their own and the `sys` reset's) and `sys` once. yosys took 10 s,
 | 60 us, `dqm_q` without its reset (copy of the RTL) | fail, SDRAM command unknown on 17,881 of 17,881 samples |
 | 280 us, idle, address checked where the SDRAM reads it (commit 76d80d0) | pass |
 | 400 us, register resets and reset inputs, RTL of commit 76d80d0 | fail, reset inputs unknown on 357,900 samples, no register reset took effect |
-| 400 us, register resets and reset inputs, commit 4452706 | pass |
+| 400 us, register resets and reset inputs, commits 4452706 and f04e8f3 | pass |
 
 ## The unknown domain reset requests
 
