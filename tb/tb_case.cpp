@@ -315,11 +315,10 @@ void load_json(Case& c) {
         } else if (event.kind == "trigger") {
             event.width_ns = e.at("width_ns").num();
             if (event.width_ns <= 0) throw std::runtime_error("case.json: trigger without a pulse width");
-        } else if (event.kind == "capture_trigger") {
         } else if (event.kind == "power_cycle") {
             event.off_ns = e.at("off_ns").num();
             if (event.off_ns <= 0) throw std::runtime_error("case.json: power_cycle needs off_ns above 0");
-        } else {
+        } else if (event.kind != "capture_trigger") {
             throw std::runtime_error("case.json: unknown event kind '" + event.kind + "'");
         }
         c.events.push_back(event);
