@@ -31,6 +31,7 @@ REG_LAST_SEQUENCE = 0x0903
 REG_FRAMES_RECEIVED = 0x0904
 REG_FRAMES_DROPPED = 0x0905
 REG_SYS_STATUS = 0x0906
+REG_SESSION = 0x0907
 
 ID_VALUE = 0x41534D31
 MAX_LINES = 61_680
@@ -79,12 +80,13 @@ def read_only_writes():
         refused_write(REG_CAPTURE_COUNT[0], 0),
         refused_write(REG_LAST_SEQUENCE, 0),
         refused_write(REG_FRAMES_DROPPED, 0),
+        refused_write(REG_SESSION, 0),
     ]
 
 
 def unknown_addresses():
     """Holes in the map of the statistics, capture and host port slaves."""
-    return [refused_read(address, NO_ADDRESS) for address in (0x0332, 0x0807, 0x08FF, 0x0907, 0x09FF)]
+    return [refused_read(address, NO_ADDRESS) for address in (0x0332, 0x0807, 0x08FF, 0x0908, 0x09FF)]
 
 
 def armed_state(first, second):
@@ -153,6 +155,7 @@ def host_port_registers():
         read(REG_FRAMES_RECEIVED, 0),
         read(REG_FRAMES_DROPPED, 0),
         read(REG_SYS_STATUS, 0b111, 0b111),
+        read(REG_SESSION, 0),
     ]
 
 

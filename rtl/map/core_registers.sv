@@ -277,6 +277,7 @@ module core_registers #(
   group_t      group;
   logic [31:0] group_value;
   logic        access_error;
+  logic [1:0]  access_code;
 
   logic shadow_access, write_refused, write_ok;
   assign shadow_access = (is_beamlet && beamlet_field[1]) || is_knot ||
@@ -360,6 +361,10 @@ module core_registers #(
 
         access_error <= !(is_beamlet || is_delay || (is_stripe && stripe_read_known) || is_knot ||
                           misc_read_known);
+
+        // Error codes of the register bus: 2 for no register, 1 for a refused write
+        access_code  <= is_beamlet || is_delay || (is_stripe && stripe_read_known) || is_knot ||
+                        misc_read_known || is_stripe_status ? 2'd1 : 2'd2;
         if (request.write) begin
           if (write_refused || misc_read_known || is_stripe_status ||
               (is_arm && wdata[0] && armed)) begin
@@ -375,7 +380,8 @@ module core_registers #(
         state           <= ACK;
         reg_ack         <= 1'b1;
         reg_reply.error <= access_error;
-        reg_reply.rdata <= request.write ? 32'd0 :
+        reg_reply.rdata <= access_error ? 32'(access_code) :
+                           request.write ? 32'd0 :
                            group == GROUP_KNOT ? shadow_read_data : group_value;
 
         if (write_ok) begin
@@ -455,6 +461,7 @@ module core_registers #(
       reg_reply    <= '0;
       request      <= '0;
       access_error <= 1'b0;
+      access_code  <= 2'd0;
       write_ok     <= 1'b0;
       group        <= GROUP_NONE;
       group_value  <= 32'd0;
