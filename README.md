@@ -87,6 +87,14 @@ Each figure below names the commit or the run record that made it.
   per link at the 6.4 us line period for 17 and 21 knots, with a worst row
   of 537 cycles against the specification's 560 (`make tb-long` at commit
   baa933b, `runs/2026-12-20-top-level-simulation.md` for the method).
+* The raw capture holds 61,680 lines for each of two beamlets at the
+  6.4 us line period with no record dropped. In the top-level testbench
+  all 123,360 records match the model byte for byte in the SDRAM, the first
+  and last five of each slot read over Ethernet match too, and the write
+  rate is 85.00 MB/s against 175 MB/s usable (`make tb-capture-full` at
+  commit 9fa289f). `capture_two_groups`, `capture_one_group` and
+  `capture_relock` pass, the last with exactly the records the model says
+  a relock loses (`runs/2026-12-21-capture-full-depth.md`).
 * The smoke test on the synthesized netlist passes: the gate-level image
   sends its first rows on both links bit for bit (`make smoke-netlist` at
   commit baa933b, `runs/2026-12-20-netlist-smoke-test.md`).
@@ -128,8 +136,8 @@ Each figure below names the commit or the run record that made it.
 * Hold time (second known issue).
 * The release runs: four seeds without `--timing-allow-fail`, hold and the
   four-state Icarus run.
-* Top-level cases for capture and readout over Ethernet, histograms and
-  host replay.
+* Top-level cases for histograms and host replay.
+* Capture at line periods above about 7 us (fifteenth known issue).
 
 ## Known issues
 
