@@ -341,6 +341,19 @@ Capture arm or start during a readout          The capture starts and overwrites
                                                commands are refused (``BUSY``) until it is done.
 Capture start during the SDRAM's               Accepted. The capture runs once the SDRAM is initialized and
 initialization                                 records from the next line after that.
+Capture read (0x03) while a capture is armed   ``BUSY``, nothing is read, and the capture goes on.
+or running
+``CAPTURE_BEAMLETS`` or ``CAPTURE_LINES``      Refused, the settings of the running capture are kept.
+written while armed or running
+Capture stop while no capture is armed or      Refused.
+running
+``sys`` reset during a capture or a readout    The capture ends and its counts read 0, the readout command
+                                               gets no reply. Records already in the SDRAM stay readable.
+Histogram start while an accumulation runs     Refused, the running accumulation is not touched.
+Gain, offset or tap write while its ``det``    Accepted by the core registers. The receiver takes the values
+domain is in reset                             once it leaves reset, before its first written line.
+Two commands from the host in flight           Served one at a time in the order they arrive. Each reply
+                                               leaves before the next command is taken.
 Trigger edge while no capture is armed         Counted in ``TRIGGER_COUNT``, otherwise ignored.
 Register access during a domain reset          Ends at once with ``rdata`` 4. During a ``sys`` reset no
                                                command is received at all.

@@ -82,7 +82,7 @@ capture slot 0, beamlet 3: 20 records expected, lines 40007 to 40026; in the SDR
 
 The specification does not say whether the host must wait for `SYS_STATUS`
 bit 3 before it arms, or whether the capture waits itself, so we left the
-RTL alone and listed it (known issue 16). The cases now trigger at line
+RTL alone and listed it (in the README's known issues). The cases now trigger at line
 period 30, and the testbench reads `SYS_STATUS` as the trigger rises and
 fails the case if the SDRAM is not yet initialized.
 
@@ -117,8 +117,8 @@ Copies of the case generated at other periods into `build/` gave:
 | 7.2 us | fails, counts 0 and 0, status 2 |
 | 12 us (`capture_slow_trigger`) | fails, counts 0 and 0, status 2 |
 
-The RTL was not changed here, and the case stays in as a listed miss (known
-issue 15). `make sim-ci` at commit 6e07479 gave 47 passed and 1 failed, the
+The RTL was not changed here, and the case stays in as a listed miss among the
+README's known issues. `make sim-ci` at commit 6e07479 gave 47 passed and 1 failed, the
 failure being this case. The three capture self-tests (a changed line CRC
 field, `CAPTURE_STATUS` expected running, the relock slot expected without
 its gap) each failed for their planted reason.
@@ -136,3 +136,14 @@ its gap) each failed for their planted reason.
   capture were not run at the top level. They have unit-level coverage only.
 * The bus use at the top level is the write rate over the capture. The
   command and refresh counts come from the unit run.
+
+## Afterwards
+
+Both faults were then fixed in the RTL. The tap now gives up a record only
+after 12 entries of the next line have arrived without its end, whatever
+the gap, and a start during the SDRAM's initialization waits for it.
+`capture_slow_trigger` passes since, with the other capture cases (`make
+tb-run` on the merged tree). The full-depth run above was on the RTL before
+these fixes, and it is repeated on the release commit (see the release run
+record).
+
