@@ -85,18 +85,21 @@ ODDRX2F gearbox data (TXDATA)                  0 ns
 =============================================  ==========
 
 On the four seeds of commit 6b09491 (record *Four seeds without
---timing-allow-fail*) the smallest figure is 0.34 ns, at the frame pad of each
-detector group. That path runs from a ``det`` flop through the DELAYF's
-control inputs, which nextpnr treats as combinational, into the IDDRX2F data
-input, which is captured on the edge clock, so it is not a real hold path.
-The next smallest are 0.36 to 0.41 ns, at flip-flops and block RAM address
+--timing-allow-fail*) and on seed 1 of commit 7bb864b (record *Core margin,
+hold and the RGMII receive delay*) the smallest figure is 0.34 ns, at the
+detector frame pads and, in 7bb864b, at the RGMII data pads. Each of these
+runs from the input delay's output of an I/O logic cell back into the same
+cell's data input, which nextpnr times as if launched by the cell's clock,
+while the data really come from the pad. They are not register paths. The
+next smallest are 0.36 to 0.41 ns, at flip-flops and block RAM address
 inputs:
 
 .. code-block:: text
 
-   posedge $glbnet$core_clk  flip-flop          shortest  0.60 ns, less hold  0.36 ns  (seed 3)
-   posedge $glbnet$sys_clk   block RAM address  shortest  0.41 ns, less hold  0.38 ns  (seed 4)
-   posedge sdram_rd_clk      flip-flop          shortest  0.60 ns, less hold  0.36 ns  (seed 2)
+   posedge $glbnet$core_clk    flip-flop          shortest  0.60 ns, less hold  0.36 ns  (6b09491, seed 3)
+   posedge $glbnet$sys_clk     block RAM address  shortest  0.41 ns, less hold  0.38 ns  (6b09491, seed 4)
+   posedge sdram_rd_clk        flip-flop          shortest  0.60 ns, less hold  0.36 ns  (6b09491, seed 2)
+   posedge $glbnet$link_clk[0] block RAM address  shortest  0.41 ns, less hold  0.38 ns  (7bb864b, seed 1)
 
 Hold is therefore met on these routed designs as long as the skew of the
 primary clock network between any two register clock pins is below 0.36 ns.
