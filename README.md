@@ -22,6 +22,7 @@ The documents in `doc/` describe the design:
 | `doc/sdram_timing.rst` | SDRAM interface timing budget |
 | `doc/interface_timing.rst` | timing budgets of the detector inputs, the comparator links and RGMII |
 | `doc/clock_crossings.rst` | every clock crossing, its synchronizer and its bound |
+| `doc/hold_timing.rst` | how hold is checked, where nextpnr's check falls short, and the skew bound |
 | `doc/protocol_models.rst` | rules settled by the Murphi models |
 | `doc/design_review.rst` | plan review findings, fixes and the tests that cover them |
 | `doc/verification.rst` | test plan |
@@ -37,19 +38,21 @@ make ci
 which runs the lint of all RTL, the model unit tests, the document check,
 every unit testbench, the top-level simulation of the committed cases, line
 coverage, synthesis of the whole design, nextpnr packing with the LPF, the
-global clock and pin rule checks, the clock crossing list and the planted
-bugs. The checks run side by side within `CI_JOBS` cores (8 by default),
-and a check that cannot run, times out or waits on a failed one counts as
-failed. It ends with one line `N passed, N failed`. `.ci/run` installs what
+global clock and pin rule checks, the clock crossing list, the hold check
+on a planted violation and the planted bugs. The checks run side by side
+within `CI_JOBS` cores (8 by default), and a check that cannot run, times
+out or waits on a failed one counts as failed. It ends with one line `N passed, N failed`. `.ci/run` installs what
 the checks use and calls it.
 
 Outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make release` | place and route on seeds 1 to 4 side by side, bitstreams packed, every clock summarised |
+| `make release` | place and route on seeds 1 to 4 side by side, bitstreams packed, every clock and the hold outcome of each seed summarised |
 | `make pnr SEED=n` | one place and route, with the floorplan `FLOORPLAN` (`edges` by default) and extra nextpnr arguments in `PNR_ARGS` |
 | `make coverage` | line coverage of `rtl/` from the CI cases and the unit testbenches |
+| `make hold-check` | nextpnr must stop on a planted hold violation and pass its control (also in CI) |
+| `make unit-timing` | out-of-context timing of the core register block, row engine, line window and statistics at 120 MHz |
 | `make smoke-netlist` | the synthesized netlist in the top-level testbench, first rows of `identity` |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
@@ -94,8 +97,25 @@ Each figure below names the commit or the run record that made it.
   detector clocks 96.0 and 98.6 MHz (80), links 150.3 and 153.6 MHz (120),
   `sys` 133.5 MHz (125), `eth_rx` 185.5 and `sdram_rd` 173.1 MHz (125).
   Seed 2: core 98.42, `sys` 132.2 MHz. Seed 3: core 100.75, `sys`
-  134.8 MHz. Setup only: hold is not analysed
-  (`runs/2026-12-21-four-seeds-without-allow-fail.md`).
+  134.8 MHz (`runs/2026-12-21-four-seeds-without-allow-fail.md`). None of
+  the four logs has a hold line.
+* With the core register reads, the gather's shared requests, the line
+  window's end match and the statistics decode shortened (commit 7bb864b),
+  the core meets 90 MHz on seed 1 at 95.84 MHz, where it had missed at
+  89.61 MHz, and on seed 4 at 98.15 MHz (`runs/2026-12-21-core-margin.md`).
+  `sys` missed on both seeds (first known issue). Seed 1 of commit e5fd932,
+  which adds the counter store change and reads the register arrays through
+  their packed copies, meets every clock without `--timing-allow-fail`:
+  core 96.63 MHz, `sys` 132.78 MHz, with the bitstream packed.
+* Hold is analysed by nextpnr after routing and reported for every seed by
+  `scripts/pnr.py`, which first checks that nextpnr stops on a planted hold
+  violation (`make hold-check`, also in CI). None was found on seeds 1 and
+  4 of commit 7bb864b and seed 1 of e5fd932. With the primary clock network's skew taken as zero, every
+  register input of the routed designs has at least 0.36 ns beyond its hold
+  time (`doc/hold_timing.rst`).
+* The RGMII receive pins have a DELAYG of 38 taps, and the receive budget
+  shows 0.61 ns of setup and 0.73 ns of hold margin, with the primary network
+  delay of `eth_rxc` assumed (`doc/interface_timing.rst`).
 * Every clock crossing is listed with its synchronizer and bound, and the
   list is derived from the netlist and checked in CI (301 crossing groups at
   commit baa933b). The routed delays of the run above stay within every
@@ -123,7 +143,7 @@ Each figure below names the commit or the run record that made it.
 
 ### Open
 
-* Hold time (second known issue).
+* The skew of the primary clock network (second known issue).
 * The release runs: four seeds without `--timing-allow-fail`, hold and the
   four-state Icarus run.
 * Top-level cases for capture and readout over Ethernet, histograms and
@@ -133,12 +153,21 @@ Each figure below names the commit or the run record that made it.
 
 Each item is open, with its reason.
 
-1. **Seed 1 of four misses the core by 0.4 %** (89.61 MHz) on the core
-   register block's 16-way read multiplexer of the offset registers, while
-   seeds 2 to 4 meet every clock
-   (`runs/2026-12-21-four-seeds-without-allow-fail.md`).
-2. **Hold is not checked.** nextpnr 0.11.1 does not analyse hold time for
-   the ECP5, and no other tool here reads its routed delays.
+1. **Both seeds of commit 7bb864b miss `sys`**, at 121.14 and 122.96 MHz,
+   on register decodes of ten to twelve LUTs in the capture control and the
+   host engine, which met 132 to 136 MHz on the four seeds of 6b09491. The
+   cause was not found (`runs/2026-12-21-core-margin.md`). Seed 1 of
+   e5fd932 meets `sys` at 132.78 MHz, and its other seeds were not run. The core passes
+   on both, and its worst paths are now the line check's `last_stage` and
+   the gather's W4 request flops, at 10.1 to 10.4 ns. The row engine out of
+   context reaches 104 to 110 MHz against its 120 MHz goal, on the same line
+   check path.
+2. **Hold relies on nextpnr 0.11.1 and an unchecked skew.** nextpnr takes
+   the skew of the primary clock network as zero, and it applies the
+   clock-to-clock delay of related clocks with the wrong sign. The image has
+   no related clocks through logic, and the routed designs hold for a skew
+   below 0.36 ns, but the data sheet's skew is not available here
+   (`doc/hold_timing.rst`).
 3. **Top-level cases not written yet:** the capture cases through the
    Ethernet port, `histogram`, `capture_relock`, `repeat_reset`,
    `repeat_capture_start` and `sys_reset` by host command. The rules are
@@ -168,9 +197,10 @@ Each item is open, with its reason.
 10. **Assumed figures not checked here:** the detector interface figures
     marked in the datapath document, the ECP5 I/O delays and board traces
     of the SDRAM and interface budgets, the DELAYF step and direction.
-11. **RGMII receive has no demonstrated margin.** The data go into IDDRX1F
-    with no input delay while `eth_rxc` comes over a global network whose
-    insertion delay nextpnr does not report (`doc/interface_timing.rst`).
+11. **The RGMII receive margin rests on an assumed delay.** The primary
+    network's delay of `eth_rxc` is in neither nextpnr's timing nor the
+    Trellis database, and 0.3 ns is assumed. The 38-tap DELAYG keeps both
+    margins positive up to 1.02 ns of it (`doc/interface_timing.rst`).
 12. **The model's estimate of rows that may leave INVALID** ignores the
     group skew and assumes 40 cycles of row turnaround where the RTL takes
     44 cycles. It holds for the committed cases by a whole row of slack,
