@@ -183,8 +183,9 @@ Address             Name          Access  Bits          Reset              Effec
 0x0150 + ``g``      ``DELAY_F``   RW      7             0                  DELAYF taps of the frame lane
 ==================  ============  ======  ============  =================  ==============================================
 
-A delay moves one tap at a time to its new value and gets there within 256
-``det`` cycles. Lines received while it moves may fail their CRC and are
+A delay moves one tap at a time to its new value, 7 ``det`` cycles per tap,
+so a move across all 127 taps takes 889 cycles (11.1 us). After a ``det``
+reset the walk starts from tap 0, 8 cycles after the reset ends. Lines received while it moves may fail their CRC and are
 then flagged and counted like any other failed line, so the host calibrates
 delays before traffic that matters.
 
