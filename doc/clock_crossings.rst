@@ -58,16 +58,18 @@ margin is given in microseconds or in clock cycles instead.
 Crossings
 ---------
 
-The routed delays come from the release place and route and are not yet
-measured. The section `Measuring the routed delays`_ says how they are taken.
+The routed delays come from the release place and route. nextpnr reports the
+longest path of each pair of clock domains, not of each crossing, so the
+last column points to the pair table under `Routed delays of the release
+run`_, and `Measuring the routed delays`_ says how they are taken.
 Group and link indices are written ``x`` and ``y``: every row exists once for
 group A and once for group B, or once per link.
 
 ====  ===========================  ==============  ==================================================  ================  =========
 Id    Crossing                     Structure       Why it is safe                                      Bound             Routed
 ====  ===========================  ==============  ==================================================  ================  =========
-D1    Line buffer, 32 EBRs per     dual-clock EBR  The core reads a line only after its ``END``        none, order of    not yet
-      group, ``det_x`` to                          event, which the receiver sends once the next       events (0.6 us)   measured
+D1    Line buffer, 32 EBRs per     dual-clock EBR  The core reads a line only after its ``END``        none, order of    pair
+      group, ``det_x`` to                          event, which the receiver sends once the next       events (0.6 us)   table
       ``core``                                     header is checked. That is 32 bytes (800 ns)
                                                    after the line's last byte arrives, less about
                                                    7 bytes of receiver pipeline, so the last word
@@ -75,131 +77,131 @@ D1    Line buffer, 32 EBRs per     dual-clock EBR  The core reads a line only af
                                                    stays readable until the writer is 31 lines
                                                    ahead, and the ``START`` that moves the window
                                                    crosses in under 0.1 us against a 6.4 us line.
-D2    Line events, 8 x 74 bits,    Gray FIFO,      Pointers Gray-coded, both sides reset together.     12.5 ns write     not yet
-      ``det_x`` to ``core``        distributed     The storage word is read two ``core`` edges after   pointer, 11.1 ns  measured
+D2    Line events, 8 x 74 bits,    Gray FIFO,      Pointers Gray-coded, both sides reset together.     12.5 ns write     pair
+      ``det_x`` to ``core``        distributed     The storage word is read two ``core`` edges after   pointer, 11.1 ns  table
                                    RAM             the write pointer's first stage.                    read pointer,
                                                                                                        22.2 ns storage
-D3    Relock request and index,    handshake       The index is written in the same ``det`` cycle as   11.1 ns index     not yet
-      ``det_x`` to ``core``                        the request rises and held until the acknowledge                      measured
+D3    Relock request and index,    handshake       The index is written in the same ``det`` cycle as   11.1 ns index     pair
+      ``det_x`` to ``core``                        the request rises and held until the acknowledge                      table
                                                    falls. ``near_other`` registers it every cycle and
                                                    is first used one edge after the request's second
                                                    stage.
-D4    Relock answer, ``core`` to   handshake,      ``accept`` settles three ``core`` cycles (33.3 ns)  20.8 ns accept    not yet
-      ``det_x``                    two bits        before ``ack`` rises, so it is sampled no later                       measured
+D4    Relock answer, ``core`` to   handshake,      ``accept`` settles three ``core`` cycles (33.3 ns)  20.8 ns accept    pair
+      ``det_x``                    two bits        before ``ack`` rises, so it is sampled no later                       table
                                                    than ``ack`` if its delay exceeds that of ``ack``
                                                    by less than 33.3 - 12.5 = 20.8 ns.
-D5    Clock monitor, ``det_x`` to  two-flop        One bit toggling every 4 ``det`` cycles (50 ns),    none              not yet
-      ``core``                                     sampled every 11.1 ns. The group is taken down                        measured
+D5    Clock monitor, ``det_x`` to  two-flop        One bit toggling every 4 ``det`` cycles (50 ns),    none              pair
+      ``core``                                     sampled every 11.1 ns. The group is taken down                        table
                                                    after 64 quiet ``core`` cycles (711 ns).
-D6    Saturation and header error  Gray count      6-bit Gray running counts, at most one step per     12.5 ns           not yet
-      counts, 9 per group,                         ``det`` cycle. The ``det`` side counts on through                     measured
+D6    Saturation and header error  Gray count      6-bit Gray running counts, at most one step per     12.5 ns           pair
+      counts, 9 per group,                         ``det`` cycle. The ``det`` side counts on through                     table
       ``det_x`` to ``core``                        its own resets, and the core takes the difference
                                                    every cycle.
-D7    Histogram bins, 8 EBRs per   dual-clock EBR  The core clears the bins while the ``det`` side     none, exclusive   not yet
-      group, both ways                             is stopped, the ``det`` side counts while the run   in time           measured
+D7    Histogram bins, 8 EBRs per   dual-clock EBR  The core clears the bins while the ``det`` side     none, exclusive   pair
+      group, both ways                             is stopped, the ``det`` side counts while the run   in time           table
                                                    lasts, and the host's reads are refused until the
                                                    run has ended.
-D8    Histogram run, line count    reset level,    ``run`` is the asynchronous reset of the ``det``    2.8 us line       not yet
-      and finished                 quasi-static    side. The 10-bit line count is written before the   count             measured
+D8    Histogram run, line count    reset level,    ``run`` is the asynchronous reset of the ``det``    2.8 us line       pair
+      and finished                 quasi-static    side. The 10-bit line count is written before the   count             table
                                    bus, two-flop   256-cycle clear and is stable 2.8 us before the
                                                    stop is released. ``finished`` is a level.
-D9    Gain and offset, 208 bits    two-flop bus    A line takes a new value only when two              12.5 ns           not yet
-      per group, ``core`` to                       consecutive samples agree, as for the taps. A                         measured
+D9    Gain and offset, 208 bits    two-flop bus    A line takes a new value only when two              12.5 ns           pair
+      per group, ``core`` to                       consecutive samples agree, as for the taps. A                         table
       ``det_x``                                    mixed sample never repeats, so it is never taken.
-D10   DELAYF taps, 63 bits per     two-flop bus    A new target is taken only when two consecutive     12.5 ns           not yet
-      group, ``core`` to                           samples agree. With the skew between bits below                       measured
+D10   DELAYF taps, 63 bits per     two-flop bus    A new target is taken only when two consecutive     12.5 ns           pair
+      group, ``core`` to                           samples agree. With the skew between bits below                       table
       ``det_x``                                    one ``det`` period a mixed sample never repeats.
-D11   Window reset, ``core`` to    reset           Resets the receiver and the event FIFO's write      none              not yet
-      ``det_x``                    synchronizer    side whenever ``core`` is in reset.                                   measured
-D12   Detector reset at the core,  reset           Resets the event FIFO's read side and the relock    none              not yet
-      ``det_x`` to ``core``        synchronizer    synchronizers while ``det_x`` is in reset. The                        measured
+D11   Window reset, ``core`` to    reset           Resets the receiver and the event FIFO's write      none              pair
+      ``det_x``                    synchronizer    side whenever ``core`` is in reset.                                   table
+D12   Detector reset at the core,  reset           Resets the event FIFO's read side and the relock    none              pair
+      ``det_x`` to ``core``        synchronizer    synchronizers while ``det_x`` is in reset. The                        table
                                                    window state takes it through two more flops.
-L1    Row FIFO, 2,048 x 33 bits    Gray FIFO, EBR  Pointers Gray-coded, both sides reset together      11.1 ns write     not yet
-      in 4 EBRs, ``core`` to                       from one ``osc`` level, start marker on every row.  pointer, 8.33 ns  measured
+L1    Row FIFO, 2,048 x 33 bits    Gray FIFO, EBR  Pointers Gray-coded, both sides reset together      11.1 ns write     pair
+      in 4 EBRs, ``core`` to                       from one ``osc`` level, start marker on every row.  pointer, 8.33 ns  table
       ``link_y``                                   The EBR is read at least two ``link`` cycles after  read pointer
                                                    the write.
-L2    Row headers, 8 entries,      Gray FIFO,      As D2.                                              11.1 ns write     not yet
-      ``core`` to ``link_y``       distributed                                                         pointer, 8.33 ns  measured
+L2    Row headers, 8 entries,      Gray FIFO,      As D2.                                              11.1 ns write     pair
+      ``core`` to ``link_y``       distributed                                                         pointer, 8.33 ns  table
                                    RAM                                                                 read pointer,
                                                                                                        16.7 ns storage
-L3    Rows done, ``link_y`` to     Gray count      3-bit Gray count, one step per packet (653 link     8.33 ns           not yet
-      ``core``                                     cycles).                                                              measured
-L4    Link resets, ``osc`` to      reset           Both ends of L1 to L3 leave reset from the same     none              not yet
-      ``link_y`` and ``core``      synchronizers   ``osc`` level. The packer and the scheduler see                       measured
+L3    Rows done, ``link_y`` to     Gray count      3-bit Gray count, one step per packet (653 link     8.33 ns           pair
+      ``core``                                     cycles).                                                              table
+L4    Link resets, ``osc`` to      reset           Both ends of L1 to L3 leave reset from the same     none              pair
+      ``link_y`` and ``core``      synchronizers   ``osc`` level. The packer and the scheduler see                       table
                                                    the core end's reset only through ``link_ready``,
                                                    a two-flop copy of it.
-L5    Rows sent, ``link_y`` to     Gray count      3-bit Gray running count of trailers, one step per  8.33 ns           not yet
-      ``core``                                     packet. The link side counts through its own                          measured
+L5    Rows sent, ``link_y`` to     Gray count      3-bit Gray running count of trailers, one step per  8.33 ns           pair
+      ``core``                                     packet. The link side counts through its own                          table
                                                    resets and the core takes the difference every
                                                    cycle. The core settles the rows lost to a link
                                                    reset 95 ns after the reset began at the earliest,
                                                    and the last count has crossed 64 ns after it.
-R1    Register request, 49 bits,   handshake       ``held_request`` is written in the cycle the        22.2 ns request   not yet
-      ``sys`` to ``core``                          request level rises and held until the acknowledge                    measured
+R1    Register request, 49 bits,   handshake       ``held_request`` is written in the cycle the        22.2 ns request   pair
+      ``sys`` to ``core``                          request level rises and held until the acknowledge                    table
                                                    level falls. The core takes it two edges after the
                                                    level's first stage.
-R2    Register reply, 33 bits,     handshake       ``core_reply`` is written in the cycle the          16 ns reply       not yet
-      ``core`` to ``sys``                          acknowledge level rises and held until the request                    measured
+R2    Register reply, 33 bits,     handshake       ``core_reply`` is written in the cycle the          16 ns reply       pair
+      ``core`` to ``sys``                          acknowledge level rises and held until the request                    table
                                                    falls. ``sys`` takes it two edges after the
                                                    acknowledge's first stage. A stopped ``core``
                                                    gives a timeout after 1,024 cycles (8.2 us).
-R3    Core held in reset, ``osc``  reset           Tells the bridge to answer ``RESET`` at once (see   none              not yet
-      to ``sys``                   synchronizer    `Fixed crossings`_).                                                  measured
-R4    Reset register, 9 bits,      two-flop        Each bit is a level of its own. The ``sys`` and     none              not yet
-      ``sys`` to ``osc``                           ``osc`` bits are pulses of 32 ``sys`` cycles                          measured
+R3    Core held in reset, ``osc``  reset           Tells the bridge to answer ``RESET`` at once (see   none              pair
+      to ``sys``                   synchronizer    `Fixed crossings`_).                                                  table
+R4    Reset register, 9 bits,      two-flop        Each bit is a level of its own. The ``sys`` and     none              pair
+      ``sys`` to ``osc``                           ``osc`` bits are pulses of 32 ``sys`` cycles                          table
                                                    (256 ns), 6.4 ``osc`` periods.
-R5    Edge clock restart,          two-flop        Request levels held by the core until the           none              not yet
-      ``core`` to ``osc``                          ``det`` reset is seen. The sequencer's done level                     measured
+R5    Edge clock restart,          two-flop        Request levels held by the core until the           none              pair
+      ``core`` to ``osc``                          ``det`` reset is seen. The sequencer's done level                     table
                                                    is not used in the core and is removed in
                                                    synthesis.
-R6    PLL lock to ``osc``, and     two-flop        Independent levels.                                 none              not yet
-      lock status ``osc`` to                                                                                             measured
+R6    PLL lock to ``osc``, and     two-flop        Independent levels.                                 none              pair
+      lock status ``osc`` to                                                                                             table
       ``sys``
-R7    Domain resets, ``osc`` to    reset           One synchronizer per domain, plus the power-on      none              not yet
-      every domain                 synchronizers   reset of the host replay state and the ``core``                       measured
+R7    Domain resets, ``osc`` to    reset           One synchronizer per domain, plus the power-on      none              pair
+      every domain                 synchronizers   reset of the host replay state and the ``core``                       table
                                                    held level for the bridge.
-C1    Capture settings, 12 bits,   two-flop,       Slots and epoch change only while ``run`` is low,   51.5 ns           not yet
-      ``sys`` to ``det_x``         quasi-static    and ``run`` rises 8 ``sys`` cycles later.                             measured
-C2    Record FIFOs, 512 x 36 bits  Gray FIFO, EBR  Pointers Gray-coded, start marker on every          12.5 ns write     not yet
-      in one EBR, ``det_x`` to                     record, the read side held in reset while the       pointer, 8 ns     measured
+C1    Capture settings, 12 bits,   two-flop,       Slots and epoch change only while ``run`` is low,   51.5 ns           pair
+      ``sys`` to ``det_x``         quasi-static    and ``run`` rises 8 ``sys`` cycles later.                             table
+C2    Record FIFOs, 512 x 36 bits  Gray FIFO, EBR  Pointers Gray-coded, start marker on every          12.5 ns write     pair
+      in one EBR, ``det_x`` to                     record, the read side held in reset while the       pointer, 8 ns     table
       ``sys``                                      write side is.                                      read pointer
-C3    Record overflow, ``det_x``   toggle          One toggle per dropped record, records are far      none              not yet
-      to ``sys``                                   more than 3 ``sys`` cycles apart. Neither side is                     measured
+C3    Record overflow, ``det_x``   toggle          One toggle per dropped record, records are far      none              pair
+      to ``sys``                                   more than 3 ``sys`` cycles apart. Neither side is                     table
                                                    reset, so a reset never makes an edge.
-C4    Tap and record FIFO resets,  reset           The tap is reset by ``det_x`` or ``sys``, and the   none              not yet
-      ``sys`` and ``det_x``        synchronizers   FIFO's read side follows the tap's reset. The                         measured
+C4    Tap and record FIFO resets,  reset           The tap is reset by ``det_x`` or ``sys``, and the   none              pair
+      ``sys`` and ``det_x``        synchronizers   FIFO's read side follows the tap's reset. The                         table
                                                    writer sees the read side's reset through a
                                                    two-flop copy.
-C5    SDRAM read tag, ``sys`` to   related clocks  Taken on the falling ``sdram_rd`` edge, 5 ns after  4.5 ns            not yet
-      ``sdram_rd``                                 the ``sys`` edge that launched it. Less 0.3 ns                        measured
+C5    SDRAM read tag, ``sys`` to   related clocks  Taken on the falling ``sdram_rd`` edge, 5 ns after  4.5 ns            pair
+      ``sdram_rd``                                 the ``sys`` edge that launched it. Less 0.3 ns                        table
                                                    setup and 0.2 ns clock skew, both assumed in
                                                    *SDRAM interface timing*, 4.5 ns remain.
-C6    SDRAM read words, 16 x 16    Gray FIFO,      As D2.                                              8 ns pointers,    not yet
-      bits, ``sdram_rd`` to        distributed                                                         16 ns storage     measured
+C6    SDRAM read words, 16 x 16    Gray FIFO,      As D2.                                              8 ns pointers,    pair
+      bits, ``sdram_rd`` to        distributed                                                         16 ns storage     table
       ``sys``                      RAM
-C7    Read capture resets,         reset           As C4. The readout sees the read path's reset       none              not yet
-      ``sys`` and ``sdram_rd``     synchronizers   through a two-flop copy.                                              measured
-H1    Received frames, 2,048 x 9   Gray FIFO, EBR  Pointers Gray-coded, end marker on every frame,     8 ns pointers     not yet
-      bits in one EBR, ``eth_rx``                  the read side held in reset while the write side                      measured
+C7    Read capture resets,         reset           As C4. The readout sees the read path's reset       none              pair
+      ``sys`` and ``sdram_rd``     synchronizers   through a two-flop copy.                                              table
+H1    Received frames, 2,048 x 9   Gray FIFO, EBR  Pointers Gray-coded, end marker on every frame,     8 ns pointers     pair
+      bits in one EBR, ``eth_rx``                  the read side held in reset while the write side                      table
       to ``sys``                                   is.
-H2    Frame counts, ``eth_rx`` to  toggle          One pulse per frame. Even a cut frame and its gap   none              not yet
-      ``sys``                                      last 20 ``eth_rx`` cycles, against the 3 ``sys``                      measured
+H2    Frame counts, ``eth_rx`` to  toggle          One pulse per frame. Even a cut frame and its gap   none              pair
+      ``sys``                                      last 20 ``eth_rx`` cycles, against the 3 ``sys``                      table
                                                    cycles a toggle needs. Neither side is reset, so a
                                                    reset never makes a pulse.
-H3    Receive clock present,       two-flop        One bit toggling every 8 ``eth_rx`` cycles.         none              not yet
-      ``eth_rx`` to ``sys``                                                                                              measured
-H4    Frame FIFO resets, ``sys``   reset           As C4. The receive parser sees the read side's      none              not yet
-      and ``eth_rx``               synchronizers   reset through a two-flop copy.                                        measured
-P1    ``trigger_in`` to ``sys``    two-flop        Levels of at least 3 ``sys`` cycles, then edge      none              not yet
-                                                   detection.                                                            measured
-P2    ``reset_n`` to ``osc``       reset           Asynchronous assertion, release on ``osc`` edges.   none              not yet
-                                   synchronizer                                                                          measured
-P3    Interface inputs             I/O registers   The detector pairs, the RGMII receive pins and the  see the budgets   not yet
-                                                   SDRAM data pins are sampled on their own clocks.                      measured
+H3    Receive clock present,       two-flop        One bit toggling every 8 ``eth_rx`` cycles.         none              pair
+      ``eth_rx`` to ``sys``                                                                                              table
+H4    Frame FIFO resets, ``sys``   reset           As C4. The receive parser sees the read side's      none              pair
+      and ``eth_rx``               synchronizers   reset through a two-flop copy.                                        table
+P1    ``trigger_in`` to ``sys``    two-flop        Levels of at least 3 ``sys`` cycles, then edge      none              pair
+                                                   detection.                                                            table
+P2    ``reset_n`` to ``osc``       reset           Asynchronous assertion, release on ``osc`` edges.   none              pair
+                                   synchronizer                                                                          table
+P3    Interface inputs             I/O registers   The detector pairs, the RGMII receive pins and the  see the budgets   pair
+                                                   SDRAM data pins are sampled on their own clocks.                      table
                                                    Their windows are in *Interface timing* and
                                                    *SDRAM interface timing*.
-E1    Edge clock control, ``osc``  sequencer       The CLKDIVF and gearbox resets are released while   none, steps 8     not yet
-      to ``det_x`` and ``link_y``                  the ECLKSYNCB holds the edge clock stopped, the     ``osc`` cycles    measured
+E1    Edge clock control, ``osc``  sequencer       The CLKDIVF and gearbox resets are released while   none, steps 8     pair
+      to ``det_x`` and ``link_y``                  the ECLKSYNCB holds the edge clock stopped, the     ``osc`` cycles    table
                                                    clock starts 8 ``osc`` cycles (320 ns) later, and   apart
                                                    the logic reset ends 320 ns after that.
 ====  ===========================  ==============  ==================================================  ================  =========
@@ -253,6 +255,17 @@ cleared the toggle on one side only, which counted a false capture overflow
 (C3) or a received or dropped frame (H2). Those toggles now run through
 resets on both sides. Rows sent on a link cross as a running count for the
 same reason (L5).
+
+Routed delays of the release run
+--------------------------------
+
+The table is written by ``scripts/cdc_list.py --rst`` from the log of the
+committed seed of the release run, and each line is the longest routed path
+of one pair of domains and destination edge, against the smallest bound of
+the rows of that pair. Pairs from ``osc`` carry only the reset and edge
+clock controls, which have no bound in the routed delays.
+
+.. include:: clock_crossings_routed.inc
 
 Measuring the routed delays
 ---------------------------

@@ -57,14 +57,38 @@ Region              Cells   DP16KD      MULT18X18D
 Placement
 ---------
 
-.. image:: ../runs/2026-12-21-all-clocks-met-seed4-release.png
+.. image:: ../runs/2026-12-21-release-c2fc02e-seed2.png
 
-The picture shows the routed placement of that run, one square a tile,
-redder where more of the tile's bels are used. Nearly the whole die is used,
-and the white rows are the EBR and multiplier rows. ``scripts/pnr.py`` also
-writes the cell locations of every run (``placement.tsv``), from which
-``scripts/placement_png.py --cells`` draws each tile in the colour of the
-unit with most cells there.
+The picture shows the placement of the committed seed of the release run
+(commit c2fc02e, seed 2), one square a tile, in the colour of the unit with
+most cells in that tile, paler where the tile holds few cells. White rows
+are the EBR and multiplier rows. ``scripts/placement_png.py --cells`` draws
+it from the cell list that ``scripts/pnr.py`` writes before routing
+(``placement.tsv``).
+
+==================  ===========================================
+Colour              Unit
+==================  ===========================================
+red                 detector A PHY and receivers
+orange              detector B PHY and receivers
+blue                line buffers
+green               map engine
+purple              row engine (gather, interpolators, packers)
+yellow              line window
+grey                statistics
+light and dark      link A and link B
+teal
+brown               capture unit and SDRAM controller
+pink                host port and register bridge
+dark grey           clocks, resets and everything else
+==================  ===========================================
+
+The receivers fill the lower corners beside their banks, the links and the
+capture unit sit along the top edge next to theirs, and the host port takes
+the top centre. The map engine settles in a band across the middle, above
+the line window, and the row engine spreads through the rest of the die
+between the line buffers and the links, which is where the core's longest
+paths run.
 
 What was tried
 --------------

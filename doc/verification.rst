@@ -28,26 +28,38 @@ What exists
    * - Top-level testbench
      - written (``tb/``): detector drivers, link decoders, case reader,
        register loading through the host port's bus master or over RGMII,
-       reset probes. 35 of the 38 CI cases pass. ``clipped_rows_skipped``
-       and ``stripe_taken_late`` fail on rows sent past their send limit,
-       and ``host_restart`` on the session rule (run records in ``runs/``)
+       an Ethernet host with sessions, trigger pin, SDRAM and capture
+       checks, reset probes. All 50 committed cases pass bit for bit and
+       the 44 self-tests fail as planted (CI run of commit b3e9f55, release
+       run record)
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
        with planted faults that its checks catch
    * - Murphi models
-     - line window, gather pipeline and host replay, all pass, each with
-       broken copies that fail
+     - line window, gather pipeline and host replay with sessions, all
+       pass, each with broken copies that fail
    * - RGMII host and SDRAM models
      - the SDRAM model and a C++ host behind an RGMII PHY
        (``tb/tb_host.cpp``) run in the top-level testbench, the SystemVerilog
        host model in the host port's unit testbench
    * - Planted bugs
-     - four drawn, all caught
-   * - Coverage, gate-level run, four-seed place and route
-     - not run
+     - four drawn, all caught (CI run of commit b3e9f55)
+   * - Long runs
+     - ``rotation_full``, ``line_rate`` and ``line_rate_k21`` pass at the
+       release commit, worst row 537 core cycles. ``capture_full`` passes at
+       full depth (run records of the capture and of the release)
+   * - Coverage
+     - top-level testbench alone 97.0 %, merged with the unit testbenches
+       98.6 % (CI run of commit b3e9f55)
+   * - Gate-level run
+     - passes on a netlist synthesized with a 40 us PHY reset (release
+       commit)
+   * - Four-seed place and route
+     - run at the release commit, see the release run record
    * - Four-state run
-     - passes, 400 us from power-on with every domain reset once from the register (``make four-state``)
+     - passes, 400 us from power-on with every domain reset once from the
+       register (``make four-state`` at the release commit)
 
 Reference model
 ---------------
