@@ -24,7 +24,7 @@ What exists
      - written (``model/``), all committed cases and three long ones written
        to ``build/``
    * - Model unit tests
-     - 159 tests, all pass
+     - 166 tests, all pass
    * - Top-level testbench
      - written (``tb/``): detector drivers, link decoders, case reader,
        register loading through the host port's bus master or over RGMII,

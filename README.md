@@ -101,7 +101,7 @@ in `runs/2026-12-21-release-c2fc02e.md`.
   requests meet on one address or resource, `doc/interface.rst` gives the
   outcome or says that the order is free.
 * The NumPy model defines every output bit, and its unit tests written from
-  the specification pass (`make model-test`, 159 tests). It predicts from
+  the specification pass (`make model-test`, 166 tests). It predicts from
   the lines' event times which rows leave `INVALID` and which are skipped,
   and `make tb-trace` compares every row's start with the RTL's
   (`runs/2026-12-21-send-limit-and-row-schedule.md`).
