@@ -68,7 +68,7 @@ pnr: $(BUILD)/synth/$(TOP).json $(LPF)
 
 release: $(BUILD)/synth/$(TOP).json $(LPF)
 	$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --seeds $(SEEDS) --floorplan $(FLOORPLAN) \
-	  --out $(BUILD)/pnr
+	  --out $(BUILD)/pnr -- --detailed-timing-report
 
 # Hold check on a small planted design
 hold-check:

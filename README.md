@@ -187,7 +187,8 @@ Each item is open, with its reason.
    the primary clock network stays below that. The skew is given in the
    device data sheet, which is not available here, so this is unchecked,
    and the release run was routed without the detailed timing report that
-   the figure needs (`doc/hold_timing.rst`, `runs/2026-12-21-core-margin.md`).
+   the figure needs. `make release` asks nextpnr for that report since the
+   release run (`doc/hold_timing.rst`, `runs/2026-12-21-core-margin.md`).
 3. **Assumed figures not checked here:** the detector interface figures
    marked in the datapath document, the ECP5 I/O delays, the PHY's receive
    clock delay and the global network delay of `eth_rxc` (0.3 ns), the board
