@@ -73,8 +73,9 @@ Stages rerun when the content of their inputs changes (`scripts/stage.py`).
 ## Status
 
 The figures below come from commit c2fc02e, the release commit, unless an
-item names another run. Later commits change only documents, run records
-and the committed seed of `make pnr` (now 2). The release run is recorded
+item names another run. Later commits change only documents, run records,
+the committed seed of `make pnr` (now 2) and the report option of `make
+release`. The release run is recorded
 in `runs/2026-12-21-release-c2fc02e.md`.
 
 ### Targets
