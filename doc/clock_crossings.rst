@@ -356,6 +356,7 @@ R6    pll       osc       register       -      u_clock_reset.u_lock_sync.meta
 R6    osc       sys       register       -      u_host.u_registers.u_locked_sync.meta
 R7    osc       core      async reset    -      u_clock_reset.u_core_reset.chain
 R7    osc       core      async reset    -      core_rst
+R7    osc       core      async reset    -      u_clock_reset.u_core_reset.g_copy[*].copy
 R7    osc       det_*     async reset    -      u_clock_reset.g_det_reset[*].u_det_reset.*
 R7    osc       sys       async reset    -      u_clock_reset.u_sys_reset.chain
 R7    osc       sys       async reset    -      sys_rst

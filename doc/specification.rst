@@ -858,7 +858,12 @@ PHY reset (``eth_reset_n``)         250,000 cycles (10 ms) after start-up done
 ==================================  ==========================================================
 
 Each domain's reset synchronizer then releases on three edges of its own
-clock.
+clock. The ``core`` reset drives about 7,700 flops, so its synchronizer has
+eight copies of the last stage: one for the rest of the core, one for the
+register control, two for the register tables and four for the map engine.
+They all release on the same edge. With a single net, the router rerouted all of
+its arcs every time one of them was ripped up, and routing stalled on some
+seeds (``runs/2026-12-21-reset-fanout.md``).
 
 After that, each domain can be reset alone through the reset register. Its
 bits hold a domain in reset until they are written back to 0, except the

@@ -24,13 +24,6 @@ module record_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] g);
-    logic [DEPTH_LOG2:0] b;
-    b[DEPTH_LOG2] = g[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-    return b;
-  endfunction
-
   // Write side
   logic [DEPTH_LOG2:0] write_bin, write_gray, read_gray, read_gray_sync, write_gray_sync;
   logic [DEPTH_LOG2:0] read_bin;
@@ -53,9 +46,9 @@ module record_fifo #(
     .clk(write_clk), .rst(write_rst), .d(read_gray), .q(read_gray_sync)
   );
 
-  logic [DEPTH_LOG2:0] write_level;
-  assign write_level = write_bin - from_gray(read_gray_sync);
-  assign full = write_level[DEPTH_LOG2];
+  // Full and empty compare the Gray pointers as they are, which keeps the
+  // Gray-to-binary chain out of the fetch and write enables
+  assign full = write_gray == {~read_gray_sync[DEPTH_LOG2 -: 2], read_gray_sync[DEPTH_LOG2-2:0]};
 
   // Read side: EBR output, then the head register
   logic             empty, fetch, move, ram_valid;
@@ -65,7 +58,7 @@ module record_fifo #(
     .clk(read_clk), .rst(read_rst), .d(write_gray), .q(write_gray_sync)
   );
 
-  assign empty = from_gray(write_gray_sync) == read_bin;
+  assign empty = write_gray_sync == read_gray;
   assign move  = ram_valid && (!head_valid || pop);
   assign fetch = !empty && (!ram_valid || move);
 

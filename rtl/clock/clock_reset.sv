@@ -23,7 +23,7 @@ module clock_reset #(
   input  logic [8:0] domain_reset_request,
 
   output logic       core_clk,
-  output logic       core_rst,
+  output logic [asm_pkg::CORE_RESETS-1:0] core_rst,
   output logic [1:0] det_eclk,
   output logic [1:0] det_clk,
   output logic [1:0] det_rst,
@@ -336,7 +336,9 @@ module clock_reset #(
     link_pair_reset[1] <= link_edge_reset[1] || request_seen[RESET_LINK_B] || core_hold;
   end
 
-  reset_sync u_core_reset (.clk(core_clk), .rst_in(core_hold), .rst_out(core_rst));
+  reset_sync #(.COPIES(asm_pkg::CORE_RESETS)) u_core_reset (
+    .clk(core_clk), .rst_in(core_hold), .rst_out(core_rst)
+  );
 
   for (genvar g = 0; g < 2; g++) begin : g_det_reset
     reset_sync u_det_reset (.clk(det_clk[g]), .rst_in(det_logic_reset[g]), .rst_out(det_rst[g]));

@@ -19,6 +19,9 @@ package asm_pkg;
   localparam int MAX_SPAN       = 26;
   localparam int PACKET_WORDS   = 653;
 
+  // Core reset copies: rest of the core, register block (3), map engine (4)
+  localparam int CORE_RESETS    = 8;
+
   // Register bus, word addresses
   localparam logic [15:0] REG_ID          = 16'h0000;
   localparam logic [15:0] REG_VERSION     = 16'h0001;

@@ -7,7 +7,7 @@ module assembler_core
   import asm_pkg::*;
 (
   input  logic                      core_clk,
-  input  logic                      core_rst,
+  input  logic [CORE_RESETS-1:0]    core_resets,
   input  logic [1:0]                det_clk,
   input  logic [1:0]                det_rst,
   input  logic [1:0][8:0][3:0]      det_nibble,
@@ -42,6 +42,10 @@ module assembler_core
 
   output logic [15:0]               status_leds
 );
+
+  logic core_rst;
+
+  assign core_rst = core_resets[0];
 
   // Receivers
   logic [15:0][15:0] gain;
@@ -156,7 +160,7 @@ module assembler_core
   logic                 hist_running, hist_done;
 
   core_registers u_registers (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_resets[3:1]),
     .reg_req(slave_req[SLAVE_MAP]), .reg_request(reg_request),
     .reg_ack(slave_ack[SLAVE_MAP]), .reg_reply(slave_reply[SLAVE_MAP]),
     .status(core_status), .gain(gain), .offset(offset), .delay_taps(det_delay_taps),
@@ -165,7 +169,7 @@ module assembler_core
   );
 
   map_engine u_map (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_resets[7:4]),
     .stripe_load(stripe_load), .stripe(stripe),
     .knot_address(knot_address), .knot_data(knot_data), .stripe_done(stripe_done),
     .plan_valid(plan_valid), .plan_ready(plan_ready), .plan(plan),

@@ -28,14 +28,14 @@ module host_registers
   input  logic         rx_clock_present
 );
 
-  localparam logic [7:0] MAC_HI          = 8'h00;
-  localparam logic [7:0] MAC_LO          = 8'h01;
-  localparam logic [7:0] IP              = 8'h02;
-  localparam logic [7:0] LAST_SEQUENCE   = 8'h03;
-  localparam logic [7:0] FRAMES_RECEIVED = 8'h04;
-  localparam logic [7:0] FRAMES_DROPPED  = 8'h05;
-  localparam logic [7:0] SYS_STATUS      = 8'h06;
-  localparam logic [7:0] SESSION         = 8'h07;
+  localparam int MAC_HI          = 0;
+  localparam int MAC_LO          = 1;
+  localparam int IP              = 2;
+  localparam int LAST_SEQUENCE   = 3;
+  localparam int FRAMES_RECEIVED = 4;
+  localparam int FRAMES_DROPPED  = 5;
+  localparam int SYS_STATUS      = 6;
+  localparam int SESSION         = 7;
 
   localparam logic [31:0] CODE_REFUSED = 32'd1;
   localparam logic [31:0] CODE_ADDRESS = 32'd2;
@@ -50,6 +50,26 @@ module host_registers
 
   assign status = {rx_clock_present, sdram_ready, locked_sync};
 
+  // Access decode, registered a cycle ahead of the reply
+  logic decoded, in_block, is_write;
+  logic [7:0] select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decoded  <= 1'b0;
+      in_block <= 1'b0;
+      is_write <= 1'b0;
+      select   <= '0;
+    end else begin
+      decoded <= slave_req && !slave_ack && !decoded;
+      if (slave_req && !slave_ack && !decoded) begin
+        in_block <= slave_request.addr[15:8] == 8'h09;
+        is_write <= slave_request.write;
+        for (int i = 0; i < 8; i++) select[i] <= slave_request.addr[7:0] == 8'(i);
+      end
+    end
+  end
+
   // Addresses, reset at power-on only
   always_ff @(posedge clk) begin
     if (power_on_rst) begin
@@ -58,13 +78,10 @@ module host_registers
       our_mac  <= MAC_ADDRESS;
       our_ip   <= IP_ADDRESS;
     end else begin
-      if (slave_req && !slave_ack && slave_request.write) begin
-        case (slave_request.addr[7:0])
-          MAC_HI: next_mac[47:32] <= slave_request.wdata[15:0];
-          MAC_LO: next_mac[31:0]  <= slave_request.wdata;
-          IP:     next_ip         <= slave_request.wdata;
-          default: ;
-        endcase
+      if (decoded && in_block && is_write) begin
+        if (select[MAC_HI]) next_mac[47:32] <= slave_request.wdata[15:0];
+        if (select[MAC_LO]) next_mac[31:0]  <= slave_request.wdata;
+        if (select[IP])     next_ip         <= slave_request.wdata;
       end
       if (apply) begin
         our_mac <= next_mac;
@@ -84,37 +101,23 @@ module host_registers
       if (frame_received) received_count <= received_count + 1'b1;
       if (frame_dropped)  dropped_count  <= dropped_count + 1'b1;
 
-      slave_ack <= slave_req && !slave_ack;
-      if (slave_req && !slave_ack) begin
-        slave_reply <= '{rdata: '0, error: 1'b0};
-        if (slave_request.addr[15:8] != 8'h09) begin
+      slave_ack <= decoded;
+      if (decoded) begin
+        if (!in_block || select == '0) begin
           slave_reply <= '{rdata: CODE_ADDRESS, error: 1'b1};
+        end else if (is_write) begin
+          slave_reply <= (select[MAC_HI] || select[MAC_LO] || select[IP])
+                         ? '{rdata: '0, error: 1'b0} : '{rdata: CODE_REFUSED, error: 1'b1};
         end else begin
-          case (slave_request.addr[7:0])
-            MAC_HI, MAC_LO, IP: begin
-              if (!slave_request.write) begin
-                case (slave_request.addr[7:0])
-                  MAC_HI:  slave_reply.rdata <= {16'd0, next_mac[47:32]};
-                  MAC_LO:  slave_reply.rdata <= next_mac[31:0];
-                  default: slave_reply.rdata <= next_ip;
-                endcase
-              end
-            end
-            LAST_SEQUENCE, FRAMES_RECEIVED, FRAMES_DROPPED, SYS_STATUS, SESSION: begin
-              if (slave_request.write) begin
-                slave_reply <= '{rdata: CODE_REFUSED, error: 1'b1};
-              end else begin
-                case (slave_request.addr[7:0])
-                  LAST_SEQUENCE:   slave_reply.rdata <= last_sequence;
-                  FRAMES_RECEIVED: slave_reply.rdata <= received_count;
-                  FRAMES_DROPPED:  slave_reply.rdata <= dropped_count;
-                  SESSION:         slave_reply.rdata <= {16'd0, session};
-                  default:         slave_reply.rdata <= {27'd0, status};
-                endcase
-              end
-            end
-            default: slave_reply <= '{rdata: CODE_ADDRESS, error: 1'b1};
-          endcase
+          slave_reply.error <= 1'b0;
+          slave_reply.rdata <= ({32{select[MAC_HI]}}          & {16'd0, next_mac[47:32]})
+                             | ({32{select[MAC_LO]}}          & next_mac[31:0])
+                             | ({32{select[IP]}}              & next_ip)
+                             | ({32{select[LAST_SEQUENCE]}}   & last_sequence)
+                             | ({32{select[FRAMES_RECEIVED]}} & received_count)
+                             | ({32{select[FRAMES_DROPPED]}}  & dropped_count)
+                             | ({32{select[SYS_STATUS]}}      & {27'd0, status})
+                             | ({32{select[SESSION]}}         & {16'd0, session});
         end
       end
     end

@@ -7,7 +7,7 @@ module core_registers #(
   parameter int KNOTS = asm_pkg::KNOTS
 ) (
   input  logic                          clk,
-  input  logic                          rst,
+  input  logic [2:0]                    rst,   // control, stripe sets, tables
 
   input  logic                          reg_req,
   input  asm_pkg::reg_request_t         reg_request,
@@ -448,7 +448,7 @@ module core_registers #(
       default: state <= IDLE;
     endcase
 
-    if (rst) begin
+    if (rst[0]) begin
       state        <= CLEAR;
       copy_address <= 9'd0;
       copy_write   <= 1'b0;
@@ -465,8 +465,18 @@ module core_registers #(
       write_ok     <= 1'b0;
       group        <= GROUP_NONE;
       group_value  <= 32'd0;
-      shadow       <= nominal_set();
-      stripe       <= nominal_set();
+      shadow_read_address  <= 9'd0;
+      shadow_write_address <= 9'd0;
+      shadow_write_data    <= 32'd0;
+      copy_write_address   <= 9'd0;
+    end
+
+    if (rst[1]) begin
+      shadow <= nominal_set();
+      stripe <= nominal_set();
+    end
+
+    if (rst[2]) begin
       for (int b = 0; b < 16; b++) begin
         gain_value[b]   <= 16'd16384;
         offset_value[b] <= 10'd0;
@@ -474,10 +484,6 @@ module core_registers #(
         shadow_d[b]     <= 16'd0;
       end
       for (int i = 0; i < 18; i++) taps[i] <= 7'd0;
-      shadow_read_address  <= 9'd0;
-      shadow_write_address <= 9'd0;
-      shadow_write_data    <= 32'd0;
-      copy_write_address   <= 9'd0;
     end
   end
 

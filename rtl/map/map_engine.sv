@@ -21,7 +21,7 @@ module map_engine #(
   parameter int KNOTS = asm_pkg::KNOTS
 ) (
   input  logic                          clk,
-  input  logic                          rst,
+  input  logic [3:0]                    rst,   // own, row setup, halves
 
   input  logic                          stripe_load,
   input  map_pkg::map_stripe_t          stripe,
@@ -50,7 +50,7 @@ module map_engine #(
 
   stripe_setup stripe_setup (
     .clk    (clk),
-    .rst    (rst),
+    .rst    (rst[0]),
     .start  (stripe_load),
     .stripe (stripe),
     .done   (setup_done),
@@ -73,7 +73,7 @@ module map_engine #(
 
   row_setup #(.KNOTS(KNOTS)) row_setup (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst[1]),
     .stripe_begin (setup_done),
     .stripe       (stripe),
     .sine         (sine),
@@ -137,7 +137,7 @@ module map_engine #(
       stripe_done <= 1'b1;
     end
 
-    if (rst) begin
+    if (rst[0]) begin
       plan_accepted <= 1'b0;
       start_pending <= 1'b0;
       skip_pending  <= 1'b0;
@@ -155,7 +155,7 @@ module map_engine #(
       .KNOTS (KNOTS)
     ) half (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (rst[2+h]),
       .begin_row  (begin_row[h]),
       .flush      (row_flush),
       .base_x     (base_x[h]),

@@ -62,6 +62,9 @@ module assembler_top
 
   // Clocks and resets
   logic       core_clk, core_rst;
+  logic [CORE_RESETS-1:0] core_resets;
+
+  assign core_rst = core_resets[0];
   logic [1:0] det_forwarded_clk, det_eclk, det_clk, det_rst, det_ddr_rst;
   logic [1:0] link_eclk, link_clk, link_rst, link_ddr_rst, link_write_rst;
   logic       sys_clk, sys_rst, sys_power_on_rst, sys_core_down;
@@ -73,7 +76,7 @@ module assembler_top
     .osc_clk(clk_25m), .ext_reset_n(reset_n), .det_forwarded_clk(det_forwarded_clk),
     .det_restart_request(det_restart_request), .det_restart_done(det_restart_done),
     .domain_reset_request(domain_reset_request),
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_rst(core_resets),
     .det_eclk(det_eclk), .det_clk(det_clk), .det_rst(det_rst), .det_ddr_rst(det_ddr_rst),
     .link_eclk(link_eclk), .link_clk(link_clk), .link_rst(link_rst),
     .link_ddr_rst(link_ddr_rst), .link_write_rst(link_write_rst),
@@ -180,7 +183,7 @@ module assembler_top
   line_event_t [1:0]     tap_line_event;
 
   assembler_core u_core (
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_resets(core_resets),
     .det_clk(det_clk), .det_rst(det_rst), .det_nibble(det_nibble),
     .det_delay_taps(det_delay_taps),
     .det_restart_request(det_restart_request), .det_restart_done(det_restart_done),

@@ -35,7 +35,7 @@ module map_engine_tb;
 
   core_registers #(.KNOTS(KNOTS)) registers (
     .clk          (clk),
-    .rst          (rst),
+    .rst          ({3{rst}}),
     .reg_req      (reg_req),
     .reg_request  (reg_request),
     .reg_ack      (reg_ack),
@@ -53,7 +53,7 @@ module map_engine_tb;
 
   map_engine #(.KNOTS(KNOTS)) engine (
     .clk          (clk),
-    .rst          (rst),
+    .rst          ({4{rst}}),
     .stripe_load  (stripe_load),
     .stripe       (stripe),
     .knot_address (knot_address),

@@ -20,14 +20,14 @@ module map_xcheck_tb;
   logic [1:0][8:0][6:0]    delay_taps;
 
   core_registers registers (
-    .clk (clk), .rst (rst), .reg_req (1'b0), .reg_request ('0), .reg_ack (reg_ack),
+    .clk (clk), .rst ({3{rst}}), .reg_req (1'b0), .reg_request ('0), .reg_ack (reg_ack),
     .reg_reply (reg_reply), .status (32'd0), .gain (gain), .offset (offset),
     .delay_taps (delay_taps), .stripe_load (stripe_load), .stripe (stripe),
     .knot_address (knot_address), .knot_data (knot_data), .stripe_done (stripe_done)
   );
 
   map_engine engine (
-    .clk (clk), .rst (rst), .stripe_load (stripe_load), .stripe (stripe),
+    .clk (clk), .rst ({4{rst}}), .stripe_load (stripe_load), .stripe (stripe),
     .knot_address (knot_address), .knot_data (knot_data), .stripe_done (stripe_done),
     .plan_valid (plan_valid), .plan_ready (1'b0), .plan (plan), .row_start (1'b0),
     .row_skip (1'b0), .row_flush (1'b0), .quad_valid (quad_valid), .quad_ready (2'b00),
