@@ -819,7 +819,7 @@ Window reset               core to ``det_x``        reset synchronizer
 Histogram bins             ``det_x`` and core       true dual-port EBR, reads refused while it runs
 Histogram start and done   core and ``det_x``       handshake
 Saturation counts          ``det_x`` to core        two-flop on a Gray-coded running count
-Edge clock restart         core and ``osc``         handshake (``det_restart_request``, ``_done``)
+Edge clock restart         core to ``osc``          request level, two-flop, held until the ``det`` reset
 Row FIFO and credits       core to ``link_x``       FIFO, EBR, start marker per row
 Row headers                core to ``link_x``       FIFO, distributed RAM
 Link ready                 ``link_x`` to core       two-flop on the reset level

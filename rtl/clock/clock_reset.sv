@@ -214,10 +214,10 @@ module clock_reset #(
   end
 
   // Detector edge clock restart
-  // The core holds its request until it sees done, and done falls when the
-  // request does. Done waits until the sequencer has stopped and run again.
-  // A one-cycle hold restarts the edge clock, which keeps the whole restart
-  // within 32 oscillator cycles.
+  // A one-cycle hold starts the whole restart, which ends within 32
+  // oscillator cycles. The core drops its request once the det reset of the
+  // restart reaches it, a few cycles after the hold, so done is never raised
+  // in the image and the core does not use it.
   logic [1:0] restart_sync, restart_pending = '0, restart_done_osc = '0;
   logic [1:0] restart_hold = '0, restart_stopped = '0;
   logic [1:0] det_running;
