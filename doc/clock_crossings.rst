@@ -181,6 +181,12 @@ C6    SDRAM read words, 16 x 16    Gray FIFO,      As D2.                       
       ``sys``                      RAM
 C7    Read capture resets,         reset           As C4. The readout sees the read path's reset       none              pair
       ``sys`` and ``sdram_rd``     synchronizers   through a two-flop copy.                                              table
+C8    SDRAM write data and drive   related clocks  As C5. Each word and enable is set on a ``sys``     4.5 ns            pair
+      enables, 32 bits, ``sys``                    edge and taken on the falling ``sdram_rd`` edge                       table
+      to ``sdram_rd``                              that follows, and ``sys_rst`` clears the enables
+                                                   through the same path. The words are read from the
+                                                   writer's distributed RAM, whose writes are ``sys``
+                                                   edges of the same budget.
 H1    Received frames, 2,048 x 9   Gray FIFO, EBR  Pointers Gray-coded, end marker on every frame,     8 ns pointers     pair
       bits in one EBR, ``eth_rx``                  the read side held in reset while the write side                      table
       to ``sys``                                   is.
@@ -381,6 +387,9 @@ C7    sys       sdram_rd  async reset    -      u_capture.u_read_capture_reset.c
 C7    sys       sdram_rd  async reset    -      u_capture.read_capture_rst
 C7    sdram_rd  sys       async reset    -      u_capture.u_read_path_reset.chain
 C7    sdram_rd  sys       async reset    -      u_capture.read_path_rst
+C8    sys       sdram_rd  memory         4.5    u_capture.u_writer.store
+C8    sys       sdram_rd  register       4.5    u_capture.u_controller.dq_out_q
+C8    sys       sdram_rd  register       4.5    u_capture.u_controller.dq_tristate_q
 H1    eth_rx    sys       memory         -      u_host.u_fifo.storage
 H1    eth_rx    sys       register       8      u_host.u_fifo.u_write_to_read.meta
 H1    sys       eth_rx    register       8      u_host.u_fifo.u_read_to_write.meta

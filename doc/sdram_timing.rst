@@ -9,9 +9,9 @@ SDRAM clock is inverted and its rising edge comes half a cycle after the
 leave from I/O registers on ``sys``. Every DQ pin's I/O logic holds its input
 register, which runs on ``sdram_rd`` (45 degrees, 1 ns after ``sys``), and an
 I/O logic block takes only one clock. Write data and their output enables
-therefore leave from fabric flops on the falling ``sys`` edge, half a cycle
+therefore leave from fabric flops on the falling ``sdram_rd`` edge, 3 ns
 ahead of their command, and the route to the pad brings them to the SDRAM
-around its clock edge. Figures marked *(assumed)* are not checked here: the board ones
+well inside the window around its clock edge. Figures marked *(assumed)* are not checked here: the board ones
 must be confirmed on the layout, the FPGA ones against the family data sheet
 and the routed delays of the release run.
 
@@ -31,7 +31,7 @@ Pad to input register, net of clock insertion     1.3 to 2.0 ns   *(assumed)*
 Setup and hold of the input register              0.3 ns each     *(assumed)*
 Skew between ``sys`` and ``sdram_rd`` edges       0.2 ns          *(assumed)*
 Skew between two output registers of one bank     0.3 ns          *(assumed)*
-DQ fabric flop to pad, beyond the clock's path    0.8 to 6.5 ns   required, see below
+DQ fabric flop to pad, beyond the clock's path    -0.2 to 5.5 ns  required, see below
 ================================================  ==============  =====================
 
 The clock to pad and pad to register figures together give a round trip of
@@ -81,28 +81,45 @@ Command and address leave the I/O registers on a rising ``sys`` edge, and the
 SDRAM samples them 4 ns later. Because the clock and the commands leave from
 the same kind of register in one bank, only their skew counts.
 
-A write word leaves its fabric flop on the falling edge 4 ns before its
-command, so it reaches the SDRAM pin 4 ns + d before the edge that samples
-it, where d is the extra delay of the flop's route to its pad over the
-clock's path through the ODDRX1F. The next word follows 8 ns later. Setup
-therefore asks for 8 - d >= 1.5 ns and hold for d >= 0.8 ns, so d must lie
-between 0.8 and 6.5 ns.
+A write word leaves its fabric flop on the falling ``sdram_rd`` edge, 3 ns
+before its command and 7 ns before the SDRAM edge that samples it, where d
+is the extra delay of the flop's route to its pad over the clock's path
+through the ODDRX1F. The next word leaves 8 ns later, 1 ns after that edge.
+Setup therefore asks for 7 - d >= 1.5 ns and hold for d + 1 >= 0.8 ns, so d
+must lie between -0.2 and 5.5 ns.
 
 ===========================  =======================  =========  ========
 Signal                       Arrival before the edge  Needed     Margin
 ===========================  =======================  =========  ========
 Command, setup               4 - 0.3 = 3.7 ns         1.5 ns     2.2 ns
 Command, hold                4 - 0.3 = 3.7 ns         0.8 ns     2.9 ns
-Write data, setup            8 - d                    1.5 ns     6.5 - d
-Write data, hold             d                        0.8 ns     d - 0.8
+Write data, setup            7 - d                    1.5 ns     5.5 - d
+Write data, hold             d + 1                    0.8 ns     d + 0.2
 ===========================  =======================  =========  ========
 
-A trial place and route of the unit with the SDRAM pins of the pin plan gave
-at most 4.27 ns from a DQ flop's clock to its pad (nextpnr reports only the
-longest). The shortest route and the ODDRX1F path are to be taken from the
-release run, and d must fall inside the range above. The output enables
-follow the same path. They go off half a cycle after each READ, more than
-10 ns before the part drives, and come back a cycle before the earliest WRITE.
+d is taken from the routed design as the flop's clock to output (0.328 to
+0.395 ns in the Trellis timing database at speed grade 8), plus the routed
+net from the flop to the pad, less the ODDRX1F's clock to output (0.739 to
+0.743 ns). Both paths end in the same output buffer, which cancels.
+
+=========================================  ==============  ===============
+Routed design                              d, least        d, most
+=========================================  ==============  ===============
+Release a05af54, falling ``sys`` launch    0.85 ns         2.35 ns
+ROUTED_FIX_ROW
+=========================================  ==============  ===============
+
+With the launch on the falling ``sys`` edge the window was 0.8 to 6.5 ns,
+and the shortest route of a05af54 left 0.05 ns of hold margin at the part
+before any clock skew or trace mismatch. The ``sdram_rd`` edge moves the
+window 1 ns earlier, which centres the routed range in it. The path from the
+``sys`` logic to these flops is a crossing between related clocks with a
+5 ns budget (C8 in *Clock crossings*), which nextpnr does not time, so its
+routed delay is checked against 4.5 ns with the other crossings. The output
+enables follow the same paths. They go off 5 ns after each READ, more than
+9 ns before the part drives, and come back a cycle before the earliest
+WRITE.
+
 Bursts, refresh and bus turnaround
 ----------------------------------
 
@@ -114,20 +131,22 @@ cycles plus one burst and the precharge (7.76 us seen in the unit test under
 full write load). The slack of 0.13 us per refresh adds up to 1.09 ms over
 8,192 refreshes, which absorbs the 200 us initialization after a ``sys``
 reset. A WRITE follows a READ by at least 13 cycles, and the FPGA turns its
-DQ drivers on 12 cycles after the READ, at least 7 ns after the part has
-released DQ.
+DQ drivers on 12 cycles and 1 ns after the READ, at least 8 ns after the
+part has released DQ.
 
 Simulation
 ----------
 
 The unit testbench places the SDRAM model behind transport delays of 1.5 to
-3.6 ns from ``sys`` to the SDRAM pins, 1.0 to 6.0 ns more for write data, and
+3.6 ns from ``sys`` to the SDRAM pins, 1.0 to 5.0 ns more for write data, and
 1.8 to 2.5 ns back to the input register. The model checks setup and hold of
 every input and drives the inverted word between tOH and tAC, so a capture
 outside the window fails the byte check. Register setup and hold of the FPGA
 are not modelled, so the simulated read window is wider than the one above
-by their sum. With the middle board delays, a write data delay d of 0.5 ns
-fails hold and 6.8 ns fails setup in the model, and 6.0 ns passes.
+by their sum. With the middle board delays, a write data delay d of 5.7 ns
+fails setup in the model and 5.4 ns passes, and no delay of 0 ns or more
+fails hold. With ``sdram_rd`` in phase with ``sys``, which launches the
+words on the SDRAM clock's own edge, 0.5 ns fails hold.
 
 =========================  ==================  ==============================
 Board delays (out, in)     Phases that pass    First failing phase tried

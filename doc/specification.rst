@@ -806,6 +806,10 @@ Every crossing uses one of three structures: a dual-clock FIFO with
 Gray-coded pointers, a request and acknowledge handshake, or a two-flop
 synchronizer on a level that is quasi-static or monotonic. The line buffer is
 a dual-clock memory whose safety comes from the line window rules above.
+``sys`` and ``sdram_rd`` are two outputs of one PLL, so the SDRAM read tag
+and the write data go between them as ordinary paths, taken on the falling
+``sdram_rd`` edge 5 ns after the ``sys`` edge, with their routed delay
+checked against that budget.
 
 =========================  =======================  =====================================================
 Crossing                   Domains                  Structure
@@ -831,6 +835,8 @@ Capture run                ``sys`` to ``det_x``     two-flop, quasi-static for t
 Trigger input              pin to ``sys``           two-flop, then edge detection
 Received frames            ``eth_rx`` to ``sys``    FIFO, EBR, end marker per frame
 SDRAM read data            ``sdram_rd`` to ``sys``  FIFO, distributed RAM
+SDRAM read tag, write      ``sys`` to ``sdram_rd``  related clocks, falling ``sdram_rd`` edge, routed
+data and drive enables                              delay within 4.5 ns
 Domain resets              ``osc`` to each          reset synchronizer in the domain
 =========================  =======================  =====================================================
 

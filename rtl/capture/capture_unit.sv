@@ -193,7 +193,7 @@ module capture_unit
 
   // SDRAM
   sdram_controller #(.INIT_CYCLES(INIT_CYCLES), .REFRESH_INTERVAL(REFRESH_INTERVAL)) u_controller (
-    .sys_clk(sys_clk), .sys_rst(sys_rst), .ready(sdram_ready),
+    .sys_clk(sys_clk), .sys_rst(sys_rst), .sdram_rd_clk(sdram_rd_clk), .ready(sdram_ready),
     .write_request(write_request), .write_address(write_address),
     .write_word(write_word), .write_take(write_take),
     .read_request(read_request), .read_address(read_address),
@@ -204,8 +204,8 @@ module capture_unit
     .sdram_dq_out(sdram_dq_out), .sdram_dq_tristate(sdram_dq_tristate)
   );
 
-  // The SDRAM clock is inverted, so commands and write data launched on a
-  // sys edge are sampled half a cycle later with setup and hold to spare.
+  // The SDRAM clock is inverted, so commands launched on a sys edge are
+  // sampled half a cycle later with setup and hold to spare.
   ODDRX1F u_sdram_clk (.D0(1'b0), .D1(1'b1), .SCLK(sys_clk), .RST(1'b0), .Q(sdram_clk));
 
 endmodule

@@ -4,14 +4,16 @@
 // the capture writer and a read port for the readout. Each bank keeps its row
 // open until another row of the same bank or a refresh needs it, and a refresh
 // is due every REFRESH_INTERVAL cycles. Command and address leave from I/O
-// registers and write data from falling-edge flops. Read data come back on
-// sdram_rd (see sdram_read_capture), so this block only marks each READ.
+// registers and write data from flops on the falling sdram_rd edge. Read
+// data come back on sdram_rd (see sdram_read_capture), so this block only
+// marks each READ.
 module sdram_controller #(
   parameter int INIT_CYCLES      = 25_000,
   parameter int REFRESH_INTERVAL = 960
 ) (
   input  logic        sys_clk,
   input  logic        sys_rst,
+  input  logic        sdram_rd_clk,
   output logic        ready,
 
   // Write port: the first word goes with the command, the other seven follow
@@ -364,17 +366,18 @@ module sdram_controller #(
     end
   end
 
-  // Write data and their enables leave from fabric flops on the falling
-  // edge, half a cycle ahead of the command, because the DQ I/O registers
-  // hold the read capture on sdram_rd. The route to the pad then lands the
-  // word around the SDRAM edge (window in the SDRAM interface budget). DQ is
-  // driven whenever no read is under way, so a WRITE finds its drivers
-  // already on. They go off half a cycle after each READ, long before the
-  // part drives, and come back one cycle before the earliest WRITE. One flop
-  // per pin lets each sit near its pad.
+  // Write data and their enables leave from fabric flops, because the DQ I/O
+  // registers hold the read capture on sdram_rd. They are taken on the
+  // falling sdram_rd edge, 5 ns after the sys edge that set them and 3 ns
+  // ahead of the command. A launch on the falling sys edge, at the SDRAM
+  // clock's own edge, left the routed designs almost no hold margin at the
+  // part (window in the SDRAM interface budget). DQ is driven whenever no
+  // read is under way, so a WRITE finds its drivers already on. They go off
+  // after each READ, long before the part drives, and come back one cycle
+  // before the earliest WRITE. One flop per pin lets each sit near its pad.
   (* keep *) logic [15:0] dq_out_q, dq_tristate_q;
 
-  always_ff @(negedge sys_clk) begin
+  always_ff @(negedge sdram_rd_clk) begin
     if (sys_rst) dq_tristate_q <= '1;
     else         dq_tristate_q <= {16{!ready || since_read < 4'(READ_TO_WRITE - 1)}};
     dq_out_q <= write_word;

@@ -20,7 +20,7 @@ UNIT_TARGETS += unit-capture
 .PHONY: unit-capture capture-nominal capture-corners capture-bad
 
 unit-capture: capture-nominal capture-corners capture-bad
-	@echo "RESULT unit-capture: nominal, board corners and $(words $(CAPTURE_BAD)) + 3 bad inputs"
+	@echo "RESULT unit-capture: nominal, board corners and $(words $(CAPTURE_BAD)) + 4 bad inputs"
 
 $(CAPTURE_BUILD)/Vcapture_tb: $(CAPTURE_RTL) $(CAPTURE_TB)
 	@mkdir -p $(@D)
@@ -55,10 +55,15 @@ capture-bad: $(CAPTURE_BUILD)/Vcapture_tb $(CAPTURE_BUILD)/slow_refresh/Vcapture
 	  echo "RESULT capture bad input read_phase: passed, the check did not catch it"; exit 1; fi
 	@grep -q "bytes differ" $(CAPTURE_BUILD)/bad_read_phase.log
 	@echo "RESULT capture bad input read_phase: caught"
-	@if $< +dq_route=0.5 +stop_at_first > $(CAPTURE_BUILD)/bad_dq_route.log 2>&1; then \
+	@if $< +dq_route=6.0 +stop_at_first > $(CAPTURE_BUILD)/bad_dq_route.log 2>&1; then \
 	  echo "RESULT capture bad input dq_route: passed, the check did not catch it"; exit 1; fi
-	@grep -q "SDRAM model: hold" $(CAPTURE_BUILD)/bad_dq_route.log
+	@grep -q "SDRAM model: setup" $(CAPTURE_BUILD)/bad_dq_route.log
 	@echo "RESULT capture bad input dq_route: caught"
+	@# Write data launched on the SDRAM clock's own edge, as with sdram_rd in phase with sys
+	@if $< +read_phase=0 +dq_route=0.5 +stop_at_first > $(CAPTURE_BUILD)/bad_write_hold.log 2>&1; then \
+	  echo "RESULT capture bad input write_hold: passed, the check did not catch it"; exit 1; fi
+	@grep -q "SDRAM model: hold" $(CAPTURE_BUILD)/bad_write_hold.log
+	@echo "RESULT capture bad input write_hold: caught"
 	@if $(CAPTURE_BUILD)/slow_refresh/Vcapture_tb +stop_at_first > $(CAPTURE_BUILD)/bad_slow_refresh.log 2>&1; then \
 	  echo "RESULT capture bad input slow_refresh: passed, the check did not catch it"; exit 1; fi
 	@grep -q "missed refresh" $(CAPTURE_BUILD)/bad_slow_refresh.log

@@ -647,7 +647,7 @@ module capture_tb;
     if ($test$plusargs("board_max")) begin
       board_out = 3.6;
       board_in  = 2.5;
-      dq_route  = 6.0;
+      dq_route  = 5.0;
     end
     if ($value$plusargs("read_phase=%s", phase_text)) read_phase = phase_text.atoreal();
     if ($value$plusargs("dq_route=%s", phase_text)) dq_route = phase_text.atoreal();
