@@ -101,8 +101,19 @@ inputs:
    posedge sdram_rd_clk        flip-flop          shortest  0.60 ns, less hold  0.36 ns  (6b09491, seed 2)
    posedge $glbnet$link_clk[0] block RAM address  shortest  0.41 ns, less hold  0.38 ns  (7bb864b, seed 1)
 
+On the four seeds of the release commit a05af54 (record *Release run of
+commit a05af54*) the pad rows are again 0.34 ns, and the smallest register
+figure is 0.38 ns on seeds 1, 2 and 4 and 0.40 ns on seed 3:
+
+.. code-block:: text
+
+   posedge $glbnet$core_clk    block RAM address  shortest  0.41 ns, less hold  0.38 ns  (a05af54, seed 2)
+   posedge $glbnet$link_clk[0] block RAM address  shortest  0.41 ns, less hold  0.38 ns  (a05af54, seeds 1 and 4)
+   posedge $glbnet$core_clk    flip-flop          shortest  0.63 ns, less hold  0.40 ns  (a05af54, seed 3)
+
 Hold is therefore met on these routed designs as long as the skew of the
-primary clock network between any two register clock pins is below 0.36 ns.
+primary clock network between any two register clock pins is below 0.36 ns,
+and on the release seeds below 0.38 ns.
 That skew is given in the *ECP5 and ECP5-5G Family Data Sheet*, which is not
 available here, so this condition is not checked.
 

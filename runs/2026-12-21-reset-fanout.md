@@ -53,5 +53,18 @@ reset cases passed on the new RTL before the release run.
 
 The debug run was stopped before routing ended, so its figures cover only
 the first 129,000 arcs, and the stalls near the end of the routing of seeds
-1 and 4 were not logged in this detail. The routing times after the fix are
-in the release record of the commit that carries it.
+1 and 4 were not logged in this detail.
+
+## Outcome
+
+The release run of commit a05af54, whose netlist is that of the fix, routed
+all four seeds to the end (`runs/2026-12-21-release-a05af54.md`):
+
+| | c2fc02e, one core reset net | a05af54, eight copies |
+|---|---|---|
+| Seeds routed to the end | 2 of 4 | 4 of 4 |
+| Router1 time, seed 2 | 5,694 s | 2,978 s |
+| Batches over 30 s | 13 to 33 per seed | 0 on three seeds, 4 on seed 3 (317 s in all) |
+
+The four slow batches of seed 3 were not traced to a net, since no debug
+run was made of the new netlist.
