@@ -57,10 +57,10 @@ Region              Cells   DP16KD      MULT18X18D
 Placement
 ---------
 
-.. image:: ../runs/2026-12-21-release-a05af54-seed2.png
+.. image:: ../runs/2026-12-21-release-e790bae-seed2.png
 
 The picture shows the placement of the committed seed of the release run
-(commit a05af54, seed 2), one square a tile, in the colour of the unit with
+(commit e790bae, seed 2), one square a tile, in the colour of the unit with
 most cells in that tile, paler where the tile holds few cells. White rows
 are the EBR and multiplier rows. ``scripts/placement_png.py --cells`` draws
 it from the cell list that ``scripts/pnr.py`` writes before routing

@@ -101,19 +101,27 @@ inputs:
    posedge sdram_rd_clk        flip-flop          shortest  0.60 ns, less hold  0.36 ns  (6b09491, seed 2)
    posedge $glbnet$link_clk[0] block RAM address  shortest  0.41 ns, less hold  0.38 ns  (7bb864b, seed 1)
 
-On the four seeds of the release commit a05af54 (record *Release run of
-commit a05af54*) the pad rows are again 0.34 ns, and the smallest register
-figure is 0.38 ns on seeds 1, 2 and 4 and 0.40 ns on seed 3:
+On the four seeds of commit a05af54 and of the release commit e790bae
+(records *Release run of commit a05af54* and *Release run of commit
+e790bae*) the pad rows are again 0.34 ns, and the smallest register figure
+is 0.37 to 0.40 ns:
 
 .. code-block:: text
 
    posedge $glbnet$core_clk    block RAM address  shortest  0.41 ns, less hold  0.38 ns  (a05af54, seed 2)
-   posedge $glbnet$link_clk[0] block RAM address  shortest  0.41 ns, less hold  0.38 ns  (a05af54, seeds 1 and 4)
    posedge $glbnet$core_clk    flip-flop          shortest  0.63 ns, less hold  0.40 ns  (a05af54, seed 3)
+   posedge $glbnet$link_clk[1] block RAM address  shortest  0.41 ns, less hold  0.38 ns  (e790bae, seed 2)
+   posedge $glbnet$det_clk[0]  flip-flop          shortest  0.60 ns, less hold  0.37 ns  (e790bae, seed 3)
+   posedge $glbnet$link_clk[0] flip-flop          shortest  0.60 ns, less hold  0.37 ns  (e790bae, seed 4)
+
+Seed 1 of e790bae also has a row of 0.20 ns at the LOADN input of a
+detector DELAYF, which the class table above gives the I/O register's hold
+time. LOADN is a level that the delay stepper changes once after a reset
+and then holds, so it decides no sample, and it is left out of the bound.
 
 Hold is therefore met on these routed designs as long as the skew of the
 primary clock network between any two register clock pins is below 0.36 ns,
-and on the release seeds below 0.38 ns.
+and on the release seeds below 0.37 ns.
 That skew is given in the *ECP5 and ECP5-5G Family Data Sheet*, which is not
 available here, so this condition is not checked.
 

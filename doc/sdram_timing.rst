@@ -105,14 +105,16 @@ net from the flop to the pad, less the ODDRX1F's clock to output (0.739 to
 =========================================  ==============  ===============
 Routed design                              d, least        d, most
 =========================================  ==============  ===============
-Release a05af54, falling ``sys`` launch    0.85 ns         2.35 ns
-ROUTED_FIX_ROW
+Release a05af54, falling ``sys``           0.85 ns         2.35 ns
+Release e790bae, falling ``sdram_rd``       0.97 ns         2.17 ns
 =========================================  ==============  ===============
 
 With the launch on the falling ``sys`` edge the window was 0.8 to 6.5 ns,
 and the shortest route of a05af54 left 0.05 ns of hold margin at the part
 before any clock skew or trace mismatch. The ``sdram_rd`` edge moves the
-window 1 ns earlier, which centres the routed range in it. The path from the
+window 1 ns earlier, which centres the routed range in it: on the four seeds
+of e790bae the hold margin is 1.17 ns or more and the setup margin 3.33 ns
+or more (record *Release run of commit e790bae*). The path from the
 ``sys`` logic to these flops is a crossing between related clocks with a
 5 ns budget (C8 in *Clock crossings*), which nextpnr does not time, so its
 routed delay is checked against 4.5 ns with the other crossings. The output

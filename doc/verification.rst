@@ -31,7 +31,7 @@ What exists
        an Ethernet host with sessions, trigger pin, SDRAM and capture
        checks, reset probes. All 50 committed cases pass bit for bit and
        the 44 self-tests fail as planted (CI run of the release commit
-       a05af54, release run record)
+       e790bae, release run record)
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
@@ -44,20 +44,21 @@ What exists
        (``tb/tb_host.cpp``) run in the top-level testbench, the SystemVerilog
        host model in the host port's unit testbench
    * - Planted bugs
-     - four drawn, all caught (CI run of commit a05af54)
+     - four drawn, all caught (CI run of commit e790bae)
    * - Long runs
      - ``rotation_full``, ``line_rate`` and ``line_rate_k21`` pass at the
        release commit, worst row 537 core cycles. ``capture_full`` passes at
        full depth (run records of the capture and of the release)
    * - Coverage
      - top-level testbench alone 97.0 %, merged with the unit testbenches
-       98.6 % (CI run of commit a05af54)
+       98.6 % (CI run of commit e790bae)
    * - Gate-level run
      - passes on a netlist synthesized with a 40 us PHY reset (release
        commit)
    * - Four-seed place and route
-     - all four seeds meet every clock at the release commit a05af54, with
-       no hold violation reported and bitstreams packed (release run record)
+     - at the release commit e790bae seeds 1, 2 (committed) and 3 meet
+       every clock with bitstreams packed, and seed 4 misses ``sys`` by
+       0.09 %; no hold violation reported (release run record)
    * - Four-state run
      - passes, 400 us from power-on with every domain reset once from the
        register (``make four-state`` at the release commit)

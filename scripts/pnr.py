@@ -91,6 +91,12 @@ def critical_paths(out):
     return lines
 
 
+def clock_lines(clocks):
+    return [f"  {name:40s} {achieved:8.2f} MHz  target {target:7.2f}  "
+            f"{'ok' if achieved >= target else 'FAIL'}"
+            for name, (achieved, target) in sorted(clocks.items())]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--json", required=True)
@@ -128,6 +134,10 @@ def main():
         parsed = parse(out)
         if code != 0 or parsed is None:
             lines.append(f"seed {seed}: nextpnr failed (exit {code}) after {elapsed/60:.1f} min")
+            # A seed that fails timing still writes its report, so its clocks are listed too
+            if parsed is not None:
+                lines += clock_lines(parsed[0])
+                lines += ["  " + path for path in critical_paths(out)]
             lines.append(f"  {hold_line}")
             failed += 1
             continue
@@ -135,9 +145,7 @@ def main():
         met = all(achieved >= target for achieved, target in clocks.values())
         lines.append(f"seed {seed}: {'met' if met else 'NOT met'} in {elapsed/60:.1f} min, "
                      f"bitstream {'packed' if packed else 'NOT packed'}")
-        for name, (achieved, target) in sorted(clocks.items()):
-            lines.append(f"  {name:40s} {achieved:8.2f} MHz  target {target:7.2f}  "
-                         f"{'ok' if achieved >= target else 'FAIL'}")
+        lines += clock_lines(clocks)
         for name in ("TRELLIS_SLICE", "TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL",
                      "CLKDIVF", "ECLKSYNCB", "TRELLIS_IO", "DCCA"):
             if name in util:

@@ -72,21 +72,24 @@ Stages rerun when the content of their inputs changes (`scripts/stage.py`).
 
 ## Status
 
-The figures below come from commit a05af54, from runs in fresh clones with
-an empty `build/`, unless an item names another run. Every target of the
-specification's release list is met there, as the table shows, with the
-limits that the known issues give. Its release run is recorded in
-`runs/2026-12-21-release-a05af54.md`. That run showed the SDRAM write data
-almost without hold margin at the part (third known issue), so the next
-commit, e790bae, takes those flops on the falling `sdram_rd` edge. The
-release is named once the release runs of that commit are recorded.
+Release 1.0 is commit e790bae. Every target of the specification's release
+list is met there, as the table shows, with the limits that the known issues
+give (hold as far as nextpnr models it, the smoke test on a netlist with a
+shorter PHY reset). The figures below come from that commit, from runs in
+fresh clones with an empty `build/`, unless an item names another run. Later
+commits change only documents, run records and the summary that
+`scripts/pnr.py` prints for a seed that fails. The release run is recorded in
+`runs/2026-12-21-release-e790bae.md`. The run of the commit before it,
+a05af54, met every clock on all four seeds but showed the SDRAM write data
+almost without hold margin at the part, which e790bae fixes
+(`runs/2026-12-21-release-a05af54.md`).
 
 ### Targets
 
 | Target (specification) | Result at the release commit | Run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and one other of four, no allow-fail option | **met on all four seeds**: core 94.08 to 102.72 MHz (90), `sys` 126.73 to 144.47 (125), detector clocks 91.96 to 102.59 (80), links 139.37 to 150.29 (120); committed seed 2 at core 102.72, `sys` 144.47 | `make release` |
-| Hold | no violation reported on any seed, at least 0.38 ns above the hold time at every register input, with the limits of the first known issue | `make release`, `scripts/hold_margin.py`, `doc/hold_timing.rst` |
+| Every clock met, hold too, on the committed seed and one other of four, no allow-fail option | **met**: the committed seed 2 (core 94.52 MHz, `sys` 130.28) and seeds 1 and 3 meet every clock; seed 4 misses `sys` at 124.89 MHz (second known issue). Over seeds 1 to 3: core 94.52 to 98.43 MHz (90), `sys` 130.28 to 133.60 (125), detector clocks 89.02 to 98.34 (80), links 135.37 to 146.71 (120) | `make release` |
+| Hold | no violation reported on any seed, at least 0.37 ns above the hold time at every register input, with the limits of the first known issue | `make release`, `scripts/hold_margin.py`, `doc/hold_timing.rst` |
 | 600 Mpixel/s, every row within 64 us of its last line or on time `INVALID` | 2,100 rows per link at the 6.4 us line period for 17 and 21 knots and 2,800 at full rotation, bit for bit, worst row 537 core cycles against 560 | `make tb-long` |
 | Every output pixel bit for bit with the model | all 50 committed cases on both links | `make sim-ci` |
 | A group relocks within 16 lines without the host | 4 line starts (group A) and 5 (group B) from the clock's return to the first readable line, the other group and both links unaffected | `relock_a`, `relock_b` |
@@ -94,10 +97,10 @@ release is named once the release runs of that commit are recorded.
 | 90 % line coverage from the testbench | 97.0 % from the top-level testbench alone, 98.6 % merged with the unit testbenches | `make coverage` |
 | Smoke test on the synthesized netlist | passes (netlist with a 40 us PHY reset) | `make smoke-netlist` |
 | No unknown control output after reset (Icarus) | none over 400 us from power-on, each domain reset once | `make four-state` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 310 crossing groups listed under 91 rows, 29 domain pairs routed on seed 2, none over its bound | `scripts/cdc_list.py --report` |
-| Each external interface has a timing budget, its assumed figures marked | detector inputs, links, RGMII and SDRAM; RGMII receive 0.61 ns of setup and 0.73 ns of hold margin with the routed clock and data delays of the release seeds | `doc/interface_timing.rst`, `doc/sdram_timing.rst` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 313 crossing groups listed under 94 rows, 29 domain pairs routed on each seed, none over its bound | `scripts/cdc_list.py --report` |
+| Each external interface has a timing budget, its assumed figures marked | detector inputs, links, RGMII and SDRAM; RGMII receive 0.61 ns of setup and 0.73 ns of hold margin, SDRAM write data 1.17 ns of hold and 3.33 ns of setup margin, with the routed delays of the release seeds | `doc/interface_timing.rst`, `doc/sdram_timing.rst` |
 | Every port has its pin and I/O standard | checked on the synthesized netlist and the packing log | `scripts/check_pins.py` |
-| Bitstream packs | packed for all four seeds | `make release` |
+| Bitstream packs | packed for seeds 1, 2 and 3 | `make release` |
 
 ### Met
 
@@ -148,18 +151,24 @@ release is named once the release runs of that commit are recorded.
   decoded and the rows missing (`runs/2026-12-21-resets-as-data-and-row-counts.md`).
 * The detector, link, RGMII and SDRAM interfaces have timing budgets with
   every assumed figure marked. RGMII receive goes through a fixed DELAYG and
-  shows 0.61 ns of setup and 0.73 ns of hold margin
+  shows 0.61 ns of setup and 0.73 ns of hold margin, and the SDRAM write
+  data, taken on the falling `sdram_rd` edge, keep at least 1.17 ns of hold
+  and 3.33 ns of setup margin at the part on the routed seeds
   (`doc/interface_timing.rst`, `doc/sdram_timing.rst`).
+* Routing no longer stalls: with the core reset in eight copies of its
+  synchronizer's last stage, every seed of the release run routed in 2,347
+  to 2,713 s with no batch over 30 s, where seeds of c2fc02e were stopped
+  after two hours (`runs/2026-12-21-reset-fanout.md`).
 * Every port has its pin and I/O standard (`scripts/check_pins.py` in CI),
-  and the whole design synthesizes to 32,354 LUT4 of logic, 6,760 carry
+  and the whole design synthesizes to 32,239 LUT4 of logic, 6,751 carry
   cells, 590 LUT RAMs, 50,065 flip-flops, 97 DP16KD and 92 MULT18X18D
-  (`make synth` at the release commit). Placed, it takes 53,327 of the
+  (`make synth` at the release commit). Placed, it takes 53,196 of the
   83,640 logic cells.
 * CI's planted bugs (`tests/mutants/table.tsv`, drawn before any run) are
   all caught, and the planted hold violation stops nextpnr
   (`runs/2026-12-20-ci-planted-bugs.md`, `doc/hold_timing.rst`).
 * CI passes in a fresh clone with an empty HOME: 20 passed, 0 failed, in
-  2,021 s on 8 cores beside place and route (release commit).
+  2,025 s on 8 cores beside place and route (release commit).
 
 ### Open
 
@@ -174,69 +183,65 @@ Each item is open, with its reason.
    it assumes no skew within a domain, and between clocks related through
    logic it applies the clock-to-clock delay with the wrong sign (the
    planted check shows both, and the image has no such pair). On the four
-   release seeds every register input has at least 0.38 ns more than its
+   release seeds every register input has at least 0.37 ns more than its
    hold time, so hold holds while the skew of the primary clock network
    stays below that. The skew is given in the device data sheet, which is
    not available here, so this is unchecked (`doc/hold_timing.rst`,
-   `runs/2026-12-21-release-a05af54.md`).
-2. **Some clocks have little margin.** `sys` meets 125 MHz on seed 4 by
-   1.4 % (126.73 MHz, on the host receiver's ARP address compare), and the
-   core keeps 4.5 % on seed 1 (94.08 MHz, on the gather's `w4_request`).
-   An RTL change in these paths can lose a seed, and each release run
-   takes 64 to 85 minutes a seed. One seed of four had slow routing
-   batches (four of 32 to 126 s), not traced to a net
-   (`runs/2026-12-21-release-a05af54.md`).
-3. **SDRAM write data have almost no hold margin at the part.** The words
-   leave their flops on the falling `sys` edge, the edge that makes the
-   SDRAM clock rise, and on the release seeds the route gives only 0.05 to
-   0.29 ns beyond the part's 0.8 ns hold time, before any clock skew or
-   trace mismatch. Setup keeps more than 4 ns. Commit e790bae takes these
-   flops on the falling `sdram_rd` edge, 1 ns later, and its routed design
-   is not yet recorded (`runs/2026-12-21-release-a05af54.md`).
-4. **Assumed figures not checked here:** the detector interface figures
+   `runs/2026-12-21-release-e790bae.md`).
+2. **Seed 4 of the release run misses `sys` by 0.09 %** (124.89 MHz), on
+   the read side of group B's capture record FIFO: its head data reach the
+   capture writer's take decision 38 tiles away, and the take returns as
+   the clock enable of the head register (8.01 ns, 6.71 ns of it routing).
+   The same logic met on all four seeds of a05af54, so the margin is small
+   rather than absent. Registering the take, or a second head register,
+   would shorten the path, and needs the four seeds routed again. Other
+   thin margins: link A at 123.05 MHz on seed 4 (2.5 %) and the core at
+   94.52 MHz on the committed seed (5.0 %)
+   (`runs/2026-12-21-release-e790bae.md`).
+3. **Assumed figures not checked here:** the detector interface figures
    marked in the datapath document, the ECP5 I/O delays, the PHY's receive
    clock delay and the global network delay of `eth_rxc` (0.3 ns), the board
    traces of the SDRAM and interface budgets, and the DELAYF step and
    direction.
-5. **The smoke test on the netlist is not the release netlist, and covers
+4. **The smoke test on the netlist is not the release netlist, and covers
    little:** its netlist is synthesized with the PHY reset cut to 40 us by a
    top-level parameter (`flow/netlist.tcl`), and it runs the register load
    and reads of `identity` over RGMII, the SDRAM initialization and the
    first rows on each link. No capture, readout or reset runs at gate level.
-6. **The four-state run covers an idle image.** Apart from one reset of each
+5. **The four-state run covers an idle image.** Apart from one reset of each
    domain through the register it runs without detector lines, register
    accesses or Ethernet frames, on the image before technology mapping,
    because Icarus 13 does not compile the RTL. The SDRAM bank address is
    unknown under NOP until the first readout, where the part ignores it
    (`runs/2026-12-21-four-state-run.md`).
-7. **Column origin walk in one direction only.** `rotation_full` moves the
+6. **Column origin walk in one direction only.** `rotation_full` moves the
    origin by 17 columns, from -17 to 0.
-8. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
+7. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
    against about 15,100 for gather, interpolators and packers, and the map
    engine 13,004 against 11,200 (`runs/2026-12-20-unit-timing.md`). The
    whole design fits the device.
-9. **The row engine alone misses the out-of-context goal.** It reaches
+8. **The row engine alone misses the out-of-context goal.** It reaches
    104.2 MHz against the 120 MHz asked for a unit (a third above 90 MHz),
    on the line check's stage path. The core meets 90 MHz in the full device
    (`runs/2026-12-21-core-margin.md`).
-10. **The edge clock assignment depends on nextpnr promoting the link edge
+9. **The edge clock assignment depends on nextpnr promoting the link edge
    clocks before the detector ones**, and the global network assignment on
    nextpnr's cell order (design review R23 and R26). A change in the first
    stops packing with a routing error, and `flow/global_check.py` stops a
    run on the second.
-11. **A held `eth_rx` reset written over Ethernet cannot be released over
+10. **A held `eth_rx` reset written over Ethernet cannot be released over
    Ethernet.** While `eth_rx` is in reset no frame is received, so neither
    the write that clears the bit nor a `sys` reset can arrive, and only a
    power-on reset recovers the port. The specification does not forbid the
    write, and no case makes it.
-12. **Two session situations are checked at unit level only.** At the top
+11. **Two session situations are checked at unit level only.** At the top
     level the two hosts share one host model that sends one command at a
     time, so an open that arrives while another host's command runs is
     covered only by the host port unit testbench. The power cycle of
     `session_power_cycle` holds `reset_n` low and does not reload the
     configuration, so registers with an initial value and no reset are not
     set again as on a real board.
-13. **The edge clock restart's done level is never raised.** The core's
+12. **The edge clock restart's done level is never raised.** The core's
     restart request is a level that falls about five oscillator cycles
     after the sequencer's hold starts, when the restart's `det` reset
     reaches the line window and takes it out of its stale state. A
@@ -245,23 +250,23 @@ Each item is open, with its reason.
     sequencer's done logic is never reached in any run (two lines without
     coverage), and the core does not use it
     (`doc/clock_crossings.rst`, R5; `runs/2026-12-21-top-level-coverage.md`).
-14. **`ROWS_LEFT_OUT`, `ROWS_INVALID` and `SPAN_ROWS` count from link A's
+13. **`ROWS_LEFT_OUT`, `ROWS_INVALID` and `SPAN_ROWS` count from link A's
     header stream,** so rows produced while link A is in reset are not
     counted. No case checks these counters across a link A reset.
-15. **The relock figure is measured on the RTL only** and for a cable pull
+14. **The relock figure is measured on the RTL only** and for a cable pull
     between rows at a 12 us line period. A pull in the middle of a line, a
     loss while a row is produced and a relock at 6.4 us were not run.
-16. **The full-depth capture runs without a stripe,** so the main path is
+15. **The full-depth capture runs without a stripe,** so the main path is
     idle at that depth, and only the first and last five records of each
     slot are read over Ethernet. The other records are compared in the SDRAM
     model's memory.
-17. **`rtl/regbus/host_port_stub.sv` is not used** by the image. It is
+16. **`rtl/regbus/host_port_stub.sv` is not used** by the image. It is
     linted with the rest and left in place.
-18. **CI takes longer than its 20-minute aim.** The fresh-clone run of the
-    release commit took 2,021 s on 8 cores while place and route ran beside
-    it. The planted bug M3 alone runs the 50 cases again (1,117 s), and line
+17. **CI takes longer than its 20-minute aim.** The fresh-clone run of the
+    release commit took 2,025 s on 8 cores while place and route ran beside
+    it. The planted bug M3 alone runs the 50 cases again (1,132 s), and line
     coverage builds the top-level testbench twice more (664 s).
-19. **The 21 x 21 knot image is built only for simulation.** The
+18. **The 21 x 21 knot image is built only for simulation.** The
     specification leaves the finer grid to a later release. The top-level
     testbench builds it (`ASM_KNOTS=21`), and `identity_k21`, `rotation_k21`
     and `line_rate_k21` pass bit for bit, but it has not been synthesized,

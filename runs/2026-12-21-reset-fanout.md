@@ -66,5 +66,9 @@ all four seeds to the end (`runs/2026-12-21-release-a05af54.md`):
 | Router1 time, seed 2 | 5,694 s | 2,978 s |
 | Batches over 30 s | 13 to 33 per seed | 0 on three seeds, 4 on seed 3 (317 s in all) |
 
+The release run of e790bae, with the same reset copies, had no batch over
+30 s on any of its four seeds, and its router1 times were 2,347 to 2,713 s
+(`runs/2026-12-21-release-e790bae.md`).
+
 The four slow batches of seed 3 were not traced to a net, since no debug
 run was made of the new netlist.
