@@ -212,11 +212,12 @@ E1    Edge clock control, ``osc``  sequencer       The CLKDIVF and gearbox reset
                                                    the logic reset ends 320 ns after that.
 ====  ===========================  ==============  ==================================================  ================  =========
 
-No row is measured in a routed design yet. A placement of the whole design
-without routing (nextpnr's estimates, seed 1, no floorplan) kept every domain
-pair below its smallest bound. The closest were ``sys`` to ``det_a`` at
-6.97 ns against 8 ns and ``det_b`` to ``core`` at 7.11 ns against 11.1 ns.
-The tightest bound, C5, had 1.82 ns against 4.5 ns.
+Every bounded pair is measured in the routed designs of the release run
+(`Routed delays of the release run`_). On the committed seed of release
+e790bae the closest to their bounds are ``det_b`` to ``core`` at 7.16 ns
+against 11.1 ns, ``sys`` to ``det_b`` at 3.97 ns against 8 ns, and the
+tightest bound, C5 and C8 on the falling ``sdram_rd`` edge, at 2.80 ns
+against 4.5 ns.
 
 Fixed crossings
 ---------------

@@ -281,8 +281,9 @@ First open after power-on makes        ``session_power_cycle``, a command of the
 session 1                              delivered after a new run opened its session
 =====================================  ==============================================================
 
-The ``session_`` cases of the top-level testbench are not written yet.
-Until they are, the host port unit testbench (``tb/unit/host_tb.sv``) plays
-each of the session counterexamples against the engine over RGMII, and
-``make host-mutants`` breaks each session rule in a copy of the engine,
-which the testbench must catch.
+The ``session_`` cases and ``host_restart`` of the top-level testbench play
+these situations through the RGMII pins, and ``make tb-host-mutants`` builds
+six broken copies of the engine that they must catch. The host port unit
+testbench (``tb/unit/host_tb.sv``) also plays each of the session
+counterexamples against the engine, and ``make host-mutants`` breaks each
+session rule in a copy of the engine, which that testbench must catch.

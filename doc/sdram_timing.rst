@@ -105,8 +105,8 @@ net from the flop to the pad, less the ODDRX1F's clock to output (0.739 to
 =========================================  ==============  ===============
 Routed design                              d, least        d, most
 =========================================  ==============  ===============
-Release a05af54, falling ``sys``           0.85 ns         2.35 ns
-Release e790bae, falling ``sdram_rd``       0.97 ns         2.17 ns
+Commit a05af54, falling ``sys``            0.85 ns         2.35 ns
+Release e790bae, falling ``sdram_rd``      0.97 ns         2.17 ns
 =========================================  ==============  ===============
 
 With the launch on the falling ``sys`` edge the window was 0.8 to 6.5 ns,

@@ -209,7 +209,7 @@ link does not send. The testbench checks, besides the rows:
   acknowledge and Ethernet transmit, the SDRAM read FIFO, the received frame
   FIFO, and the held reset requests in the ``osc`` sequencer. The
   ``sdram_rd`` probe sees no traffic in these cases, because no capture
-  readout runs yet.
+  readout runs in them.
 
 The reset cases keep the forced register master, because the access in the
 first cycle after a reset cannot be timed over Ethernet. ``reset_sdram_rd_ethernet``
