@@ -264,7 +264,8 @@ Each item is open, with its reason.
     linted with the rest and left in place.
 17. **CI takes longer than its 20-minute aim.** The fresh-clone run of the
     release commit took 2,025 s on 8 cores while place and route ran beside
-    it. The planted bug M3 alone runs the 50 cases again (1,132 s), and line
+    it, and the run of commit 54b92ae (documents and the summary script
+    after the release) 1,609 s on an otherwise idle machine. The planted bug M3 alone runs the 50 cases again (1,132 s), and line
     coverage builds the top-level testbench twice more (664 s).
 18. **The 21 x 21 knot image is built only for simulation.** The
     specification leaves the finer grid to a later release. The top-level
