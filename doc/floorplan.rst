@@ -37,22 +37,11 @@ its region stops the placer, so every box holds well more than its cells.
 The line buffer read registers carry no beamlet in their names, and the
 script follows their data input back to the EBR to find their region.
 
-Region use in the routed design of commit 6b09491, seed 4
-(``runs/2026-12-21-four-seeds-without-allow-fail.md``):
+The cells constrained to each region and the hard blocks inside its box, in
+the committed seed of the release run of commit e790bae, are listed below
+(``scripts/region_table.py`` writes the table from the run's ``stdout.txt``).
 
-==================  ======  ==========  ==============
-Region              Cells   DP16KD      MULT18X18D
-==================  ======  ==========  ==============
-``buffer_left``     1,040   28 of 42    0 of 21
-``buffer_centre``   368     8 of 40     0 of 20
-``buffer_right``    1,040   28 of 40    0 of 20
-``receiver_a``      5,287   0 of 42     8 of 22
-``receiver_b``      5,288   0 of 40     8 of 20
-``link_a``          2,173   4 of 18     0 of 36
-``link_b``          2,172   4 of 17     0 of 32
-``system``          4,600   4 of 25     0 of 26
-``sdram``           2,705   3 of 27     0 of 27
-==================  ======  ==========  ==============
+.. include:: floorplan_regions.inc
 
 Placement
 ---------
