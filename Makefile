@@ -14,7 +14,7 @@ SIM_LIB := $(sort $(wildcard sim/ecp5/*.sv))
 LPF     := constraints/assembler.lpf
 TOP     := assembler_top
 
-.PHONY: all lint model-test synth pack pnr release hold-check ci model clean help
+.PHONY: all lint model-test synth pack pnr release release-report hold-check ci model clean help
 
 help:
 	@echo "make ci         lint, model tests, unit and top-level simulation, line coverage, synthesis, packing, planted bugs"
@@ -24,6 +24,7 @@ help:
 	@echo "make pack       nextpnr packing for LFE5U-85F CABGA756 with the LPF"
 	@echo "make pnr        full place and route, SEED=$(SEED)"
 	@echo "make release    place and route on seeds $(SEEDS) side by side, and the release runs"
+	@echo "make release-report  hold margins, routed crossings, interface windows and placement pictures of the seeds"
 	@echo "make hold-check nextpnr must stop on a planted hold violation and pass its control"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make coverage   line coverage of rtl/ from the CI cases and the unit testbenches"
@@ -69,6 +70,20 @@ pnr: $(BUILD)/synth/$(TOP).json $(LPF)
 release: $(BUILD)/synth/$(TOP).json $(LPF)
 	$(PYTHON) scripts/pnr.py --json $< --lpf $(LPF) --seeds $(SEEDS) --floorplan $(FLOORPLAN) \
 	  --out $(BUILD)/pnr -- --detailed-timing-report
+
+# Figures of the release seeds: hold margin, crossings, interface windows, placement pictures
+release-report: $(BUILD)/synth/$(TOP).json
+	@mkdir -p $(BUILD)/release
+	for seed in $(SEEDS); do \
+	  $(PYTHON) scripts/hold_margin.py $(BUILD)/pnr/seed$$seed/report.json > $(BUILD)/release/hold_seed$$seed.txt || exit 1; \
+	  $(PYTHON) scripts/cdc_list.py --netlist $< --doc doc/clock_crossings.rst \
+	    --report $(BUILD)/pnr/seed$$seed/report.json > $(BUILD)/release/cdc_seed$$seed.txt || exit 1; \
+	  $(PYTHON) scripts/placement_png.py --cells $(BUILD)/pnr/seed$$seed/placement.tsv \
+	    $(BUILD)/release/placement_seed$$seed.png || exit 1; \
+	done
+	$(PYTHON) scripts/io_windows.py $(addprefix $(BUILD)/pnr/seed,$(SEEDS)) | tee $(BUILD)/release/io_windows.txt
+	head -n 4 $(BUILD)/release/hold_seed*.txt
+	tail -n 1 $(BUILD)/release/cdc_seed*.txt
 
 # Hold check on a small planted design
 hold-check:
