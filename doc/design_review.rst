@@ -8,7 +8,8 @@ went into the specification, and the test or run that must cover it. Rows
 R14 to R20 came up while the specification was written, R21 to R26 while
 the model and the RTL were written and run, R27 to R30 in the review of
 host sessions, R31 when the resets were reworked, and R32 when the
-cases beyond the limit of clipped rows ran. The last column says which of
+cases beyond the limit of clipped rows ran. R33 to R35 came from the
+review of the 21-knot image. The last column says which of
 the named tests have run and passed. A name without a result has not been
 run, mostly because the case does not exist yet (see the known issues in
 the README).
@@ -412,3 +413,61 @@ the README).
        one cycle after it was armed) and pass after it, with
        ``skew_allowance``, ``stripe_boundary``, ``fetch_window`` and the row
        engine unit cases.
+   * - R33
+     - The scheduling model that predicts which rows of a case leave
+       ``INVALID`` or are skipped takes its plan latencies (71 cycles after
+       a row that costs the half engines nothing, 64 after a skipped row)
+       from the trace of the 17-knot image. With 21 knots the row setup
+       streams 42 knot words instead of 34 and takes 62 cycles instead of
+       54, so each of these plans comes 8 cycles later than modelled, and
+       the error adds up along a chain of such rows. In ``stripe_taken_late``
+       built for 21 knots, the RTL starts rows 11 to 15 of the second stripe
+       92 cycles later than the model, and in ``clipped_rows_skipped`` it
+       skips the last row 170 cycles later, while a row is left open only
+       within 16 cycles of a limit. With the second stripe six lines
+       instead of four into the first, the model expects row 8 valid at an
+       age of 2,494 cycles. The RTL plans it at 2,562, past the start limit,
+       and sends it ``INVALID``, so the case fails with 643 wrong words on
+       each link.
+     - medium
+     - Both plan latencies grow by 2 (K - 17) cycles, as the stripe take
+       in the model already does, and ``make tb-trace`` also builds the
+       testbench with 21 knots and compares the 21-knot cases. With the
+       change the three cases above agree with the RTL within 4.3 cycles,
+       and the six-line case passes.
+     - Open. ``make tb-trace`` on 21-knot copies of ``stripe_taken_late``
+       (second stripe four and six lines into the first),
+       ``clipped_rows_skipped`` and ``stripe_boundary``.
+   * - R34
+     - With knot columns 192 pixels apart instead of 240, the same
+       difference between neighbouring knots gives a y gradient 25 %
+       steeper, and every quad that reaches a third line costs a split
+       fetch. A grid whose ``KY`` alternates between -2.125 and +2.125
+       lines from one knot column to the next, with no rotation, is well
+       inside the +-12 lines of the calibration limit. At 21 knots its rows
+       take 569 cycles (``WORST_ROW`` of the RTL, and the model's figure)
+       against the 560 of the row engine budget, while the same grid at 17
+       knots takes 544. At 4.125 lines either way a row takes 599 cycles,
+       more than a line period, so the rows fall behind the lines and about
+       one in 23 leaves ``INVALID`` (three of 160 rows on the RTL). At 17
+       knots the model first exceeds 560 cycles at 3.25 lines either way.
+     - medium
+     - The calibration limits of the specification bound the ``KY``
+       difference between neighbouring knot columns, for example to 2 lines
+       (2,048 units), for which the model gives at most 544 cycles at 21
+       knots over eight line phases and rotations of -6, 0 and +6 mrad. The
+       split fetch estimate of the row engine budget then counts this
+       gradient beside the rotation.
+     - Open. A 21-knot case at the bound with ``WORST_ROW`` at most 560,
+       and the grid above, which fails that bound on the RTL with 569
+       cycles.
+   * - R35
+     - The interface gives ``VERSION`` the reset value 0x01000011. Its bits
+       7 to 0 carry the knot count, so the 21-knot image reads 0x01000015,
+       as both testbenches expect, and a check written from the table fails
+       it.
+     - low
+     - The reset column gives 0x01000000 plus ``K``, which is 0x01000011 at
+       17 knots and 0x01000015 at 21.
+     - Open. The register check of ``make map-unit-21`` reads 0x01000015
+       and passes, and the interface table is brought into line with it.
