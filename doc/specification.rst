@@ -255,6 +255,18 @@ pipelines then take a turnaround of 44 cycles before a waiting next row makes
 its first fetch, so a row takes 480 + splits + 44 cycles. At full rotation
 about 2 % of quads cross a line boundary, about 10 split fetches per half row.
 
+The distortion grid adds splits of its own, because a ``KY`` step between
+neighbouring knot columns tilts the source line across the 240 or 192 pixels
+between them. The calibration must therefore keep the ``KY`` difference
+between neighbouring knot columns within 2 lines (2,048 units). At that
+bound the model gives at most 544 cycles a row with 21 knots, over eight
+line phases and rotations of -6, 0 and +6 mrad. Steeper grids are still
+assembled by the same rules, but their rows can exceed 560 cycles. A grid
+that alternates by 2.125 lines from column to column takes 569 cycles with
+21 knots and 544 with 17, and at 4.125 lines a row takes 599 cycles, more
+than a line period, so the rows fall behind the lines and some leave
+``INVALID`` at their start limit.
+
 We require the worst row, counted from the first fetch of a row to the first
 fetch of the next when that row is already waiting, to take at most 560 core
 cycles, 16 cycles (2.8 %) below the 576 of a line period. The clock

@@ -18,8 +18,9 @@ START_LATENCY = 30
 END_LATENCY = START_LATENCY + 63    # after the first byte of the next line, the rest of its header
 ARM_LATENCY = 3
 DECISION_LATENCY = 3
-PLAN_LATENCY = 71                   # after a row that costs the half engines nothing
+PLAN_LATENCY = 71                   # after a row that costs the half engines nothing, K = 17
 SKIP_PLAN_LATENCY = 64
+KNOT_PLAN_COST = 2                  # row setup cycles per knot column beyond 17 (two knot rows)
 INVALID_COST = 12
 CLOSE_COST = 20                     # production limit to the next decision
 HEADER_LATENCY = 9                  # INVALID start to its header, a valid row's is its end
@@ -129,6 +130,8 @@ def schedule(case, result):
     timeline = Timeline(case, result.receptions)
     links = [Link(), Link()]
     knots = case.knots
+    plan_latency = PLAN_LATENCY + KNOT_PLAN_COST * (knots - 17)
+    skip_plan_latency = SKIP_PLAN_LATENCY + KNOT_PLAN_COST * (knots - 17)
     engine_free = plan_time = done = 0.0
     sid = None
     timings = []
@@ -137,8 +140,7 @@ def schedule(case, result):
         timings.append(timing)
         if row.sid != sid:
             if sid is not None:
-                # The map engine's setup takes 8 cycles more with K = 21, which no trace has measured
-                plan_time = max(plan_time, done + knots * knots + STRIPE_TAKE + 2 * (knots - 17))
+                plan_time = max(plan_time, done + knots * knots + STRIPE_TAKE + KNOT_PLAN_COST * (knots - 17))
             sid = row.sid
         included = case.inclusion.get((row.sid, row.row), (True, True))
 
@@ -180,7 +182,7 @@ def schedule(case, result):
             start = max(available, timing.ready)
             done = start + row_cycles(row) - 3
             engine_free = start + row_cycles(row)
-            plan_time = max(plan_time, start + PLAN_LATENCY)
+            plan_time = max(plan_time, start + plan_latency)
             closing = arm + PRODUCTION_LIMIT
             timing.near_production_limit = abs(done - closing) <= MARGIN
             if done > closing:
@@ -191,12 +193,12 @@ def schedule(case, result):
             start = available
             done = start + HEADER_LATENCY
             engine_free = start + INVALID_COST
-            plan_time = start + PLAN_LATENCY
+            plan_time = start + plan_latency
         else:
             start = max(engine_free, plan_time, arm + SEND_LIMIT)
             done = start + 2
             engine_free = start + 3
-            plan_time = start + SKIP_PLAN_LATENCY
+            plan_time = start + skip_plan_latency
         timing.start = start
         if timing.outcome != "skipped":
             for index, link in enumerate(links):
