@@ -2,6 +2,7 @@
 """Run cases on the scheduler trace build and compare each row's start with the model's schedule."""
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import statistics
@@ -86,9 +87,14 @@ def compare(name, text):
     return lines, ok
 
 
-def trace_case(binary, case_dir, log_dir):
+def trace_case(binaries, case_dir, log_dir):
     name = os.path.basename(os.path.normpath(case_dir))
     log = os.path.join(log_dir, name + ".log")
+    with open(os.path.join(case_dir, "case.json")) as handle:
+        knots = int(json.load(handle)["knots"])
+    binary = binaries.get(knots)
+    if binary is None:
+        return [f"RESULT row trace {name}: FAIL, no trace build with {knots} knots"], False
     with open(log, "w") as handle:
         subprocess.run([binary, "--case", case_dir], stdout=handle, stderr=subprocess.STDOUT)
     with open(log, errors="replace") as handle:
@@ -98,15 +104,19 @@ def trace_case(binary, case_dir, log_dir):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--binary", required=True, help="testbench built with TB_ROW_TRACE")
+    parser.add_argument("--binary-k21", help="the same with K = 21")
     parser.add_argument("--log-dir", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("cases", nargs="+", help="case directories")
     args = parser.parse_args()
     os.makedirs(args.log_dir, exist_ok=True)
+    binaries = {17: args.binary}
+    if args.binary_k21:
+        binaries[21] = args.binary_k21
 
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [pool.submit(trace_case, args.binary, case, args.log_dir) for case in args.cases]
+        futures = [pool.submit(trace_case, binaries, case, args.log_dir) for case in args.cases]
         for future in futures:
             lines, ok = future.result()
             print("\n".join(lines), flush=True)

@@ -96,9 +96,11 @@ tb-long: $(TB_BIN) $(TB_BIN_K21)
 	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(TB_LONG_WALL) --jobs $(TB_JOBS) \
 	  -- --row-limit 560 $(TB_ARGS) -- $(addprefix $(TB_LONG_DIR)/,$(TB_LONG_CASES))
 
-# Scheduler trace of K = 17 cases against the model's schedule, outside CI
-TB_TRACE_OUT   := $(BUILD)/tb/trace
-TB_TRACE_CASES ?= $(filter-out %_k21/,$(TB_CASES))
+# Scheduler trace of every case against the model's schedule, outside CI. The K = 21 cases run
+# on their own trace build, because the row setup streams more knot words there.
+TB_TRACE_OUT     := $(BUILD)/tb/trace
+TB_TRACE_OUT_K21 := $(BUILD)/tb/trace_k21
+TB_TRACE_CASES   ?= $(TB_CASES)
 
 $(TB_TRACE_OUT)/Vtb_top: $(SIM_LIB) $(RTL) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/tb.mk
 	@mkdir -p $(TB_TRACE_OUT)
@@ -106,8 +108,15 @@ $(TB_TRACE_OUT)/Vtb_top: $(SIM_LIB) $(RTL) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/t
 	  $(SIM_LIB) $(RTL) $(TB_SV) $(abspath $(TB_CXX)) > $(TB_TRACE_OUT)/build.log 2>&1 \
 	  || { tail -40 $(TB_TRACE_OUT)/build.log; exit 1; }
 
-tb-trace: $(TB_TRACE_OUT)/Vtb_top
-	$(PYTHON) tb/row_trace.py --binary $< --log-dir $(TB_TRACE_OUT)/run --jobs $(TB_JOBS) $(TB_TRACE_CASES)
+$(TB_TRACE_OUT_K21)/Vtb_top: $(SIM_LIB) $(RTL) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/tb.mk
+	@mkdir -p $(TB_TRACE_OUT_K21)
+	verilator $(TB_VFLAGS) +define+TB_ROW_TRACE $(TB_K21_DEFINE) -Mdir $(TB_TRACE_OUT_K21) -o Vtb_top \
+	  $(SIM_LIB) $(RTL) $(TB_SV) $(abspath $(TB_CXX)) > $(TB_TRACE_OUT_K21)/build.log 2>&1 \
+	  || { tail -40 $(TB_TRACE_OUT_K21)/build.log; exit 1; }
+
+tb-trace: $(TB_TRACE_OUT)/Vtb_top $(TB_TRACE_OUT_K21)/Vtb_top
+	$(PYTHON) tb/row_trace.py --binary $(TB_TRACE_OUT)/Vtb_top --binary-k21 $(TB_TRACE_OUT_K21)/Vtb_top \
+	  --log-dir $(TB_TRACE_OUT)/run --jobs $(TB_JOBS) $(TB_TRACE_CASES)
 
 # Full-depth capture, outside CI: two slots of CAPTURE_FULL_LINES lines at 6.4 us, case written to the build tree
 CAPTURE_FULL_LINES ?= 61680
