@@ -116,7 +116,8 @@ their send limit by scheduling every row in core cycles, from the line times
 of each group in the case, the fetch cycles of each row and the link credits
 (``model/asmodel/schedule.py``). Its few latencies were read from a build of
 the testbench that traces the scheduler, and ``make tb-trace`` compares every
-row's start and outcome with the RTL's on the K = 17 cases. Only a row decided
+row's start and outcome with the RTL's on every case, the K = 21 cases on a
+second trace build with 21 knots. Only a row decided
 within 16 cycles of a limit is left open, with its ``INVALID`` packet allowed,
 or allowed to be missing near the send limit.
 
@@ -309,6 +310,22 @@ write that would release it could not be received.
      - a second stripe that starts four lines into the first and is taken when the first ends, its rows 0 to 7 skipped at their send limit, 8 and 9 ``INVALID``, 10 to 15 valid
      - CI
      - generated, fails (twelfth known issue of the README)
+   * - ``stripe_taken_late_k21``, ``stripe_taken_late_six_k21``
+     - ``stripe_taken_late`` with 21 knots, the second stripe four or six lines into the first, its rows 0 to 8 (or 0 to 5) skipped at their send limit, 9 and 10 (or 6 to 8) ``INVALID``, the rest valid
+     - CI
+     - generated, passes
+   * - ``clipped_rows_skipped_k21``
+     - ``clipped_rows_skipped`` with 21 knots, rows 6 to 9 ``INVALID`` and 10 to 31 skipped as with 17, the skips 72 cycles apart
+     - CI
+     - generated, passes
+   * - ``knot_gradient_k21``
+     - ``KY`` stepping by the specification's 2 lines between neighbouring knot columns at a rotation of 4 mrad, 544 cycles a row in the model, ``WORST_ROW`` between 480 and 560
+     - CI
+     - generated, passes
+   * - ``knot_gradient_steep_k21``
+     - ``KY`` stepping by 8.25 lines, 599 cycles a row at the 6.4 us line period, so the rows fall behind the lines, rows 103, 126 and 148 ``INVALID`` at their start limit, ``WORST_ROW`` exactly 599
+     - CI
+     - generated, fails on rows 148 and 149 (*Design review*, R34)
    * - ``reset_det_a``, ``reset_det_b``
      - a detector domain reset alone between rows for four line periods, rows meanwhile leave the group out, relock without an edge clock restart, group counts, gains other than 1 and delay taps of 3 to 35 kept through the reset
      - CI

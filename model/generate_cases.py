@@ -22,7 +22,7 @@ from asmodel.params import (ONE, BEAMLETS, REG_ARM, REG_L0, REG_NL, REG_NR, REG_
 from asmodel.run import Case, closed_packets, run  # noqa: E402
 from asmodel import statistics  # noqa: E402
 from asmodel.statistics import ClockLoss  # noqa: E402
-from asmodel.schedule import schedule  # noqa: E402
+from asmodel.schedule import row_cycles, schedule  # noqa: E402
 import capture_cases  # noqa: E402
 from capture_cases import CaptureSetup  # noqa: E402
 import register_cases  # noqa: E402
@@ -889,6 +889,120 @@ def worst_row(knots=17):
     return case
 
 
+# 21-knot schedule and knot gradients
+
+def late_stripe_k21(name, lines_in, description):
+    """stripe_taken_late at 21 knots, with the second stripe lines_in lines into the first."""
+    rng = np.random.default_rng(331)
+    first = plain_stripe(21, 16, 0x0331)
+    late = Stripe(L0=first.L0 + lines_in, NL=18, NR=16, SID=0x0332, geometry=Geometry(21), PY=1)
+    case = make_case(name, description, 21, [first, late], varied_levels(rng), rng, noise=2)
+    case.counters = quiet_counters()
+    return case
+
+
+def stripe_taken_late_k21():
+    return late_stripe_k21(
+        "stripe_taken_late_k21", 4,
+        "stripe_taken_late at 21 knots. The second stripe starts four lines into the first and is taken "
+        "when the first ends. Its rows 0 to 8 are planned 3,700 to 7,800 cycles after their arm time and "
+        "are skipped, rows 9 and 10 leave INVALID, and rows 11 to 15 start valid.")
+
+
+def stripe_taken_late_six_k21():
+    return late_stripe_k21(
+        "stripe_taken_late_six_k21", 6,
+        "stripe_taken_late at 21 knots with the second stripe six lines into the first. Rows 0 to 5 of "
+        "the second stripe are skipped and rows 6 to 8 leave INVALID. Row 8 is planned 2,558 cycles "
+        "after its arm time, past its start limit, and would be planned 72 cycles earlier, and leave "
+        "valid, with the plan latencies of the 17-knot row setup. Rows 9 to 15 start valid.")
+
+
+def clipped_rows_skipped_k21():
+    case = clipped_rows_skipped(21)
+    case.name = "clipped_rows_skipped_k21"
+    case.description = ("clipped_rows_skipped at 21 knots. Rows 1 to 31 of the dense stripe share its last "
+                        "line. Rows 0 to 5 leave valid, rows 6 to 9 INVALID on time, and rows 10 to 31 are "
+                        "skipped at their send limit, 72 cycles apart instead of 64, row 31 with its "
+                        "STRIPE_END. The next stripe follows whole under its own SID.")
+    return case
+
+
+def alternating_ky(knots, step):
+    """KY of -step / 2 and +step / 2 in alternate knot columns, alike in every knot row."""
+    return [[step // 2 if j % 2 else -(step // 2) for j in range(knots)] for _ in range(knots)]
+
+
+def knot_gradient(name, description, step, theta, oy_lines, rows):
+    rng = np.random.default_rng(421)
+    geometry = Geometry(21)
+    geometry.KY = alternating_ky(21, step)
+    stripe = Stripe(L0=FIRST_INDEX + LEAD_LINES, NL=rows + 30, NR=rows, SID=0x0421, geometry=geometry,
+                    OY=lines(oy_lines), THETA=theta, PY=1)
+    case = make_case(name, description, 21, [stripe], varied_levels(rng), rng, noise=3, trigger_ns=6400,
+                     ppm={"det_a": 100, "det_b": 20, "osc": 20})
+    case.counters = quiet_counters()
+    return case
+
+
+# Steepest KY step between neighbouring knot columns that the calibration limits allow
+KNOT_STEP_BOUND = 2_048
+
+
+def knot_gradient_k21():
+    # 4 mrad at a line phase of 0.25 gives the longest row of this step that stays clear of SPAN
+    case = knot_gradient(
+        "knot_gradient_k21",
+        "KY alternates between -1 and +1 line from one knot column to the next, the 2-line step of the "
+        "calibration limits, at a rotation of 4 mrad and the 6.4 us line period. Every row takes 544 "
+        "cycles in the model, and WORST_ROW must stay within 560.",
+        KNOT_STEP_BOUND, 67_109, 1.25, 24)
+    case.worst_row = WORST_ROW_BOUND
+    return case
+
+
+def knot_gradient_steep_k21():
+    # The rows lose only 23 cycles each on the lines, so it takes 126 rows to pass a start limit by
+    # more than 16 cycles
+    case = knot_gradient(
+        "knot_gradient_steep_k21",
+        "KY alternates between -4.125 and +4.125 lines from one knot column to the next, four times the "
+        "step of the calibration limits, without rotation at the 6.4 us line period. Every row takes "
+        "599 cycles, more than the 576 of a line period, so the rows fall behind the lines. Rows 103, 126 "
+        "and 148 leave INVALID at their start limit, and rows 102, 124, 125 and 147, within 16 cycles of "
+        "a limit, may leave either way. WORST_ROW must read 599.",
+        4 * KNOT_STEP_BOUND + 256, 0, 5.0, 150)
+    case.worst_row = [599, 599]
+    return case
+
+
+def stripe_outcomes(sid, skipped, invalid):
+    """Expectation that the rows of one stripe are skipped and sent INVALID as listed, none left open."""
+    def check(case, result):
+        found_skipped = [row.row for row in rows_of(result, sid)
+                         if all((link, row.sid, row.row) in case.not_sent for link in range(2))]
+        found_invalid = sorted(r for s, r in case.force_invalid if s == sid)
+        checks.require(found_skipped == skipped and found_invalid == invalid,
+                       f"skipped {found_skipped}, INVALID {found_invalid}")
+        checks.require(not case.may_be_invalid and not case.rows_allowed_missing, "open rows")
+    return check
+
+
+def knot_step_rows(cycles, invalid, open_rows):
+    """Expectation of a knot gradient case: time of every row built, INVALID rows, rows left open."""
+    def check(case, result):
+        built = [row for row in result.rows if not row.invalid]
+        times = sorted({row_cycles(row) for row in built})
+        found_invalid = sorted(r for _, r in case.force_invalid)
+        found_open = sorted({r for _, r in case.may_be_invalid}
+                            | {entry["first"] for entry in case.rows_allowed_missing})
+        checks.require(times == [cycles], f"row times {times}")
+        checks.require(found_invalid == invalid and found_open == open_rows,
+                       f"INVALID {found_invalid}, open {found_open}")
+        checks.require(not any(row.span or row.mask != (0, 0) for row in built), "a row flagged")
+    return check
+
+
 # Statistics and relock
 
 HIST_START = LEAD_LINES + 4
@@ -1497,6 +1611,11 @@ EXPECTATIONS = {
     "clipped_rows_skipped": skipped_rows,
     "skew_allowance": rows_at_skew_allowance,
     "stripe_taken_late": late_stripe_rows,
+    "stripe_taken_late_k21": stripe_outcomes(0x0332, list(range(9)), [9, 10]),
+    "stripe_taken_late_six_k21": stripe_outcomes(0x0332, list(range(6)), [6, 7, 8]),
+    "clipped_rows_skipped_k21": skipped_rows,
+    "knot_gradient_k21": knot_step_rows(544, [], []),
+    "knot_gradient_steep_k21": knot_step_rows(599, [103, 126, 148], [102, 124, 125, 147]),
 }
 
 
@@ -1551,6 +1670,11 @@ COMMITTED_CASES = {
     "session_stale_command": session_stale_command,
     "session_takeover": session_takeover,
     "session_power_cycle": session_power_cycle,
+    "stripe_taken_late_k21": stripe_taken_late_k21,
+    "stripe_taken_late_six_k21": stripe_taken_late_six_k21,
+    "clipped_rows_skipped_k21": clipped_rows_skipped_k21,
+    "knot_gradient_k21": knot_gradient_k21,
+    "knot_gradient_steep_k21": knot_gradient_steep_k21,
 }
 
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
