@@ -435,9 +435,15 @@ the README).
        testbench with 21 knots and compares the 21-knot cases. With the
        change the three cases above agree with the RTL within 4.3 cycles,
        and the six-line case passes.
-     - Open. ``make tb-trace`` on 21-knot copies of ``stripe_taken_late``
-       (second stripe four and six lines into the first),
-       ``clipped_rows_skipped`` and ``stripe_boundary``.
+     - ``make tb-trace``, which now also runs a 21-knot trace build:
+       ``stripe_taken_late_k21``, ``stripe_taken_late_six_k21`` (second
+       stripe six lines into the first, row 8 ``INVALID``) and
+       ``clipped_rows_skipped_k21`` pass bit for bit, and their row starts
+       agree with the RTL within 4.3, 4.3 and 2.9 cycles. With the 17-knot
+       plan latencies in a copy of the model the trace fails all three by
+       100, 369 and 170 cycles, with row 8 of the six-line case valid in
+       the model, and that case generated from the copy fails on row 8 of
+       both links. No 21-knot copy of ``stripe_boundary`` has run.
    * - R34
      - With knot columns 192 pixels apart instead of 240, the same
        difference between neighbouring knots gives a y gradient 25 %
@@ -458,9 +464,17 @@ the README).
        knots over eight line phases and rotations of -6, 0 and +6 mrad. The
        split fetch estimate of the row engine budget then counts this
        gradient beside the rotation.
-     - Open. A 21-knot case at the bound with ``WORST_ROW`` at most 560,
-       and the grid above, which fails that bound on the RTL with 569
-       cycles.
+     - ``knot_gradient_k21`` (``KY`` steps of 2 lines at 4 mrad) passes
+       with ``WORST_ROW`` at 544, and fails with its bound lowered to 543.
+       ``knot_gradient_steep_k21`` (steps of 8.25 lines, 150 rows) reads
+       599 cycles as modelled, and rows 103 and 126 leave ``INVALID`` as
+       predicted, but the case fails. Row 147, left open within 16 cycles
+       of its production limit, ends in time in the RTL, so row 148 starts
+       before its start limit and is closed, and row 149 leaves
+       ``INVALID``, where the model expects 148 ``INVALID`` and 149 valid.
+       The rows after the close of row 125 start 10 cycles earlier in the
+       RTL than in the model. The 569-cycle grid above has not run as a
+       case.
    * - R35
      - The interface gives ``VERSION`` the reset value 0x01000011. Its bits
        7 to 0 carry the knot count, so the 21-knot image reads 0x01000015,
