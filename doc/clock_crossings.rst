@@ -147,13 +147,14 @@ R2    Register reply, 33 bits,     handshake       ``core_reply`` is written in 
                                                    gives a timeout after 1,024 cycles (8.2 us).
 R3    Core held in reset, ``osc``  reset           Tells the bridge to answer ``RESET`` at once (see   none              pair
       to ``sys``                   synchronizer    `Fixed crossings`_).                                                  table
-R4    Reset register, 9 bits,      two-flop        Each bit is a level of its own. The ``sys`` and     none              pair
-      ``sys`` to ``osc``                           ``osc`` bits are pulses of 32 ``sys`` cycles                          table
-                                                   (256 ns), 6.4 ``osc`` periods.
-R5    Edge clock restart,          two-flop        Request levels held by the core until the           none              pair
-      ``core`` to ``osc``                          ``det`` reset is seen. The sequencer's done level                     table
-                                                   is not used in the core and is removed in
-                                                   synthesis.
+R4    Reset register, 9 bits,      two-flop        Each bit is a level of its own. The ``sys``,        none              pair
+      ``sys`` to ``osc``                           ``eth_rx`` and ``osc`` bits are pulses of 32                          table
+                                                   ``sys`` cycles (256 ns), 6.4 ``osc`` periods. A
+                                                   ``sys`` or ``eth_rx`` edge is kept through an
+                                                   ``osc`` reset.
+R5    Edge clock restart,          two-flop each   Four-phase handshake. The core holds its request    none              pair
+      ``core`` and ``osc``         way             until it sees done, and the sequencer holds done                      table
+                                                   until it sees the request low.
 R6    PLL lock to ``osc``, and     two-flop        Independent levels.                                 none              pair
       lock status ``osc`` to                                                                                             table
       ``sys``
@@ -359,6 +360,7 @@ R2    core      sys       register       -      u_regbus.u_ack_sync.meta
 R3    osc       sys       async reset    -      u_clock_reset.u_sys_core_down.chain
 R4    sys       osc       register       -      u_clock_reset.u_request_sync.meta
 R5    core      osc       register       -      u_clock_reset.u_restart_sync.meta
+R5    osc       core      register       -      u_clock_reset.u_restart_done_sync.meta
 R6    pll       osc       register       -      u_clock_reset.u_lock_sync.meta
 R6    osc       sys       register       -      u_host.u_registers.u_locked_sync.meta
 R7    osc       core      async reset    -      u_clock_reset.u_core_reset.chain

@@ -153,9 +153,9 @@ Address  Name               Access  Bits  Reset       Effect
 0x0002   ``RESET``          RW      9     0           One bit per domain: 0 ``core``, 1 ``det_a``,
                                                       2 ``det_b``, 3 ``link_a``, 4 ``link_b``, 5 ``sys``,
                                                       6 ``sdram_rd``, 7 ``eth_rx``, 8 ``osc``. A 1 holds
-                                                      the domain in reset until a 0 is written. Bits 5 and
-                                                      8 give one reset and read 0. Bit 5 acts after the
-                                                      reply has left.
+                                                      the domain in reset until a 0 is written. Bits 5, 7
+                                                      and 8 give one reset and read 0. Bit 5 acts after
+                                                      the reply has left.
 0x0010   ``STATUS``         R       10    0           bit 0 group A up, 1 group B up, 2 link A ready,
                                                       3 link B ready, 4 stripe active, 5 armed,
                                                       6 histogram running, 7 histogram done, 8 ``det_a``
@@ -251,12 +251,12 @@ Address                  Name                   Access  Effect
 0x0320 + ``g``           ``HEADER_ERRORS``      R       bad header CRCs of group ``g``
 0x0322 + ``g``           ``DOWN``               R       times group ``g`` went down
 0x0324 + ``g``           ``RELOCKS``            R       relocked indices of group ``g`` accepted
-0x0326 + ``g``           ``LEFT_OUT``           R       rows that left group ``g`` out
+0x0326 + ``g``           ``LEFT_OUT``           R       rows made without group ``g``
 0x0328 + ``k``           ``ROWS_SENT``          R       packets whose trailer left link ``k`` (0 = A, 1 = B)
-0x032A                   ``ROWS_INVALID``       R       rows closed as ``INVALID``
+0x032A                   ``ROWS_INVALID``       R       rows made ``INVALID``
 0x032B + ``k``           ``ROWS_NOT_SENT``      R       rows lost to a reset of link ``k``, a cut packet included
 0x032D                   ``ROWS_SKIPPED``       R       rows skipped after both groups were down or at their send limit
-0x032E                   ``SPAN_ROWS``          R       rows with the ``SPAN`` flag
+0x032E                   ``SPAN_ROWS``          R       rows made with the ``SPAN`` flag
 0x032F                   ``WORST_ROW``          R       longest row in core cycles
 0x0330                   ``STAT_CLEAR``         W       any write clears 0x0300 to 0x032F
 0x0331                   ``HIST_CONTROL``       RW      bits 9 to 0 lines per accumulation (1 to 1,023, reset 1).
@@ -265,6 +265,13 @@ Address                  Name                   Access  Effect
 0x1000 + 256 ``b`` +     ``HIST``               R       bin ``v`` (raw pixel value) of beamlet ``b``, 18 bits.
 ``v``                                                   Refused while an accumulation runs.
 =======================  =====================  ======  ==============================================================
+
+``LEFT_OUT``, ``ROWS_INVALID`` and ``SPAN_ROWS`` count every row that the row
+engine makes, once, when it writes the row's header, from the flags of that
+header. They count a row whether or not either link is ready, so a row that a
+link reset keeps off a link is counted in them and in ``ROWS_NOT_SENT``. A
+skipped row is made by neither half and is counted in ``ROWS_SKIPPED`` only.
+``ROW`` moves on the same headers.
 
 Capture
 ~~~~~~~
@@ -386,6 +393,10 @@ Open session by a second host while another    The session moves, and every late
 host works                                     gets ``SESSION``. The port does not show whether the first
                                                host's last command ran before the open.
 Write of ``RESET`` bit 5 (``sys``)             The reply leaves first, then ``sys`` is reset.
+Write of ``RESET`` bit 7 (``eth_rx``)          The reply leaves normally. The receive front end is reset
+                                               once, and a frame that arrives meanwhile is lost.
+``RESET`` written during an ``osc`` reset      The new bits act when the ``osc`` reset has ended, the
+                                               one-shot bits 5 and 7 included.
 Both groups ask to relock in the same cycle    Order free. The core takes one first, which becomes the
 while both are down                            reference, and compares the other with it.
 A relock request meets the other group's loss  Order free. The request is compared with the other group if

@@ -277,11 +277,13 @@ while the other group and both links run on. Each down event is counted.
 The relock runs without the host:
 
 1. After a clock loss, the core waits until the toggle monitor has seen the
-   clock for 64 core cycles without a gap, and then asks the ``osc`` reset
-   sequencer to restart the group's edge clock. The sequencer stops the
+   clock for 64 core cycles without a gap, and then raises its restart
+   request to the ``osc`` reset sequencer. The sequencer stops the
    ECLKSYNCB, resets the CLKDIVF, starts both again and holds the ``det``
-   domain in reset throughout. After a sync or sequence loss the clock is
-   fine, and the receiver goes straight to step 2.
+   domain in reset throughout. It then raises its done level. The core
+   lowers the request when it sees done, and the sequencer lowers done when
+   it sees the request low. After a sync or sequence loss the clock is fine,
+   and the receiver goes straight to step 2.
 2. The receiver searches the frame lane for the sync word at every bit
    position, which fixes the byte boundary of all lanes.
 3. Two good consecutive headers, the second with the index of the first plus
@@ -312,6 +314,17 @@ line that the group will write are skipped and counted, and the comparator
 sees the gap in the row index. The second group must then come back within
 the skew allowance of the first. Without this rule both groups could stay
 down for good, each refused against the other's stale index.
+
+The restart request and done are a four-phase handshake, and every restart
+runs through all four phases. We hold the request until done rather than let
+one request edge run the whole restart, so that the core cannot ask for a new
+restart before the sequencer has finished the last one, and neither side
+depends on how soon the restart's ``det`` reset reaches the core. An ``osc``
+reset clears the sequencer's control but not the request, so a restart that
+it meets is simply run once more after it. The core asks for the next
+restart only once done is low again, which takes about 150 ns. The handshake
+adds nothing to the relock time, because the receiver starts its search when
+the ``det`` reset ends, whatever the state of the handshake.
 
 The line window messages, this handshake and the gather pipeline were
 model-checked before their RTL was written, and the rules they settled are
@@ -823,7 +836,7 @@ Window reset               core to ``det_x``        reset synchronizer
 Histogram bins             ``det_x`` and core       true dual-port EBR, reads refused while it runs
 Histogram start and done   core and ``det_x``       handshake
 Saturation counts          ``det_x`` to core        two-flop on a Gray-coded running count
-Edge clock restart         core to ``osc``          request level, two-flop, held until the ``det`` reset
+Edge clock restart         core and ``osc``         request and done levels, two-flop each way, four-phase
 Row FIFO and credits       core to ``link_x``       FIFO, EBR, start marker per row
 Row headers                core to ``link_x``       FIFO, distributed RAM
 Link ready                 ``link_x`` to core       two-flop on the reset level
@@ -873,7 +886,9 @@ seeds (``runs/2026-12-21-reset-fanout.md``).
 
 After that, each domain can be reset alone through the reset register. Its
 bits hold a domain in reset until they are written back to 0, except the
-``sys`` and ``osc`` bits, which give one reset of 16 ``osc`` cycles. A ``det``
+``sys``, ``eth_rx`` and ``osc`` bits, which give one reset of 16 ``osc``
+cycles each. A write that reaches the sequencer during an ``osc`` reset waits
+and acts when that reset ends, the one-shot bits included. A ``det``
 domain is also reset by every edge clock restart. A PLL that loses lock
 holds the domains it clocks in reset until it has locked again.
 
@@ -921,6 +936,33 @@ Domain reset   Cleared                                    Meanwhile             
 ``eth_rx``     RGMII receive front end                    the frame FIFO is reset on both ends,       the next whole frame is received
                                                           frames are lost and a cut frame is dropped
 =============  =========================================  ==========================================  ====================================
+
+The host reaches the board through ``eth_rx``, the frame FIFO and the host
+port in ``sys``, so no register write may stop that path for good. A held
+``eth_rx`` reset would, because the write that clears it could never be
+received, and that is why the ``eth_rx`` bit gives one reset only. Every
+write that touches the path is listed below with what it does to it.
+
+==================================  ==============================================================
+Write                               Effect on the host's path
+==================================  ==============================================================
+``RESET`` bit 7 (``eth_rx``)        one reset, frames that arrive during it are lost and the host
+                                    sends them again under the replay rule
+``RESET`` bit 5 (``sys``)           one reset after the reply has left, held domain resets
+                                    released, the port serves the next command
+``RESET`` bit 8 (``osc``)           one reset of the sequencer, a ``sys`` or ``eth_rx`` reset
+                                    written with it or during it acts when it ends
+``RESET`` bits 0 to 4 and 6         not on the path, cleared by a later write or a ``sys`` reset
+``MAC_HI``, ``MAC_LO``,             kept until power-on and not checked, so a group MAC address
+``IP_ADDRESS``                      (bit 0 of the first byte set) or an IP address that a host
+                                    cannot send to (0.0.0.0, 255.255.255.255, or 224.0.0.0 and
+                                    above) can leave the board unreachable until power-on
+==================================  ==============================================================
+
+The address registers are the one way left in which a host can cut itself
+off. It must write only a unicast MAC address and an IP address that it can
+reach, and it should write ``MAC_HI`` and ``MAC_LO`` in one command, or the
+board answers under a mixed address between the two.
 
 A ``sys`` reset is short enough that the SDRAM misses no refresh that
 matters. Its initialization waits 200 us, far inside the 64 ms retention, so
