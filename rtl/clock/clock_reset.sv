@@ -7,7 +7,7 @@
 // the oscillator clock, which never stops, and every domain reset is asserted
 // at once and released on three edges of its own clock. The reset register
 // bits arrive as levels from sys: most hold their domain in reset, and the
-// sys and osc bits arrive as short pulses that give one reset each.
+// sys, eth_rx and osc bits arrive as short pulses that give one reset each.
 module clock_reset #(
   parameter int PHY_RESET_CYCLES = 250_000   // 10 ms of osc
 ) (
@@ -180,10 +180,13 @@ module clock_reset #(
 
   // Reset register
   // An osc reset clears the request and restart control for 16 cycles. Bits
-  // already held stay held, and new requests wait until it ends.
+  // already held stay held, and new requests wait until it ends. The sys and
+  // eth_rx pulses from sys are shorter than an osc reset, so their rising
+  // edges are kept while one runs and each gives its 16-cycle reset after it.
   logic [8:0] request_sync, request_seen = '0, request_last = '0;
-  logic [3:0] osc_count = '0, sys_count = '0;
-  logic       osc_resetting, sys_pulse;
+  logic [3:0] osc_count = '0, sys_count = '0, eth_rx_count = '0;
+  logic       osc_resetting, sys_pulse, eth_rx_pulse;
+  logic       sys_waiting = 1'b0, eth_rx_waiting = 1'b0;
 
   sync_bit #(.WIDTH(9)) u_request_sync (
     .clk(osc_clk), .rst(1'b0), .d(domain_reset_request), .q(request_sync)
@@ -191,6 +194,7 @@ module clock_reset #(
 
   assign osc_resetting = (osc_count != '0);
   assign sys_pulse     = (sys_count != '0);
+  assign eth_rx_pulse  = (eth_rx_count != '0);
 
   // The request bits come from sys flops that have no defined value until the
   // sys clock has run in reset, so we hold this logic clear until the start-up
@@ -202,14 +206,31 @@ module clock_reset #(
 
     if (!osc_resetting) request_seen <= request_sync;
 
-    if (!osc_resetting && request_sync[RESET_SYS] && !request_seen[RESET_SYS]) sys_count <= '1;
-    else if (sys_pulse)                                                        sys_count <= sys_count - 1'b1;
+    if (request_sync[RESET_SYS] && !request_last[RESET_SYS])       sys_waiting    <= 1'b1;
+    if (request_sync[RESET_ETH_RX] && !request_last[RESET_ETH_RX]) eth_rx_waiting <= 1'b1;
+
+    if (sys_waiting && !osc_resetting) begin
+      sys_waiting <= 1'b0;
+      sys_count   <= '1;
+    end else if (sys_pulse) begin
+      sys_count <= sys_count - 1'b1;
+    end
+
+    if (eth_rx_waiting && !osc_resetting) begin
+      eth_rx_waiting <= 1'b0;
+      eth_rx_count   <= '1;
+    end else if (eth_rx_pulse) begin
+      eth_rx_count <= eth_rx_count - 1'b1;
+    end
 
     if (!startup_done) begin
-      request_last <= '0;
-      osc_count    <= '0;
-      request_seen <= '0;
-      sys_count    <= '0;
+      request_last   <= '0;
+      osc_count      <= '0;
+      request_seen   <= '0;
+      sys_count      <= '0;
+      eth_rx_count   <= '0;
+      sys_waiting    <= 1'b0;
+      eth_rx_waiting <= 1'b0;
     end
   end
 
@@ -268,7 +289,7 @@ module clock_reset #(
     core_hold         <= !startup_done || !lock_sync[0] || request_seen[RESET_CORE];
     sys_hold          <= !startup_done || !lock_sync[2] || sys_pulse;
     sdram_rd_hold     <= sys_hold || request_seen[RESET_SDRAM_RD];
-    eth_rx_hold       <= sys_hold || request_seen[RESET_ETH_RX];
+    eth_rx_hold       <= sys_hold || eth_rx_pulse;
     link_edge_hold[0] <= !startup_done || !lock_sync[0];
     link_edge_hold[1] <= !startup_done || !lock_sync[1];
     links_started     <= startup_done && (links_started || link_edge_reset == 2'b00);

@@ -7,9 +7,9 @@
 // core side runs it on the slave port and raises its acknowledge level with
 // the reply held, and both levels then fall in turn. An access gets an error
 // reply after TIMEOUT_CYCLES sys cycles (rdata 3), or at once while the core
-// is held in reset (rdata 4), so a stopped core never hangs the bus. The sys
-// and osc bits of the reset register leave as pulses, the sys pulse only once
-// the host port has no reply left to send.
+// is held in reset (rdata 4), so a stopped core never hangs the bus. The sys,
+// eth_rx and osc bits of the reset register leave as pulses, the sys pulse
+// only once the host port has no reply left to send.
 module regbus_bridge
   import asm_pkg::*;
 #(
@@ -51,10 +51,14 @@ module regbus_bridge
   localparam logic [31:0] CODE_TIMEOUT = 32'd3;
   localparam logic [31:0] CODE_RESET   = 32'd4;
 
-  // Reset register: bits 5 (sys) and 8 (osc) give one reset and read 0
-  localparam logic [8:0] HELD_BITS = 9'b0_1101_1111;
-  localparam int         BIT_SYS   = 5;
-  localparam int         BIT_OSC   = 8;
+  // Reset register. Bits 5 (sys), 7 (eth_rx) and 8 (osc) give one reset and
+  // read 0. A held eth_rx reset would stop every frame, the one that clears
+  // it included.
+  localparam logic [8:0] HELD_BITS  = 9'b0_0101_1111;
+  localparam int         BIT_SYS    = 5;
+  localparam int         BIT_ETH_RX = 7;
+  localparam int         BIT_OSC    = 8;
+  localparam int         PULSES     = 3;
 
   // Sys side
   typedef enum logic [1:0] {
@@ -73,10 +77,10 @@ module regbus_bridge
   reg_reply_t   core_reply;
 
   logic [8:0]   reset_held;
-  logic [1:0]   pulse_pending;   // sys, osc
-  logic [1:0]   pulse_active;
-  logic [1:0][$clog2(PULSE_CYCLES)-1:0] pulse_count;
-  logic [1:0]   pulse_start;
+  logic [PULSES-1:0] pulse_pending;   // sys, osc, eth_rx
+  logic [PULSES-1:0] pulse_active;
+  logic [PULSES-1:0][$clog2(PULSE_CYCLES)-1:0] pulse_count;
+  logic [PULSES-1:0] pulse_start;
   logic         sys_reset_issued;
 
   // The core-down level rises without regard to sys_clk but falls on it, so
@@ -87,17 +91,18 @@ module regbus_bridge
 
   assign core_down_seen = core_down && core_down_sync;
 
-  // The osc pulse starts with the acknowledge gone, the sys pulse only once
-  // the host port has sent the reply
+  // The osc and eth_rx pulses start with the acknowledge gone, the sys pulse
+  // only once the host port has sent the reply
   assign pulse_start[0] = pulse_pending[0] && !master_ack && reply_idle;
   assign pulse_start[1] = pulse_pending[1] && !master_ack;
+  assign pulse_start[2] = pulse_pending[2] && !master_ack;
 
   // Once issued, the sys reset blocks new commands until it arrives
   assign sys_reset_pending = pulse_pending[0] || sys_reset_issued;
 
   assign timed_out = (timer == $bits(timer)'(TIMEOUT_CYCLES - 1));
 
-  assign domain_reset_request = reset_held | {pulse_active[1], 2'b00, pulse_active[0], 5'b0};
+  assign domain_reset_request = reset_held | {pulse_active[1], pulse_active[2], 1'b0, pulse_active[0], 5'b0};
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
@@ -120,7 +125,7 @@ module regbus_bridge
       master_ack <= 1'b0;
 
       // One-shot resets
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < PULSES; i++) begin
         if (pulse_start[i]) begin
           pulse_active[i]  <= 1'b1;
           pulse_pending[i] <= 1'b0;
@@ -142,6 +147,7 @@ module regbus_bridge
                 reset_held <= master_request.wdata[8:0] & HELD_BITS;
                 if (master_request.wdata[BIT_SYS]) pulse_pending[0] <= 1'b1;
                 if (master_request.wdata[BIT_OSC]) pulse_pending[1] <= 1'b1;
+                if (master_request.wdata[BIT_ETH_RX]) pulse_pending[2] <= 1'b1;
               end
               master_ack   <= 1'b1;
               master_reply <= {master_request.write ? 32'd0 : {23'd0, reset_held}, 1'b0};
