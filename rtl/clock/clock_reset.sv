@@ -235,10 +235,10 @@ module clock_reset #(
   end
 
   // Detector edge clock restart
-  // A one-cycle hold starts the whole restart, which ends within 32
-  // oscillator cycles. The core drops its request once the det reset of the
-  // restart reaches it, a few cycles after the hold, so done is never raised
-  // in the image and the core does not use it.
+  // A four-phase handshake with the core: a one-cycle hold starts the whole
+  // restart, done rises once the det logic reset of the restart has ended,
+  // the core then drops its request and done falls with it. An osc reset
+  // clears this control, and a request still high afterwards restarts again.
   logic [1:0] restart_sync, restart_pending = '0, restart_done_osc = '0;
   logic [1:0] restart_hold = '0, restart_stopped = '0;
   logic [1:0] det_running;

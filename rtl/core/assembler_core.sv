@@ -98,7 +98,7 @@ module assembler_core
   );
 
   // Line window
-  logic [1:0]             group_up, clock_present, restart_request;
+  logic [1:0]             group_up, clock_present;
   logic [1:0][31:0]       writing_line, ended_line;
   logic [1:0][31:0][31:0] slot_tag, slot_stage;
   logic [1:0][31:0][7:0]  slot_readable;
@@ -111,15 +111,12 @@ module assembler_core
     .event_valid(event_valid), .line_event(line_event),
     .relock_request(relock_request), .relock_line(relock_line),
     .relock_ack(relock_ack), .relock_accept(relock_accept), .window_reset(window_reset),
-    .group_up(group_up), .clock_present(clock_present), .restart_request(restart_request),
+    .group_up(group_up), .clock_present(clock_present),
+    .restart_request(det_restart_request), .restart_done(det_restart_done),
     .writing_line(writing_line), .ended_line(ended_line),
     .tag(slot_tag), .readable(slot_readable), .stage(slot_stage),
     .line_failed(line_failed)
   );
-
-  // The window holds the restart request until the detector reset it causes
-  // is seen, so the sequencer's done level is not needed here.
-  assign det_restart_request = restart_request;
 
   for (genvar g = 0; g < 2; g++) begin : g_ended_stage
     assign ended_stage[g] = slot_stage[g][ended_line[g][4:0]];

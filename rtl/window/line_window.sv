@@ -23,6 +23,7 @@ module line_window (
   output logic [1:0]                 group_up,
   output logic [1:0]                 clock_present,
   output logic [1:0]                 restart_request,
+  input  logic [1:0]                 restart_done,
   output logic [1:0][31:0]           writing_line,
   output logic [1:0][31:0]           ended_line,
   output logic [1:0][31:0][31:0]     tag,
@@ -146,8 +147,14 @@ module line_window (
       else if (quiet_count != 7'(QUIET_LIMIT)) quiet_count <= quiet_count + 7'd1;
     end
 
-    assign clock_present[g]   = quiet_count != 7'(QUIET_LIMIT);
-    assign restart_request[g] = state[g] == STALE && clock_present[g];
+    assign clock_present[g] = quiet_count != 7'(QUIET_LIMIT);
+
+    // Edge clock restart, four-phase with the sequencer. The request is held
+    // until done, and a new one waits for done to fall.
+    always_ff @(posedge core_clk) begin
+      if (core_rst || restart_done[g])                   restart_request[g] <= 1'b0;
+      else if (state[g] == STALE && clock_present[g])    restart_request[g] <= 1'b1;
+    end
 
     // Relock handshake, core end. The accept bit settles two cycles before
     // the acknowledge, so the receiver never samples an old accept with it.

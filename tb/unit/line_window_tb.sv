@@ -13,6 +13,7 @@ module line_window_tb;
   logic [1:0][31:0] relock_line = '0;
   logic [1:0] relock_ack, relock_accept, window_reset;
   logic [1:0] group_up, clock_present, restart_request;
+  logic [1:0] restart_done = '0;
   logic [1:0][31:0] writing_line, ended_line;
   logic [1:0][31:0][31:0] tag;
   logic [1:0][31:0][7:0] readable;
@@ -22,7 +23,7 @@ module line_window_tb;
   line_window dut (
     .core_clk, .core_rst, .det_clk, .det_rst, .event_valid, .line_event,
     .relock_request, .relock_line, .relock_ack, .relock_accept, .window_reset,
-    .group_up, .clock_present, .restart_request, .writing_line, .ended_line,
+    .group_up, .clock_present, .restart_request, .restart_done, .writing_line, .ended_line,
     .tag, .readable, .stage, .line_failed
   );
 
@@ -255,7 +256,17 @@ module line_window_tb;
     repeat (10) @(posedge core_clk);
     det_rst[1] <= 1'b0;
     repeat (10) @(posedge core_clk);
-    if (restart_request[1]) fail("restart request held after the det reset");
+    if (!restart_request[1]) fail("restart request dropped before done");
+
+    // Four-phase end: the request falls on done, and no new one while done is high
+    restart_done[1] <= 1'b1;
+    repeat (3) @(posedge core_clk);
+    if (restart_request[1]) fail("restart request held after done");
+    repeat (10) @(posedge core_clk);
+    if (restart_request[1]) fail("restart request raised again while done is high");
+    restart_done[1] <= 1'b0;
+    repeat (5) @(posedge core_clk);
+    if (restart_request[1]) fail("second restart request without a clock loss");
     relock_expect(1, 32'd20_006, 1'b1);
     lines(1, 32'd20_007, 3, 0);
     settle();

@@ -66,6 +66,7 @@ $(eval $(call receive_mutant,bank-swapped,line_buffer_tb,$(BUFFER_RTL),rtl/buffe
 $(eval $(call receive_mutant,guard-missing,line_window_tb,$(WINDOW_RTL),rtl/window/line_window.sv,s/readable\[g\]\[next_slot\]  <= .0;//))
 $(eval $(call receive_mutant,allowance-ignored,line_window_tb,$(WINDOW_RTL),rtl/window/line_window.sv,s/near_other <= distance <= 2 \* ALLOWANCE/near_other <= 1/))
 $(eval $(call receive_mutant,clock-monitor-off,line_window_tb,$(WINDOW_RTL),rtl/window/line_window.sv,s/if (!clock_present\[g\]) next_state = STALE;//))
+$(eval $(call receive_mutant,restart-before-done,line_window_tb,$(WINDOW_RTL),rtl/window/line_window.sv,s/if (core_rst || restart_done\[g\])/if (core_rst || restart_done[g] || state[g] != STALE)/))
 
 receive-mutants: $(RECEIVE_MUTANTS)
 
