@@ -197,9 +197,15 @@ module assembler_core
   );
 
   // Row and group events for the statistics
+  // Half A's packer loads its header register for every row it finishes, and
+  // raises header_valid or row_lost with it, so its flags count each row made
+  // once, whatever state link A is in.
   logic [1:0]  group_up_last;
   logic [15:0] rows_skipped_last;
   logic [31:0] next_row;
+  logic        row_made;
+
+  assign row_made = header_valid[0] || row_lost[0];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -209,17 +215,17 @@ module assembler_core
     end else begin
       group_up_last     <= group_up;
       rows_skipped_last <= rows_skipped;
-      if (header_valid[0]) next_row <= header[0].row + 1;
+      if (row_made) next_row <= header[0].row + 1;
     end
   end
 
   logic [1:0] row_left_out, row_sent, row_not_sent;
   logic       row_invalid, span_row;
 
-  assign row_left_out[0] = header_valid[0] && header[0].flags[FLAG_GROUP_A_OUT];
-  assign row_left_out[1] = header_valid[0] && header[0].flags[FLAG_GROUP_B_OUT];
-  assign row_invalid     = header_valid[0] && header[0].flags[FLAG_INVALID];
-  assign span_row        = header_valid[0] && header[0].flags[FLAG_SPAN];
+  assign row_left_out[0] = row_made && header[0].flags[FLAG_GROUP_A_OUT];
+  assign row_left_out[1] = row_made && header[0].flags[FLAG_GROUP_B_OUT];
+  assign row_invalid     = row_made && header[0].flags[FLAG_INVALID];
+  assign span_row        = row_made && header[0].flags[FLAG_SPAN];
 
   for (genvar l = 0; l < 2; l++) begin : g_link_rows
     link_row_count u_rows (
@@ -273,7 +279,7 @@ module assembler_core
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_core;
-  assign unused_core = ^{det_restart_done, next_first, worst_row};
+  assign unused_core = ^{next_first, worst_row};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
