@@ -545,15 +545,24 @@ def side_domain_reset(domain, knots=17, host="sys"):
     elif domain == "osc":
         requested = held | 1 << RESET_BITS["eth_rx"]
         description = ("With sdram_rd held in reset, an osc reset by register, and during it a write "
-                       "that also asks for an eth_rx reset. The held reset stays, the new one waits "
-                       "until the osc reset has ended and then acts. The rows do not notice.")
+                       "that also asks for the one-shot eth_rx reset. The held reset stays, the new one "
+                       "waits until the osc reset has ended and then acts, and its bit reads 0. The rows "
+                       "do not notice.")
         events = [
             {"period": start, "kind": "domain_reset_assert", "domain": "sdram_rd"},
             {"period": start + 2, "kind": "domain_reset_assert", "domain": "osc",
              "during": {"write": 1, "addr": REG_RESET, "data": requested},
-             "after": {"addr": REG_RESET, "rdata": requested}, "reset_follows": "eth_rx"},
+             "after": {"addr": REG_RESET, "rdata": held}, "reset_follows": "eth_rx"},
             {"period": start + 4, "kind": "domain_reset_release", "domain": "sdram_rd"},
-            {"period": start + 5, "kind": "domain_reset_release", "domain": "eth_rx"},
+        ]
+    elif domain == "eth_rx":
+        description = ("Reset of eth_rx alone by its one-shot bit. The register read during it is "
+                       "served, RESET reads 0 in the first sys cycle after it, and the rows do not "
+                       "notice.")
+        events = [
+            {"period": start, "kind": "domain_reset_assert", "domain": domain,
+             "during": {"addr": REG_FRAMES_RECEIVED, "mask": 0xFFFFFFFF, "rdata": 0},
+             "after": {"addr": REG_RESET, "rdata": 0}},
         ]
     else:
         register, value, mask = ((REG_SYS_STATUS, 0x7, 0x7) if domain == "sdram_rd" else
