@@ -322,9 +322,9 @@ restart before the sequencer has finished the last one, and neither side
 depends on how soon the restart's ``det`` reset reaches the core. An ``osc``
 reset clears the sequencer's control but not the request, so a restart that
 it meets is simply run once more after it. The core asks for the next
-restart only once done is low again, which takes about 150 ns. The handshake
-adds nothing to the relock time, because the receiver starts its search when
-the ``det`` reset ends, whatever the state of the handshake.
+restart only once done is low again, within 200 ns of its request falling.
+The handshake adds nothing to the relock time, because the receiver starts
+its search when the ``det`` reset ends, whatever the state of the handshake.
 
 The line window messages, this handshake and the gather pipeline were
 model-checked before their RTL was written, and the rules they settled are
