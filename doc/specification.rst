@@ -260,10 +260,12 @@ neighbouring knot columns tilts the source line across the 240 or 192 pixels
 between them. The calibration must therefore keep the ``KY`` difference
 between neighbouring knot columns within 2 lines (2,048 units). At that
 bound the model gives at most 544 cycles a row with 21 knots, over eight
-line phases and rotations of -6, 0 and +6 mrad. Steeper grids are still
+line phases and rotations up to 4 mrad (at 6 mrad the rows pass the span
+budget and are clipped by the ``SPAN`` rule). Steeper grids are still
 assembled by the same rules, but their rows can exceed 560 cycles. A grid
-that alternates by 2.125 lines from column to column takes 569 cycles with
-21 knots and 544 with 17, and at 4.125 lines a row takes 599 cycles, more
+whose ``KY`` alternates between -2.125 and +2.125 lines from one column to
+the next (a step of 4.25 lines) takes 569 cycles a row with 21 knots and
+544 with 17. Between -4.125 and +4.125 lines a row takes 599 cycles, more
 than a line period, so the rows fall behind the lines and some leave
 ``INVALID`` at their start limit.
 
@@ -965,16 +967,16 @@ Write                               Effect on the host's path
 ``RESET`` bit 8 (``osc``)           one reset of the sequencer, a ``sys`` or ``eth_rx`` reset
                                     written with it or during it acts when it ends
 ``RESET`` bits 0 to 4 and 6         not on the path, cleared by a later write or a ``sys`` reset
-``MAC_HI``, ``MAC_LO``,             kept until power-on and not checked, so a group MAC address
-``IP_ADDRESS``                      (bit 0 of the first byte set) or an IP address that a host
-                                    cannot send to (0.0.0.0, 255.255.255.255, or 224.0.0.0 and
-                                    above) can leave the board unreachable until power-on
+``MAC_HI``, ``MAC_LO``,             kept until power-on. A write that would give a group MAC
+``IP_ADDRESS``                      address (``MAC_HI`` bit 8, bit 0 of the first byte, set) or an
+                                    IP address whose first byte is 0, 127 or 224 and above
+                                    (255.255.255.255 included) is refused and changes nothing
 ==================================  ==============================================================
 
-The address registers are the one way left in which a host can cut itself
-off. It must write only a unicast MAC address and an IP address that it can
-reach, and it should write ``MAC_HI`` and ``MAC_LO`` in one command, or the
-board answers under a mixed address between the two.
+A host can still move the board to a unicast address that it does not use
+itself, but it can then reach the board again through ARP or by the
+address it wrote. It should write ``MAC_HI`` and ``MAC_LO`` in one command,
+or the board answers under a mixed address between the two.
 
 A ``sys`` reset is short enough that the SDRAM misses no refresh that
 matters. Its initialization waits 200 us, far inside the 64 ms retention, so

@@ -978,8 +978,8 @@ def knot_gradient_steep_k21():
         "KY alternates between -4.125 and +4.125 lines from one knot column to the next, four times the "
         "step of the calibration limits, without rotation at the 6.4 us line period. Every row takes "
         "599 cycles, more than the 576 of a line period, so the rows fall behind the lines. Rows 103, 126 "
-        "and 148 leave INVALID at their start limit, and rows 102, 124, 125 and 147, within 16 cycles of "
-        "a limit, may leave either way. WORST_ROW must read 599.",
+        "and 149 leave INVALID at their start limit, and rows 102, 124, 125, 147 and 148, within 16 cycles "
+        "of a limit, may leave either way. WORST_ROW must read 599.",
         4 * KNOT_STEP_BOUND + 256, 0, 5.0, 150)
     case.worst_row = [599, 599]
     return case
@@ -1624,7 +1624,7 @@ EXPECTATIONS = {
     "stripe_taken_late_six_k21": stripe_outcomes(0x0332, list(range(6)), [6, 7, 8]),
     "clipped_rows_skipped_k21": skipped_rows,
     "knot_gradient_k21": knot_step_rows(544, [], []),
-    "knot_gradient_steep_k21": knot_step_rows(599, [103, 126, 148], [102, 124, 125, 147]),
+    "knot_gradient_steep_k21": knot_step_rows(599, [103, 126, 149], [102, 124, 125, 147, 148]),
 }
 
 
