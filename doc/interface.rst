@@ -318,7 +318,10 @@ Address  Name                 Access  Reset            Effect
 =======  ===================  ======  ===============  ============================================================
 
 ``MAC_HI``, ``MAC_LO`` and ``IP_ADDRESS`` are reset only at power-on, and a
-new value applies after the reply to the command that wrote it.
+new value applies after the reply to the command that wrote it. A write of
+``MAC_HI`` with bit 8 set (a group address) and a write of ``IP_ADDRESS``
+whose bits 31 to 24 are 0, 127 or 224 and above are refused and leave the
+address unchanged.
 ``LAST_SEQUENCE`` and ``SESSION`` are part of the replay state, which is also
 cleared only at power-on. Reading ``SESSION`` takes a command of the current
 session, so a host that does not know its session learns it from the reply to

@@ -51,7 +51,7 @@ module host_registers
   assign status = {rx_clock_present, sdram_ready, locked_sync};
 
   // Access decode, registered a cycle ahead of the reply
-  logic decoded, in_block, is_write;
+  logic decoded, in_block, is_write, unreachable;
   logic [7:0] select;
 
   always_ff @(posedge clk) begin
@@ -70,6 +70,12 @@ module host_registers
     end
   end
 
+  // A group MAC address or an IP address that no host can send to would cut the host off
+  // until power-on, so such a write is refused and leaves the address as it was
+  assign unreachable = select[MAC_HI] && slave_request.wdata[8]
+                    || select[IP] && (slave_request.wdata[31:24] == 8'd0 || slave_request.wdata[31:24] == 8'd127
+                                      || slave_request.wdata[31:24] >= 8'd224);
+
   // Addresses, reset at power-on only
   always_ff @(posedge clk) begin
     if (power_on_rst) begin
@@ -78,7 +84,7 @@ module host_registers
       our_mac  <= MAC_ADDRESS;
       our_ip   <= IP_ADDRESS;
     end else begin
-      if (decoded && in_block && is_write) begin
+      if (decoded && in_block && is_write && !unreachable) begin
         if (select[MAC_HI]) next_mac[47:32] <= slave_request.wdata[15:0];
         if (select[MAC_LO]) next_mac[31:0]  <= slave_request.wdata;
         if (select[IP])     next_ip         <= slave_request.wdata;
@@ -106,7 +112,7 @@ module host_registers
         if (!in_block || select == '0) begin
           slave_reply <= '{rdata: CODE_ADDRESS, error: 1'b1};
         end else if (is_write) begin
-          slave_reply <= (select[MAC_HI] || select[MAC_LO] || select[IP])
+          slave_reply <= (select[MAC_HI] || select[MAC_LO] || select[IP]) && !unreachable
                          ? '{rdata: '0, error: 1'b0} : '{rdata: CODE_REFUSED, error: 1'b1};
         end else begin
           slave_reply.error <= 1'b0;
