@@ -35,10 +35,11 @@ module link_row_fifo #(
     return b ^ (b >> 1);
   endfunction
 
+  // Each bit is its own parity of the upper Gray bits, so synthesis builds a
+  // tree per bit rather than the chain that b[i] = b[i+1] ^ g[i] gives
   function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] g);
     logic [DEPTH_LOG2:0] b;
-    b[DEPTH_LOG2] = g[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i <= DEPTH_LOG2; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
@@ -79,7 +80,7 @@ module link_row_fifo #(
   end
 
   // Read side
-  logic [DEPTH_LOG2:0] read_bin, write_gray_sync, write_bin_at_read, stored;
+  logic [DEPTH_LOG2:0] read_bin, write_gray_sync, write_bin_at_read;
   logic [WIDTH-1:0]    ram_data;
   logic                ram_valid, ram_read, head_load;
 
@@ -87,7 +88,6 @@ module link_row_fifo #(
     .clk(read_clk), .rst(read_rst), .d(write_gray), .q(write_gray_sync)
   );
 
-  assign stored    = write_bin_at_read - read_bin;
   assign head_load = ram_valid && (!head_valid || pop);
   assign ram_read  = (write_bin_at_read != read_bin) && (!ram_valid || head_load);
 
@@ -100,10 +100,13 @@ module link_row_fifo #(
   end
 
   // Moving a word between the RAM, its output and the head leaves the count
-  // unchanged, so only a pop lowers it.
-  logic [DEPTH_LOG2:0] held;
+  // unchanged, so only a pop lowers it. The words held are the words written
+  // less the words popped, and both differences for this cycle's pop are
+  // formed from registers, so the pop only selects between them.
+  logic [DEPTH_LOG2:0] popped, popped_next, held, held_after_pop;
 
-  assign held = stored + {{DEPTH_LOG2{1'b0}}, ram_valid} + {{DEPTH_LOG2{1'b0}}, head_valid};
+  assign held           = write_bin_at_read - popped;
+  assign held_after_pop = write_bin_at_read - popped_next;
 
   always_ff @(posedge read_clk) begin
     if (read_rst) begin
@@ -113,6 +116,8 @@ module link_row_fifo #(
       head_valid        <= 1'b0;
       write_bin_at_read <= '0;
       available         <= '0;
+      popped            <= '0;
+      popped_next       <= (DEPTH_LOG2 + 1)'(1);
     end else begin
       if (ram_read) begin
         read_bin  <= read_bin + 1'b1;
@@ -123,7 +128,11 @@ module link_row_fifo #(
       if (head_load)      head_valid <= 1'b1;
       else if (pop)       head_valid <= 1'b0;
       write_bin_at_read <= from_gray(write_gray_sync);
-      available         <= pop ? held - 1'b1 : held;
+      available         <= pop ? held_after_pop : held;
+      if (pop && head_valid) begin
+        popped      <= popped_next;
+        popped_next <= popped_next + 1'b1;
+      end
     end
   end
 

@@ -182,6 +182,7 @@ module link_tx
   logic [32:0]   head_data;
   logic [11:0]   row_available;
   logic          entry_empty, entry_load, entry_valid, entry_take;
+  logic          entry_no_words, entry_one_word;
   header_entry_t entry_out, entry;
 
   link_row_fifo #(.WIDTH(33), .DEPTH_LOG2(11)) u_row_fifo (
@@ -200,16 +201,21 @@ module link_tx
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // The next header waits in a register, off the FIFO's pointer logic
+  // The next header waits in a register, off the FIFO's pointer logic, with
+  // its word count already compared
   assign entry_load = !entry_empty && !entry_valid;
 
   always_ff @(posedge link_clk) begin
     if (link_rst) begin
-      entry_valid <= 1'b0;
-      entry       <= '0;
+      entry_valid    <= 1'b0;
+      entry          <= '0;
+      entry_no_words <= 1'b1;
+      entry_one_word <= 1'b0;
     end else if (entry_load) begin
-      entry_valid <= 1'b1;
-      entry       <= entry_out;
+      entry_valid    <= 1'b1;
+      entry          <= entry_out;
+      entry_no_words <= entry_out.count == '0;
+      entry_one_word <= entry_out.count == 9'd1;
     end else if (entry_take) begin
       entry_valid <= 1'b0;
     end
@@ -236,9 +242,10 @@ module link_tx
   /* verilator lint_on PROCASSINIT */
   logic [9:0]   word_index;
   logic [8:0]   words_left;
+  logic         words_none, words_one;
   logic         send_zeros;
   logic [255:0] header_shift;
-  logic [15:0]  header_crc;
+  logic [15:0]  header_crc, header_term;
   logic [2:0]   sent_delta;
   logic [47:0]  pixel_buffer;
   logic [1:0]   buffered;
@@ -256,6 +263,10 @@ module link_tx
 
   function automatic logic [15:0] crc16_word(input logic [15:0] crc, input logic [23:0] data);
     return crc16_byte(crc16_byte(crc16_byte(crc, data[23:16]), data[15:8]), data[7:0]);
+  endfunction
+
+  function automatic logic [15:0] crc16_pair(input logic [15:0] crc, input logic [15:0] data);
+    return crc16_byte(crc16_byte(crc, data[15:8]), data[7:0]);
   endfunction
 
   // Header bytes 0 to 31, byte 0 in the top bits
@@ -286,15 +297,20 @@ module link_tx
   end
 
   assign marker_missing = head_valid && !head_data[32];
-  assign misaligned     = entry_valid && entry.count != '0 && marker_missing;
+  assign misaligned     = entry_valid && !entry_no_words && marker_missing;
   assign entry_ready    = entry_valid && entry_fits &&
-                          (entry.count == '0 || (head_valid && head_data[32]));
+                          (entry_no_words || (head_valid && head_data[32]));
 
-  // Header CRC with bytes 30 and 31, the last it covers
-  logic [15:0] header_crc_last;
+  // Header CRC. The CRC is linear, so the part that the data bytes add is
+  // computed a word ahead into header_term, and each header cycle only folds
+  // the running CRC into it. Word 10 holds bytes 30 and 31, the last the
+  // CRC covers, so its term has two bytes.
+  logic [255:0] header_load;
+  logic [15:0]  header_crc_next, header_crc_last;
 
-  assign header_crc_last = crc16_byte(crc16_byte(header_crc, header_shift[255:248]),
-                                      header_shift[247:240]);
+  assign header_load     = header_bytes(entry, entry.broken || misaligned);
+  assign header_crc_next = crc16_word(header_crc, 24'd0) ^ header_term;
+  assign header_crc_last = crc16_pair(header_crc, 16'd0) ^ header_term;
 
   // Regearing: three pixels a word from quads of four
   logic [47:0] merged;
@@ -316,9 +332,9 @@ module link_tx
     case (state)
       WAIT_ROW: entry_take = entry_ready || misaligned;
       RESYNC:   row_pop    = marker_missing;
-      DISCARD:  row_pop    = head_valid && words_left != '0;
-      PIXELS:   row_pop    = send_zeros ? (head_valid && words_left != '0) : take_quad;
-      TRAILER:  row_pop    = send_zeros && head_valid && words_left != '0;
+      DISCARD:  row_pop    = head_valid && !words_none;
+      PIXELS:   row_pop    = send_zeros ? (head_valid && !words_none) : take_quad;
+      TRAILER:  row_pop    = send_zeros && head_valid && !words_none;
       default:  ;
     endcase
   end
@@ -332,9 +348,12 @@ module link_tx
       next_trailer   <= 1'b0;
       word_index     <= '0;
       words_left     <= '0;
+      words_none     <= 1'b1;
+      words_one      <= 1'b0;
       send_zeros     <= 1'b0;
       header_shift   <= '0;
       header_crc     <= 16'hFFFF;
+      header_term    <= '0;
       pixel_buffer   <= '0;
       buffered       <= '0;
       rows_done      <= '0;
@@ -347,23 +366,23 @@ module link_tx
 
       case (state)
         // Every WAIT_ROW cycle sends an idle word, so packets are always
-        // separated by at least one
+        // separated by at least one. The row's settings are loaded in every
+        // cycle here, whether or not it starts, which keeps the start
+        // decision off the enables of the header register and the counts.
         WAIT_ROW: begin
-          word_index  <= '0;
-          header_crc  <= 16'hFFFF;
-          buffered    <= '0;
-          if (misaligned) begin
-            words_left   <= '0;
-            send_zeros   <= 1'b1;
-            header_shift <= header_bytes(entry, 1'b1);
-            if (entry.discard) state <= DISCARD;
-            else               state <= RESYNC;
-          end else if (entry_ready) begin
-            words_left   <= entry.count;
-            send_zeros   <= entry.broken || entry.flags[FLAG_INVALID];
-            header_shift <= header_bytes(entry, entry.broken);
-            if (entry.discard) state <= DISCARD;
-            else               state <= HEADER;
+          word_index   <= '0;
+          header_crc   <= 16'hFFFF;
+          buffered     <= '0;
+          words_left   <= misaligned ? '0 : entry.count;
+          words_none   <= misaligned || entry_no_words;
+          words_one    <= !misaligned && entry_one_word;
+          send_zeros   <= misaligned || entry.broken || entry.flags[FLAG_INVALID];
+          header_shift <= header_load;
+          header_term  <= crc16_word(16'd0, header_load[255:232]);
+          if (misaligned || entry_ready) begin
+            if (entry.discard)   state <= DISCARD;
+            else if (misaligned) state <= RESYNC;
+            else                 state <= HEADER;
           end
         end
 
@@ -375,8 +394,12 @@ module link_tx
         end
 
         DISCARD: begin
-          if (row_pop) words_left <= words_left - 1'b1;
-          if (words_left == '0 || (words_left == 9'd1 && row_pop)) begin
+          if (row_pop) begin
+            words_left <= words_left - 1'b1;
+            words_none <= words_one;
+            words_one  <= words_left == 9'd2;
+          end
+          if (words_none || (words_one && row_pop)) begin
             rows_done <= rows_done + 1'b1;
             state     <= WAIT_ROW;
           end
@@ -385,10 +408,12 @@ module link_tx
         HEADER: begin
           next_frame   <= (word_index == '0) ? 4'hC : 4'h4;
           header_shift <= {header_shift[231:0], 24'd0};
+          header_term  <= word_index < 10'd9 ? crc16_word(16'd0, header_shift[231:208])
+                                             : crc16_pair(16'd0, header_shift[231:216]);
           word_index   <= word_index + 1'b1;
           if (word_index < 10'd10) begin
             next_word  <= header_shift[255:232];
-            header_crc <= crc16_word(header_crc, header_shift[255:232]);
+            header_crc <= header_crc_next;
           end else if (word_index == 10'd10) begin
             next_word  <= {header_shift[255:240], header_crc_last[15:8]};
             header_crc <= header_crc_last;
@@ -404,7 +429,11 @@ module link_tx
           next_pixels <= 1'b1;
           word_index  <= word_index + 1'b1;
           if (send_zeros) begin
-            if (row_pop) words_left <= words_left - 1'b1;
+            if (row_pop) begin
+              words_left <= words_left - 1'b1;
+              words_none <= words_one;
+              words_one  <= words_left == 9'd2;
+            end
           end else begin
             next_word    <= merged[47:24];
             pixel_buffer <= {merged[23:0], 24'd0};
@@ -419,13 +448,17 @@ module link_tx
         default: begin
           // Payload CRC word. An INVALID row may still have words to drop,
           // so its credit only returns once its last word is gone.
-          if (row_pop) words_left <= words_left - 1'b1;
+          if (row_pop) begin
+            words_left <= words_left - 1'b1;
+            words_none <= words_one;
+            words_one  <= words_left == 9'd2;
+          end
           if (word_index == '0) begin
             next_frame   <= 4'h6;
             next_trailer <= 1'b1;
             word_index   <= 10'd1;
           end
-          if (!send_zeros || words_left == '0 || (words_left == 9'd1 && row_pop)) begin
+          if (!send_zeros || words_none || (words_one && row_pop)) begin
             rows_done <= rows_done + 1'b1;
             state     <= WAIT_ROW;
           end
