@@ -1,6 +1,6 @@
-// Capture writer. It takes one entry a cycle from the record FIFOs, follows
-// each slot's record from its marker through 64 pixel entries to its 4
-// header entries, and collects them in 8-word bursts for the SDRAM, one
+// Capture writer. It takes an entry every other cycle from the record FIFOs,
+// follows each slot's record from its marker through 64 pixel entries to its
+// 4 header entries, and collects them in 8-word bursts for the SDRAM, one
 // burst store per slot in distributed RAM. Pixels go to words 8 to 135 of the
 // record and the header to words 0 to 7. Header entries pass a byte at a
 // time through the CRC before they are stored, and record 0 of a slot gets
@@ -54,9 +54,21 @@ module capture_writer
   logic [1:0][1:0]     group_wanted;
   logic                hold_busy;
 
+  // Slot full, from registered comparisons. The line setting and a restart
+  // change only while no capture runs, and then nothing uses slot_full, so
+  // the one change to follow at once is a count that has just risen.
+  logic [1:0] count_rose, full_now, full_after_rise;
+
+  always_ff @(posedge sys_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      full_now[s]        <= count[s] == lines;
+      full_after_rise[s] <= count[s] + 16'd1 == lines;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      slot_full[s]    = count[s] == lines;
+      slot_full[s]    = count_rose[s] ? full_after_rise[s] : full_now[s];
       slot_accepts[s] = running && slot_enable[s] && !slot_full[s];
     end
   end
@@ -70,29 +82,43 @@ module capture_writer
     end
   end
 
-  // Intake. An entry that no slot wants is dropped at once, and one that a
-  // slot wants waits until that slot's burst store has room. A taken entry
-  // is registered and handled in the next cycle, and nothing is taken
+  // Intake. An entry that no slot wants is dropped, and one that a slot
+  // wants waits until that slot's burst store has room. A taken entry is
+  // registered and handled in the next cycle, and nothing is taken
   // meanwhile, so the handling never races a second entry of its slot.
-  logic [1:0]    wanted;
-  logic          take, take_group, taken_valid;
+  //
+  // The pop is registered, because the FIFOs sit far from the writer and a
+  // combinational pop would close a loop from their head registers back to
+  // their own enables. A popped head is still shown for one cycle, so it is
+  // masked then, and each FIFO gives up at most one entry every two cycles.
+  logic [1:0]    head_fresh, slot_wants, slot_room, wanted, pop_next;
+  logic          intake_free, take, take_group, taken_valid;
   record_entry_t taken;
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       logic s;
       s = head[g].slot;
-      wanted[g] = head_valid[g] && group_wanted[g][s];
+      head_fresh[g] = head_valid[g] && !pop[g];
+      slot_wants[g] = group_wanted[g][s];
+      slot_room[g]  = !pending[s];
+      wanted[g]     = head_fresh[g] && slot_wants[g];
     end
-    take_group = !wanted[0];
-    take       = (wanted[0] || wanted[1]) && !hold_busy && !taken_valid
-                 && !pending[head[take_group].slot];
-    for (int g = 0; g < 2; g++) pop[g] = head_valid[g] && (!wanted[g] || take && take_group == 1'(g));
+    intake_free = !hold_busy && !taken_valid;
+    take_group  = !wanted[0];
+    take        = intake_free && (wanted[0] ? slot_room[0] : wanted[1] && slot_room[1]);
+    pop_next[0] = head_fresh[0] && (!slot_wants[0] || intake_free && slot_room[0]);
+    pop_next[1] = head_fresh[1] && (!slot_wants[1] || intake_free && slot_room[1] && !wanted[0]);
   end
 
   always_ff @(posedge sys_clk) begin
-    if (sys_rst) taken_valid <= 1'b0;
-    else         taken_valid <= take;
+    if (sys_rst) begin
+      taken_valid <= 1'b0;
+      pop         <= '0;
+    end else begin
+      taken_valid <= take;
+      pop         <= pop_next;
+    end
     if (take) taken <= head[take_group];
   end
 
@@ -111,27 +137,21 @@ module capture_writer
     if (store_write) store[store_address] <= store_data;
   end
 
-  // Header bytes through the CRC, one a cycle
+  // Header bytes through the CRC, one a cycle. The bytes leave a shifting
+  // copy of the entry, and the CRC is worked in hold_crc and kept per slot
+  // between the entries of a header.
   logic        hold_slot;
   logic [1:0]  hold_index, hold_step;
-  logic [31:0] hold;
+  logic [31:0] hold, hold_shift;
   logic [1:0][15:0] crc;
-  logic [15:0] crc_next;
+  logic [15:0] hold_crc, crc_next;
   logic        hold_last;
 
-  logic [7:0] hold_byte;
+  logic [31:0] header_word;
 
-  always_comb begin
-    case (hold_step)
-      2'd0:    hold_byte = hold[31:24];
-      2'd1:    hold_byte = hold[23:16];
-      2'd2:    hold_byte = hold[15:8];
-      default: hold_byte = hold[7:0];
-    endcase
-  end
-
-  assign crc_next  = crc16_byte(crc[hold_slot], hold_byte);
-  assign hold_last = hold_index == 2'd3 ? hold_step == 2'd1 : hold_step == 2'd3;
+  assign header_word = fill[slot] == '0 && count[slot] == '0 ? e.data | 32'h0000_0004 : e.data;
+  assign crc_next    = crc16_byte(hold_crc, hold_shift[31:24]);
+  assign hold_last   = hold_index == 2'd3 ? hold_step == 2'd1 : hold_step == 2'd3;
 
   always_comb begin
     store_write   = 1'b0;
@@ -156,11 +176,12 @@ module capture_writer
 
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
-      state     <= '{IDLE, IDLE};
-      pending   <= '0;
-      fill      <= '0;
-      count     <= '0;
-      hold_busy <= 1'b0;
+      state      <= '{IDLE, IDLE};
+      pending    <= '0;
+      fill       <= '0;
+      count      <= '0;
+      count_rose <= '0;
+      hold_busy  <= 1'b0;
       record_base[0] <= '0;
       record_base[1] <= 24'(1) << SLOT_BASE_BIT;
     end else begin
@@ -186,9 +207,10 @@ module capture_writer
           hold_slot  <= slot;
           hold_index <= fill[slot][1:0];
           hold_step  <= '0;
-          hold       <= fill[slot] == '0 && count[slot] == '0 ? e.data | 32'h0000_0004 : e.data;
+          hold       <= header_word;
+          hold_shift <= header_word;
+          hold_crc   <= fill[slot] == '0 ? 16'hFFFF : crc[slot];
           if (fill[slot] == '0) begin
-            crc[slot]           <= 16'hFFFF;
             burst_address[slot] <= record_base[slot];
             burst_header[slot]  <= 1'b1;
           end
@@ -199,9 +221,11 @@ module capture_writer
       end
 
       if (hold_busy) begin
-        crc[hold_slot] <= crc_next;
-        hold_step      <= hold_step + 2'd1;
+        hold_crc   <= crc_next;
+        hold_shift <= {hold_shift[23:0], 8'd0};
+        hold_step  <= hold_step + 2'd1;
         if (hold_last) begin
+          crc[hold_slot]  <= crc_next;
           hold_busy       <= 1'b0;
           fill[hold_slot] <= fill[hold_slot] + 3'd1;
           if (hold_index == 2'd3) begin
@@ -210,6 +234,8 @@ module capture_writer
           end
         end
       end
+
+      count_rose <= '0;
 
       for (int s = 0; s < 2; s++) begin
         // Entries that no record wants leave the slot idle
@@ -223,6 +249,7 @@ module capture_writer
           fill[s]    <= '0;
           if (burst_header[s]) begin
             count[s]       <= count[s] + 16'd1;
+            count_rose[s]  <= 1'b1;
             record_base[s] <= record_base[s] + 24'(RECORD_WORDS);
           end
         end
@@ -230,42 +257,50 @@ module capture_writer
         if (restart) begin
           burst_header[s] <= 1'b0;
           count[s]        <= '0;
+          count_rose[s]   <= 1'b0;
           record_base[s]  <= 24'(s) << SLOT_BASE_BIT;
         end
       end
     end
   end
 
-  // Burst selection
-  logic       write_busy, write_slot;
+  // Burst selection. A slot's burst address holds while its burst is
+  // pending, so the address is copied once when the burst is chosen. The
+  // controller's take arrives late in the cycle, so the slot whose burst the
+  // next take ends is registered ahead of it (last_word).
+  logic       write_busy, write_slot, next_slot;
+  logic [1:0] last_word;
   logic [2:0] take_count;
   logic [31:0] store_word_pair;
 
+  assign next_slot = pending[1] && (!pending[0] || !write_slot);
+
   always_ff @(posedge sys_clk) begin
     if (sys_rst) begin
-      write_busy <= 1'b0;
-      write_slot <= 1'b0;
-      take_count <= '0;
+      write_busy    <= 1'b0;
+      write_slot    <= 1'b0;
+      write_address <= '0;
+      take_count    <= '0;
+      last_word     <= '0;
     end else if (!write_busy) begin
       if (pending != '0) begin
-        write_busy <= 1'b1;
-        write_slot <= pending[1] && (!pending[0] || !write_slot);
-        take_count <= '0;
+        write_busy    <= 1'b1;
+        write_slot    <= next_slot;
+        write_address <= burst_address[next_slot];
+        take_count    <= '0;
       end
     end else if (write_take) begin
       take_count <= take_count + 3'd1;
+      last_word  <= '0;
+      if (take_count == 3'd6) last_word[write_slot] <= 1'b1;
       if (take_count == 3'd7) write_busy <= 1'b0;
     end
   end
 
   assign store_word_pair = store[{write_slot, take_count[2:1]}];
   assign write_request   = write_busy;
-  assign write_address   = burst_address[write_slot];
   assign write_word      = take_count[0] ? store_word_pair[15:0] : store_word_pair[31:16];
 
-  always_comb begin
-    burst_done = '0;
-    burst_done[write_slot] = write_busy && write_take && take_count == 3'd7;
-  end
+  assign burst_done = write_take ? last_word : 2'b00;
 
 endmodule
