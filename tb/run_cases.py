@@ -261,6 +261,10 @@ def reset_selftests(cases, log_dir):
         d = copy("skew_allowance", "extra_row_timed")
         rewrite_expect_a(d, lambda lines: [line for line in lines if line.split()[1] != "19"])
         tests.append((d, ["--deadline", "55"], "link A: sid 801 row 19 ended"))
+    if "span" in by_name:
+        d = copy("span", "span_rows_one_less")
+        edit_case_json(d, lambda case: case.setdefault("counters", {}).update(span_rows=[9, 9]))
+        tests.append((d, [], "counter SPAN_ROWS: 10 (case: 9 to 9) (wrong)"))
     if "register_paths" in by_name:
         d = copy("register_paths", "register_read_wrong")
         with open(os.path.join(d, "regs.txt"), "a") as handle:
@@ -391,6 +395,32 @@ def statistics_selftests(cases, log_dir):
         d = copy("relock_b", "relock_other_group")
         edit_case_json(d, lambda case: case["relock"].update(group="a"))
         tests.append((d, [], "failure: rows of the running group flagged"))
+    if "relock_a_line_rate" in by_name:
+        # the loss row's packet without the group replaced by its expected packet, so that the
+        # flagged pixels after the fetch boundary match neither
+        d = copy("relock_a_line_rate", "loss_packet_kept")
+        with open(os.path.join(d, "case.json")) as handle:
+            loss = json.load(handle)["loss_rows"][0]
+        _, expected = packet_lines(os.path.join(d, "expect_a.txt"))
+        head, losses = packet_lines(os.path.join(d, "loss_a.txt"))
+        kept = [line for line in expected if line.split()[:2] == [str(loss["sid"]), str(loss["row"])]]
+        with open(os.path.join(d, "loss_a.txt"), "w") as handle:
+            handle.writelines(head + kept)
+        tests.append((d, [], "breaks the fetch boundary rule for the loss of group A"))
+
+        d = copy("relock_a_line_rate", "restart_handshakes_twice")
+        edit_case_json(d, lambda case: case["restart_handshakes"].update(a=2))
+        tests.append((d, [], "handshakes done (case: 2)"))
+    if "relock_b_line_rate" in by_name:
+        d = copy("relock_b_line_rate", "loss_row_other_group")
+        edit_case_json(d, lambda case: case["loss_rows"][0].update(group="a"))
+        tests.append((d, [], "breaks the fetch boundary rule for the loss of group A"))
+    if "relock_bad_headers" in by_name:
+        d = copy("relock_bad_headers", "search_without_bad_headers")
+        edit_case_json(d, lambda case: case["relock"].update(relock_lines=case["relock"]["relock_lines"] - 3,
+                                                             first_readable_period=case["relock"]
+                                                             ["first_readable_period"] - 3))
+        tests.append((d, [], "failure: relock time differs from the model"))
     return tests
 def rewrite_capture_byte(path, number, offset):
     with open(path) as handle:

@@ -293,6 +293,7 @@ void load_json(Case& c) {
         if (e.has("domain")) event.domain = e.at("domain").str();
         if (e.has("offset_ns")) event.offset_ns = e.at("offset_ns").num();
         if (e.has("offset_bytes")) event.offset_bytes = (long)e.at("offset_bytes").integer();
+        if (e.has("line_bytes")) event.line_bytes = (long)e.at("line_bytes").integer();
         if (e.has("during")) event.during = reg_check(e.at("during"));
         if (e.has("after")) event.after = reg_check(e.at("after"));
         if (e.has("reset_follows")) event.reset_follows = e.at("reset_follows").str();
@@ -308,6 +309,10 @@ void load_json(Case& c) {
             c.stuck.push_back(s);
         } else if (event.kind == "clock_stop" || event.kind == "clock_restart") {
             if (event.group < 0) throw std::runtime_error("case.json: " + event.kind + " without a group");
+            if (event.line_bytes && (event.kind != "clock_stop" || event.offset_bytes || event.line_bytes < 32 ||
+                                     event.line_bytes >= LINE_BYTES))
+                throw std::runtime_error("case.json: line_bytes belongs to a clock_stop without offset_bytes, "
+                                         "from 32 to 255");
         } else if (event.kind == "link_reset_assert" || event.kind == "link_reset_release") {
             if (event.link < 0) throw std::runtime_error("case.json: " + event.kind + " without a link");
         } else if (event.kind == "domain_reset_assert" || event.kind == "domain_reset_release") {
@@ -355,6 +360,17 @@ void load_json(Case& c) {
         counter_pair(k, "rows_not_sent", c.rows_not_sent);
         if (k.has("rows_invalid")) c.rows_invalid = counter_range(k.at("rows_invalid"));
         if (k.has("rows_skipped")) c.rows_skipped = counter_range(k.at("rows_skipped"));
+        if (k.has("span_rows")) c.span_rows = counter_range(k.at("span_rows"));
+    }
+
+    if (root.has("loss_rows")) {
+        for (const JsonValue& m : root.at("loss_rows").list()) {
+            LossRow l;
+            l.sid = (uint32_t)m.at("sid").integer();
+            l.row = (uint32_t)m.at("row").integer();
+            l.group = group_of(m.at("group"), "loss_rows group");
+            c.loss_rows.push_back(l);
+        }
     }
 
     if (root.has("host_commands"))
@@ -454,6 +470,27 @@ Case load_case(const std::string& dir) {
                                              std::to_string(p.sid) + " row " + std::to_string(p.row) +
                                              " has no packet in expect_" + name + ".txt");
             }
+        }
+        // a loss row has its expected packet and exactly one built without its group
+        std::string loss_path = c.dir + "/loss_" + name + ".txt";
+        if (std::ifstream(loss_path)) load_packets(loss_path, c.loss[link]);
+        for (const Packet& p : c.loss[link]) {
+            bool listed = false, expected = false;
+            for (const LossRow& l : c.loss_rows) listed |= l.sid == p.sid && l.row == p.row;
+            for (const Packet& e : c.expect[link]) expected |= e.sid == p.sid && e.row == p.row;
+            if (!listed || !expected)
+                throw std::runtime_error(std::string("loss_") + name + ".txt: sid " + std::to_string(p.sid) + " row " +
+                                         std::to_string(p.row) + " is not a loss row with a packet in expect_" + name +
+                                         ".txt");
+        }
+        for (const LossRow& l : c.loss_rows) {
+            int found = 0, expected = 0;
+            for (const Packet& p : c.loss[link]) found += p.sid == l.sid && p.row == l.row;
+            for (const Packet& e : c.expect[link]) expected += e.sid == l.sid && e.row == l.row;
+            if (found != expected)
+                throw std::runtime_error(std::string("loss_") + name + ".txt: " + std::to_string(found) +
+                                         " packets for loss row sid " + std::to_string(l.sid) + " row " +
+                                         std::to_string(l.row));
         }
         if ((long)c.expect[link].size() != c.rows_expected[link])
             throw std::runtime_error(std::string(link ? "expect_b" : "expect_a") + ".txt has " +

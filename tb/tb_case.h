@@ -69,6 +69,7 @@ struct CaseEvent {
     double offset_ns = 0;     // after the end of line period - 1
     long offset_bytes = 0;    // clock_stop: idle bytes of the gap sent before the clock stops;
                               // clock_restart: bytes of the gap that pass before the clock runs
+    long line_bytes = 0;      // clock_stop: bytes of line period - 1 sent before the clock stops
     double width_ns = 0;      // trigger: time the trigger_in pin is held high
     RegCheck during;          // issued while the domain is in reset
     RegCheck after;           // taken in the first cycle after the reset ends
@@ -121,6 +122,12 @@ struct RowRange {
     uint32_t sid = 0, first = 0, last = 0;
 };
 
+// A row in production when a group goes down
+struct LossRow {
+    uint32_t sid = 0, row = 0;
+    int group = 0;
+};
+
 struct ExpectedSummary {
     long rows = 0, invalid = 0, flagged = 0, span = 0, stripe_end = 0, group_a_out = 0, group_b_out = 0;
     uint32_t mask_or = 0;
@@ -150,11 +157,13 @@ struct Case {
     std::vector<Packet> expect[2];
     std::vector<Packet> invalid[2];  // INVALID packets of rows that may leave on the start limit
     std::vector<Packet> alternative[2];  // other packets that a row may arrive as (optional files)
+    std::vector<LossRow> loss_rows;
+    std::vector<Packet> loss[2];         // the loss rows built with their group left out (optional files)
 
     // Statistics at the end of the case: per group DOWN, RELOCKS, LEFT_OUT, per link ROWS_SENT and
     // ROWS_NOT_SENT, and ROWS_INVALID and ROWS_SKIPPED
     CounterRange down[2], relocks[2], left_out[2], rows_sent[2], rows_not_sent[2];
-    CounterRange rows_invalid, rows_skipped;
+    CounterRange rows_invalid, rows_skipped, span_rows;
     CounterRange worst_row;  // WORST_ROW in core cycles, where the case bounds it
     bool has_counters = false;
 

@@ -88,6 +88,7 @@ private:
     long stop_bytes_ = 0;
     long resume_bytes_ = 0;
     int line_byte_ = 0;
+    int cut_byte_ = 0;  // line byte at which the clock stops in the middle of the line, 0 for none
 
     void begin_record(long n) {
         record_ = n;
@@ -102,6 +103,13 @@ private:
         state_ = r.stopped ? STOPPED : GAP;
         bytes_left_ = r.stopped ? (long)r.gap + LINE_BYTES : (long)r.gap;
         line_byte_ = 0;
+        cut_byte_ = 0;
+
+        // A stop may come in the middle of this line, announced by the event of the next record
+        if (!r.stopped && n + 1 < (long)case_.det[group_].size() && case_.det[group_][n + 1].stopped)
+            for (const CaseEvent& e : case_.events)
+                if (e.kind == "clock_stop" && e.group == group_ && e.period == n + 1 && e.line_bytes > 0)
+                    cut_byte_ = (int)e.line_bytes;
 
         // The clock may come back some bytes into the gap of the record that ends a stop
         if (!r.stopped && n > 0 && case_.det[group_][n - 1].stopped && bytes_left_ > 1) {
@@ -159,6 +167,15 @@ private:
             }
             if (state_ == LINE && line_byte_ == LINE_BYTES) {
                 begin_record(record_ + 1);
+                continue;
+            }
+
+            // The rest of a cut line passes with the clock stopped, so the next record starts on time
+            if (state_ == LINE && cut_byte_ > 0 && line_byte_ == cut_byte_) {
+                state_ = STOPPED;
+                stopped_ = true;
+                bytes_left_ = LINE_BYTES - cut_byte_;
+                cut_byte_ = 0;
                 continue;
             }
             break;

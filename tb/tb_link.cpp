@@ -73,6 +73,99 @@ std::string describe(int link, int w, uint32_t want, uint32_t got) {
 
 }  // namespace
 
+// Beamlet selection of the datapath, which depends on the output position alone
+unsigned beamlets_from_quad(int link, int quad) {
+    unsigned bits = 0;
+    for (int k = link * 1920 + 4 * quad; k < (link + 1) * 1920; k++) {
+        int xn = k + 8, q = xn / 240, s = xn - 240 * q;
+        bool inner = q >= 1 && q <= 15;
+        if (inner && s >= 4 && s < 12) bits |= 3u << (q - 1);
+        else if (inner && s < 4) bits |= 1u << (q - 1);
+        else bits |= 1u << std::min(q, 15);
+    }
+    return bits;
+}
+
+LossVerdict check_loss_row(int link, int group, const std::array<uint32_t, PACKET_WORDS>& included,
+                           const std::array<uint32_t, PACKET_WORDS>& left_out,
+                           const std::array<uint32_t, PACKET_WORDS>& got) {
+    LossVerdict v;
+    auto differs = [&](const char* what, int byte) {
+        v.why = std::string(what) + " byte " + std::to_string(byte) + " (" + header_field(byte) + ") expected " +
+                hex(packet_byte(included, byte), 2) + " got " + hex(packet_byte(got, byte), 2);
+        return v;
+    };
+
+    // Header as with the group included, but for the mask and FLAGGED
+    for (int n = 0; n < 32; n++) {
+        if (n == 24 || n == 25) continue;
+        unsigned want = packet_byte(included, n), have = packet_byte(got, n);
+        if (n == 1) want &= ~0x20u, have &= ~0x20u;
+        if (want != have) return differs("header", n);
+    }
+    uint8_t header[36], pixels[1920];
+    for (int n = 0; n < 36; n++) header[n] = packet_byte(got, n);
+    for (int n = 0; n < 1920; n++) pixels[n] = packet_byte(got, 36 + n);
+    unsigned mask = header[24] << 8 | header[25];
+    if (bool(header[1] & 0x20) != (mask != 0)) return differs("FLAGGED disagrees with the mask, header", 1);
+    if (crc16_ccitt(header, 32) != (header[32] << 8 | header[33]) || header[34] || header[35]) {
+        v.why = "header CRC or its reserved bytes wrong";
+        return v;
+    }
+    if (crc16_ccitt(pixels, 1920) != (packet_byte(got, 1956) << 8 | packet_byte(got, 1957)) || packet_byte(got, 1958)) {
+        v.why = "payload CRC or trailer byte wrong";
+        return v;
+    }
+
+    // Boundary quads n that the pixels allow: before n as included, after n as left out, at n either
+    constexpr int QUADS = 480;
+    std::vector<bool> as_included(QUADS), as_left_out(QUADS), either(QUADS, true);
+    for (int q = 0; q < QUADS; q++) {
+        bool in = true, out = true;
+        for (int p = 0; p < 4; p++) {
+            int n = 36 + 4 * q + p;
+            unsigned have = packet_byte(got, n), a = packet_byte(included, n), b = packet_byte(left_out, n);
+            in &= have == a;
+            out &= have == b;
+            either[q] = either[q] && (have == a || have == b);
+        }
+        as_included[q] = in;
+        as_left_out[q] = out;
+    }
+    std::vector<bool> suffix_out(QUADS + 1, true);
+    for (int q = QUADS - 1; q >= 0; q--) suffix_out[q] = suffix_out[q + 1] && as_left_out[q];
+    unsigned group_bits = 0xFFu << (8 * group);
+    unsigned base = packet_byte(included, 24) << 8 | packet_byte(included, 25);
+    bool prefix_in = true, pixels_fit = false;
+    for (int n = 0; n <= QUADS; n++) {
+        bool fits = prefix_in && (n == QUADS || (either[n] && suffix_out[n + 1]));
+        if (fits) {
+            pixels_fit = true;
+            unsigned from_n = base | (beamlets_from_quad(link, n) & group_bits);
+            unsigned after_n = base | (n < QUADS ? beamlets_from_quad(link, n + 1) & group_bits : 0);
+            if (mask == from_n || mask == after_n) {
+                if (v.first < 0) v.first = n;
+                v.last = n;
+            }
+        }
+        if (n < QUADS) prefix_in = prefix_in && as_included[n];
+    }
+    v.ok = v.first >= 0;
+    if (v.ok) return v;
+
+    if (pixels_fit) {
+        v.why = "sub-field mask " + hex(mask, 4) + " fits no boundary that the pixels allow";
+        return v;
+    }
+    int first_changed = 0, last_kept = QUADS - 1;
+    while (first_changed < QUADS && as_included[first_changed]) first_changed++;
+    while (last_kept >= 0 && as_left_out[last_kept]) last_kept--;
+    v.why = "quad " + std::to_string(last_kept) + " (pixel k=" + std::to_string(link * 1920 + 4 * last_kept) +
+            ") differs from the row without the group, after quad " + std::to_string(first_changed) +
+            " differed from the row with it";
+    return v;
+}
+
 RowChecker::RowChecker(int link, const std::vector<Packet>& expected, const std::vector<AllowedMissing>& allowed,
                        long limit_rows, int report_limit, int words_per_row)
     : link_(link), expected_(expected), allowed_(allowed), report_limit_(report_limit),
@@ -95,6 +188,12 @@ void RowChecker::allow_invalid(const std::vector<Packet>& invalid) {
 
 void RowChecker::allow_alternatives(const std::vector<Packet>& alternatives) {
     for (const Packet& p : alternatives) alternatives_.insert({(uint64_t)p.sid << 32 | p.row, &p});
+}
+
+void RowChecker::allow_losses(const std::vector<Packet>& left_out, const std::vector<LossRow>& rows) {
+    for (const Packet& p : left_out)
+        for (const LossRow& l : rows)
+            if (l.sid == p.sid && l.row == p.row) losses_[(uint64_t)p.sid << 32 | p.row] = {&p, l.group};
 }
 
 bool RowChecker::is_allowed_missing(const Packet& p) const {
@@ -196,6 +295,19 @@ void RowChecker::check(const std::vector<uint32_t>& words, uint64_t time_ps) {
             note(where + " arrived as one of its alternative packets, which the case allows");
             return;
         }
+    }
+    auto loss = losses_.find((uint64_t)sid << 32 | row);
+    if (loss != losses_.end() && want.words != packet) {
+        LossVerdict v = check_loss_row(link_, loss->second.second, want.words, loss->second.first->words, packet);
+        char group = "AB"[loss->second.second];
+        if (v.ok) {
+            counts.rows_loss++;
+            note(where + " keeps the fetch boundary rule for the loss of group " + group + ", boundary at quad " +
+                 std::to_string(v.first) + (v.last > v.first ? " to " + std::to_string(v.last) : "") +
+                 " of the half row");
+            return;
+        }
+        note(where + " breaks the fetch boundary rule for the loss of group " + group + ": " + v.why);
     }
     long wrong = 0, wrong_header = 0, wrong_pixels = 0;
     for (int w = 0; w < PACKET_WORDS; w++) {

@@ -17,6 +17,7 @@ struct LinkCounts {
     long rows_exact = 0;
     long rows_invalid_instead = 0;  // listed rows that arrived as their INVALID packet
     long rows_alternative = 0;      // rows that arrived as one of their alternative packets
+    long rows_loss = 0;             // loss rows that keep the fetch boundary rule
     long broken_gaps = 0;           // allowed-missing ranges whose missing rows are not one run
     long late = 0;                  // packets ending after the deadline, counted from the last pixel of LAST
     long without_lines = 0;         // packets of rows without source lines, which have no deadline
@@ -33,6 +34,23 @@ struct LinkCounts {
     long payload_crc_bad = 0;
 };
 
+// Beamlets that the pixels of a link's half row use from quad `quad` (0 to 480) of the half on
+unsigned beamlets_from_quad(int link, int quad);
+
+// The fetch boundary rule for a row in production when group `group` went down. Its pixels are
+// those of `included` in the quads fetched before the loss and those of `left_out` (the row built
+// without the group) in the quads after it, and each pixel of the quad at the boundary is one or
+// the other. The header is that of `included` except the sub-field mask, which adds the group's
+// beamlets that the quads from the boundary on use, and FLAGGED.
+struct LossVerdict {
+    bool ok = false;
+    int first = -1, last = -1;  // boundary quads of the half row that the packet allows
+    std::string why;
+};
+LossVerdict check_loss_row(int link, int group, const std::array<uint32_t, PACKET_WORDS>& included,
+                           const std::array<uint32_t, PACKET_WORDS>& left_out,
+                           const std::array<uint32_t, PACKET_WORDS>& got);
+
 class RowChecker {
 public:
     RowChecker(int link, const std::vector<Packet>& expected, const std::vector<AllowedMissing>& allowed,
@@ -46,6 +64,8 @@ public:
 
     // Other packets that a row may arrive as, any number per row
     void allow_alternatives(const std::vector<Packet>& alternatives);
+    // Rows in production when a group went down, with their packets built without the group
+    void allow_losses(const std::vector<Packet>& left_out, const std::vector<LossRow>& rows);
     // Sees every decoded packet before it is checked
     std::function<void(const std::vector<uint32_t>& words, uint64_t time_ps)> observer;
 
@@ -68,6 +88,7 @@ private:
     std::map<uint64_t, size_t> index_;
     std::map<uint64_t, const Packet*> invalid_;
     std::multimap<uint64_t, const Packet*> alternatives_;
+    std::map<uint64_t, std::pair<const Packet*, int>> losses_;
     std::vector<bool> seen_;
     std::vector<bool> required_;
     long required_total_ = 0, required_seen_ = 0;

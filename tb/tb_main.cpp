@@ -93,8 +93,8 @@ const ResetBits kResetBits[] = {
     {"sys", 5}, {"sdram_rd", 6}, {"eth_rx", 7}, {"osc", 8},
 };
 
-// sys and osc get one reset per write of their bit, and the bit reads 0
-constexpr uint32_t kOneShotResetBits = 1u << 5 | 1u << 8;
+// sys, eth_rx and osc get one reset per write of their bit, and the bit reads 0
+constexpr uint32_t kOneShotResetBits = 1u << 5 | 1u << 7 | 1u << 8;
 
 // Register addresses
 constexpr uint16_t REG_ID = 0x0000;
@@ -109,6 +109,7 @@ constexpr uint16_t REG_ROWS_NOT_SENT = 0x032B;
 constexpr uint16_t REG_DELAY = 0x0140;
 constexpr uint16_t REG_DELAY_F = 0x0150;
 constexpr uint16_t REG_ROWS_SKIPPED = 0x032D;
+constexpr uint16_t REG_SPAN_ROWS = 0x032E;
 constexpr uint16_t REG_WORST_ROW = 0x032F;
 constexpr uint16_t REG_SYS_STATUS = 0x0906;
 constexpr uint32_t SYS_STATUS_SDRAM_READY = 1u << 3;
@@ -531,6 +532,7 @@ int main(int argc, char** argv) {
         checker[link].deadline_us = options.deadline_us;
         checker[link].allow_invalid(c.invalid[link]);
         checker[link].allow_alternatives(c.alternative[link]);
+        checker[link].allow_losses(c.loss[link], c.loss_rows);
         checker[link].observer = [&, link](const std::vector<uint32_t>& words, uint64_t time_ps) {
             stats.packet(link, words, time_ps);
         };
@@ -558,7 +560,7 @@ int main(int argc, char** argv) {
     // Statistics read back at the end
     long line_errors[16], rows_sent[2] = {-1, -1}, rows_not_sent[2] = {-1, -1}, header_errors[2] = {-1, -1};
     long group_counts[6] = {-1, -1, -1, -1, -1, -1};  // DOWN, RELOCKS, LEFT_OUT of groups A and B
-    long worst_row = -1, rows_invalid = -1, rows_skipped = -1;
+    long worst_row = -1, rows_invalid = -1, rows_skipped = -1, span_rows = -1;
     bool statistics_read = true;
     auto read_statistics = [&]() {
         for (int b = 0; b < 16; b++) {
@@ -591,6 +593,9 @@ int main(int argc, char** argv) {
         });
         register_read(REG_ROWS_SKIPPED, "rows skipped", [&](bool error, uint32_t rdata) {
             if (!error) rows_skipped = rdata;
+        });
+        register_read(REG_SPAN_ROWS, "span rows", [&](bool error, uint32_t rdata) {
+            if (!error) span_rows = rdata;
         });
         stats.read_back();
     };
@@ -971,11 +976,11 @@ int main(int argc, char** argv) {
         checker[link].finish();
         const LinkCounts& k = checker[link].counts;
         std::printf("link %c: %ld packets, %ld rows checked (%ld exact, %ld as their INVALID packet), "
-                    "%ld as an alternative packet, %ld mismatching words in %ld rows, "
+                    "%ld as an alternative packet, %ld by the fetch boundary rule, %ld mismatching words in %ld rows, "
                     "%ld missing, %ld missing as allowed, %ld extra, %ld out of order, %ld framing errors "
                     "(and %ld during resets), %ld header and %ld payload CRC errors, %ld bits\n",
                     'A' + link, k.packets, k.rows_checked, k.rows_exact, k.rows_invalid_instead, k.rows_alternative,
-                    k.mismatched_words,
+                    k.rows_loss, k.mismatched_words,
                     k.mismatched_rows,
                     k.missing, k.missing_allowed, k.extra, k.out_of_order, k.framing_errors, k.cut_by_reset,
                     k.header_crc_bad, k.payload_crc_bad, decoder[link].bits);
@@ -1077,6 +1082,7 @@ int main(int argc, char** argv) {
     }
     check_counter("ROWS_INVALID", rows_invalid, c.rows_invalid);
     check_counter("ROWS_SKIPPED", rows_skipped, c.rows_skipped);
+    check_counter("SPAN_ROWS", span_rows, c.span_rows);
     check_counter("WORST_ROW", worst_row, c.worst_row);
 
     // Every row lost to a link reset is counted, a packet cut on the wire included

@@ -9,6 +9,64 @@ namespace {
 
 constexpr uint64_t kHalfPeriodPs = 2083;
 
+// Frame nibbles and both CRCs around packet bytes
+Packet pack(uint16_t sid, uint32_t row, uint8_t* bytes) {
+    uint16_t header_crc = crc16_ccitt(bytes, 32);
+    bytes[32] = header_crc >> 8;
+    bytes[33] = header_crc & 0xFF;
+    uint16_t payload_crc = crc16_ccitt(bytes + 36, 1920);
+    bytes[1956] = payload_crc >> 8;
+    bytes[1957] = payload_crc & 0xFF;
+    Packet p;
+    p.sid = sid;
+    p.row = row;
+    for (int w = 0; w < PACKET_WORDS; w++) {
+        unsigned frame = w == 0 ? 0xC : (w == PACKET_WORDS - 1 ? 0x6 : 0x4);
+        p.words[w] = frame << 24 | bytes[3 * w] << 16 | bytes[3 * w + 1] << 8 | bytes[3 * w + 2];
+    }
+    return p;
+}
+
+void unpack(const Packet& p, uint8_t* bytes) {
+    for (int n = 0; n < PACKET_WORDS * 3; n++) bytes[n] = packet_byte(p.words, n);
+}
+
+// A row of link A in production when group A goes down at `boundary`: the packet with the group
+// included, the one built without it, and the one that the rule allows, with `mask` added bits
+struct LossRows {
+    Packet included, left_out, got;
+};
+
+bool uses_group_a(int k) {
+    int xn = k + 8, q = xn / 240, s = xn - 240 * q;
+    return q <= 7 || (q == 8 && s < 12);
+}
+
+LossRows loss_rows(int boundary, unsigned extra_mask = 0) {
+    LossRows r;
+    uint8_t in[PACKET_WORDS * 3] = {}, out[PACKET_WORDS * 3] = {}, got[PACKET_WORDS * 3] = {};
+    in[0] = 1 << 1;
+    in[7] = 9;
+    for (int n = 0; n < 1920; n++) in[36 + n] = (uint8_t)(1 + n % 251);
+    r.included = pack(0, 9, in);
+    unpack(r.included, out);
+    out[1] = 0x22;
+    for (int n = 0; n < 1920; n++)
+        if (uses_group_a(n)) out[36 + n] = 0;
+    unsigned all = beamlets_from_quad(0, 0) & 0xFF;
+    out[24] = all >> 8;
+    out[25] = all & 0xFF;
+    r.left_out = pack(0, 9, out);
+    unpack(r.included, got);
+    for (int n = 4 * boundary; n < 1920; n++) got[36 + n] = out[36 + n];
+    unsigned mask = (beamlets_from_quad(0, boundary) & 0xFF) | extra_mask;
+    got[1] = mask ? 0x20 : 0;
+    got[24] = mask >> 8;
+    got[25] = mask & 0xFF;
+    r.got = pack(0, 9, got);
+    return r;
+}
+
 Packet make_packet(int link, uint16_t sid, uint32_t row, int seed) {
     uint8_t bytes[PACKET_WORDS * 3] = {};
     bytes[0] = 1 << 1 | link;
@@ -206,6 +264,80 @@ int main() {
         neither.words[20] ^= 1;
         b.pins.send(neither);
         expect(b.checker.counts.mismatched_rows == 1, "a row that matches neither packet is a mismatch");
+    }
+
+    // Fetch boundary rule of a row in production at a group loss
+    {
+        LossRows r = loss_rows(150);
+        LossVerdict v = check_loss_row(0, 0, r.included.words, r.left_out.words, r.got.words);
+        expect(v.ok && v.first <= 150 && v.last >= 150, "a loss row flagged from quad 150 on keeps the rule");
+        expect(beamlets_from_quad(0, 479) == 0x180 && beamlets_from_quad(0, 480) == 0 &&
+                   beamlets_from_quad(1, 0) == 0xFF80 && beamlets_from_quad(1, 479) == 0x8000,
+               "beamlets of the last quad of link A and of link B's half from its first and last quad");
+    }
+    {
+        LossRows r = loss_rows(150);
+        uint8_t bytes[PACKET_WORDS * 3];
+        unpack(r.got, bytes);
+        bytes[36 + 4 * 300 + 2] = packet_byte(r.included.words, 36 + 4 * 300 + 2);
+        Packet kept = pack(0, 9, bytes);
+        LossVerdict v = check_loss_row(0, 0, r.included.words, r.left_out.words, kept.words);
+        expect(!v.ok && v.why.find("quad 300") != std::string::npos,
+               "a pixel of the group kept after the boundary breaks the rule: " + v.why);
+    }
+    {
+        LossRows r = loss_rows(150);
+        uint8_t bytes[PACKET_WORDS * 3];
+        unpack(r.got, bytes);
+        bytes[36 + 4 * 40] = packet_byte(r.left_out.words, 36 + 4 * 40);
+        Packet early = pack(0, 9, bytes);
+        LossVerdict v = check_loss_row(0, 0, r.included.words, r.left_out.words, early.words);
+        expect(!v.ok, "a pixel flagged long before the boundary breaks the rule");
+    }
+    {
+        LossRows r = loss_rows(150);
+        uint8_t bytes[PACKET_WORDS * 3];
+        unpack(r.got, bytes);
+        bytes[25] &= ~0x04;
+        Packet narrow = pack(0, 9, bytes);
+        LossVerdict v = check_loss_row(0, 0, r.included.words, r.left_out.words, narrow.words);
+        expect(!v.ok && v.why.find("sub-field mask") != std::string::npos, "a mask without beamlet 2 breaks the rule");
+
+        LossRows wide = loss_rows(150, 0x8000);
+        v = check_loss_row(0, 0, wide.included.words, wide.left_out.words, wide.got.words);
+        expect(!v.ok, "a mask with a beamlet of the other group breaks the rule");
+    }
+    {
+        LossRows r = loss_rows(150);
+        uint8_t bytes[PACKET_WORDS * 3];
+        unpack(r.got, bytes);
+        bytes[1] |= 0x02;
+        Packet out_flag = pack(0, 9, bytes);
+        LossVerdict v = check_loss_row(0, 0, r.included.words, r.left_out.words, out_flag.words);
+        expect(!v.ok && v.why.find("header byte 1") != std::string::npos, "GROUP_A_OUT on a loss row breaks the rule");
+        v = check_loss_row(0, 0, r.included.words, r.left_out.words, r.left_out.words);
+        expect(!v.ok, "the packet built without the group is not a loss row");
+    }
+    {
+        LossRows r = loss_rows(150);
+        std::vector<Packet> expected = {r.included}, left_out = {r.left_out};
+        std::vector<LossRow> rows = {{0, 9, 0}};
+        Bench good(expected);
+        good.checker.allow_losses(left_out, rows);
+        good.pins.send(r.got);
+        good.checker.finish();
+        expect(good.checker.counts.rows_loss == 1 && good.checker.counts.mismatched_rows == 0,
+               "the row checker takes a loss row by the rule");
+
+        uint8_t bytes[PACKET_WORDS * 3];
+        unpack(r.got, bytes);
+        bytes[36 + 1000] ^= 0x40;
+        Bench bad(expected);
+        bad.checker.allow_losses(left_out, rows);
+        bad.pins.send(pack(0, 9, bytes));
+        bad.checker.finish();
+        expect(bad.checker.counts.rows_loss == 0 && bad.checker.counts.mismatched_rows == 1,
+               "the row checker reports a loss row that breaks the rule as a mismatch");
     }
 
     std::printf("RESULT tb-selfcheck %s %d checks, %d failed\n", failures ? "FAIL" : "PASS", checks, failures);

@@ -19,6 +19,7 @@ constexpr uint16_t REG_HIST = 0x1000;
 
 // A clock quiet for longer than this has stopped
 constexpr double CLOCK_GAP_PS = 1e6;
+constexpr double CLOCK_RETURN_SLACK_PS = 25e3;
 
 const char* status_name(int status) {
     static const char* names[] = {"OK", "REFUSED", "ADDRESS", "TIMEOUT", "RESET", "LENGTH", "OPCODE", "BUSY", "RANGE",
@@ -177,6 +178,12 @@ void StatsChecks::load(const Case& c) {
         relock_lines_ = (long)r.at("relock_lines").integer();
         relock_limit_ = (long)r.at("limit_lines").integer();
     }
+
+    if (root.has("restart_handshakes")) {
+        const JsonValue& h = root.at("restart_handshakes");
+        handshakes_checked_ = true;
+        handshakes_expected_ = {(long)h.at("a").integer(), (long)h.at("b").integer()};
+    }
 }
 
 void StatsChecks::issue(size_t index) {
@@ -212,6 +219,7 @@ void StatsChecks::observe(double now_ps, const Vtb_top& top) {
         pending_.erase(pending_.begin() + i);
         issue(index);
     }
+    if (handshakes_checked_) observe_handshakes(now_ps, top);
     if (!relock_checked_) return;
 
     // Forwarded clocks, and their return after a stop
@@ -232,6 +240,32 @@ void StatsChecks::observe(double now_ps, const Vtb_top& top) {
     } else if (readable_low_seen_) {
         readable_ps_ = now_ps;
         readable_line_ = g ? top.window_ended_b : top.window_ended_a;
+    }
+}
+
+void StatsChecks::observe_handshakes(double now_ps, const Vtb_top& top) {
+    for (int g = 0; g < 2; g++) {
+        bool request = (top.restart_request >> g) & 1, done = (top.restart_done >> g) & 1;
+        int& phase = handshake_phase_[g];
+        const char* fault = nullptr;
+        if (phase == 0 && done) fault = "done raised without a request";
+        else if (phase == 0 && request) phase = 1;
+        else if (phase == 1 && !request && !done) fault = "request lowered before done was raised";
+        else if (phase == 1 && done) phase = request ? 2 : 3;
+        else if (phase == 2 && !done) fault = "done lowered while the request was high";
+        else if (phase == 2 && !request) phase = 3;
+        else if (phase == 3 && request) fault = "new request before done was lowered";
+        else if (phase == 3 && !done) {
+            handshakes_[g]++;
+            phase = 0;
+        }
+        if (!fault) continue;
+        phase = request ? 1 : 0;
+        if (handshake_errors_.size() < 6) {
+            char text[128];
+            std::snprintf(text, sizeof text, "group %c at %.3f us: %s", 'A' + g, now_ps * 1e-6, fault);
+            handshake_errors_.push_back(text);
+        }
     }
 }
 
@@ -371,7 +405,10 @@ void StatsChecks::report(const std::vector<double>* line_starts, const LinkCount
         long period = -1;
         if (clock_return_ps_[g] >= 0 && readable_ps_ >= 0) {
             lines = 0;
-            for (double start : line_starts[g]) lines += start > clock_return_ps_[g] && start <= readable_ps_;
+            // The first edge comes up to a bit after the byte boundary at which the clock runs again,
+            // so a line that starts with the clock's return is counted
+            for (double start : line_starts[g])
+                lines += start > clock_return_ps_[g] - CLOCK_RETURN_SLACK_PS && start <= readable_ps_;
             period = readable_line_ - case_->first_line_index;
             std::printf("relock %c: clock back at %.3f us, first readable line %ld (period %ld, model %ld) in the core "
                         "at %.3f us, %.2f us or %.2f line periods later\n",
@@ -399,5 +436,15 @@ void StatsChecks::report(const std::vector<double>* line_starts, const LinkCount
                     counts[0].late, counts[1].late);
         for (const auto& note : other_flag_notes_) std::printf("relock %c: %s\n", name, note.c_str());
         if (other_flagged_[0] + other_flagged_[1]) failures.push_back("rows of the running group flagged");
+    }
+
+    if (handshakes_checked_) {
+        for (int g = 0; g < 2; g++)
+            std::printf("edge clock restarts of group %c: %ld four-phase handshakes done (case: %ld)%s\n", 'A' + g,
+                        handshakes_[g], handshakes_expected_[g], handshake_phase_[g] ? ", one unfinished" : "");
+        for (const auto& e : handshake_errors_) std::printf("edge clock restart: %s\n", e.c_str());
+        if (!handshake_errors_.empty()) failures.push_back("edge clock restart handshake out of order");
+        if (handshakes_ != handshakes_expected_ || handshake_phase_[0] || handshake_phase_[1])
+            failures.push_back("edge clock restart handshakes differ from the case");
     }
 }

@@ -99,6 +99,13 @@ private:
     long other_flagged_[2] = {0, 0};
     std::vector<std::string> other_flag_notes_;
 
+    // Edge clock restarts as four-phase handshakes: requested, done, request low, done low
+    bool handshakes_checked_ = false;
+    std::array<long, 2> handshakes_expected_{}, handshakes_{};
+    std::array<int, 2> handshake_phase_{};
+    std::vector<std::string> handshake_errors_;
+    void observe_handshakes(double now_ps, const Vtb_top& top);
+
     void issue(size_t index);
     void check_access(const Access& a, std::vector<std::string>& failures) const;
 };

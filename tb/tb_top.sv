@@ -61,6 +61,10 @@ module tb_top (
   output logic [31:0] window_ended_a,
   output logic [31:0] window_ended_b,
 
+  // Edge clock restart request and done per group, both as the core sees them
+  output logic [1:0]  restart_request,
+  output logic [1:0]  restart_done,
+
   // DELAYF taps of each group's lanes, frame lane last
   output logic [1:0][8:0][6:0] delay_taps
 );
@@ -197,6 +201,8 @@ module tb_top (
   assign window_readable = '0;
   assign window_ended_a = '0;
   assign window_ended_b = '0;
+  assign restart_request = '0;
+  assign restart_done = '0;
   assign delay_taps = '0;
 `else
   // Line window probes
@@ -204,6 +210,9 @@ module tb_top (
   assign window_readable = {|dut.u_core.u_window.readable[1], |dut.u_core.u_window.readable[0]};
   assign window_ended_a  = dut.u_core.u_window.ended_line[0];
   assign window_ended_b  = dut.u_core.u_window.ended_line[1];
+
+  assign restart_request = dut.det_restart_request;
+  assign restart_done    = dut.det_restart_done;
 
   for (genvar n = 0; n < 9; n++) begin : g_taps
     assign delay_taps[0][n] = 7'(dut.u_det_a.g_lane[n].u_delay.taps);
