@@ -129,9 +129,14 @@ The checks themselves are tested in the same run. ``tb/run_cases.py`` makes
 bad copies of some cases (a corrupted expected word, a row taken out of the
 expect file, a wrong counter range, a missing other packet, a narrower gap,
 a wrong reply to an access around a reset, a deadline of 50 us in place of
-64 us, a skipped or ``INVALID`` row count off by one, a changed histogram bin or saturation count, a refused read expected
+64 us, a skipped, ``INVALID`` or ``SPAN`` row count off by one, a changed histogram bin or saturation count, a refused read expected
 to pass, a relock limit below the measured time, the relock timed on the wrong
-group), and each copy must fail for its own reason.
+group, a loss row's packet without its group replaced by the expected one or
+named for the other group, relock figures without the search delay, one
+restart handshake too many), and each copy must fail for its own reason.
+``tb/tb_selfcheck.cpp`` also feeds the fetch boundary rule loss rows made by
+hand, one that keeps it and six that break it, and a good and a bad one
+through the row checker.
 
 Statistics and relock
 ~~~~~~~~~~~~~~~~~~~~~
@@ -153,12 +158,53 @@ links is also checked for a beamlet of the other group in its sub-field mask
 or the other group's ``GROUP_x_OUT`` flag. The probe sits in the testbench
 shell, so the figure is measured on the RTL only.
 
-The relock cases run at the 12 us trigger period of the reset cases, with
-the clock stop 2.5 us into a gap, so that no row is in production when the
-group goes down. At the 6.5 us line period a row is nearly always in
-production then, and the quads it fetches after the loss flag the group's
-beamlets. The specification allows this, but the model cannot say from
-which quad on, so such a row has no single expected packet.
+``relock_a`` and ``relock_b`` run at the 12 us trigger period of the reset
+cases, with the clock stop 2.5 us into a gap, so that no row is in
+production when the group goes down. At the 6.4 us line period a row is
+nearly always in production then, which ``relock_a_line_rate`` and
+``relock_b_line_rate`` cover by stopping the clock 128 bytes into a line.
+The header of that line has ended the line before, so the row whose
+``LAST`` is that earlier line has started with the group included and is
+about a third of the way through when the toggle monitor takes the group
+down. Every fetch after that fails the readable rule for the group's
+beamlets.
+
+The testbench checks such a row (a *loss row*, named by the case with its
+group) by the fetch boundary rule. The case gives two packets for it, the
+expected one with the group included and one built by the model with the
+group left out. The half engines fetch one quad a cycle in order, so in each
+half row there is one boundary quad ``n`` (0 to 480) for which
+
+* every pixel of the quads before ``n`` is that of the packet with the group
+  included,
+* every pixel of the quads after ``n`` is that of the packet without it,
+* each pixel of quad ``n`` is one or the other, because a split fetch reads
+  the quad in two cycles,
+* the sub-field mask is that of the packet with the group included, plus
+  every beamlet of the group that a pixel of the quads from ``n`` (or from
+  ``n + 1``) on uses by the beamlet selection of *Datapath formats and
+  arithmetic*, and ``FLAGGED`` follows the mask,
+* every other header byte is that of the packet with the group included,
+  because the group was not left out of the row (no ``GROUP_x_OUT``, not
+  counted in ``LEFT_OUT``, stage position as at the row's start), and both
+  CRCs are right.
+
+The checker does not need to know when the loss came. It finds every ``n``
+that the pixels allow and accepts the packet if the mask fits one of them,
+and the log names the range (for example quad 150 to 151 of link A's half
+for group A). A row whose pixels of the group are all used before the loss,
+such as link B's half for group A, simply matches its expected packet.
+
+Rows made after a relock read none of the group's lines from before the
+loss, because the loss cleared their tags. The plain stripes of the relock
+cases never reach back that far, and ``row_counts_link_reset``, whose rows
+span 26 lines, has the model flag them.
+
+The edge clock restart runs as a four-phase handshake of request and done.
+Where a case gives ``restart_handshakes``, the testbench follows both
+levels in the core for each group and requires every restart to pass
+through all four phases in order, with the number of restarts the case
+gives.
 
 Row time
 ~~~~~~~~
@@ -184,7 +230,7 @@ which lines the receiver misses, which rows leave a group out, which rows a
 link does not send. The testbench checks, besides the rows:
 
 * the statistics the case gives (group down, relocks, rows left out, rows
-  sent, not sent, invalid and skipped), and for a link reset that
+  sent, not sent, invalid, skipped and with ``SPAN``), and for a link reset that
   ``ROWS_NOT_SENT`` equals the rows missing on that link, a packet cut on
   the wire included, that they form one gap, and that ``ROWS_SENT`` equals
   the packets decoded;
@@ -214,8 +260,9 @@ link does not send. The testbench checks, besides the rows:
 The reset cases keep the forced register master, because the access in the
 first cycle after a reset cannot be timed over Ethernet. ``reset_sdram_rd_ethernet``
 runs the ``sdram_rd`` reset of ``reset_sdram_rd`` with every write and read
-over Ethernet. No case holds ``eth_rx`` in reset over Ethernet, because the
-write that would release it could not be received.
+over Ethernet. The ``eth_rx`` bit gives one reset per write, like the ``sys``
+and ``osc`` bits, and ``reset_eth_rx_ethernet`` writes it over Ethernet and
+then reaches the board with every later command.
 
 .. list-table::
    :header-rows: 1
@@ -326,13 +373,17 @@ write that would release it could not be received.
      - CI
      - generated
    * - ``reset_sdram_rd``, ``reset_eth_rx``
-     - each reset alone for two line periods, rows unaffected
+     - the ``sdram_rd`` reset alone for two line periods, one ``eth_rx`` reset by a write of its bit, rows unaffected
      - CI
      - generated
    * - ``reset_sdram_rd_ethernet``
      - the ``sdram_rd`` reset of ``reset_sdram_rd`` with registers, reset writes and reads over Ethernet
      - CI
      - generated
+   * - ``reset_eth_rx_ethernet``
+     - the ``eth_rx`` bit written over Ethernet during traffic, its reply received, one reset of the receive front end, ``RESET`` read as 0 afterwards and every later command answered
+     - CI
+     - generated, fails (the bit holds ``eth_rx`` in reset)
    * - ``register_paths``
      - reset values, read-back of an armed shadow set, refused writes and unknown addresses of the statistics, capture and host port slaves with their codes, DELAYF taps moved and returned, ``STAT_CLEAR``
      - CI
@@ -357,6 +408,18 @@ write that would release it could not be received.
      - a cable pull on one group between rows, the clock back at the start of a gap or 1 us before a line, the relock time in line starts at most 16 and equal to the model's, no row of the other group flagged, missing or late, over Ethernet
      - CI
      - generated
+   * - ``relock_a_line_rate``, ``relock_b_line_rate``
+     - a cable pull at the 6.4 us line period 128 bytes into a line, the row in production keeping the fetch boundary rule, the clock back as a line starts and that line missed, the relock time at most 16 lines and equal to the model's, every row of the other group bit-exact and on time, and the edge clock restart through all four phases of its handshake, over Ethernet
+     - CI
+     - generated, fails (the restart's done level is never raised)
+   * - ``relock_bad_headers``
+     - after a cable pull, a bad header CRC and a good header with a wrong index while the receiver searches for two good consecutive headers, the lock three lines later (7 line starts against 4), the bad header counted, the other group and both links unaffected, over Ethernet
+     - CI
+     - generated, fails (the restart's done level is never raised)
+   * - ``row_counts_link_reset``
+     - link A held in reset while rows with ``SPAN``, rows leaving group B out and four ``INVALID`` rows are made, ``LEFT_OUT``, ``ROWS_INVALID`` and ``SPAN_ROWS`` counting all of them and ``ROWS_NOT_SENT`` of link A the 21 rows lost
+     - CI
+     - generated, fails (the three counters count from link A's headers)
    * - ``capture_one_group``, ``capture_two_groups``
      - captures of two beamlets of one group and of both groups started by ``trigger_in``, every record byte for byte in the SDRAM model and over Ethernet, headers with their CRC fields and flags included, the rows beside them bit-exact
      - CI

@@ -555,6 +555,24 @@ def side_domain_reset(domain, knots=17, host="sys"):
             {"period": start + 4, "kind": "domain_reset_release", "domain": "sdram_rd"},
             {"period": start + 5, "kind": "domain_reset_release", "domain": "eth_rx"},
         ]
+    elif domain == "eth_rx" and host == "ethernet":
+        description = ("A write of the eth_rx bit over Ethernet during traffic. Its reply leaves "
+                       "normally, the receive front end is reset once, the bit reads 0 afterwards, and "
+                       "every later command, the statistics at the end included, reaches the board. The "
+                       "rows do not notice.")
+        events = [
+            {"period": start, "kind": "domain_reset_assert", "domain": domain,
+             "after": {"addr": REG_RESET, "rdata": 0}},
+        ]
+    elif domain == "eth_rx":
+        description = ("A write of the eth_rx bit, which resets the receive front end once. The read of "
+                       "FRAMES_RECEIVED during the reset and in the first sys cycle after it is served, "
+                       "the reset register reads 0, and the rows do not notice.")
+        events = [
+            {"period": start, "kind": "domain_reset_assert", "domain": domain,
+             "during": {"addr": REG_FRAMES_RECEIVED, "rdata": 0},
+             "after": {"addr": REG_RESET, "rdata": 0}},
+        ]
     else:
         register, value, mask = ((REG_SYS_STATUS, 0x7, 0x7) if domain == "sdram_rd" else
                                  (REG_FRAMES_RECEIVED, 0, 0xFFFFFFFF))
@@ -568,7 +586,9 @@ def side_domain_reset(domain, knots=17, host="sys"):
              "after": {"addr": register, "mask": mask, "rdata": value}},
         ]
     name = f"reset_{domain}"
-    if host == "ethernet":
+    if host == "ethernet" and domain == "eth_rx":
+        name += "_ethernet"
+    elif host == "ethernet":
         name += "_ethernet"
         description = (f"Reset of {domain} alone by writes over Ethernet, held for two line periods. The "
                        f"register reads during it and once it has ended go out as commands and are served, "
@@ -576,6 +596,8 @@ def side_domain_reset(domain, knots=17, host="sys"):
                        f"by {name[:-9]}.")
     case = make_case(name, description, knots, [stripe], varied_levels(rng), rng, noise=2, events=events)
     case.counters = quiet_counters()
+    if domain == "eth_rx":
+        case.resets = {"eth_rx": 1}
     return case
 
 
@@ -1005,6 +1027,151 @@ def relock(group, knots=17):
     relocks[group] = [2, 2]
     case.counters = quiet_counters(down=down, relocks=relocks, left_out=left_out)
     return case
+LINE_RATE_NS = 6_400
+LINE_RATE_PPM = {"det_a": 100, "det_b": 20, "osc": 20}
+CUT_BYTES = 128              # a clock stop 3.2 us into a line, after its header
+
+
+def relock_line_rate(group, knots=17):
+    """A cable pull in the middle of a line at the 6.4 us line period, while a row is produced."""
+    rng = np.random.default_rng(295 + group)
+    name = "ab"[group]
+    stripe = plain_stripe(knots, 30, 0x0295 + group)
+    stop = LEAD_LINES + 12
+
+    # At the line rate the gaps are a byte at most, so the clock comes back as line back starts
+    # and the edge clock restart misses that line's header
+    loss = ClockLoss(group, stop, stop + 5, missed=1, cut=True)
+    stops, deaf = loss.faults()
+    faults = GroupFaults(clock_stops=stops, receiver_resets=deaf, line_cuts=loss.cuts())
+    events = [{"period": stop, "kind": "clock_stop", "group": name, "line_bytes": CUT_BYTES},
+              {"period": loss.back, "kind": "clock_restart", "group": name}]
+    case = make_case(f"relock_{name}_line_rate",
+                     f"The cable of group {name.upper()} is pulled at the 6.4 us line period, "
+                     f"{CUT_BYTES} bytes into line period {stop - 1}, while the row whose LAST is the "
+                     f"line before is produced. That row keeps every pixel of the model except those "
+                     f"of the group's beamlets from the first fetch after the loss on in each half "
+                     f"row, which are flagged. The clock comes back as line period {loss.back} starts, "
+                     f"the edge clock restart misses that line, and the group relocks on the two after "
+                     f"it. The other group and both links send every row on time.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2,
+                     faults=(faults, None) if group == 0 else (None, faults), trigger_ns=LINE_RATE_NS,
+                     ppm=LINE_RATE_PPM, events=events)
+    case.relock = loss
+    relock_inclusions(case, stripe, loss)
+    return case
+
+
+def relock_bad_headers(knots=17):
+    """Headers spoilt while the receiver searches for two good consecutive ones after a relock."""
+    rng = np.random.default_rng(299)
+    stripe = plain_stripe(knots, 32, 0x0299)
+    stop = LEAD_LINES + 12
+    back = stop + 5
+    wrong_index = FIRST_INDEX + back + 2 + 16
+
+    # The bad CRC at back costs one line. The wrong index at back + 2 breaks the pair that back + 1
+    # began and cannot begin one itself, so the pair is back + 3 and back + 4.
+    loss = ClockLoss(0, stop, back, search_lines=3)
+    stops, deaf = loss.faults()
+    faults = GroupFaults(clock_stops=stops, receiver_resets=deaf, header_errors=[back],
+                         index_errors=[(back + 2, wrong_index)])
+    events = [{"period": stop, "kind": "clock_stop", "group": "a", "offset_bytes": STOP_BYTES},
+              {"period": back, "kind": "clock_restart", "group": "a"}]
+    case = make_case("relock_bad_headers",
+                     f"The cable of group A is pulled between rows and comes back at the start of the "
+                     f"gap before line period {back}. While the receiver looks for two good consecutive "
+                     f"headers, the header of period {back} has a bad CRC and that of period {back + 2} "
+                     f"a good CRC over a wrong index ({wrong_index}). The receiver locks on periods "
+                     f"{back + 3} and {back + 4}, three lines later than without them, and group B and "
+                     f"both links send every row on time.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, faults=(faults, None),
+                     trigger_ns=RESET_TRIGGER_NS, events=events)
+    case.check_saturation = True
+    case.relock = loss
+    relock_inclusions(case, stripe, loss)
+    return case
+
+
+def relock_inclusions(case, stripe, loss):
+    """Rows that leave the pulled group out, the row in production at the loss, and the counters."""
+    group = loss.group
+    out = 0
+    for r, last in enumerate(row_lasts(stripe)):
+        included, either = loss.inclusion(last)
+        both = [True, True]
+        both[group] = included
+        case.inclusion[(stripe.SID, r)] = tuple(both)
+        if either:
+            case.other_inclusions[(stripe.SID, r)] = [(True, True)]
+        if last == loss.production_last:
+            case.loss_rows[(stripe.SID, r)] = group
+        out += not included
+    case.restart_handshakes = {"ab"[g]: int(g == group) for g in range(2)}
+    left_out = [[0, 0], [0, 0]]
+    left_out[group] = [out - 1, out]
+    down = [[0, 0], [0, 0]]
+    down[group] = [1, 1]
+    relocks = [[1, 1], [1, 1]]
+    relocks[group] = [2, 2]
+    case.counters = quiet_counters(down=down, relocks=relocks, left_out=left_out)
+
+
+def row_counts_link_reset(knots=17):
+    """Rows left out, INVALID and with SPAN while link A is in reset, all counted."""
+    rng = np.random.default_rng(341)
+    geometry = Geometry(knots)
+    geometry.D = [int(round((b - 7.5) / 7.5 * 13 * 1024)) for b in range(BEAMLETS)]
+    stripe = Stripe(L0=FIRST_INDEX + LEAD_LINES, NL=40, NR=22, SID=0x0341, geometry=geometry,
+                    OY=lines(13.5), PY=1)
+    lasts = row_lasts(stripe)
+    reset, release = lasts[1] + 1, lasts[-1] + 6
+    loss = ClockLoss(1, lasts[4] + 1, lasts[4] + 4)
+    stops, deaf = loss.faults()
+    faults = GroupFaults(clock_stops=stops, receiver_resets=deaf)
+    ready = 0b1111 & ~(1 << 2)
+    events = [
+        {"period": reset, "kind": "link_reset_assert", "link": "a", "offset_ns": MID_ROW_NS,
+         "during": {"addr": REG_STATUS, "mask": 0xC, "rdata": ready & 0xC}},
+        {"period": loss.stop, "kind": "clock_stop", "group": "b", "offset_bytes": STOP_BYTES},
+        {"period": loss.back, "kind": "clock_restart", "group": "b"},
+        {"period": release, "kind": "link_reset_release", "link": "a", "offset_ns": MID_ROW_NS,
+         "after": {"addr": REG_STATUS, "mask": 0xC, "rdata": 0xC}},
+    ]
+    case = make_case("row_counts_link_reset",
+                     f"Link A is held in reset from the middle of row 1 until after the stripe's last "
+                     f"row. Meanwhile every row up to row 13 carries SPAN (beamlet lines displaced by "
+                     f"-13 to +13 lines), group B's clock stops for three lines so that rows leave it "
+                     f"out, and rows 14 to 21 share the stripe's last line, of which the later ones "
+                     f"leave INVALID. Once B is back, its beamlets are flagged wherever a row needs one of "
+                     f"its lines from before the loss, whose tags the loss cleared. LEFT_OUT, ROWS_INVALID "
+                     f"and SPAN_ROWS count every row that the core made, whether link A was ready or not.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, faults=(None, faults),
+                     trigger_ns=RESET_TRIGGER_NS, events=events, periods=release + 3)
+
+    # Rows made after the loss read none of B's earlier lines, whose tags the loss cleared. Every
+    # row spans 26 lines, so the first rows that include B again flag its beamlets.
+    out = 0
+    for r, last in enumerate(lasts):
+        included, either = loss.inclusion(last)
+        case.inclusion[(stripe.SID, r)] = (True, included)
+        if either:
+            case.other_inclusions[(stripe.SID, r)] = [(True, True)]
+        if last >= loss.stop - 1:
+            case.forgotten[(stripe.SID, r)] = (1, loss.first_written)
+        out += not included
+    case.rows_allowed_missing.append({"link": "a", "sid": stripe.SID, "first": 1, "last": stripe.NR - 1})
+    setup = stripe_setup(stripe)
+    span = 0
+    for r in range(stripe.NR):
+        _, _, BY, _, DY = row_setup(stripe, setup, r)
+        span += plan_row(stripe, setup, BY, DY)[2]
+    case.counters = quiet_counters(down=[[0, 0], [1, 1]], relocks=[[1, 1], [2, 2]],
+                                   left_out=[[0, 0], [out - 1, out]], rows_not_sent=[[stripe.NR - 1] * 2, [0, 0]],
+                                   span_rows=[span, span])
+    return case
+
+
 # Host port over Ethernet
 #
 # These cases send their commands through the RGMII host port. A command with copies is sent again
@@ -1481,8 +1648,59 @@ def other_group_clean(case, result):
     checks.require(any(row.group_out[case.relock.group] for row in result.rows), "the pulled group is never out")
 
 
+def loss_row_flagged(case, result):
+    """The row in production at the loss is flagged only where the pulled group's beamlets are used."""
+    other_group_clean(case, result)
+    group = case.relock.group
+    (key, lost), = case.loss_rows.items()
+    checks.require(lost == group, "loss row of the other group")
+    row = next(row for row in result.rows if (row.sid, row.row) == key)
+    checks.require(row.mask == (0, 0) and not any(row.group_out), f"row {row.row} flagged before the loss")
+    gone = next(r for r in result.rows if (r.sid, r.row) == (key[0], key[1] + 1))
+    checks.require(gone.group_out[group], f"row {gone.row} after the loss keeps the group")
+
+
+def relock_receptions(case, result):
+    """The relocked group writes from the line the case's relock figures name."""
+    loss = case.relock
+    written = np.nonzero(result.receptions[loss.group].written)[0]
+    after = [int(n) for n in written if n >= loss.back]
+    checks.require(after and after[0] == loss.first_written, f"first written period {after[:1]}, "
+                   f"case says {loss.first_written}")
+    down = loss.stop - 1 if loss.cut else loss.stop
+    checks.require(not any(down <= n < loss.back for n in written), "lines written while down")
+
+
+def relock_with_bad_headers(case, result):
+    other_group_clean(case, result)
+    relock_receptions(case, result)
+    checks.require(result.receptions[0].header_errors == 1, "header errors of group A")
+    checks.require(case.relock.relock_lines <= RELOCK_LIMIT_LINES, "relock beyond the limit")
+
+
+def relock_at_line_rate(case, result):
+    loss_row_flagged(case, result)
+    relock_receptions(case, result)
+
+
+def counts_across_link_reset(case, result):
+    """Rows left out, INVALID and with SPAN all fall in link A's gap, and none is skipped."""
+    gap = case.rows_allowed_missing[0]
+    rows = [row for row in result.rows if gap["first"] <= row.row <= gap["last"]]
+    checks.require(any(row.span for row in rows), "no SPAN row in the gap")
+    checks.require(any(row.group_out[1] for row in rows), "no row leaves group B out in the gap")
+    checks.require(case.force_invalid and all(gap["first"] <= r <= gap["last"] for _, r in case.force_invalid),
+                   f"INVALID rows {sorted(case.force_invalid)}")
+    checks.require(not any((1, row.sid, row.row) in case.not_sent for row in result.rows), "a row skipped")
+    checks.require(case.counters["rows_invalid"][1] > 0, "ROWS_INVALID of 0")
+
+
 EXPECTATIONS = {
     "histogram": histogram_counts,
+    "relock_a_line_rate": relock_at_line_rate,
+    "relock_b_line_rate": relock_at_line_rate,
+    "relock_bad_headers": relock_with_bad_headers,
+    "row_counts_link_reset": counts_across_link_reset,
     "relock_a": other_group_clean,
     "relock_b": other_group_clean,
     "span": span_rows,
@@ -1534,7 +1752,12 @@ COMMITTED_CASES = {
     "histogram": histogram,
     "relock_a": lambda: relock(0),
     "relock_b": lambda: relock(1),
+    "relock_a_line_rate": lambda: relock_line_rate(0),
+    "relock_b_line_rate": lambda: relock_line_rate(1),
+    "relock_bad_headers": relock_bad_headers,
+    "row_counts_link_reset": row_counts_link_reset,
     "reset_sdram_rd_ethernet": lambda: side_domain_reset("sdram_rd", host="ethernet"),
+    "reset_eth_rx_ethernet": lambda: side_domain_reset("eth_rx", host="ethernet"),
     "repeat_reset": repeat_reset,
     "repeat_capture_start": repeat_capture_start,
     "sys_reset": sys_reset,
@@ -1559,8 +1782,9 @@ WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundar
                    "rotation_full", "line_rate", "line_rate_k21"}
 
 # Cases whose register traffic goes through the RGMII host port instead of the forced sys master
-ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "repeat_reset", "repeat_capture_start",
-                  "sys_reset", "host_restart", "histogram", "relock_a", "relock_b", "session_restart",
+ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "reset_eth_rx_ethernet", "repeat_reset",
+                  "repeat_capture_start", "sys_reset", "host_restart", "histogram", "relock_a", "relock_b", "relock_a_line_rate",
+                  "relock_b_line_rate", "relock_bad_headers", "session_restart",
                   "session_repeated_open", "session_stale_command", "session_takeover",
                   "session_power_cycle"}
 
@@ -1698,6 +1922,11 @@ def write_case_json(path, case, result):
     }
     if case.counters:
         document["counters"] = case.counters
+    if case.restart_handshakes is not None:
+        document["restart_handshakes"] = case.restart_handshakes
+    if case.loss_rows:
+        document["loss_rows"] = [{"sid": sid, "row": r, "group": "ab"[group]}
+                                 for (sid, r), group in sorted(case.loss_rows.items())]
     for key in ("host_commands", "resets", "end_reads"):
         if getattr(case, key):
             document[key] = getattr(case, key)
@@ -1788,6 +2017,11 @@ def write_case(case, result, directory):
             write_expect(other, result.others[index])
         elif os.path.exists(other):
             os.remove(other)
+        loss = os.path.join(directory, f"loss_{group}.txt")
+        if result.losses[index]:
+            write_expect(loss, result.losses[index])
+        elif os.path.exists(loss):
+            os.remove(loss)
     if case.capture is not None:
         capture_cases.write_records(directory, case.capture, header_line())
     histogram_path = os.path.join(directory, "histogram.txt")

@@ -109,6 +109,7 @@ def scalar_pixel(stripe, store, r, k, included):
 
 def check_scalar(case, result, samples, rng):
     """Compare sampled pixels with the scalar map, half of them among the flagged ones."""
+    from .run import row_store
     by_key = {(row.sid, row.row): row for row in result.rows}
     checked = 0
     for stripe in case.stripes:
@@ -120,7 +121,7 @@ def check_scalar(case, result, samples, rng):
             zero = np.nonzero(row.pixels == 0)[0]
             k = int(rng.choice(zero)) if n % 2 and len(zero) else int(rng.integers(0, ROW_PIXELS))
             included = case.inclusion.get((stripe.SID, r), (True, True))
-            value, bad = scalar_pixel(stripe, result.store, r, k, included)
+            value, bad = scalar_pixel(stripe, row_store(case, result.store, (stripe.SID, r)), r, k, included)
             require(int(row.pixels[k]) == value, f"pixel ({r}, {k}) is {row.pixels[k]}, scalar {value}")
             link = k // 1920
             for b in bad:

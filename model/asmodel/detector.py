@@ -25,6 +25,10 @@ class GroupFaults:
     receiver_resets: list = field(default_factory=list)
     # (period, index) from which the front end counts its line index afresh
     index_restarts: list = field(default_factory=list)
+    # (period, index): one header that carries a wrong index with a good CRC
+    index_errors: list = field(default_factory=list)
+    # periods whose line stops after its header, when the clock stops in the middle of the line
+    line_cuts: list = field(default_factory=list)
 
     def stopped(self, period):
         return any(first <= period <= last for first, last in self.clock_stops)
@@ -50,6 +54,9 @@ class GroupTraffic:
         for start, restart in sorted(self.faults.index_restarts):
             if period >= start:
                 value = restart + period - start
+        for wrong_period, wrong in self.faults.index_errors:
+            if period == wrong_period:
+                value = wrong
         return value
 
 
@@ -195,6 +202,13 @@ def receive(records, first_index, faults=None):
             previous, previous_index, bad_run = n, previous_index + 1, 1
         else:
             # sync loss
+            locked = False
+            candidate = None
+
+        # A cut line has ended the line before it with its header, and is itself never written
+        if faults is not None and n in faults.line_cuts:
+            written[n] = judged[n] = False
+            failed[n, :] = False
             locked = False
             candidate = None
 

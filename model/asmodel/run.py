@@ -64,6 +64,13 @@ class Case:
     setup_writes: list = field(default_factory=list)
     # capture setup and its expected records (capture_cases.CaptureSetup), None without a capture
     capture: object = None
+    # (sid, row) -> group that goes down while the row is produced
+    loss_rows: dict = field(default_factory=dict)
+    # group name -> edge clock restarts that must run through all four phases of their handshake
+    restart_handshakes: dict = None
+    # (sid, row) -> (group, period): the group's lines before that period were written before the
+    # group went down, and the core cleared their tags before the row was produced
+    forgotten: dict = field(default_factory=dict)
 
     def levels_at(self, period):
         levels = self.levels
@@ -92,6 +99,7 @@ class Result:
     packets: list                   # per link: list of (sid, row, words)
     alternatives: list              # per link: INVALID packets of the rows that may be closed
     others: list = field(default_factory=lambda: [[], []])  # per link: packets of other inclusions
+    losses: list = field(default_factory=lambda: [[], []])  # per link: loss rows built without their group
 
 
 def build_store(case, records, receptions):
@@ -115,6 +123,16 @@ def build_store(case, records, receptions):
     return LineStore(case.first_index, pixels, readable, stage), saturated
 
 
+def row_store(case, store, key):
+    """The line store as a row sees it, without the lines whose tags a group loss has cleared."""
+    if key not in case.forgotten:
+        return store
+    group, period = case.forgotten[key]
+    readable = store.readable.copy()
+    readable[8 * group:8 * group + 8, :period] = False
+    return LineStore(store.first_index, store.pixels, readable, store.stage)
+
+
 def run(case):
     assert case.traffic[0].first_index == case.traffic[1].first_index
     assert case.traffic[0].periods == case.traffic[1].periods
@@ -132,7 +150,7 @@ def run(case):
         setup = stripe_setup(stripe)
         for r in range(stripe.NR):
             key = (stripe.SID, r)
-            row = evaluate_row(stripe, setup, columns, store, r,
+            row = evaluate_row(stripe, setup, columns, row_store(case, store, key), r,
                                included=case.inclusion.get(key, (True, True)),
                                force_invalid=key in case.force_invalid)
             rows.append(row)
@@ -142,7 +160,32 @@ def run(case):
     result = Result(records, gaps, receptions, store, saturated, rows, packets, [[], []])
     result.alternatives = closed_packets(case, result)
     result.others = other_packets(case, result)
+    result.losses = loss_packets(case, result)
     return result
+
+
+def loss_packets(case, result):
+    """Packets, per link, of the rows in production at a group loss, built with that group left out.
+
+    Such a row takes the pixels of its expected packet up to the fetch at which the group went
+    down and the pixels of this one from there on.
+    """
+    columns = Columns(case.knots)
+    losses = [[], []]
+    for stripe in case.stripes:
+        setup = stripe_setup(stripe)
+        for r in range(stripe.NR):
+            key = (stripe.SID, r)
+            if key not in case.loss_rows:
+                continue
+            included = list(case.inclusion.get(key, (True, True)))
+            included[case.loss_rows[key]] = False
+            row = evaluate_row(stripe, setup, columns, row_store(case, result.store, key), r,
+                               included=tuple(included), force_invalid=key in case.force_invalid)
+            for link in range(2):
+                if (link, stripe.SID, r) not in case.not_sent:
+                    losses[link].append((stripe.SID, r, packet_words(row, link)))
+    return losses
 
 
 def other_packets(case, result):
@@ -154,8 +197,8 @@ def other_packets(case, result):
         for r in range(stripe.NR):
             key = (stripe.SID, r)
             for included in case.other_inclusions.get(key, []):
-                row = evaluate_row(stripe, setup, columns, result.store, r, included=included,
-                                   force_invalid=key in case.force_invalid)
+                row = evaluate_row(stripe, setup, columns, row_store(case, result.store, key), r,
+                                   included=included, force_invalid=key in case.force_invalid)
                 for link in range(2):
                     if (link, stripe.SID, r) not in case.not_sent:
                         others[link].append((stripe.SID, r, packet_words(row, link)))
@@ -172,7 +215,7 @@ def closed_packets(case, result):
             key = (stripe.SID, r)
             if key not in case.may_be_invalid:
                 continue
-            closed = evaluate_row(stripe, setup, columns, result.store, r,
+            closed = evaluate_row(stripe, setup, columns, row_store(case, result.store, key), r,
                                   included=case.inclusion.get(key, (True, True)), force_invalid=True)
             for link in range(2):
                 if (link, stripe.SID, r) not in case.not_sent:

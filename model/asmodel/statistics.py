@@ -69,16 +69,27 @@ class ClockLoss:
     The clock stops in the gap before line stop and runs again in the gap before line back. The
     edge clock restart holds the receiver in reset for about 2 us after the clock is back, so when
     line back starts within that time it is missed and the receiver locks on the next two headers.
+    With cut, the clock stops in the middle of line stop - 1 instead, after its header has ended the
+    line before, so the row of that earlier line is in production when the group goes down.
+    Headers spoilt during the sync search (a bad CRC or a wrong index) delay the two good
+    consecutive headers by search_lines.
     """
     group: int
     stop: int
     back: int
     missed: int = 0
+    cut: bool = False
+    search_lines: int = 0
 
     @property
     def relock_headers(self):
-        first = self.back + self.missed
+        first = self.back + self.missed + self.search_lines
         return first, first + 1
+
+    @property
+    def production_last(self):
+        """LAST of the row in production when the group goes down, None for a stop between rows."""
+        return self.stop - 2 if self.cut else None
 
     @property
     def first_written(self):
@@ -97,6 +108,9 @@ class ClockLoss:
     def faults(self):
         deaf = [(self.back, self.back + self.missed - 1)] if self.missed else []
         return [(self.stop, self.back - 1)], deaf
+
+    def cuts(self):
+        return [self.stop - 1] if self.cut else []
 
     def inclusion(self, last):
         """Group included in a row with this LAST, and whether the other outcome is allowed too.

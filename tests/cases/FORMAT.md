@@ -13,6 +13,7 @@ under `build/` with `--out`, in the same format. A case contains the files below
 | `expect_a.txt`, `expect_b.txt` | expected row packets of comparator link A and B, in order |
 | `invalid_a.txt`, `invalid_b.txt` | the `INVALID` packets of rows that may also leave `INVALID` |
 | `alternative_a.txt`, `alternative_b.txt` | optional, other packets that a row may arrive as, see below |
+| `loss_a.txt`, `loss_b.txt` | optional, the loss rows built with their group left out, see below |
 | `histogram.txt` | optional, expected histogram bins, see below |
 | `capture_0.txt`, `capture_1.txt` | capture cases only, the records that capture slot 0 and 1 must hold |
 | `summary.txt` | a short human-readable summary, not read by the testbench |
@@ -48,6 +49,8 @@ are hexadecimal without a prefix unless stated otherwise. Fields are separated b
 | `histogram` | object | optional, a histogram accumulation and its bins, see below |
 | `accesses` | list | optional, register accesses of the host and their replies, see below |
 | `relock` | object | optional, the relock of a group that is timed, see below |
+| `restart_handshakes` | object | optional, keys `a` and `b`: edge clock restarts of each group that must run through all four phases of their handshake |
+| `loss_rows` | list | optional, rows in production when a group goes down, see below |
 | `host_commands` | list | optional, commands that the host sends at line periods, see below (needs `"host": "ethernet"`) |
 | `resets` | object | optional, domain name to the number of times the domain must enter reset after the register load |
 | `end_reads` | list | optional, registers read over Ethernet after the statistics, as accesses with `addr`, `rdata` and `mask` |
@@ -96,6 +99,11 @@ A `clock_restart` may carry `offset_bytes` too. The clock then stays stopped for
 the gap of record `n` and runs for the rest of the gap, so that it can come back shortly before a
 line.
 
+A `clock_stop` may instead carry `line_bytes` (decimal, 32 to 255), for a cable pulled in the middle
+of a line. The clock then runs for that many bytes of the line of record `n - 1`, its header
+included, and stops for the rest of that line. Record `n - 1` holds the whole line as the front end
+would have sent it, and records from `n` on are `-` records as for any stop.
+
 A reset event may carry these keys:
 
 | Key | Meaning |
@@ -110,8 +118,8 @@ must get: `error` (default 0), and `rdata` compared under `mask` (default all bi
 the value is not checked). For `core` and `sys` the testbench watches the reset synchronizer on the
 `sys` side, so the bridge takes the `after` access at the first edge with the domain out of reset.
 For every other domain the access is presented at the first `sys` edge after its reset was seen to
-end. The `after` access of a held reset belongs to its release event, and that of `sys` and `osc`
-(one reset per write) to the assert event.
+end. The `after` access of a held reset belongs to its release event, and that of `sys`, `eth_rx`
+and `osc` (one reset per write) to the assert event.
 
 ### Rows allowed missing
 
@@ -142,11 +150,22 @@ that a row of the expect file may arrive as, any number per row. They cover a ro
 specification leaves to timing, for example whether a group that has just relocked is included in
 the row whose `LAST` is the index it relocked on. Every other row must match its expected packet.
 
+### Loss rows
+
+Each entry of `loss_rows` is `{"sid": SID, "row": r, "group": "a" or "b"}` (sid and row decimal), a
+row that has started with the group included and is in production when the group goes down.
+`loss_a.txt` and `loss_b.txt` hold, in the format of the expect files, one packet of each loss row
+that the link sends, built by the model with the group left out. A loss row that does not match
+its expected packet must keep the fetch boundary rule of the test plan (*Verification*, Statistics
+and relock): its pixels are those of the expected packet up to a boundary quad of the half row and
+those of the loss packet after it, and its header is the expected one with the group's beamlets
+that the quads from the boundary on use added to the sub-field mask.
+
 ### Counters
 
 `counters` holds `[low, high]` ranges for the statistics read at the end: `down`, `relocks`,
 `left_out`, `rows_sent` and `rows_not_sent` as a list of two ranges (group or link A, then B), and
-`rows_invalid` and `rows_skipped`. A key that is absent is not checked. Whenever a case resets a
+`rows_invalid`, `rows_skipped` and `span_rows`. A key that is absent is not checked. Whenever a case resets a
 link, the testbench also checks that `ROWS_NOT_SENT` of that link equals the rows missing from it,
 a packet cut on the wire included, and that the missing rows form one gap. Where the case gives no
 `rows_sent`, `ROWS_SENT` must equal the packets decoded on that link.
@@ -200,8 +219,8 @@ The `during` and `after` accesses of a reset event are then sent as commands onc
 seen to start or end. They cannot be placed in a given `sys` cycle, so the access in the first
 cycle after a reset is made only by the cases that keep the `sys` register master. This is why the
 reset cases run with the master, and `reset_sdram_rd_ethernet` repeats `reset_sdram_rd` over
-Ethernet beside it. A held `eth_rx` reset cannot be sent over Ethernet at all, because the write
-that would release it is never received.
+Ethernet beside it. Because the `eth_rx` bit gives one reset per write, `reset_eth_rx_ethernet`
+can write it over Ethernet and reach the board again with the next command.
 
 ### Host commands
 
