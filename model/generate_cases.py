@@ -545,15 +545,15 @@ def side_domain_reset(domain, knots=17, host="sys"):
     elif domain == "osc":
         requested = held | 1 << RESET_BITS["eth_rx"]
         description = ("With sdram_rd held in reset, an osc reset by register, and during it a write "
-                       "that also asks for an eth_rx reset. The held reset stays, the new one waits "
-                       "until the osc reset has ended and then acts. The rows do not notice.")
+                       "that also asks for the one-shot eth_rx reset. The held reset stays, the new one "
+                       "waits until the osc reset has ended and then acts, and its bit reads 0. The rows "
+                       "do not notice.")
         events = [
             {"period": start, "kind": "domain_reset_assert", "domain": "sdram_rd"},
             {"period": start + 2, "kind": "domain_reset_assert", "domain": "osc",
              "during": {"write": 1, "addr": REG_RESET, "data": requested},
-             "after": {"addr": REG_RESET, "rdata": requested}, "reset_follows": "eth_rx"},
+             "after": {"addr": REG_RESET, "rdata": held}, "reset_follows": "eth_rx"},
             {"period": start + 4, "kind": "domain_reset_release", "domain": "sdram_rd"},
-            {"period": start + 5, "kind": "domain_reset_release", "domain": "eth_rx"},
         ]
     elif domain == "eth_rx" and host == "ethernet":
         description = ("A write of the eth_rx bit over Ethernet during traffic. Its reply leaves "
@@ -565,12 +565,12 @@ def side_domain_reset(domain, knots=17, host="sys"):
              "after": {"addr": REG_RESET, "rdata": 0}},
         ]
     elif domain == "eth_rx":
-        description = ("A write of the eth_rx bit, which resets the receive front end once. The read of "
-                       "FRAMES_RECEIVED during the reset and in the first sys cycle after it is served, "
-                       "the reset register reads 0, and the rows do not notice.")
+        description = ("Reset of eth_rx alone by its one-shot bit. The register read during it is "
+                       "served, RESET reads 0 in the first sys cycle after it, and the rows do not "
+                       "notice.")
         events = [
             {"period": start, "kind": "domain_reset_assert", "domain": domain,
-             "during": {"addr": REG_FRAMES_RECEIVED, "rdata": 0},
+             "during": {"addr": REG_FRAMES_RECEIVED, "mask": 0xFFFFFFFF, "rdata": 0},
              "after": {"addr": REG_RESET, "rdata": 0}},
         ]
     else:
@@ -596,7 +596,7 @@ def side_domain_reset(domain, knots=17, host="sys"):
                        f"by {name[:-9]}.")
     case = make_case(name, description, knots, [stripe], varied_levels(rng), rng, noise=2, events=events)
     case.counters = quiet_counters()
-    if domain == "eth_rx":
+    if domain == "eth_rx" and host == "ethernet":
         case.resets = {"eth_rx": 1}
     return case
 
