@@ -383,7 +383,7 @@ then reaches the board with every later command.
    * - ``reset_eth_rx_ethernet``
      - the ``eth_rx`` bit written over Ethernet during traffic, its reply received, one reset of the receive front end, ``RESET`` read as 0 afterwards and every later command answered
      - CI
-     - generated, fails (the bit holds ``eth_rx`` in reset)
+     - generated, fails (the frame sent as the reset ends is dropped)
    * - ``register_paths``
      - reset values, read-back of an armed shadow set, refused writes and unknown addresses of the statistics, capture and host port slaves with their codes, DELAYF taps moved and returned, ``STAT_CLEAR``
      - CI
@@ -411,15 +411,15 @@ then reaches the board with every later command.
    * - ``relock_a_line_rate``, ``relock_b_line_rate``
      - a cable pull at the 6.4 us line period 128 bytes into a line, the row in production keeping the fetch boundary rule, the clock back as a line starts and that line missed, the relock time at most 16 lines and equal to the model's, every row of the other group bit-exact and on time, and the edge clock restart through all four phases of its handshake, over Ethernet
      - CI
-     - generated, fails (the restart's done level is never raised)
+     - generated
    * - ``relock_bad_headers``
      - after a cable pull, a bad header CRC and a good header with a wrong index while the receiver searches for two good consecutive headers, the lock three lines later (7 line starts against 4), the bad header counted, the other group and both links unaffected, over Ethernet
      - CI
-     - generated, fails (the restart's done level is never raised)
+     - generated
    * - ``row_counts_link_reset``
      - link A held in reset while rows with ``SPAN``, rows leaving group B out and four ``INVALID`` rows are made, ``LEFT_OUT``, ``ROWS_INVALID`` and ``SPAN_ROWS`` counting all of them and ``ROWS_NOT_SENT`` of link A the 21 rows lost
      - CI
-     - generated, fails (the three counters count from link A's headers)
+     - generated
    * - ``capture_one_group``, ``capture_two_groups``
      - captures of two beamlets of one group and of both groups started by ``trigger_in``, every record byte for byte in the SDRAM model and over Ethernet, headers with their CRC fields and flags included, the rows beside them bit-exact
      - CI
