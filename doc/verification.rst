@@ -196,9 +196,10 @@ for group A). A row whose pixels of the group are all used before the loss,
 such as link B's half for group A, simply matches its expected packet.
 
 Rows made after a relock read none of the group's lines from before the
-loss, because the loss cleared their tags. The plain stripes of the relock
-cases never reach back that far, and ``row_counts_link_reset``, whose rows
-span 26 lines, has the model flag them.
+loss, because the loss cleared their tags. The plain stripes of the other
+relock cases never reach back that far. In ``relock_a_line_rate_rotated``
+and ``row_counts_link_reset``, whose rows span 25 and 26 lines, the model
+flags those pixels.
 
 The edge clock restart runs as a four-phase handshake of request and done.
 Where a case gives ``restart_handshakes``, the testbench follows both
@@ -408,8 +409,8 @@ then reaches the board with every later command.
      - a cable pull on one group between rows, the clock back at the start of a gap or 1 us before a line, the relock time in line starts at most 16 and equal to the model's, no row of the other group flagged, missing or late, over Ethernet
      - CI
      - generated
-   * - ``relock_a_line_rate``, ``relock_b_line_rate``
-     - a cable pull at the 6.4 us line period 128 bytes into a line, the row in production keeping the fetch boundary rule, the clock back as a line starts and that line missed, the relock time at most 16 lines and equal to the model's, every row of the other group bit-exact and on time, and the edge clock restart through all four phases of its handshake, over Ethernet
+   * - ``relock_a_line_rate``, ``relock_b_line_rate``, ``relock_a_line_rate_rotated``
+     - a cable pull at the 6.4 us line period 128 bytes into a line (the third at full rotation with knot distortion), the row in production keeping the fetch boundary rule, the clock back as a line starts and that line missed, the relock time at most 16 lines and equal to the model's, every row of the other group bit-exact and on time, and the edge clock restart through all four phases of its handshake, over Ethernet
      - CI
      - generated
    * - ``relock_bad_headers``

@@ -1032,12 +1032,17 @@ LINE_RATE_PPM = {"det_a": 100, "det_b": 20, "osc": 20}
 CUT_BYTES = 128              # a clock stop 3.2 us into a line, after its header
 
 
-def relock_line_rate(group, knots=17):
+def relock_line_rate(group, knots=17, rotated=False):
     """A cable pull in the middle of a line at the 6.4 us line period, while a row is produced."""
-    rng = np.random.default_rng(295 + group)
+    rng = np.random.default_rng(295 + group + 2 * rotated)
     name = "ab"[group]
-    stripe = plain_stripe(knots, 30, 0x0295 + group)
-    stop = LEAD_LINES + 12
+    if rotated:
+        stripe = rotation_stripe(rng, knots, 40, 0.5, 1)
+        stripe.SID = 0x0297
+        stripe.NL = 40 + 24
+    else:
+        stripe = plain_stripe(knots, 30, 0x0295 + group)
+    stop = LEAD_LINES + (30 if rotated else 12)
 
     # At the line rate the gaps are a byte at most, so the clock comes back as line back starts
     # and the edge clock restart misses that line's header
@@ -1046,14 +1051,17 @@ def relock_line_rate(group, knots=17):
     faults = GroupFaults(clock_stops=stops, receiver_resets=deaf, line_cuts=loss.cuts())
     events = [{"period": stop, "kind": "clock_stop", "group": name, "line_bytes": CUT_BYTES},
               {"period": loss.back, "kind": "clock_restart", "group": name}]
-    case = make_case(f"relock_{name}_line_rate",
-                     f"The cable of group {name.upper()} is pulled at the 6.4 us line period, "
+    case = make_case(f"relock_{name}_line_rate" + ("_rotated" if rotated else ""),
+                     ("At full rotation with knot distortion, the " if rotated else "The ") +
+                     f"cable of group {name.upper()} is pulled at the 6.4 us line period, "
                      f"{CUT_BYTES} bytes into line period {stop - 1}, while the row whose LAST is the "
                      f"line before is produced. That row keeps every pixel of the model except those "
                      f"of the group's beamlets from the first fetch after the loss on in each half "
                      f"row, which are flagged. The clock comes back as line period {loss.back} starts, "
                      f"the edge clock restart misses that line, and the group relocks on the two after "
-                     f"it. The other group and both links send every row on time.",
+                     f"it. The other group and both links send every row on time." +
+                     (" Rows made after the loss flag the group's beamlets wherever they need its "
+                      "lines from before it." if rotated else ""),
                      knots, [stripe], varied_levels(rng), rng, noise=2,
                      faults=(faults, None) if group == 0 else (None, faults), trigger_ns=LINE_RATE_NS,
                      ppm=LINE_RATE_PPM, events=events)
@@ -1106,6 +1114,8 @@ def relock_inclusions(case, stripe, loss):
             case.other_inclusions[(stripe.SID, r)] = [(True, True)]
         if last == loss.production_last:
             case.loss_rows[(stripe.SID, r)] = group
+        if last >= loss.stop - 1:
+            case.forgotten[(stripe.SID, r)] = (group, loss.first_written)
         out += not included
     case.restart_handshakes = {"ab"[g]: int(g == group) for g in range(2)}
     left_out = [[0, 0], [0, 0]]
@@ -1699,6 +1709,7 @@ EXPECTATIONS = {
     "histogram": histogram_counts,
     "relock_a_line_rate": relock_at_line_rate,
     "relock_b_line_rate": relock_at_line_rate,
+    "relock_a_line_rate_rotated": relock_at_line_rate,
     "relock_bad_headers": relock_with_bad_headers,
     "row_counts_link_reset": counts_across_link_reset,
     "relock_a": other_group_clean,
@@ -1754,6 +1765,7 @@ COMMITTED_CASES = {
     "relock_b": lambda: relock(1),
     "relock_a_line_rate": lambda: relock_line_rate(0),
     "relock_b_line_rate": lambda: relock_line_rate(1),
+    "relock_a_line_rate_rotated": lambda: relock_line_rate(0, rotated=True),
     "relock_bad_headers": relock_bad_headers,
     "row_counts_link_reset": row_counts_link_reset,
     "reset_sdram_rd_ethernet": lambda: side_domain_reset("sdram_rd", host="ethernet"),
@@ -1783,10 +1795,10 @@ WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundar
 
 # Cases whose register traffic goes through the RGMII host port instead of the forced sys master
 ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "reset_eth_rx_ethernet", "repeat_reset",
-                  "repeat_capture_start", "sys_reset", "host_restart", "histogram", "relock_a", "relock_b", "relock_a_line_rate",
-                  "relock_b_line_rate", "relock_bad_headers", "session_restart",
-                  "session_repeated_open", "session_stale_command", "session_takeover",
-                  "session_power_cycle"}
+                  "repeat_capture_start", "sys_reset", "host_restart", "histogram", "relock_a", "relock_b",
+                  "relock_a_line_rate", "relock_b_line_rate", "relock_a_line_rate_rotated",
+                  "relock_bad_headers", "session_restart", "session_repeated_open", "session_stale_command",
+                  "session_takeover", "session_power_cycle"}
 
 BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),
