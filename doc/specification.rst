@@ -978,6 +978,10 @@ itself, but it can then reach the board again through ARP or by the
 address it wrote. It should write ``MAC_HI`` and ``MAC_LO`` in one command,
 or the board answers under a mixed address between the two.
 
+The RGMII receiver takes a frame as whole when its start of frame delimiter
+arrives after the ``eth_rx`` reset ends, so a frame whose preamble began
+during the reset is received, and one whose data had begun is dropped.
+
 A ``sys`` reset is short enough that the SDRAM misses no refresh that
 matters. Its initialization waits 200 us, far inside the 64 ms retention, so
 captured records survive it.

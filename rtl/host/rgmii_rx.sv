@@ -67,7 +67,8 @@ module rgmii_rx
 
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
-      state      <= WAIT_IDLE;
+      // A frame still in its preamble when the reset ends is received whole
+      state      <= !rx_valid || rx_byte == 8'h55 ? HUNT : WAIT_IDLE;
       crc        <= '1;
       started    <= 1'b0;
       overflow   <= 1'b0;
