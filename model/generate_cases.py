@@ -170,9 +170,9 @@ def identity(knots):
                      "of line L0 + r, and no pixel is flagged.",
                      knots, [stripe], Levels(), rng)
 
-    # The netlist smoke test runs this case: PLLs locked, SDRAM initialized, receive clock seen
-    if knots == 17:
-        case.end_reads = [{"addr": REG_SYS_STATUS, "mask": 0x1F, "rdata": 0x1F}]
+    # The netlist smoke test runs this case at either knot count: PLLs locked, SDRAM initialized,
+    # receive clock seen
+    case.end_reads = [{"addr": REG_SYS_STATUS, "mask": 0x1F, "rdata": 0x1F}]
     return case
 
 
@@ -1372,7 +1372,7 @@ def case_last(case, sid):
     return stripe.L0 + stripe.NL - 1
 
 
-def two_stripes(case, result):
+def two_stripes(case, result, clipped_counts=(4, 9), empty_rows=2):
     for stripe in case.stripes:
         rows = [row for row in result.rows if row.sid == stripe.SID]
         checks.require(len(rows) == stripe.NR, "rows per stripe")
@@ -1381,14 +1381,15 @@ def two_stripes(case, result):
                            f"row {row.row} of stripe {stripe.SID:#x} leaves its lines")
     first_rows = [row for row in result.rows if row.sid == case.stripes[0].SID]
     second_rows = [row for row in result.rows if row.sid == case.stripes[1].SID]
-    for rows, count in ((first_rows, 4), (second_rows, 9)):
+    for rows, count in zip((first_rows, second_rows), clipped_counts):
         sid = rows[0].sid
         clipped = [row.row for row in rows if not row.empty and row.last == case_last(case, sid)]
         doubtful = sorted(r for s, r in case.may_be_invalid | case.force_invalid if s == sid)
         checks.require(len(clipped) == count and set(doubtful) <= set(clipped[4:]),
                        f"clipped {clipped}, INVALID or near the start limit {doubtful}")
     checks.require(any(sid == case.stripes[1].SID for sid, _ in case.force_invalid), "no INVALID row")
-    checks.require([row.empty for row in second_rows[-3:]] == [False, True, True], "empty rows")
+    checks.require([row.empty for row in second_rows[-empty_rows - 1:]] == [False] + [True] * empty_rows,
+                   "empty rows")
     checks.require(first_rows[-1].stripe_end and second_rows[-1].stripe_end, "STRIPE_END")
 
 
@@ -1493,11 +1494,21 @@ EXPECTATIONS = {
     "offsets": offset_flags,
     "stuck_pair": stuck_lines,
     "stripe_boundary": two_stripes,
+    "stripe_boundary_k21": lambda case, result: two_stripes(case, result, (4, 10), 1),
     "rotation_full": origin_walk,
     "clipped_rows_skipped": skipped_rows,
     "skew_allowance": rows_at_skew_allowance,
     "stripe_taken_late": late_stripe_rows,
 }
+
+
+def at_21_knots(build, description=None):
+    """A 17-knot case built for the 21-knot image, under its name with _k21."""
+    case = build(21)
+    case.name += "_k21"
+    if description:
+        case.description = description
+    return case
 
 
 COMMITTED_CASES = {
@@ -1551,6 +1562,26 @@ COMMITTED_CASES = {
     "session_stale_command": session_stale_command,
     "session_takeover": session_takeover,
     "session_power_cycle": session_power_cycle,
+
+    # The 21-knot image on the cases whose rows depend on the map, and one relock and one reset
+    "displacement_k21": lambda: at_21_knots(displacement),
+    "offsets_k21": lambda: at_21_knots(offsets),
+    "stuck_pair_k21": lambda: at_21_knots(stuck_pair),
+    "stripe_boundary_k21": lambda: at_21_knots(
+        stripe_boundary, "Two stripes back to back. The first ends with four rows clipped at its last line, "
+        "the limit. The second starts with rows clipped at its first line and, on the 21-knot grid, ends "
+        "with ten clipped rows, of which rows 12 to 15 leave INVALID, and one empty row."),
+    "header_error_k21": lambda: at_21_knots(header_error),
+    "fetch_window_k21": lambda: at_21_knots(fetch_window),
+    "skew_drift_k21": lambda: at_21_knots(skew_drift),
+    "span_k21": lambda: at_21_knots(span),
+    "worst_row_k21": lambda: at_21_knots(worst_row),
+    "clipped_rows_skipped_k21": lambda: at_21_knots(clipped_rows_skipped),
+    "skew_allowance_k21": lambda: at_21_knots(skew_allowance),
+    "register_paths_k21": lambda: at_21_knots(register_paths),
+    "core_error_codes_k21": lambda: at_21_knots(core_error_codes),
+    "relock_a_k21": lambda: at_21_knots(lambda knots: relock(0, knots)),
+    "reset_core_k21": lambda: at_21_knots(reset_core),
 }
 
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
@@ -1563,11 +1594,13 @@ ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "repeat_res
                   "sys_reset", "host_restart", "histogram", "relock_a", "relock_b", "session_restart",
                   "session_repeated_open", "session_stale_command", "session_takeover",
                   "session_power_cycle"}
+ETHERNET_CASES |= {"identity_k21", "relock_a_k21"}
 
 BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),
     "line_rate": lambda: line_rate(17),
     "line_rate_k21": lambda: line_rate(21),
+    "rotation_full_k21": lambda: rotation(21, rows=2_800, full=True),
 }
 
 
@@ -1841,7 +1874,9 @@ def main():
     for name in names:
         start = time.time()
         case = every[name]()
-        if name in WORST_ROW_CASES:
+        # A 21-knot variant keeps the checks of its 17-knot case
+        base = name.removesuffix("_k21") if name.removesuffix("_k21") in every else name
+        if base in WORST_ROW_CASES:
             case.worst_row = WORST_ROW_BOUND
         if name in ETHERNET_CASES:
             case.host = "ethernet"
@@ -1852,8 +1887,9 @@ def main():
             capture_cases.expect(case.capture, result.records, result.receptions, result.gaps, case.ppm)
         result.alternatives = closed_packets(case, result)
         checks.check_case(case, result)
-        if name in EXPECTATIONS:
-            EXPECTATIONS[name](case, result)
+        expectation = EXPECTATIONS.get(name, EXPECTATIONS.get(base))
+        if expectation:
+            expectation(case, result)
         directory = os.path.join(args.out or COMMITTED, name)
         write_case(case, result, directory)
         print(f"{name}: {len(result.rows)} rows, {case.periods} line periods, "
