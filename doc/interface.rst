@@ -148,8 +148,9 @@ Identification, reset and status
 Address  Name               Access  Bits  Reset       Effect
 =======  =================  ======  ====  ==========  ======================================================
 0x0000   ``ID``             R       32    0x41534D31  constant
-0x0001   ``VERSION``        R       32    0x01000011  bits 31 to 24 image version, bits 7 to 0 knot count
-                                                      ``K``
+0x0001   ``VERSION``        R       32    0x02000015  bits 31 to 24 image version, bits 7 to 0 knot count
+                                                      ``K``: 0x02000015 in the 21-knot image of release
+                                                      2.0, 0x01000011 in the 17-knot image
 0x0002   ``RESET``          RW      9     0           One bit per domain: 0 ``core``, 1 ``det_a``,
                                                       2 ``det_b``, 3 ``link_a``, 4 ``link_b``, 5 ``sys``,
                                                       6 ``sdram_rd``, 7 ``eth_rx``, 8 ``osc``. A 1 holds

@@ -33,7 +33,7 @@ module core_registers #(
 
   localparam int KNOT_COUNT = KNOTS * KNOTS;
   localparam logic [31:0] ID_VALUE = 32'h4153_4D31;
-  localparam logic [31:0] VERSION_VALUE = {8'd1, 8'd0, 8'd0, 8'(KNOTS)};
+  localparam logic [31:0] VERSION_VALUE = {8'(KNOTS == 21 ? 2 : 1), 8'd0, 8'd0, 8'(KNOTS)};
 
   // Nominal calibration at reset
   function automatic map_pkg::map_stripe_t nominal_set();
