@@ -1582,6 +1582,16 @@ COMMITTED_CASES = {
     "core_error_codes_k21": lambda: at_21_knots(core_error_codes),
     "relock_a_k21": lambda: at_21_knots(lambda knots: relock(0, knots)),
     "reset_core_k21": lambda: at_21_knots(reset_core),
+
+    # Knot-independent cases on the 21-knot image, for its own line coverage
+    "reset_det_a_k21": lambda: at_21_knots(lambda knots: reset_det(0, knots)),
+    "reset_sys_k21": lambda: at_21_knots(lambda knots: side_domain_reset("sys", knots)),
+    "link_reset_on_wire_k21": lambda: at_21_knots(link_reset_on_wire),
+    "both_groups_down_k21": lambda: at_21_knots(both_groups_down),
+    "histogram_k21": lambda: at_21_knots(histogram),
+    "capture_two_groups_k21": lambda: at_21_knots(capture_two_groups),
+    "capture_relock_k21": lambda: at_21_knots(capture_relock),
+    "capture_refresh_k21": lambda: at_21_knots(capture_refresh),
 }
 
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
@@ -1594,7 +1604,7 @@ ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "repeat_res
                   "sys_reset", "host_restart", "histogram", "relock_a", "relock_b", "session_restart",
                   "session_repeated_open", "session_stale_command", "session_takeover",
                   "session_power_cycle"}
-ETHERNET_CASES |= {"identity_k21", "relock_a_k21"}
+ETHERNET_CASES |= {name + "_k21" for name in ETHERNET_CASES if name + "_k21" in COMMITTED_CASES}
 
 BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),
