@@ -43,12 +43,32 @@ CHECKS = {
 }
 
 # Top-level cases that fail on the unchanged design, one per line with the known issue after a
-# tab. A planted bug runs every other case, because a case that fails anyway cannot catch it.
+# tab. A planted bug runs only cases that pass, because a case that fails anyway cannot catch it.
 FAILING_CASES = "tests/mutants/failing_cases.tsv"
 
+# Notes on the rows of the table: id, the cases that can see the fault (space-separated) and the
+# reason. A row with a note runs only those cases, a row without one every passing case.
+NOTES = "tests/mutants/notes.tsv"
+NOTE_FIELDS = ["id", "cases", "reason"]
 
-def sim_command():
-    """make sim-ci on every case that passes on the unchanged design."""
+
+def read_notes():
+    if not os.path.exists(NOTES):
+        return {}
+    with open(NOTES) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    notes = {}
+    for row in rows:
+        if list(row) != NOTE_FIELDS or not row["id"] or not (row["cases"] or "").split() or not row["reason"]:
+            raise SystemExit(f"{NOTES}: a row needs {', '.join(NOTE_FIELDS)}: {row}")
+        if row["id"] in notes:
+            raise SystemExit(f"{NOTES}: two notes on {row['id']}")
+        notes[row["id"]] = row["cases"].split()
+    return notes
+
+
+def sim_command(row_id, every_case=False):
+    """make tb-run on the cases of the row's note, or on every case that passes on the unchanged design."""
     cases = sorted(os.path.dirname(path) + "/" for path in
                    (os.path.join("tests/cases", name, "case.json") for name in os.listdir("tests/cases"))
                    if os.path.isfile(path))
@@ -60,7 +80,15 @@ def sim_command():
         if f"tests/cases/{name}/" not in cases:
             raise SystemExit(f"{FAILING_CASES}: no case {name}")
     kept = [case for case in cases if case.split("/")[2] not in failing]
-    return ["make", "sim-ci", "TB_CASES=" + " ".join(kept)]
+    chosen = None if every_case else read_notes().get(row_id)
+    if chosen:
+        for name in chosen:
+            if f"tests/cases/{name}/" not in cases:
+                raise SystemExit(f"{NOTES}: {row_id} names no case {name}")
+            if name in failing:
+                raise SystemExit(f"{NOTES}: {row_id} names {name}, which fails on the unchanged design")
+        kept = [f"tests/cases/{name}/" for name in chosen]
+    return ["make", "tb-run", "CASE=" + " ".join(kept)]
 
 
 def kind_of(path):
@@ -167,6 +195,10 @@ def run(args):
     if not rows:
         print("planted bugs: table is empty")
         return 1
+    unknown = sorted(set(read_notes()) - {row["id"] for row in rows})
+    if unknown:
+        print(f"planted bugs: {NOTES} has notes on rows that are not in the table: {' '.join(unknown)}")
+        return 1
     missed = run_count = 0
     for row in rows:
         if args.only and row["id"] not in args.only:
@@ -201,7 +233,7 @@ def run(args):
         caught_by = None
         for command in CHECKS[kind_of(path)]:
             if command == SIM:
-                command = sim_command()
+                command = sim_command(row["id"], args.every_case)
             if command == UNITS:
                 targets = units_reading(destination, path)
                 if not targets:
@@ -236,6 +268,8 @@ def main():
     r.add_argument("--timeout", type=int, default=3000)
     r.add_argument("--netlist", help="synthesized netlist of the unchanged design, for constraint rows")
     r.add_argument("--jobs", type=int, default=8, help="cores for the unit testbenches of a row")
+    r.add_argument("--every-case", action="store_true",
+                   help="run every passing case on an RTL row, whatever its note says")
     args = parser.parse_args()
     return draw(args) if args.action == "draw" else run(args)
 
