@@ -2,7 +2,14 @@
 yosys -import
 
 set top assembler_top
-set build build/netlist
+
+# Knot grid from the build setting KNOTS, passed by make
+if {![info exists ::env(ASM_KNOTS)] || $::env(ASM_KNOTS) ni {17 21}} {
+  error "ASM_KNOTS must be 17 or 21 (make sets it from KNOTS)"
+}
+set knots $::env(ASM_KNOTS)
+
+set build build/netlist/k$knots
 if {[info exists ::env(NETLIST_DIR)]} { set build $::env(NETLIST_DIR) }
 set netlist $build/${top}_netlist.v
 if {[info exists ::env(NETLIST_OUT)]} { set netlist $::env(NETLIST_OUT) }
@@ -15,7 +22,7 @@ set library [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 # Synthesis as in flow/synth.tcl, but with the PHY reset cut from 10 ms to 40 us (1,000 osc
 # cycles), because a gate-level run that waits 10 ms before the first frame takes about an hour.
 # The release synthesis keeps the default of 250,000.
-read_slang -v $library {*}$sources --top $top -G PHY_RESET_CYCLES=1000
+read_slang -v $library {*}$sources --top $top -D ASM_KNOTS=$knots -G PHY_RESET_CYCLES=1000
 hierarchy -top $top
 synth_ecp5 -nowidelut -top $top -json $build/$top.json
 design -reset

@@ -2,22 +2,18 @@
 # TB_DUT picks the design sources: rtl (default) or netlist. Any other name takes TB_DUT_SRC as given.
 
 TB_DUT      ?= rtl
-TB_OUT      := $(BUILD)/tb/$(TB_DUT)
-TB_BIN      := $(TB_OUT)/Vtb_top
-TB_OUT_K21  := $(BUILD)/tb/$(TB_DUT)_k21
-TB_BIN_K21  := $(TB_OUT_K21)/Vtb_top
-TB_K21_DEFINE ?= +define+ASM_KNOTS=21
+TB_OUT      ?= $(BUILD)/tb/$(TB_DUT)
 TB_CASES    ?= $(sort $(dir $(wildcard tests/cases/*/case.json)))
 TB_WALL     ?= 1500
 TB_JOBS     ?= 8
 TB_BUILD_JOBS ?= 8
 TB_ARGS     ?=
 TB_SMOKE_ROWS ?= 2
-TB_SMOKE_CASE ?= tests/cases/identity
-TB_LONG_CASES ?= rotation_full line_rate line_rate_k21
+TB_SMOKE_CASE ?= tests/cases/identity$(if $(filter 21,$(KNOTS)),_k21)
+TB_LONG_CASES ?= rotation_full rotation_full_k21 line_rate line_rate_k21
 TB_LONG_DIR ?= $(BUILD)/cases
 TB_LONG_WALL ?= 7200
-TB_NETLIST  ?= $(BUILD)/synth/$(TOP)_netlist.v
+TB_NETLIST  ?= $(BUILD)/netlist/k$(KNOTS)/$(TOP)_netlist.v
 TB_NETLIST_RTL ?=
 PYTHON      ?= python3
 
@@ -48,6 +44,12 @@ endif
 
 .PHONY: tb-build tb-run sim-ci tb-selftest tb-selfcheck tb-smoke tb-long
 
+# One image per knot grid, in its own folder under TB_OUT (k17, k21). Every case runs on the image
+# of the knot count in its case.json, and a target builds only the images its cases need.
+tb_image    = $(TB_OUT)/k$(1)/Vtb_top
+case_knots  = $(or $(sort $(shell sed -n 's/^ *"knots": *\([0-9]*\).*/\1/p' /dev/null $(addsuffix /case.json,$(1)))),17)
+case_images = $(foreach knots,$(call case_knots,$(1)),$(call tb_image,$(knots)))
+
 TB_SELFCHECK := $(BUILD)/tb/tb_selfcheck
 
 $(TB_SELFCHECK): tb/tb_selfcheck.cpp tb/tb_link.cpp $(TB_HEADERS)
@@ -57,41 +59,35 @@ $(TB_SELFCHECK): tb/tb_selfcheck.cpp tb/tb_link.cpp $(TB_HEADERS)
 tb-selfcheck: $(TB_SELFCHECK)
 	$(TB_SELFCHECK)
 
-$(TB_BIN): $(TB_DUT_SRC) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/tb.mk
-	@mkdir -p $(TB_OUT)
-	verilator $(TB_VFLAGS) $(TB_DEFINES) -Mdir $(TB_OUT) -o Vtb_top \
-	  $(TB_DUT_SRC) $(TB_SV) $(abspath $(TB_CXX)) > $(TB_OUT)/build.log 2>&1 \
-	  || { tail -40 $(TB_OUT)/build.log; exit 1; }
+$(TB_OUT)/k%/Vtb_top: $(TB_DUT_SRC) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/tb.mk
+	@case "$*" in 17|21) ;; *) echo "no image for $* knots, only 17 and 21"; exit 1 ;; esac
+	@mkdir -p $(@D)
+	verilator $(TB_VFLAGS) $(TB_DEFINES) +define+ASM_KNOTS=$* -Mdir $(@D) -o Vtb_top \
+	  $(TB_DUT_SRC) $(TB_SV) $(abspath $(TB_CXX)) > $(@D)/build.log 2>&1 \
+	  || { tail -40 $(@D)/build.log; exit 1; }
 
-$(TB_BIN_K21): $(TB_DUT_SRC) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/tb.mk
-	@mkdir -p $(TB_OUT_K21)
-	verilator $(TB_VFLAGS) $(TB_DEFINES) $(TB_K21_DEFINE) -Mdir $(TB_OUT_K21) -o Vtb_top \
-	  $(TB_DUT_SRC) $(TB_SV) $(abspath $(TB_CXX)) > $(TB_OUT_K21)/build.log 2>&1 \
-	  || { tail -40 $(TB_OUT_K21)/build.log; exit 1; }
+tb-build: $(call tb_image,17) $(call tb_image,21)
 
-tb-build: $(TB_BIN) $(TB_BIN_K21)
+TB_RUNNER = $(PYTHON) tb/run_cases.py --binary $(call tb_image,17) --binary-k21 $(call tb_image,21)
 
-TB_RUNNER = $(PYTHON) tb/run_cases.py --binary $(TB_BIN) --binary-k21 $(TB_BIN_K21)
-TB_CASE_BINS = $(TB_BIN) $(if $(shell grep -ls '"knots": 21' $(addsuffix /case.json,$(CASE))),$(TB_BIN_K21))
-
-tb-run: $(TB_CASE_BINS)
+tb-run: $(call case_images,$(CASE))
 	@test -n "$(CASE)" || { echo "give CASE=tests/cases/NAME"; exit 1; }
 	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(TB_WALL) --jobs $(TB_JOBS) \
 	  -- $(TB_RUN_FLAGS) $(TB_ARGS) -- $(CASE)
 
-sim-ci: tb-selfcheck $(TB_BIN) $(TB_BIN_K21)
+sim-ci: tb-selfcheck $(call case_images,$(TB_CASES))
 	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(TB_WALL) --jobs $(TB_JOBS) \
 	  --selftest -- $(TB_RUN_FLAGS) $(TB_ARGS) -- $(TB_CASES)
 
-tb-selftest: $(TB_BIN)
-	$(PYTHON) tb/run_cases.py --binary $(TB_BIN) --log-dir $(TB_OUT)/run --wall $(TB_WALL) --jobs $(TB_JOBS) \
+tb-selftest: $(call case_images,$(TB_CASES))
+	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(TB_WALL) --jobs $(TB_JOBS) \
 	  --selftest --selftest-only -- $(TB_RUN_FLAGS) $(TB_ARGS) -- $(TB_CASES)
 
 tb-smoke:
 	$(MAKE) tb-run TB_DUT=netlist CASE="$(TB_SMOKE_CASE)"
 
 # Full-length runs, outside CI: the long cases are generated into the build tree first
-tb-long: $(TB_BIN) $(TB_BIN_K21)
+tb-long: tb-build
 	$(PYTHON) model/generate_cases.py --out $(TB_LONG_DIR) $(TB_LONG_CASES)
 	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(TB_LONG_WALL) --jobs $(TB_JOBS) \
 	  -- --row-limit 560 $(TB_ARGS) -- $(addprefix $(TB_LONG_DIR)/,$(TB_LONG_CASES))
@@ -102,7 +98,7 @@ TB_TRACE_CASES ?= $(filter-out %_k21/,$(TB_CASES))
 
 $(TB_TRACE_OUT)/Vtb_top: $(SIM_LIB) $(RTL) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/tb.mk
 	@mkdir -p $(TB_TRACE_OUT)
-	verilator $(TB_VFLAGS) +define+TB_ROW_TRACE -Mdir $(TB_TRACE_OUT) -o Vtb_top \
+	verilator $(TB_VFLAGS) +define+TB_ROW_TRACE +define+ASM_KNOTS=17 -Mdir $(TB_TRACE_OUT) -o Vtb_top \
 	  $(SIM_LIB) $(RTL) $(TB_SV) $(abspath $(TB_CXX)) > $(TB_TRACE_OUT)/build.log 2>&1 \
 	  || { tail -40 $(TB_TRACE_OUT)/build.log; exit 1; }
 
@@ -114,7 +110,7 @@ CAPTURE_FULL_LINES ?= 61680
 CAPTURE_FULL_WALL  ?= 14400
 
 .PHONY: tb-capture-full
-tb-capture-full: $(TB_BIN)
+tb-capture-full: $(call tb_image,17)
 	$(PYTHON) model/generate_cases.py --out $(TB_LONG_DIR) --capture-lines $(CAPTURE_FULL_LINES) capture_full
 	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(CAPTURE_FULL_WALL) --jobs 1 \
 	  -- $(TB_ARGS) -- $(TB_LONG_DIR)/capture_full
@@ -130,7 +126,7 @@ tb-host-mutant-$(1): $(SIM_LIB) $(RTL) $(TB_SV) $(TB_CXX) $(TB_HEADERS)
 	@rm -rf $(TB_MUTANT_OUT)/$(1) && mkdir -p $(TB_MUTANT_OUT)/$(1)
 	sed -e "$(2)" rtl/host/host_engine.sv > $(TB_MUTANT_OUT)/$(1)/host_engine.sv
 	! cmp -s rtl/host/host_engine.sv $(TB_MUTANT_OUT)/$(1)/host_engine.sv
-	verilator $(TB_VFLAGS) -Mdir $(TB_MUTANT_OUT)/$(1) -o Vtb_top \
+	verilator $(TB_VFLAGS) +define+ASM_KNOTS=17 -Mdir $(TB_MUTANT_OUT)/$(1) -o Vtb_top \
 	  $(subst rtl/host/host_engine.sv,$(TB_MUTANT_OUT)/$(1)/host_engine.sv,$(SIM_LIB) $(RTL)) $(TB_SV) \
 	  $(abspath $(TB_CXX)) > $(TB_MUTANT_OUT)/$(1)/build.log 2>&1 || { tail -20 $(TB_MUTANT_OUT)/$(1)/build.log; exit 1; }
 	! $(PYTHON) tb/run_cases.py --binary $(TB_MUTANT_OUT)/$(1)/Vtb_top --log-dir $(TB_MUTANT_OUT)/$(1)/run \
