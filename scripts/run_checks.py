@@ -12,7 +12,10 @@ import time
 PYTHON = os.environ.get("PYTHON_EXE") or "python3"
 LOG_DIR = "build/ci"
 MUTANT_TABLE = "tests/mutants/table.tsv"
-NETLIST = "build/synth/assembler_top.json"
+
+# CI synthesizes and packs the image of release 2.0
+KNOTS = "21"
+NETLIST = f"build/synth/k{KNOTS}/assembler_top.json"
 
 # Slots a top-level simulation takes: Verilator build jobs and cases run at once
 SIM_SLOTS = 4
@@ -25,12 +28,13 @@ UNIT_SECONDS = {"receive-unit": 700, "unit-capture": 200, "map-unit": 170, "gath
 
 
 class Check:
-    def __init__(self, name, command, limit, slots=1, after=(), environment=None):
+    def __init__(self, name, command, limit, slots=1, after=(), finished=(), environment=None):
         self.name = name
         self.command = command
         self.limit = limit
         self.slots = slots
         self.after = list(after)
+        self.finished = list(finished)
         self.environment = environment or {}
         self.log = os.path.join(LOG_DIR, re.sub(r"[^\w.-]+", "_", name) + ".log")
         self.process = None
@@ -58,7 +62,7 @@ def sim_environment(slots):
 def ci_checks():
     """Every CI check, in the order they start. Synthesis and the checks that take several
     cores go first, and the one-core checks fill the gaps."""
-    checks = [Check("synthesis", ["make", "synth"], 3600)]
+    checks = [Check("synthesis", ["make", "synth", f"KNOTS={KNOTS}"], 3600)]
 
     targets = sorted(unit_targets(), key=lambda target: -UNIT_SECONDS.get(target, 0))
     units = [Check(f"unit {target}", ["make", f"-j{UNIT_SLOTS.get(target, 1)}", target], 2400,
@@ -66,13 +70,14 @@ def ci_checks():
     if not targets:
         units = [Check("unit testbenches", ["sh", "-c", "echo 'no unit testbenches found'; exit 1"], 60)]
     checks += units[:1]
-    checks.append(Check("top-level simulation", ["make", "sim-ci"], 3600, slots=SIM_SLOTS,
+    # The top-level simulation runs on images built with line coverage, so that the coverage
+    # report needs no top-level build or run of its own. The report waits for the simulation
+    # to end, whatever its verdict, because a failing case still counts its lines.
+    checks.append(Check("top-level simulation", ["make", "coverage-sim"], 3600, slots=SIM_SLOTS,
                         environment=sim_environment(SIM_SLOTS)))
-
-    # Line coverage builds its own images of the top level and the unit testbenches. Make's
-    # three jobs and the two build and run jobs of the top level add up to four cores.
-    checks.append(Check("line coverage", ["make", "-j3", "coverage", "TB_BUILD_JOBS=2", "TB_JOBS=2"], 3600,
-                        slots=4))
+    checks.append(Check("line coverage units", ["make", "-j3", "coverage-units"], 3600, slots=3))
+    checks.append(Check("line coverage", ["make", "coverage-report"], 600,
+                        finished=["top-level simulation", "line coverage units"]))
 
     # Planted bugs, one check per table row. A constraint row packs the netlist of the main
     # synthesis, because synthesis reads no constraint file.
@@ -94,9 +99,9 @@ def ci_checks():
         Check("lint", ["make", "lint"], 600),
         Check("model tests", ["make", "model-test", f"PYTHON={PYTHON}"], 900),
         Check("documents", [PYTHON, "scripts/check_docs.py"], 120),
-        Check("packing and pins", ["make", "pack"], 1200, after=["synthesis"]),
+        Check("packing and pins", ["make", "pack", f"KNOTS={KNOTS}"], 1200, after=["synthesis"]),
         Check("hold check", ["make", "hold-check"], 300),
-        Check("clock crossings", [PYTHON, "scripts/cdc_list.py", "--netlist", "build/synth/assembler_top.json",
+        Check("clock crossings", [PYTHON, "scripts/cdc_list.py", "--netlist", NETLIST,
                                   "--doc", "doc/clock_crossings.rst"], 600, after=["synthesis"]),
     ]
     return checks + late
@@ -144,6 +149,7 @@ def run_all(checks, slots):
             for check in list(waiting):
                 blocked = [name for name in check.after if name not in names
                            or any(c.name == name and c.verdict is False for c in checks)]
+                blocked += [name for name in check.finished if name not in names]
                 if blocked:
                     waiting.remove(check)
                     with open(check.log, "w") as handle:
@@ -151,7 +157,9 @@ def run_all(checks, slots):
                     report(check, "not run")
 
             for check in list(waiting):
-                ready = all(any(c.name == name and c.verdict for c in checks) for name in check.after)
+                ready = (all(any(c.name == name and c.verdict for c in checks) for name in check.after)
+                         and all(any(c.name == name and c.verdict is not None for c in checks)
+                                 for name in check.finished))
                 need = min(check.slots, slots)
                 if ready and need <= free:
                     waiting.remove(check)
