@@ -31,9 +31,10 @@ module gather #(
   input  logic [8:0][3:0][35:0]       read_data,
 
   // Beamlets 7 and 8, shared with the other half engine. The request is
-  // for the step of the next cycle, and the grant, a register, for the
-  // step of this cycle.
-  output logic [1:0]                  shared_request,
+  // for the step of the next cycle, given for a held and for a granted
+  // step, and the grant, a register, is for the step of this cycle.
+  output logic [1:0]                  shared_request_held,
+  output logic [1:0]                  shared_request_granted,
   input  logic                        shared_grant,
 
   // To the interpolator lanes, [lane][port]
@@ -126,7 +127,9 @@ module gather #(
     end
   end
 
-  // W1: sort into ports, rules 1 and 2
+  // W1: sort into ports, rules 1 and 2. Both sources of each lane are tested
+  // before the port picks one, which keeps the wide source select out of the
+  // bound tests.
   logic         w1_valid;
   quad_source_t w1;
 
@@ -152,11 +155,19 @@ module gather #(
         w1.port[p].beamlet <= head.beamlet + 4'(role);
         for (int l = 0; l < 4; l++) begin
           source_coord_t s;
+          logic [1:0]    column_ok, line_ok;
           logic          rule1;
+          for (int r = 0; r < 2; r++) begin
+            logic signed [9:0] column, line;
+            column       = head.lane[l].source[r].column;
+            line         = head.lane[l].source[r].line;
+            column_ok[r] = !column[9] && !column[8] && column[7:0] != 8'hff;
+            line_ok[r]   = !line[9] && line[8:5] == '0 && line[4:0] < span;
+          end
           s     = head.lane[l].source[role];
-          rule1 = (!role || head.seam) && s.column >= 0 && s.column <= 254;
+          rule1 = (!role || head.seam) && column_ok[role];
           w1.port[p].lane[l].rule1  <= rule1;
-          w1.port[p].lane[l].good   <= rule1 && s.line >= 0 && s.line < $signed({5'd0, span});
+          w1.port[p].lane[l].good   <= rule1 && line_ok[role];
           w1.port[p].lane[l].line   <= s.line;
           w1.port[p].lane[l].column <= s.column[7:0];
           w1.port[p].lane[l].fx     <= s.fx;
@@ -210,14 +221,18 @@ module gather #(
     end
   end
 
-  // W3: window bounds of the quad
-  logic                 w3_valid;
-  quad_source_t         w3;
-  logic [1:0]           w3_any;
-  logic signed [10:0]   w3_line_span [2][4];
-  logic signed [6:0]    w3_word_span [2][4];
-  logic signed [9:0]    w3_line_low [2];
-  logic [1:0][5:0]      w3_word_low;
+  // W3: fetch window rule, block of each lane, blocks to read. The lane
+  // blocks are worked out against both candidates for the lowest line and
+  // word and picked after the compare, so the request flops of W4 see only
+  // registers.
+  logic                    w3_valid;
+  quad_source_t            w3;
+  logic [1:0]              w3_window;
+  logic [1:0][3:0]         w3_need;
+  logic [1:0][1:0]         w3_shared;
+  lane_place_t [1:0][3:0]  w3_place;
+  logic signed [9:0]       w3_line_low [2];
+  logic [1:0][5:0]         w3_word_low;
 
   always_ff @(posedge clk) begin
     if (rst || row_close) w3_valid <= 1'b0;
@@ -225,24 +240,59 @@ module gather #(
     if (advance) begin
       w3 <= w2;
       for (int p = 0; p < 2; p++) begin
+        logic       window, line_pick, word_pick;
+        logic [3:0] need;
+
         // The window holds when every pair of a high and a low bound does,
-        // which spares the subtraction after the minimum and maximum
-        w3_any[p] <= w2_any[p] != '0;
+        // which spares the subtraction after the minimum and maximum. The
+        // differences are tested bit by bit to keep a second carry chain off
+        // the path.
+        window = 1'b1;
         for (int a = 0; a < 2; a++) begin
           for (int b = 0; b < 2; b++) begin
-            w3_line_span[p][2 * a + b] <= 11'(w2_line_high[p][a]) - 11'(w2_line_low[p][b]);
-            w3_word_span[p][2 * a + b] <= 7'(w2_word_high[p][a]) - 7'(w2_word_low[p][b]);
+            /* verilator lint_off UNUSEDSIGNAL */
+            logic [10:0] line_span;
+            /* verilator lint_on UNUSEDSIGNAL */
+            logic [6:0]  word_span;
+            line_span = 11'(w2_line_high[p][a]) - 11'(w2_line_low[p][b]);
+            word_span = 7'(w2_word_high[p][a]) - 7'(w2_word_low[p][b]);
+            if (!line_span[10] && line_span[9:1] != '0) window = 1'b0;
+            if (!word_span[6] && (word_span[5:2] != '0 || word_span[1:0] == 2'd3)) window = 1'b0;
           end
         end
-        w3_line_low[p]  <= w2_line_low[p][0] < w2_line_low[p][1]
-                           ? w2_line_low[p][0] : w2_line_low[p][1];
-        w3_word_low[p]  <= w2_word_low[p][0] < w2_word_low[p][1]
-                           ? w2_word_low[p][0] : w2_word_low[p][1];
+        w3_window[p] <= window || w2_any[p] == '0;
+
+        line_pick = !(w2_line_low[p][0] < w2_line_low[p][1]);
+        word_pick = !(w2_word_low[p][0] < w2_word_low[p][1]);
+        w3_line_low[p] <= w2_line_low[p][line_pick];
+        w3_word_low[p] <= w2_word_low[p][word_pick];
+
+        need = '0;
+        for (int l = 0; l < 4; l++) begin
+          logic [1:0][3:0] column;
+          logic [1:0]      line_block, word_block;
+          logic [1:0]      block;
+          for (int c = 0; c < 2; c++) begin
+            column[c]     = {w2.port[p].lane[l].column[3:2] - w2_word_low[p][c][1:0],
+                             w2.port[p].lane[l].column[1:0]};
+            word_block[c] = column[c] >= 4'd7;
+            line_block[c] = w2.port[p].lane[l].line[0] ^ w2_line_low[p][c][0];
+          end
+          block = {line_block[line_pick], word_block[word_pick]};
+          w3_place[p][l].block  <= block;
+          w3_place[p][l].column <= 3'(word_block[word_pick] ? column[word_pick] - 4'd4
+                                                            : column[word_pick]);
+          for (int j = 0; j < 4; j++) need[j] = need[j] || w2.port[p].lane[l].rule1 && block == 2'(j);
+        end
+        w3_need[p] <= need;
+
+        for (int k = 0; k < 2; k++)
+          w3_shared[p][k] <= w2.port[p].active && w2.port[p].beamlet == 4'(7 + k);
       end
     end
   end
 
-  // W4: fetch window rule, block of each lane, blocks to read
+  // W4: window applied, slot and lines of the fetch, shared requests
   logic                w4_valid;
   quad_source_t        w4;
   port_fetch_t [1:0]   w4_fetch;
@@ -258,28 +308,13 @@ module gather #(
       w4 <= w3;
       for (int p = 0; p < 2; p++) begin
         logic [3:0] need;
-        logic       window;
-        window = 1'b1;
-        for (int i = 0; i < 4; i++) begin
-          if (w3_line_span[p][i] > 11'sd1 || w3_word_span[p][i] > 7'sd2) window = 1'b0;
-        end
-        window = window || !w3_any[p];
-        need   = '0;
-        for (int l = 0; l < 4; l++) begin
-          logic [3:0] column;
-          logic       line_block, word_block;
-          column      = {w3.port[p].lane[l].column[3:2] - w3_word_low[p][1:0],
-                         w3.port[p].lane[l].column[1:0]};
-          line_block  = w3.port[p].lane[l].line[0] ^ w3_line_low[p][0];
-          word_block  = column >= 4'd7;
-          w4.port[p].lane[l].good <= w3.port[p].lane[l].good && window;
-          w4_fetch[p].lane[l].block  <= {line_block, word_block};
-          w4_fetch[p].lane[l].column <= 3'(word_block ? column - 4'd4 : column);
-          if (w3.port[p].lane[l].rule1 && window) need[{line_block, word_block}] = 1'b1;
-        end
-        w4_fetch[p].need   <= need;
-        w4_fetch[p].slot   <= first_slot + w3_line_low[p][4:0];
-        w4_fetch[p].word   <= w3_word_low[p];
+        need = w3_window[p] ? w3_need[p] : '0;
+        for (int l = 0; l < 4; l++)
+          w4.port[p].lane[l].good <= w3.port[p].lane[l].good && w3_window[p];
+        w4_fetch[p].lane <= w3_place[p];
+        w4_fetch[p].need <= need;
+        w4_fetch[p].slot <= first_slot + w3_line_low[p][4:0];
+        w4_fetch[p].word <= w3_word_low[p];
         for (int k = 0; k < 3; k++) begin
           logic signed [10:0] line;
           line = 11'(w3_line_low[p]) + 11'(k);
@@ -288,7 +323,7 @@ module gather #(
         for (int i = 0; i < LOCALS; i++)
           w4_fetch[p].select[i] <= w3.port[p].active && w3.port[p].beamlet == 4'(BASE + i);
         for (int k = 0; k < 2; k++) begin
-          if (w3.port[p].active && w3.port[p].beamlet == 4'(7 + k)) begin
+          if (w3_shared[p][k]) begin
             request[k]       = request[k] || need != '0;
             multi_request[k] = multi_request[k] || (need & (need - 4'd1)) != '0;
           end
@@ -329,20 +364,21 @@ module gather #(
   end
 
   // Request of the next cycle's step, from the issue stage's next state.
-  // The grant comes back from the row engine across the die and feeds its own
-  // next value, so the requests are kept in flops for every outcome of the
-  // grant (w4 taken, same block again, a block left after this one) and the
-  // grant only picks one of them.
+  // The grant feeds its own next value, so the requests are kept in flops
+  // for every outcome of the grant (w4 taken, same block again, a block left
+  // after this one). Both outcomes of this cycle's grant go to the row
+  // engine, which picks one beside the arbiter, so the path crosses between
+  // the halves once.
   logic [1:0] issue_request, issue_multi_request, multi_request_next;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      logic take;
-      if (!issue_valid)       take = w4_valid && w4_request[k];
-      else if (!shared_grant) take = issue_request[k];
-      else if (issue_multi)   take = issue_multi_request[k];
-      else                    take = w4_valid && w4_request[k];
-      shared_request[k] = take && !rst && !row_close;
+      logic from_w4, held, granted;
+      from_w4 = w4_valid && w4_request[k];
+      held    = issue_valid ? issue_request[k] : from_w4;
+      granted = issue_valid && issue_multi ? issue_multi_request[k] : from_w4;
+      shared_request_held[k]    = held && !rst && !row_close;
+      shared_request_granted[k] = granted && !rst && !row_close;
 
       multi_request_next[k] = 1'b0;
       for (int p = 0; p < 2; p++) begin

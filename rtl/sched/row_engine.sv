@@ -102,6 +102,7 @@ module row_engine #(
   // Requests come a cycle ahead and the grants are registers, which keeps
   // the crossing between the halves off the gathers' stall paths.
   logic [1:0][1:0] shared_request, shared_request_q;
+  logic [1:0][1:0] shared_request_held, shared_request_granted;
   logic [1:0]      shared_grant;
   logic            shared_owner, owner_next;
   logic            conflict;
@@ -110,6 +111,10 @@ module row_engine #(
     owner_next = shared_owner;
     if (shared_request_q[0] != '0 && shared_grant[0])      owner_next = 1'b0;
     else if (shared_request_q[1] != '0 && shared_grant[1]) owner_next = 1'b1;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_request
+    assign shared_request[h] = shared_grant[h] ? shared_request_granted[h] : shared_request_held[h];
   end
 
   assign conflict = (shared_request[0] & shared_request[1]) != '0;
@@ -170,7 +175,8 @@ module row_engine #(
       .read_enable    (half_read_enable[h]),
       .read_address   (half_read_address[h]),
       .read_data      (half_read_data[h]),
-      .shared_request (shared_request[h]),
+      .shared_request_held    (shared_request_held[h]),
+      .shared_request_granted (shared_request_granted[h]),
       .shared_grant   (shared_grant[h]),
       .out_valid      (lane_valid),
       .out_pixel      (lane_pixel),
