@@ -37,6 +37,7 @@ module line_check #(
   logic [1:0]        included_q;
   logic [32:0]       first_lead;
   logic [4:0]        last_slot;
+  logic [31:0]       last_hot;
   logic [10:0]       last_high;
 
   always_ff @(posedge clk) begin
@@ -46,6 +47,7 @@ module line_check #(
       included_q <= included;
       first_lead <= {1'b0, first} + 33'(WRITER_LEAD);
       last_slot  <= last[4:0];
+      last_hot   <= 32'd1 << last[4:0];
       last_high  <= last[15:5];
       for (int s = 0; s < 32; s++) begin
         expected_high[s] <= 5'(s) < first[4:0] ? first[7:5] + 1'b1 : first[7:5];
@@ -79,21 +81,34 @@ module line_check #(
     end
   end
 
-  // Slot table
+  // Slot table, and whether any lane of LAST's slot is usable, taken beside
+  // the table so that the stage below reads no table bit. This flag and the
+  // stage entry below still follow the row before in the cycle after a load,
+  // so last_stage is wrong one cycle later, long before the scheduler takes
+  // it.
+  logic [1:0] last_ok;
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
+      logic any;
+      any = 1'b0;
       for (int s = 0; s < 32; s++) begin
         logic match;
         match = slot_tag[g][s][7:0] == {expected_high[s], 5'(s)} && writer_ok[g][s];
         line_ok[g][s] <= match ? slot_readable[g][s] : '0;
+        if (match && last_hot[s] && slot_readable[g][s] != '0) any = 1'b1;
       end
+      last_ok[g] <= any;
     end
   end
 
   // Stage of each ended line, per group and slot, with bits 15 to 5 of the
-  // line to recognize a stale entry
+  // line to recognize a stale entry. The entry of LAST's slot is kept in a
+  // register that follows the table's writes, and its line is compared as
+  // it is taken.
   logic [1:0][31:0] ended_previous;
-  logic [1:0][42:0] stage_entry;
+  logic [1:0][31:0] last_entry;
+  logic [1:0]       last_current;
 
   always_ff @(posedge clk) ended_previous <= line_ended;
 
@@ -102,6 +117,7 @@ module line_check #(
     logic        end_seen;
     logic [15:0] end_line;
     logic [31:0] end_stage;
+    logic [42:0] entry;
 
     always_ff @(posedge clk) begin
       end_seen  <= !rst && line_ended[g] != ended_previous[g];
@@ -113,23 +129,20 @@ module line_check #(
       if (end_seen) stages[end_line[4:0]] <= {end_line[15:5], end_stage};
     end
 
-    assign stage_entry[g] = stages[last_slot];
-  end
+    assign entry = end_seen && end_line[4:0] == last_slot ? {end_line[15:5], end_stage}
+                                                          : stages[last_slot];
 
-  // Stage of line LAST, group A first
-  logic [1:0] last_readable;
-
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      last_readable[g] = line_ok[g][last_slot] != '0
-                         && stage_entry[g][42:32] == last_high;
+    always_ff @(posedge clk) begin
+      last_entry[g]   <= entry[31:0];
+      last_current[g] <= entry[42:32] == last_high;
     end
   end
 
+  // Stage of line LAST, group A first
   always_ff @(posedge clk) begin
-    if (last_readable[0])      last_stage <= stage_entry[0][31:0];
-    else if (last_readable[1]) last_stage <= stage_entry[1][31:0];
-    else                       last_stage <= '0;
+    if (last_ok[0] && last_current[0])      last_stage <= last_entry[0];
+    else if (last_ok[1] && last_current[1]) last_stage <= last_entry[1];
+    else                                    last_stage <= '0;
   end
 
 endmodule
