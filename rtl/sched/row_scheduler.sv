@@ -130,6 +130,7 @@ module row_scheduler #(
   logic [1:0]                      too_old, entry_match;
   logic [1:0][15:0]                elapsed;
   logic [1:0][AGE_BITS-1:0]        entry_age;
+  logic [1:0]                      entry_late, entry_unsendable;
 
   // No plan is taken in reset or in the cycle after it
   logic running;
@@ -165,7 +166,17 @@ module row_scheduler #(
         entry_age[g] <= AGE_MAX;
       else
         entry_age[g] <= AGE_BITS'(elapsed[g]) - AGE_BITS'(LINE_CYCLES);
+
+      // The age against the start and send limits, taken with the age so
+      // that arming only picks a group. Both limits lie below AGE_MAX, so
+      // a saturated age is past them and the elapsed count decides the rest.
+      entry_late[g]       <= too_old[g] || entry_match[g] && elapsed[g] >= 16'(START_LIMIT + LINE_CYCLES);
+      entry_unsendable[g] <= too_old[g] || entry_match[g] && elapsed[g] >= 16'(SEND_LIMIT + LINE_CYCLES);
     end
+  end
+
+  if (START_LIMIT >= int'(AGE_MAX) || SEND_LIMIT >= int'(AGE_MAX)) begin : g_limit_check
+    $error("row_scheduler: start and send limits must lie below the largest age");
   end
 
   // First line of each group since it last came up
@@ -192,9 +203,12 @@ module row_scheduler #(
 
   // Armed by the group that started the line first
   logic signed [AGE_BITS-1:0] arm_age;
+  logic                       arm_pick, arm_late, arm_unsendable;
 
-  assign arm_age = started[0] && (!started[1] || $signed(entry_age[0]) > $signed(entry_age[1]))
-                   ? entry_age[0] : entry_age[1];
+  assign arm_pick       = started[0] && (!started[1] || $signed(entry_age[0]) > $signed(entry_age[1]));
+  assign arm_age        = arm_pick ? entry_age[0] : entry_age[1];
+  assign arm_late       = arm_pick ? entry_late[0] : entry_late[1];
+  assign arm_unsendable = arm_pick ? entry_unsendable[0] : entry_unsendable[1];
 
   // Start decision, from registered state only. The decision is registered
   // too and taken in the next cycle, and no new one is made meanwhile.
@@ -216,7 +230,7 @@ module row_scheduler #(
                   && queued_settled[3] && !queued_armed && started != '0;
 
   always_ff @(posedge clk) begin
-    if (arming) unsendable <= arm_age >= AGE_BITS'(SEND_LIMIT);
+    if (arming) unsendable <= arm_unsendable;
     else        unsendable <= queued_armed && queued_age >= AGE_BITS'(SEND_LIMIT);
   end
 
@@ -277,7 +291,7 @@ module row_scheduler #(
         // and costs the half engines nothing.
         queued_armed <= 1'b1;
         queued_age   <= arm_age;
-        if (arm_age >= AGE_BITS'(START_LIMIT)) queued_doomed <= 1'b1;
+        if (arm_late) queued_doomed <= 1'b1;
       end else if (queued_armed && queued_age != AGE_MAX) begin
         queued_age <= queued_age + 1'b1;
       end
