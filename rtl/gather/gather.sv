@@ -240,8 +240,8 @@ module gather #(
     if (advance) begin
       w3 <= w2;
       for (int p = 0; p < 2; p++) begin
-        logic       window, line_pick, word_pick;
-        logic [3:0] need;
+        logic            window, line_pick, word_pick;
+        logic [1:0][3:0] line_need;
 
         // The window holds when every pair of a high and a low bound does,
         // which spares the subtraction after the minimum and maximum. The
@@ -267,24 +267,25 @@ module gather #(
         w3_line_low[p] <= w2_line_low[p][line_pick];
         w3_word_low[p] <= w2_word_low[p][word_pick];
 
-        need = '0;
+        // Blocks to read for either lowest line, picked last because the
+        // line compare is the longer carry chain
+        line_need = '0;
         for (int l = 0; l < 4; l++) begin
           logic [1:0][3:0] column;
           logic [1:0]      line_block, word_block;
-          logic [1:0]      block;
           for (int c = 0; c < 2; c++) begin
             column[c]     = {w2.port[p].lane[l].column[3:2] - w2_word_low[p][c][1:0],
                              w2.port[p].lane[l].column[1:0]};
-            word_block[c] = column[c] >= 4'd7;
+            word_block[c] = column[c][3] || column[c][2:0] == 3'd7;
             line_block[c] = w2.port[p].lane[l].line[0] ^ w2_line_low[p][c][0];
           end
-          block = {line_block[line_pick], word_block[word_pick]};
-          w3_place[p][l].block  <= block;
-          w3_place[p][l].column <= 3'(word_block[word_pick] ? column[word_pick] - 4'd4
-                                                            : column[word_pick]);
-          for (int j = 0; j < 4; j++) need[j] = need[j] || w2.port[p].lane[l].rule1 && block == 2'(j);
+          w3_place[p][l].block  <= {line_block[line_pick], word_block[word_pick]};
+          w3_place[p][l].column <= {column[word_pick][2] ^ word_block[word_pick], column[word_pick][1:0]};
+          if (w2.port[p].lane[l].rule1) begin
+            for (int c = 0; c < 2; c++) line_need[c][{line_block[c], word_block[word_pick]}] = 1'b1;
+          end
         end
-        w3_need[p] <= need;
+        w3_need[p] <= line_need[line_pick];
 
         for (int k = 0; k < 2; k++)
           w3_shared[p][k] <= w2.port[p].active && w2.port[p].beamlet == 4'(7 + k);
