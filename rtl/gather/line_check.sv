@@ -84,8 +84,8 @@ module line_check #(
   // Slot table, and whether any lane of LAST's slot is usable, taken beside
   // the table so that the stage below reads no table bit. This flag and the
   // stage entry below still follow the row before in the cycle after a load,
-  // so last_stage is wrong one cycle later, long before the scheduler takes
-  // it.
+  // so last_stage is stale in the second cycle after it, four cycles before
+  // the scheduler takes it.
   logic [1:0] last_ok;
 
   always_ff @(posedge clk) begin
