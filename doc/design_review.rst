@@ -481,7 +481,10 @@ the README).
        as both testbenches expect, and a check written from the table fails
        it.
      - low
-     - The reset column gives 0x01000000 plus ``K``, which is 0x01000011 at
-       17 knots and 0x01000015 at 21.
-     - Open. The register check of ``make map-unit-21`` reads 0x01000015
-       and passes, and the interface table is brought into line with it.
+     - The 21-knot image of release 2.0 also carries image version 2, and
+       the table gives both values: 0x02000015 at 21 knots and 0x01000011
+       at 17.
+     - The register checks of ``make map-unit-17`` and ``map-unit-21`` read
+       0x01000011 and 0x02000015 against the table's values, and the
+       top-level testbench compares bits 7 to 0 with every case's knot
+       count.
