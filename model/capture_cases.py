@@ -113,7 +113,7 @@ def write_records(directory, setup, header):
 
 # Full depth
 
-def full_depth(directory, lines, header, seed=301):
+def full_depth(directory, lines, header, seed=301, knots=17):
     """Full-depth capture of beamlets 3 and 12 at the 6.4 us line period, without a stripe.
 
     The main-path model is left out because it would hold every buffer pixel of the run. The
@@ -170,7 +170,7 @@ def full_depth(directory, lines, header, seed=301):
         "description": (f"Capture of beamlets 3 and 12 over {lines} lines each at the 6.4 us line period, "
                         "started by the trigger pin, without a stripe. Every record must reach the SDRAM "
                         "in place, and the first and last five of each slot are read over Ethernet."),
-        "knots": 17,
+        "knots": knots,
         "line_periods": periods,
         "first_line_index": first_index,
         "trigger_period_ns": trigger_ns,

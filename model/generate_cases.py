@@ -1976,6 +1976,8 @@ BUILD_CASES = {
 # Written without the main-path model, which would hold every buffer pixel of the run
 STANDALONE_CASES = {
     "capture_full": lambda directory, lines: capture_cases.full_depth(directory, lines, header_line()),
+    "capture_full_k21": lambda directory, lines: capture_cases.full_depth(directory, lines, header_line(),
+                                                                          knots=21),
 }
 
 

@@ -117,12 +117,13 @@ tb-trace: $(TB_TRACE_OUT)/Vtb_top $(TB_TRACE_OUT_K21)/Vtb_top
 # Full-depth capture, outside CI: two slots of CAPTURE_FULL_LINES lines at 6.4 us, case written to the build tree
 CAPTURE_FULL_LINES ?= 61680
 CAPTURE_FULL_WALL  ?= 14400
+CAPTURE_FULL_CASE  := capture_full$(if $(filter 21,$(KNOTS)),_k21)
 
 .PHONY: tb-capture-full
-tb-capture-full: $(call tb_image,17)
-	$(PYTHON) model/generate_cases.py --out $(TB_LONG_DIR) --capture-lines $(CAPTURE_FULL_LINES) capture_full
+tb-capture-full: $(call tb_image,$(KNOTS))
+	$(PYTHON) model/generate_cases.py --out $(TB_LONG_DIR) --capture-lines $(CAPTURE_FULL_LINES) $(CAPTURE_FULL_CASE)
 	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(CAPTURE_FULL_WALL) --jobs 1 \
-	  -- $(TB_ARGS) -- $(TB_LONG_DIR)/capture_full
+	  -- $(TB_ARGS) -- $(TB_LONG_DIR)/$(CAPTURE_FULL_CASE)
 
 # Broken copies of the host engine against the session cases, outside CI. Each copy must fail
 # at least one case, and the run must reach its summary.
