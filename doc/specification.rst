@@ -361,9 +361,19 @@ First line readable (its ``END``)            4 ``T`` + 2.8 us, under
                                              5 lines
 ===========================================  ==========================
 
-Each bad header during steps 2 and 3 costs at most one more line, so a
-reconnected cable may produce about 11 bad headers before the bound is
-missed.
+A bad header during steps 2 and 3 breaks the pair that it would have begun
+or ended, so it can cost up to two lines: a bad CRC on the first header after
+the return and a wrong index two headers later take the relock from 4 to 7
+line starts (``relock_bad_headers``). With at most 11 lines to spare, a
+reconnected cable may produce about 5 bad headers before the bound is
+missed, and headers that alternate between good and bad never lock.
+
+The row in production when a group goes down is not left out, so its header
+carries no ``GROUP_A_OUT`` or ``GROUP_B_OUT`` and the stage position of the
+row's start. From the first fetch after the loss on, each half row flags the
+group's pixels, and its sub-field mask adds the group's beamlets used from
+there. Rows made after the loss never read a line of the group from before
+it, because the loss cleared the group's tags.
 
 Comparator links
 ----------------
