@@ -310,9 +310,9 @@ allowed for paths of that row, in nanoseconds.
 
 .. code-block:: text
 
-   python3 scripts/cdc_list.py --netlist build/synth/assembler_top.json --doc doc/clock_crossings.rst
-   python3 scripts/cdc_list.py --netlist build/synth/assembler_top.json --doc doc/clock_crossings.rst \
-       --report build/pnr/seed1/report.json
+   python3 scripts/cdc_list.py --netlist build/synth/k21/assembler_top.json --doc doc/clock_crossings.rst
+   python3 scripts/cdc_list.py --netlist build/synth/k21/assembler_top.json --doc doc/clock_crossings.rst \
+       --report build/pnr/k21/seed1/report.json
 
 .. netlist crossings begin here
 

@@ -561,18 +561,28 @@ drawn.
 A planted bug in the RTL runs only the top-level cases that pass on the
 unchanged design, because a case that fails anyway would count every bug as
 caught. The others are listed with their known issue in
-``tests/mutants/failing_cases.tsv``.
+``tests/mutants/failing_cases.tsv``. Where a bug stops every case in the same
+way, its row in ``tests/mutants/notes.tsv`` names the cases that CI runs for
+it and gives the reason, so that CI does not spend a whole simulation on one
+bug. ``make planted-bugs-every-case`` runs every planted bug on every passing
+case, outside CI.
 
 Coverage, netlist and four-state runs
 -------------------------------------
 
 Line coverage from Verilator must reach 90 % of the RTL's lines from the
-top-level testbench alone. ``make coverage`` prints that figure per unit of
-``rtl/`` beside the merged figure with the unit testbenches, and the lines
-left uncovered are listed with the case that would reach them in the run
-records.
+top-level testbench alone, on the image that is released. ``make coverage``
+prints that figure per unit of ``rtl/`` for the 21-knot image, the 17-knot
+image and both together, beside the merged figure with the unit
+testbenches, and the lines left uncovered are listed with the case that
+would reach them in the run records. The top-level simulation of CI runs on
+images built with coverage (``make coverage-sim``), so CI builds no image of
+its own for coverage. Eight knot-independent cases (detector, ``sys`` and
+link resets, both groups down, the histogram and three captures) also run at
+21 knots, so that the 21-knot image reaches the capture and statistics logic
+on its own.
 
-The gate-level smoke test runs ``identity`` on the netlist from ``yosys``
+The gate-level smoke test runs ``identity`` (``identity_k21`` at 21 knots) on the netlist from ``yosys``
 with the primitive models under ``sim/ecp5/``, and must pass bit-exact. The
 netlist is synthesized for it with the PHY reset shortened to 40 us, so the
 registers go over RGMII as in the RTL run, and the case ends with a read of
