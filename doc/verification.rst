@@ -422,6 +422,10 @@ write that would release it could not be received.
      - a second host with its own MAC, IP address and UDP port opens a session while the first works, the first host's next command gets ``SESSION``, it opens again with a new open number, and the second host's next command gets ``SESSION`` in turn
      - CI
      - generated, passes
+   * - Address writes, host port unit testbench
+     - ``MAC_HI`` writes with bit 8 set and ``IP_ADDRESS`` writes with first byte 0, 127, 224, 239 or 255 (255.255.255.255 included) each refused with error 1 and ``rdata`` 1, the address read back unchanged and the board answering ARP and commands at it afterwards, a group ``MAC_HI`` in a two-word MAC write ending the command before ``MAC_LO``, and first bytes 1, 126, 128 and 223, a ``MAC_HI`` with every bit but bit 8 set and a ``MAC_LO`` with bit 8 set accepted and used by the next command, then both addresses restored
+     - CI
+     - passes
 
 The host model opens a session as the specification's host does. Its open
 numbers come from a generator seeded by the case (``host_seed``), so the

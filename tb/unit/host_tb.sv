@@ -343,6 +343,110 @@ module host_tb;
     return sequence_number;
   endfunction
 
+  // Host port slave replies as the bridge takes them
+  int           port_accesses = 0;
+  reg_request_t port_last_request;
+  reg_reply_t   port_last_reply;
+
+  always @(posedge sys_clk) begin
+    if (port_req && port_ack) begin
+      port_accesses++;
+      port_last_request = port_request;
+      port_last_reply   = port_reply;
+    end
+  end
+
+  // Address writes
+  localparam logic [31:0] MAC_HI_RESET = 32'h0000_0241;
+  localparam logic [31:0] MAC_LO_RESET = 32'h534D_0001;
+  localparam logic [31:0] IP_RESET     = 32'hC0A8_0A32;
+
+  task automatic expect_refused(input string name, input logic [15:0] address, input logic [31:0] data[$]);
+    byte unsigned reply[$];
+    int           accesses_before;
+    accesses_before = port_accesses;
+    run(name, next_sequence(), 8'h02, data.size(), address, 0, data, 8'd1, 0, reply);
+    check(port_accesses == accesses_before + 1 && port_last_request.addr == address && port_last_request.write
+          && port_last_reply.error == 1'b1 && port_last_reply.rdata == 32'd1,
+          $sformatf("%s: one access, refused with error %0d and rdata %0d (%0d accesses)", name,
+                    port_last_reply.error, port_last_reply.rdata, port_accesses - accesses_before));
+  endtask
+
+  task automatic expect_accepted(input string name, input logic [15:0] address, input logic [31:0] data[$]);
+    byte unsigned reply[$];
+    int           accesses_before;
+    accesses_before = port_accesses;
+    run(name, next_sequence(), 8'h02, data.size(), address, 0, data, 8'd0, data.size(), reply);
+    check(port_accesses == accesses_before + data.size() && port_last_reply.error == 1'b0
+          && port_last_reply.rdata == 32'd0, $sformatf("%s: every access done", name));
+  endtask
+
+  // Reads the three address registers from where the host model believes the
+  // board is, then resolves that address by ARP
+  task automatic expect_addresses(input string name, input logic [31:0] mac_high, input logic [31:0] mac_low,
+                                  input logic [31:0] ip);
+    byte unsigned reply[$], frame[$];
+    bit           got;
+    run({name, ": command at the board's address"}, next_sequence(), 8'h01, 3, 16'h0900, 0, none, 8'd0, 3,
+        reply);
+    if (reply.size() == 28)
+      check(word_at(reply, 0) == mac_high && word_at(reply, 1) == mac_low && word_at(reply, 2) == ip,
+            $sformatf("%s: addresses read 0x%08h 0x%08h 0x%08h, expected 0x%08h 0x%08h 0x%08h", name,
+                      word_at(reply, 0), word_at(reply, 1), word_at(reply, 2), mac_high, mac_low, ip));
+    else
+      check(1'b0, $sformatf("%s: address read returned %0d bytes", name, reply.size()));
+    host.send_arp_request(host.board_ip);
+    host.receive_frame(frame, got, REPLY_TIMEOUT);
+    check(got && host.parse_arp(frame), {name, ": ARP answered at the board's address"});
+  endtask
+
+  task automatic address_writes();
+    logic [31:0] group_macs[$], unreachable_ips[$], boundary_ips[$];
+
+    // Group MAC addresses refused
+    group_macs = '{32'h0000_0341, 32'h0000_0100, 32'hFFFF_FFFF};
+    foreach (group_macs[i]) begin
+      expect_refused($sformatf("MAC_HI 0x%08h", group_macs[i]), 16'h0900, '{group_macs[i]});
+      expect_addresses($sformatf("after MAC_HI 0x%08h", group_macs[i]), MAC_HI_RESET, MAC_LO_RESET, IP_RESET);
+    end
+
+    // The command stops at the refused MAC_HI, so MAC_LO is not written either
+    expect_refused("MAC_HI 0x00000301 and MAC_LO in one command", 16'h0900, '{32'h0000_0301, 32'h0000_0002});
+    expect_addresses("after the two-word group MAC", MAC_HI_RESET, MAC_LO_RESET, IP_RESET);
+
+    // IP addresses that no host can send to refused
+    unreachable_ips = '{32'h0000_0000, 32'h00A8_0A33, 32'h7F00_0001, 32'hE000_0001, 32'hEFFF_FFFA,
+                        32'hFF00_0001, 32'hFFFF_FFFF};
+    foreach (unreachable_ips[i]) begin
+      expect_refused($sformatf("IP_ADDRESS 0x%08h", unreachable_ips[i]), 16'h0902, '{unreachable_ips[i]});
+      expect_addresses($sformatf("after IP_ADDRESS 0x%08h", unreachable_ips[i]), MAC_HI_RESET, MAC_LO_RESET,
+                       IP_RESET);
+    end
+
+    // First bytes 1, 126, 128 and 223 accepted, each used before the next
+    boundary_ips = '{32'h0102_0304, 32'h7EFF_FFFE, 32'h8000_0001, 32'hDFFF_FFFE};
+    foreach (boundary_ips[i]) begin
+      expect_accepted($sformatf("IP_ADDRESS 0x%08h", boundary_ips[i]), 16'h0902, '{boundary_ips[i]});
+      host.board_ip = boundary_ips[i];
+      expect_addresses($sformatf("at IP_ADDRESS 0x%08h", boundary_ips[i]), MAC_HI_RESET, MAC_LO_RESET,
+                       boundary_ips[i]);
+    end
+    expect_accepted("IP_ADDRESS restored", 16'h0902, '{IP_RESET});
+    host.board_ip = IP_RESET;
+    expect_addresses("at the restored IP_ADDRESS", MAC_HI_RESET, MAC_LO_RESET, IP_RESET);
+
+    // Unicast MACs with every other bit set accepted, bits 31 to 16 of MAC_HI ignored
+    expect_accepted("MAC_HI 0xFFFFFEFF", 16'h0900, '{32'hFFFF_FEFF});
+    host.board_mac = {16'hFEFF, MAC_LO_RESET};
+    expect_addresses("at MAC FE:FF:53:4D:00:01", 32'h0000_FEFF, MAC_LO_RESET, IP_RESET);
+    expect_accepted("MAC_LO with bit 8 set", 16'h0901, '{32'h534D_0101});
+    host.board_mac = {16'hFEFF, 32'h534D_0101};
+    expect_addresses("at MAC FE:FF:53:4D:01:01", 32'h0000_FEFF, 32'h534D_0101, IP_RESET);
+    expect_accepted("MAC restored in one command", 16'h0900, '{MAC_HI_RESET, MAC_LO_RESET});
+    host.board_mac = {MAC_HI_RESET[15:0], MAC_LO_RESET};
+    expect_addresses("at the restored MAC", MAC_HI_RESET, MAC_LO_RESET, IP_RESET);
+  endtask
+
   // Sessions
   localparam logic [7:0]  OPEN = 8'h04;
   localparam logic [7:0]  SESSION_REFUSED = 8'd9;
@@ -705,6 +809,9 @@ module host_tb;
     host.board_ip = 32'hC0A8_0A33;
     run("old address back", sequence_number, 8'h02, 1, 16'h0902, 0, '{32'hC0A8_0A32}, 8'd0, 1, reply);
     host.board_ip = 32'hC0A8_0A32;
+
+    // Writes that would leave the board unreachable
+    address_writes();
 
     // Sys reset: the reply leaves first, a repeat is answered and not run
     resets_before = sys_resets;
