@@ -588,7 +588,8 @@ Status   Name          Meaning
 0        ``OK``        every access completed
 1        ``REFUSED``   a register refused the access (shadow write or
                        ``ARM`` while armed, histogram read while it runs,
-                       write to a read-only register)
+                       write to a read-only register, a MAC or IP address
+                       that would leave the board unreachable)
 2        ``ADDRESS``   no register at that address
 3        ``TIMEOUT``   the far clock did not answer (stopped clock)
 4        ``RESET``     the register's domain is in reset
