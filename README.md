@@ -36,39 +36,54 @@ The test command is
 make ci
 ```
 
-which runs the lint of all RTL, the model unit tests, the document check,
-every unit testbench, the top-level simulation of the committed cases with
-the checker's self-tests, line coverage, synthesis of the whole design,
-nextpnr packing with the LPF, the global clock and pin rule checks, the
-clock crossing list, the planted hold violation and the planted bugs. The
-checks run side by side within `CI_JOBS` cores (8 by default), and a check
-that cannot run, times out or waits on a failed one counts as failed. It ends
-with one line `N passed, N failed`. `.ci/run` installs what the checks use
-and calls it.
+which runs the lint of all RTL for both knot grids, the model unit tests,
+the document check, every unit testbench, the top-level simulation of the
+committed cases of both knot grids with the checker's self-tests on images
+built with line coverage (`make coverage-sim`), line coverage from those
+runs and the unit testbenches, synthesis of the 21-knot image, nextpnr
+packing with the LPF, the global clock and pin rule checks and the clock
+crossing list on that netlist, the planted hold violation and the planted
+bugs, each RTL bug on the cases that its row of `tests/mutants/notes.tsv`
+names or else on every passing case. The checks run side by side within
+`CI_JOBS` cores (8 by default), and a check that cannot run, times out or
+waits on a failed one counts as failed. It ends with one line
+`N passed, N failed`. `.ci/run` installs what the checks use and calls it.
+
+The knot grid is the build setting `KNOTS`: 21 (the default) for release
+2.0, 17 for the image of release 1.0. Synthesis, packing, place and route,
+the netlist smoke test and the four-state run write to folders of their
+knot count (`build/synth/k21`, `build/pnr/k17/seed2`), and the testbench
+builds one image per knot count (`build/tb/rtl/k17`, `k21`) and runs each
+case on the one that its `knots` names.
 
 Outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make release` | place and route on seeds 1 to 4 side by side without allow-fail options, bitstreams packed, every clock and the hold outcome summarised |
+| `make release` | place and route of the `KNOTS` image on seeds 1 to 4 side by side without allow-fail options, bitstreams packed, every clock and the hold outcome summarised |
+| `make release-report` | after `make release`: hold margin of every register input, routed crossings against their bounds and the placement picture of each seed, and the SDRAM and RGMII windows (`scripts/io_windows.py`) |
 | `make pnr SEED=n` | one place and route, with the floorplan `FLOORPLAN` (`edges` by default) and extra nextpnr arguments in `PNR_ARGS` |
+| `make synth KNOTS=17`, `make pack KNOTS=17` | synthesis and packing of the 17-knot image, which CI no longer builds |
 | `make hold-check` | the planted hold violation and its control through nextpnr (also in CI) |
-| `make unit-timing` | out-of-context timing of the core units |
-| `make coverage` | line coverage of `rtl/`, from the top-level testbench alone per unit and merged with the unit testbenches per file |
-| `make smoke-netlist` | a netlist synthesized with a 40 us PHY reset in the top-level testbench: registers over RGMII, SDRAM initialization, first rows of `identity` |
-| `make four-state` | the image flattened before technology mapping, in Icarus from power-on, checked for unknown control outputs after reset |
+| `make unit-timing` | out-of-context timing of the core register block, row engine, line window, statistics, capture unit and link transmitter (`make timing-NAME` for one), at 17 knots |
+| `make sim-ci` | the committed cases and self-tests on images without coverage |
+| `make coverage` | from scratch, line coverage of `rtl/` from the top-level testbench alone per unit for the 21-knot image, the 17-knot image and both, and merged with the unit testbenches per file |
+| `make planted-bugs-every-case` | every planted bug on every passing case |
+| `make smoke-netlist` | a `KNOTS` netlist synthesized with a 40 us PHY reset in the top-level testbench: registers over RGMII, SDRAM initialization, first rows of `identity` or `identity_k21` |
+| `make four-state` | the `KNOTS` image flattened before technology mapping, in Icarus from power-on, checked for unknown control outputs after reset |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
-| `make tb-long` | the three long cases (2,800 rows at full rotation, 2,100 rows at 6.4 us for 17 and 21 knots) |
-| `make tb-capture-full` | a capture of 61,680 lines for each of two beamlets at 6.4 us in the top-level testbench (`CAPTURE_FULL_LINES` sets the depth) |
+| `make tb-long` | the four long cases: 2,800 rows at full rotation and 2,100 rows at 6.4 us, each for 17 and 21 knots |
+| `make tb-capture-full` | a capture of 61,680 lines for each of two beamlets at 6.4 us in the top-level testbench on the `KNOTS` image (`CAPTURE_FULL_LINES` sets the depth) |
 | `make unit-capture-full` | the same depth in the capture unit's own testbench, with the SDRAM bus use |
-| `make tb-trace` | the K = 17 cases on a build that traces the row scheduler, each row's start compared with the model's schedule |
+| `make tb-trace` | every case on a build of its knot count that traces the row scheduler, each row's start compared with the model's schedule |
 | `make tb-host-mutants` | six broken copies of the host engine built into the top-level testbench, against `host_restart` and the `session_` cases |
 | `make host-mutants` | eight broken copies of the host engine against the host port's unit testbench |
 | `python3 model/generate_cases.py --build --out build/model/cases` | the committed cases and the long ones |
 
-Stages rerun when the content of their inputs changes (`scripts/stage.py`).
-`build/` holds every product and is never committed.
+Stages rerun when the content of their inputs changes, or a setting such as
+`KNOTS` that they take (`scripts/stage.py`). `build/` holds every product and
+is never committed.
 
 ## Status
 
