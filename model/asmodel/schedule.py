@@ -3,6 +3,8 @@ from dataclasses import dataclass
 from fractions import Fraction
 import math
 
+from .detector import LINE_BYTES
+
 # Limits and costs of the specification, in core cycles
 LINE_CYCLES = 576
 START_LIMIT = 2520
@@ -26,6 +28,7 @@ CLOSE_COST = 10                     # production limit to the next decision
 HEADER_LATENCY = 9                  # INVALID start to its header, a valid row's is its end
 PACKET_LATENCY = 5.5                # header to the packet's first word
 CREDIT_LATENCY = 2                  # packet end to a decision on the returned credit
+CLOCK_LOSS_LATENCY = 77             # last det byte before a clock stop to a decision without the group
 STRIPE_TAKE = 252                   # last row done to row 0 of the next stripe, beyond K * K
 
 LINK_WORDS = 654                    # a packet and its idle word, in link cycles
@@ -61,12 +64,45 @@ class RowTiming:
         return self.outcome == "valid" or self.near_production_limit or self.near_start_limit and self.quick
 
 
-def line_starts(case, group):
-    """Time in ns of the first byte of each record of a group, as the generator schedules it."""
-    byte_ns = Fraction(25) / (1 + Fraction(case.ppm["det_" + "ab"[group]], 10 ** 6))
+def byte_time(case, group):
+    return Fraction(25) / (1 + Fraction(case.ppm["det_" + "ab"[group]], 10 ** 6))
+
+
+def line_start_bytes(case, group):
+    """Wire byte of a group at which each line begins, after the idle bytes of its record."""
+    byte_ns = byte_time(case, group)
     lead = case.lead_bytes[group]
-    return [float((lead + math.ceil(n * Fraction(case.trigger_ns) / byte_ns)) * byte_ns)
-            for n in range(case.periods)]
+    return [lead + math.ceil(n * Fraction(case.trigger_ns) / byte_ns) for n in range(case.periods)]
+
+
+def line_starts(case, group):
+    """Time in ns of the first byte of each line of a group, as the generator schedules it."""
+    byte_ns = byte_time(case, group)
+    return [float(start * byte_ns) for start in line_start_bytes(case, group)]
+
+
+def clock_stops(case, group):
+    """First period of every clock stop of a group, none in a case made without wire traffic."""
+    traffic = getattr(case, "traffic", None)
+    return [first for first, _ in traffic[group].faults.clock_stops if first > 0] if traffic else []
+
+
+def clock_stop_bytes(case, group, period):
+    """Wire byte at which a group's clock stops for the records from period on.
+
+    The clock stops after the last byte of line period - 1, or some idle bytes later, or within
+    that line when the case cuts it, as the testbench drives it.
+    """
+    starts = line_start_bytes(case, group)
+    previous = starts[period - 1]
+    for event in case.events:
+        if event["kind"] != "clock_stop" or event["group"] != "ab"[group] or event["period"] != period:
+            continue
+        if event.get("line_bytes"):
+            return previous + event["line_bytes"]
+        gap = starts[period] - previous - LINE_BYTES
+        return previous + LINE_BYTES + min(event.get("offset_bytes", 0), gap - 1)
+    return previous + LINE_BYTES
 
 
 class Timeline:
@@ -77,6 +113,7 @@ class Timeline:
         self.first_index = case.first_index
         self.start = [dict(), dict()]
         self.end = [dict(), dict()]
+        self.losses = [[], []]
         for group in range(2):
             times = [t / self.cycle_ns for t in line_starts(case, group)]
             reception = receptions[group]
@@ -85,6 +122,9 @@ class Timeline:
                     self.start[group][n] = times[n] + START_LATENCY
                 if reception.written[n] and reception.judged[n] and n + 1 < case.periods:
                     self.end[group][n] = times[n + 1] + END_LATENCY
+            for first in clock_stops(case, group):
+                stop = clock_stop_bytes(case, group, first) * byte_time(case, group)
+                self.losses[group].append((first, float(stop) / self.cycle_ns + CLOCK_LOSS_LATENCY))
 
     def arm(self, last):
         """Arm time of a row from the first START of its LAST in a group that wrote the line."""
@@ -94,6 +134,13 @@ class Timeline:
 
     def ended(self, last, group):
         return self.end[group].get(last - self.first_index)
+
+    def lost(self, last, group):
+        """Decision time at which the toggle monitor has taken the group down, after the clock
+        stop that keeps it from ending LAST, None without such a stop."""
+        period = last - self.first_index
+        stops = [time for first, time in self.losses[group] if first - 1 <= period]
+        return max(stops) if stops else None
 
 
 class Link:
@@ -159,8 +206,19 @@ def schedule(case, result):
                 continue
             ends = [timeline.ended(row.last, g) for g in waited]
             ready = arm + START_LIMIT if None in ends else max(ends)
+            ready = min(ready, arm + START_LIMIT) + DECISION_LATENCY
+
+            # A group that is left out because its clock stops stays included until the toggle
+            # monitor takes it down, so the row waits for that unless the group has ended LAST
+            for g in range(2):
+                lost = None if g in waited else timeline.lost(row.last, g)
+                if lost is not None:
+                    ended = timeline.ended(row.last, g)
+                    if ended is not None:
+                        lost = min(lost, ended + DECISION_LATENCY)
+                    ready = max(ready, min(lost, arm + START_LIMIT + DECISION_LATENCY))
             timing.arm = arm
-            timing.ready = min(ready, arm + START_LIMIT) + DECISION_LATENCY
+            timing.ready = ready
 
         # Engine, plan and a credit on both links
         available = max(engine_free, plan_time, arm or 0.0)
