@@ -39,7 +39,7 @@ def rtl_rows(text):
     return starts, rows
 
 
-def compare(name, text):
+def compare(name, text, every_row=False):
     """Lines of the report for one case and whether it passes."""
     every = dict(generate_cases.COMMITTED_CASES, **generate_cases.BUILD_CASES)
     if name not in every:
@@ -75,6 +75,9 @@ def compare(name, text):
         time, outcome = rows[key]
         difference = (time - base) / cycle_ns - timing.start
         compared += 1
+        if every_row:
+            lines.append(f"  sid {timing.sid:#x} row {timing.row}: model {timing.start:.1f} {timing.outcome}, "
+                         f"RTL {timing.start + difference:.1f} {outcome}, difference {difference:.1f}")
         if outcome != timing.outcome and timing.certain:
             disagreements += 1
             lines.append(f"  sid {timing.sid} row {timing.row}: {outcome} in the RTL, {timing.outcome} in the model")
@@ -84,10 +87,12 @@ def compare(name, text):
     lines.insert(0, f"RESULT row trace {name}: {'PASS' if ok else 'FAIL'}, {compared} rows, "
                     f"{disagreements} outcomes differ, worst start difference {worst:.1f} core cycles, "
                     f"testbench {verdict[-1]}")
+    if verdict[-1] != "PASS":
+        lines += ["  " + line for line in text.splitlines() if line.startswith("failure: ")]
     return lines, ok
 
 
-def trace_case(binaries, case_dir, log_dir):
+def trace_case(binaries, case_dir, log_dir, every_row):
     name = os.path.basename(os.path.normpath(case_dir))
     log = os.path.join(log_dir, name + ".log")
     with open(os.path.join(case_dir, "case.json")) as handle:
@@ -98,7 +103,7 @@ def trace_case(binaries, case_dir, log_dir):
     with open(log, "w") as handle:
         subprocess.run([binary, "--case", case_dir], stdout=handle, stderr=subprocess.STDOUT)
     with open(log, errors="replace") as handle:
-        return compare(name, handle.read())
+        return compare(name, handle.read(), every_row)
 
 
 def main():
@@ -107,6 +112,7 @@ def main():
     parser.add_argument("--binary-k21", help="the same with K = 21")
     parser.add_argument("--log-dir", required=True)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--rows", action="store_true", help="print every row's start in the model and the RTL")
     parser.add_argument("cases", nargs="+", help="case directories")
     args = parser.parse_args()
     os.makedirs(args.log_dir, exist_ok=True)
@@ -116,7 +122,7 @@ def main():
 
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [pool.submit(trace_case, binaries, case, args.log_dir) for case in args.cases]
+        futures = [pool.submit(trace_case, binaries, case, args.log_dir, args.rows) for case in args.cases]
         for future in futures:
             lines, ok = future.result()
             print("\n".join(lines), flush=True)
