@@ -106,7 +106,7 @@ $(TB_TRACE_OUT)/Vtb_top: $(SIM_LIB) $(RTL) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/t
 
 $(TB_TRACE_OUT_K21)/Vtb_top: $(SIM_LIB) $(RTL) $(TB_SV) $(TB_CXX) $(TB_HEADERS) tb/tb.mk
 	@mkdir -p $(TB_TRACE_OUT_K21)
-	verilator $(TB_VFLAGS) +define+TB_ROW_TRACE $(TB_K21_DEFINE) -Mdir $(TB_TRACE_OUT_K21) -o Vtb_top \
+	verilator $(TB_VFLAGS) +define+TB_ROW_TRACE +define+ASM_KNOTS=21 -Mdir $(TB_TRACE_OUT_K21) -o Vtb_top \
 	  $(SIM_LIB) $(RTL) $(TB_SV) $(abspath $(TB_CXX)) > $(TB_TRACE_OUT_K21)/build.log 2>&1 \
 	  || { tail -40 $(TB_TRACE_OUT_K21)/build.log; exit 1; }
 
