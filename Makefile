@@ -2,7 +2,7 @@
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 BUILD  := build
 STAGE  := $(PYTHON) scripts/stage.py
-SEED   ?= 2
+SEED   ?= 3
 SEEDS  ?= 1 2 3 4
 
 DEVICE_ARGS := --85k --package CABGA756 --speed 8

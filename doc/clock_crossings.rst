@@ -214,11 +214,11 @@ E1    Edge clock control, ``osc``  sequencer       The CLKDIVF and gearbox reset
 ====  ===========================  ==============  ==================================================  ================  =========
 
 Every bounded pair is measured in the routed designs of the release run
-(`Routed delays of the release run`_). On the committed seed of release
-e790bae the closest to their bounds are ``det_b`` to ``core`` at 7.16 ns
-against 11.1 ns, ``sys`` to ``det_b`` at 3.97 ns against 8 ns, and the
-tightest bound, C5 and C8 on the falling ``sdram_rd`` edge, at 2.80 ns
-against 4.5 ns.
+(`Routed delays of the release run`_). On the committed seed 3 of release
+2.0 (commit c4f0406) the closest to their bounds are ``det_b`` to ``core``
+at 6.69 ns against 11.1 ns, ``sys`` to ``det_a`` at 4.41 ns against 8 ns,
+and the tightest bound, C5 and C8 on the falling ``sdram_rd`` edge, at
+2.81 ns against 4.5 ns.
 
 Fixed crossings
 ---------------

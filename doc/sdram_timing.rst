@@ -106,7 +106,8 @@ net from the flop to the pad, less the ODDRX1F's clock to output (0.739 to
 Routed design                              d, least        d, most
 =========================================  ==============  ===============
 Commit a05af54, falling ``sys``            0.85 ns         2.35 ns
-Release e790bae, falling ``sdram_rd``      0.97 ns         2.17 ns
+Release 1.0 e790bae, falling ``sdram_rd``  0.97 ns         2.17 ns
+Release 2.0 c4f0406, falling ``sdram_rd``  1.24 ns         2.11 ns
 =========================================  ==============  ===============
 
 With the launch on the falling ``sys`` edge the window was 0.8 to 6.5 ns,
@@ -114,7 +115,9 @@ and the shortest route of a05af54 left 0.05 ns of hold margin at the part
 before any clock skew or trace mismatch. The ``sdram_rd`` edge moves the
 window 1 ns earlier, which centres the routed range in it: on the four seeds
 of e790bae the hold margin is 1.17 ns or more and the setup margin 3.33 ns
-or more (record *Release run of commit e790bae*). The path from the
+or more (record *Release run of commit e790bae*), and on the four seeds of
+release 2.0 1.44 ns and 3.39 ns (record *Release 2.0*). ``scripts/io_windows.py``
+computes d from the routed seeds. The path from the
 ``sys`` logic to these flops is a crossing between related clocks with a
 5 ns budget (C8 in *Clock crossings*), which nextpnr does not time, so its
 routed delay is checked against 4.5 ns with the other crossings. The output

@@ -21,7 +21,7 @@ What exists
    * - Part
      - State
    * - Reference model and case generator
-     - written (``model/``), all committed cases and three long ones written
+     - written (``model/``), all committed cases and six long ones written
        to ``build/``
    * - Model unit tests
      - 166 tests, all pass
@@ -29,9 +29,9 @@ What exists
      - written (``tb/``): detector drivers, link decoders, case reader,
        register loading through the host port's bus master or over RGMII,
        an Ethernet host with sessions, trigger pin, SDRAM and capture
-       checks, reset probes. All 50 committed cases pass bit for bit and
-       the 44 self-tests fail as planted (CI run of the release commit
-       e790bae, release run record)
+       checks, reset and edge clock handshake probes. All 83 committed
+       cases (29 at 21 knots) pass bit for bit and the 49 self-tests fail
+       as planted (CI run of commit c4f0406, record *Release 2.0*)
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
@@ -44,24 +44,29 @@ What exists
        (``tb/tb_host.cpp``) run in the top-level testbench, the SystemVerilog
        host model in the host port's unit testbench
    * - Planted bugs
-     - four drawn, all caught (CI run of commit e790bae)
+     - four drawn, all caught (CI run of commit c4f0406)
    * - Long runs
-     - ``rotation_full``, ``line_rate`` and ``line_rate_k21`` pass at the
-       release commit, worst row 537 core cycles. ``capture_full`` passes at
-       full depth (run records of the capture and of the release)
+     - ``rotation_full``, ``rotation_full_k21``, ``line_rate`` and
+       ``line_rate_k21`` pass with the RTL of release 2.0, worst row 537
+       core cycles. ``capture_full_k21`` at full depth (record
+       *Release 2.0*)
+   * - Row schedule trace
+     - 83 of 83 cases within 16 core cycles of the model
+       (``runs/2026-12-21-row-trace-k21.md``)
    * - Coverage
-     - top-level testbench alone 97.0 %, merged with the unit testbenches
-       98.6 % (CI run of commit e790bae)
+     - top-level testbench alone 96.0 % of the 21-knot image and 97.2 % of
+       the 17-knot image, merged with the unit testbenches 98.6 % (CI run
+       of commit c4f0406)
    * - Gate-level run
-     - passes on a netlist synthesized with a 40 us PHY reset (release
-       commit)
+     - passes on a 21-knot netlist synthesized with a 40 us PHY reset
+       (release 2.0)
    * - Four-seed place and route
-     - at the release commit e790bae seeds 1, 2 (committed) and 3 meet
-       every clock with bitstreams packed, and seed 4 misses ``sys`` by
-       0.09 %; no hold violation reported (release run record)
+     - at release 2.0 (commit c4f0406) all four seeds meet every clock
+       with bitstreams packed and no hold violation reported; seed 3 is
+       committed (record *Release 2.0*)
    * - Four-state run
-     - passes, 400 us from power-on with every domain reset once from the
-       register (``make four-state`` at the release commit)
+     - passes at 21 knots, 400 us from power-on with every domain reset
+       once from the register (release 2.0)
 
 Reference model
 ---------------

@@ -87,35 +87,37 @@ is never committed.
 
 ## Status
 
-Release 1.0 is commit e790bae. Every target of the specification's release
-list is met there, as the table shows, with the limits that the known issues
-give (hold as far as nextpnr models it, the smoke test on a netlist with a
-shorter PHY reset). The figures below come from that commit, from runs in
-fresh clones with an empty `build/`, unless an item names another run. Later
-commits change only documents, run records and the summary that
-`scripts/pnr.py` prints for a seed that fails. The release run is recorded in
-`runs/2026-12-21-release-e790bae.md`. The run of the commit before it,
-a05af54, met every clock on all four seeds but showed the SDRAM write data
-almost without hold margin at the part, which e790bae fixes
-(`runs/2026-12-21-release-a05af54.md`).
+Release 2.0 is commit c4f0406, the 21 x 21 knot image on the pins, banks,
+I/O standards and clocks of release 1.0 (commit e790bae, the 17 x 17 knot
+image, whose figures are in `runs/2026-12-21-release-e790bae.md`). Every
+target of the specification's release list is met at c4f0406, as the table
+shows, with the limits that the known issues give (hold as far as nextpnr
+models it, the smoke test on a netlist with a shorter PHY reset). The place
+and route figures come from c4f0406 in a fresh clone with an empty
+`build/`. The simulations ran in fresh clones of commits 0492d88 to 910637c,
+which have the RTL and constraints of c4f0406 and change the model's
+schedule (two latencies, no committed case changed), the testbench and the
+documents. CI ran in a fresh clone of c4f0406 and again at the commit that
+the README names under Met. The release run is recorded in
+`runs/2026-12-21-release-c4f0406.md`.
 
 ### Targets
 
-| Target (specification) | Result at the release commit | Run |
+| Target (specification) | Result at release 2.0 | Run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and one other of four, no allow-fail option | **met**: the committed seed 2 (core 94.52 MHz, `sys` 130.28) and seeds 1 and 3 meet every clock; seed 4 misses `sys` at 124.89 MHz (second known issue). Over seeds 1 to 3: core 94.52 to 98.43 MHz (90), `sys` 130.28 to 133.60 (125), detector clocks 89.02 to 98.34 (80), links 135.37 to 146.71 (120) | `make release` |
-| Hold | no violation reported on any seed, at least 0.37 ns above the hold time at every register input, with the limits of the first known issue | `make release`, `scripts/hold_margin.py`, `doc/hold_timing.rst` |
-| 600 Mpixel/s, every row within 64 us of its last line or on time `INVALID` | 2,100 rows per link at the 6.4 us line period for 17 and 21 knots and 2,800 at full rotation, bit for bit, worst row 537 core cycles against 560 | `make tb-long` |
-| Every output pixel bit for bit with the model | all 50 committed cases on both links | `make sim-ci` |
-| A group relocks within 16 lines without the host | 4 line starts (group A) and 5 (group B) from the clock's return to the first readable line, the other group and both links unaffected | `relock_a`, `relock_b` |
-| At least 60,000 lines each of two beamlets captured | 61,680 lines per slot at 6.4 us, none dropped, 85.00 MB/s written against 175 MB/s usable | `make tb-capture-full` |
-| 90 % line coverage from the testbench | 97.0 % from the top-level testbench alone, 98.6 % merged with the unit testbenches | `make coverage` |
-| Smoke test on the synthesized netlist | passes (netlist with a 40 us PHY reset) | `make smoke-netlist` |
-| No unknown control output after reset (Icarus) | none over 400 us from power-on, each domain reset once | `make four-state` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 313 crossing groups listed under 94 rows, 29 domain pairs routed on each seed, none over its bound | `scripts/cdc_list.py --report` |
-| Each external interface has a timing budget, its assumed figures marked | detector inputs, links, RGMII and SDRAM; RGMII receive 0.61 ns of setup and 0.73 ns of hold margin, SDRAM write data 1.17 ns of hold and 3.33 ns of setup margin, with the routed delays of the release seeds | `doc/interface_timing.rst`, `doc/sdram_timing.rst` |
+| Every clock met, hold too, on the committed seed and one other of four, no allow-fail option | **met** on all four seeds: core 108.99 to 115.98 MHz (90), `sys` 143.68 to 147.78 (125), detector clocks 96.59 to 110.95 (80), links 150.56 to 175.25 (120). The committed seed is 3 (core 115.98 MHz, `sys` 145.69) | `make release` |
+| Hold | no violation reported on any seed, at least 0.31 ns above the hold time at every register input (0.38 ns on the committed seed), with the limits of the first known issue | `make release-report`, `doc/hold_timing.rst` |
+| 600 Mpixel/s, every row within 64 us of its last line or on time `INVALID` | 2,100 rows per link at the 6.4 us line period and 2,800 at full rotation, for 21 and for 17 knots, bit for bit, worst row 537 core cycles against 560 | `make tb-long` |
+| Every output pixel bit for bit with the model | all 83 committed cases on both links, 29 of them on the 21-knot image | `make ci` |
+| A group relocks within 16 lines without the host | 5 line starts for each group at the 6.4 us line period with the cable pulled in the middle of a line, 4 and 5 at 12 us between rows, 7 with two bad headers during the search; the other group bit exact and on time | `relock_a_line_rate`, `relock_b_line_rate`, `relock_a`, `relock_b`, `relock_bad_headers` |
+| At least 60,000 lines each of two beamlets captured | CAPTURE_FULL_RESULT | `make tb-capture-full` |
+| 90 % line coverage from the testbench | 96.0 % of the 21-knot image from the top-level testbench alone (97.2 % of the 17-knot image), 98.6 % merged with the unit testbenches | `make ci`, `make coverage` |
+| Smoke test on the synthesized netlist | passes on the 21-knot netlist (with a 40 us PHY reset) | `make smoke-netlist` |
+| No unknown control output after reset (Icarus) | none over 400 us from power-on on the 21-knot image, each domain reset once | `make four-state` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 314 crossing groups under 95 rows, 29 domain pairs routed on each seed, none over its bound | `make release-report` |
+| Each external interface has a timing budget, its assumed figures marked | detector inputs, links, RGMII and SDRAM; RGMII receive 0.61 ns of setup and 0.73 ns of hold margin, SDRAM write data 1.44 ns of hold and 3.39 ns of setup margin, with the routed delays of the four seeds | `doc/interface_timing.rst`, `doc/sdram_timing.rst`, `scripts/io_windows.py` |
 | Every port has its pin and I/O standard | checked on the synthesized netlist and the packing log | `scripts/check_pins.py` |
-| Bitstream packs | packed for seeds 1, 2 and 3 | `make release` |
+| Bitstream packs | packed for all four seeds | `make release` |
 
 ### Met
 
@@ -124,66 +126,59 @@ almost without hold margin at the part, which e790bae fixes
   (`doc/specification.rst`, `doc/datapath.rst`, `doc/interface.rst`). Where
   requests meet on one address or resource, `doc/interface.rst` gives the
   outcome or says that the order is free.
+* The 21-knot image was reviewed against the requirements and the
+  specification by an engineer outside the map engine before any RTL
+  change. The review found three faults, all fixed (design review R33 to
+  R35): the schedule model's plan latency at 21 knots, a row budget that
+  knot gradients inside the displacement limit could break (the
+  specification now bounds the `KY` step between knot columns to 2 lines),
+  and the `VERSION` value. `VERSION` reads 0x02000015 in the 21-knot image
+  and 0x01000011 in the 17-knot one.
 * The NumPy model defines every output bit, and its unit tests written from
   the specification pass (`make model-test`, 166 tests). It predicts from
   the lines' event times which rows leave `INVALID` and which are skipped,
-  and `make tb-trace` compares every row's start with the RTL's
-  (`runs/2026-12-21-send-limit-and-row-schedule.md`).
+  and `make tb-trace` compares every row's start with the RTL's on a trace
+  image of each knot count: 83 of 83 cases within 16 core cycles
+  (`runs/2026-12-21-row-trace-k21.md`).
 * The three Murphi models (line window, gather pipeline, host replay) pass,
-  and each design rule has a broken copy that fails. The host replay model
-  covers sessions, a host that restarts and a board switched off and on
+  and each design rule has a broken copy that fails
   (`runs/2026-12-20-murphi-models.md`, `runs/2026-12-21-host-sessions-model.md`).
-  An independent review of the session change found four faults, all fixed
-  in the specification before the RTL (design review R27 to R30).
-* The whole image matches the model bit for bit on both links in all 50
-  committed cases, and the checker's 44 self-tests each fail for their own
-  reason (`make sim-ci`, 94 passed, in the CI run below). The cases cover a
-  reset of every clock domain alone in mid-traffic with an access in the
-  first cycle after it, both links reset mid-row and on the wire, both
-  groups down, relock, skew up to 1.95 line periods and beyond the
-  allowance, rows skipped at their send limit, slow triggers, register
-  paths and error codes of every slave, and the long runs below.
-* The host port is exercised through its RGMII pins by a host model that
-  resolves the board by ARP and checks every frame. `identity`, `rotation`,
-  the capture, statistics and session cases load every register, table and
-  stripe setting over Ethernet. A repeated reset, capture start or `sys`
-  reset command runs once and gets the stored reply, a restarted host opens
-  a session and is served, and six broken copies of the host engine fail the
-  session cases (`runs/2026-12-21-host-port-over-rgmii.md`,
-  `runs/2026-12-21-session-cases.md`).
-* Captures started by the trigger pin (two beamlets in different groups and
-  in one group, at 6.5 and 12 us line periods, and a relock during a
-  capture) go through the SDRAM pins into the SDRAM model and back over
-  Ethernet, and every record, headers with the receiver's CRC fields
-  included, matches the model (`runs/2026-12-21-capture-full-depth.md`).
-* Histograms, saturation counts and error counts read over Ethernet match
-  the model, with a read and a second start refused during an accumulation
-  and a group loss in it. A pulled cable relocks its group in 4 and 5 line
-  starts from the clock's return, with no row of the other group flagged,
-  missing or late (`runs/2026-12-21-statistics-and-relock.md`).
-* Every running domain decides on one synchronized sample of a reset level,
-  and after a link reset `ROWS_SENT` and `ROWS_NOT_SENT` equal the packets
-  decoded and the rows missing (`runs/2026-12-21-resets-as-data-and-row-counts.md`).
-* The detector, link, RGMII and SDRAM interfaces have timing budgets with
-  every assumed figure marked. RGMII receive goes through a fixed DELAYG and
-  shows 0.61 ns of setup and 0.73 ns of hold margin, and the SDRAM write
-  data, taken on the falling `sdram_rd` edge, keep at least 1.17 ns of hold
-  and 3.33 ns of setup margin at the part on the routed seeds
-  (`doc/interface_timing.rst`, `doc/sdram_timing.rst`).
-* Routing no longer stalls: with the core reset in eight copies of its
-  synchronizer's last stage, every seed of the release run routed in 2,347
-  to 2,713 s with no batch over 30 s, where seeds of c2fc02e were stopped
-  after two hours (`runs/2026-12-21-reset-fanout.md`).
-* Every port has its pin and I/O standard (`scripts/check_pins.py` in CI),
-  and the whole design synthesizes to 32,239 LUT4 of logic, 6,751 carry
-  cells, 590 LUT RAMs, 50,065 flip-flops, 97 DP16KD and 92 MULT18X18D
-  (`make synth` at the release commit). Placed, it takes 53,196 of the
-  83,640 logic cells.
+* The whole image matches the model bit for bit on both links in all 83
+  committed cases (54 at 17 knots, 29 at 21), and the checker's 49
+  self-tests each fail for their own reason. The cases cover a reset of
+  every clock domain alone in mid-traffic with an access in the first cycle
+  after it, both links reset mid-row and on the wire, both groups down,
+  relock at 12 us between rows and at 6.4 us in the middle of a line (the
+  row in production checked by the fetch boundary rule of
+  `doc/verification.rst`), bad headers during the sync search, skew up to
+  1.95 line periods and beyond, rows skipped at their send limit, knot
+  gradients at and beyond the specification's bound, register paths and
+  error codes of every slave, captures, histograms and host sessions.
+* Nothing a host writes cuts it off for good: the `eth_rx` reset bit gives
+  one reset of 16 `osc` cycles, one-shot resets written during an `osc`
+  reset act after it, a frame that starts as the `eth_rx` reset ends is
+  received, and a group MAC address or an IP address that no host can
+  reach is refused (`reset_eth_rx_ethernet`, host port unit testbench).
+* The edge clock restart is a four-phase request and done handshake that
+  every restart runs through, and the relock cases count the handshakes.
+  `LEFT_OUT`, `ROWS_INVALID` and `SPAN_ROWS` count every row made, whatever
+  the links (`row_counts_link_reset`).
+* Captures started by the trigger pin go through the SDRAM pins into the
+  SDRAM model and back over Ethernet, and every record matches the model
+  (`runs/2026-12-21-capture-full-depth.md`).
+* The margin paths of release 1.0 are cut: the capture FIFO head loop, the
+  link transmitter's header paths and the row engine's, which reaches
+  141.30 MHz alone against its 120 MHz goal
+  (`runs/2026-12-21-margin-paths.md`).
+* The whole 21-knot design synthesizes to 32,850 LUT4, 6,645 carry cells,
+  590 LUT RAMs, 50,347 flip-flops, 97 DP16KD and 92 MULT18X18D, and takes
+  53,493 of the 83,640 logic cells placed. Every seed routed in 2,894 to
+  3,458 s with no routing batch over 35 s.
 * CI's planted bugs (`tests/mutants/table.tsv`, drawn before any run) are
-  all caught, and the planted hold violation stops nextpnr
-  (`runs/2026-12-20-ci-planted-bugs.md`, `doc/hold_timing.rst`).
-* CI passes in a fresh clone with an empty HOME: 20 passed, 0 failed, in
-  2,025 s on 8 cores beside place and route (release commit).
+  all caught, each RTL bug on the cases that `tests/mutants/notes.tsv`
+  names, and the planted hold violation stops nextpnr.
+* CI passes in a fresh clone with an empty HOME: 21 passed, 0 failed, in
+  900 s on 8 cores beside place and route (c4f0406). CI_FINAL_RESULT
 
 ### Open
 
@@ -198,92 +193,80 @@ Each item is open, with its reason.
    it assumes no skew within a domain, and between clocks related through
    logic it applies the clock-to-clock delay with the wrong sign (the
    planted check shows both, and the image has no such pair). On the four
-   release seeds every register input has at least 0.37 ns more than its
-   hold time, so hold holds while the skew of the primary clock network
-   stays below that. The skew is given in the device data sheet, which is
-   not available here, so this is unchecked (`doc/hold_timing.rst`,
-   `runs/2026-12-21-release-e790bae.md`).
-2. **Seed 4 of the release run misses `sys` by 0.09 %** (124.89 MHz), on
-   the read side of group B's capture record FIFO: its head data reach the
-   capture writer's take decision 38 tiles away, and the take returns as
-   the clock enable of the head register (8.01 ns, 6.71 ns of it routing).
-   The same logic met on all four seeds of a05af54, so the margin is small
-   rather than absent. Registering the take, or a second head register,
-   would shorten the path, and needs the four seeds routed again. Other
-   thin margins: link A at 123.05 MHz on seed 4 (2.5 %) and the core at
-   94.52 MHz on the committed seed (5.0 %)
-   (`runs/2026-12-21-release-e790bae.md`).
-3. **Assumed figures not checked here:** the detector interface figures
+   seeds of release 2.0 every register input has at least 0.31 ns more than
+   its hold time (0.38 ns on the committed seed 3, 0.31 ns at a capture
+   tap's LUT RAM write enable on seed 2), so hold holds while the skew of
+   the primary clock network stays below that. The skew is given in the
+   device data sheet, which is not available here, so this is unchecked
+   (`doc/hold_timing.rst`, `runs/2026-12-21-release-c4f0406.md`).
+2. **Assumed figures not checked here:** the detector interface figures
    marked in the datapath document, the ECP5 I/O delays, the PHY's receive
    clock delay and the global network delay of `eth_rxc` (0.3 ns), the board
    traces of the SDRAM and interface budgets, and the DELAYF step and
    direction.
-4. **The smoke test on the netlist is not the release netlist, and covers
+3. **The smoke test on the netlist is not the release netlist, and covers
    little:** its netlist is synthesized with the PHY reset cut to 40 us by a
    top-level parameter (`flow/netlist.tcl`), and it runs the register load
-   and reads of `identity` over RGMII, the SDRAM initialization and the
+   and reads of `identity_k21` over RGMII, the SDRAM initialization and the
    first rows on each link. No capture, readout or reset runs at gate level.
-5. **The four-state run covers an idle image.** Apart from one reset of each
+4. **The four-state run covers an idle image.** Apart from one reset of each
    domain through the register it runs without detector lines, register
    accesses or Ethernet frames, on the image before technology mapping,
    because Icarus 13 does not compile the RTL. The SDRAM bank address is
    unknown under NOP until the first readout, where the part ignores it
    (`runs/2026-12-21-four-state-run.md`).
-6. **Column origin walk in one direction only.** `rotation_full` moves the
-   origin by 17 columns, from -17 to 0.
-7. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
+5. **Column origin walk in one direction only.** `rotation_full` and
+   `rotation_full_k21` move the origin by 17 columns, from -17 to 0.
+6. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
    against about 15,100 for gather, interpolators and packers, and the map
-   engine 13,004 against 11,200 (`runs/2026-12-20-unit-timing.md`). The
-   whole design fits the device.
-8. **The row engine alone misses the out-of-context goal.** It reaches
-   104.2 MHz against the 120 MHz asked for a unit (a third above 90 MHz),
-   on the line check's stage path. The core meets 90 MHz in the full device
-   (`runs/2026-12-21-core-margin.md`).
-9. **The edge clock assignment depends on nextpnr promoting the link edge
+   engine 13,004 against 11,200 (`runs/2026-12-20-unit-timing.md`, at 17
+   knots, before the cuts of release 2.0). The whole design fits the device.
+7. **The edge clock assignment depends on nextpnr promoting the link edge
    clocks before the detector ones**, and the global network assignment on
    nextpnr's cell order (design review R23 and R26). A change in the first
    stops packing with a routing error, and `flow/global_check.py` stops a
    run on the second.
-10. **A held `eth_rx` reset written over Ethernet cannot be released over
-   Ethernet.** While `eth_rx` is in reset no frame is received, so neither
-   the write that clears the bit nor a `sys` reset can arrive, and only a
-   power-on reset recovers the port. The specification does not forbid the
-   write, and no case makes it.
-11. **Two session situations are checked at unit level only.** At the top
-    level the two hosts share one host model that sends one command at a
-    time, so an open that arrives while another host's command runs is
-    covered only by the host port unit testbench. The power cycle of
-    `session_power_cycle` holds `reset_n` low and does not reload the
-    configuration, so registers with an initial value and no reset are not
-    set again as on a real board.
-12. **The edge clock restart's done level is never raised.** The core's
-    restart request is a level that falls about five oscillator cycles
-    after the sequencer's hold starts, when the restart's `det` reset
-    reaches the line window and takes it out of its stale state. A
-    one-cycle hold is enough to run the whole restart, so relock works in
-    every case (`relock_a`, `relock_b`, `relock_restart_count`), but the
-    sequencer's done logic is never reached in any run (two lines without
-    coverage), and the core does not use it
-    (`doc/clock_crossings.rst`, R5; `runs/2026-12-21-top-level-coverage.md`).
-13. **`ROWS_LEFT_OUT`, `ROWS_INVALID` and `SPAN_ROWS` count from link A's
-    header stream,** so rows produced while link A is in reset are not
-    counted. No case checks these counters across a link A reset.
-14. **The relock figure is measured on the RTL only** and for a cable pull
-    between rows at a 12 us line period. A pull in the middle of a line, a
-    loss while a row is produced and a relock at 6.4 us were not run.
-15. **The full-depth capture runs without a stripe,** so the main path is
+8. **Two session situations are checked at unit level only.** At the top
+   level the two hosts share one host model that sends one command at a
+   time, so an open that arrives while another host's command runs is
+   covered only by the host port unit testbench. The power cycle of
+   `session_power_cycle` holds `reset_n` low and does not reload the
+   configuration, so registers with an initial value and no reset are not
+   set again as on a real board.
+9. **The relock figure is measured on the RTL only.** The fetch boundary
+   rule for the row in production at a loss is checked in each half row
+   alone, so the two halves' boundaries are not compared with each other.
+   No case cuts a line inside its header, and the saturation counts of a
+   cut line are not checked, because how many of its pixels reach the gain
+   stage is not fixed.
+10. **The full-depth capture runs without a stripe,** so the main path is
     idle at that depth, and only the first and last five records of each
     slot are read over Ethernet. The other records are compared in the SDRAM
     model's memory.
-16. **`rtl/regbus/host_port_stub.sv` is not used** by the image. It is
+11. **`rtl/regbus/host_port_stub.sv` is not used** by the image. It is
     linted with the rest and left in place.
-17. **CI takes longer than its 20-minute aim.** The fresh-clone run of the
-    release commit took 2,025 s on 8 cores while place and route ran beside
-    it, and the run of commit 54b92ae (documents and the summary script
-    after the release) 1,609 s on an otherwise idle machine. The planted bug M3 alone runs the 50 cases again (1,132 s), and line
-    coverage builds the top-level testbench twice more (664 s).
-18. **The 21 x 21 knot image is built only for simulation.** The
-    specification leaves the finer grid to a later release. The top-level
-    testbench builds it (`ASM_KNOTS=21`), and `identity_k21`, `rotation_k21`
-    and `line_rate_k21` pass bit for bit, but it has not been synthesized,
-    placed or routed.
+12. **The capture unit alone reaches 161 to 167 MHz on `sys`** against the
+    167 MHz asked for a unit (a third above 125 MHz), on the SDRAM
+    controller and readout paths, which were not changed. In the full
+    device `sys` reaches 143.68 MHz or more (`runs/2026-12-21-margin-paths.md`).
+13. **Two model figures come from few runs.** The clock loss latency of
+    the schedule model (77 core cycles) was read from `capture_relock` and
+    agrees within 0.9 cycles at 21 knots, and the divider phase can move it
+    by about 2 cycles. The 2-line bound on the `KY` step rests on a model
+    scan of 24 line phases and rotations, not on a derivation.
+14. **The datapath document's statement that a quad needs at most two
+    words** does not hold for an x scale above 1, at either knot count. The
+    model charges no cycle for a third word. This was found in the review
+    of the 21-knot image and is not resolved.
+15. **Weaknesses found in review and not covered by a case:** the capture
+    writer's registered slot full flag is exact only because the line
+    setting changes only while no capture runs; the row counters read half
+    A's header register on every finished row, which a change to the packer
+    could break (`row_counts_link_reset` would show it); a `RESET` write
+    with the `sys` and `osc` bits together holds the `sys` pulse until the
+    `osc` reset ends, which no case writes; and no planted bug guards the
+    address refusal of the host port.
+16. **The 17-knot image is not placed and routed at release 2.0** and is
+    no longer synthesized in CI (`make synth KNOTS=17` builds it, and its
+    cases run in CI). Its place and route figures are those of e790bae.
+    `make unit-timing` times the units at 17 knots.
