@@ -96,9 +96,9 @@ models it, the smoke test on a netlist with a shorter PHY reset). The place
 and route figures come from c4f0406 in a fresh clone with an empty
 `build/`. The simulations ran in fresh clones of commits 0492d88 to 910637c,
 which have the RTL and constraints of c4f0406 and change the model's
-schedule (two latencies, no committed case changed), the testbench and the
-documents. CI ran in a fresh clone of c4f0406 and again at the commit that
-the README names under Met. The release run is recorded in
+schedule (the start of a row that waits for a lost clock, no committed case
+changed), the testbench and the documents. CI ran in fresh clones of c4f0406
+and of a59f002. The release run is recorded in
 `runs/2026-12-21-release-c4f0406.md`.
 
 ### Targets
@@ -110,7 +110,7 @@ the README names under Met. The release run is recorded in
 | 600 Mpixel/s, every row within 64 us of its last line or on time `INVALID` | 2,100 rows per link at the 6.4 us line period and 2,800 at full rotation, for 21 and for 17 knots, bit for bit, worst row 537 core cycles against 560 | `make tb-long` |
 | Every output pixel bit for bit with the model | all 83 committed cases on both links, 29 of them on the 21-knot image | `make ci` |
 | A group relocks within 16 lines without the host | 5 line starts for each group at the 6.4 us line period with the cable pulled in the middle of a line, 4 and 5 at 12 us between rows, 7 with two bad headers during the search; the other group bit exact and on time | `relock_a_line_rate`, `relock_b_line_rate`, `relock_a`, `relock_b`, `relock_bad_headers` |
-| At least 60,000 lines each of two beamlets captured | CAPTURE_FULL_RESULT | `make tb-capture-full` |
+| At least 60,000 lines each of two beamlets captured | 61,680 lines per slot at 6.4 us on the 21-knot image, none dropped, 123,360 records matching in the SDRAM model, 0 SDRAM faults, 85.00 MB/s written against 175 MB/s usable | `make tb-capture-full` |
 | 90 % line coverage from the testbench | 96.0 % of the 21-knot image from the top-level testbench alone (97.2 % of the 17-knot image), 98.6 % merged with the unit testbenches | `make ci`, `make coverage` |
 | Smoke test on the synthesized netlist | passes on the 21-knot netlist (with a 40 us PHY reset) | `make smoke-netlist` |
 | No unknown control output after reset (Icarus) | none over 400 us from power-on on the 21-knot image, each domain reset once | `make four-state` |
@@ -178,7 +178,9 @@ the README names under Met. The release run is recorded in
   all caught, each RTL bug on the cases that `tests/mutants/notes.tsv`
   names, and the planted hold violation stops nextpnr.
 * CI passes in a fresh clone with an empty HOME: 21 passed, 0 failed, in
-  900 s on 8 cores beside place and route (c4f0406). CI_FINAL_RESULT
+  900 s on 8 cores beside place and route (c4f0406), and 21 passed, 0
+  failed, in 929 s at a59f002 (83 cases and 49 self-tests). Later commits
+  change only the README, documents and run records.
 
 ### Open
 

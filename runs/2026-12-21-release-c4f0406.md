@@ -85,11 +85,12 @@ release 1.0 holds (0.61 ns of setup and 0.73 ns of hold margin).
 | Check | Result |
 |---|---|
 | `make tb-long` | `rotation_full`, `rotation_full_k21` (2,800 rows per link), `line_rate`, `line_rate_k21` (2,100 rows per link at 6.4 us) pass bit for bit, worst row 537 core cycles against 560 |
-| `make tb-capture-full` on the 21-knot image | see below |
+| `make tb-capture-full` on the 21-knot image | 61,680 records in each slot, none missing, all 123,360 matching in the SDRAM model and the first and last five of each slot over Ethernet, 0 SDRAM faults, 85.00 MB/s, 6,726 s |
 | `make smoke-netlist` (21-knot netlist, 40 us PHY reset) | `identity_k21` passes in smoke mode, 10 rows |
 | `make four-state` (21 knots) | passes, no unknown control output over 400 us |
 | `make tb-trace` | 83 of 83 cases within 16 core cycles of the model's row starts |
 | CI at c4f0406 | 21 passed, 0 failed, 900 s on 8 cores beside this place and route |
+| CI at a59f002 | 21 passed, 0 failed, 929 s on 8 cores beside the full-depth capture |
 | Top-level cases in CI | 83 cases and 49 checker self-tests pass |
 | Line coverage, top-level testbench alone | 96.0 % of the 21-knot image, 97.2 % of the 17-knot image, 98.6 % merged with the unit testbenches |
 | Relock at 6.4 us, cable pulled 128 bytes into a line | 5 line starts for group A and for group B (limit 16), the other group bit exact and on time |
@@ -98,6 +99,8 @@ release 1.0 holds (0.61 ns of setup and 0.73 ns of hold margin).
 RESULT tb case=rotation_full_k21 PASS rows_checked=5600 mismatched_words=0 mismatched_rows=0 missing=0 ...
   worst_row_cycles=537 sim_us=18551.0 wall_s=357.1
 relock a: 5 line starts from the clock's return to the first readable line (model 5, limit 16)
+capture bus use: 2097120 write bursts for 123360 records, 85.00 MB/s from the first WRITE to the last,
+  against 80 MB/s of pixels and 175 MB/s usable at 125 MHz
 RESULT top-level testbench alone, 21-knot image: 3685 of 3837 lines, 96.0% (target 90%): met
 ```
 
