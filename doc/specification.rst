@@ -340,9 +340,11 @@ restart only once done is low again, within 200 ns of its request falling.
 The handshake adds nothing to the relock time, because the receiver starts
 its search when the ``det`` reset ends, whatever the state of the handshake.
 
-The line window messages, this handshake and the gather pipeline were
-model-checked before their RTL was written, and the rules they settled are
-listed in *Protocol models*.
+The line window messages, the tag clear handshake of step 4 and the gather
+pipeline were model-checked before their RTL was written, and the rules they
+settled are listed in *Protocol models*. The edge clock restart handshake is
+a plain four-phase handshake and has no model. The line window unit
+testbench and the relock cases check its phases.
 
 The worst case of a relock after a clock loss, at the shortest line period
 ``T``, is well inside the bound of 16 lines. Times are counted from the
