@@ -297,6 +297,15 @@ void load_json(Case& c) {
         if (e.has("during")) event.during = reg_check(e.at("during"));
         if (e.has("after")) event.after = reg_check(e.at("after"));
         if (e.has("reset_follows")) event.reset_follows = e.at("reset_follows").str();
+        if (e.has("with"))
+            for (const JsonValue& domain : e.at("with").list()) {
+                event.with.push_back(domain.str());
+                if (reset_bit(event.with.back()) < 0) throw std::runtime_error("case.json: unknown domain " + domain.str());
+            }
+        if (e.has("preceded_by")) {
+            event.preceded_by = e.at("preceded_by").str();
+            if (reset_bit(event.preceded_by) < 0) throw std::runtime_error("case.json: unknown domain " + event.preceded_by);
+        }
         if (event.kind == "stuck_pair") {
             StuckPair s;
             s.group = event.group;

@@ -74,6 +74,8 @@ struct CaseEvent {
     RegCheck during;          // issued while the domain is in reset
     RegCheck after;           // taken in the first cycle after the reset ends
     std::string reset_follows;  // a domain that must enter reset once this one has left it
+    std::vector<std::string> with;  // other domains whose bits go in the same write
+    std::string preceded_by;    // a domain reset after the write and ended before this one enters reset
     double off_ns = 0;          // power_cycle: time with reset_n held low
 };
 

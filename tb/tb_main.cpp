@@ -313,7 +313,7 @@ int main(int argc, char** argv) {
 
     // Hooks of the other testbench parts, and when each domain entered reset
     CaseContext hook_context{c, host, failures};
-    std::vector<double> reset_starts[9];
+    std::vector<double> reset_starts[9], reset_ends[9];
     unsigned domain_reset_before = 0;
     hook_context.reset_starts = reset_starts;
 
@@ -364,6 +364,7 @@ int main(int argc, char** argv) {
         long edges_in_reset = 0;
         bool during_issued = false, during_done = false;
         bool follows_seen = false;
+        double issued_ps = -1;
         double released_ps = -1;
         long held_edges = 0;
         std::string what;
@@ -421,8 +422,10 @@ int main(int argc, char** argv) {
             return;
         }
         bool assert_event = e.kind.find("_assert") != std::string::npos;
-        if (assert_event) reset_value |= 1u << bit;
-        else reset_value &= ~(1u << bit);
+        unsigned bits = 1u << bit;
+        for (const std::string& other : e.with) bits |= 1u << domain_bit(other);
+        if (assert_event) reset_value |= bits;
+        else reset_value &= ~bits;
 
         // a core reset resets both links with it
         for (int link = 0; link < 2; link++) {
@@ -434,20 +437,36 @@ int main(int argc, char** argv) {
                 window_close_ps[link] = time_ps + window_tail_ps;
             }
         }
-        RegisterMaster::Reply reply = nullptr;
-        if (e.during.active || e.after.active || !e.reset_follows.empty()) {
+        std::string what = e.kind + " " + domain + " at period " + std::to_string(e.period);
+        long index = -1;
+        if (e.during.active || e.after.active || !e.reset_follows.empty() || !e.preceded_by.empty()) {
             ResetWatch w;
             w.event = &e;
             w.domain = bit;
-            w.what = e.kind + " " + domain + " at period " + std::to_string(e.period);
+            w.issued_ps = time_ps;
+            w.what = what;
             watches.push_back(w);
-            size_t index = watches.size() - 1;
-            reply = [&, index](bool, uint32_t) { watches[index].state = ResetWatch::WAIT_ASSERT; };
+            index = (long)watches.size() - 1;
         }
+
+        // The reply to a write of the sys bit must be back before sys enters reset
+        bool sys_bit = assert_event && (bits >> 5 & 1);
+        RegisterMaster::Reply reply = nullptr;
+        if (index >= 0 || sys_bit)
+            reply = [&, index, sys_bit, time_ps, what](bool, uint32_t) {
+                if (index >= 0) watches[index].state = ResetWatch::WAIT_ASSERT;
+                if (!sys_bit) return;
+                std::printf("%s: reply back at %.3f us\n", what.c_str(), host.now_ps() * 1e-6);
+                for (double t : reset_starts[5])
+                    if (t >= time_ps) {
+                        failures.push_back(what + ": sys entered reset before the reply to its write came back");
+                        break;
+                    }
+            };
         register_write({REG_RESET, reset_value, "event " + e.kind + " at period " + std::to_string(e.period)}, reply);
         reset_value &= ~kOneShotResetBits;
         // a sys reset releases every held domain reset
-        if (assert_event && domain == "sys") reset_value = 0;
+        if (assert_event && (bits >> 5 & 1)) reset_value = 0;
         reset_events_applied++;
         event_log.push_back(e.kind + " " + domain + " at " + when);
     };
@@ -743,6 +762,7 @@ int main(int argc, char** argv) {
         if (phase >= LOAD && top->domain_reset != domain_reset_before) {
             for (int bit = 0; bit < 9; bit++)
                 if ((top->domain_reset >> bit & 1) && !(domain_reset_before >> bit & 1)) reset_starts[bit].push_back(now_ps);
+                else if (!(top->domain_reset >> bit & 1) && (domain_reset_before >> bit & 1)) reset_ends[bit].push_back(now_ps);
         }
         domain_reset_before = top->domain_reset;
         for (int link = 0; link < 2; link++) {
@@ -1107,6 +1127,30 @@ int main(int argc, char** argv) {
         if (w.state != ResetWatch::DONE) failures.push_back(w.what + ": the reset was not seen to start and end");
         if (!w.event->reset_follows.empty() && !w.follows_seen)
             failures.push_back(w.what + ": " + w.event->reset_follows + " did not enter its reset afterwards");
+    }
+
+    // Two domains reset by one write, the second only once the first has left its reset
+    auto first_after = [](const std::vector<double>& times, double from) {
+        for (double t : times)
+            if (t >= from) return t;
+        return -1.0;
+    };
+    for (const ResetWatch& w : watches) {
+        const std::string& first = w.event->preceded_by;
+        if (first.empty()) continue;
+        int first_bit = domain_bit(first);
+        double first_start = first_after(reset_starts[first_bit], w.issued_ps);
+        double first_end = first_start < 0 ? -1 : first_after(reset_ends[first_bit], first_start);
+        double start = first_after(reset_starts[w.domain], w.issued_ps);
+        double end = start < 0 ? -1 : first_after(reset_ends[w.domain], start);
+        std::printf("%s: %s in reset from %.3f to %.3f us, %s from %.3f to %.3f us\n", w.what.c_str(), first.c_str(),
+                    first_start * 1e-6, first_end * 1e-6, kResetBits[w.domain].domain, start * 1e-6, end * 1e-6);
+        if (first_end < 0)
+            failures.push_back(w.what + ": " + first + " was not reset and released after the write");
+        else if (start < 0)
+            failures.push_back(w.what + ": the domain did not enter its reset after the write");
+        else if (start < first_end)
+            failures.push_back(w.what + ": the domain entered its reset before the " + first + " reset ended");
     }
     // The delay lines hold the taps the host last wrote, resets of their groups included
     if (top->probes_present && options.smoke_rows == 0) {
