@@ -407,6 +407,10 @@ then reaches the board with every later command.
      - the ``eth_rx`` bit written over Ethernet during traffic, its reply received, one reset of the receive front end, ``RESET`` read as 0 afterwards and every later command answered
      - CI
      - generated, fails (the frame sent as the reset ends is dropped)
+   * - ``reset_sys_osc``, ``reset_sys_osc_ethernet``, ``reset_eth_rx_osc``
+     - one ``RESET`` write of the ``osc`` bit with the ``sys`` or ``eth_rx`` bit during traffic and with ``sdram_rd`` held, each domain reset once, the ``sys`` or ``eth_rx`` reset beginning only after the ``osc`` reset has ended and the ``sys`` reset only after the reply is back, ``RESET`` read in the first ``sys`` cycle after the ``sys`` reset with the forced master, the next command answered over Ethernet, rows unaffected
+     - CI
+     - generated, passes
    * - ``register_paths``
      - reset values, read-back of an armed shadow set, refused writes and unknown addresses of the statistics, capture and host port slaves with their codes, DELAYF taps moved and returned, ``STAT_CLEAR``
      - CI

@@ -601,6 +601,45 @@ def side_domain_reset(domain, knots=17, host="sys"):
     return case
 
 
+def reset_with_osc(domain, host="sys"):
+    """One write of the osc bit together with the one-shot bit of sys or eth_rx during traffic."""
+    bit = RESET_BITS[domain]
+    rng = np.random.default_rng(261 + bit + (host == "ethernet"))
+    stripe = plain_stripe(17, 20, 0x0260 + bit + (host == "ethernet"))
+    start = LEAD_LINES + 6
+    held = 1 << RESET_BITS["sdram_rd"]
+    joint = {"period": start + 2, "kind": "domain_reset_assert", "domain": domain, "with": ["osc"],
+             "preceded_by": "osc"}
+    if domain == "sys":
+        joint["after"] = {"addr": REG_RESET, "rdata": 0}
+        events = [{"period": start, "kind": "domain_reset_assert", "domain": "sdram_rd",
+                   "during": {"addr": REG_RESET, "rdata": held}}, joint]
+        description = ("With sdram_rd held in reset, one write of RESET with the sys and osc bits. The osc "
+                       "reset acts at once, and sys is reset once, after the reply and only when the osc "
+                       "reset has ended. RESET reads 0 in the first sys cycle after the sys reset, because "
+                       "it releases held domain resets. The rows do not notice.")
+    else:
+        joint["after"] = {"addr": REG_RESET, "rdata": held}
+        events = [{"period": start, "kind": "domain_reset_assert", "domain": "sdram_rd"}, joint,
+                  {"period": start + 4, "kind": "domain_reset_release", "domain": "sdram_rd"}]
+        description = ("With sdram_rd held in reset, one write of RESET with the eth_rx and osc bits over "
+                       "Ethernet. Its reply leaves normally, the osc reset acts at once, and the receive "
+                       "front end is reset once, only when the osc reset has ended. The held reset stays, "
+                       "and the next command reads RESET with only its bit set. The rows do not notice.")
+    name = f"reset_{domain}_osc"
+    if host == "ethernet" and domain == "sys":
+        name += "_ethernet"
+        joint["after"] = {"addr": REG_ID, "rdata": ID_VALUE}
+        description = ("One write of RESET with the sys and osc bits over Ethernet during traffic, with "
+                       "sdram_rd held in reset. The reply arrives before sys is reset, sys is reset once "
+                       "and only when the osc reset has ended, and the next command is answered. The read "
+                       "in the first sys cycle after the resets is made by reset_sys_osc.")
+    case = make_case(name, description, 17, [stripe], varied_levels(rng), rng, noise=2, events=events)
+    case.counters = quiet_counters()
+    case.resets = {"osc": 1, domain: 1}
+    return case
+
+
 def both_groups_down(knots=17):
     """Both clocks stop together. B is back after three lines, A after 36."""
     rng = np.random.default_rng(251)
@@ -1900,6 +1939,9 @@ COMMITTED_CASES = {
     "row_counts_link_reset": row_counts_link_reset,
     "reset_sdram_rd_ethernet": lambda: side_domain_reset("sdram_rd", host="ethernet"),
     "reset_eth_rx_ethernet": lambda: side_domain_reset("eth_rx", host="ethernet"),
+    "reset_sys_osc": lambda: reset_with_osc("sys"),
+    "reset_sys_osc_ethernet": lambda: reset_with_osc("sys", host="ethernet"),
+    "reset_eth_rx_osc": lambda: reset_with_osc("eth_rx", host="ethernet"),
     "repeat_reset": repeat_reset,
     "repeat_capture_start": repeat_capture_start,
     "sys_reset": sys_reset,
@@ -1962,7 +2004,7 @@ ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "reset_eth_
                   "repeat_capture_start", "sys_reset", "host_restart", "histogram", "relock_a", "relock_b",
                   "relock_a_line_rate", "relock_b_line_rate", "relock_a_line_rate_rotated",
                   "relock_bad_headers", "session_restart", "session_repeated_open", "session_stale_command",
-                  "session_takeover", "session_power_cycle"}
+                  "session_takeover", "session_power_cycle", "reset_sys_osc_ethernet", "reset_eth_rx_osc"}
 ETHERNET_CASES |= {name + "_k21" for name in ETHERNET_CASES if name + "_k21" in COMMITTED_CASES}
 
 BUILD_CASES = {
