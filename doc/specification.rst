@@ -913,8 +913,8 @@ seeds (``runs/2026-12-21-reset-fanout.md``).
 
 After that, each domain can be reset alone through the reset register. Its
 bits hold a domain in reset until they are written back to 0, except the
-``sys``, ``eth_rx`` and ``osc`` bits, which give one reset of 16 ``osc``
-cycles each. A write that reaches the sequencer during an ``osc`` reset waits
+``sys``, ``eth_rx`` and ``osc`` bits, which give one reset of 15 ``osc``
+cycles (600 ns) each. A write that reaches the sequencer during an ``osc`` reset waits
 and acts when that reset ends, the one-shot bits included. A ``det``
 domain is also reset by every edge clock restart. A PLL that loses lock
 holds the domains it clocks in reset until it has locked again.

@@ -406,7 +406,7 @@ then reaches the board with every later command.
    * - ``reset_eth_rx_ethernet``
      - the ``eth_rx`` bit written over Ethernet during traffic, its reply received, one reset of the receive front end, ``RESET`` read as 0 afterwards and every later command answered
      - CI
-     - generated, fails (the frame sent as the reset ends is dropped)
+     - generated, passes since the RGMII receiver leaves reset into the delimiter search (it failed on the frame sent as the reset ended)
    * - ``reset_sys_osc``, ``reset_sys_osc_ethernet``, ``reset_eth_rx_osc``
      - one ``RESET`` write of the ``osc`` bit with the ``sys`` or ``eth_rx`` bit during traffic and with ``sdram_rd`` held, each domain reset once, the ``sys`` or ``eth_rx`` reset beginning only after the ``osc`` reset has ended and the ``sys`` reset only after the reply is back, ``RESET`` read in the first ``sys`` cycle after the ``sys`` reset with the forced master, the next command answered over Ethernet, rows unaffected
      - CI

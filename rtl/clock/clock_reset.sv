@@ -179,10 +179,10 @@ module clock_reset #(
   assign eth_reset_n = phy_released;
 
   // Reset register
-  // An osc reset clears the request and restart control for 16 cycles. Bits
+  // An osc reset clears the request and restart control for 15 cycles. Bits
   // already held stay held, and new requests wait until it ends. The sys and
   // eth_rx pulses from sys are shorter than an osc reset, so their rising
-  // edges are kept while one runs and each gives its 16-cycle reset after it.
+  // edges are kept while one runs and each gives its 15-cycle reset after it.
   logic [8:0] request_sync, request_seen = '0, request_last = '0;
   logic [3:0] osc_count = '0, sys_count = '0, eth_rx_count = '0;
   logic       osc_resetting, sys_pulse, eth_rx_pulse;

@@ -155,8 +155,8 @@ and of a59f002. The release run is recorded in
   gradients at and beyond the specification's bound, register paths and
   error codes of every slave, captures, histograms and host sessions.
 * Nothing a host writes cuts it off for good: the `eth_rx` reset bit gives
-  one reset of 16 `osc` cycles, one-shot resets written during an `osc`
-  reset act after it, a frame that starts as the `eth_rx` reset ends is
+  one reset of 15 `osc` cycles, one-shot resets written with or during an
+  `osc` reset act after it (`reset_sys_osc`, `reset_eth_rx_osc`), a frame that starts as the `eth_rx` reset ends is
   received, and a group MAC address or an IP address that no host can
   reach is refused (`reset_eth_rx_ethernet`, host port unit testbench).
 * The edge clock restart is a four-phase request and done handshake that
@@ -264,9 +264,10 @@ Each item is open, with its reason.
     writer's registered slot full flag is exact only because the line
     setting changes only while no capture runs; the row counters read half
     A's header register on every finished row, which a change to the packer
-    could break (`row_counts_link_reset` would show it); a `RESET` write
-    with the `sys` and `osc` bits together holds the `sys` pulse until the
-    `osc` reset ends, which no case writes; and no planted bug guards the
+    could break (`row_counts_link_reset` would show it); only
+    `reset_sys_osc` makes a one-shot reset wait for the end of an `osc`
+    reset (over Ethernet the reply comes back after the `osc` reset ends, so
+    `reset_sys_osc_ethernet` does not wait); and no planted bug guards the
     address refusal of the host port.
 16. **The 17-knot image is not placed and routed at release 2.0** and is
     no longer synthesized in CI (`make synth KNOTS=17` builds it, and its

@@ -112,6 +112,8 @@ A reset event may carry these keys:
 | `during` | an access issued 16 `sys` cycles after the domain is seen in reset |
 | `after` | an access that the register bus takes in the first `sys` cycle after the domain's reset ends |
 | `reset_follows` | a domain that must enter its reset after this one has left it |
+| `with` | other domains whose bits go in the same `RESET` write |
+| `preceded_by` | a domain whose reset must start after the write and end before this domain enters its reset |
 
 An access is an object with `addr`, optional `write` (1 for a write) and `data`, and the reply it
 must get: `error` (default 0), and `rdata` compared under `mask` (default all bits; without `rdata`
