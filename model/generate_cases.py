@@ -202,6 +202,26 @@ def rotation(knots, rows=16, full=False):
                      knots, [stripe], varied_levels(rng), rng, noise=3)
 
 
+def rotation_reverse(knots, rows=96):
+    rng = np.random.default_rng(23 + knots + rows)
+    geometry = Geometry(knots)
+    geometry.KX, geometry.KY = knot_field(rng, knots, 1.5, 0.2)
+    py = max(1, math.ceil(math.log2(rows / (knots - 1))))
+
+    # With the sign turned, a row's lines fall by 23 from its left end to its right, so OY starts 23
+    # lines down to keep row r on lines r to r + 24 as in the forward case
+    stripe = Stripe(L0=FIRST_INDEX + LEAD_LINES, NL=rows + 24, NR=rows, SID=0x0022, geometry=geometry,
+                    OX=lines(8), OY=lines(23.5), THETA=-100_663, CBASE=0, PY=py)
+    full = rows > 2_000
+    name = ("rotation_full_reverse" if full else "rotation_reverse") + ("_k21" if knots == 21 else "")
+    walk = "from 0 down to -17" if full else "from 0 to -1 at row 84"
+    return make_case(name,
+                     f"Design grid rotated by -6 mrad over {rows} rows, so that the column origin walks "
+                     f"{walk}, against the direction of the rotation cases, with knot distortion and "
+                     "varied gains.",
+                     knots, [stripe], varied_levels(rng), rng, noise=3)
+
+
 def displacement(knots=17):
     rng = np.random.default_rng(31)
     geometry = Geometry(knots)
@@ -1732,6 +1752,16 @@ def origin_walk(case, result):
     checks.require(max(origins) - min(origins) > 16, "column origin moves by 16 or less")
 
 
+def origin_walk_down(columns):
+    """The column origin steps down by one column at a time, at least columns times, and never up."""
+    def check(case, result):
+        origins = [row.column_origin for row in result.rows]
+        steps = [after - before for before, after in zip(origins, origins[1:]) if after != before]
+        checks.require(steps and set(steps) == {-1}, f"column origin steps {sorted(set(steps))}")
+        checks.require(len(steps) >= columns, f"column origin moves by {len(steps)}, fewer than {columns}")
+    return check
+
+
 def header_lines(case, result):
     errors = np.concatenate([r.line_errors for r in result.receptions]).tolist()
     checks.require(errors == [2] * 8 + [0] * 8, f"line errors {errors}")
@@ -1839,6 +1869,8 @@ EXPECTATIONS = {
     "stripe_boundary": two_stripes,
     "stripe_boundary_k21": lambda case, result: two_stripes(case, result, (4, 10), 1),
     "rotation_full": origin_walk,
+    "rotation_reverse": origin_walk_down(1),
+    "rotation_full_reverse": origin_walk_down(17),
     "clipped_rows_skipped": skipped_rows,
     "skew_allowance": rows_at_skew_allowance,
     "stripe_taken_late": late_stripe_rows,
@@ -1921,6 +1953,8 @@ COMMITTED_CASES = {
     "clipped_rows_skipped_k21": clipped_rows_skipped_k21,
     "knot_gradient_k21": knot_gradient_k21,
     "knot_gradient_steep_k21": knot_gradient_steep_k21,
+    "rotation_reverse": lambda: rotation_reverse(17),
+    "rotation_reverse_k21": lambda: rotation_reverse(21),
 
     # The 21-knot image on the cases whose rows depend on the map, and one relock and one reset
     "displacement_k21": lambda: at_21_knots(displacement),
@@ -1955,7 +1989,7 @@ COMMITTED_CASES = {
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
 # can take the bound too once every row is counted.
 WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundary", "worst_row",
-                   "rotation_full", "line_rate", "line_rate_k21"}
+                   "rotation_full", "line_rate", "line_rate_k21", "rotation_reverse", "rotation_full_reverse"}
 
 # Cases whose register traffic goes through the RGMII host port instead of the forced sys master
 ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "reset_eth_rx_ethernet", "repeat_reset",
@@ -1970,6 +2004,8 @@ BUILD_CASES = {
     "line_rate": lambda: line_rate(17),
     "line_rate_k21": lambda: line_rate(21),
     "rotation_full_k21": lambda: rotation(21, rows=2_800, full=True),
+    "rotation_full_reverse": lambda: rotation_reverse(17, rows=2_800),
+    "rotation_full_reverse_k21": lambda: rotation_reverse(21, rows=2_800),
 }
 
 
