@@ -291,6 +291,10 @@ then reaches the board with every later command.
      - full rotation until the column origin has moved more than 16 columns, bit-exact, split fetch rate reported
      - release
      - generated
+   * - ``rotation_reverse``, ``rotation_reverse_k21``, ``rotation_full_reverse``, ``rotation_full_reverse_k21``
+     - the rotation's sign turned (-6 mrad), so that the column origin walks down one column at a time and never up, from 0 to -1 at row 84 of 96 rows and from 0 to -17 over 2,800 rows, bit-exact, ``WORST_ROW`` between 480 and 560
+     - CI (96 rows), release
+     - generated, passes (worst row 536 and 537 cycles in 96 rows, 537 in 2,800 rows)
    * - ``displacement``
      - the full +-12-line displacement with a queued row, bit-exact and no flags
      - CI
