@@ -46,9 +46,9 @@ What exists
    * - Planted bugs
      - four drawn, all caught (CI run of commit c4f0406)
    * - Long runs
-     - ``rotation_full``, ``rotation_full_k21``, ``line_rate`` and
-       ``line_rate_k21`` pass with the RTL of release 2.0, worst row 537
-       core cycles. ``capture_full_k21`` passes at full depth (record
+     - ``rotation_full``, ``rotation_full_reverse``, ``line_rate`` and
+       their 21-knot variants pass with the RTL of release 2.0, worst row
+       537 core cycles. ``capture_full_k21`` passes at full depth (record
        *Release 2.0*)
    * - Row schedule trace
      - 83 of 83 cases within 16 core cycles of the model

@@ -73,7 +73,7 @@ Outside CI:
 | `make four-state` | the `KNOTS` image flattened before technology mapping, in Icarus from power-on, checked for unknown control outputs after reset |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
-| `make tb-long` | the four long cases: 2,800 rows at full rotation and 2,100 rows at 6.4 us, each for 17 and 21 knots |
+| `make tb-long` | the six long cases: 2,800 rows at full rotation with the column origin walking up and walking down, and 2,100 rows at 6.4 us, each for 17 and 21 knots |
 | `make tb-capture-full` | a capture of 61,680 lines for each of two beamlets at 6.4 us in the top-level testbench on the `KNOTS` image (`CAPTURE_FULL_LINES` sets the depth) |
 | `make unit-capture-full` | the same depth in the capture unit's own testbench, with the SDRAM bus use |
 | `make tb-trace` | every case on a build of its knot count that traces the row scheduler, each row's start compared with the model's schedule |
@@ -179,8 +179,7 @@ and of a59f002. The release run is recorded in
   names, and the planted hold violation stops nextpnr.
 * CI passes in a fresh clone with an empty HOME: 21 passed, 0 failed, in
   900 s on 8 cores beside place and route (c4f0406), and 21 passed, 0
-  failed, in 929 s at a59f002 (83 cases and 49 self-tests). Later commits
-  change only the README, documents and run records.
+  failed, in 929 s at a59f002 (83 cases and 49 self-tests). FINAL_CI
 
 ### Open
 
@@ -217,8 +216,11 @@ Each item is open, with its reason.
    because Icarus 13 does not compile the RTL. The SDRAM bank address is
    unknown under NOP until the first readout, where the part ignores it
    (`runs/2026-12-21-four-state-run.md`).
-5. **Column origin walk in one direction only.** `rotation_full` and
-   `rotation_full_k21` move the origin by 17 columns, from -17 to 0.
+5. **The column origin is never positive.** `rotation_full` walks it up
+   from -17 to 0 and `rotation_full_reverse` down from 0 to -17 (both at 17
+   and 21 knots), so an origin above 0 and a row on a rounding tie of a
+   negative origin are not run. The `origin_walk` check of `rotation_full`
+   does not look at the direction.
 6. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
    against about 15,100 for gather, interpolators and packers, and the map
    engine 13,004 against 11,200 (`runs/2026-12-20-unit-timing.md`, at 17

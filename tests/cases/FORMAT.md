@@ -2,7 +2,7 @@
 
 Every directory here holds one top-level test case, written by `model/generate_cases.py` from the
 NumPy reference model. The files are generated and are never edited by hand. The long cases
-(`rotation_full`, `rotation_full_k21`, `line_rate`, `line_rate_k21`, `capture_full` and `capture_full_k21`) are written to a directory
+(`rotation_full`, `rotation_full_reverse`, `line_rate`, `capture_full`, and each with `_k21`) are written to a directory
 under `build/` with `--out`, in the same format. A case contains the files below.
 
 | File | Content |
