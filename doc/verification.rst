@@ -29,9 +29,9 @@ What exists
      - written (``tb/``): detector drivers, link decoders, case reader,
        register loading through the host port's bus master or over RGMII,
        an Ethernet host with sessions, trigger pin, SDRAM and capture
-       checks, reset and edge clock handshake probes. All 83 committed
-       cases (29 at 21 knots) pass bit for bit and the 49 self-tests fail
-       as planted (CI run of commit c4f0406, record *Release 2.0*)
+       checks, reset and edge clock handshake probes. All 88 committed
+       cases (30 at 21 knots) pass bit for bit and the 49 self-tests fail
+       as planted (CI run of commit d21036e)
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
@@ -44,19 +44,19 @@ What exists
        (``tb/tb_host.cpp``) run in the top-level testbench, the SystemVerilog
        host model in the host port's unit testbench
    * - Planted bugs
-     - four drawn, all caught (CI run of commit c4f0406)
+     - four drawn, all caught (CI run of commit d21036e)
    * - Long runs
      - ``rotation_full``, ``rotation_full_reverse``, ``line_rate`` and
        their 21-knot variants pass with the RTL of release 2.0, worst row
        537 core cycles. ``capture_full_k21`` passes at full depth (record
        *Release 2.0*)
    * - Row schedule trace
-     - 83 of 83 cases within 16 core cycles of the model
+     - 88 of 88 cases within 16 core cycles of the model at commit d21036e
        (``runs/2026-12-21-row-trace-k21.md``)
    * - Coverage
-     - top-level testbench alone 96.0 % of the 21-knot image and 97.2 % of
+     - top-level testbench alone 96.1 % of the 21-knot image and 97.3 % of
        the 17-knot image, merged with the unit testbenches 98.6 % (CI run
-       of commit c4f0406)
+       of commit d21036e)
    * - Gate-level run
      - passes on a 21-knot netlist synthesized with a 40 us PHY reset
        (release 2.0)

@@ -97,8 +97,8 @@ and route figures come from c4f0406 in a fresh clone with an empty
 `build/`. The simulations ran in fresh clones of commits 0492d88 to 910637c,
 which have the RTL and constraints of c4f0406 and change the model's
 schedule (the start of a row that waits for a lost clock, no committed case
-changed), the testbench and the documents. CI ran in fresh clones of c4f0406
-and of a59f002. The release run is recorded in
+changed), the testbench and the documents. CI ran in fresh clones of c4f0406,
+a59f002 and d21036e. The release run is recorded in
 `runs/2026-12-21-release-c4f0406.md`.
 
 ### Targets
@@ -108,10 +108,10 @@ and of a59f002. The release run is recorded in
 | Every clock met, hold too, on the committed seed and one other of four, no allow-fail option | **met** on all four seeds: core 108.99 to 115.98 MHz (90), `sys` 143.68 to 147.78 (125), detector clocks 96.59 to 110.95 (80), links 150.56 to 175.25 (120). The committed seed is 3 (core 115.98 MHz, `sys` 145.69) | `make release` |
 | Hold | no violation reported on any seed, at least 0.31 ns above the hold time at every register input (0.38 ns on the committed seed), with the limits of the first known issue | `make release-report`, `doc/hold_timing.rst` |
 | 600 Mpixel/s, every row within 64 us of its last line or on time `INVALID` | 2,100 rows per link at the 6.4 us line period and 2,800 at full rotation, for 21 and for 17 knots, bit for bit, worst row 537 core cycles against 560 | `make tb-long` |
-| Every output pixel bit for bit with the model | all 83 committed cases on both links, 29 of them on the 21-knot image | `make ci` |
+| Every output pixel bit for bit with the model | all 88 committed cases on both links, 30 of them on the 21-knot image | `make ci` |
 | A group relocks within 16 lines without the host | 5 line starts for each group at the 6.4 us line period with the cable pulled in the middle of a line, 4 and 5 at 12 us between rows, 7 with two bad headers during the search; the other group bit exact and on time | `relock_a_line_rate`, `relock_b_line_rate`, `relock_a`, `relock_b`, `relock_bad_headers` |
 | At least 60,000 lines each of two beamlets captured | 61,680 lines per slot at 6.4 us on the 21-knot image, none dropped, 123,360 records matching in the SDRAM model, 0 SDRAM faults, 85.00 MB/s written against 175 MB/s usable | `make tb-capture-full` |
-| 90 % line coverage from the testbench | 96.0 % of the 21-knot image from the top-level testbench alone (97.2 % of the 17-knot image), 98.6 % merged with the unit testbenches | `make ci`, `make coverage` |
+| 90 % line coverage from the testbench | 96.1 % of the 21-knot image from the top-level testbench alone (97.3 % of the 17-knot image), 98.6 % merged with the unit testbenches | `make ci`, `make coverage` |
 | Smoke test on the synthesized netlist | passes on the 21-knot netlist (with a 40 us PHY reset) | `make smoke-netlist` |
 | No unknown control output after reset (Icarus) | none over 400 us from power-on on the 21-knot image, each domain reset once | `make four-state` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 314 crossing groups under 95 rows, 29 domain pairs routed on each seed, none over its bound | `make release-report` |
@@ -138,13 +138,13 @@ and of a59f002. The release run is recorded in
   the specification pass (`make model-test`, 166 tests). It predicts from
   the lines' event times which rows leave `INVALID` and which are skipped,
   and `make tb-trace` compares every row's start with the RTL's on a trace
-  image of each knot count: 83 of 83 cases within 16 core cycles
+  image of each knot count: 88 of 88 cases within 16 core cycles
   (`runs/2026-12-21-row-trace-k21.md`).
 * The three Murphi models (line window, gather pipeline, host replay) pass,
   and each design rule has a broken copy that fails
   (`runs/2026-12-20-murphi-models.md`, `runs/2026-12-21-host-sessions-model.md`).
-* The whole image matches the model bit for bit on both links in all 83
-  committed cases (54 at 17 knots, 29 at 21), and the checker's 49
+* The whole image matches the model bit for bit on both links in all 88
+  committed cases (58 at 17 knots, 30 at 21), and the checker's 49
   self-tests each fail for their own reason. The cases cover a reset of
   every clock domain alone in mid-traffic with an access in the first cycle
   after it, both links reset mid-row and on the wire, both groups down,
@@ -179,7 +179,9 @@ and of a59f002. The release run is recorded in
   names, and the planted hold violation stops nextpnr.
 * CI passes in a fresh clone with an empty HOME: 21 passed, 0 failed, in
   900 s on 8 cores beside place and route (c4f0406), and 21 passed, 0
-  failed, in 929 s at a59f002 (83 cases and 49 self-tests). FINAL_CI
+  failed, in 929 s at a59f002 (83 cases and 49 self-tests), and 21 passed,
+  0 failed, in 931 s at d21036e (88 cases and 49 self-tests), the last
+  commit before this README's figures were entered.
 
 ### Open
 

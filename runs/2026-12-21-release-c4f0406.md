@@ -91,6 +91,8 @@ release 1.0 holds (0.61 ns of setup and 0.73 ns of hold margin).
 | `make tb-trace` | 83 of 83 cases within 16 core cycles of the model's row starts |
 | CI at c4f0406 | 21 passed, 0 failed, 900 s on 8 cores beside this place and route |
 | CI at a59f002 | 21 passed, 0 failed, 929 s on 8 cores beside the full-depth capture |
+| CI at d21036e (five more cases: reset writes with the `osc` bit, reverse origin walk) | 21 passed, 0 failed, 931 s; 88 cases and 49 self-tests; coverage 96.1 % of the 21-knot image |
+| `make tb-trace` at d21036e | 88 of 88 cases |
 | Top-level cases in CI | 83 cases and 49 checker self-tests pass |
 | Line coverage, top-level testbench alone | 96.0 % of the 21-knot image, 97.2 % of the 17-knot image, 98.6 % merged with the unit testbenches |
 | Relock at 6.4 us, cable pulled 128 bytes into a line | 5 line starts for group A and for group B (limit 16), the other group bit exact and on time |

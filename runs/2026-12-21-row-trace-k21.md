@@ -40,3 +40,6 @@ corrected: that rule had lost its define when the `KNOTS` setting came in, and b
 trace image with 17 knots, which every 21-knot case then failed as a wrong image. The run was
 made with the define given on the command line. The 77-cycle clock loss latency comes from one
 case, and the phase of the divider toggle can move it by about 2 cycles.
+
+With the define restored, `make tb-trace` at commit d21036e passes all 88 committed cases,
+the five cases added since included.
