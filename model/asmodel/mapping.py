@@ -128,6 +128,7 @@ class Row:
     flagged_pixels: np.ndarray      # [link, beamlet] pixels zeroed for an unusable beamlet
     third_fetch: tuple              # fetch cycles per half beyond one a quad, for a third line or word
     window_failures: tuple          # quads per half that fail the fetch window
+    third_words: tuple = (0, 0)     # quads per half with a lane in the second word block
 
 
 def _source(stripe, columns, store, X, Y, role, first, last, included):
@@ -177,8 +178,10 @@ def _source(stripe, columns, store, X, Y, role, first, last, included):
     blocks = np.where(ok, 2 * line_block + word_block, -1)
     touched = sum(((blocks == n).any(axis=1)).astype(np.int64) for n in range(4))
     extra = np.where(any_ok & window, np.maximum(touched - 1, 0), 0)
+    wide = any_ok & window & (ok & word_block).any(axis=1)
     if role == 1:
         extra = np.where(columns.seam_quad, extra, 0)
+        wide &= columns.seam_quad
 
     usable = rule1 & rule2 & rule3 & rule4 & rule5
     if role == 1:
@@ -193,7 +196,7 @@ def _source(stripe, columns, store, X, Y, role, first, last, included):
     top = (p00 << 7) + (p01 - p00) * fx
     bottom = (p10 << 7) + (p11 - p10) * fx
     value = ((top << 7) + (bottom - top) * fy) >> 6
-    return usable, value, extra, ~window
+    return usable, value, extra, ~window, wide
 
 
 def evaluate_row(stripe, setup, columns, store, r, included=(True, True), force_invalid=False):
@@ -234,8 +237,8 @@ def evaluate_row(stripe, setup, columns, store, r, included=(True, True), force_
     X = ((np.int64(BX) + np.int64(setup["CXC"]) * k) >> 14) + dx
     Y = ((np.int64(BY) + np.int64(setup["CYC"]) * k) >> 14) + dy
 
-    usable0, value0, third0, window0 = _source(stripe, columns, store, X, Y, 0, first, last, included)
-    usable1, value1, third1, window1 = _source(stripe, columns, store, X, Y, 1, first, last, included)
+    usable0, value0, third0, window0, wide0 = _source(stripe, columns, store, X, Y, 0, first, last, included)
+    usable1, value1, third1, window1, wide1 = _source(stripe, columns, store, X, Y, 1, first, last, included)
 
     # blend and rounding
     total = np.where(columns.seam, (value0 << 5) + (value1 - value0) * columns.weight_right,
@@ -259,6 +262,8 @@ def evaluate_row(stripe, setup, columns, store, r, included=(True, True), force_
 
     third = np.maximum(third0, third1).reshape(2, QUADS // 2).sum(axis=1)
     window = (window0 | window1).reshape(2, QUADS // 2).sum(axis=1)
+    words = (wide0 | wide1).reshape(2, QUADS // 2).sum(axis=1)
     return Row(pixels=pixels, mask=tuple(masks), flagged_pixels=flagged,
                third_fetch=(int(third[0]), int(third[1])),
-               window_failures=(int(window[0]), int(window[1])), **common)
+               window_failures=(int(window[0]), int(window[1])),
+               third_words=(int(words[0]), int(words[1])), **common)
