@@ -16,7 +16,7 @@ from asmodel import capture, checks  # noqa: E402
 from asmodel.detector import GroupFaults, GroupTraffic  # noqa: E402
 from asmodel.link import (FLAG_FLAGGED, FLAG_GROUP_A_OUT, FLAG_GROUP_B_OUT,  # noqa: E402
                           FLAG_INVALID, FLAG_SPAN, FLAG_STRIPE_END)
-from asmodel.mapping import row_setup, plan_row, stripe_setup  # noqa: E402
+from asmodel.mapping import Columns, LineStore, evaluate_row, row_setup, plan_row, stripe_setup  # noqa: E402
 from asmodel.params import (ONE, BEAMLETS, REG_ARM, REG_L0, REG_NL, REG_NR, REG_PY, REG_SID,  # noqa: E402
                             Geometry, Levels, Stripe, level_writes, stripe_writes)
 from asmodel.run import Case, closed_packets, run  # noqa: E402
@@ -1057,6 +1057,88 @@ def knot_gradient_steep_k21():
     return case
 
 
+def knot_gradient_beyond_k21():
+    case = knot_gradient(
+        "knot_gradient_beyond_k21",
+        "KY alternates between -2.125 and +2.125 lines from one knot column to the next, a step of 4.25 "
+        "lines beyond the calibration limits, without rotation at the 6.4 us line period. Every row takes "
+        "569 cycles, past the 560 of the row engine budget but within the 576 of a line period, so the "
+        "rows keep up with the lines, none leaves INVALID, and WORST_ROW must read 569.",
+        2 * KNOT_STEP_BOUND + 256, 0, 5.0, 24)
+    case.worst_row = [569, 569]
+    return case
+
+
+# Horizontal scale at the calibration limits. The x step CXC may differ from 2^24 by 1/160, and a
+# 2-line KY step leaves 22 of the 24 lines of the displacement limit to the rotation.
+SCALE_ERROR = 104_857
+ROTATION_BESIDE_KNOTS = 95_630              # 5.7 mrad
+
+
+def a11_for_step(stripe, step):
+    """A11 that gives the stripe the x step CXC = step, with A12 = 0."""
+    stripe.geometry.A11 = -(-(step << 24) // stripe_setup(stripe)["PC"])
+    assert stripe_setup(stripe)["CXC"] == step
+
+
+def longest_row(stripe):
+    """Longest row of a stripe in the model, with every line readable."""
+    periods = LEAD_LINES + stripe.NL + 2
+    store = LineStore(FIRST_INDEX, np.zeros((BEAMLETS, periods, 256), np.int64),
+                      np.ones((BEAMLETS, periods), bool), np.zeros((2, periods), np.int64))
+    setup = stripe_setup(stripe)
+    columns = Columns(stripe.geometry.knots)
+    return max(row_cycles(evaluate_row(stripe, setup, columns, store, r)) for r in range(stripe.NR))
+
+
+def scale_case(name, description, error):
+    """Full rotation on the 2-line KY grid, with the x step CXC at 2^24 + error.
+
+    The beamlet origins follow the scale, each with a sub-pixel offset of its own. Of sixteen draws
+    of offsets and line phase, the one with the longest row in the model is taken.
+    """
+    rng = np.random.default_rng(431)
+    rows = 24
+    step = ONE + error
+    best = None
+    for _ in range(16):
+        geometry = Geometry(21)
+        geometry.KY = alternating_ky(21, KNOT_STEP_BOUND)
+        geometry.E = [int(round(1024 * (240 * b * step / ONE + rng.uniform(-0.5, 0.5)))) for b in range(BEAMLETS)]
+        stripe = Stripe(L0=FIRST_INDEX + LEAD_LINES, NL=rows + 30, NR=rows, SID=0x0431, geometry=geometry,
+                        OY=lines(1 + rng.uniform()), THETA=ROTATION_BESIDE_KNOTS, PY=1)
+        a11_for_step(stripe, step)
+        cycles = longest_row(stripe)
+        if best is None or cycles > best[0]:
+            best = (cycles, stripe)
+    cycles, stripe = best
+    case = make_case(name, description, 21, [stripe], varied_levels(rng), rng, noise=3, trigger_ns=6400,
+                     ppm={"det_a": 100, "det_b": 20, "osc": 20})
+    case.counters = quiet_counters()
+    case.worst_row = [cycles, cycles]
+    return case
+
+
+def scale_largest_k21():
+    return scale_case(
+        "scale_largest_k21",
+        "The x step CXC at 2^24 + 104,857, the largest horizontal scale of the calibration limits (1 + 1/160), "
+        "with the beamlet origins following it. KY alternates between -1 and +1 line, the 2-line step of the "
+        "limits, at 5.7 mrad, the rotation that the displacement limit leaves beside it, and the 6.4 us line "
+        "period. Some quads need a third word, which costs a fetch cycle like a third line, and WORST_ROW "
+        "must equal the model's longest row, within 560 cycles.",
+        SCALE_ERROR)
+
+
+def scale_smallest_k21():
+    return scale_case(
+        "scale_smallest_k21",
+        "The x step CXC at 2^24 - 104,857, the smallest horizontal scale of the calibration limits (1 - 1/160), "
+        "with the beamlet origins following it, on the 2-line KY grid at 5.7 mrad and the 6.4 us line period. "
+        "No quad needs a third word, and WORST_ROW must equal the model's longest row, within 560 cycles.",
+        -SCALE_ERROR)
+
+
 def stripe_outcomes(sid, skipped, invalid):
     """Expectation that the rows of one stripe are skipped and sent INVALID as listed, none left open."""
     def check(case, result):
@@ -1081,6 +1163,20 @@ def knot_step_rows(cycles, invalid, open_rows):
         checks.require(found_invalid == invalid and found_open == open_rows,
                        f"INVALID {found_invalid}, open {found_open}")
         checks.require(not any(row.span or row.mask != (0, 0) for row in built), "a row flagged")
+    return check
+
+
+def scale_rows(words):
+    """Expectation of a scale case: every row valid and clean, the longest at WORST_ROW, third words or none."""
+    def check(case, result):
+        longest = max(row_cycles(row) for row in result.rows)
+        found = sum(sum(row.third_words) for row in result.rows)
+        checks.require(not any(row.invalid for row in result.rows) and not case.force_invalid
+                       and not case.may_be_invalid, "a row INVALID or open")
+        checks.require(case.worst_row == [longest, longest] and longest <= WORST_ROW_BOUND[1],
+                       f"longest row {longest}, WORST_ROW {case.worst_row}")
+        checks.require((found > 0) == words, f"{found} quads with a third word")
+        checks.require(not any(row.span or row.mask != (0, 0) for row in result.rows), "a row flagged")
     return check
 
 
@@ -1918,6 +2014,9 @@ EXPECTATIONS = {
     "clipped_rows_skipped_k21": skipped_rows,
     "knot_gradient_k21": knot_step_rows(544, [], []),
     "knot_gradient_steep_k21": knot_step_rows(599, [103, 126, 149], [102, 124, 125, 147, 148]),
+    "knot_gradient_beyond_k21": knot_step_rows(569, [], []),
+    "scale_largest_k21": scale_rows(True),
+    "scale_smallest_k21": scale_rows(False),
 }
 
 
@@ -1995,6 +2094,9 @@ COMMITTED_CASES = {
     "clipped_rows_skipped_k21": clipped_rows_skipped_k21,
     "knot_gradient_k21": knot_gradient_k21,
     "knot_gradient_steep_k21": knot_gradient_steep_k21,
+    "knot_gradient_beyond_k21": knot_gradient_beyond_k21,
+    "scale_largest_k21": scale_largest_k21,
+    "scale_smallest_k21": scale_smallest_k21,
     "rotation_reverse": lambda: rotation_reverse(17),
     "rotation_reverse_k21": lambda: rotation_reverse(21),
 
