@@ -309,10 +309,27 @@ and one beamlet it uses, take the pixels of the quad for which rule 1 holds.
 Their lines ``l`` and ``l + 1`` must lie within three consecutive lines, and
 their columns ``u`` and ``u + 1`` within three consecutive words. Otherwise
 rule 5 fails for every pixel of the quad in that beamlet. If no pixel of the
-quad passes rule 1, the window holds. Within the specification's calibration
-limits a quad needs at most three lines and two words. The third line or word
-costs one extra cycle, which at full rotation happens for about 2 % of
-quads.
+quad passes rule 1, the window holds.
+
+A port reads one block of two adjacent lines and two adjacent words a cycle,
+whose four words always sit in four different banks. Take the lowest line
+``l0`` and the lowest word ``w0`` of the quad's pixels that pass rule 1. Such
+a pixel needs lines ``l0`` and ``l0 + 1`` if its line is ``l0``, and lines
+``l0 + 1`` and ``l0 + 2`` if it is ``l0 + 1``. It needs words ``w0`` and
+``w0 + 1`` while its column ``u`` is below ``4 w0 + 7``, and words ``w0 + 1``
+and ``w0 + 2`` from there. The quad takes one cycle for each different block
+that its pixels need, and a seam quad as many as the busier of its two
+beamlets. A quad that fails the window reads nothing and takes one cycle.
+
+A quad needs a second line block when a line boundary falls between two of
+its pixels, which at full rotation happens for about 2 % of quads. It needs
+a second word block only at an x step above 1, when its four pixels span
+more than four columns. For example, at an x step of 1 + 1/160 a quad whose
+first pixel sits at column ``4 w0 + 3.99`` has its last at ``4 w0 + 7.01``,
+and that pixel needs words ``w0 + 1`` and ``w0 + 2``. Within the
+specification's calibration limits a quad needs at most three lines and three
+words, and at most three cycles, because only its last pixel can reach the
+third word.
 
 Row planner
 ~~~~~~~~~~~

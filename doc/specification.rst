@@ -98,6 +98,48 @@ other, which for rows whose lines are long gone means that they are skipped
 at their send limit. The host arms the next stripe before its first line
 arrives, which in practice means during the previous stripe.
 
+Calibration limits
+------------------
+
+The line window and the row engine are sized for a calibration that keeps
+every row within the limits below. The host may load values beyond them, and
+the rows are then still assembled by the same rules, but the window count or
+the row budget no longer holds (pixels flagged, rows clipped by ``SPAN``,
+rows over 560 cycles).
+
+==================  ====================================================  ==========================
+Limit               Value                                                 Sized against it
+==================  ====================================================  ==========================
+Line displacement   within +-12 lines of a row's line across the whole    `Line window`_, the row
+                    row, from the rotation, ``A21``, ``D`` and ``KY``     planner's span of 26 lines
+                    together
+``KY`` step         ``KY`` difference between neighbouring knot columns   `Row engine budget`_
+                    within 2 lines (2,048 units)
+Horizontal scale    x step between neighbouring output positions,         `Row engine budget`_
+                    ``CXC`` / 2^24 plus the ``KX`` slope between the
+                    knot columns around them, within 1 +- 1/160
+==================  ====================================================  ==========================
+
+The displacement limit lets the source line move by 24 lines along the
+3,840 positions of a row, a slope of 1/160, which is also the sine of the
+largest rotation (6.2 mrad). We give the horizontal scale the same 24 pixels
+over the row. A real instrument's scale is never exactly 1, and whenever the
+x step is above 1 some quads need three words (see the fetch window in
+*Datapath formats and arithmetic*). The limit is also far inside the seams:
+at 1 +- 1/160 the ends of a beamlet's 248 output positions move by 0.8 of a
+column about its middle, against a margin of 4 columns on either side.
+
+The x step is ``CXC = (A11 * PC + A12 * PS) >> 24`` (Per-stripe setup), so
+the terms that change how many words a quad needs are ``A11``, ``PITCH`` and,
+through the rotation's sine, ``A12``. With a flat ``KX``, ``CXC`` must lie
+within 2^24 +- 104,857. At the nominal ``PITCH`` of 2^24 and ``A12 = 0``
+that is ``A11`` from 2^24 - 104,586 to 2^24 + 105,131 at 5.7 mrad, where the
+cosine takes 272 units off ``PC``, and 2^24 +- 104,857 without rotation.
+``A12`` counts through ``PS`` only, at most 6.2 mrad of it. ``A21`` and
+``A22`` move the lines, not the words, and fall under the displacement
+limit. A ``KY`` step at its bound spends 2 of the 24 lines, so the rotation
+beside it is at most 22 lines over the row, 5.7 mrad.
+
 Row scheduling
 --------------
 
@@ -250,23 +292,69 @@ Row engine budget
 
 The two half engines start a row together, and the next row starts when both
 have issued all their quads. A half row is 480 quads at one a cycle, plus one
-cycle for each split fetch (a quad that needs a third line or word). The
+cycle for each split fetch, a block that a quad reads beyond its first (a
+third line or a third word, two for a quad that needs both). The
 pipelines then take a turnaround of 44 cycles before a waiting next row makes
 its first fetch, so a row takes 480 + splits + 44 cycles. At full rotation
 about 2 % of quads cross a line boundary, about 10 split fetches per half row.
 
-The distortion grid adds splits of its own, because a ``KY`` step between
-neighbouring knot columns tilts the source line across the 240 or 192 pixels
-between them. The calibration must therefore keep the ``KY`` difference
-between neighbouring knot columns within 2 lines (2,048 units). At that
-bound the model gives at most 544 cycles a row with 21 knots, over eight
-line phases and rotations up to 4 mrad (at 6 mrad the rows pass the span
-budget and are clipped by the ``SPAN`` rule). Steeper grids are still
+The fetch window in *Datapath formats and arithmetic* gives the blocks. A
+quad reads one block more when a line boundary falls between two of its
+pixels, and one more when its last pixel reaches a third word. We bound both
+for the worst half row within the calibration limits.
+
+*Third words.* A quad reaches a third word only at an x step ``s`` above 1.
+Its first column must be the last of a word (``4w + 3``), with its first
+pixel within ``3 (s - 1)`` of the next column, so that its last pixel lands
+on ``4w + 7``. From one quad to the next the first pixel moves ``4 s``
+columns, so its place in the word drifts by ``4 (s - 1)`` a quad, more than
+that window, and it falls into the window at most once each time the drift
+passes a word boundary. Over the 62 quads of a beamlet's stretch the drift is
+``248 (s - 1)``, at most 1.55 columns at the scale limit, so each beamlet
+gives at most one third word. A half row uses nine beamlets, so it has at
+most 9. A ``KX`` whose slope turns inside a stretch can bring the drift back
+across the same boundary, but the model finds no more than 4 third words a
+half row on a ``KX`` that alternates at the scale limit.
+
+*Lines.* Over a knot interval of ``P`` pixels the source line moves by the
+``KY`` step between the interval's two knot columns plus the rotation's share
+``CYC * P``. A run of intervals that moves the line one way by ``r`` lines
+crosses at most ``ceil(r)`` line boundaries, and every crossing can fall
+inside a quad, because ``P`` is a multiple of 4 and a regular grid repeats
+its crossings at the same place in the quad. Since the displacement limit
+holds the rotation's range and the ``KY`` range together within 24 lines,
+steps that keep one direction over several columns spend the limit, and a
+grid that turns at every column spends none of it. We counted the
+crossings of every pattern of ``KY`` steps of ``-d``, 0 and ``+d`` over the
+(K - 1) / 2 knot intervals of a half row, at every rotation up to 6.25 mrad
+(in steps of 0.05 mrad) that the limit admits:
+
+=====  =========================  =============  =================
+Knots  Knot intervals a half row  ``d`` = 2      ``d`` = 2.125
+=====  =========================  =============  =================
+17     8                          22 crossings   25 crossings
+21     10                         27 crossings   31 crossings
+=====  =========================  =============  =================
+
+The budget below leaves 560 - 480 - 44 = 36 split fetches a half row. With
+a ``KY`` step of 2 lines the worst half row takes 27 + 9 = 36 at 21 knots,
+exactly the budget, and 22 + 9 = 31 at 17 knots. At 2.125 lines it could
+take 40 at 21 knots. The ``KY`` step limit of 2 lines is therefore set by
+the 21-knot grid. The 17-knot grid alone would allow about 2.5 lines (26
+crossings and 9 third words). Because a third word and a line crossing in
+one quad need three blocks, the two counts add and never overlap.
+
+The model stays below these bounds. On the grid that alternates between -1
+and +1 line at the largest and the smallest scale, over eight line phases, rotations of -5.7,
+0 and +5.7 mrad and eight draws of sub-pixel beamlet offsets, a row takes at
+most 549 cycles with 21 knots and 546 with 17, and over 400 random grids
+within the limits at most 547 and 544. Steeper grids are still
 assembled by the same rules, but their rows can exceed 560 cycles. A grid
 whose ``KY`` alternates between -2.125 and +2.125 lines from one column to
 the next (a step of 4.25 lines) takes 569 cycles a row with 21 knots and
-544 with 17. Between -4.125 and +4.125 lines a row takes 599 cycles, more
-than a line period, so the rows fall behind the lines and some leave
+544 with 17, at its line phase, so its rows keep up with the lines of a
+576-cycle period. Between -4.125 and +4.125 lines a row takes 599 cycles,
+more than a line period, so the rows fall behind the lines and some leave
 ``INVALID`` at their start limit.
 
 We require the worst row, counted from the first fetch of a row to the first
