@@ -9,7 +9,8 @@ R14 to R20 came up while the specification was written, R21 to R26 while
 the model and the RTL were written and run, R27 to R30 in the review of
 host sessions, R31 when the resets were reworked, and R32 when the
 cases beyond the limit of clipped rows ran. R33 to R35 came from the
-review of the 21-knot image. The last column says which of
+review of the 21-knot image, and R36 and R37 when the horizontal scale and
+the ``KY`` step bound were derived. The last column says which of
 the named tests have run and passed. A name without a result has not been
 run, mostly because the case does not exist yet (see the known issues in
 the README).
@@ -466,15 +467,15 @@ the README).
        gradient beside the rotation.
      - ``knot_gradient_k21`` (``KY`` steps of 2 lines at 4 mrad) passes
        with ``WORST_ROW`` at 544, and fails with its bound lowered to 543.
-       ``knot_gradient_steep_k21`` (steps of 8.25 lines, 150 rows) reads
-       599 cycles as modelled, and rows 103 and 126 leave ``INVALID`` as
-       predicted, but the case fails. Row 147, left open within 16 cycles
-       of its production limit, ends in time in the RTL, so row 148 starts
-       before its start limit and is closed, and row 149 leaves
-       ``INVALID``, where the model expects 148 ``INVALID`` and 149 valid.
-       The rows after the close of row 125 start 10 cycles earlier in the
-       RTL than in the model. The 569-cycle grid above has not run as a
-       case.
+       ``knot_gradient_steep_k21`` (steps of 8.25 lines, 150 rows) passes:
+       ``WORST_ROW`` reads 599 cycles as modelled, rows 103, 126 and 149
+       leave ``INVALID`` as predicted, and rows 102, 124, 125, 147 and 148,
+       within 16 cycles of a limit, are left open. It failed on rows 148
+       and 149 while the model freed the engine 20 cycles after a close
+       instead of 10. ``knot_gradient_beyond_k21`` (the 569-cycle grid,
+       24 rows) passes with ``WORST_ROW`` at 569 as modelled and no row
+       ``INVALID``, as the model predicts for rows shorter than a line
+       period. The bound itself is derived under R37.
    * - R35
      - The interface gives ``VERSION`` the reset value 0x01000011. Its bits
        7 to 0 carry the knot count, so the 21-knot image reads 0x01000015,
@@ -488,3 +489,50 @@ the README).
        0x01000011 and 0x02000015 against the table's values, and the
        top-level testbench compares bits 7 to 0 with every case's knot
        count.
+   * - R36
+     - The fetch window of the datapath document says that within the
+       calibration limits a quad needs at most two words, and the
+       specification gives no limit on the horizontal scale. Any x step
+       above 1 makes some quads span five columns, and a quad whose first
+       pixel sits at column ``4w + 3.99`` at an x step of 1 + 1/160 needs
+       words ``w`` to ``w + 2``. In ``scale_largest_k21`` (x step
+       2^24 + 104,857, 21 knots, the 2-line ``KY`` grid at 5.7 mrad) 143
+       quads of 24 rows need a third word, and the longest row takes 549
+       cycles (``WORST_ROW`` of the RTL) against the 542 that its line
+       crossings alone give. The row budget counted line crossings only.
+     - low
+     - The specification limits the x step, ``CXC`` / 2^24 with the
+       ``KX`` slope, to 1 +- 1/160, the 24 pixels over a row that the
+       displacement limit allows in y, and gives the ``A11`` range. The
+       datapath document gives the block rule of the gather, which charges
+       a third word like a third line, and the budget counts at most 9
+       third words a half row. The model already charged the cycle as the
+       gather does, and it now also counts the quads with a third word.
+     - ``scale_largest_k21`` and ``scale_smallest_k21`` (x step
+       2^24 - 104,857, no third word) pass bit for bit on both links with
+       ``WORST_ROW`` at 549 and 543 as modelled. Generated from a copy of
+       the model that charges no third word, ``scale_largest_k21`` expects
+       543 and fails on the RTL's 548. The unit tests of the third word
+       charge in the model tests pass and fail on that copy.
+   * - R37
+     - The 2-line bound on the ``KY`` step rested on a model scan of 24
+       line phases and rotations of the alternating grid at an x step of 1,
+       which gave 544 cycles. At the scale limit the same grid at 5.7 mrad
+       takes 549 cycles (``scale_largest_k21``). A grid whose steps keep one
+       direction over several columns can cross 27 line boundaries in a
+       21-knot half row where the alternating grid crosses 25, and with 9
+       third words that reaches the 36 split fetches of the budget. Rotation
+       and a ``KY`` step at the bound cannot both be at their largest: at
+       6 mrad a 2-line step takes the row past the 26-line span.
+     - low
+     - The specification derives the bound from the crossings that a
+       ``KY`` step adds over a knot interval, counted for every pattern of
+       steps at both knot counts: a 2-line step gives at most 27 + 9 = 36
+       split fetches at 21 knots (560 cycles) and 31 at 17, and 2.125
+       lines could give 40 at 21 knots. The rotation beside a step at its
+       bound is limited to 5.7 mrad.
+     - Model tests of the crossing counts (22, 27, 25 and 31), of random
+       grids within the limits against the derivation, and of the
+       alternating grid over eight line phases and three rotations at the
+       largest scale: pass. ``scale_largest_k21`` and
+       ``knot_gradient_beyond_k21`` pass.

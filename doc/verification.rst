@@ -86,6 +86,11 @@ model against independent computations:
 * flags: each of the five usability rules alone, including offsets of 8.5
   and 20 pixels either way;
 * planner: clipping at both stripe ends, the span limit and empty rows;
+* fetch cycles: the block rule of the fetch window counted pixel by pixel
+  against the model's fetch cycles, for third lines, third words and a quad
+  that needs both, and the split fetches of random grids within the
+  calibration limits against the row budget's derivation, whose crossing
+  counts are checked by enumeration;
 * CRC and framing: the CRC-16/CCITT-FALSE check value, header bytes and
   packet layout.
 
@@ -380,9 +385,17 @@ then reaches the board with every later command.
      - CI
      - generated, passes
    * - ``knot_gradient_steep_k21``
-     - ``KY`` stepping by 8.25 lines, 599 cycles a row at the 6.4 us line period, so the rows fall behind the lines, rows 103, 126 and 148 ``INVALID`` at their start limit, ``WORST_ROW`` exactly 599
+     - ``KY`` stepping by 8.25 lines, 599 cycles a row at the 6.4 us line period, so the rows fall behind the lines, rows 103, 126 and 149 ``INVALID`` at their start limit as the model predicts, rows 102, 124, 125, 147 and 148 within 16 cycles of a limit left open, ``WORST_ROW`` exactly 599
      - CI
-     - generated, fails on rows 148 and 149 (*Design review*, R34)
+     - generated, passes
+   * - ``knot_gradient_beyond_k21``
+     - ``KY`` stepping by 4.25 lines without rotation, beyond the specification's bound, 569 cycles a row, past the budget of 560 but within a line period, so no row leaves ``INVALID``, as the model predicts, ``WORST_ROW`` exactly 569
+     - CI
+     - generated, passes
+   * - ``scale_largest_k21``, ``scale_smallest_k21``
+     - the x step at the specification's limits (2^24 + 104,857 and 2^24 - 104,857) with the beamlet origins following it, the 2-line ``KY`` grid at 5.7 mrad, bit-exact with no flags, third words in the first and none in the second, ``WORST_ROW`` exactly the model's longest row and at most 560
+     - CI
+     - generated, passes (549 and 543 cycles)
    * - ``reset_det_a``, ``reset_det_b``
      - a detector domain reset alone between rows for four line periods, rows meanwhile leave the group out, relock without an edge clock restart, group counts, gains other than 1 and delay taps of 3 to 35 kept through the reset
      - CI
