@@ -470,7 +470,8 @@ the README).
        ``knot_gradient_steep_k21`` (steps of 8.25 lines, 150 rows) passes:
        ``WORST_ROW`` reads 599 cycles as modelled, rows 103, 126 and 149
        leave ``INVALID`` as predicted, and rows 102, 124, 125, 147 and 148,
-       within 16 cycles of a limit, are left open. It failed on rows 148
+       within 16 cycles of a limit, are left open (the RTL closes 125 and
+       148 at their production limit, five ``INVALID`` rows). It failed on rows 148
        and 149 while the model freed the engine 20 cycles after a close
        instead of 10. ``knot_gradient_beyond_k21`` (the 569-cycle grid,
        24 rows) passes with ``WORST_ROW`` at 569 as modelled and no row

@@ -24,14 +24,15 @@ What exists
      - written (``model/``), all committed cases and six long ones written
        to ``build/``
    * - Model unit tests
-     - 166 tests, all pass
+     - 192 tests, all pass
    * - Top-level testbench
      - written (``tb/``): detector drivers, link decoders, case reader,
        register loading through the host port's bus master or over RGMII,
        an Ethernet host with sessions, trigger pin, SDRAM and capture
        checks, reset and edge clock handshake probes. All 88 committed
        cases (30 at 21 knots) pass bit for bit and the 49 self-tests fail
-       as planted (CI run of commit d21036e)
+       as planted (CI run of commit d21036e). The three 21-knot cases added
+       at commit 0477375 pass alone and on the trace build, outside CI
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
@@ -51,8 +52,9 @@ What exists
        537 core cycles. ``capture_full_k21`` passes at full depth (record
        *Release 2.0*)
    * - Row schedule trace
-     - 88 of 88 cases within 16 core cycles of the model at commit d21036e
-       (``runs/2026-12-21-row-trace-k21.md``)
+     - 91 of 91 cases within 16 core cycles of the model at commit 0477375,
+       each passing on its trace build, largest difference 10.2 cycles
+       (record *Horizontal scale and the KY step bound*)
    * - Coverage
      - top-level testbench alone 96.1 % of the 21-knot image and 97.3 % of
        the 17-knot image, merged with the unit testbenches 98.6 % (CI run
