@@ -513,8 +513,11 @@ the README).
        2^24 - 104,857, no third word) pass bit for bit on both links with
        ``WORST_ROW`` at 549 and 543 as modelled. Generated from a copy of
        the model that charges no third word, ``scale_largest_k21`` expects
-       543 and fails on the RTL's 548. The unit tests of the third word
-       charge in the model tests pass and fail on that copy.
+       543 and fails on the RTL's 548. In ``scale_queued_k21`` the rows
+       queue, and ``make tb-trace`` finds every start within 0.4 cycles of
+       the model, where that copy falls 72 cycles behind over 16 queued
+       rows. The unit tests of the third word charge in the model tests
+       pass and fail on that copy.
    * - R37
      - The 2-line bound on the ``KY`` step rested on a model scan of 24
        line phases and rotations of the alternating grid at an x step of 1,

@@ -31,8 +31,8 @@ What exists
        an Ethernet host with sessions, trigger pin, SDRAM and capture
        checks, reset and edge clock handshake probes. All 88 committed
        cases (30 at 21 knots) pass bit for bit and the 49 self-tests fail
-       as planted (CI run of commit d21036e). The three 21-knot cases added
-       at commit 0477375 pass alone and on the trace build, outside CI
+       as planted (CI run of commit d21036e). The four 21-knot cases added
+       since pass alone and on the trace build, outside CI
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
@@ -398,6 +398,10 @@ then reaches the board with every later command.
      - the x step at the specification's limits (2^24 + 104,857 and 2^24 - 104,857) with the beamlet origins following it, the 2-line ``KY`` grid at 5.7 mrad, bit-exact with no flags, third words in the first and none in the second, ``WORST_ROW`` exactly the model's longest row and at most 560
      - CI
      - generated, passes (549 and 543 cycles)
+   * - ``scale_queued_k21``
+     - ``scale_largest_k21`` with rows 0.9 lines apart, so that from row 8 on each row starts when the one before it ends, every row's start within 16 cycles of the model in ``make tb-trace``, third words included, ``WORST_ROW`` exactly the model's longest row
+     - CI, ``make tb-trace``
+     - generated, passes (550 cycles, every start within 0.4 cycles)
    * - ``reset_det_a``, ``reset_det_b``
      - a detector domain reset alone between rows for four line periods, rows meanwhile leave the group out, relock without an edge clock restart, group counts, gains other than 1 and delay taps of 3 to 35 kept through the reset
      - CI

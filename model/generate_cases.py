@@ -1091,8 +1091,9 @@ def longest_row(stripe):
     return max(row_cycles(evaluate_row(stripe, setup, columns, store, r)) for r in range(stripe.NR))
 
 
-def scale_case(name, description, error):
-    """Full rotation on the 2-line KY grid, with the x step CXC at 2^24 + error.
+def scale_case(name, description, error, rows_apart=1.0):
+    """Full rotation on the 2-line KY grid, with the x step CXC at 2^24 + error and rows_apart lines
+    between rows.
 
     The beamlet origins follow the scale, each with a sub-pixel offset of its own. Of sixteen draws
     of offsets and line phase, the one with the longest row in the model is taken.
@@ -1104,6 +1105,7 @@ def scale_case(name, description, error):
     for _ in range(16):
         geometry = Geometry(21)
         geometry.KY = alternating_ky(21, KNOT_STEP_BOUND)
+        geometry.A22 = lines(rows_apart)
         geometry.E = [int(round(1024 * (240 * b * step / ONE + rng.uniform(-0.5, 0.5)))) for b in range(BEAMLETS)]
         stripe = Stripe(L0=FIRST_INDEX + LEAD_LINES, NL=rows + 30, NR=rows, SID=0x0431, geometry=geometry,
                         OY=lines(1 + rng.uniform()), THETA=ROTATION_BESIDE_KNOTS, PY=1)
@@ -1128,6 +1130,16 @@ def scale_largest_k21():
         "period. Some quads need a third word, which costs a fetch cycle like a third line, and WORST_ROW "
         "must equal the model's longest row, within 560 cycles.",
         SCALE_ERROR)
+
+
+def scale_queued_k21():
+    return scale_case(
+        "scale_queued_k21",
+        "scale_largest_k21 with rows 0.9 lines apart, so that from row 8 on every row waits for the one "
+        "before it and starts one row time later. The row trace then compares the length of each of "
+        "these rows, third words included, with the model's, and WORST_ROW must equal the model's "
+        "longest row, within 560 cycles.",
+        SCALE_ERROR, rows_apart=0.9)
 
 
 def scale_smallest_k21():
@@ -2017,6 +2029,7 @@ EXPECTATIONS = {
     "knot_gradient_beyond_k21": knot_step_rows(569, [], []),
     "scale_largest_k21": scale_rows(True),
     "scale_smallest_k21": scale_rows(False),
+    "scale_queued_k21": scale_rows(True),
 }
 
 
@@ -2097,6 +2110,7 @@ COMMITTED_CASES = {
     "knot_gradient_beyond_k21": knot_gradient_beyond_k21,
     "scale_largest_k21": scale_largest_k21,
     "scale_smallest_k21": scale_smallest_k21,
+    "scale_queued_k21": scale_queued_k21,
     "rotation_reverse": lambda: rotation_reverse(17),
     "rotation_reverse_k21": lambda: rotation_reverse(21),
 

@@ -59,6 +59,7 @@ SUMMARY row trace: 91 passed, 0 failed
 | Model charge for a third word | one cycle per block, as the gather | unchanged, third-word quads counted |
 | `scale_largest_k21` | no case | RTL 549 cycles, model 549 (542 without the word charge) |
 | `scale_smallest_k21` | no case | RTL 543, model 543, no third word |
+| `scale_queued_k21` | no case | RTL 550, model 550, every start within 0.4 cycles |
 | `knot_gradient_beyond_k21` | not run | RTL 569, model 569, no row `INVALID` |
 | `knot_gradient_steep_k21` in the review and test plan | fails on rows 148 and 149 | passes, rows 103, 126 and 149 `INVALID` as predicted |
 | 2-line `KY` bound | 24-point model scan at an x step of 1, 544 cycles | derived, 560 at 21 knots and 555 at 17 by the count |
@@ -66,11 +67,23 @@ SUMMARY row trace: 91 passed, 0 failed
 
 The 19 committed cases with an x step other than 1 (a `KX` field, or `fetch_window` with its
 `A11` and `PITCH`) and `knot_gradient_k21` pass in `make tb-run`, and `make tb-trace` passes all 91
-cases at commit 0477375 with the largest start difference 10.2 cycles (`fetch_window`). The row
-trace cannot see the third word in these cases, because their rows start when their lines are
-ready, so `WORST_ROW` is the check. A copy of the model with the word block forced to 0 generates
-`scale_largest_k21` with `WORST_ROW` 543, and the RTL fails it with 548. The same copy fails 10 of
-the new model tests.
+cases at commit 0477375 with the largest start difference 10.2 cycles (`fetch_window`). In those
+cases the rows start when their lines are ready, so the row trace cannot see a row's length, and
+`WORST_ROW` is the check. `scale_queued_k21` puts the rows 0.9 lines apart, so that from row 8 on
+each row starts when the one before it ends, and there the trace checks the length of every row.
+
+A copy of the model with the word block forced to 0 picks its own draw for each scale case. Its
+`scale_largest_k21` expects `WORST_ROW` 543, and the RTL reads 548. Its `scale_queued_k21` falls
+behind the RTL by 2 to 4 cycles a queued row, and the trace fails it:
+
+```
+RESULT row trace scale_queued_k21: PASS, 24 rows, 0 outcomes differ, worst start difference 0.4 core cycles, testbench PASS
+RESULT row trace scale_queued_k21: FAIL, 24 rows, 0 outcomes differ, worst start difference 72.4 core cycles, testbench FAIL   (copy)
+  sid 0x431 row 8: model 20789.2 valid, RTL 20817.6 valid, difference 28.4
+  sid 0x431 row 23: model 28899.2 valid, RTL 28971.6 valid, difference 72.4
+```
+
+The same copy fails 10 of the new model tests.
 
 ## Not checked
 
