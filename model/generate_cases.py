@@ -13,7 +13,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from asmodel import capture, checks  # noqa: E402
-from asmodel.detector import GroupFaults, GroupTraffic  # noqa: E402
+from asmodel.detector import GroupFaults, GroupTraffic, buffer_pixels  # noqa: E402
 from asmodel.link import (FLAG_FLAGGED, FLAG_GROUP_A_OUT, FLAG_GROUP_B_OUT,  # noqa: E402
                           FLAG_INVALID, FLAG_SPAN, FLAG_STRIPE_END)
 from asmodel.mapping import row_setup, plan_row, stripe_setup  # noqa: E402
@@ -198,8 +198,11 @@ def rotation(knots, rows=16, full=False):
     else:
         description = ("Design grid rotated by 6 mrad with a column origin of -17, knot distortion and "
                        "varied gains. The first rows reach before L0 and are clipped.")
-    return make_case(f"rotation{suffix}", description,
+    case = make_case(f"rotation{suffix}", description,
                      knots, [stripe], varied_levels(rng), rng, noise=3)
+    if full:
+        case.origin_walks = [{"sid": stripe.SID, "direction": "up", "steps": 17}]
+    return case
 
 
 def rotation_reverse(knots, rows=96):
@@ -215,11 +218,41 @@ def rotation_reverse(knots, rows=96):
     full = rows > 2_000
     name = ("rotation_full_reverse" if full else "rotation_reverse") + ("_k21" if knots == 21 else "")
     walk = "from 0 down to -17" if full else "from 0 to -1 at row 84"
-    return make_case(name,
+    case = make_case(name,
                      f"Design grid rotated by -6 mrad over {rows} rows, so that the column origin walks "
                      f"{walk}, against the direction of the rotation cases, with knot distortion and "
                      "varied gains.",
                      knots, [stripe], varied_levels(rng), rng, noise=3)
+    case.origin_walks = [{"sid": stripe.SID, "direction": "down", "steps": 17 if full else 1}]
+    return case
+
+
+def column_origin(knots):
+    """Two stripes at 3.9 mrad whose column origin steps on a rounding tie, up across 0 and down below -3."""
+    rng = np.random.default_rng(25 + knots)
+    rows = 130
+    py = max(1, math.ceil(math.log2(rows / (knots - 1))))
+
+    # SIN is 2^16 units for THETA 65,536 and -2^16 for -65,537, so r * SIN lies exactly half way
+    # between two columns at row 128, and the origin rounds up there: 0.5 to 1 and -3.5 to -3
+    stripes = []
+    l0 = FIRST_INDEX + LEAD_LINES
+    for sid, theta, cbase, oy_lines in ((0x0024, 65_536, 0, 0.5), (0x0025, -65_537, -3, 15.5)):
+        geometry = Geometry(knots)
+        geometry.KX, geometry.KY = knot_field(rng, knots, 1.5, 0.2)
+        stripe = Stripe(L0=l0, NL=rows + 18, NR=rows, SID=sid, geometry=geometry, OX=lines(8 - cbase),
+                        OY=lines(oy_lines), THETA=theta, CBASE=cbase, PY=py)
+        stripes.append(stripe)
+        l0 += stripe.NL
+    case = make_case("column_origin" + ("_k21" if knots == 21 else ""),
+                     "Two stripes of 130 rows at 3.9 mrad. In the first the column origin walks up from 0 "
+                     "and steps to +1 at row 128, where the row's origin lies exactly half way at 0.5. In the "
+                     "second it starts at -3 and walks down, row 128 lies half way at -3.5 and rounds up "
+                     "to -3, and row 129 takes -4. Knot distortion and varied gains.",
+                     knots, stripes, varied_levels(rng), rng, noise=3)
+    case.origin_walks = [{"sid": 0x0024, "direction": "up", "steps": 1},
+                         {"sid": 0x0025, "direction": "down", "steps": 1}]
+    return case
 
 
 def displacement(knots=17):
@@ -1274,6 +1307,81 @@ def relock_bad_headers(knots=17):
     return case
 
 
+class HeaderCut(ClockLoss):
+    """A clock stop inside the header of line stop - 1, which therefore never ends line stop - 2.
+
+    The row of stop - 3 is the one in production at the loss, and the rows from stop - 2 on leave
+    the group out until it relocks.
+    """
+
+    @property
+    def production_last(self):
+        return self.stop - 3
+
+    def cuts(self):
+        return []
+
+    def inclusion(self, last):
+        out = self.stop - 2 <= last < self.first_written
+        return not out, last == self.first_written - 1
+
+
+# Bytes of the returning line that may pass as pixels of the cut line before the edge clock
+# restart stops the receiver's clock, with margin. Every rotation of the bits of 0x64 stays below
+# saturation at the gains of varied_levels, should the returning bytes come in out of step.
+RETURN_PIXELS = 64
+SATURATING = 255
+QUIET_PIXEL = 0x64
+
+
+def relock_header_cut(group, knots, cut_bytes):
+    """A cable pull inside a line header at the 6.4 us line period."""
+    rng = np.random.default_rng(301 + group + knots)
+    name = "ab"[group]
+    stripe = plain_stripe(knots, 30, 0x0301 + group)
+    stop = LEAD_LINES + 12
+    loss = HeaderCut(group, stop, stop + 5, missed=1, cut=True)
+    stops, deaf = loss.faults()
+    faults = GroupFaults(clock_stops=stops, receiver_resets=[(stop - 1, stop - 1)] + deaf)
+    events = [{"period": stop, "kind": "clock_stop", "group": name, "line_bytes": cut_bytes},
+              {"period": loss.back, "kind": "clock_restart", "group": name}]
+
+    # The pulled group leads by 1 us, so that the row of stop - 2 waits for the other group's end
+    # and not for the toggle monitor, which the schedule model does not know for a header cut
+    lead_bytes = (64, 104) if group == 0 else (104, 64)
+    where = ("inside its sync word, so that none of its pixels reaches the gain stage" if cut_bytes < 4 else
+             f"after the sync word, so that its pixels 0 to {cut_bytes - 1} reach the gain stage")
+    # No negative offset in the pulled group, so that an idle byte taken as a pixel does not saturate
+    levels = varied_levels(rng)
+    for b in range(8 * group, 8 * group + 8):
+        levels.offset[b] = abs(levels.offset[b])
+    case = make_case(f"relock_{name}_header_cut" + ("_k21" if knots == 21 else ""),
+                     f"The cable of group {name.upper()} is pulled at the 6.4 us line period {cut_bytes} bytes "
+                     f"into the header of line period {stop - 1}, {where}. Line period {stop - 2} is "
+                     f"written but never ended, so its row leaves the group out, and the row of period "
+                     f"{stop - 3} is in production at the loss and keeps the fetch boundary rule in both "
+                     f"halves. The clock comes back as line period {loss.back} starts, the edge clock "
+                     f"restart misses that line, and the group relocks on the two after it. The "
+                     f"saturation counts include the cut line's pixels that reached the gain stage, and "
+                     f"the other group and both links send every row on time.",
+                     knots, [stripe], levels, rng, noise=2,
+                     faults=(faults, None) if group == 0 else (None, faults), trigger_ns=LINE_RATE_NS,
+                     ppm=LINE_RATE_PPM, events=events, lead_bytes=lead_bytes)
+
+    # Saturated pixels up to the cut, none where a count could depend on the restart's timing: at
+    # the end of the line before, which a gap error after the return can drop, and at the start of
+    # the returning line, which the receiver takes as the rest of the cut line
+    raw = case.traffic[group].raw
+    raw[stop - 1, :, :cut_bytes] = SATURATING
+    raw[stop - 2, :, -8:] = QUIET_PIXEL
+    raw[loss.back, :, :RETURN_PIXELS] = QUIET_PIXEL
+    case.cut_pixels = (group, stop - 1, cut_bytes if cut_bytes >= 4 else 0)
+    case.check_saturation = True
+    case.relock = loss
+    relock_inclusions(case, stripe, loss)
+    return case
+
+
 def relock_inclusions(case, stripe, loss):
     """Rows that leave the pulled group out, the row in production at the loss, and the counters."""
     group = loss.group
@@ -1787,18 +1895,33 @@ def rows_at_skew_allowance(case, result):
 
 
 def origin_walk(case, result):
-    origins = [row.column_origin for row in result.rows]
-    checks.require(max(origins) - min(origins) > 16, "column origin moves by 16 or less")
-
-
-def origin_walk_down(columns):
-    """The column origin steps down by one column at a time, at least columns times, and never up."""
-    def check(case, result):
-        origins = [row.column_origin for row in result.rows]
+    """The column origin of every stripe the case names steps one column at a time in the direction
+    the case states, never the other way, and at least as often as it states."""
+    walks = getattr(case, "origin_walks", None)
+    checks.require(walks, "the case states no column origin walk")
+    for walk in walks:
+        sign = {"up": 1, "down": -1}[walk["direction"]]
+        origins = [row.column_origin for row in result.rows if row.sid == walk["sid"]]
         steps = [after - before for before, after in zip(origins, origins[1:]) if after != before]
-        checks.require(steps and set(steps) == {-1}, f"column origin steps {sorted(set(steps))}")
-        checks.require(len(steps) >= columns, f"column origin moves by {len(steps)}, fewer than {columns}")
-    return check
+        checks.require(steps and set(steps) == {sign},
+                       f"stripe {walk['sid']:#x} column origin steps {sorted(set(steps))}, walk {walk['direction']}")
+        checks.require(len(steps) >= walk["steps"],
+                       f"stripe {walk['sid']:#x} column origin moves by {len(steps)}, fewer than {walk['steps']}")
+
+
+def origin_ties(case, result):
+    """Each stripe has a row whose origin lies exactly half way between two columns and rounds up,
+    the second stripe at a negative origin."""
+    origin_walk(case, result)
+    for index, stripe in enumerate(case.stripes):
+        sine = stripe_setup(stripe)["SIN"]
+        origins = {row.row: row.column_origin for row in result.rows if row.sid == stripe.SID}
+        ties = [r for r in range(stripe.NR) if (r * sine) & 0xFFFFFF == 0x800000]
+        checks.require(ties, f"stripe {stripe.SID:#x} has no row on a rounding tie")
+        for r in ties:
+            checks.require((origins[r] << 24) == (stripe.CBASE << 24) + r * sine + (1 << 23),
+                           f"row {r} of stripe {stripe.SID:#x} does not round its tie up")
+            checks.require(index == 0 or origins[r] < 0, f"row {r} of stripe {stripe.SID:#x} is not negative")
 
 
 def header_lines(case, result):
@@ -1877,6 +2000,20 @@ def relock_at_line_rate(case, result):
     relock_receptions(case, result)
 
 
+def header_cut_counts(case, result):
+    """The loss row and relock of a header cut, and the cut line's pixels added to the saturation
+    counts, which the model leaves out because the line is never written."""
+    relock_at_line_rate(case, result)
+    group, period, pixels = case.cut_pixels
+    checks.require(not result.receptions[group].written[period] and result.receptions[group].written[period - 1]
+                   and not result.receptions[group].judged[period - 1], "line before the cut not left unended")
+    levels = case.levels_at(period)
+    for lane in range(8):
+        b = 8 * group + lane
+        _, saturated = buffer_pixels(case.traffic[group].raw[period, lane, :pixels], levels.gain[b], levels.offset[b])
+        result.saturated[b] += int(saturated.sum())
+
+
 def counts_across_link_reset(case, result):
     """Rows left out, INVALID and with SPAN all fall in link A's gap, and none is skipped."""
     gap = case.rows_allowed_missing[0]
@@ -1895,6 +2032,8 @@ EXPECTATIONS = {
     "relock_b_line_rate": relock_at_line_rate,
     "relock_a_line_rate_rotated": relock_at_line_rate,
     "relock_bad_headers": relock_with_bad_headers,
+    "relock_a_header_cut": header_cut_counts,
+    "relock_b_header_cut_k21": header_cut_counts,
     "row_counts_link_reset": counts_across_link_reset,
     "relock_a": other_group_clean,
     "relock_b": other_group_clean,
@@ -1908,8 +2047,9 @@ EXPECTATIONS = {
     "stripe_boundary": two_stripes,
     "stripe_boundary_k21": lambda case, result: two_stripes(case, result, (4, 10), 1),
     "rotation_full": origin_walk,
-    "rotation_reverse": origin_walk_down(1),
-    "rotation_full_reverse": origin_walk_down(17),
+    "rotation_reverse": origin_walk,
+    "rotation_full_reverse": origin_walk,
+    "column_origin": origin_ties,
     "clipped_rows_skipped": skipped_rows,
     "skew_allowance": rows_at_skew_allowance,
     "stripe_taken_late": late_stripe_rows,
@@ -1968,6 +2108,8 @@ COMMITTED_CASES = {
     "relock_b_line_rate": lambda: relock_line_rate(1),
     "relock_a_line_rate_rotated": lambda: relock_line_rate(0, rotated=True),
     "relock_bad_headers": relock_bad_headers,
+    "relock_a_header_cut": lambda: relock_header_cut(0, 17, 2),
+    "relock_b_header_cut_k21": lambda: relock_header_cut(1, 21, 12),
     "row_counts_link_reset": row_counts_link_reset,
     "reset_sdram_rd_ethernet": lambda: side_domain_reset("sdram_rd", host="ethernet"),
     "reset_eth_rx_ethernet": lambda: side_domain_reset("eth_rx", host="ethernet"),
@@ -1997,6 +2139,8 @@ COMMITTED_CASES = {
     "knot_gradient_steep_k21": knot_gradient_steep_k21,
     "rotation_reverse": lambda: rotation_reverse(17),
     "rotation_reverse_k21": lambda: rotation_reverse(21),
+    "column_origin": lambda: column_origin(17),
+    "column_origin_k21": lambda: column_origin(21),
 
     # The 21-knot image on the cases whose rows depend on the map, and one relock and one reset
     "displacement_k21": lambda: at_21_knots(displacement),
@@ -2031,13 +2175,14 @@ COMMITTED_CASES = {
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
 # can take the bound too once every row is counted.
 WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundary", "worst_row",
-                   "rotation_full", "line_rate", "line_rate_k21", "rotation_reverse", "rotation_full_reverse"}
+                   "rotation_full", "line_rate", "line_rate_k21", "rotation_reverse", "rotation_full_reverse",
+                   "column_origin"}
 
 # Cases whose register traffic goes through the RGMII host port instead of the forced sys master
 ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "reset_eth_rx_ethernet", "repeat_reset",
                   "repeat_capture_start", "sys_reset", "host_restart", "histogram", "relock_a", "relock_b",
                   "relock_a_line_rate", "relock_b_line_rate", "relock_a_line_rate_rotated",
-                  "relock_bad_headers", "session_restart", "session_repeated_open", "session_stale_command",
+                  "relock_bad_headers", "relock_a_header_cut", "relock_b_header_cut_k21", "session_restart", "session_repeated_open", "session_stale_command",
                   "session_takeover", "session_power_cycle", "reset_sys_osc_ethernet", "reset_eth_rx_osc"}
 ETHERNET_CASES |= {name + "_k21" for name in ETHERNET_CASES if name + "_k21" in COMMITTED_CASES}
 
@@ -2156,6 +2301,25 @@ def row_ranges(keys):
     return ranges
 
 
+def quad_extra_cycles(case, result, key):
+    """Fetch cycles beyond one of every quad of a row, per half, as (quad, cycles) pairs."""
+    from asmodel.mapping import QUADS, Columns, _source
+    stripe = next(stripe for stripe in case.stripes if stripe.SID == key[0])
+    setup = stripe_setup(stripe)
+    columns = Columns(case.knots)
+    _, BX, BY, DX, DY = row_setup(stripe, setup, key[1])
+    first, last, _ = plan_row(stripe, setup, BY, DY)
+    k, j, w = columns.k, columns.j, columns.w
+    DXa, DYa = np.array(DX, dtype=np.int64), np.array(DY, dtype=np.int64)
+    X = ((np.int64(BX) + np.int64(setup["CXC"]) * k) >> 14) + DXa[j] + (((DXa[j + 1] - DXa[j]) * w) >> 16)
+    Y = ((np.int64(BY) + np.int64(setup["CYC"]) * k) >> 14) + DYa[j] + (((DYa[j + 1] - DYa[j]) * w) >> 16)
+    extra = np.maximum(*(_source(stripe, columns, result.store, X, Y, role, first, last, (True, True))[2]
+                         for role in range(2))).reshape(2, QUADS // 2)
+    row = next(row for row in result.rows if (row.sid, row.row) == key)
+    checks.require(tuple(int(v) for v in extra.sum(axis=1)) == row.third_fetch, f"extra cycles of row {key}")
+    return {"ab"[h]: [[int(q), int(extra[h, q])] for q in np.nonzero(extra[h])[0]] for h in range(2)}
+
+
 def write_case_json(path, case, result):
     line_errors = np.concatenate([r.line_errors for r in result.receptions]).tolist()
     document = {
@@ -2183,12 +2347,15 @@ def write_case_json(path, case, result):
     if case.restart_handshakes is not None:
         document["restart_handshakes"] = case.restart_handshakes
     if case.loss_rows:
-        document["loss_rows"] = [{"sid": sid, "row": r, "group": "ab"[group]}
+        document["loss_rows"] = [{"sid": sid, "row": r, "group": "ab"[group],
+                                  "extra_cycles": quad_extra_cycles(case, result, (sid, r))}
                                  for (sid, r), group in sorted(case.loss_rows.items())]
     for key in ("host_commands", "resets", "end_reads"):
         if getattr(case, key):
             document[key] = getattr(case, key)
     document["worst_row"] = case.worst_row
+    if getattr(case, "origin_walks", None):
+        document["column_origin_walks"] = case.origin_walks
     if case.check_saturation:
         document["saturated"] = [int(v) for v in result.saturated]
     if case.histogram:

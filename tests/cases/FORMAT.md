@@ -43,6 +43,7 @@ are hexadecimal without a prefix unless stated otherwise. Fields are separated b
 | `header_errors` | list of 2 ints | headers with a bad CRC in group A and B |
 | `expected` | object | summary of the expected output, see below |
 | `stripes` | list | per stripe: `sid`, `l0`, `nl`, `nr`, `column_origin_min`, `column_origin_max` |
+| `column_origin_walks` | list | optional, per stripe `sid`, `direction` (`"up"` or `"down"`) and `steps`: the column origin of the stripe's rows, in the order they arrive, steps by one column in that direction and never back, at least `steps` times |
 | `counters` | object | optional, statistics at the end of the case, see below |
 | `worst_row` | `[low, high]` or null | bounds of `WORST_ROW` in core cycles, null where the case does not bound it |
 | `saturated` | list of 16 ints | optional, `SATURATED` of each beamlet at the end of the case |
@@ -99,9 +100,10 @@ A `clock_restart` may carry `offset_bytes` too. The clock then stays stopped for
 the gap of record `n` and runs for the rest of the gap, so that it can come back shortly before a
 line.
 
-A `clock_stop` may instead carry `line_bytes` (decimal, 32 to 255), for a cable pulled in the middle
+A `clock_stop` may instead carry `line_bytes` (decimal, 1 to 255), for a cable pulled in the middle
 of a line. The clock then runs for that many bytes of the line of record `n - 1`, its header
-included, and stops for the rest of that line. Record `n - 1` holds the whole line as the front end
+included, and stops for the rest of that line. Below 32 the cut falls inside the header, and
+below 4 inside the sync word. Record `n - 1` holds the whole line as the front end
 would have sent it, and records from `n` on are `-` records as for any stop.
 
 A reset event may carry these keys:
@@ -154,14 +156,21 @@ the row whose `LAST` is the index it relocked on. Every other row must match its
 
 ### Loss rows
 
-Each entry of `loss_rows` is `{"sid": SID, "row": r, "group": "a" or "b"}` (sid and row decimal), a
-row that has started with the group included and is in production when the group goes down.
+Each entry of `loss_rows` is `{"sid": SID, "row": r, "group": "a" or "b", "extra_cycles": {"a": [...],
+"b": [...]}}` (decimal), a row that has started with the group included and is in production when
+the group goes down. `extra_cycles` lists, per half row, `[quad, cycles]` for every quad (0 to 479)
+whose fetch takes cycles beyond one, as the model counts its split fetches.
 `loss_a.txt` and `loss_b.txt` hold, in the format of the expect files, one packet of each loss row
 that the link sends, built by the model with the group left out. A loss row that does not match
 its expected packet must keep the fetch boundary rule of the test plan (*Verification*, Statistics
 and relock): its pixels are those of the expected packet up to a boundary quad of the half row and
 those of the loss packet after it, and its header is the expected one with the group's beamlets
 that the quads from the boundary on use added to the sub-field mask.
+
+The testbench then turns the boundary quads of each half into the cycles, from the row's first
+fetch, in which the loss can have come, with quad `q` first fetched `q` cycles after the first
+fetch plus the extra cycles of the quads before it, and fails the case when the two halves allow
+no common cycle. A loss row without `extra_cycles`, or one that a link does not send, fails too.
 
 ### Counters
 
@@ -175,7 +184,8 @@ a packet cut on the wire included, and that the missing rows form one gap. Where
 ### Statistics
 
 `saturated` counts the pixels that the gain and offset rule saturated, over every line that the
-receiver wrote (the model's written lines, faults included).
+receiver wrote (the model's written lines, faults included), and for a line cut inside its header
+after the sync word (`line_bytes` 4 to 31) the pixels of the cut line before the cut.
 
 `histogram` holds `start_period` and `lines`: the host starts an accumulation of that many lines
 with a write of `HIST_CONTROL` at the end of line `start_period - 1` of group A (it is also listed
