@@ -415,6 +415,11 @@ def statistics_selftests(cases, log_dir):
         d = copy("relock_b_line_rate", "loss_row_other_group")
         edit_case_json(d, lambda case: case["loss_rows"][0].update(group="a"))
         tests.append((d, [], "breaks the fetch boundary rule for the loss of group A"))
+    if "relock_b_header_cut_k21" in by_name:
+        # 20 extra cycles before half B's first quad put its loss after every fetch of half A
+        d = copy("relock_b_header_cut_k21", "loss_halves_apart")
+        edit_case_json(d, lambda case: case["loss_rows"][0]["extra_cycles"].update(b=[[0, 20]]))
+        tests.append((d, [], "loss cycles of the halves do not meet"))
     if "relock_bad_headers" in by_name:
         d = copy("relock_bad_headers", "search_without_bad_headers")
         edit_case_json(d, lambda case: case["relock"].update(relock_lines=case["relock"]["relock_lines"] - 3,
@@ -422,6 +427,17 @@ def statistics_selftests(cases, log_dir):
                                                              ["first_readable_period"] - 3))
         tests.append((d, [], "failure: relock time differs from the model"))
     return tests
+def origin_selftests(cases, log_dir):
+    """A copy of rotation_reverse that states a walk up, for the direction check of the column origin."""
+    by_name = {os.path.basename(os.path.normpath(c)): c for c in cases}
+    if "rotation_reverse" not in by_name:
+        return []
+    d = os.path.join(log_dir, "selftest", "origin_walk_reversed")
+    copy_case(by_name["rotation_reverse"], d)
+    edit_case_json(d, lambda case: case["column_origin_walks"][0].update(direction="up"))
+    return [(d, [], "against a walk up")]
+
+
 def rewrite_capture_byte(path, number, offset):
     with open(path) as handle:
         lines = handle.readlines()
@@ -486,7 +502,8 @@ def main():
     if args.selftest:
         smallest = min(cases, key=lambda c: sum(os.path.getsize(os.path.join(c, f)) for f in os.listdir(c)))
         bad_copies = (selftests(smallest, args.log_dir) + reset_selftests(cases, args.log_dir) +
-                      statistics_selftests(cases, args.log_dir) + host_selftests(cases, args.log_dir))
+                      statistics_selftests(cases, args.log_dir) + host_selftests(cases, args.log_dir) +
+                      origin_selftests(cases, args.log_dir))
         for directory, extra, must_show in bad_copies:
             label = "selftest_" + os.path.basename(directory)
             case_flags = strip_smoke(flags) + extra

@@ -318,10 +318,10 @@ void load_json(Case& c) {
             c.stuck.push_back(s);
         } else if (event.kind == "clock_stop" || event.kind == "clock_restart") {
             if (event.group < 0) throw std::runtime_error("case.json: " + event.kind + " without a group");
-            if (event.line_bytes && (event.kind != "clock_stop" || event.offset_bytes || event.line_bytes < 32 ||
+            if (event.line_bytes && (event.kind != "clock_stop" || event.offset_bytes || event.line_bytes < 1 ||
                                      event.line_bytes >= LINE_BYTES))
                 throw std::runtime_error("case.json: line_bytes belongs to a clock_stop without offset_bytes, "
-                                         "from 32 to 255");
+                                         "from 1 to 255");
         } else if (event.kind == "link_reset_assert" || event.kind == "link_reset_release") {
             if (event.link < 0) throw std::runtime_error("case.json: " + event.kind + " without a link");
         } else if (event.kind == "domain_reset_assert" || event.kind == "domain_reset_release") {
@@ -378,7 +378,33 @@ void load_json(Case& c) {
             l.sid = (uint32_t)m.at("sid").integer();
             l.row = (uint32_t)m.at("row").integer();
             l.group = group_of(m.at("group"), "loss_rows group");
+            if (m.has("extra_cycles")) {
+                l.has_extra = true;
+                for (int h = 0; h < 2; h++) {
+                    l.extra[h].assign(480, 0);
+                    for (const JsonValue& pair : m.at("extra_cycles").at(h ? "b" : "a").list()) {
+                        const auto& item = pair.list();
+                        if (item.size() != 2 || item[0].integer() < 0 || item[0].integer() >= 480 ||
+                            item[1].integer() < 0)
+                            throw std::runtime_error("case.json: bad extra_cycles entry of a loss row");
+                        long quad = (long)item[0].integer();
+                        l.extra[h][quad] = (int)item[1].integer();
+                    }
+                }
+            }
             c.loss_rows.push_back(l);
+        }
+    }
+
+    if (root.has("column_origin_walks")) {
+        for (const JsonValue& m : root.at("column_origin_walks").list()) {
+            OriginWalk w;
+            w.sid = (uint32_t)m.at("sid").integer();
+            std::string direction = m.at("direction").str();
+            w.direction = direction == "up" ? 1 : direction == "down" ? -1 : 0;
+            w.steps = (long)m.at("steps").integer();
+            if (!w.direction || w.steps < 1) throw std::runtime_error("case.json: bad column_origin_walks entry");
+            c.origin_walks.push_back(w);
         }
     }
 

@@ -128,6 +128,15 @@ struct RowRange {
 struct LossRow {
     uint32_t sid = 0, row = 0;
     int group = 0;
+    bool has_extra = false;
+    std::vector<int> extra[2];  // fetch cycles beyond one of each quad, per half row (480 each)
+};
+
+// A stripe whose column origin must step one column at a time in one direction
+struct OriginWalk {
+    uint32_t sid = 0;
+    int direction = 0;  // +1 up, -1 down
+    long steps = 0;     // at least this many steps
 };
 
 struct ExpectedSummary {
@@ -160,6 +169,7 @@ struct Case {
     std::vector<Packet> invalid[2];  // INVALID packets of rows that may leave on the start limit
     std::vector<Packet> alternative[2];  // other packets that a row may arrive as (optional files)
     std::vector<LossRow> loss_rows;
+    std::vector<OriginWalk> origin_walks;
     std::vector<Packet> loss[2];         // the loss rows built with their group left out (optional files)
 
     // Statistics at the end of the case: per group DOWN, RELOCKS, LEFT_OUT, per link ROWS_SENT and

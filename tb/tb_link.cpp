@@ -166,6 +166,53 @@ LossVerdict check_loss_row(int link, int group, const std::array<uint32_t, PACKE
     return v;
 }
 
+LossCycles loss_cycles(const LossVerdict& v, const std::vector<int>& extra) {
+    LossCycles c;
+    constexpr int QUADS = 480;
+    std::vector<long> fetch(QUADS + 1, 0);
+    for (int q = 0; q < QUADS; q++) fetch[q + 1] = fetch[q] + 1 + (q < (int)extra.size() ? extra[q] : 0);
+
+    // With boundary n the loss came after every step of the quads before n and at or before the
+    // first step of those after it
+    c.bounded_below = v.first > 0;
+    c.low = fetch[std::max(v.first, 0)];
+    c.bounded_above = v.last < QUADS;
+    c.high = v.last < QUADS ? fetch[v.last + 1] : fetch[QUADS];
+    return c;
+}
+
+std::string compare_loss_halves(const LossVerdict& a, const LossVerdict& b, const std::vector<int>& extra_a,
+                                const std::vector<int>& extra_b) {
+    if (!a.ok || !b.ok) return "a half row breaks the fetch boundary rule, so the halves cannot be compared";
+    LossCycles ca = loss_cycles(a, extra_a), cb = loss_cycles(b, extra_b);
+    auto range = [](const char* half, const LossCycles& c) {
+        return std::string(half) + " " + (c.bounded_below ? std::to_string(c.low) : "-") + " to " +
+               (c.bounded_above ? std::to_string(c.high) : "-");
+    };
+    bool apart = (ca.bounded_above && cb.bounded_below && ca.high < cb.low) ||
+                 (cb.bounded_above && ca.bounded_below && cb.high < ca.low);
+    if (apart)
+        return "loss cycles of the halves do not meet: " + range("A", ca) + ", " + range("B", cb) +
+               " (boundary quads A " + std::to_string(a.first) + " to " + std::to_string(a.last) + ", B " +
+               std::to_string(b.first) + " to " + std::to_string(b.last) + ")";
+    return "";
+}
+
+std::string check_origin_walk(const std::vector<int32_t>& origins, int direction, long steps) {
+    long taken = 0;
+    for (size_t i = 1; i < origins.size(); i++) {
+        long step = (long)origins[i] - origins[i - 1];
+        if (step == 0) continue;
+        if (step != direction)
+            return "column origin steps from " + std::to_string(origins[i - 1]) + " to " + std::to_string(origins[i]) +
+                   " against a walk " + (direction > 0 ? "up" : "down");
+        taken++;
+    }
+    if (taken < steps)
+        return "column origin steps " + std::to_string(taken) + " times, fewer than " + std::to_string(steps);
+    return "";
+}
+
 RowChecker::RowChecker(int link, const std::vector<Packet>& expected, const std::vector<AllowedMissing>& allowed,
                        long limit_rows, int report_limit, int words_per_row)
     : link_(link), expected_(expected), allowed_(allowed), report_limit_(report_limit),
@@ -272,6 +319,7 @@ void RowChecker::check(const std::vector<uint32_t>& words, uint64_t time_ps) {
         return;
     }
     seen_[i] = true;
+    origins[sid].push_back((int32_t)((uint32_t)header[8] << 24 | header[9] << 16 | header[10] << 8 | header[11]));
     if (required_[i]) required_seen_++;
     counts.rows_checked++;
     if ((long)i < last_index_) {
@@ -297,8 +345,11 @@ void RowChecker::check(const std::vector<uint32_t>& words, uint64_t time_ps) {
         }
     }
     auto loss = losses_.find((uint64_t)sid << 32 | row);
+    if (loss != losses_.end())
+        loss_verdicts[loss->first] = check_loss_row(link_, loss->second.second, want.words, loss->second.first->words,
+                                                    packet);
     if (loss != losses_.end() && want.words != packet) {
-        LossVerdict v = check_loss_row(link_, loss->second.second, want.words, loss->second.first->words, packet);
+        const LossVerdict& v = loss_verdicts[loss->first];
         char group = "AB"[loss->second.second];
         if (v.ok) {
             counts.rows_loss++;

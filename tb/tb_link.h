@@ -51,6 +51,24 @@ LossVerdict check_loss_row(int link, int group, const std::array<uint32_t, PACKE
                            const std::array<uint32_t, PACKET_WORDS>& left_out,
                            const std::array<uint32_t, PACKET_WORDS>& got);
 
+// Both half engines make their first fetch of a row in the same cycle and see a group loss in the
+// same cycle, and quad q of a half is first fetched q cycles after the first fetch plus the extra
+// cycles of the split quads before it. These are the cycles, from the first fetch, at which the loss
+// can have reached a half row with the verdict's boundary quads. An open range has no upper end.
+struct LossCycles {
+    long low = 0, high = 0;
+    bool bounded_below = true, bounded_above = true;
+};
+LossCycles loss_cycles(const LossVerdict& v, const std::vector<int>& extra);
+
+// Empty when the two halves of a loss row allow one common loss cycle, else the reason
+std::string compare_loss_halves(const LossVerdict& a, const LossVerdict& b, const std::vector<int>& extra_a,
+                                const std::vector<int>& extra_b);
+
+// Empty when the column origins of a stripe, in the order of their rows, step by one column in
+// `direction` (+1 or -1) and never back, at least `steps` times, else the reason
+std::string check_origin_walk(const std::vector<int32_t>& origins, int direction, long steps);
+
 class RowChecker {
 public:
     RowChecker(int link, const std::vector<Packet>& expected, const std::vector<AllowedMissing>& allowed,
@@ -80,6 +98,8 @@ public:
 
     LinkCounts counts;
     std::vector<std::string> notes;
+    std::map<uint64_t, LossVerdict> loss_verdicts;      // every loss row received, by sid << 32 | row
+    std::map<uint32_t, std::vector<int32_t>> origins;   // column origin of each expected row, per sid
 
 private:
     int link_;

@@ -1017,6 +1017,45 @@ int main(int argc, char** argv) {
         total.header_crc_bad += k.header_crc_bad;
         total.payload_crc_bad += k.payload_crc_bad;
     }
+
+    // Both halves of a loss row saw the loss in one cycle
+    for (const LossRow& l : c.loss_rows) {
+        uint64_t key = (uint64_t)l.sid << 32 | l.row;
+        std::string where = "loss row sid " + std::to_string(l.sid) + " row " + std::to_string(l.row);
+        auto a = checker[0].loss_verdicts.find(key), b = checker[1].loss_verdicts.find(key);
+        if (a == checker[0].loss_verdicts.end() || b == checker[1].loss_verdicts.end()) {
+            failures.push_back(where + ": not received on both links, so its halves cannot be compared");
+            continue;
+        }
+        if (!l.has_extra) {
+            failures.push_back(where + ": the case gives no extra_cycles, so its halves cannot be compared");
+            continue;
+        }
+        std::string why = compare_loss_halves(a->second, b->second, l.extra[0], l.extra[1]);
+        LossCycles ca = loss_cycles(a->second, l.extra[0]), cb = loss_cycles(b->second, l.extra[1]);
+        std::printf("%s: loss cycles from the first fetch, A %s to %s, B %s to %s%s\n", where.c_str(),
+                    ca.bounded_below ? std::to_string(ca.low).c_str() : "-",
+                    ca.bounded_above ? std::to_string(ca.high).c_str() : "-",
+                    cb.bounded_below ? std::to_string(cb.low).c_str() : "-",
+                    cb.bounded_above ? std::to_string(cb.high).c_str() : "-", why.empty() ? ", they meet" : "");
+        if (!why.empty()) failures.push_back(where + ": " + why);
+    }
+
+    for (const OriginWalk& w : c.origin_walks) {
+        for (int link = 0; link < 2; link++) {
+            auto found = checker[link].origins.find(w.sid);
+            std::string why = found == checker[link].origins.end()
+                                  ? "no row received"
+                                  : check_origin_walk(found->second, w.direction, w.steps);
+            if (!why.empty())
+                failures.push_back(std::string("link ") + (link ? "B" : "A") + " stripe " + std::to_string(w.sid) +
+                                   ": " + why);
+            else if (link == 0)
+                std::printf("stripe %u: column origin %d to %d, walking %s as the case states\n", w.sid,
+                            found->second.front(), found->second.back(), w.direction > 0 ? "up" : "down");
+        }
+    }
+
     for (int link = 0; link < 2; link++) {
         std::printf("link %c clock: %.5f MHz over %ld edges, longest half period %.3f ns\n", 'A' + link,
                     decoder[link].clock_mhz(), decoder[link].edges,

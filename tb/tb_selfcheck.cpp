@@ -340,6 +340,52 @@ int main() {
                "the row checker reports a loss row that breaks the rule as a mismatch");
     }
 
+    // The two halves of a loss row against each other
+    {
+        auto verdict = [](int first, int last) {
+            LossVerdict v;
+            v.ok = true;
+            v.first = first;
+            v.last = last;
+            return v;
+        };
+        std::vector<int> none(480, 0), split(480, 0);
+        split[10] = 1;
+        expect(compare_loss_halves(verdict(150, 150), verdict(1, 480), none, none).empty(),
+               "a half of link B flagged from quad 1 on or not at all meets link A's boundary at quad 150");
+        std::string why = compare_loss_halves(verdict(150, 150), verdict(0, 0), none, none);
+        expect(why.find("do not meet") != std::string::npos,
+               "link B flagged from its first quad breaks link A's boundary at quad 150: " + why);
+        why = compare_loss_halves(verdict(0, 479), verdict(470, 470), none, none);
+        expect(why.empty(), "link A with its last quad flagged meets link B's boundary at quad 470");
+        why = compare_loss_halves(verdict(480, 480), verdict(470, 470), none, none);
+        expect(why.find("do not meet") != std::string::npos,
+               "link A with its last quad kept breaks link B's boundary at quad 470: " + why);
+        expect(compare_loss_halves(verdict(150, 150), verdict(151, 151), split, none).empty() &&
+                   !compare_loss_halves(verdict(150, 150), verdict(149, 149), split, none).empty(),
+               "a split quad before the boundary moves link A's loss cycles one later");
+        LossVerdict broken = verdict(150, 150);
+        broken.ok = false;
+        expect(!compare_loss_halves(broken, verdict(1, 480), none, none).empty(),
+               "halves that break the rule are not compared");
+        LossCycles c = loss_cycles(verdict(150, 151), split);
+        expect(c.bounded_below && c.bounded_above && c.low == 151 && c.high == 153,
+               "loss cycles of boundary quads 150 to 151 after one split quad");
+    }
+
+    // Direction of the column origin walk
+    {
+        std::vector<int32_t> up = {0, 0, 1, 1, 2}, down = {-3, -3, -4, -4}, back = {0, 1, 0, 1};
+        expect(check_origin_walk(up, 1, 2).empty() && check_origin_walk(down, -1, 1).empty(),
+               "origins walking up and down as stated");
+        std::string why = check_origin_walk(up, -1, 1);
+        expect(why.find("against a walk down") != std::string::npos, "a walk up fails as a walk down: " + why);
+        why = check_origin_walk(down, 1, 1);
+        expect(why.find("against a walk up") != std::string::npos, "a walk down fails as a walk up: " + why);
+        expect(!check_origin_walk(back, 1, 1).empty(), "a step back fails");
+        expect(!check_origin_walk(up, 1, 3).empty(), "fewer steps than stated fail");
+    }
+
     std::printf("RESULT tb-selfcheck %s %d checks, %d failed\n", failures ? "FAIL" : "PASS", checks, failures);
     return failures ? 1 : 0;
 }
