@@ -9,7 +9,8 @@ R14 to R20 came up while the specification was written, R21 to R26 while
 the model and the RTL were written and run, R27 to R30 in the review of
 host sessions, R31 when the resets were reworked, and R32 when the
 cases beyond the limit of clipped rows ran. R33 to R35 came from the
-review of the 21-knot image. The last column says which of
+review of the 21-knot image, and R36 to R38 when cables were pulled inside
+a line header. The last column says which of
 the named tests have run and passed. A name without a result has not been
 run, mostly because the case does not exist yet (see the known issues in
 the README).
@@ -488,3 +489,54 @@ the README).
        0x01000011 and 0x02000015 against the table's values, and the
        top-level testbench compares bits 7 to 0 with every case's knot
        count.
+   * - R36
+     - Group B's cable is pulled 12 bytes into the header of line 15 at the
+       6.4 us line period, with group B 1 us behind group A. Line 14 is
+       never ended, so the RTL starts the row whose ``LAST`` is line 14
+       only when the toggle monitor takes group B down. The schedule model
+       waits for a group that cannot end ``LAST`` only when its clock
+       stopped after that line's header, so it starts the row with group
+       A's end of line 14, 58.3 cycles before the RTL, and ``make
+       tb-trace`` fails the row.
+     - low
+     - Not fixed yet. The proposed fix counts a clock stop whose
+       ``line_bytes`` is below 32 from ``LAST = first - 2`` in
+       ``Timeline.lost``. Until then the committed header cut cases put the
+       pulled group 1 us ahead, where the row waits for the other group's
+       end.
+     - ``relock_b_header_cut_k21`` (group B ahead) and
+       ``relock_a_header_cut`` pass ``make tb-trace`` within 0.5 cycles.
+       A copy of the first with group B behind fails it by 58.3 cycles on
+       row 9 (run record *Origin and relock cases*).
+   * - R37
+     - The receiver is not reset until the edge clock restart stops its
+       clock, about 0.3 us after the clock returns, and meanwhile it takes
+       the returning bytes as the rest of the cut line. With the first 64
+       pixels of the returning line at 255, a cut 12 bytes into a header
+       adds 1 saturated pixel a beamlet, and cuts 4 and 20 bytes in add 3,
+       that are no pixels of any line. A running histogram counts them
+       too, and a cut from byte 19 to 31 of a header can be completed into
+       a header error.
+     - low
+     - The specification bounds them (up to 13 bytes, 9 pixels). Holding
+       the receiver in reset through its window reset while the core sees
+       the group's clock stopped would remove them, because that reset
+       asserts without a clock. Not changed in the RTL.
+     - ``relock_a_header_cut`` and ``relock_b_header_cut_k21`` keep the
+       returning pixels below saturation and pass with exact counts. The
+       three copies with saturated returning pixels read 1, 3 and 3 more
+       a beamlet than the model.
+   * - R38
+     - A cut inside the sync word of a line (2 bytes in, no idle byte
+       before it) leaves the last two pixels of the line before in the
+       receiver's four-byte pixel delay. The first returning byte breaks
+       the sync word, and the loss of that gap error drops them from the
+       saturation counts and a running histogram, although the line was
+       received whole.
+     - low
+     - The specification states it (up to ``4 - C - G`` pixels). Taking
+       the loss off the sample outputs, and leaving it on the line buffer
+       writes, would count them. Not changed in the RTL.
+     - ``relock_a_header_cut`` keeps those pixels below saturation and
+       passes. Its copy with the last 8 pixels of line 14 at 255 reads 2
+       fewer a beamlet than the model.

@@ -377,6 +377,30 @@ group's pixels, and its sub-field mask adds the group's beamlets used from
 there. Rows made after the loss never read a line of the group from before
 it, because the loss cleared the group's tags.
 
+The two halves of that row see the loss in the same cycle. Both half engines
+make the first fetch of a row in the same core cycle, every fetch checks the
+slots against one table in the row engine, and each half then fetches its
+quads in order, one a cycle. A quad that needs more than one block of two
+lines and two words on one of its ports (a split fetch) takes one cycle for
+each block of its busier port. So quad ``q`` of a half is first fetched
+``q + s(q)`` cycles after the row's first fetch, where ``s(q)`` counts the
+cycles beyond one of the quads before it, and a loss in cycle ``t`` reaches
+every fetch step of either half from cycle ``t`` on and none before it. What
+is free is the order of the steps of a split quad, which decides which of its
+pixels still have the group, and the cycle of the loss itself, which follows
+the toggle monitor or the event FIFO. Note that half B uses group A only in
+its first quad (the seam of beamlets 7 and 8) and half A uses group B only in
+its last, so the two boundaries constrain each other only when a loss of group
+A comes in the first cycles of the row or one of group B in its last. For
+example, a loss in cycle 466 of a row without split fetches flags half B from
+quad 466 on and quad 479 of half A, while a loss in cycle 481 leaves half A
+whole.
+
+A cable pulled inside a line header ends no line, because the line before is
+ended only by the check of that header. That line has been written whole but
+never becomes readable, its row leaves the group out, and the row in
+production at the loss is the one before it.
+
 Comparator links
 ----------------
 
@@ -534,6 +558,42 @@ Worst row              the longest row in core cycles, as defined under
 Saturation is counted in the ``det`` domain and crosses to ``core`` as a
 Gray-coded running count that the core accumulates, so nothing seen before a
 reset or a clock stop is lost.
+
+A pixel is counted when it leaves the gain stage of a line that the receiver
+writes, and the receiver takes a line's pixels as they arrive, from the end
+of its sync word on and while it is still reading the header, because pixel
+``n`` travels beside frame byte ``n``. A line whose cable is pulled after its
+first ``C`` bytes therefore gives these counts:
+
+======================  =======================================================
+Cut                     Pixels of the cut line at the gain stage
+======================  =======================================================
+``C`` < 4, inside the   none, because the line never starts. A returning byte
+sync word               soon breaks the sync word, a gap error, which drops
+                        up to ``4 - C - G`` last pixels of the line before
+                        that were still in the receiver's four-byte pixel
+                        delay (``G`` idle bytes between the two lines)
+4 <= ``C`` <= 251       pixels 0 to ``C - 1``, all of them, the last four
+                        once the clock returns and pushes them out of the
+                        pixel delay
+252 <= ``C`` <= 255     pixels 0 to 251, and those of 252 to ``C - 1`` that
+                        leave the pixel delay before a returning byte breaks
+                        the gap rule
+======================  =======================================================
+
+The receiver is not reset until the edge clock restart stops its clock, so it
+takes the first bytes of the returning traffic as the rest of the cut line.
+That takes at most 305 ns from the first returning edge: up to 50 ns to the
+next toggle of the clock monitor's divider, 33 ns through its synchronizer,
+22 ns to the restart request, and four ``osc`` cycles (160 ns, with 40 ns of
+phase) through the request's synchronizer, the sequencer's hold and its stop
+register. So up to 13 bytes pass, and up to 9 of them reach the gain stage
+as further pixels of the cut line, counted if they saturate. A cut from byte
+19 to 31 of a header can be completed this way, with a bad CRC, and then
+counts one header error. These bytes cannot be known in advance, so their
+counts are bounded here rather than fixed. The relock cases keep the first
+pixels of the returning line below saturation, and their counts are then
+exact.
 
 Ethernet host port
 ------------------

@@ -139,10 +139,13 @@ a wrong reply to an access around a reset, a deadline of 50 us in place of
 to pass, a relock limit below the measured time, the relock timed on the wrong
 group, a loss row's packet without its group replaced by the expected one or
 named for the other group, relock figures without the search delay, one
-restart handshake too many), and each copy must fail for its own reason.
-``tb/tb_selfcheck.cpp`` also feeds the fetch boundary rule loss rows made by
-hand, one that keeps it and six that break it, and a good and a bad one
-through the row checker.
+restart handshake too many, a loss row whose half B is given 20 extra cycles
+before its first quad, a column origin walk stated the wrong way), and each
+copy must fail for its own reason. ``tb/tb_selfcheck.cpp`` also feeds the
+fetch boundary rule loss rows made by hand, one that keeps it and six that
+break it, and a good and a bad one through the row checker, pairs of half row
+boundaries that meet in one loss cycle and three that do not, and column
+origins that walk with and against the stated direction.
 
 Statistics and relock
 ~~~~~~~~~~~~~~~~~~~~~
@@ -200,6 +203,40 @@ that the pixels allow and accepts the packet if the mask fits one of them,
 and the log names the range (for example quad 150 to 151 of link A's half
 for group A). A row whose pixels of the group are all used before the loss,
 such as link B's half for group A, simply matches its expected packet.
+
+The two halves are then compared with each other, by the rule of *Assembler
+specification* (Group loss and relock) that both see the loss in the same
+cycle. The case gives, for each loss row, the quads of each half whose fetch
+takes more than one cycle (``extra_cycles``, from the model's split fetches).
+The testbench turns each half's range of boundary quads into the range of
+cycles after the row's first fetch in which the loss can have come, with
+quad ``q`` first fetched ``q`` cycles after the first fetch plus the extra
+cycles before it, and the two ranges must meet. The log gives both, for
+example ``A - to 480, B 466 to 468`` for a loss of group B that half A saw
+in its last quad. Because half B uses group A only in its first quad and half
+A uses group B only in its last, the comparison narrows a loss of group B
+near the end of a row and one of group A in the first cycles, and elsewhere
+one half gives only an open range. ``relock_b_header_cut_k21`` puts a loss of
+group B in cycle 466 to 468, so quad 479 of half A must be flagged, and the
+bad copy with 20 extra cycles before half B's first quad fails it.
+
+A cable pulled inside a header ends no line, so the line before the header is
+written but never readable and its row leaves the group out, and the row in
+production at the loss is the one before. ``relock_a_header_cut`` pulls group
+A 2 bytes into a header, inside the sync word, and ``relock_b_header_cut_k21``
+pulls group B 12 bytes in, after the index and the stage position. Both check
+the saturation counts with the cut line's pixels that the specification
+counts (none and pixels 0 to 11), with those pixels saturated on the wire. The
+specification bounds, but cannot fix, the bytes of the returning line that the
+receiver takes as the rest of the cut line before the edge clock restart, and
+the last pixels of the line before that a cut inside the sync word can drop,
+so both cases keep those pixels below saturation. In
+``relock_b_header_cut_k21`` group B leads group A by 1 us, because the
+schedule model takes a group that cannot end ``LAST`` to be waited for only
+when its clock stopped after that line's header (a cut inside the header of
+the next line is not modelled), and with group B behind A the row whose
+``LAST`` is the unended line starts 58 cycles later in the RTL than in the
+model (a trace of that copy).
 
 Rows made after a relock read none of the group's lines from before the
 loss, because the loss cleared their tags. The plain stripes of the other
@@ -295,6 +332,10 @@ then reaches the board with every later command.
      - the rotation's sign turned (-6 mrad), so that the column origin walks down one column at a time and never up, from 0 to -1 at row 84 of 96 rows and from 0 to -17 over 2,800 rows, bit-exact, ``WORST_ROW`` between 480 and 560
      - CI (96 rows), release
      - generated, passes (worst row 536 and 537 cycles in 96 rows, 537 in 2,800 rows)
+   * - ``column_origin``, ``column_origin_k21``
+     - two stripes of 130 rows at 3.9 mrad (``SIN`` of exactly 2^16 and -2^16 units), the column origin walking up from 0 to +1 at row 128, whose origin lies half way at 0.5, and down from -3 to -4 at row 129, with row 128 half way at -3.5 and rounded up to -3, bit-exact, the direction of each walk checked on both links, ``WORST_ROW`` between 480 and 560
+     - CI
+     - generated, passes (worst row 533 cycles)
    * - ``displacement``
      - the full +-12-line displacement with a queued row, bit-exact and no flags
      - CI
@@ -443,6 +484,10 @@ then reaches the board with every later command.
      - a cable pull at the 6.4 us line period 128 bytes into a line (the third at full rotation with knot distortion), the row in production keeping the fetch boundary rule, the clock back as a line starts and that line missed, the relock time at most 16 lines and equal to the model's, every row of the other group bit-exact and on time, and the edge clock restart through all four phases of its handshake, over Ethernet
      - CI
      - generated
+   * - ``relock_a_header_cut``, ``relock_b_header_cut_k21``
+     - a cable pull at the 6.4 us line period inside a header, 2 bytes in (inside the sync word, 17 knots) and 12 bytes in (21 knots), the line before written but never ended and its row leaving the group out, the row before it in production at the loss and keeping the fetch boundary rule in both halves and their comparison, the saturation counts with the cut line's pixels that reach the gain stage (none and 12 a beamlet), the relock within 16 lines and equal to the model's, the other group bit-exact and on time, over Ethernet
+     - CI
+     - generated, passes (relock 5 line starts, loss in cycles 442 to 444 and 466 to 468 of the row)
    * - ``relock_bad_headers``
      - after a cable pull, a bad header CRC and a good header with a wrong index while the receiver searches for two good consecutive headers, the lock three lines later (7 line starts against 4), the bad header counted, the other group and both links unaffected, over Ethernet
      - CI
