@@ -392,9 +392,9 @@ the toggle monitor or the event FIFO. Note that half B uses group A only in
 its first quad (the seam of beamlets 7 and 8) and half A uses group B only in
 its last, so the two boundaries constrain each other only when a loss of group
 A comes in the first cycles of the row or one of group B in its last. For
-example, a loss in cycle 466 of a row without split fetches flags half B from
-quad 466 on and quad 479 of half A, while a loss in cycle 481 leaves half A
-whole.
+example, a loss of group B in cycle 466 of a row without split fetches flags
+half B from quad 466 on and quad 479 of half A, while one in cycle 481 leaves
+half A whole.
 
 A cable pulled inside a line header ends no line, because the line before is
 ended only by the check of that header. That line has been written whole but
@@ -591,9 +591,8 @@ register. So up to 13 bytes pass, and up to 9 of them reach the gain stage
 as further pixels of the cut line, counted if they saturate. A cut from byte
 19 to 31 of a header can be completed this way, with a bad CRC, and then
 counts one header error. These bytes cannot be known in advance, so their
-counts are bounded here rather than fixed. The relock cases keep the first
-pixels of the returning line below saturation, and their counts are then
-exact.
+counts are bounded here rather than fixed. A running histogram takes the same
+pixels as the saturation counts.
 
 Ethernet host port
 ------------------
