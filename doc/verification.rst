@@ -223,15 +223,16 @@ bad copy with 20 extra cycles before half B's first quad fails it.
 A cable pulled inside a header ends no line, so the line before the header is
 written but never readable and its row leaves the group out, and the row in
 production at the loss is the one before. ``relock_a_header_cut`` pulls group
-A 2 bytes into a header, inside the sync word, and ``relock_b_header_cut_k21``
-pulls group B 12 bytes in, after the index and the stage position. Both check
+A 2 bytes into a header, inside the sync word, and ``relock_b_header_cut`` and
+``relock_b_header_cut_k21`` pull group B 12 bytes in, after the index and the
+stage position. Both check
 the saturation counts with the cut line's pixels that the specification
 counts (none and pixels 0 to 11), with those pixels saturated on the wire. The
 specification bounds, but cannot fix, the bytes of the returning line that the
 receiver takes as the rest of the cut line before the edge clock restart, and
 the last pixels of the line before that a cut inside the sync word can drop,
-so both cases keep those pixels below saturation. In
-``relock_b_header_cut_k21`` group B leads group A by 1 us, because the
+so the cases keep those pixels below saturation. In the two cases of group
+B, group B leads group A by 1 us, because the
 schedule model takes a group that cannot end ``LAST`` to be waited for only
 when its clock stopped after that line's header (a cut inside the header of
 the next line is not modelled), and with group B behind A the row whose
@@ -484,10 +485,10 @@ then reaches the board with every later command.
      - a cable pull at the 6.4 us line period 128 bytes into a line (the third at full rotation with knot distortion), the row in production keeping the fetch boundary rule, the clock back as a line starts and that line missed, the relock time at most 16 lines and equal to the model's, every row of the other group bit-exact and on time, and the edge clock restart through all four phases of its handshake, over Ethernet
      - CI
      - generated
-   * - ``relock_a_header_cut``, ``relock_b_header_cut_k21``
-     - a cable pull at the 6.4 us line period inside a header, 2 bytes in (inside the sync word, 17 knots) and 12 bytes in (21 knots), the line before written but never ended and its row leaving the group out, the row before it in production at the loss and keeping the fetch boundary rule in both halves and their comparison, the saturation counts with the cut line's pixels that reach the gain stage (none and 12 a beamlet), the relock within 16 lines and equal to the model's, the other group bit-exact and on time, over Ethernet
+   * - ``relock_a_header_cut``, ``relock_b_header_cut``, ``relock_b_header_cut_k21``
+     - a cable pull at the 6.4 us line period inside a header, 2 bytes in for group A (inside the sync word, 17 knots) and 12 bytes in for group B (17 and 21 knots), the line before written but never ended and its row leaving the group out, the row before it in production at the loss and keeping the fetch boundary rule in both halves and their comparison, the saturation counts with the cut line's pixels that reach the gain stage (none and 12 a beamlet), the relock within 16 lines and equal to the model's, the other group bit-exact and on time, over Ethernet
      - CI
-     - generated, passes (relock 5 line starts, loss in cycles 442 to 444 and 466 to 468 of the row)
+     - generated, passes (relock 5 line starts, loss in cycles 442 to 444, 470 to 472 and 466 to 468 of the row)
    * - ``relock_bad_headers``
      - after a cable pull, a bad header CRC and a good header with a wrong index while the receiver searches for two good consecutive headers, the lock three lines later (7 line starts against 4), the bad header counted, the other group and both links unaffected, over Ethernet
      - CI

@@ -2033,7 +2033,7 @@ EXPECTATIONS = {
     "relock_a_line_rate_rotated": relock_at_line_rate,
     "relock_bad_headers": relock_with_bad_headers,
     "relock_a_header_cut": header_cut_counts,
-    "relock_b_header_cut_k21": header_cut_counts,
+    "relock_b_header_cut": header_cut_counts,
     "row_counts_link_reset": counts_across_link_reset,
     "relock_a": other_group_clean,
     "relock_b": other_group_clean,
@@ -2109,6 +2109,7 @@ COMMITTED_CASES = {
     "relock_a_line_rate_rotated": lambda: relock_line_rate(0, rotated=True),
     "relock_bad_headers": relock_bad_headers,
     "relock_a_header_cut": lambda: relock_header_cut(0, 17, 2),
+    "relock_b_header_cut": lambda: relock_header_cut(1, 17, 12),
     "relock_b_header_cut_k21": lambda: relock_header_cut(1, 21, 12),
     "row_counts_link_reset": row_counts_link_reset,
     "reset_sdram_rd_ethernet": lambda: side_domain_reset("sdram_rd", host="ethernet"),
@@ -2182,7 +2183,7 @@ WORST_ROW_CASES = {"displacement", "stuck_pair", "header_error", "stripe_boundar
 ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "reset_eth_rx_ethernet", "repeat_reset",
                   "repeat_capture_start", "sys_reset", "host_restart", "histogram", "relock_a", "relock_b",
                   "relock_a_line_rate", "relock_b_line_rate", "relock_a_line_rate_rotated",
-                  "relock_bad_headers", "relock_a_header_cut", "relock_b_header_cut_k21", "session_restart", "session_repeated_open", "session_stale_command",
+                  "relock_bad_headers", "relock_a_header_cut", "relock_b_header_cut", "session_restart", "session_repeated_open", "session_stale_command",
                   "session_takeover", "session_power_cycle", "reset_sys_osc_ethernet", "reset_eth_rx_osc"}
 ETHERNET_CASES |= {name + "_k21" for name in ETHERNET_CASES if name + "_k21" in COMMITTED_CASES}
 

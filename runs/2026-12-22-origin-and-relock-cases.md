@@ -49,7 +49,7 @@ loss row sid 661 row 9: loss cycles from the first fetch, A 150 to 152, B - to -
 Half B uses group A only in its first quad and half A uses group B only in
 its last, so a range is open on one side wherever the group's beamlets of
 that half were all fetched before the loss. The comparison narrows only a
-loss of group B near the end of a row, as in `relock_b_header_cut_k21`,
+loss of group B near the end of a row, as in the two group B header cuts,
 where quad 479 of half A must be flagged. A copy of `relock_b_line_rate`
 with 300 extra cycles before half B's first quad passes the testbench of
 9a327fe and fails this one:
@@ -61,13 +61,13 @@ failure: loss row sid 662 row 9: loss cycles of the halves do not meet: A - to 4
 ## Cable pulled inside a header
 
 `relock_a_header_cut` cuts group A 2 bytes into the header of line period 15
-(inside the sync word, 17 knots), and `relock_b_header_cut_k21` cuts group B
-12 bytes in (21 knots). Line period 14 is written but never ended, its row
+(inside the sync word, 17 knots), and `relock_b_header_cut` and
+`relock_b_header_cut_k21` cut group B 12 bytes in (17 and 21 knots). Line period 14 is written but never ended, its row
 leaves the group out, and the row of period 13 is in production at the loss.
 The cut line's pixels before the cut are saturated on the wire, and the
 expected counts add what the specification counts: none for a cut inside
-the sync word and pixels 0 to 11 for the second case. Both pass with exact
-counts and relock in 5 line starts.
+the sync word and pixels 0 to 11 for the second case. All three pass with
+exact counts and relock in 5 line starts.
 
 ```
 saturated pixels: 52 392 23 294 284 300 104 348 25 25 47 31 19 33 89 118 (case: 52 392 23 294 284 300 104 348 25 25 47 31 19 33 89 118)
@@ -112,9 +112,10 @@ for group A's end.
 | Run | Result |
 |---|---|
 | `make tb-run`, the 4 new cases and the 5 whose `case.json` gained a key | 9 pass: `column_origin` 31.6 s, `column_origin_k21` 36.6 s, `relock_a_header_cut` 9.5 s, `relock_b_header_cut_k21` 8.4 s of wall time, worst row 533 and 524 cycles |
-| `make tb-trace` on the same 9 | 9 pass, worst start difference 1.3 cycles (`column_origin_k21`), 0.0 and 0.5 for the header cuts |
+| `make tb-run`, `relock_b_header_cut` (added last) | pass, 9.8 s, loss cycles A - to 480, B 470 to 472 |
+| `make tb-trace` on the same 10 | 10 pass, worst start difference 1.3 cycles (`column_origin_k21`), 0.0, 0.8 and 0.5 for the header cuts |
 | `make tb-selfcheck` | 36 checks pass, 12 of them new (loss halves and origin walk) |
-| `make sim-ci` (images without coverage) | 143 passed, 0 failed: 92 cases and 51 self-tests, 12 min 13 s, the cases 935 s of wall time in all |
+| `make sim-ci` (images without coverage), before `relock_b_header_cut` | 143 passed, 0 failed: 92 cases and 51 self-tests, 12 min 13 s, the cases 935 s of wall time in all |
 | `make model-test` | 166 passed |
 | long `rotation_full` and `rotation_full_reverse` cases, 17 and 21 knots, with their stated walks | 4 pass, 2,800 rows a link each, worst row 537 cycles, 12 min on 2 cores |
 
@@ -123,7 +124,7 @@ for group A's end.
 | origin above 0, on a tie of -3.5 | no case | `column_origin`, `_k21` pass bit for bit |
 | direction of a walk | only `rotation_reverse` (down) in the generator | every walk, in the generator and the testbench, both links |
 | halves of a loss row compared | no | loss cycles must meet, 3 existing loss rows and 2 new |
-| cut inside a header | `case.json` refused (`line_bytes` from 32) | 2 and 12 bytes in, both pass |
+| cut inside a header | `case.json` refused (`line_bytes` from 32) | 2 and 12 bytes in, three cases pass |
 | saturation of a cut line | not fixed, not checked | specified (exact up to the cut, bounded after it), checked exactly |
 
 The long runs were:
@@ -148,8 +149,8 @@ changed.
 ## Not checked
 
 `make ci` did not run as a whole here, so synthesis, coverage and the planted
-bugs are not rerun with the new cases, and `make tb-trace` ran on the 9 cases
-above only. No header cut ran for group B at 17 knots or group A at 21, nor
+bugs are not rerun with the new cases, and `make tb-trace` ran on the 10 cases
+above only. No header cut ran for group A at 21 knots, nor
 from byte 19 to 31, where the specification allows a header error, nor in
 the last four bytes of a line. The returning bytes were measured at three cut
 positions only. No origin above +1, walk up from a positive `CBASE`, or tie
