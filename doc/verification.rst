@@ -225,19 +225,18 @@ written but never readable and its row leaves the group out, and the row in
 production at the loss is the one before. ``relock_a_header_cut`` pulls group
 A 2 bytes into a header, inside the sync word, and ``relock_b_header_cut`` and
 ``relock_b_header_cut_k21`` pull group B 12 bytes in, after the index and the
-stage position. Both check
-the saturation counts with the cut line's pixels that the specification
-counts (none and pixels 0 to 11), with those pixels saturated on the wire. The
-specification bounds, but cannot fix, the bytes of the returning line that the
-receiver takes as the rest of the cut line before the edge clock restart, and
-the last pixels of the line before that a cut inside the sync word can drop,
-so the cases keep those pixels below saturation. In the two cases of group
-B, group B leads group A by 1 us, because the
-schedule model takes a group that cannot end ``LAST`` to be waited for only
-when its clock stopped after that line's header (a cut inside the header of
-the next line is not modelled), and with group B behind A the row whose
-``LAST`` is the unended line starts 58 cycles later in the RTL than in the
-model (a trace of that copy).
+stage position. All three check the saturation counts with the cut line's
+pixels that the specification counts (none and pixels 0 to 11), with those
+pixels saturated on the wire. The specification bounds, but cannot fix, the
+bytes of the returning line that the receiver takes as the rest of the cut
+line before the edge clock restart, and the last pixels of the line before
+that a cut inside the sync word can drop, so the cases keep those pixels
+below saturation. In the two cases of group B, group B leads group A by
+1 us, because the schedule model takes a group that cannot end ``LAST`` to be
+waited for only when its clock stopped after that line's header (a cut inside
+the header of the next line is not modelled). With group B behind A, the row
+whose ``LAST`` is the unended line starts 58 cycles later in the RTL than in
+the model, as a trace of such a copy showed.
 
 Rows made after a relock read none of the group's lines from before the
 loss, because the loss cleared their tags. The plain stripes of the other
