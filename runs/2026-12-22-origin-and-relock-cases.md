@@ -116,6 +116,7 @@ for group A's end.
 | `make tb-trace` on the same 10 | 10 pass, worst start difference 1.3 cycles (`column_origin_k21`), 0.0, 0.8 and 0.5 for the header cuts |
 | `make tb-selfcheck` | 36 checks pass, 12 of them new (loss halves and origin walk) |
 | `make sim-ci` (images without coverage), before `relock_b_header_cut` | 143 passed, 0 failed: 92 cases and 51 self-tests, 12 min 13 s, the cases 935 s of wall time in all |
+| `make coverage-sim` on the 5 new cases (coverage images, as CI runs them) | 5 pass, 48.0, 44.8, 13.3, 12.5 and 8.5 s of wall time, and the 9 self-tests drawn from them pass |
 | `make model-test` | 166 passed |
 | long `rotation_full` and `rotation_full_reverse` cases, 17 and 21 knots, with their stated walks | 4 pass, 2,800 rows a link each, worst row 537 cycles, 12 min on 2 cores |
 
@@ -126,6 +127,10 @@ for group A's end.
 | halves of a loss row compared | no | loss cycles must meet, 3 existing loss rows and 2 new |
 | cut inside a header | `case.json` refused (`line_bytes` from 32) | 2 and 12 bytes in, three cases pass |
 | saturation of a cut line | not fixed, not checked | specified (exact up to the cut, bounded after it), checked exactly |
+
+In CI the new cases add about 127 s of simulation on the coverage images, the
+two bad copies about 31 s, and planted bug M4, which runs every passing case,
+about 90 s, all spread over the 8 jobs, against the 931 s of the last CI run.
 
 The long runs were:
 
