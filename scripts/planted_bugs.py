@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Plant bugs in copies of the design and check that CI's checks catch each one.
 
-'draw' picks lines and a fault for each from a fixed list of operators and appends
-them to the committed table. 'run' applies every row of the table to its own copy of
+'draw' picks lines, from the whole design or from given lines of one file, and a fault
+for each from a fixed list of operators, and appends them to the committed table. 'run' applies every row of the table to its own copy of
 the tree and runs the checks that must catch it.
 """
 import argparse
@@ -145,11 +145,40 @@ def read_table():
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
+def line_ranges(text):
+    """Line numbers of a list such as 75-77,87 (ranges inclusive)."""
+    numbers = set()
+    for part in text.split(","):
+        match = re.fullmatch(r"\s*(\d+)\s*(?:-\s*(\d+)\s*)?", part)
+        if not match or int(match.group(2) or match.group(1)) < int(match.group(1)):
+            raise SystemExit(f"planted bugs: '{part}' in --lines is not a line or a range of lines")
+        numbers.update(range(int(match.group(1)), int(match.group(2) or match.group(1)) + 1))
+    return numbers
+
+
 def draw(args):
     rows = read_table()
     rng = random.Random(args.seed)
     rtl = sorted(os.path.join(d, f) for d, _, fs in os.walk("rtl") for f in fs if f.endswith(".sv"))
     pools = {"rtl": list(candidates(rtl)), "lpf": list(candidates(["constraints/assembler.lpf"]))}
+
+    # A draw inside one piece of logic takes its lines from that file only
+    if args.file:
+        if not os.path.isfile(args.file):
+            raise SystemExit(f"planted bugs: no file {args.file}")
+        numbers = line_ranges(args.lines) if args.lines else None
+        kind = kind_of(args.file)
+        pools = {kind: [c for c in pools[kind] if c[0] == os.path.normpath(args.file)
+                        and (numbers is None or c[1] in numbers)]}
+        pools.setdefault("rtl" if kind == "lpf" else "lpf", [])
+        if not pools[kind]:
+            raise SystemExit(f"planted bugs: no line of {args.file} in '{args.lines}' takes an operator")
+        print(f"planted bugs: drawing from {len(pools[kind])} faults of {args.file}", file=sys.stderr)
+    elif args.lines:
+        raise SystemExit("planted bugs: --lines needs --file")
+    for kind, count in (("lpf", args.constraints), ("rtl", args.rtl)):
+        if count and not pools[kind]:
+            raise SystemExit(f"planted bugs: no {kind} line to draw from")
     next_id = max([int(r["id"][1:]) for r in rows] + [0]) + 1
     wanted = [("lpf", args.constraints)] + [("rtl", args.rtl)]
     with_header = not os.path.exists(TABLE)
@@ -263,6 +292,8 @@ def main():
     d.add_argument("--seed", type=int, required=True)
     d.add_argument("--rtl", type=int, default=2)
     d.add_argument("--constraints", type=int, default=1)
+    d.add_argument("--file", help="draw only lines of this file")
+    d.add_argument("--lines", help="and only these lines of it, for example 75-77,87")
     r = sub.add_parser("run")
     r.add_argument("--only", nargs="*")
     r.add_argument("--timeout", type=int, default=3000)
