@@ -173,6 +173,11 @@ HostCommand host_command(const JsonValue& v) {
         if (v.at("second_host").kind != JsonValue::BOOL) throw std::runtime_error("case.json: second_host is true or false");
         h.station = v.at("second_host").boolean ? 1 : 0;
     }
+    if (v.has("concurrent")) {
+        if (v.at("concurrent").kind != JsonValue::BOOL || h.station != 1)
+            throw std::runtime_error("case.json: concurrent is true or false, on a command of the second host");
+        h.concurrent = v.at("concurrent").boolean;
+    }
     if (v.has("lost_replies")) h.lost_replies = (int)v.at("lost_replies").integer();
     if (v.has("before_reset")) {
         h.before_reset = v.at("before_reset").str();

@@ -93,6 +93,7 @@ struct HostCommand {
     double gap_ns = 2000;     // from a reply to the next copy
     double timeout_us = -1;   // -1: the host's default
     int station = 0;          // 1: sent by the second host
+    bool concurrent = false;  // the second host sends it while a command of the first is in flight
     int lost_replies = 0;     // replies lost before the host sees them, each followed by a resend
     bool answered = true;     // false: the command must be dropped without a reply
     int status = 0;

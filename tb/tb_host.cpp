@@ -81,9 +81,10 @@ void HostPort::capture_read(int slot, uint32_t first_record, uint16_t count, Don
 
 void HostPort::numbered(uint8_t opcode, uint16_t count, uint16_t address, uint32_t first_record,
                         const std::vector<uint32_t>& data, Done done, int station, int lose_replies,
-                        double timeout_ps) {
+                        double timeout_ps, int sender) {
     Command c;
     c.station = station;
+    c.sender = sender;
     c.lose_replies = lose_replies;
     c.timeout_ps = timeout_ps;
     c.opcode = opcode;
@@ -92,15 +93,16 @@ void HostPort::numbered(uint8_t opcode, uint16_t count, uint16_t address, uint32
     c.first = first_record;
     c.data = data;
     c.done = done;
-    queue_.push_back(c);
+    senders_[sender].queue.push_back(c);
 }
 
 void HostPort::raw(uint32_t sequence, uint8_t opcode, uint16_t count, uint16_t address, uint32_t first_record,
                    uint16_t session, const std::vector<uint32_t>& data, Done done, double timeout_ps, int station,
-                   int lose_replies) {
+                   int lose_replies, int sender) {
     Command c;
     c.numbered = false;
     c.station = station;
+    c.sender = sender;
     c.lose_replies = lose_replies;
     c.timeout_ps = timeout_ps;
     c.sequence = sequence;
@@ -111,7 +113,7 @@ void HostPort::raw(uint32_t sequence, uint8_t opcode, uint16_t count, uint16_t a
     c.session = session;
     c.data = data;
     c.done = done;
-    queue_.push_back(c);
+    senders_[sender].queue.push_back(c);
 }
 
 // splitmix64, high half
@@ -123,20 +125,22 @@ uint32_t HostPort::draw_open() {
     return (uint32_t)(z >> 32);
 }
 
-void HostPort::open_session(Done done, int station, int lose_replies, double timeout_ps) {
-    queue_.push_back(open_command(done, station, lose_replies, timeout_ps, 1));
+void HostPort::open_session(Done done, int station, int lose_replies, double timeout_ps, int sender) {
+    senders_[sender].queue.push_back(open_command(done, station, lose_replies, timeout_ps, 1, sender));
 }
 
 // The open names the station's session, 0 when it knows none. A SESSION reply carries the
 // board's session, and the open goes again at once with the same number, naming that session.
-HostPort::Command HostPort::open_command(Done done, int station, int lose_replies, double timeout_ps, int opens) {
+HostPort::Command HostPort::open_command(Done done, int station, int lose_replies, double timeout_ps, int opens,
+                                         int sender) {
     Command c;
     c.open = true;
     c.station = station;
+    c.sender = sender;
     c.lose_replies = lose_replies;
     c.timeout_ps = timeout_ps;
     c.opcode = OPCODE_OPEN_SESSION;
-    c.done = [this, done, station, timeout_ps, opens](const HostReply& answer) {
+    c.done = [this, done, station, timeout_ps, opens, sender](const HostReply& answer) {
         HostReply reply = answer;
         reply.opens = opens;
         HostStation& s = stations[station];
@@ -145,7 +149,7 @@ HostPort::Command HostPort::open_command(Done done, int station, int lose_replie
             std::printf("host %d: open %08X refused, the board is in session %u\n", station, reply.command_sequence,
                         reply.session);
             s.next_session = reply.session;
-            queue_.push_front(open_command(done, station, 0, timeout_ps, 2));
+            senders_[sender].queue.push_front(open_command(done, station, 0, timeout_ps, 2, sender));
             return;
         }
         if (open_reply && reply.status == STATUS_OK) {
@@ -160,17 +164,22 @@ HostPort::Command HostPort::open_command(Done done, int station, int lose_replie
 
 // A command of the station still queued or waiting is forgotten, and its late reply counts as stray
 void HostPort::restart(uint32_t sequence, int station) {
-    size_t forgotten = outstanding_ && current_.station == station;
-    for (auto it = queue_.begin(); it != queue_.end();) {
-        if (it->station == station) {
-            it = queue_.erase(it);
+    size_t forgotten = 0;
+    for (Sender& sender : senders_) {
+        for (auto it = sender.queue.begin(); it != sender.queue.end();) {
+            if (it->station == station) {
+                it = sender.queue.erase(it);
+                forgotten++;
+            } else {
+                ++it;
+            }
+        }
+        if (sender.outstanding && sender.current.station == station) {
+            sender.outstanding = false;
             forgotten++;
-        } else {
-            ++it;
         }
     }
     if (forgotten) std::printf("host %d: restarted with %zu commands queued or waiting\n", station, forgotten);
-    if (outstanding_ && current_.station == station) outstanding_ = false;
     if (station == 0) {
         waiting_arp_ = false;
         arp_pending_ = false;
@@ -182,7 +191,11 @@ void HostPort::restart(uint32_t sequence, int station) {
     s.open_drawn = false;
 }
 
-bool HostPort::idle() const { return queue_.empty() && !outstanding_; }
+bool HostPort::idle() const {
+    for (const Sender& sender : senders_)
+        if (!sender.queue.empty() || sender.outstanding) return false;
+    return true;
+}
 
 void HostPort::phy_reset(bool in_reset, double now_ps) {
     // Link up some time after the PHY leaves reset
@@ -231,43 +244,36 @@ void HostPort::poll(double now_ps) {
         action();
     }
 
-    // A command whose reply was lost goes again with its number
-    if (outstanding_ && now_ps > deadline_ps_ && current_.sends <= current_.lose_replies) {
-        outstanding_ = false;
-        std::printf("host %d: command %08X sent again at %.3f us\n", current_.station, current_.sequence,
-                    now_ps * 1e-6);
-        queue_.push_front(current_);
-    }
-    if (outstanding_ && now_ps > deadline_ps_) {
-        outstanding_ = false;
-        timeouts++;
-        std::printf("host: no reply to command %u (opcode %02X, address %04X) at %.3f us\n", current_.sequence,
-                    current_.opcode, current_.address, now_ps * 1e-6);
-        HostReply reply;
-        reply.received_ps = now_ps;
-        reply.command_sequence = current_.sequence;
-        reply.command_session = current_.session;
-        reply.sends = current_.sends;
-        Done done = current_.done;
-        if (done) done(reply);
-    }
+    for (Sender& sender : senders_) expire(sender, now_ps);
     if (phy_in_reset_ || now_ps < phy_ready_ps_ || !line_.empty()) return;
 
     if (waiting_arp_ && now_ps > arp_deadline_ps_) {
         waiting_arp_ = false;
         if (now_ps - arp_started_ps_ > timeout_ps) {
             problem("no ARP reply from the board");
-            std::deque<Command> failed;
-            failed.swap(queue_);
-            for (Command& c : failed) {
-                HostReply reply;
-                reply.received_ps = now_ps;
-                if (c.done) c.done(reply);
+            for (Sender& sender : senders_) {
+                std::deque<Command> failed;
+                failed.swap(sender.queue);
+                for (Command& c : failed) {
+                    HostReply reply;
+                    reply.received_ps = now_ps;
+                    if (c.done) c.done(reply);
+                }
             }
             return;
         }
     }
-    if (outstanding_ || waiting_arp_ || queue_.empty()) return;
+    if (waiting_arp_) return;
+
+    // One frame at a time on the wire, sender 0 first
+    Sender* ready = nullptr;
+    for (Sender& sender : senders_) {
+        if (!sender.outstanding && !sender.queue.empty()) {
+            ready = &sender;
+            break;
+        }
+    }
+    if (!ready) return;
 
     if (board_mac == 0) {
         if (arp_requests == 0 || !arp_pending_) arp_started_ps_ = now_ps;
@@ -279,25 +285,51 @@ void HostPort::poll(double now_ps) {
     }
     arp_pending_ = false;
 
-    current_ = queue_.front();
-    queue_.pop_front();
-    HostStation& station = stations[current_.station];
-    if (current_.open) {
+    Command& current = ready->current;
+    current = ready->queue.front();
+    ready->queue.pop_front();
+    HostStation& station = stations[current.station];
+    if (current.open) {
         if (!station.open_drawn) {
             station.open_sequence = draw_open();
             station.open_drawn = true;
         }
-        current_.sequence = station.open_sequence;
-        current_.session = station.next_session;
-    } else if (current_.numbered) {
-        current_.sequence = station.next_sequence++;
-        current_.session = station.next_session;
+        current.sequence = station.open_sequence;
+        current.session = station.next_session;
+    } else if (current.numbered) {
+        current.sequence = station.next_sequence++;
+        current.session = station.next_session;
     }
-    current_.open = current_.numbered = false;
-    current_.sends++;
-    send_command(current_);
-    outstanding_ = true;
-    deadline_ps_ = now_ps + line_.size() * 4 * quarter_ps_ + (current_.timeout_ps > 0 ? current_.timeout_ps : timeout_ps);
+    current.open = current.numbered = false;
+    current.sends++;
+    send_command(current);
+    current.sent_ps = now_ps + line_.size() * 4 * quarter_ps_;
+    ready->outstanding = true;
+    ready->deadline_ps = now_ps + line_.size() * 4 * quarter_ps_ + (current.timeout_ps > 0 ? current.timeout_ps : timeout_ps);
+}
+
+// A command whose reply was lost goes again with its number, and one that gets none at all fails
+void HostPort::expire(Sender& sender, double now_ps) {
+    if (!sender.outstanding || now_ps <= sender.deadline_ps) return;
+    Command& current = sender.current;
+    sender.outstanding = false;
+    if (current.sends <= current.lose_replies) {
+        std::printf("host %d: command %08X sent again at %.3f us\n", current.station, current.sequence,
+                    now_ps * 1e-6);
+        sender.queue.push_front(current);
+        return;
+    }
+    timeouts++;
+    std::printf("host: no reply to command %u (opcode %02X, address %04X) at %.3f us\n", current.sequence,
+                current.opcode, current.address, now_ps * 1e-6);
+    HostReply reply;
+    reply.received_ps = now_ps;
+    reply.command_sequence = current.sequence;
+    reply.command_session = current.session;
+    reply.sends = current.sends;
+    reply.sent_ps = current.sent_ps;
+    Done done = current.done;
+    if (done) done(reply);
 }
 
 void HostPort::send_frame(const std::vector<uint8_t>& body) {
@@ -509,31 +541,40 @@ void HostPort::take_reply(const std::vector<uint8_t>& body, double now_ps) {
         for (size_t i = 0; i + 4 <= reply.bytes.size(); i += 4) reply.words.push_back((uint32_t)get(reply.bytes, i, 4));
     }
     replies++;
-    if (!outstanding_ || reply.sequence != current_.sequence || addressee != current_.station) {
+    Sender* waiting = nullptr;
+    for (Sender& sender : senders_) {
+        if (sender.outstanding && reply.sequence == sender.current.sequence && addressee == sender.current.station) {
+            waiting = &sender;
+            break;
+        }
+    }
+    if (!waiting) {
         stray_replies++;
         std::printf("host %d: reply to command %08X, which is not waiting for one\n", addressee, reply.sequence);
         return;
     }
-    if (current_.sends <= current_.lose_replies) {
+    Command& current = waiting->current;
+    if (current.sends <= current.lose_replies) {
         lost_replies++;
         std::printf("host %d: reply to command %08X lost on its way\n", addressee, reply.sequence);
         return;
     }
-    outstanding_ = false;
-    reply.command_sequence = current_.sequence;
-    reply.command_session = current_.session;
-    reply.sends = current_.sends;
+    waiting->outstanding = false;
+    reply.command_sequence = current.sequence;
+    reply.command_session = current.session;
+    reply.sends = current.sends;
+    reply.sent_ps = current.sent_ps;
 
     // SESSION for a command of the host's own session means that another host or a power cycle
     // moved the board on, so the host forgets its session and its open number
     HostStation& station = stations[addressee];
-    if (reply.status == STATUS_SESSION && current_.opcode != OPCODE_OPEN_SESSION &&
-        current_.session == station.next_session) {
-        std::printf("host %d: session %u refused, the board is in another\n", addressee, current_.session);
+    if (reply.status == STATUS_SESSION && current.opcode != OPCODE_OPEN_SESSION &&
+        current.session == station.next_session) {
+        std::printf("host %d: session %u refused, the board is in another\n", addressee, current.session);
         station.next_session = 0;
         station.open_drawn = false;
     }
-    Done done = current_.done;
+    Done done = current.done;
     if (done) done(reply);
 }
 

@@ -17,6 +17,7 @@ struct HostReply {
     std::vector<uint32_t> words;  // register read data
     std::vector<uint8_t> bytes;   // payload after the 16-byte header
     double received_ps = -1;      // end of the reply frame, or of the wait
+    double sent_ps = -1;          // end of the last copy of the command on the PHY's receive pins
     uint32_t command_sequence = 0;  // as the host sent them
     uint16_t command_session = 0;
     int sends = 0;  // copies sent, counting those after a lost reply
@@ -66,14 +67,14 @@ public:
     void capture_read(int slot, uint32_t first_record, uint16_t count, Done done);
     void numbered(uint8_t opcode, uint16_t count, uint16_t address, uint32_t first_record,
                   const std::vector<uint32_t>& data, Done done, int station = 0, int lose_replies = 0,
-                  double timeout_ps = -1);
+                  double timeout_ps = -1, int sender = 0);
 
     // The first lose_replies replies are lost on their way, and the command is sent again with its
     // number after each time-out
     void raw(uint32_t sequence, uint8_t opcode, uint16_t count, uint16_t address, uint32_t first_record,
              uint16_t session, const std::vector<uint32_t>& data, Done done, double timeout_ps = -1,
-             int station = 0, int lose_replies = 0);
-    void open_session(Done done, int station = 0, int lose_replies = 0, double timeout_ps = -1);
+             int station = 0, int lose_replies = 0, int sender = 0);
+    void open_session(Done done, int station = 0, int lose_replies = 0, double timeout_ps = -1, int sender = 0);
     void restart(uint32_t next_sequence, int station = 0);
 
     // Open numbers come from one seeded generator shared by both stations, in the order the
@@ -101,7 +102,11 @@ public:
     double timeout_ps = 2e9;
     double arp_retry_ps = 100e6;
 
-    // Station 1 is a second host program on another machine, which takes the board over
+    // Station 1 is a second host program on another machine, which takes the board over.
+    // Sender 0 sends the commands of both stations one at a time. Sender 1 is the second host's
+    // own, so that its command can reach the board while one of sender 0 waits for its reply,
+    // the two frames following each other on the PHY's receive side as through a switch.
+    static constexpr int SENDERS = 2;
     HostStation stations[2] = {{0x020000000010ull, 0xC0A80A01, 0xC001}, {0x020000000020ull, 0xC0A80A02, 0xC002}};
     uint64_t board_mac = 0;  // learned from the ARP reply
     uint32_t board_ip = 0xC0A80A32;
@@ -120,6 +125,7 @@ private:
         bool numbered = true;
         bool open = false;  // takes the station's open number and session when it goes out
         int station = 0;
+        int sender = 0;
         int lose_replies = 0;
         int sends = 0;
         uint32_t sequence = 0;
@@ -128,6 +134,7 @@ private:
         uint32_t first = 0;
         std::vector<uint32_t> data;
         double timeout_ps = -1;
+        double sent_ps = -1;
         Done done;
     };
 
@@ -139,7 +146,16 @@ private:
     void take_reply(const std::vector<uint8_t>& body, double now_ps);
     void take_arp(const std::vector<uint8_t>& body);
     void problem(const std::string& text);
-    Command open_command(Done done, int station, int lose_replies, double timeout_ps, int opens);
+    Command open_command(Done done, int station, int lose_replies, double timeout_ps, int opens, int sender);
+
+    // Commands waiting to go out and the one waiting for its reply
+    struct Sender {
+        std::deque<Command> queue;
+        bool outstanding = false;
+        Command current;
+        double deadline_ps = 0;
+    };
+    void expire(Sender& sender, double now_ps);
 
     // Receive pins
     double quarter_ps_;
@@ -153,10 +169,7 @@ private:
     // Host state
     double now_ps_ = 0;
     std::vector<std::pair<double, std::function<void()>>> timers_;
-    std::deque<Command> queue_;
-    bool outstanding_ = false;
-    Command current_;
-    double deadline_ps_ = 0;
+    Sender senders_[SENDERS];
     bool waiting_arp_ = false, arp_pending_ = false;
     double arp_deadline_ps_ = 0, arp_started_ps_ = 0;
     uint16_t ip_identification_ = 0x1000;

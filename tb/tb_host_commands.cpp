@@ -27,7 +27,7 @@ public:
             s.spec = &h;
             char what[96];
             std::snprintf(what, sizeof what, "host command %02X to %04X at period %ld%s", h.opcode, h.address, h.period,
-                          h.station ? " from the second host" : "");
+                          h.concurrent ? " from the second host, concurrent" : h.station ? " from the second host" : "");
             s.what = what;
             sent_.push_back(std::make_shared<Sent>(s));
         }
@@ -60,6 +60,8 @@ public:
                 fail(s->what + ": " + std::to_string(s->copies_done) + " of " + std::to_string(s->spec->copies) +
                      " copies done by the end of the case");
         if (end_reads_done_ != context.c.end_reads.size()) fail("end reads not all done");
+        for (auto& s : sent_)
+            if (s->spec->concurrent && s->copies_done > 0) check_overlap(*s);
         for (const auto& r : context.c.resets) {
             long seen = context.reset_starts ? (long)context.reset_starts[r.first].size() : -1;
             std::printf("resets of reset bit %d: %ld after the load (case: %ld)\n", r.first, seen, r.second);
@@ -90,16 +92,17 @@ private:
         auto done = [this, &host, s](const HostReply& reply) { take(host, s, reply); };
         double timeout_ps = h.timeout_us > 0 ? h.timeout_us * 1e6 : -1;
         HostStation& station = host.stations[h.station];
+        int sender = h.concurrent ? 1 : 0;
         if (h.sequence >= 0 || h.session >= 0) {
             uint32_t sequence = h.sequence >= 0 ? (uint32_t)h.sequence : station.next_sequence++;
             uint16_t session = h.session >= 0 ? (uint16_t)h.session : station.next_session;
             host.raw(sequence, (uint8_t)h.opcode, h.count, h.address, h.first, session, h.data, done, timeout_ps,
-                     h.station, h.lost_replies);
+                     h.station, h.lost_replies, sender);
         } else if (h.opcode == OPCODE_OPEN_SESSION) {
-            host.open_session(done, h.station, h.lost_replies, timeout_ps);
+            host.open_session(done, h.station, h.lost_replies, timeout_ps, sender);
         } else {
             host.numbered((uint8_t)h.opcode, h.count, h.address, h.first, h.data, done, h.station, h.lost_replies,
-                          timeout_ps);
+                          timeout_ps, sender);
         }
     }
 
@@ -130,11 +133,35 @@ private:
                 host.raw(first.command_sequence, (uint8_t)command.opcode, command.count, command.address,
                          command.first, first.command_session, command.data,
                          [this, &host, s](const HostReply& again) { take(host, s, again); },
-                         command.timeout_us > 0 ? command.timeout_us * 1e6 : -1, command.station);
+                         command.timeout_us > 0 ? command.timeout_us * 1e6 : -1, command.station, 0,
+                         command.concurrent ? 1 : 0);
             });
         } else {
             s->finished = true;
         }
+    }
+
+    // A concurrent command must reach the board while a command of the first host runs, and is
+    // answered only after that command
+    void check_overlap(const Sent& c) {
+        const Sent* running = nullptr;
+        for (auto& s : sent_) {
+            const HostReply& f = s->first;
+            if (s->spec->station == 0 && s->copies_done > 0 && f.answered && f.sent_ps < c.first.sent_ps &&
+                c.first.sent_ps < f.received_ps)
+                running = s.get();
+        }
+        if (!running) {
+            fail(c.what + ": no command of the first host was in flight when it reached the board at " +
+                 std::to_string(c.first.sent_ps * 1e-6) + " us");
+            return;
+        }
+        std::printf("%s: reached the board at %.3f us, while %s ran (sent by %.3f us, reply at %.3f us), own reply "
+                    "at %.3f us\n",
+                    c.what.c_str(), c.first.sent_ps * 1e-6, running->what.c_str(), running->first.sent_ps * 1e-6,
+                    running->first.received_ps * 1e-6, c.first.received_ps * 1e-6);
+        if (c.first.answered && c.first.received_ps < running->first.received_ps)
+            fail(c.what + ": answered before " + running->what);
     }
 
     void check_first(const Sent& s, const HostReply& reply) {

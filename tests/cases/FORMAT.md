@@ -243,6 +243,7 @@ the host has queued. The keys are listed below, numbers in decimal.
 | `timeout_us` | time the host waits for each reply, default 500 |
 | `lost_replies` | the first this many replies are lost before the host sees them, and the command goes again with its number after each time-out, default 0 |
 | `second_host` | true when a second host program, with its own MAC, IP address and UDP port, sends the command |
+| `concurrent` | true when the second host sends the command on its own, without waiting for a command of the first host that is in flight (needs `second_host`), see below |
 | `before_reset` | a domain whose reset must start after the first reply has been received, and must start |
 | `reply` | the reply of the first copy, or null when the command must be dropped without one |
 
@@ -299,8 +300,11 @@ The two hosts draw their open numbers from one splitmix64 generator seeded with 
 number being the upper 32 bits of an output, in the order in which the opens go out. The first
 open after power-on makes the session given by the low 16 bits of its number (1 if they are 0), so
 the generator of the cases predicts every session from the seed. Both hosts go through the one
-host model and send one command at a time, so an open of the second host never arrives while a
-command of the first runs in the port.
+host model and send one command at a time, except a `concurrent` command. The second host sends
+that one from its own sender as soon as the receive wire is free, and the two frames follow each
+other on the PHY as through a switch. The testbench then requires that the command's frame ended
+while a command of the first host was in flight (after that command's frame and before its
+reply) and that its own reply came after the reply to that command.
 
 ## regs.txt
 
