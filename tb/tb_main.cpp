@@ -22,6 +22,10 @@
 #include "tb_link.h"
 #include "tb_stats.h"
 
+// Initial values of the whole model and the settling of its logic, as Verilator generates them
+void Vtb_top___024root___eval_static(Vtb_top___024root* vlSelf);
+void Vtb_top___024root___eval_settle(Vtb_top___024root* vlSelf);
+
 namespace {
 
 struct Options {
@@ -473,9 +477,27 @@ int main(int argc, char** argv) {
 
     // reset_n is the board's power-on reset, which clears the state that only a power cycle clears
     bool restart_link_clocks = false;
+    int violations_before_power = 0, sdram_errors_before_power = 0;
     auto board_power = [&](bool on, double time_ps) {
         char when[64];
         std::snprintf(when, sizeof when, "%.3f us", time_ps * 1e-6);
+
+        // Power returning configures the FPGA again, which sets every register that has an initial
+        // value and no reset, so the model's initial values are applied once more while reset_n is
+        // still low. The SDRAM and PLL models start again with them, as the parts do on the board.
+        // The testbench's own counters start again too, so their counts so far are kept.
+        if (on) {
+            bool sdram_was_initialized = top->sdram_initialized;
+            violations_before_power += top->reset_violations;
+            sdram_errors_before_power += top->sdram_errors;
+            Vtb_top___024root___eval_static(top->rootp);
+            Vtb_top___024root___eval_settle(top->rootp);
+            top->eval();
+            std::printf("power on at %s: initial values applied again, SDRAM model %s before, %s now\n", when,
+                        sdram_was_initialized ? "initialized" : "not initialized",
+                        top->sdram_initialized ? "initialized" : "not initialized");
+            if (top->sdram_initialized) failures.push_back("the initial values were not applied at power-on");
+        }
         top->ext_rst_n = on;
         top->eval();
         restart_link_clocks |= on;
@@ -1173,8 +1195,9 @@ int main(int argc, char** argv) {
         if (wrong_taps) failures.push_back("DELAYF taps differ from the DELAY registers");
     }
     if (reset_events && !top->probes_present) failures.push_back("reset events need the RTL probes of tb_top");
-    std::printf("reset probes: %d transfers taken while in reset\n", top->reset_violations);
-    if (top->reset_violations) failures.push_back("a port took a transfer while in reset");
+    int reset_violations = violations_before_power + top->reset_violations;
+    std::printf("reset probes: %d transfers taken while in reset\n", reset_violations);
+    if (reset_violations) failures.push_back("a port took a transfer while in reset");
     long broken_gaps = checker[0].counts.broken_gaps + checker[1].counts.broken_gaps;
     if (broken_gaps) failures.push_back("rows lost to a reset do not form one gap");
 
@@ -1184,9 +1207,10 @@ int main(int argc, char** argv) {
     capture_sdram_check(sdram_scope != nullptr, [](uint32_t address) { return (uint16_t)tb_sdram_word(address); },
                         {top->sdram_write_bursts, (double)top->sdram_first_write_ps, (double)top->sdram_last_write_ps});
 
+    int sdram_errors = sdram_errors_before_power + top->sdram_errors;
     std::printf("SDRAM model: %d commands, %d faults, initialization sequence %s\n", top->sdram_commands,
-                top->sdram_errors, top->sdram_initialized ? "complete" : "not complete");
-    if (top->sdram_errors) failures.push_back("SDRAM model faults");
+                sdram_errors, top->sdram_initialized ? "complete" : "not complete");
+    if (sdram_errors) failures.push_back("SDRAM model faults");
     // After a sys reset the controller waits 200 us again, which outlasts the shorter cases
     if (!top->sdram_initialized && reset_starts[5].empty())
         failures.push_back("the SDRAM model never saw the whole initialization sequence");
