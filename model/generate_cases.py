@@ -896,6 +896,58 @@ def capture_slow_trigger(knots=17):
                      knots, [stripe], varied_levels(rng), rng, noise=2, trigger_ns=RESET_TRIGGER_NS,
                      periods=periods)
     return with_capture(case, setup)
+def capture_settings_running(knots=17):
+    """Capture settings and commands written while a capture runs.
+
+    The writes come about six records into the capture. A line count below the records already
+    written, or one above them, would leave the writer's registered slot full comparison behind
+    if it were taken, so both are refused, as are new beamlets, a start and an arm. A line count
+    written once the capture is done is taken, for the next capture.
+    """
+    rng = np.random.default_rng(351)
+    setup = CaptureSetup([4, 11], CAPTURE_LINES, CAPTURE_TRIGGER, 3_000)
+    setting = capture.beamlets_word(setup.beamlets)
+    during = CAPTURE_TRIGGER + 7
+    after = setup.trigger_period + setup.lines + 4
+    stripe = Stripe(L0=FIRST_INDEX + CAPTURE_TRIGGER - 2, NL=24, NR=22, SID=0x0351, geometry=Geometry(knots),
+                    THETA=4_194, OY=lines(0.5), PY=1)
+    periods = max(periods_needed([stripe]), after + 4)
+    case = make_case("capture_settings_running",
+                     "Capture of beamlets 4 (group A) and 11 (group B), 20 lines each, started by the "
+                     "trigger pin. About six records in, CAPTURE_LINES is written with 2 and with 8, "
+                     "CAPTURE_BEAMLETS with other beamlets and CAPTURE_COMMAND with a start and an arm. "
+                     "Each is refused, the settings read back unchanged, and the capture ends done with "
+                     "20 whole records per slot. CAPTURE_LINES written after the capture is taken.",
+                     knots, [stripe], varied_levels(rng), rng, noise=2, periods=periods)
+    case = with_capture(case, setup)
+
+    def refused_write(address, value):
+        return {"period": during, "opcode": OPCODE_WRITE, "address": address, "data": [value],
+                "reply": {"status": register_cases.REFUSED, "count": 0}}
+
+    def state_read(period, state):
+        return {"period": period, "opcode": OPCODE_READ, "address": register_cases.REG_CAPTURE_STATUS,
+                "reply": {"status": STATUS_OK, "count": 1, "words": [state], "mask": 0b1111}}
+
+    case.host_commands = [
+        state_read(during, 2),
+        refused_write(register_cases.REG_CAPTURE_LINES, 2),
+        refused_write(register_cases.REG_CAPTURE_LINES, 8),
+        refused_write(register_cases.REG_CAPTURE_BEAMLETS, capture.beamlets_word([5, 10])),
+        refused_write(register_cases.REG_CAPTURE_COMMAND, 2),
+        refused_write(register_cases.REG_CAPTURE_COMMAND, 1),
+        read_register(during, register_cases.REG_CAPTURE_LINES, setup.lines),
+        read_register(during, register_cases.REG_CAPTURE_BEAMLETS, setting),
+        state_read(during, 2),
+        {"period": after, "opcode": OPCODE_WRITE, "address": register_cases.REG_CAPTURE_LINES, "data": [5],
+         "reply": {"status": STATUS_OK, "count": 1}},
+        read_register(after, register_cases.REG_CAPTURE_LINES, 5),
+        read_register(after, register_cases.REG_CAPTURE_COUNT[0], setup.lines),
+        state_read(after, 3),
+    ]
+    return case
+
+
 def clipped_rows_skipped(knots=17):
     """Rows half a line apart, nearly all clipped to the stripe's last line, then a plain stripe."""
     rng = np.random.default_rng(311)
@@ -1623,6 +1675,50 @@ def session_takeover():
                      host_seed=seed)
 
 
+def session_open_during_command():
+    seed = 0x040A
+    start = LEAD_LINES + 2
+    first = first_session(next(open_numbers(seed)))
+    taken = following_session(first)
+    third = following_session(taken)
+    knots = 17 * 17
+    table = [(0x00010003 * k + 0x00200040) & 0xFFFFFFFF for k in range(knots)]
+    marker = 0x5A5A0001
+    long_write = {"period": start + 2, "opcode": OPCODE_WRITE, "address": register_cases.REG_KNOT,
+                  "data": table}
+    served = start + 12
+
+    # The second host knows the session and names it, so that its open runs at once
+    def from_second_host(period, sequence, command):
+        return dict(command, period=period, sequence=sequence, session=taken, second_host=True)
+
+    return host_case("session_open_during_command",
+                     f"The host writes the {knots} knots of the shadow table in one command of session "
+                     f"{first}, and a second host's open naming that session reaches the port while the "
+                     f"write runs. The write finishes and is answered in session {first}, and only then "
+                     f"is the open answered with session {taken}. The open forgot the write, so "
+                     f"LAST_SEQUENCE reads 0 in the new session, and a repeat of the write names the old "
+                     f"session and gets SESSION without running, which the knot that the second host "
+                     f"wrote in between shows. The first host then opens session {third}.",
+                     seed,
+                     [open_session(start, first, 1),
+                      dict(long_write, reply={"status": STATUS_OK, "count": knots, "session": first}),
+                      {"period": start + 2, "opcode": OPCODE_OPEN_SESSION, "sequence": 0x7E5A0B01,
+                       "session": first, "second_host": True, "concurrent": True,
+                       "reply": {"status": STATUS_OK, "session": taken}},
+                      from_second_host(served, 1, read_register(0, REG_LAST_SEQUENCE, 0)),
+                      from_second_host(served + 1, 2, {"opcode": OPCODE_WRITE, "address": register_cases.REG_KNOT,
+                                                       "data": [marker], "reply": {"status": STATUS_OK, "count": 1}}),
+                      refused(dict(long_write, period=served + 2, sequence=1, session=first), first),
+                      from_second_host(served + 3, 3, read_register(0, register_cases.REG_KNOT, marker)),
+                      from_second_host(served + 4, 4, read_register(0, register_cases.REG_KNOT + knots - 1,
+                                                                    table[-1])),
+                      from_second_host(served + 5, 5, read_register(0, REG_LAST_SEQUENCE, 4)),
+                      open_session(served + 6, third, 2)],
+                     host_seed=seed, periods=served + 10,
+                     end_reads=[{"addr": REG_SESSION, "rdata": third}])
+
+
 # Case expectations
 
 # Register paths and capture
@@ -1982,6 +2078,7 @@ COMMITTED_CASES = {
     "capture_one_group": capture_one_group,
     "capture_relock": capture_relock,
     "capture_slow_trigger": capture_slow_trigger,
+    "capture_settings_running": capture_settings_running,
     "register_paths": register_paths,
     "core_error_codes": core_error_codes,
     "capture_refresh": capture_refresh,
@@ -1990,6 +2087,7 @@ COMMITTED_CASES = {
     "session_stale_command": session_stale_command,
     "session_takeover": session_takeover,
     "session_power_cycle": session_power_cycle,
+    "session_open_during_command": session_open_during_command,
     "stripe_taken_late_k21": stripe_taken_late_k21,
     "stripe_taken_late_six_k21": stripe_taken_late_six_k21,
     "clipped_rows_skipped_k21": clipped_rows_skipped_k21,
@@ -2038,7 +2136,8 @@ ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "reset_eth_
                   "repeat_capture_start", "sys_reset", "host_restart", "histogram", "relock_a", "relock_b",
                   "relock_a_line_rate", "relock_b_line_rate", "relock_a_line_rate_rotated",
                   "relock_bad_headers", "session_restart", "session_repeated_open", "session_stale_command",
-                  "session_takeover", "session_power_cycle", "reset_sys_osc_ethernet", "reset_eth_rx_osc"}
+                  "session_takeover", "session_power_cycle", "reset_sys_osc_ethernet", "reset_eth_rx_osc",
+                  "session_open_during_command"}
 ETHERNET_CASES |= {name + "_k21" for name in ETHERNET_CASES if name + "_k21" in COMMITTED_CASES}
 
 BUILD_CASES = {
