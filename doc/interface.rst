@@ -357,6 +357,10 @@ Capture read (0x03) while a capture is armed   ``BUSY``, nothing is read, and th
 or running
 ``CAPTURE_BEAMLETS`` or ``CAPTURE_LINES``      Refused, the settings of the running capture are kept.
 written while armed or running
+Capture arm or start while a capture is armed  Refused. The capture goes on with its settings and counts.
+or running
+``CAPTURE_LINES`` written after a capture has  Taken for the next capture. The counts of the ended capture
+ended                                          stay until the next arm or start.
 Capture stop while no capture is armed or      Refused.
 running
 ``sys`` reset during a capture or a readout    The capture ends and its counts read 0, the readout command

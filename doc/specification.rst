@@ -431,6 +431,16 @@ still being initialized (200 us after power-on or a ``sys`` reset) waits
 until the initialization is done, so no record is taken that could not be
 written.
 
+The settings of a capture hold from its arm or start until it ends. While a
+capture is armed or running, writes of ``CAPTURE_BEAMLETS`` and
+``CAPTURE_LINES`` and a second arm or start are refused and change nothing,
+and a setting written after the capture has ended applies from the next arm
+or start. A line count taken during a capture could lie below the records
+already written, and the writer, which ends a slot when its count equals
+the line count, would then never end it. Because the line count cannot
+change while records are written, the writer registers that comparison and
+only has to follow a count that has just risen.
+
 A record is complete when the header that follows its line has been checked,
 because that header carries the line's CRC. The tap keeps the next line's
 first pixels in a holdback FIFO of 16 entries of four pixels until then, and
@@ -884,7 +894,11 @@ Resets
 ------
 
 A power-on reset (``reset_n`` low, or configuration) holds every domain
-until all three PLLs have locked. The ``osc`` sequencer then releases
+until all three PLLs have locked. Switching the board off and on configures
+the FPGA again before ``reset_n`` rises, so every flip-flop and block RAM
+starts from its initial value, including the logic that has no reset (the
+reset synchronizer chains, the sequencer's counters and the ``det`` side of
+the statistics crossings), and the image starts as at its first power-on. The ``osc`` sequencer then releases
 ``sys``, ``core``, the links, ``sdram_rd`` and ``eth_rx``, starts the edge
 clocks, and releases the ``det`` domains last. Each domain has a reset
 synchronizer that asserts at once and releases on its own clock.

@@ -463,6 +463,10 @@ then reaches the board with every later command.
      - a capture at a 12 us line period, every record whole
      - CI
      - generated
+   * - ``capture_settings_running``
+     - while a capture runs (about six records in), ``CAPTURE_LINES`` written with 2 and with 8, ``CAPTURE_BEAMLETS`` with other beamlets and ``CAPTURE_COMMAND`` with a start and an arm, each refused and the settings read back unchanged, the capture done with 20 whole records per slot, and a line count written after it taken
+     - CI
+     - generated, passes
    * - ``capture_full``
      - 61,680 lines for each of two beamlets at 6.4 us, none dropped, every record in the SDRAM model, the first and last five of each slot over Ethernet, the write rate against 175 MB/s (``make tb-capture-full``)
      - release
@@ -492,11 +496,15 @@ then reaches the board with every later command.
      - CI
      - generated, passes
    * - ``session_power_cycle``
-     - the board switched off and on (``reset_n`` low for 20 us) while the host works in a session, its next command answered ``SESSION``, the new run's open taking its session from its own number, and a delayed capture start of the old session answered ``SESSION`` and not run
+     - the board switched off and on (``reset_n`` low for 20 us, the image's initial values applied again as power returns) while the host works in a session, its next command answered ``SESSION``, the new run's open taking its session from its own number, and a delayed capture start of the old session answered ``SESSION`` and not run
      - CI
      - generated, passes
    * - ``session_takeover``
      - a second host with its own MAC, IP address and UDP port opens a session while the first works, the first host's next command gets ``SESSION``, it opens again with a new open number, and the second host's next command gets ``SESSION`` in turn
+     - CI
+     - generated, passes
+   * - ``session_open_during_command``
+     - a second host's open naming the current session reaches the port while a 289-register knot write of the first host runs, the write answered ``OK`` in the old session and the open only after it with the next session, ``LAST_SEQUENCE`` read as 0 in the new session, a repeat of the write answered ``SESSION`` and not run (a knot written in between reads back), and the first host opening again
      - CI
      - generated, passes
    * - Address writes, host port unit testbench
@@ -510,18 +518,24 @@ case generator predicts every session. An open names session 0 while the
 host knows none, and after ``SESSION`` it goes again with the same number,
 naming the session that the reply carries. A reply can be dropped before
 the host sees it, and the command then goes again with its number after
-the time-out. The second host of ``session_takeover`` shares the one host
-model, and the two send one command at a time between them. So an open
-that arrives while another host's command runs in the port is not made at
-the top level. It is covered by the host port unit testbench.
+the time-out. The second host of ``session_takeover`` shares the host
+model's sender with the first, and the two send one command at a time
+between them. The second host also has a sender of its own, which
+``session_open_during_command`` uses so that its open reaches the port
+while a command of the first host runs. The testbench checks from the frame
+and reply times that the open arrived after that command's frame and before
+its reply, and that the open was answered after it.
 ``make tb-host-mutants`` (outside CI) builds six broken copies of the host
 engine into the top-level testbench, and each must fail at least one of
 these cases.
 
 ``session_power_cycle`` switches the board off and on by holding ``reset_n``
 low, which is the power-on reset of the design and clears the replay state.
-It does not reload the configuration, so a register that has an initial
-value and no reset keeps its value, which a real power cycle would not.
+As power returns, and while ``reset_n`` is still low, the testbench applies
+the initial values of the whole image again, as the configuration does on
+the board, so a register that has an initial value and no reset starts from
+it as at the first power-on. The SDRAM and PLL models start again with them,
+and the case fails if the SDRAM model still reads initialized.
 The power cycle comes after the stripe's last row, and the statistics at
 the end count from the power-on.
 
@@ -583,6 +597,13 @@ way, its row in ``tests/mutants/notes.tsv`` names the cases that CI runs for
 it and gives the reason, so that CI does not spend a whole simulation on one
 bug. ``make planted-bugs-every-case`` runs every planted bug on every passing
 case, outside CI.
+
+A draw can be kept to given lines of one file (``draw --file`` with
+``--lines``), so that a piece of logic that the drawn faults have missed
+gets one of its own, still picked by the seed from the fixed operators. M5
+was drawn this way from the five lines of the address refusal of the host
+port. It breaks the first-byte compare of ``IP_ADDRESS`` and is caught by
+the lint, and the host port unit testbench fails on the same copy.
 
 Coverage, netlist and four-state runs
 -------------------------------------
