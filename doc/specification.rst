@@ -897,8 +897,9 @@ A power-on reset (``reset_n`` low, or configuration) holds every domain
 until all three PLLs have locked. Switching the board off and on configures
 the FPGA again before ``reset_n`` rises, so every flip-flop and block RAM
 starts from its initial value, including the logic that has no reset (the
-reset synchronizer chains, the sequencer's counters and the ``det`` side of
-the statistics crossings), and the image starts as at its first power-on. The ``osc`` sequencer then releases
+toggles of the pulse synchronizers, the counting side of the count
+crossings, the link transmitters' output stages and the RGMII clock
+divider), and the image starts as at its first power-on. The ``osc`` sequencer then releases
 ``sys``, ``core``, the links, ``sdram_rd`` and ``eth_rx``, starts the edge
 clocks, and releases the ``det`` domains last. Each domain has a reset
 synchronizer that asserts at once and releases on its own clock.

@@ -532,10 +532,13 @@ these cases.
 ``session_power_cycle`` switches the board off and on by holding ``reset_n``
 low, which is the power-on reset of the design and clears the replay state.
 As power returns, and while ``reset_n`` is still low, the testbench applies
-the initial values of the whole image again, as the configuration does on
-the board, so a register that has an initial value and no reset starts from
-it as at the first power-on. The SDRAM and PLL models start again with them,
-and the case fails if the SDRAM model still reads initialized.
+the declared initial values of the whole image again, as the configuration
+does on the board, so a register that has an initial value and no reset
+starts from it as at the first power-on. The SDRAM and PLL models start
+again with them, and the case fails if the SDRAM model still reads
+initialized. Block RAM contents, and registers that have neither a reset nor
+an initial value, keep what they held, where the board's configuration
+would clear them.
 The power cycle comes after the stripe's last row, and the statistics at
 the end count from the power-on.
 

@@ -86,10 +86,11 @@ domain resets) use the end of line `n - 1` of group A.
 A `power_cycle` stands for switching the board off and on. `reset_n` is the board's power-on
 reset, so every domain, every register and the replay state of the host port start again, while
 the detector traffic and the host go on. When power returns, and while `reset_n` is still low,
-the testbench applies every initial value of the image once more, as the configuration of the
-FPGA does on the board, so registers that have an initial value and no reset start as at the
-first power-on. The SDRAM and PLL models start again with them, as the parts do, and the case
-fails if the SDRAM model still reads initialized afterwards. The link clocks stop until start-up
+the testbench applies the declared initial values of the image once more, as the configuration
+of the FPGA does on the board, so registers that have an initial value and no reset start as at
+the first power-on. The SDRAM and PLL models start again with them, as the parts do, and the case
+fails if the SDRAM model still reads initialized afterwards. Block RAM contents, and registers
+that have neither a reset nor an initial value, keep what they held. The link clocks stop until start-up
 is done, so their frequency is measured from the power-on. Statistics read at the end count from
 the power-on.
 
