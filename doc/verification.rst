@@ -604,9 +604,11 @@ case, outside CI.
 A draw can be kept to given lines of one file (``draw --file`` with
 ``--lines``), so that a piece of logic that the drawn faults have missed
 gets one of its own, still picked by the seed from the fixed operators. M5
-was drawn this way from the five lines of the address refusal of the host
-port. It breaks the first-byte compare of ``IP_ADDRESS`` and is caught by
-the lint, and the host port unit testbench fails on the same copy.
+and M6 were drawn this way from the five lines of the address refusal of
+the host port. M5 breaks the first-byte compare of ``IP_ADDRESS`` and is
+caught by the lint (the host port unit testbench fails on the same copy
+too). M6 makes the port answer ``OK`` to a refused address write and to a
+write of a read-only host port register, and ``register_paths`` catches it.
 
 Coverage, netlist and four-state runs
 -------------------------------------

@@ -303,7 +303,7 @@ void HostPort::poll(double now_ps) {
     current.open = current.numbered = false;
     current.sends++;
     send_command(current);
-    current.sent_ps = now_ps + line_.size() * 4 * quarter_ps_;
+    current.sent_ps = now_ps + (line_.size() - GAP_BYTES) * 4 * quarter_ps_;
     ready->outstanding = true;
     ready->deadline_ps = now_ps + line_.size() * 4 * quarter_ps_ + (current.timeout_ps > 0 ? current.timeout_ps : timeout_ps);
 }

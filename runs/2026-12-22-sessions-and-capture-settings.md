@@ -25,11 +25,12 @@ session:
 ```
 host command 02 to 0400 at period 8, copy 1 of sequence 1 session 33226: answered at 342.219 us, status 0 count 289 session 33226
 host command 04 to 0000 at period 8 from the second host, concurrent, copy 1 of sequence 2119830273 session 33226: answered at 343.555 us, status 0 count 0 session 33227
-host command 04 to 0000 at period 8 from the second host, concurrent: reached the board at 289.594 us, while host command 02 to 0400 at period 8 ran (sent by 288.922 us, reply at 342.219 us), own reply at 343.555 us
+host command 04 to 0000 at period 8 from the second host, concurrent: reached the board at 289.498 us, while host command 02 to 0400 at period 8 ran (sent by 288.826 us, reply at 342.219 us), own reply at 343.555 us
 host command 02 to 0400 at period 20, copy 1 of sequence 1 session 33226: answered at 367.667 us, status 9 count 0 session 33226
 ```
 
-The open waited 52.6 us behind the write, as *Assembler interface* gives
+The open reached the port 0.67 us after the write's frame and waited
+52.7 us behind the write, as *Assembler interface* gives
 for an open while a command runs. `LAST_SEQUENCE` read 0 in the new
 session, the repeat of the write got `SESSION`, and the knot that the
 second host wrote before the repeat read back unchanged.
@@ -117,6 +118,26 @@ FAIL IP_ADDRESS 0xe0000001: status 0, expected 1
 RESULT host: 750 checks, 132 failures
 ```
 
+Because the lint stops M5 before any testbench runs, M5 would stay caught
+if the refusal checks of the testbenches were lost. We therefore drew one
+more row from the same five lines with the next seed, 20261223, committed
+it alone (54d62fb) and its note (5c923cd), and then ran it:
+
+```
+M6	rtl/host/host_registers.sv	115	and-to-or	slave_reply <= (select[MAC_HI] || select[MAC_LO] || select[IP]) && !unreachable	... || !unreachable
+RESULT M6 and-to-or rtl/host/host_registers.sv:115 caught by 'make tb-run CASE=tests/cases/register_paths/'
+```
+
+The copy answers `OK` to a refused address and to a write of a read-only
+host port register. `register_paths` sees the second, since no top-level
+case writes an unreachable address:
+
+```
+regs.txt:816: write 0903 gave error=0 rdata=00000000, expected error=1 rdata=00000001 (mask FFFFFFFF) (wrong)
+```
+ The check took
+about 4 minutes on two cores, most of it the image build.
+
 ## Results
 
 | Check | Before | After |
@@ -124,7 +145,8 @@ RESULT host: 750 checks, 132 failures
 | Open reaching the port while another host's command runs, top level | not run | `session_open_during_command` passes, 7.4 s |
 | `session_power_cycle` | passes with registers without a reset left as they were | passes with the initial values applied again, 8.7 s |
 | Capture settings written while a capture runs | refused writes only at the start of `capture_refresh` | `capture_settings_running` passes, 10.0 s |
-| Planted bug in the address refusal | none | M5, caught by the lint (host unit testbench fails too) |
+| Planted bug in the address refusal | none | M5 caught by the lint (the host unit testbench fails too), M6 caught by `register_paths` |
+| `make tb-host-mutants`, six broken host engines | each caught | each caught, four of them also by `session_open_during_command` |
 | Cases on the Ethernet path (both knot grids) | 32, passing in CI at d21036e | 34 passed, 0 failed, with the second sender and the restore |
 
 CI runs the top-level cases on images built with line coverage. There the
