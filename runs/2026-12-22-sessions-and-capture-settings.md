@@ -1,4 +1,4 @@
-# Sessions at the top level, capture settings during a capture, planted bug M5
+# Sessions at the top level, capture settings during a capture, planted bugs M5 and M6
 
 Three places where the top-level testbench had not run what the board can
 do: an open that reaches the host port while another host's command runs,
@@ -47,9 +47,9 @@ model's static initialization and settles its logic again. This sets the
 registers with an initial value and no reset (the toggles of the pulse
 synchronizers, the counting side of the count crossings, the link
 transmitters' output stages, the RGMII clock divider) and also restarts the
-SDRAM and PLL models, as the parts restart on the board. The testbench's own counters of reset
-violations and SDRAM faults start again with them, so their counts from
-before are kept. The case fails if the SDRAM model still reads initialized
+SDRAM and PLL models, as the parts restart on the board. The testbench's
+own counters of reset violations and SDRAM faults start again with them, so
+their counts from before are kept. The case fails if the SDRAM model still reads initialized
 after the restore.
 
 ```
@@ -135,16 +135,16 @@ case writes an unreachable address:
 ```
 regs.txt:816: write 0903 gave error=0 rdata=00000000, expected error=1 rdata=00000001 (mask FFFFFFFF) (wrong)
 ```
- The check took
-about 4 minutes on two cores, most of it the image build.
+
+The check took about 4 minutes on two cores, most of it the image build.
 
 ## Results
 
 | Check | Before | After |
 |---|---|---|
-| Open reaching the port while another host's command runs, top level | not run | `session_open_during_command` passes, 7.4 s |
-| `session_power_cycle` | passes with registers without a reset left as they were | passes with the initial values applied again, 8.7 s |
-| Capture settings written while a capture runs | refused writes only at the start of `capture_refresh` | `capture_settings_running` passes, 10.0 s |
+| Open reaching the port while another host's command runs, top level | not run | `session_open_during_command` passes, 7.4 to 10.2 s |
+| `session_power_cycle` | passes with registers without a reset left as they were | passes with the initial values applied again, 8.7 to 12.6 s |
+| Capture settings written while a capture runs | refused writes only at the start of `capture_refresh` | `capture_settings_running` passes, 10.0 to 12.4 s |
 | Planted bug in the address refusal | none | M5 caught by the lint (the host unit testbench fails too), M6 caught by `register_paths` |
 | `make tb-host-mutants`, six broken host engines | each caught | each caught, four of them also by `session_open_during_command` |
 | Cases on the Ethernet path (both knot grids) | 32, passing in CI at d21036e | 34 passed, 0 failed, with the second sender and the restore |
@@ -157,7 +157,8 @@ the static initializers once more and clears no coverage counter. The host
 port unit testbench passes on the unchanged RTL (`make unit-host`, 1,294
 checks, 0 failures).
 
-Each new check was seen to fail once on a bad input: the concurrent open
+Wall times are those of the RTL image on two cores and varied with the
+load of the machine. Each new check was seen to fail once on a bad input: the concurrent open
 moved to period 19, after the write's reply (`no command of the first host
 was in flight when it reached the board at 351.876016 us`), a testbench
 built without the restore at power-on (`the initial values were not applied
@@ -171,7 +172,9 @@ block RAM models load their contents in initial blocks, which do not run
 again, and a flip-flop or LUT RAM that has neither a reset nor an initial
 value keeps its contents across the testbench's power cycle, where on the
 board configuration clears it. The new cases run on the 17-knot image only,
-and the restore was not run on the netlist image. The address refusal has no top-level case of its own, so M5 rests on
-the lint and the host port unit testbench. A capture setting written while
+and the restore was not run on the netlist image. No top-level case writes
+an unreachable address, so the refusal itself is checked by the host port
+unit testbench alone, and CI's checks of M5 and M6 stop at the lint and at
+`register_paths` before that testbench runs. A capture setting written while
 a capture is armed but not yet running is refused by the same test of the
 state, and only `capture_refresh` runs it (for an arm).
