@@ -608,7 +608,9 @@ and M6 were drawn this way from the five lines of the address refusal of
 the host port. M5 breaks the first-byte compare of ``IP_ADDRESS`` and is
 caught by the lint (the host port unit testbench fails on the same copy
 too). M6 makes the port answer ``OK`` to a refused address write and to a
-write of a read-only host port register, and ``register_paths`` catches it.
+write of a read-only host port register, and ``register_paths`` catches it
+through the second. No top-level case writes an unreachable address, so the
+refusal itself is checked by the host port unit testbench alone.
 
 Coverage, netlist and four-state runs
 -------------------------------------
