@@ -157,7 +157,9 @@ the static initializers once more and clears no coverage counter. The host
 port unit testbench passes on the unchanged RTL (`make unit-host`, 1,294
 checks, 0 failures).
 
-Wall times are those of the RTL image on two cores and varied with the
+`make sim-ci` on the RTL images at 70b2a87, on two cores, gave
+`SUMMARY top-level simulation: 139 passed, 0 failed` (the 90 committed
+cases and the 49 self-tests). Wall times are those of the RTL image on two cores and varied with the
 load of the machine. Each new check was seen to fail once on a bad input: the concurrent open
 moved to period 19, after the write's reply (`no command of the first host
 was in flight when it reached the board at 351.876016 us`), a testbench
