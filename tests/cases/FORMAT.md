@@ -86,10 +86,14 @@ domain resets) use the end of line `n - 1` of group A.
 
 A `power_cycle` stands for switching the board off and on. `reset_n` is the board's power-on
 reset, so every domain, every register and the replay state of the host port start again, while
-the detector traffic and the host go on. Registers that take their value only from the
-configuration and have no reset are not set again, which a real power cycle would do. The link
-clocks stop until start-up is done, so their frequency is measured from the power-on.
-Statistics read at the end count from the power-on.
+the detector traffic and the host go on. When power returns, and while `reset_n` is still low,
+the testbench applies the declared initial values of the image once more, as the configuration
+of the FPGA does on the board, so registers that have an initial value and no reset start as at
+the first power-on. The SDRAM and PLL models start again with them, as the parts do, and the case
+fails if the SDRAM model still reads initialized afterwards. Block RAM contents, and registers
+that have neither a reset nor an initial value, keep what they held. The link clocks stop until start-up
+is done, so their frequency is measured from the power-on. Statistics read at the end count from
+the power-on.
 
 The data bytes of a stuck pair are already in `det_*.txt`. The event only tells the driver to
 hold the same level during the gaps, where the file has no bytes.
@@ -253,6 +257,7 @@ the host has queued. The keys are listed below, numbers in decimal.
 | `timeout_us` | time the host waits for each reply, default 500 |
 | `lost_replies` | the first this many replies are lost before the host sees them, and the command goes again with its number after each time-out, default 0 |
 | `second_host` | true when a second host program, with its own MAC, IP address and UDP port, sends the command |
+| `concurrent` | true when the second host sends the command on its own, without waiting for a command of the first host that is in flight (needs `second_host`), see below |
 | `before_reset` | a domain whose reset must start after the first reply has been received, and must start |
 | `reply` | the reply of the first copy, or null when the command must be dropped without one |
 
@@ -309,8 +314,11 @@ The two hosts draw their open numbers from one splitmix64 generator seeded with 
 number being the upper 32 bits of an output, in the order in which the opens go out. The first
 open after power-on makes the session given by the low 16 bits of its number (1 if they are 0), so
 the generator of the cases predicts every session from the seed. Both hosts go through the one
-host model and send one command at a time, so an open of the second host never arrives while a
-command of the first runs in the port.
+host model and send one command at a time, except a `concurrent` command. The second host sends
+that one from its own sender as soon as the receive wire is free, and the two frames follow each
+other on the PHY as through a switch. The testbench then requires that the command's frame ended
+while a command of the first host was in flight (after that command's frame and before its
+reply) and that its own reply came after the reply to that command.
 
 ## regs.txt
 
