@@ -111,11 +111,18 @@ D9    Gain and offset, 208 bits    two-flop bus    A line takes a new value only
 D10   DELAYF taps, 63 bits per     two-flop bus    A new target is taken only when two consecutive     12.5 ns           pair
       group, ``core`` to                           samples agree. With the skew between bits below                       table
       ``det_x``                                    one ``det`` period a mixed sample never repeats.
-D11   Window reset, ``core`` to    reset           Resets the receiver and the event FIFO's write      none              pair
-      ``det_x``                    synchronizer    side whenever ``core`` is in reset.                                   table
+D11   Window reset, ``core`` to    reset           Resets the event FIFO's write side and the relock   none              pair
+      ``det_x``                    synchronizer    answer synchronizer whenever ``core`` is in reset.                    table
 D12   Detector reset at the core,  reset           Resets the event FIFO's read side and the relock    none              pair
       ``det_x`` to ``core``        synchronizer    synchronizers while ``det_x`` is in reset. The                        table
                                                    window state takes it through two more flops.
+D13   Receiver hold, ``core`` to   reset           Resets the receiver whenever ``core`` is in reset   none              pair
+      ``det_x``                    synchronizer    or sees the group's clock stopped. It asserts                         table
+                                                   without a ``det`` edge, so the first edge of a
+                                                   returning clock finds the receiver in reset. It
+                                                   releases three edges after the edge clock restart
+                                                   starts the clock, about 300 ns before the
+                                                   restart's own ``det`` reset ends.
 L1    Row FIFO, 2,048 x 33 bits    Gray FIFO, EBR  Pointers Gray-coded, both sides reset together      11.1 ns write     pair
       in 4 EBRs, ``core`` to                       from one ``osc`` level, start marker on every row.  pointer, 8.33 ns  table
       ``link_y``                                   The EBR is read at least two ``link`` cycles after  read pointer
@@ -341,6 +348,7 @@ D9    core      det_*     register       -      u_core.g_receiver[*].u_receiver.
 D10   core      det_*     register       12.5   u_det_*.u_taps_sync.meta
 D11   core      det_*     async reset    -      u_core.u_window.g_group[*].u_core_at_det.chain
 D12   det_*     core      async reset    -      u_core.u_window.g_group[*].u_det_at_core.chain
+D13   core      det_*     async reset    -      u_core.u_window.g_group[*].u_hold_at_det.chain
 L1    core      link_*    memory         -      g_link[*].u_tx.u_row_fifo.storage
 L1    core      link_*    register       11.1   g_link[*].u_tx.u_row_fifo.u_write_to_read.meta
 L1    link_*    core      register       8.33   g_link[*].u_tx.u_row_fifo.u_read_to_write.meta

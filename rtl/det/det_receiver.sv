@@ -57,7 +57,9 @@ module det_receiver (
     return c;
   endfunction
 
-  // A core reset clears the tags, so we start over as after a det reset
+  // The window reset comes with a core reset, which clears the tags, and
+  // while the core sees our clock stopped. Either way we start over as after
+  // a det reset.
   logic rst;
   assign rst = det_rst || window_reset;
 

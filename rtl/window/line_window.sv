@@ -77,8 +77,7 @@ module line_window (
     reset_sync u_core_at_det (.clk(det_clk[g]), .rst_in(core_rst), .rst_out(core_reset_at_det));
     reset_sync u_det_at_core (.clk(core_clk), .rst_in(det_rst[g]), .rst_out(det_reset_at_core));
 
-    assign window_reset[g] = core_reset_at_det;
-    assign fifo_reset      = core_rst || det_reset_at_core;
+    assign fifo_reset = core_rst || det_reset_at_core;
 
     // The detector reset reaches the core without regard to core_clk, so the
     // state logic takes it through two more flops while the FIFO, which must
@@ -262,6 +261,19 @@ module line_window (
     end
 
     assign group_up[g] = state[g] == UP;
+
+    // Receiver hold. While the group is stale the receiver is held in reset,
+    // so that the bytes that come back with the clock are never taken as the
+    // rest of a cut line. The synchronizer asserts without a det edge, so the
+    // first edge of the returning clock already resets the receiver. The hold
+    // is a flop of its own because it feeds an asynchronous set.
+    logic receiver_hold;
+
+    always_ff @(posedge core_clk) receiver_hold <= next_state == STALE;
+
+    reset_sync u_hold_at_det (
+      .clk(det_clk[g]), .rst_in(core_rst || receiver_hold), .rst_out(window_reset[g])
+    );
   end
 
 endmodule
