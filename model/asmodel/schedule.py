@@ -29,6 +29,7 @@ HEADER_LATENCY = 9                  # INVALID start to its header, a valid row's
 PACKET_LATENCY = 5.5                # header to the packet's first word
 CREDIT_LATENCY = 2                  # packet end to a decision on the returned credit
 CLOCK_LOSS_LATENCY = 77             # last det byte before a clock stop to a decision without the group
+ENDING_CUT_BYTES = 36               # bytes of a cut line that carry its header check out of the receiver
 STRIPE_TAKE = 252                   # last row done to row 0 of the next stripe, beyond K * K
 
 LINK_WORDS = 654                    # a packet and its idle word, in link cycles
@@ -105,6 +106,20 @@ def clock_stop_bytes(case, group, period):
     return previous + LINE_BYTES
 
 
+def first_unended(case, group, period):
+    """First line period that a clock stop from period on leaves unended.
+
+    Every stop leaves line period - 1 unended. A cut in that line before ENDING_CUT_BYTES leaves the
+    line before unended too, because only the check of the cut line's header ends it, and that
+    check leaves the receiver four bytes after the 32 of the header.
+    """
+    for event in case.events:
+        if (event["kind"] == "clock_stop" and event["group"] == "ab"[group] and event["period"] == period
+                and 0 < event.get("line_bytes", 0) < ENDING_CUT_BYTES):
+            return period - 2
+    return period - 1
+
+
 class Timeline:
     """Arrival of every START and END in the scheduler, per group and line period, in core cycles."""
 
@@ -124,7 +139,8 @@ class Timeline:
                     self.end[group][n] = times[n + 1] + END_LATENCY
             for first in clock_stops(case, group):
                 stop = clock_stop_bytes(case, group, first) * byte_time(case, group)
-                self.losses[group].append((first, float(stop) / self.cycle_ns + CLOCK_LOSS_LATENCY))
+                self.losses[group].append((first_unended(case, group, first),
+                                           float(stop) / self.cycle_ns + CLOCK_LOSS_LATENCY))
 
     def arm(self, last):
         """Arm time of a row from the first START of its LAST in a group that wrote the line."""
@@ -139,7 +155,7 @@ class Timeline:
         """Decision time at which the toggle monitor has taken the group down, after the clock
         stop that keeps it from ending LAST, None without such a stop."""
         period = last - self.first_index
-        stops = [time for first, time in self.losses[group] if first - 1 <= period]
+        stops = [time for unended, time in self.losses[group] if unended <= period]
         return max(stops) if stops else None
 
 
