@@ -22,7 +22,7 @@ from asmodel.params import (ONE, BEAMLETS, REG_ARM, REG_L0, REG_NL, REG_NR, REG_
 from asmodel.run import Case, closed_packets, run  # noqa: E402
 from asmodel import statistics  # noqa: E402
 from asmodel.statistics import ClockLoss  # noqa: E402
-from asmodel.schedule import row_cycles, schedule  # noqa: E402
+from asmodel.schedule import ENDING_CUT_BYTES, row_cycles, schedule  # noqa: E402
 import capture_cases  # noqa: E402
 from capture_cases import CaptureSetup  # noqa: E402
 import register_cases  # noqa: E402
@@ -1434,56 +1434,68 @@ class HeaderCut(ClockLoss):
         return not out, last == self.first_written - 1
 
 
-# Bytes of the returning line that may pass as pixels of the cut line before the edge clock
-# restart stops the receiver's clock, with margin. Every rotation of the bits of 0x64 stays below
-# saturation at the gains of varied_levels, should the returning bytes come in out of step.
+# The receiver counts a pixel once the eight frame bytes after its own have arrived, so a clock stop
+# keeps the pixels of the last eight bytes before it from the saturation counts. The cases keep
+# the end of the line before and the start of the returning line quiet, and their copies saturate
+# them. 0x64 in any rotation of its bits stays below saturation at the gains of varied_levels.
+HELD_BYTES = 8
 RETURN_PIXELS = 64
 SATURATING = 255
 QUIET_PIXEL = 0x64
 
 
-def relock_header_cut(group, knots, cut_bytes):
-    """A cable pull inside a line header at the 6.4 us line period."""
+def relock_header_cut(group, knots, cut_bytes, name=None, lagging=False, saturated=()):
+    """A cable pull inside a line header at the 6.4 us line period.
+
+    saturated may name "line_before" (its last 8 pixels) and "returning" (the first 64 pixels of the
+    line that comes back with the clock) to put at 255.
+    """
+    checks.require(cut_bytes < ENDING_CUT_BYTES, "a cut this late ends the line before")
     rng = np.random.default_rng(301 + group + knots)
-    name = "ab"[group]
+    letter = "ab"[group]
     stripe = plain_stripe(knots, 30, 0x0301 + group)
     stop = LEAD_LINES + 12
     loss = HeaderCut(group, stop, stop + 5, missed=1, cut=True)
     stops, deaf = loss.faults()
     faults = GroupFaults(clock_stops=stops, receiver_resets=[(stop - 1, stop - 1)] + deaf)
-    events = [{"period": stop, "kind": "clock_stop", "group": name, "line_bytes": cut_bytes},
-              {"period": loss.back, "kind": "clock_restart", "group": name}]
+    events = [{"period": stop, "kind": "clock_stop", "group": letter, "line_bytes": cut_bytes},
+              {"period": loss.back, "kind": "clock_restart", "group": letter}]
 
-    # The pulled group leads by 1 us, so that the row of stop - 2 waits for the other group's end
-    # and not for the toggle monitor, which the schedule model does not know for a header cut
-    lead_bytes = (64, 104) if group == 0 else (104, 64)
-    where = ("inside its sync word, so that none of its pixels reaches the gain stage" if cut_bytes < 4 else
-             f"after the sync word, so that its pixels 0 to {cut_bytes - 1} reach the gain stage")
+    # The pulled group leads by 1 us, so that the row of stop - 2 waits for the other group's end,
+    # or lags by 1 us, so that it waits for the toggle monitor
+    leading = (64, 104) if group == 0 else (104, 64)
+    lead_bytes = leading[::-1] if lagging else leading
+    counted = max(0, cut_bytes - HELD_BYTES)
+    where = ("inside its sync word, so that none of its pixels is counted" if cut_bytes < 4 else
+             "after the sync word, so that none of its pixels is counted" if counted == 0 else
+             f"after the sync word, so that its pixels 0 to {counted - 1} are counted")
+    order = "1 us behind" if lagging else "1 us ahead of"
+    extra = {"line_before": " The last 8 pixels of the line before are saturated.",
+             "returning": f" The first {RETURN_PIXELS} pixels of the returning line are saturated."}
     # No negative offset in the pulled group, so that an idle byte taken as a pixel does not saturate
     levels = varied_levels(rng)
     for b in range(8 * group, 8 * group + 8):
         levels.offset[b] = abs(levels.offset[b])
-    case = make_case(f"relock_{name}_header_cut" + ("_k21" if knots == 21 else ""),
-                     f"The cable of group {name.upper()} is pulled at the 6.4 us line period {cut_bytes} bytes "
-                     f"into the header of line period {stop - 1}, {where}. Line period {stop - 2} is "
+    case = make_case(name or f"relock_{letter}_header_cut" + ("_k21" if knots == 21 else ""),
+                     f"The cable of group {letter.upper()} is pulled at the 6.4 us line period {cut_bytes} bytes "
+                     f"into the header of line period {stop - 1}, {where}, with group {letter.upper()} "
+                     f"{order} the other group. Line period {stop - 2} is "
                      f"written but never ended, so its row leaves the group out, and the row of period "
                      f"{stop - 3} is in production at the loss and keeps the fetch boundary rule in both "
                      f"halves. The clock comes back as line period {loss.back} starts, the edge clock "
                      f"restart misses that line, and the group relocks on the two after it. The "
-                     f"saturation counts include the cut line's pixels that reached the gain stage, and "
-                     f"the other group and both links send every row on time.",
+                     f"saturation counts leave out the pixels of the last {HELD_BYTES} bytes before the "
+                     f"cut and every returning byte, and the other group and both links send every row "
+                     f"on time." + "".join(extra[key] for key in saturated),
                      knots, [stripe], levels, rng, noise=2,
                      faults=(faults, None) if group == 0 else (None, faults), trigger_ns=LINE_RATE_NS,
                      ppm=LINE_RATE_PPM, events=events, lead_bytes=lead_bytes)
 
-    # Saturated pixels up to the cut, none where a count could depend on the restart's timing: at
-    # the end of the line before, which a gap error after the return can drop, and at the start of
-    # the returning line, which the receiver takes as the rest of the cut line
     raw = case.traffic[group].raw
     raw[stop - 1, :, :cut_bytes] = SATURATING
-    raw[stop - 2, :, -8:] = QUIET_PIXEL
-    raw[loss.back, :, :RETURN_PIXELS] = QUIET_PIXEL
-    case.cut_pixels = (group, stop - 1, cut_bytes if cut_bytes >= 4 else 0)
+    raw[stop - 2, :, -8:] = SATURATING if "line_before" in saturated else QUIET_PIXEL
+    raw[loss.back, :, :RETURN_PIXELS] = SATURATING if "returning" in saturated else QUIET_PIXEL
+    case.cut_pixels = (group, stop - 1, cut_bytes)
     case.check_saturation = True
     case.relock = loss
     relock_inclusions(case, stripe, loss)
@@ -2109,17 +2121,23 @@ def relock_at_line_rate(case, result):
 
 
 def header_cut_counts(case, result):
-    """The loss row and relock of a header cut, and the cut line's pixels added to the saturation
-    counts, which the model leaves out because the line is never written."""
+    """The loss row and relock of a header cut, and its saturation counts. The model counts every
+    pixel of the written line before the cut and none of the cut line, which is never written. The
+    receiver counts the pixels of both lines whose frame byte came HELD_BYTES bytes or more before
+    the cut, so the cut line adds its first cut - HELD_BYTES pixels and the line before loses the
+    last HELD_BYTES - cut - gap, where the gap is the idle bytes between the two lines."""
     relock_at_line_rate(case, result)
-    group, period, pixels = case.cut_pixels
+    group, period, cut = case.cut_pixels
     checks.require(not result.receptions[group].written[period] and result.receptions[group].written[period - 1]
                    and not result.receptions[group].judged[period - 1], "line before the cut not left unended")
-    levels = case.levels_at(period)
-    for lane in range(8):
-        b = 8 * group + lane
-        _, saturated = buffer_pixels(case.traffic[group].raw[period, lane, :pixels], levels.gain[b], levels.offset[b])
-        result.saturated[b] += int(saturated.sum())
+    counted = max(0, cut - HELD_BYTES)
+    held = max(0, HELD_BYTES - cut - result.gaps[group][period])
+    for n, pixels, sign in ((period, slice(0, counted), 1), (period - 1, slice(256 - held, 256), -1)):
+        levels = case.levels_at(n)
+        for lane in range(8):
+            b = 8 * group + lane
+            _, flags = buffer_pixels(case.traffic[group].raw[n, lane, pixels], levels.gain[b], levels.offset[b])
+            result.saturated[b] += sign * int(flags.sum())
 
 
 def counts_across_link_reset(case, result):
@@ -2142,6 +2160,11 @@ EXPECTATIONS = {
     "relock_bad_headers": relock_with_bad_headers,
     "relock_a_header_cut": header_cut_counts,
     "relock_b_header_cut": header_cut_counts,
+    "relock_b_header_cut_lagging_k21": header_cut_counts,
+    "relock_a_header_cut_2_line_before": header_cut_counts,
+    "relock_a_header_cut_4_returning": header_cut_counts,
+    "relock_a_header_cut_20_returning": header_cut_counts,
+    "relock_b_header_cut_12_returning_k21": header_cut_counts,
     "row_counts_link_reset": counts_across_link_reset,
     "relock_a": other_group_clean,
     "relock_b": other_group_clean,
@@ -2223,6 +2246,17 @@ COMMITTED_CASES = {
     "relock_a_header_cut": lambda: relock_header_cut(0, 17, 2),
     "relock_b_header_cut": lambda: relock_header_cut(1, 17, 12),
     "relock_b_header_cut_k21": lambda: relock_header_cut(1, 21, 12),
+    "relock_b_header_cut_lagging_k21": lambda: relock_header_cut(1, 21, 12, "relock_b_header_cut_lagging_k21",
+                                                                 lagging=True),
+    "relock_a_header_cut_2_line_before": lambda: relock_header_cut(0, 17, 2, "relock_a_header_cut_2_line_before",
+                                                                   saturated=("line_before",)),
+    "relock_a_header_cut_4_returning": lambda: relock_header_cut(0, 17, 4, "relock_a_header_cut_4_returning",
+                                                                 saturated=("returning",)),
+    "relock_a_header_cut_20_returning": lambda: relock_header_cut(0, 17, 20, "relock_a_header_cut_20_returning",
+                                                                  saturated=("returning",)),
+    "relock_b_header_cut_12_returning_k21": lambda: relock_header_cut(1, 21, 12,
+                                                                      "relock_b_header_cut_12_returning_k21",
+                                                                      saturated=("returning",)),
     "row_counts_link_reset": row_counts_link_reset,
     "reset_sdram_rd_ethernet": lambda: side_domain_reset("sdram_rd", host="ethernet"),
     "reset_eth_rx_ethernet": lambda: side_domain_reset("eth_rx", host="ethernet"),
@@ -2302,6 +2336,7 @@ ETHERNET_CASES = {"identity", "rotation", "reset_sdram_rd_ethernet", "reset_eth_
                   "relock_bad_headers", "relock_a_header_cut", "relock_b_header_cut", "session_restart", "session_repeated_open", "session_stale_command",
                   "session_takeover", "session_power_cycle", "reset_sys_osc_ethernet", "reset_eth_rx_osc"}
 ETHERNET_CASES |= {name + "_k21" for name in ETHERNET_CASES if name + "_k21" in COMMITTED_CASES}
+ETHERNET_CASES |= {name for name in COMMITTED_CASES if name.startswith(("relock_a_header_cut_", "relock_b_header_cut_"))}
 
 BUILD_CASES = {
     "rotation_full": lambda: rotation(17, rows=2_800, full=True),
