@@ -93,7 +93,8 @@ Frame lane not 0x00 and   Group down (sync loss).
 not a sync word between
 lines
 No ``det`` clock edge     Group down (clock loss), detected in ``core`` by the
-for 64 ``core`` cycles    toggle monitor.
+for 64 ``core`` cycles    toggle monitor. The core holds the receiver in reset
+                          until the edge clock restart resets the ``det`` domain.
 ========================  ===========================================================
 
 A line is readable for beamlet ``b`` only when its pixels are all written to

@@ -551,15 +551,15 @@ the README).
        A's end of line 14, 58.3 cycles before the RTL, and ``make
        tb-trace`` fails the row.
      - low
-     - Not fixed yet. The proposed fix counts a clock stop whose
-       ``line_bytes`` is below 32 from ``LAST = first - 2`` in
-       ``Timeline.lost``. Until then the committed header cut cases put the
-       pulled group 1 us ahead, where the row waits for the other group's
-       end.
-     - ``relock_b_header_cut_k21`` (group B ahead) and
-       ``relock_a_header_cut`` pass ``make tb-trace`` within 0.5 cycles.
-       A copy of the first with group B behind fails it by 58.3 cycles on
-       row 9 (run record *Origin and relock cases*).
+     - Fixed in the schedule model. A clock stop before byte 36 of a line
+       now counts from the line before, because the RTL ends that line only
+       when the cut line's header check has left the receiver, which cuts
+       at bytes 32 to 37 placed at byte 36 (not at 32, the end of the
+       header). The generator refuses a header cut from byte 36 on.
+     - ``relock_b_header_cut_lagging_k21`` (the failing case, group B
+       behind) passes ``make tb-trace`` within 1.7 cycles, and fails it by
+       58.3 cycles on row 9 with the previous model. The other seven header
+       cut cases pass within 0.8 cycles (run record *Header cut fixes*).
    * - R39
      - The receiver is not reset until the edge clock restart stops its
        clock, about 0.3 us after the clock returns, and meanwhile it takes
@@ -570,14 +570,18 @@ the README).
        too, and a cut from byte 19 to 31 of a header can be completed into
        a header error.
      - low
-     - The specification bounds them (up to 13 bytes, 9 pixels). Holding
-       the receiver in reset through its window reset while the core sees
-       the group's clock stopped would remove them, because that reset
-       asserts without a clock. Not changed in the RTL.
-     - ``relock_a_header_cut`` and ``relock_b_header_cut_k21`` keep the
-       returning pixels below saturation and pass with exact counts. The
-       three copies with saturated returning pixels read 1, 3 and 3 more
-       a beamlet than the model.
+     - Fixed in the RTL. The core holds the receiver in reset from the
+       clock loss until it sees the restart's ``det`` reset, through a
+       reset synchronizer of its own that asserts without a ``det`` edge
+       (clock crossing D13). No returning byte is taken, and the last eight
+       bytes before the stop, still inside the receiver, are dropped, so
+       the specification now gives the counts of a cut line exactly.
+     - ``relock_a_header_cut_4_returning``, ``_20_returning`` and
+       ``relock_b_header_cut_12_returning_k21`` (the failing copies, now
+       committed) pass with exact counts and no header error, and read 7,
+       11 and 9 more a beamlet than the model on the previous RTL.
+       ``relock_b_header_cut`` and ``_k21`` count pixels 0 to 3 of the cut
+       line and pass.
    * - R40
      - A cut inside the sync word of a line (2 bytes in, no idle byte
        before it) leaves the last two pixels of the line before in the
@@ -586,9 +590,15 @@ the README).
        saturation counts and a running histogram, although the line was
        received whole.
      - low
-     - The specification states it (up to ``4 - C - G`` pixels). Taking
-       the loss off the sample outputs, and leaving it on the line buffer
-       writes, would count them. Not changed in the RTL.
-     - ``relock_a_header_cut`` keeps those pixels below saturation and
-       passes. Its copy with the last 8 pixels of line 14 at 255 reads 2
-       fewer a beamlet than the model.
+     - Resolved by the fix of R39, with no change of its own. No returning
+       byte reaches the frame parser, so no gap error follows the cut. The
+       last ``8 - C - G`` pixels of the line before are still not counted,
+       because their bytes are inside the receiver when the clock stops,
+       and the specification states that. The proposed change (the loss
+       taken off the sample outputs) would not count them: on the held
+       receiver it changes nothing, and on the previous one it brought back
+       1 of the 2 pixels, because pixel 255 is never emitted after the loss.
+     - ``relock_a_header_cut_2_line_before`` (the failing copy, last 8
+       pixels of line 14 at 255, now committed) passes with 2 of them
+       counted, and reads 4 more a beamlet on the previous RTL (6 against
+       2). ``relock_a_header_cut`` passes.

@@ -384,8 +384,11 @@ The relock runs without the host:
    ECLKSYNCB, resets the CLKDIVF, starts both again and holds the ``det``
    domain in reset throughout. It then raises its done level. The core
    lowers the request when it sees done, and the sequencer lowers done when
-   it sees the request low. After a sync or sequence loss the clock is fine,
-   and the receiver goes straight to step 2.
+   it sees the request low. From the loss until the core sees the ``det``
+   reset of the restart, the core also holds the receiver in reset, so the
+   receiver takes none of the bytes that come back with the clock. After a
+   sync or sequence loss the clock is fine, and the receiver goes straight
+   to step 2.
 2. The receiver searches the frame lane for the sync word at every bit
    position, which fixes the byte boundary of all lanes.
 3. Two good consecutive headers, the second with the index of the first plus
@@ -484,10 +487,16 @@ example, a loss of group B in cycle 466 of a row without split fetches flags
 half B from quad 466 on and quad 479 of half A, while one in cycle 481 leaves
 half A whole.
 
-A cable pulled inside a line header ends no line, because the line before is
-ended only by the check of that header. That line has been written whole but
-never becomes readable, its row leaves the group out, and the row in
-production at the loss is the one before it.
+A cable pulled before byte 36 of a line ends no line. The line before is
+ended only by the check of the cut line's header. Of a line cut after ``C``
+bytes the receiver has taken only bytes 0 to ``C - 4`` when the clock stops,
+because the last three are still in its input stages (see `Statistics and
+link health`_), and the check's end event needs three more ``det`` cycles,
+one more byte, to reach the event FIFO. The line before has then been
+received but never becomes readable, and its row leaves the group out and
+waits for the toggle monitor, not for the group's ``END``. The row in
+production at the loss is the one before it. From byte 36 on, a cut ends the
+line before as usual and leaves only the cut line unended.
 
 Comparator links
 ----------------
@@ -650,37 +659,37 @@ reset or a clock stop is lost.
 A pixel is counted when it leaves the gain stage of a line that the receiver
 writes, and the receiver takes a line's pixels as they arrive, from the end
 of its sync word on and while it is still reading the header, because pixel
-``n`` travels beside frame byte ``n``. A line whose cable is pulled after its
-first ``C`` bytes therefore gives these counts:
+``n`` travels beside frame byte ``n``.
 
-======================  =======================================================
-Cut                     Pixels of the cut line at the gain stage
-======================  =======================================================
-``C`` < 4, inside the   none, because the line never starts. A returning byte
-sync word               soon breaks the sync word, a gap error, which drops
-                        up to ``4 - C - G`` last pixels of the line before
-                        that were still in the receiver's four-byte pixel
-                        delay (``G`` idle bytes between the two lines)
-4 <= ``C`` <= 251       pixels 0 to ``C - 1``, all of them, the last four
-                        once the clock returns and pushes them out of the
-                        pixel delay
-252 <= ``C`` <= 255     pixels 0 to 251, and those of 252 to ``C - 1`` that
-                        leave the pixel delay before a returning byte breaks
-                        the gap rule
-======================  =======================================================
+When a clock stops, the pixels of the last eight bytes before the stop are
+still inside the receiver: three bytes in its input stages (the IDDRX2F, the
+input register and the bit history), four in the pixel delay that lines pixel
+0 up with the end of the sync word, and one in the gain stage. The core holds
+the receiver in reset from the clock loss on (`Group loss and relock`_), and
+the first edge of the returning clock finds it in reset, so these pixels are
+dropped and none of the returning bytes is taken as a pixel or a header byte.
+A pixel is therefore counted exactly when at least eight more bytes followed
+it on the wire before the clock stopped. For a line whose cable is pulled
+after its first ``C`` bytes, with ``G`` idle bytes between it and the line
+before, that gives:
 
-The receiver is not reset until the edge clock restart stops its clock, so it
-takes the first bytes of the returning traffic as the rest of the cut line.
-That takes at most 305 ns from the first returning edge: up to 50 ns to the
-next toggle of the clock monitor's divider, 33 ns through its synchronizer,
-22 ns to the restart request, and four ``osc`` cycles (160 ns, with 40 ns of
-phase) through the request's synchronizer, the sequencer's hold and its stop
-register. So up to 13 bytes pass, and up to 9 of them reach the gain stage
-as further pixels of the cut line, counted if they saturate. A cut from byte
-19 to 31 of a header can be completed this way, with a bad CRC, and then
-counts one header error. These bytes cannot be known in advance, so their
-counts are bounded here rather than fixed. A running histogram takes the same
-pixels as the saturation counts.
+==================  ===========================================================
+Cut                 Pixels counted
+==================  ===========================================================
+``C`` < 8           none of the cut line, and the line before without its last
+                    ``8 - C - G`` pixels where that is above 0
+``C`` >= 8          pixels 0 to ``C - 9`` of the cut line (none at 8), and the
+                    line before whole
+==================  ===========================================================
+
+For example, a cut 12 bytes into a header counts pixels 0 to 3 of the cut
+line, and a cut 2 bytes into the sync word, right after the line before,
+leaves out that line's pixels 250 to 255. A cut header is never checked, so
+it counts no header error. A running histogram takes the same pixels, and the
+cut line counts as one of its lines when its pixel 0 is counted (``C`` > 8).
+These counts assume the pipeline of the IDDRX2F simulation model, which has
+less delay than the primitive. On the board more bytes can be held, and the
+eight and the 36 of `Group loss and relock`_ grow with that delay.
 
 Ethernet host port
 ------------------

@@ -227,23 +227,27 @@ one half gives only an open range. ``relock_b_header_cut_k21`` puts a loss of
 group B in cycle 466 to 468, so quad 479 of half A must be flagged, and the
 bad copy with 20 extra cycles before half B's first quad fails it.
 
-A cable pulled inside a header ends no line, so the line before the header is
-written but never readable and its row leaves the group out, and the row in
+A cable pulled before byte 36 of a line ends no line, so the line before is
+received but never readable and its row leaves the group out, and the row in
 production at the loss is the one before. ``relock_a_header_cut`` pulls group
 A 2 bytes into a header, inside the sync word, and ``relock_b_header_cut`` and
 ``relock_b_header_cut_k21`` pull group B 12 bytes in, after the index and the
-stage position. All three check the saturation counts with the cut line's
-pixels that the specification counts (none and pixels 0 to 11), with those
-pixels saturated on the wire. The specification bounds, but cannot fix, the
-bytes of the returning line that the receiver takes as the rest of the cut
-line before the edge clock restart, and the last pixels of the line before
-that a cut inside the sync word can drop, so the cases keep those pixels
-below saturation. In the two cases of group B, group B leads group A by
-1 us, because the schedule model takes a group that cannot end ``LAST`` to be
-waited for only when its clock stopped after that line's header (a cut inside
-the header of the next line is not modelled). With group B behind A, the row
-whose ``LAST`` is the unended line starts 58 cycles later in the RTL than in
-the model, as a trace of such a copy showed.
+stage position. All three check the saturation counts by the specification's
+rule for a cut line (a pixel counts when eight more bytes followed it), here
+none of the cut line and pixels 0 to 3, with the cut line's pixels saturated
+on the wire. Four copies saturate the pixels that the rule leaves out:
+``relock_a_header_cut_2_line_before`` the last 8 pixels of the line before a
+cut in the sync word (2 of them count), and
+``relock_a_header_cut_4_returning``, ``relock_a_header_cut_20_returning`` and
+``relock_b_header_cut_12_returning_k21`` the first 64 pixels of the line that
+comes back with the clock (none count, and the cut header counts no header
+error). Each reads more than the model on a receiver that is not held in reset
+while its clock is stopped. In ``relock_b_header_cut_lagging_k21`` group B is
+1 us behind A, so the row whose ``LAST`` is the unended line waits for the
+toggle monitor, and ``make tb-trace`` fails it by 58.3 cycles with a schedule
+model that waits only for a clock stopped after that line's header. In the
+other header cut cases the pulled group leads by 1 us and the row waits for
+the other group's end.
 
 Rows made after a relock read none of the group's lines from before the
 loss, because the loss cleared their tags. The plain stripes of the other
@@ -504,9 +508,17 @@ then reaches the board with every later command.
      - CI
      - generated
    * - ``relock_a_header_cut``, ``relock_b_header_cut``, ``relock_b_header_cut_k21``
-     - a cable pull at the 6.4 us line period inside a header, 2 bytes in for group A (inside the sync word, 17 knots) and 12 bytes in for group B (17 and 21 knots), the line before written but never ended and its row leaving the group out, the row before it in production at the loss and keeping the fetch boundary rule in both halves and their comparison, the saturation counts with the cut line's pixels that reach the gain stage (none and 12 a beamlet), the relock within 16 lines and equal to the model's, the other group bit-exact and on time, over Ethernet
+     - a cable pull at the 6.4 us line period inside a header, 2 bytes in for group A (inside the sync word, 17 knots) and 12 bytes in for group B (17 and 21 knots), the line before received but never ended and its row leaving the group out, the row before it in production at the loss and keeping the fetch boundary rule in both halves and their comparison, the exact saturation counts of the cut line (none and pixels 0 to 3), the relock within 16 lines and equal to the model's, the other group bit-exact and on time, over Ethernet
      - CI
      - generated, passes (relock 5 line starts, loss in cycles 442 to 444, 470 to 472 and 466 to 468 of the row)
+   * - ``relock_a_header_cut_2_line_before``, ``relock_a_header_cut_4_returning``, ``relock_a_header_cut_20_returning``, ``relock_b_header_cut_12_returning_k21``
+     - copies of the header cut cases with the pixels that a cut leaves out at 255: the last 8 of the line before a cut 2 bytes into the sync word (2 counted), and the first 64 of the returning line after cuts 4, 20 and 12 bytes in (none counted, no header error), the saturation counts exact, over Ethernet
+     - CI
+     - generated, passes; on the receiver before the hold they read 4, 7, 11 and 9 more a beamlet than the model
+   * - ``relock_b_header_cut_lagging_k21``
+     - ``relock_b_header_cut_k21`` with group B 1 us behind group A, so that the row of the unended line waits for the toggle monitor, checked by ``make tb-trace``
+     - CI, ``make tb-trace``
+     - generated, passes, row trace within 1.7 cycles (58.3 on row 9 with the schedule model before the fix)
    * - ``relock_bad_headers``
      - after a cable pull, a bad header CRC and a good header with a wrong index while the receiver searches for two good consecutive headers, the lock three lines later (7 line starts against 4), the bad header counted, the other group and both links unaffected, over Ethernet
      - CI

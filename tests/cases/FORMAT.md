@@ -103,7 +103,8 @@ line.
 A `clock_stop` may instead carry `line_bytes` (decimal, 1 to 255), for a cable pulled in the middle
 of a line. The clock then runs for that many bytes of the line of record `n - 1`, its header
 included, and stops for the rest of that line. Below 32 the cut falls inside the header, and
-below 4 inside the sync word. Record `n - 1` holds the whole line as the front end
+below 4 inside the sync word. Below 36 the line before is never ended, because the check of the cut
+line's header does not leave the receiver before the clock stops. Record `n - 1` holds the whole line as the front end
 would have sent it, and records from `n` on are `-` records as for any stop.
 
 A reset event may carry these keys:
@@ -184,8 +185,11 @@ a packet cut on the wire included, and that the missing rows form one gap. Where
 ### Statistics
 
 `saturated` counts the pixels that the gain and offset rule saturated, over every line that the
-receiver wrote (the model's written lines, faults included), and for a line cut inside its header
-after the sync word (`line_bytes` 4 to 31) the pixels of the cut line before the cut.
+receiver wrote (the model's written lines, faults included). For a line cut inside its header
+(`line_bytes` below 36) it follows the specification's rule for a cut line: a pixel counts when at
+least 8 more bytes followed it before the clock stopped, so the cut line adds its pixels 0 to
+`line_bytes - 9` and the line before loses its last `8 - line_bytes - gap` pixels where that is
+above 0.
 
 `histogram` holds `start_period` and `lines`: the host starts an accumulation of that many lines
 with a write of `HIST_CONTROL` at the end of line `start_period - 1` of group A (it is also listed
