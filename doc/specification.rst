@@ -663,8 +663,9 @@ of its sync word on and while it is still reading the header, because pixel
 
 When a clock stops, the pixels of the last eight bytes before the stop are
 still inside the receiver: three bytes in its input stages (the IDDRX2F, the
-input register and the bit history), four in the pixel delay that lines pixel
-0 up with the end of the sync word, and one in the gain stage. The core holds
+input register, the bit history and the byte register), four in the pixel
+delay that lines pixel 0 up with the end of the sync word, and one in the gain
+stage. The core holds
 the receiver in reset from the clock loss on (`Group loss and relock`_), and
 the first edge of the returning clock finds it in reset, so these pixels are
 dropped and none of the returning bytes is taken as a pixel or a header byte.
