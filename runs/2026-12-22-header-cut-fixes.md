@@ -112,6 +112,7 @@ at the stop, it would drop that pixel, which the return now counts.
 | `make receive-unit` (receiver, line buffer and line window testbenches, 9 planted bugs) | passes, every planted bug caught, 16.5 min |
 | `make tb-run`, every relock, header, `reset_det`, `both_groups_down`, `stuck_pair`, `capture_relock` and `histogram` case at 17 and 21 knots, with `row_counts_link_reset` (31 cases) | 31 passed, 3 min 8 s on 2 jobs |
 | `make tb-trace` on the 8 header cut cases | 8 passed, worst 1.7 cycles (`relock_b_header_cut_lagging_k21`), 0.8 and 0.5 for the other group B cases, 0.0 for group A |
+| `make tb-trace`, every committed case | 102 passed, 0 failed, worst 10.2 cycles (`fetch_window`, unchanged by this work) |
 | `make sim-ci` (images without coverage) | 153 passed, 0 failed: 102 cases and 51 self-tests, 12 min on 3 jobs |
 | `make model-test` | 192 passed |
 | `make synth` (21 knots) and `scripts/cdc_list.py` on its netlist | 32,883 LUT4, 50,355 flip-flops, 97 DP16KD; 316 crossing groups, none unlisted |
