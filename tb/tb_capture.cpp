@@ -200,6 +200,7 @@ void CaptureCheck::check_readout(int slot, uint32_t first, uint32_t wanted, bool
     for (int n = 0; n < count && (size_t)(n + 1) * CAPTURE_RECORD_BYTES <= bytes.size(); n++) {
         if (first + n >= slots_[slot].records.size()) break;
         read_checked_++;
+        read_numbers_[slot].push_back(first + n);
         if (!compare("readout", slot, first + n, bytes.data() + n * CAPTURE_RECORD_BYTES)) read_mismatched_++;
     }
 }
@@ -256,6 +257,26 @@ void CaptureCheck::report(std::vector<std::string>& failures) const {
     if (read_mismatched_) failures.push_back("capture records read over Ethernet differ from the model");
     if (read_short_) failures.push_back("capture readouts short or refused");
     if (!readout_.empty() && read_sent_ == 0) failures.push_back("capture records were not read over Ethernet");
+
+    // Readout spread per slot
+    for (int s = 0; s < 2; s++) {
+        long wanted = 0;
+        for (const CaptureRange& range : readout_)
+            if (range.slot == s) wanted += range.count;
+        if (!wanted) continue;
+        std::vector<uint32_t> numbers = read_numbers_[s];
+        std::sort(numbers.begin(), numbers.end());
+        numbers.erase(std::unique(numbers.begin(), numbers.end()), numbers.end());
+        uint32_t widest = 0;
+        for (size_t i = 1; i < numbers.size(); i++) widest = std::max(widest, numbers[i] - numbers[i - 1]);
+        std::printf("capture readout spread: slot %d, %zu of %zu records compared over Ethernet, numbers %lld to "
+                    "%lld, widest step %u (case: %ld records)\n", s, numbers.size(), slots_[s].records.size(),
+                    numbers.empty() ? -1LL : (long long)numbers.front(),
+                    numbers.empty() ? -1LL : (long long)numbers.back(), widest, wanted);
+        if ((long)read_numbers_[s].size() != wanted)
+            failures.push_back("capture slot " + std::to_string(s) + ": records compared over Ethernet differ in number "
+                               "from the case's readout");
+    }
 }
 
 // Hooks

@@ -71,6 +71,7 @@ private:
     bool sdram_done_ = false;
     SdramWrites writes_;
     std::vector<long long> found_lines_[2];
+    std::vector<uint32_t> read_numbers_[2];
     int reported_ = 0;
 };
 
