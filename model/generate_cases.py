@@ -896,6 +896,66 @@ def capture_slow_trigger(knots=17):
                      knots, [stripe], varied_levels(rng), rng, noise=2, trigger_ns=RESET_TRIGGER_NS,
                      periods=periods)
     return with_capture(case, setup)
+
+
+# Full-depth capture beside a stripe
+#
+# One stripe of one row per line period runs from two lines before the trigger to past the last
+# captured line, so both links carry rows for the whole capture. The rotation of 0.28 mrad walks
+# the column origin from -17 to 0 over the full depth, the range that the long cases run, and
+# the knot rows are spread over the stripe by PY.
+
+CAPTURE_SPREAD_STEP = 1_000
+CAPTURE_SPREAD_ENDS = 5
+
+
+def capture_spread(depth):
+    """Readout of the first and last records of each slot and of every 1,000th record between."""
+    ranges = []
+    for slot in range(2):
+        ranges.append({"slot": slot, "first": 0, "count": CAPTURE_SPREAD_ENDS})
+        ranges += [{"slot": slot, "first": n, "count": 1}
+                   for n in range(CAPTURE_SPREAD_STEP, depth - CAPTURE_SPREAD_ENDS, CAPTURE_SPREAD_STEP)]
+        ranges.append({"slot": slot, "first": depth - CAPTURE_SPREAD_ENDS, "count": CAPTURE_SPREAD_ENDS})
+    return ranges
+
+
+def capture_full_stripe(directory, depth, knots):
+    if depth < 2 * CAPTURE_SPREAD_ENDS:
+        raise ValueError(f"capture_full_stripe needs at least {2 * CAPTURE_SPREAD_ENDS} lines per slot")
+    rng = np.random.default_rng(401 + knots)
+    setup = CaptureSetup([3, 12], depth, CAPTURE_TRIGGER, 3_000)
+    rows = depth + 8
+    geometry = Geometry(knots)
+    geometry.KX, geometry.KY = knot_field(rng, knots, 1.5, 0.2)
+    theta = 4_624
+    stripe = Stripe(L0=FIRST_INDEX + CAPTURE_TRIGGER - 2, NL=rows + 24, NR=rows, SID=0x0401, geometry=geometry,
+                    OX=lines(8 + 17 * math.cos(theta / ONE)), OY=lines(0.5), THETA=theta, CBASE=-17,
+                    PY=math.ceil(math.log2(rows / (knots - 1))))
+    periods = max(periods_needed([stripe]), setup.trigger_period + setup.lines + 5)
+    name = os.path.basename(os.path.normpath(directory))
+    case = make_case(name,
+                     f"Capture of beamlets 3 and 12 over {depth} lines each at the 6.4 us line period, "
+                     f"started by the trigger pin, beside a stripe of {rows} rows with knot distortion, "
+                     "varied gains and a rotation that walks the column origin from -17 towards 0. "
+                     "Every row must leave both links bit for bit and on time, every record must reach "
+                     "the SDRAM in place, and the first and last five records of each slot and every "
+                     "1,000th between are read over Ethernet.",
+                     knots, [stripe], varied_levels(rng), rng, noise=3, trigger_ns=6400,
+                     ppm={"det_a": 100, "det_b": 20, "osc": 20}, periods=periods)
+    with_capture(case, setup)
+    case.worst_row = WORST_ROW_BOUND
+    result = run(case)
+    if predict_schedule(case, result):
+        result = run(case)
+    capture_cases.expect(case.capture, result.records, result.receptions, result.gaps, case.ppm)
+    result.alternatives = closed_packets(case, result)
+    checks.check_case(case, result)
+    setup.readout = capture_spread(depth)
+    write_case(case, result, directory)
+    return case.periods
+
+
 def clipped_rows_skipped(knots=17):
     """Rows half a line apart, nearly all clipped to the stripe's last line, then a plain stripe."""
     rng = np.random.default_rng(311)
@@ -2051,11 +2111,15 @@ BUILD_CASES = {
 }
 
 
-# Written without the main-path model, which would hold every buffer pixel of the run
+# Written to a build directory with the depth of --capture-lines. The capture_full cases leave out
+# the main-path model, which would hold every buffer pixel of the run, and capture_full_stripe
+# runs it beside the capture.
 STANDALONE_CASES = {
     "capture_full": lambda directory, lines: capture_cases.full_depth(directory, lines, header_line()),
     "capture_full_k21": lambda directory, lines: capture_cases.full_depth(directory, lines, header_line(),
                                                                           knots=21),
+    "capture_full_stripe": lambda directory, lines: capture_full_stripe(directory, lines, 17),
+    "capture_full_stripe_k21": lambda directory, lines: capture_full_stripe(directory, lines, 21),
 }
 
 
@@ -2203,7 +2267,8 @@ def write_case_json(path, case, result):
                               "first_readable_period": loss.first_written,
                               "relock_lines": loss.relock_lines, "limit_lines": RELOCK_LIMIT_LINES}
     if case.capture is not None:
-        document["capture"] = capture_cases.document(case.capture, case.first_index)
+        document["capture"] = capture_cases.document(case.capture, case.first_index,
+                                                     getattr(case.capture, "readout", None))
     text = json.dumps(document, indent=1)
     text = re.sub(r"\[\s*(-?\d+(?:,\s*-?\d+)*)\s*\]", lambda m: "[" + re.sub(r",\s*", ", ", m.group(1)) + "]", text)
     with open(path, "w") as out:
@@ -2298,7 +2363,7 @@ def main():
     parser.add_argument("--build", action="store_true", help="also write the long cases (needs --out)")
     parser.add_argument("--list", action="store_true", help="list the case names")
     parser.add_argument("--capture-lines", type=int, default=capture.MAX_LINES,
-                        help="lines per slot of capture_full (default %(default)s)")
+                        help="lines per slot of capture_full and capture_full_stripe (default %(default)s)")
     args = parser.parse_args()
 
     every = dict(COMMITTED_CASES, **BUILD_CASES)

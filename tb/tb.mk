@@ -114,16 +114,26 @@ tb-trace: $(TB_TRACE_OUT)/Vtb_top $(TB_TRACE_OUT_K21)/Vtb_top
 	$(PYTHON) tb/row_trace.py --binary $(TB_TRACE_OUT)/Vtb_top --binary-k21 $(TB_TRACE_OUT_K21)/Vtb_top \
 	  --log-dir $(TB_TRACE_OUT)/run --jobs $(TB_JOBS) $(TB_TRACE_CASES)
 
-# Full-depth capture, outside CI: two slots of CAPTURE_FULL_LINES lines at 6.4 us, case written to the build tree
+# Full-depth capture, outside CI: two slots of CAPTURE_FULL_LINES lines at 6.4 us, case written to the build tree.
+# tb-capture-full runs it without a stripe. tb-capture-full-stripe runs it beside a stripe of one row per line
+# period on both links, every row checked bit for bit and on time, and reads the first and last five records
+# and every 1,000th record of each slot over Ethernet.
 CAPTURE_FULL_LINES ?= 61680
 CAPTURE_FULL_WALL  ?= 14400
 CAPTURE_FULL_CASE  := capture_full$(if $(filter 21,$(KNOTS)),_k21)
+CAPTURE_STRIPE_CASE := capture_full_stripe$(if $(filter 21,$(KNOTS)),_k21)
+CAPTURE_STRIPE_WALL ?= 21600
 
-.PHONY: tb-capture-full
+.PHONY: tb-capture-full tb-capture-full-stripe
 tb-capture-full: $(call tb_image,$(KNOTS))
 	$(PYTHON) model/generate_cases.py --out $(TB_LONG_DIR) --capture-lines $(CAPTURE_FULL_LINES) $(CAPTURE_FULL_CASE)
 	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(CAPTURE_FULL_WALL) --jobs 1 \
 	  -- $(TB_ARGS) -- $(TB_LONG_DIR)/$(CAPTURE_FULL_CASE)
+
+tb-capture-full-stripe: $(call tb_image,$(KNOTS))
+	$(PYTHON) model/generate_cases.py --out $(TB_LONG_DIR) --capture-lines $(CAPTURE_FULL_LINES) $(CAPTURE_STRIPE_CASE)
+	$(TB_RUNNER) --log-dir $(TB_OUT)/run --wall $(CAPTURE_STRIPE_WALL) --jobs 1 \
+	  -- --row-limit 560 $(TB_ARGS) -- $(TB_LONG_DIR)/$(CAPTURE_STRIPE_CASE)
 
 # Broken copies of the host engine against the session cases, outside CI. Each copy must fail
 # at least one case, and the run must reach its summary.
