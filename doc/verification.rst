@@ -49,7 +49,9 @@ What exists
      - ``rotation_full``, ``rotation_full_reverse``, ``line_rate`` and
        their 21-knot variants pass with the RTL of release 2.0, worst row
        537 core cycles. ``capture_full_k21`` passes at full depth (record
-       *Release 2.0*)
+       *Release 2.0*). ``capture_full_stripe_k21`` passes at 2,000 lines
+       per slot, and its full-depth run is pending (record *Full-depth
+       capture beside a stripe*)
    * - Row schedule trace
      - 88 of 88 cases within 16 core cycles of the model at commit d21036e
        (``runs/2026-12-21-row-trace-k21.md``)
@@ -465,6 +467,10 @@ then reaches the board with every later command.
      - generated
    * - ``capture_full``
      - 61,680 lines for each of two beamlets at 6.4 us, none dropped, every record in the SDRAM model, the first and last five of each slot over Ethernet, the write rate against 175 MB/s (``make tb-capture-full``)
+     - release
+     - generated
+   * - ``capture_full_stripe``
+     - the capture of ``capture_full`` beside a stripe of 61,688 rows, one a line period, with knot distortion, varied gains and the column origin walking from -17 to 0, every row on both links bit-exact and within 64 us of its last line, every row within 560 core cycles, every record in the SDRAM model, and the first and last five and every 1,000th record of each slot over Ethernet (``make tb-capture-full-stripe``)
      - release
      - generated
    * - ``repeat_reset``, ``repeat_capture_start``

@@ -2,7 +2,7 @@
 
 Every directory here holds one top-level test case, written by `model/generate_cases.py` from the
 NumPy reference model. The files are generated and are never edited by hand. The long cases
-(`rotation_full`, `rotation_full_reverse`, `line_rate`, `capture_full`, and each with `_k21`) are written to a directory
+(`rotation_full`, `rotation_full_reverse`, `line_rate`, `capture_full`, `capture_full_stripe`, and each with `_k21`) are written to a directory
 under `build/` with `--out`, in the same format. A case contains the files below.
 
 | File | Content |
@@ -273,7 +273,9 @@ word holding two record bytes with the first in bits 15 to 8. It also requires t
 the last one to be empty and the write bursts to number 17 per record. Where a slot has missing
 lines the bursts may be more, because the pixels of a record cut by a group loss can be written
 before the writer drops it. Every record in `readout`
-is read over Ethernet and compared byte for byte in the same way.
+is read over Ethernet and compared byte for byte in the same way, and the number of records
+compared for each slot must equal the sum of its ranges' counts. `capture_full_stripe` reads the
+first and last five records of each slot and every 1,000th record between them.
 
 ## capture_0.txt and capture_1.txt
 
