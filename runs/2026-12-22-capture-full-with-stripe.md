@@ -69,7 +69,13 @@ RESULT tb case=capture_full_stripe_k21 PASS rows_checked=4016 mismatched_words=0
 | Run | Lines per slot | Rows per link | Simulated | Wall | Rate | Memory |
 |---|---|---|---|---|---|---|
 | cut-down, one thread | 2,000 | 2,008 | 13.47 ms | 264 s | 51.1 us/s | 55 MB |
+| cut-down, one thread | 10,000 | 10,008 | 64.76 ms | 1,317 s | 49.2 us/s | about 150 MB |
 | cut-down, `--threads 2` | 2,000 | 2,008 | not reached | stopped at 284 s | below 47 us/s | |
+
+At 10,000 lines per slot the case writes in 105 s (1.25 GB), the column
+origin walks from -17 to -14, and the run passes in the same way: 10,008
+rows on each link exact, worst latency 13.53 us, `WORST_ROW` 526 cycles,
+20,000 records in the SDRAM model and 38 over Ethernet matching, 85.00 MB/s.
 
 The image built with `--threads 2` (on two cores) had not finished the
 cut-down case after 284 s, already longer than one thread took, so we
