@@ -49,9 +49,9 @@ What exists
      - ``rotation_full``, ``rotation_full_reverse``, ``line_rate`` and
        their 21-knot variants pass with the RTL of release 2.0, worst row
        537 core cycles. ``capture_full_k21`` passes at full depth (record
-       *Release 2.0*). ``capture_full_stripe_k21`` passes at 2,000 lines
-       per slot, and its full-depth run is pending (record *Full-depth
-       capture beside a stripe*)
+       *Release 2.0*). ``capture_full_stripe_k21`` passes at full depth
+       beside a stripe of 61,688 rows, worst row 527 core cycles (record
+       *Full-depth capture beside a stripe*)
    * - Row schedule trace
      - 88 of 88 cases within 16 core cycles of the model at commit d21036e
        (``runs/2026-12-21-row-trace-k21.md``)

@@ -28,7 +28,8 @@ specification's `NR` and `NL` go to 2^20 and the row setup keeps `BY` in
 52 bits and each lane's `Y` relative to the row's first line, so 61,688 rows
 are inside the range that the registers and the RTL carry. The model writes
 the case in 1,082 s with 7.5 GB at its peak, and the case takes 1.3 GB on
-disk. The testbench holds it in about 650 MB. The rotation is small on
+disk. The testbench takes about 650 MB once it has loaded the case and
+1.5 GB by the end of the run. The rotation is small on
 purpose. A 6 mrad stripe of this length would walk the column origin to
 about +350, outside what the long cases run, and `tb-long` already covers
 full rotation.
@@ -90,22 +91,46 @@ all 88 committed cases are written again unchanged by the generator.
 
 ## Full depth
 
-PENDING: the full-depth run is running and its figures are entered here
-when it has ended. The case was written to `build/full` with
-`--capture-lines 61680` (61,720 line periods) and runs on the
-single-threaded 21-knot image with the command that
-`make tb-capture-full-stripe` gives:
+The case was written to `build/full` with `--capture-lines 61680` (61,720
+line periods) and ran on the single-threaded 21-knot image with the command
+that `make tb-capture-full-stripe` gives:
 
 ```
 python3 tb/run_cases.py --binary build/tb/rtl/k17/Vtb_top --binary-k21 build/tb/rtl/k21/Vtb_top \
   --log-dir build/tb/rtl/run-full --wall 21600 --jobs 1 -- --row-limit 560 -- build/full/capture_full_stripe_k21
 ```
 
-At 51 us/s the 395.5 ms take about 7,750 s.
+It passed. Every one of the 61,688 rows left each link exact and within
+14.6 us of its last line, and every record is in place in the SDRAM and
+matches the model, with no line dropped in either slot. The 142 records
+read over Ethernet come from every 1,000 records of each slot, from record
+0 to record 61,679.
 
-| Run | Lines per slot | Rows per link | Records compared (over Ethernet) | Dropped | Worst row | Wall |
-|---|---|---|---|---|---|---|
-| full depth | 61,680 | 61,688 | PENDING | PENDING | PENDING | PENDING (about 7,700 s expected) |
+```
+link A: 61688 packets, 61688 rows checked (61688 exact, 0 as their INVALID packet), 0 as an alternative packet, 0 by the fetch boundary rule, 0 mismatching words in 0 rows, 0 missing, ...
+link A latency: worst 14.59 us from the last pixel of LAST to the end of the packet, 0 rows over 64 us, 0 rows without source lines
+link B latency: worst 14.58 us from the last pixel of LAST to the end of the packet, 0 rows over 64 us, 0 rows without source lines
+counter WORST_ROW: 527 (case: 480 to 560)
+capture registers: status 3, counts 61680 and 61680, trigger count 1 (case: status 3, counts 61680 and 61680, trigger count 1)
+capture slot 0, beamlet 3: 61680 records expected, lines 40031 to 101710; in the SDRAM lines 40031 to 101710, missing none (case: missing none)
+capture slot 1, beamlet 12: 61680 records expected, lines 40031 to 101710; in the SDRAM lines 40031 to 101710, missing none (case: missing none)
+capture records: 123360 checked in the SDRAM model, 0 mismatching, 0 written past the count; 142 read back over Ethernet in 126 commands, 0 mismatching, 0 readouts short or refused
+capture bus use: 2097120 write bursts for 123360 records, 85.00 MB/s from the first WRITE to the last, against 80 MB/s of pixels and 175 MB/s usable at 125 MHz
+capture readout spread: slot 0, 71 of 61680 records compared over Ethernet, numbers 0 to 61679, widest step 1000 (case: 71 records)
+capture readout spread: slot 1, 71 of 61680 records compared over Ethernet, numbers 0 to 61679, widest step 1000 (case: 71 records)
+SDRAM model: 5378410 commands, 0 faults, initialization sequence complete
+RESULT tb case=capture_full_stripe_k21 PASS rows_checked=123376 mismatched_words=0 ... worst_row_cycles=527 sim_us=396129.9 wall_s=6979.6
+```
+
+| Run | Lines per slot | Rows per link | Rows exact | Records in the SDRAM (over Ethernet) | Dropped | Worst row | Worst latency | Wall |
+|---|---|---|---|---|---|---|---|---|
+| `capture_full`, no stripe (record *Raw capture at full depth*) | 61,680 | 0 | | 123,360 (20) | 0 | | | 7,012 s |
+| `capture_full_stripe_k21` | 61,680 | 61,688 | 61,688 on each link | 123,360 (142) | 0 | 527 cycles | 14.59 us | 6,980 s |
+
+The simulation took 6,980 s (56.8 us/s, against 49 to 51 us/s in the
+cut-down runs), and 1 h 56 min with loading the case. Writing the case took
+a further 1,082 s, so `make tb-capture-full-stripe` takes about 2 h 15 min
+on one core.
 
 ## What was not checked
 
