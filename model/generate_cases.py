@@ -1894,6 +1894,7 @@ EXPECTATIONS = {
     "relock_a_line_rate": relock_at_line_rate,
     "relock_b_line_rate": relock_at_line_rate,
     "relock_a_line_rate_rotated": relock_at_line_rate,
+    "relock_a_line_rate_k21": relock_at_line_rate,
     "relock_bad_headers": relock_with_bad_headers,
     "row_counts_link_reset": counts_across_link_reset,
     "relock_a": other_group_clean,
@@ -2015,6 +2016,7 @@ COMMITTED_CASES = {
     "register_paths_k21": lambda: at_21_knots(register_paths),
     "core_error_codes_k21": lambda: at_21_knots(core_error_codes),
     "relock_a_k21": lambda: at_21_knots(lambda knots: relock(0, knots)),
+    "relock_a_line_rate_k21": lambda: at_21_knots(lambda knots: relock_line_rate(0, knots)),
     "reset_core_k21": lambda: at_21_knots(reset_core),
 
     # Knot-independent cases on the 21-knot image, for its own line coverage
