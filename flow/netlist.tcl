@@ -1,4 +1,4 @@
-# Verilog netlist of the image for gate-level simulation
+# Verilog netlist of the release synthesis for gate-level simulation
 yosys -import
 
 set top assembler_top
@@ -13,24 +13,25 @@ set build build/netlist/k$knots
 if {[info exists ::env(NETLIST_DIR)]} { set build $::env(NETLIST_DIR) }
 set netlist $build/${top}_netlist.v
 if {[info exists ::env(NETLIST_OUT)]} { set netlist $::env(NETLIST_OUT) }
+set json build/synth/k$knots/$top.json
+if {[info exists ::env(NETLIST_JSON)]} { set json $::env(NETLIST_JSON) }
 file mkdir $build
-set package rtl/common/asm_pkg.sv
-set sources [lsort [split [string trim [exec find rtl -name *.sv]] "\n"]]
-set sources [concat [list $package] [lsearch -all -inline -not -exact $sources $package]]
-set library [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 
-# Synthesis as in flow/synth.tcl, but with the PHY reset cut from 10 ms to 40 us (1,000 osc
-# cycles), because a gate-level run that waits 10 ms before the first frame takes about an hour.
-# The release synthesis keeps the default of 250,000.
-read_slang -v $library {*}$sources --top $top -D ASM_KNOTS=$knots -G PHY_RESET_CYCLES=1000
-hierarchy -top $top
-synth_ecp5 -nowidelut -top $top -json $build/$top.json
-design -reset
-
-read_json $build/$top.json
+# The JSON that place and route reads, written out as it is. Nothing is synthesized again,
+# and the PHY reset keeps its release length of 10 ms.
+read_json $json
 hierarchy -top $top
 read_verilog -lib -overwrite +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 hierarchy -top $top
+
+proc cell_count {file} {
+  tee -q -o $file select -count t:*
+  set text [read [set channel [open $file]]]
+  close $channel
+  if {![regexp {(\d+) objects} $text -> count]} { error "no cell count in $file" }
+  return $count
+}
+set cells_in [cell_count $build/cells_json.txt]
 
 # The testbench forces the register request at the host port's outputs, and a
 # force on a net that is only an alias never reaches the logic that reads it.
@@ -41,6 +42,13 @@ setattr -unset force_downto -unset abc9_carry -unset single_bit_vector -unset as
 setattr -set keep 1 w:*
 setattr -set testbench_forced 1 w:u_host.reg_req w:u_host.reg_request
 opt_clean -purge
+
+# Renaming nets must leave every cell of the JSON in place
+set cells_out [cell_count $build/cells_netlist.txt]
+if {$cells_out != $cells_in} {
+  error "the netlist has $cells_out cells, the JSON $json has $cells_in"
+}
+log "netlist cells: $cells_out, the same as in $json"
 
 tee -o [file rootname $netlist]_cells.txt stat
 write_verilog -noattr -selected $netlist

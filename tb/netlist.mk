@@ -1,21 +1,43 @@
-# Smoke test of the synthesized netlist: its own synthesis with a short PHY reset, gate-level build, one short case
+# Gate-level runs of the release netlist: the JSON of make synth written out as Verilog and built into the top-level testbench
 
 NETLIST_DIR   ?= $(BUILD)/netlist/k$(KNOTS)
 NETLIST_V     := $(NETLIST_DIR)/$(TOP)_netlist.v
 NETLIST_JOBS  ?= 4
+NETLIST_RUN_JOBS ?= 4
+NETLIST_WALL  ?= 14400
+NETLIST_CASES ?= $(addprefix tests/cases/,$(addsuffix $(if $(filter 21,$(KNOTS)),_k21), \
+                 capture_two_groups relock_a_line_rate rotation identity reset_core reset_sys))
 
-.PHONY: smoke-netlist
+# The netlist holds the PHY reset of the release image, which the testbench checks for its length
+NETLIST_PHY_RESET_US := 10000
 
-$(NETLIST_V): $(RTL) flow/netlist.tcl
+# At -O1 the C++ takes three times as long as at -O0 to compile (10 against 3 minutes on two cores)
+# and runs three times as fast, 9.2 us of simulated time a second against 3.0
+NETLIST_CXX_OPT ?= OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1
+
+NETLIST_TB = $(MAKE) tb-run TB_DUT=netlist TB_NETLIST=$(NETLIST_V) TB_OUT=$(NETLIST_DIR)/tb \
+  TB_BUILD_JOBS=$(NETLIST_JOBS) TB_CXX_OPT="$(NETLIST_CXX_OPT)" TB_WALL=$(NETLIST_WALL)
+
+.PHONY: smoke-netlist tb-netlist
+
+$(NETLIST_V): $(SYNTH_JSON) flow/netlist.tcl
 	@mkdir -p $(NETLIST_DIR)
-	$(STAGE) --name netlist_k$(KNOTS) --setting KNOTS=$(KNOTS) --inputs $(RTL) flow/netlist.tcl --outputs $@ -- \
-	  sh -c 'ASM_KNOTS=$(KNOTS) NETLIST_DIR=$(NETLIST_DIR) NETLIST_OUT=$@ yosys -c flow/netlist.tcl \
+	$(STAGE) --name netlist_k$(KNOTS) --setting KNOTS=$(KNOTS) --inputs $(SYNTH_JSON) flow/netlist.tcl --outputs $@ -- \
+	  sh -c 'ASM_KNOTS=$(KNOTS) NETLIST_DIR=$(NETLIST_DIR) NETLIST_OUT=$@ NETLIST_JSON=$(SYNTH_JSON) yosys -c flow/netlist.tcl \
 	  > $(NETLIST_DIR)/netlist.log 2>&1 || { tail -40 $(NETLIST_DIR)/netlist.log; exit 1; }'
 
-# The gate-level image is built at -O0 (see tb.mk) and runs only the first rows of one case, whose
-# knot count must be that of the netlist
+# Every case's knot count must be that of the netlist
+netlist_knots_check = test "$(call case_knots,$(1))" = "$(KNOTS)" \
+  || { echo "$(2): $(1) holds cases that are not $(KNOTS)-knot ones"; exit 1; }
+
+# The first rows of one case
 smoke-netlist: $(NETLIST_V)
-	@test "$(call case_knots,$(TB_SMOKE_CASE))" = "$(KNOTS)" \
-	  || { echo "smoke-netlist: $(TB_SMOKE_CASE) is not a $(KNOTS)-knot case"; exit 1; }
-	$(MAKE) tb-run TB_DUT=netlist TB_NETLIST=$(NETLIST_V) TB_OUT=$(NETLIST_DIR)/tb \
-	  TB_BUILD_JOBS=$(NETLIST_JOBS) TB_JOBS=1 CASE="$(TB_SMOKE_CASE)"
+	@$(call netlist_knots_check,$(TB_SMOKE_CASE),smoke-netlist)
+	$(NETLIST_TB) TB_JOBS=1 TB_RUN_FLAGS="--smoke $(TB_SMOKE_ROWS) --phy-reset-us $(NETLIST_PHY_RESET_US)" \
+	  CASE="$(TB_SMOKE_CASE)"
+
+# Full cases, every row compared, outside CI
+tb-netlist: $(NETLIST_V)
+	@$(call netlist_knots_check,$(NETLIST_CASES),tb-netlist)
+	$(NETLIST_TB) TB_JOBS=$(NETLIST_RUN_JOBS) TB_RUN_FLAGS="--phy-reset-us $(NETLIST_PHY_RESET_US)" \
+	  CASE="$(NETLIST_CASES)"

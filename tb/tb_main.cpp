@@ -36,13 +36,14 @@ struct Options {
     int row_cycle_limit = 0;  // WORST_ROW bound, checked only when given
     long damage_tx_byte = -1;
     double deadline_us = 64;
+    double phy_reset_us = 0;  // PHY reset length of the image, checked only when given
 };
 
 [[noreturn]] void usage(const char* message) {
     std::fprintf(stderr,
                  "%s\nusage: Vtb_top --case DIR [--wall SECONDS] [--smoke ROWS] "
                  "[--drift PPM] [--phy-ppm PPM] [--report N] [--words N] [--drain US] [--row-limit CYCLES] [--damage-tx BYTE]\n"
-                 "       [--deadline US]\n",
+                 "       [--deadline US] [--phy-reset-us US]\n",
                  message);
     std::exit(2);
 }
@@ -64,6 +65,7 @@ Options parse_options(int argc, char** argv) {
         else if (a == "--row-limit") o.row_cycle_limit = std::atoi(argv[++i]);
         else if (a == "--damage-tx") o.damage_tx_byte = std::atol(argv[++i]);
         else if (a == "--deadline") o.deadline_us = std::atof(argv[++i]);
+        else if (a == "--phy-reset-us") o.phy_reset_us = std::atof(argv[++i]);
         else usage(("unknown option " + a).c_str());
     }
     if (o.case_dir.empty()) usage("no case given");
@@ -532,6 +534,7 @@ int main(int argc, char** argv) {
     SquareClock osc(25.0, c.ppm_osc, 3000.0);
     const double reset_release_ps = 500e3;
     bool reset_released = false;
+    double phy_release_ps = -1;
 
     RowChecker checker[2] = {
         RowChecker(0, c.expect[0], c.allowed_missing, options.smoke_rows, options.report_limit, options.words_per_row),
@@ -635,7 +638,9 @@ int main(int argc, char** argv) {
     int last_host_clk = 0;
     bool last_ack = false, last_error = false, last_host_rst = true;
     uint32_t last_rdata = 0;
-    double limit_ps = 5e9 + case_ps * 1.2 + options.drain_us * 1e6;
+    // Over Ethernet nothing can load before the PHY leaves its reset
+    const double phy_wait_ps = options.phy_reset_us * 1e6;
+    double limit_ps = 5e9 + phy_wait_ps + case_ps * 1.2 + options.drain_us * 1e6;
     std::string end_reason;
 
     top->osc_clk = 0;
@@ -758,6 +763,7 @@ int main(int argc, char** argv) {
         // Observe outputs
         host.tx_sample(now_ps, top->eth_txc, top->eth_tx_ctl, top->eth_txd);
         host.phy_reset(!top->phy_reset_n, now_ps);
+        if (top->phy_reset_n && phy_release_ps < 0) phy_release_ps = now_ps;
         host_registers.poll();
         if (phase >= LOAD && top->domain_reset != domain_reset_before) {
             for (int bit = 0; bit < 9; bit++)
@@ -895,7 +901,7 @@ int main(int argc, char** argv) {
                 break;
             }
         }
-        if (phase == LOAD && now_ps - phase_ps > 5e9) {
+        if (phase == LOAD && now_ps - phase_ps > 5e9 + phy_wait_ps) {
             timed_out = true;
             end_reason = "register load did not finish";
             break;
@@ -1190,7 +1196,23 @@ int main(int argc, char** argv) {
     // After a sys reset the controller waits 200 us again, which outlasts the shorter cases
     if (!top->sdram_initialized && reset_starts[5].empty())
         failures.push_back("the SDRAM model never saw the whole initialization sequence");
-    if (!top->phy_reset_n) failures.push_back("PHY reset never released");
+    // The PHY reset counts from the end of the power-on startup, which takes about 41 us after the
+    // board reset, so a release is expected within 200 us after its length
+    if (options.phy_reset_us > 0) {
+        double due_ps = reset_release_ps + options.phy_reset_us * 1e6, late_ps = due_ps + 200e6;
+        if (phy_release_ps >= 0)
+            std::printf("PHY reset: released %.3f us after the board reset (length %g us)\n",
+                        (phy_release_ps - reset_release_ps) * 1e-6, options.phy_reset_us);
+        else
+            std::printf("PHY reset: still asserted at %.3f us, %.3f us after the board reset (length %g us)\n",
+                        end_ps * 1e-6, (end_ps - reset_release_ps) * 1e-6, options.phy_reset_us);
+        if (phy_release_ps >= 0 && phy_release_ps < due_ps) failures.push_back("PHY reset released early");
+        else if (phy_release_ps > late_ps || (phy_release_ps < 0 && end_ps > late_ps))
+            failures.push_back("PHY reset released late");
+        else if (!top->phy_reset_n && phy_release_ps >= 0) failures.push_back("PHY reset asserted again");
+    } else if (!top->phy_reset_n) {
+        failures.push_back("PHY reset never released");
+    }
 
     std::string cycles = "not-measured";
     if (worst_row > 0) {

@@ -77,7 +77,7 @@ module tb_top (
   logic [12:0] sdram_a;
 
 `ifdef TB_NETLIST
-  // The netlist is synthesized with the PHY reset cut to 40 us (flow/netlist.tcl)
+  // The netlist keeps the 10 ms PHY reset of the release synthesis
   assembler_top dut (
 `else
   // The PHY reset is cut from 10 ms to 40 us so that a short case sees its release
@@ -191,47 +191,94 @@ module tb_top (
   assign host_error = host_reply[0];
   assign host_rdata = host_reply[32:1];
 
+  // Probes
+  // The sys view of each domain is what the register bridge acts on: core_down for the core, the sys
+  // reset itself, and the raw reset level of every other domain. In the flat netlist a name below
+  // the top is one escaped identifier, and packed arrays and structures are plain vectors.
+  logic                  osc_resetting, sys_chain_release, core_down_chain_release;
+  logic                  core_ack_probe, read_capture_write, frame_fifo_write;
+  logic [1:0]            line_write_enable, line_event_valid;
+  logic [1:0][23:0]      link_word_probe;
+  logic [1:0][3:0]       link_frame_probe;
+  logic [1:0][11:0]      row_write_pointer;
+  logic [1:0][3:0]       header_write_pointer;
+  logic [8:0]            request_seen;
+
+  assign probes_present  = 1'b1;
+  assign restart_request = dut.det_restart_request;
+  assign restart_done    = dut.det_restart_done;
+  assign link_word_probe  = dut.link_word;
+  assign link_frame_probe = dut.link_frame;
+
 `ifdef TB_NETLIST
-  assign probes_present = 1'b0;
-  assign domain_reset = '0;
-  assign domain_reset_at_sys = '0;
-  assign release_at_next_sys_edge = '0;
-  assign reset_violations = 0;
-  assign window_up = '0;
-  assign window_readable = '0;
-  assign window_ended_a = '0;
-  assign window_ended_b = '0;
-  assign restart_request = '0;
-  assign restart_done = '0;
-  assign delay_taps = '0;
+  assign window_up       = dut.\u_core.u_window.group_up ;
+  assign window_readable = {|dut.\u_core.u_window.readable [511:256], |dut.\u_core.u_window.readable [255:0]};
+  assign window_ended_a  = dut.\u_core.u_window.ended_line [31:0];
+  assign window_ended_b  = dut.\u_core.u_window.ended_line [63:32];
+
+  assign delay_taps = {
+    7'(dut.\u_det_b.g_lane[8].u_delay .taps), 7'(dut.\u_det_b.g_lane[7].u_delay .taps),
+    7'(dut.\u_det_b.g_lane[6].u_delay .taps), 7'(dut.\u_det_b.g_lane[5].u_delay .taps),
+    7'(dut.\u_det_b.g_lane[4].u_delay .taps), 7'(dut.\u_det_b.g_lane[3].u_delay .taps),
+    7'(dut.\u_det_b.g_lane[2].u_delay .taps), 7'(dut.\u_det_b.g_lane[1].u_delay .taps),
+    7'(dut.\u_det_b.g_lane[0].u_delay .taps),
+    7'(dut.\u_det_a.g_lane[8].u_delay .taps), 7'(dut.\u_det_a.g_lane[7].u_delay .taps),
+    7'(dut.\u_det_a.g_lane[6].u_delay .taps), 7'(dut.\u_det_a.g_lane[5].u_delay .taps),
+    7'(dut.\u_det_a.g_lane[4].u_delay .taps), 7'(dut.\u_det_a.g_lane[3].u_delay .taps),
+    7'(dut.\u_det_a.g_lane[2].u_delay .taps), 7'(dut.\u_det_a.g_lane[1].u_delay .taps),
+    7'(dut.\u_det_a.g_lane[0].u_delay .taps)};
+
+  assign osc_resetting           = dut.\u_clock_reset.osc_resetting ;
+  assign request_seen            = dut.\u_clock_reset.request_seen ;
+  assign sys_chain_release       = dut.\u_clock_reset.u_sys_reset.chain [2] & ~dut.\u_clock_reset.u_sys_reset.chain [1];
+  assign core_down_chain_release = dut.\u_clock_reset.u_sys_core_down.chain [2] &
+                                   ~dut.\u_clock_reset.u_sys_core_down.chain [1];
+
+  // The core's acknowledge and the read capture's FIFO write are merged into other nets, so they
+  // are rebuilt from the nets they were made of
+  assign core_ack_probe       = |dut.\u_core.slave_ack ;
+  assign line_write_enable    = {dut.\u_core.line_write [599], dut.\u_core.line_write [299]};
+  assign line_event_valid     = dut.\u_core.event_valid ;
+  assign row_write_pointer    = {dut.\g_link[1].u_tx.u_row_fifo.write_bin , dut.\g_link[0].u_tx.u_row_fifo.write_bin };
+  assign header_write_pointer = {dut.\g_link[1].u_tx.u_header_fifo.write_bin ,
+                                 dut.\g_link[0].u_tx.u_header_fifo.write_bin };
+  assign read_capture_write   = !dut.\u_capture.u_read_capture.capture_rst &&
+                                (dut.\u_capture.u_read_capture.tag_pipe [3] ||
+                                 dut.\u_capture.u_read_capture.words_left != '0);
+  assign frame_fifo_write     = dut.\u_host.u_fifo.write_enable ;
 `else
-  // Line window probes
   assign window_up       = dut.u_core.u_window.group_up;
   assign window_readable = {|dut.u_core.u_window.readable[1], |dut.u_core.u_window.readable[0]};
   assign window_ended_a  = dut.u_core.u_window.ended_line[0];
   assign window_ended_b  = dut.u_core.u_window.ended_line[1];
-
-  assign restart_request = dut.det_restart_request;
-  assign restart_done    = dut.det_restart_done;
 
   for (genvar n = 0; n < 9; n++) begin : g_taps
     assign delay_taps[0][n] = 7'(dut.u_det_a.g_lane[n].u_delay.taps);
     assign delay_taps[1][n] = 7'(dut.u_det_b.g_lane[n].u_delay.taps);
   end
 
-  // Domain reset probes
-  // The sys view of each domain is what the register bridge acts on: core_down for the core, the sys
-  // reset itself, and the raw reset level of every other domain.
-  assign probes_present = 1'b1;
-  assign domain_reset = {dut.u_clock_reset.osc_resetting, dut.eth_rx_rst, dut.sdram_rd_rst, dut.sys_rst,
+  assign osc_resetting           = dut.u_clock_reset.osc_resetting;
+  assign request_seen            = dut.u_clock_reset.request_seen;
+  assign sys_chain_release       = dut.u_clock_reset.u_sys_reset.chain[2] & ~dut.u_clock_reset.u_sys_reset.chain[1];
+  assign core_down_chain_release = dut.u_clock_reset.u_sys_core_down.chain[2] &
+                                   ~dut.u_clock_reset.u_sys_core_down.chain[1];
+
+  assign core_ack_probe       = dut.core_ack;
+  assign line_write_enable    = {dut.u_core.line_write[1].enable, dut.u_core.line_write[0].enable};
+  assign line_event_valid     = dut.u_core.event_valid;
+  assign row_write_pointer    = {dut.g_link[1].u_tx.u_row_fifo.write_bin, dut.g_link[0].u_tx.u_row_fifo.write_bin};
+  assign header_write_pointer = {dut.g_link[1].u_tx.u_header_fifo.write_bin, dut.g_link[0].u_tx.u_header_fifo.write_bin};
+  assign read_capture_write   = dut.u_capture.u_read_capture.capture_write;
+  assign frame_fifo_write     = dut.u_host.u_fifo.write_enable;
+`endif
+
+  assign domain_reset = {osc_resetting, dut.eth_rx_rst, dut.sdram_rd_rst, dut.sys_rst,
                          dut.link_rst[1] | dut.link_write_rst[1], dut.link_rst[0] | dut.link_write_rst[0],
                          dut.det_rst[1], dut.det_rst[0], dut.core_rst};
   assign domain_reset_at_sys = {domain_reset[8:6], dut.sys_rst, domain_reset[4:1], dut.sys_core_down};
 
   // A synchronizer whose last stage is set and the one before clear releases at its next edge
-  assign release_at_next_sys_edge = {
-    dut.u_clock_reset.u_sys_reset.chain[2] & ~dut.u_clock_reset.u_sys_reset.chain[1],
-    dut.u_clock_reset.u_sys_core_down.chain[2] & ~dut.u_clock_reset.u_sys_core_down.chain[1]};
+  assign release_at_next_sys_edge = {sys_chain_release, core_down_chain_release};
 
   // No port takes a transfer while the logic behind it is in reset. Each check skips the first
   // edge of a reset, where registered outputs still hold their last value.
@@ -250,7 +297,7 @@ module tb_top (
 
   always @(posedge dut.core_clk) begin
     if (dut.core_rst && core_was_reset) begin
-      if (dut.core_ack) violation("core", "register slave acknowledged");
+      if (core_ack_probe) violation("core", "register slave acknowledged");
       if (|dut.quad_valid) violation("core", "quad offered to a link");
       if (|dut.header_valid) violation("core", "row header offered to a link");
     end
@@ -268,19 +315,19 @@ module tb_top (
   end
 
   function automatic logic [11:0] row_pointer(input int l);
-    return l ? dut.g_link[1].u_tx.u_row_fifo.write_bin : dut.g_link[0].u_tx.u_row_fifo.write_bin;
+    return row_write_pointer[l];
   endfunction
 
   function automatic logic [3:0] header_pointer(input int l);
-    return l ? dut.g_link[1].u_tx.u_header_fifo.write_bin : dut.g_link[0].u_tx.u_header_fifo.write_bin;
+    return header_write_pointer[l];
   endfunction
 
   for (genvar g = 0; g < 2; g++) begin : g_det_probe
     logic was_reset = 1'b0;
     always @(posedge dut.det_clk[g]) begin
       if (dut.det_rst[g] && was_reset) begin
-        if (dut.u_core.line_write[g].enable) violation(g ? "det_b" : "det_a", "line buffer written");
-        if (dut.u_core.event_valid[g]) violation(g ? "det_b" : "det_a", "line event sent");
+        if (line_write_enable[g]) violation(g ? "det_b" : "det_a", "line buffer written");
+        if (line_event_valid[g]) violation(g ? "det_b" : "det_a", "line event sent");
       end
       was_reset <= dut.det_rst[g];
     end
@@ -290,7 +337,7 @@ module tb_top (
   for (genvar l = 0; l < 2; l++) begin : g_link_probe
     logic [1:0] was_reset = '0;
     always @(posedge dut.link_clk[l]) begin
-      if (dut.link_rst[l] && &was_reset && (dut.link_word[l] != '0 || dut.link_frame[l] != '0))
+      if (dut.link_rst[l] && &was_reset && (link_word_probe[l] != '0 || link_frame_probe[l] != '0))
         violation(l ? "link_b" : "link_a", "a word other than idle sent");
       was_reset <= {was_reset[0], dut.link_rst[l]};
     end
@@ -307,14 +354,14 @@ module tb_top (
 
   logic sdram_rd_was_reset = 1'b0;
   always @(posedge dut.sdram_rd_clk) begin
-    if (dut.sdram_rd_rst && sdram_rd_was_reset && dut.u_capture.u_read_capture.capture_write)
+    if (dut.sdram_rd_rst && sdram_rd_was_reset && read_capture_write)
       violation("sdram_rd", "read data written to its FIFO");
     sdram_rd_was_reset <= dut.sdram_rd_rst;
   end
 
   logic eth_rx_was_reset = 1'b0;
   always @(posedge dut.eth_rx_clk) begin
-    if (dut.eth_rx_rst && eth_rx_was_reset && dut.u_host.u_fifo.write_enable)
+    if (dut.eth_rx_rst && eth_rx_was_reset && frame_fifo_write)
       violation("eth_rx", "received byte written to the frame FIFO");
     eth_rx_was_reset <= dut.eth_rx_rst;
   end
@@ -323,13 +370,11 @@ module tb_top (
   logic osc_was_reset = 1'b0;
   logic [8:0] requests_before = '0;
   always @(posedge dut.clk_25m) begin
-    if (dut.u_clock_reset.osc_resetting && osc_was_reset &&
-        dut.u_clock_reset.request_seen != requests_before)
+    if (osc_resetting && osc_was_reset && request_seen != requests_before)
       violation("osc", "domain reset requests changed");
-    osc_was_reset <= dut.u_clock_reset.osc_resetting;
-    requests_before <= dut.u_clock_reset.request_seen;
+    osc_was_reset <= osc_resetting;
+    requests_before <= request_seen;
   end
-`endif
 
 `ifdef TB_ROW_TRACE
   // Scheduler events for tb/row_trace.py, times in ns
