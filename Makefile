@@ -40,7 +40,8 @@ help:
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make coverage   line coverage of rtl/ from the CI cases, per knot grid, and the unit testbenches"
 	@echo "make four-state four-state run of the flattened image in Icarus (outside CI), KNOTS=$(KNOTS)"
-	@echo "make smoke-netlist gate-level smoke test of the KNOTS=$(KNOTS) netlist (outside CI)"
+	@echo "make smoke-netlist gate-level smoke test of the KNOTS=$(KNOTS) release netlist (outside CI)"
+	@echo "make tb-netlist gate-level cases in full on the KNOTS=$(KNOTS) release netlist (outside CI)"
 
 # Lint of both knot grids
 lint:

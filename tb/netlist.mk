@@ -30,14 +30,19 @@ $(NETLIST_V): $(SYNTH_JSON) flow/netlist.tcl
 netlist_knots_check = test "$(call case_knots,$(1))" = "$(KNOTS)" \
   || { echo "$(2): $(1) holds cases that are not $(KNOTS)-knot ones"; exit 1; }
 
+# Nets that the testbench reads in the netlist, each driven by a cell
+NETLIST_PROBES = $(PYTHON) scripts/netlist_probes.py --json $(SYNTH_JSON) --testbench tb/tb_top.sv
+
 # The first rows of one case
 smoke-netlist: $(NETLIST_V)
 	@$(call netlist_knots_check,$(TB_SMOKE_CASE),smoke-netlist)
+	$(NETLIST_PROBES)
 	$(NETLIST_TB) TB_JOBS=1 TB_RUN_FLAGS="--smoke $(TB_SMOKE_ROWS) --phy-reset-us $(NETLIST_PHY_RESET_US)" \
 	  CASE="$(TB_SMOKE_CASE)"
 
 # Full cases, every row compared, outside CI
 tb-netlist: $(NETLIST_V)
 	@$(call netlist_knots_check,$(NETLIST_CASES),tb-netlist)
+	$(NETLIST_PROBES)
 	$(NETLIST_TB) TB_JOBS=$(NETLIST_RUN_JOBS) TB_RUN_FLAGS="--phy-reset-us $(NETLIST_PHY_RESET_US)" \
 	  CASE="$(NETLIST_CASES)"

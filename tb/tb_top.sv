@@ -196,6 +196,7 @@ module tb_top (
   // reset itself, and the raw reset level of every other domain. In the flat netlist a name below
   // the top is one escaped identifier, and packed arrays and structures are plain vectors.
   logic                  osc_resetting, sys_chain_release, core_down_chain_release;
+  logic                  sdram_rd_reset, eth_rx_reset;
   logic                  core_ack_probe, read_capture_write, frame_fifo_write;
   logic [1:0]            line_write_enable, line_event_valid;
   logic [1:0][23:0]      link_word_probe;
@@ -228,6 +229,10 @@ module tb_top (
     7'(dut.\u_det_a.g_lane[2].u_delay .taps), 7'(dut.\u_det_a.g_lane[1].u_delay .taps),
     7'(dut.\u_det_a.g_lane[0].u_delay .taps)};
 
+  // The release JSON names the last flop of the sdram_rd and eth_rx reset synchronizers after the
+  // reset input that it feeds, and leaves sdram_rd_rst and eth_rx_rst on bits that nothing drives
+  assign sdram_rd_reset          = dut.\u_capture.u_read_capture_reset.rst_in_LUT4_Z_C [0];
+  assign eth_rx_reset            = dut.\u_host.u_rx_side_reset.rst_in_LUT4_Z_C [0];
   assign osc_resetting           = dut.\u_clock_reset.osc_resetting ;
   assign request_seen            = dut.\u_clock_reset.request_seen ;
   assign sys_chain_release       = dut.\u_clock_reset.u_sys_reset.chain [2] & ~dut.\u_clock_reset.u_sys_reset.chain [1];
@@ -257,6 +262,8 @@ module tb_top (
     assign delay_taps[1][n] = 7'(dut.u_det_b.g_lane[n].u_delay.taps);
   end
 
+  assign sdram_rd_reset          = dut.sdram_rd_rst;
+  assign eth_rx_reset            = dut.eth_rx_rst;
   assign osc_resetting           = dut.u_clock_reset.osc_resetting;
   assign request_seen            = dut.u_clock_reset.request_seen;
   assign sys_chain_release       = dut.u_clock_reset.u_sys_reset.chain[2] & ~dut.u_clock_reset.u_sys_reset.chain[1];
@@ -272,7 +279,7 @@ module tb_top (
   assign frame_fifo_write     = dut.u_host.u_fifo.write_enable;
 `endif
 
-  assign domain_reset = {osc_resetting, dut.eth_rx_rst, dut.sdram_rd_rst, dut.sys_rst,
+  assign domain_reset = {osc_resetting, eth_rx_reset, sdram_rd_reset, dut.sys_rst,
                          dut.link_rst[1] | dut.link_write_rst[1], dut.link_rst[0] | dut.link_write_rst[0],
                          dut.det_rst[1], dut.det_rst[0], dut.core_rst};
   assign domain_reset_at_sys = {domain_reset[8:6], dut.sys_rst, domain_reset[4:1], dut.sys_core_down};
@@ -354,16 +361,16 @@ module tb_top (
 
   logic sdram_rd_was_reset = 1'b0;
   always @(posedge dut.sdram_rd_clk) begin
-    if (dut.sdram_rd_rst && sdram_rd_was_reset && read_capture_write)
+    if (sdram_rd_reset && sdram_rd_was_reset && read_capture_write)
       violation("sdram_rd", "read data written to its FIFO");
-    sdram_rd_was_reset <= dut.sdram_rd_rst;
+    sdram_rd_was_reset <= sdram_rd_reset;
   end
 
   logic eth_rx_was_reset = 1'b0;
   always @(posedge dut.eth_rx_clk) begin
-    if (dut.eth_rx_rst && eth_rx_was_reset && frame_fifo_write)
+    if (eth_rx_reset && eth_rx_was_reset && frame_fifo_write)
       violation("eth_rx", "received byte written to the frame FIFO");
-    eth_rx_was_reset <= dut.eth_rx_rst;
+    eth_rx_was_reset <= eth_rx_reset;
   end
 
   // During an osc reset held domain resets stay and new requests wait
