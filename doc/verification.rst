@@ -58,8 +58,9 @@ What exists
        the 17-knot image, merged with the unit testbenches 98.6 % (CI run
        of commit d21036e)
    * - Gate-level run
-     - passes on a 21-knot netlist synthesized with a 40 us PHY reset
-       (release 2.0)
+     - six 21-knot cases pass in full on the release netlist with its
+       10 ms PHY reset (``make tb-netlist``, RTL of release 2.0,
+       record *Gate-level runs on the release netlist*)
    * - Four-seed place and route
      - at release 2.0 (commit c4f0406) all four seeds meet every clock
        with bitstreams packed and no hold violation reported; seed 3 is
@@ -443,6 +444,10 @@ then reaches the board with every later command.
      - a cable pull at the 6.4 us line period 128 bytes into a line (the third at full rotation with knot distortion), the row in production keeping the fetch boundary rule, the clock back as a line starts and that line missed, the relock time at most 16 lines and equal to the model's, every row of the other group bit-exact and on time, and the edge clock restart through all four phases of its handshake, over Ethernet
      - CI
      - generated
+   * - ``relock_a_line_rate_k21``
+     - the cable pull of ``relock_a_line_rate`` on the 21-knot image, in CI and at gate level
+     - CI, ``make tb-netlist``
+     - generated
    * - ``relock_bad_headers``
      - after a cable pull, a bad header CRC and a good header with a wrong index while the receiver searches for two good consecutive headers, the lock three lines later (7 line starts against 4), the bad header counted, the other group and both links unaffected, over Ethernet
      - CI
@@ -599,12 +604,20 @@ link resets, both groups down, the histogram and three captures) also run at
 21 knots, so that the 21-knot image reaches the capture and statistics logic
 on its own.
 
-The gate-level smoke test runs ``identity`` (``identity_k21`` at 21 knots) on the netlist from ``yosys``
-with the primitive models under ``sim/ecp5/``, and must pass bit-exact. The
-netlist is synthesized for it with the PHY reset shortened to 40 us, so the
-registers go over RGMII as in the RTL run, and the case ends with a read of
-``SYS_STATUS`` (PLLs locked, SDRAM initialized, receive clock present)
-beside the SDRAM model's check of the initialization sequence.
+The gate-level runs use the JSON that synthesis writes for place and route,
+written out as Verilog without a second synthesis, so the netlist keeps the
+10 ms PHY reset of the release image. They run with the primitive models
+under ``sim/ecp5/`` and must pass bit-exact. ``make tb-netlist`` runs
+``identity_k21``, ``relock_a_line_rate_k21``, ``capture_two_groups_k21``,
+``reset_core_k21``, ``reset_sys_k21`` and ``rotation_k21`` in full, and
+``make smoke-netlist`` the first rows of ``identity_k21``. Over Ethernet
+nothing loads before the PHY leaves its reset. The testbench requires the
+PHY reset to end within 200 us after its 10 ms, or to be still asserted when
+a case on the ``sys`` register master ends earlier. The reset, line window,
+edge clock and delay tap probes read the same nets of the netlist under
+their flat names. ``identity_k21`` ends with a read of ``SYS_STATUS`` (PLLs
+locked, SDRAM initialized, receive clock present) beside the SDRAM model's
+check of the initialization sequence.
 
 A short four-state run in Icarus must show no unknown value on any control
 output after reset: the link clock, frame and data pairs, the SDRAM clock,
