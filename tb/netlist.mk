@@ -1,4 +1,4 @@
-# Gate-level runs of the release netlist: the JSON of make synth written out as Verilog and built into the top-level testbench
+# Gate-level runs on the release netlist, the JSON of make synth written out as Verilog
 
 NETLIST_DIR   ?= $(BUILD)/netlist/k$(KNOTS)
 NETLIST_V     := $(NETLIST_DIR)/$(TOP)_netlist.v
@@ -40,7 +40,8 @@ smoke-netlist: $(NETLIST_V)
 	$(NETLIST_TB) TB_JOBS=1 TB_RUN_FLAGS="--smoke $(TB_SMOKE_ROWS) --phy-reset-us $(NETLIST_PHY_RESET_US)" \
 	  CASE="$(TB_SMOKE_CASE)"
 
-# Full cases, every row compared, outside CI
+# Full cases, every row compared, outside CI. The six 21-knot ones take about 20 minutes on four
+# cores after an 11-minute build, most of it the 10 ms PHY reset of the Ethernet cases.
 tb-netlist: $(NETLIST_V)
 	@$(call netlist_knots_check,$(NETLIST_CASES),tb-netlist)
 	$(NETLIST_PROBES)
