@@ -162,6 +162,11 @@ The five cases that passed in the first run printed the same report in the
 second apart from the wall times, which were 1,400 to 1,470 s each while the
 machine carried more load.
 
+`make smoke-netlist`, now on the same netlist and image, passed afterwards on
+the first rows of `identity_k21` (10 rows checked, 10,305.4 us simulated in
+1,860 s under a heavier load). It writes its log over the full run's
+`identity_k21.log`, because both targets use the image's own log folder.
+
 ## Not checked
 
 The primitive models in `sim/ecp5` follow the documented behaviour and were
