@@ -35,7 +35,9 @@ module det_receiver (
 
   output logic                  aligned,
   output logic                  locked,
-  output logic                  header_error
+  /* verilator lint_off PROCASSINIT */
+  output logic                  header_error = 1'b0
+  /* verilator lint_on PROCASSINIT */
 );
 
   localparam int LANES = asm_pkg::GROUP_LANES;
@@ -454,7 +456,13 @@ module det_receiver (
     for (int l = 0; l < LANES; l++) product[l] <= emit_raw[l] * gain_line[l];
   end
 
-  logic                  corrected_valid, corrected_write;
+  // The statistics count corrected pixels and header errors from the first det
+  // clock edge on, before this domain's reset has acted, so both flops start
+  // from their configuration value
+  /* verilator lint_off PROCASSINIT */
+  logic                  corrected_valid = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic                  corrected_write;
   logic [4:0]            corrected_slot;
   logic [7:0]            corrected_index;
   logic [LANES-1:0][7:0] corrected_raw;

@@ -615,10 +615,14 @@ module gather #(
     out_last  = e_quad.last;
     out_mask  = '0;
     for (int l = 0; l < 4; l++) begin
-      out_pixel[l]   = hold_pixel[l];
       out_weight[l]  = e_quad.weight[l];
       out_flagged[l] = 1'b0;
       for (int p = 0; p < 2; p++) begin
+        // A port that the quad leaves unused reaches the blend with weight 0,
+        // so its pixels go out as zeros. The result is the same for any value,
+        // but held pixels that no fetch has written yet would carry unknowns
+        // into the output in a four-state simulation.
+        out_pixel[l][p] = e_quad.port[p].active ? hold_pixel[l][p] : '0;
         out_fx[l][p] = e_quad.port[p].lane[l].fx;
         out_fy[l][p] = e_quad.port[p].lane[l].fy;
         if (e_quad.port[p].active && !(e_quad.port[p].lane[l].good && hold_ok[l][p])) begin
