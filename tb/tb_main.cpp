@@ -20,6 +20,7 @@
 #include "tb_hooks.h"
 #include "tb_host.h"
 #include "tb_link.h"
+#include "tb_record.h"
 #include "tb_stats.h"
 
 namespace {
@@ -36,13 +37,14 @@ struct Options {
     int row_cycle_limit = 0;  // WORST_ROW bound, checked only when given
     long damage_tx_byte = -1;
     double deadline_us = 64;
+    std::string record;  // stem of the pin recording files, none when empty
 };
 
 [[noreturn]] void usage(const char* message) {
     std::fprintf(stderr,
                  "%s\nusage: Vtb_top --case DIR [--wall SECONDS] [--smoke ROWS] "
                  "[--drift PPM] [--phy-ppm PPM] [--report N] [--words N] [--drain US] [--row-limit CYCLES] [--damage-tx BYTE]\n"
-                 "       [--deadline US]\n",
+                 "       [--deadline US] [--record STEM]\n",
                  message);
     std::exit(2);
 }
@@ -64,6 +66,7 @@ Options parse_options(int argc, char** argv) {
         else if (a == "--row-limit") o.row_cycle_limit = std::atoi(argv[++i]);
         else if (a == "--damage-tx") o.damage_tx_byte = std::atol(argv[++i]);
         else if (a == "--deadline") o.deadline_us = std::atof(argv[++i]);
+        else if (a == "--record") o.record = argv[++i];
         else usage(("unknown option " + a).c_str());
     }
     if (o.case_dir.empty()) usage("no case given");
@@ -301,6 +304,24 @@ int main(int argc, char** argv) {
 
     // Register path: the sys master forced onto the host port's request, or commands over Ethernet
     bool over_ethernet = c.host == "ethernet";
+
+    // Pin recording for the four-state replay, off unless --record is given. Only a case over
+    // Ethernet reaches the design through its pins alone.
+    PinRecorder recorder;
+    if (!options.record.empty()) {
+        std::string error = over_ethernet ? recorder.open(options.record, precision)
+                                          : "a pin recording needs a case over Ethernet";
+        if (!error.empty()) {
+            std::printf("%s\n", error.c_str());
+            std::printf("RESULT tb case=%s FAIL reason=recording\n", case_label.c_str());
+            return 1;
+        }
+    }
+    auto evaluate = [&]() {
+        if (recorder.on()) recorder.before(context->time(), *top);
+        top->eval();
+        if (recorder.on()) recorder.after(context->time(), *top);
+    };
     RegisterMaster master;
     HostPort host(125.0, options.phy_ppm, 1700.0);
     HostRegisterQueue host_registers(host);
@@ -477,7 +498,7 @@ int main(int argc, char** argv) {
         char when[64];
         std::snprintf(when, sizeof when, "%.3f us", time_ps * 1e-6);
         top->ext_rst_n = on;
-        top->eval();
+        evaluate();
         restart_link_clocks |= on;
         event_log.push_back(std::string(on ? "power on" : "power off") + " at " + when);
     };
@@ -652,7 +673,7 @@ int main(int argc, char** argv) {
     top->host_write = 0;
     top->host_addr = 0;
     top->host_wdata = 0;
-    top->eval();
+    evaluate();
 
     // Over Ethernet the accesses tied to a reset go out as commands once the reset is seen to start
     // or end, so they cannot be cycle exact
@@ -867,7 +888,7 @@ int main(int argc, char** argv) {
             inputs_changed = true;
         }
         // Inputs changed in answer to an edge are settled now, so that no flop takes them at that same edge
-        if (inputs_changed) top->eval();
+        if (inputs_changed) evaluate();
 
         // Next time
         double next_ps = std::fmin(osc.next, host.next_ps());
@@ -921,7 +942,7 @@ int main(int argc, char** argv) {
             top->det_data = (top->det_data & ~(0xFFu << (8 * g))) | (detector[g].data << (8 * g));
         }
         context->time(now);
-        top->eval();
+        evaluate();
         stats.observe(ps_of(now), *top);
         if (context->gotFinish()) {
             end_reason = "the design called $finish";
@@ -930,6 +951,11 @@ int main(int argc, char** argv) {
         }
     }
     top->final();
+    if (recorder.on()) {
+        std::printf("pin recording: %ld input and %ld output lines in %s.inputs and .outputs\n",
+                    recorder.input_lines, recorder.output_lines, options.record.c_str());
+        recorder.close();
+    }
 
     // Report
     double end_ps = ps_of(now);

@@ -48,6 +48,10 @@ module tb_top (
   output longint      sdram_last_write_ps,
   output logic        phy_reset_n,
 
+  // SDRAM data bus at the FPGA pins as the model drives it, for a pin recording
+  output logic        board_dq_drive,
+  output logic [15:0] board_dq,
+
   // Domain resets, indexed like the reset register bits
   output logic        probes_present,
   output logic [8:0]  domain_reset,
@@ -136,6 +140,8 @@ module tb_top (
   assign #(BOARD_IN) dq_at_fpga = model_dq_out;
   assign #(BOARD_IN) drive_at_fpga = model_dq_drive;
   assign sdram_dq = drive_at_fpga ? dq_at_fpga : 'z;
+  assign board_dq_drive = drive_at_fpga;
+  assign board_dq = drive_at_fpga ? dq_at_fpga : '0;
 
   sdram_model u_sdram (
     .clk(model_clk), .cke(model_command[21]), .cs_n(model_command[20]), .ras_n(model_command[19]),
