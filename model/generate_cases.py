@@ -1689,6 +1689,93 @@ def capture_refresh(knots=17):
     return case
 
 
+FOUR_STATE_OFFSET_NS = 3_000
+
+
+def four_state_traffic_k21():
+    """Every domain reset once over Ethernet in mid-traffic, short enough for the four-state replay.
+
+    The sys reset comes first because the SDRAM waits 200 us after it before a capture can start.
+    The core reset cuts a short first stripe, and the detector resets follow while no stripe is
+    active, so that only the relock counters see them. The long second stripe carries both link
+    resets and the capture. Every register access goes over Ethernet, so the reset writes act a few
+    microseconds after their period, and the rows they may cut are allowed missing.
+    """
+    knots = 21
+    rng = np.random.default_rng(281)
+    core_down = LEAD_LINES + 4
+    det_down = {"det_a": core_down + 4, "det_b": core_down + 6}
+    first = plain_stripe(knots, 6, 0x0281)
+    second = plain_stripe(knots, 26, 0x0282)
+    second.L0 = FIRST_INDEX + det_down["det_b"] + 6
+    links = {"link_a": second.L0 - FIRST_INDEX + 6, "link_b": second.L0 - FIRST_INDEX + 12}
+    setup = CaptureSetup([3, 12], 3, second.L0 - FIRST_INDEX + 16, FOUR_STATE_OFFSET_NS)
+    sdram_rd_down = setup.trigger_period + setup.lines + 2
+
+    def held(domain, down, up, **keys):
+        return [dict({"period": down, "kind": "domain_reset_assert", "domain": domain,
+                      "offset_ns": FOUR_STATE_OFFSET_NS}, **keys),
+                {"period": up, "kind": "domain_reset_release", "domain": domain, "offset_ns": FOUR_STATE_OFFSET_NS}]
+
+    def one_shot(domain, period, **keys):
+        return [dict({"period": period, "kind": "domain_reset_assert", "domain": domain,
+                      "offset_ns": FOUR_STATE_OFFSET_NS}, **keys)]
+
+    events = one_shot("sys", 1, after={"addr": REG_RESET, "rdata": 0})
+    events += held("core", core_down, core_down + 1, after={"addr": REG_ID, "rdata": ID_VALUE})
+    events += one_shot("eth_rx", core_down + 2)
+    for domain, down in det_down.items():
+        events += held(domain, down, down + 1)
+    events += one_shot("osc", second.L0 - FIRST_INDEX + 3)
+    for domain, down in links.items():
+        events += held(domain, down, down + 2, after={"addr": REG_STATUS, "mask": 0x3, "rdata": 0x3})
+    events += held("sdram_rd", sdram_rd_down, sdram_rd_down + 2)
+    events.append(setup.event())
+
+    faults = {domain: GroupFaults(receiver_resets=[(down, down + 1)]) for domain, down in det_down.items()}
+    periods = periods_needed([second])
+    case = make_case("four_state_traffic_k21",
+                     "A reset of every domain over Ethernet during detector traffic, for the four-state "
+                     "replay: sys first, then core in the middle of a short first stripe, eth_rx, each "
+                     "detector group while no stripe is active, osc, both links in the middle of a second "
+                     "stripe of 26 rows, a capture of three lines of beamlets 3 and 12 on the trigger pin, "
+                     "and sdram_rd, with the records read back over Ethernet at the end.",
+                     knots, [first, second], varied_levels(rng), rng, noise=2,
+                     faults=(faults["det_a"], faults["det_b"]), events=events, periods=periods)
+    case.level_changes = [(core_down + 1, Levels())]
+    stripe_set = [(REG_L0, None), (REG_NL, None), (REG_NR, None), (REG_SID, None), (REG_PY, None), (REG_ARM, 1)]
+
+    def short_set(stripe):
+        values = {REG_L0: stripe.L0, REG_NL: stripe.NL, REG_NR: stripe.NR, REG_SID: stripe.SID, REG_PY: stripe.PY}
+        return [(address, values.get(address, value)) for address, value in stripe_set]
+
+    # Capture armed after the sys reset, which would disarm it
+    case.timed_writes = [(0, short_set(first)), (3, setup.writes()), (det_down["det_b"] + 2, short_set(second))]
+
+    # The core reset acts about 1 us after its write and cuts the packet of the row whose LAST is
+    # two lines back, so that row and every later one of the first stripe are never sent
+    lost = [r for r, last in enumerate(row_lasts(first)) if last >= core_down - 2]
+    for link in range(2):
+        for r in lost:
+            case.not_sent.add((link, first.SID, r))
+        case.rows_allowed_missing.append({"link": "ab"[link], "sid": first.SID, "first": lost[0],
+                                          "last": first.NR - 1})
+    for domain, down in links.items():
+        lost = [r for r, last in enumerate(row_lasts(second)) if down - 3 <= last <= down + 3]
+        case.rows_allowed_missing.append({"link": domain[-1], "sid": second.SID, "first": lost[0], "last": lost[-1]})
+
+    # Statistics count from the core reset
+    case.counters = quiet_counters(down=[[1, 1], [1, 1]], relocks=[[2, 2], [2, 2]],
+                                   rows_sent=[[second.NR - 5, second.NR - 3]] * 2,
+                                   rows_not_sent=[[3, 5], [3, 5]])
+    case.resets = {"core": 1, "det_a": 1, "det_b": 1, "link_a": 2, "link_b": 2, "sys": 1, "sdram_rd": 2,
+                   "eth_rx": 2, "osc": 1}
+    case.end_reads = [{"addr": REG_SYS_STATUS, "mask": 0x1F, "rdata": 0x1F}]
+    case.host = "ethernet"
+    case.capture = setup
+    return case
+
+
 def no_flags(case, result):
     """No pixel is flagged, as at nominal calibration."""
     for row in result.rows:
@@ -2026,6 +2113,9 @@ COMMITTED_CASES = {
     "capture_two_groups_k21": lambda: at_21_knots(capture_two_groups),
     "capture_relock_k21": lambda: at_21_knots(capture_relock),
     "capture_refresh_k21": lambda: at_21_knots(capture_refresh),
+
+    # Pin recording for the four-state replay of the 21-knot image
+    "four_state_traffic_k21": four_state_traffic_k21,
 }
 
 # Cases inside the calibration limits whose WORST_ROW is checked. The others within the limits
