@@ -1,21 +1,32 @@
-// Four-state run of the flattened image in Icarus: clocks and board reset only
-`timescale 1ns/1ps
-
+// Four-state run of the flattened image in Icarus, replaying the pins of a Verilator run of a case
 module four_state_tb;
 
-  // Pins driven by the board
-  logic clk_25m = 1'b0, eth_rxc = 1'b0, det_a_clk = 1'b0, det_b_clk = 1'b0;
-  logic reset_n = 1'b0;
+  timeunit 1fs;
+  timeprecision 1fs;
 
-  always #20.0   clk_25m   = !clk_25m;
-  always #4.0    eth_rxc   = !eth_rxc;
-  always #3.125  det_a_clk = !det_a_clk;
-  always #3.126  det_b_clk = !det_b_clk;
+  localparam longint NS = 1_000_000;
+  localparam longint US = 1_000_000_000;
 
+  // Board inputs, replayed
+  logic [45:0] board = '0;
+
+  wire        clk_25m     = board[0];
+  wire        reset_n     = board[1];
+  wire        trigger_in  = board[2];
+  wire [1:0]  det_clk     = board[4:3];
+  wire [1:0]  det_frame   = board[6:5];
+  wire [15:0] det_data    = board[22:7];
+  wire        eth_rxc     = board[23];
+  wire        eth_rx_ctl  = board[24];
+  wire [3:0]  eth_rxd     = board[28:25];
+  wire        dq_drive    = board[29];
+  wire [15:0] dq_board    = board[45:30];
+
+  // The Verilator testbench reads an undriven data bus as 0 and leaves MDIO open
   wire [15:0] sdram_dq;
   wire        eth_mdio;
   pulldown dq_pull [15:0] (sdram_dq);
-  pullup   (eth_mdio);
+  assign sdram_dq = dq_drive ? dq_board : 'z;
 
   wire [5:0]  link_a_data, link_b_data;
   wire        link_a_clk, link_a_frame, link_b_clk, link_b_frame;
@@ -27,36 +38,117 @@ module four_state_tb;
   wire [15:0] status_led;
 
   assembler_top dut (
-    .det_a_clk_p(det_a_clk), .det_a_frame_p(1'b0), .det_a_data_p(8'd0),
-    .det_b_clk_p(det_b_clk), .det_b_frame_p(1'b0), .det_b_data_p(8'd0),
+    .det_a_clk_p(det_clk[0]), .det_a_frame_p(det_frame[0]), .det_a_data_p(det_data[7:0]),
+    .det_b_clk_p(det_clk[1]), .det_b_frame_p(det_frame[1]), .det_b_data_p(det_data[15:8]),
     .link_a_data_p(link_a_data), .link_a_clk_p(link_a_clk), .link_a_frame_p(link_a_frame),
     .link_b_data_p(link_b_data), .link_b_clk_p(link_b_clk), .link_b_frame_p(link_b_frame),
     .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
     .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
-    .clk_25m(clk_25m), .eth_rxc(eth_rxc), .eth_rx_ctl(1'b0), .eth_rxd(4'd0),
+    .clk_25m(clk_25m), .eth_rxc(eth_rxc), .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd),
     .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd), .eth_mdc(eth_mdc),
     .eth_mdio(eth_mdio), .eth_reset_n(eth_reset_n),
-    .trigger_in(1'b0), .reset_n(reset_n), .status_led(status_led)
+    .trigger_in(trigger_in), .reset_n(reset_n), .status_led(status_led)
   );
 
+  // Replay of the recorded inputs
+  string  inputs_path, outputs_path;
+  int     input_file, output_file;
+  longint input_lines = 0, output_lines = 0;
+  logic   inputs_done = 1'b0, outputs_done = 1'b0;
+  longint last_input_time = 0;
+  int     file_errors = 0;
+
+  initial begin
+    string  header;
+    longint stamp;
+    logic [47:0] value;
+    int     fields;
+
+    if (!$value$plusargs("inputs=%s", inputs_path)) $fatal(1, "four_state: no +inputs= recording given");
+    input_file = $fopen(inputs_path, "r");
+    if (input_file == 0) $fatal(1, "four_state: cannot read %0s", inputs_path);
+    void'($fgets(header, input_file));
+    while (!$feof(input_file)) begin
+      fields = $fscanf(input_file, "%d %h\n", stamp, value);
+      if (fields != 2) begin
+        if (!$feof(input_file)) begin
+          $display("four_state: unparsed line %0d of %0s", input_lines + 2, inputs_path);
+          file_errors++;
+        end
+        break;
+      end
+      if (stamp > $time) #(stamp - $time);
+      board = value[45:0];
+      input_lines++;
+      last_input_time = stamp;
+    end
+    inputs_done = 1'b1;
+  end
+
+  // Link and PHY outputs against the recording, 20 ps after each recorded change. The two runs
+  // see the same input edges, so the Icarus outputs must agree wherever they are known.
+  localparam longint COMPARE_DELAY = 20_000;
+
+  wire [22:0] outputs_now = {eth_reset_n, eth_txd, eth_tx_ctl, eth_txc, link_b_data, link_a_data,
+                             link_b_frame, link_a_frame, link_b_clk, link_a_clk};
+  longint compared = 0, mismatched = 0, compared_unknown = 0;
+
+  initial begin
+    string  header;
+    longint stamp;
+    logic [23:0] value;
+    int     fields;
+
+    if (!$value$plusargs("outputs=%s", outputs_path)) $fatal(1, "four_state: no +outputs= recording given");
+    output_file = $fopen(outputs_path, "r");
+    if (output_file == 0) $fatal(1, "four_state: cannot read %0s", outputs_path);
+    void'($fgets(header, output_file));
+    while (!$feof(output_file)) begin
+      fields = $fscanf(output_file, "%d %h\n", stamp, value);
+      if (fields != 2) begin
+        if (!$feof(output_file)) begin
+          $display("four_state: unparsed line %0d of %0s", output_lines + 2, outputs_path);
+          file_errors++;
+        end
+        break;
+      end
+      output_lines++;
+      if (stamp + COMPARE_DELAY > $time) #(stamp + COMPARE_DELAY - $time);
+      if ($isunknown(outputs_now)) begin
+        compared_unknown++;
+      end else begin
+        compared++;
+        if (outputs_now !== value[22:0]) begin
+          mismatched++;
+          if (mismatched <= 10)
+            $display("four_state: %0.6f us outputs %06h in Icarus, %06h in Verilator", real'(stamp) / US,
+                     outputs_now, value[22:0]);
+        end
+      end
+    end
+    outputs_done = 1'b1;
+  end
+
   // Domain resets
-  localparam int RESETS = 17;
+  localparam int RESETS = 18;
 
   wire [RESETS-1:0] domain_reset = {
     dut.core_rst, dut.det_rst, dut.det_ddr_rst, dut.link_rst, dut.link_ddr_rst, dut.link_write_rst,
-    dut.sys_rst, dut.sys_power_on_rst, dut.sys_core_down, dut.sdram_rd_rst, dut.eth_rx_rst, !eth_reset_n
+    dut.sys_rst, dut.sys_power_on_rst, dut.sys_core_down, dut.sdram_rd_rst, dut.eth_rx_rst, !eth_reset_n,
+    dut.\u_clock_reset.osc_resetting
   };
 
   // Names from the most significant bit down
   string reset_names [RESETS] = '{
     "core", "det_b", "det_a", "det_b ddr", "det_a ddr", "link_b", "link_a", "link_b ddr", "link_a ddr",
     "link_b write", "link_a write", "sys", "sys power-on", "sys core down", "sdram_rd", "eth_rx",
-    "PHY"
+    "PHY", "osc"
   };
 
-  // Control outputs, in groups that are checked once their domains leave reset
-  localparam int GROUPS = 8;
+  // Bits of domain_reset that a RESET write of the case must assert again, one per domain of the
+  // register: core, det_a, det_b, link_a, link_b, sys, sdram_rd, eth_rx and osc
+  int mid_traffic_resets [9] = '{17, 16, 15, 12, 11, 6, 3, 2, 0};
 
   // The synchronizer inputs of the domain resets. A reset flop with an unknown asynchronous
   // reset takes its clocked branch in simulation, so an unknown here never shows at the
@@ -67,16 +159,17 @@ module four_state_tb;
     dut.\u_clock_reset.det_edge_hold , dut.\u_clock_reset.link_edge_hold , dut.\u_clock_reset.startup_done
   };
 
-  wire [8:0]  link_a_pins  = {link_a_clk, link_a_frame, link_a_data};
-  wire [8:0]  link_b_pins  = {link_b_clk, link_b_frame, link_b_data};
-  wire [3:0]  sdram_command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
-  wire [23:0] sdram_pins   = {sdram_clk, sdram_cke, sdram_command, sdram_dqm, dut.sdram_dq_tristate};
-  wire [14:0] address_pins = {sdram_ba, sdram_a};
-  wire [6:0]  phy_pins     = {eth_txc, eth_tx_ctl, eth_txd, eth_mdc};
-  wire [15:0] led_pins     = status_led;
+  // Pin groups
+  wire [1:0]  link_a_control = {link_a_clk, link_a_frame};
+  wire [1:0]  link_b_control = {link_b_clk, link_b_frame};
+  wire [3:0]  sdram_command  = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+  wire [23:0] sdram_control  = {sdram_clk, sdram_cke, sdram_command, sdram_dqm, dut.sdram_dq_tristate};
+  wire [14:0] address_pins   = {sdram_ba, sdram_a};
+  wire [5:0]  phy_control    = {eth_txc, eth_tx_ctl, eth_mdc, eth_reset_n, dut.mdio_enable,
+                                dut.mdio_enable && dut.mdio_out};
 
   // The SDRAM reads BA and A only with ACTIVE, READ, WRITE, PRECHARGE and LOAD MODE, and
-  // ignores BA on a precharge of all banks (A10 high), so the address is checked only then
+  // ignores BA on a precharge of all banks (A10 high)
   logic address_used, bank_used;
 
   always_comb begin
@@ -88,15 +181,54 @@ module four_state_tb;
     end
   end
 
+  // The SDRAM takes write data at the rising sdram_clk edge of a WRITE and at the further edges
+  // of its burst, in the bytes whose DQM is low. Each edge is judged on the pins of the sample
+  // before it. The FPGA drives DQ between bursts too, which the part ignores.
+  logic [15:0] dq_driven;
+  always_comb
+    for (int i = 0; i < 16; i++) dq_driven[i] = dut.sdram_dq_tristate[i] === 1'b0;
+
+  logic [3:0]  command_before = '1;
+  logic [12:0] a_before = '0;
+  logic [1:0]  dqm_before = '1;
+  logic [15:0] dq_before = '0;
+  int          burst_length = 0;
+  int          burst_left = 0;
+  longint      idle_dq_unknown = 0;
+
+  // A link word carries 4 frame bits, and every word of a packet has at least one of them set
+  // (C, 4 and 6), so a bit belongs to a packet when the frame pin was high within the last
+  // 4 bit times. The window of 9 ns holds every bit of every packet word.
+  localparam longint FRAME_WINDOW = 9 * NS;
+  longint frame_high_at [2] = '{-US, -US};
+  logic [1:0] link_data_present = '0;
+
+  // RGMII: TX_CTL high in either half of a cycle means a data nibble (TX_EN, or TX_EN with TX_ER)
+  wire phy_data_present = eth_tx_ctl === 1'b1;
+
+  localparam int GROUPS = 12;
+
+  string group_names [GROUPS] = '{"link A control", "link B control", "link A data", "link B data",
+                                  "SDRAM control", "SDRAM address", "SDRAM write data", "PHY control",
+                                  "PHY data", "LEDs", "resets", "reset inputs"};
+
   wire [GROUPS-1:0] group_unknown = {
     $isunknown(reset_inputs),
-    $isunknown(domain_reset), $isunknown(led_pins), $isunknown(phy_pins),
+    $isunknown(domain_reset),
+    $isunknown(status_led),
+    $isunknown(eth_txd),
+    $isunknown(phy_control),
+    1'b0,
     $isunknown(sdram_a) || bank_used && $isunknown(sdram_ba),
-    $isunknown(sdram_pins), $isunknown(link_b_pins), $isunknown(link_a_pins)
+    $isunknown(sdram_control),
+    $isunknown(link_b_data),
+    $isunknown(link_a_data),
+    $isunknown(link_b_control),
+    $isunknown(link_a_control)
   };
 
-  // The resets are checked from the end of the board reset, every other group once the
-  // resets of the domains behind it have ended
+  // The resets are checked from the end of the board reset, every other group from the first
+  // end of the resets of the domains behind it, and through every later reset
   wire [GROUPS-1:0] group_released = {
     reset_n,
     reset_n,
@@ -104,55 +236,66 @@ module four_state_tb;
     !dut.sys_rst,
     !dut.sys_rst,
     !dut.sys_rst,
+    !dut.sys_rst,
+    !dut.sys_rst,
+    !dut.link_rst[1] && !dut.link_ddr_rst[1],
+    !dut.link_rst[0] && !dut.link_ddr_rst[0],
     !dut.link_rst[1] && !dut.link_ddr_rst[1],
     !dut.link_rst[0] && !dut.link_ddr_rst[0]
   };
 
-  wire [GROUPS-1:0] group_sampled = {4'b1111, address_used, 3'b111};
-
-  // Bits of domain_reset that a register write resets again: core, det_a, det_b, link_a and
-  // link_b (logic and write sides), sys, sdram_rd and eth_rx
-  int repeated_resets [10] = '{16, 15, 14, 11, 10, 7, 6, 5, 2, 1};
-
-  string group_names [GROUPS] = '{"link A", "link B", "SDRAM command", "SDRAM address", "PHY", "LEDs",
-                                  "resets", "reset inputs"};
-
   // Sampling
-  // A 1 ns grid samples every bit of the 480 Mb/s links, and the 0.25 ns offset keeps the
-  // samples away from the clock edges of the design.
-  real  check_from [GROUPS];
-  int   samples [GROUPS];
-  int   unknown [GROUPS];
-  logic checking [GROUPS];
-  real  reset_end [RESETS];
-  int   reset_repeats [RESETS];
+  // A 1 ns grid samples every bit of the 480 Mb/s links, and the 0.25 ns offset keeps most
+  // samples away from the design's clock edges.
+  longint check_from [GROUPS];
+  longint samples [GROUPS];
+  longint unknown [GROUPS];
+  logic   checking [GROUPS];
+  longint reset_end [RESETS];
+  int     reset_repeats [RESETS];
   logic [RESETS-1:0] reset_before = '1;
-  int   idle_address_unknown = 0;
-  int   sdram_commands [16];
-  logic sdram_clk_before = 1'b0;
-  logic sample_clk = 1'b0;
+  longint data_always [3], data_always_unknown [3];
+  longint idle_address_unknown = 0;
+  longint dq_contention = 0;
+  int     sdram_commands [16];
+  logic   sdram_clk_before = 1'b0;
+  logic   sample_clk = 1'b0;
 
   initial begin
     for (int g = 0; g < GROUPS; g++) begin
       checking[g] = 1'b0;
       samples[g] = 0;
       unknown[g] = 0;
-      check_from[g] = -1.0;
+      check_from[g] = -1;
     end
     for (int r = 0; r < RESETS; r++) begin
-      reset_end[r] = -1.0;
+      reset_end[r] = -1;
       reset_repeats[r] = 0;
     end
+    for (int k = 0; k < 3; k++) begin
+      data_always[k] = 0;
+      data_always_unknown[k] = 0;
+    end
     for (int c = 0; c < 16; c++) sdram_commands[c] = 0;
-    #0.25;
-    forever #0.5 sample_clk = !sample_clk;
+    #(NS / 4);
+    forever #(NS / 2) sample_clk = !sample_clk;
   end
 
   always @(posedge sample_clk) begin
+    logic [GROUPS-1:0] group_sampled;
+
+    if (link_a_frame === 1'b1) frame_high_at[0] = $time;
+    if (link_b_frame === 1'b1) frame_high_at[1] = $time;
+    link_data_present = {$time - frame_high_at[1] <= FRAME_WINDOW, $time - frame_high_at[0] <= FRAME_WINDOW};
+
+    // Data groups are sampled only where their data are present, and the SDRAM write data at
+    // the edges of a burst below
+    group_sampled = {5'b11111, phy_data_present, 1'b1, 1'b0, address_used, 1'b1, link_data_present, 2'b11};
+
     for (int g = 0; g < GROUPS; g++) begin
       if (!checking[g] && group_released[g] === 1'b1) begin
         checking[g] = 1'b1;
-        check_from[g] = $realtime;
+        check_from[g] = $time;
       end
 
       if (checking[g] && group_sampled[g]) begin
@@ -164,99 +307,141 @@ module four_state_tb;
       end
     end
 
-    if (checking[3] && !address_used && $isunknown(address_pins)) idle_address_unknown++;
+    // Data pins on every sample, for the record only
+    if (checking[2]) begin
+      data_always[0]++;
+      data_always_unknown[0] += $isunknown(link_a_data);
+    end
+    if (checking[3]) begin
+      data_always[1]++;
+      data_always_unknown[1] += $isunknown(link_b_data);
+    end
+    if (checking[8]) begin
+      data_always[2]++;
+      data_always_unknown[2] += $isunknown(eth_txd);
+    end
+    if (checking[5] && !address_used && $isunknown(address_pins)) idle_address_unknown++;
+    if (checking[6] && dq_drive && |dq_driven) dq_contention++;
 
     // Commands are counted once per sys cycle, on the sdram_clk edge that the part samples
-    if (checking[2] && !$isunknown(sdram_command) && sdram_clk && !sdram_clk_before)
+    if (checking[4] && !$isunknown(sdram_command) && sdram_clk && !sdram_clk_before)
       sdram_commands[sdram_command]++;
 
+    if (checking[6] && sdram_clk === 1'b1 && sdram_clk_before === 1'b0) begin
+      if (command_before == 4'b0000 && !$isunknown(a_before[2:0]))
+        burst_length = a_before[2:0] == 3'd7 ? 512 : 1 << a_before[2:0];
+      if (command_before == 4'b0100) burst_left = burst_length;
+      else if (command_before[3] === 1'b0 && command_before != 4'b0111) burst_left = 0;
+      if (burst_left > 0) begin
+        burst_left--;
+        samples[6]++;
+        if (dqm_before[0] !== 1'b1 && $isunknown(dq_before[7:0]) ||
+            dqm_before[1] !== 1'b1 && $isunknown(dq_before[15:8])) begin
+          unknown[6]++;
+          if (unknown[6] <= 5)
+            $display("four_state: %0.3f us SDRAM write data %b under DQM %b", microseconds($time),
+                     dq_before, dqm_before);
+        end
+      end else if (|dq_driven && $isunknown(sdram_dq & dq_driven)) begin
+        idle_dq_unknown++;
+      end
+    end
+    command_before = sdram_command;
+    a_before = sdram_a;
+    dqm_before = sdram_dqm;
+    dq_before = sdram_dq;
+
     for (int r = 0; r < RESETS; r++) begin
-      if (domain_reset[r] === 1'b0 && reset_end[r] < 0.0) reset_end[r] = $realtime;
-      if (domain_reset[r] === 1'b1 && reset_before[r] === 1'b0 && reset_end[r] >= 0.0) reset_repeats[r]++;
+      if (domain_reset[r] === 1'b0 && reset_end[r] < 0) reset_end[r] = $time;
+      if (domain_reset[r] === 1'b1 && reset_before[r] === 1'b0 && reset_end[r] >= 0) reset_repeats[r]++;
     end
     reset_before <= domain_reset;
 
     sdram_clk_before <= sdram_clk;
   end
 
+  function automatic real microseconds(input longint t);
+    return real'(t) / US;
+  endfunction
+
+  function automatic longint from_us(input real t);
+    return longint'(t * 1.0e9);
+  endfunction
+
   task automatic report_unknown(input int g);
     case (g)
-      0: $display("four_state: %0.3f us link A %b", $realtime / 1000.0, link_a_pins);
-      1: $display("four_state: %0.3f us link B %b", $realtime / 1000.0, link_b_pins);
-      2: $display("four_state: %0.3f us SDRAM command %b", $realtime / 1000.0, sdram_pins);
-      3: $display("four_state: %0.3f us SDRAM address %b under command %b", $realtime / 1000.0,
-                  address_pins, sdram_command);
-      4: $display("four_state: %0.3f us PHY %b", $realtime / 1000.0, phy_pins);
-      5: $display("four_state: %0.3f us LEDs %b", $realtime / 1000.0, led_pins);
-      6: $display("four_state: %0.3f us resets %b", $realtime / 1000.0, domain_reset);
-      default: $display("four_state: %0.3f us reset inputs %b", $realtime / 1000.0, reset_inputs);
+      0:  $display("four_state: %0.3f us link A control %b", microseconds($time), link_a_control);
+      1:  $display("four_state: %0.3f us link B control %b", microseconds($time), link_b_control);
+      2:  $display("four_state: %0.3f us link A data %b", microseconds($time), link_a_data);
+      3:  $display("four_state: %0.3f us link B data %b", microseconds($time), link_b_data);
+      4:  $display("four_state: %0.3f us SDRAM control %b", microseconds($time), sdram_control);
+      5:  $display("four_state: %0.3f us SDRAM address %b under command %b", microseconds($time),
+                   address_pins, sdram_command);
+      7:  $display("four_state: %0.3f us PHY control %b", microseconds($time), phy_control);
+      8:  $display("four_state: %0.3f us PHY data %b", microseconds($time), eth_txd);
+      9:  $display("four_state: %0.3f us LEDs %b", microseconds($time), status_led);
+      10: $display("four_state: %0.3f us resets %b", microseconds($time), domain_reset);
+      default: $display("four_state: %0.3f us reset inputs %b", microseconds($time), reset_inputs);
     endcase
   endtask
 
-  // RESET register writes through the host port's bus master, whose outputs are forced from the
-  // first write on
-  localparam logic [15:0] REG_RESET = 16'h0002;
-
-  int          register_timeouts = 0;
-  logic        bus_req = 1'b0;
-  logic [48:0] bus_request = '0;
-
-  task automatic write_reset_register(input logic [8:0] bits);
-    int cycles = 0;
-    @(posedge dut.sys_clk);
-    bus_request = {1'b1, REG_RESET, 23'd0, bits};
-    bus_req = 1'b1;
-    do begin
-      @(posedge dut.sys_clk);
-      cycles++;
-    end while (dut.\u_regbus.master_ack  !== 1'b1 && cycles < 4096);
-    bus_req = 1'b0;
-    if (cycles < 4096) begin
-      $display("four_state: %0.3f us RESET register written with %03h", $realtime / 1000.0, bits);
-    end else begin
-      register_timeouts++;
-      $display("four_state: %0.3f us RESET register write of %03h not acknowledged", $realtime / 1000.0, bits);
-    end
-  endtask
-
-  // Each domain reset alone from the register, once the SDRAM is initialized. Bits 5 (sys) and 8
-  // (osc) give one reset each and come last, because a sys reset restarts the SDRAM power-up wait.
-  int held_bits [7] = '{0, 1, 2, 3, 4, 6, 7};
-  real register_resets_from_us;
+  // Planted unknown, for the check's own test: link A's payload CRC is held unknown for 8 us,
+  // longer than a row packet, so that the trailer of a packet goes out unknown
+  real plant_us;
 
   initial begin
-    if (!$value$plusargs("register_resets_from_us=%f", register_resets_from_us)) register_resets_from_us = 250.0;
-    #(register_resets_from_us * 1000.0);
-    force dut.\u_host.reg_req  = bus_req;
-    force dut.\u_host.reg_request  = bus_request;
-    foreach (held_bits[i]) begin
-      write_reset_register(9'(1) << held_bits[i]);
-      #5000;
-      write_reset_register(9'd0);
-      #10000;
+    if ($value$plusargs("plant_unknown_us=%f", plant_us)) begin
+      #(from_us(plant_us));
+      $display("four_state: %0.3f us link A payload CRC forced unknown for 8 us", microseconds($time));
+      force dut.\g_link[0].u_tx.payload_crc  = 'x;
+      #(8000 * NS);
+      release dut.\g_link[0].u_tx.payload_crc ;
     end
-    write_reset_register(9'(1) << 5);
-    #10000;
-    write_reset_register(9'(1) << 8);
+  end
+
+  // Waveform of a time window, for looking into an unknown that the checks report
+  string dump_path;
+  real   dump_from_us, dump_to_us;
+
+  initial begin
+    if ($value$plusargs("dump=%s", dump_path)) begin
+      if (!$value$plusargs("dump_from_us=%f", dump_from_us)) dump_from_us = 0.0;
+      if (!$value$plusargs("dump_to_us=%f", dump_to_us)) dump_to_us = dump_from_us + 1.0;
+      $dumpfile(dump_path);
+      #(from_us(dump_from_us));
+      $dumpvars(1, dut);
+      #(from_us(dump_to_us - dump_from_us));
+      $dumpoff;
+    end
   end
 
   // Run and verdict
-  real stop_us;
-  int  failures;
+  real    stop_us;
+  longint stop_at;
+  int     failures;
 
   initial begin
-    if (!$value$plusargs("stop_us=%f", stop_us)) stop_us = 400.0;
-    #1000 reset_n = 1'b1;
-    #(stop_us * 1000.0 - 1000.0);
+    stop_at = -1;
+    if ($value$plusargs("stop_us=%f", stop_us)) stop_at = from_us(stop_us);
+    if (stop_at >= 0) #(stop_at);
+    else wait (inputs_done && outputs_done);
+    #(NS);
 
     failures = 0;
+    $display("four_state: replayed %0d input and %0d output lines, the last input at %0.3f us",
+             input_lines, output_lines, microseconds(last_input_time));
+    if (stop_at < 0 && !(inputs_done && outputs_done)) failures++;
+    if (file_errors != 0) failures++;
+    if (stop_at >= 0) $display("four_state: stopped at %0.3f us by +stop_us, not at the end of the recording",
+                               microseconds($time));
+
     for (int r = 0; r < RESETS; r++) begin
-      if (reset_end[r] < 0.0) begin
+      if (reset_end[r] < 0) begin
         $display("four_state: %0s reset never ended", reset_names[RESETS-1-r]);
         failures++;
       end else begin
-        $display("four_state: %0s reset ended at %0.3f us", reset_names[RESETS-1-r],
-                 reset_end[r] / 1000.0);
+        $display("four_state: %0s reset ended at %0.3f us, asserted again %0d times", reset_names[RESETS-1-r],
+                 microseconds(reset_end[r]), reset_repeats[r]);
       end
     end
 
@@ -266,28 +451,33 @@ module four_state_tb;
         failures++;
       end else begin
         $display("RESULT four_state %0s: %0d samples from %0.3f us to %0.3f us, %0d with an unknown",
-                 group_names[g], samples[g], check_from[g] / 1000.0, $realtime / 1000.0, unknown[g]);
+                 group_names[g], samples[g], microseconds(check_from[g]), microseconds($time), unknown[g]);
         if (samples[g] == 0 || unknown[g] != 0) failures++;
       end
     end
 
-    for (int r = 0; r < RESETS; r++)
-      $display("four_state: %0s reset asserted again %0d times", reset_names[RESETS-1-r], reset_repeats[r]);
-
-    // Resets that each register write must have given again
-    foreach (repeated_resets[i]) begin
-      if (reset_repeats[repeated_resets[i]] == 0) begin
-        $display("four_state: %0s reset was not asserted again by the register", reset_names[RESETS-1-repeated_resets[i]]);
+    foreach (mid_traffic_resets[i]) begin
+      if (reset_repeats[mid_traffic_resets[i]] == 0) begin
+        $display("four_state: %0s was not reset again in the traffic", reset_names[RESETS-1-mid_traffic_resets[i]]);
         failures++;
       end
     end
-    if (register_timeouts != 0) failures++;
 
+    $display("RESULT four_state outputs against Verilator: %0d changes compared, %0d differ, %0d not compared because unknown",
+             compared, mismatched, compared_unknown);
+    if (compared == 0 || mismatched != 0) failures++;
+
+    $display("four_state: data pins on every sample, not only where present: link A %0d of %0d unknown, link B %0d of %0d, PHY %0d of %0d",
+             data_always_unknown[0], data_always[0], data_always_unknown[1], data_always[1],
+             data_always_unknown[2], data_always[2]);
     $display("four_state: SDRAM commands seen: %0d PRECHARGE, %0d REFRESH, %0d LOAD MODE, %0d ACTIVE, %0d READ, %0d WRITE",
              sdram_commands[4'b0010], sdram_commands[4'b0001], sdram_commands[4'b0000],
              sdram_commands[4'b0011], sdram_commands[4'b0101], sdram_commands[4'b0100]);
     $display("four_state: SDRAM address unknown in %0d samples under NOP or INHIBIT, not counted above",
              idle_address_unknown);
+    $display("four_state: DQ driven by the FPGA and the replayed SDRAM together in %0d samples", dq_contention);
+    $display("four_state: DQ driven with an unknown outside write bursts at %0d sdram_clk edges, not counted above",
+             idle_dq_unknown);
 
     if (failures != 0) $fatal(1, "RESULT four_state: FAIL");
     $display("RESULT four_state: PASS");
