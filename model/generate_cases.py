@@ -1743,11 +1743,10 @@ def four_state_traffic_k21():
                      knots, [first, second], varied_levels(rng), rng, noise=2,
                      faults=(faults["det_a"], faults["det_b"]), events=events, periods=periods)
     case.level_changes = [(core_down + 1, Levels())]
-    stripe_set = [(REG_L0, None), (REG_NL, None), (REG_NR, None), (REG_SID, None), (REG_PY, None), (REG_ARM, 1)]
 
     def short_set(stripe):
-        values = {REG_L0: stripe.L0, REG_NL: stripe.NL, REG_NR: stripe.NR, REG_SID: stripe.SID, REG_PY: stripe.PY}
-        return [(address, values.get(address, value)) for address, value in stripe_set]
+        return [(REG_L0, stripe.L0), (REG_NL, stripe.NL), (REG_NR, stripe.NR), (REG_SID, stripe.SID),
+                (REG_PY, stripe.PY), (REG_ARM, 1)]
 
     # Capture armed after the sys reset, which would disarm it
     case.timed_writes = [(0, short_set(first)), (3, setup.writes()), (det_down["det_b"] + 2, short_set(second))]
