@@ -432,8 +432,12 @@ module four_state_tb;
              input_lines, output_lines, microseconds(last_input_time));
     if (stop_at < 0 && !(inputs_done && outputs_done)) failures++;
     if (file_errors != 0) failures++;
-    if (stop_at >= 0) $display("four_state: stopped at %0.3f us by +stop_us, not at the end of the recording",
-                               microseconds($time));
+    // A replay cut short by +stop_us never passes
+    if (stop_at >= 0) begin
+      $display("four_state: stopped at %0.3f us by +stop_us, not at the end of the recording",
+               microseconds($time));
+      failures++;
+    end
 
     for (int r = 0; r < RESETS; r++) begin
       if (reset_end[r] < 0) begin
