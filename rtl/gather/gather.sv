@@ -478,7 +478,10 @@ module gather #(
   end
 
   // Step and quad records follow the read
-  step_t                    a_step, b_step, c_step;
+  step_t                    a_step, b_step;
+  /* verilator lint_off PROCASSINIT */
+  step_t                    c_step = '0;
+  /* verilator lint_on PROCASSINIT */
   logic                     d_valid, d_last;
   logic [1:0]               d_top_parity;
   logic [1:0][4:0]          a_top_slot, b_top_slot;
@@ -549,7 +552,9 @@ module gather #(
   // among the eight pixels of a line in bank order, and whether this step
   // read the lane's block
   logic [1:0][3:0][7:0] d_left_hot, d_right_hot;
-  logic [1:0][3:0]      d_capture;
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0][3:0]      d_capture = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -569,7 +574,14 @@ module gather #(
 
   // Lane pixels, cycle D. Each lane takes its 2x2 pixels from the step that
   // read its block and keeps them until the quad's last step.
-  logic [3:0][1:0][3:0][8:0] hold_pixel;
+  // A port that a quad leaves unused still reaches the blend with weight 0, so
+  // its held pixels start from their configuration value, and so do the
+  // capture enables and the step before them that load them at the first core
+  // edges. Otherwise a four-state simulation carries unknowns into the first
+  // row, although the blend is exact for any value of weight 0.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0][1:0][3:0][8:0] hold_pixel = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [3:0][1:0]           hold_ok;
 
   function automatic logic [8:0] pick(input logic [7:0][8:0] line, input logic [7:0] hot);
@@ -615,14 +627,10 @@ module gather #(
     out_last  = e_quad.last;
     out_mask  = '0;
     for (int l = 0; l < 4; l++) begin
+      out_pixel[l]   = hold_pixel[l];
       out_weight[l]  = e_quad.weight[l];
       out_flagged[l] = 1'b0;
       for (int p = 0; p < 2; p++) begin
-        // A port that the quad leaves unused reaches the blend with weight 0,
-        // so its pixels go out as zeros. The result is the same for any value,
-        // but held pixels that no fetch has written yet would carry unknowns
-        // into the output in a four-state simulation.
-        out_pixel[l][p] = e_quad.port[p].active ? hold_pixel[l][p] : '0;
         out_fx[l][p] = e_quad.port[p].lane[l].fx;
         out_fy[l][p] = e_quad.port[p].lane[l].fy;
         if (e_quad.port[p].active && !(e_quad.port[p].lane[l].good && hold_ok[l][p])) begin
