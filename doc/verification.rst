@@ -65,8 +65,9 @@ What exists
        with bitstreams packed and no hold violation reported; seed 3 is
        committed (record *Release 2.0*)
    * - Four-state run
-     - passes at 21 knots, 400 us from power-on with every domain reset
-       once from the register (release 2.0)
+     - replays the pins of ``four_state_traffic_k21`` from Verilator at 21
+       knots: both links, registers and a capture over Ethernet, every
+       domain reset in traffic (``runs/2026-12-22-four-state-traffic.md``)
 
 Reference model
 ---------------
@@ -607,17 +608,27 @@ registers go over RGMII as in the RTL run, and the case ends with a read of
 beside the SDRAM model's check of the initialization sequence.
 
 A short four-state run in Icarus must show no unknown value on any control
-output after reset: the link clock, frame and data pairs, the SDRAM clock,
-command, clock enable, byte mask and DQ output enables, the SDRAM address
-wherever the command reads it, the RGMII transmit pins and MDC,
-``eth_reset_n``, the LEDs, every domain reset and the inputs of the reset
-synchronizers, where an unknown does not show at the output in simulation.
-It runs on the image that yosys writes before technology mapping, because
-Icarus does not compile the RTL, and flops without a reset or a declared
-initial value start unknown. The image runs idle from power-on until every
-domain has left reset and the SDRAM has been initialized, and then each
-domain is reset alone through the ``RESET`` register
-(``runs/2026-12-21-four-state-run.md``).
+output from the end of its domain's reset on: the link clock and frame pairs,
+the SDRAM clock, command, clock enable, byte mask and DQ output enables, the
+SDRAM address wherever the command reads it, the RGMII transmit clock and
+control, MDC, MDIO and its enable, ``eth_reset_n``, the LEDs, every domain
+reset and the inputs of the reset synchronizers, where an unknown does not
+show at the output in simulation. The data pins must be known wherever data
+is present: a link's data pairs within 9 ns after its frame pair was high,
+``eth_txd`` while ``eth_tx_ctl`` is high, and DQ at every edge of a write
+burst in the bytes that DQM leaves unmasked. It runs on the image that yosys
+writes before technology mapping, because Icarus does not compile the RTL,
+and flops without a reset or a declared initial value start unknown.
+
+The traffic comes from the top-level testbench. ``four_state_traffic_k21``
+runs there with its pins recorded (``--record``), every input change with
+its time to the femtosecond and the SDRAM data bus as the FPGA pins see it,
+and Icarus replays them. Both simulators run the PLL and I/O models of
+``sim/ecp5``, so the replay stays in step, which the run checks by comparing
+every recorded link and PHY output change with the Icarus pins. The case
+resets every domain once over Ethernet during detector traffic, sends two
+stripes on both links and captures three lines of two beamlets, which are read
+back over Ethernet (``runs/2026-12-22-four-state-traffic.md``).
 
 Place and route
 ---------------
