@@ -29,10 +29,15 @@ What exists
      - written (``tb/``): detector drivers, link decoders, case reader,
        register loading through the host port's bus master or over RGMII,
        an Ethernet host with sessions, trigger pin, SDRAM and capture
-       checks, reset and edge clock handshake probes. All 88 committed
-       cases (30 at 21 knots) pass bit for bit and the 49 self-tests fail
-       as planted (CI run of commit d21036e). The four 21-knot cases added
-       since pass alone and on the trace build, outside CI
+       checks, reset and edge clock handshake probes. There are 106
+       committed cases (40 at 21 knots) and 51 self-tests, which have not
+       run together. ``make sim-ci`` passed 102 of the cases and all 51
+       self-tests on the RTL of the header cut fixes (record *Header cut
+       fixes*). ``capture_settings_running`` and
+       ``session_open_during_command`` passed in ``make sim-ci`` at commit
+       70b2a87, ``relock_a_line_rate_k21`` in ``make ci`` at commit 69af9d0
+       (record *Gate-level runs on the release netlist*) and
+       ``four_state_traffic_k21`` alone on the RTL of commit 4151aa5
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
@@ -45,7 +50,10 @@ What exists
        (``tb/tb_host.cpp``) run in the top-level testbench, the SystemVerilog
        host model in the host port's unit testbench
    * - Planted bugs
-     - four drawn, all caught (CI run of commit d21036e)
+     - six drawn, M1 to M4 caught in the CI run of commit d21036e, M5 by
+       the lint and M6 by ``register_paths`` in runs of CI's check for each
+       alone (record *Sessions at the top level, capture settings during a
+       capture, planted bugs M5 and M6*)
    * - Long runs
      - ``rotation_full``, ``rotation_full_reverse``, ``line_rate`` and
        their 21-knot variants pass with the RTL of release 2.0, worst row
@@ -54,9 +62,10 @@ What exists
        beside a stripe of 61,688 rows, worst row 527 core cycles (record
        *Full-depth capture beside a stripe*)
    * - Row schedule trace
-     - 91 of 91 cases within 16 core cycles of the model at commit 0477375,
-       each passing on its trace build, largest difference 10.2 cycles
-       (record *Horizontal scale and the KY step bound*)
+     - 102 of 102 cases within 16 core cycles of the schedule model of
+       commit 1d57aeb, each passing on its trace build, largest difference
+       10.2 cycles (record *Header cut fixes*). The four cases merged beside
+       them have not run on the trace build
    * - Coverage
      - top-level testbench alone 96.1 % of the 21-knot image and 97.3 % of
        the 17-knot image, merged with the unit testbenches 98.6 % (CI run
@@ -72,7 +81,9 @@ What exists
    * - Four-state run
      - replays the pins of ``four_state_traffic_k21`` from Verilator at 21
        knots: both links, registers and a capture over Ethernet, every
-       domain reset in traffic (``runs/2026-12-22-four-state-traffic.md``)
+       domain reset in traffic. Passes on the RTL of commit 4151aa5, which
+       does not yet hold the receiver in reset at a clock loss (record
+       *Four-state run under traffic*)
 
 Reference model
 ---------------
@@ -418,11 +429,11 @@ then reaches the board with every later command.
    * - ``clipped_rows_skipped``
      - 32 rows half a line apart with rows 1 to 31 on the stripe's last line, rows 0 to 5 valid, 6 to 9 ``INVALID`` on time, 10 to 31 skipped at their send limit and counted (row 31 carries ``STRIPE_END``), then the next stripe whole under its own ``SID``
      - CI
-     - generated, fails (twelfth known issue of the README)
+     - generated, passes (fixed under *Design review*, R32)
    * - ``stripe_taken_late``
      - a second stripe that starts four lines into the first and is taken when the first ends, its rows 0 to 7 skipped at their send limit, 8 and 9 ``INVALID``, 10 to 15 valid
      - CI
-     - generated, fails (twelfth known issue of the README)
+     - generated, passes (fixed under *Design review*, R32)
    * - ``stripe_taken_late_k21``, ``stripe_taken_late_six_k21``
      - ``stripe_taken_late`` with 21 knots, the second stripe four or six lines into the first, its rows 0 to 8 (or 0 to 5) skipped at their send limit, 9 and 10 (or 6 to 8) ``INVALID``, the rest valid
      - CI
@@ -490,7 +501,7 @@ then reaches the board with every later command.
    * - ``core_error_codes``
      - ``ARM`` and shadow writes while armed, writes to read-only core registers and unknown core addresses, each with its code
      - CI
-     - generated, fails
+     - generated, passes
    * - ``capture_refresh``
      - a capture of two beamlets started by register, written to the SDRAM across refreshes, done with every record counted
      - CI
@@ -526,7 +537,7 @@ then reaches the board with every later command.
    * - ``relock_a_line_rate_k21``
      - the cable pull of ``relock_a_line_rate`` on the 21-knot image, in CI and at gate level
      - CI, ``make tb-netlist``
-     - generated
+     - generated, passes on the RTL and at gate level (relock in 5 line starts), not run since its loss row gained the split fetches for the comparison of the halves
    * - ``relock_bad_headers``
      - after a cable pull, a bad header CRC and a good header with a wrong index while the receiver searches for two good consecutive headers, the lock three lines later (7 line starts against 4), the bad header counted, the other group and both links unaffected, over Ethernet
      - CI
@@ -558,7 +569,7 @@ then reaches the board with every later command.
    * - ``capture_full_stripe``
      - the capture of ``capture_full`` beside a stripe of 61,688 rows, one a line period, with knot distortion, varied gains and the column origin walking from -17 to 0, every row on both links bit-exact and within 64 us of its last line, every row within 560 core cycles, every record in the SDRAM model, and the first and last five and every 1,000th record of each slot over Ethernet (``make tb-capture-full-stripe``)
      - release
-     - generated
+     - generated, ``capture_full_stripe_k21`` passes at full depth (worst row 527 cycles, latency at most 14.59 us)
    * - ``repeat_reset``, ``repeat_capture_start``
      - an ``osc`` reset and a capture start, each sent twice with one sequence number, run once and both copies get the same reply, one capture of 6 lines
      - CI
@@ -751,7 +762,7 @@ and Icarus replays them. Both simulators run the PLL and I/O models of
 every recorded link and PHY output change with the Icarus pins. The case
 resets every domain once over Ethernet during detector traffic, sends two
 stripes on both links and captures three lines of two beamlets, which are read
-back over Ethernet (``runs/2026-12-22-four-state-traffic.md``).
+back over Ethernet (record *Four-state run under traffic*).
 
 Place and route
 ---------------
