@@ -92,7 +92,10 @@ specification bounds that time at 305 ns from the RTL's synchronizer chain
 (13 bytes, of which 9 can reach the gain stage), and the copies read 1 to 3.
 A cut inside the sync word is followed by a gap error that drops the pixels
 of the line before still in the four-byte pixel delay (2 here, no idle
-byte).
+byte). R39 and R40 were fixed later by holding the receiver in reset while
+its group's clock is stopped, so the counts of a cut line are now exact
+(pixels 0 to 3 for a cut 12 bytes in), a cut header counts no header error,
+and these copies are committed cases (run record *Header cut fixes*).
 
 The schedule model waits for a group that cannot end `LAST` only when its
 clock stopped after that line's header. A copy of `relock_b_header_cut_k21`
@@ -105,7 +108,9 @@ RESULT row trace probe_b_lagging: FAIL, 30 rows, 0 outcomes differ, worst start 
 ```
 
 The committed case therefore puts group B 1 us ahead, where the row waits
-for group A's end.
+for group A's end. R38 was fixed later in the schedule model, and this copy
+is now committed as `relock_b_header_cut_lagging_k21` (run record *Header
+cut fixes*).
 
 ## Runs
 
