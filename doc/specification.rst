@@ -663,7 +663,7 @@ Worst row              the longest row in core cycles, as defined under
 =====================  ===============================================================
 
 Saturation is counted in the ``det`` domain and crosses to ``core`` as a
-Gray-coded running count that the core accumulates, so nothing seen before a
+Gray-coded running count that the core accumulates, so nothing counted before a
 reset or a clock stop is lost.
 
 A pixel is counted when it leaves the gain stage of a line that the receiver
@@ -1027,6 +1027,7 @@ Relock request and answer  ``det_x`` and core       handshake, index held stable
 Clock monitor              ``det_x`` to core        toggle bit, two-flop, edge counting
 Gain, offset, delay taps   core to ``det_x``        two-flop, taken when two samples agree
 Window reset               core to ``det_x``        reset synchronizer
+Receiver hold              core to ``det_x``        reset synchronizer
 Histogram bins             ``det_x`` and core       true dual-port EBR, reads refused while it runs
 Histogram start and done   core and ``det_x``       handshake
 Saturation counts          ``det_x`` to core        two-flop on a Gray-coded running count
