@@ -445,7 +445,8 @@ the README).
        plan latencies in a copy of the model the trace fails all three by
        100, 369 and 170 cycles, with row 8 of the six-line case valid in
        the model, and that case generated from the copy fails on row 8 of
-       both links. No 21-knot copy of ``stripe_boundary`` has run.
+       both links. ``stripe_boundary_k21`` passes the trace with every
+       other committed case (run record *Header cut fixes*).
    * - R34
      - With knot columns 192 pixels apart instead of 240, the same
        difference between neighbouring knots gives a y gradient 25 %
