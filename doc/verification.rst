@@ -21,7 +21,7 @@ What exists
    * - Part
      - State
    * - Reference model and case generator
-     - written (``model/``), all committed cases and six long ones written
+     - written (``model/``), all committed cases and ten long ones written
        to ``build/``
    * - Model unit tests
      - 192 tests, all pass
