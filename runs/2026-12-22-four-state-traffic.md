@@ -238,6 +238,24 @@ noted, seen on a control flop.
 | replay of `identity_k21` (502 us) | 11 min 13 s |
 | `make four-state-planted` (330 us) | 7 min 53 s to 9 min 57 s |
 
+
+## On the RTL of release 2.1
+
+The runs above are of commit 4151aa5, which does not have the receiver hold
+of the header cut fixes. `make four-state` and `make four-state-planted` ran
+again in a fresh clone of eb21603, the release 2.1 commit, with a new
+recording of `four_state_traffic_k21`. Every group passed with the sample
+counts above, every domain was reset again, and the outputs matched the
+recording:
+
+```
+RESULT four_state link A data: 130387 samples from 42.668 us to 524.847 us, 0 with an unknown
+RESULT four_state SDRAM write data: 816 samples from 41.622 us to 524.847 us, 0 with an unknown
+RESULT four_state PHY data: 48687 samples from 41.622 us to 524.847 us, 0 with an unknown
+RESULT four_state outputs against Verilator: 131092 changes compared, 0 differ, 0 not compared because unknown
+RESULT four_state: PASS
+```
+
 ## Not checked
 
 The data pins are checked only where data is present. The link qualifier is

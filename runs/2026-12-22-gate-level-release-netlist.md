@@ -167,6 +167,30 @@ the first rows of `identity_k21` (10 rows checked, 10,305.4 us simulated in
 1,860 s under a heavier load). It writes its log over the full run's
 `identity_k21.log`, because both targets use the image's own log folder.
 
+## On the netlist of release 2.1
+
+The runs above are of the release 2.0 netlist. Release 2.1 (commit eb21603)
+changes the receiver's reset and a few starting values, so `make synth` and
+`make tb-netlist` ran again in a fresh clone of eb21603, beside its place and
+route. The netlist has 32,883 LUT4 and 50,355 flip-flops. The image took
+15 minutes to build and the six cases 23 minutes on four cores, with the
+machine at a load of about 11.
+
+| Case | Result | Simulated | Wall |
+|---|---|---|---|
+| `identity_k21` | pass, 46 rows exact | 10,462 us | 1,301 s |
+| `relock_a_line_rate_k21` | pass, 60 rows, relock in 5 line starts (model 5) | 10,502 us | 1,313 s |
+| `capture_two_groups_k21` | pass, 40 records in the SDRAM model and 40 over Ethernet, none different | 10,813 us | 1,351 s |
+| `reset_core_k21` | pass | 575 us | 103 s |
+| `reset_sys_k21` | pass | 332 us | 54 s |
+| `rotation_k21` | pass, worst row 536 cycles | 10,538 us | 1,312 s |
+
+```
+PHY reset: released 10040.902 us after the board reset (length 10000 us)
+relock a: 5 line starts from the clock's return to the first readable line (model 5, limit 16)
+capture records: 40 checked in the SDRAM model, 0 mismatching, 0 written past the count; 40 read back over Ethernet in 8 commands, 0 mismatching, 0 readouts short or refused
+```
+
 ## Not checked
 
 The primitive models in `sim/ecp5` follow the documented behaviour and were
