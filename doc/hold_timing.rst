@@ -127,7 +127,17 @@ the pad rows are 0.34 ns again, and the smallest register figures are:
 The 0.31 ns row of seed 2 is the write enable of a capture tap's holdback
 LUT RAM (``u_capture.g_group[1].u_tap.g_slot[0].holdback``).
 
-Seeds 1 of e790bae and 4 of c4f0406 also have a row of 0.20 ns at the LOADN
+On the four seeds of release 2.1 (commit eb21603, record *Release 2.1*) the
+pad rows are 0.34 ns, and the smallest register figures are:
+
+.. code-block:: text
+
+   posedge $glbnet$det_clk[1]  flip-flop          shortest  0.60 ns, less hold  0.36 ns  (eb21603, seed 1)
+   posedge $glbnet$det_clk[1]  flip-flop          shortest  0.60 ns, less hold  0.36 ns  (eb21603, seed 2)
+   posedge $glbnet$core_clk    block RAM address  shortest  0.41 ns, less hold  0.38 ns  (eb21603, seed 3)
+   posedge $glbnet$sys_clk     flip-flop          shortest  0.61 ns, less hold  0.38 ns  (eb21603, seed 4)
+
+Seeds 1 of e790bae, 4 of c4f0406 and 1 and 2 of eb21603 also have a row of 0.20 ns at the LOADN
 input of a detector DELAYF, which the class table above gives the I/O
 register's hold time. LOADN is a level that the delay stepper changes once
 after a reset and then holds, so it decides no sample, and it is left out of
@@ -136,7 +146,8 @@ the bound.
 Hold is therefore met on these routed designs as long as the skew of the
 primary clock network between any two register clock pins is below 0.36 ns,
 on the seeds of release 1.0 below 0.37 ns, and on the committed seed 3 of
-release 2.0 below 0.38 ns (0.31 ns over all four of its seeds).
+release 2.0 below 0.38 ns (0.31 ns over all four of its seeds), and on the
+committed seed 3 of release 2.1 below 0.38 ns (0.36 ns over all four).
 That skew is given in the *ECP5 and ECP5-5G Family Data Sheet*, which is not
 available here, so this condition is not checked.
 

@@ -29,15 +29,9 @@ What exists
      - written (``tb/``): detector drivers, link decoders, case reader,
        register loading through the host port's bus master or over RGMII,
        an Ethernet host with sessions, trigger pin, SDRAM and capture
-       checks, reset and edge clock handshake probes. There are 106
-       committed cases (40 at 21 knots) and 51 self-tests, which have not
-       run together. ``make sim-ci`` passed 102 of the cases and all 51
-       self-tests on the RTL of the header cut fixes (record *Header cut
-       fixes*). ``capture_settings_running`` and
-       ``session_open_during_command`` passed in ``make sim-ci`` at commit
-       70b2a87, ``relock_a_line_rate_k21`` in ``make ci`` at commit 69af9d0
-       (record *Gate-level runs on the release netlist*) and
-       ``four_state_traffic_k21`` alone on the RTL of commit 4151aa5
+       checks, reset and edge clock handshake probes. The 106 committed
+       cases (40 at 21 knots) and 51 self-tests all pass in CI at commit
+       eb21603 (record *Release 2.1*)
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
@@ -56,34 +50,33 @@ What exists
        capture, planted bugs M5 and M6*)
    * - Long runs
      - ``rotation_full``, ``rotation_full_reverse``, ``line_rate`` and
-       their 21-knot variants pass with the RTL of release 2.0, worst row
-       537 core cycles. ``capture_full_k21`` passes at full depth (record
-       *Release 2.0*). ``capture_full_stripe_k21`` passes at full depth
+       their 21-knot variants pass with the RTL of release 2.1, worst row
+       537 core cycles (record *Release 2.1*). ``capture_full_k21`` passes
+       at full depth (record *Release 2.0*). ``capture_full_stripe_k21`` passes at full depth
        beside a stripe of 61,688 rows, worst row 527 core cycles (record
        *Full-depth capture beside a stripe*)
    * - Row schedule trace
-     - 102 of 102 cases within 16 core cycles of the schedule model of
-       commit 1d57aeb, each passing on its trace build, largest difference
-       10.2 cycles (record *Header cut fixes*). The four cases merged beside
-       them have not run on the trace build
+     - 106 of 106 cases within 16 core cycles of the schedule model at
+       commit eb21603, each passing on its trace build, largest difference
+       10.2 cycles (record *Release 2.1*)
    * - Coverage
-     - top-level testbench alone 96.1 % of the 21-knot image and 97.3 % of
+     - top-level testbench alone 96.3 % of the 21-knot image and 97.3 % of
        the 17-knot image, merged with the unit testbenches 98.6 % (CI run
-       of commit d21036e)
+       of commit eb21603)
    * - Gate-level run
      - six 21-knot cases pass in full on the release netlist with its
-       10 ms PHY reset (``make tb-netlist``, RTL of release 2.0,
-       record *Gate-level runs on the release netlist*)
+       10 ms PHY reset (``make tb-netlist``), on the netlists of releases
+       2.0 and 2.1 (record *Gate-level runs on the release netlist*)
    * - Four-seed place and route
-     - at release 2.0 (commit c4f0406) all four seeds meet every clock
-       with bitstreams packed and no hold violation reported; seed 3 is
-       committed (record *Release 2.0*)
+     - at release 2.0 (commit c4f0406) and release 2.1 (commit eb21603)
+       all four seeds meet every clock with bitstreams packed and no hold
+       violation reported; seed 3 is committed (records *Release 2.0* and
+       *Release 2.1*)
    * - Four-state run
      - replays the pins of ``four_state_traffic_k21`` from Verilator at 21
        knots: both links, registers and a capture over Ethernet, every
-       domain reset in traffic. Passes on the RTL of commit 4151aa5, which
-       does not yet hold the receiver in reset at a clock loss (record
-       *Four-state run under traffic*)
+       domain reset in traffic. Passes on the RTL of commit 4151aa5 and of
+       release 2.1, eb21603 (record *Four-state run under traffic*)
 
 Reference model
 ---------------
@@ -537,7 +530,7 @@ then reaches the board with every later command.
    * - ``relock_a_line_rate_k21``
      - the cable pull of ``relock_a_line_rate`` on the 21-knot image, in CI and at gate level
      - CI, ``make tb-netlist``
-     - generated, passes on the RTL and at gate level (relock in 5 line starts), not run since its loss row gained the split fetches for the comparison of the halves
+     - generated, passes on the RTL and at gate level (relock in 5 line starts), with the split fetches of its loss row at eb21603
    * - ``relock_bad_headers``
      - after a cable pull, a bad header CRC and a good header with a wrong index while the receiver searches for two good consecutive headers, the lock three lines later (7 line starts against 4), the bad header counted, the other group and both links unaffected, over Ethernet
      - CI

@@ -49,8 +49,8 @@ names or else on every passing case. The checks run side by side within
 waits on a failed one counts as failed. It ends with one line
 `N passed, N failed`. `.ci/run` installs what the checks use and calls it.
 
-The knot grid is the build setting `KNOTS`: 21 (the default) for release
-2.0, 17 for the image of release 1.0. Synthesis, packing, place and route,
+The knot grid is the build setting `KNOTS`: 21 (the default) for releases
+2.0 and 2.1, 17 for the image of release 1.0. Synthesis, packing, place and route,
 the netlist smoke test and the four-state run write to folders of their
 knot count (`build/synth/k21`, `build/pnr/k17/seed2`), and the testbench
 builds one image per knot count (`build/tb/rtl/k17`, `k21`) and runs each
@@ -69,12 +69,14 @@ Outside CI:
 | `make sim-ci` | the committed cases and self-tests on images without coverage |
 | `make coverage` | from scratch, line coverage of `rtl/` from the top-level testbench alone per unit for the 21-knot image, the 17-knot image and both, and merged with the unit testbenches per file |
 | `make planted-bugs-every-case` | every planted bug on every passing case |
-| `make smoke-netlist` | a `KNOTS` netlist synthesized with a 40 us PHY reset in the top-level testbench: registers over RGMII, SDRAM initialization, first rows of `identity` or `identity_k21` |
-| `make four-state` | the `KNOTS` image flattened before technology mapping, in Icarus from power-on, checked for unknown control outputs after reset |
+| `make tb-netlist` | six 21-knot cases in full (`identity_k21`, `relock_a_line_rate_k21`, `capture_two_groups_k21`, `reset_core_k21`, `reset_sys_k21`, `rotation_k21`) on the release netlist, the JSON of `make synth` written out as Verilog, with its 10 ms PHY reset: an 11-minute build and about 20 minutes of runs on four cores |
+| `make smoke-netlist` | the first rows of `identity_k21` on the same netlist, about 20 minutes because of the PHY reset |
+| `make four-state` | the `KNOTS` image flattened before technology mapping, in Icarus, replaying the pins of `four_state_traffic_k21` recorded from the top-level testbench (rows on both links, registers and a capture over Ethernet, every domain reset in traffic), checked for unknown outputs from each domain's reset on and compared with the recorded outputs (about 15 minutes); `make four-state-planted` shows a planted unknown caught |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
 | `make tb-run CASE=tests/cases/NAME` | one top-level case |
 | `make tb-long` | the six long cases: 2,800 rows at full rotation with the column origin walking up and walking down, and 2,100 rows at 6.4 us, each for 17 and 21 knots |
 | `make tb-capture-full` | a capture of 61,680 lines for each of two beamlets at 6.4 us in the top-level testbench on the `KNOTS` image (`CAPTURE_FULL_LINES` sets the depth) |
+| `make tb-capture-full-stripe` | the same capture beside a stripe of one row per line period on both links, every row checked bit for bit and on time, and the first and last five and every 1,000th record of each slot read over Ethernet (about 2 h 15 min on one core, 18 min and 7.5 GB of it writing the case) |
 | `make unit-capture-full` | the same depth in the capture unit's own testbench, with the SDRAM bus use |
 | `make tb-trace` | every case on a build of its knot count that traces the row scheduler, each row's start compared with the model's schedule |
 | `make tb-host-mutants` | six broken copies of the host engine built into the top-level testbench, against `host_restart` and the `session_` cases |
@@ -87,35 +89,39 @@ is never committed.
 
 ## Status
 
-Release 2.0 is commit c4f0406, the 21 x 21 knot image on the pins, banks,
-I/O standards and clocks of release 1.0 (commit e790bae, the 17 x 17 knot
-image, whose figures are in `runs/2026-12-21-release-e790bae.md`). Every
-target of the specification's release list is met at c4f0406, as the table
-shows, with the limits that the known issues give (hold as far as nextpnr
-models it, the smoke test on a netlist with a shorter PHY reset). The place
-and route figures come from c4f0406 in a fresh clone with an empty
-`build/`. The simulations ran in fresh clones of commits 0492d88 to 910637c,
-which have the RTL and constraints of c4f0406 and change the model's
-schedule (the start of a row that waits for a lost clock, no committed case
-changed), the testbench and the documents. CI ran in fresh clones of c4f0406,
-a59f002 and d21036e. The release run is recorded in
-`runs/2026-12-21-release-c4f0406.md`.
+Release 2.1 is commit eb21603, the 21 x 21 knot image of release 2.0
+(commit c4f0406, `runs/2026-12-21-release-c4f0406.md`) with four RTL
+changes and the LPF unchanged. The receiver of a detector group is held in
+reset while the core sees its clock stopped, so a cable pulled inside a
+line header leaves exact saturation counts (design review R39 and R40), and
+a few flops of the receiver's statistics path and of the gather start from
+0, so that no unknown reaches an output in a four-state simulation. Release
+1.0 is commit e790bae, the 17 x 17 knot image
+(`runs/2026-12-21-release-e790bae.md`). Every target of the specification's
+release list is met at eb21603, as the table shows, with the limits that the
+known issues give. Place and route, the gate-level runs, the four-state run,
+the long runs and the row trace ran in fresh clones of eb21603, and CI in a
+fresh clone of eb21603 with an empty HOME. The full-depth capture beside a
+stripe ran on the RTL of release 2.0; its run on eb21603 had not finished
+when these figures were entered. Later commits change only documents and
+run records. The release run is recorded in
+`runs/2026-12-22-release-eb21603.md`.
 
 ### Targets
 
-| Target (specification) | Result at release 2.0 | Run |
+| Target (specification) | Result at release 2.1 | Run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and one other of four, no allow-fail option | **met** on all four seeds: core 108.99 to 115.98 MHz (90), `sys` 143.68 to 147.78 (125), detector clocks 96.59 to 110.95 (80), links 150.56 to 175.25 (120). The committed seed is 3 (core 115.98 MHz, `sys` 145.69) | `make release` |
-| Hold | no violation reported on any seed, at least 0.31 ns above the hold time at every register input (0.38 ns on the committed seed), with the limits of the first known issue | `make release-report`, `doc/hold_timing.rst` |
-| 600 Mpixel/s, every row within 64 us of its last line or on time `INVALID` | 2,100 rows per link at the 6.4 us line period and 2,800 at full rotation, for 21 and for 17 knots, bit for bit, worst row 537 core cycles against 560 | `make tb-long` |
-| Every output pixel bit for bit with the model | all 88 committed cases on both links, 30 of them on the 21-knot image | `make ci` |
-| A group relocks within 16 lines without the host | 5 line starts for each group at the 6.4 us line period with the cable pulled in the middle of a line, 4 and 5 at 12 us between rows, 7 with two bad headers during the search; the other group bit exact and on time | `relock_a_line_rate`, `relock_b_line_rate`, `relock_a`, `relock_b`, `relock_bad_headers` |
-| At least 60,000 lines each of two beamlets captured | 61,680 lines per slot at 6.4 us on the 21-knot image, none dropped, 123,360 records matching in the SDRAM model, 0 SDRAM faults, 85.00 MB/s written against 175 MB/s usable | `make tb-capture-full` |
-| 90 % line coverage from the testbench | 96.1 % of the 21-knot image from the top-level testbench alone (97.3 % of the 17-knot image), 98.6 % merged with the unit testbenches | `make ci`, `make coverage` |
-| Smoke test on the synthesized netlist | passes on the 21-knot netlist (with a 40 us PHY reset) | `make smoke-netlist` |
-| No unknown control output after reset (Icarus) | none over 400 us from power-on on the 21-knot image, each domain reset once | `make four-state` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 314 crossing groups under 95 rows, 29 domain pairs routed on each seed, none over its bound | `make release-report` |
-| Each external interface has a timing budget, its assumed figures marked | detector inputs, links, RGMII and SDRAM; RGMII receive 0.61 ns of setup and 0.73 ns of hold margin, SDRAM write data 1.44 ns of hold and 3.39 ns of setup margin, with the routed delays of the four seeds | `doc/interface_timing.rst`, `doc/sdram_timing.rst`, `scripts/io_windows.py` |
+| Every clock met, hold too, on the committed seed and one other of four, no allow-fail option | **met** on all four seeds: core 96.02 to 109.15 MHz (90), `sys` 137.53 to 149.21 (125), detector clocks 94.35 to 105.20 (80), links 152.58 to 177.94 (120). The committed seed is 3 (core 96.02 MHz, `sys` 144.55); seed 1 has the largest core figure | `make release` |
+| Hold | no violation reported on any seed, at least 0.36 ns above the hold time at every register input (0.38 ns on the committed seed), with the limits of the first known issue | `make release-report`, `doc/hold_timing.rst` |
+| 600 Mpixel/s, every row within 64 us of its last line or on time `INVALID` | 2,100 rows per link at the 6.4 us line period and 2,800 at full rotation with the column origin walking both ways, for 21 and for 17 knots, bit for bit, worst row 537 core cycles against 560 | `make tb-long` |
+| Every output pixel bit for bit with the model | all 106 committed cases on both links, 40 of them on the 21-knot image | `make ci` |
+| A group relocks within 16 lines without the host | 5 line starts for each group at the 6.4 us line period with the cable pulled in the middle of a line (at 17 and 21 knots) or inside a line header, 4 and 5 at 12 us between rows, 7 with two bad headers during the search; the other group bit exact and on time | `relock_a_line_rate`, `relock_a_line_rate_k21`, `relock_b_line_rate`, `relock_*_header_cut*`, `relock_a`, `relock_b`, `relock_bad_headers` |
+| At least 60,000 lines each of two beamlets captured | 61,680 lines per slot at 6.4 us on the 21-knot image beside a stripe of 61,688 rows on both links, none dropped, 123,360 records matching in the SDRAM model and 142 from across both slots (every 1,000th and the first and last five) over Ethernet, every row bit for bit and within 64 us (worst 14.59 us, worst row 527 cycles), 0 SDRAM faults, 85.00 MB/s written against 175 MB/s usable. Run on the RTL of release 2.0; the run on eb21603 had not finished when this README was written | `make tb-capture-full-stripe` |
+| 90 % line coverage from the testbench | 96.3 % of the 21-knot image from the top-level testbench alone (97.3 % of the 17-knot image), 98.6 % merged with the unit testbenches | `make ci`, `make coverage` |
+| Smoke test on the synthesized netlist | six 21-knot cases pass in full on the release netlist (the JSON that place and route reads, written out as Verilog) with its 10 ms PHY reset: `identity_k21`, `relock_a_line_rate_k21` (relock in 5 line starts), `capture_two_groups_k21` (40 records read back over Ethernet), `reset_core_k21`, `reset_sys_k21` and `rotation_k21`, bit for bit | `make tb-netlist` |
+| No unknown control output after reset (Icarus) | none on the 21-knot image in a replay of `four_state_traffic_k21` (524.8 us: rows on both links, registers and a capture over Ethernet, every domain reset during traffic); link, SDRAM and PHY data known wherever present; 131,092 output changes equal to Verilator's | `make four-state` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 316 crossing groups under 96 rows, 29 domain pairs routed on each seed, none over its bound | `make release-report` |
+| Each external interface has a timing budget, its assumed figures marked | detector inputs, links, RGMII and SDRAM; RGMII receive 0.61 ns of setup and 0.73 ns of hold margin, SDRAM write data 1.39 ns of hold and 3.37 ns of setup margin, with the routed delays of the four seeds | `doc/interface_timing.rst`, `doc/sdram_timing.rst`, `scripts/io_windows.py` |
 | Every port has its pin and I/O standard | checked on the synthesized netlist and the packing log | `scripts/check_pins.py` |
 | Bitstream packs | packed for all four seeds | `make release` |
 
@@ -130,58 +136,88 @@ a59f002 and d21036e. The release run is recorded in
   specification by an engineer outside the map engine before any RTL
   change. The review found three faults, all fixed (design review R33 to
   R35): the schedule model's plan latency at 21 knots, a row budget that
-  knot gradients inside the displacement limit could break (the
-  specification now bounds the `KY` step between knot columns to 2 lines),
-  and the `VERSION` value. `VERSION` reads 0x02000015 in the 21-knot image
-  and 0x01000011 in the 17-knot one.
+  knot gradients inside the displacement limit could break, and the
+  `VERSION` value. `VERSION` reads 0x02000015 in the 21-knot image and
+  0x01000011 in the 17-knot one.
+* The calibration limits bound the horizontal scale to 1 +- 1/160 beside the
+  +-12-line displacement and the 2-line `KY` step, and the specification
+  derives the 2-line bound from the split fetches that a step adds over a
+  knot interval (27 + 9 = 36 a half row at 21 knots, the 560-cycle budget).
+  A quad can need three words above a scale of 1, and the gather spends one
+  cycle on the third word as on a third line, which the model charges
+  (design review R36 and R37). `scale_largest_k21`, `scale_smallest_k21`
+  and `scale_queued_k21` pass bit for bit with `WORST_ROW` as modelled (549,
+  543 and 550 cycles), and the grids beyond the bound run as
+  `knot_gradient_beyond_k21` (569 cycles) and `knot_gradient_steep_k21`
+  (599 cycles, its `INVALID` rows as predicted)
+  (`runs/2026-12-22-scale-and-ky-bound.md`).
 * The NumPy model defines every output bit, and its unit tests written from
-  the specification pass (`make model-test`, 166 tests). It predicts from
+  the specification pass (`make model-test`, 192 tests). It predicts from
   the lines' event times which rows leave `INVALID` and which are skipped,
   and `make tb-trace` compares every row's start with the RTL's on a trace
-  image of each knot count: 88 of 88 cases within 16 core cycles
-  (`runs/2026-12-21-row-trace-k21.md`).
+  image of each knot count: 106 of 106 cases within 16 core cycles, largest difference 10.2 cycles (`runs/2026-12-22-release-eb21603.md`).
 * The three Murphi models (line window, gather pipeline, host replay) pass,
   and each design rule has a broken copy that fails
   (`runs/2026-12-20-murphi-models.md`, `runs/2026-12-21-host-sessions-model.md`).
-* The whole image matches the model bit for bit on both links in all 88
-  committed cases (58 at 17 knots, 30 at 21), and the checker's 49
+* The whole image matches the model bit for bit on both links in all 106
+  committed cases (66 at 17 knots, 40 at 21), and the checker's 51
   self-tests each fail for their own reason. The cases cover a reset of
   every clock domain alone in mid-traffic with an access in the first cycle
   after it, both links reset mid-row and on the wire, both groups down,
-  relock at 12 us between rows and at 6.4 us in the middle of a line (the
-  row in production checked by the fetch boundary rule of
-  `doc/verification.rst`), bad headers during the sync search, skew up to
-  1.95 line periods and beyond, rows skipped at their send limit, knot
-  gradients at and beyond the specification's bound, register paths and
-  error codes of every slave, captures, histograms and host sessions.
+  relock at 12 us between rows and at 6.4 us in the middle of a line or
+  inside its header (the row in production checked by the fetch boundary
+  rule of `doc/verification.rst`, its two halves against each other), bad
+  headers during the sync search, skew up to 1.95 line periods and beyond,
+  rows skipped at their send limit, knot gradients at and beyond the
+  specification's bound, the horizontal scale at both limits, the column
+  origin walking up across 0 and down on rounding ties, register paths and
+  error codes of every slave, captures with their settings written while
+  they run, histograms and host sessions, a second host's open during a
+  command among them (`runs/2026-12-22-origin-and-relock-cases.md`,
+  `runs/2026-12-22-sessions-and-capture-settings.md`).
+* A cable pulled inside a line header relocks the group in 5 line starts.
+  The receiver is held in reset while the core sees the clock stopped, so
+  returning bytes never complete the cut line, and the saturation counts
+  of a cut line are exact: a pixel counts when at least 8 more bytes
+  followed it (design review R38 to R40,
+  `runs/2026-12-22-header-cut-fixes.md`).
 * Nothing a host writes cuts it off for good: the `eth_rx` reset bit gives
   one reset of 15 `osc` cycles, one-shot resets written with or during an
-  `osc` reset act after it (`reset_sys_osc`, `reset_eth_rx_osc`), a frame that starts as the `eth_rx` reset ends is
-  received, and a group MAC address or an IP address that no host can
-  reach is refused (`reset_eth_rx_ethernet`, host port unit testbench).
+  `osc` reset act after it (`reset_sys_osc`, `reset_eth_rx_osc`), a frame
+  that starts as the `eth_rx` reset ends is received, and a group MAC
+  address or an IP address that no host can reach is refused
+  (`reset_eth_rx_ethernet`, host port unit testbench, planted bugs M5 and
+  M6).
+* The release netlist itself, the JSON that place and route reads written
+  out as Verilog, runs six 21-knot cases in full with its 10 ms PHY reset:
+  rows on both links, a relock at the line rate, a capture read back over
+  Ethernet and resets of `core` and `sys` in mid-traffic
+  (`runs/2026-12-22-gate-level-release-netlist.md`). The four-state run
+  replays in Icarus the pins of a case with traffic on every interface and
+  a reset of every domain, and no output is unknown where it matters
+  (`runs/2026-12-22-four-state-traffic.md`). It found flops in the
+  receiver's statistics path and the gather that carried unknowns into
+  outputs because they had no starting value (the device loads 0 at
+  configuration), and they now start from 0 in the RTL.
+* A capture of 61,680 lines in each of two slots runs beside a stripe of
+  61,688 rows on both links, every row bit for bit and on time, and records
+  from across the whole depth of each slot are read back over Ethernet
+  (`runs/2026-12-22-capture-full-with-stripe.md`).
+* Capture settings and commands written while a capture runs are refused,
+  and a line count written after it is taken (`capture_settings_running`).
 * The edge clock restart is a four-phase request and done handshake that
   every restart runs through, and the relock cases count the handshakes.
   `LEFT_OUT`, `ROWS_INVALID` and `SPAN_ROWS` count every row made, whatever
   the links (`row_counts_link_reset`).
-* Captures started by the trigger pin go through the SDRAM pins into the
-  SDRAM model and back over Ethernet, and every record matches the model
-  (`runs/2026-12-21-capture-full-depth.md`).
 * The margin paths of release 1.0 are cut: the capture FIFO head loop, the
   link transmitter's header paths and the row engine's, which reaches
   141.30 MHz alone against its 120 MHz goal
   (`runs/2026-12-21-margin-paths.md`).
-* The whole 21-knot design synthesizes to 32,850 LUT4, 6,645 carry cells,
-  590 LUT RAMs, 50,347 flip-flops, 97 DP16KD and 92 MULT18X18D, and takes
-  53,493 of the 83,640 logic cells placed. Every seed routed in 2,894 to
-  3,458 s with no routing batch over 35 s.
+* The whole 21-knot design synthesizes to 32,883 LUT4, 6,645 carry cells, 590 LUT RAMs, 50,355 flip-flops, 97 DP16KD and 92 MULT18X18D, and takes 53,538 of the 83,640 logic cells placed. Every seed routed in 2,872 to 3,418 s on a loaded machine, with no routing batch over 74 s.
 * CI's planted bugs (`tests/mutants/table.tsv`, drawn before any run) are
   all caught, each RTL bug on the cases that `tests/mutants/notes.tsv`
   names, and the planted hold violation stops nextpnr.
-* CI passes in a fresh clone with an empty HOME: 21 passed, 0 failed, in
-  900 s on 8 cores beside place and route (c4f0406), and 21 passed, 0
-  failed, in 929 s at a59f002 (83 cases and 49 self-tests), and 21 passed,
-  0 failed, in 931 s at d21036e (88 cases and 49 self-tests), the last
-  commit before this README's figures were entered.
+* CI passes in a fresh clone of eb21603 with an empty HOME: 23 passed, 0 failed, in 956 s on 8 cores beside place and route, with 106 cases and 51 self-tests. Earlier CI runs are named in the release records.
 
 ### Open
 
@@ -195,34 +231,40 @@ Each item is open, with its reason.
    on a hold violation, but it gives the global clock networks no delay, so
    it assumes no skew within a domain, and between clocks related through
    logic it applies the clock-to-clock delay with the wrong sign (the
-   planted check shows both, and the image has no such pair). On the four
-   seeds of release 2.0 every register input has at least 0.31 ns more than
-   its hold time (0.38 ns on the committed seed 3, 0.31 ns at a capture
-   tap's LUT RAM write enable on seed 2), so hold holds while the skew of
-   the primary clock network stays below that. The skew is given in the
-   device data sheet, which is not available here, so this is unchecked
-   (`doc/hold_timing.rst`, `runs/2026-12-21-release-c4f0406.md`).
+   planted check shows both, and the image has no such pair). On the four seeds of release 2.1 every register input has at least 0.36 ns more than its hold time (0.38 ns on the committed seed 3), so hold holds while the skew of the primary clock network stays below that.
+   The skew is given in the device data sheet, which is not available here,
+   so this is unchecked (`doc/hold_timing.rst`,
+   `runs/2026-12-22-release-eb21603.md`).
 2. **Assumed figures not checked here:** the detector interface figures
    marked in the datapath document, the ECP5 I/O delays, the PHY's receive
    clock delay and the global network delay of `eth_rxc` (0.3 ns), the board
    traces of the SDRAM and interface budgets, and the DELAYF step and
    direction.
-3. **The smoke test on the netlist is not the release netlist, and covers
-   little:** its netlist is synthesized with the PHY reset cut to 40 us by a
-   top-level parameter (`flow/netlist.tcl`), and it runs the register load
-   and reads of `identity_k21` over RGMII, the SDRAM initialization and the
-   first rows on each link. No capture, readout or reset runs at gate level.
-4. **The four-state run covers an idle image.** Apart from one reset of each
-   domain through the register it runs without detector lines, register
-   accesses or Ethernet frames, on the image before technology mapping,
-   because Icarus 13 does not compile the RTL. The SDRAM bank address is
-   unknown under NOP until the first readout, where the part ignores it
-   (`runs/2026-12-21-four-state-run.md`).
-5. **The column origin is never positive.** `rotation_full` walks it up
-   from -17 to 0 and `rotation_full_reverse` down from 0 to -17 (both at 17
-   and 21 knots), so an origin above 0 and a row on a rounding tie of a
-   negative origin are not run. The `origin_walk` check of `rotation_full`
-   does not look at the direction.
+3. **The gate-level runs are zero-delay and two-state, on our own models.**
+   `make tb-netlist` runs the release netlist in Verilator with the
+   project's `DP16KD` and `MULT18X18D` models (`sim/ecp5`), which follow the
+   documented behaviour and were not compared with the vendor's library.
+   The two `sys`-master reset cases end before the 10 ms PHY reset does, and
+   no gate-level case resets `eth_rx`. The testbench reads the `sdram_rd`
+   and `eth_rx` resets at two flops whose names yosys made
+   (`scripts/netlist_probes.py` stops the run if they go). The 17-knot
+   netlist is not run (`runs/2026-12-22-gate-level-release-netlist.md`).
+4. **The four-state run is on the image before technology mapping, and a
+   `casez` decode hides an unknown select.** `make four-state` replays in
+   Icarus the pins of `four_state_traffic_k21` recorded from the Verilator
+   testbench. An unknown state that a `casez` decodes falls through to its
+   default, so a planted unknown in link A's framer was caught only by the
+   comparison with the Verilator outputs. The detector resets come while no
+   stripe runs, the PHY reset is 40 us, the SDRAM bank address is unknown
+   under NOP until the first readout, and the FPGA drives unknown DQ data
+   between write bursts, which the part ignores
+   (`runs/2026-12-22-four-state-traffic.md`).
+5. **The column origin walks at most one column in CI.** `column_origin`
+   and `column_origin_k21` walk it up from 0 to +1 and down from -3 to -4,
+   each step on a rounding tie, and the long runs `rotation_full` and
+   `rotation_full_reverse` walk 17 columns each way. No case runs an origin
+   above +1, a walk from a positive `CBASE`, or a tie further than one
+   column from 0.
 6. **Units over their LUT estimates:** the row engine uses 18,048 LUTs
    against about 15,100 for gather, interpolators and packers, and the map
    engine 13,004 against 11,200 (`runs/2026-12-20-unit-timing.md`, at 17
@@ -232,48 +274,51 @@ Each item is open, with its reason.
    nextpnr's cell order (design review R23 and R26). A change in the first
    stops packing with a routing error, and `flow/global_check.py` stops a
    run on the second.
-8. **Two session situations are checked at unit level only.** At the top
-   level the two hosts share one host model that sends one command at a
-   time, so an open that arrives while another host's command runs is
-   covered only by the host port unit testbench. The power cycle of
-   `session_power_cycle` holds `reset_n` low and does not reload the
-   configuration, so registers with an initial value and no reset are not
-   set again as on a real board.
-9. **The relock figure is measured on the RTL only.** The fetch boundary
-   rule for the row in production at a loss is checked in each half row
-   alone, so the two halves' boundaries are not compared with each other.
-   No case cuts a line inside its header, and the saturation counts of a
-   cut line are not checked, because how many of its pixels reach the gain
-   stage is not fixed.
-10. **The full-depth capture runs without a stripe,** so the main path is
-    idle at that depth, and only the first and last five records of each
-    slot are read over Ethernet. The other records are compared in the SDRAM
-    model's memory.
-11. **`rtl/regbus/host_port_stub.sv` is not used** by the image. It is
+8. **The testbench's power cycle applies the declared initial values
+   only.** `session_power_cycle` applies them again as power returns, as
+   the configuration does, but block RAM contents and registers with
+   neither a reset nor an initial value keep what they held, where the
+   board's configuration clears them. The restore calls functions that
+   Verilator generates, and it has not run on the netlist image.
+9. **The counts of a cut line are exact only for the simulated receiver.**
+   With the pipeline of the `IDDRX2F` simulation model a pixel counts when
+   eight more bytes followed it before the cable was pulled, and a cut
+   before byte 36 of a line ends no line. The primitive has more pipeline
+   delay than its model, so on the board both figures are larger by an
+   amount not measured here. The cuts ran with two bit offsets of the lock
+   and none after a relock, the 36-byte threshold was measured for group B
+   at 17 knots only, and no histogram accumulation runs across a cut.
+10. **`rtl/regbus/host_port_stub.sv` is not used** by the image. It is
     linted with the rest and left in place.
-12. **The capture unit alone reaches 161 to 167 MHz on `sys`** against the
+11. **The capture unit alone reaches 161 to 167 MHz on `sys`** against the
     167 MHz asked for a unit (a third above 125 MHz), on the SDRAM
     controller and readout paths, which were not changed. In the full
-    device `sys` reaches 143.68 MHz or more (`runs/2026-12-21-margin-paths.md`).
-13. **Two model figures come from few runs.** The clock loss latency of
-    the schedule model (77 core cycles) was read from `capture_relock` and
-    agrees within 0.9 cycles at 21 knots, and the divider phase can move it
-    by about 2 cycles. The 2-line bound on the `KY` step rests on a model
-    scan of 24 line phases and rotations, not on a derivation.
-14. **The datapath document's statement that a quad needs at most two
-    words** does not hold for an x scale above 1, at either knot count. The
-    model charges no cycle for a third word. This was found in the review
-    of the 21-knot image and is not resolved.
-15. **Weaknesses found in review and not covered by a case:** the capture
-    writer's registered slot full flag is exact only because the line
-    setting changes only while no capture runs; the row counters read half
-    A's header register on every finished row, which a change to the packer
-    could break (`row_counts_link_reset` would show it); only
-    `reset_sys_osc` makes a one-shot reset wait for the end of an `osc`
-    reset (over Ethernet the reply comes back after the `osc` reset ends, so
-    `reset_sys_osc_ethernet` does not wait); and no planted bug guards the
-    address refusal of the host port.
-16. **The 17-knot image is not placed and routed at release 2.0** and is
-    no longer synthesized in CI (`make synth KNOTS=17` builds it, and its
+    device `sys` reaches 137.53 MHz or more
+    (`runs/2026-12-21-margin-paths.md`, `runs/2026-12-22-release-eb21603.md`).
+12. **The clock loss latency of the schedule model and the `KY` bound's
+    count rest on few runs.** The 77 core cycles were read from
+    `capture_relock` and agree within 0.9 cycles at 21 knots, and the
+    divider phase can move them by about 2 cycles. The 2-line bound on the
+    `KY` step is derived in the specification and lands exactly on the
+    560-cycle budget at 21 knots, with no margin. Its count enumerates steps
+    of -2, 0 and +2 lines, and other steps only by a random search, and its
+    nine third words a half row hold for a `KX` slope that keeps one sign
+    along a beamlet (a `KX` that turns gives at most 4 in the model, not
+    derived).
+13. **Weaknesses found in review and not covered by a case:** the row
+    counters read half A's header register on every finished row, which a
+    change to the packer could break (`row_counts_link_reset` would show
+    it); only `reset_sys_osc` makes a one-shot reset wait for the end of an
+    `osc` reset (over Ethernet the reply comes back after the `osc` reset
+    ends); no top-level case writes an unreachable MAC or IP address, so
+    the refusal itself is checked by the host port unit testbench alone
+    (CI's planted bugs in it are caught by the lint, M5, and by
+    `register_paths` through the read-only host port registers, M6); the
+    full-depth capture beside a stripe runs rows of at most 527 cycles, not
+    rows near the 560-cycle bound; and the model takes 18 minutes and
+    7.5 GB to write that case, because its link credit time sorts every
+    earlier packet for each row.
+14. **The 17-knot image is not placed and routed at release 2.0 or 2.1**
+    and is not synthesized in CI (`make synth KNOTS=17` builds it, and its
     cases run in CI). Its place and route figures are those of e790bae.
     `make unit-timing` times the units at 17 knots.
