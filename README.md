@@ -217,7 +217,11 @@ run records. The release run is recorded in
 * CI's planted bugs (`tests/mutants/table.tsv`, drawn before any run) are
   all caught, each RTL bug on the cases that `tests/mutants/notes.tsv`
   names, and the planted hold violation stops nextpnr.
-* CI passes in a fresh clone of eb21603 with an empty HOME: 23 passed, 0 failed, in 956 s on 8 cores beside place and route, with 106 cases and 51 self-tests. Earlier CI runs are named in the release records.
+* CI passes in a fresh clone with an empty HOME: 23 passed, 0 failed, in
+  956 s on 8 cores beside place and route at eb21603, and 23 passed, 0
+  failed, in 1,120 s at e4c34c9 beside the full-depth capture, with 106
+  cases and 51 self-tests, the last commit before this README's CI figures
+  were entered. Earlier CI runs are named in the release records.
 
 ### Open
 

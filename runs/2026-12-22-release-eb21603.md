@@ -89,6 +89,7 @@ RESULT worst margins: sdram_hold 1.39 ns, sdram_setup 3.37 ns, rgmii_setup 0.61 
 | Check | Result |
 |---|---|
 | CI at eb21603, fresh clone, empty HOME | 23 passed, 0 failed, 956 s on 8 cores beside this place and route; 106 cases and 51 self-tests; coverage 96.3 % of the 21-knot image and 97.3 % of the 17-knot image from the top-level testbench alone, 98.6 % merged |
+| CI at e4c34c9 (documents and run records only since eb21603) | 23 passed, 0 failed, 1,120 s on 8 cores beside the full-depth capture |
 | `make tb-netlist` on the release netlist, 10 ms PHY reset | `identity_k21`, `relock_a_line_rate_k21`, `capture_two_groups_k21`, `reset_core_k21`, `reset_sys_k21`, `rotation_k21` pass in full; 15 min build, 23 min of runs on four cores |
 | `make four-state` and `make four-state-planted` | pass, 131,092 output changes equal to Verilator's, no unknown in any checked group; the planted unknown caught |
 | `make tb-long` | `rotation_full`, `rotation_full_reverse` (2,800 rows per link) and `line_rate` (2,100 rows per link at 6.4 us), each at 17 and 21 knots, pass bit for bit, worst row 537 core cycles against 560 |
