@@ -562,7 +562,7 @@ then reaches the board with every later command.
    * - ``capture_full_stripe``
      - the capture of ``capture_full`` beside a stripe of 61,688 rows, one a line period, with knot distortion, varied gains and the column origin walking from -17 to 0, every row on both links bit-exact and within 64 us of its last line, every row within 560 core cycles, every record in the SDRAM model, and the first and last five and every 1,000th record of each slot over Ethernet (``make tb-capture-full-stripe``)
      - release
-     - generated, ``capture_full_stripe_k21`` passes at full depth (worst row 527 cycles, latency at most 14.59 us)
+     - generated, ``capture_full_stripe_k21`` passes at full depth on the RTL of releases 2.0 and 2.1 (worst row 527 cycles, latency at most 14.59 us)
    * - ``repeat_reset``, ``repeat_capture_start``
      - an ``osc`` reset and a capture start, each sent twice with one sequence number, run once and both copies get the same reply, one capture of 6 lines
      - CI

@@ -100,11 +100,10 @@ a few flops of the receiver's statistics path and of the gather start from
 (`runs/2026-12-21-release-e790bae.md`). Every target of the specification's
 release list is met at eb21603, as the table shows, with the limits that the
 known issues give. Place and route, the gate-level runs, the four-state run,
-the long runs and the row trace ran in fresh clones of eb21603, and CI in a
-fresh clone of eb21603 with an empty HOME. The full-depth capture beside a
-stripe ran on the RTL of release 2.0; its run on eb21603 had not finished
-when these figures were entered. Later commits change only documents and
-run records. The release run is recorded in
+the long runs, the row trace and the full-depth capture beside a stripe
+ran in fresh clones of eb21603, and CI in fresh clones of eb21603 and
+e4c34c9 with an empty HOME. Later commits change only documents and run
+records. The release run is recorded in
 `runs/2026-12-22-release-eb21603.md`.
 
 ### Targets
@@ -116,7 +115,7 @@ run records. The release run is recorded in
 | 600 Mpixel/s, every row within 64 us of its last line or on time `INVALID` | 2,100 rows per link at the 6.4 us line period and 2,800 at full rotation with the column origin walking both ways, for 21 and for 17 knots, bit for bit, worst row 537 core cycles against 560 | `make tb-long` |
 | Every output pixel bit for bit with the model | all 106 committed cases on both links, 40 of them on the 21-knot image | `make ci` |
 | A group relocks within 16 lines without the host | 5 line starts for each group at the 6.4 us line period with the cable pulled in the middle of a line (at 17 and 21 knots) or inside a line header, 4 and 5 at 12 us between rows, 7 with two bad headers during the search; the other group bit exact and on time | `relock_a_line_rate`, `relock_a_line_rate_k21`, `relock_b_line_rate`, `relock_*_header_cut*`, `relock_a`, `relock_b`, `relock_bad_headers` |
-| At least 60,000 lines each of two beamlets captured | 61,680 lines per slot at 6.4 us on the 21-knot image beside a stripe of 61,688 rows on both links, none dropped, 123,360 records matching in the SDRAM model and 142 from across both slots (every 1,000th and the first and last five) over Ethernet, every row bit for bit and within 64 us (worst 14.59 us, worst row 527 cycles), 0 SDRAM faults, 85.00 MB/s written against 175 MB/s usable. Run on the RTL of release 2.0; the run on eb21603 had not finished when this README was written | `make tb-capture-full-stripe` |
+| At least 60,000 lines each of two beamlets captured | 61,680 lines per slot at 6.4 us on the 21-knot image beside a stripe of 61,688 rows on both links, none dropped, 123,360 records matching in the SDRAM model and 142 from across both slots (every 1,000th and the first and last five) over Ethernet, every row bit for bit and within 64 us (worst 14.59 us, worst row 527 cycles), 0 SDRAM faults, 85.00 MB/s written against 175 MB/s usable (on the RTL of releases 2.0 and 2.1) | `make tb-capture-full-stripe` |
 | 90 % line coverage from the testbench | 96.3 % of the 21-knot image from the top-level testbench alone (97.3 % of the 17-knot image), 98.6 % merged with the unit testbenches | `make ci`, `make coverage` |
 | Smoke test on the synthesized netlist | six 21-knot cases pass in full on the release netlist (the JSON that place and route reads, written out as Verilog) with its 10 ms PHY reset: `identity_k21`, `relock_a_line_rate_k21` (relock in 5 line starts), `capture_two_groups_k21` (40 records read back over Ethernet), `reset_core_k21`, `reset_sys_k21` and `rotation_k21`, bit for bit | `make tb-netlist` |
 | No unknown control output after reset (Icarus) | none on the 21-knot image in a replay of `four_state_traffic_k21` (524.8 us: rows on both links, registers and a capture over Ethernet, every domain reset during traffic); link, SDRAM and PHY data known wherever present; 131,092 output changes equal to Verilator's | `make four-state` |

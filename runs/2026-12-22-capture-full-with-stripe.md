@@ -132,6 +132,22 @@ cut-down runs), and 1 h 56 min with loading the case. Writing the case took
 a further 1,082 s, so `make tb-capture-full-stripe` takes about 2 h 15 min
 on one core.
 
+## On the RTL of release 2.1
+
+The run above is of the RTL of release 2.0. `make tb-capture-full-stripe`
+ran again in a fresh clone of eb21603, the release 2.1 commit, on one core
+beside its place and route and CI. It passed with the same figures: writing
+the case took 1,128 s, the simulation 7,220 s, and the whole target 2 h 19 min
+with 7.5 GB at its peak.
+
+```
+link A latency: worst 14.59 us from the last pixel of LAST to the end of the packet, 0 rows over 64 us, 0 rows without source lines
+counter WORST_ROW: 527 (case: 480 to 560)
+capture records: 123360 checked in the SDRAM model, 0 mismatching, 0 written past the count; 142 read back over Ethernet in 126 commands, 0 mismatching, 0 readouts short or refused
+capture readout spread: slot 1, 71 of 61680 records compared over Ethernet, numbers 0 to 61679, widest step 1000 (case: 71 records)
+RESULT tb case=capture_full_stripe_k21 PASS rows_checked=123376 mismatched_words=0 ... worst_row_cycles=527 sim_us=396129.9 wall_s=7220.3
+```
+
 ## What was not checked
 
 * The stripe has a small rotation, so its rows are cheap (526 core cycles

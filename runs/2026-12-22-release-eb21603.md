@@ -94,7 +94,7 @@ RESULT worst margins: sdram_hold 1.39 ns, sdram_setup 3.37 ns, rgmii_setup 0.61 
 | `make four-state` and `make four-state-planted` | pass, 131,092 output changes equal to Verilator's, no unknown in any checked group; the planted unknown caught |
 | `make tb-long` | `rotation_full`, `rotation_full_reverse` (2,800 rows per link) and `line_rate` (2,100 rows per link at 6.4 us), each at 17 and 21 knots, pass bit for bit, worst row 537 core cycles against 560 |
 | `make tb-trace` | 106 of 106 cases within 16 core cycles of the model's row starts, largest difference 10.2 cycles |
-| `make tb-capture-full-stripe` | see below |
+| `make tb-capture-full-stripe` | 61,680 records per slot beside a stripe of 61,688 rows: every row bit for bit and within 64 us (worst 14.59 us, worst row 527), all 123,360 records matching in the SDRAM model and 142 over Ethernet, 85.00 MB/s; 7,220 s of simulation, 2 h 19 min with writing the case |
 
 ```
 RESULT tb case=rotation_full_k21 PASS rows_checked=5600 mismatched_words=0 ... worst_row_cycles=537 sim_us=18551.0 wall_s=400.6
@@ -103,10 +103,6 @@ RESULT tb case=relock_a_line_rate_k21 PASS rows_checked=60 mismatched_words=0 ..
 SUMMARY row trace: 106 passed, 0 failed
 RESULT top-level testbench alone, 21-knot image: 3701 of 3843 lines, 96.3% (target 90%): met
 ```
-
-The full-depth capture beside a stripe passed on the RTL of release 2.0 (record *Full-depth
-capture beside a stripe*). Its run on eb21603 was started with the others and had not finished
-when this record was written.
 
 ## What was not checked
 
