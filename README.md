@@ -141,7 +141,8 @@ records. The release run is recorded in
 * The calibration limits bound the horizontal scale to 1 +- 1/160 beside the
   +-12-line displacement and the 2-line `KY` step, and the specification
   derives the 2-line bound from the split fetches that a step adds over a
-  knot interval (27 + 9 = 36 a half row at 21 knots, the 560-cycle budget).
+  knot interval (27 line crossings and 9 third words, 36 split fetches a
+  half row at 21 knots, which is the 560-cycle budget).
   A quad can need three words above a scale of 1, and the gather spends one
   cycle on the third word as on a third line, which the model charges
   (design review R36 and R37). `scale_largest_k21`, `scale_smallest_k21`
@@ -154,7 +155,8 @@ records. The release run is recorded in
   the specification pass (`make model-test`, 192 tests). It predicts from
   the lines' event times which rows leave `INVALID` and which are skipped,
   and `make tb-trace` compares every row's start with the RTL's on a trace
-  image of each knot count: 106 of 106 cases within 16 core cycles, largest difference 10.2 cycles (`runs/2026-12-22-release-eb21603.md`).
+  image of each knot count: 106 of 106 cases within 16 core cycles,
+  largest difference 10.2 cycles (`runs/2026-12-22-release-eb21603.md`).
 * The three Murphi models (line window, gather pipeline, host replay) pass,
   and each design rule has a broken copy that fails
   (`runs/2026-12-20-murphi-models.md`, `runs/2026-12-21-host-sessions-model.md`).
