@@ -23,7 +23,7 @@ Domain         Clock    Period                  Source
 ``sys``        125 MHz  8 ns                    PLL LL
 ``sdram_rd``   125 MHz  8 ns, 1 ns after        PLL LL, same VCO as ``sys``
                         ``sys``
-``eth_rx``     125 MHz  8 ns                    PHY receive clock
+``eth_rx``     125 MHz  7.2 ns, shortest        PHY receive clock
 =============  =======  ======================  ======================================
 
 The +-100 ppm of the detector clocks moves their period by 1.25 ps, which we
@@ -195,8 +195,8 @@ C8    SDRAM write data and drive   related clocks  As C5. Each word and enable i
                                                    through the same path. The words are read from the
                                                    writer's distributed RAM, whose writes are ``sys``
                                                    edges of the same budget.
-H1    Received frames, 2,048 x 9   Gray FIFO, EBR  Pointers Gray-coded, end marker on every frame,     8 ns pointers     pair
-      bits in one EBR, ``eth_rx``                  the read side held in reset while the write side                      table
+H1    Received frames, 2,048 x 9   Gray FIFO, EBR  Pointers Gray-coded, end marker on every frame,     7.2 ns write,     pair
+      bits in one EBR, ``eth_rx``                  the read side held in reset while the write side    8 ns read         table
       to ``sys``                                   is.
 H2    Frame counts, ``eth_rx`` to  toggle          One pulse per frame. Even a cut frame and its gap   none              pair
       ``sys``                                      last 20 ``eth_rx`` cycles, against the 3 ``sys``                      table
@@ -402,7 +402,7 @@ C8    sys       sdram_rd  memory         4.5    u_capture.u_writer.store
 C8    sys       sdram_rd  register       4.5    u_capture.u_controller.dq_out_q
 C8    sys       sdram_rd  register       4.5    u_capture.u_controller.dq_tristate_q
 H1    eth_rx    sys       memory         -      u_host.u_fifo.storage
-H1    eth_rx    sys       register       8      u_host.u_fifo.u_write_to_read.meta
+H1    eth_rx    sys       register       7.2    u_host.u_fifo.u_write_to_read.meta
 H1    sys       eth_rx    register       8      u_host.u_fifo.u_read_to_write.meta
 H2    eth_rx    sys       register       -      u_host.u_received_sync.u_sync.meta
 H2    eth_rx    sys       register       -      u_host.u_dropped_sync.u_sync.meta

@@ -292,9 +292,9 @@ same 0.95 ns, and the top-level testbench keeps the RGMII receive pins idle,
 so the simulation results are unchanged.
 
 The shortest receive cycle the specification allows is 7.2 ns, so the
-``eth_rx`` logic should meet 1 / 7.2 ns = 139 MHz, not the 125 MHz of its
-``FREQUENCY`` line, and the IDDRX1F's falling-edge half has
-0.45 x 7.2 = 3.24 ns.
+``FREQUENCY`` line of ``eth_rxc`` is 1 / 7.2 ns = 139 MHz rather than the
+nominal 125 MHz, and the IDDRX1F's falling-edge half has 0.45 x 7.2 =
+3.24 ns.
 
 What was and was not checked
 ----------------------------

@@ -22,7 +22,7 @@ RULES = [
     ("status_led", {4}, "LVCMOS33"),
 ]
 BANK_VOLTAGE = {"LVDS": "2.5", "LVCMOS33": "3.3"}
-CLOCKS = {"det_a_clk_p": 160.0, "det_b_clk_p": 160.0, "clk_25m": 25.0, "eth_rxc": 125.0}
+CLOCKS = {"det_a_clk_p": 160.0, "det_b_clk_p": 160.0, "clk_25m": 25.0, "eth_rxc": 139.0}
 PCLK_PORTS = ["det_a_clk_p", "det_b_clk_p", "clk_25m", "eth_rxc"]
 
 

@@ -40,8 +40,9 @@ DIRECTION = {
     "led_out": "out", "pulldown_in": "in", "pullup_in": "in",
 }
 
-# Input clock frequencies in MHz
-CLOCKS = {"det_a_clk_p": 160, "det_b_clk_p": 160, "clk_25m": 25, "eth_rxc": 125}
+# Input clock frequencies in MHz. eth_rxc is timed at the shortest receive cycle that RGMII
+# allows (7.2 ns), not at its nominal 125 MHz.
+CLOCKS = {"det_a_clk_p": 160, "det_b_clk_p": 160, "clk_25m": 25, "eth_rxc": 139}
 
 
 def bus(name, balls):
