@@ -396,7 +396,8 @@ Bytes     Field
 20 to 23  stage position of line ``LAST``: from group A if it is included
           and the line is readable there for at least one beamlet, else
           from group B on the same terms, else 0 (also for a row without
-          source lines)
+          source lines). Readability is judged when the row starts,
+          for an INVALID row too.
 24 to 25  sub-field mask, bit ``b`` for beamlet ``b``, this link's pixels
 26 to 31  zero
 32 to 33  header CRC-16/CCITT-FALSE over bytes 0 to 31

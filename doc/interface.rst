@@ -262,9 +262,12 @@ Address                  Name                   Access  Effect
 0x0330                   ``STAT_CLEAR``         W       any write clears 0x0300 to 0x032F
 0x0331                   ``HIST_CONTROL``       RW      bits 9 to 0 lines per accumulation (1 to 1,023, reset 1).
                                                         A write with bit 31 set starts an accumulation of that
-                                                        many lines. Refused while one runs or with 0 lines.
+                                                        many lines. Any write is refused while an accumulation
+                                                        runs, or with bits 9 to 0 zero.
 0x1000 + 256 ``b`` +     ``HIST``               R       bin ``v`` (raw pixel value) of beamlet ``b``, 18 bits.
-``v``                                                   Refused while an accumulation runs.
+``v``                                                   Refused while an accumulation runs. The bins read 0
+                                                        after configuration, and keep their counts until the
+                                                        next start.
 =======================  =====================  ======  ==============================================================
 
 ``LEFT_OUT``, ``ROWS_INVALID`` and ``SPAN_ROWS`` count every row that the row
@@ -290,6 +293,7 @@ Address  Name                  Access  Reset   Effect
 0x0802   ``CAPTURE_COMMAND``   W       --      1 arm (wait for ``trigger_in``), 2 start at once, 3 stop. Arm or
                                                start is refused while a capture is armed or running, or with no
                                                slot enabled. Stop is refused when no capture is armed or running.
+                                               Any other value is refused.
 0x0803   ``CAPTURE_STATUS``    R       0       bits 1 to 0 state (0 idle, 1 armed, 2 running, 3 done), bit 2 a
                                                record FIFO overflowed and records were lost, bit 3 ended by stop
 0x0804   ``CAPTURE_COUNT_0``   R       0       records written to slot 0 by the last capture
@@ -311,23 +315,25 @@ Address  Name                 Access  Reset            Effect
 0x0903   ``LAST_SEQUENCE``    R       0                sequence number of the last command run before the one
                                                        that reads it, 0 after an open session until a command
                                                        of the new session has run
-0x0904   ``FRAMES_RECEIVED``  R       0                frames with a good FCS
-0x0905   ``FRAMES_DROPPED``   R       0                frames with a bad FCS, or lost to a full receive FIFO
+0x0904   ``FRAMES_RECEIVED``  R       0                frames with a good FCS and no receive error, taken whole
+                                                       into the receive FIFO
+0x0905   ``FRAMES_DROPPED``   R       0                every other frame: bad FCS, receive error, or a full
+                                                       receive FIFO
 0x0906   ``SYS_STATUS``       R       0                bit 0 PLL UL locked, 1 PLL UR locked, 2 PLL LL locked,
                                                        3 SDRAM initialized, 4 Ethernet receive clock present
 0x0907   ``SESSION``          R       0                bits 15 to 0, current session
 =======  ===================  ======  ===============  ============================================================
 
-``MAC_HI``, ``MAC_LO`` and ``IP_ADDRESS`` are reset only at power-on, and a
-new value applies after the reply to the command that wrote it. A write of
-``MAC_HI`` with bit 8 set (a group address) and a write of ``IP_ADDRESS``
-whose bits 31 to 24 are 0, 127 or 224 and above are refused and leave the
-address unchanged.
-``LAST_SEQUENCE`` and ``SESSION`` are part of the replay state, which is also
-cleared only at power-on. Reading ``SESSION`` takes a command of the current
-session, so a host that does not know its session learns it from the reply to
-an open session instead (see *Assembler specification*, Sessions).
-The frame counters are cleared by a ``sys`` reset.
+``MAC_HI``, ``MAC_LO``, ``IP_ADDRESS`` and the replay state, of which
+``LAST_SEQUENCE`` and ``SESSION`` are part, are reset only by a power-on reset
+(``reset_n`` low or configuration). A new address applies after the reply to
+the command that wrote it. A write of ``MAC_HI`` with bit 8 set (a group
+address) and a write of ``IP_ADDRESS`` whose bits 31 to 24 are 0, 127 or 224
+and above are refused and leave the address unchanged. Reading ``SESSION``
+takes a command of the current session, so a host that does not know its
+session learns it from the reply to an open session instead (see *Assembler
+specification*, Sessions). The frame counters are cleared by a ``sys`` reset,
+and a frame cut by an ``eth_rx`` or ``sys`` reset is counted in neither.
 
 Where requests meet
 -------------------

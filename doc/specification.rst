@@ -576,8 +576,9 @@ Bytes      Field
 =========  ================================================================
 0 to 1     magic 0x52 0x43
 2          beamlet (0 to 15)
-3          flags: bit 0 line CRC matched, bit 1 header CRC bad and index
-           assumed, bit 2 first record of the capture, bits 7 to 3 zero
+3          flags: bit 0 line CRC matched (clear when the next header's CRC
+           was bad), bit 1 header CRC bad and index assumed, bit 2 first
+           record of the capture, bits 7 to 3 zero
 4 to 7     line index
 8 to 11    stage position latched at line start
 12 to 13   line CRC of this beamlet as received in the next header
@@ -592,18 +593,21 @@ arrives with the next header, the tap writes the 256 pixels first and the
 front of them. The first word of every record carries a start marker. After
 a reset of either side, or a group loss mid-line, the writer drops a record
 that has no header yet and the reader discards words up to the next marker,
-so a partial record is never counted. A group that goes down stops its
-records, and they go on with the first line written after the relock, with
-the gap visible in the line index. A record that finds its FIFO full is
-dropped whole, and the capture status reports the overflow.
+so a partial record is never counted. After a ``sys`` reset, the words of
+the record being written can hold its new pixels under the header of the
+record written there before. A group that goes down stops its records, and
+they go on with the first line written after the relock, with the gap
+visible in the line index. A record that finds its FIFO full is dropped whole,
+and the capture status reports the overflow.
 
 The SDRAM is 256 Mbit x16 (32 MiB, 4 banks of 8,192 rows of 512 words). It
 is split into two halves, one for each capture slot. Record ``n`` of slot
 ``s`` starts at word address ``s * 2^23 + 136 n``, and word addresses map to
 column (bits 8 to 0), bank (bits 10 to 9) and row (bits 23 to 11), so
-consecutive pages fall in different banks. 32 MiB hold 123,361 whole records,
-61,680 for each slot, which is more than the 60,000 lines the requirements
-ask for. A half holds 16,776,960 bytes of records, 256 bytes short of 16 MiB.
+consecutive pages fall in different banks. Byte ``2k`` of a record is in bits
+15 to 8 of its word ``k``. 32 MiB hold 123,361 whole records, 61,680 for
+each slot, which is more than the 60,000 lines the requirements ask for. A
+half holds 16,776,960 bytes of records, 256 bytes short of 16 MiB.
 
 Two records of 272 bytes every 6.4 us are 85 MB/s, against 175 MB/s usable
 at 125 MHz. The requirements quote 80 MB/s, which counts the raw pixels only
@@ -628,10 +632,12 @@ The statistics are read from ``core``, so they stay readable when a cable is
 pulled, and nothing the host reads needs a running ``det`` clock.
 
 Each beamlet has a histogram of 256 bins over its raw pixels. The host sets a
-number of lines (1 to 1,023) and starts it. All 16 histograms are cleared,
-count the pixels of that many lines from the next line start of each group,
-and then hold. A bin therefore never exceeds 1,023 x 256 and fits its 18
-bits. The bins sit in one true dual-port EBR per beamlet, updated from the
+number of lines (1 to 1,023) and starts it. The bins of all 16 histograms
+are cleared first (256 core cycles), and each group then counts the pixels of
+that many lines from its first line that starts after that, so a line that
+starts within 3 us of the write can be left out. The histograms then hold.
+A bin therefore never exceeds 1,023 x 256 and fits its 18 bits. The bins sit
+in one true dual-port EBR per beamlet, updated from the
 ``det`` side and read from the ``core`` side. While an accumulation runs,
 every bin read is refused, so a read never meets an update. If a group
 goes down during an accumulation, its histograms keep what they had counted,
@@ -650,7 +656,9 @@ Line errors            per beamlet, lines whose CRC failed, once per line
 Saturated pixels       per beamlet, pixels saturated by the gain and offset rule
 Header errors          per group, headers with a bad CRC
 Group down             per group, transitions to down, for any cause
-Relocks                per group, relocked indices accepted
+Relocks                per group, indices accepted by the lock sequence (counted as
+                       the group comes up), the first lock after power-on or a
+                       reset included
 Rows left out          per group, rows that left the group out
 Rows sent              per link, packets whose trailer left, ``INVALID`` ones included
 Invalid rows           rows closed as ``INVALID``
@@ -680,9 +688,10 @@ the receiver in reset from the clock loss on (`Group loss and relock`_), and
 the first edge of the returning clock finds it in reset, so these pixels are
 dropped and none of the returning bytes is taken as a pixel or a header byte.
 A pixel is therefore counted exactly when at least eight more bytes followed
-it on the wire before the clock stopped. For a line whose cable is pulled
-after its first ``C`` bytes, with ``G`` idle bytes between it and the line
-before, that gives:
+it on the wire before the clock stopped. A byte that the cut ends inside may
+count as followed or not. For a line whose cable is pulled after its first
+``C`` bytes, with ``G`` idle bytes between it and the line before, that
+gives:
 
 ==================  ===========================================================
 Cut                 Pixels counted
@@ -708,18 +717,19 @@ Ethernet host port
 The host port speaks RGMII to a gigabit PHY at 125 MHz. The PHY adds the
 clock-to-data delay in both directions *(assumed, set by its straps)*, and
 the image leaves MDC low and MDIO undriven. The PHY's reset is held for 10 ms
-after power-on. The MAC checks the FCS of every received frame and drops bad
-ones. The port answers ARP requests for its own IPv4 address, and accepts
-IPv4 frames with a 20-byte header, no fragmentation and a good header
-checksum, carrying UDP to port 0x4153. A UDP checksum that is not zero is
-checked. Replies go to the source MAC, IP and port of the request, with a UDP
+after power-on. A frame starts at its SFD after a preamble of any length.
+The MAC checks the FCS of every received frame and drops bad ones. The port
+answers ARP requests for its own IPv4 address, and accepts IPv4 frames with
+a 20-byte header, no fragmentation and a good header checksum, carrying UDP to
+port 0x4153. A UDP checksum that is not zero is checked. Replies leave from
+UDP port 0x4153 to the source MAC, IP and port of the request, with a UDP
 checksum of zero. Nothing else is answered.
 
 The MAC address defaults to 02:41:53:4D:00:01 and the IP address to
 192.168.10.50. Both are parameters of the top level, and the host can change
 them through registers. A change takes effect after the reply to the command
 that made it has left, so that reply still uses the old addresses. They are
-reset only at power-on.
+reset only by a power-on reset (see *Assembler interface*, Host port).
 
 Commands
 ~~~~~~~~
@@ -740,6 +750,8 @@ Bytes      Field
 14 to 15   session number, and for 0x04 the session to leave
 16 on      write data, count x 4 bytes, 0x02 only
 =========  ================================================================
+
+Bytes marked zero are ignored, except bytes 6 to 13 of an open session.
 
 A register read or write accesses ``count`` consecutive addresses in
 ascending order, one bus access each, and stops at the first access that
@@ -767,7 +779,8 @@ Status   Name          Meaning
                        other than 16 bytes)
 6        ``OPCODE``    unknown opcode
 7        ``BUSY``      capture read while a capture is armed or running
-8        ``RANGE``     record number beyond the slot's capacity
+8        ``RANGE``     a slot above 1, or a record of the command beyond
+                       the slot's capacity. Nothing is read (count 0).
 9        ``SESSION``   the session field is not the current session, and
                        nothing was run
 =======  ============  =====================================================
@@ -842,10 +855,10 @@ After an open, the first well-formed command of the new session is run
 whatever its number, as after power-on. The open itself is never recorded as
 the last command, and ``LAST_SEQUENCE`` reads 0 until a command of the new
 session has run. The session and the sequence number of the last open belong
-to the replay state. They survive a ``sys`` reset and are cleared only at
-power-on, when the session is 0 and no open has been run. A host that never
-opens a session sends 0 in bytes 14 to 15 and sees the port as it was before
-sessions existed, as long as no other host has opened one since power-on.
+to the replay state, which only a power-on reset clears. After one, the
+session is 0 and no open has been run. A host that never opens a session
+sends 0 in bytes 14 to 15 and sees the port as it was before sessions existed,
+as long as no other host has opened one since power-on.
 
 A host that starts knows no session. It picks a random sequence number for its
 opens, which no earlier run of the program is then likely to have used, and
@@ -1130,7 +1143,7 @@ Domain reset   Cleared                                    Meanwhile             
 ``sys``        host port (but not its replay state and    received frames are lost, both record       SDRAM initialized again, contents
                addresses), register bus master, reset     FIFOs and the frame FIFO are reset on both  kept, capture idle with counts 0,
                register, SDRAM controller, capture        ends, the bridge returns to idle, held      host port ready for the next
-               writer                                     domain resets are released                  command
+               writer, capture registers (reset values)   domain resets are released                  command
 ``sdram_rd``   SDRAM read capture and its FIFO            a capture read in progress ends with        next capture read is normal
                                                           ``RESET``
 ``eth_rx``     RGMII receive front end                    the frame FIFO is reset on both ends,       the next whole frame is received
