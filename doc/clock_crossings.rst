@@ -166,8 +166,9 @@ R6    PLL lock to ``osc``, and     two-flop        Independent levels.          
       lock status ``osc`` to                                                                                             table
       ``sys``
 R7    Domain resets, ``osc`` to    reset           One synchronizer per domain, plus the power-on      none              pair
-      every domain                 synchronizers   reset of the host replay state and the ``core``                       table
-                                                   held level for the bridge.
+      every domain                 synchronizers   resets of the host replay state and of the                            table
+                                                   ``core`` fault LED, and the ``core`` held level
+                                                   for the bridge.
 C1    Capture settings, 12 bits,   two-flop,       Slots and epoch change only while ``run`` is low,   51.5 ns           pair
       ``sys`` to ``det_x``         quasi-static    and ``run`` rises 8 ``sys`` cycles later.                             table
 C2    Record FIFOs, 512 x 36 bits  Gray FIFO, EBR  Pointers Gray-coded, start marker on every          12.5 ns write     pair
@@ -374,6 +375,8 @@ R6    osc       sys       register       -      u_host.u_registers.u_locked_sync
 R7    osc       core      async reset    -      u_clock_reset.u_core_reset.chain
 R7    osc       core      async reset    -      core_rst
 R7    osc       core      async reset    -      u_clock_reset.u_core_reset.g_copy[*].copy
+R7    osc       core      async reset    -      u_clock_reset.u_core_power_on.chain
+R7    osc       core      async reset    -      core_power_on_rst
 R7    osc       det_*     async reset    -      u_clock_reset.g_det_reset[*].u_det_reset.*
 R7    osc       sys       async reset    -      u_clock_reset.u_sys_reset.chain
 R7    osc       sys       async reset    -      sys_rst

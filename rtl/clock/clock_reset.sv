@@ -36,6 +36,7 @@ module clock_reset #(
   output logic       sys_clk,
   output logic       sys_rst,
   output logic       sys_power_on_rst,
+  output logic       core_power_on_rst,
   output logic       sys_core_down,
   output logic       sdram_rd_clk,
   output logic       sdram_rd_rst,
@@ -374,6 +375,7 @@ module clock_reset #(
 
   // Power-on only, for state that must survive a sys reset (host replay state)
   reset_sync u_sys_power_on (.clk(sys_clk), .rst_in(!startup_done), .rst_out(sys_power_on_rst));
+  reset_sync u_core_power_on (.clk(core_clk), .rst_in(!startup_done), .rst_out(core_power_on_rst));
   reset_sync u_sys_core_down (.clk(sys_clk), .rst_in(core_hold), .rst_out(sys_core_down));
   reset_sync u_sdram_rd_reset (.clk(sdram_rd_clk), .rst_in(sdram_rd_hold), .rst_out(sdram_rd_rst));
   reset_sync u_eth_rx_reset (.clk(eth_rx_clk), .rst_in(eth_rx_hold), .rst_out(eth_rx_rst));

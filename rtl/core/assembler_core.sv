@@ -8,6 +8,7 @@ module assembler_core
 (
   input  logic                      core_clk,
   input  logic [CORE_RESETS-1:0]    core_resets,
+  input  logic                      power_on_rst,
   input  logic [1:0]                det_clk,
   input  logic [1:0]                det_rst,
   input  logic [1:0][8:0][3:0]      det_nibble,
@@ -54,7 +55,7 @@ module assembler_core
   line_write_t [1:0]       line_write;
   logic [1:0]              sample_valid;
   logic [1:0][7:0]         sample_index;
-  logic [1:0][7:0][7:0]    sample_raw;
+  logic [1:0][7:0][7:0]    sample_raw, early_raw;
   logic [1:0][7:0]         sample_saturated;
   logic [1:0]              event_valid;
   line_event_t [1:0]       line_event;
@@ -68,7 +69,8 @@ module assembler_core
       .gain(gain[8*g +: 8]), .offset(offset[8*g +: 8]),
       .write(line_write[g]),
       .sample_valid(sample_valid[g]), .sample_index(sample_index[g]),
-      .sample_raw(sample_raw[g]), .sample_saturated(sample_saturated[g]),
+      .sample_raw(sample_raw[g]), .early_raw(early_raw[g]),
+      .sample_saturated(sample_saturated[g]),
       .event_valid(event_valid[g]), .line_event(line_event[g]),
       .event_crc(tap_event_crc[g]), .event_crc_match(tap_event_crc_match[g]),
       .event_index_assumed(tap_event_index_assumed[g]),
@@ -155,12 +157,14 @@ module assembler_core
   logic [1:0]           coord_valid, coord_ready;
   quad_coord_t [1:0]    coord;
   logic                 hist_running, hist_done;
+  logic                 stripe_armed, stripe_active;
 
   core_registers u_registers (
     .clk(core_clk), .rst(core_resets[3:1]),
     .reg_req(slave_req[SLAVE_MAP]), .reg_request(reg_request),
     .reg_ack(slave_ack[SLAVE_MAP]), .reg_reply(slave_reply[SLAVE_MAP]),
     .status(core_status), .gain(gain), .offset(offset), .delay_taps(det_delay_taps),
+    .stripe_armed(stripe_armed), .stripe_active(stripe_active),
     .stripe_load(stripe_load), .stripe(stripe),
     .knot_address(knot_address), .knot_data(knot_data), .stripe_done(stripe_done)
   );
@@ -239,7 +243,7 @@ module assembler_core
     .core_clk(core_clk), .core_rst(core_rst),
     .det_clk(det_clk), .det_rst(det_rst),
     .sample_valid(sample_valid), .sample_index(sample_index),
-    .sample_raw(sample_raw), .sample_saturated(sample_saturated),
+    .sample_raw(sample_raw), .early_raw(early_raw), .sample_saturated(sample_saturated),
     .header_error(header_error),
     .group_up(group_up),
     .group_down(group_up_last & ~group_up),
@@ -275,11 +279,26 @@ module assembler_core
                         link_ready, group_up};
 
   // Status LEDs
-  assign status_leds = {8'd0, locked, aligned, group_up, link_ready};
+  logic [26:0] heartbeat;
+  logic        fault_led;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) heartbeat <= '0;
+    else          heartbeat <= heartbeat + 1'b1;
+  end
+
+  // Both groups are down in power-on reset, and every LED must be dark then
+  always_ff @(posedge core_clk or posedge power_on_rst) begin
+    if (power_on_rst) fault_led <= 1'b0;
+    else              fault_led <= group_up != 2'b11 || link_ready != 2'b11;
+  end
+
+  assign status_leds = {fault_led, 1'b0, heartbeat[26], 7'd0, stripe_armed, stripe_active,
+                        link_ready, group_up};
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_core;
-  assign unused_core = ^{next_first, worst_row};
+  assign unused_core = ^{next_first, worst_row, aligned};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

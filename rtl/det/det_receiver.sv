@@ -19,6 +19,7 @@ module det_receiver (
   output logic                  sample_valid,
   output logic [7:0]            sample_index,
   output logic [7:0][7:0]       sample_raw,
+  output logic [7:0][7:0]       early_raw,
   output logic [7:0]            sample_saturated,
 
   output logic                  event_valid,
@@ -488,6 +489,7 @@ module det_receiver (
   assign sample_valid     = corrected_valid && corrected_write;
   assign sample_index     = corrected_index;
   assign sample_raw       = corrected_raw;
+  assign early_raw        = product_raw;
   assign sample_saturated = saturated;
 
   // Word packing, pixel 4w in bits 8 to 0

@@ -21,6 +21,8 @@ module core_registers #(
   output logic [15:0][15:0]             gain,
   output logic [15:0][9:0]              offset,
   output logic [1:0][8:0][6:0]          delay_taps,
+  output logic                          stripe_armed,
+  output logic                          stripe_active,
 
   output logic                          stripe_load,
   output map_pkg::map_stripe_t          stripe,
@@ -486,5 +488,8 @@ module core_registers #(
       for (int i = 0; i < 18; i++) taps[i] <= 7'd0;
     end
   end
+
+  assign stripe_armed  = armed;
+  assign stripe_active = active;
 
 endmodule

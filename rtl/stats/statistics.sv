@@ -13,6 +13,7 @@ module statistics (
   input  logic [1:0]                sample_valid,
   input  logic [1:0][7:0]           sample_index,
   input  logic [1:0][7:0][7:0]      sample_raw,
+  input  logic [1:0][7:0][7:0]      early_raw,
   input  logic [1:0][7:0]           sample_saturated,
   input  logic [1:0]                header_error,
 
@@ -207,6 +208,7 @@ module statistics (
       .sample_valid(sample_valid[g]),
       .sample_index(sample_index[g]),
       .sample_raw(sample_raw[g]),
+      .early_raw(early_raw[g]),
       .core_clk(core_clk),
       .read_address(bin_address),
       .read_clear(hist_state == HIST_CLEAR),

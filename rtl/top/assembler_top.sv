@@ -61,7 +61,7 @@ module assembler_top
   assign eth_rx_clk = eth_rxc;
 
   // Clocks and resets
-  logic       core_clk, core_rst;
+  logic       core_clk, core_rst, core_power_on_rst;
   logic [CORE_RESETS-1:0] core_resets;
 
   assign core_rst = core_resets[0];
@@ -81,7 +81,7 @@ module assembler_top
     .link_eclk(link_eclk), .link_clk(link_clk), .link_rst(link_rst),
     .link_ddr_rst(link_ddr_rst), .link_write_rst(link_write_rst),
     .sys_clk(sys_clk), .sys_rst(sys_rst), .sys_power_on_rst(sys_power_on_rst),
-    .sys_core_down(sys_core_down),
+    .core_power_on_rst(core_power_on_rst), .sys_core_down(sys_core_down),
     .sdram_rd_clk(sdram_rd_clk), .sdram_rd_rst(sdram_rd_rst),
     .eth_rx_clk(eth_rx_clk), .eth_rx_rst(eth_rx_rst),
     .pll_locked(pll_locked), .eth_reset_n(eth_reset_n)
@@ -183,7 +183,7 @@ module assembler_top
   line_event_t [1:0]     tap_line_event;
 
   assembler_core u_core (
-    .core_clk(core_clk), .core_resets(core_resets),
+    .core_clk(core_clk), .core_resets(core_resets), .power_on_rst(core_power_on_rst),
     .det_clk(det_clk), .det_rst(det_rst), .det_nibble(det_nibble),
     .det_delay_taps(det_delay_taps),
     .det_restart_request(det_restart_request), .det_restart_done(det_restart_done),

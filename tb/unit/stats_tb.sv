@@ -31,6 +31,7 @@ module stats_tb;
   logic [1:0]           sample_valid = '0;
   logic [1:0][7:0]      sample_index = '0;
   logic [1:0][7:0][7:0] sample_raw = '0;
+  logic [1:0][7:0][7:0] early_raw = '0;
   logic [1:0][7:0]      sample_saturated = '0;
   logic [1:0]           header_error = '0;
   logic [1:0]           group_up = '0;
@@ -95,6 +96,8 @@ module stats_tb;
   logic [1:0] sending = '0;
   logic [1:0] det_held = '0;
   int   extra_saturated_in_reset = 0;
+  logic [7:0][7:0] line_raw [2][256];
+  logic [7:0]      line_saturated [2][256];
   logic bad_pixel_done = 1'b0;
 
   task automatic send_line(int g);
@@ -103,26 +106,29 @@ module stats_tb;
     line_number[g]++;
     length = number == cut_line[g] ? cut_length[g] : 256;
     sending[g] = 1'b1;
+    for (int p = 0; p < 256; p++) begin
+      for (int l = 0; l < 8; l++) begin
+        line_raw[g][p][l]       = 8'($urandom_range(0, 255));
+        if (p == 0) line_raw[g][p][l] = 8'd0;
+        if (p == 1) line_raw[g][p][l] = 8'd255;
+        line_saturated[g][p][l] = $urandom_range(0, 7) == 0 || line_raw[g][p][l] == 8'd255;
+      end
+    end
+
+    // The raw pixels reach the early port one det cycle ahead of the sample
+    @(negedge det_clk[g]);
+    early_raw[g] = line_raw[g][0];
     for (int p = 0; p < length; p++) begin
       logic [7:0][7:0] raw;
       logic [7:0]      saturated;
+      raw       = line_raw[g][p];
+      saturated = line_saturated[g][p];
       @(negedge det_clk[g]);
       if (det_held[g]) break;
-      for (int l = 0; l < 8; l++) begin
-        raw[l]       = 8'($urandom_range(0, 255));
-        if (p == 0) raw[l] = 8'd0;
-        if (p == 1) raw[l] = 8'd255;
-        saturated[l] = $urandom_range(0, 7) == 0 || raw[l] == 8'd255;
-      end
       sample_valid[g]     = 1'b1;
       sample_index[g]     = 8'(p);
       sample_raw[g]       = raw;
       sample_saturated[g] = saturated;
-      for (int l = 0; l < 8; l++) begin
-        if (saturated[l]) saturated_events[8 * g + l]++;
-        if (model_counting[g] && number >= count_from[g] && number <= count_to[g])
-          expected_bin[8 * g + l][raw[l]]++;
-      end
 
       // One pixel that the model records with a different value
       if (bad == "bins" && !bad_pixel_done && g == 0 && model_counting[0]
@@ -137,8 +143,17 @@ module stats_tb;
         bad_pixel_done = 1'b1;
       end
 
+      // The model takes a pixel on the det edge that the design takes it on
+      @(posedge det_clk[g]);
+      for (int l = 0; l < 8; l++) begin
+        if (saturated[l]) saturated_events[8 * g + l]++;
+        if (model_counting[g] && number >= count_from[g] && number <= count_to[g])
+          expected_bin[8 * g + l][raw[l]]++;
+      end
+
       @(negedge det_clk[g]);
       sample_valid[g] = 1'b0;
+      if (p < 255) early_raw[g] = line_raw[g][p + 1];
     end
     sample_valid[g] = 1'b0;
 
@@ -532,7 +547,7 @@ module stats_tb;
     wait_done("stopped_clock", 4 * LINE_PERIOD / (2 * CORE_HALF));
     streaming = 2'b00;
     wait (sending[0] == 1'b0);
-    check_bins("stopped_clock", 2);
+    check_bins("stopped_clock", 0);
     det_rst[1] = 1'b1;
     det_running[1] = 1'b1;
     det_held[1] = 1'b0;
@@ -563,7 +578,7 @@ module stats_tb;
     wait_done("det_reset", 4 * LINE_PERIOD / (2 * CORE_HALF));
     streaming = 2'b00;
     wait (sending[0] == 1'b0);
-    check_bins("det_reset", 2);
+    check_bins("det_reset", 0);
     for (int l = 0; l < 8; l++)
       read_expect("det_reset", 16'h0318 + 16'(l), 32'(saturated_events[8 + l]), 1'b0);
     det_rst[1]  = 1'b0;
