@@ -29,7 +29,7 @@ OPERATORS = [
     ("bit-flip", r"1'b([01])", None, "rtl"),
     ("negate-condition", r"\bif \((.+)\)", None, "rtl"),
     ("io-type", r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25", "lpf"),
-    ("halve-frequency", r"FREQUENCY (PORT|NET) (\S+) ([0-9.]+) MHz", None, "lpf"),
+    ("halve-frequency", r"FREQUENCY (PORT|NET) (\S+) ([0-9.]+) ((?i:MHz))", None, "lpf"),
     ("drop-termination", r"DIFFRESISTOR=100", "DIFFRESISTOR=OFF", "lpf"),
 ]
 
@@ -46,10 +46,12 @@ CHECKS = {
 # tab. A planted bug runs only cases that pass, because a case that fails anyway cannot catch it.
 FAILING_CASES = "tests/mutants/failing_cases.tsv"
 
-# Notes on the rows of the table: id, the cases that can see the fault (space-separated) and the
-# reason. A row with a note runs only those cases, a row without one every passing case.
+# Notes on the rows of the table: id, mark, the cases that can see the fault (space-separated)
+# and the reason. A row with cases runs only those, a row without a note every passing case.
+# A row marked equivalent stays in the table, but it is not run and never counts as a catch.
 NOTES = "tests/mutants/notes.tsv"
-NOTE_FIELDS = ["id", "cases", "reason"]
+NOTE_FIELDS = ["id", "mark", "cases", "reason"]
+EQUIVALENT = "equivalent"
 
 
 def read_notes():
@@ -59,11 +61,15 @@ def read_notes():
         rows = list(csv.DictReader(handle, delimiter="\t"))
     notes = {}
     for row in rows:
-        if list(row) != NOTE_FIELDS or not row["id"] or not (row["cases"] or "").split() or not row["reason"]:
+        if list(row) != NOTE_FIELDS or None in row.values() or not row["id"] or not row["reason"]:
             raise SystemExit(f"{NOTES}: a row needs {', '.join(NOTE_FIELDS)}: {row}")
+        if row["mark"] not in ("", EQUIVALENT):
+            raise SystemExit(f"{NOTES}: {row['id']} has mark '{row['mark']}', not '{EQUIVALENT}' or none")
+        if row["mark"] != EQUIVALENT and not row["cases"].split():
+            raise SystemExit(f"{NOTES}: {row['id']} names no case and is not marked {EQUIVALENT}")
         if row["id"] in notes:
             raise SystemExit(f"{NOTES}: two notes on {row['id']}")
-        notes[row["id"]] = row["cases"].split()
+        notes[row["id"]] = {"mark": row["mark"], "cases": row["cases"].split()}
     return notes
 
 
@@ -80,7 +86,7 @@ def sim_command(row_id, every_case=False):
         if f"tests/cases/{name}/" not in cases:
             raise SystemExit(f"{FAILING_CASES}: no case {name}")
     kept = [case for case in cases if case.split("/")[2] not in failing]
-    chosen = None if every_case else read_notes().get(row_id)
+    chosen = None if every_case else read_notes().get(row_id, {}).get("cases")
     if chosen:
         for name in chosen:
             if f"tests/cases/{name}/" not in cases:
@@ -117,7 +123,7 @@ def apply(operator, line):
     elif name == "negate-condition":
         new = f"if (!({match.group(1)}))"
     elif name == "halve-frequency":
-        new = f"FREQUENCY {match.group(1)} {match.group(2)} {float(match.group(3)) / 2:g} MHz"
+        new = f"FREQUENCY {match.group(1)} {match.group(2)} {float(match.group(3)) / 2:g} {match.group(4)}"
     else:
         new = replacement
     return line[:match.start()] + new + line[match.end():]
@@ -161,6 +167,15 @@ def draw(args):
     rng = random.Random(args.seed)
     rtl = sorted(os.path.join(d, f) for d, _, fs in os.walk("rtl") for f in fs if f.endswith(".sv"))
     pools = {"rtl": list(candidates(rtl)), "lpf": list(candidates(["constraints/assembler.lpf"]))}
+
+    # Files left out of the draw
+    excluded = {os.path.normpath(path) for path in args.exclude}
+    for path in sorted(excluded):
+        if not os.path.isfile(path):
+            raise SystemExit(f"planted bugs: no file {path} to exclude")
+    if args.file and os.path.normpath(args.file) in excluded:
+        raise SystemExit(f"planted bugs: {args.file} is both drawn from and excluded")
+    pools = {kind: [c for c in pool if c[0] not in excluded] for kind, pool in pools.items()}
 
     # A draw inside one piece of logic takes its lines from that file only
     if args.file:
@@ -224,16 +239,27 @@ def run(args):
     if not rows:
         print("planted bugs: table is empty")
         return 1
-    unknown = sorted(set(read_notes()) - {row["id"] for row in rows})
+    notes = read_notes()
+    unknown = sorted(set(notes) - {row["id"] for row in rows})
     if unknown:
         print(f"planted bugs: {NOTES} has notes on rows that are not in the table: {' '.join(unknown)}")
         return 1
-    missed = run_count = 0
+    counted = [row for row in rows if notes.get(row["id"], {}).get("mark") != EQUIVALENT]
+    if len(counted) < 3 or not any(kind_of(row["file"]) == "lpf" for row in counted):
+        print(f"planted bugs: {len(counted)} rows not marked {EQUIVALENT}, at least three are needed, "
+              "one of them in the constraints")
+        return 1
+    missed = run_count = equivalent = 0
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
         run_count += 1
         path = row["file"]
+        if notes.get(row["id"], {}).get("mark") == EQUIVALENT:
+            print(f"RESULT {row['id']} {row['operator']} {path}:{row['line']} equivalent, not run and "
+                  "not counted as caught", flush=True)
+            equivalent += 1
+            continue
         with open(path) as handle:
             lines = handle.read().split("\n")
         number = int(row["line"])
@@ -281,7 +307,8 @@ def run(args):
         missed += caught_by is None
         if caught_by:
             shutil.rmtree(destination, ignore_errors=True)
-    print(f"SUMMARY planted bugs: {run_count - missed} caught, {missed} not caught")
+    print(f"SUMMARY planted bugs: {run_count - missed - equivalent} caught, {missed} not caught, "
+          f"{equivalent} equivalent")
     return 1 if missed else 0
 
 
@@ -294,6 +321,7 @@ def main():
     d.add_argument("--constraints", type=int, default=1)
     d.add_argument("--file", help="draw only lines of this file")
     d.add_argument("--lines", help="and only these lines of it, for example 75-77,87")
+    d.add_argument("--exclude", nargs="*", default=[], help="leave the lines of these files out of the draw")
     r = sub.add_parser("run")
     r.add_argument("--only", nargs="*")
     r.add_argument("--timeout", type=int, default=3000)
