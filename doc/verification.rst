@@ -44,10 +44,13 @@ What exists
        (``tb/tb_host.cpp``) run in the top-level testbench, the SystemVerilog
        host model in the host port's unit testbench
    * - Planted bugs
-     - six drawn, M1 to M4 caught in the CI run of commit d21036e, M5 by
+     - eight drawn, M1 to M3 caught in the CI run of commit d21036e, M5 by
        the lint and M6 by ``register_paths`` in runs of CI's check for each
        alone (record *Sessions at the top level, capture settings during a
-       capture, planted bugs M5 and M6*)
+       capture, planted bugs M5 and M6*). M4 is equivalent and not counted.
+       M7 is caught by the pin check and M8 by ``identity``, and the whole
+       table gives 7 caught, 0 missed (record *Planted bugs M7 and M8, M4
+       equivalent*)
    * - Long runs
      - ``rotation_full``, ``rotation_full_reverse``, ``line_rate`` and
        their 21-knot variants pass with the RTL of release 2.1, worst row
@@ -683,6 +686,25 @@ constraint value). The table of drawn faults is committed before any run. A
 row leaves it only if it does not build or its line is gone, later draws only
 add rows, and a fault shown to be equivalent stays listed while another is
 drawn.
+
+A row shown to be equivalent is marked ``equivalent`` in its note, whose
+reason gives the argument. The script then neither runs it nor counts it as
+caught, and a run fails unless at least three rows without the mark remain,
+one of them in the constraints. M4 is such a row. It widens the x products of
+the interpolator from 18 to 19 bits, but a 10-bit signed step times a 7-bit
+fraction is at most 64,897 either way and fits in 18 bits, and the 19-bit
+sum is cut back to the 18 bits of ``c_top`` and ``c_bot``. The outputs are
+the same bits, and a Yosys equivalence check of the lane with and without
+the fault proves it. Only the lint's width warning saw M4, so M8 was drawn
+in its place and must be caught in simulation.
+
+The constraint operators are an I/O standard, a dropped termination and a
+halved ``FREQUENCY``. The last matches the unit as the pin plan generator
+writes it (``MHZ``) and keeps it, so a halved clock line such as
+``FREQUENCY PORT "eth_rxc" 69.5 MHZ;`` is read by nextpnr and refused by the
+pin check. M7, the constraint row drawn after M4, drops the termination of
+``det_a_frame_p``, and M8 turns the request check of the line window into an
+OR, which takes a group down as soon as its relock handshake ends.
 
 A planted bug in the RTL runs only the top-level cases that pass on the
 unchanged design, because a case that fails anyway would count every bug as

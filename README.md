@@ -44,7 +44,8 @@ runs and the unit testbenches, synthesis of the 21-knot image, nextpnr
 packing with the LPF, the global clock and pin rule checks and the clock
 crossing list on that netlist, the planted hold violation and the planted
 bugs, each RTL bug on the cases that its row of `tests/mutants/notes.tsv`
-names or else on every passing case. The checks run side by side within
+names or else on every passing case (a row that its note marks equivalent
+is not run and not counted). The checks run side by side within
 `CI_JOBS` cores (8 by default), and a check that cannot run, times out or
 waits on a failed one counts as failed. It ends with one line
 `N passed, N failed`. `.ci/run` installs what the checks use and calls it.
@@ -217,7 +218,10 @@ records. The release run is recorded in
 * The whole 21-knot design synthesizes to 32,883 LUT4, 6,645 carry cells, 590 LUT RAMs, 50,355 flip-flops, 97 DP16KD and 92 MULT18X18D, and takes 53,538 of the 83,640 logic cells placed. Every seed routed in 2,872 to 3,418 s on a loaded machine, with no routing batch over 74 s.
 * CI's planted bugs (`tests/mutants/table.tsv`, drawn before any run) are
   all caught, each RTL bug on the cases that `tests/mutants/notes.tsv`
-  names, and the planted hold violation stops nextpnr.
+  names, except M4, which is equivalent and stays listed. M1 and M7 in the
+  constraints are caught by the pin check, M5 by the lint, and M2, M3, M6
+  and M8 by top-level cases (`runs/2026-12-22-planted-bugs-m7-m8.md`). The
+  planted hold violation stops nextpnr.
 * CI passes in a fresh clone with an empty HOME: 23 passed, 0 failed, in
   956 s on 8 cores beside place and route at eb21603, and 23 passed, 0
   failed, in 1,120 s at e4c34c9 beside the full-depth capture, with 106
