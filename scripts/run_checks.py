@@ -12,6 +12,7 @@ import time
 PYTHON = os.environ.get("PYTHON_EXE") or "python3"
 LOG_DIR = "build/ci"
 MUTANT_TABLE = "tests/mutants/table.tsv"
+MUTANT_NOTES = "tests/mutants/notes.tsv"
 
 # CI synthesizes and packs the image of release 2.0
 KNOTS = "21"
@@ -55,6 +56,15 @@ def mutant_rows():
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
+def equivalent_rows():
+    """Ids that the notes mark equivalent. The script itself checks the notes' form."""
+    if not os.path.exists(MUTANT_NOTES):
+        return set()
+    with open(MUTANT_NOTES) as handle:
+        return {row["id"] for row in csv.DictReader(handle, delimiter="\t")
+                if row.get("mark") == "equivalent"}
+
+
 def sim_environment(slots):
     return {"TB_JOBS": str(slots), "TB_BUILD_JOBS": str(slots)}
 
@@ -85,9 +95,13 @@ def ci_checks():
     if not rows:
         checks.append(Check("planted bugs", ["sh", "-c", "echo 'planted bugs: table is empty'; exit 1"], 60))
     late = []
+    equivalent = equivalent_rows()
     for row in rows:
         command = [PYTHON, "scripts/planted_bugs.py", "run", "--only", row["id"]]
-        if row["file"].endswith(".lpf"):
+        if row["id"] in equivalent:
+            # The script checks the mark and runs nothing, so the name says the row is not a catch
+            checks.append(Check(f"planted bug {row['id']} (equivalent, not run)", command, 60))
+        elif row["file"].endswith(".lpf"):
             late.append(Check(f"planted bug {row['id']}", command + ["--netlist", NETLIST], 3000,
                               after=["synthesis"]))
         else:
