@@ -107,7 +107,8 @@ design. CI does not reach it, because `identity` fails first.
 Synthesis of the 21-knot image for the constraint rows took 222 s, and the
 whole table 208 s on 4 cores. Through `scripts/run_checks.py`, the checks
 `planted bug M4` and `planted bug M8` pass (the first with its
-`equivalent` line), and `planted bug M7` passes beside `synthesis`.
+`equivalent` line), and `planted bug M7` passes beside `synthesis`. CI
+now names the first `planted bug M4 (equivalent, not run)`.
 
 ## Not run
 
