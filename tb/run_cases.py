@@ -383,6 +383,26 @@ def statistics_selftests(cases, log_dir):
         d = copy("histogram", "refused_read_expected_ok")
         edit_case_json(d, lambda case: case["accesses"][1].update(status=0))
         tests.append((d, [], "got a wrong reply"))
+    if "histogram" in by_name:
+        d = copy("histogram", "histogram_called_saturating")
+        edit_case_json(d, lambda case: case["histogram"].update(saturating=True))
+        tests.append((d, [], "failure: histogram bins differ from SATURATED"))
+    if "histogram_det_reset" in by_name:
+        d = copy("histogram_det_reset", "reset_line_held_bytes")
+        edit_case_json(d, lambda case: case["reset_line"].update(held_bytes=4))
+        tests.append((d, [], "failure: saturation counts differ from the case"))
+    if "status_leds" in by_name:
+        def edit_leds(case, kind, name, change):
+            change(next(entry for entry in case["leds"][kind] if entry["name"] == name))
+
+        d = copy("status_leds", "led_lit_in_reset")
+        edit_case_json(d, lambda case: edit_leds(case, "steps", "reset_n low", lambda step: step.update(value=1)))
+        tests.append((d, [], "failure: LED step reset_n low: LED 0 wrong"))
+
+        d = copy("status_leds", "led_heartbeat_count")
+        edit_case_json(d, lambda case: edit_leds(case, "heartbeats", "sys heartbeat rising",
+                                                 lambda load: load.update(cycles=load["cycles"] - 10)))
+        tests.append((d, [], "failure: LED 14 heartbeat toggled at the wrong count"))
     if "relock_a" in by_name:
         d = copy("relock_a", "relock_limit_lower")
         edit_case_json(d, lambda case: case["relock"].update(limit_lines=3))
@@ -500,7 +520,9 @@ def main():
     if not args.selftest_only:
         jobs += [(case, flags, None, None) for case in cases]
     if args.selftest:
-        smallest = min(cases, key=lambda c: sum(os.path.getsize(os.path.join(c, f)) for f in os.listdir(c)))
+        # the bad copies of the packet checks need a case with rows
+        with_rows = [c for c in cases if packet_lines(os.path.join(c, "expect_a.txt"))[1]] or cases
+        smallest = min(with_rows, key=lambda c: sum(os.path.getsize(os.path.join(c, f)) for f in os.listdir(c)))
         bad_copies = (selftests(smallest, args.log_dir) + reset_selftests(cases, args.log_dir) +
                       statistics_selftests(cases, args.log_dir) + host_selftests(cases, args.log_dir) +
                       origin_selftests(cases, args.log_dir))

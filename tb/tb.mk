@@ -17,11 +17,11 @@ TB_NETLIST  ?= $(BUILD)/netlist/k$(KNOTS)/$(TOP)_netlist.v
 TB_NETLIST_RTL ?=
 PYTHON      ?= python3
 
-TB_SV       := tb/models/sdram_model.sv tb/tb_top.sv
+TB_SV       := tb/tb_public.vlt tb/models/sdram_model.sv tb/tb_top.sv
 TB_CXX      := tb/tb_main.cpp tb/tb_case.cpp tb/tb_link.cpp tb/tb_host.cpp tb/tb_host_commands.cpp \
-               tb/tb_stats.cpp tb/tb_capture.cpp
+               tb/tb_stats.cpp tb/tb_capture.cpp tb/tb_leds.cpp
 TB_HEADERS  := $(wildcard tb/*.h)
-TB_VFLAGS    = --cc --exe --build --timing -O3 --x-assign fast --x-initial fast \
+TB_VFLAGS    = --cc --exe --build --vpi --timing -O3 --x-assign fast --x-initial fast \
                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-TIMESCALEMOD \
                --top-module tb_top -CFLAGS "-std=c++17" -MAKEFLAGS "$(TB_CXX_OPT)" --build-jobs $(TB_BUILD_JOBS)
 TB_DEFINES  ?=

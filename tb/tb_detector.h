@@ -93,9 +93,10 @@ private:
     void begin_record(long n) {
         record_ = n;
         hook_(group_, n, boundary_ps_);
+        // A group whose clock is stopped in the last record stays stopped after it
         if (n >= (long)case_.det[group_].size()) {
             state_ = POST;
-            stopped_ = false;
+            stopped_ = n > 0 && case_.det[group_][n - 1].stopped;
             return;
         }
         const DetRecord& r = case_.det[group_][n];

@@ -19,6 +19,7 @@
 #include "tb_detector.h"
 #include "tb_hooks.h"
 #include "tb_host.h"
+#include "tb_leds.h"
 #include "tb_link.h"
 #include "tb_record.h"
 #include "tb_stats.h"
@@ -238,9 +239,11 @@ int main(int argc, char** argv) {
     // Case files
     Case c;
     StatsChecks stats;
+    LedChecks leds;
     try {
         c = load_case(options.case_dir);
         stats.load(c);
+        leds.load(c);
     } catch (const std::exception& e) {
         std::printf("case %s cannot be read: %s\n", case_label.c_str(), e.what());
         std::printf("RESULT tb case=%s FAIL reason=case-files\n", case_label.c_str());
@@ -343,6 +346,7 @@ int main(int argc, char** argv) {
     std::vector<double> reset_starts[9], reset_ends[9];
     unsigned domain_reset_before = 0;
     hook_context.reset_starts = reset_starts;
+    stats.domain_resets(reset_starts);
 
     auto register_write = [&](const RegWrite& w, RegisterMaster::Reply reply) {
         if (over_ethernet) host_registers.write(w.addr, w.data, w.origin, reply);
@@ -354,12 +358,14 @@ int main(int argc, char** argv) {
     };
     auto registers_idle = [&]() { return over_ethernet ? host_registers.idle() : master.idle(); };
 
-    stats.connect(over_ethernet ? RegisterPort::from_host(host)
-                                : RegisterPort::from_single([&](bool write, uint16_t addr, uint32_t data,
-                                                                RegisterPort::Reply reply) {
-                                      if (write) master.write({addr, data, "statistics"}, reply, true);
-                                      else master.read(addr, "statistics", reply);
-                                  }));
+    RegisterPort port = over_ethernet ? RegisterPort::from_host(host)
+                                      : RegisterPort::from_single([&](bool write, uint16_t addr, uint32_t data,
+                                                                      RegisterPort::Reply reply) {
+                                            if (write) master.write({addr, data, "statistics"}, reply, true);
+                                            else master.read(addr, "statistics", reply);
+                                        });
+    stats.connect(port);
+    leds.connect(port);
 
     uint32_t reset_value = 0;
     double window_close_ps[2] = {-1, -1};
@@ -529,6 +535,7 @@ int main(int argc, char** argv) {
 
     auto period_hook = [&](int group, long period, double time_ps) {
         stats.line_period(group, period, time_ps);
+        leds.line_period(group, period, time_ps);
         for (const CaseEvent& e : c.events) {
             if (e.period != period) continue;
             char when[64];
@@ -701,6 +708,7 @@ int main(int argc, char** argv) {
     top->host_addr = 0;
     top->host_wdata = 0;
     evaluate();
+    leds.observe(0, *top);
 
     // Over Ethernet the accesses tied to a reset go out as commands once the reset is seen to start
     // or end, so they cannot be cycle exact
@@ -972,6 +980,7 @@ int main(int argc, char** argv) {
         context->time(now);
         evaluate();
         stats.observe(ps_of(now), *top);
+        leds.observe(ps_of(now), *top);
         if (context->gotFinish()) {
             end_reason = "the design called $finish";
             failures.push_back(end_reason);
@@ -1207,13 +1216,18 @@ int main(int argc, char** argv) {
                     rows_not_sent[k], cut, ok ? "" : " (wrong)");
         if (!ok) failures.push_back(std::string("ROWS_NOT_SENT of link ") + (k ? "B" : "A") +
                                     " differs from the rows missing");
-        if (gap == 0) failures.push_back(std::string("no row of link ") + (k ? "B" : "A") + " was lost to its reset");
+        bool rows_lost = false;
+        for (const AllowedMissing& m : c.allowed_missing) rows_lost |= m.link == k;
+        if (gap == 0 && rows_lost)
+            failures.push_back(std::string("no row of link ") + (k ? "B" : "A") + " was lost to its reset");
     }
 
     const std::vector<double> line_starts[2] = {detector[0].line_start_ps, detector[1].line_start_ps};
     LinkCounts link_counts[2] = {checker[0].counts, checker[1].counts};
     stats.report(line_starts, link_counts, read_back && options.smoke_rows == 0, failures);
     if (read_back && !stats.idle()) failures.push_back("statistics reads still pending");
+    leds.report(read_back && options.smoke_rows == 0, failures);
+    if (read_back && !leds.idle()) failures.push_back("STATUS reads of the LED steps still pending");
 
     // Resets: the accesses tied to them and the ports held while in reset
     for (const ResetWatch& w : watches) {

@@ -1,6 +1,7 @@
 // Statistics, histogram and relock checks of the top-level testbench
 #include "tb_stats.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -165,6 +166,19 @@ void StatsChecks::load(const Case& c) {
             if (!seen[b]) throw std::runtime_error(path + ": no bins for beamlet " + std::to_string(b));
         bins_.assign(16, {});
         bins_status_.fill(-1);
+        saturating_ = h.has("saturating") && h.at("saturating").kind == JsonValue::BOOL && h.at("saturating").boolean;
+    }
+
+    if (root.has("reset_line")) {
+        const JsonValue& r = root.at("reset_line");
+        const std::string& group = r.at("group").str();
+        if (group != "a" && group != "b") throw std::runtime_error("case.json: reset_line.group is \"a\" or \"b\"");
+        if (!saturating_ || !saturation_checked_)
+            throw std::runtime_error("case.json: reset_line needs saturated counts and a saturating histogram");
+        reset_line_checked_ = true;
+        reset_group_ = group == "b";
+        reset_period_ = (long)r.at("period").integer();
+        held_bytes_ = (long)r.at("held_bytes").integer();
     }
 
     if (root.has("relock")) {
@@ -343,6 +357,38 @@ void StatsChecks::report(const std::vector<double>* line_starts, const LinkCount
     }
     for (const Access& a : accesses_) check_access(a, failures);
 
+    // The pixels of a line cut by a det reset count by the rule for a cut line, from the bytes that
+    // had arrived when the domain entered reset. A byte that the reset ends inside may count or not.
+    long slack[16] = {};
+    if (reset_line_checked_) {
+        int g = reset_group_;
+        double start = (long)line_starts[g].size() > reset_period_ ? line_starts[g][reset_period_] : -1;
+        double reset = -1;
+        if (reset_starts_ && start >= 0)
+            for (double t : reset_starts_[1 + g])
+                if (t > start) {
+                    reset = t;
+                    break;
+                }
+        if (reset < 0) {
+            std::printf("reset line: det_%c was not seen to enter reset during line period %ld\n", "ab"[g], reset_period_);
+            failures.push_back("time of the det reset not measured");
+        } else {
+            double byte_ps = 25000.0 / (1.0 + case_->ppm_det[g] * 1e-6);
+            long bytes = (long)std::floor((reset - start) / byte_ps);
+            long pixels = std::max(0L, bytes - held_bytes_);
+            std::printf("reset line: det_%c entered reset at %.3f us, %ld bytes into line period %ld, so its pixels 0 "
+                        "to %ld count, give or take one\n",
+                        "ab"[g], reset * 1e-6, bytes, reset_period_, pixels - 1);
+            for (int b = 8 * g; b < 8 * g + 8; b++) {
+                saturated_expected_[b] += pixels;
+                if (histogram_checked_) bins_expected_[b][255] += (uint32_t)pixels;
+                slack[b] = 1;
+            }
+        }
+    }
+    auto near = [](long got, long want, long allowed) { return std::labs(got - want) <= allowed; };
+
     if (saturation_checked_) {
         std::string got, want;
         for (int b = 0; b < 16; b++) {
@@ -353,7 +399,8 @@ void StatsChecks::report(const std::vector<double>* line_starts, const LinkCount
             std::printf("saturated pixels: not read (%s)\n", status_name(saturated_status_));
             failures.push_back("saturation counts could not be read");
         } else {
-            bool equal = saturated_ == saturated_expected_;
+            bool equal = true;
+            for (int b = 0; b < 16; b++) equal &= near(saturated_[b], saturated_expected_[b], slack[b]);
             std::printf("saturated pixels: %s (case: %s)%s\n", got.c_str(), want.c_str(), equal ? "" : " (wrong)");
             if (!equal) failures.push_back("saturation counts differ from the case");
         }
@@ -379,7 +426,7 @@ void StatsChecks::report(const std::vector<double>* line_starts, const LinkCount
             for (int v = 0; v < 256; v++) {
                 total += bins_[b][v];
                 total_expected += bins_expected_[b][v];
-                if (bins_[b][v] == bins_expected_[b][v]) continue;
+                if (near(bins_[b][v], bins_expected_[b][v], v == 255 ? slack[b] : 0)) continue;
                 wrong++;
                 if (shown++ < 8)
                     std::printf("histogram: beamlet %d bin %02X is %u, the model has %u\n", b, v, bins_[b][v],
@@ -396,6 +443,25 @@ void StatsChecks::report(const std::vector<double>* line_starts, const LinkCount
                     counted_last_[1]);
         if (read != 16) failures.push_back("histogram bins could not be read");
         if (wrong_bins) failures.push_back("histogram bins differ from the model");
+
+        // Every counted pixel saturates and no other pixel does, so the bins of a beamlet hold
+        // exactly the pixels that SATURATED counted
+        if (saturating_ && saturated_status_ == 0) {
+            long differ = 0;
+            for (int b = 0; b < 16; b++) {
+                if (bins_status_[b] != 0) continue;
+                long total = 0;
+                for (int v = 0; v < 256; v++) total += bins_[b][v];
+                bool equal = total == saturated_[b] && (long)bins_[b][255] == saturated_[b];
+                differ += !equal;
+                std::printf("histogram against SATURATED: beamlet %d bins hold %ld pixels, %u of them in bin FF, "
+                            "SATURATED %ld%s\n",
+                            b, total, bins_[b][255], saturated_[b], equal ? "" : " (wrong)");
+            }
+            if (differ) failures.push_back("histogram bins differ from SATURATED in " + std::to_string(differ) + " beamlets");
+        } else if (saturating_) {
+            failures.push_back("histogram bins not compared with SATURATED, which could not be read");
+        }
     }
 
     if (relock_checked_) {

@@ -32,6 +32,8 @@ public:
     // Reads the statistics keys of case.json and the files they name; throws on a bad case
     void load(const Case& c);
     void connect(RegisterPort port) { port_ = port; }
+    // Times at which each domain entered reset, indexed by reset bit
+    void domain_resets(const std::vector<double>* starts) { reset_starts_ = starts; }
 
     // Start of record period of a group, from the detector driver
     void line_period(int group, long period, double time_ps);
@@ -86,6 +88,13 @@ private:
     std::array<long, 2> counted_first_{}, counted_last_{};
     std::vector<std::array<uint32_t, 256>> bins_expected_, bins_;
     std::array<int, 16> bins_status_{};
+    bool saturating_ = false;  // every counted pixel is 255, so the bins of a beamlet equal its SATURATED
+
+    // A line cut by a det reset, whose counted pixels follow from the time of the reset
+    bool reset_line_checked_ = false;
+    int reset_group_ = 0;
+    long reset_period_ = 0, held_bytes_ = 0;
+    const std::vector<double>* reset_starts_ = nullptr;
 
     bool relock_checked_ = false;
     int relock_group_ = 0;

@@ -47,6 +47,7 @@ module tb_top (
   output longint      sdram_first_write_ps,
   output longint      sdram_last_write_ps,
   output logic        phy_reset_n,
+  output logic [15:0] status_led,
 
   // SDRAM data bus at the FPGA pins as the model drives it, for a pin recording
   output logic        board_dq_drive,
@@ -121,7 +122,7 @@ module tb_top (
     .eth_reset_n    (phy_reset_n),
     .trigger_in     (trigger),
     .reset_n        (ext_rst_n),
-    .status_led     ()
+    .status_led     (status_led)
   );
 
   // SDRAM on the board, with the trace and pad delays the capture unit was timed against

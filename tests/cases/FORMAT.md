@@ -56,6 +56,8 @@ are hexadecimal without a prefix unless stated otherwise. Fields are separated b
 | `resets` | object | optional, domain name to the number of times the domain must enter reset after the register load |
 | `end_reads` | list | optional, registers read over Ethernet after the statistics, as accesses with `addr`, `rdata` and `mask` |
 | `capture` | object | optional, a raw capture and the records it must leave, see below |
+| `reset_line` | object | optional, a line cut by a reset of its `det` domain during a histogram accumulation, see below |
+| `leds` | object | optional, `status_led` steps and heartbeat counter loads, see below |
 
 A byte of a detector group lasts 25 ns divided by `1 + ppm * 1e-6` of that group. Line `n` of a
 group starts on the first byte boundary at or after trigger `n`, which gives the gaps in the
@@ -200,7 +202,18 @@ with a write of `HIST_CONTROL` at the end of line `start_period - 1` of group A 
 under `accesses`). Each group counts from its next line start, and a group that goes down keeps what
 it had counted. `counted` gives, per group, the first and last period whose pixels the model
 counted, and `file` names the file of expected bins. At the end of the case the testbench reads all
-4,096 bins and compares every one.
+4,096 bins and compares every one. With `"saturating": true` every pixel that the accumulation
+counts is 255 and no other pixel saturates, so the testbench also requires the bins of every beamlet
+to sum to the `SATURATED` it read and to sit in bin 255. A line cut by a clock stop adds its
+counted pixels to both, as `saturated` gives them, and it is one of the accumulation's lines when
+its pixel 0 is counted.
+
+`reset_line` holds `group`, `period` and `held_bytes` (8) for a line of a saturating accumulation
+in whose middle the group's `det` domain enters reset. Its counted pixels depend on when the reset
+arrives, so `saturated` and the bins leave them out. The testbench takes the time at which the
+domain entered reset from its probe, counts the bytes of the line that had arrived by then, and adds
+that count less `held_bytes` to the `SATURATED` and bin 255 of the group's beamlets, where a count
+one either way is accepted for the byte that the reset ends inside.
 
 Each entry of `accesses` is `{"period": n or "end", "addr": a, "status": s}` (decimal), with
 optional `write` (1) and `data`, `rdata` and `mask` as for a reset event's access, and `offset_ns`.
@@ -296,6 +309,26 @@ is read over Ethernet and compared byte for byte in the same way, and the number
 compared for each slot must equal the sum of its ranges' counts. `capture_full_stripe` reads the
 first and last five records of each slot and every 1,000th record between them.
 
+### Status LEDs
+
+`leds` holds `steps` and `heartbeats`. Each step samples `status_led` and requires it to equal
+`value` in the bits of `mask`.
+
+| Key | Meaning |
+|---|---|
+| `name` | step name for the log |
+| `period`, `offset_ns` | the step comes `offset_ns` after the end of line `period - 1` of group A |
+| `at_ns` | instead of a period, the time from the start of the simulation (0 is the configuration, and `reset_n` is held low for the first 500 ns) |
+| `status`, `status_mask` | optional, `STATUS` is read first and must equal `status` in the bits of `status_mask`, and the LEDs are sampled when the read is answered |
+| `value`, `mask` | expected `status_led` and the LEDs compared |
+
+A heartbeat entry loads a counter of the image over VPI, at `period` and `offset_ns` as for a step,
+with `preload`, and requires LED `led` to change `cycles` edges of a clock of `clock_mhz` (with the
+case's `osc` offset) after the load, one edge early to four late. `counter` is the counter's
+hierarchical name below `assembler_top`. The counters toggle their LED every 2^26 cycles, which no
+case can simulate, so each is preloaded `cycles` counts before its bit 26 rises or falls. A counter
+that the image does not have, or that has other than 27 bits, fails the case.
+
 ## capture_0.txt and capture_1.txt
 
 One line per record, in record order:
@@ -377,7 +410,8 @@ A record while the clock is stopped is
 ```
 
 and means that the clock stays stopped for `<gap> + 256` byte times of that group and nothing is
-sent. After the last record the data and frame lanes stay at 0x00 and the clock keeps running.
+sent. After the last record the data and frame lanes stay at 0x00. The clock keeps running, unless
+the last record is a `-` record, in which case it stays stopped until the end of the case.
 
 ## histogram.txt
 
