@@ -29,9 +29,13 @@ What exists
      - written (``tb/``): detector drivers, link decoders, case reader,
        register loading through the host port's bus master or over RGMII,
        an Ethernet host with sessions, trigger pin, SDRAM and capture
-       checks, reset and edge clock handshake probes. The 106 committed
-       cases (40 at 21 knots) and 51 self-tests all pass in CI at commit
-       eb21603 (record *Release 2.1*)
+       checks, reset and edge clock handshake probes, status LED and
+       heartbeat checks. The 106 cases (40 at 21 knots) and 51 self-tests
+       of commit eb21603 all pass in CI there (record *Release 2.1*). The
+       eleven status LED and histogram cut cases written since (five at 21
+       knots) and their four self-tests have run outside CI on the same
+       RTL, where ten of the cases fail as their rows below say, and
+       ``histogram_cut_2`` and the self-tests pass
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
@@ -155,7 +159,10 @@ to pass, a relock limit below the measured time, the relock timed on the wrong
 group, a loss row's packet without its group replaced by the expected one or
 named for the other group, relock figures without the search delay, one
 restart handshake too many, a loss row whose half B is given 20 extra cycles
-before its first quad, a column origin walk stated the wrong way), and each
+before its first quad, a column origin walk stated the wrong way, a histogram
+taken as saturating whose pixels are not, a reset line counted with four held
+bytes, an LED expected lit in power-on reset, a heartbeat toggle expected ten
+edges early), and each
 copy must fail for its own reason. ``tb/tb_selfcheck.cpp`` also feeds the
 fetch boundary rule loss rows made by hand, one that keeps it and six that
 break it, and a good and a bad one through the row checker, pairs of half row
@@ -268,6 +275,66 @@ Where a case gives ``restart_handshakes``, the testbench follows both
 levels in the core for each group and requires every restart to pass
 through all four phases in order, with the number of restarts the case
 gives.
+
+Histograms across a cut
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A running histogram takes the same pixels as ``SATURATED``, and a line cut
+by a cable pull is one of its lines when its pixel 0 is counted. The
+``histogram_cut_`` cases make this exact. Every pixel of the lines that an
+accumulation of six lines counts is 255 at unit gain, every other pixel is
+0x64, and the lines are 400 idle bytes apart, so the bins of each beamlet
+must sum to its ``SATURATED`` and all sit in bin 255. The host clears the
+statistics and starts the accumulation 3 us into a gap, 7 us before the
+next line of either group. Group A's clock stops ``C`` bytes into its third
+counted line and stays stopped, and group B ends the accumulation with its
+six lines. The testbench reads ``SATURATED`` and the bins with A still
+stopped and prints every beamlet's figures. The model gives both by the
+rule for a cut line, 512 + ``C`` - 8 for group A's beamlets (561 at 57
+bytes) and 1,536 for group B's, so the case cannot pass with the bins and
+``SATURATED`` wrong in the same way. The cuts are 2 bytes in (inside the
+sync word, so the line counts no pixel), 12 (inside the header), 57 and
+250.
+
+``histogram_det_reset`` holds det_a in reset (``RESET`` bit 1) from about
+128 bytes into A's third counted line instead. The moment the reset arrives
+depends on the register path, so the testbench takes it from the reset
+probe of det_a, counts the bytes of the line that had arrived by then, and
+adds that count less eight to group A's figures. One pixel either way is
+accepted for the byte that the reset ends inside. The bins must equal
+``SATURATED`` exactly.
+
+Status LEDs
+~~~~~~~~~~~
+
+``status_leds`` compares all sixteen LEDs with the LED table of *Assembler
+interface* at each step below. Where the state is a core or group state,
+the testbench reads ``STATUS`` first and samples the LEDs when the read is
+answered, so the step also shows the state that the LEDs must follow. The
+case runs at the 12 us trigger period with the forced register master.
+
+==========================================================  ===========  ==========  ==============
+Step                                                        Line period  ``STATUS``  ``status_led``
+==========================================================  ===========  ==========  ==============
+configuration, and ``reset_n`` low at 450 ns                --           --          0x0000
+both groups up, no stripe armed                             20           0x30F       0x1F0F
+``RESET`` = 0x8, link A held                                22           0x30B       0x9F0B
+``RESET`` = 0, group A's clock stopped                      26           0x20E       0x9F0E
+L0, NL, NR, SID, PY and ``ARM`` = 1 written, the set taken  40           0x31F       0x1F1F
+a second stripe armed while the first runs                  41           0x33F       0x1F3F
+both stripes done                                           59           0x30F       0x1F0F
+``reset_n`` held low for 20 us                              62           --          0x0000
+==========================================================  ===========  ==========  ==============
+
+The heartbeats on LEDs 13 and 14 toggle every 2^26 cycles (0.75 s of
+``core`` time and 0.54 s of ``sys`` time), which no case can simulate. The
+testbench therefore preloads each counter over VPI (``heartbeat`` in
+``assembler_core`` and ``sys_heartbeat`` in ``assembler_top``, both 27 bits,
+made public by ``tb/tb_public.vlt``) 500 counts before its bit 26 rises, and
+again 500 counts before it falls, and the LED must change 500 edges of its
+clock after each load, one early to four late for the output register. Only
+those last 500 counts of a half period are simulated. An image without the
+counter fails the case with the counter's name.
 
 Row time
 ~~~~~~~~
@@ -507,6 +574,18 @@ then reaches the board with every later command.
      - an accumulation of 10 lines with a stuck pair in it and group B's clock lost after 4, a bin read and a second start refused meanwhile, all 4,096 bins, ``SATURATED`` and the error counts against the model, over Ethernet
      - CI
      - generated
+   * - ``histogram_cut_2``, ``histogram_cut_12``, ``histogram_cut_57``, ``histogram_cut_250``, ``histogram_cut_12_k21``, ``histogram_cut_57_k21``, ``histogram_cut_250_k21``
+     - an accumulation of six saturated lines with group A's cable pulled 2, 12, 57 or 250 bytes into its third counted line and left out, ``SATURATED`` of every beamlet by the rule for a cut line (512, 516, 561 and 754 for group A, 1,536 for group B), and the bins of every beamlet summing to its ``SATURATED``, all in bin 255, read with A still stopped
+     - CI
+     - generated. ``histogram_cut_2`` passes. The others fail on the RTL of eb21603, where every beamlet of group A holds one pixel less in its bins than ``SATURATED`` (560 against 561 at 57 bytes)
+   * - ``histogram_det_reset``, ``histogram_det_reset_k21``
+     - the accumulation of the cut cases with det_a held in reset from about 128 bytes into A's third counted line, ``SATURATED`` by the rule for a cut line from the time det_a entered reset, and the bins equal to it
+     - CI
+     - generated, fails on the RTL of eb21603: the bins of group A hold 637 pixels against ``SATURATED`` 639 (134 bytes in, 638 by the rule)
+   * - ``status_leds``, ``status_leds_k21``
+     - the LED table at every step of *Status LEDs*, all sixteen LEDs compared at each, and the heartbeat toggles of LEDs 13 and 14 from preloaded counters
+     - CI
+     - generated, fails on the RTL of eb21603: 0x1F3F after start-up (LEDs 4 and 5 lit), LEDs 0 and 2 swapped and LED 15 dark with link A held or group A's clock stopped, LED 5 lit with the stripe taken, and no counter ``heartbeat`` in ``assembler_core`` for LED 13. LED 14 toggles 500 edges after each load
    * - ``relock_a``, ``relock_b``
      - a cable pull on one group between rows, the clock back at the start of a gap or 1 us before a line, the relock time in line starts at most 16 and equal to the model's, no row of the other group flagged, missing or late, over Ethernet
      - CI

@@ -1342,8 +1342,10 @@ HIST_LINES = 10
 RELOCK_LIMIT_LINES = 16
 
 
-def access(period, address, status=statistics.OK, write=False, data=None, rdata=None, mask=None):
+def access(period, address, status=statistics.OK, write=False, data=None, rdata=None, mask=None, offset_ns=None):
     entry = {"period": period, "addr": address, "status": status}
+    if offset_ns is not None:
+        entry["offset_ns"] = offset_ns
     if write:
         entry["write"] = 1
         entry["data"] = data
@@ -1690,6 +1692,214 @@ def row_counts_link_reset(knots=17):
     case.counters = quiet_counters(down=[[0, 0], [1, 1]], relocks=[[1, 1], [2, 2]],
                                    left_out=[[0, 0], [out - 1, out]], rows_not_sent=[[stripe.NR - 1] * 2, [0, 0]],
                                    span_rows=[span, span])
+    return case
+
+
+# Histograms across a cut. Every line that an accumulation counts is saturated and every other line
+# is quiet, so the bins of each beamlet must sum to its SATURATED and all sit in bin 255.
+SATURATING_GAP_BYTES = 400
+SATURATING_TRIGGER_NS = 25 * (256 + SATURATING_GAP_BYTES)
+SATURATING_START = LEAD_LINES + 4
+SATURATING_LINES = 6
+SATURATING_CUT_LINE = 2              # counted line of group A that is cut, from 0
+STAT_CLEAR_NS = 2_500                # both groups in their gap, B's line ends 1 us after A's
+HIST_START_NS = 3_000                # 7 us before the next line of either group
+RESET_LINE_BYTES = 128
+REG_STAT_CLEAR = 0x0330
+
+
+def saturating_case(name, description, knots, faults, events, periods, counted):
+    """A case without stripes whose groups saturate exactly the periods in counted, one list per group."""
+    rng = np.random.default_rng(351 + sum(map(ord, name)))
+    case = make_case(name, description, knots, [], Levels(), rng, faults=faults, trigger_ns=SATURATING_TRIGGER_NS,
+                     events=events, periods=periods)
+    for group in range(2):
+        raw = case.traffic[group].raw
+        raw[:] = QUIET_PIXEL
+        raw[list(counted[group])] = SATURATING
+    start = SATURATING_START
+    case.histogram = {"start_period": start, "lines": SATURATING_LINES}
+    case.saturating_histogram = True
+    case.check_saturation = True
+    case.accesses = [
+        access(start, REG_STAT_CLEAR, write=True, data=0, offset_ns=STAT_CLEAR_NS),
+        access(start, statistics.REG_HIST_CONTROL, write=True, data=statistics.HIST_START | SATURATING_LINES,
+               offset_ns=HIST_START_NS),
+        access("end", statistics.REG_STATUS, rdata=statistics.STATUS_HIST_DONE,
+               mask=statistics.STATUS_HIST_RUNNING | statistics.STATUS_HIST_DONE),
+    ]
+    return case
+
+
+def histogram_cut(cut_bytes, knots=17):
+    """A running histogram while group A's cable is pulled cut_bytes into its third counted line."""
+    start = SATURATING_START
+    cut_period = start + SATURATING_CUT_LINE
+    stop = cut_period + 1
+    periods = start + SATURATING_LINES + 2
+
+    # A cut that ends no line leaves the line before unended, which the model gets by not receiving
+    # the cut line at all
+    if cut_bytes < ENDING_CUT_BYTES:
+        faults = GroupFaults(clock_stops=[(stop, periods - 1)], receiver_resets=[(cut_period, cut_period)])
+    else:
+        faults = GroupFaults(clock_stops=[(stop, periods - 1)], line_cuts=[cut_period])
+    counted = max(0, cut_bytes - HELD_BYTES)
+    where = "inside its sync word" if cut_bytes < 4 else "inside its header" if cut_bytes < 32 else "after its header"
+    outcome = (f"pixels 0 to {counted - 1} of that line count in SATURATED and in the bins, and the line counts "
+               f"as one of the six" if counted else "none of that line's pixels counts")
+    case = saturating_case(
+        f"histogram_cut_{cut_bytes}" + ("_k21" if knots == 21 else ""),
+        f"Every pixel is 255 in the lines that an accumulation of {SATURATING_LINES} lines counts, with "
+        f"{SATURATING_GAP_BYTES} idle bytes between lines and unit gain. The host clears the statistics and "
+        f"starts the accumulation in the gap before line period {start}, and group A's clock stops "
+        f"{cut_bytes} bytes into line period {cut_period}, {where}, and stays stopped. "
+        f"By the rule for a cut line, {outcome}. B counts its six lines and ends the accumulation. "
+        f"SATURATED and the bins are read with A still stopped, and every beamlet's bins must sum to its "
+        f"SATURATED, all in bin 255.",
+        knots, (faults, None), [{"period": stop, "kind": "clock_stop", "group": "a", "line_bytes": cut_bytes}],
+        periods, [range(start, cut_period + 1), range(start, start + SATURATING_LINES)])
+    case.histogram_cut = (0, cut_period, counted)
+    case.cut_pixels = (0, cut_period, cut_bytes)
+    case.counters = quiet_counters(down=[[1, 1], [0, 0]], relocks=[[0, 0], [0, 0]])
+    return case
+
+
+def histogram_det_reset(knots=17):
+    """A running histogram while det_a is held in reset from the middle of a counted line."""
+    start = SATURATING_START
+    reset_period = start + SATURATING_CUT_LINE
+    release = reset_period + 2
+    periods = start + SATURATING_LINES + 4
+    faults = GroupFaults(receiver_resets=[(reset_period, release - 1)])
+    events = [
+        {"period": reset_period, "kind": "domain_reset_assert", "domain": "det_a",
+         "offset_ns": 25 * (SATURATING_GAP_BYTES + RESET_LINE_BYTES)},
+        {"period": release, "kind": "domain_reset_release", "domain": "det_a", "offset_ns": BETWEEN_ROWS_NS},
+    ]
+    case = saturating_case(
+        "histogram_det_reset" + ("_k21" if knots == 21 else ""),
+        f"Every pixel is 255 in the lines that an accumulation of {SATURATING_LINES} lines counts, with "
+        f"{SATURATING_GAP_BYTES} idle bytes between lines and unit gain. The host clears the statistics and "
+        f"starts the accumulation in the gap before line period {start}, and about {RESET_LINE_BYTES} bytes "
+        f"into line period {reset_period} writes RESET bit 1, which holds det_a in reset for two line periods. "
+        f"Group A's histograms keep the pixels of that line that left the gain stage before the reset, which "
+        f"the testbench finds from the time det_a entered reset by the rule for a cut line, and B ends the "
+        f"accumulation. A relocks on quiet lines, and every beamlet's bins must sum to its SATURATED, all in "
+        f"bin 255.",
+        knots, (faults, None), events, periods, [range(start, reset_period + 1), range(start, start + SATURATING_LINES)])
+    case.reset_line = (0, reset_period)
+    case.counters = quiet_counters(down=[[1, 1], [0, 0]], relocks=[[1, 1], [0, 0]])
+    return case
+
+
+def histogram_cut_counts(case, result):
+    """A's counted lines end at the cut, B counts six, and SATURATED takes the cut line's pixels."""
+    group, period, cut = case.cut_pixels
+    bins, counted = case_histograms(case, result)
+    checks.require(counted[1] == list(range(SATURATING_START, SATURATING_START + SATURATING_LINES)), "B's lines")
+    checks.require(counted[0][-1] == (period if cut > HELD_BYTES else period - 1), f"A's lines {counted[0]}")
+    cut_line_saturation(case, result, group, period, cut)
+    checks.require((result.saturated == bins[:, SATURATING]).all() and (bins.sum(axis=1) == result.saturated).all(),
+                   "bins and SATURATED")
+
+
+def histogram_reset_counts(case, result):
+    bins, counted = case_histograms(case, result)
+    group, period = case.reset_line
+    checks.require(counted[group][-1] == period - 1, f"A's lines {counted[group]}")
+    checks.require((result.saturated == bins[:, SATURATING]).all(), "bins and SATURATED of the whole lines")
+
+
+# Status LEDs, stepped through the states of the LED table with the sys register master
+LED_STATUS_MASK = 0x3FF
+LED_UP = 0x1F0F                      # groups up, links ready, PLLs locked, SDRAM initialized, receive clock
+LED_GROUP_A, LED_LINK_A, LED_ACTIVE, LED_ARMED, LED_DOWN = 1 << 0, 1 << 2, 1 << 4, 1 << 5, 1 << 15
+STATUS_UP = 0x30F
+STATUS_ACTIVE, STATUS_ARMED = 1 << 4, 1 << 5
+HEARTBEAT_BIT = 1 << 26
+HEARTBEAT_EDGES = 500
+CORE_MHZ, SYS_MHZ = 90.0, 125.0
+
+
+def led_step(name, period, offset_ns, value, status=None, mask=0xFFFF):
+    step = {"name": name, "period": period, "offset_ns": offset_ns}
+    if status is not None:
+        step.update(status=status, status_mask=LED_STATUS_MASK)
+    step.update(value=value, mask=mask)
+    return step
+
+
+def heartbeat_load(name, counter, led, mhz, period, offset_ns, toggle):
+    """The counter loaded HEARTBEAT_EDGES counts before bit 26 rises (toggle 1) or falls (toggle 0)."""
+    preload = (toggle * HEARTBEAT_BIT if toggle else 2 * HEARTBEAT_BIT) - HEARTBEAT_EDGES
+    return {"name": name, "counter": counter, "period": period, "offset_ns": offset_ns, "preload": preload,
+            "led": led, "clock_mhz": mhz, "cycles": HEARTBEAT_EDGES}
+
+
+def status_leds(knots=17):
+    """Every LED of the table in the states that set it, and all dark in power-on reset."""
+    rng = np.random.default_rng(361)
+    up = LEAD_LINES + 16             # after the SDRAM's 200 us initialization
+    link_reset = up + 2
+    stop = link_reset + 4
+    loss = ClockLoss(0, stop, stop + 5)
+    armed = stop + 14
+    first = Stripe(L0=FIRST_INDEX + armed + 2, NL=6, NR=4, SID=0x0361, geometry=Geometry(knots), PY=1)
+    second = Stripe(L0=first.L0 + 8, NL=6, NR=4, SID=0x0362, geometry=Geometry(knots), PY=1)
+    idle = second.L0 + second.NL - FIRST_INDEX + 3
+    heartbeat = idle + 1
+    power = heartbeat + 2
+    stops, deaf = loss.faults()
+    events = [
+        {"period": link_reset, "kind": "link_reset_assert", "link": "a", "offset_ns": BETWEEN_ROWS_NS},
+        {"period": link_reset + 1, "kind": "link_reset_release", "link": "a", "offset_ns": BETWEEN_ROWS_NS},
+        {"period": stop, "kind": "clock_stop", "group": "a", "offset_bytes": STOP_BYTES},
+        {"period": loss.back, "kind": "clock_restart", "group": "a"},
+        {"period": power, "kind": "power_cycle", "offset_ns": BETWEEN_ROWS_NS, "off_ns": 20_000},
+    ]
+    case = make_case(
+        "status_leds" + ("_k21" if knots == 21 else ""),
+        "status_led against the LED table of the interface at each state that sets an LED: all dark at "
+        "configuration and with reset_n low, groups up, links ready, PLLs locked, SDRAM initialized and "
+        "receive clock present after start-up, link A held in reset by RESET = 0x8, group A's clock "
+        "stopped, a stripe taken from L0 and ARM, a second stripe armed while the first runs, both stripes "
+        "done, and all dark again while reset_n is held low. The heartbeat counters of core and sys are "
+        "loaded over VPI 500 counts before bit 26 rises and before it falls, and LEDs 13 and 14 must "
+        "change 500 clock edges later.",
+        knots, [first, second], Levels(), rng, noise=2,
+        faults=(GroupFaults(clock_stops=stops, receiver_resets=deaf), None), trigger_ns=RESET_TRIGGER_NS,
+        events=events, periods=power + 12)
+    case.timed_writes = [(armed, [(REG_L0, first.L0), (REG_NL, first.NL), (REG_NR, first.NR),
+                                  (REG_SID, first.SID), (REG_PY, first.PY), (REG_ARM, 1)]),
+                         (armed + 1, [(REG_L0, second.L0), (REG_NL, second.NL), (REG_NR, second.NR),
+                                      (REG_SID, second.SID), (REG_ARM, 1)])]
+    steps = [
+        {"name": "configuration", "at_ns": 0, "value": 0, "mask": 0xFFFF},
+        {"name": "reset_n low", "at_ns": 450, "value": 0, "mask": 0xFFFF},
+        led_step("up", up, BETWEEN_ROWS_NS, LED_UP, STATUS_UP),
+        led_step("link A in reset", link_reset, BETWEEN_ROWS_NS + 4_000, LED_UP & ~LED_LINK_A | LED_DOWN,
+                 STATUS_UP & ~LED_LINK_A),
+        led_step("group A clock stopped", stop, 25 * STOP_BYTES + 5_000, LED_UP & ~LED_GROUP_A | LED_DOWN,
+                 STATUS_UP & ~0x101),
+        led_step("stripe taken", armed, 8_000, LED_UP | LED_ACTIVE, STATUS_UP | STATUS_ACTIVE),
+        led_step("second stripe armed", armed + 1, 8_000, LED_UP | LED_ACTIVE | LED_ARMED,
+                 STATUS_UP | STATUS_ACTIVE | STATUS_ARMED),
+        led_step("stripes done", idle, BETWEEN_ROWS_NS, LED_UP, STATUS_UP),
+        led_step("reset_n low again", power, BETWEEN_ROWS_NS + 10_000, 0),
+    ]
+    heartbeats = [
+        heartbeat_load("core heartbeat rising", "u_core.heartbeat", 13, CORE_MHZ, heartbeat, 1_000, 1),
+        heartbeat_load("core heartbeat falling", "u_core.heartbeat", 13, CORE_MHZ, heartbeat, 7_000, 0),
+        heartbeat_load("sys heartbeat rising", "sys_heartbeat", 14, SYS_MHZ, heartbeat + 1, 1_000, 1),
+        heartbeat_load("sys heartbeat falling", "sys_heartbeat", 14, SYS_MHZ, heartbeat + 1, 7_000, 0),
+    ]
+    case.leds = {"steps": steps, "heartbeats": heartbeats}
+
+    for stripe in (first, second):
+        for r in range(stripe.NR):
+            case.inclusion[(stripe.SID, r)] = (True, True)
+    case.counters = quiet_counters(rows_sent=[[0, 0], [0, 0]])
     return case
 
 
@@ -2303,8 +2513,12 @@ def span_rows(case, result):
         checks.require(row.flagged_pixels[0][0] > 100, f"row {row.row} beamlet 0 not flagged")
 
 
+def case_histograms(case, result):
+    return statistics.histograms(result.records, result.receptions, cut=case.histogram_cut, **case.histogram)
+
+
 def histogram_counts(case, result):
-    bins, counted = statistics.histograms(result.records, result.receptions, **case.histogram)
+    bins, counted = case_histograms(case, result)
     lines = case.histogram["lines"]
     checks.require([len(periods) for periods in counted] == [lines, 4], f"lines counted {counted}")
     checks.require(counted[0][0] == case.histogram["start_period"], "first line counted")
@@ -2370,6 +2584,12 @@ def header_cut_counts(case, result):
     group, period, cut = case.cut_pixels
     checks.require(not result.receptions[group].written[period] and result.receptions[group].written[period - 1]
                    and not result.receptions[group].judged[period - 1], "line before the cut not left unended")
+    cut_line_saturation(case, result, group, period, cut)
+
+
+def cut_line_saturation(case, result, group, period, cut):
+    """Saturated pixels of a line cut after its first cut bytes and of the line before, by the
+    specification's rule, added to the model's count of written lines."""
     counted = max(0, cut - HELD_BYTES)
     held = max(0, HELD_BYTES - cut - result.gaps[group][period])
     for n, pixels, sign in ((period, slice(0, counted), 1), (period - 1, slice(256 - held, 256), -1)):
@@ -2407,6 +2627,11 @@ EXPECTATIONS = {
     "relock_a_header_cut_20_returning": header_cut_counts,
     "relock_b_header_cut_12_returning_k21": header_cut_counts,
     "row_counts_link_reset": counts_across_link_reset,
+    "histogram_cut_2": histogram_cut_counts,
+    "histogram_cut_12": histogram_cut_counts,
+    "histogram_cut_57": histogram_cut_counts,
+    "histogram_cut_250": histogram_cut_counts,
+    "histogram_det_reset": histogram_reset_counts,
     "relock_a": other_group_clean,
     "relock_b": other_group_clean,
     "span": span_rows,
@@ -2499,6 +2724,12 @@ COMMITTED_CASES = {
                                                                       "relock_b_header_cut_12_returning_k21",
                                                                       saturated=("returning",)),
     "row_counts_link_reset": row_counts_link_reset,
+    "histogram_cut_2": lambda: histogram_cut(2),
+    "histogram_cut_12": lambda: histogram_cut(12),
+    "histogram_cut_57": lambda: histogram_cut(57),
+    "histogram_cut_250": lambda: histogram_cut(250),
+    "histogram_det_reset": histogram_det_reset,
+    "status_leds": status_leds,
     "reset_sdram_rd_ethernet": lambda: side_domain_reset("sdram_rd", host="ethernet"),
     "reset_eth_rx_ethernet": lambda: side_domain_reset("eth_rx", host="ethernet"),
     "reset_sys_osc": lambda: reset_with_osc("sys"),
@@ -2565,6 +2796,11 @@ COMMITTED_CASES = {
     "capture_two_groups_k21": lambda: at_21_knots(capture_two_groups),
     "capture_relock_k21": lambda: at_21_knots(capture_relock),
     "capture_refresh_k21": lambda: at_21_knots(capture_refresh),
+    "histogram_cut_12_k21": lambda: histogram_cut(12, 21),
+    "histogram_cut_57_k21": lambda: histogram_cut(57, 21),
+    "histogram_cut_250_k21": lambda: histogram_cut(250, 21),
+    "histogram_det_reset_k21": lambda: histogram_det_reset(21),
+    "status_leds_k21": lambda: status_leds(21),
 
     # Pin recording for the four-state replay of the 21-knot image
     "four_state_traffic_k21": four_state_traffic_k21,
@@ -2764,9 +3000,16 @@ def write_case_json(path, case, result):
     if case.check_saturation:
         document["saturated"] = [int(v) for v in result.saturated]
     if case.histogram:
-        _, counted = statistics.histograms(result.records, result.receptions, **case.histogram)
+        _, counted = case_histograms(case, result)
         document["histogram"] = dict(case.histogram, file="histogram.txt",
                                      counted=[[periods[0], periods[-1]] for periods in counted])
+        if case.saturating_histogram:
+            document["histogram"]["saturating"] = True
+    if case.reset_line:
+        group, period = case.reset_line
+        document["reset_line"] = {"group": "ab"[group], "period": period, "held_bytes": HELD_BYTES}
+    if case.leds:
+        document["leds"] = case.leds
     if case.accesses:
         document["accesses"] = case.accesses
     if case.relock:
@@ -2784,7 +3027,7 @@ def write_case_json(path, case, result):
 
 
 def write_histogram(path, case, result):
-    bins, _ = statistics.histograms(result.records, result.receptions, **case.histogram)
+    bins, _ = case_histograms(case, result)
     with open(path, "w") as out:
         out.write(header_line())
         for b in range(BEAMLETS):
@@ -2793,11 +3036,11 @@ def write_histogram(path, case, result):
 
 def write_summary(path, case, result):
     rows = result.rows
-    flagged = sum(row.flagged_pixels for row in rows)
-    third = np.array([row.third_fetch for row in rows])
-    window = np.array([row.window_failures for row in rows])
-    worst = third.max(axis=0)
-    worst_rows = [rows[int(third[:, h].argmax())].row for h in range(2)]
+    flagged = sum((row.flagged_pixels for row in rows), np.zeros((2, BEAMLETS), np.int64))
+    third = np.array([row.third_fetch for row in rows]).reshape(-1, 2)
+    window = np.array([row.window_failures for row in rows]).reshape(-1, 2)
+    worst = third.max(axis=0, initial=0)
+    worst_rows = [rows[int(third[:, h].argmax())].row for h in range(2)] if rows else [0, 0]
     text = [
         f"generated by {GENERATOR}, do not edit",
         "",
@@ -2818,13 +3061,14 @@ def write_summary(path, case, result):
     text.append("line errors per beamlet: " + " ".join(
         str(int(v)) for v in np.concatenate([r.line_errors for r in result.receptions])))
     text.append("saturated pixels per beamlet (written lines): " + " ".join(str(int(v)) for v in result.saturated))
-    text.append("fetch cycles for a third line or word: mean %.2f / %.2f per half row, worst %d (row %d) / "
-                "%d (row %d), so worst half row %d / %d quad cycles" % (
-                    third[:, 0].mean(), third[:, 1].mean(), worst[0], worst_rows[0], worst[1],
-                    worst_rows[1], 480 + worst[0], 480 + worst[1]))
-    text.append("quads failing the fetch window: %d / %d" % (window[:, 0].sum(), window[:, 1].sum()))
+    if rows:
+        text.append("fetch cycles for a third line or word: mean %.2f / %.2f per half row, worst %d (row %d) / "
+                    "%d (row %d), so worst half row %d / %d quad cycles" % (
+                        third[:, 0].mean(), third[:, 1].mean(), worst[0], worst_rows[0], worst[1],
+                        worst_rows[1], 480 + worst[0], 480 + worst[1]))
+        text.append("quads failing the fetch window: %d / %d" % (window[:, 0].sum(), window[:, 1].sum()))
     if case.histogram:
-        _, counted = statistics.histograms(result.records, result.receptions, **case.histogram)
+        _, counted = case_histograms(case, result)
         text.append("histogram lines counted: " + ", ".join(
             f"group {'AB'[g]} periods {periods[0]} to {periods[-1]}" for g, periods in enumerate(counted)))
     if case.relock:

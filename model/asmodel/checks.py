@@ -127,7 +127,7 @@ def check_scalar(case, result, samples, rng):
             for b in bad:
                 require(row.mask[link] >> b & 1, f"mask bit {b} of row {r}")
             checked += 1
-    require(checked > 0, "no pixel sampled")
+    require(checked > 0 or not case.stripes, "no pixel sampled")
     return checked
 
 

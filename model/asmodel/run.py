@@ -71,6 +71,15 @@ class Case:
     # (sid, row) -> (group, period): the group's lines before that period were written before the
     # group went down, and the core cleared their tags before the row was produced
     forgotten: dict = field(default_factory=dict)
+    # (group, period, pixels): a line cut by a clock stop, whose first pixels the histograms count
+    histogram_cut: tuple = None
+    # (group, period): a line cut by a reset of its det domain, whose counted pixels the testbench
+    # finds from the time of the reset
+    reset_line: tuple = None
+    # every pixel that the histograms count saturates, and no other pixel does
+    saturating_histogram: bool = False
+    # status_led steps and heartbeat loads, written to case.json as given
+    leds: dict = None
 
     def levels_at(self, period):
         levels = self.levels

@@ -47,17 +47,29 @@ def counted_lines(reception, start_period, lines):
     return counted
 
 
-def histograms(records, receptions, start_period, lines):
-    """Bins of all 16 beamlets over their raw wire pixels, and the periods counted per group."""
+def histograms(records, receptions, start_period, lines, cut=None):
+    """Bins of all 16 beamlets over their raw wire pixels, and the periods counted per group.
+
+    cut is None or (group, period, pixels) for a line that a clock stop cut, of which only the first
+    pixels count. The line is one of the accumulation's lines when it has a pixel counted and
+    follows the group's counted lines.
+    """
     bins = np.zeros((2 * LANES, BINS), np.int64)
     counted = []
     for group in range(2):
         periods = counted_lines(receptions[group], start_period, lines)
+        partial = {}
+        if cut is not None and cut[0] == group and cut[2] > 0 and len(periods) < lines:
+            _, period, pixels = cut
+            if periods[-1:] == [period - 1] or not periods and period >= start_period:
+                periods = periods + [period]
+                partial[period] = pixels
         counted.append(periods)
         for n in periods:
             lanes = records[group][n].lanes
             for lane in range(LANES):
-                bins[LANES * group + lane] += np.bincount(lanes[lane], minlength=BINS)
+                pixels = lanes[lane][:partial.get(n, len(lanes[lane]))]
+                bins[LANES * group + lane] += np.bincount(pixels, minlength=BINS)
     assert bins.max(initial=0) < 1 << BIN_BITS
     return bins, counted
 
