@@ -10,8 +10,9 @@ the model and the RTL were written and run, R27 to R30 in the review of
 host sessions, R31 when the resets were reworked, and R32 when the
 cases beyond the limit of clipped rows ran. R33 to R35 came from the
 review of the 21-knot image, R36 and R37 when the horizontal scale and
-the ``KY`` step bound were derived, and R38 to R40 when cables were pulled
-inside a line header. The last column says which of
+the ``KY`` step bound were derived, R38 to R40 when cables were pulled
+inside a line header, and R41 to R43 at the status LEDs, a histogram across
+a cut and the receive clock's constraint. The last column says which of
 the named tests have run and passed. A name without a result has not been
 run, mostly because the case does not exist yet (see the known issues in
 the README).
@@ -603,3 +604,51 @@ the README).
        pixels of line 14 at 255, now committed) passes with 2 of them
        counted, and reads 4 more a beamlet on the previous RTL (6 against
        2). ``relock_a_header_cut`` passes.
+   * - R41
+     - With both groups locked and no stripe armed, ``status_led`` reads
+       0x1F3F against 0x1F0F in the LED table of the interface document.
+       The core puts the links on LEDs 0 and 1 and the groups on 2 and 3,
+       drives LEDs 4 and 5 from the receivers' aligned flags, and ties 13
+       and 15 to 0, so holding link A lights LED 2 and a stopped group
+       clock leaves LED 15 dark. The top-level testbench left the port
+       unconnected.
+     - low
+     - Fixed in the RTL. The core drives LEDs 0 to 5 from the groups, the
+       links and the register block's active and armed flags, LED 13 from a
+       heartbeat counter of its own, and LED 15 from a flop that a power-on
+       reset synchronizer of its own clears, so it is dark in power-on reset
+       although both groups are down then (crossing R7).
+     - ``status_leds`` and ``status_leds_k21`` (every step of the LED
+       table, heartbeats from preloaded counters): pass, and fail on the
+       previous RTL (run record *Status LEDs and histograms across a cut*).
+   * - R42
+     - A running histogram keeps fewer pixels than ``SATURATED`` counts.
+       With every pixel of group A at 255 and its clock stopped 57 bytes
+       into the third counted line, ``SATURATED`` of beamlet 0 reads 561
+       but bin 255 holds 560, at every cut from 12 to 250 bytes, and a
+       ``det_a`` reset in mid-line leaves the bins 0 to 2 pixels short. The
+       bin update ran two ``det`` edges behind the sample, so the update in
+       flight was lost when the clock stopped, and the reset stopped it
+       asynchronously one edge before the last sample that the saturation
+       count takes.
+     - low
+     - Fixed in the RTL. Port A reads a bin one ``det`` cycle ahead, at the
+       address of the receiver's gain stage, and writes it on the edge on
+       which the saturation count takes the sample, so no update is left in
+       flight. A ``det`` reset halts the histogram through a two-flop copy,
+       two edges later, when the receiver's sample output is already low.
+     - ``histogram_cut_12``, ``_57``, ``_250``, their 21-knot copies and
+       ``histogram_det_reset`` and ``_k21``: pass, and fail on the previous
+       RTL (560 against 561 at 57 bytes). The statistics unit testbench
+       checks the bins exactly across a stopped clock and a ``det`` reset:
+       passes.
+   * - R43
+     - The LPF constrains ``eth_rxc`` at 125 MHz, but the shortest receive
+       cycle that RGMII allows is 7.2 ns, so an ``eth_rx`` path of 130 MHz
+       would pass the release with every clock met.
+     - low
+     - Fixed in the constraints. ``eth_rxc`` is constrained at 139 MHz, the
+       pin plan generator and the pin check expect that figure, and the
+       receive FIFO's write pointer is bounded by 7.2 ns (crossing H1).
+     - RUN_ETH
+

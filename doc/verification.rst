@@ -30,12 +30,8 @@ What exists
        register loading through the host port's bus master or over RGMII,
        an Ethernet host with sessions, trigger pin, SDRAM and capture
        checks, reset and edge clock handshake probes, status LED and
-       heartbeat checks. The 106 cases (40 at 21 knots) and 51 self-tests
-       of commit eb21603 all pass in CI there (record *Release 2.1*). The
-       eleven status LED and histogram cut cases written since (five at 21
-       knots) and their four self-tests have run outside CI on the same
-       RTL, where ten of the cases fail as their rows below say, and
-       ``histogram_cut_2`` and the self-tests pass
+       heartbeat checks. The 117 cases (45 at 21 knots) and 55 self-tests
+       pass on the RTL of commit 6928e8e (record *Release 2.2*)
    * - Unit testbenches
      - receiver, line buffer, line window, map engine, row engine and
        interpolator, link transmitter, statistics, host port, capture; each
@@ -580,15 +576,15 @@ then reaches the board with every later command.
    * - ``histogram_cut_2``, ``histogram_cut_12``, ``histogram_cut_57``, ``histogram_cut_250``, ``histogram_cut_12_k21``, ``histogram_cut_57_k21``, ``histogram_cut_250_k21``
      - an accumulation of six saturated lines with group A's cable pulled 2, 12, 57 or 250 bytes into its third counted line and left out, ``SATURATED`` of every beamlet by the rule for a cut line (512, 516, 561 and 754 for group A, 1,536 for group B), and the bins of every beamlet summing to its ``SATURATED``, all in bin 255, read with A still stopped
      - CI
-     - generated. ``histogram_cut_2`` passes. The others fail on the RTL of eb21603, where every beamlet of group A holds one pixel less in its bins than ``SATURATED`` (560 against 561 at 57 bytes)
+     - generated, passes. The cuts past byte 8 fail on the RTL of eb21603, where every beamlet of group A holds one pixel less in its bins than ``SATURATED`` (560 against 561 at 57 bytes)
    * - ``histogram_det_reset``, ``histogram_det_reset_k21``
      - the accumulation of the cut cases with det_a held in reset from about 128 bytes into A's third counted line, ``SATURATED`` by the rule for a cut line from the time det_a entered reset, and the bins equal to it
      - CI
-     - generated, fails on the RTL of eb21603: the bins of group A hold 637 pixels against ``SATURATED`` 639 (134 bytes in, 638 by the rule)
+     - generated, passes. Fails on the RTL of eb21603, where the bins of group A hold 637 pixels against ``SATURATED`` 639 (134 bytes in, 638 by the rule)
    * - ``status_leds``, ``status_leds_k21``
      - the LED table at every step of *Status LEDs*, all sixteen LEDs compared at each, and the heartbeat toggles of LEDs 13 and 14 from preloaded counters
      - CI
-     - generated, fails on the RTL of eb21603: 0x1F3F after start-up (LEDs 4 and 5 lit), LEDs 0 and 2 swapped and LED 15 dark with link A held or group A's clock stopped, LED 5 lit with the stripe taken, and no counter ``heartbeat`` in ``assembler_core`` for LED 13. LED 14 toggles 500 edges after each load
+     - generated, passes. Fails on the RTL of eb21603: 0x1F3F after start-up (LEDs 4 and 5 lit), LEDs 0 and 2 swapped and LED 15 dark with link A held or group A's clock stopped, LED 5 lit with the stripe taken, and no counter ``heartbeat`` in ``assembler_core`` for LED 13. LED 14 toggles 500 edges after each load
    * - ``relock_a``, ``relock_b``
      - a cable pull on one group between rows, the clock back at the start of a gap or 1 us before a line, the relock time in line starts at most 16 and equal to the model's, no row of the other group flagged, missing or late, over Ethernet
      - CI

@@ -331,16 +331,3 @@ Each item is open, with its reason.
     and is not synthesized in CI (`make synth KNOTS=17` builds it, and its
     cases run in CI). Its place and route figures are those of e790bae.
     `make unit-timing` times the units at 17 knots.
-15. **The status LEDs and a running histogram across a cut fail their
-    cases on the RTL of release 2.1.** `status_leds` and `status_leds_k21`
-    read 0x1F3F after start-up where the LED table gives 0x1F0F: LEDs 4 and
-    5 show the receivers' alignment rather than the stripe state, the links
-    and groups sit on each other's LEDs, LED 15 stays dark, and
-    `assembler_core` has no heartbeat counter for LED 13. In
-    `histogram_cut_12`, `histogram_cut_57` and `histogram_cut_250` and their
-    21-knot copies, each beamlet of the pulled group holds one pixel less in
-    its bins than `SATURATED` counts (560 against 561 at 57 bytes), and in
-    `histogram_det_reset` and its copy two less. The ten cases are listed in
-    `tests/mutants/failing_cases.tsv`, so no planted bug runs on them, and
-    the top-level simulation of `make ci` fails until the RTL follows the
-    specification.
