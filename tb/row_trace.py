@@ -39,13 +39,20 @@ def rtl_rows(text):
     return starts, rows
 
 
-def compare(name, text, every_row=False):
-    """Lines of the report for one case and whether it passes."""
+def compare(name, text, every_row=False, stripes=True):
+    """Lines of the report for one case and its outcome: True, False, or None for a case with no
+    stripe, whose run passes with no row in the trace and leaves nothing to compare."""
     every = dict(generate_cases.COMMITTED_CASES, **generate_cases.BUILD_CASES)
     if name not in every:
         return [f"RESULT row trace {name}: FAIL, not a case of the generator"], False
     verdict = VERDICT.findall(text)
     starts, rows = rtl_rows(text)
+    if not stripes:
+        if verdict and verdict[-1] == "PASS" and not rows:
+            return [f"RESULT row trace {name}: NOT TRACED, the case arms no stripe and the trace "
+                    f"holds no row, testbench PASS"], None
+        return [f"RESULT row trace {name}: FAIL, a case with no stripe gave "
+                f"{'no verdict' if not verdict else 'testbench ' + verdict[-1]} and {len(rows)} rows"], False
     if not verdict or not rows:
         return [f"RESULT row trace {name}: FAIL, no verdict or no trace in the run"], False
 
@@ -96,14 +103,15 @@ def trace_case(binaries, case_dir, log_dir, every_row):
     name = os.path.basename(os.path.normpath(case_dir))
     log = os.path.join(log_dir, name + ".log")
     with open(os.path.join(case_dir, "case.json")) as handle:
-        knots = int(json.load(handle)["knots"])
+        description = json.load(handle)
+    knots = int(description["knots"])
     binary = binaries.get(knots)
     if binary is None:
         return [f"RESULT row trace {name}: FAIL, no trace build with {knots} knots"], False
     with open(log, "w") as handle:
         subprocess.run([binary, "--case", case_dir], stdout=handle, stderr=subprocess.STDOUT)
     with open(log, errors="replace") as handle:
-        return compare(name, handle.read(), every_row)
+        return compare(name, handle.read(), every_row, stripes=bool(description["stripes"]))
 
 
 def main():
@@ -120,15 +128,19 @@ def main():
     if args.binary_k21:
         binaries[21] = args.binary_k21
 
-    passed = failed = 0
+    passed = failed = untraced = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = [pool.submit(trace_case, binaries, case, args.log_dir, args.rows) for case in args.cases]
         for future in futures:
             lines, ok = future.result()
             print("\n".join(lines), flush=True)
-            passed += ok
-            failed += not ok
-    print(f"SUMMARY row trace: {passed} passed, {failed} failed")
+            if ok is None:
+                untraced += 1
+            elif ok:
+                passed += 1
+            else:
+                failed += 1
+    print(f"SUMMARY row trace: {passed} passed, {failed} failed, {untraced} not traced (no stripe)")
     return 0 if failed == 0 else 1
 
 
