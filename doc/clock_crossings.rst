@@ -223,9 +223,9 @@ E1    Edge clock control, ``osc``  sequencer       The CLKDIVF and gearbox reset
 
 Every bounded pair is measured in the routed designs of the release run
 (`Routed delays of the release run`_). On the committed seed 3 of release
-2.1 (commit eb21603) the closest to their bounds are ``det_a`` to ``core``
-at 6.58 ns and ``det_b`` to ``core`` at 6.51 ns against 11.1 ns, and the
-tightest bound, C5 and C8 on the falling ``sdram_rd`` edge, at 2.88 ns
+2.2 (commit 6928e8e) the closest to their bounds are ``det_a`` to ``core``
+at 6.80 ns and ``det_b`` to ``core`` at 6.70 ns against 11.1 ns, and the
+tightest bound, C5 and C8 on the falling ``sdram_rd`` edge, at 2.81 ns
 against 4.5 ns.
 
 Fixed crossings

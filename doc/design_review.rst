@@ -650,5 +650,9 @@ the README).
      - Fixed in the constraints. ``eth_rxc`` is constrained at 139 MHz, the
        pin plan generator and the pin check expect that figure, and the
        receive FIFO's write pointer is bounded by 7.2 ns (crossing H1).
-     - RUN_ETH
+     - The release 2.2 place and route: ``eth_rx`` at 197.90 to 237.30 MHz
+       against 139 MHz on all four seeds (run record *Release 2.2*). The
+       pin check stops a packing whose ``eth_rxc`` line gives another
+       figure, seen on a halved line (run record *Planted bugs M7 and M8, M4
+       equivalent*).
 

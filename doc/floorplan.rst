@@ -38,7 +38,7 @@ The line buffer read registers carry no beamlet in their names, and the
 script follows their data input back to the EBR to find their region.
 
 The cells constrained to each region and the hard blocks inside its box, in
-the committed seed 3 of the release 2.1 run (commit eb21603), are listed below
+the committed seed 3 of the release 2.2 run (commit 6928e8e), are listed below
 (``scripts/region_table.py`` writes the table from the run's ``stdout.txt``).
 
 .. include:: floorplan_regions.inc
@@ -46,10 +46,10 @@ the committed seed 3 of the release 2.1 run (commit eb21603), are listed below
 Placement
 ---------
 
-.. image:: ../runs/2026-12-22-release-eb21603-seed3.png
+.. image:: ../runs/2026-12-23-release-6928e8e-seed3.png
 
-The picture shows the placement of the committed seed of the release 2.1 run
-(commit eb21603, seed 3), one square a tile, in the colour of the unit with
+The picture shows the placement of the committed seed of the release 2.2 run
+(commit 6928e8e, seed 3), one square a tile, in the colour of the unit with
 most cells in that tile, paler where the tile holds few cells. White rows
 are the EBR and multiplier rows. ``scripts/placement_png.py --cells`` draws
 it from the cell list that ``scripts/pnr.py`` writes before routing

@@ -137,7 +137,17 @@ pad rows are 0.34 ns, and the smallest register figures are:
    posedge $glbnet$core_clk    block RAM address  shortest  0.41 ns, less hold  0.38 ns  (eb21603, seed 3)
    posedge $glbnet$sys_clk     flip-flop          shortest  0.61 ns, less hold  0.38 ns  (eb21603, seed 4)
 
-Seeds 1 of e790bae, 4 of c4f0406 and 1 and 2 of eb21603 also have a row of 0.20 ns at the LOADN
+On the four seeds of release 2.2 (commit 6928e8e, record *Release 2.2*) the
+pad rows are again 0.34 ns, and the smallest register figures are:
+
+.. code-block:: text
+
+   posedge $glbnet$core_clk    flip-flop          shortest  0.60 ns, less hold  0.36 ns  (6928e8e, seed 1)
+   posedge $glbnet$eth_rxc     flip-flop          shortest  0.60 ns, less hold  0.37 ns  (6928e8e, seed 2)
+   posedge $glbnet$sys_clk     block RAM address  shortest  0.41 ns, less hold  0.38 ns  (6928e8e, seed 3)
+   posedge $glbnet$sys_clk     flip-flop          shortest  0.61 ns, less hold  0.38 ns  (6928e8e, seed 4)
+
+Seeds 1 of e790bae, 4 of c4f0406, 1 and 2 of eb21603 and 1 of 6928e8e also have a row of 0.20 ns at the LOADN
 input of a detector DELAYF, which the class table above gives the I/O
 register's hold time. LOADN is a level that the delay stepper changes once
 after a reset and then holds, so it decides no sample, and it is left out of
@@ -146,8 +156,9 @@ the bound.
 Hold is therefore met on these routed designs as long as the skew of the
 primary clock network between any two register clock pins is below 0.36 ns,
 on the seeds of release 1.0 below 0.37 ns, and on the committed seed 3 of
-release 2.0 below 0.38 ns (0.31 ns over all four of its seeds), and on the
-committed seed 3 of release 2.1 below 0.38 ns (0.36 ns over all four).
+release 2.0 below 0.38 ns (0.31 ns over all four of its seeds), on the
+committed seed 3 of release 2.1 below 0.38 ns (0.36 ns over all four), and
+on the committed seed 3 of release 2.2 below 0.38 ns (0.36 ns over all four).
 That skew is given in the *ECP5 and ECP5-5G Family Data Sheet*, which is not
 available here, so this condition is not checked.
 

@@ -251,7 +251,7 @@ Pad to input buffer output, LVCMOS33, on the    0.921 to         Trellis timing 
 clock and on each data pin                      0.970 ns         ``PIO`` ``PAD`` to ``PADDI``
 ``eth_rxc`` from its input buffer to the DCCA   0.712 to         0.779 ns routed in run 7bb864b and on
                                                 0.779 ns         the four seeds of a05af54, e790bae,
-                                                                 c4f0406 and eb21603 (``routed_delays.txt``), 0.712 ns
+                                                                 c4f0406, eb21603 and 6928e8e (``routed_delays.txt``), 0.712 ns
                                                                  the minimum delays of the same pips
 DCCA and primary network to the IDDRX1F clock   0.3 ns           *(assumed)*: nextpnr counts it as 0 ns and
 pins                                                             routes it over six placeholder pips of
@@ -259,7 +259,7 @@ pins                                                             routes it over 
                                                                  figure
 Data from the input buffer to the IDDRX1F       0.100 ns         routed design, run 7bb864b and the
                                                                  four seeds of a05af54, e790bae,
-                                                                 c4f0406 and eb21603
+                                                                 c4f0406, eb21603 and 6928e8e
 DELAYG, 38 taps                                 0.95 ns          25 ps a tap *(assumed)*, as for the DELAYF
 IDDRX1F setup and hold at its data input        0.305 ns,        Trellis timing database, speed grade 8
                                                 0.197 ns

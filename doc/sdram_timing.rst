@@ -109,6 +109,7 @@ Commit a05af54, falling ``sys``            0.85 ns         2.35 ns
 Release 1.0 e790bae, falling ``sdram_rd``  0.97 ns         2.17 ns
 Release 2.0 c4f0406, falling ``sdram_rd``  1.24 ns         2.11 ns
 Release 2.1 eb21603, falling ``sdram_rd``  1.19 ns         2.13 ns
+Release 2.2 6928e8e, falling ``sdram_rd``  1.20 ns         2.40 ns
 =========================================  ==============  ===============
 
 With the launch on the falling ``sys`` edge the window was 0.8 to 6.5 ns,
@@ -117,8 +118,9 @@ before any clock skew or trace mismatch. The ``sdram_rd`` edge moves the
 window 1 ns earlier, which centres the routed range in it: on the four seeds
 of e790bae the hold margin is 1.17 ns or more and the setup margin 3.33 ns
 or more (record *Release run of commit e790bae*), and on the four seeds of
-release 2.0 1.44 ns and 3.39 ns (record *Release 2.0*), and on those of
-release 2.1 1.39 ns and 3.37 ns (record *Release 2.1*). ``scripts/io_windows.py``
+release 2.0 1.44 ns and 3.39 ns (record *Release 2.0*), on those of
+release 2.1 1.39 ns and 3.37 ns (record *Release 2.1*), and on those of
+release 2.2 1.40 ns and 3.10 ns (record *Release 2.2*). ``scripts/io_windows.py``
 computes d from the routed seeds. The path from the
 ``sys`` logic to these flops is a crossing between related clocks with a
 5 ns budget (C8 in *Clock crossings*), which nextpnr does not time, so its

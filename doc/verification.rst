@@ -53,33 +53,36 @@ What exists
        equivalent*)
    * - Long runs
      - ``rotation_full``, ``rotation_full_reverse``, ``line_rate`` and
-       their 21-knot variants pass with the RTL of release 2.1, worst row
-       537 core cycles (record *Release 2.1*). ``capture_full_k21`` passes
+       their 21-knot variants pass with the RTL of releases 2.1 and 2.2,
+       worst row 537 core cycles (records *Release 2.1* and *Release 2.2*). ``capture_full_k21`` passes
        at full depth (record *Release 2.0*). ``capture_full_stripe_k21`` passes at full depth
        beside a stripe of 61,688 rows, worst row 527 core cycles (record
        *Full-depth capture beside a stripe*)
    * - Row schedule trace
-     - 106 of 106 cases within 16 core cycles of the schedule model at
-       commit eb21603, each passing on its trace build, largest difference
-       10.2 cycles (record *Release 2.1*)
+     - 108 of the 117 cases within 16 core cycles of the schedule model on
+       the RTL of commit 6928e8e, each passing on its trace build, largest
+       difference 10.2 cycles. The other nine arm no stripe and are reported
+       as not traced (record *Release 2.2*)
    * - Coverage
      - top-level testbench alone 96.3 % of the 21-knot image and 97.3 % of
        the 17-knot image, merged with the unit testbenches 98.6 % (CI run
-       of commit eb21603)
+       of commit d19781b)
    * - Gate-level run
      - six 21-knot cases pass in full on the release netlist with its
        10 ms PHY reset (``make tb-netlist``), on the netlists of releases
-       2.0 and 2.1 (record *Gate-level runs on the release netlist*)
+       2.0, 2.1 and 2.2 (records *Gate-level runs on the release netlist*
+       and *Release 2.2*)
    * - Four-seed place and route
-     - at release 2.0 (commit c4f0406) and release 2.1 (commit eb21603)
-       all four seeds meet every clock with bitstreams packed and no hold
-       violation reported; seed 3 is committed (records *Release 2.0* and
-       *Release 2.1*)
+     - at release 2.0 (commit c4f0406), release 2.1 (commit eb21603) and
+       release 2.2 (commit 6928e8e) all four seeds meet every clock with
+       bitstreams packed and no hold violation reported; seed 3 is
+       committed (records *Release 2.0*, *Release 2.1* and *Release 2.2*)
    * - Four-state run
      - replays the pins of ``four_state_traffic_k21`` from Verilator at 21
        knots: both links, registers and a capture over Ethernet, every
-       domain reset in traffic. Passes on the RTL of commit 4151aa5 and of
-       release 2.1, eb21603 (record *Four-state run under traffic*)
+       domain reset in traffic. Passes on the RTL of commit 4151aa5, of
+       release 2.1, eb21603 (record *Four-state run under traffic*), and of
+       release 2.2, 6928e8e (record *Release 2.2*)
 
 Reference model
 ---------------

@@ -51,7 +51,7 @@ waits on a failed one counts as failed. It ends with one line
 `N passed, N failed`. `.ci/run` installs what the checks use and calls it.
 
 The knot grid is the build setting `KNOTS`: 21 (the default) for releases
-2.0 and 2.1, 17 for the image of release 1.0. Synthesis, packing, place and route,
+2.0 to 2.2, 17 for the image of release 1.0. Synthesis, packing, place and route,
 the netlist smoke test and the four-state run write to folders of their
 knot count (`build/synth/k21`, `build/pnr/k17/seed2`), and the testbench
 builds one image per knot count (`build/tb/rtl/k17`, `k21`) and runs each
@@ -70,7 +70,7 @@ Outside CI:
 | `make sim-ci` | the committed cases and self-tests on images without coverage |
 | `make coverage` | from scratch, line coverage of `rtl/` from the top-level testbench alone per unit for the 21-knot image, the 17-knot image and both, and merged with the unit testbenches per file |
 | `make planted-bugs-every-case` | every planted bug on every passing case |
-| `make tb-netlist` | six 21-knot cases in full (`identity_k21`, `relock_a_line_rate_k21`, `capture_two_groups_k21`, `reset_core_k21`, `reset_sys_k21`, `rotation_k21`) on the release netlist, the JSON of `make synth` written out as Verilog, with its 10 ms PHY reset: an 11-minute build and about 20 minutes of runs on four cores |
+| `make tb-netlist` | six 21-knot cases in full (`identity_k21`, `relock_a_line_rate_k21`, `capture_two_groups_k21`, `reset_core_k21`, `reset_sys_k21`, `rotation_k21`) on the release netlist, the JSON of `make synth` written out as Verilog, with its 10 ms PHY reset: an 8 to 15-minute build and 16 to 23 minutes of runs on four cores |
 | `make smoke-netlist` | the first rows of `identity_k21` on the same netlist, about 20 minutes because of the PHY reset |
 | `make four-state` | the `KNOTS` image flattened before technology mapping, in Icarus, replaying the pins of `four_state_traffic_k21` recorded from the top-level testbench (rows on both links, registers and a capture over Ethernet, every domain reset in traffic), checked for unknown outputs from each domain's reset on and compared with the recorded outputs (about 15 minutes); `make four-state-planted` shows a planted unknown caught |
 | `make model` | the three Murphi models and their broken copies (needs the rumur package) |
@@ -79,7 +79,7 @@ Outside CI:
 | `make tb-capture-full` | a capture of 61,680 lines for each of two beamlets at 6.4 us in the top-level testbench on the `KNOTS` image (`CAPTURE_FULL_LINES` sets the depth) |
 | `make tb-capture-full-stripe` | the same capture beside a stripe of one row per line period on both links, every row checked bit for bit and on time, and the first and last five and every 1,000th record of each slot read over Ethernet (about 2 h 15 min on one core, 18 min and 7.5 GB of it writing the case) |
 | `make unit-capture-full` | the same depth in the capture unit's own testbench, with the SDRAM bus use |
-| `make tb-trace` | every case on a build of its knot count that traces the row scheduler, each row's start compared with the model's schedule |
+| `make tb-trace` | every case on a build of its knot count that traces the row scheduler, each row's start compared with the model's schedule (a case that arms no stripe is reported as not traced) |
 | `make tb-host-mutants` | six broken copies of the host engine built into the top-level testbench, against `host_restart` and the `session_` cases |
 | `make host-mutants` | eight broken copies of the host engine against the host port's unit testbench |
 | `python3 model/generate_cases.py --build --out build/model/cases` | the committed cases and the long ones |
@@ -90,38 +90,40 @@ is never committed.
 
 ## Status
 
-Release 2.1 is commit eb21603, the 21 x 21 knot image of release 2.0
-(commit c4f0406, `runs/2026-12-21-release-c4f0406.md`) with four RTL
-changes and the LPF unchanged. The receiver of a detector group is held in
-reset while the core sees its clock stopped, so a cable pulled inside a
-line header leaves exact saturation counts (design review R39 and R40), and
-a few flops of the receiver's statistics path and of the gather start from
-0, so that no unknown reaches an output in a four-state simulation. Release
-1.0 is commit e790bae, the 17 x 17 knot image
-(`runs/2026-12-21-release-e790bae.md`). Every target of the specification's
-release list is met at eb21603, as the table shows, with the limits that the
-known issues give. Place and route, the gate-level runs, the four-state run,
-the long runs, the row trace and the full-depth capture beside a stripe
-ran in fresh clones of eb21603, and CI in fresh clones of eb21603 and
-e4c34c9 with an empty HOME. Later commits change only documents and run
-records. The release run is recorded in
-`runs/2026-12-22-release-eb21603.md`.
+Release 2.2 is commit 6928e8e, the 21 x 21 knot image of release 2.1
+(commit eb21603, `runs/2026-12-22-release-eb21603.md`) with three changes.
+The status LEDs follow the interface table, a running histogram writes each
+bin on the edge that the saturation count takes its sample, so a cable pull
+or a `det` reset leaves the bins equal to `SATURATED`, and `eth_rxc` is
+constrained at 139 MHz, the shortest receive cycle that RGMII allows
+(design review R41 to R43). Release 2.0 is commit c4f0406
+(`runs/2026-12-21-release-c4f0406.md`) and release 1.0 commit e790bae, the
+17 x 17 knot image (`runs/2026-12-21-release-e790bae.md`). Every target of
+the specification's release list is met at 6928e8e, as the table shows,
+with the limits that the known issues give. Place and route, the gate-level
+runs and the long runs ran in a fresh clone of 6928e8e, the four-state run
+and the row trace on its RTL with the testbench of d19781b, and CI in a
+fresh clone of d19781b with an empty HOME. The full-depth capture beside a
+stripe last ran on the RTL of release 2.1, and the capture and row paths
+have not changed since. Later commits change only documents, run records and
+test scripts. The release run is recorded in
+`runs/2026-12-23-release-6928e8e.md`.
 
 ### Targets
 
-| Target (specification) | Result at release 2.1 | Run |
+| Target (specification) | Result at release 2.2 | Run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and one other of four, no allow-fail option | **met** on all four seeds: core 96.02 to 109.15 MHz (90), `sys` 137.53 to 149.21 (125), detector clocks 94.35 to 105.20 (80), links 152.58 to 177.94 (120). The committed seed is 3 (core 96.02 MHz, `sys` 144.55); seed 1 has the largest core figure | `make release` |
+| Every clock met, hold too, on the committed seed and one other of four, no allow-fail option | **met** on all four seeds: core 108.07 to 116.02 MHz (90), `sys` 140.75 to 151.88 (125), detector clocks 88.87 to 114.43 (80), links 157.28 to 170.47 (120), `eth_rx` 197.90 to 237.30 (139), `sdram_rd` 174.03 to 189.83 (125). The committed seed is 3 (core 112.33 MHz, `sys` 149.95); seed 4's `det_a` at 88.87 MHz is the smallest margin | `make release` |
 | Hold | no violation reported on any seed, at least 0.36 ns above the hold time at every register input (0.38 ns on the committed seed), with the limits of the first known issue | `make release-report`, `doc/hold_timing.rst` |
 | 600 Mpixel/s, every row within 64 us of its last line or on time `INVALID` | 2,100 rows per link at the 6.4 us line period and 2,800 at full rotation with the column origin walking both ways, for 21 and for 17 knots, bit for bit, worst row 537 core cycles against 560 | `make tb-long` |
-| Every output pixel bit for bit with the model | all 106 committed cases on both links, 40 of them on the 21-knot image | `make ci` |
+| Every output pixel bit for bit with the model | all 117 committed cases on both links, 45 of them on the 21-knot image | `make ci` |
 | A group relocks within 16 lines without the host | 5 line starts for each group at the 6.4 us line period with the cable pulled in the middle of a line (at 17 and 21 knots) or inside a line header, 4 and 5 at 12 us between rows, 7 with two bad headers during the search; the other group bit exact and on time | `relock_a_line_rate`, `relock_a_line_rate_k21`, `relock_b_line_rate`, `relock_*_header_cut*`, `relock_a`, `relock_b`, `relock_bad_headers` |
 | At least 60,000 lines each of two beamlets captured | 61,680 lines per slot at 6.4 us on the 21-knot image beside a stripe of 61,688 rows on both links, none dropped, 123,360 records matching in the SDRAM model and 142 from across both slots (every 1,000th and the first and last five) over Ethernet, every row bit for bit and within 64 us (worst 14.59 us, worst row 527 cycles), 0 SDRAM faults, 85.00 MB/s written against 175 MB/s usable (on the RTL of releases 2.0 and 2.1) | `make tb-capture-full-stripe` |
 | 90 % line coverage from the testbench | 96.3 % of the 21-knot image from the top-level testbench alone (97.3 % of the 17-knot image), 98.6 % merged with the unit testbenches | `make ci`, `make coverage` |
-| Smoke test on the synthesized netlist | six 21-knot cases pass in full on the release netlist (the JSON that place and route reads, written out as Verilog) with its 10 ms PHY reset: `identity_k21`, `relock_a_line_rate_k21` (relock in 5 line starts), `capture_two_groups_k21` (40 records read back over Ethernet), `reset_core_k21`, `reset_sys_k21` and `rotation_k21`, bit for bit | `make tb-netlist` |
+| Smoke test on the synthesized netlist | six 21-knot cases pass in full on the release 2.2 netlist (the JSON that place and route reads, written out as Verilog) with its 10 ms PHY reset: `identity_k21`, `relock_a_line_rate_k21` (relock in 5 line starts), `capture_two_groups_k21` (40 records read back over Ethernet), `reset_core_k21`, `reset_sys_k21` and `rotation_k21`, bit for bit | `make tb-netlist` |
 | No unknown control output after reset (Icarus) | none on the 21-knot image in a replay of `four_state_traffic_k21` (524.8 us: rows on both links, registers and a capture over Ethernet, every domain reset during traffic); link, SDRAM and PHY data known wherever present; 131,092 output changes equal to Verilator's | `make four-state` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 316 crossing groups under 96 rows, 29 domain pairs routed on each seed, none over its bound | `make release-report` |
-| Each external interface has a timing budget, its assumed figures marked | detector inputs, links, RGMII and SDRAM; RGMII receive 0.61 ns of setup and 0.73 ns of hold margin, SDRAM write data 1.39 ns of hold and 3.37 ns of setup margin, with the routed delays of the four seeds | `doc/interface_timing.rst`, `doc/sdram_timing.rst`, `scripts/io_windows.py` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 318 crossing groups under 98 rows, 29 domain pairs routed on each seed, none over its bound | `make release-report` |
+| Each external interface has a timing budget, its assumed figures marked | detector inputs, links, RGMII and SDRAM; RGMII receive 0.61 ns of setup and 0.73 ns of hold margin, SDRAM write data 1.40 ns of hold and 3.10 ns of setup margin, with the routed delays of the four seeds | `doc/interface_timing.rst`, `doc/sdram_timing.rst`, `scripts/io_windows.py` |
 | Every port has its pin and I/O standard | checked on the synthesized netlist and the packing log | `scripts/check_pins.py` |
 | Bitstream packs | packed for all four seeds | `make release` |
 
@@ -156,13 +158,14 @@ records. The release run is recorded in
   the specification pass (`make model-test`, 192 tests). It predicts from
   the lines' event times which rows leave `INVALID` and which are skipped,
   and `make tb-trace` compares every row's start with the RTL's on a trace
-  image of each knot count: 106 of 106 cases within 16 core cycles,
-  largest difference 10.2 cycles (`runs/2026-12-22-release-eb21603.md`).
+  image of each knot count: 108 of 108 cases with a stripe within 16 core
+  cycles, largest difference 10.2 cycles, and 9 cases without one not
+  traced (`runs/2026-12-23-release-6928e8e.md`).
 * The three Murphi models (line window, gather pipeline, host replay) pass,
   and each design rule has a broken copy that fails
   (`runs/2026-12-20-murphi-models.md`, `runs/2026-12-21-host-sessions-model.md`).
-* The whole image matches the model bit for bit on both links in all 106
-  committed cases (66 at 17 knots, 40 at 21), and the checker's 51
+* The whole image matches the model bit for bit on both links in all 117
+  committed cases (72 at 17 knots, 45 at 21), and the checker's 55
   self-tests each fail for their own reason. The cases cover a reset of
   every clock domain alone in mid-traffic with an access in the first cycle
   after it, both links reset mid-row and on the wire, both groups down,
@@ -205,6 +208,18 @@ records. The release run is recorded in
   61,688 rows on both links, every row bit for bit and on time, and records
   from across the whole depth of each slot are read back over Ethernet
   (`runs/2026-12-22-capture-full-with-stripe.md`).
+* The status LEDs follow the LED table at every step of `status_leds` and
+  `status_leds_k21`: dark in power-on reset, groups, links and the stripe
+  state, LED 15 with a link held or a group's clock stopped, and both
+  heartbeats from preloaded counters. A running histogram's bins equal
+  `SATURATED` in every beamlet with a cable pulled 2, 12, 57 or 250 bytes
+  into a counted line and with a `det` reset in mid-line, where they were
+  one or two pixels short (`histogram_cut_*`, `histogram_det_reset*`,
+  design review R41 and R42,
+  `runs/2026-12-22-status-leds-and-histogram-cut.md`).
+* `eth_rxc` is constrained at 139 MHz, the shortest receive cycle that
+  RGMII allows, and `eth_rx` reaches 197.90 MHz or more on every seed
+  (design review R43).
 * Capture settings and commands written while a capture runs are refused,
   and a line count written after it is taken (`capture_settings_running`).
 * The edge clock restart is a four-phase request and done handshake that
@@ -215,18 +230,20 @@ records. The release run is recorded in
   link transmitter's header paths and the row engine's, which reaches
   141.30 MHz alone against its 120 MHz goal
   (`runs/2026-12-21-margin-paths.md`).
-* The whole 21-knot design synthesizes to 32,883 LUT4, 6,645 carry cells, 590 LUT RAMs, 50,355 flip-flops, 97 DP16KD and 92 MULT18X18D, and takes 53,538 of the 83,640 logic cells placed. Every seed routed in 2,872 to 3,418 s on a loaded machine, with no routing batch over 74 s.
+* The whole 21-knot design synthesizes to 32,938 LUT4, 6,660 carry cells,
+  590 LUT RAMs, 50,128 flip-flops, 97 DP16KD and 92 MULT18X18D, and takes
+  53,619 of the 83,640 logic cells placed. Every seed routed in 1,383 to
+  1,707 s, with no routing batch over 14 s.
 * CI's planted bugs (`tests/mutants/table.tsv`, drawn before any run) are
   all caught, each RTL bug on the cases that `tests/mutants/notes.tsv`
   names, except M4, which is equivalent and stays listed. M1 and M7 in the
   constraints are caught by the pin check, M5 by the lint, and M2, M3, M6
   and M8 by top-level cases (`runs/2026-12-22-planted-bugs-m7-m8.md`). The
   planted hold violation stops nextpnr.
-* CI passes in a fresh clone with an empty HOME: 23 passed, 0 failed, in
-  956 s on 8 cores beside place and route at eb21603, and 23 passed, 0
-  failed, in 1,120 s at e4c34c9 beside the full-depth capture, with 106
-  cases and 51 self-tests, the last commit before this README's CI figures
-  were entered. Earlier CI runs are named in the release records.
+* CI passes in a fresh clone with an empty HOME: 25 passed, 0 failed, in
+  552 s on 8 cores at d19781b (the RTL of release 2.2) beside the gate-level
+  runs, with 117 cases and 55 self-tests. Earlier CI runs are named in the
+  release records.
 
 ### Open
 
@@ -240,10 +257,10 @@ Each item is open, with its reason.
    on a hold violation, but it gives the global clock networks no delay, so
    it assumes no skew within a domain, and between clocks related through
    logic it applies the clock-to-clock delay with the wrong sign (the
-   planted check shows both, and the image has no such pair). On the four seeds of release 2.1 every register input has at least 0.36 ns more than its hold time (0.38 ns on the committed seed 3), so hold holds while the skew of the primary clock network stays below that.
+   planted check shows both, and the image has no such pair). On the four seeds of release 2.2 every register input has at least 0.36 ns more than its hold time (0.38 ns on the committed seed 3), so hold holds while the skew of the primary clock network stays below that.
    The skew is given in the device data sheet, which is not available here,
    so this is unchecked (`doc/hold_timing.rst`,
-   `runs/2026-12-22-release-eb21603.md`).
+   `runs/2026-12-23-release-6928e8e.md`).
 2. **Assumed figures not checked here:** the detector interface figures
    marked in the datapath document, the ECP5 I/O delays, the PHY's receive
    clock delay and the global network delay of `eth_rxc` (0.3 ns), the board
@@ -295,15 +312,18 @@ Each item is open, with its reason.
    before byte 36 of a line ends no line. The primitive has more pipeline
    delay than its model, so on the board both figures are larger by an
    amount not measured here. The cuts ran with two bit offsets of the lock
-   and none after a relock, the 36-byte threshold was measured for group B
-   at 17 knots only, and no histogram accumulation runs across a cut.
+   and none after a relock, and the 36-byte threshold was measured for group B
+   at 17 knots only. The histogram cut cases pull group A's cable only, and
+   in `histogram_det_reset` `SATURATED` reads one above the rule's figure
+   (639 against 638), inside the one pixel that the case allows for the
+   byte that the reset ends inside.
 10. **`rtl/regbus/host_port_stub.sv` is not used** by the image. It is
     linted with the rest and left in place.
 11. **The capture unit alone reaches 161 to 167 MHz on `sys`** against the
     167 MHz asked for a unit (a third above 125 MHz), on the SDRAM
     controller and readout paths, which were not changed. In the full
-    device `sys` reaches 137.53 MHz or more
-    (`runs/2026-12-21-margin-paths.md`, `runs/2026-12-22-release-eb21603.md`).
+    device `sys` reaches 140.75 MHz or more
+    (`runs/2026-12-21-margin-paths.md`, `runs/2026-12-23-release-6928e8e.md`).
 12. **The clock loss latency of the schedule model and the `KY` bound's
     count rest on few runs.** The 77 core cycles were read from
     `capture_relock` and agree within 0.9 cycles at 21 knots, and the
@@ -327,7 +347,21 @@ Each item is open, with its reason.
     rows near the 560-cycle bound; and the model takes 18 minutes and
     7.5 GB to write that case, because its link credit time sorts every
     earlier packet for each row.
-14. **The 17-knot image is not placed and routed at release 2.0 or 2.1**
+14. **The 17-knot image is not placed and routed at releases 2.0 to 2.2**
     and is not synthesized in CI (`make synth KNOTS=17` builds it, and its
     cases run in CI). Its place and route figures are those of e790bae.
     `make unit-timing` times the units at 17 knots.
+15. **The LED checks rest on preloaded heartbeats and run at RTL only.**
+    No case counts a full 2^26 cycles: the testbench loads each heartbeat
+    counter 500 counts short of a toggle over VPI. Nothing checks that a
+    `core` reset clears the core heartbeat, which the LED table does not
+    require. The LED and histogram cut cases have not run on the netlist,
+    because the gate-level runs of release 2.2 used the testbench of
+    6928e8e, which does not have them.
+16. **The planted bugs are thin in places.** M4 widens a product that
+    already fits and is equivalent (shown by a one-off yosys equivalence
+    run, not a CI check), and M5 is caught by the lint only. The draw's
+    constant operator tends to give such rows on declarations, and the test
+    plan names a dropped reset term, for which the script has no operator.
+    The clock lines of the LPF are in the constraint pool now, but no row
+    has been drawn from them (M7 changes a termination).
