@@ -25,7 +25,8 @@ reset could lose two.
   armed flags, LED 13 from bit 26 of a 27-bit heartbeat counter, and LED 15 from a flop that is
   set while a group is down or a link is not ready. That flop is cleared by a new power-on reset
   synchronizer in `core` (`u_core_power_on`, crossing R7), so LED 15 is dark in power-on reset,
-  when both groups are down, and lit during a `core` reset that the host asks for.
+  when both groups are down. A `core` reset that the host asks for does not clear it, so it
+  lights then, which no case checks.
 * Port A of each histogram EBR now reads the bin one `det` cycle ahead, at the address of the
   receiver's gain stage (`early_raw`, the raw pixels one cycle before `sample_raw`), and writes
   it on the edge on which the saturation count takes the sample. Samples come at most every other
