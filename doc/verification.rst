@@ -71,7 +71,11 @@ What exists
      - six 21-knot cases pass in full on the release netlist with its
        10 ms PHY reset (``make tb-netlist``), on the netlists of releases
        2.0, 2.1 and 2.2 (records *Gate-level runs on the release netlist*
-       and *Release 2.2*)
+       and *Release 2.2*). On the release 2.2 netlist
+       ``histogram_cut_57_k21`` and ``histogram_det_reset_k21`` pass too,
+       and ``status_leds_k21`` fails on LED 13 alone, because the
+       testbench finds no core heartbeat counter to preload in the
+       flattened netlist
    * - Four-seed place and route
      - at release 2.0 (commit c4f0406), release 2.1 (commit eb21603) and
        release 2.2 (commit 6928e8e) all four seeds meet every clock with

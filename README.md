@@ -242,8 +242,9 @@ test scripts. The release run is recorded in
   planted hold violation stops nextpnr.
 * CI passes in a fresh clone with an empty HOME: 25 passed, 0 failed, in
   552 s on 8 cores at d19781b (the RTL of release 2.2) beside the gate-level
-  runs, with 117 cases and 55 self-tests. Earlier CI runs are named in the
-  release records.
+  runs, and in 546 s at 0530048, the last commit before this README's CI
+  figures were entered, with 117 cases and 55 self-tests. Earlier CI runs
+  are named in the release records.
 
 ### Open
 
@@ -355,9 +356,12 @@ Each item is open, with its reason.
     No case counts a full 2^26 cycles: the testbench loads each heartbeat
     counter 500 counts short of a toggle over VPI. Nothing checks that a
     `core` reset clears the core heartbeat, which the LED table does not
-    require. The LED and histogram cut cases have not run on the netlist,
-    because the gate-level runs of release 2.2 used the testbench of
-    6928e8e, which does not have them.
+    require. On the release netlist `histogram_cut_57_k21` and
+    `histogram_det_reset_k21` pass, but `status_leds_k21` fails: every LED
+    step and LED 14 match the table, and the testbench finds no core
+    heartbeat counter in the flattened netlist, so it cannot preload it and
+    fails the LED 13 check (`runs/2026-12-23-release-6928e8e.md`). It is not
+    among the cases of `make tb-netlist`.
 16. **The planted bugs are thin in places.** M4 widens a product that
     already fits and is equivalent (shown by a one-off yosys equivalence
     run, not a CI check), and M5 is caught by the lint only. The draw's

@@ -92,6 +92,8 @@ RESULT worst margins: sdram_hold 1.40 ns, sdram_setup 3.10 ns, rgmii_setup 0.61 
 |---|---|
 | CI at d19781b (RTL of 6928e8e), fresh clone, empty HOME | 25 passed, 0 failed, 552 s on 8 cores beside the gate-level runs; 117 cases and 55 self-tests; coverage 96.3 % of the 21-knot image and 97.3 % of the 17-knot image from the top-level testbench alone, 98.6 % merged; planted bugs M1 to M3 and M5 to M8 caught, M4 equivalent and not run |
 | `make tb-netlist` on the release netlist, 10 ms PHY reset | `identity_k21`, `relock_a_line_rate_k21`, `capture_two_groups_k21`, `reset_core_k21`, `reset_sys_k21`, `rotation_k21` pass in full; 8 min build, 16 min of runs on four cores |
+| `make tb-netlist` with `NETLIST_CASES` set to three of the new cases, testbench of 0530048, same netlist | `histogram_cut_57_k21` and `histogram_det_reset_k21` pass. `status_leds_k21` fails: every LED step and the `sys` heartbeat match the table, but the testbench finds no `u_core.heartbeat` in the flattened netlist, so LED 13 is not checked and the case fails on it |
+| CI at 0530048 (documents, run records and `tb/row_trace.py` since d19781b), fresh clone, empty HOME | 25 passed, 0 failed, 546 s on 8 cores; 117 cases and 55 self-tests, coverage as at d19781b |
 | `make four-state` and `make four-state-planted` | pass, 131,092 output changes equal to Verilator's, no unknown in any checked group, the LEDs among them; the planted unknown caught |
 | `make tb-long` | `rotation_full`, `rotation_full_reverse` (2,800 rows per link) and `line_rate` (2,100 rows per link at 6.4 us), each at 17 and 21 knots, pass bit for bit, worst row 537 core cycles against 560 |
 | `make tb-trace` | 108 of the 117 cases within 16 core cycles of the model's row starts, largest difference 10.2 cycles. The nine histogram cut cases arm no stripe. The run reported them as failures for want of a trace, and `tb/row_trace.py` now reports such a case as not traced when it passes with no row in the trace |
@@ -113,6 +115,8 @@ The status LED and histogram cut cases are in *Status LEDs and histograms across
 
 Hold rests on nextpnr's zero-skew model, and the register figures bound the skew at 0.36 ns over
 the four seeds (0.38 ns on the committed seed). The gate-level runs used the testbench of
-6928e8e, which has no LED or histogram cut case, so neither ran at gate level. The full-depth
+6928e8e, which has no LED or histogram cut case. Three of those cases ran at gate level afterwards
+with the later testbench, and `status_leds_k21` fails there for want of the core heartbeat's
+name, as the table says. The full-depth
 capture beside a stripe was not run again, because the capture and row paths did not change. The
 17-knot image was not placed and routed again, and its figures are those of e790bae.
